@@ -39,7 +39,7 @@ module lcu_addr_gen (
 
   addr_t stride [4];
   addr_t stride_in [4];
-  addr_t increment [4];
+  addr_t increment [2];
   addr_t increment_d;
 
   assign stride_in[0] = stride1;
@@ -58,7 +58,7 @@ module lcu_addr_gen (
   // post-modify step by the stride of the advancing level
   // The increment is registered a step ahead, from the level that the loop
   // counter will advance next, so no lane adder waits for the counter compare.
-  // It has a copy for each group of four lanes.
+  // It has a copy for each half of the lanes.
   always_comb begin
     increment_d = '0;
     for (int k = 0; k < 4; k++) begin
@@ -69,30 +69,24 @@ module lcu_addr_gen (
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
+    for (int g = 0; g < 2; g++) begin
       increment[g] <= increment_d;
     end
   end
 
-  // start addresses of the lanes, from the fields of the descriptor to load
-  // Lane j adds lane offset j % 4 and slice offset j / 4 to the base. The
-  // offsets, the sums of two of them and the sums with the base take a
-  // register stage each, so the fields must be stable for three cycles
-  // before the load.
-  addr_t base_held [4];
+  // start offsets of the lanes, from the fields of the descriptor to load
+  // Lane j starts at the base plus lane offset j % 4 and slice offset j / 4.
+  // The offsets and their sums take a register stage each, so the fields
+  // must be stable for two cycles before the load, which adds the base.
   addr_t lane_offset [4];
   addr_t slice_offset [4];
   addr_t offset_sum [1:3][1:3];
   addr_t lane_start [16];
-  addr_t start [16];
 
   assign lane_offset[0] = '0;
   assign slice_offset[0] = '0;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      base_held[g] <= base;
-    end
     lane_offset[1] <= lane_stride;
     lane_offset[2] <= addr_t'(lane_stride << 1);
     lane_offset[3] <= add_select(lane_stride, addr_t'(lane_stride << 1));
@@ -117,9 +111,13 @@ module lcu_addr_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The start sums are kept as nets of their own, so that synthesis cannot
+  // share them with the step adders and put the load select before an adder.
+  (* keep *) logic [15:0][ADDR_W-1:0] start;
+
+  always_comb begin
     for (int j = 0; j < 16; j++) begin
-      start[j] <= add_select(base_held[j / 4], lane_start[j]);
+      start[j] = add_select(base, lane_start[j]);
     end
   end
 
@@ -133,7 +131,7 @@ module lcu_addr_gen (
       if (load) begin
         lane[j] <= start[j];
       end else if (step) begin
-        lane[j] <= add_select(lane[j], increment[j / 4]);
+        lane[j] <= add_select(lane[j], increment[j / 8]);
       end
     end
   end

@@ -34,7 +34,6 @@ module lcu_loop_count (
     advance = advancing(wrap);
   end
 
-  assign last = inner[3];
   assign step = next && !last;
 
   // Each level keeps its compares in registers beside its counter: wrap
@@ -81,5 +80,11 @@ module lcu_loop_count (
   end
 
   assign advance_after = advancing(wrap_after);
+
+  // last, with every level at its limit, is registered from the same next
+  // values, so that the loads that wait for it start from a register
+  always_ff @(posedge clk) begin
+    last <= &wrap_after;
+  end
 
 endmodule

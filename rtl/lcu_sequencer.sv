@@ -122,9 +122,9 @@ module lcu_sequencer (
   end
 
   // the write generator takes the next descriptor as it leaves its last beat
-  // Its lane start addresses take three register stages from wr_desc, so
-  // the descriptor is held for three cycles before the load.
-  logic [2:0]  wr_prepared;
+  // Its lane start offsets take two register stages from wr_desc, so the
+  // descriptor is held for two cycles before the load.
+  logic [1:0]  wr_prepared;
   logic        gen_half;
   logic        gen_drain;
   logic        gen_transpose;
@@ -133,13 +133,13 @@ module lcu_sequencer (
   logic [31:0] gen_skew_row;
   logic [5:0]  gen_skew_low;
 
-  assign wr_load = wr_pending && wr_prepared[2] && (!wr_valid || (wr_next && wr_last));
+  assign wr_load = wr_pending && wr_prepared[1] && (!wr_valid || (wr_next && wr_last));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_prepared <= 3'b000;
+      wr_prepared <= 2'b00;
     end else begin
-      wr_prepared <= {wr_prepared[1:0] & {2{wr_pending}}, wr_pending};
+      wr_prepared <= {wr_prepared[0] && wr_pending, wr_pending};
     end
   end
 
@@ -171,11 +171,11 @@ module lcu_sequencer (
   logic [6:0] read_last_bytes;
 
   // rd_desc changes with read_out and when the slot that read_out points to
-  // is written, and the generator loads it only three cycles later
-  logic [2:0] rd_fresh;
+  // is written, and the generator loads it only two cycles later
+  logic [1:0] rd_fresh;
 
   assign read_full = read_count == 2'd2;
-  assign rd_load = read_count != 2'd0 && rd_fresh == 3'b000 && (!rd_valid || (rd_next && rd_last));
+  assign rd_load = read_count != 2'd0 && rd_fresh == 2'b00 && (!rd_valid || (rd_next && rd_last));
   assign rd_desc = read_slot[read_out];
   assign rd_parity = read_slot_parity[read_out];
 
@@ -184,12 +184,12 @@ module lcu_sequencer (
       read_count <= 2'd0;
       read_in <= 1'b0;
       read_out <= 1'b0;
-      rd_fresh <= 3'b000;
+      rd_fresh <= 2'b00;
     end else begin
       read_count <= read_count + 2'(queue_pop) - 2'(rd_load);
       read_in <= read_in ^ queue_pop;
       read_out <= read_out ^ rd_load;
-      rd_fresh <= {rd_fresh[1:0], rd_load || (queue_pop && read_in == (read_out ^ rd_load))};
+      rd_fresh <= {rd_fresh[0], rd_load || (queue_pop && read_in == (read_out ^ rd_load))};
     end
   end
 

@@ -79,7 +79,7 @@ module lcu_write_issue (
   logic         map_valid;
   logic         map_take;
   write_beat_t  plan_beat;
-  lane_map_t    plan_lanes;
+  lane_banks_t  plan_lanes;
   logic         plan_valid;
   logic         plan_fast;
   logic         plan_take;
@@ -205,7 +205,8 @@ module lcu_write_issue (
   always_ff @(posedge clk) begin
     if (plan_take) begin
       plan_beat <= map_beat;
-      plan_lanes <= map_lanes;
+      plan_lanes.tail_bank <= map_lanes.tail_bank;
+      plan_lanes.head_bank <= map_lanes.head_bank;
       plan_banks <= beat_banks;
       plan_fast <= beat_fast;
     end
@@ -252,7 +253,7 @@ module lcu_write_issue (
   // enters the plan stage, or the next lane of the beat in it
   always_ff @(posedge clk) begin
     if (plan_take) begin
-      lane_pick <= pick_lane(map_beat.addr, map_lanes, 4'd0);
+      lane_pick <= pick_lane(map_beat.addr, {map_lanes.tail_bank, map_lanes.head_bank}, 4'd0);
     end else if (pass_take && plan_valid) begin
       lane_pick <= pick_lane(plan_addr, plan_lanes, plan_lane + 4'd1);
     end
@@ -261,10 +262,14 @@ module lcu_write_issue (
   // merge debits and exchange selects of a pass
   // A fast pass takes the pieces that the plan stage found for each bank. A
   // lane pass has one live lane, whose tail and head go to two banks.
-  function automatic logic [31:0] fast_debit(logic [127:0] tail_row, logic [127:0] head_row, logic [2:0] offset, logic partial);
+  function automatic logic [31:0] fast_debit(logic [15:0] split, logic [2:0] offset, logic partial);
     logic [31:0] debit;
     for (int b = 0; b < 16; b++) begin
-      debit[2*b +: 2] = merge_debit(1'b1, offset != 3'd0, {tail_row[8*b +: 8], 4'd0}, {head_row[8*b +: 8], 4'd0}, offset, partial);
+      if (offset != 3'd0 && split[b]) begin
+        debit[2*b +: 2] = 2'd2;
+      end else begin
+        debit[2*b +: 2] = {1'b0, partial};
+      end
     end
     return debit;
   endfunction
@@ -279,10 +284,21 @@ module lcu_write_issue (
     return sel;
   endfunction
 
-  function automatic logic [31:0] lane_debit(logic [3:0] tail_bank, logic [3:0] head_bank, logic [7:0] tail_row, logic [7:0] head_row, logic [2:0] offset, logic partial);
+  // The tail and head of one lane are blocks d and d + 1, which differ.
+  function automatic logic [31:0] lane_debit(logic [3:0] tail_bank, logic [3:0] head_bank, logic [2:0] offset, logic partial);
     logic [31:0] debit;
     for (int b = 0; b < 16; b++) begin
-      debit[2*b +: 2] = merge_debit(tail_bank == 4'(b), offset != 3'd0 && head_bank == 4'(b), {tail_row, 4'd0}, {head_row, 4'd0}, offset, partial);
+      logic tail_here;
+      logic head_here;
+      tail_here = tail_bank == 4'(b);
+      head_here = offset != 3'd0 && head_bank == 4'(b);
+      if (tail_here && head_here) begin
+        debit[2*b +: 2] = 2'd2;
+      end else if (tail_here) begin
+        debit[2*b +: 2] = {1'b0, offset != 3'd0 || partial};
+      end else begin
+        debit[2*b +: 2] = {1'b0, head_here};
+      end
     end
     return debit;
   endfunction
@@ -303,8 +319,8 @@ module lcu_write_issue (
     return sel;
   endfunction
 
-  assign expand_debit = plan_fast ? fast_debit(plan_banks.tail_row, plan_banks.head_row, expand_offset, plan_partial)
-    : lane_debit(lane_pick.tail_bank, lane_pick.head_bank, lane_pick.tail_row, lane_pick.head_row, expand_offset, plan_partial);
+  assign expand_debit = plan_fast ? fast_debit(plan_banks.split, expand_offset, plan_partial)
+    : lane_debit(lane_pick.tail_bank, lane_pick.head_bank, expand_offset, plan_partial);
   assign expand_sel = plan_fast ? fast_sel(plan_banks.tail_slice, plan_banks.head_slice, expand_offset)
     : lane_sel(lane_pick.tail_bank, lane_pick.head_bank, plan_lane[3:2], expand_offset);
 

@@ -68,21 +68,28 @@ module lcu_write_plan (
   assign fast = same_offset && (&tail_cover) && tail_route && (offset[0] == 3'd0 || ((&head_cover) && head_route));
 
   // the tail and head piece that each bank takes when every lane is live
-  // In a fast pass every bank takes exactly one of each, so these words
-  // are all that the pass needs; for other beats they go unused.
+  // In a fast pass every bank takes exactly one of each, and as both are in
+  // the bank, their blocks differ exactly when their rows do. For other
+  // beats these words go unused.
+  logic [ROW_W-1:0] bank_tail_row [16];
+  logic [ROW_W-1:0] bank_head_row [16];
+
   always_comb begin
     banks = '0;
     for (int b = 0; b < 16; b++) begin
+      bank_tail_row[b] = '0;
+      bank_head_row[b] = '0;
       for (int j = 0; j < 16; j++) begin
         if (tail_hit[j][b]) begin
-          banks.tail_row[8*b +: 8] = banks.tail_row[8*b +: 8] | tail_row[j];
+          bank_tail_row[b] = bank_tail_row[b] | tail_row[j];
           banks.tail_slice[2*b +: 2] = banks.tail_slice[2*b +: 2] | 2'(j / 4);
         end
         if (head_hit[j][b]) begin
-          banks.head_row[8*b +: 8] = banks.head_row[8*b +: 8] | head_row[j];
+          bank_head_row[b] = bank_head_row[b] | head_row[j];
           banks.head_slice[2*b +: 2] = banks.head_slice[2*b +: 2] | 2'(j / 4);
         end
       end
+      banks.split[b] = bank_tail_row[b] != bank_head_row[b];
     end
   end
 
