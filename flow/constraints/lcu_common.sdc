@@ -60,5 +60,12 @@ set_input_delay {*}$axi 0 [ports axi_rst_n]
 # the resets are asserted asynchronously, so each keeps a bound of one period from its pin through the
 # synchronizers' clear to the registers and outputs behind them
 set_max_delay -ignore_clock_latency 833 -from [ports core_rst_n axi_rst_n]
+# the ready and valid outputs fall with a reset at once; their bound is the same period inside the
+# block, so it adds the 750 ps output budget that the timer takes off it
+set_max_delay -ignore_clock_latency 1583 -from [ports axi_rst_n] -to [ports axil_awready axil_wready axil_arready axil_bvalid axil_rvalid]
+# the core domain's ready output, one period inside the block and its 410 ps budget outside
+set_max_delay -ignore_clock_latency 1243 -from [ports core_rst_n] -to [ports vec_in_tready]
+# the drain credit output, one period inside the block and its 375 ps budget outside
+set_max_delay -ignore_clock_latency 1208 -from [ports core_rst_n] -to [ports arr_drain_credit]
 # the resets are asserted asynchronously and released through their synchronizers, so they have no hold check
 set_false_path -hold -from [ports core_rst_n axi_rst_n]
