@@ -209,3 +209,13 @@ Found during the build
      - the queue head drives the pins through the read-pointer multiplexer,
        and TREADY only moves the pointer
      - bench ``stalls``
+   * - P4
+     - with the vector handshake pins at the north end of the west edge,
+       vec_in_tvalid and vec_out_tready cross 400 um to reach the registers
+       that they act on in the cycle they arrive, and the top missed 833 ps
+       on those paths at placement
+     - medium
+     - the handshake pins are placed at the middle of the west edge, beside
+       the registers that they drive, so that the farthest slice row is half
+       the die away
+     - runs t03 and t04

@@ -56,7 +56,8 @@ Pins
 ----
 
 The vector pins are on the west edge, each slice's share beside its own row,
-with the handshake pins at the north end. The array pins are on the east edge.
+with the handshake pins at the middle of the edge, where the registers that
+they act on in the cycle they arrive lie. The array pins are on the east edge.
 The array feed-out pins lie at least 80 um plus their span below the north
 edge, and the 80 um of tracks above them are free, so that the revised tile
 floorplan can move them 80 um north by an ECO. AXI4-Lite, clocks, resets and

@@ -29,12 +29,12 @@ the third rising edge of that clock after the release.
 Scan
 ----
 
-=============== ===== ============================================================
-``scan_mode``   in    1 in test modes; bypasses the reset synchronizers
-``scan_en``     in    1 shifts the scan chains
-``scan_in[7:0]``  in  chain inputs
-``scan_out[7:0]`` out chain outputs
-=============== ===== ============================================================
+================= ===== ============================================================
+``scan_mode``     in    1 in test modes; bypasses the reset synchronizers
+``scan_en``       in    1 shifts the scan chains
+``scan_in[7:0]``  in    chain inputs
+``scan_out[7:0]`` out   chain outputs
+================= ===== ============================================================
 
 In functional operation ``scan_mode`` and ``scan_en`` are 0.
 

@@ -230,7 +230,7 @@ west column       four staging macros, one beside each slice row, MY so that
                   planners, descriptor queue, AXI4-Lite registers; the top's
                   clock trunk
 west edge         vector pins, each slice's share beside its row; vector
-                  handshake pins at the north end
+                  handshake pins at the middle of the edge
 east margin       array port buffers and the credit input register; no macro,
                   so that the revised floorplan can move the feed pins
 middle channel    both exchange instances and their hold buffers

@@ -17,20 +17,21 @@ are not done yet, and RTL freeze is not declared.
 
 ## Targets and measured results
 
-Figures come from commit `b0607af` and the runs named in `runs/runs.csv`.
+Figures come from commit `b0607af` (slice) and `a743858` (top), and the runs
+named in `runs/runs.csv`.
 Timing is placed timing at SS with 5% OCV and 25 ps setup uncertainty, with
 ideal clocks and wires estimated from the placement.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core_clk, slice | 833 ps | WNS +35.1 ps, TNS 0 | run s02 |
-| core_clk, top | 833 ps | WNS -156.0 ps, TNS -26.0 ns | run t03 |
+| core_clk, top | 833 ps | WNS -0.9 ps, TNS -0.9 ps | run t04 |
 | stream rate | 128 bytes a cycle | 127.34 | bench `workload` |
 | gather rate | at least 64 bytes a cycle | 3.41 | bench `workload` |
 | feed latency | at most 9 cycles | 8 | bench `workload` |
 | slice cells | estimate 24,000 (locked plan 48,000) | 36,042 at MERGE_DEPTH 16 | synthesis |
-| top cells | estimate 17,000 (locked plan 34,000) | 52,229 | synthesis |
-| SLVT share | at most 35% of cells | slice 16.9%, top 14.6% | placement |
+| top cells | estimate 17,000 (locked plan 34,000) | 50,436 | synthesis |
+| SLVT share | at most 35% of cells | slice 16.9%, top 21.6% | placement |
 | slice utilization at start | 47% | 47.0% | floorplan |
 | outline | 1.2:1, north-south longer | 342.9 by 411.5 um | floorplan |
 | channels between slices | at most 12 um | 11.7 um | floorplan |
@@ -58,13 +59,11 @@ ideal clocks and wires estimated from the placement.
   at 14.27 with the four-entry tables of MERGE_DEPTH 16.
 - The stream rate is 127.34 against 128: about one cycle is lost at each
   hand-over of a buffer half.
-- The top has 52,229 synthesized cells against the size check's 51,000.
 - Conversions to NCHW from NHWC or blocked layouts need a corner turn on the
   read side, which is not built.
-- Top placed timing misses 833 ps (see the table): the write-pass record
-  reaches the slices through the pass queue's select and a long route. Run
-  t03 predates commit `70aa3fa`, which gives the reset inputs a one-period
-  bound again, and the top was not placed again after it.
+- Top placed timing misses 833 ps by 0.9 ps at two read-generator address
+  bits (run t04, `runs/top_address_paths.rst`), within the 5% that placement
+  allows; the write-pass record reaches slice 0 with only 8.3 ps to spare.
 - Mutants: the check passes at both levels; the survivors left are listed
   with their reasons in `runs/mutants.rst`, and one at the top still needs a
   test.
