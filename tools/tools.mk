@@ -7,6 +7,9 @@ EQCHECK ?= eqcheck
 SIM ?= poppy
 
 SYNTH_SCRIPT = tools/synth.tcl
+
+# the tree builder spends skew on data paths unless a limit bounds it
+export CTS_TOOL_ARGS ?= -max_skew 30
 SIGNOFF_SDC_DIR ?= /opt/signoff
 export SIGNOFF_SDC_DIR
 
