@@ -56,6 +56,9 @@ check-floorplan-bad: place-slice
 .PHONY: synth-top floorplan-top place-top
 -include flow/lcu/lcu.mk
 
+# scan shift and reset checks of the netlists and the RTL
+-include tests/checks.mk
+
 # pictures for the README, from the placed databases
 KIT_LEFS = $(TECH_LEF) $(SC_LEF)
 .PHONY: images
