@@ -24,6 +24,7 @@ $(CHECK_BUILD)/cells/asap7_%.v: $(STDCELL_MODELS)
 	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
 GATE_FILES = tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv $(CELL_MODELS) $(GATE_SIM_OPTIONS)
+RTL_FILES = rtl/lcu_pkg.sv -y rtl -y tb/models +libext+.sv
 
 # scan chain trace
 SCAN_FLOPS = $(foreach pair,$(SCAN_FLOP_MAP),$(lastword $(subst :, ,$(pair))))
@@ -82,3 +83,36 @@ scan-shift-top-bad: $(TOP_NETLIST) $(SLICE_NETLIST) $(CELL_MODELS)
 	mkdir -p $(TOP_BAD)
 	awk -v middle=5000 -f tests/cases/scan_swap_inputs.awk $(TOP_NETLIST) $(TOP_NETLIST) > $(TOP_BAD)/swap.v
 	$(call scan_shift_bad,$(TOP_BAD),lcu_scan_tb,$(TOP_NETLIST) $(SLICE_NETLIST),$(TOP_BAD)/swap.v $(SLICE_NETLIST),lcu,$(TOP_SPREAD))
+
+# control outputs from reset on, with every register starting at x
+.PHONY: xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad
+xcheck:
+	mkdir -p $(CHECK_BUILD)/xcheck
+	$(call simulate,lcu_xcheck_tb,$(CHECK_BUILD)/xcheck/rtl.log,tb/xcheck/lcu_xcheck_tb.sv $(RTL_FILES))
+	grep -q 'xcheck: PASS' $(CHECK_BUILD)/xcheck/rtl.log
+
+xcheck-netlist: $(TOP_NETLIST) $(SLICE_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECK_BUILD)/xcheck
+	$(call simulate,lcu_xcheck_tb,$(CHECK_BUILD)/xcheck/netlist.log,tb/xcheck/lcu_xcheck_tb.sv \
+	  $(TOP_NETLIST) $(SLICE_NETLIST) $(GATE_FILES))
+	grep -q 'xcheck: PASS' $(CHECK_BUILD)/xcheck/netlist.log
+
+# the AXI slave's aw_held register without its reset must leave axil_awready unknown
+XCHECK_BAD = $(CHECK_BUILD)/xcheck_bad
+xcheck-bad:
+	rm -rf $(XCHECK_BAD)/rtl && mkdir -p $(XCHECK_BAD)/rtl
+	cp rtl/*.sv $(XCHECK_BAD)/rtl
+	sed -f tests/cases/xcheck_bad.sed rtl/lcu_axil_regs.sv > $(XCHECK_BAD)/rtl/lcu_axil_regs.sv
+	! cmp -s rtl/lcu_axil_regs.sv $(XCHECK_BAD)/rtl/lcu_axil_regs.sv
+	if $(call simulate,lcu_xcheck_tb,$(XCHECK_BAD)/rtl.log,tb/xcheck/lcu_xcheck_tb.sv \
+	  $(XCHECK_BAD)/rtl/lcu_pkg.sv -y $(XCHECK_BAD)/rtl -y tb/models +libext+.sv); then \
+	  echo "the check passed a register without reset"; exit 1; fi
+	grep -E 'xcheck: axil_awready: [1-9]' $(XCHECK_BAD)/rtl.log
+
+xcheck-netlist-bad: $(TOP_NETLIST) $(SLICE_NETLIST) $(CELL_MODELS)
+	mkdir -p $(XCHECK_BAD)
+	awk -v name=u_axil_regs.aw_held -f tests/cases/unreset_register.awk $(TOP_NETLIST) > $(XCHECK_BAD)/lcu.v
+	if $(call simulate,lcu_xcheck_tb,$(XCHECK_BAD)/netlist.log,tb/xcheck/lcu_xcheck_tb.sv \
+	  $(XCHECK_BAD)/lcu.v $(SLICE_NETLIST) $(GATE_FILES)); then \
+	  echo "the check passed a register without reset"; exit 1; fi
+	grep -E 'xcheck: axil_awready: [1-9]' $(XCHECK_BAD)/netlist.log
