@@ -183,6 +183,7 @@ class Chains:
         self.modules = modules
         self.options = options
         self.traced = {}
+        self.routes = {}
 
     def trace(self, name):
         if name in self.traced:
@@ -231,6 +232,7 @@ class Chains:
 
     def follow(self, module, loads, flops, outputs, start, chain):
         net, length, inverted, seen = start, 0, False, set()
+        route, own = [], 0
         while True:
             found = self.next_stop(loads, outputs, net)
             if not found:
@@ -241,6 +243,9 @@ class Chains:
             kind, name, target, flops_passed, flips = found[0]
             inverted ^= flips
             if kind == "port":
+                if own:
+                    route.append(f"{own} own")
+                self.routes[(module.name, chain)] = route
                 return length, inverted, outputs[name]
             if name in seen:
                 fail(f"{module.name}: chain {chain} loops back to {name}")
@@ -249,6 +254,12 @@ class Chains:
                 if flops[name] is not None:
                     fail(f"{module.name}: flop {name} is on chains {flops[name]} and {chain}")
                 flops[name] = chain
+                own += 1
+            else:
+                if own:
+                    route.append(f"{own} own")
+                own = 0
+                route.append(name)
             length += flops_passed
             net = target
 
@@ -315,11 +326,12 @@ def main():
 
     lengths = [length for length, _, _ in result.values()]
     with open(options.table, "w") as table:
-        table.write("chain\tlength\tinverted\tscan_out\n")
+        table.write("chain\tlength\tinverted\tscan_out\troute\n")
         for chain, (length, inverted, out_index) in result.items():
-            table.write(f"{chain}\t{length}\t{int(inverted)}\t{out_index}\n")
+            route = ", ".join(chains.routes[(options.top, chain)])
+            table.write(f"{chain}\t{length}\t{int(inverted)}\t{out_index}\t{route}\n")
             print(f"chain {chain}: {length} flops, {'inverting' if inverted else 'not inverting'}, "
-                  f"to {options.scan_out_port}[{out_index}]")
+                  f"to {options.scan_out_port}[{out_index}], through {route}")
     print(f"{options.top}: {len(result)} chains, {total} flops")
 
     with open(options.plusargs, "w") as stream:
