@@ -269,8 +269,11 @@ module lcu_axil_regs (
     end
   end
 
+  // BRESP is reset, so that no handshake output of the slave is unknown after a reset
   always_ff @(posedge clk) begin
-    if (write_exec) begin
+    if (!rst_n) begin
+      write_resp <= OKAY;
+    end else if (write_exec) begin
       write_resp <= (write_word == A_PUSH && push_refused) ? SLVERR : OKAY;
     end
   end

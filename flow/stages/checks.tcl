@@ -1,0 +1,44 @@
+proc check_constraints {} {
+  sta::with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay }
+  if {[string trim $report] ne ""} {
+    puts $report
+    error "the constraints leave paths untimed"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro [$inst getName] is not fixed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "macro [$inst getName] lies outside the die"
+    }
+    foreach other $boxes {
+      lassign $other name xmin ymin xmax ymax
+      if {[$box xMin] < $xmax && $xmin < [$box xMax] && [$box yMin] < $ymax && $ymin < [$box yMax]} {
+        error "macro [$inst getName] overlaps $name"
+      }
+    }
+    lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc check_supplies {args} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args
+  }
+}
