@@ -28,7 +28,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+# registers whose enable arrives too late for a gate's setup and earlier clock keep their multiplexer
+set ungated {}
+if {[info exists ::env(UNGATED_REGISTERS)] && [string trim $::env(UNGATED_REGISTERS)] ne ""} {
+  set ungated [list -except $::env(UNGATED_REGISTERS)]
+}
+set_clock_gating -cells $::env(CLOCK_GATE_CELL) {*}$ungated
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 # port delays count from the registers' mean clock arrival once the tree is built, so no tree depth is added at the ports
