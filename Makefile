@@ -25,6 +25,9 @@ export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 export CLOCK_GATE_PATTERN = ICGx*
 export CLOCK_GATE_TEST_PIN = SE
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_SL
+export FILL_CELLS = $(foreach vt,L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export CELL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # scan
 export SCAN_FLOP_MAP = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
@@ -37,7 +40,7 @@ export SCAN_OUT_PORT = scan_out
 
 include tools/tools.mk
 
-SLICE_GOALS = synth-slice floorplan-slice place-slice timing-slice equiv-synth-slice equiv-place-slice check-constraints-bad-slice
+SLICE_GOALS = synth-slice floorplan-slice place-slice timing-slice cts-slice route-slice final-slice equiv-synth-slice equiv-place-slice check-constraints-bad-slice
 .PHONY: $(SLICE_GOALS) check-floorplan-slice check-floorplan-bad
 $(SLICE_GOALS):
 	$(MAKE) -f flow/lcu_slice/flow.mk $(patsubst %-slice,%,$@)
@@ -87,5 +90,5 @@ ci-slice:
 	  --out $(BUILD)/signoff/ci_early_lcu_slice
 
 ci-top:
-	$(MAKE) abstract-slice synth-top
+	$(MAKE) abstract-slice synth-top SLICE_DB=$(BUILD)/lcu_slice/results/3_3_place.odb
 	signoff run signoff/lcu.toml --early $(BUILD)/lcu/results/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_early_lcu

@@ -21,12 +21,19 @@ foreach file [glob [file dirname $::env(SLICE_SDC)]/*.sdc] {
   puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
   close $out
 }
-read_sdc $copies/[file tail $::env(SLICE_SDC)]
 
-# the stage number leads the database's name
+# the stage number leads the database's name; behind the tree the clocks are propagated, and the
+# routed slice is timed on its extracted wires
 set stage [lindex [split [file tail $::env(SLICE_DB)] _] 0]
+if {$stage >= 4} {
+  set ::clock_tree_built 1
+}
+read_sdc $copies/[file tail $::env(SLICE_SDC)]
 source $platform/setRC.tcl
-if {$stage >= 3} {
+set spef [file rootname $::env(SLICE_DB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {$stage >= 3} {
   estimate_parasitics -placement
 }
 if {$stage >= 4} {

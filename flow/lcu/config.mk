@@ -60,3 +60,22 @@ PLACE_DENSITY = 0.65
 # scan
 SCAN_CHAINS = 8
 SCAN_EXCLUDE = u_core_reset_sync.* u_axi_reset_sync.* u_core_reset_in_axi.* u_axi_reset_in_core.*
+
+# clock tree
+# The staging macros hang one level above the register leaves, as deep as the registers, since the
+# slices' staging budgets assume a macro clocked at the mean.
+MIN_CLOCK_LAYER = M4
+CLOCK_WIRE_LAYER = M5
+MACRO_CLOCK_MASTERS = $(STAGE_MACRO)
+MACRO_CLOCK_PIN = clk
+MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
+MACRO_CLOCK_LEVELS = 1
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+HOLD_MARGIN = 5
+SETUP_MARGIN = 15
+
+# routing
+ROUTING_ADJUSTMENT = 0.10
+ROUTED_SETUP_MARGIN = 2
+ROUTED_HOLD_MARGIN = 2

@@ -2,7 +2,9 @@ include flow/lcu/config.mk
 
 LCU_SETTINGS = STAGE_MACRO CORE_INSET COLUMN_STRIP MACRO_GAP EAST_MARGIN ASPECT CHANNEL CHANNEL_LIMIT LEAST_BAND \
   MACRO_PLACE_HALO TAP_DISTANCE FEED_PINS FEED_MOVE MIDDLE_PINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
-  SCAN_CHAINS SCAN_EXCLUDE PORT_REGISTERS BRIDGE_REGISTERS HANDSHAKE_REGISTERS
+  SCAN_CHAINS SCAN_EXCLUDE PORT_REGISTERS BRIDGE_REGISTERS HANDSHAKE_REGISTERS MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
+  MACRO_CLOCK_MASTERS MACRO_CLOCK_PIN MACRO_CLOCK_BUFFER MACRO_CLOCK_LEVELS CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN \
+  SETUP_MARGIN ROUTING_ADJUSTMENT ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN
 LCU_ENV = DESIGN_NAME=lcu RESULTS_DIR=$(LCU_RESULTS) REPORTS_DIR=$(LCU_REPORTS) LOAD_TCL=flow/lcu/load.tcl \
   SDC_FILE=$(LCU_SDC) SLICE_VIEWS=$(SLICE_VIEWS) DONT_USE_CELLS="$(LCU_DONT_USE)" \
   LIB_FILES="$(LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(SLICE_VIEWS)/lcu_slice_ss.lib" \
@@ -57,10 +59,18 @@ $(LCU_RESULTS)/3_2_scan_stitch.odb: $(LCU_RESULTS)/3_1_global_place.odb flow/sca
 $(LCU_RESULTS)/3_3_place.odb: $(LCU_RESULTS)/3_2_scan_stitch.odb flow/lcu/place.tcl
 	$(call lcu_step,flow/lcu/place.tcl,$<,$@)
 
-# slice views, from the newest saved slice database, one session a corner so that each view holds
-# only its own corner's delays
-SLICE_DB = $(lastword $(sort $(wildcard $(SLICE_RESULTS)/[2-6]_*.odb)))
+# slice views, from the routed slice unless a run names another database, one session a corner so
+# that each view holds only its own corner's delays
+SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
 abstract-slice: $(SLICE_VIEWS)/lcu_slice.lef
+
+# the slice's own flow decides whether its results are up to date
+.PHONY: FORCE
+$(SLICE_RESULTS)/%.odb: FORCE
+	$(MAKE) -f flow/lcu_slice/flow.mk $@
+$(SLICE_RESULTS)/%.gds: FORCE
+	$(MAKE) -f flow/lcu_slice/flow.mk $@
+
 $(SLICE_VIEWS)/lcu_slice.lef: $(SLICE_DB) $(wildcard flow/constraints/lcu_slice*.sdc) flow/lcu/abstract.tcl
 	mkdir -p $(SLICE_VIEWS)
 	SLICE_DB=$(SLICE_DB) SLICE_SDC=$(SLICE_SDC) SLICE_VIEWS=$(SLICE_VIEWS) CORNER=SS \
@@ -72,6 +82,39 @@ $(SLICE_VIEWS)/lcu_slice.lef: $(SLICE_DB) $(wildcard flow/constraints/lcu_slice*
 	SLICE_DB=$(SLICE_DB) SLICE_SDC=$(SLICE_SDC) SLICE_VIEWS=$(SLICE_VIEWS) CORNER=FF \
 	  LIB_FILES="$(FAST_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib" \
 	  $(call layout,flow/lcu/abstract.tcl,$(SLICE_VIEWS)/abstract_ff.log)
+
+# from the clock tree on, hold is repaired at the fast corner as well
+.PHONY: cts-top route-top final-top
+LCU_FAST_LIBS = FAST_CORNER_LIBS="$(FAST_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(SLICE_VIEWS)/lcu_slice_ff.lib"
+LCU_TREE = $(LCU_FAST_LIBS) CLOCK_TREE_BUILT=1
+cts-top: $(LCU_RESULTS)/4_1_cts.odb
+route-top: $(LCU_RESULTS)/5_4_repair_hold.odb
+final-top: $(LCU_RESULTS)/6_final.gds
+
+$(LCU_RESULTS)/4_1_cts.odb: $(LCU_RESULTS)/3_3_place.odb flow/stages/cts.tcl
+	$(call lcu_step,flow/stages/cts.tcl,$<,$@,$(LCU_FAST_LIBS))
+
+$(LCU_RESULTS)/5_1_global_route.odb: $(LCU_RESULTS)/4_1_cts.odb flow/stages/global_route.tcl
+	$(call lcu_step,flow/stages/global_route.tcl,$<,$@,$(LCU_TREE))
+
+$(LCU_RESULTS)/5_2_route.odb: $(LCU_RESULTS)/5_1_global_route.odb flow/stages/detail_route.tcl
+	$(call lcu_step,flow/stages/detail_route.tcl,$<,$@,$(LCU_TREE))
+
+$(LCU_RESULTS)/5_3_repair_setup.odb: $(LCU_RESULTS)/5_2_route.odb flow/stages/repair.tcl
+	$(call lcu_step,flow/stages/repair.tcl,$<,$@,CLOCK_TREE_BUILT=1 REPAIR=setup)
+
+$(LCU_RESULTS)/5_4_repair_hold.odb: $(LCU_RESULTS)/5_3_repair_setup.odb flow/stages/repair.tcl
+	$(call lcu_step,flow/stages/repair.tcl,$<,$@,$(LCU_TREE) REPAIR=hold)
+
+$(LCU_RESULTS)/6_final.odb: $(LCU_RESULTS)/5_4_repair_hold.odb flow/stages/final.tcl
+	$(call lcu_step,flow/stages/final.tcl,$<,$@,$(LCU_TREE))
+
+# GDS: the slices' own GDS in place of their abstracts; the staging macros have none in the kit
+$(LCU_RESULTS)/6_final.gds: $(LCU_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(LCU_RESULTS)/6_final.def \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(STAGE_MACRO_LEF) $(SLICE_VIEWS)/lcu_slice.lef,--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(SLICE_RESULTS)/6_final.gds,--gds $(gds)) \
+	  --top lcu --allow-empty 'fakeram.*' --out $@ 2>&1 | tee $(LCU_LOGS)/6_gds.log
 
 .PHONY: check-floorplan-top
 check-floorplan-top: $(LCU_RESULTS)/3_3_place.odb

@@ -2,9 +2,20 @@ set_thread_count $::env(NUM_CORES)
 set platform $::env(PLATFORM_DIR)
 
 # standard cells come first, so that their ps and fF set the units
+# one corner until the clock tree, then slow and fast for hold
 proc read_timing_libraries {} {
-  foreach file $::env(LIB_FILES) {
-    read_liberty $file
+  if {[info exists ::env(FAST_CORNER_LIBS)]} {
+    define_corners ss ff
+    foreach file $::env(LIB_FILES) {
+      read_liberty -corner ss $file
+    }
+    foreach file $::env(FAST_CORNER_LIBS) {
+      read_liberty -corner ff $file
+    }
+  } else {
+    foreach file $::env(LIB_FILES) {
+      read_liberty $file
+    }
   }
 }
 
@@ -59,6 +70,14 @@ proc report_stage {stage} {
 if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
   read_db $::env(IN_DB)
   read_timing_libraries
+
+  # behind a built tree the port delays count from the registers' mean clock arrival
+  if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC_FILE)
+  if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
+  }
   set_layer_values
 }

@@ -8,6 +8,9 @@ export STAGE_MACRO = fakeram7_64x256
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib
 export STAGE_MACRO_LEF = $(PLATFORM_DIR)/lef/$(STAGE_MACRO).lef
+# The output queue's read pointer takes oq_pop, whose budget leaves 208 ps in the slice, as its enable.
+# A clock gate would add its setup and its earlier clock to that path, so the pointer keeps its multiplexer.
+export UNGATED_REGISTERS = u_out_queue.read_slot*
 
 # floorplan
 export CORE_UTILIZATION = 47
@@ -25,7 +28,6 @@ export CONTROL_PIN_START = 2
 export TAP_DISTANCE = 25
 
 # placement
-export QUEUE_INSTANCES = u_out_queue.*
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
@@ -33,3 +35,21 @@ export PLACE_DENSITY = 0.62
 # scan
 export SCAN_CHAINS = 8
 export SCAN_EXCLUDE =
+
+# clock tree
+export MIN_CLOCK_LAYER = M4
+export CLOCK_WIRE_LAYER = M5
+export MACRO_CLOCK_MASTERS = $(BANK_MACRO)
+export MACRO_CLOCK_PIN = clk
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
+export MACRO_CLOCK_LEVELS = 2
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export HOLD_MARGIN = 5
+# routing and extraction cost the vector output paths about 15 ps after the tree
+export SETUP_MARGIN = 15
+
+# routing
+export ROUTING_ADJUSTMENT = 0.10
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 2

@@ -9,11 +9,14 @@ export LIB_FILES += $(ADDITIONAL_LIBS)
 
 CONSTRAINTS = $(wildcard flow/constraints/lcu_slice*.sdc)
 
-.PHONY: synth floorplan place timing
+.PHONY: synth floorplan place timing cts route final
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_6_scan_swap.odb
 place: $(RESULTS_DIR)/3_3_place.odb
 timing: $(REPORTS_DIR)/3_3_place_timing.txt
+cts: $(RESULTS_DIR)/4_1_cts.odb
+route: $(RESULTS_DIR)/5_4_repair_hold.odb
+final: $(RESULTS_DIR)/6_final.gds
 
 $(RESULTS_DIR)/1_synth.v: $(VERILOG_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT)
 	mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
@@ -37,7 +40,7 @@ $(RESULTS_DIR)/2_5_pdn.odb: $(RESULTS_DIR)/2_4_tapcell.odb flow/lcu_slice/pdn.tc
 $(RESULTS_DIR)/2_6_scan_swap.odb: $(RESULTS_DIR)/2_5_pdn.odb flow/scan/scan_swap.tcl
 	IN_DB=$< OUT_DB=$@ $(call layout,flow/scan/scan_swap.tcl,$(LOG_DIR)/2_6_scan_swap.log)
 
-$(RESULTS_DIR)/3_1_global_place.odb: $(RESULTS_DIR)/2_6_scan_swap.odb flow/lcu_slice/global_place.tcl flow/lcu_slice/checks.tcl
+$(RESULTS_DIR)/3_1_global_place.odb: $(RESULTS_DIR)/2_6_scan_swap.odb flow/lcu_slice/global_place.tcl flow/stages/checks.tcl
 	IN_DB=$< OUT_DB=$@ $(call layout,flow/lcu_slice/global_place.tcl,$(LOG_DIR)/3_1_global_place.log)
 
 $(RESULTS_DIR)/3_2_scan_stitch.odb: $(RESULTS_DIR)/3_1_global_place.odb flow/scan/scan_stitch.tcl
@@ -45,6 +48,28 @@ $(RESULTS_DIR)/3_2_scan_stitch.odb: $(RESULTS_DIR)/3_1_global_place.odb flow/sca
 
 $(RESULTS_DIR)/3_3_place.odb: $(RESULTS_DIR)/3_2_scan_stitch.odb flow/lcu_slice/place.tcl
 	IN_DB=$< OUT_DB=$@ $(call layout,flow/lcu_slice/place.tcl,$(LOG_DIR)/3_3_place.log)
+
+# from the clock tree on, hold is repaired at the fast corner as well
+TREE_ENV = FAST_CORNER_LIBS="$(FAST_LIB_FILES) $(ADDITIONAL_LIBS)" CLOCK_TREE_BUILT=1
+
+$(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_3_place.odb flow/stages/cts.tcl
+	FAST_CORNER_LIBS="$(FAST_LIB_FILES) $(ADDITIONAL_LIBS)" IN_DB=$< OUT_DB=$@ \
+	  $(call layout,flow/stages/cts.tcl,$(LOG_DIR)/4_1_cts.log)
+
+$(RESULTS_DIR)/5_1_global_route.odb: $(RESULTS_DIR)/4_1_cts.odb flow/stages/global_route.tcl
+	$(TREE_ENV) IN_DB=$< OUT_DB=$@ $(call layout,flow/stages/global_route.tcl,$(LOG_DIR)/5_1_global_route.log)
+
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_global_route.odb flow/stages/detail_route.tcl
+	$(TREE_ENV) IN_DB=$< OUT_DB=$@ $(call layout,flow/stages/detail_route.tcl,$(LOG_DIR)/5_2_route.log)
+
+$(RESULTS_DIR)/5_3_repair_setup.odb: $(RESULTS_DIR)/5_2_route.odb flow/stages/repair.tcl
+	CLOCK_TREE_BUILT=1 REPAIR=setup IN_DB=$< OUT_DB=$@ $(call layout,flow/stages/repair.tcl,$(LOG_DIR)/5_3_repair_setup.log)
+
+$(RESULTS_DIR)/5_4_repair_hold.odb: $(RESULTS_DIR)/5_3_repair_setup.odb flow/stages/repair.tcl
+	$(TREE_ENV) REPAIR=hold IN_DB=$< OUT_DB=$@ $(call layout,flow/stages/repair.tcl,$(LOG_DIR)/5_4_repair_hold.log)
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_4_repair_hold.odb flow/stages/final.tcl
+	$(TREE_ENV) IN_DB=$< OUT_DB=$@ $(call layout,flow/stages/final.tcl,$(LOG_DIR)/6_final.log)
 
 $(REPORTS_DIR)/3_3_place_timing.txt: $(RESULTS_DIR)/3_3_place.odb flow/lcu_slice/timing.tcl
 	IN_DB=$< $(call layout,flow/lcu_slice/timing.tcl,$(LOG_DIR)/3_3_place_timing.log)
@@ -65,3 +90,9 @@ check-constraints-bad: $(RESULTS_DIR)/3_3_place.odb
 	mkdir -p $(BUILD)/lcu_slice/unmatched
 	if SDC_FILE=$(BUILD)/lcu_slice/unmatched.sdc REPORTS_DIR=$(BUILD)/lcu_slice/unmatched IN_DB=$< $(call layout,flow/lcu_slice/timing.tcl,$(LOG_DIR)/unmatched.log); then \
 	  echo "the unmatched constraint was not caught"; exit 1; fi
+
+# GDS: the routed DEF with the cells' layouts; the bank macros have none in the kit
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(RESULTS_DIR)/6_final.def \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  --top $(DESIGN_NAME) --allow-empty 'fakeram.*' --out $@ 2>&1 | tee $(LOG_DIR)/6_gds.log

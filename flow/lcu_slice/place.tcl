@@ -1,5 +1,5 @@
 source $::env(LOAD_TCL)
-source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] .. stages checks.tcl]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement

@@ -1,0 +1,151 @@
+source $::env(LOAD_TCL)
+source [file join [file dirname [info script]] checks.tcl]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+# the platform's clock wire values are far above those of the layer that clock nets take
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+# The tree builder puts the SRAM macros on a branch of their own that arrives 150 ps before the
+# registers, so their clock pins are taken off the clock and hung on the register tree afterwards.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(MACRO_CLOCK_MASTERS) [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm $::env(MACRO_CLOCK_PIN)]
+    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -balance_levels {*}$::env(CTS_TOOL_ARGS)
+
+# ungated leaf nets of the tree: driven by a tree buffer, traced back to a clock port through buffers alone
+proc clock_root {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [$net getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]]} continue
+  set driver {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+    set root [clock_root $net]
+    if {$root ne ""} {
+      lappend leaves [list $net [$driver getLocation] $root]
+    }
+  }
+}
+puts "[llength $leaves] ungated leaf nets"
+
+# Each macro gets a leaf buffer of its own beside its clock pin, fed from the tree a set number of
+# levels above the nearest ungated leaf. Two levels clock it about 50 ps ahead of the registers
+# around it, which covers most of the 55 ps of hold that its inputs need and costs its write
+# inputs that much setup.
+set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set index 0
+foreach macro_clock $macro_clocks {
+  lassign $macro_clock iterm clock
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  set best_distance {}
+  foreach leaf $leaves {
+    lassign $leaf net location root
+    if {$root ne $clock} continue
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set parent $best
+  for {set level 0} {$level < $::env(MACRO_CLOCK_LEVELS) && [llength [$parent getBTerms]] == 0} {incr level} {
+    foreach driver [$parent getITerms] {
+      if {[$driver isOutputSignal]} {
+        set above [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set parent $above
+  }
+  set buffer [odb::dbInst_create $block $master macro_clkbuf_$index]
+  set net [odb::dbNet_create $block macro_clknet_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set outline [[$iterm getInst] getBBox]
+  if {$x < ([$outline xMin] + [$outline xMax]) / 2} {
+    set x [expr {[$outline xMin] - 3 * [$master getWidth]}]
+  } else {
+    set x [expr {[$outline xMax] + 2 * [$master getWidth]}]
+  }
+  $buffer setLocation $x [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on %s from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$parent getName]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# The port delays of the SDC now count from the tree's mean arrival. The SDC picks its reference
+# register from the wires that the timer has when it is read, so it is read again after them.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup at the slow corner, hold at both
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+check_constraints
+global_connect
+
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/4_1_cts_clock.txt
+report_clock_skew -digits 1 > $report
+report_clock_latency -corner ss -digits 1 >> $report
+report_clock_latency -corner ff -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_checks -path_delay max -digits 1 >> $report
+report_checks -path_delay min -digits 1 >> $report
+report_cell_usage -verbose > $::env(REPORTS_DIR)/4_1_cts_cells.txt
+
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def

@@ -1,0 +1,33 @@
+source $::env(LOAD_TCL)
+source [file join [file dirname [info script]] checks.tcl]
+
+# timing on the extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname $::env(OUT_DB)]_before.spef
+write_spef $spef
+read_spef $spef
+read_sdc $::env(SDC_FILE)
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair, then route what changed
+remove_fillers
+global_route -start_incremental
+# Setup is repaired in a session of the slow corner alone and hold in one of both corners, because
+# the SDC's reference register for the port delays is the one nearest the mean at every corner loaded,
+# and sign-off picks it one corner at a time.
+if {$::env(REPAIR) eq "setup"} {
+  repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
+} else {
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+}
+detailed_placement
+global_route -end_incremental
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUT_DB)]]_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+write_db $::env(OUT_DB)
