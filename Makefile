@@ -92,3 +92,18 @@ ci-slice:
 ci-top:
 	$(MAKE) abstract-slice synth-top SLICE_DB=$(BUILD)/lcu_slice/results/3_3_place.odb
 	signoff run signoff/lcu.toml --early $(BUILD)/lcu/results/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_early_lcu
+
+# the whole sign-off: every level rebuilt to GDS, the command on the slice and then the top, then the
+# project's own checks; every part runs, and the goal fails if any of them fails
+OWN_CHECKS = scan-shift-slice scan-shift-slice-bad scan-shift-top scan-shift-top-bad xcheck xcheck-bad \
+  xcheck-netlist xcheck-netlist-bad
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) final-slice final-top
+	status=0; \
+	signoff run signoff/lcu_slice.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/lcu.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)

@@ -8,5 +8,4 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk axi_clk}]
 
 source [file join [file dirname [info script]] lcu_common.sdc]
 
-# scan_en is left free so that the scan paths are timed, and as it holds one value in every mode no path starts at it
-set_false_path -from [get_ports scan_en]
+# scan_en is left free, so that the scan paths are timed and its buffer tree is built to its 400 ps budget

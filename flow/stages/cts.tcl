@@ -24,7 +24,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 
 # ungated leaf nets of the tree: driven by a tree buffer, traced back to a clock port through buffers alone
 proc clock_root {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
       return [$net getName]
     }
@@ -67,9 +67,9 @@ foreach net [$block getNets] {
 puts "[llength $leaves] ungated leaf nets"
 
 # Each macro gets a leaf buffer of its own beside its clock pin, fed from the tree a set number of
-# levels above the nearest ungated leaf. Two levels clock it about 50 ps ahead of the registers
-# around it, which covers most of the 55 ps of hold that its inputs need and costs its write
-# inputs that much setup.
+# levels above the nearest ungated leaf. One level puts it as deep as the registers around it, and
+# each level more clocks it about 30 ps earlier, which saves hold buffers on its inputs and costs
+# its write inputs that much setup.
 set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set index 0
 foreach macro_clock $macro_clocks {
