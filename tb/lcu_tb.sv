@@ -414,8 +414,9 @@ module lcu_tb;
   longint desc_first_in [MAX_DESCRIPTORS];
   longint desc_last_in [MAX_DESCRIPTORS];
 
+  // scan_mode bypasses the reset synchronizers, so the logic is live from the release
   function automatic bit core_live();
-    return core_rst_n === 1'b1 && core_release_edges >= 2;
+    return core_rst_n === 1'b1 && (core_release_edges >= 2 || scan_mode === 1'b1);
   endfunction
 
   task automatic accept_input(input in_beat_t beat);
@@ -636,7 +637,7 @@ module lcu_tb;
   always @(posedge axi_clk) begin
     bit live;
     bit first_reset_edge;
-    live = axi_rst_n === 1'b1 && axi_release_edges >= 2;
+    live = axi_rst_n === 1'b1 && (axi_release_edges >= 2 || scan_mode === 1'b1);
     first_reset_edge = axi_rst_n === 1'b0 && axi_reset_edges == 0;
     if (!live && !first_reset_edge) begin
       if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0) begin
@@ -751,6 +752,122 @@ module lcu_tb;
     end
     data = axil_rdata;
     response = axil_rresp;
+    axi_drive_point();
+    axil_rready = 1'b0;
+  endtask
+
+  // a write with its address and data apart, and its response held off
+  // A positive lag sends the address that many AXI cycles ahead of the data, a
+  // negative one the data ahead of the address.
+  task automatic axil_write_apart(input logic [7:0] address, input logic [31:0] data, input int lag,
+                                  input int hold, output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    int edges;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    edges = 0;
+    response = 2'bxx;
+    axi_drive_point();
+    axil_awaddr = address;
+    axil_wdata = data;
+    axil_wstrb = 4'hF;
+    axil_awvalid = lag >= 0;
+    axil_wvalid = lag <= 0;
+    axil_bready = 1'b0;
+    while (!(address_done && data_done) && edges < 200) begin
+      @(posedge axi_clk);
+      if (axil_awvalid && axil_awready === 1'b1) begin
+        address_done = 1'b1;
+      end
+      if (axil_wvalid && axil_wready === 1'b1) begin
+        data_done = 1'b1;
+      end
+      if (axil_bvalid !== 1'b0) begin
+        fail($sformatf("write to %02h answered before its address and data were both taken", address));
+      end
+      edges++;
+      axi_drive_point();
+      if (address_done) begin
+        axil_awvalid = 1'b0;
+      end
+      if (data_done) begin
+        axil_wvalid = 1'b0;
+      end
+      if (edges == lag) begin
+        axil_wvalid = 1'b1;
+      end
+      if (edges == -lag) begin
+        axil_awvalid = 1'b1;
+      end
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    if (!(address_done && data_done)) begin
+      fail($sformatf("write to %02h with lag %0d not accepted", address, lag));
+      return;
+    end
+
+    edges = 0;
+    do begin
+      @(posedge axi_clk);
+      edges++;
+    end while (axil_bvalid !== 1'b1 && edges < 200);
+    if (axil_bvalid !== 1'b1) begin
+      fail($sformatf("write to %02h with lag %0d got no response", address, lag));
+      return;
+    end
+    response = axil_bresp;
+    repeat (hold) begin
+      @(posedge axi_clk);
+      if (axil_bvalid !== 1'b1 || axil_bresp !== response) begin
+        fail($sformatf("write response to %02h dropped or changed with BREADY at 0", address));
+      end
+    end
+    axi_drive_point();
+    axil_bready = 1'b1;
+    @(posedge axi_clk);
+    axi_drive_point();
+    axil_bready = 1'b0;
+  endtask
+
+  // a read whose data is held off for hold AXI cycles
+  task automatic axil_read_held(input logic [7:0] address, input int hold, output logic [31:0] data);
+    int edges;
+    data = 'x;
+    edges = 0;
+    axi_drive_point();
+    axil_araddr = address;
+    axil_arvalid = 1'b1;
+    axil_rready = 1'b0;
+    do begin
+      @(posedge axi_clk);
+      edges++;
+    end while (axil_arready !== 1'b1 && edges < 200);
+    axi_drive_point();
+    axil_arvalid = 1'b0;
+    edges = 0;
+    do begin
+      @(posedge axi_clk);
+      edges++;
+    end while (axil_rvalid !== 1'b1 && edges < 200);
+    if (axil_rvalid !== 1'b1) begin
+      fail($sformatf("held read of %02h got no data", address));
+      return;
+    end
+    data = axil_rdata;
+    if (axil_rresp !== RESP_OKAY) begin
+      fail($sformatf("held read of %02h: response %b, expected OKAY", address, axil_rresp));
+    end
+    repeat (hold) begin
+      @(posedge axi_clk);
+      if (axil_rvalid !== 1'b1 || axil_rdata !== data) begin
+        fail($sformatf("read data of %02h dropped or changed with RREADY at 0", address));
+      end
+    end
+    axi_drive_point();
+    axil_rready = 1'b1;
+    @(posedge axi_clk);
     axi_drive_point();
     axil_rready = 1'b0;
   endtask
@@ -1719,6 +1836,52 @@ module lcu_tb;
     issue(block_columns(1'b0, 64), 1'b1, 1'b1);
     issue(block_columns(1'b1, 64));
     wait_idle();
+
+    // scan mode, AXI reset: the slave offers the write channel at the first edge after the release
+    scan_mode = 1'b1;
+    axi_reset_begin();
+    repeat (3) @(posedge axi_clk);
+    axi_drive_point();
+    axi_rst_n = 1'b1;
+    @(posedge axi_clk);
+    if (axil_awready !== 1'b1 || axil_wready !== 1'b1) begin
+      fail($sformatf("with scan_mode at 1, AXI ready (aw %b, w %b) at the first edge after the AXI reset",
+                     axil_awready, axil_wready));
+    end
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after an AXI reset in scan mode");
+    expect_register(REG_CTRL, 32'h7, 32'h0, "CTRL after an AXI reset in scan mode");
+    write_register(REG_CTRL, 32'h1);
+
+    // scan mode, core reset: a feed credit at the first core edge after the release counts
+    d = make_descriptor(1'b0, contiguous(64, 2), contiguous(64, 2));
+    credit_rate = 0;
+    core_reset_begin(1'b0, 0);
+    wait_cycles(6);
+    fill_inputs(d, 1'b1, 1'b0);
+    write_staging(d);
+    prepare(d, id);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    credit_script = 1'b1;
+    arr_feed_credit = 1'b1;
+    @(negedge core_clk);
+    arr_feed_credit = 1'b0;
+    credit_script = 1'b0;
+    wait_core_out_of_reset_status();
+    push_descriptor(1'b0);
+    waited = 0;
+    while (desc_out_left[id] == 2 && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    wait_cycles(60);
+    if (desc_out_left[id] != 1) begin
+      fail($sformatf("with scan_mode at 1, %0d feed beats sent against the credit at the first edge after the core reset",
+                     2 - desc_out_left[id]));
+    end
+    credit_rate = 700;
+    wait_idle();
+    scan_mode = 1'b0;
   endtask
 
   task automatic run_transpose();
@@ -1879,6 +2042,8 @@ module lcu_tb;
     logic [1:0] response;
     logic [7:0] address;
     logic [31:0] masks [19];
+    logic [31:0] data;
+    int lag;
     int first;
     int queued;
     descriptor_t d;
@@ -2017,6 +2182,35 @@ module lcu_tb;
       fail("a queued descriptor started with ENABLE at 0");
     end
     write_register(REG_CTRL, 32'h1);
+    wait_idle();
+    check_done_count();
+
+    // address and data apart, responses held off
+    for (int i = 0; i < 19; i++) begin
+      lag = i % 7 - 3;
+      value = rand32();
+      axil_write_apart(staging_offset(i), value, lag, i % 5, response);
+      if (response !== RESP_OKAY) begin
+        fail($sformatf("write to %02h with lag %0d: response %b, expected OKAY", staging_offset(i), lag, response));
+      end
+      axil_read_held(staging_offset(i), (i + 2) % 6, data);
+      if ((data & masks[i]) !== (value & masks[i])) begin
+        fail($sformatf("write to %02h with lag %0d: reads %08h, expected %08h under mask %08h",
+                       staging_offset(i), lag, data, value, masks[i]));
+      end
+    end
+    shadow_valid = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      d = make_descriptor(i[0], contiguous(256 * i, 6 + i), contiguous(256 * i, 6 + i));
+      d.last_bytes = 7'(40 * i + 3);
+      fill_inputs(d, 1'b1, 1'b1);
+      write_staging(d);
+      prepare(d, queued);
+      axil_write_apart(REG_PUSH, 32'd1, 2 * i - 2, 3, response);
+      if (response !== RESP_OKAY) begin
+        fail($sformatf("push with lag %0d answered %b, expected OKAY", 2 * i - 2, response));
+      end
+    end
     wait_idle();
     check_done_count();
 
