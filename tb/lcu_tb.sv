@@ -1546,6 +1546,7 @@ module lcu_tb;
   endfunction
 
   task automatic run_stalls();
+    descriptor_t d;
     int first;
     set_rates(700, 600, 500, 500);
 
@@ -1594,6 +1595,16 @@ module lcu_tb;
       ready_rate = chance(100) ? 900 : 0;
     end
     ready_rate = 400;
+    wait_idle();
+
+    // one-beat drain tiles with distinct LAST_BYTES and vec_out mostly held off,
+    // so that every output queue entry in turn holds a last beat at the head
+    set_rates(800, 800, 500, 150);
+    for (int i = 0; i < 24; i++) begin
+      d = make_descriptor(1'b1, contiguous(128 * i, 1), contiguous(128 * i, 1));
+      d.last_bytes = 7'(5 * i + 3);
+      issue(d, 1'b1);
+    end
     wait_idle();
   endtask
 
