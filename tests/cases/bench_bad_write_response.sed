@@ -1,0 +1,1 @@
+s/if (write_done) begin/if (1'b1) begin/

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Runs bench cases on copies of the RTL with one fault each; a case passes only if its run fails.
+# usage: tests/run_bench_bad.sh [build folder, default build/bench_bad]
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=${1:-build/bench_bad}
+mkdir -p "$build"
+
+# sed script in tests/cases, the file it changes, and the run that must catch it
+cases=(
+  "bench_bad_reset_bypass.sed  rtl/lcu_reset_sync.sv  +test=resets"
+  "bench_bad_queue_bytes.sed   rtl/lcu_read_issue.sv  +test=stalls +seed=1"
+  "bench_bad_write_response.sed rtl/lcu_axil_regs.sv  +test=axil"
+)
+
+passed=0
+failed=0
+for entry in "${cases[@]}"; do
+  read -r script file run <<< "$entry"
+  name=${script%.sed}
+  work="$build/$name"
+  rm -rf "$work"
+  mkdir -p "$work"
+  cp -r rtl "$work/rtl"
+  ln -s "$root/tb" "$work/tb"
+  ln -s "$root/tests" "$work/tests"
+
+  # a script that no longer matches its file would leave the RTL as it is
+  sed -f "tests/cases/$script" "$file" > "$work/$file"
+  if cmp -s "$file" "$work/$file"; then
+    failed=$((failed + 1))
+    echo "FAIL $name: tests/cases/$script changes nothing in $file"
+    continue
+  fi
+
+  if ! (cd "$work" && verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
+      --top-module lcu_tb -Mdir obj -f tb/bench.f > build.log 2>&1); then
+    failed=$((failed + 1))
+    echo "FAIL $name: build failed, see $work/build.log"
+    continue
+  fi
+
+  log="$work/run.log"
+  (cd "$work" && obj/Vlcu_tb $run +period_ns=0.833 > run.log 2>&1)
+  if grep -q 'BENCH FAIL' "$log"; then
+    passed=$((passed + 1))
+    printf 'PASS %-28s caught by %s\n' "$name" "$run"
+    grep -m 1 -B 1 'BENCH FAIL' "$log" | grep -v 'BENCH FAIL' | sed 's/^/     /'
+  else
+    failed=$((failed + 1))
+    printf 'FAIL %-28s not caught by %s, see %s\n' "$name" "$run" "$log"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
