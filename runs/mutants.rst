@@ -30,6 +30,8 @@ lost reset of ``merge_a_whole``          not observable: cleared on the first
                                          of the two reset edges
 ``rmw_entry`` loaded every cycle         not observable: the chosen entry
                                          cannot change during a flush
+output queue ``queue_bytes`` (head byte  caught: ``stalls``, a last beat held
+count of entry 9 read from entry 1)      at the head of every entry
 ``queue_all_port`` inverted              changes only the cycle of a drain
                                          grant, which the interface leaves
                                          free
@@ -39,9 +41,34 @@ read planner ``aligned`` term            unreachable: a misaligned lane
                                          always comes with eight others
 ======================================== ====================================
 
-The last checks with the stronger bench on commit ``5bf2de6``'s RTL passed
-at both levels. The slice left five survivors, all in the not-observable rows
-above. The top left four: the last three rows above and a new one,
-``lcu_read_issue.sv`` ``queue_bytes`` (bit 3 of a constant), which still
-needs a test. Head-route mutants on misaligned writes only slow such beats,
-and the interface gives no rate for them, so no test catches them.
+The checks were run again on commit ``2700dda``'s RTL. With the bench of that
+commit the top caught 30 of 30 mutants of the whole draw (one more proved
+equivalent) and 17 of 20 in control logic. The ``queue_bytes`` mutant was
+already caught there, but only by the ``vectors`` run, whose traffic happened
+to hold a last beat in entry 9 while ``vec_out_tready`` was 0. On commit
+``5bf2de6``'s RTL it had survived the same bench. The ``stalls`` run now
+sends one-beat drain tiles with distinct LAST_BYTES under a slow
+``vec_out_tready``, so that every entry in turn holds a last beat at the head,
+and catches it on purpose. The mutant check still names ``vectors`` for it,
+the first run to fail; its own command with ``+signoff_mutant=2`` shows
+``stalls`` failing as well.
+
+===== ============= =========== ======== =========
+level bench         whole draw  control  survivors
+===== ============= =========== ======== =========
+top   ``2700dda``   30 of 30    17 of 20 3
+top   ``76f780b``   30 of 30    17 of 20 3
+slice ``2700dda``   28 of 30    16 of 20 6
+slice ``76f780b``   28 of 30    16 of 20 6
+===== ============= =========== ======== =========
+
+The top's survivors are the last three rows of the table above. Five of the
+slice's are in its not-observable rows (head-present stuck at 1, the
+``bank_ce`` and ``g_bank[7]`` enables, the lost reset of ``merge_a_whole`` and
+``rmw_entry`` loaded every cycle). The sixth is a ``last_b_alloc`` fault like
+the first row's, drawn now at bit 2 of the four-entry table of bank lane 1.
+By the RTL path it shows only when a head piece opens entry 2 and the next
+pass merges into that entry at once. The ``merge_full`` cases aim at the last
+entry, and no run catches the fault at entry 2, so it still needs a test.
+Head-route mutants on misaligned writes only slow such beats, and the
+interface gives no rate for them, so no test catches them.
