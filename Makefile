@@ -80,8 +80,8 @@ ci: ci-function ci-slice ci-top
 
 ci-function:
 	python3 -m pytest -q model
-	signoff run signoff/lcu.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lcu
-	signoff run signoff/lcu_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lcu_slice
+	signoff run signoff/lcu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lcu
+	signoff run signoff/lcu_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lcu_slice
 
 ci-slice:
 	$(MAKE) place-slice
@@ -107,3 +107,8 @@ signoff:
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# bench runs that must fail on faulty copies of the RTL
+.PHONY: bench-bad
+bench-bad:
+	tests/run_bench_bad.sh
