@@ -86,3 +86,6 @@ ci-slice:
 ci-top:
 	$(MAKE) abstract-slice synth-top
 	signoff run signoff/lcu.toml --early $(BUILD)/lcu/results/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_early_lcu
+
+# flat timing across the levels and the plan's targets that sign-off does not measure
+include flow/checks.mk

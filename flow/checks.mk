@@ -1,0 +1,97 @@
+TIMER ?= sta
+ESTIMATOR ?= openroad
+FLAT_THREADS ?= 4
+
+# inputs
+FLAT_STAGE ?= 6_final
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_TOP_DEF ?= $(LCU_RESULTS)/$(FLAT_STAGE).def
+FLAT_SLICE_DEF ?= $(SLICE_RESULTS)/$(FLAT_STAGE).def
+FLAT_SLICE_FLOORPLAN ?= $(SLICE_RESULTS)/2_1_floorplan.def
+FLAT_SDC_DIR ?= flow/constraints
+FLAT_SLICE_INSTANCES = u_slice_0 u_slice_1 u_slice_2 u_slice_3
+
+# FLAT_PARASITICS = estimated times a placed layout from its own DEFs, with placement parasitics
+FLAT_PARASITICS ?= extracted
+ifeq ($(FLAT_PARASITICS),estimated)
+FLAT_TOP_NETLIST ?= $(FLAT_DIR)/estimate/lcu.v
+FLAT_SLICE_NETLIST ?= $(FLAT_DIR)/estimate/lcu_slice.v
+FLAT_TOP_SPEF_SS ?= $(FLAT_DIR)/estimate/lcu.spef
+FLAT_TOP_SPEF_FF ?= $(FLAT_DIR)/estimate/lcu.spef
+FLAT_SLICE_SPEF_SS ?= $(FLAT_DIR)/estimate/lcu_slice.spef
+FLAT_SLICE_SPEF_FF ?= $(FLAT_DIR)/estimate/lcu_slice.spef
+else
+FLAT_TOP_NETLIST ?= $(LCU_RESULTS)/$(FLAT_STAGE).v
+FLAT_SLICE_NETLIST ?= $(SLICE_RESULTS)/$(FLAT_STAGE).v
+FLAT_TOP_SPEF_SS ?= $(LCU_RESULTS)/$(FLAT_STAGE)_ss.spef
+FLAT_TOP_SPEF_FF ?= $(LCU_RESULTS)/$(FLAT_STAGE)_ff.spef
+FLAT_SLICE_SPEF_SS ?= $(SLICE_RESULTS)/$(FLAT_STAGE)_ss.spef
+FLAT_SLICE_SPEF_FF ?= $(SLICE_RESULTS)/$(FLAT_STAGE)_ff.spef
+endif
+
+# A placed layout has no clock tree. FLAT_CLOCKS = ideal times it with ideal clocks, and the clock targets stay
+# unmeasured.
+FLAT_CLOCKS ?= propagated
+
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib
+FLAT_LIBS_SS = $(LIB_FILES) $(MACRO_LIBS)
+FLAT_LIBS_FF = $(FAST_LIB_FILES) $(MACRO_LIBS)
+FLAT_SESSIONS = func_ss func_ff shift_ss shift_ff
+
+.PHONY: flat-timing flat-timing-bad
+
+# placement parasitics
+$(FLAT_DIR)/estimate/lcu_slice.spef: $(FLAT_SLICE_DEF) scripts/estimate_parasitics.tcl
+	mkdir -p $(@D)
+	THREADS=$(FLAT_THREADS) DEF_FILE=$< NETLIST_FILE=$(@D)/lcu_slice.v SPEF_FILE=$@ \
+	  LEF_FILES="$(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef" LIB_FILES="$(FLAT_LIBS_SS)" \
+	  $(ESTIMATOR) -no_init -exit scripts/estimate_parasitics.tcl > $(@D)/lcu_slice.log 2>&1
+
+$(FLAT_DIR)/estimate/lcu.spef: $(FLAT_TOP_DEF) scripts/estimate_parasitics.tcl
+	mkdir -p $(@D)
+	THREADS=$(FLAT_THREADS) DEF_FILE=$< NETLIST_FILE=$(@D)/lcu.v SPEF_FILE=$@ \
+	  LEF_FILES="$(TECH_LEF) $(SC_LEF) $(STAGE_MACRO_LEF) $(SLICE_VIEWS)/lcu_slice.lef" \
+	  LIB_FILES="$(FLAT_LIBS_SS) $(SLICE_VIEWS)/lcu_slice_ss.lib" \
+	  $(ESTIMATOR) -no_init -exit scripts/estimate_parasitics.tcl > $(@D)/lcu.log 2>&1
+
+$(FLAT_DIR)/estimate/lcu.v: $(FLAT_DIR)/estimate/lcu.spef ;
+$(FLAT_DIR)/estimate/lcu_slice.v: $(FLAT_DIR)/estimate/lcu_slice.spef ;
+
+# flat timing, a session for each mode and corner: setup at SS, hold at FF
+# A session that stops or misses leaves no 'result: pass' in its summary, which flat-timing then reports.
+# $(call flat_session,mode,corner,check,report folder,sdc folder[,slice spef])
+flat_session = mkdir -p $(4) && \
+  THREADS=$(FLAT_THREADS) MODE=$(1) CORNER=$(2) CHECK=$(3) REPORT_DIR=$(4) SDC_FILE=$(5)/lcu_$(1).sdc \
+  CLOCKS=$(FLAT_CLOCKS) PARASITICS=$(FLAT_PARASITICS) TOP_DESIGN=lcu SLICE_INSTANCES="$(FLAT_SLICE_INSTANCES)" \
+  SLICE_CLOCK_PINS=core_clk TYPICAL_MACROS=$(BANK_MACRO) \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) SLICE_SPEF=$(or $(6),$(FLAT_SLICE_SPEF_$(2))) LIB_FILES="$(FLAT_LIBS_$(2))" \
+  $(TIMER) -no_init -exit scripts/flat_timing.tcl > $(4)/session.log 2>&1
+
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) scripts/flat_timing.tcl $(wildcard $(FLAT_SDC_DIR)/lcu*.sdc)
+
+$(FLAT_DIR)/func_ss/summary.txt $(FLAT_DIR)/shift_ss/summary.txt: $(FLAT_DIR)/%_ss/summary.txt: $(FLAT_INPUTS)
+	$(call flat_session,$*,SS,setup,$(@D),$(FLAT_SDC_DIR)) || true
+
+$(FLAT_DIR)/func_ff/summary.txt $(FLAT_DIR)/shift_ff/summary.txt: $(FLAT_DIR)/%_ff/summary.txt: $(FLAT_INPUTS)
+	$(call flat_session,$*,FF,hold,$(@D),$(FLAT_SDC_DIR)) || true
+
+flat_summaries = $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
+flat-timing: $(flat_summaries)
+	python3 scripts/flat_summary.py $(flat_summaries) | tee $(FLAT_DIR)/flat_timing.txt
+
+# the session must stop on a missing slice SPEF, and miss on a clock of 500 ps and a constraint that names nothing
+flat-timing-bad: $(FLAT_INPUTS)
+	rm -rf $(FLAT_DIR)/bad && mkdir -p $(FLAT_DIR)/bad/sdc
+	$(call flat_session,func,SS,setup,$(FLAT_DIR)/bad/no_spef,$(FLAT_SDC_DIR),$(FLAT_DIR)/bad/none.spef) || true
+	cp $(FLAT_SDC_DIR)/lcu*.sdc $(FLAT_DIR)/bad/sdc/
+	sed -i -e '/create_clock -name core_clk/ s/-period 833 -waveform {0 416.5}/-period 500 -waveform {0 250}/' \
+	  $(FLAT_DIR)/bad/sdc/lcu_func.sdc
+	cat tests/cases/unmatched_constraint.sdc >> $(FLAT_DIR)/bad/sdc/lcu_func.sdc
+	$(call flat_session,func,SS,setup,$(FLAT_DIR)/bad/period,$(FLAT_DIR)/bad/sdc) || true
+	grep -q "SLICE_SPEF .* cannot be read" $(FLAT_DIR)/bad/no_spef/summary.txt
+	grep -q "constraint names nothing" $(FLAT_DIR)/bad/period/summary.txt
+	grep -q "miss: setup WNS -" $(FLAT_DIR)/bad/period/summary.txt
+	! python3 scripts/flat_summary.py $(FLAT_DIR)/bad/no_spef/summary.txt
+	! python3 scripts/flat_summary.py $(FLAT_DIR)/bad/period/summary.txt
+	@echo "flat timing failed on each bad input, as it must"
