@@ -38,7 +38,7 @@ FLAT_LIBS_SS = $(LIB_FILES) $(MACRO_LIBS)
 FLAT_LIBS_FF = $(FAST_LIB_FILES) $(MACRO_LIBS)
 FLAT_SESSIONS = func_ss func_ff shift_ss shift_ff
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad check-clocks check-clocks-bad
 
 # placement parasitics
 $(FLAT_DIR)/estimate/lcu_slice.spef: $(FLAT_SLICE_DEF) scripts/estimate_parasitics.tcl
@@ -95,3 +95,19 @@ flat-timing-bad: $(FLAT_INPUTS)
 	! python3 scripts/flat_summary.py $(FLAT_DIR)/bad/no_spef/summary.txt
 	! python3 scripts/flat_summary.py $(FLAT_DIR)/bad/period/summary.txt
 	@echo "flat timing failed on each bad input, as it must"
+
+# target checks
+# The clock targets come from the functional sessions, at SS and FF.
+check-clocks: $(FLAT_DIR)/func_ss/summary.txt $(FLAT_DIR)/func_ff/summary.txt
+	python3 scripts/check_clocks.py $(FLAT_DIR)/func_ss $(FLAT_DIR)/func_ff
+
+# the arrivals of a small tree that meets the budget, then the same with a late slice register and a late slice pin
+check-clocks-bad:
+	rm -rf $(FLAT_DIR)/clocks_good $(FLAT_DIR)/clocks_bad
+	python3 tests/cases/clock_arrivals.py $(FLAT_DIR)/clocks_good
+	python3 scripts/check_clocks.py $(FLAT_DIR)/clocks_good/ss $(FLAT_DIR)/clocks_good/ff
+	cp -r $(FLAT_DIR)/clocks_good $(FLAT_DIR)/clocks_bad
+	sed -i -f tests/cases/clock_arrivals_bad.sed $(FLAT_DIR)/clocks_bad/ss/*.tsv
+	! python3 scripts/check_clocks.py $(FLAT_DIR)/clocks_bad/ss $(FLAT_DIR)/clocks_bad/ff | tee $(FLAT_DIR)/clocks_bad/report.txt
+	grep -q "^MISS  ss: core_clk insertion 640.0" $(FLAT_DIR)/clocks_bad/report.txt
+	grep -q "^MISS  ss: slice clock pins within 49.0" $(FLAT_DIR)/clocks_bad/report.txt
