@@ -38,7 +38,7 @@ FLAT_LIBS_SS = $(LIB_FILES) $(MACRO_LIBS)
 FLAT_LIBS_FF = $(FAST_LIB_FILES) $(MACRO_LIBS)
 FLAT_SESSIONS = func_ss func_ff shift_ss shift_ff
 
-.PHONY: flat-timing flat-timing-bad check-clocks check-clocks-bad
+.PHONY: flat-timing flat-timing-bad check-targets check-targets-bad check-clocks check-clocks-bad check-layout-targets
 
 # placement parasitics
 $(FLAT_DIR)/estimate/lcu_slice.spef: $(FLAT_SLICE_DEF) scripts/estimate_parasitics.tcl
@@ -111,3 +111,32 @@ check-clocks-bad:
 	! python3 scripts/check_clocks.py $(FLAT_DIR)/clocks_bad/ss $(FLAT_DIR)/clocks_bad/ff | tee $(FLAT_DIR)/clocks_bad/report.txt
 	grep -q "^MISS  ss: core_clk insertion 640.0" $(FLAT_DIR)/clocks_bad/report.txt
 	grep -q "^MISS  ss: slice clock pins within 49.0" $(FLAT_DIR)/clocks_bad/report.txt
+
+check-layout-targets: $(FLAT_TOP_DEF) $(FLAT_SLICE_DEF) $(FLAT_SLICE_FLOORPLAN)
+	status=0; \
+	python3 scripts/check_floorplan.py --level slice --config flow/lcu_slice/config.mk \
+	  --floorplan $(FLAT_SLICE_FLOORPLAN) $(FLAT_SLICE_DEF) || status=1; \
+	python3 scripts/check_floorplan.py --level top --config flow/lcu/config.mk --lef $(SLICE_VIEWS)/lcu_slice.lef \
+	  $(FLAT_TOP_DEF) || status=1; \
+	python3 scripts/check_targets.py --slice $(FLAT_SLICE_DEF) --top $(FLAT_TOP_DEF) \
+	  --lef $(SLICE_VIEWS)/lcu_slice.lef --feed-pins '$(FEED_PINS)' || status=1; \
+	exit $$status
+
+check-targets:
+	status=0; \
+	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-layout-targets || status=1; \
+	exit $$status
+
+# the check must miss on an SLVT slice, a slice moved south, an array drain pin and a blockage in the feed reserve
+check-targets-bad: $(FLAT_TOP_DEF) $(FLAT_SLICE_DEF)
+	rm -rf $(FLAT_DIR)/targets_bad && mkdir -p $(FLAT_DIR)/targets_bad
+	sed -f tests/cases/targets_bad_top.sed $(FLAT_TOP_DEF) > $(FLAT_DIR)/targets_bad/lcu.def
+	sed -f tests/cases/targets_bad_slice.sed $(FLAT_SLICE_DEF) > $(FLAT_DIR)/targets_bad/lcu_slice.def
+	! python3 scripts/check_targets.py --slice $(FLAT_DIR)/targets_bad/lcu_slice.def --top $(FLAT_DIR)/targets_bad/lcu.def \
+	  --lef $(SLICE_VIEWS)/lcu_slice.lef --feed-pins '$(FEED_PINS)' | tee $(FLAT_DIR)/targets_bad/report.txt
+	grep -q "^MISS  SLVT share of lcu_slice" $(FLAT_DIR)/targets_bad/report.txt
+	grep -q "^MISS  channel between u_slice_0 and u_slice_1" $(FLAT_DIR)/targets_bad/report.txt
+	grep -q "^MISS  channel between u_slice_1 and u_slice_2" $(FLAT_DIR)/targets_bad/report.txt
+	grep -q "^MISS  no other pin in the reserve .* such as arr_drain_data\[0\]" $(FLAT_DIR)/targets_bad/report.txt
+	grep -q "^MISS  no blockage in the reserve" $(FLAT_DIR)/targets_bad/report.txt
