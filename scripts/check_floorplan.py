@@ -128,8 +128,9 @@ def parse_record(design, section, record):
             }
     elif section == "NETS":
         match = re.match(r"\s*-\s+(\S+)", record)
+        # a routed net's wire points follow its first '+', and would read as connections
         if match:
-            design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", record)
+            design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", record.split(" + ", 1)[0])
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", record):
             design["wire_layers"].add(layer)
 
@@ -269,6 +270,10 @@ def check_layers(check, design, settings, level):
     high = {pin["layer"] for pin in design["pins"].values() if not pin["special"] and pin["layer"]}
     high |= design["wire_layers"]
     above = sorted(layer for layer in high if layer in LAYERS and LAYERS.index(layer) > limit)
+    if design["wire_layers"]:
+        print("      signal wires on %s" % " ".join(sorted(design["wire_layers"], key=LAYERS.index)))
+    else:
+        print("      no signal wires in the DEF, so the layers rest on the setting")
     check.expect(not above, "no signal pin or wire above %s (%s)" % (target, ", ".join(above) or "none"))
 
 
