@@ -21,12 +21,15 @@ FLAT_TOP_SPEF_FF ?= $(FLAT_DIR)/estimate/lcu.spef
 FLAT_SLICE_SPEF_SS ?= $(FLAT_DIR)/estimate/lcu_slice.spef
 FLAT_SLICE_SPEF_FF ?= $(FLAT_DIR)/estimate/lcu_slice.spef
 else
+# ASAP7 has one set of extraction rules, so a single SPEF of the stage serves both corners where no corner has
+# its own
+corner_spef = $(firstword $(wildcard $(1)/$(FLAT_STAGE)_$(2).spef) $(1)/$(FLAT_STAGE).spef)
 FLAT_TOP_NETLIST ?= $(LCU_RESULTS)/$(FLAT_STAGE).v
 FLAT_SLICE_NETLIST ?= $(SLICE_RESULTS)/$(FLAT_STAGE).v
-FLAT_TOP_SPEF_SS ?= $(LCU_RESULTS)/$(FLAT_STAGE)_ss.spef
-FLAT_TOP_SPEF_FF ?= $(LCU_RESULTS)/$(FLAT_STAGE)_ff.spef
-FLAT_SLICE_SPEF_SS ?= $(SLICE_RESULTS)/$(FLAT_STAGE)_ss.spef
-FLAT_SLICE_SPEF_FF ?= $(SLICE_RESULTS)/$(FLAT_STAGE)_ff.spef
+FLAT_TOP_SPEF_SS ?= $(call corner_spef,$(LCU_RESULTS),ss)
+FLAT_TOP_SPEF_FF ?= $(call corner_spef,$(LCU_RESULTS),ff)
+FLAT_SLICE_SPEF_SS ?= $(call corner_spef,$(SLICE_RESULTS),ss)
+FLAT_SLICE_SPEF_FF ?= $(call corner_spef,$(SLICE_RESULTS),ff)
 endif
 
 # A placed layout has no clock tree. FLAT_CLOCKS = ideal times it with ideal clocks, and the clock targets stay
