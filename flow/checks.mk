@@ -62,12 +62,12 @@ $(FLAT_DIR)/estimate/lcu_slice.v: $(FLAT_DIR)/estimate/lcu_slice.spef ;
 
 # flat timing, a session for each mode and corner: setup at SS, hold at FF
 # A session that stops or misses leaves no 'result: pass' in its summary, which flat-timing then reports.
-# $(call flat_session,mode,corner,check,report folder,sdc folder[,slice spef])
+# $(call flat_session,mode,corner,check,report folder,sdc folder[,slice spef[,top netlist]])
 flat_session = mkdir -p $(4) && \
   THREADS=$(FLAT_THREADS) MODE=$(1) CORNER=$(2) CHECK=$(3) REPORT_DIR=$(4) SDC_FILE=$(5)/lcu_$(1).sdc \
   CLOCKS=$(FLAT_CLOCKS) PARASITICS=$(FLAT_PARASITICS) TOP_DESIGN=lcu SLICE_INSTANCES="$(FLAT_SLICE_INSTANCES)" \
   SLICE_CLOCK_PINS=core_clk TYPICAL_MACROS=$(BANK_MACRO) \
-  TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  TOP_NETLIST=$(or $(7),$(FLAT_TOP_NETLIST)) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
   TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) SLICE_SPEF=$(or $(6),$(FLAT_SLICE_SPEF_$(2))) LIB_FILES="$(FLAT_LIBS_$(2))" \
   $(TIMER) -no_init -exit scripts/flat_timing.tcl > $(4)/session.log 2>&1
 
@@ -83,7 +83,8 @@ flat_summaries = $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summa
 flat-timing: $(flat_summaries)
 	python3 scripts/flat_summary.py $(flat_summaries) | tee $(FLAT_DIR)/flat_timing.txt
 
-# the session must stop on a missing slice SPEF, and miss on a clock of 500 ps and a constraint that names nothing
+# the session must stop on a missing slice SPEF, and miss on a clock of 500 ps, a constraint that names nothing
+# and a tie cell on an output port
 flat-timing-bad: $(FLAT_INPUTS)
 	rm -rf $(FLAT_DIR)/bad && mkdir -p $(FLAT_DIR)/bad/sdc
 	$(call flat_session,func,SS,setup,$(FLAT_DIR)/bad/no_spef,$(FLAT_SDC_DIR),$(FLAT_DIR)/bad/none.spef) || true
@@ -91,10 +92,13 @@ flat-timing-bad: $(FLAT_INPUTS)
 	sed -i -e '/create_clock -name core_clk/ s/-period 833 -waveform {0 416.5}/-period 500 -waveform {0 250}/' \
 	  $(FLAT_DIR)/bad/sdc/lcu_func.sdc
 	cat tests/cases/unmatched_constraint.sdc >> $(FLAT_DIR)/bad/sdc/lcu_func.sdc
-	$(call flat_session,func,SS,setup,$(FLAT_DIR)/bad/period,$(FLAT_DIR)/bad/sdc) || true
+	sed -e '$$ s/^endmodule/ TIEHIx1_ASAP7_75t_L second_driver (.H(scan_out[0]));\nendmodule/' $(FLAT_TOP_NETLIST) \
+	  > $(FLAT_DIR)/bad/lcu.v
+	$(call flat_session,func,SS,setup,$(FLAT_DIR)/bad/period,$(FLAT_DIR)/bad/sdc,,$(FLAT_DIR)/bad/lcu.v) || true
 	grep -q "SLICE_SPEF .* cannot be read" $(FLAT_DIR)/bad/no_spef/summary.txt
 	grep -q "constraint names nothing" $(FLAT_DIR)/bad/period/summary.txt
 	grep -q "miss: setup WNS -" $(FLAT_DIR)/bad/period/summary.txt
+	grep -q "miss: 1 ports with a second driver, such as scan_out\[0\]" $(FLAT_DIR)/bad/period/summary.txt
 	! python3 scripts/flat_summary.py $(FLAT_DIR)/bad/no_spef/summary.txt
 	! python3 scripts/flat_summary.py $(FLAT_DIR)/bad/period/summary.txt
 	@echo "flat timing failed on each bad input, as it must"

@@ -58,6 +58,28 @@ foreach slice $slices {
   }
 }
 
+# ports with a second driver
+# A netlist written from a layout joins a net to the port whose name it carries, even where the layout keeps
+# them apart.
+set shorted {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set drivers [expr {[get_property $port direction] eq "input" ? 1 : 0}]
+  set connected [[sta::get_port_pin $port] connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_leaf] && [$other is_driver]} {
+      incr drivers
+    }
+  }
+  $connected finish
+  if {$drivers > 1} {
+    lappend shorted [get_full_name $port]
+  }
+}
+if {[llength $shorted]} {
+  miss "[llength $shorted] ports with a second driver, such as [lindex $shorted 0]"
+}
+
 # parasitics
 # Each slice copy takes the slice's own extraction under its instance path, read after the top's, so that the
 # nets that cross a slice edge join at the pin. They are read once and ahead of the SDC, because a second read
