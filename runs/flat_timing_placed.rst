@@ -1,8 +1,8 @@
 Flat timing and target checks, placed layout
 ============================================
 
-Run ``f01`` took the placed top and the placed slice from the main build
-after commit ``b184a66`` (the top placed against that slice's views) through
+Run ``f01`` took the placed top and the placed slice of the main line at
+about commit ``b184a66`` (the top placed against that slice's views) through
 the flat timing session and the target checks. Neither level has a clock
 tree at this stage, so the sessions ran with ideal clocks, and the parasitics
 are placement estimates that ``openroad`` wrote from each level's DEF. Every

@@ -5,4 +5,4 @@ s02,lcu_slice,ebe00a7,16,place,+35.1,0,+10.3,,,43579,,16.9,slice_depth16.rst
 t02,lcu,before b0607af,32,place,-60.1,-2758,,,,,,,top_handshakes_and_die.rst
 t03,lcu,b0607af+ebe00a7,16,place,-156.0,-25992,,,,84285,,14.6,top_handshakes_and_die.rst
 t04,lcu,a743858,16,place,-0.9,-0.9,,,,81239,118368,21.6,top_address_paths.rst
-f01,lcu flat,b184a66,16,place,-78.7,-3360,-8.8,,,257214,,14.9,flat_timing_placed.rst
+f01,lcu flat,about b184a66,16,place,-78.7,-3360,-8.8,,,257214,,14.9,flat_timing_placed.rst
