@@ -14,8 +14,8 @@ be measured.
   make flat-timing FLAT_STAGE=3_3_place FLAT_PARASITICS=estimated FLAT_CLOCKS=ideal
   make check-targets FLAT_STAGE=3_3_place FLAT_PARASITICS=estimated FLAT_CLOCKS=ideal
 
-The two estimates and the four sessions took 11 minutes on 4 threads, and no
-session went above 5 GB.
+The two estimates and the four sessions took 11 minutes on 4 threads, and the
+largest session seen held 4.9 GB.
 
 Flat timing
 -----------
