@@ -93,10 +93,13 @@ ci-top:
 	$(MAKE) abstract-slice synth-top SLICE_DB=$(BUILD)/lcu_slice/results/3_3_place.odb
 	signoff run signoff/lcu.toml --early $(BUILD)/lcu/results/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_early_lcu
 
+# flat timing across the levels and the plan's targets that sign-off does not measure
+include flow/checks.mk
+
 # the whole sign-off: every level rebuilt to GDS, the command on the slice and then the top, then the
 # project's own checks; every part runs, and the goal fails if any of them fails
 OWN_CHECKS = scan-shift-slice scan-shift-slice-bad scan-shift-top scan-shift-top-bad xcheck xcheck-bad \
-  xcheck-netlist xcheck-netlist-bad
+  xcheck-netlist xcheck-netlist-bad flat-timing flat-timing-bad check-targets check-targets-bad check-clocks-bad
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) final-slice final-top
