@@ -309,7 +309,16 @@ port registers against the mean arrival        within 35 ps at every corner
 
 The slice pins are matched because the shortest exchange path, slice 1 to
 slice 2 across the middle channel, has only about 36 ps of hold slack before
-skew. Sign-off allows port registers 5% of the period (41.6 ps) from the mean
+skew.
+
+Each tree is built from SLVT buffers, and the top's from sizes up to BUFx24
+so that its way to the slice clock pins stays short. The builder balances the
+top's registers against the slices' own insertion, which their timing views
+give, so the slice pins are clocked that much ahead of the top's registers.
+Every SRAM macro is taken off the clock before its level's tree is built and
+gets a buffer of its own beside its clock pin, fed from the net that feeds the
+nearest register leaf, because the builder would otherwise give the macros a
+branch of their own that arrives 150 ps before the registers. Sign-off allows port registers 5% of the period (41.6 ps) from the mean
 arrival, and the plan keeps 35 ps.
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps. Cells and nets are

@@ -188,3 +188,8 @@ load_ff = 4
 name = "core_clk"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode switches only the reset synchronizers to their bypass, and those stand at the top; the slice keeps the port so that every level has the same scan interface"

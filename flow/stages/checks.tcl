@@ -1,8 +1,20 @@
+# An input port that drives nothing (the low AXI4-Lite address bits of word accesses) is listed as
+# an endpoint by the timer, but no path runs through it, so it is left out.
 proc check_constraints {} {
   sta::with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay }
-  if {[string trim $report] ne ""} {
+  set untimed {}
+  foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} continue
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+      continue
+    }
+    lappend untimed $name
+  }
+  if {[llength $untimed] > 0} {
     puts $report
-    error "the constraints leave paths untimed"
+    error "the constraints leave paths untimed: [lrange $untimed 0 9]"
   }
 }
 
