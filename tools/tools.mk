@@ -10,6 +10,10 @@ SYNTH_SCRIPT = tools/synth.tcl
 
 # the tree builder spends skew on data paths unless a limit bounds it
 export CTS_TOOL_ARGS ?= -max_skew 30
+
+# the router stops after this many seconds, with the violations left reported
+DRT_SECONDS ?= 3600
+export DRT_TOOL_ARGS ?= -droute_time_limit $(DRT_SECONDS)
 SIGNOFF_SDC_DIR ?= /opt/signoff
 export SIGNOFF_SDC_DIR
 
