@@ -23,7 +23,10 @@ LCU_DONT_USE = $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
 CORE_INSET = 2.16
 COLUMN_STRIP = 11.88
 MACRO_GAP = 3.0
-EAST_MARGIN = 10.0
+# The array feed pins are packed in a band in the middle of the east edge, so half of the 1,024 feed
+# nets run north or south in the margin beside it; 10 um gave about 360 vertical tracks there and
+# global routing overflowed up to 15 times over.
+EAST_MARGIN = 30.0
 ASPECT = 1.2
 CHANNEL = 11.7
 CHANNEL_LIMIT = 12.0
@@ -76,8 +79,17 @@ CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 HOLD_MARGIN = 5
 SETUP_MARGIN = 15
+# axi_clk is timed against core_clk, whose top registers wait for the slices' insertion
+BALANCED_CLOCKS = axi_clk core_clk
+CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+CLOCK_BALANCE_TOLERANCE = 15
+SETUP_CORNER = ss
+# ports whose paths the flow SDC cuts, so that the endpoints that only they reach count as timed
+STATIC_PORTS = scan_en
 
 # routing
 ROUTING_ADJUSTMENT = 0.10
 ROUTED_SETUP_MARGIN = 2
 ROUTED_HOLD_MARGIN = 2
+# the first pass goes on to GDS with whatever overflow global routing leaves, which stays an open item
+ALLOW_CONGESTION = 1

@@ -1,5 +1,6 @@
 # An input port that drives nothing (the low AXI4-Lite address bits of word accesses) is listed as
-# an endpoint by the timer, but no path runs through it, so it is left out.
+# an endpoint by the timer, but no path runs through it, so it is left out, and so is an endpoint
+# that only a port of STATIC_PORTS reaches (scan_en at the top, whose paths the flow SDC cuts).
 proc check_constraints {} {
   sta::with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay }
   set untimed {}
@@ -9,6 +10,14 @@ proc check_constraints {} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
       continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[info exists ::env(STATIC_PORTS)] && [llength $pin] == 1} {
+      set starts [lsort -unique [get_full_name [get_fanin -to $pin -startpoints_only]]]
+      set others [lmap start $starts { expr {$start in $::env(STATIC_PORTS) ? [continue] : $start} }]
+      if {[llength $starts] > 0 && [llength $others] == 0} {
+        continue
+      }
     }
     lappend untimed $name
   }

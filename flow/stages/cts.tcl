@@ -115,6 +115,47 @@ foreach macro_clock $macro_clocks {
 global_connect
 detailed_placement
 
+# A clock that is timed against another (axi_clk against core_clk) is delayed at its root until its
+# registers' mean arrival at SS is that of the other's, because the builder balances each tree alone
+# and the top's core_clk registers wait for the slices' own insertion.
+proc clock_mean {clock} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  return [mean_clock_arrival $clock $::env(SETUP_CORNER)]
+}
+
+if {[info exists ::env(BALANCED_CLOCKS)] && [llength $::env(BALANCED_CLOCKS)] == 2} {
+  lassign $::env(BALANCED_CLOCKS) early late
+  set root_net [[$block findBTerm $early] getNet]
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  set added 0
+  set gap [expr {[clock_mean $late] - [clock_mean $early]}]
+  puts [format "%s is %.1f ps ahead of %s" $early $gap $late]
+  while {$gap > $::env(CLOCK_BALANCE_TOLERANCE) && $added < 40} {
+    # one more buffer between the port and everything that it drove
+    set loads [lsearch -all -inline -not [$root_net getITerms] {}]
+    set buffer [odb::dbInst_create $block $master clock_delay_${early}_$added]
+    set net [odb::dbNet_create $block clock_delay_net_${early}_$added]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    set pin [lindex [[$block findBTerm $early] getBPins] 0]
+    set box [$pin getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] - 4 * [$master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    incr added
+    global_connect
+    detailed_placement
+    set gap [expr {[clock_mean $late] - [clock_mean $early]}]
+  }
+  puts [format "%d buffers at the root of %s, %.1f ps left to %s" $added $early $gap $late]
+}
+
 # The port delays of the SDC now count from the tree's mean arrival. The SDC picks its reference
 # register from the wires that the timer has when it is read, so it is read again after them.
 set ::clock_tree_built 1

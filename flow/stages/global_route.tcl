@@ -4,7 +4,11 @@ source [file join [file dirname [info script]] checks.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
+set congestion {}
+if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose {*}$congestion
 
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
