@@ -219,3 +219,12 @@ Found during the build
        the registers that they drive, so that the farthest slice row is half
        the die away
      - runs t03 and t04
+   * - P5
+     - the array feed pins are packed in a band in the middle of the east
+       edge, so half of the 1,024 feed nets run north or south beside it in
+       the 10 um east margin, which has about 360 vertical tracks; the top's
+       first global route overflowed up to 15 times over there
+     - high
+     - the east margin is 30 um; the die grows to about 362 by 435 um with
+       the slice unchanged
+     - top global route

@@ -288,6 +288,11 @@ and a die of about 341 by 409 um. The staging macro (46.8 um tall) fits beside
 each slice row, and the bank macros (16.7 by 42 um) leave 46 um of the slice's
 height for the merge logic and butterflies.
 
+The first global route of the top showed that a 10 um east margin is too
+narrow for the array feed nets (review row P5), and the margin is now 30 um.
+The slice keeps its size, so the die grows to about 362 by 435 um and the
+extra height goes into the bands at the two ends.
+
 Clocks
 ------
 

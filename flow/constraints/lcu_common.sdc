@@ -55,8 +55,10 @@ set_output_delay {*}$core -max 400 [ports scan_out*]
 set_output_delay {*}$core -min 0 [ports scan_out*]
 
 # resets
-set_input_delay {*}$core 0 [ports core_rst_n]
-set_input_delay {*}$axi 0 [ports axi_rst_n]
+# They count from the clock's edge at its pin, not from the mean arrival, because the tree's latency at
+# a reference register would otherwise eat the one-period bound below.
+set_input_delay -clock core_clk 0 [ports core_rst_n]
+set_input_delay -clock axi_clk 0 [ports axi_rst_n]
 # the resets are asserted asynchronously, so each keeps a bound of one period from its pin through the
 # synchronizers' clear to the registers and outputs behind them
 set_max_delay -ignore_clock_latency 833 -from [ports core_rst_n axi_rst_n]
