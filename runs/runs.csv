@@ -6,3 +6,5 @@ t02,lcu,before b0607af,32,place,-60.1,-2758,,,,,,,top_handshakes_and_die.rst
 t03,lcu,b0607af+ebe00a7,16,place,-156.0,-25992,,,,84285,,14.6,top_handshakes_and_die.rst
 t04,lcu,a743858,16,place,-0.9,-0.9,,,,81239,118368,21.6,top_address_paths.rst
 f01,lcu flat,about b184a66,16,place,-78.7,-3360,-8.8,,,257214,,14.9,flat_timing_placed.rst
+s03,lcu_slice,b184a66,16,route,-4.1 (flow),,+4.8 (flow),0,0,53775,,16.4,slice_route.rst
+s04,lcu_slice,484da9f,16,signoff,+7.5,0,+7.8,0,0,54433,8383,,slice_route.rst

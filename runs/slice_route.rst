@@ -63,6 +63,37 @@ Most hold buffers pad port inputs whose minimum delay is 0 against the mean
 clock arrival, which the registers behind them see up to 25 ps later at FF,
 and the macros' inputs. They are a cost in area and not a miss.
 
-Not checked in this run: the clock, constraint and exception checks of
-sign-off (their audit had not ended when this was written), DRC, LVS, IR drop
-and power.
+The whole sign-off run of this layout (``s04``, below) measured the
+figures that this record estimates.
+
+Whole sign-off run
+------------------
+
+Run ``s04`` is ``signoff run signoff/lcu_slice.toml --record`` on the routed
+slice of commit ``484da9f``, and it ends in ``SIGNOFF PASS``. The console
+output stands in ``runs/signoff/lcu_slice_s04.txt``, and ``runs/signoff.csv``
+holds the figures that the command recorded. A first whole run (``s04a``) of
+the same layout had failed two checks: structure, on scan_mode, which the
+slice keeps for a uniform scan interface and does not read (now under
+``[[allow]]`` with its reason), and record, which had no row yet.
+
+====================================== =====================
+figure                                 s04
+====================================== =====================
+setup slack, worst mode and corner     +7.5 ps (func, SS)
+hold slack, worst mode and corner      +7.8 ps (FF)
+clock latency at SS                    224 ps
+clock skew                             29.5 ps
+port registers against the mean        15.8 ps
+placed cells                           54,433
+utilization after routing              57.1%
+wire                                   589 mm, 611,737 vias
+router and DRC violations              0 and 0
+static IR drop                         0.49% (3.4 mV)
+power on the workload                  83.5 mW, 66.9 mW of it in the macros
+coverage                               99.0% lines, 100% branches
+mutants                                93.3%, control 80%
+====================================== =====================
+
+The figures that touch the bank macros are estimates, because the macros
+have typical timing views only.
