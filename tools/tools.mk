@@ -14,6 +14,9 @@ export CTS_TOOL_ARGS ?= -max_skew 30
 # the router stops after this many seconds, with the violations left reported
 DRT_SECONDS ?= 3600
 export DRT_TOOL_ARGS ?= -droute_time_limit $(DRT_SECONDS)
+
+# extraction of a layout that the router left with shorts and opens, kept despite them
+FAULTY_EXTRACT_ARGS = -allow_connection_faults
 SIGNOFF_SDC_DIR ?= /opt/signoff
 export SIGNOFF_SDC_DIR
 
