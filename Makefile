@@ -62,16 +62,16 @@ check-floorplan-bad: place-slice
 # scan shift and reset checks of the netlists and the RTL
 -include tests/checks.mk
 
-# pictures for the README, from the placed databases
+# pictures for the README, from the routed databases
 KIT_LEFS = $(TECH_LEF) $(SC_LEF)
 .PHONY: images
 images:
 	mkdir -p doc/images
-	$(PYTHON_EXE) scripts/layout_image.py --def $(BUILD)/lcu_slice/results/3_3_place.def \
-	  $(foreach lef,$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef,--lef $(lef)) --out doc/images/lcu_slice_placed.png
-	$(PYTHON_EXE) scripts/layout_image.py --def $(BUILD)/lcu/results/3_3_place.def \
+	$(PYTHON_EXE) scripts/layout_image.py --def $(BUILD)/lcu_slice/results/6_final.def \
+	  $(foreach lef,$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef,--lef $(lef)) --out doc/images/lcu_slice_routed.png
+	$(PYTHON_EXE) scripts/layout_image.py --def $(BUILD)/lcu/results/6_final.def \
 	  $(foreach lef,$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BUILD)/lcu/slice_views/lcu_slice.lef,--lef $(lef)) \
-	  --out doc/images/lcu_placed.png
+	  --out doc/images/lcu_routed.png
 
 # the test command: the checks that every landing must pass
 SIGNOFF_CORES ?= 8

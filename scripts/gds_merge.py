@@ -1,5 +1,6 @@
 """Streams a routed DEF to GDS with the cells' own layouts in place of their abstracts."""
 import argparse
+import os
 import re
 import sys
 
@@ -20,7 +21,8 @@ def main():
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    # the reader takes relative LEF paths from the DEF's folder
+    options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()

@@ -10,7 +10,7 @@ CLASSES = [
     ("slice", lambda name: name == "lcu_slice", 0x8fb3d9, 0),
     ("bank", lambda name: name.startswith("fakeram_"), 0xd98f3f, 0),
     ("staging", lambda name: name.startswith("fakeram7_"), 0xb04040, 0),
-    ("tap", lambda name: name.startswith("TAPCELL") or name.startswith("FILLER"), 0xffffff, 1),
+    ("tap", lambda name: name.startswith(("TAPCELL", "FILLER", "DECAP")), 0xffffff, 1),
     ("cells", lambda name: True, 0x707070, 0),
 ]
 

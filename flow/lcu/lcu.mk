@@ -84,12 +84,20 @@ $(SLICE_VIEWS)/lcu_slice.lef: $(SLICE_DB) $(wildcard flow/constraints/lcu_slice*
 	  LIB_FILES="$(FAST_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib" \
 	  $(call layout,flow/lcu/abstract.tcl,$(SLICE_VIEWS)/abstract_ff.log)
 
+# While global routing leaves overflow, the router's violations stop extraction, so the first pass
+# goes from the detailed route to the final stage and extracts despite the faults.
+ifeq ($(ALLOW_CONGESTION),1)
+LCU_ROUTED = $(LCU_RESULTS)/5_2_route.odb
+LCU_FINAL_ENV = EXTRACT_TOOL_ARGS="$(FAULTY_EXTRACT_ARGS)"
+else
+LCU_ROUTED = $(LCU_RESULTS)/5_4_repair_hold.odb
+endif
 # from the clock tree on, hold is repaired at the fast corner as well
 .PHONY: cts-top route-top final-top
 LCU_FAST_LIBS = FAST_CORNER_LIBS="$(FAST_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(SLICE_VIEWS)/lcu_slice_ff.lib"
 LCU_TREE = $(LCU_FAST_LIBS) CLOCK_TREE_BUILT=1
 cts-top: $(LCU_RESULTS)/4_1_cts.odb
-route-top: $(LCU_RESULTS)/5_4_repair_hold.odb
+route-top: $(LCU_ROUTED)
 final-top: $(LCU_RESULTS)/6_final.gds
 
 $(LCU_RESULTS)/4_1_cts.odb: $(LCU_RESULTS)/3_3_place.odb flow/stages/cts.tcl
@@ -107,8 +115,8 @@ $(LCU_RESULTS)/5_3_repair_setup.odb: $(LCU_RESULTS)/5_2_route.odb flow/stages/re
 $(LCU_RESULTS)/5_4_repair_hold.odb: $(LCU_RESULTS)/5_3_repair_setup.odb flow/stages/repair.tcl
 	$(call lcu_step,flow/stages/repair.tcl,$<,$@,$(LCU_TREE) REPAIR=hold)
 
-$(LCU_RESULTS)/6_final.odb: $(LCU_RESULTS)/5_4_repair_hold.odb flow/stages/final.tcl
-	$(call lcu_step,flow/stages/final.tcl,$<,$@,$(LCU_TREE))
+$(LCU_RESULTS)/6_final.odb: $(LCU_ROUTED) flow/stages/final.tcl
+	$(call lcu_step,flow/stages/final.tcl,$<,$@,$(LCU_TREE) $(LCU_FINAL_ENV))
 
 # GDS: the slices' own GDS in place of their abstracts; the staging macros have none in the kit
 $(LCU_RESULTS)/6_final.gds: $(LCU_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds scripts/gds_merge.py

@@ -9,7 +9,11 @@ write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def
 write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] [file rootname $::env(OUT_DB)].v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set faults {}
+if {[info exists ::env(EXTRACT_TOOL_ARGS)]} {
+  set faults $::env(EXTRACT_TOOL_ARGS)
+}
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$faults
 set spef [file rootname $::env(OUT_DB)].spef
 write_spef $spef
 read_spef $spef
