@@ -8,3 +8,5 @@ t04,lcu,a743858,16,place,-0.9,-0.9,,,,81239,118368,21.6,top_address_paths.rst
 f01,lcu flat,about b184a66,16,place,-78.7,-3360,-8.8,,,257214,,14.9,flat_timing_placed.rst
 s03,lcu_slice,b184a66,16,route,-4.1 (flow),,+4.8 (flow),0,0,53775,,16.4,slice_route.rst
 s04,lcu_slice,484da9f,16,signoff,+7.5,0,+7.8,0,0,54433,8383,,slice_route.rst
+t05,lcu,938c5b9,16,gds (router faults),-29.7 (tree),,+5.8 (tree),42600,530105,140634,,31.1,top_first_route.rst
+t06,lcu,938c5b9 + strip 31.9 um,16,global route,-259.1,-59071,-2.8,13900,,,,,top_first_route.rst

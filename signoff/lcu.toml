@@ -48,3 +48,13 @@ load_ff = 4
 what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
 reason = "every register is a 32-bit word and AXI4-Lite accesses to it are word accesses, so the byte address bits are not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_rresp[0]", "axil_rresp[1]"]
+reason = "every register read succeeds, so the read response is always OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["vec_out_tkeep[0]"]
+reason = "a beat always carries its first byte: TKEEP is all ones but on a last beat, which keeps at least one byte from byte 0"

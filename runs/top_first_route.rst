@@ -1,0 +1,82 @@
+Top, first pass to GDS
+======================
+
+Run ``t05`` takes the top from placement through the clock tree, global and
+detailed routing to GDS, with the routed slice's views (run ``s04``). It
+reaches GDS only because its global route may end with overflow and its final
+stage extracts despite the router's faults; the layout is not routable as it
+stands, and its timing figures after the clock tree are the last ones that
+mean much.
+
+Clock tree
+----------
+
+The tree builder balances the top's registers against the slices' own
+insertion, which their timing views give. With buffers up to BUFx12 it took
+seven levels and 290 ps to reach the slice clock pins, and the top's registers
+then sat at 506 to 570 ps. With BUFx16f and BUFx24 allowed, the slice pins are
+at about 172 to 200 ps and the top's registers at up to 432 ps at SS. axi_clk,
+built alone, ended at 180 ps, 255 ps ahead of core_clk, and the crossings from
+the descriptor queue to the sequencer missed hold by 220 ps; ten BUFx4 at the
+root of axi_clk now bring its mean arrival within 12.4 ps of core_clk's.
+
+After the tree the top's worst setup slack is -29.7 ps (TNS -1.1 ns), on
+the vector output ports and oq_pop into slice 0, and hold is met (+5.8 ps).
+A first tree stage had shown -145 ps on the reset pins' one-period bound: the
+resets' input delay counted from the reference register's latency, so the
+resets now count from the clock edge at their pins.
+
+Global routing
+--------------
+
+================================== ============ ============================
+run                                overflow     worst place
+================================== ============ ============================
+t05a, east margin 10 um            195,478      east margin beside the feed
+                                                pin band, 1504%
+t05b, east margin 30 um            47,353       channel mouths, 310%
+t05, as t05b, reset inputs mended  42,600       west column at (50, 140),
+                                                352%
+================================== ============ ============================
+
+The feed pins are packed in a 56 um band in the middle of the east edge, and
+half of the 1,024 feed nets run beside it in the east margin, which had about
+360 vertical tracks at 10 um. At 30 um the margin is clear. What is left is in
+the west column between the staging macros of slices 2 and 1, where the
+sequencer's logic and the vector pins of the middle rows meet, and at both
+mouths of each channel between slices. In 20 um squares, the west column
+reads up to 16,478 overflowing tracks and the east end of the middle channel
+5,523.
+
+Detailed routing, extraction, GDS
+---------------------------------
+
+The router stopped at its 15-minute limit with 530,105 violations. The repair
+stages then stopped on extraction (``RCX-0577``, 71,265 faults of the layout),
+so this pass goes from the detailed route straight to the final stage, which
+extracts despite the faults and writes the GDS. The flow's own timing on those
+parasitics reads -648.9 ps of setup and -21.3 ps of hold, and the repairs
+after global routing, which saw -752 ps on the detoured routes, had grown the
+top to 140,634 cells with 31.1% SLVT. None of these figures describes a
+routable layout.
+
+Next
+----
+
+The top needs room for its own logic and the vector pins in the west column.
+Run ``t06``, a trial on its own build, widened the column's strip from 11.9
+to 31.9 um with everything else as in ``t05`` (die 383.4 by 460.1 um), and
+was stopped after global routing:
+
+================================== ============= ============= ============
+run                                after tree    overflow      after global
+                                   (setup)                     route (setup)
+================================== ============= ============= ============
+t05, strip 11.9 um                 -29.7 ps      42,600        -752.2 ps
+t06, strip 31.9 um                 -55.1 ps      13,900        -259.1 ps
+================================== ============= ============= ============
+
+Its worst spot is the west mouth of the channel between slices 1 and 0, at
+164%. The wider column is the next floorplan; the channel mouths need the
+exchange's and the records' routes spread over more of each channel's
+length.

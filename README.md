@@ -9,48 +9,69 @@ in ASAP7. The block is the top level `lcu` and four instances of the hardened
 partition `lcu_slice`, with 32 bank macros in the slices and four staging
 macros at the top.
 
-![placed top level: slices blue, staging macros red, standard cells grey](doc/images/lcu_placed.png)
+![routed slice: bank macros orange, standard cells grey](doc/images/lcu_slice_routed.png)
 
-The design is not signed off. Both levels are synthesized at full size and
-placed on their floorplans. Clock trees, routing, GDS and a whole sign-off run
-are not done yet, and RTL freeze is not declared.
+The design is not signed off. The slice `lcu_slice` is routed to GDS and its
+whole sign-off run ends in `SIGNOFF PASS` (run s04). The top `lcu` reaches GDS
+in a first pass that its global route could not close: it ends with 42,600
+overflowing tracks and 530,105 router violations (run t05), and its whole
+sign-off run fails on routing, extraction and the checks that need them. RTL
+freeze is declared below.
 
 ## Targets and measured results
 
-Figures come from commit `b0607af` (slice) and `a743858` (top), and the runs
-named in `runs/runs.csv`.
-Timing is placed timing at SS with 5% OCV and 25 ps setup uncertainty, with
-ideal clocks and wires estimated from the placement.
+Slice figures come from its whole sign-off run s04 (commit `484da9f`), top
+figures from run t05 (commit `938c5b9`) and the runs named in
+`runs/runs.csv`. Timing is at SS with 5% OCV and 25 ps setup uncertainty,
+hold at FF with 8 ps.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk, slice | 833 ps | WNS +35.1 ps, TNS 0 | run s02 |
-| core_clk, top | 833 ps | WNS -0.9 ps, TNS -0.9 ps | run t04 |
+| core_clk, slice | 833 ps, setup and hold | setup +7.5 ps, hold +7.8 ps, every mode and corner | sign-off s04 |
+| core_clk, top | 833 ps | -29.7 ps after the clock tree; not timed after routing (the layout has router faults) | run t05 |
 | stream rate | 128 bytes a cycle | 127.34 | bench `workload` |
 | gather rate | at least 64 bytes a cycle | 3.41 | bench `workload` |
 | feed latency | at most 9 cycles | 8 | bench `workload` |
-| slice cells | estimate 24,000 (locked plan 48,000) | 36,042 at MERGE_DEPTH 16 | synthesis |
-| top cells | estimate 17,000 (locked plan 34,000) | 50,436 | synthesis |
-| SLVT share | at most 35% of cells | slice 16.9%, top 21.6% | placement |
+| slice cells | estimate 24,000 (locked plan 48,000) | 36,443 synthesized, 54,433 placed | sign-off s04 |
+| top cells | estimate 17,000 (locked plan 34,000) | 50,436 synthesized | synthesis |
+| SLVT share | at most 35% of cells | slice 16.4%, top 31.1% (first pass) | runs s03, t05 |
 | slice utilization at start | 47% | 47.0% | floorplan |
-| outline | 1.2:1, north-south longer | 342.9 by 411.5 um | floorplan |
+| slice insertion delay | 300 ps (plan) | 224 ps at SS, skew 29.5 ps | sign-off s04 |
+| top to slice clock pin | 250 ps (plan) | about 172 to 200 ps at SS | run t05 |
+| static IR drop, slice | 3% per rail, shared with the top | 0.49% | sign-off s04 |
+| outline | 1.2:1, north-south longer | 363.2 by 435.8 um | floorplan |
 | channels between slices | at most 12 um | 11.7 um | floorplan |
+| coverage | 90% of lines and branches | top 99.5% and 99.8%, slice 99.0% and 100% | `runs/coverage.rst` |
 
 ## Closed
 
-- All twelve bench runs pass on the RTL, and lock, design, bench and mutants
-  pass at both levels (`make ci`).
-- The placed, scan-stitched slice is proved equivalent to its RTL, and meets
-  833 ps at placement.
-- The floorplan and scan check passes on both placed levels, and the early
-  sign-off runs (constraints, exceptions, taps) pass on the placed slice and
-  the synthesized top.
+- The slice: routed with no overflow and no router or DRC violation, and
+  `SIGNOFF PASS` on its whole run (setup, hold, clocks, electrical, IR drop,
+  LVS, DRC, equivalence, gate-level simulation, coverage and mutants).
+- All twelve bench runs pass on the RTL, and lock, design, bench, coverage
+  and mutants pass at both levels (`make ci`).
+- The placed, scan-stitched slice is proved equivalent to its RTL in CI, and
+  the floorplan and scan check and the early sign-off runs pass.
+- Scan shift through every chain of the final slice and top netlists, and the
+  four-state reset check of the RTL and the top netlist, pass
+  (`runs/scan_and_xcheck.rst`).
 - The feed latency goal (8 cycles against 9).
 
 ## Open items
 
 `signoff/pending` lists every known miss with its figure. In short:
 
+- Top routing. Global routing of the top leaves 42,600 overflowing tracks,
+  most in the west column between the staging macros of slices 2 and 1 and
+  at the mouths of the channels, and the router stops with 530,105
+  violations. Everything that needs a clean route fails at the top: timing,
+  extraction, power, IR drop, DRC and LVS (`runs/top_first_route.rst`).
+- Top reset crossings. Synthesis folds the reset synchronizers' bypass
+  multiplexer so that the raw reset pins reach 3,920 registers beside their
+  synchronizers even with scan_mode at 0, which the crossing check rejects.
+- The top's final netlist has an inner net named scan_out[3] beside the port
+  of that name, which a netlist written from the layout joins into one net
+  with two drivers.
 - The gather rate is far below 64 bytes a cycle. A transpose whose channel
   count is not a multiple of 8 (20 channels) runs at 3.41, because its
   released beats mix two block offsets and so go as lane passes, and its
@@ -61,12 +82,15 @@ ideal clocks and wires estimated from the placement.
   hand-over of a buffer half.
 - Conversions to NCHW from NHWC or blocked layouts need a corner turn on the
   read side, which is not built.
-- Top placed timing misses 833 ps by 0.9 ps at two read-generator address
-  bits (run t04, `runs/top_address_paths.rst`), within the 5% that placement
-  allows; the write-pass record reaches slice 0 with only 8.3 ps to spare.
-- Mutants: the check passes at both levels; the survivors left are listed
-  with their reasons in `runs/mutants.rst`, and one at the top still needs a
-  test.
+- Flat timing and the clock and layout targets are run by `make flat-timing
+  check-targets`; their figures on the first pass stand in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit `077b0f8` (the last change to `rtl/`, which
+resets the AXI4-Lite write response). Later RTL changes need a reason from a
+report, a review or a failing test, and CI runs coverage from here on. The
+slice outline is 279.9 by 89.6 um and the die 363.2 by 435.8 um.
 
 ## Repository
 
@@ -92,14 +116,17 @@ command, which is the project's sign-off. Only `SIGNOFF PASS` from
 `signoff run` counts as signed off.
 
     make ci                 # the test command, which CI runs
-    make place-slice        # slice through placement
-    make place-top          # top through placement, with the slice's abstract
-    make images             # the pictures above, from the placed databases
+    make final-slice        # slice to GDS
+    make final-top          # top to GDS, with the routed slice's views
+    make signoff            # both levels rebuilt, the sign-off command on each, the own checks
+    make flat-timing check-targets   # flat timing across the levels and the plan's targets
+    make images             # the pictures above, from the routed databases
     tests/run_bench.sh      # every bench run in Verilator
 
-`make ci` runs the model's tests; lock, design, bench and mutants at both
-levels; the slice through placement, its equivalence check against the RTL,
-the floorplan and scan check with its bad input, a layout step fed a dead
-constraint (which must fail); and the early sign-off runs of the placed slice
-and of the synthesized top. It took 20 minutes on this machine for commit `70aa3fa`,
-most of it in the mutation runs.
+`make ci` runs the model's tests; lock, design, bench, coverage and mutants
+at both levels; the slice through placement, its equivalence check against
+the RTL, the floorplan and scan check with its bad input, a layout step fed a
+dead constraint (which must fail); and the early sign-off runs of the placed
+slice and of the synthesized top. It took 18 minutes on this machine for
+commit `98dbcfb`, most of it in the mutation runs. `make signoff` runs
+outside CI; a whole sign-off run takes about 40 minutes for the slice.
