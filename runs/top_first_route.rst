@@ -60,6 +60,47 @@ after global routing, which saw -752 ps on the detoured routes, had grown the
 top to 140,634 cells with 31.1% SLVT. None of these figures describes a
 routable layout.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/lcu.toml -j 4`` on this layout fails. Lock, design,
+size, placement, grid, equivalence, bench, coverage, macros, rtl and gatesim
+pass. Structure fails on the inner net scan_out[3] (and, before they were
+listed with their reasons, on three constant outputs), crossings on 3,920
+raw reset paths, LVS on 2,287 shorts and 1,206 opens, and routing on 46 of
+its 48 items. The command's own extraction of this layout holds a net
+without connections, which its timer cannot read, so parasitics, slack,
+clocks, electrical, sdc, exceptions, constrained, one corner item, power and
+IR end in an error. DRC had checked 116 of its 326 windows after an hour,
+and the run was still going, with mutants, levels, goals and record to come,
+when this record was written; the console output up to then is in
+``runs/signoff/lcu_t05.txt``.
+
+The crossings come from the reset synchronizers: synthesis folds the bypass
+multiplexer (``scan_mode ? rst_in_n : second``) into a term that keeps the
+raw reset, since ``second`` is low whenever the reset is, so the reset pins
+reach the logic beside the synchronizers even with scan_mode at 0. The
+bypass needs a form that synthesis cannot fold.
+
+The own checks ran on the final netlists. Scan shift passes through every
+chain of the slice and the top, and the four-state reset check passes on the
+RTL and the top netlist. Flat timing reads the top's faulty extraction and
+gives -648.7 ps of setup and -21.3 ps of hold in mode func; its shift
+sessions did not finish. The clock targets, measured flat:
+
+============================= ============== ============== ========
+target                        SS             FF             limit
+============================= ============== ============== ========
+core_clk insertion            494.4 ps       346.3 ps       595 ps
+axi_clk insertion             425.3 ps       261.1 ps       714 ps
+core_clk skew, flat           93.3 ps        79.8 ps        100 ps
+slice clock pins apart        40.7 ps        34.8 ps        30 ps
+port registers from the mean  50.5 ps        44.5 ps        35 ps
+============================= ============== ============== ========
+
+SLVT is 16.0% in the slice, 31.1% in the top and 21.9% flat; utilization at
+start, channels, pin edges, layers and the feed reserve meet their targets.
+
 Next
 ----
 

@@ -15,8 +15,9 @@ The design is not signed off. The slice `lcu_slice` is routed to GDS and its
 whole sign-off run ends in `SIGNOFF PASS` (run s04). The top `lcu` reaches GDS
 in a first pass that its global route could not close: it ends with 42,600
 overflowing tracks and 530,105 router violations (run t05), and its whole
-sign-off run fails on routing, extraction and the checks that need them. RTL
-freeze is declared below.
+sign-off run fails on routing, LVS, reset crossings, extraction and the checks
+that need it; its DRC had not finished when this was written
+(`runs/top_first_route.rst`). RTL freeze is declared below.
 
 ## Targets and measured results
 
