@@ -71,9 +71,12 @@ raw reset paths, LVS on 2,287 shorts and 1,206 opens, and routing on 46 of
 its 48 items. The command's own extraction of this layout holds a net
 without connections, which its timer cannot read, so parasitics, slack,
 clocks, electrical, sdc, exceptions, constrained, one corner item, power and
-IR end in an error. DRC had checked 116 of its 326 windows after an hour,
-and the run was still going, with mutants, levels, goals and record to come,
-when this record was written; the console output up to then is in
+IR end in an error. DRC, which took nearly two hours over 326 windows, fails
+12 of its 15 rules, all at the router's shorts, most in the west column near
+(25, 205) um. Mutants pass, the goals stay open as listed, and levels fails:
+the slice's passing run judged its GDS before the merge script was mended,
+and the script has since written that GDS again from the same layout. The
+verdict is ``SIGNOFF FAIL``, and the console output is in
 ``runs/signoff/lcu_t05.txt``.
 
 The crossings come from the reset synchronizers: synthesis folds the bypass

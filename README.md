@@ -15,9 +15,9 @@ The design is not signed off. The slice `lcu_slice` is routed to GDS and its
 whole sign-off run ends in `SIGNOFF PASS` (run s04). The top `lcu` reaches GDS
 in a first pass that its global route could not close: it ends with 42,600
 overflowing tracks and 530,105 router violations (run t05), and its whole
-sign-off run fails on routing, LVS, reset crossings, extraction and the checks
-that need it; its DRC had not finished when this was written
-(`runs/top_first_route.rst`). RTL freeze is declared below.
+sign-off run fails on routing, DRC, LVS, reset crossings, extraction and the
+checks that need it (`runs/top_first_route.rst`). RTL freeze is declared
+below.
 
 ## Targets and measured results
 
@@ -70,6 +70,9 @@ hold at FF with 8 ps.
 - Top reset crossings. Synthesis folds the reset synchronizers' bypass
   multiplexer so that the raw reset pins reach 3,920 registers beside their
   synchronizers even with scan_mode at 0, which the crossing check rejects.
+- The top's levels check fails: the slice's passing run judged its GDS before
+  the merge script was mended, and the slice GDS has since been written again
+  from the same layout, so the slice needs a whole run on that file.
 - The top's final netlist has an inner net named scan_out[3] beside the port
   of that name, which a netlist written from the layout joins into one net
   with two drivers.
