@@ -31,7 +31,7 @@ netlist routed globally with 10 overflowing edges and in detail with no
 violation. The queue head then reached the vector output pins late, and the
 repairs took the flow's worst slack to -4.6 ps on vec_out_data. Sign-off timed
 those outputs with 11.5 ps to spare. The flow and sign-off differ in the
-register that the SDC takes as the mean clock arrival: laypnr counts an output
+register that the SDC takes as the mean clock arrival: the flow's timer counts an output
 against that register's early arrival and sign-off against its late one,
 about 35 ps apart.
 
