@@ -16,6 +16,7 @@ TARGETS = {
             ("west", r"stage_", {"M4"}),
             ("west", r"core_clk$", None),
             ("east", r"arr_", {"M4", "M6"}),
+            ("east", r"rp_", {"M4"}),
             ("south", r"x[wr]_", {"M5"}),
             ("north", r"", {"M5"}),
         ],

@@ -74,6 +74,23 @@ set first [expr {$bottom + ($die_height - [llength $drain] * $array_step) / 2.0}
 place_row $drain M4 east $first $array_step
 place_row $feed M6 east $first $array_step
 
+# read pass records
+# The read planner and issue sit in the top's east margin beside the array, so their records enter
+# each slice from the east, above and below the array share, and cross no channel.
+set read {}
+foreach bterm [$block getBTerms] {
+  if {[string match rp_* [$bterm getName]]} {
+    lappend read [$bterm getName]
+  }
+}
+set read [lsort -dictionary $read]
+set read_step [expr {$tracks * [pitch M4]}]
+set above [expr {int(($top - 0.5 - ($first + [llength $drain] * $array_step)) / $read_step)}]
+set above [expr {min($above, [llength $read])}]
+place_row [lrange $read 0 [expr {$above - 1}]] M4 east [expr {$top - 0.5 - $above * $read_step}] $read_step
+set below [lrange $read $above end]
+place_row $below M4 east [expr {$first - [llength $below] * $read_step - $read_step}] $read_step
+
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(BANK_MACRO)} {
