@@ -10,3 +10,19 @@ s03,lcu_slice,b184a66,16,route,-4.1 (flow),,+4.8 (flow),0,0,53775,,16.4,slice_ro
 s04,lcu_slice,484da9f,16,signoff,+7.5,0,+7.8,0,0,54433,8383,,slice_route.rst
 t05,lcu,938c5b9,16,gds (router faults),-29.7 (tree),,+5.8 (tree),42600,530105,140634,,31.1,top_first_route.rst
 t06,lcu,938c5b9 + strip 31.9 um,16,global route,-259.1,-59071,-2.8,13900,,,,,top_first_route.rst
+t07a,lcu,ed5e71a + read pins east,16,global route (placed),-211.8,-4835,,19905,,74165,,15.3,top_floorplan.rst
+t07b,lcu,ed5e71a + t07a density 0.5,16,global route (placed),-261.2,-73369,,23207,,76859,,17.7,top_floorplan.rst
+t07c,lcu,ed5e71a + read side east,16,global route (placed),-393.1,-1197440,,297160,,82618,,19.3,top_floorplan.rst
+t07d,lcu,ed5e71a + read side east + band + selects,16,global route (placed),-269.8,-207280,,213123,,80438,,14.1,top_floorplan.rst
+t07e,lcu,ed5e71a + t07a + exchange selects,16,global route (placed),-109.5,-3982,,14670,,75037,,18.7,top_floorplan.rst
+t07f,lcu,ed5e71a + t07e + queue in band,16,global route (placed),-145.7,-12005,,14072,,73814,,15.0,top_floorplan.rst
+t07g,lcu,ed5e71a + t07f + handshakes west,16,global route (placed),-162.2,-7828,,10962,,73516,,10.4,top_floorplan.rst
+t07h,lcu,ed5e71a + t07g + queue over band,16,global route (placed),-276.3,-22399,,19868,,75383,,11.5,top_floorplan.rst
+t07i,lcu,ed5e71a + t07e + handshakes west,16,global route (placed),-52.4,-3710,,11027,,74149,,15.3,top_floorplan.rst
+t07j,lcu,ed5e71a + t07i + mouths 40 um,16,global route (placed),-157.5,-8293,,12113,,73733,,10.9,top_floorplan.rst
+t07k,lcu,ed5e71a + t07i + mouths 25 um,16,global route (placed),-100.6,-126467,,14259,,74438,,10.1,top_floorplan.rst
+t07l,lcu,ed5e71a + t07j + selects by destination,16,global route (placed),-442.1,-255416,,23817,,75728,,13.1,top_floorplan.rst
+t07m,lcu,ed5e71a + t07i + selects by destination,16,global route (placed),-344.9,-271895,,41062,,75252,,12.5,top_floorplan.rst
+t07p,lcu,ed5e71a + t07i + exchange pins spread,16,global route (placed),-198.4,-19703,,7518,,72965,,11.2,top_floorplan.rst
+t07q,lcu,ed5e71a + t07p + mouths 40 um,16,global route (placed),-55.9,-2679,,5367,,73994,,14.8,top_floorplan.rst
+t08,lcu,ed5e71a + t07i,16,detailed route (15 min limit),-173.6 (global route),-332880,-25.3,11038,177570,,,,top_floorplan.rst

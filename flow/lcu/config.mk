@@ -56,6 +56,12 @@ HANDSHAKE_REGISTERS = $(addprefix u_sequencer.u_write_issue.,read_ptr* entry_val
   $(addprefix u_sequencer.u_transpose_issue.,phase* write_row* read_row* active* busy* release_delay* ct_write* \
   ct_read* ct_row* ct_go*) \
   $(addprefix u_sequencer.u_read_issue.,head_last* head_bytes* read_slot* queue_count* queue_free* drain_done*)
+# the spot where they stand, west of the slices' west edge at the middle of the core (um)
+HANDSHAKE_OFFSET = -20.0
+# exchange selects in the middle channel under the slice pins they steer
+EXCHANGE_REGISTERS = $(addprefix u_sequencer.u_write_issue.,xw_sel* xw_en*) u_sequencer.u_read_issue.xr_sel*
+# the stretch at the west end of each channel kept free of cells (um)
+CHANNEL_MOUTH = 40.0
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 PLACE_DENSITY = 0.65

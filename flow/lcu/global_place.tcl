@@ -17,7 +17,7 @@ proc fixed_cells {} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
     set box [$inst getBBox]
-    if {[[$inst getMaster] getType] eq "CORE"} {
+    if {[string match CORE* [[$inst getMaster] getType]]} {
       dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     } else {
       lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -111,25 +111,131 @@ foreach {pattern port} $::env(PORT_REGISTERS) {
 }
 
 # handshake registers
-# The registers that a handshake input changes in the cycle it arrives stand together at the west
-# end of the middle channel, beside the vector handshake pins and at the end of the way from the
-# array's. Their logic then gathers there too, and each input takes one short tree.
+# The registers that a handshake input changes in the cycle it arrives stand together in the west
+# column between the staging macros of slices 1 and 2, beside the vector handshake pins, and their
+# logic gathers there too, so that each input takes one short tree. The mouth of the middle channel
+# is left to the exchange selects.
 set slice_left [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "lcu_slice"} continue
   [$inst getBBox] xMin
 }]]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set handshake_x [expr {$slice_left + [dbu $::env(HANDSHAKE_OFFSET)]}]
 set placed 0
 foreach pattern $::env(HANDSHAKE_REGISTERS) {
   foreach inst [matching $pattern] {
-    place_near $inst $slice_left $middle
+    place_near $inst $handshake_x $middle
     incr placed
   }
 }
-puts [format "%d handshake registers at the west end of the middle channel, %.3f %.3f um" $placed \
-  [um $slice_left] [um $middle]]
+puts [format "%d handshake registers at %.3f %.3f um" $placed [um $handshake_x] [um $middle]]
+
+# Registers that are placed ahead of global placement stay FIRM while the placer gathers their
+# logic around them, and are freed once it is done.
+set guided {}
+
+proc bit_order {patterns} {
+  set members {}
+  foreach pattern $patterns {
+    foreach inst [matching $pattern] {
+      if {[$inst getPlacementStatus] eq "FIRM"} continue
+      set bit 0
+      regexp {\[(\d+)\][^\[]*$} [$inst getName] -> bit
+      lappend members [list $bit [$inst getName] $inst]
+    }
+  }
+  return [lmap member [lsort -integer -index 0 [lsort -dictionary -index 1 $members]] {lindex $member 2}]
+}
+
+set slice_boxes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lcu_slice"} continue
+  set slice_master [$inst getMaster]
+  $inst getBBox
+}]
+
+# exchange selects
+# Each select drives the byte lane muxes of one destination slice, whose exchange pins stand at the
+# same x in every slice. The register goes in the middle channel at the mean x of the slice pins in
+# its fan-out, so that the muxes gather under their pins and only the select inputs run along the
+# channel.
+if {$::env(EXCHANGE_REGISTERS) ne ""} {
+  set channel_low [tcl::mathfunc::max {*}[lmap box $slice_boxes {
+    expr {[$box yMax] < $middle ? [$box yMax] : [$core yMin]}
+  }]]
+  set channel_high [tcl::mathfunc::min {*}[lmap box $slice_boxes {
+    expr {[$box yMin] > $middle ? [$box yMin] : [$core yMax]}
+  }]]
+  set channel_rows {}
+  foreach row $rows {
+    set box [$row getBBox]
+    if {[$box yMin] >= $channel_low && [$box yMax] <= $channel_high} {
+      lappend channel_rows $row
+    }
+  }
+  fixed_cells
+  set placed 0
+  foreach inst [bit_order $::env(EXCHANGE_REGISTERS)] {
+    set xs {}
+    foreach output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      foreach end [get_fanout -from $output -flat -endpoints_only] {
+        set iterm [$block findITerm [get_full_name $end]]
+        if {$iterm ne "NULL" && [[$iterm getInst] getMaster] eq $slice_master} {
+          lappend xs [lindex [$iterm getAvgXY] 1]
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      error "[$inst getName] reaches no slice pin"
+    }
+    set want [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set best {}
+    foreach row $channel_rows {
+      set row_left [[$row getBBox] xMin]
+      set start [expr {$row_left + (($want - $row_left) / $site_width) * $site_width}]
+      for {set step 0} {$step < 400} {incr step} {
+        foreach spot [list [expr {$start - $step * $site_width}] [expr {$start + $step * $site_width}]] {
+          if {[free_spot $row $spot [[$inst getMaster] getWidth]]} {
+            if {$best eq "" || abs($spot - $want) < [lindex $best 0]} {
+              set best [list [expr {abs($spot - $want)}] $row $spot]
+            }
+            break
+          }
+        }
+        if {$best ne "" && [lindex $best 1] eq $row} break
+      }
+    }
+    if {$best eq ""} {
+      error "no room in the middle channel for [$inst getName]"
+    }
+    lassign $best cost row spot
+    $inst setOrient [$row getOrient]
+    $inst setLocation $spot [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    dict lappend taken [[$row getBBox] yMin] [list $spot [expr {$spot + [[$inst getMaster] getWidth]}]]
+    lappend guided $inst
+    incr placed
+  }
+  puts [format "%d exchange selects in the middle channel, %.3f to %.3f um" $placed [um $channel_low] \
+    [um $channel_high]]
+}
+
+# channel mouths
+# Every route between the west column and a slice's north edge enters a channel at its west end, so
+# the placer keeps its cells out of that stretch. The blockages are soft, so that repair buffers may
+# still go there.
+set slice_order [lsort -integer -index 0 [lmap box $slice_boxes {list [$box yMin] [$box yMax]}]]
+foreach lower [lrange $slice_order 0 end-1] upper [lrange $slice_order 1 end] {
+  set blockage [odb::dbBlockage_create $block [expr {$slice_left - [dbu $::env(MACRO_GAP)]}] [lindex $lower 1] \
+    [expr {$slice_left + [dbu $::env(CHANNEL_MOUTH)]}] [lindex $upper 0]]
+  $blockage setSoft
+}
+puts [format "channel mouths kept free of cells for %.1f um" $::env(CHANNEL_MOUTH)]
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+foreach inst $guided {
+  $inst setPlacementStatus PLACED
+}
 
 # registers between far logic and a far pin
 # The placer keeps such a register beside its logic, so the whole distance falls on the path to or

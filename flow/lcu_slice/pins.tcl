@@ -104,11 +104,9 @@ set block_bytes [expr {32 / ([llength $banks] / 2)}]
 foreach {half_a half_b} $banks {
   set lane [expr {[lindex $half_a 0] / 2}]
   set names [lanes [expr {$lane * $block_bytes}] $block_bytes xw_out 9 xw_in 9 xr_out 8 xr_in 8]
-  set channel_left [expr {[[[lindex $half_a 1] getBBox] xMax] / double($dbu)}]
-  set channel_right [expr {[[[lindex $half_b 1] getBBox] xMin] / double($dbu)}]
-  set span [expr {[[[lindex $half_b 1] getBBox] xMax] - [[[lindex $half_a 1] getBBox] xMin]}]
-  set step [expr {max($tracks, floor($span / double($dbu) / [llength $names] / [pitch M5])) * [pitch M5]}]
-  set center [expr {($channel_left + $channel_right) / 2.0}]
+  set span [expr {$die_width / ([llength $banks] / 2)}]
+  set step [expr {max($tracks, floor($span / [llength $names] / [pitch M5])) * [pitch M5]}]
+  set center [expr {$left + ($lane + 0.5) * $span}]
   place_row $names M5 south [expr {$center - [llength $names] * $step / 2.0}] $step
   lappend exchange {*}$names
 }

@@ -86,6 +86,10 @@ foreach macro_clock $macro_clocks {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    set roots [lsort -unique [lmap leaf $leaves {lindex $leaf 2}]]
+    error "no ungated leaf of $clock for [[$iterm getInst] getName], only of: $roots"
+  }
   set parent $best
   for {set level 0} {$level < $::env(MACRO_CLOCK_LEVELS) && [llength [$parent getBTerms]] == 0} {incr level} {
     foreach driver [$parent getITerms] {

@@ -1,0 +1,126 @@
+Top placement from the data flow
+================================
+
+The first pass (run ``t05``) could not route: its global route ended with
+42,600 overflowing tracks after the clock tree and repairs. The runs here
+judge placement changes by a global route of the placed top alone
+(``make route-check-top``), before the clock tree and without repair, with
+ideal clocks and the routed estimates. Each run's congestion map
+(``scripts/congestion_map.py``, overflow in 5 um squares, hottest red)
+stands in ``runs/images``. All runs use the netlist of commit ``ed5e71a``;
+``t07a`` to ``t07m`` take the slice's placed view with the read pass pins
+moved, ``t07p`` and ``t07q`` the routed slice with the exchange pins spread.
+
+Where the overflow was
+----------------------
+
+On the first pass the top's logic, about 74,000 placed cells, filled the
+west column and both mouths of every channel, while the east margin and the
+bands stayed nearly empty. Checked again by the same global route, ``t05``
+reads 50,308 overflowing tracks, with the worst squares at the west mouths of
+channels 0/1 and 2/3, at their east ends and along the east half of the
+middle channel (``t05_congestion.png``)::
+
+    [INFO GRT-9011] Tightest area (305.5, 324.9) (307.8, 327.2) um: 363% of
+    what detailed routing can fill; 9.8% of the die is above 100%.
+
+Three causes stood out. The slice took its read pass records (300 pins)
+at the west end of its north edge, beside the write pass records, so about
+650 nets a slice entered each channel from the west. The exchange selects
+(640 registers) were placed anywhere along the middle channel, far from the
+byte-lane multiplexers that they steer, so their nets ran the channel's
+length. And the exchange pins of each block lane were packed into 39 um at
+the bank pair's channel, so that the multiplexers of four destinations for
+272 pins sat in about 460 um2.
+
+Runs
+----
+
+====== ========================================================== ========== ========== ==========
+run    change                                                     overflow   WNS (ps)   TNS (ns)
+====== ========================================================== ========== ========== ==========
+t05    first pass, checked again                                  50,308     -439.2     -31.6
+t07a   read pass pins on the slice's east edge                    19,905     -211.8     -4.8
+t07b   t07a, placement density 0.5 for 0.65                       23,207     -261.2     -73.4
+t07c   t07b, read-side registers laid out in the east margin      297,160    -393.1     -1,197
+t07d   t07a, read side in the east margin, descriptor queue in
+       the north band, exchange selects under their pins          213,123    -269.8     -207.3
+t07e   t07a, exchange selects under their pins                    14,670     -109.5     -4.0
+t07f   t07e, descriptor queue in the north band                   14,072     -145.7     -12.0
+t07g   t07f, handshake registers 20 um into the west column       10,962     -162.2     -7.8
+t07h   t07g, descriptor queue over the whole band                 19,868     -276.3     -22.4
+t07i   t07e, handshake registers 20 um into the west column       11,027     -52.4      -3.7
+t07j   t07i, soft blockages over 40 um at the channels' mouths    12,113     -157.5     -8.3
+t07k   t07i, mouths of 25 um                                      14,259     -100.6     -126.5
+t07l   t07j, exchange selects in the channel their destination
+       faces                                                      23,817     -442.1     -255.4
+t07m   t07i, the same                                             41,062     -344.9     -271.9
+t07p   t07i, exchange pins spread over the slice's width          7,518      -198.4     -19.7
+t07q   t07p, mouths of 40 um                                      5,367      -55.9      -2.7
+====== ========================================================== ========== ========== ==========
+
+What each change did
+--------------------
+
+Read pass pins. The read planner and issue work toward the array, so the
+slice now takes its read pass records on its east edge, above and below the
+array share, on M4 at two tracks. Their nets leave the channels, and the
+overflow fell by 60% (``t07a``).
+
+Read side in the east margin. Laying the read planner's and issue's 2,905
+registers out in the east margin, with their logic gathered around them,
+made things far worse (``t07c``, ``t07d``). The margin is 30 um wide and
+already carries the 2,048 array port buffers and the feed pins' band, and
+the planner's inputs come from the descriptor queue and the sequencer in the
+west. The pins on the east edge take the read records east without it, so
+the read side is left to the placer.
+
+Exchange selects. Each select register is placed, ahead of global placement,
+in the middle channel at the mean x of the slice pins in its fan-out, and
+freed afterwards. The multiplexers then gather under their pins, and only
+the select inputs run along the channel (``t07e``, ``t07e_congestion.png``).
+Spreading the exchange over three channels, each destination's
+multiplexers in the channel that its exchange edge faces, doubled the
+overflow (``t07l``, ``t07m``), since every source then has to reach three
+channels over the slices.
+
+Handshake registers. They had been held at the west end of the middle
+channel, where the exchange selects' inputs enter. Twenty microns further
+west, between the staging macros of slices 1 and 2 and beside the handshake
+pins, they leave the channel's mouth free (``t07i``, ``t07i_congestion.png``).
+
+Descriptor queue in the north band. It cleared the mouth of channel 0/1 but
+filled the band itself (``t07f``, ``t07g``, ``t07h``), so it is left to the
+placer.
+
+Exchange pins. The slice now spreads each block lane's 272 exchange pins over
+a quarter of its width, at five tracks, instead of 39 um at its bank pair.
+The slice still routes with no violation. The multiplexers of a lane then
+have 70 um of channel (``t07p``).
+
+Channel mouths. A soft placement blockage over the first 40 um of each
+channel, from the gap west of the slices, keeps the placer's cells out of
+the stretch where the west column's routes enter (``t07q``,
+``t07q_congestion.png``). A 25 um mouth did less (``t07k``).
+
+The density of 0.5 spread the logic and lengthened its wires (``t07b``).
+
+Full pass on t07i
+-----------------
+
+Run ``t08`` took the ``t07i`` placement through the clock tree, global route
+with repair, and a detailed route limited to 15 minutes, on the routed
+slice with the read pass pins moved. Global routing after the tree read
+11,038 overflowing tracks, and repair on the routed estimates inserted
+34,053 buffers and removed 14,255. The detailed route stopped with 177,570
+violations (530,105 in ``t05``). After the repairs the flow read -173.6 ps
+of setup and -25.3 ps of hold at global route.
+
+Open
+----
+
+``t07q`` leaves 5,367 overflowing tracks, at the west mouth of channel 0/1
+(write pass records into slice 1 and the descriptor queue's logic), in the
+3 um gap west of slices 0 and 1, and at both ends of the middle channel.
+The RTL changes of the closing work add about 6,400 top cells, which these
+runs do not include.
