@@ -63,9 +63,33 @@ pieces reach 16 distinct banks, the head pieces reach 16 distinct banks, and
 in every slice the two switch levels can route both patterns. The switch
 condition is that the two lanes of each pair at level 3 need different
 destination bit 0, and that the lanes that leave level 3 on the same side
-need different destination bit 1. Any other beat is split into lane passes,
-one lane a cycle, in lane order. One lane can always be routed. Correctness
-never depends on the bank map, only the rate does.
+need different destination bit 1. Any other beat is split into partial
+passes, one a cycle, each of which carries a set of the beat's lanes.
+
+Two lanes may share a pass when they have the same offset, their tail pieces
+go to different banks, their head pieces go to different banks, and, if they
+are in the same slice, the switch condition holds for the two of them in both
+patterns. Two such lanes never write the same byte. Two lanes touch when a
+piece of one goes to a bank that a piece of the other goes to, and only
+lanes that touch can write the same byte.
+
+Each partial pass is led by the lowest lane of the beat that is not yet
+written. A higher remaining lane joins the pass when it may share a pass with
+the leader and, for each lower remaining lane, it may share a pass with that
+lane if that lane may share a pass with the leader, and does not touch that
+lane otherwise. The lanes of a pass may then all share it, and no lane is
+written ahead of a lower lane that could write the same byte, so the higher
+block index still wins. A pass always takes its leader, so a beat needs at
+most 16 passes. A beat whose lanes of each offset could go in one pass, and
+whose lanes of different offsets do not touch, takes one pass for each
+offset.
+
+The plan stage registers, for every pair of the beat's lanes, whether they
+may share a pass and whether they touch. The lanes of each pass are chosen a
+cycle ahead of it from these flags and the lanes that remain. The debits and
+exchange selects of a partial pass follow from its own lanes, as for a beat
+that goes in one pass. Correctness never depends on the bank map, only the
+rate does.
 
 Each bank lane then receives a tail piece and a head piece, which are one
 whole block when they belong to the same block and cover all eight bytes.
