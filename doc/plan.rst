@@ -104,9 +104,9 @@ address), a byte mask and the 8 data bytes. Pieces merge into the entry of
 their tag, with newer bytes winning, and a full mask completes the block.
 
 Each bank lane has one write slot a cycle, at W6. A whole block takes it
-first and drops any entry with its tag, then a block completed in the same
-pass, then an older complete entry. A block completed while the slot is taken
-stays in the table until a free slot.
+first and drops any entry with its tag, then the block that a chained tail
+piece completes (see below), then a complete entry. A block completed while
+the slot is taken stays in the table until a free slot.
 
 The top admits a beat only against credits for free entries, kept for each
 of the 16 bank lanes. The debit of a pass is worked out from the addresses:
@@ -114,6 +114,25 @@ two for a bank lane that receives pieces of two different blocks, one for a
 lone piece or for any block of the last input beat (whose keep may be
 partial), and none for a block that arrives whole. The slices return a credit
 for each debit that needed no new entry and for each entry that they free.
+
+A contiguous stream to a misaligned destination gives one bank lane a tail
+piece and a head piece of two blocks in every beat, and the head piece of one
+beat and the tail piece of the next complete a block in that lane's table.
+With four entries and a credit loop of about eight cycles, a debit of two for
+each beat would hold such a stream to about one beat in eight cycles, so
+these pieces are chained. The top keeps, for each bank lane, the block and
+offset of the head piece that the last fast pass into it carried, unless that
+pass was partial. When the next pass into the lane is a fast pass whose tail
+piece has that block and offset, and whose head piece belongs to another
+block, it is chained in that lane, and the mark travels with the pass record
+(``wp_chain``, one bit for each bank lane of the slice). A chained lane is
+charged nothing. Its tail piece completes the open entry, the slice writes
+that block in the same pass, and the new head piece takes the freed place.
+Admission still needs credits for the whole debit, so the table has a free
+entry for the head piece while the completed block is written. The slot
+leaves an entry opened by a head piece in place until the next pass into its
+lane, even when it is complete, so that a chained tail always finds it. Any
+other pass into the lane ends its chain, and a flush ends every chain.
 
 When admission is blocked with the write pipeline empty, and at the end of
 every descriptor's input with credits out, the top raises a flush. Each bank

@@ -222,6 +222,7 @@ module lcu (
   logic         wp_elem16;
   logic [31:0]  skew_row;
   logic [5:0]   skew_low;
+  logic [15:0]  wp_chain;
   logic         ct_write;
   logic         ct_read;
   logic [2:0]   ct_row;
@@ -292,6 +293,7 @@ module lcu (
     .wp_elem16         (wp_elem16),
     .skew_row          (skew_row),
     .skew_low          (skew_low),
+    .wp_chain          (wp_chain),
     .ct_write          (ct_write),
     .ct_read           (ct_read),
     .ct_row            (ct_row),
@@ -371,6 +373,7 @@ module lcu (
     .wp_elem16      (wp_elem16),
     .skew_row       (skew_row),
     .skew_low       (skew_low),
+    .wp_chain       (wp_chain[3:0]),
     .ct_write       (ct_write),
     .ct_read        (ct_read),
     .ct_row         (ct_row),
@@ -425,6 +428,7 @@ module lcu (
     .wp_elem16      (wp_elem16),
     .skew_row       (skew_row),
     .skew_low       (skew_low),
+    .wp_chain       (wp_chain[7:4]),
     .ct_write       (ct_write),
     .ct_read        (ct_read),
     .ct_row         (ct_row),
@@ -479,6 +483,7 @@ module lcu (
     .wp_elem16      (wp_elem16),
     .skew_row       (skew_row),
     .skew_low       (skew_low),
+    .wp_chain       (wp_chain[11:8]),
     .ct_write       (ct_write),
     .ct_read        (ct_read),
     .ct_row         (ct_row),
@@ -533,6 +538,7 @@ module lcu (
     .wp_elem16      (wp_elem16),
     .skew_row       (skew_row),
     .skew_low       (skew_low),
+    .wp_chain       (wp_chain[15:12]),
     .ct_write       (ct_write),
     .ct_read        (ct_read),
     .ct_row         (ct_row),

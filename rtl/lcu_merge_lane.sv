@@ -10,6 +10,7 @@ module lcu_merge_lane (
   input  logic [2:0]  offset,
   input  logic        half,
   input  logic        partial,
+  input  logic        chain,
   input  logic        flush,
   input  logic [63:0] bank_rd_a,
   input  logic [63:0] bank_rd_b,
@@ -31,6 +32,7 @@ module lcu_merge_lane (
   // table
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_complete;
+  logic [ENTRIES-1:0] entry_chain;
   tag_t               entry_tag [ENTRIES];
   logic [7:0]         entry_mask [ENTRIES];
   logic [63:0]        entry_data [ENTRIES];
@@ -54,6 +56,10 @@ module lcu_merge_lane (
   logic               merge_a_any;
   logic               merge_b_any;
   logic               merge_a_whole;
+  logic               merge_chain;
+  logic               merge_touch;
+  logic               merge_opens_a;
+  logic               merge_opens_b;
   tag_t               merge_a_tag;
   tag_t               merge_b_tag;
   logic [1:0]         pass_debit;
@@ -89,12 +95,20 @@ module lcu_merge_lane (
       merge_a_any <= 1'b0;
       merge_b_any <= 1'b0;
       merge_a_whole <= 1'b0;
+      merge_chain <= 1'b0;
+      merge_touch <= 1'b0;
+      merge_opens_a <= 1'b0;
+      merge_opens_b <= 1'b0;
       pass_debit <= 2'd0;
     end else begin
       merge_a_any <= (a_mask != 8'h00);
       merge_b_any <= (b_mask != 8'h00);
       merge_a_whole <= (a_mask == 8'hff);
-      pass_debit <= merge_debit(tail_present, head_present, tail_block, head_block, offset, partial);
+      merge_chain <= chain;
+      merge_touch <= tail_present || head_present;
+      merge_opens_a <= head_present && !tail_present && !partial;
+      merge_opens_b <= head_present && tail_present && !tags_equal && !partial;
+      pass_debit <= chain ? 2'd0 : merge_debit(tail_present, head_present, tail_block, head_block, offset, partial);
     end
   end
 
@@ -175,12 +189,22 @@ module lcu_merge_lane (
   logic               slot_busy;
 
   // write slot: read-modify-write data first (valid for this cycle only),
-  // then a whole block of the pass, then an older complete entry
+  // then a whole block of the pass, then the entry that a chained tail
+  // piece completes, then an older complete entry
+  // An entry opened by a head piece keeps its place until the next pass
+  // into this lane, even when complete, since the top may have counted on
+  // the tail of that pass completing and freeing it.
   always_comb begin
-    ready = entry_valid & entry_complete;
+    ready = entry_valid & entry_complete & ~entry_chain;
     rmw_write = (rmw_state == RMW_MERGE);
     slot_busy = rmw_write || merge_a_whole;
-    write_select = slot_busy ? '0 : (ready & (~ready + 1'b1));
+    if (slot_busy) begin
+      write_select = '0;
+    end else if (merge_chain) begin
+      write_select = entry_chain;
+    end else begin
+      write_select = ready & (~ready + 1'b1);
+    end
     incomplete = entry_valid & ~entry_complete;
     rmw_pick = incomplete & (~incomplete + 1'b1);
     rmw_start = flush && rmw_state == RMW_IDLE && !slot_busy && ready == '0 && incomplete != '0;
@@ -234,6 +258,14 @@ module lcu_merge_lane (
           entry_data[e][8*p +: 8] <= merge_data[8*p +: 8];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      entry_chain <= '0;
+    end else if (merge_touch) begin
+      entry_chain <= (a_take & {ENTRIES{merge_opens_a}}) | (b_take & {ENTRIES{merge_opens_b}});
     end
   end
 

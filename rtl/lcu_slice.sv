@@ -33,6 +33,7 @@ module lcu_slice (
   input  logic         wp_elem16,
   input  logic [31:0]  skew_row,
   input  logic [5:0]   skew_low,
+  input  logic [3:0]   wp_chain,
   input  logic         ct_write,
   input  logic         ct_read,
   input  logic [2:0]   ct_row,
@@ -80,6 +81,7 @@ module lcu_slice (
   logic         pass_elem16;
   logic [31:0]  pass_skew_row;
   logic [5:0]   pass_skew_low;
+  logic [3:0]   pass_chain;
 
   always_ff @(posedge core_clk) begin
     pass_src <= wp_src;
@@ -93,6 +95,7 @@ module lcu_slice (
     pass_elem16 <= wp_elem16;
     pass_skew_row <= skew_row;
     pass_skew_low <= skew_low;
+    pass_chain <= wp_chain;
   end
 
   // corner turn and staging
@@ -219,6 +222,7 @@ module lcu_slice (
   logic [11:0] w1_offset;
   logic        w1_half;
   logic        w1_partial;
+  logic [3:0]  w1_chain;
   logic [3:0]  w2_tail_present;
   logic [3:0]  w2_head_present;
   logic [47:0] w2_tail_block;
@@ -226,6 +230,7 @@ module lcu_slice (
   logic [11:0] w2_offset;
   logic        w2_half;
   logic        w2_partial;
+  logic [3:0]  w2_chain;
   logic [3:0]  w3_tail_present;
   logic [3:0]  w3_head_present;
   logic [47:0] w3_tail_block;
@@ -233,6 +238,7 @@ module lcu_slice (
   logic [11:0] w3_offset;
   logic        w3_half;
   logic        w3_partial;
+  logic [3:0]  w3_chain;
   logic [287:0] w3_pieces;
 
   always_ff @(posedge core_clk) begin
@@ -243,6 +249,9 @@ module lcu_slice (
       w2_head_present <= 4'h0;
       w3_tail_present <= 4'h0;
       w3_head_present <= 4'h0;
+      w1_chain <= 4'h0;
+      w2_chain <= 4'h0;
+      w3_chain <= 4'h0;
     end else begin
       w1_tail_present <= write_tail_present;
       w1_head_present <= write_head_present;
@@ -250,6 +259,9 @@ module lcu_slice (
       w2_head_present <= w1_head_present;
       w3_tail_present <= w2_tail_present;
       w3_head_present <= w2_head_present;
+      w1_chain <= wp_go ? pass_chain : 4'h0;
+      w2_chain <= w1_chain;
+      w3_chain <= w2_chain;
     end
   end
 
@@ -291,6 +303,7 @@ module lcu_slice (
     .offset        (w3_offset),
     .half          (w3_half),
     .partial       (w3_partial),
+    .chain         (w3_chain),
     .flush         (wr_flush),
     .bank_rd       (bank_rd),
     .bank_ce       (write_ce),

@@ -56,6 +56,7 @@ module lcu_write_issue (
   output logic         wp_elem16,
   output logic [31:0]  skew_row,
   output logic [5:0]   skew_low,
+  output logic [15:0]  wp_chain,
   output logic         wr_flush,
   input  logic [31:0]  mc_return,
   output logic [255:0] xw_sel,
@@ -184,14 +185,23 @@ module lcu_write_issue (
   end
 
   // plan stage
-  bank_plan_t beat_banks;
-  bank_plan_t plan_banks;
+  bank_plan_t   beat_banks;
+  bank_plan_t   plan_banks;
+  logic [127:0] beat_tail_rows;
+  logic [127:0] beat_head_rows;
+  logic [127:0] plan_head_rows;
+  logic [15:0]  plan_follows;
+  logic [15:0]  beat_follows;
+  logic [7:0]   chain_row [16];
+  logic [15:0]  expand_opens;
 
   lcu_write_plan u_beat_plan (
-    .addr  (map_beat.addr),
-    .map   (map_lanes),
-    .fast  (beat_fast),
-    .banks (beat_banks)
+    .addr      (map_beat.addr),
+    .map       (map_lanes),
+    .fast      (beat_fast),
+    .banks     (beat_banks),
+    .tail_rows (beat_tail_rows),
+    .head_rows (beat_head_rows)
   );
 
   always_ff @(posedge clk) begin
@@ -208,7 +218,21 @@ module lcu_write_issue (
       plan_lanes.tail_bank <= map_lanes.tail_bank;
       plan_lanes.head_bank <= map_lanes.head_bank;
       plan_banks <= beat_banks;
+      plan_head_rows <= beat_head_rows;
+      plan_follows <= beat_follows;
       plan_fast <= beat_fast;
+    end
+  end
+
+  // tail rows that meet the open head rows of their bank lanes, against the
+  // rows that the chain holds once the beat in the plan stage has gone
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      if (plan_valid && expand_opens[b]) begin
+        beat_follows[b] = beat_tail_rows[8*b +: 8] == plan_head_rows[8*b +: 8];
+      end else begin
+        beat_follows[b] = beat_tail_rows[8*b +: 8] == chain_row[b];
+      end
     end
   end
 
@@ -324,6 +348,55 @@ module lcu_write_issue (
   assign expand_sel = plan_fast ? fast_sel(plan_banks.tail_slice, plan_banks.head_slice, expand_offset)
     : lane_sel(lane_pick.tail_bank, lane_pick.head_bank, plan_lane[3:2], expand_offset);
 
+  // chained pieces
+  // A head piece of a fast pass opens an entry that the next pass into its
+  // bank lane may complete with its tail piece. Such a tail is debited
+  // nothing, because the slice writes the completed block in that pass and
+  // the head piece of the same pass takes its entry. The chain of a bank
+  // lane ends with any other pass into it and with a flush.
+  // Every fast pass opens or ends the chain of each bank lane, so the open
+  // chains share the offset and half of the last fast pass.
+  logic [15:0]  chain_valid;
+  logic         chain_half;
+  logic [2:0]   chain_offset;
+  logic [15:0]  expand_touch;
+  logic [15:0]  expand_chain;
+  logic [15:0]  pass_chain;
+  logic         flush;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      if (plan_fast) begin
+        expand_touch[b] = 1'b1;
+      end else begin
+        expand_touch[b] = lane_pick.tail_bank == 4'(b) || (expand_offset != 3'd0 && lane_pick.head_bank == 4'(b));
+      end
+      expand_opens[b] = plan_fast && !plan_partial && plan_addr[2:0] != 3'd0 && plan_banks.split[b];
+      expand_chain[b] = expand_opens[b] && chain_valid[b] && chain_half == plan_half && chain_offset == plan_addr[2:0]
+        && plan_follows[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      chain_valid <= '0;
+    end else if (pass_take && plan_valid) begin
+      chain_valid <= (chain_valid & ~expand_touch) | expand_opens;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 16; b++) begin
+      if (pass_take && plan_valid && expand_opens[b]) begin
+        chain_row[b] <= plan_head_rows[8*b +: 8];
+      end
+    end
+    if (pass_take && plan_valid && plan_fast) begin
+      chain_half <= plan_half;
+      chain_offset <= plan_addr[2:0];
+    end
+  end
+
   always_comb begin
     expand.port = !plan_transpose && expand_start;
     expand.drain = plan_drain;
@@ -381,14 +454,31 @@ module lcu_write_issue (
     end
   end
 
+  // a flush frees the entries that a waiting pass meant to complete
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      pass_chain <= '0;
+    end else if (pass_take) begin
+      pass_chain <= expand_chain;
+    end
+  end
+
   // merge credits
-  logic credits_enough;
-  logic credits_full;
+  logic        credits_enough;
+  logic        credits_full;
+  logic [31:0] pass_charge;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      pass_charge[2*b +: 2] = pass_chain[b] ? 2'd0 : pass_debit[2*b +: 2];
+    end
+  end
 
   lcu_merge_credits u_credits (
     .clk           (clk),
     .rst_n         (rst_n),
     .debit         (pass_debit),
+    .charge        (pass_charge),
     .take          (push),
     .hold          (pass_valid),
     .next_debit    (expand_debit),
@@ -431,6 +521,7 @@ module lcu_write_issue (
   localparam int PTR_W = $clog2(QUEUE_DEPTH);
 
   write_pass_t            entry [QUEUE_DEPTH];
+  logic [15:0]            entry_chain [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] entry_valid;
   logic [PTR_W-1:0]       read_ptr;
   logic [PTR_W-1:0]       write_ptr;
@@ -441,7 +532,6 @@ module lcu_write_issue (
   logic                   head_valid;
   logic                   queue_room;
   logic                   queue_empty;
-  logic                   flush;
   logic                   gate;
   logic                   pop;
 
@@ -472,6 +562,7 @@ module lcu_write_issue (
     if (push) begin
       entry[write_ptr] <= pass;
       entry[write_ptr].whole_last <= tail_whole;
+      entry_chain[write_ptr] <= pass_chain;
     end
   end
 
@@ -652,6 +743,7 @@ module lcu_write_issue (
   assign wp_elem16 = ct_read ? ct_elem16 : head.elem16;
   assign skew_row = head.skew_row;
   assign skew_low = head.skew_low;
+  assign wp_chain = entry_chain[read_ptr];
 
   // issue events, from the head as it stood when it was issued
   logic       issued_last;

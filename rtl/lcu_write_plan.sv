@@ -2,7 +2,9 @@ module lcu_write_plan (
   input  logic [239:0]       addr,
   input  lcu_pkg::lane_map_t map,
   output logic               fast,
-  output lcu_pkg::bank_plan_t banks
+  output lcu_pkg::bank_plan_t banks,
+  output logic [127:0]       tail_rows,
+  output logic [127:0]       head_rows
 );
 
   import lcu_pkg::*;
@@ -90,6 +92,8 @@ module lcu_write_plan (
         end
       end
       banks.split[b] = bank_tail_row[b] != bank_head_row[b];
+      tail_rows[8*b +: 8] = bank_tail_row[b];
+      head_rows[8*b +: 8] = bank_head_row[b];
     end
   end
 

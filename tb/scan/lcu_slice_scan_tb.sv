@@ -43,6 +43,7 @@ module lcu_slice_scan_tb;
     .wp_elem16      (1'b0),
     .skew_row       ('0),
     .skew_low       ('0),
+    .wp_chain       (4'h0),
     .ct_write       (1'b0),
     .ct_read        (1'b0),
     .ct_row         ('0),
