@@ -5,8 +5,9 @@ The plan was reviewed by reading the requirements and the plan alone, from
 three sides (ordinary operation; limits, errors and mode changes; budgets),
 and a second time later with new cases. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
-it. Rows R1 to R11 come from the first review, S1 to S6 from the second, and
-P rows from faults found while the design was built. The bench runs are named
+it. Rows R1 to R11 come from the first review, S1 to S6 from the second, T1
+to T8 from the review of partial write passes, and P rows from faults found
+while the design was built. The bench runs are named
 as in ``designs/lcu.json``.
 
 First review
@@ -176,6 +177,83 @@ Second review
      - pieces never use the staging port: they are held in the merge tables'
        registers
      - ``workload`` figure ``gather_bytes_per_cycle``
+
+Review of partial write passes
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - a contiguous stream 4 bytes into a block gives one bank lane a tail
+       and a head piece of two blocks in every beat, a debit of two; four
+       entries and a credit loop of about eight cycles hold it near 16 bytes
+       a cycle against at least 64
+     - high
+     - chained pieces: a tail piece that completes the entry that the last
+       head piece into its lane opened is charged nothing, and the slice
+       writes that block in the same pass (Merge)
+     - bench ``workload`` (misaligned stream, 128.00); no run counts the
+       flushes
+   * - T2
+     - a 12-byte record stride (offsets 0 and 4): lane 12 (block 18) and the
+       head of lane 1 (block 2) share bank 2, so lane 12 waits, and the beat
+       takes three passes where two would do
+     - medium
+     - none: touch by block needs row compares for each of the 120 lane
+       pairs; the plan states the three passes
+     - no bench run; needs a 64-beat write at a 12-byte stride that checks
+       the data and the rate
+   * - T3
+     - a beat with four offsets (stride 10) takes four passes and one with
+       eight (stride 13) takes eight, below 64 bytes a cycle
+     - medium
+     - none: the exchange selects and the merge tables take one offset a
+       pass; the plan and the interface state one pass or more for each
+       offset
+     - bench ``random`` (unaligned strides, data only); no rate check
+   * - T4
+     - credits checked for the whole beat would never admit a beat with
+       overlapping lanes (W_LANE 1) that debits one bank lane 14 times over
+       its passes
+     - medium
+     - admission and debit for each pass, at most two in a bank lane, which
+       a table of four always holds after a flush (Merge)
+     - no bench run; needs that beat with TLAST, checking the data
+   * - T5
+     - the flush was described for a blocked input only, so release passes
+       of a GROUP 4 transpose that wait for credits would get none
+     - high
+     - a flush for any pass, input or release, that waits for credits with
+       the write pipeline empty, as the write issue unit does; the plan now
+       says so
+     - bench ``workload`` (channels 16 to 19 in a group of 4),
+       ``merge_full``
+   * - T6
+     - the plan gave two table depths (8 entries at 32, and 16 in Sizes)
+     - low
+     - the Merge section gives four entries at the chosen depth of 16
+     - bench ``merge_full``
+   * - T7
+     - W_BASE 8Y+4, W_LANE -4: the whole block Y of lane 1 compares at W4
+       while the piece of lane 0 opens entry Y at W5, and without a bypass
+       the older piece would win at the final flush
+     - high
+     - the W4 compare sees the allocations of the pass ahead at W5 (the
+       merge lane forwards them), now stated in the plan
+     - bench ``hazards``; needs that exact beat with TLAST
+   * - T8
+     - the plan gave no size for the top's pass planner (pair flags, lane
+       choice, a second bank plan)
+     - low
+     - synthesized, and the figure stands in Sizes and margins
+     - top synthesis
 
 Found during the build
 ----------------------

@@ -274,5 +274,5 @@ feed latency, credit at the pins to beat at the pins      at most 9 cycles
 
 A beat whose blocks do not reach 16 distinct banks, or whose blocks start at
 different offsets inside a block, is processed in several passes and is
-slower. The bank of a block follows from D_SKEW_ROW and D_SKEW_LOW, as given
+slower. It takes at least one pass for each offset among its blocks. The bank of a block follows from D_SKEW_ROW and D_SKEW_LOW, as given
 in the plan.

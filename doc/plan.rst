@@ -80,16 +80,24 @@ lane if that lane may share a pass with the leader, and does not touch that
 lane otherwise. The lanes of a pass may then all share it, and no lane is
 written ahead of a lower lane that could write the same byte, so the higher
 block index still wins. A pass always takes its leader, so a beat needs at
-most 16 passes. A beat whose lanes of each offset could go in one pass, and
-whose lanes of different offsets do not touch, takes one pass for each
-offset.
+most 16 passes. Lanes of different offsets never share a pass, so a beat
+takes at least one pass for each offset among its lanes. A beat whose lanes
+of each offset could go in one pass, and whose lanes of different offsets do
+not touch, takes exactly that many.
+
+Touch is judged by bank and not by block, which keeps the pair flags to bank
+compares. Lanes of different offsets whose pieces share a bank but not a
+block therefore wait for separate passes. With a 12-byte record stride (lane
+offsets 0 and 4) this gives a beat three passes where two would do.
 
 The plan stage registers, for every pair of the beat's lanes, whether they
 may share a pass and whether they touch. The lanes of each pass are chosen a
 cycle ahead of it from these flags and the lanes that remain. The debits and
 exchange selects of a partial pass follow from its own lanes, as for a beat
-that goes in one pass. Correctness never depends on the bank map, only the
-rate does.
+that goes in one pass. Admission counts two for a bank that takes a tail and
+a head piece of a partial pass even when they complete one block, so that no
+row compare lies on the credit path, and the counters take the exact debit.
+Correctness never depends on the bank map, only the rate does.
 
 Each bank lane then receives a tail piece and a head piece, which are one
 whole block when they belong to the same block and cover all eight bytes.
@@ -98,18 +106,22 @@ Merge
 ~~~~~
 
 The bank macros have no write mask, so a block is only written whole. Each
-bank lane of a slice has a merge table of ``MERGE_DEPTH / 4`` entries (8 at
-the planned ``MERGE_DEPTH`` of 32). An entry holds a tag (half and block
-address), a byte mask and the 8 data bytes. Pieces merge into the entry of
-their tag, with newer bytes winning, and a full mask completes the block.
+bank lane of a slice has a merge table of ``MERGE_DEPTH / 4`` entries, four at
+the chosen depth of 16 (see Sizes and margins). An entry holds a tag (half and
+block address), a byte mask and the 8 data bytes. Pieces merge into the entry
+of their tag, with newer bytes winning, and a full mask completes the block.
+A pass compares its tags at W4 against the table as the pass ahead of it
+leaves the table at W5, so a piece merges into an entry that the pass just
+ahead opened, and a whole block drops it.
 
 Each bank lane has one write slot a cycle, at W6. A whole block takes it
 first and drops any entry with its tag, then the block that a chained tail
 piece completes (see below), then a complete entry. A block completed while
 the slot is taken stays in the table until a free slot.
 
-The top admits a beat only against credits for free entries, kept for each
-of the 16 bank lanes. The debit of a pass is worked out from the addresses:
+The top admits each pass only against credits for free entries, kept for
+each of the 16 bank lanes, which start with one credit for each entry. The
+debit of a pass is worked out from the addresses:
 two for a bank lane that receives pieces of two different blocks, one for a
 lone piece or for any block of the last input beat (whose keep may be
 partial), and none for a block that arrives whole. The slices return a credit
@@ -134,13 +146,14 @@ leaves an entry opened by a head piece in place until the next pass into its
 lane, even when it is complete, so that a chained tail always finds it. Any
 other pass into the lane ends its chain, and a flush ends every chain.
 
-When admission is blocked with the write pipeline empty, and at the end of
-every descriptor's input with credits out, the top raises a flush. Each bank
-lane then writes its complete entries and read-modify-writes its incomplete
-ones (read the bank word of the entry's row in the write half, merge the
-entry's bytes over it, write it back). A full table can therefore never stop
-the input for good, at any merge depth from 16 to 40, and a half never changes
-hands with pieces left in the tables.
+When a pass, from the input or from the corner turn, waits for credits with
+the write pipeline empty, and at the end of every descriptor's input with
+credits out, the top raises a flush. Each bank lane then writes its complete
+entries and read-modify-writes its incomplete ones (read the bank word of the
+entry's row in the write half, merge the entry's bytes over it, write it
+back). A pass debits at most two in a bank lane, no more than a table holds,
+so a full table can never stop the input for good, at any merge depth from 16
+to 40, and a half never changes hands with pieces left in the tables.
 
 The data of partial blocks is held in the merge table's own registers. The
 staging macros are single-port and have no write mask, so a staging row could

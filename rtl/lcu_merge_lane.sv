@@ -10,6 +10,7 @@ module lcu_merge_lane (
   input  logic [2:0]  offset,
   input  logic        half,
   input  logic        partial,
+  input  logic        fast,
   input  logic        chain,
   input  logic        flush,
   input  logic [63:0] bank_rd_a,
@@ -90,6 +91,19 @@ module lcu_merge_lane (
     end
   end
 
+  // A partial pass is debited two for a tail and a head piece, even of one
+  // block, because the top leaves the row compare off its credit path.
+  function automatic logic [1:0] pass_debit_of(logic chained, logic whole_beat, logic tail, logic head, logic [11:0] tail_tag,
+                                               logic [11:0] head_tag, logic [2:0] piece_offset, logic piece_partial);
+    if (chained) begin
+      return 2'd0;
+    end
+    if (!whole_beat && tail && head) begin
+      return 2'd2;
+    end
+    return merge_debit(tail, head, tail_tag, head_tag, piece_offset, piece_partial);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_a_any <= 1'b0;
@@ -108,7 +122,7 @@ module lcu_merge_lane (
       merge_touch <= tail_present || head_present;
       merge_opens_a <= head_present && !tail_present && !partial;
       merge_opens_b <= head_present && tail_present && !tags_equal && !partial;
-      pass_debit <= chain ? 2'd0 : merge_debit(tail_present, head_present, tail_block, head_block, offset, partial);
+      pass_debit <= pass_debit_of(chain, fast, tail_present, head_present, tail_block, head_block, offset, partial);
     end
   end
 

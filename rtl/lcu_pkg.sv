@@ -346,34 +346,13 @@ package lcu_pkg;
     return map;
   endfunction
 
-  // the pieces that each bank takes in a fast pass, bank b in [b] and
+  // the pieces that each bank takes in a pass, bank b in [b] and
   // [2b+1:2b]: whether its tail and head blocks differ, and their slices
   typedef struct packed {
     logic [15:0] split;
     logic [31:0] tail_slice;
     logic [31:0] head_slice;
   } bank_plan_t;
-
-  // banks of each lane's tail and head block, lane j in [4j+3:4j]
-  typedef struct packed {
-    logic [63:0] tail_bank;
-    logic [63:0] head_bank;
-  } lane_banks_t;
-
-  // one lane of a beat, for a lane pass
-  typedef struct packed {
-    logic [3:0] tail_bank;
-    logic [3:0] head_bank;
-    logic [2:0] offset;
-  } lane_pick_t;
-
-  function automatic lane_pick_t pick_lane(logic [239:0] addr, lane_banks_t banks, logic [3:0] lane);
-    lane_pick_t pick;
-    pick.tail_bank = banks.tail_bank[4*lane +: 4];
-    pick.head_bank = banks.head_bank[4*lane +: 4];
-    pick.offset = addr[ADDR_W*lane +: 3];
-    return pick;
-  endfunction
 
   // next state of the corner-turn sequencer for one value of the acceptance
   typedef struct packed {

@@ -222,6 +222,7 @@ module lcu_slice (
   logic [11:0] w1_offset;
   logic        w1_half;
   logic        w1_partial;
+  logic        w1_fast;
   logic [3:0]  w1_chain;
   logic [3:0]  w2_tail_present;
   logic [3:0]  w2_head_present;
@@ -230,6 +231,7 @@ module lcu_slice (
   logic [11:0] w2_offset;
   logic        w2_half;
   logic        w2_partial;
+  logic        w2_fast;
   logic [3:0]  w2_chain;
   logic [3:0]  w3_tail_present;
   logic [3:0]  w3_head_present;
@@ -238,6 +240,7 @@ module lcu_slice (
   logic [11:0] w3_offset;
   logic        w3_half;
   logic        w3_partial;
+  logic        w3_fast;
   logic [3:0]  w3_chain;
   logic [287:0] w3_pieces;
 
@@ -271,16 +274,19 @@ module lcu_slice (
     w1_offset <= write_offset;
     w1_half <= pass_half;
     w1_partial <= partial;
+    w1_fast <= pass_live == 16'hffff;
     w2_tail_block <= w1_tail_block;
     w2_head_block <= w1_head_block;
     w2_offset <= w1_offset;
     w2_half <= w1_half;
     w2_partial <= w1_partial;
+    w2_fast <= w1_fast;
     w3_tail_block <= w2_tail_block;
     w3_head_block <= w2_head_block;
     w3_offset <= w2_offset;
     w3_half <= w2_half;
     w3_partial <= w2_partial;
+    w3_fast <= w2_fast;
     w3_pieces <= xw_in;
   end
 
@@ -303,6 +309,7 @@ module lcu_slice (
     .offset        (w3_offset),
     .half          (w3_half),
     .partial       (w3_partial),
+    .fast          (w3_fast),
     .chain         (w3_chain),
     .flush         (wr_flush),
     .bank_rd       (bank_rd),

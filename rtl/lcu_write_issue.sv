@@ -80,7 +80,7 @@ module lcu_write_issue (
   logic         map_valid;
   logic         map_take;
   write_beat_t  plan_beat;
-  lane_banks_t  plan_lanes;
+  lane_map_t    plan_lanes;
   logic         plan_valid;
   logic         plan_fast;
   logic         plan_take;
@@ -100,7 +100,6 @@ module lcu_write_issue (
   logic         plan_group_end;
   logic         plan_keep_used;
   logic         plan_partial;
-  logic [3:0]   plan_lane;
   logic [2:0]   release_index;
   logic [2:0]   release_next;
   logic [2:0]   release_mask;
@@ -195,14 +194,19 @@ module lcu_write_issue (
   logic [7:0]   chain_row [16];
   logic [15:0]  expand_opens;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   lcu_write_plan u_beat_plan (
-    .addr      (map_beat.addr),
-    .map       (map_lanes),
-    .fast      (beat_fast),
-    .banks     (beat_banks),
-    .tail_rows (beat_tail_rows),
-    .head_rows (beat_head_rows)
+    .addr       (map_beat.addr),
+    .map        (map_lanes),
+    .live       (16'hffff),
+    .fast       (beat_fast),
+    .banks      (beat_banks),
+    .tail_cover (),
+    .head_cover (),
+    .tail_rows  (beat_tail_rows),
+    .head_rows  (beat_head_rows)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -215,8 +219,7 @@ module lcu_write_issue (
   always_ff @(posedge clk) begin
     if (plan_take) begin
       plan_beat <= map_beat;
-      plan_lanes.tail_bank <= map_lanes.tail_bank;
-      plan_lanes.head_bank <= map_lanes.head_bank;
+      plan_lanes <= map_lanes;
       plan_banks <= beat_banks;
       plan_head_rows <= beat_head_rows;
       plan_follows <= beat_follows;
@@ -252,7 +255,8 @@ module lcu_write_issue (
 
   assign plan_partial = plan_transpose ? ct_partial(plan_group, plan_elem16) : plan_keep_used;
 
-  // pass expansion: a fast beat is one pass, any other beat one pass per lane
+  // pass expansion: a fast beat is one pass, any other beat a partial pass
+  // for each set of lanes that may share one
   logic         pass_valid;
   write_pass_t  pass;
   logic [31:0]  pass_debit;
@@ -263,29 +267,154 @@ module lcu_write_issue (
   logic         expand_end;
   logic [15:0]  expand_live;
   logic [2:0]   expand_offset;
-  lane_pick_t   lane_pick;
   logic [31:0]  expand_debit;
   write_sel_t   expand_sel;
   write_pass_t  expand;
 
-  assign expand_start = plan_fast || plan_lane == 4'd0;
-  assign expand_end = plan_fast || plan_lane == 4'd15;
-  assign expand_live = plan_fast ? 16'hffff : (16'd1 << plan_lane);
-  assign expand_offset = lane_pick.offset;
+  // lane pairs, lane j < k at bit 16k + j: share when the two lanes may go
+  // in one pass, touch when a piece of one goes to a bank that a piece of the
+  // other goes to
+  function automatic logic pair_routes(int j, int k, logic [1:0] dest_j, logic [1:0] dest_k);
+    if (j / 4 != k / 4) begin
+      return 1'b1;
+    end
+    if ((j ^ k) == 1) begin
+      return dest_j[0] != dest_k[0];
+    end
+    return dest_j != dest_k;
+  endfunction
 
-  // the lane of the next pass, registered ahead: lane 0 of the beat that
-  // enters the plan stage, or the next lane of the beat in it
+  function automatic logic [511:0] lane_pairs(logic [239:0] addr, logic [63:0] tail_bank, logic [63:0] head_bank);
+    logic [255:0] share;
+    logic [255:0] touch;
+    share = '0;
+    touch = '0;
+    for (int k = 1; k < 16; k++) begin
+      for (int j = 0; j < k; j++) begin
+        logic [2:0] offset_j;
+        logic [2:0] offset_k;
+        logic [3:0] tail_j;
+        logic [3:0] tail_k;
+        logic [3:0] head_j;
+        logic [3:0] head_k;
+        offset_j = addr[ADDR_W*j +: 3];
+        offset_k = addr[ADDR_W*k +: 3];
+        tail_j = tail_bank[4*j +: 4];
+        tail_k = tail_bank[4*k +: 4];
+        head_j = head_bank[4*j +: 4];
+        head_k = head_bank[4*k +: 4];
+        share[16*k+j] = offset_j == offset_k && tail_j != tail_k && pair_routes(j, k, tail_j[1:0], tail_k[1:0])
+          && (offset_k == 3'd0 || (head_j != head_k && pair_routes(j, k, head_j[1:0], head_k[1:0])));
+        touch[16*k+j] = tail_j == tail_k || (offset_k != 3'd0 && tail_j == head_k) || (offset_j != 3'd0 && head_j == tail_k)
+          || (offset_j != 3'd0 && offset_k != 3'd0 && head_j == head_k);
+      end
+    end
+    return {touch, share};
+  endfunction
+
+  // The lowest remaining lane leads a pass. A higher one joins when it may
+  // share a pass with the leader and with each lower remaining lane that may,
+  // and touches none of the others, which wait for a later pass.
+  function automatic logic [15:0] pick_lanes(logic [15:0] remain, logic [511:0] pairs);
+    logic [15:0] leader;
+    logic [15:0] with_leader;
+    logic [15:0] pick;
+    leader = remain & (~remain + 16'd1);
+    for (int k = 0; k < 16; k++) begin
+      with_leader[k] = leader[k];
+      for (int j = 0; j < k; j++) begin
+        if (leader[j] && pairs[16*k+j]) begin
+          with_leader[k] = 1'b1;
+        end
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      pick[k] = remain[k] && with_leader[k];
+      for (int j = 0; j < k; j++) begin
+        if (remain[j] && (with_leader[j] ? !pairs[16*k+j] : pairs[256+16*k+j])) begin
+          pick[k] = 1'b0;
+        end
+      end
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [2:0] leader_offset(logic [15:0] remain, logic [239:0] addr);
+    logic [15:0] leader;
+    logic [2:0]  offset;
+    leader = remain & (~remain + 16'd1);
+    offset = '0;
+    for (int j = 0; j < 16; j++) begin
+      offset = offset | (leader[j] ? addr[ADDR_W*j +: 3] : 3'd0);
+    end
+    return offset;
+  endfunction
+
+  logic [511:0] plan_pairs;
+  logic [15:0]  remain;
+  logic [15:0]  pick;
+  logic         pick_ready;
+  logic [15:0]  pick_next;
+  logic         expand_valid;
+
+  assign plan_pairs = lane_pairs(plan_addr, plan_lanes.tail_bank, plan_lanes.head_bank);
+  assign pick_next = remain & ~pick;
+
+  // the lanes of the next partial pass, chosen a cycle ahead from the beat
+  // in the plan stage, so its first partial pass waits a cycle
   always_ff @(posedge clk) begin
-    if (plan_take) begin
-      lane_pick <= pick_lane(map_beat.addr, {map_lanes.tail_bank, map_lanes.head_bank}, 4'd0);
-    end else if (pass_take && plan_valid) begin
-      lane_pick <= pick_lane(plan_addr, plan_lanes, plan_lane + 4'd1);
+    if (!rst_n) begin
+      pick_ready <= 1'b0;
+    end else if (plan_take) begin
+      pick_ready <= 1'b0;
+    end else if (plan_valid && !plan_fast) begin
+      pick_ready <= 1'b1;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (plan_take) begin
+      remain <= 16'hffff;
+      expand_offset <= map_beat.addr[2:0];
+    end else if (!pick_ready) begin
+      pick <= pick_lanes(remain, plan_pairs);
+      expand_offset <= leader_offset(remain, plan_addr);
+    end else if (pass_take) begin
+      remain <= pick_next;
+      pick <= pick_lanes(pick_next, plan_pairs);
+      expand_offset <= leader_offset(pick_next, plan_addr);
+    end
+  end
+
+  assign expand_valid = plan_valid && (plan_fast || pick_ready);
+  assign expand_start = plan_fast || remain == 16'hffff;
+  assign expand_end = plan_fast || pick_next == 16'h0000;
+  assign expand_live = plan_fast ? 16'hffff : pick;
+
+  // pieces of a partial pass in each bank; its split goes unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  bank_plan_t  pick_banks;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] pick_tail_cover;
+  logic [15:0] pick_head_cover;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  lcu_write_plan u_pass_plan (
+    .addr       (plan_addr),
+    .map        (plan_lanes),
+    .live       (pick),
+    .fast       (),
+    .banks      (pick_banks),
+    .tail_cover (pick_tail_cover),
+    .head_cover (pick_head_cover),
+    .tail_rows  (),
+    .head_rows  ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   // merge debits and exchange selects of a pass
-  // A fast pass takes the pieces that the plan stage found for each bank. A
-  // lane pass has one live lane, whose tail and head go to two banks.
+  // A fast pass takes the pieces that the plan stage found for each bank,
+  // and a partial pass those of its own lanes.
   function automatic logic [31:0] fast_debit(logic [15:0] split, logic [2:0] offset, logic partial);
     logic [31:0] debit;
     for (int b = 0; b < 16; b++) begin
@@ -308,14 +437,13 @@ module lcu_write_issue (
     return sel;
   endfunction
 
-  // The tail and head of one lane are blocks d and d + 1, which differ.
-  function automatic logic [31:0] lane_debit(logic [3:0] tail_bank, logic [3:0] head_bank, logic [2:0] offset, logic partial);
+  function automatic logic [31:0] pick_debit(logic [15:0] tail_cover, logic [15:0] head_cover, logic [2:0] offset, logic partial);
     logic [31:0] debit;
     for (int b = 0; b < 16; b++) begin
       logic tail_here;
       logic head_here;
-      tail_here = tail_bank == 4'(b);
-      head_here = offset != 3'd0 && head_bank == 4'(b);
+      tail_here = tail_cover[b];
+      head_here = offset != 3'd0 && head_cover[b];
       if (tail_here && head_here) begin
         debit[2*b +: 2] = 2'd2;
       end else if (tail_here) begin
@@ -327,26 +455,24 @@ module lcu_write_issue (
     return debit;
   endfunction
 
-  function automatic write_sel_t lane_sel(logic [3:0] tail_bank, logic [3:0] head_bank, logic [1:0] slice, logic [2:0] offset);
+  function automatic write_sel_t pick_sel(logic [31:0] tail_slice, logic [31:0] head_slice, logic [15:0] tail_cover,
+                                          logic [15:0] head_cover, logic [2:0] offset);
     write_sel_t sel;
-    for (int b = 0; b < 16; b++) begin
-      logic tail_here;
-      logic head_here;
-      tail_here = tail_bank == 4'(b);
-      head_here = offset != 3'd0 && head_bank == 4'(b);
-      sel.tail_source[2*b +: 2] = (tail_here || head_here) ? slice : 2'd0;
-      sel.tail_enable[b] = tail_here;
-      sel.head_source[2*b +: 2] = ((tail_here && offset == 3'd0) || head_here) ? slice : 2'd0;
-      sel.head_enable[b] = head_here;
-    end
+    sel.tail_source = tail_slice;
+    sel.tail_enable = tail_cover;
+    sel.head_source = head_slice;
+    sel.head_enable = head_cover & {16{offset != 3'd0}};
     sel.offset = offset;
     return sel;
   endfunction
 
+  // A partial pass is debited two for a bank that takes a tail and a head
+  // piece, whether or not they complete one block, which keeps row compares
+  // off the credit path. The slices debit such a pass the same way.
   assign expand_debit = plan_fast ? fast_debit(plan_banks.split, expand_offset, plan_partial)
-    : lane_debit(lane_pick.tail_bank, lane_pick.head_bank, expand_offset, plan_partial);
+    : pick_debit(pick_tail_cover, pick_head_cover, expand_offset, plan_partial);
   assign expand_sel = plan_fast ? fast_sel(plan_banks.tail_slice, plan_banks.head_slice, expand_offset)
-    : lane_sel(lane_pick.tail_bank, lane_pick.head_bank, plan_lane[3:2], expand_offset);
+    : pick_sel(pick_banks.tail_slice, pick_banks.head_slice, pick_tail_cover, pick_head_cover, expand_offset);
 
   // chained pieces
   // A head piece of a fast pass opens an entry that the next pass into its
@@ -366,11 +492,7 @@ module lcu_write_issue (
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      if (plan_fast) begin
-        expand_touch[b] = 1'b1;
-      end else begin
-        expand_touch[b] = lane_pick.tail_bank == 4'(b) || (expand_offset != 3'd0 && lane_pick.head_bank == 4'(b));
-      end
+      expand_touch[b] = plan_fast || pick_tail_cover[b] || (expand_offset != 3'd0 && pick_head_cover[b]);
       expand_opens[b] = plan_fast && !plan_partial && plan_addr[2:0] != 3'd0 && plan_banks.split[b];
       expand_chain[b] = expand_opens[b] && chain_valid[b] && chain_half == plan_half && chain_offset == plan_addr[2:0]
         && plan_follows[b];
@@ -380,18 +502,18 @@ module lcu_write_issue (
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       chain_valid <= '0;
-    end else if (pass_take && plan_valid) begin
+    end else if (pass_take && expand_valid) begin
       chain_valid <= (chain_valid & ~expand_touch) | expand_opens;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 16; b++) begin
-      if (pass_take && plan_valid && expand_opens[b]) begin
+      if (pass_take && expand_valid && expand_opens[b]) begin
         chain_row[b] <= plan_head_rows[8*b +: 8];
       end
     end
-    if (pass_take && plan_valid && plan_fast) begin
+    if (pass_take && expand_valid && plan_fast) begin
       chain_half <= plan_half;
       chain_offset <= plan_addr[2:0];
     end
@@ -409,7 +531,7 @@ module lcu_write_issue (
     end else begin
       expand.src = SOURCE_VEC;
     end
-    expand.hold_load = !plan_transpose && !plan_fast && plan_lane == 4'd0;
+    expand.hold_load = !plan_transpose && !plan_fast && expand_start;
     expand.addr = plan_addr;
     expand.live = expand_live;
     expand.keep_used = plan_keep_used;
@@ -428,21 +550,13 @@ module lcu_write_issue (
   end
 
   assign pass_take = !pass_valid || push;
-  assign plan_done = pass_take && plan_valid && expand_end;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      plan_lane <= 4'd0;
-    end else if (pass_take && plan_valid) begin
-      plan_lane <= expand_end ? 4'd0 : plan_lane + 4'd1;
-    end
-  end
+  assign plan_done = pass_take && expand_valid && expand_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_valid <= 1'b0;
     end else if (pass_take) begin
-      pass_valid <= plan_valid;
+      pass_valid <= expand_valid;
     end
   end
 

@@ -1,8 +1,11 @@
 module lcu_write_plan (
   input  logic [239:0]       addr,
   input  lcu_pkg::lane_map_t map,
+  input  logic [15:0]        live,
   output logic               fast,
   output lcu_pkg::bank_plan_t banks,
+  output logic [15:0]        tail_cover,
+  output logic [15:0]        head_cover,
   output logic [127:0]       tail_rows,
   output logic [127:0]       head_rows
 );
@@ -38,15 +41,13 @@ module lcu_write_plan (
       head_row[j] = map.head_row[8*j +: 8];
       tail_bank[j] = map.tail_bank[4*j +: 4];
       head_bank[j] = map.head_bank[4*j +: 4];
-      tail_hit[j] = 16'd1 << tail_bank[j];
-      head_hit[j] = 16'd1 << head_bank[j];
+      tail_hit[j] = live[j] ? (16'd1 << tail_bank[j]) : 16'd0;
+      head_hit[j] = live[j] ? (16'd1 << head_bank[j]) : 16'd0;
     end
   end
 
   // fast pass over the whole beat
   logic        same_offset;
-  logic [15:0] tail_cover;
-  logic [15:0] head_cover;
   logic        tail_route;
   logic        head_route;
 
@@ -69,8 +70,8 @@ module lcu_write_plan (
 
   assign fast = same_offset && (&tail_cover) && tail_route && (offset[0] == 3'd0 || ((&head_cover) && head_route));
 
-  // the tail and head piece that each bank takes when every lane is live
-  // In a fast pass every bank takes exactly one of each, and as both are in
+  // the tail and head piece that each bank takes from the live lanes
+  // In a routable pass a bank takes at most one of each, and as both are in
   // the bank, their blocks differ exactly when their rows do. For other
   // beats these words go unused.
   logic [ROW_W-1:0] bank_tail_row [16];
