@@ -90,13 +90,15 @@ compares. Lanes of different offsets whose pieces share a bank but not a
 block therefore wait for separate passes. With a 12-byte record stride (lane
 offsets 0 and 4) this gives a beat three passes where two would do.
 
-The plan stage registers, for every pair of the beat's lanes, whether they
-may share a pass and whether they touch. The lanes of each pass are chosen a
-cycle ahead of it from these flags and the lanes that remain. The debits and
-exchange selects of a partial pass follow from its own lanes, as for a beat
-that goes in one pass. Admission counts two for a bank that takes a tail and
-a head piece of a partial pass even when they complete one block, so that no
-row compare lies on the credit path, and the counters take the exact debit.
+For the beat in the plan stage the top works out, for every pair of its
+lanes, whether they may share a pass and whether they touch, and chooses the
+lanes of each pass a cycle ahead of it from these flags and the lanes that
+remain. The first partial pass of a beat therefore comes a cycle after the
+beat enters the plan stage. The exchange selects of a partial pass follow
+from its own lanes, as for a beat that goes in one pass. Its debit does too,
+except that a bank taking a tail and a head piece is debited two even when
+they complete one block, so that no row compare lies on the credit path. The
+slices debit a pass that does not carry all 16 lanes in the same way.
 Correctness never depends on the bank map, only the rate does.
 
 Each bank lane then receives a tail piece and a head piece, which are one
@@ -343,6 +345,11 @@ with ``w * h`` fixed gives ``h`` of 88.6 um (328 rows) and ``w`` of 278.5 um,
 and a die of about 341 by 409 um. The staging macro (46.8 um tall) fits beside
 each slice row, and the bank macros (16.7 by 42 um) leave 46 um of the slice's
 height for the merge logic and butterflies.
+
+The partial write passes of the top (pair flags, lane choice and the bank
+plan of each partial pass) and the chained pieces together add about 5,900
+cells to the top's synthesis (50,558 to 56,455 with the same settings), of
+which the pass planner is about 3,700.
 
 The first global route of the top showed that a 10 um east margin is too
 narrow for the array feed nets (review row P5), and the margin is now 30 um.
