@@ -131,9 +131,10 @@ Second review
        credit: the next tile's write lands on unread blocks
      - high
      - the next descriptor's input starts in a half only once the old
-       descriptor's reads there have been issued, or at most two are left
-       and already hold their credits, so they cannot wait; the stream pays
-       about a cycle at each tile boundary
+       descriptor's reads there have been issued, or at most three are left
+       as fast beats that end the descriptor and already hold their credits,
+       so they cannot wait; a feed stream pays a cycle at each tile
+       boundary, a drain stream about two
      - bench ``stalls`` (feed credits withheld at a tile boundary)
    * - S2
      - INT8 NCHW to NHWC with 20 channels: after 8 channels every table is

@@ -266,10 +266,19 @@ A half changes hands as follows. The reads of a descriptor start once all its
 write passes have reached W6 and all merge credits are back, so its first read
 (R3) comes after its last bank write. The input of the next descriptor in the
 same half starts only when the old descriptor's reads there have all been
-issued, or when at most two read passes are left and they already hold their
-credits, so that they can no longer wait. The new data is written six edges
-after its acceptance, after those reads, and can never overwrite a block that
-is still to be read.
+issued, or when at most three read passes are left and can no longer wait.
+These are the pass that issues in that cycle and fast beats in the plan and
+map stages, which end the descriptor, with a credit (a feed credit, or a free
+entry of the output queue) already held for each of them. They issue in that
+cycle and the next two, and the hand-over that follows the last of them
+switches the half to writing before the new data is written, six edges after
+its acceptance, so no block that is still to be read can be overwritten.
+
+A stream loses one cycle at each hand-over in the feed direction. It would
+need four passes to be counted on, and the pass count of a beat is known
+only once it reaches the map stage. In the drain direction a stream at full
+rate leaves about two entries of the output queue free, so at most two passes
+can be counted on, and the stream loses about two cycles at each hand-over.
 
 Floorplan
 ---------

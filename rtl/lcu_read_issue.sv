@@ -283,18 +283,24 @@ module lcu_read_issue (
     end
   end
 
-  // last read of the open descriptor at this edge or the next
+  // last read of the open descriptor at this edge or one of the next two
   // The pass register holds the last pass, or a pass that issues now while
-  // the plan stage holds the last beat as one fast pass, with credits for
-  // both already counted.
+  // the plan stage, or the plan and map stages, hold the rest of the
+  // descriptor as fast beats, with a credit already counted for each of
+  // them, so that none of them can wait.
   logic credits_two;
+  logic credits_three;
   logic closing_now;
   logic closing_next;
+  logic closing_later;
 
   assign credits_two = pass.drain ? (queue_free >= QUEUE_W'(2)) : (feed_credits >= FEED_W'(2));
+  assign credits_three = pass.drain ? (queue_free >= QUEUE_W'(3)) : (feed_credits >= FEED_W'(3));
   assign closing_now = issue && !pass_desc_first && pass.desc_last;
   assign closing_next = issue && !pass_desc_first && !pass.desc_last && plan_valid && plan_last && plan_fast && credits_two;
-  assign closing = closing_now || closing_next;
+  assign closing_later = issue && !pass_desc_first && !pass.desc_last && plan_valid && !plan_last && plan_fast && map_valid
+    && map_beat.last && beat_fast && credits_three;
+  assign closing = closing_now || closing_next || closing_later;
 
   // R1 record
   read_pass_t record;
