@@ -356,9 +356,9 @@ each slice row, and the bank macros (16.7 by 42 um) leave 46 um of the slice's
 height for the merge logic and butterflies.
 
 The partial write passes of the top (pair flags, lane choice and the bank
-plan of each partial pass) and the chained pieces together add about 5,900
-cells to the top's synthesis (50,558 to 56,455 with the same settings), of
-which the pass planner is about 3,700.
+plan of each partial pass), the chained pieces and the hand-over rule
+together add about 6,400 cells to the top's synthesis (50,558 to 56,990 with
+the same settings), of which the pass planner is about 3,700.
 
 The first global route of the top showed that a 10 um east margin is too
 narrow for the array feed nets (review row P5), and the margin is now 30 um.

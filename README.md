@@ -31,10 +31,10 @@ hold at FF with 8 ps.
 | core_clk, slice | 833 ps, setup and hold | setup +7.5 ps, hold +7.8 ps, every mode and corner | sign-off s04 |
 | core_clk, top | 833 ps | -29.7 ps after the clock tree; not timed after routing (the layout has router faults) | run t05 |
 | stream rate | 128 bytes a cycle | 127.34 | bench `workload` |
-| gather rate | at least 64 bytes a cycle | 3.41 | bench `workload` |
+| gather rate | at least 64 bytes a cycle | 3.76 | bench `workload` |
 | feed latency | at most 9 cycles | 8 | bench `workload` |
 | slice cells | estimate 24,000 (locked plan 48,000) | 36,443 synthesized, 54,433 placed | sign-off s04 |
-| top cells | estimate 17,000 (locked plan 34,000) | 50,436 synthesized | synthesis |
+| top cells | estimate 17,000 (locked plan 34,000) | 56,990 synthesized | synthesis (`runs/stream_rates.rst`) |
 | SLVT share | at most 35% of cells | slice 16.4%, top 31.1% (first pass) | runs s03, t05 |
 | slice utilization at start | 47% | 47.0% | floorplan |
 | slice insertion delay | 300 ps (plan) | 224 ps at SS, skew 29.5 ps | sign-off s04 |
@@ -77,13 +77,14 @@ hold at FF with 8 ps.
   of that name, which a netlist written from the layout joins into one net
   with two drivers.
 - The gather rate is far below 64 bytes a cycle. A transpose whose channel
-  count is not a multiple of 8 (20 channels) runs at 3.41, because its
-  released beats mix two block offsets and so go as lane passes, and its
-  half-filled blocks overflow the merge tables into read-modify-write
-  flushes. The INT8 transpose alone runs at 65.02 and the misaligned stream
-  at 14.27 with the four-entry tables of MERGE_DEPTH 16.
-- The stream rate is 127.34 against 128: about one cycle is lost at each
-  hand-over of a buffer half.
+  count is not a multiple of 8 (20 channels) runs at 3.76, because its
+  half-filled blocks overflow the four-entry merge tables of MERGE_DEPTH 16
+  into read-modify-write flushes, and its released beats take 8 partial
+  passes each. The INT8 transpose alone runs at 65.02 and the misaligned
+  stream at 128.00 (`runs/stream_rates.rst`).
+- The stream rate is 127.34 against 128: the drain stream loses about two
+  cycles at each hand-over of a buffer half, and the feed stream one
+  (127.58).
 - Conversions to NCHW from NHWC or blocked layouts need a corner turn on the
   read side, which is not built.
 - Flat timing and the clock and layout targets are run by `make flat-timing
@@ -94,6 +95,8 @@ hold at FF with 8 ps.
 The RTL is frozen at commit `077b0f8` (the last change to `rtl/`, which
 resets the AXI4-Lite write response). Later RTL changes need a reason from a
 report, a review or a failing test, and CI runs coverage from here on. The
+chained pieces, the partial write passes and the earlier start at a hand-over
+came later, for the rates (`runs/stream_rates.rst`). The
 slice outline is 279.9 by 89.6 um and the die 363.2 by 435.8 um.
 
 ## Repository
