@@ -126,6 +126,28 @@ top's worst endpoint is now the lane choice of the partial passes (``pick``,
 -53.5 ps) and the slice's the bank map's offset register at W1 (-18.1 ps,
 against +3.5 ps at the base).
 
+Checks
+------
+
+On the last commit the bench, coverage and mutants of the sign-off command
+pass at both levels (``--only bench,coverage,mutants``). Coverage is 100% of
+lines and branches in the slice, and 99.9% of lines and 99.8% of branches at
+the top, where only the AXI4-Lite slave's default case is missed as before.
+The mutants reach 29 of 30 and 16 of 20 in the slice, and 28 of 30 and 17 of
+20 at the top. One survivor is new: ``with_leader`` stuck at 1 in the lane
+choice makes every lane wait for each lower lane that it may not share a
+pass with. That only adds passes, and no bench run checks a partial-pass
+rate. ``make bench-bad`` catches its three faulty copies, the model's 26
+tests pass, and 37 more seeds of ``random`` and 14 of ``stalls`` pass.
+
+The slice with its new port (``wp_chain``) was placed as CI does. The placed,
+scan-stitched netlist is proved equal to the RTL, the floorplan and scan
+check passes and fails on its bad input, the dead constraint is caught, and
+the early sign-off runs of the placed slice and the synthesized top pass. The
+placed slice has 48,171 cells at 54% utilization, and its worst path at
+placement (-2.6 ps) runs from ``oq_pop`` into the output queue, which these
+changes did not touch.
+
 Not checked
 -----------
 
