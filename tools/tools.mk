@@ -44,3 +44,6 @@ sed -e 's|@TOP@|$(DESIGN_NAME)|' -e "s|@LIBS@|$(subst $() ,$(comma) ,$(foreach l
   -e "s|@GOLDEN_X@|$$(grep -q '^x ' $(1)/in/ref.found && echo dont_care || echo free)|" tools/eqcheck_job.yaml > $(1)/job.yaml
 cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 endef
+
+# settings of laypnr's own for the top's layout steps, read by the top's load script
+export TOP_LAYOUT_HOOK = tools/layout_top.tcl
