@@ -8,12 +8,13 @@ LCU_SETTINGS = STAGE_MACRO CORE_INSET COLUMN_STRIP MACRO_GAP EAST_MARGIN ASPECT 
   CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE SETUP_CORNER STATIC_PORTS ALLOW_CONGESTION \
   HANDSHAKE_OFFSET EXCHANGE_REGISTERS CHANNEL_MOUTH
 LCU_ENV = DESIGN_NAME=lcu RESULTS_DIR=$(LCU_RESULTS) REPORTS_DIR=$(LCU_REPORTS) LOAD_TCL=flow/lcu/load.tcl \
+  LAYOUT_HOOK=$(TOP_LAYOUT_HOOK) \
   SDC_FILE=$(LCU_SDC) SLICE_VIEWS=$(SLICE_VIEWS) DONT_USE_CELLS="$(LCU_DONT_USE)" \
   LIB_FILES="$(LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(SLICE_VIEWS)/lcu_slice_ss.lib" \
   $(foreach name,$(LCU_SETTINGS),$(name)="$($(name))")
 
 LCU_SYNTH_ENV = DESIGN_NAME=lcu RESULTS_DIR=$(LCU_RESULTS) REPORTS_DIR=$(LCU_REPORTS) \
-  LIB_FILES="$(LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(wildcard $(SLICE_VIEWS)/lcu_slice_ss.lib)" \
+  LIB_FILES="$(LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(SLICE_VIEWS)/lcu_slice_ss.lib" \
   DONT_USE_CELLS="$(LCU_DONT_USE)" SYNTH_BLACKBOXES=lcu_slice VERILOG_FILES="$(LCU_VERILOG)" SDC_FILE=$(LCU_SYNTH_SDC)
 
 # $(call lcu_step,script,input,output[,more variables])
@@ -22,9 +23,9 @@ lcu_step = mkdir -p $(LCU_RESULTS) $(LCU_REPORTS) $(LCU_LOGS) && \
 
 .PHONY: synth-top floorplan-top place-top abstract-slice
 
-# the slice is a black box, timed by its own view once that exists
+# the slice is a black box, timed by its own view
 synth-top: $(LCU_RESULTS)/1_synth.v
-$(LCU_RESULTS)/1_synth.v: $(LCU_VERILOG) $(LCU_CONSTRAINTS) $(SYNTH_SCRIPT)
+$(LCU_RESULTS)/1_synth.v: $(LCU_VERILOG) $(LCU_CONSTRAINTS) $(SYNTH_SCRIPT) $(SLICE_VIEWS)/lcu_slice.lef
 	mkdir -p $(LCU_RESULTS) $(LCU_REPORTS) $(LCU_LOGS)
 	$(LCU_SYNTH_ENV) $(call synthesize,$(LCU_LOGS)/1_synth.log)
 

@@ -80,4 +80,9 @@ if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
     set_propagated_clock [all_clocks]
   }
   set_layer_values
+
+  # settings of the layout tool's own, from the tool's folder
+  if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    source $::env(LAYOUT_HOOK)
+  }
 }
