@@ -26,3 +26,9 @@ t07m,lcu,ed5e71a + t07i + selects by destination,16,global route (placed),-344.9
 t07p,lcu,ed5e71a + t07i + exchange pins spread,16,global route (placed),-198.4,-19703,,7518,,72965,,11.2,top_floorplan.rst
 t07q,lcu,ed5e71a + t07p + mouths 40 um,16,global route (placed),-55.9,-2679,,5367,,73994,,14.8,top_floorplan.rst
 t08,lcu,ed5e71a + t07i,16,detailed route (15 min limit),-173.6 (global route),-332880,-25.3,11038,177570,,,,top_floorplan.rst
+s05,lcu_slice,1f8534b,16,final (flow),-12.5,-1405,+8.0,10,0,,,,slice_pins_and_queue.rst
+s06,lcu_slice,1f8534b + exchange pins spread,16,final (flow),-28.0,-5679,+4.8,1,0,,,,slice_pins_and_queue.rst
+s07,lcu_slice,307aa29 + feed pins on M4,16,final (flow),-44.0,-9506,+6.2,,0,,,,slice_pins_and_queue.rst
+s07b,lcu_slice,s07 + exchange pins east of the banks,16,final (flow),-44.0,-8811,+4.0,,0,,,,slice_pins_and_queue.rst
+s08,lcu_slice,s07b + queue entries at their pins,16,final (flow),+12.4,0,+7.3,6,0,,,,slice_pins_and_queue.rst
+t09,lcu,307aa29 + t07q placement,16,detailed route (15 min limit),-501.7 (global route),-1556847,+1.6,16770,22635,75044,,12.4,top_floorplan.rst

@@ -11,6 +11,9 @@ export STAGE_MACRO_LEF = $(PLATFORM_DIR)/lef/$(STAGE_MACRO).lef
 # The output queue's read pointer takes oq_pop, whose budget leaves 208 ps in the slice, as its enable.
 # A clock gate would add its setup and its earlier clock to that path, so the pointer keeps its multiplexer.
 export UNGATED_REGISTERS = u_out_queue.read_slot*
+# output queue entries in the rows of their pins, from the west edge and a slot apart (um)
+export QUEUE_OFFSET = 4.0
+export QUEUE_PITCH = 2.4
 
 # floorplan
 export CORE_UTILIZATION = 47

@@ -71,8 +71,10 @@ set array_step [expr {4 * [pitch M4]}]
 set drain [lanes 0 32 arr_drain_data 8]
 set feed [lanes 0 32 arr_feed_data 8]
 set first [expr {$bottom + ($die_height - [llength $drain] * $array_step) / 2.0}]
+# Drain and feed pins alternate on M4. Feed pins on M6 could not lie on the top's tracks of both
+# layers at once in the mirrored slices, so the router found no access to them there.
 place_row $drain M4 east $first $array_step
-place_row $feed M6 east $first $array_step
+place_row $feed M4 east [expr {$first + $array_step / 2}] $array_step
 
 # read pass records
 # The read planner and issue sit in the top's east margin beside the array, so their records enter
@@ -99,14 +101,19 @@ foreach inst [$block getInsts] {
   }
 }
 set banks [lsort -integer -index 0 $banks]
+
+# Each block lane's exchange pins are spread over a quarter of the edge east of the first bank, so
+# that the top's multiplexers under them have room in the middle channel. The stretch west of the
+# banks is left to the vector side's output queue.
+set bank_left [expr {[[[lindex $banks 0 1] getBBox] xMin] / double($dbu)}]
 set exchange {}
 set block_bytes [expr {32 / ([llength $banks] / 2)}]
 foreach {half_a half_b} $banks {
   set lane [expr {[lindex $half_a 0] / 2}]
   set names [lanes [expr {$lane * $block_bytes}] $block_bytes xw_out 9 xw_in 9 xr_out 8 xr_in 8]
-  set span [expr {$die_width / ([llength $banks] / 2)}]
+  set span [expr {($right - $bank_left) / ([llength $banks] / 2)}]
   set step [expr {max($tracks, floor($span / [llength $names] / [pitch M5])) * [pitch M5]}]
-  set center [expr {$left + ($lane + 0.5) * $span}]
+  set center [expr {$bank_left + ($lane + 0.5) * $span}]
   place_row $names M5 south [expr {$center - [llength $names] * $step / 2.0}] $step
   lappend exchange {*}$names
 }
