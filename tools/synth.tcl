@@ -21,6 +21,11 @@ set blackboxes {}
 foreach module [split [string trim [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : ""}]]] {
   if {$module ne ""} { lappend blackboxes -blackbox $module }
 }
+
+# modules named here keep their ports and borders, so that no logic is folded across them
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && [string trim $::env(SYNTH_KEEP_MODULES)] ne ""} {
+  set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_MODULES)
+}
 read_rtl -top $design -ignore_assertions {*}$blackboxes {*}$::env(VERILOG_FILES)
 
 # registers pair by name with the RTL and keep its polarity, for the equivalence check
