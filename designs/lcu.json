@@ -9,6 +9,7 @@
     "rtl/lcu_desc_queue.sv",
     "rtl/lcu_exchange.sv",
     "rtl/lcu_reset_sync.sv",
+    "rtl/lcu_scan_mux.sv",
     "rtl/lcu_sync.sv",
     "rtl/lcu_sequencer.sv",
     "rtl/lcu_write_issue.sv",

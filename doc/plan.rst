@@ -158,6 +158,7 @@ unit                         level   function
 ``lcu_exchange``             top     butterfly levels 5 and 6, one instance a direction
 ``lcu_stage_ram``            top     wrapper of one staging macro
 ``lcu_reset_sync``           top     reset synchronizer
+``lcu_scan_mux``             top     scan bypass of a reset synchronizer
 ``lcu_sync``                 top     two-flop synchronizer
 ``lcu_bank_map``             slice   bank, row and switch settings of a pass
 ``lcu_butterfly``            slice   levels 0 to 4, one instance a direction
@@ -364,3 +365,10 @@ and the core reset's copy makes the AXI side answer pushes with SLVERR. Every
 ready and credit output is gated by its own domain's synchronizer output,
 which falls with the reset input, so no port accepts a transfer while the
 logic behind it is in reset.
+
+With scan_mode at 0 the reset pins reach only the flops of their
+synchronizers. The bypass multiplexer of each synchronizer is therefore a
+unit of its own, ``lcu_scan_mux``, whose two terms are kept nets, and
+synthesis keeps it whole. Folded into the logic around it, the multiplexer
+becomes a term that passes the raw reset even with scan_mode at 0, because
+the synchronizer's output is low whenever its reset input is.

@@ -18,7 +18,13 @@ module lcu_reset_sync (
     end
   end
 
-  // bypass in test modes so that the reset stays controllable from the pin
-  assign rst_out_n = scan_mode ? rst_in_n : second;
+  // Bypass in test modes so that the reset stays controllable from the pin. The multiplexer is a module
+  // that synthesis keeps whole, because one folded with the flops keeps the raw reset in the functional path.
+  lcu_scan_mux u_bypass (
+    .scan_mode   (scan_mode),
+    .test_in     (rst_in_n),
+    .function_in (second),
+    .out         (rst_out_n)
+  );
 
 endmodule

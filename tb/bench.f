@@ -16,6 +16,7 @@ rtl/lcu_out_queue.sv
 rtl/lcu_read_issue.sv
 rtl/lcu_read_plan.sv
 rtl/lcu_reset_sync.sv
+rtl/lcu_scan_mux.sv
 rtl/lcu_sequencer.sv
 rtl/lcu_slice.sv
 rtl/lcu_stage_ram.sv

@@ -10,9 +10,11 @@ LCU_VERILOG = rtl/lcu_pkg.sv $(filter-out rtl/lcu_pkg.sv,$(wildcard rtl/*.sv))
 # The flow SDC holds scan_mode at its functional value and leaves scan_en free without paths of its
 # own, so that layout times the paths of both modes and no others.
 LCU_SDC = flow/constraints/lcu.sdc
-LCU_SYNTH_SDC = flow/constraints/lcu_synth.sdc
 LCU_CONSTRAINTS = $(filter-out flow/constraints/lcu_slice%,$(wildcard flow/constraints/lcu*.sdc))
 SLICE_SDC = flow/constraints/lcu_slice.sdc
+# The reset synchronizers' scan bypass stays a multiplexer of its own. Folded with the synchronizer's
+# flops it becomes a term that passes the raw reset even with scan_mode at 0.
+SYNTH_KEEP_MODULES = lcu_scan_mux
 STAGE_MACRO = fakeram7_64x256
 STAGE_MACRO_LEF = $(PLATFORM_DIR)/lef/$(STAGE_MACRO).lef
 BANK_MACRO = fakeram_256x64

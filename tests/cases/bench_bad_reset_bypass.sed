@@ -1,1 +1,1 @@
-s/assign rst_out_n = scan_mode ? rst_in_n : second;/assign rst_out_n = second;/
+s/\.scan_mode   (scan_mode),/.scan_mode   (1'b0),/

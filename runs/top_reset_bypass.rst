@@ -1,0 +1,77 @@
+Top, reset synchronizers' scan bypass
+=====================================
+
+The crossing check of run ``t05`` found 3,920 paths from core_rst_n and
+axi_rst_n to registers beside their synchronizers in mode ``func``::
+
+    fail unlisted/func: 3920 crossings with no [[crossing]] entry: axi_rst_n (asynchronous) to
+    u_desc_queue.write_index[2] (core_clk), core_rst_n (asynchronous) to u_wr_gen.valid (core_clk).
+
+Each synchronizer ended in ``scan_mode ? rst_in_n : second``. Its second flop
+is low whenever its reset input is, so synthesis was free to merge the
+multiplexer with the logic behind it into a term that still reads the reset
+pin, and case analysis on scan_mode cannot cut that term. A multiplexer kept
+whole as a module of its own was not enough either: synthesis mapped it to
+an OA222 cell with the consensus term ``test_in | function_in``, which passes
+the reset pin with scan_mode at 0 as well.
+
+The bypass is now ``lcu_scan_mux``, two AND terms on kept nets and an OR, and
+synthesis keeps the module whole (``SYNTH_KEEP_MODULES``). It maps to an
+inverter, two AND2 and an OR2 in each synchronizer. The synthesis-only SDC,
+which cut the setup paths from the reset pins because of the merged term, is
+gone, and synthesis reads ``lcu.sdc``. Without those cuts synthesis gates the
+top's clocks as it does the slice's.
+
+The sign-off configuration lists the reset crossings of mode ``func`` into the
+synchronizers' flops, and the bypass of mode ``shift`` with its reason.
+
+Results
+-------
+
+The crossing check ran alone on the synthesized top, linked by ``openroad``
+and written to a database for a trial copy of the configuration (files
+changed, entries as committed).
+
+======================================= ===================== ==================
+figure                                  before                after
+======================================= ===================== ==================
+crossings, func, outside an entry       3,920 (``t05``)       0
+crossings, func, old RTL with the       3,916                 
+new entries
+crossings items                         1 of 2 (``t05``)      7 of 7
+top cells, synthesis                    50,924                44,100
+clock gates at the top                  0                     370
+synthesis estimate of 833 ps            met by 1 ps           met by 10 ps
+======================================= ===================== ==================
+
+The figures before are from ``t05`` and from synthesis of the same RTL with
+the old SDC. The old RTL synthesized from ``lcu.sdc`` gives 44,213 cells and
+misses 833 ps by 82 ps on axi_rst_n to axil_rvalid, through the merged term.
+The old RTL with the new entries fails the crossing check, as it must.
+
+Checks on the new RTL and its synthesized netlist:
+
+========================================== ===================================
+check                                      result
+========================================== ===================================
+twelve bench runs                          pass
+``bench_bad_reset_bypass.sed`` (bypass     caught by ``resets``: AXI ready at
+tied off)                                  the first edge after the AXI reset
+                                           with scan_mode at 1
+``make xcheck``                            pass
+``make xcheck-netlist``, synthesized top   pass (``xcheck-netlist-bad`` fails
+with the routed slice of ``s04``           on aw_held as it must)
+``signoff --early`` on the synthesized top lock, sdc, constrained, exceptions
+                                           pass
+``signoff --only lock,design,size``        pass, 44,092 cells
+equivalence of the synthesized top with    equivalent (27 s), by hand: both
+the RTL, slices and staging macros as      clocks, both resets low, glitches
+boxes                                      not looked for
+========================================== ===================================
+
+The top has no make target for equivalence. The run by hand used the
+slice's recipe with both clocks and both resets, and with the check of
+glitches on clocks and resets turned off, which two clocks need.
+
+Not yet seen: the crossing check on a layout of the top, and the effect of
+the top's clock gates on its clock tree and hold.

@@ -67,9 +67,12 @@ hold at FF with 8 ps.
   at the mouths of the channels, and the router stops with 530,105
   violations. Everything that needs a clean route fails at the top: timing,
   extraction, power, IR drop, DRC and LVS (`runs/top_first_route.rst`).
-- Top reset crossings. Synthesis folds the reset synchronizers' bypass
-  multiplexer so that the raw reset pins reach 3,920 registers beside their
-  synchronizers even with scan_mode at 0, which the crossing check rejects.
+- Top reset crossings. In run t05 synthesis had folded the reset
+  synchronizers' bypass multiplexer so that the raw reset pins reached 3,920
+  registers beside their synchronizers even with scan_mode at 0. The bypass
+  is now a unit that synthesis keeps whole, and the crossing check passes on
+  the synthesized top (`runs/top_reset_bypass.rst`). The next layout of the
+  top has still to show it.
 - The top's levels check fails: the slice's passing run judged its GDS before
   the merge script was mended, and the slice GDS has since been written again
   from the same layout, so the slice needs a whole run on that file.
@@ -94,6 +97,8 @@ hold at FF with 8 ps.
 The RTL is frozen at commit `077b0f8` (the last change to `rtl/`, which
 resets the AXI4-Lite write response). Later RTL changes need a reason from a
 report, a review or a failing test, and CI runs coverage from here on. The
+reset synchronizers' scan bypass has changed since, on the crossing check of
+run t05. The
 slice outline is 279.9 by 89.6 um and the die 363.2 by 435.8 um.
 
 ## Repository
