@@ -52,7 +52,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [lsort -integer -decreasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]] \
     [lsort -integer -index 1 [lrange $stripe $half end]]]
 
-  set previous [port_net "$::env(SCAN_IN_PORT)\[$chain\]"]
+  set first [port_net "$::env(SCAN_IN_PORT)\[$chain\]"]
+  set previous $first
   foreach entry $order {
     set inst [lindex $entry 2]
     set scan_in [$inst findITerm $::env(SCAN_IN_PIN)]
@@ -74,6 +75,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[llength [$tie getITerms]] == 0} {
       odb::dbNet_destroy $tie
     }
+  }
+
+  # At the top the chain starts on the net that drove scan_out from the slices. That net keeps the port's
+  # name once the port has moved to the last flop, and a netlist written from the layout would join it to
+  # the port as a second driver, so it takes a name of its own.
+  if {[llength [$first getBTerms]] == 0 && [$block findBTerm [$first getName]] ne "NULL"} {
+    $first rename "slice_$::env(SCAN_IN_PORT)_$chain"
   }
   puts "scan chain $chain: [llength $order] flops"
 }

@@ -1,0 +1,34 @@
+Top, names of the scan chains' first nets
+=========================================
+
+The structure check of run ``t05`` found the inner net scan_out[3] beside the
+port of that name, and a netlist written from the layout joined the two into
+one net with two drivers.
+
+At the top each chain starts on the net that slice 3 drives from its
+scan_out pin, which synthesis names after the top's scan_out port that it
+feeds. The stitch script moves the port to the chain's last flop and leaves
+that net to feed the first one, under the port's name. All eight chains were
+left so after the stitch, and the buffers that repair puts on these nets took
+the name off some of them later, five in the placed layout of ``t05`` and one in
+its routed layout::
+
+    - scan_out[2] ( rebuffer14585 Y ) ( rebuffer27511 A ) + USE SIGNAL ;
+    - scan_out[3] ( rebuffer14591 Y ) ( rebuffer38210 A ) + USE SIGNAL ;
+
+The stitch script now renames a chain's first net to ``slice_scan_out_K``
+once the port has left it, if it still has a port's name.
+
+======================================== ================ ================
+placed top (``3_3_place``)               before           after
+======================================== ================ ================
+inner nets named like a scan_out port    5                0
+sign-off structure on the placed DEF     6 of 7 items,    7 of 7 items
+                                         fails on drivers
+======================================== ================ ================
+
+Before is the placed layout of ``t05`` and after the placed layout of this
+change, both judged by a trial copy of the sign-off
+configuration whose DEF is the placed one. The chains of the placed layout
+hold 1,345 or 1,346 flops each, as before. The routed top was not built, so
+the final netlist is not yet seen.

@@ -76,9 +76,6 @@ hold at FF with 8 ps.
 - The top's levels check fails: the slice's passing run judged its GDS before
   the merge script was mended, and the slice GDS has since been written again
   from the same layout, so the slice needs a whole run on that file.
-- The top's final netlist has an inner net named scan_out[3] beside the port
-  of that name, which a netlist written from the layout joins into one net
-  with two drivers.
 - The gather rate is far below 64 bytes a cycle. A transpose whose channel
   count is not a multiple of 8 (20 channels) runs at 3.41, because its
   released beats mix two block offsets and so go as lane passes, and its
