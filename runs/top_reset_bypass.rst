@@ -73,13 +73,14 @@ The top has no make target for equivalence. The run by hand used the
 slice's recipe with both clocks and both resets, and with the check of
 glitches on clocks and resets turned off, which two clocks need.
 
-The placed top of this RTL (``make place-top``, 15 minutes on two threads)
-passes the crossing check too, 5 of 5 items, judged by a trial copy of the
-configuration whose DEF is the placed one. Mode ``shift`` is not searched
-there, because the command takes a stitched layout's shift mode to shift
-chains only. The placed top has 69,466 cells, 16.0% of them SLVT, and a worst
-setup slack of +12.5 ps by the flow's own timing, against 78,373 cells, 21.5%
-and +0.1 ps for the placed layout of ``t05``.
+The placed top of this RTL (``make place-top`` against the views of the
+routed slice of ``s04``) passes the crossing check too, 5 of 5 items, judged
+by a trial copy of the configuration whose DEF is the placed one. Mode
+``shift`` is not searched there, because the command takes a stitched
+layout's shift mode to shift chains only. The placed top has 69,774 cells,
+16.6% of them SLVT, and a worst setup slack of +11.8 ps by the flow's own
+timing, against 78,373 cells, 21.5% and +0.1 ps for the placed layout of
+``t05``. ``make check-floorplan-top`` passes on it.
 
 Not yet seen: the crossing check on a routed top, and the effect of the top's
 clock gates on its clock tree and hold.
