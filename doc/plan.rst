@@ -331,6 +331,66 @@ Setup uncertainty is 25 ps and hold uncertainty 8 ps. Cells and nets are
 derated by 5% early and late, and the macros, which have typical views only,
 by 10%.
 
+Earliest input arrivals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's minimum input delays are the earliest arrivals at its pins at
+FF, counted from the slice's mean clock arrival. Cells and wires carry the
+5% early derate and the staging macro 10%. The terms are these:
+
+* A top register is clocked at most 35 ps ahead of the slice's mean, because
+  the top's tree balances its registers against the slices' insertion and
+  port registers stay within 35 ps of the mean. A register in another slice
+  is also clocked up to 30 ps earlier with its slice's clock pin, 65 ps in
+  all. The staging macros are clocked as deep as the registers and count
+  like them.
+* A top port's delay counts from the top's mean arrival, which lies among
+  the four slices' means, so a slice's mean can be up to 30 ps later. The
+  top's minimum input delay is 0, and the timer adds only the part of the
+  driving cell's delay that the port's load causes, under a picosecond. The
+  slice's own driving cells are taken the same way.
+* The fastest launching flop is SDFHx1, whose clock to QN is 29.6 ps at a
+  5 ps clock edge and 1.44 fF (28.2 ps derated). The staging macro gives its
+  read data 218 ps after its clock (196.2 ps derated).
+* Each cell on the way is taken at its fastest, in SLVT at its least load:
+  a buffer (BUFx2, the smallest allowed) 9.4 ps, AND2x2 10.1 ps and AO22x1
+  10.6 ps. Wires on M4 add 4.6 ps across the west column (50.3 um from the
+  die edge to a slice), 1.9 ps across the east margin and its inset (32.2 um)
+  and 0.3 ps across a channel (11.7 um).
+
+==================== ========================== ====== ====== ====== ====== =====
+inputs               launched by                clock  launch way    sum    min
+==================== ========================== ====== ====== ====== ====== =====
+records, controls    top register               -35    28.2   0      -6.8   0
+``xw_in``, ``xr_in`` exchange register of       -65    28.2   30.6   -6.2   0
+                     another slice, its output
+                     buffer, two select levels
+``stage_rd``         staging macro              -35    196.2  0      161.2  161
+``vec_in_*``         top port, port buffer,     -30    0      14.0   -16.0  0
+                     west column
+``arr_drain_data``   top port, port buffer,     -30    0      11.3   -18.7  0
+                     east margin
+``oq_pop``           vec_out_tready, port       -30    0      24.1   -5.9   0
+                     buffer, west column, AND2
+``scan_in``          last flop of a chain in    -65    28.2   9.7    -27.1  0
+                     another slice, its output
+                     buffer, a channel
+``slice_id``         tie cell                                                0
+==================== ========================== ====== ====== ====== ====== =====
+
+The records are the write and read pass records (``wp_*``, ``rp_*``,
+``skew_*``, ``ct_*``), and the controls are wp_go, ct_go, wr_flush, half_wr
+and core_rst_n, all from top registers. Slice 0 takes its scan inputs from
+the top's scan_in ports, which come to the same sum as the vector inputs or
+less. All figures are in ps, and each sum is clock, launch and way.
+
+Every input but the staging macro's read data gets 0, because its sum is
+negative: the launching clock may lead the slice's mean by more than the
+fastest launch and way take. The top's hold repair, which times the slice
+pins by the slice's fast view, must cover the difference. The staging
+macro's figure rests on its typical view. Flat hold at FF on the routed
+levels is the check of these figures.
+
 Power
 -----
 

@@ -60,7 +60,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "stage_rd*"
-input_ns = [0.022, 0.28]
+input_ns = [0.161, 0.28]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 

@@ -19,11 +19,9 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Inputs launched by a register at the top, by another slice or by the staging macro arrive at least
-# a clock-to-output (32 ps for SDFHx1 at FF) after the edge, less the 10 ps by which the top may clock
-# that register ahead of the slice's mean. The vector, array and scan inputs keep 0, since a top port
-# or a short chain link can drive them.
-set least_register_arrival 22
+# A launching register may be clocked 35 ps ahead of the mean (65 ps in another slice) and a top port
+# 30 ps, more than the fastest launch and way take, so every minimum input delay is 0 but the staging
+# macro's read data.
 
 # vector side: 410 ps outside the top, 80 ps across the gap and the west column
 set_input_delay {*}$outside -max 490 [ports vec_in_data* vec_in_keep*]
@@ -42,8 +40,9 @@ set_output_delay {*}$outside -max 450 [ports arr_feed_data*]
 set_output_delay {*}$outside -min 0 [ports arr_feed_data*]
 
 # staging macro: clock to output 218 ps and setup 50 ps, each with the 10% macro derate, and the gap
+# the earliest read data comes the derated clock to output after a macro edge 35 ps ahead of the mean
 set_input_delay {*}$outside -max 280 [ports stage_rd*]
-set_input_delay {*}$outside -min $least_register_arrival [ports stage_rd*]
+set_input_delay {*}$outside -min 161 [ports stage_rd*]
 set_output_delay {*}$outside -max 100 [ports stage_ce stage_we stage_addr* stage_wd*]
 # the macro needs 55 ps of hold after its clock, so the slice holds its outputs 80 ps past the edge
 set_output_delay {*}$outside -min -80 [ports stage_ce stage_we stage_addr* stage_wd*]
@@ -52,19 +51,19 @@ set_output_delay {*}$outside -min -80 [ports stage_ce stage_we stage_addr* stage
 set_output_delay {*}$outside -max 633 [ports xw_out* xr_out*]
 set_output_delay {*}$outside -min 0 [ports xw_out* xr_out*]
 set_input_delay {*}$outside -max 633 [ports xw_in* xr_in*]
-set_input_delay {*}$outside -min $least_register_arrival [ports xw_in* xr_in*]
+set_input_delay {*}$outside -min 0 [ports xw_in* xr_in*]
 
 # pass records from top registers, captured in slice registers
 set records [ports wp_src* wp_hold_load wp_addr* wp_live* wp_keep_used wp_half wp_ct_beat* wp_group* wp_elem16 \
   skew_row* skew_low* ct_write ct_read ct_row* ct_src rp_go rp_addr* rp_live* rp_part* rp_half rp_emit rp_drain \
   rp_skew_row* rp_skew_low*]
 set_input_delay {*}$outside -max 450 $records
-set_input_delay {*}$outside -min $least_register_arrival $records
+set_input_delay {*}$outside -min 0 $records
 
 # top registers that steer slice logic in the same cycle
 set controls [ports wp_go ct_go wr_flush half_wr core_rst_n]
 set_input_delay {*}$outside -max 300 $controls
-set_input_delay {*}$outside -min $least_register_arrival $controls
+set_input_delay {*}$outside -min 0 $controls
 
 # slice index, a tie cell at the top
 set_input_delay {*}$outside -max 100 [ports slice_id*]
