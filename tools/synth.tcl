@@ -26,6 +26,11 @@ foreach module [split [string trim [expr {[info exists ::env(SYNTH_BLACKBOXES)] 
 if {[info exists ::env(SYNTH_KEEP_MODULES)] && [string trim $::env(SYNTH_KEEP_MODULES)] ne ""} {
   set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_MODULES)
 }
+
+# a build for counts by unit keeps every module, with logic still optimised across their borders
+if {[info exists ::env(SYNTH_HIERARCHICAL)] && $::env(SYNTH_HIERARCHICAL)} {
+  set_keep_hierarchy -all -across
+}
 read_rtl -top $design -ignore_assertions {*}$blackboxes {*}$::env(VERILOG_FILES)
 
 # registers pair by name with the RTL and keep its polarity, for the equivalence check
