@@ -33,8 +33,8 @@ hold at FF with 8 ps.
 | stream rate | 128 bytes a cycle | 127.34 | bench `workload` |
 | gather rate | at least 64 bytes a cycle | 3.41 | bench `workload` |
 | feed latency | at most 9 cycles | 8 | bench `workload` |
-| slice cells | estimate 24,000 (locked plan 48,000) | 36,443 synthesized, 54,433 placed | sign-off s04 |
-| top cells | estimate 17,000 (locked plan 34,000) | 50,436 synthesized | synthesis |
+| slice cells | planned 48,000 (estimate 24,000) | 36,443 synthesized, 54,433 placed | sign-off s04 |
+| top cells | planned 52,000 (estimate 17,000) | 44,092 synthesized | synthesis, run t07 |
 | SLVT share | at most 35% of cells | slice 16.4%, top 31.1% (first pass) | runs s03, t05 |
 | slice utilization at start | 47% | 47.0% | floorplan |
 | slice insertion delay | 300 ps (plan) | 224 ps at SS, skew 29.5 ps | sign-off s04 |
