@@ -44,9 +44,9 @@ ports, whose minimum delay stayed 0, moved with the rest of the layout.
 Results
 -------
 
-Both runs are the slice flow of this branch from synthesis to the final
-database, on three threads in about four minutes, the first with the SDC of
-``s04`` and the second with the new one. The first reproduces ``s04``.
+Both runs are the slice flow from synthesis to the final database, on three
+threads in about four minutes, the first with the SDC of ``s04`` and the
+second (``s05``) with the new one. The first reproduces ``s04``.
 
 =================================== ================ ================
 figure                              before (``s04``  after

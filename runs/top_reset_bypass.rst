@@ -64,17 +64,17 @@ with the routed slice of ``s04``           on aw_held as it must)
 ``signoff --early`` on the synthesized top lock, sdc, constrained, exceptions
                                            pass
 ``signoff --only lock,design,size``        pass, 44,092 cells
-equivalence of the synthesized top with    equivalent (27 s), by hand: both
-the RTL, slices and staging macros as      clocks, both resets low, glitches
-boxes                                      not looked for
+``make equiv-synth-top``, slices and        equivalent (about 30 s), both
+staging macros compared at their pins      clocks, both resets low, pulses on
+                                           clocks and resets not looked for
 ========================================== ===================================
 
-The top has no make target for equivalence. The run by hand used the
-slice's recipe with both clocks and both resets, and with the check of
-glitches on clocks and resets turned off, which two clocks need.
+The top had no make target for equivalence, and ``equiv-synth-top`` is new.
+It fails, as it must, on a copy of the netlist whose bypass has an AND2 in
+place of its OR2.
 
-The placed top of this RTL (``make place-top`` against the views of the
-routed slice of ``s04``) passes the crossing check too, 5 of 5 items, judged
+The placed top of this RTL (run ``t07``, ``make place-top`` against the
+views of the routed slice of ``s04``) passes the crossing check too, 5 of 5 items, judged
 by a trial copy of the configuration whose DEF is the placed one. Mode
 ``shift`` is not searched there, because the command takes a stitched
 layout's shift mode to shift chains only. The placed top has 69,774 cells,

@@ -28,6 +28,15 @@ $(LCU_RESULTS)/1_synth.v: $(LCU_VERILOG) $(LCU_CONSTRAINTS) $(SYNTH_SCRIPT)
 	mkdir -p $(LCU_RESULTS) $(LCU_REPORTS) $(LCU_LOGS)
 	$(LCU_SYNTH_ENV) $(call synthesize,$(LCU_LOGS)/1_synth.log)
 
+# the synthesized top against its RTL, with the slices and staging macros compared at their pins
+.PHONY: equiv-synth-top
+equiv-synth-top: private DESIGN_NAME = lcu
+equiv-synth-top: private VERILOG_FILES = $(LCU_VERILOG)
+equiv-synth-top: private ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(abspath $(SLICE_VIEWS))/lcu_slice_ss.lib
+equiv-synth-top: private LIB_FILES += $(ADDITIONAL_LIBS)
+equiv-synth-top: $(LCU_RESULTS)/1_synth.v $(SLICE_VIEWS)/lcu_slice.lef
+	$(call equivalence,$(LCU_BUILD)/equiv/synth,$<,$(LCU_RESULTS)/1_synth_hints,,core_clk axi_clk,,core_rst_n: 0$(comma) axi_rst_n: 0)
+
 floorplan-top: $(LCU_RESULTS)/2_6_scan_swap.odb
 
 $(LCU_RESULTS)/2_1_floorplan.odb: $(LCU_RESULTS)/1_synth.v $(SLICE_VIEWS)/lcu_slice.lef $(LCU_CONSTRAINTS) flow/lcu/config.mk \
