@@ -13,8 +13,9 @@ launching register may be clocked 35 ps ahead of the slice's mean, 65 ps in
 another slice, and a top port's delay counts from a mean that may lie 30 ps
 ahead of a slice's. Those leads are larger than the fastest launch and way,
 so every input gets 0 but the staging macro's read data, which gets 161 ps.
-The only port entry of the sign-off configuration that had to follow is
-``stage_rd*``, now 0.161 ns.
+The sign-off configuration repeats the SDC's values, so ``stage_rd*`` now
+reads 0.161 ns there and the records, controls and exchange inputs 0, which
+holds the SDC to no more than those.
 
 Where the hold buffers are
 --------------------------

@@ -84,67 +84,67 @@ load_ff = 4
 
 [[timing.port]]
 name = "xw_in*"
-input_ns = [0.022, 0.633]
+input_ns = [0, 0.633]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "xr_in*"
-input_ns = [0.022, 0.633]
+input_ns = [0, 0.633]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "wp_go"
-input_ns = [0.022, 0.3]
+input_ns = [0, 0.3]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "ct_go"
-input_ns = [0.022, 0.3]
+input_ns = [0, 0.3]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "wr_flush"
-input_ns = [0.022, 0.3]
+input_ns = [0, 0.3]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "half_wr"
-input_ns = [0.022, 0.3]
+input_ns = [0, 0.3]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.022, 0.3]
+input_ns = [0, 0.3]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "wp_*"
-input_ns = [0.022, 0.45]
+input_ns = [0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "rp_*"
-input_ns = [0.022, 0.45]
+input_ns = [0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "ct_*"
-input_ns = [0.022, 0.45]
+input_ns = [0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "skew_*"
-input_ns = [0.022, 0.45]
+input_ns = [0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
