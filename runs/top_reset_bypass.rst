@@ -32,54 +32,56 @@ The crossing check ran alone on the synthesized top, linked by ``openroad``
 and written to a database for a trial copy of the configuration (files
 changed, entries as committed).
 
-======================================= ===================== ==================
-figure                                  before                after
-======================================= ===================== ==================
-crossings, func, outside an entry       3,920 (``t05``)       0
-crossings, func, old RTL with the       3,916                 
-new entries
-crossings items                         1 of 2 (``t05``)      7 of 7
-top cells, synthesis                    50,924                44,100
-clock gates at the top                  0                     370
-synthesis estimate of 833 ps            met by 1 ps           met by 10 ps
-======================================= ===================== ==================
+=================================== ================ ==============
+figure                              before           after
+=================================== ================ ==============
+func crossings outside an entry     3,920 (``t05``)  0
+same, old RTL with the new entries  3,916
+crossings items passed              1 of 2 (``t05``) 7 of 7
+top cells, synthesis, no macros     50,916           44,092
+clock gates at the top              0                370
+synthesis estimate of 833 ps        met by 1 ps      met by 10 ps
+=================================== ================ ==============
 
 The figures before are from ``t05`` and from synthesis of the same RTL with
-the old SDC. The old RTL synthesized from ``lcu.sdc`` gives 44,213 cells and
+the old SDC. The old RTL synthesized from ``lcu.sdc`` gives 44,205 cells and
 misses 833 ps by 82 ps on axi_rst_n to axil_rvalid, through the merged term.
 The old RTL with the new entries fails the crossing check, as it must.
 
 Checks on the new RTL and its synthesized netlist:
 
-========================================== ===================================
-check                                      result
-========================================== ===================================
-twelve bench runs                          pass
-``bench_bad_reset_bypass.sed`` (bypass     caught by ``resets``: AXI ready at
-tied off)                                  the first edge after the AXI reset
-                                           with scan_mode at 1
-``make xcheck``                            pass
-``make xcheck-netlist``, synthesized top   pass (``xcheck-netlist-bad`` fails
-with the routed slice of ``s04``           on aw_held as it must)
-``signoff --early`` on the synthesized top lock, sdc, constrained, exceptions
-                                           pass
-``signoff --only lock,design,size``        pass, 44,092 cells
-``make equiv-synth-top``, slices and        equivalent (about 30 s), both
-staging macros compared at their pins      clocks, both resets low, pulses on
-                                           clocks and resets not looked for
-========================================== ===================================
+=================================== =========================================
+check                               result
+=================================== =========================================
+twelve bench runs                   pass
+``bench_bad_reset_bypass.sed``      caught by ``resets``: AXI ready at the
+(bypass tied off)                   first edge after the AXI reset with
+                                    scan_mode at 1
+``make xcheck``                     pass
+``make xcheck-netlist``,            pass, and ``xcheck-netlist-bad`` fails on
+synthesized top, routed slice of    aw_held as it must
+``s04``
+``signoff --early``, synthesized    lock, sdc, constrained and exceptions pass
+top
+``signoff --only`` lock, design,    pass, 44,092 cells
+size
+``make equiv-synth-top``            equivalent in about 30 s, slices and
+                                    staging macros compared at their pins,
+                                    both resets low, pulses on clocks and
+                                    resets not looked for
+=================================== =========================================
 
 The top had no make target for equivalence, and ``equiv-synth-top`` is new.
 It fails, as it must, on a copy of the netlist whose bypass has an AND2 in
 place of its OR2.
 
 The placed top of this RTL (run ``t07``, ``make place-top`` against the
-views of the routed slice of ``s04``) passes the crossing check too, 5 of 5 items, judged
-by a trial copy of the configuration whose DEF is the placed one. Mode
-``shift`` is not searched there, because the command takes a stitched
-layout's shift mode to shift chains only. The placed top has 69,774 cells,
-16.6% of them SLVT, and a worst setup slack of +11.8 ps by the flow's own
-timing, against 78,373 cells, 21.5% and +0.1 ps for the placed layout of
+views of the routed slice of ``s04``) passes the crossing check too, 5 of 5
+items, judged by a trial copy of the configuration whose DEF is the placed
+one. Mode ``shift`` is not searched there, because the command takes a
+stitched layout's shift mode to shift chains only. The placed top has 69,774
+cells, 16.6% of them SLVT, and a worst setup slack of +11.8 ps by the flow's
+own timing, against 78,373 cells, 21.5% and +0.1 ps for the placed layout of
 ``t05``. ``make check-floorplan-top`` passes on it.
 
 Not yet seen: the crossing check on a routed top, and the effect of the top's
