@@ -9,9 +9,9 @@ At the top each chain starts on the net that slice 3 drives from its
 scan_out pin, which synthesis names after the top's scan_out port that it
 feeds. The stitch script moves the port to the chain's last flop and leaves
 that net to feed the first one, under the port's name. All eight chains were
-left so after the stitch, and the buffers that repair puts on these nets took
-the name off some of them later, five in the placed layout of ``t05`` and one in
-its routed layout::
+left so after the stitch. The buffers that repair puts on these nets took the
+name off some of them later, and five were left in the placed layout of
+``t05`` and one in its routed layout::
 
     - scan_out[2] ( rebuffer14585 Y ) ( rebuffer27511 A ) + USE SIGNAL ;
     - scan_out[3] ( rebuffer14591 Y ) ( rebuffer38210 A ) + USE SIGNAL ;
@@ -27,8 +27,8 @@ sign-off structure on the placed DEF     6 of 7 items,    7 of 7 items
                                          fails on drivers
 ======================================== ================ ================
 
-Before is the placed layout of ``t05`` and after the placed layout of this
-change, both judged by a trial copy of the sign-off
-configuration whose DEF is the placed one. The chains of the placed layout
-hold 1,345 or 1,346 flops each, as before. The routed top was not built, so
-the final netlist is not yet seen.
+Before is the placed layout of ``t05`` and after that of run ``t07``, both
+judged by a trial copy of the sign-off configuration whose DEF is the placed
+one. The chains of ``t07`` hold 1,345 or 1,346 flops each, as before, and
+``make check-floorplan-top`` traces all eight from scan_in to scan_out. The
+routed top was not built, so its final netlist is not yet seen.
