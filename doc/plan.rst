@@ -277,10 +277,10 @@ port, hold and pipeline registers of both paths, the corner-turn register
 entries, which bounds the rate of streams with pieces (see the pending
 items).
 
-The estimates of 24,000 cells a slice and 17,000 at the top leave no room
-for the registers that the pipelines need. The planned sizes are therefore
-48,000 cells for the slice and 52,000 for the top, and a synthesized level
-may hold up to 1.5 times its planned size. The flat synthesis of source
+The first syntheses exceeded the estimates of 24,000 cells a slice and
+17,000 at the top. The planned sizes are 48,000 cells for the slice and
+52,000 for the top, and a synthesized level may hold up to 1.5 times its
+planned size. The flat synthesis of source
 commit ``d54ea92`` gives 36,443 cells for the slice and 44,092 for the top,
 macros left out.
 
@@ -288,8 +288,8 @@ The cells of each unit come from a synthesis of each level that keeps every
 module (``make unit-cells``, source commit ``d54ea92``). A unit's cells are
 those of its own module, without the units below it, summed over its copies.
 Kept borders stop some merging, so that build of the top has 49,221 cells and
-11,364 registers against 44,092 and 10,774 flat, and its unit figures are
-upper bounds. The slice's kept build has 401 cells fewer than its flat one
+11,364 registers against 44,092 and 10,774 flat, and the top's unit figures
+add up to 12% more than its flat build. The slice's kept build has 401 cells fewer than its flat one
 and the same registers. The two bank maps of the slice are not kept apart and
 count with the slice's own logic.
 
