@@ -75,7 +75,7 @@ The top had no make target for equivalence, and ``equiv-synth-top`` is new.
 It fails, as it must, on a copy of the netlist whose bypass has an AND2 in
 place of its OR2.
 
-The placed top of this RTL (run ``t07``, ``make place-top`` against the
+The placed top of this RTL (run ``t09``, ``make place-top`` against the
 views of the routed slice of ``s04``) passes the crossing check too, 5 of 5
 items, judged by a trial copy of the configuration whose DEF is the placed
 one. Mode ``shift`` is not searched there, because the command takes a

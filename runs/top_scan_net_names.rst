@@ -27,8 +27,8 @@ sign-off structure on the placed DEF     6 of 7 items,    7 of 7 items
                                          fails on drivers
 ======================================== ================ ================
 
-Before is the placed layout of ``t05`` and after that of run ``t07``, both
+Before is the placed layout of ``t05`` and after that of run ``t09``, both
 judged by a trial copy of the sign-off configuration whose DEF is the placed
-one. The chains of ``t07`` hold 1,345 or 1,346 flops each, as before, and
+one. The chains of ``t09`` hold 1,345 or 1,346 flops each, as before, and
 ``make check-floorplan-top`` traces all eight from scan_in to scan_out. The
 routed top was not built, so its final netlist is not yet seen.

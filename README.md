@@ -34,7 +34,7 @@ hold at FF with 8 ps.
 | gather rate | at least 64 bytes a cycle | 3.41 | bench `workload` |
 | feed latency | at most 9 cycles | 8 | bench `workload` |
 | slice cells | planned 48,000 (estimate 24,000) | 36,443 synthesized, 54,433 placed | sign-off s04 |
-| top cells | planned 52,000 (estimate 17,000) | 44,092 synthesized | synthesis, run t07 |
+| top cells | planned 52,000 (estimate 17,000) | 44,092 synthesized | synthesis, run t09 |
 | SLVT share | at most 35% of cells | slice 16.4%, top 31.1% (first pass) | runs s03, t05 |
 | slice utilization at start | 47% | 47.0% | floorplan |
 | slice insertion delay | 300 ps (plan) | 224 ps at SS, skew 29.5 ps | sign-off s04 |
