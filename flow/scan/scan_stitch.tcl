@@ -77,9 +77,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # At the top the chain starts on the net that drove scan_out from the slices. That net keeps the port's
-  # name once the port has moved to the last flop, and a netlist written from the layout would join it to
-  # the port as a second driver, so it takes a name of its own.
+  # A first net that still has a port's name is renamed. At the top it is the net that drove scan_out from
+  # the slices, and a netlist written from the layout would join it to that port as a second driver.
   if {[llength [$first getBTerms]] == 0 && [$block findBTerm [$first getName]] ne "NULL"} {
     $first rename "slice_$::env(SCAN_IN_PORT)_$chain"
   }
