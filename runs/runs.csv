@@ -10,5 +10,6 @@ s03,lcu_slice,b184a66,16,route,-4.1 (flow),,+4.8 (flow),0,0,53775,,16.4,slice_ro
 s04,lcu_slice,484da9f,16,signoff,+7.5,0,+7.8,0,0,54433,8383,,slice_route.rst
 t05,lcu,938c5b9,16,gds (router faults),-29.7 (tree),,+5.8 (tree),42600,530105,140634,,31.1,top_first_route.rst
 t06,lcu,938c5b9 + strip 31.9 um,16,global route,-259.1,-59071,-2.8,13900,,,,,top_first_route.rst
-t09,lcu,f9b52e0,16,place,+11.8,0,,,,69774,117295,16.6,top_reset_bypass.rst
+t09,lcu,f9b52e0,16,clock tree,-51.1 (tree),-3472,+5.5 (tree),,,74188,,,top_reset_bypass.rst
+t09a,lcu,f9b52e0 without clock gates,16,clock tree,-71.2 (tree),-14367,+0.9 (tree),,,79164,,,top_reset_bypass.rst
 s05,lcu_slice,9b13f01,16,route (sign-off slack),+0.7,0,+6.1,0,0,58022,8729,,slice_input_floors.rst

@@ -84,5 +84,32 @@ cells, 16.6% of them SLVT, and a worst setup slack of +11.8 ps by the flow's
 own timing, against 78,373 cells, 21.5% and +0.1 ps for the placed layout of
 ``t05``. ``make check-floorplan-top`` passes on it.
 
-Not yet seen: the crossing check on a routed top, and the effect of the top's
-clock gates on its clock tree and hold.
+Clock gates at the top
+----------------------
+
+The synthesis-only SDC had kept the top free of clock gates: with its false
+paths to every register's data pin, synthesis took no enable for a gate.
+Run ``t09`` went on through the clock tree, and a trial ``t09a`` took the
+same RTL, synthesized with the old SDC and so without gates, through the same
+steps against the same slice views.
+
+==================================== ==================== ==================
+figure                               ``t09a``, no gates   ``t09``, 370 gates
+==================================== ==================== ==================
+cells, synthesis                     50,916               44,092
+cells, placed                        78,618               69,774
+worst setup, placed (flow)           -35.6 ps             +11.8 ps
+core_clk tree buffers and levels     304, 12              1,303, 15
+core_clk latency at SS, largest      448 ps               478 ps
+worst setup after the tree (flow)    -71.2 ps, 1,134      -51.1 ps, 440
+                                     endpoints            endpoints
+hold buffers at the tree             4,656                7,054
+cells after the tree                 79,164               74,188
+==================================== ==================== ==================
+
+The gates leave the top smaller and nearer its setup target, for a deeper
+core_clk tree and half as many hold buffers again. The top keeps them, as
+the slice does.
+
+Not yet seen: the crossing check on a routed top, and the top's routing and
+hold after routing with the gates.
