@@ -71,8 +71,8 @@ hold at FF with 8 ps.
   synchronizers' bypass multiplexer so that the raw reset pins reached 3,920
   registers beside their synchronizers even with scan_mode at 0. The bypass
   is now a unit that synthesis keeps whole, and the crossing check passes on
-  the synthesized top (`runs/top_reset_bypass.rst`). The next layout of the
-  top has still to show it.
+  the synthesized and the placed top (`runs/top_reset_bypass.rst`). The
+  routed top has still to show it.
 - The top's levels check fails: the slice's passing run judged its GDS before
   the merge script was mended, and the slice GDS has since been written again
   from the same layout, so the slice needs a whole run on that file.
