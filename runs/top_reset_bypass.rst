@@ -57,7 +57,7 @@ twelve bench runs                   pass
 ``bench_bad_reset_bypass.sed``      caught by ``resets``: AXI ready at the
 (bypass tied off)                   first edge after the AXI reset with
                                     scan_mode at 1
-``signoff --only`` bench,          bench 16 of 16 items, lines 99.52%,
+``signoff --only`` bench,           bench 16 of 16 items, lines 99.52%,
 coverage, mutants                   branches 99.84%, mutants 100% and
                                     90% in control logic
 ``make xcheck``                     pass
