@@ -85,7 +85,8 @@ one. Mode ``shift`` is not searched there, because the command takes a
 stitched layout's shift mode to shift chains only. The placed top has 69,774
 cells, 16.6% of them SLVT, and a worst setup slack of +11.8 ps by the flow's
 own timing, against 78,373 cells, 21.5% and +0.1 ps for the placed layout of
-``t05``. ``make check-floorplan-top`` passes on it.
+``t05``. ``make check-floorplan-top`` passes on it, and so does
+``make xcheck-netlist`` on a netlist written from it.
 
 Clock gates at the top
 ----------------------

@@ -30,5 +30,8 @@ sign-off structure on the placed DEF     6 of 7 items,    7 of 7 items
 Before is the placed layout of ``t05`` and after that of run ``t09``, both
 judged by a trial copy of the sign-off configuration whose DEF is the placed
 one. The chains of ``t09`` hold 1,345 or 1,346 flops each, as before, and
-``make check-floorplan-top`` traces all eight from scan_in to scan_out. The
+``make check-floorplan-top`` traces all eight from scan_in to scan_out. A
+netlist written from the placed top (``make netlist-top``) passes the scan
+shift through all eight chains with the routed slice of ``s04``, 6,885 to
+6,890 flops a chain, and ``scan-shift-top-bad`` fails on it as it must. The
 routed top was not built, so its final netlist is not yet seen.
