@@ -216,6 +216,7 @@ unit                         level   function
 ``lcu_exchange``             top     butterfly levels 5 and 6, one instance a direction
 ``lcu_stage_ram``            top     wrapper of one staging macro
 ``lcu_reset_sync``           top     reset synchronizer
+``lcu_scan_mux``             top     scan bypass of a reset synchronizer
 ``lcu_sync``                 top     two-flop synchronizer
 ``lcu_bank_map``             slice   bank, row and switch settings of a pass
 ``lcu_butterfly``            slice   levels 0 to 4, one instance a direction
@@ -343,6 +344,71 @@ port, hold and pipeline registers of both paths, the corner-turn register
 entries, which bounds the rate of streams with pieces (see the pending
 items).
 
+The first syntheses exceeded the estimates of 24,000 cells a slice and
+17,000 at the top. The planned sizes are 48,000 cells for the slice and
+52,000 for the top, and a synthesized level may hold up to 1.5 times its
+planned size. The flat synthesis of source
+commit ``d54ea92`` gives 36,443 cells for the slice and 44,092 for the top,
+macros left out.
+
+The cells of each unit come from a synthesis of each level that keeps every
+module (``make unit-cells``, source commit ``d54ea92``). A unit's cells are
+those of its own module, without the units below it, summed over its copies.
+Kept borders stop some merging, so that build of the top has 49,221 cells and
+11,364 registers against 44,092 and 10,774 flat, and the top's unit figures
+add up to 12% more than its flat build. The slice's kept build has 401 cells fewer than its flat one
+and the same registers. The two bank maps of the slice are not kept apart and
+count with the slice's own logic.
+
+======================= ===== ====== ====== ========= ==========================
+unit                    level copies cells  registers holds
+======================= ===== ====== ====== ========= ==========================
+``lcu_slice``           slice 1      14,967 2,763     port input registers,
+                                                      records, exchange input
+                                                      registers, output
+                                                      assembly, both bank maps
+``lcu_merge_lane``      slice 4      8,176  2,248     a merge table of four
+                                                      entries, write slot,
+                                                      flush, credit returns
+``lcu_butterfly``       slice 2      6,698  1,156     levels 0 to 4, exchange
+                                                      output register
+``lcu_corner_turn``     slice 1      3,322  2,340     corner-turn register,
+                                                      staging access
+``lcu_out_queue``       slice 1      2,794  2,580     the 10-beat vector output
+                                                      queue
+``lcu_bank_ram``        slice 8      84     0         wrapper of a bank macro
+``lcu_merge``           slice 1      1      0         the four lanes, counted
+                                                      above
+slice                                36,042 11,087
+``lcu_write_issue``     top   1      11,639 4,088     write passes, handshakes,
+                                                      drain grants, flush,
+                                                      write exchange selects
+``lcu_read_issue``      top   1      9,498  2,869     read passes, feed and
+                                                      queue credits, read
+                                                      exchange selects
+``lcu_addr_gen``        top   2      6,094  1,114     lane addresses of the
+                                                      loop nests
+``lcu_exchange``        top   2      5,376  0         levels 5 and 6
+``lcu_desc_queue``      top   1      4,631  1,311     four descriptors
+``lcu_sequencer``       top   1      3,752  1,133     descriptors, halves,
+                                                      direction, completion
+                                                      counts
+``lcu_write_plan``      top   1      3,458  0         one-pass test, debits,
+                                                      write exchange settings
+``lcu_axil_regs``       top   1      1,824  492       AXI4-Lite slave, registers
+``lcu_loop_count``      top   3      1,074  231       loop counters
+``lcu_read_plan``       top   1      1,010  0         one-pass test of a read
+``lcu_merge_credits``   top   1      575    68        the 16 bank lanes' credits
+``lcu_transpose_issue`` top   1      258    50        corner-turn writes, reads,
+                                                      releases
+``lcu_reset_sync``      top   2      10     4         reset synchronizer
+``lcu_sync``            top   2      8      4         two-flop synchronizer
+``lcu_scan_mux``        top   2      8      0         scan bypass
+``lcu``                 top   1      6      0         top-level glue
+``lcu_stage_ram``       top   4      0      0         wrapper of a staging macro
+top                                  49,221 11,364
+======================= ===== ====== ====== ========= ==========================
+
 The slice core is sized from its synthesized cells and macros at 47%
 utilization: 5,972 um2 of cells and 5,618 um2 of bank macros need 24,660 um2.
 Its height follows from the die's 1.2:1 outline. With a west column of 45.1 um
@@ -402,6 +468,66 @@ Setup uncertainty is 25 ps and hold uncertainty 8 ps. Cells and nets are
 derated by 5% early and late, and the macros, which have typical views only,
 by 10%.
 
+Earliest input arrivals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's minimum input delays are the earliest arrivals at its pins at
+FF, counted from the slice's mean clock arrival. Cells and wires carry the
+5% early derate and the staging macro 10%. The terms are these:
+
+* A top register is clocked at most 35 ps ahead of the slice's mean, because
+  the top's tree balances its registers against the slices' insertion and
+  port registers stay within 35 ps of the mean. A register in another slice
+  is also clocked up to 30 ps earlier with its slice's clock pin, 65 ps in
+  all. The staging macros are clocked as deep as the registers and count
+  like them.
+* A top port's delay counts from the top's mean arrival, which lies among
+  the four slices' means, so a slice's mean can be up to 30 ps later. The
+  top's minimum input delay is 0, and the timer adds only the part of the
+  driving cell's delay that the port's load causes, under a picosecond. The
+  slice's own driving cells are taken the same way.
+* The fastest launching flop is SDFHx1, whose clock to QN is 29.6 ps at a
+  5 ps clock edge and 1.44 fF (28.2 ps derated). The staging macro gives its
+  read data 218 ps after its clock (196.2 ps derated).
+* Each cell on the way is taken at its fastest, in SLVT at its least load:
+  a buffer (BUFx2, the smallest allowed) 9.4 ps, AND2x2 10.1 ps and AO22x1
+  10.6 ps. Wires on M4 add 4.6 ps across the west column (50.3 um from the
+  die edge to a slice), 1.9 ps across the east margin and its inset (32.2 um)
+  and 0.3 ps across a channel (11.7 um).
+
+==================== ========================== ====== ====== ====== ====== =====
+inputs               launched by                clock  launch way    sum    min
+==================== ========================== ====== ====== ====== ====== =====
+records, controls    top register               -35    28.2   0      -6.8   0
+``xw_in``, ``xr_in`` exchange register of       -65    28.2   30.6   -6.2   0
+                     another slice, its output
+                     buffer, two select levels
+``stage_rd``         staging macro              -35    196.2  0      161.2  161
+``vec_in_*``         top port, port buffer,     -30    0      14.0   -16.0  0
+                     west column
+``arr_drain_data``   top port, port buffer,     -30    0      11.3   -18.7  0
+                     east margin
+``oq_pop``           vec_out_tready, port       -30    0      24.1   -5.9   0
+                     buffer, west column, AND2
+``scan_in``          last flop of a chain in    -65    28.2   9.7    -27.1  0
+                     another slice, its output
+                     buffer, a channel
+``slice_id``         tie cell                                                0
+==================== ========================== ====== ====== ====== ====== =====
+
+The records are the write and read pass records (``wp_*``, ``rp_*``,
+``skew_*``, ``ct_*``), and the controls are wp_go, ct_go, wr_flush, half_wr
+and core_rst_n, all from top registers. Slice 0 takes its scan inputs from
+the top's scan_in ports, which come to the same sum as the vector inputs or
+less. All figures are in ps, and each sum is clock, launch and way.
+
+Every input but the staging macro's read data gets 0, because its sum is
+negative: the launching clock may lead the slice's mean by more than the
+fastest launch and way take. The top's hold repair, which times the slice
+pins by the slice's fast view, must cover the difference. The staging
+macro's figure rests on its typical view. Flat hold at FF on the routed
+levels is the check of these figures.
+
 Power
 -----
 
@@ -436,3 +562,10 @@ and the core reset's copy makes the AXI side answer pushes with SLVERR. Every
 ready and credit output is gated by its own domain's synchronizer output,
 which falls with the reset input, so no port accepts a transfer while the
 logic behind it is in reset.
+
+With scan_mode at 0 the reset pins reach only the flops of their
+synchronizers. The bypass multiplexer of each synchronizer is therefore a
+unit of its own, ``lcu_scan_mux``, whose two terms are kept nets, and
+synthesis keeps it whole. Folded into the logic around it, the multiplexer
+becomes a term that passes the raw reset even with scan_mode at 0, because
+the synchronizer's output is low whenever its reset input is.

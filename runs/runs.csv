@@ -32,3 +32,6 @@ s07,lcu_slice,307aa29 + feed pins on M4,16,final (flow),-44.0,-9506,+6.2,,0,,,,s
 s07b,lcu_slice,s07 + exchange pins east of the banks,16,final (flow),-44.0,-8811,+4.0,,0,,,,slice_pins_and_queue.rst
 s08,lcu_slice,s07b + queue entries at their pins,16,final (flow),+12.4,0,+7.3,6,0,,,,slice_pins_and_queue.rst
 t09,lcu,307aa29 + t07q placement,16,detailed route (15 min limit),-501.7 (global route),-1556847,+1.6,16770,22635,75044,,12.4,top_floorplan.rst
+b01,lcu,f9b52e0,16,clock tree,-51.1 (tree),-3472,+5.5 (tree),,,74188,,,top_reset_bypass.rst
+b02,lcu,f9b52e0 without clock gates,16,clock tree,-71.2 (tree),-14367,+0.9 (tree),,,79164,,,top_reset_bypass.rst
+b03,lcu_slice,9b13f01,16,route (sign-off slack),+0.7,0,+6.1,0,0,58022,8729,,slice_input_floors.rst

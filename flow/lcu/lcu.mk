@@ -15,7 +15,8 @@ LCU_ENV = DESIGN_NAME=lcu RESULTS_DIR=$(LCU_RESULTS) REPORTS_DIR=$(LCU_REPORTS) 
 
 LCU_SYNTH_ENV = DESIGN_NAME=lcu RESULTS_DIR=$(LCU_RESULTS) REPORTS_DIR=$(LCU_REPORTS) \
   LIB_FILES="$(LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(SLICE_VIEWS)/lcu_slice_ss.lib" \
-  DONT_USE_CELLS="$(LCU_DONT_USE)" SYNTH_BLACKBOXES=lcu_slice VERILOG_FILES="$(LCU_VERILOG)" SDC_FILE=$(LCU_SYNTH_SDC)
+  DONT_USE_CELLS="$(LCU_DONT_USE)" SYNTH_BLACKBOXES=lcu_slice SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
+  VERILOG_FILES="$(LCU_VERILOG)" SDC_FILE=$(LCU_SDC)
 
 # $(call lcu_step,script,input,output[,more variables])
 lcu_step = mkdir -p $(LCU_RESULTS) $(LCU_REPORTS) $(LCU_LOGS) && \
@@ -28,6 +29,15 @@ synth-top: $(LCU_RESULTS)/1_synth.v
 $(LCU_RESULTS)/1_synth.v: $(LCU_VERILOG) $(LCU_CONSTRAINTS) $(SYNTH_SCRIPT) $(SLICE_VIEWS)/lcu_slice.lef
 	mkdir -p $(LCU_RESULTS) $(LCU_REPORTS) $(LCU_LOGS)
 	$(LCU_SYNTH_ENV) $(call synthesize,$(LCU_LOGS)/1_synth.log)
+
+# the synthesized top against its RTL, with the slices and staging macros compared at their pins
+.PHONY: equiv-synth-top
+equiv-synth-top: private DESIGN_NAME = lcu
+equiv-synth-top: private VERILOG_FILES = $(LCU_VERILOG)
+equiv-synth-top: private ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(abspath $(SLICE_VIEWS))/lcu_slice_ss.lib
+equiv-synth-top: private LIB_FILES += $(ADDITIONAL_LIBS)
+equiv-synth-top: $(LCU_RESULTS)/1_synth.v $(SLICE_VIEWS)/lcu_slice.lef
+	$(call equivalence,$(LCU_BUILD)/equiv/synth,$<,$(LCU_RESULTS)/1_synth_hints,,core_clk axi_clk,,core_rst_n: 0$(comma) axi_rst_n: 0)
 
 floorplan-top: $(LCU_RESULTS)/2_6_scan_swap.odb
 
