@@ -116,11 +116,48 @@ slice with the read pass pins moved. Global routing after the tree read
 violations (530,105 in ``t05``). After the repairs the flow read -173.6 ps
 of setup and -25.3 ps of hold at global route.
 
+Full pass on t07q with the stream-rate RTL
+------------------------------------------
+
+Run ``t09`` took the ``t07q`` placement of the RTL with the stream-rate work
+(commit ``307aa29``, about 6,400 more top cells in synthesis) through the
+tree, global route and a 15-minute detailed route, with the layout tool's
+crosstalk buffering off (it had inserted 34,053 buffers in ``t08``). Its
+first detailed route stopped on the mirrored slices' feed pins, which lay
+off the top's M6 tracks (``runs/slice_pins_and_queue.rst``); with the
+mirrored slices' M4 pins on tracks and the feed pins moved to M4 it ran.
+Global routing after the tree read 16,770 overflowing tracks, most of them
+along the middle channel (``t09_congestion.png``), and the detailed route
+stopped at its limit with 22,635 violations. Repair on the routed estimates
+inserted only 262 buffers. Setup after that repair read -501.7 ps, on the
+write issue's pass queue refill (from the sequencer's read_open through
+about 20 repeaters on detoured routes), on the read issue's credit input
+and on the feed last flag.
+
+Full pass on the moved slice pins
+---------------------------------
+
+Run ``t10`` is ``t09`` on the slice of run ``s08``: feed pins on M4, each
+block lane's exchange pins spread over a quarter of the edge east of the
+first bank, and the output queue at its pins. Global routing after the tree
+read 109 overflowing tracks (16,770 in ``t09``), all in the middle channel
+near (200, 215) um (``t10_congestion.png``), and the detailed route stood
+at 4,665 violations after ten iterations when its 15-minute limit stopped
+it::
+
+    [INFO GRT-9011] Tightest area (197.2, 210.9) (199.5, 213.2) um: 122% of
+    what detailed routing can fill; 3.0% of the die is above 100%.
+
+Setup after repair on the routed estimates read -110.2 ps, on the corner
+turn issue's row counters and the merge credits' lane-full flags, and the
+flow read -52.8 ps and +0.3 ps of hold on the extraction of the unfinished
+route. The spread exchange pins give the multiplexers of each block lane
+55 um of channel instead of 39, which is where the overflow of ``t09`` sat.
+The top's detailed routes now get 40 minutes.
+
 Open
 ----
 
-``t07q`` leaves 5,367 overflowing tracks, at the west mouth of channel 0/1
-(write pass records into slice 1 and the descriptor queue's logic), in the
-3 um gap west of slices 0 and 1, and at both ends of the middle channel.
-The RTL changes of the closing work add about 6,400 top cells, which these
-runs do not include.
+Runs ``t07a`` to ``t07q`` are placements of the netlist before the closing
+RTL work, judged without the tree. ``t10`` routes globally with 109
+overflowing tracks after the tree, and its detailed route had not ended.

@@ -101,5 +101,5 @@ ROUTED_SETUP_MARGIN = 2
 ROUTED_HOLD_MARGIN = 2
 # the first pass goes on to GDS with whatever overflow global routing leaves, which stays an open item
 ALLOW_CONGESTION = 1
-# each detailed route of the top stops after 15 minutes, so that the first pass ends in about an hour
-DRT_SECONDS = 900
+# each detailed route of the top stops after 40 minutes
+DRT_SECONDS = 2400
