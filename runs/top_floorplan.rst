@@ -141,9 +141,9 @@ Run ``t10`` is ``t09`` on the slice of run ``s08``: feed pins on M4, each
 block lane's exchange pins spread over a quarter of the edge east of the
 first bank, and the output queue at its pins. Global routing after the tree
 read 109 overflowing tracks (16,770 in ``t09``), all in the middle channel
-near (200, 215) um (``t10_congestion.png``), and the detailed route stood
-at 4,665 violations after ten iterations when its 15-minute limit stopped
-it::
+near (200, 215) um (``t10_congestion.png``). The detailed route was down
+to 4,665 violations after ten iterations, and its 15-minute limit stopped
+it inside the eleventh with 8,929::
 
     [INFO GRT-9011] Tightest area (197.2, 210.9) (199.5, 213.2) um: 122% of
     what detailed routing can fill; 3.0% of the die is above 100%.
