@@ -294,15 +294,19 @@ Channels between slices are at most 12 um wide.
 region            contents
 ================= =============================================================
 west column       four staging macros, one beside each slice row, MY so that
-                  their pins face the slice; sequencer, address generators,
-                  planners, descriptor queue, AXI4-Lite registers; the top's
-                  clock trunk
+                  their pins face the slice; sequencer, write planner and
+                  issue, corner-turn issue, address generators, descriptor
+                  queue, AXI4-Lite registers; the handshake registers between
+                  the staging macros of slices 1 and 2; the top's clock trunk
 west edge         vector pins, each slice's share beside its row; vector
                   handshake pins at the middle of the edge
-east margin       array port buffers and the credit input register; no macro,
-                  so that the revised floorplan can move the feed pins
-middle channel    both exchange instances and their hold buffers
-channels 0/1, 2/3 repeaters and hold buffers; address routes to slices 1 and 2
+east margin       array port buffers, the credit input register and the feed
+                  flags; no macro, so that the revised floorplan can move the
+                  feed pins
+middle channel    both exchange instances, their select registers and their
+                  hold buffers
+channels 0/1, 2/3 repeaters and hold buffers; pass record routes to slices 1
+                  and 2
 north edge        AXI4-Lite, clocks, resets and scan pins, west end
 ================= =============================================================
 
@@ -310,27 +314,52 @@ The array feed-out pins are placed at least 80 um plus their span below the
 north edge, with the 80 um of tracks above them kept free, because the
 revised tile floorplan moves them 80 um north.
 
+The top's cells follow the data flow. The write side stays in the west
+column, where the vector handshakes and the staging macros are. The read
+planner and issue are left to the placer, and the slices take their read
+pass records on the east edge, so that those routes cross no channel. Each
+exchange select register is placed ahead of global placement in the middle
+channel at the x of the slice pins that it steers, so that the multiplexers
+gather under their pins and only the selects' inputs run along the channel.
+The first 40 um of each channel from the west carry a soft placement
+blockage, which keeps the channel's mouth for the routes from the west
+column. The placement runs that led to this stand in the run records.
+
 Inside a slice the eight bank macros stand in one row along the edge away
 from the exchange edge, in facing pairs (MY beside R0) whose pins share one
 channel. The merge logic and butterflies lie between them and the exchange
-edge.
+edge, and the output queue's entries stand in the rows of their vector output
+pins near the west edge.
 
 ============= =============================================== ==============
 slice edge    pins                                            layers
 ============= =============================================== ==============
 west          vector share, staging interface straight across staging M4,
               from the macro's pins, clock                    vector M6
-north         pass records and control from the top           M5
-east          array share                                     M4, M6
-south         exchange, both directions                       M5
+north         write pass records and control from the top,    M5
+              west end
+east          array share (drain and feed alternating), read  M4
+              pass records above and below it
+south         exchange, both directions, each block lane's    M5
+              272 pins over a quarter of the edge east of the
+              first bank
 ============= =============================================== ==============
 
+A slice placed MX can have its pins on the top's tracks of only one of M4
+and M6, because the slice's pins and the top's tracks lie 12 nm (M4) and
+16 nm (M6) above a multiple of the pitch. The mirrored slices keep M4 on
+tracks, so the east edge holds M4 pins only, and the vector pins of slices 2
+and 3 lie 8 nm off the M6 tracks.
+
 Exchange signals of slices 0 and 3 cross the neighbouring slice on M7, which
-only the top uses. Hold delay for the staging macro's inputs is added inside
-the slice, set by a minimum output delay on those ports, because the gap
-between the macro and the slice has no room for it. Rows in the 12 um channels
-get no taps from the stock tap step, so the top's floorplan script places
-them.
+only the top uses. The top's M7 straps (0.544 um, one pair every 10.8 um)
+take about 20 of the 169 M7 tracks in each 10.8 um, which leaves about
+3,850 vertical tracks over a slice's 279.9 um. The exchange of slices 0 and 3
+needs 1,088 of them over each of slices 1 and 2. Hold delay for the staging
+macro's inputs is added inside the slice, set by a minimum output delay on
+those ports, because the gap between the macro and the slice has no room for
+it. Rows in the 12 um channels get no taps from the stock tap step, so the
+top's floorplan script places them.
 
 Sizes and margins
 -----------------
