@@ -105,6 +105,7 @@ ci-top:
 
 # flat timing across the levels and the plan's targets that sign-off does not measure
 include flow/checks.mk
+include flow/handoff.mk
 
 # the whole sign-off: every level rebuilt to GDS, the command on the slice and then the top, then the
 # project's own checks; every part runs, and the goal fails if any of them fails

@@ -1,9 +1,10 @@
 set platform $::env(PLATFORM_DIR)
-set views $::env(SLICE_VIEWS)
+set views $::env(VIEW_DIR)
+set cell $::env(VIEW_CELL)
 set corner $::env(CORNER)
 set_thread_count $::env(NUM_CORES)
 
-read_db $::env(SLICE_DB)
+read_db $::env(VIEW_DB)
 foreach file $::env(LIB_FILES) {
   read_liberty $file
 }
@@ -13,7 +14,7 @@ foreach file $::env(LIB_FILES) {
 # together, so that one can still source another.
 set copies $views/sdc_[string tolower $corner]
 file mkdir $copies
-foreach file [glob [file dirname $::env(SLICE_SDC)]/*.sdc] {
+foreach file [glob [file dirname $::env(VIEW_SDC)]/*.sdc] {
   set in [open $file]
   set lines [split [read $in] "\n"]
   close $in
@@ -23,14 +24,14 @@ foreach file [glob [file dirname $::env(SLICE_SDC)]/*.sdc] {
 }
 
 # the stage number leads the database's name; behind the tree the clocks are propagated, and the
-# routed slice is timed on its extracted wires
-set stage [lindex [split [file tail $::env(SLICE_DB)] _] 0]
+# routed block is timed on its extracted wires
+set stage [lindex [split [file tail $::env(VIEW_DB)] _] 0]
 if {$stage >= 4} {
   set ::clock_tree_built 1
 }
-read_sdc $copies/[file tail $::env(SLICE_SDC)]
+read_sdc $copies/[file tail $::env(VIEW_SDC)]
 source $platform/setRC.tcl
-set spef [file rootname $::env(SLICE_DB)].spef
+set spef [file rootname $::env(VIEW_DB)].spef
 if {[file exists $spef]} {
   read_spef $spef
 } elseif {$stage >= 3} {
@@ -40,8 +41,8 @@ if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
 
-set name lcu_slice_[string tolower $corner]
-write_timing_model -library_name $name -cell_name lcu_slice $views/$name.lib
+set name ${cell}_[string tolower $corner]
+write_timing_model -library_name $name -cell_name $cell $views/$name.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/lcu_slice.lef
+  write_abstract_lef -bloat_occupied_layers $views/$cell.lef
 }
