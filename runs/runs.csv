@@ -36,3 +36,5 @@ b01,lcu,f9b52e0,16,clock tree,-51.1 (tree),-3472,+5.5 (tree),,,74188,,,top_reset
 b02,lcu,f9b52e0 without clock gates,16,clock tree,-71.2 (tree),-14367,+0.9 (tree),,,79164,,,top_reset_bypass.rst
 b03,lcu_slice,9b13f01,16,route (sign-off slack),+0.7,0,+6.1,0,0,58022,8729,,slice_input_floors.rst
 t10,lcu,9452ba6,16,detailed route (15 min limit),-110.2 (global route),-272347,+6.8 (global route),109,8929,,,,top_floorplan.rst
+t11,lcu,57a5212 (top clock gates),16,detailed route (stopped),-271.5 (global route),-103215,+3.8 (global route),2399,20914,,,,top_floorplan.rst
+t12,lcu,57a5212 without top clock gates,16,global route,-326.5 (global route),-320268,+4.5 (global route),1947,,,,,top_floorplan.rst

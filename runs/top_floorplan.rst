@@ -155,6 +155,36 @@ route. The spread exchange pins give the multiplexers of each block lane
 55 um of channel instead of 39, which is where the overflow of ``t09`` sat.
 The top's detailed routes now get 40 minutes.
 
+Clock gates at the top and the slice's derived input delays
+------------------------------------------------------------
+
+The RTL of the reset bypass and the scan net names (``runs/top_reset_bypass.rst``)
+came with two changes that reach the layout: the top's synthesis now reads
+the layout SDC, so it gates 370 of the top's clocks, and the slice's minimum
+input delays were derived from the launching registers
+(``runs/slice_input_floors.rst``), which gives 0 for every input but the
+staging read data. Runs ``t11`` and ``t12`` differ only in the top's clock
+gates.
+
+====== ======================== ============ =========== ============ ==========
+run    top clock gates          setup, tree  hold, tree  overflow     setup, GR
+====== ======================== ============ =========== ============ ==========
+t10    none, old input delays   -151.7       -53.3       109          -110.2
+t11    370                      -255.5       -62.7       2,399        -271.5
+t12    none                     -92.3        -58.8       1,947        -326.5
+====== ======================== ============ =========== ============ ==========
+
+Setup after the tree is the flow's before hold repair, and setup at global
+route after repair on the routed estimates. With the gates, the worst ends
+after the tree and at global route are the gates' enables (-258.8 ps on
+``clockgate$_63/ENA``), since each gate takes its clock a level ahead of its
+registers, and the tree grew from 304 to 1,318 buffers. Without them the
+worst ends are the exchange inputs of slices 0 and 3 (-326.5 ps on
+``u_slice_0/xr_in[206]``), whose routes cross a slice on M7 and whose
+slice-side setup grew with the hold buffers that the zero minimum delays
+put on those inputs. ``t11``'s detailed route stood at 20,914 violations
+after 25 minutes when it was stopped.
+
 Open
 ----
 

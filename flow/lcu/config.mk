@@ -15,6 +15,10 @@ SLICE_SDC = flow/constraints/lcu_slice.sdc
 # The reset synchronizers' scan bypass stays a multiplexer of its own. Folded with the synchronizer's
 # flops it becomes a term that passes the raw reset even with scan_mode at 0.
 SYNTH_KEEP_MODULES = lcu_scan_mux
+# The top's registers keep their enable multiplexers. Clock gates there took their clock a level
+# ahead of their registers, so their enables missed setup by up to 259 ps, and the tree grew from 304
+# to 1,318 buffers (run t11).
+TOP_UNGATED_REGISTERS = *
 STAGE_MACRO = fakeram7_64x256
 STAGE_MACRO_LEF = $(PLATFORM_DIR)/lef/$(STAGE_MACRO).lef
 BANK_MACRO = fakeram_256x64
