@@ -38,3 +38,5 @@ b03,lcu_slice,9b13f01,16,route (sign-off slack),+0.7,0,+6.1,0,0,58022,8729,,slic
 t10,lcu,9452ba6,16,detailed route (15 min limit),-110.2 (global route),-272347,+6.8 (global route),109,8929,,,,top_floorplan.rst
 t11,lcu,57a5212 (top clock gates),16,detailed route (stopped),-271.5 (global route),-103215,+3.8 (global route),2399,20914,,,,top_floorplan.rst
 t12,lcu,57a5212 without top clock gates,16,global route,-326.5 (global route),-320268,+4.5 (global route),1947,,,,,top_floorplan.rst
+t13,lcu,3455622 + exchange pins over the whole edge,16,global route,-210.8 (global route),-693060,+0.4 (global route),4978,,,,,top_floorplan.rst
+t14,lcu,3455622 with the old slice input delays,16,global route,-248.5 (global route),-348179,+3.8 (global route),1621,,,,,top_floorplan.rst

@@ -175,14 +175,20 @@ t12    none                     -92.3        -58.8       1,947        -326.5
 ====== ======================== ============ =========== ============ ==========
 
 Setup after the tree is the flow's before hold repair, and setup at global
-route after repair on the routed estimates. With the gates, the worst ends
+route after repair on the routed estimates. Two more runs without gates
+changed one thing each against ``t12``: ``t13`` spread the slice's exchange
+pins over its whole south edge (4,978 overflowing tracks, -210.8 ps at global
+route, the slice itself at -0.4 ps), and ``t14`` took back the derived input
+delays (1,621 tracks, -248.5 ps, worst on the read issue's plan stage). The
+spread east of the first bank is kept, as are the derived delays, whose cost
+to the top is about 80 ps here and is listed as open. With the gates, the worst ends
 after the tree and at global route are the gates' enables (-258.8 ps on
 ``clockgate$_63/ENA``), since each gate takes its clock a level ahead of its
 registers, and the tree grew from 304 to 1,318 buffers. Without them the
 worst ends are the exchange inputs of slices 0 and 3 (-326.5 ps on
 ``u_slice_0/xr_in[206]``), whose routes cross a slice on M7 and whose
 slice-side setup grew with the hold buffers that the zero minimum delays
-put on those inputs. ``t11``'s detailed route stood at 20,914 violations
+put on those inputs (``t14``). ``t11``'s detailed route stood at 20,914 violations
 after 25 minutes when it was stopped.
 
 Open
