@@ -30,6 +30,8 @@ layout = $(PNR) -exit $(1) 2>&1 | tee $(2) && ! grep -E '\[WARNING STA-[0-9]+\] 
 # $(call equivalence,folder,netlist,hints,ports removed,clocks,constants,reset) proves a netlist against the RTL
 # eqcheck runs in the real folder with its inputs one folder below, because it refuses links and inputs beside it
 # an x that the reference findings name may take any value, since the language leaves it open
+# with several clocks the rule on clock and control pins is off, which leaves glitches and crossings to the
+# sign-off's own crossing check
 EQCHECK_WALL ?= 3600
 comma := ,
 define equivalence
@@ -42,5 +44,6 @@ sed -e 's|@TOP@|$(DESIGN_NAME)|' -e "s|@LIBS@|$(subst $() ,$(comma) ,$(foreach l
   -e "s|@CLOCKS@|$(subst $() ,$(comma) ,$(foreach clock,$(5),'$(clock)'))|" -e 's|@CONSTANTS@|$(6)|' \
   -e 's|@RESET@|$(7)|' -e 's|@WALL@|$(EQCHECK_WALL)|' \
   -e "s|@GOLDEN_X@|$$(grep -q '^x ' $(1)/in/ref.found && echo dont_care || echo free)|" tools/eqcheck_job.yaml > $(1)/job.yaml
+$(if $(word 2,$(5)),echo 'control_rule: off' >> $(1)/job.yaml)
 cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 endef
