@@ -59,6 +59,9 @@ check-floorplan-bad: place-slice
 .PHONY: synth-top floorplan-top place-top
 -include flow/lcu/lcu.mk
 
+# the I/O ECO on the top's routed database
+include eco/eco.mk
+
 # scan shift and reset checks of the netlists and the RTL
 -include tests/checks.mk
 

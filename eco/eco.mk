@@ -1,0 +1,47 @@
+ECO_BUILD = $(BUILD)/lcu_eco
+ECO_BASE = $(ECO_BUILD)/base
+ECO_RESULTS = $(ECO_BUILD)/results
+ECO_REPORTS = $(ECO_BUILD)/reports
+ECO_LOGS = $(ECO_BUILD)/logs
+
+# the base's routed top, as its flow leaves it
+ECO_BASE_DB ?= $(LCU_RESULTS)/6_final.odb
+ECO_SDC = eco/lcu_eco.sdc
+ECO_CONSTRAINTS = $(wildcard eco/lcu_eco*.sdc) $(LCU_CONSTRAINTS)
+
+# $(call eco_step,script,input,output,log[,more variables])
+eco_step = mkdir -p $(ECO_BASE) $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && \
+  $(LCU_ENV) $(LCU_TREE) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) SDC_FILE=$(ECO_SDC) \
+  $(5) IN_DB=$(2) OUT_DB=$(3) $(call layout,$(1),$(ECO_LOGS)/$(4).log)
+
+.PHONY: eco final-eco eco-timing
+eco: $(ECO_RESULTS)/6_final.odb
+final-eco: $(ECO_RESULTS)/6_final.gds
+
+# the base as it stands: its DEF, and its parasitics extracted as its final stage did
+$(ECO_BASE)/6_final.def: $(ECO_BASE_DB) eco/base.tcl
+	$(call eco_step,eco/base.tcl,$<,,base,BASE_DEF=$@ BASE_SPEF=$(ECO_BASE)/6_final.spef $(LCU_FINAL_ENV))
+$(ECO_BASE)/6_final.spef: $(ECO_BASE)/6_final.def ;
+
+$(ECO_RESULTS)/5_eco.odb: $(ECO_BASE_DB) $(ECO_BASE)/6_final.spef eco/eco.tcl $(ECO_CONSTRAINTS) flow/lcu/config.mk
+	$(call eco_step,eco/eco.tcl,$<,$@,5_eco,BASE_SPEF=$(ECO_BASE)/6_final.spef)
+$(ECO_RESULTS)/6_final.sdc: $(ECO_RESULTS)/5_eco.odb ;
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_eco.odb flow/stages/final.tcl
+	$(call eco_step,flow/stages/final.tcl,$<,$@,6_final,$(LCU_FINAL_ENV))
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
+
+# GDS as the base's: the slices' own GDS in place of their abstracts
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(ECO_RESULTS)/6_final.def \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(STAGE_MACRO_LEF) $(SLICE_VIEWS)/lcu_slice.lef,--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(SLICE_RESULTS)/6_final.gds,--gds $(gds)) \
+	  --top lcu --allow-empty 'fakeram.*' --out $@ 2>&1 | tee $(ECO_LOGS)/6_gds.log
+
+# worst slack of the design and of the moved and vector ports, before and after, at SS and FF
+eco-timing: $(ECO_REPORTS)/base_ports.txt $(ECO_REPORTS)/eco_ports.txt
+$(ECO_REPORTS)/base_ports.txt: $(ECO_BASE)/6_final.spef eco/timing.tcl
+	$(call eco_step,eco/timing.tcl,$(ECO_BASE_DB),,base_ports,SPEF_FILE=$< REPORT_FILE=$@)
+$(ECO_REPORTS)/eco_ports.txt: $(ECO_RESULTS)/6_final.spef eco/timing.tcl
+	$(call eco_step,eco/timing.tcl,$(ECO_RESULTS)/6_final.odb,,eco_ports,SPEF_FILE=$< REPORT_FILE=$@)
+

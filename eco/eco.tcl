@@ -1,0 +1,187 @@
+source $::env(LOAD_TCL)
+
+# ASAP7 has one set of extraction rules, so the base's one SPEF serves both corners.
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(BASE_SPEF)
+}
+read_sdc $::env(SDC_FILE)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set block [ord::get_db_block]
+remove_fillers
+set congestion {}
+if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
+global_route -start_incremental {*}$congestion
+
+# feed pins
+# Every pin moves by one amount, the multiple of all their layers' track pitches nearest the move
+# (80.064 um for M4 and M6), so that the pins stay on their tracks and in their order.
+set feed {}
+set step 1
+foreach bterm [$block getBTerms] {
+  if {![string match $::env(FEED_PINS) [$bterm getName]]} continue
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+    error "[$bterm getName] has more than one shape"
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  set tracks [[$block findTrackGrid [$box getTechLayer]] getGridY]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  for {set a $step; set b $pitch} {$b > 0} {} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  set step [expr {$step / $a * $pitch}]
+  lappend feed $bterm $box
+}
+set shift [expr {round([dbu $::env(FEED_MOVE)] / double($step)) * $step}]
+
+set moved_nets {}
+set moved_cells {}
+set held {}
+foreach {bterm box} $feed {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 + $shift}]
+  if {$y + [$box dy] / 2 > [[$block getDieArea] yMax]} {
+    error "[$bterm getName] would leave the die"
+  }
+  place_pin -pin_name [$bterm getName] -layer [[$box getTechLayer] getName] -location [list [um $x] [um $y]] \
+    -pin_size [list [um [$box dx]] [um [$box dy]]] -force_to_die_boundary -placed_status
+  lappend moved_nets [$bterm getNet]
+
+  # The pin's own buffer goes with it, so that the nets from the slices run straight to the new
+  # place and do not turn back north from the old one.
+  set iterms [[$bterm getNet] getITerms]
+  set inst [[lindex $iterms 0] getInst]
+  if {[llength $iterms] == 1 && [$inst getPlacementStatus] eq "PLACED" && [string match BUF* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + $shift}]
+    lappend moved_cells $inst
+    set moving($inst) 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend moved_nets [$iterm getNet]
+      }
+    }
+  }
+}
+puts [format "%d pins and %d port buffers moved %.3f um north" [expr {[llength $feed] / 2}] [llength $moved_cells] \
+  [um $shift]]
+
+# cells that stay
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists moving($inst)]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+
+set moved_nets [lsort -unique $moved_nets]
+foreach net $moved_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental {*}$congestion
+
+# repair of the moved nets
+# The nets that the move made longer are timed on their global routes. Only they and the buffers
+# on them may change, and every other cell and net is held as the base left it. The repair's own
+# buffers and the cells that it resizes then get their place and their wires.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+foreach net $moved_nets {
+  set open($net) 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set open($inst) [[$inst getMaster] getName]
+    }
+  }
+}
+set known {}
+foreach inst [$block getInsts] {
+  dict set known [$inst getName] 1
+  if {![info exists open($inst)]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {![info exists open($net)]} {
+    $net setDoNotTouch 1
+  }
+}
+global_route -start_incremental {*}$congestion
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap -skip_gate_cloning
+detailed_placement
+
+set changed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $known [$inst getName]] || ([info exists open($inst)] && $open($inst) ne [[$inst getMaster] getName])} {
+    lappend changed $inst
+  }
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "[llength $changed] cells added or resized on the moved nets"
+global_route -end_incremental {*}$congestion
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# fill before routing, as the base did
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# A routed block can stop the router on a pin without an access point on a net that the ECO did
+# not touch (DRT-1231). The wires of that pin's cell are taken up and the route runs again.
+set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$::env(DRT_TOOL_ARGS)} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {No access point for (\S+)\.} $message -> pin_name]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error $message
+  }
+  foreach other [[$iterm getInst] getITerms] {
+    set net [$other getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+      puts "unrouting [$net getName] at $pin_name"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# the moved buffers, for the sign-off's frozen placement
+set out [open $::env(RESULTS_DIR)/frozen_moved.toml w]
+puts $out "\[frozen\]"
+puts $out "except = \["
+foreach inst $moved_cells {
+  puts $out "  \"[string map {\\ {}} [$inst getName]]\","
+}
+puts $out "\]"
+puts $out "reason = \"each buffer of a feed pin moves north with its pin\""
+close $out
+
+write_sdc $::env(RESULTS_DIR)/6_final.sdc
+write_db $::env(OUT_DB)

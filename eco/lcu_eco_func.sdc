@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] .. flow constraints lcu_func.sdc]
+source [file join [file dirname [info script]] lcu_eco_vector.sdc]
