@@ -45,3 +45,21 @@ $(ECO_REPORTS)/base_ports.txt: $(ECO_BASE)/6_final.spef eco/timing.tcl
 $(ECO_REPORTS)/eco_ports.txt: $(ECO_RESULTS)/6_final.spef eco/timing.tcl
 	$(call eco_step,eco/timing.tcl,$(ECO_RESULTS)/6_final.odb,,eco_ports,SPEF_FILE=$< REPORT_FILE=$@)
 
+# own checks of the ECO
+
+# cells added, removed, moved or resized against the base, and the clock tree's cells
+ECO_CELL_LIMIT = 4
+check_eco_cells = python3 scripts/check_eco_cells.py --base $(ECO_BASE)/6_final.def --limit $(ECO_CELL_LIMIT) \
+  $(foreach lef,$(SC_LEF),--lef $(lef))
+.PHONY: check-eco-cells check-eco-cells-bad
+check-eco-cells: $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def
+	$(check_eco_cells) --eco $(ECO_RESULTS)/6_final.def | tee $(ECO_REPORTS)/cells.txt
+
+# the count must miss on every twentieth cell moved by a site and on a moved clock buffer
+check-eco-cells-bad: $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def
+	mkdir -p $(ECO_BUILD)/bad
+	awk -f tests/cases/eco_cells_bad.awk $(ECO_RESULTS)/6_final.def > $(ECO_BUILD)/bad/6_final.def
+	! $(check_eco_cells) --eco $(ECO_BUILD)/bad/6_final.def | tee $(ECO_BUILD)/bad/cells.txt
+	grep -q "^MISS  cells added, removed, moved or resized" $(ECO_BUILD)/bad/cells.txt
+	grep -q "^MISS  clock tree cells unchanged" $(ECO_BUILD)/bad/cells.txt
+
