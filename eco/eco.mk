@@ -63,3 +63,26 @@ check-eco-cells-bad: $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def
 	grep -q "^MISS  cells added, removed, moved or resized" $(ECO_BUILD)/bad/cells.txt
 	grep -q "^MISS  clock tree cells unchanged" $(ECO_BUILD)/bad/cells.txt
 
+# The locked port budgets hold the vector ports in mode func to 333 ps, so this check holds the
+# constraints of both modes, as the timer reads them on the ECO's layout, to the revised 410 ps.
+ECO_VECTOR_DELAY = 410
+check_eco_budgets = python3 scripts/check_port_budgets.py --def $(ECO_RESULTS)/6_final.def --ports 'vec_*' \
+  --clock core_clk --max $(ECO_VECTOR_DELAY)
+.PHONY: check-eco-budgets check-eco-budgets-bad
+$(ECO_REPORTS)/constraints_%.sdc: $(ECO_RESULTS)/6_final.odb eco/budgets.tcl $(ECO_CONSTRAINTS)
+	$(call eco_step,eco/budgets.tcl,$<,,constraints_$*,SDC_FILE=eco/lcu_eco_$*.sdc OUT_SDC=$@)
+
+check-eco-budgets: $(ECO_REPORTS)/constraints_func.sdc $(ECO_REPORTS)/constraints_shift.sdc
+	$(check_eco_budgets) $^
+
+# the check must miss on the vector outputs left at the specification's 333 ps
+check-eco-budgets-bad: $(ECO_RESULTS)/6_final.odb eco/budgets.tcl $(ECO_CONSTRAINTS)
+	mkdir -p $(ECO_BUILD)/bad
+	sed 's/-max 410 \[direction output/-max 333 [direction output/' eco/lcu_eco_vector.sdc > $(ECO_BUILD)/bad/vector.sdc
+	! cmp -s eco/lcu_eco_vector.sdc $(ECO_BUILD)/bad/vector.sdc
+	printf 'source %s\nsource %s\n' $(abspath flow/constraints/lcu_func.sdc) $(abspath $(ECO_BUILD)/bad/vector.sdc) \
+	  > $(ECO_BUILD)/bad/func.sdc
+	$(call eco_step,eco/budgets.tcl,$<,,constraints_bad,SDC_FILE=$(ECO_BUILD)/bad/func.sdc OUT_SDC=$(ECO_BUILD)/bad/constraints.sdc)
+	! $(check_eco_budgets) $(ECO_BUILD)/bad/constraints.sdc | tee $(ECO_BUILD)/bad/budgets.txt
+	grep -q "^MISS  .*short: .* (333)" $(ECO_BUILD)/bad/budgets.txt
+

@@ -1,0 +1,3 @@
+source $::env(LOAD_TCL)
+
+write_sdc $::env(OUT_SDC)
