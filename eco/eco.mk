@@ -95,3 +95,14 @@ equiv-eco: LIB_FILES += $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(SLICE_VIEW
 equiv-eco: $(ECO_RESULTS)/6_final.v $(LCU_RESULTS)/1_synth.v
 	$(call equivalence,$(ECO_BUILD)/equiv,$<,$(LCU_RESULTS)/1_synth_hints,scan_out,core_clk axi_clk,scan_en: 0,core_rst_n: 0$(comma) axi_rst_n: 0)
 
+# the ECO's sign-off: the command on its own configuration, then its own checks; every part runs
+ECO_CHECKS = check-eco-cells check-eco-cells-bad check-eco-budgets check-eco-budgets-bad equiv-eco
+.PHONY: signoff-eco eco-checks
+eco-checks: $(ECO_CHECKS)
+
+signoff-eco:
+	$(MAKE) final-eco
+	status=0; \
+	signoff run signoff/lcu_eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status

@@ -1,0 +1,74 @@
+include = ["signoff/lcu.limits.toml", "build/lcu_eco/results/frozen_moved.toml"]
+design = "designs/lcu.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/lcu/results/1_synth.v"
+def = "build/lcu_eco/results/6_final.def"
+gds = "build/lcu_eco/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["eco/lcu_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/lcu_eco_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "lcu_slice"
+lef = "build/lcu/slice_views/lcu_slice.lef"
+gds = "build/lcu_slice/results/6_final.gds"
+lib = { slow = "build/lcu/slice_views/lcu_slice_ss.lib", typical = "build/lcu/slice_views/lcu_slice_tt.lib", fast = "build/lcu/slice_views/lcu_slice_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The locked budget of 333 ps binds the vector ports in mode func, so there the own check
+# check-eco-budgets holds the ECO's SDC to 410 ps. In shift this entry binds.
+[[timing.port]]
+name = "vec_*"
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# every other port in shift, and scan in both modes, as for the base
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "every register is a 32-bit word and AXI4-Lite accesses to it are word accesses, so the byte address bits are not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_rresp[0]", "axil_rresp[1]"]
+reason = "every register read succeeds, so the read response is always OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["vec_out_tkeep[0]"]
+reason = "a beat always carries its first byte: TKEEP is all ones but on a last beat, which keeps at least one byte from byte 0"
+
+# The ECO starts from the base's routed top and changes only the feed pins, their buffers and the
+# wires of their nets. The buffers that move are listed by the ECO run with their reason.
+[frozen]
+start = "build/lcu_eco/base/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pin_order", "outline"]
