@@ -38,6 +38,21 @@ foreach bterm [$block getBTerms] {
 }
 set shift [expr {round([dbu $::env(FEED_MOVE)] / double($step)) * $step}]
 
+# whether the driver of a buffer's input lies north of the buffer
+proc from_north {inst} {
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [expr {$found && $y > [lindex [$inst getLocation] 1]}]
+    }
+  }
+  return 0
+}
+
 set moved_nets {}
 set moved_cells {}
 set held {}
@@ -51,11 +66,13 @@ foreach {bterm box} $feed {
     -pin_size [list [um [$box dx]] [um [$box dy]]] -force_to_die_boundary -placed_status
   lappend moved_nets [$bterm getNet]
 
-  # The pin's own buffer goes with it, so that the nets from the slices run straight to the new
-  # place and do not turn back north from the old one.
+  # The pin's own buffer goes with it where the buffer's input comes from the north, so that the
+  # net from there does not turn back north from the old place. One fed from the south stays, so
+  # that the added length falls on its own short net to the pin, not on the long net into it.
   set iterms [[$bterm getNet] getITerms]
   set inst [[lindex $iterms 0] getInst]
-  if {[llength $iterms] == 1 && [$inst getPlacementStatus] eq "PLACED" && [string match BUF* [[$inst getMaster] getName]]} {
+  if {[llength $iterms] == 1 && [$inst getPlacementStatus] eq "PLACED" && [string match BUF* [[$inst getMaster] getName]]
+      && [from_north $inst]} {
     lassign [$inst getLocation] x y
     $inst setLocation $x [expr {$y + $shift}]
     lappend moved_cells $inst
