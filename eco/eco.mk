@@ -25,7 +25,7 @@ $(ECO_BASE)/6_final.spef: $(ECO_BASE)/6_final.def ;
 
 $(ECO_RESULTS)/5_eco.odb: $(ECO_BASE_DB) $(ECO_BASE)/6_final.spef eco/eco.tcl $(ECO_CONSTRAINTS) flow/lcu/config.mk
 	$(call eco_step,eco/eco.tcl,$<,$@,5_eco,BASE_SPEF=$(ECO_BASE)/6_final.spef)
-$(ECO_RESULTS)/6_final.sdc: $(ECO_RESULTS)/5_eco.odb ;
+$(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/frozen_moved.toml: $(ECO_RESULTS)/5_eco.odb ;
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_eco.odb flow/stages/final.tcl
 	$(call eco_step,flow/stages/final.tcl,$<,$@,6_final,$(LCU_FINAL_ENV))

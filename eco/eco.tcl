@@ -122,7 +122,7 @@ foreach net $moved_nets {
 }
 set known {}
 foreach inst [$block getInsts] {
-  dict set known [$inst getName] 1
+  dict set known [$inst getName] [$inst getLocation]
   if {![info exists open($inst)]} {
     $inst setDoNotTouch 1
   }
@@ -140,6 +140,10 @@ set changed {}
 foreach inst [$block getInsts] {
   if {![dict exists $known [$inst getName]] || ([info exists open($inst)] && $open($inst) ne [[$inst getMaster] getName])} {
     lappend changed $inst
+  }
+  if {[dict exists $known [$inst getName]] && [dict get $known [$inst getName]] ne [$inst getLocation]
+      && ![info exists moving($inst)]} {
+    lappend moved_cells $inst
   }
   $inst setDoNotTouch 0
 }
@@ -173,7 +177,8 @@ for {set attempt 1} {1} {incr attempt} {
       -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$::env(DRT_TOOL_ARGS)} message]} {
     break
   }
-  if {$attempt >= 3 || ![regexp {No access point for (\S+)\.} $message -> pin_name]} {
+  if {$attempt >= 3 || ![info exists ::env(ROUTER_NO_ACCESS)]
+      || ![regexp $::env(ROUTER_NO_ACCESS) $message -> pin_name]} {
     error $message
   }
   set iterm [$block findITerm $pin_name]
@@ -189,7 +194,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
-# the moved buffers, for the sign-off's frozen placement
+# the cells that moved, for the sign-off's frozen placement
 set out [open $::env(RESULTS_DIR)/frozen_moved.toml w]
 puts $out "\[frozen\]"
 puts $out "except = \["
@@ -197,7 +202,7 @@ foreach inst $moved_cells {
   puts $out "  \"[string map {\\ {}} [$inst getName]]\","
 }
 puts $out "\]"
-puts $out "reason = \"each buffer of a feed pin moves north with its pin\""
+puts $out "reason = \"a feed pin's buffer moves north with its pin, and a cell that the repair resizes may move\""
 close $out
 
 write_sdc $::env(RESULTS_DIR)/6_final.sdc

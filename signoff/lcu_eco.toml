@@ -67,8 +67,9 @@ what = "constant_output"
 names = ["vec_out_tkeep[0]"]
 reason = "a beat always carries its first byte: TKEEP is all ones but on a last beat, which keeps at least one byte from byte 0"
 
-# The ECO starts from the base's routed top and changes only the feed pins, their buffers and the
-# wires of their nets. The buffers that move are listed by the ECO run with their reason.
+# The ECO starts from the base's routed top and changes only the feed pins, some of their buffers,
+# the repair of the moved nets and the wires of those nets. Its run lists the cells that moved, with
+# the reason, in the file included above.
 [frozen]
 start = "build/lcu_eco/base/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pin_order", "outline"]
+keep = ["ports", "logic", "clock_tree", "placement", "pin_order", "outline"]
