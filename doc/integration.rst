@@ -70,3 +70,43 @@ The block is fed by M9 strap segments under the tile's 16 um bumps on a 40 um
 pitch for each rail. The static drop inside the block is at most 2.4% at the
 top level and 0.6% inside a slice, with 5 mW for each bank macro and 8 mW for
 each staging macro.
+
+Revised floorplan
+-----------------
+
+The revised tile floorplan is delivered as an ECO on the base's routed top.
+It changes the block at its edge alone:
+
+================ ============================ ================================
+ports            base                         ECO
+================ ============================ ================================
+``vec_*``        333 ps outside delay         410 ps outside delay
+``arr_feed_*``   east edge, below the free    80.064 um further north, each
+                 80 um band                   pin on its layer and in its order
+================ ============================ ================================
+
+The feed pins (the 1,026 outputs and ``arr_feed_credit``) move by the
+multiple of the M4 and M6 track pitches nearest 80 um, so that every pin stays
+on its track and the order along the edge is kept. The RTL, the slices, the
+clock tree and the latencies are those of the base, and no register stage is
+added. The ECO netlist is proved equivalent to the RTL.
+
+A feed pin's own buffer moves north with the pin where the buffer's input
+comes from the north, which makes that input's way shorter. The nets whose
+pins moved are routed again, and a timing repair may then add or size
+buffers on those nets alone, while every other cell and net is held. At most
+4% of the top's cells may be added, removed, moved or resized, and no cell of
+the clock tree.
+
+The ECO is built from the base's routed database and has its own sign-off
+configuration, ``signoff/lcu_eco.toml``, with the base's locked limits and a
+``[frozen]`` table that holds the ports, the logic, the clock tree, the
+placement, the pin order and the outline to the base::
+
+    make eco              # the ECO's routed top, from build/lcu/results/6_final.odb
+    make final-eco        # and its GDS, with the slices' own
+    make signoff-eco      # its sign-off run and its own checks
+
+``ECO_BASE_DB`` names another routed base. The results lie in
+``build/lcu_eco/results`` under the base's names (``6_final.odb``,
+``.def``, ``.v``, ``.spef``, ``.sdc`` and ``.gds``).

@@ -88,6 +88,9 @@ hold at FF with 8 ps.
   read side, which is not built.
 - Flat timing and the clock and layout targets are run by `make flat-timing
   check-targets`; their figures on the first pass stand in `signoff/pending`.
+- The I/O ECO has run only on the first pass (run e01). There the moved feed
+  pins cost their outputs 114 ps of setup, and the repair of the moved nets,
+  which took that faulty layout to be out of reach, changed nothing.
 
 ## RTL freeze
 
@@ -95,6 +98,27 @@ The RTL is frozen at commit `077b0f8` (the last change to `rtl/`, which
 resets the AXI4-Lite write response). Later RTL changes need a reason from a
 report, a review or a failing test, and CI runs coverage from here on. The
 slice outline is 279.9 by 89.6 um and the die 363.2 by 435.8 um.
+
+## Revised floorplan
+
+The revised tile floorplan is an ECO on the base's routed top, kept in
+`eco/`: the vector ports' outside delay rises from 333 to 410 ps, and the
+array feed pins move 80 um north along the east edge (`doc/integration.rst`).
+It has its own sign-off configuration, `signoff/lcu_eco.toml`, with the same
+locked limits and a `[frozen]` table, and has so far been tried only on the
+faulty first pass of run t05 (`runs/eco_trial.rst`).
+
+    make eco final-eco      # the ECO on build/lcu/results/6_final.odb, to GDS
+    make signoff-eco        # its sign-off run and its own checks
+
+The locked limits give the vector ports 333 ps in mode func, and there they
+bind ahead of the configuration's own 410 ps entry, so the sign-off command
+holds the ECO's constraints to 410 ps in mode shift alone. For mode func
+`make check-eco-budgets` stands in: it reads back the constraints of both
+modes on the ECO's layout and fails on any vector port under 410 ps.
+`make check-eco-cells` holds the ECO to 4% of the top's cells and to an
+unchanged clock tree, and `make equiv-eco` proves its netlist against the
+RTL.
 
 ## Repository
 
@@ -105,6 +129,7 @@ slice outline is 279.9 by 89.6 um and the die 363.2 by 435.8 um.
 | `model/` | the reference model and its tests |
 | `tests/` | bench scripts and test inputs (`tests/cases/`) |
 | `flow/` | constraints by level and mode, floorplan, power grid, placement, scan |
+| `eco/` | the I/O ECO on the routed top: its script, constraints and make include |
 | `tools/` | everything that names a particular EDA tool, see `tools/README.rst` |
 | `signoff/` | sign-off configurations, limits and the pending list |
 | `designs/` | design descriptions for sign-off |
