@@ -18,6 +18,9 @@ export DRT_TOOL_ARGS ?= -droute_time_limit $(DRT_SECONDS)
 # the router's message on a pin without an access point, with the pin's name as its group
 export ROUTER_NO_ACCESS = No access point for (\S+)\.
 
+# settings of the repair in an ECO round, where every cell but the ECO's own is held
+export ECO_REPAIR_HOOK = tools/eco_repair.tcl
+
 # extraction of a layout that the router left with shorts and opens, kept despite them
 FAULTY_EXTRACT_ARGS = -allow_connection_faults
 SIGNOFF_SDC_DIR ?= /opt/signoff
