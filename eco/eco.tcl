@@ -133,6 +133,9 @@ foreach net [$block getNets] {
   }
 }
 global_route -start_incremental {*}$congestion
+if {[info exists ::env(ECO_REPAIR_HOOK)]} {
+  source $::env(ECO_REPAIR_HOOK)
+}
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap -skip_gate_cloning
 detailed_placement
 
