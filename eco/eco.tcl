@@ -125,6 +125,8 @@ foreach inst [$block getInsts] {
   dict set known [$inst getName] [$inst getLocation]
   if {![info exists open($inst)]} {
     $inst setDoNotTouch 1
+  } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
   }
 }
 foreach net [$block getNets] {
