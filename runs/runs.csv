@@ -10,4 +10,4 @@ s03,lcu_slice,b184a66,16,route,-4.1 (flow),,+4.8 (flow),0,0,53775,,16.4,slice_ro
 s04,lcu_slice,484da9f,16,signoff,+7.5,0,+7.8,0,0,54433,8383,,slice_route.rst
 t05,lcu,938c5b9,16,gds (router faults),-29.7 (tree),,+5.8 (tree),42600,530105,140634,,31.1,top_first_route.rst
 t06,lcu,938c5b9 + strip 31.9 um,16,global route,-259.1,-59071,-2.8,13900,,,,,top_first_route.rst
-e01,lcu ECO on t05,ed49450,16,gds (trial on router faults),-718.3 (t05 -648.9),-926912,-75.7,19107 (incremental),619992,140634,,31.1,eco_trial.rst
+e01,lcu ECO on t05,2c07cd5,16,gds (trial on router faults),-718.9 (t05 -648.9),-927691,-75.4,19107 (incremental),620392,140634,,31.1,eco_trial.rst

@@ -89,8 +89,9 @@ hold at FF with 8 ps.
 - Flat timing and the clock and layout targets are run by `make flat-timing
   check-targets`; their figures on the first pass stand in `signoff/pending`.
 - The I/O ECO has run only on the first pass (run e01). There the moved feed
-  pins cost their outputs 114 ps of setup, and the repair of the moved nets,
-  which took that faulty layout to be out of reach, changed nothing.
+  pins cost their outputs 134 ps of setup, and the repair of the moved nets,
+  which judges them on global routes, did not win it back against the
+  router's detours on that layout.
 
 ## RTL freeze
 
