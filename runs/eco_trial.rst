@@ -22,9 +22,10 @@ overflow of 19,107, and the router ended with 620,392 violations after two
 rounds, against 530,105 in the base.
 
 The round took 6.4 to 9.5 minutes on 8 threads in four runs on the shared
-machine, 5.3 to 7.9 of them in the router, and the final stage 20 seconds. The router stopped on its own, within the top's
-15-minute limit. DRT-1231 did not occur, so the script's second route after
-a pin without an access point has not run.
+machine, 5.3 to 7.9 of them in the router, and the final stage 20 seconds.
+The router stopped on its own, within the top's 15-minute limit. DRT-1231
+did not occur, so the script's second route after a pin without an access
+point has not run.
 
 The feed pins' buffers were handled three ways:
 
