@@ -40,3 +40,4 @@ t11,lcu,57a5212 (top clock gates),16,detailed route (stopped),-271.5 (global rou
 t12,lcu,57a5212 without top clock gates,16,global route,-326.5 (global route),-320268,+4.5 (global route),1947,,,,,top_floorplan.rst
 t13,lcu,3455622 + exchange pins over the whole edge,16,global route,-210.8 (global route),-693060,+0.4 (global route),4978,,,,,top_floorplan.rst
 t14,lcu,3455622 with the old slice input delays,16,global route,-248.5 (global route),-348179,+3.8 (global route),1621,,,,,top_floorplan.rst
+e01,lcu ECO on t05,2c07cd5,16,gds (trial on router faults),-718.9 (t05 -648.9),-927691,-75.4,19107 (incremental),620392,140634,,31.1,eco_trial.rst
