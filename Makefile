@@ -110,17 +110,19 @@ ci-top:
 include flow/checks.mk
 include flow/handoff.mk
 
-# the whole sign-off: every level rebuilt to GDS, the command on the slice and then the top, then the
-# project's own checks; every part runs, and the goal fails if any of them fails
+# the whole sign-off: every level and the ECO rebuilt to GDS with their hand-off views, the command on
+# the slice, the top and the ECO, then the project's own checks; every part runs, and the goal fails
+# if any of them fails
 OWN_CHECKS = scan-shift-slice scan-shift-slice-bad scan-shift-top scan-shift-top-bad xcheck xcheck-bad \
   xcheck-netlist xcheck-netlist-bad flat-timing flat-timing-bad check-targets check-targets-bad check-clocks-bad
 .PHONY: signoff own-checks
 signoff:
-	$(MAKE) final-slice final-top
 	status=0; \
+	$(MAKE) final-slice final-top final-eco handoff || status=1; \
 	signoff run signoff/lcu_slice.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/lcu.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/lcu_eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k own-checks eco-checks || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

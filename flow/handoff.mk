@@ -28,6 +28,7 @@ top_block_libs = $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib \
 
 $(eval $(call handoff_level,lcu_slice,$(SLICE_RESULTS),$(SLICE_SDC),flow/constraints/lcu_slice,slice_block_libs))
 $(eval $(call handoff_level,lcu,$(LCU_RESULTS),$(LCU_SDC),flow/constraints/lcu,top_block_libs))
+$(eval $(call handoff_level,lcu_eco,$(ECO_RESULTS),$(ECO_SDC),eco/lcu_eco,top_block_libs))
 
 .PHONY: handoff
-handoff: handoff-lcu_slice handoff-lcu
+handoff: handoff-lcu_slice handoff-lcu handoff-lcu_eco
