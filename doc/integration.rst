@@ -8,11 +8,30 @@ macros. This note is for the team that places ``lcu`` in the tile.
 Views
 -----
 
-``make views`` writes the hand-off views of each level into ``build/views/``:
-GDS, LEF, Liberty for SS, TT and FF (each written in a session with one corner
-loaded), the final netlist, SPEF for each corner and the SDC of each mode.
-None of them is committed. They are rebuilt from the checkout by
-``make signoff``.
+``make handoff`` writes the hand-off views of the slice, the top and the
+revised top into ``build/handoff/lcu_slice``, ``build/handoff/lcu`` and
+``build/handoff/lcu_eco``. None of them is committed, and ``make signoff``
+rebuilds them from the checkout.
+
+=================================== ===============================================
+file                                contents
+=================================== ===============================================
+``NAME.gds``                        layout, the slices' and cells' own layouts
+                                    merged in
+``NAME.lef``                        abstract, pins and blockages on M1 to M6 (slice)
+                                    or M1 to M7 (top)
+``NAME_ss.lib``, ``_tt``, ``_ff``   timing models, each written in a session with
+                                    only its corner loaded
+``NAME.v``                          final netlist
+``NAME.spef``                       parasitics of the final stage's extraction, by
+                                    the kit's rules
+``NAME_func.sdc``, ``NAME_shift.sdc`` the constraints of each mode, written whole
+=================================== ===============================================
+
+The SRAM macros (``fakeram_256x64`` in the slices, ``fakeram7_64x256`` at the
+top) have typical views only. Every timing figure of a path through a macro,
+and the timing models' arcs through them, are estimates on those views with a
+10% derate, and so is the power of the macros.
 
 Clocks and resets
 -----------------
@@ -55,13 +74,20 @@ synchronizer output.
 Pins
 ----
 
-The vector pins are on the west edge, each slice's share beside its own row,
-with the handshake pins at the middle of the edge, where the registers that
-they act on in the cycle they arrive lie. The array pins are on the east edge.
-The array feed-out pins lie at least 80 um plus their span below the north
-edge, and the 80 um of tracks above them are free, so that the revised tile
-floorplan can move them 80 um north by an ECO. AXI4-Lite, clocks, resets and
-scan are on the north edge at its west end.
+================ ===================================================== ==========
+edge             pins                                                  layers
+================ ===================================================== ==========
+west             vector data and keep, each slice's share beside its   M4, M6
+                 row; handshakes at the middle of the edge
+east             array drain and feed, with ``arr_feed_*`` in one band M4, M6
+                 at least 80 um plus its span below the north edge,
+                 and the 80 um of tracks above it free
+north, west end  AXI4-Lite, core_clk, axi_clk, resets, scan            M5
+================ ===================================================== ==========
+
+The handshake pins stand where the registers that they act on in the cycle
+they arrive lie. The revised tile floorplan moves the feed band 80 um north
+by an ECO (see below).
 
 Power
 -----
