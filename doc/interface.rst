@@ -112,7 +112,8 @@ offset  name         access fields
 0x0C    IRQ_STATUS   RW1C   [0] DONE, [1] PUSH_ERROR, [2] TLAST_ERROR
 0x10    DONE_COUNT   RO     [15:0] descriptors completed since either reset
 0x20    D_CTRL       RW     [0] DRAIN, [1] TRANSPOSE, [2] ELEM16, [6:3] GROUP,
-                            [14:8] LAST_BYTES
+                            [7] PIXELS, [14:8] LAST_BYTES, [21:16] CHANNELS,
+                            [22] RD_TRANSPOSE
 0x24    D_SKEW_ROW   RW     [31:0] row fold masks, 8 bits for each bank bit
 0x28    D_SKEW_LOW   RW     [5:0] in-row fold masks
 0x30    W_BASE       RW     [14:0] first write address
@@ -144,7 +145,15 @@ Descriptors
 
 Registers 0x20 to 0x6C stage a descriptor, and a write to PUSH copies it into
 a queue of four. The push is answered SLVERR, and sets PUSH_ERROR, when the
-queue is full or the core domain is in reset. With CTRL.ENABLE at 1 the core
+queue is full, when the core domain is in reset, or when the staged D_CTRL
+asks for something that the converter does not do:
+
+- TRANSPOSE and RD_TRANSPOSE both at 1,
+- PIXELS at 1 with TRANSPOSE at 1 and CHANNELS + 1 not a multiple of 4 (not
+  even with ELEM16),
+- ELEM16 at 1 with TRANSPOSE or RD_TRANSPOSE at 1 and CHANNELS above 31.
+
+A refused push queues nothing. With CTRL.ENABLE at 1 the core
 takes descriptors from the queue in order. A descriptor already taken runs to
 completion whatever ENABLE does.
 
@@ -191,7 +200,7 @@ beat of a descriptor, where it has LAST_BYTES low bytes set (0 means all 128).
 Transpose
 ~~~~~~~~~
 
-With TRANSPOSE at 1, the input arrives in groups of GROUP beats (1 to 8, or 1
+With TRANSPOSE at 1 and PIXELS at 0, the input arrives in groups of GROUP beats (1 to 8, or 1
 to 4 with ELEM16), each beat one channel of 128 one-byte elements (64 two-byte
 elements with ELEM16), and the write generator describes released beats
 instead of input beats. A group becomes ``E = 8`` released beats (``E = 4``
@@ -204,6 +213,47 @@ and its byte ``c`` (bytes ``2c`` and ``2c+1`` for two-byte elements) is
 element ``x`` of the group's input beat ``c``. Bytes for channels at or above
 GROUP are not written. TKEEP is not used in a transpose. The write generator's count must be a multiple of ``E``,
 and the descriptor then takes ``GROUP * count / E`` input beats.
+
+Pixel transpose
+~~~~~~~~~~~~~~~
+
+With TRANSPOSE and PIXELS at 1, GROUP is not used, and the input arrives in
+groups of ``C = CHANNELS + 1`` beats, each beat one channel of the same 128
+one-byte elements (64 two-byte elements) in channel order. The pixels of a
+group are taken in pairs: pair ``m`` is elements ``2m`` and ``2m+1``, and its
+pair byte ``u`` is byte ``u mod b`` of element ``2m + u div b``, where
+``b = C`` (``b = 2C`` for two-byte elements) is the size of one element's
+channels, and byte ``v`` of an element's channels is channel ``v`` (byte
+``v mod 2`` of channel ``v div 2``). A group becomes ``C`` released beats. Let
+``N = 16`` (``N = 8`` with ELEM16) and ``R = N / 4``. In released beat ``r`` of
+a group, window ``k = r div R``, block ``j`` holds pair bytes ``8k`` to
+``8k+7`` of pair
+
+  ``m = N*(j div 4) + 4*(r mod R) + (j mod 4)``.
+
+Every byte of a released block is written. The write generator's count must
+be a multiple of ``C``, and the descriptor takes as many input beats as the
+count. For a contiguous NHWC destination at address ``D`` (one-byte elements,
+``C`` = 20, one group) the generator is W_BASE ``D``, W_LANE 40, W_SLICE 640,
+and loops of 4 beats with stride 160 and 5 windows with stride -472.
+
+Read-side transpose
+~~~~~~~~~~~~~~~~~~~
+
+With RD_TRANSPOSE at 1, the read generator describes gather beats instead of
+output beats, and the output has ``C = CHANNELS + 1`` channels. Gather beats
+come in windows of ``G = 8`` (``G = 4`` with ELEM16), and a chunk has
+``W = ceil(C / G)`` windows. The read generator's count must be a multiple of
+``G * W``, and the descriptor gives ``C * count / (G * W)`` output beats.
+Window ``w`` of a chunk gives the output beats for channels ``G*w`` to
+``min(G*w + G, C) - 1`` of the chunk, in channel order.
+
+In the output beat of channel ``G*w + i``, byte ``x`` (one-byte elements,
+``x`` from 0 to 127) is byte ``i`` of block ``j = 4*(x div 32) + (x mod 32) div 8``
+of gather beat ``g = x mod 8`` of window ``w``. With ELEM16, bytes ``2x`` and
+``2x+1`` (element ``x`` from 0 to 63) are bytes ``2i`` and ``2i+1`` of block
+``j = 4*(x div 16) + (x mod 16) div 4`` of gather beat ``g = x mod 4``. LAST_BYTES,
+TKEEP and the last flags apply to the output beats as usual.
 
 Hazards and ordering
 --------------------
@@ -225,6 +275,12 @@ the merge table of a slice is full         input stops before the beat that
                                            depth from 16 to 40
 a half changes hands with pieces staged    all pieces are written before the
                                            first read of that half
+a transpose after a read-side transpose    its input starts once the last
+                                           output beat of the read-side
+                                           transpose has been read from the
+                                           corner-turn register; the output
+                                           of the read-side transpose is
+                                           complete and correct
 input for the next descriptor in a half    the first write lands after the
 that is still being read                   last read of the old descriptor;
                                            input waits if the reads are held
@@ -268,6 +324,8 @@ figure                                                    value
 ========================================================= =============
 input rate, whole blocks to 16 distinct banks             128 bytes a cycle
 input rate, INT8 transpose (TRANSPOSE, GROUP 8)           64 bytes a cycle
+input rate, pixel transpose (TRANSPOSE, PIXELS)           64 bytes a cycle
+output rate, read-side transpose of whole blocks          64 bytes a cycle
 input rate, contiguous input to a misaligned destination  at least 64 bytes a cycle
 feed latency, credit at the pins to beat at the pins      at most 9 cycles
 ========================================================= =============

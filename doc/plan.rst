@@ -108,14 +108,93 @@ Corner turn
 ~~~~~~~~~~~
 
 An INT8 transpose gives each input beat one byte to each of 128 blocks, which
-no network setting can place. Such tensors arrive in groups of up to 8
+no network setting can place. The corner turn regroups such data. Each slice
+has one corner-turn register of 32 blocks (2,048 bits) and the staging macro
+beside it (64 rows of 32 bytes). A fill writes a 32-byte fill word into one
+byte position of every block (two adjacent positions for two-byte elements,
+blocks 0 to 15 or 16 to 31), and a release index ``i`` gives blocks ``4i`` to
+``4i+3``, one to each of the slice's four lanes. The register serves the
+write side or the read side, one descriptor at a time.
+
+Group transposes (TRANSPOSE without PIXELS) arrive in groups of up to 8
 channels (4 for two-byte elements) of the same 128 pixels. Each slice writes
-its 32-byte share of the group's beats into rows of its staging macro, reads
-them back one a cycle into a corner-turn register of 32 blocks, and releases
-four whole blocks a cycle as released beats, which enter the write path in
-place of input beats. The staging port takes both the writes and the reads,
-so a group of 8 beats costs 16 cycles and an INT8 transpose runs at 64 bytes a
-cycle. Release overlaps the writes of the next group.
+its 32-byte share of the group's beats into staging rows 0 to 7, reads them
+back one a cycle into the register, and releases four whole blocks a cycle as
+released beats, which enter the write path in place of input beats. The
+staging port takes both the writes and the reads, so a group of 8 beats costs
+16 cycles and an INT8 transpose runs at 64 bytes a cycle. Release overlaps the
+writes of the next group. With fewer than 8 channels (4) every released block
+is a piece.
+
+Pixel transposes (TRANSPOSE with PIXELS) take a group of ``C`` channels, up to
+64 for one-byte elements and 32 for two-byte elements, and release the NHWC
+stream of the group's pixels in whole blocks. The turn works on pixel pairs.
+A pair is ``2C`` bytes (``4C`` for two-byte elements), the first pixel's
+channels followed by the second's, and this is a whole number of blocks when
+``C`` is a multiple of 4 (even for two-byte elements), which the descriptor
+must meet. Window ``k`` of a pair is its bytes ``8k`` to ``8k+7``. A pair has
+``K = C/4`` windows (``C/2``), a slice holds 16 pairs (8), and each window
+gives 4 released beats (2), so a group of ``C`` input beats gives ``C``
+released beats. A contiguous NHWC destination therefore takes only whole
+blocks, which need no merge entry and go in one pass where the bank map
+allows.
+
+A pixel transpose uses ``2C`` staging cycles a group. In cycle ``u`` below
+``C`` the slice writes channel ``u`` into row ``u``, and in cycle ``C + u`` it
+reads row ``u`` back. Byte ``u`` of a pair (``2u`` and ``2u+1`` for two-byte
+elements) is on the staging port in cycle ``u``, because the first pixel's
+channels are written in order and the second pixel's are read in order. The
+register takes the first pixel's bytes from the write data as they are
+written, and the second pixel's from the read data, so window ``k`` fills in
+cycles ``8k`` to ``8k+7`` (``4k`` to ``4k+3``). Windows fill the two halves of
+the register in turn (block ``16h + m`` for pair ``m``), and a window
+releases while the next one fills. Each staging row is read exactly once, and
+a pixel transpose runs at 64 bytes a cycle for every such ``C``. A window may
+start to fill only when the window before it in the same half has released
+all its beats. If a release is held up (flush, or write passes waiting for
+merge credits), the staging port waits, and with it the input.
+
+The released beats and their blocks are given in the interface document.
+For a contiguous NHWC destination, W_LANE is the pair size, W_SLICE is 16
+pair sizes (8 for two-byte elements), and the loops step over the beats of a
+window, the windows of a group and the groups. A tensor with more channels is
+converted in chunks of at most 64 channels (32), one descriptor each. Where a
+chunk's pixels are not contiguous in the destination, its ``C`` must be a
+multiple of 8 (4), so that no window holds bytes of two pixels, and the loops
+step from the first pixel of a pair to the second. A last chunk that cannot
+meet this goes as a group transpose, so pieces occur only at the edges of
+64-channel chunks.
+
+Read-side transposes (RD_TRANSPOSE) convert NHWC and blocked layouts to NCHW,
+whose output beats each hold one channel of 128 pixels (64 two-byte
+elements). The read generator then describes gather beats in windows of 8 (4
+for two-byte elements). Lane ``q`` of slice ``s`` in gather beat ``g`` of a
+window reads the block of 8 channels (4) of pixel ``32s + 8q + g``
+(``16s + 4q + g``). A gather beat is an ordinary read pass, so its blocks
+reach R7 in the slice that holds the pixel's output bytes. There the slice
+writes them into position ``g`` of the register (positions ``2g`` and
+``2g+1``), with byte ``c`` of lane ``q``'s block at fill-word byte ``4c + q``
+(bytes ``2i`` and ``2i+1`` of lane ``q``'s block at fill-word bytes
+``8i + 2q`` and ``8i + 2q + 1``). An emit pass with release index ``c`` then
+gives the output beat of channel ``c`` of the window, which is loaded into the
+output assembly register in place of the exchange data. A window gives one
+emit pass for each of its channels, ``min(8, C - 8w)`` for window ``w``
+(``min(4, C - 4w)``). Emit passes need no bank, and each takes a feed credit
+or an output-queue entry as a read pass does.
+
+Gather and emit passes go down the read pipeline in issue order and use the
+register at R7, so an emit always sees its whole window, and a gather of the
+next window issued after the last emit of the one before cannot overwrite it.
+A window costs 8 gather passes and up to 8 emit passes, so conversions from
+block-aligned sources (a channel count that is a multiple of 8, 4 for
+two-byte elements, or a blocked layout) run at 64 bytes a cycle. A gather
+beat whose blocks start inside a block is read in split passes and is slower.
+
+The register is shared. A descriptor that uses the write-side turn starts its
+input only once every emit pass of a read-side transpose before it has left
+R7. The reverse case needs no rule, because a descriptor's reads start only
+after its own writes, and these come after every release of the descriptors
+before it.
 
 Read path
 ~~~~~~~~~
@@ -151,9 +230,10 @@ unit                         level   function
 ``lcu_write_issue``          top     write passes, port handshakes, drain grants, flush,
                                      write exchange selects
 ``lcu_merge_credits``        top     the 16 bank lanes' merge credits
-``lcu_transpose_issue``      top     corner-turn writes, reads and releases
-``lcu_read_issue``           top     read passes, feed and output-queue credits, read
-                                     exchange selects, the vector output flags
+``lcu_transpose_issue``      top     corner-turn writes, reads, captures and releases
+``lcu_read_issue``           top     read passes, gather and emit passes, feed and
+                                     output-queue credits, read exchange selects,
+                                     the vector output flags
 ``lcu_loop_count``           top     loop counters of the address generators
 ``lcu_exchange``             top     butterfly levels 5 and 6, one instance a direction
 ``lcu_stage_ram``            top     wrapper of one staging macro
@@ -163,7 +243,8 @@ unit                         level   function
 ``lcu_butterfly``            slice   levels 0 to 4, one instance a direction
 ``lcu_merge``                slice   the four bank lanes' merge tables
 ``lcu_merge_lane``           slice   one table, write slot, flush, credit returns
-``lcu_corner_turn``          slice   corner-turn register and staging access
+``lcu_corner_turn``          slice   corner-turn register, staging access, fill
+                                     word, read-side fills and emits
 ``lcu_bank_ram``             slice   wrapper of one bank macro
 ``lcu_out_queue``            slice   vector output queue
 ============================ ======= ===============================================
@@ -198,11 +279,15 @@ R3    slice      bank map, bank read
 R4    slice      levels 0 and 1
 R5    slice      levels 2 to 4, exchange output register
 R6    top, slice levels 5 and 6, exchange input register
-R7    slice      output assembly register at the array edge
+R7    slice      output assembly register at the array edge, corner-turn
+                 fill of a gather pass or release of an emit pass
 ===== ========== ===========================================================
 
 Data reaches the array pins in the cycle after R7, eight cycles after the
-credit, within the limit of nine.
+credit, within the limit of nine. An emit pass takes the same stages as a
+read pass, so a read-side transpose adds no register on the way from the
+credit to the pins. Its output beat follows the credit by eight cycles once
+the window's gather passes are issued, and waits for them otherwise.
 
 A half changes hands as follows. The reads of a descriptor start once all its
 write passes have reached W6 and all merge credits are back, so its first read
@@ -275,6 +360,12 @@ port, hold and pipeline registers of both paths, the corner-turn register
 (2,048 bits) and the output queue (2,560 bits). At 16 each bank lane has four
 entries, which bounds the rate of streams with pieces (see the pending
 items).
+
+The read-side transpose shares the corner-turn register instead of adding a
+second one. Pixel and read-side transposes add the fill-word multiplexer (five
+sources), the window decode and a 256-bit multiplexer in front of the
+assembly register, estimated at 1,500 cells a slice, about 4%, which the slice
+outline of 279.9 by 89.6 um holds. The die does not change.
 
 The slice core is sized from its synthesized cells and macros at 47%
 utilization: 5,972 um2 of cells and 5,618 um2 of bank macros need 24,660 um2.
