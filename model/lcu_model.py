@@ -75,6 +75,9 @@ class Descriptor:
     transpose: bool = False
     elem16: bool = False
     group: int = 8
+    pixels: bool = False
+    channels: int = 1
+    rd_transpose: bool = False
     last_bytes: int = 0
     skew_row: int = 0
     skew_low: int = 0
@@ -86,9 +89,26 @@ class Descriptor:
                 | int(self.transpose) << 1
                 | int(self.elem16) << 2
                 | (self.group & 0xF) << 3
-                | (self.last_bytes & 0x7F) << 8)
+                | int(self.pixels) << 7
+                | (self.last_bytes & 0x7F) << 8
+                | ((self.channels - 1) & 0x3F) << 16
+                | int(self.rd_transpose) << 22)
+
+    def refused(self) -> bool:
+        """True when a push of this descriptor is answered SLVERR."""
+        channels = (self.channels - 1) % 64 + 1
+        if self.transpose and self.rd_transpose:
+            return True
+        if self.transpose and self.pixels and channels % (2 if self.elem16 else 4):
+            return True
+        return self.elem16 and (self.transpose or self.rd_transpose) and channels > 32
+
+    def pixel_mode(self) -> bool:
+        return self.transpose and self.pixels
 
     def released_per_group(self) -> int:
+        if self.pixel_mode():
+            return self.channels
         return 4 if self.elem16 else 8
 
     def input_beats(self) -> int:
@@ -98,10 +118,24 @@ class Descriptor:
         per_group = self.released_per_group()
         if count % per_group:
             raise ValueError("write count is not a multiple of the released beats per group")
+        if self.pixel_mode():
+            return count
         return self.group * count // per_group
 
+    def gather_window(self) -> int:
+        return 4 if self.elem16 else 8
+
+    def gathers_per_chunk(self) -> int:
+        window = self.gather_window()
+        return window * ((self.channels + window - 1) // window)
+
     def output_beats(self) -> int:
-        return self.read.beats()
+        count = self.read.beats()
+        if not self.rd_transpose:
+            return count
+        if count % self.gathers_per_chunk():
+            raise ValueError("read count is not a multiple of the gather beats per chunk")
+        return self.channels * count // self.gathers_per_chunk()
 
     def registers(self) -> List[tuple]:
         """Offset and value of every staging register, in address order."""
@@ -129,7 +163,8 @@ class Descriptor:
 
         d_ctrl = values.get(REG_D_CTRL, 0)
         return cls(drain=bool(d_ctrl & 1), transpose=bool(d_ctrl >> 1 & 1), elem16=bool(d_ctrl >> 2 & 1),
-                   group=d_ctrl >> 3 & 0xF, last_bytes=d_ctrl >> 8 & 0x7F,
+                   group=d_ctrl >> 3 & 0xF, pixels=bool(d_ctrl >> 7 & 1), channels=(d_ctrl >> 16 & 0x3F) + 1,
+                   rd_transpose=bool(d_ctrl >> 22 & 1), last_bytes=d_ctrl >> 8 & 0x7F,
                    skew_row=values.get(REG_D_SKEW_ROW, 0) & 0xFFFFFFFF,
                    skew_low=values.get(REG_D_SKEW_LOW, 0) & 0x3F,
                    write=generator(REG_W_BASE), read=generator(REG_R_BASE))
@@ -198,10 +233,96 @@ def release_group(desc: Descriptor, group_beats: List[bytes]) -> List[tuple]:
     return released
 
 
+def pair_byte(desc: Descriptor, group_beats: List[bytes], pair: int, byte: int) -> int:
+    """Byte of a pixel pair: the first element's channels, then the second's."""
+    size = desc.channels * (2 if desc.elem16 else 1)
+    element = 2 * pair + byte // size
+    within = byte % size
+    if desc.elem16:
+        return group_beats[within // 2][2 * element + within % 2]
+    return group_beats[within][element]
+
+
+def release_pixels(desc: Descriptor, group_beats: List[bytes]) -> List[tuple]:
+    """Released beats of one pixel-transpose group, whole blocks of pixel pairs."""
+    pairs_per_slice = 8 if desc.elem16 else 16
+    beats_per_window = pairs_per_slice // 4
+    released = []
+    for r in range(desc.channels):
+        window = r // beats_per_window
+        data = bytearray(BEAT_BYTES)
+        for block in range(BLOCKS_PER_BEAT):
+            pair = pairs_per_slice * (block // 4) + 4 * (r % beats_per_window) + block % 4
+            for k in range(BLOCK_BYTES):
+                data[BLOCK_BYTES * block + k] = pair_byte(desc, group_beats, pair, 8 * window + k)
+        released.append((bytes(data), ALL_KEEP))
+    return released
+
+
+def pair_byte_cycle(desc: Descriptor, byte: int) -> tuple:
+    """Staging cycle of a group in which a pair byte is on the port, with the row and the access."""
+    size = desc.channels * (2 if desc.elem16 else 1)
+    element_bytes = 2 if desc.elem16 else 1
+    row = (byte % size) // element_bytes
+    if byte < size:
+        return row, row, "write"
+    return desc.channels + row, row, "read"
+
+
+def gather_beats(desc: Descriptor, half: bytearray, written: bytearray) -> List[tuple]:
+    """Data and defined flags of every gather beat of a read-side transpose."""
+    result = []
+    for addresses in desc.read.block_addresses():
+        data = bytearray(BEAT_BYTES)
+        defined = 0
+        for block, start in enumerate(addresses):
+            for k in range(BLOCK_BYTES):
+                address = (start + k) & ADDR_MASK
+                byte = BLOCK_BYTES * block + k
+                if written[address]:
+                    data[byte] = half[address]
+                    defined |= 1 << byte
+        result.append((bytes(data), defined))
+    return result
+
+
+def turn_output(desc: Descriptor, gathers: List[tuple]) -> List[tuple]:
+    """Output beats of a read-side transpose as (data, defined) pairs."""
+    window = desc.gather_window()
+    outputs = []
+    for chunk_start in range(0, len(gathers), desc.gathers_per_chunk()):
+        for channel in range(desc.channels):
+            first = chunk_start + window * (channel // window)
+            i = channel % window
+            data = bytearray(BEAT_BYTES)
+            defined = 0
+            for x in range(BEAT_BYTES // (2 if desc.elem16 else 1)):
+                if desc.elem16:
+                    block = 4 * (x // 16) + (x % 16) // 4
+                    g = x % 4
+                    pairs = [(2 * x, BLOCK_BYTES * block + 2 * i), (2 * x + 1, BLOCK_BYTES * block + 2 * i + 1)]
+                else:
+                    block = 4 * (x // 32) + (x % 32) // 8
+                    g = x % 8
+                    pairs = [(x, BLOCK_BYTES * block + i)]
+                source, source_defined = gathers[first + g]
+                for out_byte, in_byte in pairs:
+                    data[out_byte] = source[in_byte]
+                    if source_defined >> in_byte & 1:
+                        defined |= 1 << out_byte
+            outputs.append((bytes(data), defined))
+    return outputs
+
+
 def write_beats(desc: Descriptor, beats: List[InputBeat]) -> List[tuple]:
     """The beats that the write generator addresses, as (data, written byte mask) pairs."""
     if len(beats) != desc.input_beats():
         raise ValueError(f"descriptor takes {desc.input_beats()} input beats, got {len(beats)}")
+    if desc.pixel_mode():
+        result = []
+        for start in range(0, len(beats), desc.channels):
+            result += release_pixels(desc, [beat.data for beat in beats[start:start + desc.channels]])
+        return result
     if desc.transpose:
         result = []
         for start in range(0, len(beats), desc.group):
@@ -237,23 +358,17 @@ class TileBuffer:
                         half[address] = data[byte]
                         written[address] = 1
 
+        beats_read = gather_beats(desc, half, written)
+        if desc.rd_transpose:
+            desc.output_beats()
+            beats_read = turn_output(desc, beats_read)
         outputs = []
-        read_addresses = desc.read.block_addresses()
-        for index, addresses in enumerate(read_addresses):
-            data = bytearray(BEAT_BYTES)
-            defined = 0
-            for block, start in enumerate(addresses):
-                for k in range(BLOCK_BYTES):
-                    address = (start + k) & ADDR_MASK
-                    byte = BLOCK_BYTES * block + k
-                    if written[address]:
-                        data[byte] = half[address]
-                        defined |= 1 << byte
-            last = index == len(read_addresses) - 1
+        for index, (data, defined) in enumerate(beats_read):
+            last = index == len(beats_read) - 1
             keep = ALL_KEEP
             if last and desc.last_bytes:
                 keep = (1 << desc.last_bytes) - 1
-            outputs.append(OutputBeat(bytes(data), defined, keep, last))
+            outputs.append(OutputBeat(data, defined, keep, last))
         return outputs
 
 

@@ -5,7 +5,8 @@ from pathlib import Path
 import pytest
 
 from lcu_model import (ALL_KEEP, Descriptor, Generator, InputBeat, TileBuffer, bank_of,
-                       beat_is_conflict_free, convert, input_beats_with_last, release_group)
+                       beat_is_conflict_free, convert, input_beats_with_last, pair_byte_cycle, release_group,
+                       release_pixels, write_beats)
 
 
 def contiguous(base=0, beats=1):
@@ -215,6 +216,185 @@ def test_transpose_ignores_keep():
     assert all(o.defined == ALL_KEEP for o in out)
 
 
+def stride(value):
+    return value % 32768
+
+
+def nhwc_image(out):
+    return b"".join(o.data for o in out)
+
+
+def test_pixel_transpose_twenty_channels_to_nhwc():
+    write = Generator(lane=40, slice=640, counts=[3, 4, 1, 0], strides=[160, stride(-472), 2048, 0])
+    desc = Descriptor(transpose=True, pixels=True, channels=20, write=write, read=contiguous(beats=40))
+    assert desc.input_beats() == 40
+    channels = channel_beats(20, salt=1) + channel_beats(20, salt=2)
+    out = convert(desc, input_beats_with_last(desc, channels))
+    image = nhwc_image(out)
+    for group in range(2):
+        for pixel in range(128):
+            for channel in range(20):
+                assert image[2560 * group + 20 * pixel + channel] == channels[20 * group + channel][pixel]
+    assert all(o.defined == ALL_KEEP for o in out)
+
+
+def test_pixel_transpose_releases_whole_aligned_blocks():
+    write = Generator(lane=40, slice=640, counts=[3, 4, 1, 0], strides=[160, stride(-472), 2048, 0])
+    desc = Descriptor(transpose=True, pixels=True, channels=20, write=write)
+    released = release_pixels(desc, channel_beats(20))
+    assert len(released) == 20
+    assert all(mask == ALL_KEEP for _, mask in released)
+    for addresses in write.block_addresses():
+        assert all(address % 8 == 0 for address in addresses)
+        assert beat_is_conflict_free(addresses, 0x02010000, 0)
+
+
+def test_pixel_transpose_of_eight_channels_matches_group_transpose():
+    beats = channel_beats(8, salt=4)
+    group = Descriptor(transpose=True, group=8, read=contiguous(beats=8),
+                       write=Generator(lane=8, slice=256, counts=[7, 0, 0, 0], strides=[32, 0, 0, 0]))
+    pixels = Descriptor(transpose=True, pixels=True, channels=8, read=contiguous(beats=8),
+                        write=Generator(lane=16, slice=256, counts=[3, 1, 0, 0], strides=[64, stride(-184), 0, 0]))
+    first = convert(group, input_beats_with_last(group, beats))
+    second = convert(pixels, input_beats_with_last(pixels, beats))
+    assert nhwc_image(first) == nhwc_image(second)
+
+
+def test_pixel_transpose_bf16_six_channels():
+    write = Generator(lane=24, slice=192, counts=[1, 2, 0, 0], strides=[96, stride(-88), 0, 0])
+    desc = Descriptor(transpose=True, pixels=True, elem16=True, channels=6, write=write, read=contiguous(beats=6))
+    beats = channel_beats(6, salt=7)
+    out = convert(desc, input_beats_with_last(desc, beats))
+    image = nhwc_image(out)
+    for element in range(64):
+        for channel in range(6):
+            for half in range(2):
+                assert image[12 * element + 2 * channel + half] == beats[channel][2 * element + half]
+    assert all(o.defined == ALL_KEEP for o in out)
+
+
+def test_pixel_transpose_in_chunks_of_a_wide_tensor():
+    # 72 channels: a chunk of 64 and a chunk of 8, pixels 72 bytes apart
+    buffer = TileBuffer()
+    beats = channel_beats(72, salt=5)
+    wide = Descriptor(transpose=True, pixels=True, channels=64, read=contiguous(beats=72),
+                      write=Generator(lane=144, slice=2304, counts=[3, 7, 1, 0],
+                                      strides=[576, stride(8 - 1728), stride(72 - 1784), 0]))
+    narrow = Descriptor(transpose=True, pixels=True, channels=8, read=contiguous(beats=72),
+                        write=Generator(base=64, lane=144, slice=2304, counts=[3, 1, 0, 0],
+                                        strides=[576, stride(72 - 1728), 0, 0]))
+    half = buffer.halves[0]
+    written = bytearray(32768)
+    for desc, chunk in ((wide, beats[:64]), (narrow, beats[64:])):
+        for (data, mask), addresses in zip(write_beats(desc, input_beats_with_last(desc, chunk)),
+                                           desc.write.block_addresses()):
+            assert mask == ALL_KEEP
+            for block, start in enumerate(addresses):
+                assert start % 8 == 0
+                half[start:start + 8] = data[8 * block:8 * block + 8]
+                written[start:start + 8] = b"\x01" * 8
+    assert all(written[:72 * 128])
+    for pixel in range(128):
+        for channel in range(72):
+            assert half[72 * pixel + channel] == beats[channel][pixel]
+
+
+def test_pixel_bytes_reach_the_port_in_order():
+    for elem16, channels in ((False, 20), (False, 64), (True, 6), (True, 32)):
+        desc = Descriptor(transpose=True, pixels=True, elem16=elem16, channels=channels)
+        size = channels * (2 if elem16 else 1)
+        per_cycle = 2 if elem16 else 1
+        rows_read = []
+        rows_written = []
+        for byte in range(2 * size):
+            cycle, row, access = pair_byte_cycle(desc, byte)
+            assert cycle == byte // per_cycle
+            (rows_written if access == "write" else rows_read).append(row)
+        assert sorted(set(rows_read)) == list(range(channels))
+        assert sorted(set(rows_written)) == list(range(channels))
+        assert len(rows_read) == size and len(rows_written) == size
+        # a window fills in 8 (4) consecutive cycles, 2C cycles a group
+        assert pair_byte_cycle(desc, 2 * size - 1)[0] == 2 * channels - 1
+
+
+def test_pixel_transpose_count_must_be_a_multiple_of_channels():
+    desc = Descriptor(transpose=True, pixels=True, channels=20, write=Generator(counts=[9, 0, 0, 0]))
+    with pytest.raises(ValueError):
+        desc.input_beats()
+
+
+def copy_nhwc(base, beats):
+    return Generator(base=base, lane=8, slice=32, counts=[beats - 1, 0, 0, 0], strides=[128, 0, 0, 0])
+
+
+def test_read_transpose_nhwc_sixteen_channels_to_nchw():
+    read = Generator(lane=128, slice=512, counts=[7, 1, 0, 0], strides=[16, stride(-104), 0, 0])
+    desc = Descriptor(rd_transpose=True, channels=16, write=copy_nhwc(0, 16), read=read)
+    image = b"".join(pattern(beat, salt=11) for beat in range(16))
+    assert desc.output_beats() == 16
+    out = convert(desc, input_beats_with_last(desc, [image[128 * i:128 * i + 128] for i in range(16)]))
+    assert len(out) == 16
+    for channel in range(16):
+        assert out[channel].data == bytes(image[16 * pixel + channel] for pixel in range(128))
+        assert out[channel].defined == ALL_KEEP
+    assert [o.last for o in out] == [False] * 15 + [True]
+
+
+def test_read_transpose_twenty_channels_with_a_short_window():
+    read = Generator(lane=160, slice=640, counts=[7, 2, 0, 0], strides=[20, stride(-132), 0, 0])
+    desc = Descriptor(rd_transpose=True, channels=20, write=copy_nhwc(0, 21), read=read, last_bytes=64)
+    image = b"".join(pattern(beat, salt=12) for beat in range(21))
+    out = convert(desc, input_beats_with_last(desc, [image[128 * i:128 * i + 128] for i in range(21)]))
+    assert len(out) == 20
+    for channel in range(20):
+        assert out[channel].data == bytes(image[20 * pixel + channel] for pixel in range(128))
+    assert out[-1].keep == (1 << 64) - 1
+
+
+def test_read_transpose_bf16_to_nchw():
+    read = Generator(lane=64, slice=256, counts=[3, 1, 0, 0], strides=[16, stride(-40), 0, 0])
+    desc = Descriptor(drain=True, rd_transpose=True, elem16=True, channels=8, write=copy_nhwc(0, 8), read=read)
+    image = b"".join(pattern(beat, salt=13) for beat in range(8))
+    out = convert(desc, input_beats_with_last(desc, [image[128 * i:128 * i + 128] for i in range(8)]))
+    assert len(out) == 8
+    for channel in range(8):
+        expect = b"".join(image[16 * element + 2 * channel:16 * element + 2 * channel + 2] for element in range(64))
+        assert out[channel].data == expect
+
+
+def test_read_transpose_blocked16_to_nchw():
+    # 32 channels in two 16-channel blocks of 128 pixels each
+    read = Generator(lane=128, slice=512, counts=[7, 1, 1, 0], strides=[16, stride(-104), 1928, 0])
+    desc = Descriptor(rd_transpose=True, channels=32, write=copy_nhwc(0, 32), read=read)
+    image = b"".join(pattern(beat, salt=14) for beat in range(32))
+    out = convert(desc, input_beats_with_last(desc, [image[128 * i:128 * i + 128] for i in range(32)]))
+    assert len(out) == 32
+    for channel in range(32):
+        block = channel // 16
+        assert out[channel].data == bytes(image[2048 * block + 16 * pixel + channel % 16] for pixel in range(128))
+
+
+def test_read_transpose_count_must_be_whole_chunks():
+    desc = Descriptor(rd_transpose=True, channels=20, read=Generator(counts=[15, 0, 0, 0]))
+    with pytest.raises(ValueError):
+        desc.output_beats()
+    assert Descriptor(rd_transpose=True, channels=20, read=Generator(counts=[23, 1, 0, 0])).output_beats() == 40
+
+
+def test_refused_descriptors():
+    assert Descriptor(transpose=True, rd_transpose=True).refused()
+    assert Descriptor(transpose=True, pixels=True, channels=20).refused() is False
+    assert Descriptor(transpose=True, pixels=True, channels=18).refused()
+    assert Descriptor(transpose=True, pixels=True, elem16=True, channels=6).refused() is False
+    assert Descriptor(transpose=True, pixels=True, elem16=True, channels=7).refused()
+    assert Descriptor(rd_transpose=True, elem16=True, channels=33).refused()
+    assert Descriptor(transpose=True, elem16=True, group=4, channels=40).refused()
+    assert Descriptor(rd_transpose=True, channels=64).refused() is False
+    # PIXELS alone changes nothing, and a plain descriptor ignores CHANNELS
+    assert Descriptor(pixels=True, channels=3).refused() is False
+    assert Descriptor(channels=64).refused() is False
+
+
 # bank skew
 
 def test_contiguous_beat_is_conflict_free_without_skew():
@@ -257,6 +437,17 @@ def test_register_round_trip():
     assert regs[0x20] == 1 | 2 | 4 | 4 << 3 | 100 << 8
     assert regs[0x3C] == 0x07060504
     assert regs[0x5C] == 0x000100FF
+    assert Descriptor.from_registers(regs) == desc
+
+
+def test_register_round_trip_of_the_turn_fields():
+    desc = Descriptor(transpose=True, pixels=True, channels=64, rd_transpose=False)
+    regs = dict(desc.registers())
+    assert regs[0x20] == 2 | 8 << 3 | 1 << 7 | 63 << 16
+    assert Descriptor.from_registers(regs) == desc
+    desc = Descriptor(drain=True, rd_transpose=True, channels=20, elem16=True)
+    regs = dict(desc.registers())
+    assert regs[0x20] == 1 | 4 | 8 << 3 | 19 << 16 | 1 << 22
     assert Descriptor.from_registers(regs) == desc
 
 
