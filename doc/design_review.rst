@@ -228,3 +228,118 @@ Found during the build
      - the east margin is 30 um; the die grows to about 362 by 435 um with
        the slice unchanged
      - top global route
+
+Corner-turn review
+------------------
+
+Pixel and read-side transposes were reviewed in the same way before their
+RTL was written, with cases worked by hand and checked by a short calculation
+of the bank map. Group transposes of GROUP 8 and ELEM16 GROUP 4, the staging
+port's cycles, a read-side transpose of whole blocks with suitable masks, and
+a half handed over after a read-side transpose were found to hold. The rows
+below are the faults and ambiguities. Bench runs named "to be written" come
+from the specification after this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - pixel transpose of 20 channels as in the interface's example, with
+       masks zero: each released beat reaches banks 0, 5, 10 and 15 four
+       times over, takes 4 passes, and the rate falls to 32 bytes a cycle
+     - medium
+     - the example gives D_SKEW_ROW 0x02010000, which gives every released
+       beat of every group in a half 16 distinct banks; the throughput table
+       states that the transpose figures need such masks
+     - model ``test_pixel_transpose_releases_whole_aligned_blocks``; bench
+       ``workload`` with the 20 channels as one descriptor (to be written)
+   * - T2
+     - the register half of a pixel transpose is not defined across groups:
+       restarting at half 0 each group makes a C = 4 group wait for the one
+       before, 43 bytes a cycle
+     - medium
+     - the half runs on across the groups of a descriptor; a descriptor
+       starts at half 0 and its first window waits until every release
+       before it is queued
+     - bench: C = 4 over 16 groups, then C = 20 at once (to be written)
+   * - T3
+     - read-side transpose with C not a multiple of 8: 8 gathers for fewer
+       than 8 emits give 58 bytes a cycle for 20 channels of a blocked
+       source, and an NHWC source of 20 channels starts odd gathers inside a
+       block and gives about 6
+     - high
+     - the interface gives ``128 C / (G W + C)`` and the NHWC figure;
+       gathering by pixel pairs would need a second release path and is not
+       built; listed in the pending items
+     - model ``test_read_transpose_twenty_channels_with_a_short_window``
+       (data); bench rate (to be written)
+   * - T4
+     - the plan calls a gather an ordinary read pass, which would take a feed
+       credit, so the array's count of beats and credits would part
+     - medium
+     - gathers take no credit or queue entry and follow the emits before
+       them; the first beat of a window can follow its credit by up to 16
+       cycles, which the interface states
+     - bench: array that grants one credit after each beat (to be written)
+   * - T5
+     - 84 channels in chunks of 64 and 20: odd pixels start 4 bytes into a
+       block, so every window of them is two pieces and about 128 blocks a
+       group stay open, about 33 bytes a cycle; pieces are not only at chunk
+       edges
+     - high
+     - whole blocks in chunks only for pixel sizes that are a multiple of 8
+       bytes; other sizes above 64 bytes go to a padded destination, and the
+       plan gives the figure
+     - model ``test_pixel_transpose_in_chunks_of_a_wide_tensor`` (72
+       channels)
+   * - T6
+     - the hazard table lacks a read-side transpose that follows a transpose
+     - low
+     - row added: no wait, since its first gather follows its own last bank
+       write
+     - bench (to be written)
+   * - T7
+     - a group transpose with masks zero releases over 32 cycles, and the
+       next group's reads from cycle 24 would overwrite blocks not yet
+       released; the plan states the interlock for pixel transposes only
+     - high
+     - the first staging read of a group waits until the group before has
+       queued its last pass, as the transpose issue does; now stated
+     - bench: GROUP 8 over 16 groups with masks zero (to be written)
+   * - T8
+     - PIXELS without TRANSPOSE, GROUP 0 or above 8, and a write count that
+       is not a multiple of C have no stated outcome
+     - low
+     - PIXELS without TRANSPOSE has no effect; the other values keep the
+       rules that the descriptor must meet and are not refused, because the
+       count is a product of four fields
+     - model ``test_refused_descriptors``
+   * - T9
+     - 1,500 more cells would lift the slice's start utilization to about
+       48% in the locked outline of 279.9 by 89.6 um
+     - medium
+     - the outline stays; the growth is measured by synthesis and recorded
+       in ``runs/corner_turn.rst``, and what the outline cannot take at 47%
+       is listed
+     - slice synthesis
+   * - T10
+     - the register table does not say which bits of D_SKEW_ROW and
+       D_SKEW_LOW hold which mask
+     - low
+     - field table added
+     - model ``test_bank_of_low_fold``
+   * - T11
+     - the flush is stated for blocked admission with the pipeline empty,
+       which could be read to leave out release passes that wait for credits
+       while the corner turn holds the input
+     - medium
+     - the write issue raises the flush when any pass, input or release,
+       waits for credits with the pass queue empty; the old 20-channel
+       transposes in groups of 8, 8 and 4 completed on it
+     - bench ``workload``, ``merge_full``

@@ -114,8 +114,11 @@ offset  name         access fields
 0x20    D_CTRL       RW     [0] DRAIN, [1] TRANSPOSE, [2] ELEM16, [6:3] GROUP,
                             [7] PIXELS, [14:8] LAST_BYTES, [21:16] CHANNELS,
                             [22] RD_TRANSPOSE
-0x24    D_SKEW_ROW   RW     [31:0] row fold masks, 8 bits for each bank bit
-0x28    D_SKEW_LOW   RW     [5:0] in-row fold masks
+0x24    D_SKEW_ROW   RW     [7:0] ROWMASK_0, [15:8] ROWMASK_1,
+                            [23:16] ROWMASK_2, [31:24] ROWMASK_3
+0x28    D_SKEW_LOW   RW     [2:0] LOWMASK_0 over block bits 3 to 1,
+                            [4:3] LOWMASK_1 over bits 3 and 2,
+                            [5] LOWMASK_2 over bit 3
 0x30    W_BASE       RW     [14:0] first write address
 0x34    W_LANE       RW     [14:0] lane stride inside a slice
 0x38    W_SLICE      RW     [14:0] stride between slices
@@ -235,7 +238,9 @@ Every byte of a released block is written. The write generator's count must
 be a multiple of ``C``, and the descriptor takes as many input beats as the
 count. For a contiguous NHWC destination at address ``D`` (one-byte elements,
 ``C`` = 20, one group) the generator is W_BASE ``D``, W_LANE 40, W_SLICE 640,
-and loops of 4 beats with stride 160 and 5 windows with stride -472.
+and loops of 4 beats with stride 160 and 5 windows with stride -472, and
+D_SKEW_ROW 0x02010000 gives every released beat 16 distinct banks, for every
+group of a half. PIXELS has no effect when TRANSPOSE is 0.
 
 Read-side transpose
 ~~~~~~~~~~~~~~~~~~~
@@ -254,6 +259,12 @@ of gather beat ``g = x mod 8`` of window ``w``. With ELEM16, bytes ``2x`` and
 ``2x+1`` (element ``x`` from 0 to 63) are bytes ``2i`` and ``2i+1`` of block
 ``j = 4*(x div 16) + (x mod 16) div 4`` of gather beat ``g = x mod 4``. LAST_BYTES,
 TKEEP and the last flags apply to the output beats as usual.
+
+Gather beats take no feed credit and no output-queue entry. Each output beat
+takes one, as an ordinary output beat does, so the array sees exactly one beat
+for each credit. The gather beats of a window are read once every output beat
+of the window before has been read, so the first output beat of a window can
+follow its credit by up to 16 cycles, and the others by 8.
 
 Hazards and ordering
 --------------------
@@ -275,6 +286,10 @@ the merge table of a slice is full         input stops before the beat that
                                            depth from 16 to 40
 a half changes hands with pieces staged    all pieces are written before the
                                            first read of that half
+a read-side transpose after a transpose     no wait: its first gather beat
+                                           follows its own last bank write,
+                                           which follows the last release
+                                           of the transpose
 a transpose after a read-side transpose    its input starts once the last
                                            output beat of the read-side
                                            transpose has been read from the
@@ -324,11 +339,20 @@ figure                                                    value
 ========================================================= =============
 input rate, whole blocks to 16 distinct banks             128 bytes a cycle
 input rate, INT8 transpose (TRANSPOSE, GROUP 8)           64 bytes a cycle
+input rate, group transpose with GROUP ``G`` below 8      ``128 G / (G + 8)`` bytes a cycle
 input rate, pixel transpose (TRANSPOSE, PIXELS)           64 bytes a cycle
-output rate, read-side transpose of whole blocks          64 bytes a cycle
+output rate, read-side transpose, ``C`` a multiple of G   64 bytes a cycle
+output rate, read-side transpose, other ``C``             ``128 C / (G W + C)`` bytes a cycle
 input rate, contiguous input to a misaligned destination  at least 64 bytes a cycle
 feed latency, credit at the pins to beat at the pins      at most 9 cycles
 ========================================================= =============
+
+The transpose figures hold when every released beat, or every gather beat,
+reaches 16 distinct banks, and for read-side transposes when every gathered
+block is aligned (with ELEM16, ``C`` a multiple of 4 and ``G`` = 4). A gather
+beat whose blocks start inside a block is read in lane passes, so an NHWC
+source whose pixel size is not a multiple of 8 bytes converts far slower (20
+one-byte channels: about 6 bytes a cycle).
 
 A beat whose blocks do not reach 16 distinct banks, or whose blocks start at
 different offsets inside a block, is processed in several passes and is

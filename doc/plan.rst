@@ -120,11 +120,15 @@ Group transposes (TRANSPOSE without PIXELS) arrive in groups of up to 8
 channels (4 for two-byte elements) of the same 128 pixels. Each slice writes
 its 32-byte share of the group's beats into staging rows 0 to 7, reads them
 back one a cycle into the register, and releases four whole blocks a cycle as
-released beats, which enter the write path in place of input beats. The
-staging port takes both the writes and the reads, so a group of 8 beats costs
-16 cycles and an INT8 transpose runs at 64 bytes a cycle. Release overlaps the
-writes of the next group. With fewer than 8 channels (4) every released block
-is a piece.
+released beats, which enter the write path in place of input beats. Groups of
+two-byte elements use blocks 0 to 15. The staging port takes both the writes
+and the reads, so a group of 8 beats costs 16 cycles and an INT8 transpose
+runs at 64 bytes a cycle where every released beat reaches 16 distinct banks.
+Release overlaps the writes of the next group. The first staging read of a
+group overwrites position 0 of every block, so it waits until the last pass
+of the group before has been queued, and that pass takes its data from the
+register within two edges. With ``G`` channels below 8 (4) every released
+block is a piece, and a group costs ``G + 8`` cycles.
 
 Pixel transposes (TRANSPOSE with PIXELS) take a group of ``C`` channels, up to
 64 for one-byte elements and 32 for two-byte elements, and release the NHWC
@@ -148,22 +152,32 @@ register takes the first pixel's bytes from the write data as they are
 written, and the second pixel's from the read data, so window ``k`` fills in
 cycles ``8k`` to ``8k+7`` (``4k`` to ``4k+3``). Windows fill the two halves of
 the register in turn (block ``16h + m`` for pair ``m``), and a window
-releases while the next one fills. Each staging row is read exactly once, and
-a pixel transpose runs at 64 bytes a cycle for every such ``C``. A window may
-start to fill only when the window before it in the same half has released
-all its beats. If a release is held up (flush, or write passes waiting for
-merge credits), the staging port waits, and with it the input.
+releases while the next one fills. The half is the count of the descriptor's
+windows modulo 2, running on across its groups, so that a group of one window
+(``C`` = 4) never waits for the group before. Each staging row is read exactly
+once, and a pixel transpose runs at 64 bytes a cycle for every such ``C``,
+where every released beat reaches 16 distinct banks. A window may start to
+fill only when the window before it in the same half has queued its last
+release pass. A descriptor starts in half 0, so its first window also waits
+until every release of the descriptors before it has been queued, which costs
+a few cycles once a descriptor. If a release is held up (flush, or write
+passes waiting for merge credits), the staging port waits, and with it the
+input.
 
 The released beats and their blocks are given in the interface document.
 For a contiguous NHWC destination, W_LANE is the pair size, W_SLICE is 16
 pair sizes (8 for two-byte elements), and the loops step over the beats of a
 window, the windows of a group and the groups. A tensor with more channels is
-converted in chunks of at most 64 channels (32), one descriptor each. Where a
-chunk's pixels are not contiguous in the destination, its ``C`` must be a
-multiple of 8 (4), so that no window holds bytes of two pixels, and the loops
-step from the first pixel of a pair to the second. A last chunk that cannot
-meet this goes as a group transpose, so pieces occur only at the edges of
-64-channel chunks.
+converted in chunks of at most 64 channels (32), one descriptor each. Its
+chunks release whole blocks only when its pixel size is a multiple of 8 bytes
+(72 channels: a chunk of 64 and one of 8). The chunks' ``C`` must then be
+multiples of 8 (4), so that no window holds bytes of two pixels, and the loops
+step from the first pixel of a pair to the second. With any other pixel size
+above 64 bytes (84 channels) the second pixel of every pair starts inside a
+block, every window of it is a pair of pieces, and about 128 blocks a group
+stay open until a flush, which brings the rate down to about 33 bytes a cycle
+by estimate. Such tensors are converted to a destination whose pixel size is
+padded to a multiple of 8 bytes.
 
 Read-side transposes (RD_TRANSPOSE) convert NHWC and blocked layouts to NCHW,
 whose output beats each hold one channel of 128 pixels (64 two-byte
@@ -180,15 +194,20 @@ gives the output beat of channel ``c`` of the window, which is loaded into the
 output assembly register in place of the exchange data. A window gives one
 emit pass for each of its channels, ``min(8, C - 8w)`` for window ``w``
 (``min(4, C - 4w)``). Emit passes need no bank, and each takes a feed credit
-or an output-queue entry as a read pass does.
+or an output-queue entry as the first pass of an output beat does. Gather
+passes take neither, so the array sees one beat for each credit.
 
 Gather and emit passes go down the read pipeline in issue order and use the
 register at R7, so an emit always sees its whole window, and a gather of the
 next window issued after the last emit of the one before cannot overwrite it.
-A window costs 8 gather passes and up to 8 emit passes, so conversions from
-block-aligned sources (a channel count that is a multiple of 8, 4 for
-two-byte elements, or a blocked layout) run at 64 bytes a cycle. A gather
-beat whose blocks start inside a block is read in split passes and is slower.
+A window costs 8 gather passes and up to 8 emit passes, so a source of whole
+blocks gives ``128 C / (8 W + C)`` bytes a cycle for ``W`` windows. That is
+64 when ``C`` is a multiple of 8 (4 for two-byte elements), and 58 for 20
+channels of a blocked source. A gather beat whose blocks start inside a block
+is read in lane passes, one for each part of each lane, so an NHWC source of
+20 one-byte channels, whose odd gather beats start 4 bytes into a block,
+gives about 6 bytes a cycle. Gathering such sources by pixel pairs would need
+a second release path and is not built.
 
 The register is shared. A descriptor that uses the write-side turn starts its
 input only once every emit pass of a read-side transpose before it has left
@@ -287,7 +306,9 @@ Data reaches the array pins in the cycle after R7, eight cycles after the
 credit, within the limit of nine. An emit pass takes the same stages as a
 read pass, so a read-side transpose adds no register on the way from the
 credit to the pins. Its output beat follows the credit by eight cycles once
-the window's gather passes are issued, and waits for them otherwise.
+the window's gather passes are issued, and waits for them otherwise. When
+credits come one at a time, the first beat of a window can come 16 cycles
+after its credit, because the window's gathers follow the emits before them.
 
 A half changes hands as follows. The reads of a descriptor start once all its
 write passes have reached W6 and all merge credits are back, so its first read
@@ -365,7 +386,10 @@ The read-side transpose shares the corner-turn register instead of adding a
 second one. Pixel and read-side transposes add the fill-word multiplexer (five
 sources), the window decode and a 256-bit multiplexer in front of the
 assembly register, estimated at 1,500 cells a slice, about 4%, which the slice
-outline of 279.9 by 89.6 um holds. The die does not change.
+outline of 279.9 by 89.6 um is to hold. At that size the start utilization
+would rise from 47.2% to about 48%, so the growth is measured by synthesis,
+and any part of it that the outline cannot take at 47% stands in the pending
+items. The die does not change.
 
 The slice core is sized from its synthesized cells and macros at 47%
 utilization: 5,972 um2 of cells and 5,618 um2 of bank macros need 24,660 um2.
