@@ -23,7 +23,7 @@ runs=(
   "+test=random +seed=3"
 )
 
-if ! verilator --binary --timing -j "$(nproc)" -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
     --top-module lcu_tb -Mdir "$build" -f tb/bench.f ${BENCH_DEFINES:-} > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
