@@ -260,9 +260,70 @@ module lcu_tb;
     end
   endtask
 
+  // released beat of a pixel transpose
+  task automatic release_pixel_beat(input descriptor_t d, input int group, input int r, output logic [1023:0] data);
+    int channels;
+    int element_bytes;
+    int pairs;
+    int per_window;
+    int window;
+    int pair;
+    int position;
+    int element;
+    int channel_byte;
+    data = '0;
+    channels = channels_of(d);
+    element_bytes = d.elem16 ? 2 * channels : channels;
+    pairs = d.elem16 ? 8 : 16;
+    per_window = pairs / 4;
+    window = r / per_window;
+    for (int j = 0; j < 16; j++) begin
+      pair = pairs * (j / 4) + 4 * (r % per_window) + j % 4;
+      for (int k = 0; k < 8; k++) begin
+        position = 8 * window + k;
+        element = 2 * pair + position / element_bytes;
+        channel_byte = position % element_bytes;
+        if (d.elem16) begin
+          data[64*j + 8*k +: 8] = stage_data[group * channels + channel_byte / 2][16*element + 8*(channel_byte % 2) +: 8];
+        end else begin
+          data[64*j + 8*k +: 8] = stage_data[group * channels + channel_byte][8*element +: 8];
+        end
+      end
+    end
+  endtask
+
+  // gather beats before the turn
+  logic [1023:0] gather_data [MAX_BEATS];
+  logic [127:0]  gather_defined [MAX_BEATS];
+
+  // output beat of one channel
+  task automatic turn_output_beat(input descriptor_t d, input int first, input int channel, output out_beat_t beat);
+    int window;
+    int index;
+    int block;
+    int gather;
+    window = gather_window(d);
+    index = channel % window;
+    first = first + window * (channel / window);
+    for (int x = 0; x < (d.elem16 ? 64 : 128); x++) begin
+      if (d.elem16) begin
+        block = 4 * (x / 16) + (x % 16) / 4;
+        gather = first + x % 4;
+        beat.data[16*x +: 16] = gather_data[gather][64*block + 16*index +: 16];
+        beat.defined[2*x +: 2] = gather_defined[gather][8*block + 2*index +: 2];
+      end else begin
+        block = 4 * (x / 32) + (x % 32) / 8;
+        gather = first + x % 8;
+        beat.data[8*x +: 8] = gather_data[gather][64*block + 8*index +: 8];
+        beat.defined[x] = gather_defined[gather][8*block + index];
+      end
+    end
+  endtask
+
   task automatic model_convert(input descriptor_t d, input int id);
     int writes;
     int reads;
+    int outputs;
     int inputs;
     int per_group;
     logic [1023:0] data;
@@ -278,7 +339,10 @@ module lcu_tb;
 
     model_bases(d.write, writes);
     for (int i = 0; i < writes; i++) begin
-      if (d.transpose) begin
+      if (pixel_mode(d)) begin
+        release_pixel_beat(d, i / per_group, i % per_group, data);
+        mask = '1;
+      end else if (d.transpose) begin
         release_beat(d, i / per_group, i % per_group, data, mask);
       end else begin
         data = stage_data[i];
@@ -299,8 +363,6 @@ module lcu_tb;
     model_bases(d.read, reads);
     for (int i = 0; i < reads; i++) begin
       beat = '0;
-      beat.id = 16'(id);
-      beat.index = 16'(i);
       for (int j = 0; j < 16; j++) begin
         start = block_address(gen_base[i], d.read, j);
         for (int k = 0; k < 8; k++) begin
@@ -311,14 +373,34 @@ module lcu_tb;
           end
         end
       end
-      beat.last = i == reads - 1;
+      gather_data[i] = beat.data;
+      gather_defined[i] = beat.defined;
+    end
+    outputs = reads;
+    if (d.rd_transpose) begin
+      if (reads % gathers_per_chunk(d) != 0) begin
+        fail($sformatf("bench error: %0d gather beats are not whole chunks of %0d", reads, gathers_per_chunk(d)));
+      end
+      outputs = output_beats_of(d);
+    end
+    for (int i = 0; i < outputs; i++) begin
+      beat = '0;
+      if (d.rd_transpose) begin
+        turn_output_beat(d, gathers_per_chunk(d) * (i / channels_of(d)), i % channels_of(d), beat);
+      end else begin
+        beat.data = gather_data[i];
+        beat.defined = gather_defined[i];
+      end
+      beat.id = 16'(id);
+      beat.index = 16'(i);
+      beat.last = i == outputs - 1;
       beat.keep = '1;
       if (beat.last && d.last_bytes != 0) begin
         beat.keep = (128'd1 << d.last_bytes) - 128'd1;
       end
       stage_out[i] = beat;
     end
-    stage_out_count = reads;
+    stage_out_count = outputs;
     model_half = model_half ^ 1;
   endtask
 
@@ -413,6 +495,11 @@ module lcu_tb;
   int     desc_out_left [MAX_DESCRIPTORS];
   longint desc_first_in [MAX_DESCRIPTORS];
   longint desc_last_in [MAX_DESCRIPTORS];
+  bit     desc_write_turn [MAX_DESCRIPTORS];
+  bit     desc_read_turn [MAX_DESCRIPTORS];
+  int     desc_out_beats [MAX_DESCRIPTORS];
+  longint desc_first_out [MAX_DESCRIPTORS];
+  longint desc_last_out [MAX_DESCRIPTORS];
 
   // scan_mode bypasses the reset synchronizers, so the logic is live from the release
   function automatic bit core_live();
@@ -460,6 +547,10 @@ module lcu_tb;
                        port, id, expected.index, expected.last, last));
       end
     end
+    if (desc_out_left[id] == desc_out_beats[id]) begin
+      desc_first_out[id] = cycle;
+    end
+    desc_last_out[id] = cycle;
     desc_out_left[id]--;
     if (desc_out_left[id] == 0 && desc_live[id]) begin
       done_expected++;
@@ -981,8 +1072,11 @@ module lcu_tb;
     desc_live[id] = 1'b1;
     desc_in_beats[id] = inputs;
     desc_in_left[id] = inputs;
+    desc_write_turn[id] = d.transpose;
+    desc_read_turn[id] = d.rd_transpose;
     model_convert(d, id);
     desc_out_left[id] = stage_out_count;
+    desc_out_beats[id] = stage_out_count;
     for (int i = 0; i < inputs; i++) begin
       beat.data = stage_data[i];
       beat.keep = stage_keep[i];
@@ -2270,11 +2364,15 @@ module lcu_tb;
     logic [31:0] values [19];
     descriptor_t d;
     out_beat_t beat;
-    $readmemh("tests/cases/vectors_desc.hex", file_words);
-    $readmemh("tests/cases/vectors_in.hex", file_in_data);
-    $readmemh("tests/cases/vectors_in_ctl.hex", file_in_ctl);
-    $readmemh("tests/cases/vectors_out.hex", file_out_data);
-    $readmemh("tests/cases/vectors_out_ctl.hex", file_out_ctl);
+    string prefix;
+    if (!$value$plusargs("vectors=%s", prefix)) begin
+      prefix = "vectors";
+    end
+    $readmemh({"tests/cases/", prefix, "_desc.hex"}, file_words);
+    $readmemh({"tests/cases/", prefix, "_in.hex"}, file_in_data);
+    $readmemh({"tests/cases/", prefix, "_in_ctl.hex"}, file_in_ctl);
+    $readmemh({"tests/cases/", prefix, "_out.hex"}, file_out_data);
+    $readmemh({"tests/cases/", prefix, "_out_ctl.hex"}, file_out_ctl);
     set_rates(800, 800, 800, 700);
     cases = int'(file_words[0]);
     if (cases <= 0 || cases > 100) begin
@@ -2292,9 +2390,9 @@ module lcu_tb;
       outputs = int'(file_words[word + 20]);
       word += 21;
       d = descriptor_from(values);
-      if (inputs != input_beats_of(d) || outputs != beats_of(d.read)) begin
+      if (inputs != input_beats_of(d) || outputs != output_beats_of(d)) begin
         fail($sformatf("vector case %0d: %0d input and %0d output beats, the bench counts %0d and %0d",
-                       c, inputs, outputs, input_beats_of(d), beats_of(d.read)));
+                       c, inputs, outputs, input_beats_of(d), output_beats_of(d)));
       end
       for (int i = 0; i < inputs; i++) begin
         stage_data[i] = file_in_data[in_position + i];

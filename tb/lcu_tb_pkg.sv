@@ -42,6 +42,9 @@ package lcu_tb_pkg;
     logic        transpose;
     logic        elem16;
     logic [3:0]  group;
+    logic        pixels;
+    logic [5:0]  channels;
+    logic        rd_transpose;
     logic [6:0]  last_bytes;
     logic [31:0] skew_row;
     logic [5:0]  skew_low;
@@ -100,19 +103,51 @@ package lcu_tb_pkg;
            * (int'(g.count[31:24]) + 1);
   endfunction
 
+  function automatic int channels_of(descriptor_t d);
+    return int'(d.channels) + 1;
+  endfunction
+
+  function automatic bit pixel_mode(descriptor_t d);
+    return d.transpose && d.pixels;
+  endfunction
+
   function automatic int released_per_group(descriptor_t d);
+    if (pixel_mode(d)) begin
+      return channels_of(d);
+    end
     return d.elem16 ? 4 : 8;
   endfunction
 
   function automatic int input_beats_of(descriptor_t d);
+    if (pixel_mode(d)) begin
+      return beats_of(d.write);
+    end
     if (d.transpose) begin
       return int'(d.group) * beats_of(d.write) / released_per_group(d);
     end
     return beats_of(d.write);
   endfunction
 
+  // gather beats of a read-side window, and of a chunk of all its windows
+  function automatic int gather_window(descriptor_t d);
+    return d.elem16 ? 4 : 8;
+  endfunction
+
+  function automatic int gathers_per_chunk(descriptor_t d);
+    int window;
+    window = gather_window(d);
+    return window * ((channels_of(d) + window - 1) / window);
+  endfunction
+
+  function automatic int output_beats_of(descriptor_t d);
+    if (d.rd_transpose) begin
+      return channels_of(d) * beats_of(d.read) / gathers_per_chunk(d);
+    end
+    return beats_of(d.read);
+  endfunction
+
   function automatic logic [31:0] d_ctrl_of(descriptor_t d);
-    return {17'd0, d.last_bytes, 1'b0, d.group, d.elem16, d.transpose, d.drain};
+    return {9'd0, d.rd_transpose, d.channels, 1'b0, d.last_bytes, d.pixels, d.group, d.elem16, d.transpose, d.drain};
   endfunction
 
   // register value of a staging offset
@@ -143,7 +178,10 @@ package lcu_tb_pkg;
     d.transpose = values[0][1];
     d.elem16 = values[0][2];
     d.group = values[0][6:3];
+    d.pixels = values[0][7];
     d.last_bytes = values[0][14:8];
+    d.channels = values[0][21:16];
+    d.rd_transpose = values[0][22];
     d.skew_row = values[1];
     d.skew_low = values[2][5:0];
     d.write.base = values[3][14:0];

@@ -21,6 +21,7 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
+  "+test=vectors +vectors=turn_vectors"
 )
 
 if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
@@ -33,6 +34,11 @@ fi
 
 passed=0
 failed=0
+# the turn vectors must be what the reference model gives now
+if ! python3 tests/make_turn_cases.py --check > "$build/turn_cases.log" 2>&1; then
+  failed=$((failed + 1))
+  echo "FAIL tests/cases/turn_vectors_*.hex differ from the reference model, see $build/turn_cases.log"
+fi
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/${name//[=,]/_}.log"
