@@ -1468,6 +1468,120 @@ module lcu_tb;
     return make_descriptor(drain, contiguous(base, beats), contiguous(0, beats + 1));
   endfunction
 
+  // pixel transpose to NHWC
+  function automatic descriptor_t nhwc_pixels(logic drain, int channels, bit elem16, int groups, logic [31:0] skew_row,
+                                              logic [5:0] skew_low = 6'd0);
+    descriptor_t d;
+    generator_t write;
+    if (elem16) begin
+      write = make_generator(0, 4 * channels, 32 * channels, 2, 16 * channels, channels / 2, 8 - 16 * channels,
+                             groups, 108 * channels + 8);
+    end else begin
+      write = make_generator(0, 2 * channels, 32 * channels, 4, 8 * channels, channels / 4, 8 - 24 * channels,
+                             groups, 102 * channels + 8);
+    end
+    d = make_descriptor(drain, write, contiguous(0, channels * groups));
+    d.transpose = 1'b1;
+    d.pixels = 1'b1;
+    d.elem16 = elem16;
+    d.channels = 6'(channels - 1);
+    d.skew_row = skew_row;
+    d.skew_low = skew_low;
+    return d;
+  endfunction
+
+  // pixel transpose of a chunk of a wider tensor
+  // The loops step over the beats of a window, the windows of one pixel, the two pixels of a
+  // pair and the groups.
+  function automatic descriptor_t nhwc_pixel_chunk(logic drain, int channels, int first, int pixel_bytes, bit elem16,
+                                                   int groups);
+    descriptor_t d;
+    generator_t write;
+    int windows;
+    if (elem16) begin
+      windows = channels / 4;
+      write = make_generator(2 * first, 2 * pixel_bytes, 16 * pixel_bytes, 2, 8 * pixel_bytes, windows,
+                             8 - 8 * pixel_bytes, 2, 8 - 7 * pixel_bytes - 2 * channels, groups,
+                             55 * pixel_bytes - 2 * channels + 8);
+      d = make_descriptor(drain, write, contiguous(0, groups * pixel_bytes / 2));
+    end else begin
+      windows = channels / 8;
+      write = make_generator(first, 2 * pixel_bytes, 32 * pixel_bytes, 4, 8 * pixel_bytes, windows,
+                             8 - 24 * pixel_bytes, 2, 8 - 23 * pixel_bytes - channels, groups,
+                             103 * pixel_bytes - channels + 8);
+      d = make_descriptor(drain, write, contiguous(0, groups * pixel_bytes));
+    end
+    d.transpose = 1'b1;
+    d.pixels = 1'b1;
+    d.elem16 = elem16;
+    d.channels = 6'(channels - 1);
+    return d;
+  endfunction
+
+  // group transpose of a chunk of a wider tensor
+  function automatic descriptor_t nhwc_groups(logic drain, int group, int first, int pixel_bytes, int groups, int chunks);
+    descriptor_t d;
+    d = make_descriptor(drain, make_generator(first, pixel_bytes, 32 * pixel_bytes, 8, 4 * pixel_bytes, groups,
+                                              8 - 28 * pixel_bytes, chunks, 100 * pixel_bytes - 8 * groups + 8),
+                        contiguous(0, chunks * pixel_bytes));
+    d.transpose = 1'b1;
+    d.group = 4'(group);
+    return d;
+  endfunction
+
+  // NHWC to NCHW
+  function automatic descriptor_t nchw_from_nhwc(logic drain, int channels, bit elem16, int chunks, logic [31:0] skew_row);
+    descriptor_t d;
+    generator_t read;
+    int windows;
+    if (elem16) begin
+      windows = (channels + 3) / 4;
+      read = make_generator(0, 8 * channels, 32 * channels, 4, 2 * channels, windows, 8 - 6 * channels,
+                            chunks, 122 * channels - 8 * windows + 8);
+    end else begin
+      windows = (channels + 7) / 8;
+      read = make_generator(0, 8 * channels, 32 * channels, 8, channels, windows, 8 - 7 * channels,
+                            chunks, 121 * channels - 8 * windows + 8);
+    end
+    d = make_descriptor(drain, contiguous(0, channels * chunks), read);
+    d.rd_transpose = 1'b1;
+    d.elem16 = elem16;
+    d.channels = 6'(channels - 1);
+    d.skew_row = skew_row;
+    return d;
+  endfunction
+
+  // blocked to NCHW
+  // A tensor narrower than its block stands in one block, whose windows stop after the last channel.
+  function automatic descriptor_t nchw_from_blocked(logic drain, int block_channels, int channels, int pixels, bit elem16,
+                                                    logic [31:0] skew_row);
+    descriptor_t d;
+    int element_bytes;
+    int gathers;
+    int block_bytes;
+    int blocks;
+    int windows;
+    int chunk_pixels;
+    int back;
+    element_bytes = elem16 ? 2 : 1;
+    gathers = elem16 ? 4 : 8;
+    block_bytes = block_channels * element_bytes;
+    blocks = (channels + block_channels - 1) / block_channels;
+    windows = blocks == 1 ? (channels * element_bytes + 7) / 8 : block_bytes / 8;
+    chunk_pixels = elem16 ? 64 : 128;
+    back = (gathers - 1) * block_bytes + 8 * (windows - 1);
+    d = make_descriptor(drain, contiguous(0, blocks * block_bytes * pixels / 128),
+                        make_generator(0, gathers * block_bytes, 4 * gathers * block_bytes, gathers, block_bytes,
+                                       windows, 8 - (gathers - 1) * block_bytes, blocks, pixels * block_bytes - back,
+                                       pixels / chunk_pixels,
+                                       chunk_pixels * block_bytes - (blocks - 1) * pixels * block_bytes - back));
+    d.rd_transpose = 1'b1;
+    d.elem16 = elem16;
+    d.channels = 6'(channels - 1);
+    d.skew_row = skew_row;
+    return d;
+  endfunction
+
   function automatic generator_t random_generator(int beats_limit, bit aligned);
     generator_t g;
     int total;
@@ -1562,27 +1676,37 @@ module lcu_tb;
     note($sformatf("workload: drain stream, %0d tiles, %0.2f bytes a cycle", next_id - first, drain_rate_measured));
     stream_rate = feed_rate < drain_rate_measured ? feed_rate : drain_rate_measured;
 
-    // gathers: 20 channels in groups of 8, 8 and 4, then an INT8 transpose, then a misaligned stream
+    // gathers: 20 channels as one pixel transpose, an INT8 transpose, a misaligned stream, and
+    // read-side transposes to NCHW from NHWC and from 16-channel blocks
     first = next_id;
-    issue(nhwc20_low(1'b0, 8));
-    issue(nhwc20_high(1'b0, 8));
+    d = nhwc_pixels(1'b0, 20, 1'b0, 12, 32'h0201_0000);
+    require_conflict_free(d);
+    issue(d);
     d = nhwc_int8(1'b0, 32);
     require_conflict_free(d);
     issue(d);
     issue(misaligned(1'b0, 4, 255));
+    d = nchw_from_nhwc(1'b0, 64, 1'b0, 2, 32'h2010_0804);
+    require_conflict_free(d);
+    issue(d);
+    d = nchw_from_blocked(1'b0, 16, 32, 512, 1'b0, 32'h0804_0201);
+    require_conflict_free(d);
+    issue(d);
     wait_idle();
-    note($sformatf("workload: 20 channels, channels 0 to 15: %0d beats in %0d cycles", desc_in_beats[first],
-                   desc_last_in[first] - desc_first_in[first] + 1));
-    note($sformatf("workload: 20 channels, channels 16 to 19: %0d beats in %0d cycles", desc_in_beats[first + 1],
-                   desc_last_in[first + 1] - desc_first_in[first + 1] + 1));
-    rate = input_rate(first, first + 1);
+    rate = input_rate(first, first);
     note($sformatf("workload: INT8 NCHW to NHWC with 20 channels, %0.2f bytes a cycle", rate));
     gather_rate = rate;
-    rate = input_rate(first + 2, first + 2);
+    rate = input_rate(first + 1, first + 1);
     note($sformatf("workload: INT8 NCHW to NHWC with 8 channels, %0.2f bytes a cycle", rate));
     gather_rate = rate < gather_rate ? rate : gather_rate;
-    rate = input_rate(first + 3, first + 3);
+    rate = input_rate(first + 2, first + 2);
     note($sformatf("workload: contiguous stream to a misaligned destination, %0.2f bytes a cycle", rate));
+    gather_rate = rate < gather_rate ? rate : gather_rate;
+    rate = output_rate(first + 3);
+    note($sformatf("workload: INT8 NHWC to NCHW with 64 channels, %0.2f bytes a cycle", rate));
+    gather_rate = rate < gather_rate ? rate : gather_rate;
+    rate = output_rate(first + 4);
+    note($sformatf("workload: INT8 16-channel blocks to NCHW with 32 channels, %0.2f bytes a cycle", rate));
     gather_rate = rate < gather_rate ? rate : gather_rate;
 
     // feed latency with the tile already in the buffer
@@ -1637,6 +1761,12 @@ module lcu_tb;
       return 0.0;
     end
     return real'(bytes) / real'(span);
+  endfunction
+
+  function automatic real output_rate(int id);
+    longint span;
+    span = desc_last_out[id] - desc_first_out[id] + 1;
+    return span <= 0 ? 0.0 : real'(128 * desc_out_beats[id]) / real'(span);
   endfunction
 
   task automatic run_stalls();
