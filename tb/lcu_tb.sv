@@ -2476,6 +2476,180 @@ module lcu_tb;
     expect_register(REG_IRQ_STATUS, 32'h4, 32'h0, "TLAST_ERROR after clearing");
   endtask
 
+  // write passes
+
+  function automatic bit switch_pair(int lane_a, int lane_b, logic [1:0] dest_a, logic [1:0] dest_b);
+    if (lane_a / 2 == lane_b / 2) begin
+      return dest_a[0] != dest_b[0];
+    end
+    return dest_a != dest_b;
+  endfunction
+
+  // planned passes of one beat
+  function automatic int write_passes(descriptor_t d, logic [14:0] base);
+    logic [14:0] start;
+    logic [11:0] block;
+    logic [2:0] offset [16];
+    logic [3:0] tail [16];
+    logic [3:0] head [16];
+    bit share [16][16];
+    bit touch [16][16];
+    bit remaining [16];
+    bit taken [16];
+    bit admitted;
+    int passes;
+    int leader;
+    for (int j = 0; j < 16; j++) begin
+      start = block_address(base, d.write, j);
+      block = start[14:3];
+      offset[j] = start[2:0];
+      tail[j] = bank_of(block, d.skew_row, d.skew_low);
+      head[j] = bank_of(block + 12'd1, d.skew_row, d.skew_low);
+      remaining[j] = 1'b1;
+    end
+    for (int a = 0; a < 16; a++) begin
+      for (int b = 0; b < 16; b++) begin
+        share[a][b] = offset[a] == offset[b] && tail[a] != tail[b] && (offset[a] == 0 || head[a] != head[b]);
+        if (a / 4 == b / 4) begin
+          share[a][b] = share[a][b] && switch_pair(a % 4, b % 4, tail[a][1:0], tail[b][1:0])
+                        && (offset[a] == 0 || switch_pair(a % 4, b % 4, head[a][1:0], head[b][1:0]));
+        end
+        touch[a][b] = tail[a] == tail[b];
+        if (offset[a] != 0) begin
+          touch[a][b] = touch[a][b] || head[a] == tail[b];
+        end
+        if (offset[b] != 0) begin
+          touch[a][b] = touch[a][b] || tail[a] == head[b];
+        end
+        if (offset[a] != 0 && offset[b] != 0) begin
+          touch[a][b] = touch[a][b] || head[a] == head[b];
+        end
+      end
+    end
+
+    passes = 0;
+    for (leader = 0; leader < 16; leader++) begin
+      if (!remaining[leader]) begin
+        continue;
+      end
+      passes++;
+      taken = '{default: 1'b0};
+      taken[leader] = 1'b1;
+      for (int lane = leader + 1; lane < 16; lane++) begin
+        if (!remaining[lane]) begin
+          continue;
+        end
+        admitted = share[leader][lane];
+        for (int lower = leader + 1; lower < lane; lower++) begin
+          if (remaining[lower]) begin
+            admitted = admitted && (share[leader][lower] ? share[lower][lane] : !touch[lower][lane]);
+          end
+        end
+        taken[lane] = admitted;
+      end
+      for (int lane = 0; lane < 16; lane++) begin
+        remaining[lane] = remaining[lane] && !taken[lane];
+      end
+    end
+    return passes;
+  endfunction
+
+  // cycles a beat against planned passes
+  task automatic measure_passes(input string name, input descriptor_t d, input bit bound);
+    int id;
+    int beats;
+    int passes;
+    int most;
+    int one;
+    int span;
+    wait_idle();
+    set_rates(1000, 1000, 1000, 1000);
+    model_bases(d.write, beats);
+    passes = 0;
+    most = 0;
+    for (int i = 0; i < beats - 1; i++) begin
+      one = write_passes(d, gen_base[i]);
+      passes += one;
+      most = one > most ? one : most;
+    end
+    id = next_id;
+    issue(d);
+    wait_idle();
+    span = int'(desc_last_in[id] - desc_first_in[id]);
+    note($sformatf("write passes, %s: %0d beats in %0d cycles, %0d passes by the plan (at most %0d a beat)",
+                   name, beats, span + 1, passes, most));
+    $display("FIGURE write_cycles_per_beat_%s %0.2f", name, real'(span) / real'(beats - 1));
+    $display("FIGURE write_passes_per_beat_%s %0.2f", name, real'(passes) / real'(beats - 1));
+    if (bound && span > passes) begin
+      fail($sformatf("%s: %0d beats took %0d cycles between the first and the last, the planner's passes %0d",
+                     name, beats, span, passes));
+    end
+  endtask
+
+  task automatic run_write_passes();
+    descriptor_t d;
+    descriptor_t shapes [$];
+    string names [$];
+    bit bounds [$];
+
+    // one chain of four blocks a slice
+    // A slice stride of 4132 puts slices 1 and 3 four bytes into a block, for two offsets a beat,
+    // and 4129 gives four offsets. Heads and tails of a chain meet in the same beat or the next,
+    // so that merge credits never hold the stream back.
+    shapes.push_back(make_descriptor(1'b0, make_generator(0, 8, 4132, 32, 32), make_generator(0, 8, 4128, 33, 32)));
+    names.push_back("two_offsets");
+    bounds.push_back(1'b1);
+    shapes.push_back(make_descriptor(1'b0, make_generator(0, 8, 4129, 32, 32), make_generator(0, 8, 4128, 33, 32)));
+    names.push_back("four_offsets");
+    bounds.push_back(1'b1);
+    d = make_descriptor(1'b0, make_generator(0, 8, 4132, 32, 32), make_generator(0, 8, 4128, 33, 32));
+    d.skew_row = 32'h0804_0201;
+    shapes.push_back(d);
+    names.push_back("two_offsets_skewed");
+    bounds.push_back(1'b1);
+    // aligned lanes in four banks: one offset, four passes
+    shapes.push_back(four_pass(1'b0, 8));
+    names.push_back("four_banks");
+    bounds.push_back(1'b1);
+
+    // packed records: every lane leaves a gap, so its pieces stay open to the flush
+    shapes.push_back(make_descriptor(1'b0, make_generator(0, 12, 48, 64, 192), contiguous(0, 96)));
+    names.push_back("stride_12");
+    bounds.push_back(1'b0);
+    shapes.push_back(make_descriptor(1'b0, make_generator(0, 10, 40, 64, 160), contiguous(0, 80)));
+    names.push_back("stride_10");
+    bounds.push_back(1'b0);
+    shapes.push_back(make_descriptor(1'b0, make_generator(3, 13, 52, 48, 208), contiguous(0, 79)));
+    names.push_back("stride_13");
+    bounds.push_back(1'b0);
+    for (int i = 0; i < shapes.size(); i++) begin
+      measure_passes(names[i], shapes[i], bounds[i]);
+    end
+
+    // the same shapes from the drain side, with gaps on every port
+    set_rates(700, 600, 600, 500);
+    issue(make_descriptor(1'b1, make_generator(4, 8, 4129, 12, 32), make_generator(0, 8, 4128, 13, 32)));
+    issue(make_descriptor(1'b1, make_generator(0, 12, 48, 16, 192), contiguous(0, 24)));
+    issue(make_descriptor(1'b0, make_generator(5, 10, 40, 16, 160), contiguous(0, 21)), 1'b1, 1'b1);
+    issue(make_descriptor(1'b1, make_generator(0, 13, 52, 16, 208), contiguous(0, 26)));
+
+    // lanes one byte apart: 16 passes, and the higher block wins every byte
+    issue(make_descriptor(1'b0, make_generator(0, 1, 4, 1, 0), contiguous(0, 1)), 1'b1, 1'b1);
+    issue(make_descriptor(1'b1, make_generator(0, 1, 4, 4, 3), contiguous(0, 1)));
+    issue(make_descriptor(1'b0, make_generator(6, 1, 4, 6, 5), contiguous(0, 2)), 1'b1);
+
+    // a piece of a block, then the whole block from the next lane in a later pass, with lanes
+    // 4 bytes and then 2 bytes apart going down; the whole block must not be overwritten
+    issue(make_descriptor(1'b0, make_generator(324, -4, 256, 1, 0), contiguous(0, 8)), 1'b1, 1'b1);
+    issue(make_descriptor(1'b1, make_generator(324, -2, 256, 1, 0), contiguous(0, 8)));
+    issue(make_descriptor(1'b0, make_generator(324, -4, 256, 6, 1024), contiguous(0, 56)), 1'b1);
+    issue(make_descriptor(1'b1, make_generator(326, -2, 256, 6, 8), contiguous(0, 8)));
+    d = make_descriptor(1'b0, make_generator(324, -4, 256, 4, 64), contiguous(0, 9));
+    d.skew_row = 32'h0804_0201;
+    issue(d, 1'b1);
+    wait_idle();
+  endtask
+
   // vectors from the reference model
   logic [31:0]   file_words [0:4095];
   logic [1023:0] file_in_data [0:1023];
@@ -2577,9 +2751,27 @@ module lcu_tb;
     wait_idle(40000);
   endtask
 
+  // Runs below go in processes of their own, because the simulator builds one function from
+  // the main sequence and every task it calls, which took a quarter of an hour to compile.
+  typedef enum int {
+    RUN_NONE,
+    RUN_WRITE_PASSES
+  } turn_run_t;
+
+  turn_run_t turn_run;
+  bit        turn_run_done;
+
+  initial begin
+    wait (turn_run == RUN_WRITE_PASSES);
+    run_write_passes();
+    turn_run_done = 1'b1;
+  end
+
   // main sequence
   initial begin
     errors = 0;
+    turn_run = RUN_NONE;
+    turn_run_done = 1'b0;
     cycle = 0;
     started = 1'b0;
     next_id = 0;
@@ -2635,7 +2827,7 @@ module lcu_tb;
     if (rng_state == 0) begin
       rng_state = 32'h1;
     end
-    watchdog_cycles = test_name == "workload" ? 60000 : 40000;
+    watchdog_cycles = test_name == "workload" || test_name == "turn_order" ? 60000 : 40000;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
 
     reset_both();
@@ -2654,8 +2846,12 @@ module lcu_tb;
       "axil": run_axil();
       "vectors": run_vectors();
       "random": run_random();
+      "write_passes": turn_run = RUN_WRITE_PASSES;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (turn_run != RUN_NONE) begin
+      wait (turn_run_done);
+    end
 
     if (!outputs_unchecked) begin
       wait_idle();

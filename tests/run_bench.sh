@@ -21,6 +21,7 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
+  "+test=write_passes"
   "+test=vectors +vectors=turn_vectors"
 )
 
