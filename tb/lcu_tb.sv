@@ -501,10 +501,26 @@ module lcu_tb;
   longint desc_first_out [MAX_DESCRIPTORS];
   longint desc_last_out [MAX_DESCRIPTORS];
 
+  // feed latency of each beat
+  int     latency_id;
+  int     beat_latency [MAX_BEATS];
+  int     last_latency;
+
   // scan_mode bypasses the reset synchronizers, so the logic is live from the release
   function automatic bit core_live();
     return core_rst_n === 1'b1 && (core_release_edges >= 2 || scan_mode === 1'b1);
   endfunction
+
+  // A write-side turn may start its input only once the emits of every read-side turn before
+  // it have left R7. Feed beats leave R7 for the pins, drain beats for an output queue of 10.
+  task automatic check_turn_free(input int id);
+    for (int earlier = 0; earlier < id; earlier++) begin
+      if (desc_live[earlier] && desc_read_turn[earlier] && desc_out_left[earlier] > (desc_drain[earlier] ? 10 : 0)) begin
+        fail($sformatf("descriptor %0d took input for the corner turn while read-side descriptor %0d had %0d output beats left",
+                       id, earlier, desc_out_left[earlier]));
+      end
+    end
+  endtask
 
   task automatic accept_input(input in_beat_t beat);
     int id;
@@ -517,6 +533,9 @@ module lcu_tb;
                        id, input_owner, desc_out_left[input_owner]));
       end
       input_owner = id;
+      if (desc_write_turn[id]) begin
+        check_turn_free(id);
+      end
     end
     desc_in_left[id]--;
     desc_last_in[id] = cycle;
@@ -596,6 +615,7 @@ module lcu_tb;
         end else begin
           credits_out--;
           credited = credit_cycles.pop_front();
+          last_latency = int'(cycle - credited);
           if (latency_measure) begin
             latency_samples++;
             if (cycle - credited > latency_max) begin
@@ -607,6 +627,9 @@ module lcu_tb;
           fail("arr_feed beat with no beat expected");
         end else begin
           expected = feed_expect.pop_front();
+          if (int'(expected.id) == latency_id) begin
+            beat_latency[expected.index] = last_latency;
+          end
           check_output("arr_feed", expected, arr_feed_data, '1, arr_feed_last, 1'b0);
         end
       end else if (arr_feed_valid !== 1'b0) begin
@@ -2650,6 +2673,374 @@ module lcu_tb;
     wait_idle();
   endtask
 
+  // pixel transposes
+
+  // input rate of a transpose alone
+  task automatic check_input_rate(input string name, input descriptor_t d, input real floor);
+    int id;
+    real rate;
+    require_conflict_free(d, 1'b1);
+    wait_idle();
+    set_rates(1000, 1000, 1000, 1000);
+    id = next_id;
+    issue(d, 1'b1);
+    wait_idle();
+    rate = input_rate(id, id);
+    note($sformatf("%s: %0d input beats, %0.2f bytes a cycle", name, desc_in_beats[id], rate));
+    $display("FIGURE %s_bytes_per_cycle %0.2f", name, rate);
+    if (rate < floor) begin
+      fail($sformatf("%s: %0.2f bytes a cycle, below %0.2f", name, rate, floor));
+    end
+  endtask
+
+  task automatic run_pixels();
+    descriptor_t d;
+    descriptor_t shapes [$];
+    string names [$];
+    int first;
+    set_rates(1000, 1000, 1000, 1000);
+
+    // channel counts that are not a multiple of 8
+    issue(nhwc_pixels(1'b0, 4, 1'b0, 4, 32'h0201_0000), 1'b1);
+    issue(nhwc_pixels(1'b0, 12, 1'b0, 3, 32'h0201_0000), 1'b1);
+    issue(nhwc_pixels(1'b1, 20, 1'b0, 3, 32'h0201_0000));
+    issue(nhwc_pixels(1'b0, 4, 1'b1, 4, 32'h0201_0000, 6'd3), 1'b1);
+    issue(nhwc_pixels(1'b1, 12, 1'b1, 3, 32'h0201_0000, 6'd9));
+    issue(nhwc_pixels(1'b0, 20, 1'b1, 3, 32'h0201_0000, 6'd9), 1'b1);
+    issue(nhwc_pixels(1'b1, 2, 1'b1, 4, 32'h0001_0000));
+    issue(nhwc_pixels(1'b0, 64, 1'b0, 2, 32'h2010_0201), 1'b1);
+    issue(nhwc_pixels(1'b1, 32, 1'b1, 2, 32'h1008_0201));
+
+    // 72 channels: INT8 chunks of 64 and 8, BF16 chunks of 32, 32 and 8
+    issue(nhwc_pixel_chunk(1'b0, 64, 0, 72, 1'b0, 2), 1'b1);
+    issue(nhwc_pixel_chunk(1'b0, 8, 64, 72, 1'b0, 2), 1'b1);
+    issue(nhwc_pixel_chunk(1'b1, 32, 0, 144, 1'b1, 2));
+    issue(nhwc_pixel_chunk(1'b1, 32, 32, 144, 1'b1, 2));
+    issue(nhwc_pixel_chunk(1'b0, 8, 64, 144, 1'b1, 2), 1'b1);
+
+    // 84 channels: INT8 as a chunk of 64 whose second pixels start inside a block, with group
+    // transposes for channels 64 to 83, then padded to 88 as chunks of 64 and 24; BF16 pixels
+    // are 168 bytes, so chunks of 32, 32 and 20 release whole blocks
+    issue(nhwc_pixel_chunk(1'b0, 64, 0, 84, 1'b0, 2), 1'b1);
+    issue(nhwc_groups(1'b1, 8, 64, 84, 2, 2));
+    issue(nhwc_groups(1'b0, 4, 80, 84, 1, 2), 1'b1);
+    issue(nhwc_pixel_chunk(1'b1, 64, 0, 88, 1'b0, 2));
+    issue(nhwc_pixel_chunk(1'b0, 24, 64, 88, 1'b0, 2), 1'b1);
+    issue(nhwc_pixel_chunk(1'b1, 32, 0, 168, 1'b1, 2));
+    issue(nhwc_pixel_chunk(1'b0, 32, 32, 168, 1'b1, 2), 1'b1);
+    issue(nhwc_pixel_chunk(1'b1, 20, 64, 168, 1'b1, 2));
+    wait_idle();
+
+    // rates: four channels over 16 groups, then 20 channels at once over the 12 groups of a half
+    set_rates(1000, 1000, 1000, 1000);
+    d = nhwc_pixels(1'b0, 4, 1'b0, 16, 32'h0201_0000);
+    require_conflict_free(d, 1'b1);
+    first = next_id;
+    issue(d, 1'b1);
+    d = nhwc_pixels(1'b0, 20, 1'b0, 12, 32'h0201_0000);
+    require_conflict_free(d, 1'b1);
+    issue(d, 1'b1);
+    wait_idle();
+    for (int id = first; id < first + 2; id++) begin
+      note($sformatf("pixels: %0d channels, %0d input beats, %0.2f bytes a cycle", id == first ? 4 : 20,
+                     desc_in_beats[id], input_rate(id, id)));
+      if (input_rate(id, id) < 64.0) begin
+        fail($sformatf("pixel transpose of %0d channels at %0.2f bytes a cycle, below 64", id == first ? 4 : 20,
+                       input_rate(id, id)));
+      end
+    end
+    shapes.push_back(nhwc_pixels(1'b0, 12, 1'b1, 8, 32'h0201_0000, 6'd9));
+    names.push_back("pixels_bf16_12");
+    shapes.push_back(nhwc_pixels(1'b0, 12, 1'b0, 8, 32'h0201_0000));
+    names.push_back("pixels_int8_12");
+    for (int i = 0; i < shapes.size(); i++) begin
+      check_input_rate(names[i], shapes[i], 64.0);
+    end
+  endtask
+
+  // read-side transposes
+
+  // output rate of a read-side transpose alone
+  task automatic check_output_rate(input string name, input descriptor_t d, input real floor);
+    int id;
+    real rate;
+    if (floor > 0.0) begin
+      require_conflict_free(d, 1'b1);
+    end
+    wait_idle();
+    set_rates(1000, 1000, 1000, 1000);
+    id = next_id;
+    issue(d, 1'b1);
+    wait_idle();
+    rate = output_rate(id);
+    note($sformatf("%s: %0d output beats, %0.2f bytes a cycle", name, desc_out_beats[id], rate));
+    $display("FIGURE %s_bytes_per_cycle %0.2f", name, rate);
+    if (rate < floor) begin
+      fail($sformatf("%s: %0.2f bytes a cycle, below %0.2f", name, rate, floor));
+    end
+  endtask
+
+  // one credit after each beat
+  task automatic check_window_latency(input descriptor_t d);
+    int id;
+    int beats;
+    int waited;
+    int channel;
+    int window;
+    int first_most;
+    int other_most;
+    wait_idle();
+    set_rates(1000, 1000, 0, 1000);
+    credit_script = 1'b1;
+    arr_feed_credit = 1'b0;
+    id = next_id;
+    latency_id = id;
+    issue(d, 1'b1);
+    beats = desc_out_beats[id];
+    window = gather_window(d);
+    first_most = 0;
+    other_most = 0;
+    for (int i = 0; i < beats; i++) begin
+      @(negedge core_clk);
+      arr_feed_credit = 1'b1;
+      @(negedge core_clk);
+      arr_feed_credit = 1'b0;
+      waited = 0;
+      while (desc_out_left[id] > beats - 1 - i && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (desc_out_left[id] > beats - 1 - i) begin
+        fail($sformatf("read-side transpose %0d: beat %0d not sent within 2000 cycles of its credit", id, i));
+        break;
+      end
+      channel = i % channels_of(d);
+      if (channel % window == 0) begin
+        first_most = beat_latency[i] > first_most ? beat_latency[i] : first_most;
+        if (beat_latency[i] > 16) begin
+          fail($sformatf("read-side transpose %0d: the first beat of a window (%0d) came %0d cycles after its credit",
+                         id, i, beat_latency[i]));
+        end
+      end else begin
+        other_most = beat_latency[i] > other_most ? beat_latency[i] : other_most;
+        if (beat_latency[i] > 8) begin
+          fail($sformatf("read-side transpose %0d: beat %0d came %0d cycles after its credit", id, i, beat_latency[i]));
+        end
+      end
+    end
+    credit_script = 1'b0;
+    latency_id = -1;
+    wait_idle();
+    note($sformatf("read-side transpose %0d with one credit after each beat: first beats of a window within %0d cycles, others within %0d",
+                   id, first_most, other_most));
+  endtask
+
+  task automatic run_read_turn();
+    descriptor_t d;
+    descriptor_t shapes [$];
+    string names [$];
+    real floors [$];
+    set_rates(1000, 1000, 1000, 1000);
+
+    // NHWC to NCHW, INT8 and BF16, feed and drain
+    issue(nchw_from_nhwc(1'b0, 8, 1'b0, 2, 32'h0204_0102), 1'b1);
+    issue(nchw_from_nhwc(1'b1, 16, 1'b0, 2, 32'h0804_0201));
+    issue(nchw_from_nhwc(1'b0, 20, 1'b0, 2, 32'h0), 1'b1, 1'b1);
+    issue(nchw_from_nhwc(1'b1, 64, 1'b0, 1, 32'h2010_0804));
+    issue(nchw_from_nhwc(1'b0, 8, 1'b1, 2, 32'h0204_0102), 1'b1);
+    issue(nchw_from_nhwc(1'b1, 16, 1'b1, 2, 32'h0804_0201));
+    issue(nchw_from_nhwc(1'b0, 20, 1'b1, 2, 32'h0), 1'b1, 1'b1);
+    issue(nchw_from_nhwc(1'b1, 32, 1'b1, 1, 32'h1008_0402));
+
+    // blocked to NCHW: 16-channel blocks of 32 channels, 32-channel blocks of 20 and 64 channels
+    issue(nchw_from_blocked(1'b0, 16, 32, 256, 1'b0, 32'h0804_0201), 1'b1);
+    issue(nchw_from_blocked(1'b1, 32, 20, 256, 1'b0, 32'h1008_0402));
+    issue(nchw_from_blocked(1'b0, 32, 64, 128, 1'b0, 32'h1008_0402), 1'b1);
+    issue(nchw_from_blocked(1'b1, 16, 32, 128, 1'b1, 32'h0804_0201));
+    issue(nchw_from_blocked(1'b0, 32, 20, 128, 1'b1, 32'h0), 1'b1);
+
+    // last beats with LAST_BYTES, and vec_out held off
+    set_rates(800, 800, 700, 300);
+    ready_stall_left = 60;
+    d = nchw_from_nhwc(1'b1, 12, 1'b0, 2, 32'h0);
+    d.last_bytes = 7'd77;
+    issue(d);
+    d = nchw_from_blocked(1'b0, 16, 16, 128, 1'b1, 32'h0804_0201);
+    d.last_bytes = 7'd5;
+    issue(d, 1'b1);
+    wait_idle();
+
+    // output rates: 64 bytes a cycle where the channels fill every window, 128 C / (G W + C) for
+    // 20 channels of a blocked source, and the NHWC source of 20 channels reported only
+    shapes.push_back(nchw_from_nhwc(1'b0, 16, 1'b0, 4, 32'h0804_0201));
+    names.push_back("nchw_from_nhwc_int8_16");
+    floors.push_back(64.0);
+    shapes.push_back(nchw_from_nhwc(1'b0, 16, 1'b1, 4, 32'h0804_0201));
+    names.push_back("nchw_from_nhwc_bf16_16");
+    floors.push_back(64.0);
+    shapes.push_back(nchw_from_blocked(1'b0, 16, 32, 512, 1'b0, 32'h0804_0201));
+    names.push_back("nchw_from_blocked_int8_32");
+    floors.push_back(64.0);
+    shapes.push_back(nchw_from_blocked(1'b0, 32, 20, 512, 1'b0, 32'h1008_0402));
+    names.push_back("nchw_from_blocked_int8_20");
+    floors.push_back(128.0 * 20.0 / (24.0 + 20.0));
+    shapes.push_back(nchw_from_nhwc(1'b0, 20, 1'b0, 2, 32'h0));
+    names.push_back("nchw_from_nhwc_int8_20");
+    floors.push_back(0.0);
+    for (int i = 0; i < shapes.size(); i++) begin
+      check_output_rate(names[i], shapes[i], floors[i]);
+    end
+
+    // latency of windows
+    shapes.delete();
+    shapes.push_back(nchw_from_nhwc(1'b0, 20, 1'b0, 1, 32'h0));
+    shapes.push_back(nchw_from_blocked(1'b0, 16, 32, 128, 1'b0, 32'h0804_0201));
+    for (int i = 0; i < shapes.size(); i++) begin
+      check_window_latency(shapes[i]);
+    end
+  endtask
+
+  // corner turns on both sides, one after the other
+
+  task automatic run_turn_order();
+    descriptor_t d;
+    int first;
+    set_rates(1000, 1000, 0, 1000);
+
+    // read-side turns with their feed credits held back, each followed by a write-side turn in the
+    // other half, and half A taken over by a plain tile at the end
+    first = next_id;
+    issue(nchw_from_nhwc(1'b0, 16, 1'b0, 2, 32'h0804_0201), 1'b1);
+    issue(nhwc_pixels(1'b0, 20, 1'b0, 2, 32'h0201_0000), 1'b1);
+    issue(nchw_from_blocked(1'b0, 32, 20, 128, 1'b0, 32'h1008_0402), 1'b1);
+    issue(nhwc_int8(1'b0, 2), 1'b1);
+    issue(make_descriptor(1'b0, contiguous(0, 40), contiguous(0, 40)), 1'b1);
+    wait_cycles(400);
+    if (desc_in_left[first + 1] != desc_in_beats[first + 1]) begin
+      fail("the pixel transpose took input while the read-side transpose before it had sent no output");
+    end
+    credit_rate = 60;
+    wait_idle(40000);
+
+    // write-side turns followed at once by read-side turns, credits one at a time
+    set_rates(1000, 1000, 150, 1000);
+    issue(nhwc_pixels(1'b0, 12, 1'b0, 2, 32'h0201_0000), 1'b1);
+    issue(nchw_from_nhwc(1'b0, 8, 1'b0, 2, 32'h0204_0102), 1'b1);
+    issue(nhwc_bf16(1'b0, 2), 1'b1);
+    issue(nchw_from_nhwc(1'b0, 8, 1'b1, 2, 32'h0204_0102), 1'b1);
+    issue(nhwc_pixels(1'b0, 4, 1'b1, 2, 32'h0201_0000, 6'd3), 1'b1);
+    issue(make_descriptor(1'b0, contiguous(0, 24), contiguous(0, 24)), 1'b1);
+    wait_idle();
+
+    // the same in the drain direction, with vec_out held off while the read-side turn emits
+    set_rates(1000, 1000, 1000, 0);
+    first = next_id;
+    issue(nchw_from_nhwc(1'b1, 16, 1'b1, 2, 32'h0804_0201));
+    issue(nhwc_pixels(1'b1, 20, 1'b1, 2, 32'h0201_0000, 6'd9));
+    issue(nchw_from_blocked(1'b1, 16, 32, 128, 1'b0, 32'h0804_0201));
+    issue(nhwc_groups(1'b1, 8, 0, 8, 1, 2));
+    wait_cycles(400);
+    if (desc_in_left[first + 1] != desc_in_beats[first + 1]) begin
+      fail("the drain pixel transpose took input while the read-side transpose before it held 32 output beats");
+    end
+    ready_rate = 200;
+    wait_idle(40000);
+
+    // group transposes whose released beats take four passes each, so that the staging reads
+    // of a group wait for the release of the group before
+    set_rates(1000, 1000, 1000, 1000);
+    d = nhwc_int8(1'b0, 16);
+    d.skew_row = 32'h0;
+    issue(d, 1'b1);
+    d = nhwc_bf16(1'b1, 16);
+    d.skew_row = 32'h0;
+    issue(d);
+    issue(nhwc_pixels(1'b0, 20, 1'b0, 12, 32'h0), 1'b1);
+    issue(nhwc_pixels(1'b1, 12, 1'b1, 4, 32'h0));
+
+    // released blocks that are all pieces, which only the next group completes or a flush
+    // writes: release passes wait for merge credits while the corner turn holds the input
+    for (int group = 1; group <= 4; group *= 2) begin
+      issue(nhwc_groups(group[1], group, 0, 20, 1, 8), 1'b1);
+    end
+    issue(nhwc_groups(1'b0, 4, 16, 20, 1, 8), 1'b1);
+    issue(nhwc_pixel_chunk(1'b1, 64, 0, 84, 1'b0, 3));
+    wait_idle(40000);
+  endtask
+
+  // descriptor fields of the corner turns
+
+  task automatic run_turn_fields();
+    descriptor_t d;
+    logic [31:0] value;
+    logic [1:0] response;
+    set_rates(900, 900, 900, 900);
+
+    // D_CTRL holds the turn fields
+    write_register(REG_D_CTRL, 32'hFFFF_FFFF);
+    expect_register(REG_D_CTRL, 32'h007F_7FFF, 32'h007F_7FFF, "D_CTRL all ones");
+    write_register(REG_D_CTRL, 32'h0055_0A80);
+    expect_register(REG_D_CTRL, 32'h007F_7FFF, 32'h0055_0A80, "D_CTRL pattern");
+    axil_write(REG_D_CTRL, 32'h002A_0000, 4'b0100, response);
+    expect_register(REG_D_CTRL, 32'h007F_7FFF, 32'h002A_0A80, "D_CTRL strobe 0100");
+    shadow_valid = 1'b0;
+
+    // PIXELS without TRANSPOSE, and CHANNELS on a plain descriptor, change nothing
+    d = make_descriptor(1'b0, contiguous(8, 6), contiguous(0, 7));
+    d.pixels = 1'b1;
+    d.channels = 6'd18;
+    issue(d, 1'b1, 1'b1);
+    d = block_columns(1'b1, 32);
+    d.elem16 = 1'b1;
+    d.channels = 6'd40;
+    issue(d);
+    d = nhwc_int8(1'b0, 2);
+    d.channels = 6'd17;
+    issue(d, 1'b1);
+    wait_idle();
+    check_done_count();
+
+    // refused pushes queue nothing, answer SLVERR and set PUSH_ERROR
+    write_register(REG_CTRL, 32'h0);
+    write_register(REG_IRQ_STATUS, 32'h7);
+    for (int refused = 0; refused < 6; refused++) begin
+      d = nhwc_pixels(1'b0, 20, 1'b0, 1, 32'h0);
+      case (refused)
+        0: d.rd_transpose = 1'b1;
+        1: d.channels = 6'd17;
+        2: d.channels = 6'd1;
+        3: begin
+          d = nhwc_pixels(1'b0, 6, 1'b1, 1, 32'h0);
+          d.channels = 6'd6;
+        end
+        4: begin
+          d = nhwc_int8(1'b0, 1);
+          d.elem16 = 1'b1;
+          d.group = 4'd4;
+          d.channels = 6'd32;
+        end
+        default: begin
+          d = nchw_from_nhwc(1'b0, 32, 1'b1, 1, 32'h0);
+          d.channels = 6'd40;
+        end
+      endcase
+      write_staging(d);
+      push_descriptor(1'b1);
+      expect_register(REG_IRQ_STATUS, 32'h2, 32'h2, $sformatf("PUSH_ERROR after refused push %0d", refused));
+      expect_register(REG_STATUS, 32'h70, 32'h00, $sformatf("queue count after refused push %0d", refused));
+      write_register(REG_IRQ_STATUS, 32'h2);
+    end
+
+    // the limits themselves are taken
+    write_register(REG_CTRL, 32'h1);
+    issue(nhwc_pixels(1'b0, 64, 1'b0, 1, 32'h2010_0201), 1'b1);
+    issue(nhwc_pixels(1'b1, 32, 1'b1, 1, 32'h1008_0201));
+    issue(nchw_from_nhwc(1'b0, 64, 1'b0, 1, 32'h2010_0804), 1'b1);
+    issue(nchw_from_nhwc(1'b1, 32, 1'b1, 1, 32'h1008_0402));
+    wait_idle();
+    expect_register(REG_IRQ_STATUS, 32'h2, 32'h0, "PUSH_ERROR after pushes at the limits");
+  endtask
+
   // vectors from the reference model
   logic [31:0]   file_words [0:4095];
   logic [1023:0] file_in_data [0:1023];
@@ -2755,7 +3146,11 @@ module lcu_tb;
   // the main sequence and every task it calls, which took a quarter of an hour to compile.
   typedef enum int {
     RUN_NONE,
-    RUN_WRITE_PASSES
+    RUN_WRITE_PASSES,
+    RUN_PIXELS,
+    RUN_READ_TURN,
+    RUN_TURN_ORDER,
+    RUN_TURN_FIELDS
   } turn_run_t;
 
   turn_run_t turn_run;
@@ -2764,6 +3159,30 @@ module lcu_tb;
   initial begin
     wait (turn_run == RUN_WRITE_PASSES);
     run_write_passes();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_PIXELS);
+    run_pixels();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_READ_TURN);
+    run_read_turn();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_TURN_ORDER);
+    run_turn_order();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_TURN_FIELDS);
+    run_turn_fields();
     turn_run_done = 1'b1;
   end
 
@@ -2788,6 +3207,7 @@ module lcu_tb;
     latency_measure = 1'b0;
     latency_max = 0;
     latency_samples = 0;
+    latency_id = -1;
     ready_stall_left = 0;
     credits_out = 0;
     drain_grants = 0;
@@ -2847,6 +3267,10 @@ module lcu_tb;
       "vectors": run_vectors();
       "random": run_random();
       "write_passes": turn_run = RUN_WRITE_PASSES;
+      "pixels": turn_run = RUN_PIXELS;
+      "read_turn": turn_run = RUN_READ_TURN;
+      "turn_order": turn_run = RUN_TURN_ORDER;
+      "turn_fields": turn_run = RUN_TURN_FIELDS;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (turn_run != RUN_NONE) begin

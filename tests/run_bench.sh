@@ -22,6 +22,10 @@ runs=(
   "+test=random +seed=2"
   "+test=random +seed=3"
   "+test=write_passes"
+  "+test=pixels"
+  "+test=read_turn"
+  "+test=turn_order"
+  "+test=turn_fields"
   "+test=vectors +vectors=turn_vectors"
 )
 
