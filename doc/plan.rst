@@ -80,16 +80,26 @@ lane if that lane may share a pass with the leader, and does not touch that
 lane otherwise. The lanes of a pass may then all share it, and no lane is
 written ahead of a lower lane that could write the same byte, so the higher
 block index still wins. A pass always takes its leader, so a beat needs at
-most 16 passes. A beat whose lanes of each offset could go in one pass, and
-whose lanes of different offsets do not touch, takes one pass for each
-offset.
+most 16 passes. Lanes of different offsets never share a pass, so a beat
+takes at least one pass for each offset among its lanes. A beat whose lanes
+of each offset could go in one pass, and whose lanes of different offsets do
+not touch, takes exactly that many.
 
-The plan stage registers, for every pair of the beat's lanes, whether they
-may share a pass and whether they touch. The lanes of each pass are chosen a
-cycle ahead of it from these flags and the lanes that remain. The debits and
-exchange selects of a partial pass follow from its own lanes, as for a beat
-that goes in one pass. Correctness never depends on the bank map, only the
-rate does.
+Touch is judged by bank and not by block, which keeps the pair flags to bank
+compares. Lanes of different offsets whose pieces share a bank but not a
+block therefore wait for separate passes. With a 12-byte record stride (lane
+offsets 0 and 4) this gives a beat three passes where two would do.
+
+For the beat in the plan stage the top works out, for every pair of its
+lanes, whether they may share a pass and whether they touch, and chooses the
+lanes of each pass a cycle ahead of it from these flags and the lanes that
+remain. The first partial pass of a beat therefore comes a cycle after the
+beat enters the plan stage. The exchange selects of a partial pass follow
+from its own lanes, as for a beat that goes in one pass. Its debit does too,
+except that a bank taking a tail and a head piece is debited two even when
+they complete one block, so that no row compare lies on the credit path. The
+slices debit a pass that does not carry all 16 lanes in the same way.
+Correctness never depends on the bank map, only the rate does.
 
 Each bank lane then receives a tail piece and a head piece, which are one
 whole block when they belong to the same block and cover all eight bytes.
@@ -98,18 +108,22 @@ Merge
 ~~~~~
 
 The bank macros have no write mask, so a block is only written whole. Each
-bank lane of a slice has a merge table of ``MERGE_DEPTH / 4`` entries (8 at
-the planned ``MERGE_DEPTH`` of 32). An entry holds a tag (half and block
-address), a byte mask and the 8 data bytes. Pieces merge into the entry of
-their tag, with newer bytes winning, and a full mask completes the block.
+bank lane of a slice has a merge table of ``MERGE_DEPTH / 4`` entries, four at
+the chosen depth of 16 (see Sizes and margins). An entry holds a tag (half and
+block address), a byte mask and the 8 data bytes. Pieces merge into the entry
+of their tag, with newer bytes winning, and a full mask completes the block.
+A pass compares its tags at W4 against the table as the pass ahead of it
+leaves the table at W5, so a piece merges into an entry that the pass just
+ahead opened, and a whole block drops it.
 
 Each bank lane has one write slot a cycle, at W6. A whole block takes it
 first and drops any entry with its tag, then the block that a chained tail
 piece completes (see below), then a complete entry. A block completed while
 the slot is taken stays in the table until a free slot.
 
-The top admits a beat only against credits for free entries, kept for each
-of the 16 bank lanes. The debit of a pass is worked out from the addresses:
+The top admits each pass only against credits for free entries, kept for
+each of the 16 bank lanes, which start with one credit for each entry. The
+debit of a pass is worked out from the addresses:
 two for a bank lane that receives pieces of two different blocks, one for a
 lone piece or for any block of the last input beat (whose keep may be
 partial), and none for a block that arrives whole. The slices return a credit
@@ -134,13 +148,14 @@ leaves an entry opened by a head piece in place until the next pass into its
 lane, even when it is complete, so that a chained tail always finds it. Any
 other pass into the lane ends its chain, and a flush ends every chain.
 
-When admission is blocked with the write pipeline empty, and at the end of
-every descriptor's input with credits out, the top raises a flush. Each bank
-lane then writes its complete entries and read-modify-writes its incomplete
-ones (read the bank word of the entry's row in the write half, merge the
-entry's bytes over it, write it back). A full table can therefore never stop
-the input for good, at any merge depth from 16 to 40, and a half never changes
-hands with pieces left in the tables.
+When a pass, from the input or from the corner turn, waits for credits with
+the write pipeline empty, and at the end of every descriptor's input with
+credits out, the top raises a flush. Each bank lane then writes its complete
+entries and read-modify-writes its incomplete ones (read the bank word of the
+entry's row in the write half, merge the entry's bytes over it, write it
+back). A pass debits at most two in a bank lane, no more than a table holds,
+so a full table can never stop the input for good, at any merge depth from 16
+to 40, and a half never changes hands with pieces left in the tables.
 
 The data of partial blocks is held in the merge table's own registers. The
 staging macros are single-port and have no write mask, so a staging row could
@@ -357,10 +372,19 @@ A half changes hands as follows. The reads of a descriptor start once all its
 write passes have reached W6 and all merge credits are back, so its first read
 (R3) comes after its last bank write. The input of the next descriptor in the
 same half starts only when the old descriptor's reads there have all been
-issued, or when at most two read passes are left and they already hold their
-credits, so that they can no longer wait. The new data is written six edges
-after its acceptance, after those reads, and can never overwrite a block that
-is still to be read.
+issued, or when at most three read passes are left and can no longer wait.
+These are the pass that issues in that cycle and fast beats in the plan and
+map stages, which end the descriptor, with a credit (a feed credit, or a free
+entry of the output queue) already held for each of them. They issue in that
+cycle and the next two, and the hand-over that follows the last of them
+switches the half to writing before the new data is written, six edges after
+its acceptance, so no block that is still to be read can be overwritten.
+
+A stream loses one cycle at each hand-over in the feed direction. It would
+need four passes to be counted on, and the pass count of a beat is known
+only once it reaches the map stage. In the drain direction a stream at full
+rate leaves about two entries of the output queue free, so at most two passes
+can be counted on, and the stream loses about two cycles at each hand-over.
 
 Floorplan
 ---------
@@ -445,6 +469,11 @@ with ``w * h`` fixed gives ``h`` of 88.6 um (328 rows) and ``w`` of 278.5 um,
 and a die of about 341 by 409 um. The staging macro (46.8 um tall) fits beside
 each slice row, and the bank macros (16.7 by 42 um) leave 46 um of the slice's
 height for the merge logic and butterflies.
+
+The partial write passes of the top (pair flags, lane choice and the bank
+plan of each partial pass), the chained pieces and the hand-over rule
+together add about 6,400 cells to the top's synthesis (50,558 to 56,990 with
+the same settings), of which the pass planner is about 3,700.
 
 The first global route of the top showed that a 10 um east margin is too
 narrow for the array feed nets (review row P5), and the margin is now 30 um.
