@@ -224,9 +224,13 @@ module lcu (
   logic [5:0]   skew_low;
   logic         ct_write;
   logic         ct_read;
-  logic [2:0]   ct_row;
+  logic [5:0]   ct_row;
   logic         ct_src;
   logic [3:0]   ct_go;
+  logic         ct_pixel;
+  logic [2:0]   ct_position;
+  logic         ct_half;
+  logic         ct_wide;
   logic [31:0]  mc_return;
   logic         wr_flush;
   logic         half_wr;
@@ -297,6 +301,10 @@ module lcu (
     .ct_row            (ct_row),
     .ct_src            (ct_src),
     .ct_go             (ct_go),
+    .ct_pixel          (ct_pixel),
+    .ct_position       (ct_position),
+    .ct_half           (ct_half),
+    .ct_wide           (ct_wide),
     .mc_return         (mc_return),
     .wr_flush          (wr_flush),
     .half_wr           (half_wr),
@@ -376,6 +384,10 @@ module lcu (
     .ct_row         (ct_row),
     .ct_src         (ct_src),
     .ct_go          (ct_go[0]),
+    .ct_pixel       (ct_pixel),
+    .ct_position    (ct_position),
+    .ct_half        (ct_half),
+    .ct_wide        (ct_wide),
     .mc_return      (mc_return[7:0]),
     .wr_flush       (wr_flush),
     .half_wr        (half_wr),
@@ -430,6 +442,10 @@ module lcu (
     .ct_row         (ct_row),
     .ct_src         (ct_src),
     .ct_go          (ct_go[1]),
+    .ct_pixel       (ct_pixel),
+    .ct_position    (ct_position),
+    .ct_half        (ct_half),
+    .ct_wide        (ct_wide),
     .mc_return      (mc_return[15:8]),
     .wr_flush       (wr_flush),
     .half_wr        (half_wr),
@@ -484,6 +500,10 @@ module lcu (
     .ct_row         (ct_row),
     .ct_src         (ct_src),
     .ct_go          (ct_go[2]),
+    .ct_pixel       (ct_pixel),
+    .ct_position    (ct_position),
+    .ct_half        (ct_half),
+    .ct_wide        (ct_wide),
     .mc_return      (mc_return[23:16]),
     .wr_flush       (wr_flush),
     .half_wr        (half_wr),
@@ -538,6 +558,10 @@ module lcu (
     .ct_row         (ct_row),
     .ct_src         (ct_src),
     .ct_go          (ct_go[3]),
+    .ct_pixel       (ct_pixel),
+    .ct_position    (ct_position),
+    .ct_half        (ct_half),
+    .ct_wide        (ct_wide),
     .mc_return      (mc_return[31:24]),
     .wr_flush       (wr_flush),
     .half_wr        (half_wr),

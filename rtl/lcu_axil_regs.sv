@@ -212,9 +212,23 @@ module lcu_axil_regs (
 
   logic [31:0] d_ctrl;
 
+  // descriptors that the converter does not do
+  logic unsupported;
+
+  always_comb begin
+    unsupported = desc.transpose && desc.rd_transpose;
+    if (desc.transpose && desc.pixels && (desc.elem16 ? desc.channels[0] == 1'b0 : desc.channels[1:0] != 2'b11)) begin
+      unsupported = 1'b1;
+    end
+    if (desc.elem16 && (desc.transpose || desc.rd_transpose) && desc.channels[5]) begin
+      unsupported = 1'b1;
+    end
+  end
+
   assign write_exec = (state == WRITE_EXEC);
-  assign push_refused = queue_full | core_in_reset;
-  assign d_ctrl = {17'd0, desc.last_bytes, 1'b0, desc.group, desc.elem16, desc.transpose, desc.drain};
+  assign push_refused = queue_full | core_in_reset | unsupported;
+  assign d_ctrl = {9'd0, desc.rd_transpose, desc.channels, 1'b0, desc.last_bytes, desc.pixels, desc.group, desc.elem16,
+                   desc.transpose, desc.drain};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,9 +243,14 @@ module lcu_axil_regs (
             desc.transpose <= write_data[1];
             desc.elem16 <= write_data[2];
             desc.group <= write_data[6:3];
+            desc.pixels <= write_data[7];
           end
           if (write_strobe[1]) begin
             desc.last_bytes <= write_data[14:8];
+          end
+          if (write_strobe[2]) begin
+            desc.channels <= write_data[21:16];
+            desc.rd_transpose <= write_data[22];
           end
         end
         A_D_SKEW_ROW: desc.skew_row <= merge_bytes(desc.skew_row, write_data, write_strobe);

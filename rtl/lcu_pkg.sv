@@ -25,6 +25,9 @@ package lcu_pkg;
     logic        transpose;
     logic        elem16;
     logic [3:0]  group;
+    logic        pixels;
+    logic [5:0]  channels;
+    logic        rd_transpose;
     logic [6:0]  last_bytes;
     logic [31:0] skew_row;
     logic [5:0]  skew_low;
@@ -378,11 +381,11 @@ package lcu_pkg;
   // next state of the corner-turn sequencer for one value of the acceptance
   typedef struct packed {
     logic [1:0] phase;
-    logic [2:0] write_row;
-    logic [2:0] read_row;
+    logic [5:0] write_row;
+    logic [5:0] read_row;
     logic       active;
     logic       read_go;
-    logic [2:0] read_now;
+    logic [5:0] read_now;
     logic       release_start;
   } ct_step_t;
 

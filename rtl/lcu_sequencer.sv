@@ -53,9 +53,13 @@ module lcu_sequencer (
   output logic [5:0]       skew_low,
   output logic             ct_write,
   output logic             ct_read,
-  output logic [2:0]       ct_row,
+  output logic [5:0]       ct_row,
   output logic             ct_src,
   output logic [3:0]       ct_go,
+  output logic             ct_pixel,
+  output logic [2:0]       ct_position,
+  output logic             ct_half,
+  output logic             ct_wide,
   input  logic [31:0]      mc_return,
   output logic             wr_flush,
   output logic             half_wr,
@@ -128,6 +132,7 @@ module lcu_sequencer (
   logic        gen_half;
   logic        gen_drain;
   logic        gen_transpose;
+  logic        gen_pixels;
   logic        gen_elem16;
   logic [3:0]  gen_group;
   logic [31:0] gen_skew_row;
@@ -148,8 +153,10 @@ module lcu_sequencer (
       gen_half <= wr_parity;
       gen_drain <= wr_desc.drain;
       gen_transpose <= wr_desc.transpose;
+      gen_pixels <= wr_desc.transpose && wr_desc.pixels;
       gen_elem16 <= wr_desc.elem16;
-      gen_group <= wr_desc.group;
+      // released pixel blocks are whole, as those of a full group
+      gen_group <= (wr_desc.transpose && wr_desc.pixels) ? (wr_desc.elem16 ? 4'd4 : 4'd8) : wr_desc.group;
       gen_skew_row <= wr_desc.skew_row;
       gen_skew_low <= wr_desc.skew_low;
     end
@@ -330,6 +337,7 @@ module lcu_sequencer (
     .desc_half         (gen_half),
     .desc_drain        (gen_drain),
     .desc_transpose    (gen_transpose),
+    .desc_pixels       (gen_pixels),
     .desc_elem16       (gen_elem16),
     .desc_group        (gen_group),
     .desc_skew_row     (gen_skew_row),
@@ -385,7 +393,9 @@ module lcu_sequencer (
     .desc_transpose (wr_desc.transpose),
     .desc_drain     (wr_desc.drain),
     .desc_elem16    (wr_desc.elem16),
+    .desc_pixels    (wr_desc.pixels),
     .desc_group     (wr_desc.group),
+    .desc_channels  (wr_desc.channels),
     .desc_count     (wr_desc.w_count),
     .start_ok       (start_ok),
     .input_clear    (input_clear),
@@ -397,6 +407,10 @@ module lcu_sequencer (
     .ct_row         (ct_row),
     .ct_src         (ct_src),
     .ct_go          (ct_go),
+    .ct_pixel       (ct_pixel),
+    .ct_position    (ct_position),
+    .ct_half        (ct_half),
+    .ct_wide        (ct_wide),
     .vec_ready_next (ct_vec_ready_next),
     .last_in        (ct_last_in),
     .elem16         (ct_elem16),

@@ -6,7 +6,9 @@ module lcu_transpose_issue (
   input  logic        desc_transpose,
   input  logic        desc_drain,
   input  logic        desc_elem16,
+  input  logic        desc_pixels,
   input  logic [3:0]  desc_group,
+  input  logic [5:0]  desc_channels,
   input  logic [31:0] desc_count,
   input  logic        start_ok,
   input  logic        input_clear,
@@ -16,9 +18,13 @@ module lcu_transpose_issue (
   input  logic        accept_vec,
   output logic        ct_write,
   output logic        ct_read,
-  output logic [2:0]  ct_row,
+  output logic [5:0]  ct_row,
   output logic        ct_src,
   output logic [3:0]  ct_go,
+  output logic        ct_pixel,
+  output logic [2:0]  ct_position,
+  output logic        ct_half,
+  output logic        ct_wide,
   output logic        vec_ready_next,
   output logic        last_in,
   output logic        elem16,
@@ -49,9 +55,9 @@ module lcu_transpose_issue (
   logic        count_step;
   logic        count_last;
   logic        count_ready;
-  logic [3:0]  count_beats;
-  logic [3:0]  count_ahead;
-  logic [3:0]  banked;
+  logic [6:0]  count_beats;
+  logic [6:0]  count_ahead;
+  logic [6:0]  banked;
   logic        group_start;
   logic        start_desc;
 
@@ -76,7 +82,7 @@ module lcu_transpose_issue (
       count_owned <= 1'b0;
       count_run <= 1'b0;
       count_done <= 1'b0;
-      banked <= 4'd0;
+      banked <= 7'd0;
     end else begin
       if (count_load) begin
         count_owned <= 1'b1;
@@ -86,42 +92,67 @@ module lcu_transpose_issue (
       if (count_load) begin
         count_run <= 1'b1;
         count_done <= 1'b0;
-        banked <= 4'd0;
+        banked <= 7'd0;
       end else begin
         if (count_step && count_last) begin
           count_run <= 1'b0;
           count_done <= 1'b1;
         end
-        banked <= banked + 4'(count_step) - (group_start ? count_beats : 4'd0);
+        banked <= banked + 7'(count_step) - (group_start ? count_beats : 7'd0);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (count_load) begin
-      count_beats <= desc_elem16 ? 4'd4 : 4'd8;
-      count_ahead <= desc_elem16 ? 4'd5 : 4'd9;
+      if (desc_pixels) begin
+        count_beats <= 7'(desc_channels) + 7'd1;
+        count_ahead <= 7'(desc_channels) + 7'd2;
+      end else begin
+        count_beats <= desc_elem16 ? 7'd4 : 7'd8;
+        count_ahead <= desc_elem16 ? 7'd5 : 7'd9;
+      end
     end
   end
 
   // descriptor and group sequencing
   logic [1:0] phase;
-  logic [2:0] write_row;
-  logic [2:0] read_row;
-  logic [3:0] granted;
+  logic [5:0] write_row;
+  logic [5:0] read_row;
+  logic [6:0] granted;
   logic       drain;
   logic       drain_d;
   logic [3:0] group;
-  logic [2:0] last_row;
+  logic       pixel;
+  logic       pixel_d;
+  logic       wide_d;
+  logic [5:0] channels;
+  logic [5:0] last_row;
   logic       busy;
   logic       busy_d;
   logic       first_group;
   logic       reads_allowed;
   logic       group_next;
+  logic       group_half;
+  logic       group_half_d;
+  logic       odd_windows;
+  logic       first_window;
+  logic       first_window_d;
+  logic [1:0] open_windows;
+  logic [1:0] windows_ready;
+  logic       window_clear;
+  logic       read_first_ok;
+  logic       read_now_ok;
+  logic       write_next_ok;
+  logic       grant_ok;
+  logic [3:0] read_slot;
+  logic [3:0] command_slot;
+  logic       window_opens;
+  logic       window_fills;
 
   assign start_desc = !active && phase == PHASE_IDLE && desc_waiting && desc_transpose && count_owned && count_ready && start_ok && input_clear;
   assign started = start_desc;
-  assign last_row = (group == 4'd0) ? 3'd0 : 3'(group - 4'd1);
+  assign last_row = pixel ? channels : ((group == 4'd0) ? 6'd0 : 6'(group - 4'd1));
 
   // The first read of a group overwrites channel 0 of every corner-turn
   // block three edges after the slices take it. It may start once the last
@@ -129,11 +160,12 @@ module lcu_transpose_issue (
   // at the next edge, because that pass then leaves the queue within two
   // edges. The first group of a descriptor also waits until the queue holds
   // no release, because reads and releases share wp_elem16.
-  assign reads_allowed = first_group ? (!busy && !release_waiting) : (!busy || release_queued || release_ending);
+  assign reads_allowed = pixel || (first_group ? (!busy && !release_waiting && open_windows == 2'd0) : (!busy || release_queued || release_ending));
   assign group_next = start_desc || (active && count_ready);
   assign group_start = phase == PHASE_IDLE && group_next;
 
-  function automatic ct_step_t ct_next(ct_step_t now, logic accepted, logic go_on, logic allowed, logic final_group, logic [2:0] final_row);
+  function automatic ct_step_t ct_next(ct_step_t now, logic accepted, logic go_on, logic allowed, logic final_group, logic [5:0] final_row,
+                                       logic first_ok, logic now_ok);
     ct_step_t next;
     next = now;
     next.read_go = 1'b0;
@@ -144,23 +176,23 @@ module lcu_transpose_issue (
         if (go_on) begin
           next.active = 1'b1;
           next.phase = PHASE_WRITE;
-          next.write_row = 3'd0;
+          next.write_row = 6'd0;
         end
       end
       PHASE_WRITE: begin
         if (accepted) begin
           if (now.write_row == final_row) begin
             next.phase = PHASE_READ;
-            next.read_row = 3'd0;
-            next.read_now = 3'd0;
-            next.read_go = allowed;
+            next.read_row = 6'd0;
+            next.read_now = 6'd0;
+            next.read_go = allowed && first_ok;
           end else begin
-            next.write_row = now.write_row + 3'd1;
+            next.write_row = now.write_row + 6'd1;
           end
         end
       end
       default: begin
-        next.read_go = now.read_row != 3'd0 || allowed;
+        next.read_go = (now.read_row != 6'd0 || allowed) && now_ok;
       end
     endcase
     if (next.read_go) begin
@@ -172,7 +204,7 @@ module lcu_transpose_issue (
         end
       end else begin
         next.phase = PHASE_READ;
-        next.read_row = next.read_now + 3'd1;
+        next.read_row = next.read_now + 6'd1;
       end
     end
     return next;
@@ -197,20 +229,22 @@ module lcu_transpose_issue (
     state.release_start = 1'b0;
   end
 
-  assign step_held = ct_next(state, 1'b0, group_next, reads_allowed, group_last, last_row);
-  assign step_taken = ct_next(state, 1'b1, group_next, reads_allowed, group_last, last_row);
+  assign step_held = ct_next(state, 1'b0, group_next, reads_allowed, group_last, last_row, read_first_ok, read_now_ok);
+  assign step_taken = ct_next(state, 1'b1, group_next, reads_allowed, group_last, last_row, read_first_ok, read_now_ok);
   assign chosen = accept ? step_taken : step_held;
 
   assign drain_d = start_desc ? desc_drain : drain;
+  assign pixel_d = start_desc ? desc_pixels : pixel;
+  assign wide_d = start_desc ? desc_elem16 : elem16;
   // the write phase goes on, or begins, without looking at the reads
-  assign vec_ready_next = !drain_d && ((phase == PHASE_WRITE && !(accept_vec && write_row == last_row)) || group_start);
+  assign vec_ready_next = !drain_d && ((phase == PHASE_WRITE && !(accept_vec && write_row == last_row)) || group_start) && write_next_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       active <= 1'b0;
-      write_row <= 3'd0;
-      read_row <= 3'd0;
+      write_row <= 6'd0;
+      read_row <= 6'd0;
     end else begin
       phase <= chosen.phase;
       active <= chosen.active;
@@ -224,6 +258,58 @@ module lcu_transpose_issue (
       drain <= desc_drain;
       elem16 <= desc_elem16;
       group <= desc_group;
+      pixel <= desc_pixels;
+      channels <= desc_channels;
+    end
+  end
+
+  // pixel windows
+  // Port slot u of a group is the write of row u, or for u at or above C the
+  // read of row u - C. Window k of the group takes slots 8k to 8k+7 (4k to
+  // 4k+3 for two-byte elements) into one half of the register, and the half
+  // alternates from window to window across the groups of a descriptor.
+
+  function automatic logic window_start(logic [2:0] slot, logic wide);
+    return wide ? slot[1:0] == 2'd0 : slot == 3'd0;
+  endfunction
+
+  function automatic logic window_end(logic [2:0] slot, logic wide);
+    return wide ? slot[1:0] == 2'd3 : slot == 3'd7;
+  endfunction
+
+  function automatic logic window_ok(logic [2:0] slot, logic wide, logic first, logic [1:0] open, logic clear);
+    return !window_start(slot, wide) || (first ? clear : open <= 2'd1);
+  endfunction
+
+  // windows in a group: C/4, or C/2 for two-byte elements
+  assign odd_windows = elem16 ? !channels[1] : !channels[2];
+  assign group_half_d = start_desc ? 1'b0 : (group_start ? group_half ^ odd_windows : group_half);
+  assign first_window_d = start_desc || (first_window && !window_opens);
+  assign window_clear = open_windows == 2'd0 && !busy && !release_waiting;
+
+  assign read_first_ok = !pixel || window_ok(3'(channels + 6'd1), elem16, first_window, open_windows, window_clear);
+  assign read_now_ok = !pixel || window_ok(3'(channels + 6'd1 + read_row), elem16, first_window, open_windows, window_clear);
+  assign write_next_ok = !pixel_d || (group_start ? window_ok(3'd0, wide_d, first_window_d, open_windows, window_clear)
+    : window_ok(accept_vec ? 3'(write_row + 6'd1) : 3'(write_row), elem16, first_window, open_windows, window_clear));
+  assign grant_ok = !pixel || window_ok(3'(granted), elem16, first_window, open_windows, window_clear);
+
+  assign read_slot = 4'(channels + 6'd1 + chosen.read_now);
+  assign command_slot = chosen.read_go ? read_slot : 4'(chosen.write_row);
+  assign window_opens = pixel && ((accept_vec && window_start(3'(write_row), elem16))
+    || (grant && window_start(3'(granted), elem16))
+    || (chosen.read_go && window_start(read_slot[2:0], elem16)));
+  assign window_fills = pixel && ((accept && window_end(3'(write_row), elem16))
+    || (chosen.read_go && window_end(read_slot[2:0], elem16)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_half <= 1'b0;
+      first_window <= 1'b0;
+      open_windows <= 2'd0;
+    end else begin
+      group_half <= group_half_d;
+      first_window <= first_window_d;
+      open_windows <= open_windows + 2'(window_opens) - 2'(release_queued && open_windows != 2'd0);
     end
   end
 
@@ -251,6 +337,10 @@ module lcu_transpose_issue (
   always_ff @(posedge clk) begin
     ct_row <= chosen.read_go ? chosen.read_now : chosen.write_row;
     ct_src <= drain_d;
+    ct_pixel <= pixel_d;
+    ct_wide <= wide_d;
+    ct_position <= wide_d ? {command_slot[1:0], 1'b0} : command_slot[2:0];
+    ct_half <= group_half_d ^ (wide_d ? command_slot[2] : command_slot[3]);
   end
 
   assign last_in = group_last && write_row == last_row;
@@ -258,15 +348,15 @@ module lcu_transpose_issue (
   // drain grants for the rows of the group
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      granted <= 4'd0;
+      granted <= 7'd0;
     end else if (group_start) begin
-      granted <= 4'd0;
+      granted <= 7'd0;
     end else if (grant) begin
-      granted <= granted + 4'd1;
+      granted <= granted + 7'd1;
     end
   end
 
-  assign grant = phase == PHASE_WRITE && drain && granted <= 4'(last_row);
+  assign grant = phase == PHASE_WRITE && drain && granted <= 7'(last_row) && grant_ok;
 
   // releases
   // The corner-turn register holds the last row three edges after the slices
@@ -274,21 +364,20 @@ module lcu_transpose_issue (
   // unit shows that read.
   logic [1:0] release_delay;
 
-  assign busy_d = chosen.read_go || (busy && !release_queued);
+  // A pixel window can be ready while the one before it still releases, so
+  // ready windows are counted.
+  assign busy_d = (chosen.read_go && !pixel) || (busy && !release_queued);
+  assign release_ok = windows_ready != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       release_delay <= 2'b00;
-      release_ok <= 1'b0;
+      windows_ready <= 2'd0;
     end else begin
       busy <= busy_d;
-      release_delay <= {release_delay[0], chosen.release_start};
-      if (release_delay[1]) begin
-        release_ok <= 1'b1;
-      end else if (release_queued) begin
-        release_ok <= 1'b0;
-      end
+      release_delay <= {release_delay[0], (chosen.release_start && !pixel) || window_fills};
+      windows_ready <= windows_ready + 2'(release_delay[1]) - 2'(release_queued && windows_ready != 2'd0);
     end
   end
 

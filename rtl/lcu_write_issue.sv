@@ -11,6 +11,7 @@ module lcu_write_issue (
   input  logic         desc_half,
   input  logic         desc_drain,
   input  logic         desc_transpose,
+  input  logic         desc_pixels,
   input  logic         desc_elem16,
   input  logic [3:0]   desc_group,
   input  logic [31:0]  desc_skew_row,
@@ -101,18 +102,25 @@ module lcu_write_issue (
   logic         plan_partial;
   logic [3:0]   plan_lane;
   logic [2:0]   release_index;
+  logic [2:0]   release_count;
   logic [2:0]   release_next;
   logic [2:0]   release_mask;
+  logic         release_half;
+  logic         release_half_next;
 
   assign gen_next = !skid_valid;
 
-  // released beat r of a corner-turn group
-  assign release_mask = desc_elem16 ? 3'd3 : 3'd7;
-  assign release_index = gen_first ? 3'd0 : release_next;
+  // released beat r of a corner-turn group, or of a pixel window, whose
+  // half alternates from window to window
+  assign release_mask = desc_pixels ? (desc_elem16 ? 3'd1 : 3'd3) : (desc_elem16 ? 3'd3 : 3'd7);
+  assign release_count = gen_first ? 3'd0 : release_next;
+  assign release_half = !gen_first && release_half_next;
+  assign release_index = desc_pixels ? {release_half, release_count[1:0]} : release_count;
 
   always_ff @(posedge clk) begin
     if (gen_next && gen_valid) begin
-      release_next <= (release_index + 3'd1) & release_mask;
+      release_next <= (release_count + 3'd1) & release_mask;
+      release_half_next <= release_half ^ (release_count == release_mask);
     end
   end
 
@@ -128,7 +136,7 @@ module lcu_write_issue (
     gen_beat.skew_row = desc_skew_row;
     gen_beat.skew_low = desc_skew_low;
     gen_beat.ct_beat = release_index;
-    gen_beat.group_end = (release_index == release_mask);
+    gen_beat.group_end = (release_count == release_mask);
     gen_beat.keep_used = gen_last && !desc_drain && !desc_transpose;
   end
 
