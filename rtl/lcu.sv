@@ -243,6 +243,10 @@ module lcu (
   logic         rp_drain;
   logic [31:0]  rp_skew_row;
   logic [5:0]   rp_skew_low;
+  logic         rp_turn_fill;
+  logic         rp_turn_emit;
+  logic [2:0]   rp_turn_index;
+  logic         rp_turn_wide;
   logic [255:0] xw_sel;
   logic [127:0] xw_en;
   logic [255:0] xr_sel;
@@ -317,6 +321,10 @@ module lcu (
     .rp_drain          (rp_drain),
     .rp_skew_row       (rp_skew_row),
     .rp_skew_low       (rp_skew_low),
+    .rp_turn_fill      (rp_turn_fill),
+    .rp_turn_emit      (rp_turn_emit),
+    .rp_turn_index     (rp_turn_index),
+    .rp_turn_wide      (rp_turn_wide),
     .xw_sel            (xw_sel),
     .xw_en             (xw_en),
     .xr_sel            (xr_sel),
@@ -400,6 +408,10 @@ module lcu (
     .rp_drain       (rp_drain),
     .rp_skew_row    (rp_skew_row),
     .rp_skew_low    (rp_skew_low),
+    .rp_turn_fill   (rp_turn_fill),
+    .rp_turn_emit   (rp_turn_emit),
+    .rp_turn_index  (rp_turn_index),
+    .rp_turn_wide   (rp_turn_wide),
     .oq_pop         (oq_pop)
   );
 
@@ -458,6 +470,10 @@ module lcu (
     .rp_drain       (rp_drain),
     .rp_skew_row    (rp_skew_row),
     .rp_skew_low    (rp_skew_low),
+    .rp_turn_fill   (rp_turn_fill),
+    .rp_turn_emit   (rp_turn_emit),
+    .rp_turn_index  (rp_turn_index),
+    .rp_turn_wide   (rp_turn_wide),
     .oq_pop         (oq_pop)
   );
 
@@ -516,6 +532,10 @@ module lcu (
     .rp_drain       (rp_drain),
     .rp_skew_row    (rp_skew_row),
     .rp_skew_low    (rp_skew_low),
+    .rp_turn_fill   (rp_turn_fill),
+    .rp_turn_emit   (rp_turn_emit),
+    .rp_turn_index  (rp_turn_index),
+    .rp_turn_wide   (rp_turn_wide),
     .oq_pop         (oq_pop)
   );
 
@@ -574,6 +594,10 @@ module lcu (
     .rp_drain       (rp_drain),
     .rp_skew_row    (rp_skew_row),
     .rp_skew_low    (rp_skew_low),
+    .rp_turn_fill   (rp_turn_fill),
+    .rp_turn_emit   (rp_turn_emit),
+    .rp_turn_index  (rp_turn_index),
+    .rp_turn_wide   (rp_turn_wide),
     .oq_pop         (oq_pop)
   );
 

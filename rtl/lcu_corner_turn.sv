@@ -13,6 +13,11 @@ module lcu_corner_turn (
   input  logic         ct_half,
   input  logic         ct_wide,
   input  logic         elem16,
+  input  logic         turn_fill,
+  input  logic [2:0]   turn_index,
+  input  logic         turn_wide,
+  input  logic [31:0]  turn_enable,
+  input  logic [255:0] turn_data,
   input  logic [2:0]   release_beat,
   output logic [255:0] release_data,
   output logic         stage_ce,
@@ -52,9 +57,11 @@ module lcu_corner_turn (
   end
 
   // staging pins
-  logic store;
+  logic         store;
+  logic [255:0] store_data;
 
   assign store = ct_go && command_write;
+  assign store_data = command_src ? drain_data : vec_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,29 +80,8 @@ module lcu_corner_turn (
 
   always_ff @(posedge clk) begin
     if (store) begin
-      stage_wd <= command_src ? drain_data : vec_data;
+      stage_wd <= store_data;
     end
-  end
-
-  // capture of a pixel transpose's first pixels from the write data, one
-  // edge after the staging pins take it
-  logic       capture_go;
-  logic [2:0] capture_position;
-  logic       capture_half;
-  logic       capture_wide;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      capture_go <= 1'b0;
-    end else begin
-      capture_go <= store && command_pixel;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    capture_position <= command_position;
-    capture_half <= command_half;
-    capture_wide <= command_wide;
   end
 
   // read pipeline: the row is in the macro output two edges after the pins,
@@ -138,7 +124,8 @@ module lcu_corner_turn (
       for (int k = 0; k < 4; k++) begin
         for (int c = 0; c < 8; c++) begin
           if (issue_pixel) begin
-            fill_enable[k][c] <= fill_issue && 1'(k / 2) == issue_half && (issue_wide ? k % 2 == 0 && 3'(c & 6) == issue_position : 3'(c) == issue_position);
+            fill_enable[k][c] <= fill_issue && 1'(k / 2) == issue_half
+              && (issue_wide ? k % 2 == 0 && 3'(c & 6) == issue_position : 3'(c) == issue_position);
           end else if (issue_elem16) begin
             fill_enable[k][c] <= fill_issue && k < 2 && issue_row == 6'(c / 2);
           end else begin
@@ -157,30 +144,74 @@ module lcu_corner_turn (
   // corner-turn register: block x, byte c
   // Group transposes put channel c of pixel x there. Pixel transposes put
   // pair byte 8k + c of pair m into block 16h + m, the first pixel's bytes
-  // from the write data and the second's from the read data.
-  logic [7:0] block_byte [32][8];
-  logic [7:0] capture_enable [4];
+  // from the write data on the edge that stores them and the second's from
+  // the read data. A gather beat of a read-side transpose puts byte c of
+  // lane q's block into position g of block 4c + q (bytes 2i and 2i+1 into
+  // block 4i + q for two-byte elements), so that release index c gives
+  // channel c of every pixel. Each half of the register takes one fill word
+  // on an edge: block x takes byte x of it, or bytes 2x and 2x + 1 (modulo
+  // 32) for two-byte elements. The last two reads of a pixel group fill the
+  // register on the same edges as the first two captures of the next group,
+  // which go to the other half.
+  logic [7:0]   block_byte [32][8];
+  logic         capture;
+  logic [7:0]   capture_enable [4];
+  logic [255:0] capture_word;
+  logic [255:0] fill_word;
+  logic         word_wide;
+  logic [255:0] half_word [2];
+  logic [1:0]   half_wide;
+
+  assign capture = store && command_pixel;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < 8; c++) begin
-        capture_enable[k][c] = capture_go && 1'(k / 2) == capture_half
-          && (capture_wide ? k % 2 == 0 && 3'(c & 6) == capture_position : 3'(c) == capture_position);
+        capture_enable[k][c] = capture && 1'(k / 2) == command_half
+          && (command_wide ? k % 2 == 0 && 3'(c & 6) == command_position : 3'(c) == command_position);
       end
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < 32; x++) begin
+      capture_word[8*x +: 8] = command_wide ? store_data[8*(4*((x/2)%8)+x%2) +: 8] : store_data[8*(2*(x%16)) +: 8];
+    end
+  end
+
+  always_comb begin
+    fill_word = stage_rd;
+    word_wide = fill_wide;
+    if (turn_fill) begin
+      word_wide = turn_wide;
+      for (int x = 0; x < 32; x++) begin
+        fill_word[8*x +: 8] = turn_wide ? turn_data[8*(8*((x/2)%4)+2*((x/8)%4)+x%2) +: 8] : turn_data[8*(8*(x%4)+x/4) +: 8];
+      end
+    end else if (fill_pixel) begin
+      for (int x = 0; x < 32; x++) begin
+        fill_word[8*x +: 8] = fill_wide ? stage_rd[8*(4*((x/2)%8)+2+x%2) +: 8] : stage_rd[8*(2*(x%16)+1) +: 8];
+      end
+    end
+  end
+
+  function automatic int turn_byte(int x, int c, logic wide);
+    return wide ? 8 * (x % 4) + 2 * ((x / 4) % 4) + c % 2 : 8 * (x % 4) + x / 4;
+  endfunction
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_word[h] = (capture && command_half == 1'(h)) ? capture_word : fill_word;
+      half_wide[h] = (capture && command_half == 1'(h)) ? command_wide : word_wide;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int x = 0; x < 32; x++) begin
       for (int c = 0; c < 8; c++) begin
-        if (capture_enable[x / 8][c]) begin
-          block_byte[x][c] <= capture_wide ? stage_wd[8*(4*(x%8)+c%2) +: 8] : stage_wd[8*(2*(x%16)) +: 8];
-        end else if (fill_enable[x / 8][c]) begin
-          if (fill_pixel) begin
-            block_byte[x][c] <= fill_wide ? stage_rd[8*(4*(x%8)+2+c%2) +: 8] : stage_rd[8*(2*(x%16)+1) +: 8];
-          end else begin
-            block_byte[x][c] <= fill_wide ? stage_rd[8*(2*(x%16)+c%2) +: 8] : stage_rd[8*x +: 8];
-          end
+        if (capture_enable[x / 8][c] || fill_enable[x / 8][c]
+            || (turn_fill && (turn_wide ? x < 16 && 3'(c / 2) == turn_index : 3'(c) == turn_index)
+                && turn_enable[turn_byte(x, c, turn_wide)])) begin
+          block_byte[x][c] <= half_wide[x / 16] ? half_word[x / 16][8*((2*x+c%2)%32) +: 8] : half_word[x / 16][8*x +: 8];
         end
       end
     end

@@ -258,6 +258,10 @@ package lcu_pkg;
     read_sel_t    sel;
     logic         desc_last;
     logic [6:0]   last_bytes;
+    logic         turn_fill;
+    logic         turn_emit;
+    logic [2:0]   turn_index;
+    logic         turn_wide;
   } read_pass_t;
 
   // sum of two addresses; the upper half is added both ways and chosen by the
@@ -299,6 +303,11 @@ package lcu_pkg;
     logic [31:0]  skew_row;
     logic [5:0]   skew_low;
     logic [6:0]   last_bytes;
+    logic         turn;
+    logic         wide;
+    logic [2:0]   gather;
+    logic         window_end;
+    logic [2:0]   emit_last;
   } read_beat_t;
 
   // banks of the tail and head block of each lane of a beat, and the row of

@@ -13,6 +13,9 @@ module lcu_read_issue (
   input  logic [31:0]  desc_skew_row,
   input  logic [5:0]   desc_skew_low,
   input  logic [6:0]   desc_last_bytes,
+  input  logic         desc_turn,
+  input  logic         desc_wide,
+  input  logic [5:0]   desc_channels,
 
   input  logic         start_ok,
   output logic         first_issued,
@@ -29,6 +32,10 @@ module lcu_read_issue (
   output logic         rp_drain,
   output logic [31:0]  rp_skew_row,
   output logic [5:0]   rp_skew_low,
+  output logic         rp_turn_fill,
+  output logic         rp_turn_emit,
+  output logic [2:0]   rp_turn_index,
+  output logic         rp_turn_wide,
   output logic [255:0] xr_sel,
 
   input  logic         arr_feed_credit,
@@ -77,6 +84,33 @@ module lcu_read_issue (
 
   assign gen_next = !skid_valid;
 
+  // gather beats of a read-side transpose: the place of each in its window,
+  // and the emit passes that follow the last gather of a window
+  logic [2:0] gather_next;
+  logic [2:0] gather_index;
+  logic [2:0] gather_last;
+  logic [6:0] remaining_next;
+  logic [6:0] remaining;
+  logic [6:0] gathers;
+
+  assign gather_last = desc_wide ? 3'd3 : 3'd7;
+  assign gathers = desc_wide ? 7'd4 : 7'd8;
+  assign gather_index = gen_first ? 3'd0 : gather_next;
+  assign remaining = gen_first ? 7'(desc_channels) + 7'd1 : remaining_next;
+
+  always_ff @(posedge clk) begin
+    if (gen_next && gen_valid) begin
+      gather_next <= (gather_index == gather_last) ? 3'd0 : gather_index + 3'd1;
+      if (gather_index != gather_last) begin
+        remaining_next <= remaining;
+      end else if (remaining > gathers) begin
+        remaining_next <= remaining - gathers;
+      end else begin
+        remaining_next <= 7'(desc_channels) + 7'd1;
+      end
+    end
+  end
+
   always_comb begin
     gen_beat.addr = gen_addr;
     gen_beat.first = gen_first;
@@ -86,6 +120,11 @@ module lcu_read_issue (
     gen_beat.skew_row = desc_skew_row;
     gen_beat.skew_low = desc_skew_low;
     gen_beat.last_bytes = desc_last_bytes;
+    gen_beat.turn = desc_turn;
+    gen_beat.wide = desc_wide;
+    gen_beat.gather = gather_index;
+    gen_beat.window_end = desc_turn && gather_index == gather_last;
+    gen_beat.emit_last = (remaining > gathers) ? gather_last : 3'(remaining - 7'd1);
   end
 
   assign plan_take = !plan_valid || plan_done;
@@ -173,7 +212,8 @@ module lcu_read_issue (
   assign plan_last_bytes = plan_beat.last_bytes;
 
   // pass expansion: a fast beat is one pass; otherwise each lane reads its
-  // tail block and, when it is not aligned, its head block in a second pass
+  // tail block and, when it is not aligned, its head block in a second pass.
+  // The last gather beat of a window is followed by its emit passes.
   logic       pass_valid;
   read_pass_t pass;
   logic       pass_beat_first;
@@ -184,16 +224,24 @@ module lcu_read_issue (
   logic       head_part;
   logic [2:0] lane_offset;
   logic       lane_end;
+  logic       beat_end;
+  logic       emitting;
+  logic [2:0] emit_index;
+  logic       emit_end;
+  logic       expand_end;
   logic       expand_emit;
   read_pass_t expand;
 
   assign lane_offset = plan_addr[ADDR_W*lane +: 3];
   assign lane_end = head_part || lane_offset == 3'd0;
-  assign expand_emit = plan_fast || (lane == 4'd15 && lane_end);
+  assign beat_end = plan_fast || (lane == 4'd15 && lane_end);
+  assign emit_end = emit_index == plan_beat.emit_last;
+  assign expand_end = emitting ? emit_end : beat_end && !plan_beat.window_end;
+  assign expand_emit = emitting || (beat_end && !plan_beat.turn);
 
   always_comb begin
     expand.addr = plan_addr;
-    expand.live = plan_fast ? 16'hffff : (16'd1 << lane);
+    expand.live = emitting ? 16'h0000 : (plan_fast ? 16'hffff : (16'd1 << lane));
     if (plan_fast) begin
       expand.part = PART_BOTH;
     end else if (head_part) begin
@@ -207,21 +255,31 @@ module lcu_read_issue (
     expand.skew_row = plan_skew_row;
     expand.skew_low = plan_skew_low;
     expand.sel = plan_sel;
-    expand.desc_last = plan_last && expand_emit;
+    expand.desc_last = plan_last && expand_emit && expand_end;
     expand.last_bytes = plan_last_bytes;
+    expand.turn_fill = plan_beat.turn && !emitting;
+    expand.turn_emit = emitting;
+    expand.turn_index = emitting ? emit_index : plan_beat.gather;
+    expand.turn_wide = plan_beat.wide;
   end
 
   assign pass_take = !pass_valid || issue;
-  assign plan_done = pass_take && plan_valid && expand_emit;
+  assign plan_done = pass_take && plan_valid && expand_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane <= 4'd0;
       head_part <= 1'b0;
+      emitting <= 1'b0;
+      emit_index <= 3'd0;
     end else if (pass_take && plan_valid) begin
-      if (expand_emit) begin
+      if (emitting) begin
+        emitting <= !emit_end;
+        emit_index <= emit_end ? 3'd0 : emit_index + 3'd1;
+      end else if (beat_end) begin
         lane <= 4'd0;
         head_part <= 1'b0;
+        emitting <= plan_beat.window_end;
       end else if (lane_end) begin
         lane <= lane + 4'd1;
         head_part <= 1'b0;
@@ -242,8 +300,9 @@ module lcu_read_issue (
   always_ff @(posedge clk) begin
     if (pass_take) begin
       pass <= expand;
-      pass_beat_first <= plan_fast || (lane == 4'd0 && !head_part);
-      pass_desc_first <= plan_first && (plan_fast || (lane == 4'd0 && !head_part));
+      // the pass that takes a credit: the first of an output beat, or an emit
+      pass_beat_first <= emitting || (!plan_beat.turn && (plan_fast || (lane == 4'd0 && !head_part)));
+      pass_desc_first <= plan_first && !emitting && (plan_fast || (lane == 4'd0 && !head_part));
     end
   end
 
@@ -293,7 +352,8 @@ module lcu_read_issue (
 
   assign credits_two = pass.drain ? (queue_free >= QUEUE_W'(2)) : (feed_credits >= FEED_W'(2));
   assign closing_now = issue && !pass_desc_first && pass.desc_last;
-  assign closing_next = issue && !pass_desc_first && !pass.desc_last && plan_valid && plan_last && plan_fast && credits_two;
+  assign closing_next = issue && !pass_desc_first && !pass.desc_last && plan_valid && plan_last && plan_fast && !plan_beat.turn
+    && credits_two;
   assign closing = closing_now || closing_next;
 
   // R1 record
@@ -319,6 +379,10 @@ module lcu_read_issue (
   assign rp_drain = record.drain;
   assign rp_skew_row = record.skew_row;
   assign rp_skew_low = record.skew_low;
+  assign rp_turn_fill = record.turn_fill;
+  assign rp_turn_emit = record.turn_emit;
+  assign rp_turn_index = record.turn_index;
+  assign rp_turn_wide = record.turn_wide;
 
   // read exchange selects for R6, four edges after R1
   read_sel_t sel_1;

@@ -72,6 +72,10 @@ module lcu_sequencer (
   output logic             rp_drain,
   output logic [31:0]      rp_skew_row,
   output logic [5:0]       rp_skew_low,
+  output logic             rp_turn_fill,
+  output logic             rp_turn_emit,
+  output logic [2:0]       rp_turn_index,
+  output logic             rp_turn_wide,
   output logic [255:0]     xw_sel,
   output logic [127:0]     xw_en,
   output logic [255:0]     xr_sel,
@@ -176,6 +180,9 @@ module lcu_sequencer (
   logic [31:0] read_skew_row;
   logic [5:0] read_skew_low;
   logic [6:0] read_last_bytes;
+  logic       read_turn;
+  logic       read_wide;
+  logic [5:0] read_channels;
 
   // rd_desc changes with read_out and when the slot that read_out points to
   // is written, and the generator loads it only two cycles later
@@ -214,6 +221,9 @@ module lcu_sequencer (
       read_skew_row <= rd_desc.skew_row;
       read_skew_low <= rd_desc.skew_low;
       read_last_bytes <= rd_desc.last_bytes;
+      read_turn <= rd_desc.rd_transpose;
+      read_wide <= rd_desc.elem16;
+      read_channels <= rd_desc.channels;
     end
   end
 
@@ -239,6 +249,9 @@ module lcu_sequencer (
   logic       first_issued;
   logic       last_issued;
   logic       read_closing;
+  logic [7:0] turn_taken;
+  logic [2:0] turn_open;
+  logic       done;
 
   assign started_event = write_started || transpose_started;
   assign handed_behind = started_total[1:0] - handed_count;
@@ -397,7 +410,7 @@ module lcu_sequencer (
     .desc_group     (wr_desc.group),
     .desc_channels  (wr_desc.channels),
     .desc_count     (wr_desc.w_count),
-    .start_ok       (start_ok),
+    .start_ok       (start_ok && turn_open == 3'd0),
     .input_clear    (input_clear),
     .started        (transpose_started),
     .accept         (ct_accept),
@@ -424,7 +437,6 @@ module lcu_sequencer (
   assign ct_drain = ct_src;
 
   // read passes
-  logic done;
 
   lcu_read_issue u_read_issue (
     .clk             (clk),
@@ -439,6 +451,9 @@ module lcu_sequencer (
     .desc_skew_row   (read_skew_row),
     .desc_skew_low   (read_skew_low),
     .desc_last_bytes (read_last_bytes),
+    .desc_turn       (read_turn),
+    .desc_wide       (read_wide),
+    .desc_channels   (read_channels),
     .start_ok        (read_allow),
     .first_issued    (first_issued),
     .last_issued     (last_issued),
@@ -453,6 +468,10 @@ module lcu_sequencer (
     .rp_drain        (rp_drain),
     .rp_skew_row     (rp_skew_row),
     .rp_skew_low     (rp_skew_low),
+    .rp_turn_fill    (rp_turn_fill),
+    .rp_turn_emit    (rp_turn_emit),
+    .rp_turn_index   (rp_turn_index),
+    .rp_turn_wide    (rp_turn_wide),
     .xr_sel          (xr_sel),
     .arr_feed_credit (arr_feed_credit),
     .arr_feed_valid  (arr_feed_valid),
@@ -489,6 +508,23 @@ module lcu_sequencer (
   end
 
   assign busy = taken_total != done_total;
+
+  // The corner-turn register serves one side at a time, so a transpose starts
+  // only once every read-side transpose taken before it is done. Descriptors
+  // are done in the order they are taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_open <= 3'd0;
+    end else begin
+      turn_open <= turn_open + 3'(queue_pop && queue_head.rd_transpose) - 3'(done && turn_taken[done_total]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      turn_taken[taken_total] <= queue_head.rd_transpose;
+    end
+  end
 
   // slice resets, one register beside each slice
   always_ff @(posedge clk) begin

@@ -54,6 +54,10 @@ module lcu_slice (
   input  logic         rp_drain,
   input  logic [31:0]  rp_skew_row,
   input  logic [5:0]   rp_skew_low,
+  input  logic         rp_turn_fill,
+  input  logic         rp_turn_emit,
+  input  logic [2:0]   rp_turn_index,
+  input  logic         rp_turn_wide,
   input  logic         oq_pop
 );
 
@@ -100,7 +104,18 @@ module lcu_slice (
   end
 
   // corner turn and staging
+  // An emit pass of a read-side transpose takes the release port at R7. The
+  // write side does not use it then, because one side turns at a time.
   logic [255:0] release_data;
+  logic [2:0]   release_index;
+  logic         r7_turn_fill;
+  logic         r7_turn_emit;
+  logic [2:0]   r7_turn_index;
+  logic         r7_turn_wide;
+  logic [31:0]  r7_enable;
+  logic [255:0] r7_data;
+
+  assign release_index = r7_turn_emit ? r7_turn_index : pass_ct_beat;
 
   lcu_corner_turn u_corner_turn (
     .clk          (core_clk),
@@ -117,7 +132,12 @@ module lcu_slice (
     .ct_half      (ct_half),
     .ct_wide      (ct_wide),
     .elem16       (pass_elem16),
-    .release_beat (pass_ct_beat),
+    .turn_fill    (r7_turn_fill),
+    .turn_index   (r7_turn_index),
+    .turn_wide    (r7_turn_wide),
+    .turn_enable  (r7_enable),
+    .turn_data    (r7_data),
+    .release_beat (release_index),
     .release_data (release_data),
     .stage_ce     (stage_ce),
     .stage_we     (stage_we),
@@ -319,13 +339,26 @@ module lcu_slice (
   logic         read_drain;
   logic [31:0]  read_skew_row;
   logic [5:0]   read_skew_low;
+  logic         read_turn_fill;
+  logic         read_turn_emit;
+  logic [2:0]   read_turn_index;
+  logic         read_turn_wide;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       read_go <= 1'b0;
+      read_turn_fill <= 1'b0;
+      read_turn_emit <= 1'b0;
     end else begin
       read_go <= rp_go;
+      read_turn_fill <= rp_go && rp_turn_fill;
+      read_turn_emit <= rp_go && rp_turn_emit;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_turn_index <= rp_turn_index;
+    read_turn_wide <= rp_turn_wide;
   end
 
   always_ff @(posedge core_clk) begin
@@ -435,8 +468,11 @@ module lcu_slice (
   logic        r5_push;
   logic [31:0] r6_enable;
   logic        r6_push;
-  logic [31:0] r7_enable;
   logic        r7_push;
+  logic [3:0]  turn_fill_stage;
+  logic [3:0]  turn_emit_stage;
+  logic [2:0]  turn_index_stage [4];
+  logic [3:0]  turn_wide_stage;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -451,6 +487,30 @@ module lcu_slice (
       r7_push <= r6_push;
     end
   end
+
+  // read-side transpose flags, R3 to R6
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      turn_fill_stage <= 4'h0;
+      turn_emit_stage <= 4'h0;
+    end else begin
+      turn_fill_stage <= {turn_fill_stage[2:0], read_turn_fill};
+      turn_emit_stage <= {turn_emit_stage[2:0], read_turn_emit};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    turn_index_stage[0] <= read_turn_index;
+    turn_wide_stage <= {turn_wide_stage[2:0], read_turn_wide};
+    for (int k = 1; k < 4; k++) begin
+      turn_index_stage[k] <= turn_index_stage[k-1];
+    end
+  end
+
+  assign r7_turn_fill = turn_fill_stage[3];
+  assign r7_turn_emit = turn_emit_stage[3];
+  assign r7_turn_index = turn_index_stage[3];
+  assign r7_turn_wide = turn_wide_stage[3];
 
   always_ff @(posedge core_clk) begin
     r4_tail_active <= read_tail_present;
@@ -502,7 +562,6 @@ module lcu_slice (
   );
 
   // exchange input (R6) and output assembly (R7)
-  logic [255:0] r7_data;
   logic [255:0] assembly;
   logic         queue_push;
 
@@ -512,7 +571,9 @@ module lcu_slice (
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 32; i++) begin
-      if (r7_enable[i]) begin
+      if (r7_turn_emit) begin
+        assembly[8*i +: 8] <= release_data[8*i +: 8];
+      end else if (r7_enable[i]) begin
         assembly[8*i +: 8] <= r7_data[8*i +: 8];
       end
     end
