@@ -16,7 +16,6 @@ module lcu_corner_turn (
   input  logic         turn_fill,
   input  logic [2:0]   turn_index,
   input  logic         turn_wide,
-  input  logic [31:0]  turn_enable,
   input  logic [255:0] turn_data,
   input  logic [2:0]   release_beat,
   output logic [255:0] release_data,
@@ -124,8 +123,8 @@ module lcu_corner_turn (
       for (int k = 0; k < 4; k++) begin
         for (int c = 0; c < 8; c++) begin
           if (issue_pixel) begin
-            fill_enable[k][c] <= fill_issue && 1'(k / 2) == issue_half
-              && (issue_wide ? k % 2 == 0 && 3'(c & 6) == issue_position : 3'(c) == issue_position);
+            fill_enable[k][c] <= fill_issue && (issue_wide ? k == 32'(issue_half) && 3'(c & 6) == issue_position
+              : 1'(k / 2) == issue_half && 3'(c) == issue_position);
           end else if (issue_elem16) begin
             fill_enable[k][c] <= fill_issue && k < 2 && issue_row == 6'(c / 2);
           end else begin
@@ -143,65 +142,46 @@ module lcu_corner_turn (
 
   // corner-turn register: block x, byte c
   // Group transposes put channel c of pixel x there. Pixel transposes put
-  // pair byte 8k + c of pair m into block 16h + m, the first pixel's bytes
-  // from the write data on the edge that stores them and the second's from
-  // the read data. A gather beat of a read-side transpose puts byte c of
-  // lane q's block into position g of block 4c + q (bytes 2i and 2i+1 into
-  // block 4i + q for two-byte elements), so that release index c gives
-  // channel c of every pixel. Each half of the register takes one fill word
-  // on an edge: block x takes byte x of it, or bytes 2x and 2x + 1 (modulo
-  // 32) for two-byte elements. The last two reads of a pixel group fill the
-  // register on the same edges as the first two captures of the next group,
-  // which go to the other half.
+  // pair byte 8k + c of pair m into block 16h + m (8h + m for two-byte
+  // elements), the first pixel's bytes from the write data on the edge that
+  // stores them and the second's from the read data. A gather beat of a
+  // read-side transpose, once its last pass has completed the beat in the
+  // output assembly register, puts byte c of lane q's block into position g
+  // of block 4c + q (bytes 2i and 2i+1 into block 4i + q for two-byte
+  // elements), so that release index c gives channel c of every pixel.
+  // Each fill goes through one word: block x takes byte x of it, or bytes 2x
+  // and 2x + 1 for two-byte elements. The last two reads of a pixel group
+  // fill the register on the same edges as the first two captures of the
+  // next group, so each half of the word has its own source.
   logic [7:0]   block_byte [32][8];
   logic         capture;
   logic [7:0]   capture_enable [4];
-  logic [255:0] capture_word;
   logic [255:0] fill_word;
   logic         word_wide;
-  logic [255:0] half_word [2];
-  logic [1:0]   half_wide;
 
   assign capture = store && command_pixel;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < 8; c++) begin
-        capture_enable[k][c] = capture && 1'(k / 2) == command_half
-          && (command_wide ? k % 2 == 0 && 3'(c & 6) == command_position : 3'(c) == command_position);
+        capture_enable[k][c] = capture && (command_wide ? k == 32'(command_half) && 3'(c & 6) == command_position
+          : 1'(k / 2) == command_half && 3'(c) == command_position);
       end
     end
   end
 
   always_comb begin
-    for (int x = 0; x < 32; x++) begin
-      capture_word[8*x +: 8] = command_wide ? store_data[8*(4*((x/2)%8)+x%2) +: 8] : store_data[8*(2*(x%16)) +: 8];
-    end
-  end
-
-  always_comb begin
-    fill_word = stage_rd;
-    word_wide = fill_wide;
-    if (turn_fill) begin
-      word_wide = turn_wide;
-      for (int x = 0; x < 32; x++) begin
-        fill_word[8*x +: 8] = turn_wide ? turn_data[8*(8*((x/2)%4)+2*((x/8)%4)+x%2) +: 8] : turn_data[8*(8*(x%4)+x/4) +: 8];
+    word_wide = capture ? command_wide : (turn_fill ? turn_wide : fill_wide);
+    for (int b = 0; b < 32; b++) begin
+      if (capture && command_half == 1'(b / 16)) begin
+        fill_word[8*b +: 8] = command_wide ? store_data[8*(4*((b%16)/2)+b%2) +: 8] : store_data[8*(2*(b%16)) +: 8];
+      end else if (turn_fill) begin
+        fill_word[8*b +: 8] = turn_wide ? turn_data[8*(8*((b/2)%4)+2*(b/8)+b%2) +: 8] : turn_data[8*(8*(b%4)+b/4) +: 8];
+      end else if (fill_pixel) begin
+        fill_word[8*b +: 8] = fill_wide ? stage_rd[8*(4*((b%16)/2)+2+b%2) +: 8] : stage_rd[8*(2*(b%16)+1) +: 8];
+      end else begin
+        fill_word[8*b +: 8] = stage_rd[8*b +: 8];
       end
-    end else if (fill_pixel) begin
-      for (int x = 0; x < 32; x++) begin
-        fill_word[8*x +: 8] = fill_wide ? stage_rd[8*(4*((x/2)%8)+2+x%2) +: 8] : stage_rd[8*(2*(x%16)+1) +: 8];
-      end
-    end
-  end
-
-  function automatic int turn_byte(int x, int c, logic wide);
-    return wide ? 8 * (x % 4) + 2 * ((x / 4) % 4) + c % 2 : 8 * (x % 4) + x / 4;
-  endfunction
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      half_word[h] = (capture && command_half == 1'(h)) ? capture_word : fill_word;
-      half_wide[h] = (capture && command_half == 1'(h)) ? command_wide : word_wide;
     end
   end
 
@@ -209,9 +189,12 @@ module lcu_corner_turn (
     for (int x = 0; x < 32; x++) begin
       for (int c = 0; c < 8; c++) begin
         if (capture_enable[x / 8][c] || fill_enable[x / 8][c]
-            || (turn_fill && (turn_wide ? x < 16 && 3'(c / 2) == turn_index : 3'(c) == turn_index)
-                && turn_enable[turn_byte(x, c, turn_wide)])) begin
-          block_byte[x][c] <= half_wide[x / 16] ? half_word[x / 16][8*((2*x+c%2)%32) +: 8] : half_word[x / 16][8*x +: 8];
+            || (turn_fill && (turn_wide ? x < 16 && 3'(c / 2) == turn_index : 3'(c) == turn_index))) begin
+          if (x < 16 && word_wide) begin
+            block_byte[x][c] <= fill_word[8*(2*x+c%2) +: 8];
+          end else begin
+            block_byte[x][c] <= fill_word[8*x +: 8];
+          end
         end
       end
     end

@@ -257,7 +257,8 @@ module lcu_read_issue (
     expand.sel = plan_sel;
     expand.desc_last = plan_last && expand_emit && expand_end;
     expand.last_bytes = plan_last_bytes;
-    expand.turn_fill = plan_beat.turn && !emitting;
+    // the register takes a gather beat once its last pass completes it
+    expand.turn_fill = plan_beat.turn && !emitting && beat_end;
     expand.turn_emit = emitting;
     expand.turn_index = emitting ? emit_index : plan_beat.gather;
     expand.turn_wide = plan_beat.wide;

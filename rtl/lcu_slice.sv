@@ -114,6 +114,8 @@ module lcu_slice (
   logic         r7_turn_wide;
   logic [31:0]  r7_enable;
   logic [255:0] r7_data;
+  logic [255:0] assembly;
+  logic [255:0] assembly_next;
 
   assign release_index = r7_turn_emit ? r7_turn_index : pass_ct_beat;
 
@@ -135,8 +137,7 @@ module lcu_slice (
     .turn_fill    (r7_turn_fill),
     .turn_index   (r7_turn_index),
     .turn_wide    (r7_turn_wide),
-    .turn_enable  (r7_enable),
-    .turn_data    (r7_data),
+    .turn_data    (assembly_next),
     .release_beat (release_index),
     .release_data (release_data),
     .stage_ce     (stage_ce),
@@ -562,21 +563,20 @@ module lcu_slice (
   );
 
   // exchange input (R6) and output assembly (R7)
-  logic [255:0] assembly;
   logic         queue_push;
 
   always_ff @(posedge core_clk) begin
     r7_data <= xr_in;
   end
 
-  always_ff @(posedge core_clk) begin
+  always_comb begin
     for (int i = 0; i < 32; i++) begin
-      if (r7_turn_emit) begin
-        assembly[8*i +: 8] <= release_data[8*i +: 8];
-      end else if (r7_enable[i]) begin
-        assembly[8*i +: 8] <= r7_data[8*i +: 8];
-      end
+      assembly_next[8*i +: 8] = r7_enable[i] ? r7_data[8*i +: 8] : assembly[8*i +: 8];
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    assembly <= r7_turn_emit ? release_data : assembly_next;
   end
 
   always_ff @(posedge core_clk) begin

@@ -111,11 +111,13 @@ module lcu_write_issue (
   assign gen_next = !skid_valid;
 
   // released beat r of a corner-turn group, or of a pixel window, whose
-  // half alternates from window to window
+  // half alternates from window to window (blocks 16 to 31, or 8 to 15 for
+  // two-byte elements)
   assign release_mask = desc_pixels ? (desc_elem16 ? 3'd1 : 3'd3) : (desc_elem16 ? 3'd3 : 3'd7);
   assign release_count = gen_first ? 3'd0 : release_next;
   assign release_half = !gen_first && release_half_next;
-  assign release_index = desc_pixels ? {release_half, release_count[1:0]} : release_count;
+  assign release_index = !desc_pixels ? release_count : (desc_elem16 ? {1'b0, release_half, release_count[0]}
+    : {release_half, release_count[1:0]});
 
   always_ff @(posedge clk) begin
     if (gen_next && gen_valid) begin
