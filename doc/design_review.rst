@@ -5,8 +5,9 @@ The plan was reviewed by reading the requirements and the plan alone, from
 three sides (ordinary operation; limits, errors and mode changes; budgets),
 and a second time later with new cases. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
-it. Rows R1 to R11 come from the first review, S1 to S6 from the second, and
-P rows from faults found while the design was built. The bench runs are named
+it. Rows R1 to R11 come from the first review, S1 to S6 from the second, P
+rows from faults found while the design was built, and T rows from the review
+of the corner turn. The bench runs are named
 as in ``designs/lcu.json``.
 
 First review
@@ -155,11 +156,11 @@ Second review
        pixels, eight bytes from eight input blocks, which the read network
        cannot gather at 64 bytes a cycle
      - high
-     - not built: the fix is a corner turn on the read side (eight reads of
-       whole channel blocks into a corner-turn register, released as
-       single-channel beats); until it is built, conversions to NCHW from
-       NHWC or blocked layouts are not supported
-     - listed in the pending items
+     - a read-side transpose: gather passes of whole channel blocks fill the
+       corner-turn register, and emit passes release single-channel beats
+       (T3, T4); sources that are not whole blocks stay slow
+     - model ``test_read_transpose_*``; bench runs (to be written); listed
+       in the pending items
    * - S5
      - distinct banks do not guarantee a route, since a block keeps its lane
        across the exchange: two blocks of one slice bound for banks 0 and 4
@@ -324,10 +325,10 @@ from the specification after this review.
      - 1,500 more cells would lift the slice's start utilization to about
        48% in the locked outline of 279.9 by 89.6 um
      - medium
-     - the outline stays; the growth is measured by synthesis and recorded
-       in ``runs/corner_turn.rst``, and what the outline cannot take at 47%
-       is listed
-     - slice synthesis
+     - not fixed: synthesis gives 6,208 um2 of cells against 5,986, so 47.9%
+       at start in the outline (pixel transposes alone about 47.3%), or a
+       core 5.4 um wider at 47%; listed in the pending items
+     - slice synthesis, ``runs/corner_turn.rst``
    * - T10
      - the register table does not say which bits of D_SKEW_ROW and
        D_SKEW_LOW hold which mask

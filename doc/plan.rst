@@ -383,13 +383,16 @@ entries, which bounds the rate of streams with pieces (see the pending
 items).
 
 The read-side transpose shares the corner-turn register instead of adding a
-second one. Pixel and read-side transposes add the fill-word multiplexer (five
-sources), the window decode and a 256-bit multiplexer in front of the
-assembly register, estimated at 1,500 cells a slice, about 4%, which the slice
-outline of 279.9 by 89.6 um is to hold. At that size the start utilization
-would rise from 47.2% to about 48%, so the growth is measured by synthesis,
-and any part of it that the outline cannot take at 47% stands in the pending
-items. The die does not change.
+second one. Pixel and read-side transposes add one fill word with a source
+for each kind of fill, split by register half, and a 256-bit multiplexer in
+front of the assembly register. Synthesis gives 38,273 slice cells against
+36,451 before (5,986 to 6,208 um2), of which the corner turn takes 6,465
+against 4,686, about 630 of them for pixel transposes and the rest for
+read-side transposes. At 47% the slice core would be 284.2 um wide, 5.4 um
+more than the locked outline allows, and the die would pass its 158,300 um2
+limit. In the outline of 279.9 by 89.6 um the start utilization is 47.9%,
+and with pixel transposes alone about 47.3%. The miss stands in the pending
+items.
 
 The slice core is sized from its synthesized cells and macros at 47%
 utilization: 5,972 um2 of cells and 5,618 um2 of bank macros need 24,660 um2.

@@ -1,0 +1,71 @@
+Corner turn: pixel and read-side transposes
+===========================================
+
+The gather figure of the bench workload was 3.41 bytes a cycle against at
+least 64. It is set by the 20-channel INT8 transpose, which the bench sends as
+group transposes of 8, 8 and 4 channels. Every released block lands at
+``20x + 8w``, so half of them start 4 bytes into a block, each released beat
+mixes two offsets and goes as 16 lane passes, and the half-filled blocks wait
+in the four-entry merge tables until a read-modify-write flush. Conversions
+to NCHW were not built at all (review case S4).
+
+Pixel transposes now release the NHWC stream of pixel pairs in whole blocks.
+A pair of 20 one-byte channels is 40 bytes, five whole blocks. The first
+pixel of each pair is taken into the corner-turn register from the write data
+on the edge that stores it into staging, and the second from the staging read,
+so every staging row is written once and read once and a group costs 40
+staging cycles for 2,560 bytes. Windows of eight pair bytes alternate between
+the register's halves and release while the next one fills. Read-side
+transposes fill the same register from gather passes at R7 and release one
+channel of 128 pixels an emit pass, through the output assembly register.
+The plan was reviewed before the RTL (design review rows T1 to T11).
+
+The first build put the capture and the read fill behind separate enables and
+multiplexers at every register bit, which cost 3,207 slice cells. The corner
+turn now takes every fill through one 32-byte fill word with a source for
+each kind of fill, split by half only because the last two reads of a pixel
+group and the first two captures of the next land on the same edges, and a
+gather beat is taken from the completed output assembly, so no byte enable
+reaches the register.
+
+=============================================== ============ ============
+figure                                          ``ed5e71a``  ``4daa92c``
+=============================================== ============ ============
+bench ``gather_bytes_per_cycle``                3.41         3.41
+bench ``stream_bytes_per_cycle``                127.34       127.34
+bench ``feed_latency_cycles``                   8            8
+20 channels, 8 groups, one descriptor           not built    68.27
+4 channels, 16 groups, one descriptor           not built    66.06
+NHWC 64 channels to NCHW, output rate           not built    68.27
+NHWC 20 channels to NCHW, output rate           not built    6.34
+slice cells, synthesized                        36,451       38,273
+slice cell area, synthesized                    5,986 um2    6,208 um2
+corner turn cells, synthesized alone            4,686        6,465
+slice core at 47%                               278.8 um     284.2 um
+top cells, synthesized with the placed slice    50,431       51,562
+=============================================== ============ ============
+
+The bench still sends the 20 channels as three group transposes, so its
+gather figure is unchanged. The rates of the new modes come from a short
+directed simulation outside ``tb/`` that drives the descriptors of the
+interface's examples (D_SKEW_ROW 0x02010000 for the 20 channels, 0x20100804
+for the 64) and checks every output beat against the reference model; it
+measures the input rate from the first to the last accepted input beat, as
+the bench does, and the output rate from the first to the last output beat.
+It is not part of the repository. The bench's own runs for these modes are
+to be written from the specification.
+
+In the slice's synthesis estimate the worst paths stay outside the corner
+turn (0.8 ps into ``vec_out_data`` and 1.4 ps from ``slice_id``, against 4.6
+and 5.2 ps before). The capture, whose enable comes from ``ct_go`` in the
+cycle it arrives, met its path with 3.7 ps in the build before the fill word.
+
+The growth does not fit the locked slice outline. At the flow's 47% the
+placed slice core is 284.15 by 88.56 um against 278.80 by 88.56 um, which
+would take the die past its 158,300 um2 goal (about 368.5 by 435.8 um by the
+plan's sizing, not laid out). In the outline of 279.9 by 89.6 um the start
+utilization is 47.9% against 47 +-0.5%; pixel transposes alone would be about
+47.3%. The bench, ``make bench-bad`` and the model's tests pass; the placed
+slice passes the floorplan and scan check at its wider core. The slice and
+the top were not taken past placement and synthesis, and the read-side
+transpose of NHWC sources whose pixels are not whole blocks stays slow.

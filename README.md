@@ -76,23 +76,28 @@ hold at FF with 8 ps.
 - The top's final netlist has an inner net named scan_out[3] beside the port
   of that name, which a netlist written from the layout joins into one net
   with two drivers.
-- The gather rate is far below 64 bytes a cycle. A transpose whose channel
-  count is not a multiple of 8 (20 channels) runs at 3.41, because its
-  released beats mix two block offsets and so go as lane passes, and its
-  half-filled blocks overflow the merge tables into read-modify-write
-  flushes. The INT8 transpose alone runs at 65.02 and the misaligned stream
-  at 14.27 with the four-entry tables of MERGE_DEPTH 16.
+- The gather rate is far below 64 bytes a cycle. The bench still sends a
+  20-channel transpose as group transposes of 8, 8 and 4 channels, which run
+  at 3.41. Pixel transposes now take such a tensor as one descriptor in
+  whole blocks (68.27 in a directed run, `runs/corner_turn.rst`), and the
+  bench's runs for them are to be written. The INT8 transpose alone runs at
+  65.02 and the misaligned stream at 14.27 with the four-entry tables of
+  MERGE_DEPTH 16.
 - The stream rate is 127.34 against 128: about one cycle is lost at each
   hand-over of a buffer half.
-- Conversions to NCHW from NHWC or blocked layouts need a corner turn on the
-  read side, which is not built.
+- Read-side transposes to NCHW are built but not yet in the bench, and NHWC
+  sources whose pixels are not whole blocks convert slowly (20 channels:
+  6.34 bytes a cycle).
+- With pixel and read-side transposes the slice's cells no longer fit the
+  locked outline at 47% (47.9% in it, or a core 5.4 um wider).
 - Flat timing and the clock and layout targets are run by `make flat-timing
   check-targets`; their figures on the first pass stand in `signoff/pending`.
 
 ## RTL freeze
 
 The RTL is frozen at commit `077b0f8` (the last change to `rtl/`, which
-resets the AXI4-Lite write response). Later RTL changes need a reason from a
+resets the AXI4-Lite write response). It was reopened once for pixel and read-side
+transposes (`runs/corner_turn.rst`). Later RTL changes need a reason from a
 report, a review or a failing test, and CI runs coverage from here on. The
 slice outline is 279.9 by 89.6 um and the die 363.2 by 435.8 um.
 
