@@ -308,6 +308,7 @@ package lcu_pkg;
     logic [2:0]   gather;
     logic         window_end;
     logic [2:0]   emit_last;
+    logic         turn_last;
   } read_beat_t;
 
   // banks of the tail and head block of each lane of a beat, and the row of

@@ -114,7 +114,10 @@ module lcu_read_issue (
   always_comb begin
     gen_beat.addr = gen_addr;
     gen_beat.first = gen_first;
-    gen_beat.last = gen_last;
+    // the last gather beat is not the last read pass, because its emit
+    // passes follow it
+    gen_beat.last = gen_last && !desc_turn;
+    gen_beat.turn_last = gen_last && desc_turn;
     gen_beat.half = desc_half;
     gen_beat.drain = desc_drain;
     gen_beat.skew_row = desc_skew_row;
@@ -255,7 +258,7 @@ module lcu_read_issue (
     expand.skew_row = plan_skew_row;
     expand.skew_low = plan_skew_low;
     expand.sel = plan_sel;
-    expand.desc_last = plan_last && expand_emit && expand_end;
+    expand.desc_last = (plan_last || plan_beat.turn_last) && expand_emit && expand_end;
     expand.last_bytes = plan_last_bytes;
     // the register takes a gather beat once its last pass completes it
     expand.turn_fill = plan_beat.turn && !emitting && beat_end;
@@ -353,8 +356,7 @@ module lcu_read_issue (
 
   assign credits_two = pass.drain ? (queue_free >= QUEUE_W'(2)) : (feed_credits >= FEED_W'(2));
   assign closing_now = issue && !pass_desc_first && pass.desc_last;
-  assign closing_next = issue && !pass_desc_first && !pass.desc_last && plan_valid && plan_last && plan_fast && !plan_beat.turn
-    && credits_two;
+  assign closing_next = issue && !pass_desc_first && !pass.desc_last && plan_valid && plan_last && plan_fast && credits_two;
   assign closing = closing_now || closing_next;
 
   // R1 record

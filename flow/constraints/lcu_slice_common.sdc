@@ -56,10 +56,15 @@ set_input_delay {*}$outside -min $least_register_arrival [ports xw_in* xr_in*]
 
 # pass records from top registers, captured in slice registers
 set records [ports wp_src* wp_hold_load wp_addr* wp_live* wp_keep_used wp_half wp_ct_beat* wp_group* wp_elem16 \
-  skew_row* skew_low* ct_write ct_read ct_row* ct_src ct_pixel ct_position* ct_half ct_wide rp_go rp_addr* rp_live* \
-  rp_part* rp_half rp_emit rp_drain rp_skew_row* rp_skew_low* rp_turn_fill rp_turn_emit rp_turn_index* rp_turn_wide]
+  skew_row* skew_low* ct_write ct_read ct_row* ct_src rp_go rp_addr* rp_live* rp_part* rp_half rp_emit rp_drain \
+  rp_skew_row* rp_skew_low*]
 set_input_delay {*}$outside -max 450 $records
 set_input_delay {*}$outside -min $least_register_arrival $records
+
+# corner-turn commands and read-side transpose flags, pass records as well
+set turn_records [ports ct_pixel ct_position* ct_half ct_wide rp_turn_fill rp_turn_emit rp_turn_index* rp_turn_wide]
+set_input_delay {*}$outside -max 450 $turn_records
+set_input_delay {*}$outside -min $least_register_arrival $turn_records
 
 # top registers that steer slice logic in the same cycle
 set controls [ports wp_go ct_go wr_flush half_wr core_rst_n]
