@@ -151,7 +151,8 @@ channels are written in order and the second pixel's are read in order. The
 register takes the first pixel's bytes from the write data as they are
 written, and the second pixel's from the read data, so window ``k`` fills in
 cycles ``8k`` to ``8k+7`` (``4k`` to ``4k+3``). Windows fill the two halves of
-the register in turn (block ``16h + m`` for pair ``m``), and a window
+the register in turn (block ``16h + m`` for pair ``m``, ``8h + m`` for
+two-byte elements), and a window
 releases while the next one fills. The half is the count of the descriptor's
 windows modulo 2, running on across its groups, so that a group of one window
 (``C`` = 4) never waits for the group before. Each staging row is read exactly

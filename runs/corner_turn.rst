@@ -41,8 +41,9 @@ NHWC 20 channels to NCHW, output rate           not built    6.34
 slice cells, synthesized                        36,451       38,273
 slice cell area, synthesized                    5,986 um2    6,208 um2
 corner turn cells, synthesized alone            4,686        6,465
+corner turn without read-side transposes        4,686        5,315
 slice core at 47%                               278.8 um     284.2 um
-top cells, synthesized with the placed slice    50,431       51,562
+top cells, synthesized with the placed slice    50,431       51,241
 =============================================== ============ ============
 
 The bench still sends the 20 channels as three group transposes, so its
@@ -65,7 +66,20 @@ placed slice core is 284.15 by 88.56 um against 278.80 by 88.56 um, which
 would take the die past its 158,300 um2 goal (about 368.5 by 435.8 um by the
 plan's sizing, not laid out). In the outline of 279.9 by 89.6 um the start
 utilization is 47.9% against 47 +-0.5%; pixel transposes alone would be about
-47.3%. The bench, ``make bench-bad`` and the model's tests pass; the placed
-slice passes the floorplan and scan check at its wider core. The slice and
-the top were not taken past placement and synthesis, and the read-side
-transpose of NHWC sources whose pixels are not whole blocks stays slow.
+47.4%. The corner turn alone grows by 88 um2 for pixel transposes and 106
+um2 more for read-side transposes.
+
+The bench (12 runs), ``make bench-bad`` and the model's tests pass. The
+placed slice passes the floorplan and scan check at its wider core and is
+proved equivalent to the RTL, and the early sign-off runs of the placed slice
+and the synthesized top pass. The sign-off items bench, coverage and mutants
+pass at the top. At the slice the mutants fail, because no bench run drives
+the new fills yet:
+
+    fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+
+Eight of the 13 survivors are in the corner turn's capture, fill and gather
+enables. The slice and the top were not taken past placement and synthesis,
+and the read-side transpose of NHWC sources whose pixels are not whole blocks
+stays slow.
