@@ -326,7 +326,7 @@ from the specification after this review.
        48% in the locked outline of 279.9 by 89.6 um
      - medium
      - not fixed: synthesis gives 6,208 um2 of cells against 5,986, so 47.9%
-       at start in the outline (pixel transposes alone about 47.3%), or a
+       at start in the outline (pixel transposes alone about 47.4%), or a
        core 5.4 um wider at 47%; listed in the pending items
      - slice synthesis, ``runs/corner_turn.rst``
    * - T10

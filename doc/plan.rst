@@ -392,7 +392,7 @@ against 4,686, about 630 of them for pixel transposes and the rest for
 read-side transposes. At 47% the slice core would be 284.2 um wide, 5.4 um
 more than the locked outline allows, and the die would pass its 158,300 um2
 limit. In the outline of 279.9 by 89.6 um the start utilization is 47.9%,
-and with pixel transposes alone about 47.3%. The miss stands in the pending
+and with pixel transposes alone about 47.4%. The miss stands in the pending
 items.
 
 The slice core is sized from its synthesized cells and macros at 47%
