@@ -285,8 +285,10 @@ from the specification after this review.
        credit, so the array's count of beats and credits would part
      - medium
      - gathers take no credit or queue entry and follow the emits before
-       them; the first beat of a window can follow its credit by up to 16
-       cycles, which the interface states
+       them at once, so with gathers of one pass each a beat is at the pins
+       8 cycles after its credit even with one credit at a time (a directed
+       run saw 8); gathers in lane passes delay a window's first beat, which
+       the interface states
      - bench: array that grants one credit after each beat (to be written)
    * - T5
      - 84 channels in chunks of 64 and 20: odd pixels start 4 bytes into a

@@ -262,9 +262,12 @@ TKEEP and the last flags apply to the output beats as usual.
 
 Gather beats take no feed credit and no output-queue entry. Each output beat
 takes one, as an ordinary output beat does, so the array sees exactly one beat
-for each credit. The gather beats of a window are read once every output beat
-of the window before has been read, so the first output beat of a window can
-follow its credit by up to 16 cycles, and the others by 8.
+for each credit. The gather beats of a window are read, without waiting for
+credits, once every output beat of the window before has been read. An
+output beat is at the pins 8 cycles after its credit when the gather beats of
+its window are read by then, as they are when each gather beat goes in one
+pass and credits come one at a time. Otherwise the first output beat of a
+window waits for the gather passes still to be read.
 
 Hazards and ordering
 --------------------

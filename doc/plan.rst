@@ -307,9 +307,11 @@ Data reaches the array pins in the cycle after R7, eight cycles after the
 credit, within the limit of nine. An emit pass takes the same stages as a
 read pass, so a read-side transpose adds no register on the way from the
 credit to the pins. Its output beat follows the credit by eight cycles once
-the window's gather passes are issued, and waits for them otherwise. When
-credits come one at a time, the first beat of a window can come 16 cycles
-after its credit, because the window's gathers follow the emits before them.
+the window's gather passes are issued, and waits for them otherwise. Gathers
+need no credit and follow the emits of the window before at once, so with
+gather beats of one pass each the eight-cycle figure holds even when credits
+come one at a time (directed run). A gather beat read in lane passes delays
+the first beat of its window by those passes.
 
 A half changes hands as follows. The reads of a descriptor start once all its
 write passes have reached W6 and all merge credits are back, so its first read
