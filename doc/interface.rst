@@ -289,7 +289,7 @@ the merge table of a slice is full         input stops before the beat that
                                            depth from 16 to 40
 a half changes hands with pieces staged    all pieces are written before the
                                            first read of that half
-a read-side transpose after a transpose     no wait: its first gather beat
+a read-side transpose after a transpose    no wait: its first gather beat
                                            follows its own last bank write,
                                            which follows the last release
                                            of the transpose

@@ -43,6 +43,8 @@ slice cell area, synthesized                    5,986 um2    6,208 um2
 corner turn cells, synthesized alone            4,686        6,465
 corner turn without read-side transposes        4,686        5,315
 slice core at 47%                               278.8 um     284.2 um
+slice cells, placed (run ``s05``)               48,325       51,277
+slice cell area, placed                         7,599 um2    7,893 um2
 top cells, synthesized with the placed slice    50,431       51,241
 =============================================== ============ ============
 
