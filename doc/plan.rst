@@ -111,8 +111,8 @@ An INT8 transpose gives each input beat one byte to each of 128 blocks, which
 no network setting can place. The corner turn regroups such data. Each slice
 has one corner-turn register of 32 blocks (2,048 bits) and the staging macro
 beside it (64 rows of 32 bytes). A fill writes a 32-byte fill word into one
-byte position of every block (two adjacent positions for two-byte elements,
-blocks 0 to 15 or 16 to 31), and a release index ``i`` gives blocks ``4i`` to
+byte position of every block (two adjacent positions of blocks 0 to 15 for
+two-byte elements), and a release index ``i`` gives blocks ``4i`` to
 ``4i+3``, one to each of the slice's four lanes. The register serves the
 write side or the read side, one descriptor at a time.
 
@@ -148,12 +148,14 @@ A pixel transpose uses ``2C`` staging cycles a group. In cycle ``u`` below
 reads row ``u`` back. Byte ``u`` of a pair (``2u`` and ``2u+1`` for two-byte
 elements) is on the staging port in cycle ``u``, because the first pixel's
 channels are written in order and the second pixel's are read in order. The
-register takes the first pixel's bytes from the write data as they are
-written, and the second pixel's from the read data, so window ``k`` fills in
-cycles ``8k`` to ``8k+7`` (``4k`` to ``4k+3``). Windows fill the two halves of
-the register in turn (block ``16h + m`` for pair ``m``, ``8h + m`` for
-two-byte elements), and a window
-releases while the next one fills. The half is the count of the descriptor's
+register takes the first pixel's bytes from the write data on the edge that
+stores them, and the second pixel's from the read data two edges after the
+read, so window ``k`` fills in cycles ``8k`` to ``8k+7`` (``4k`` to
+``4k+3``). Windows fill the two halves of the register in turn (block
+``16h + m`` for pair ``m``, ``8h + m`` for two-byte elements), and a window
+releases while the next one fills. The last two reads of a group therefore
+fill the register on the same edges as the first two captures of the next
+group, which go to the other half, so each half has its own fill word. The half is the count of the descriptor's
 windows modulo 2, running on across its groups, so that a group of one window
 (``C`` = 4) never waits for the group before. Each staging row is read exactly
 once, and a pixel transpose runs at 64 bytes a cycle for every such ``C``,
@@ -185,12 +187,14 @@ whose output beats each hold one channel of 128 pixels (64 two-byte
 elements). The read generator then describes gather beats in windows of 8 (4
 for two-byte elements). Lane ``q`` of slice ``s`` in gather beat ``g`` of a
 window reads the block of 8 channels (4) of pixel ``32s + 8q + g``
-(``16s + 4q + g``). A gather beat is an ordinary read pass, so its blocks
-reach R7 in the slice that holds the pixel's output bytes. There the slice
-writes them into position ``g`` of the register (positions ``2g`` and
-``2g+1``), with byte ``c`` of lane ``q``'s block at fill-word byte ``4c + q``
-(bytes ``2i`` and ``2i+1`` of lane ``q``'s block at fill-word bytes
-``8i + 2q`` and ``8i + 2q + 1``). An emit pass with release index ``c`` then
+(``16s + 4q + g``). A gather beat is read as an ordinary output beat, in one
+pass or several, so its blocks collect in the output assembly register of the
+slice that holds the pixels' output bytes. With its last pass at R7 the slice
+writes the completed beat into position ``g`` of the register (positions
+``2g`` and ``2g+1``), with byte ``c`` of lane ``q``'s block at fill-word byte
+``4c + q`` (bytes ``2i`` and ``2i+1`` of lane ``q``'s block at fill-word bytes
+``8i + 2q`` and ``8i + 2q + 1``), so that no byte enable reaches the
+register. An emit pass with release index ``c`` then
 gives the output beat of channel ``c`` of the window, which is loaded into the
 output assembly register in place of the exchange data. A window gives one
 emit pass for each of its channels, ``min(8, C - 8w)`` for window ``w``
