@@ -170,17 +170,33 @@ module lcu_corner_turn (
     end
   end
 
+  // one-hot selects of the fill word's sources
+  logic [1:0] take_capture;
+  logic       take_turn8;
+  logic       take_turn16;
+  logic       take_pixel8;
+  logic       take_pixel16;
+  logic       take_row;
+
   always_comb begin
     word_wide = capture ? command_wide : (turn_fill ? turn_wide : fill_wide);
+    for (int h = 0; h < 2; h++) begin
+      take_capture[h] = capture && command_half == 1'(h);
+    end
+    take_turn8 = !capture && turn_fill && !turn_wide;
+    take_turn16 = !capture && turn_fill && turn_wide;
+    take_pixel8 = !turn_fill && fill_pixel && !fill_wide;
+    take_pixel16 = !turn_fill && fill_pixel && fill_wide;
+    take_row = !turn_fill && !fill_pixel;
     for (int b = 0; b < 32; b++) begin
-      if (capture && command_half == 1'(b / 16)) begin
+      if (take_capture[b / 16]) begin
         fill_word[8*b +: 8] = command_wide ? store_data[8*(4*((b%16)/2)+b%2) +: 8] : store_data[8*(2*(b%16)) +: 8];
-      end else if (turn_fill) begin
-        fill_word[8*b +: 8] = turn_wide ? turn_data[8*(8*((b/2)%4)+2*(b/8)+b%2) +: 8] : turn_data[8*(8*(b%4)+b/4) +: 8];
-      end else if (fill_pixel) begin
-        fill_word[8*b +: 8] = fill_wide ? stage_rd[8*(4*((b%16)/2)+2+b%2) +: 8] : stage_rd[8*(2*(b%16)+1) +: 8];
       end else begin
-        fill_word[8*b +: 8] = stage_rd[8*b +: 8];
+        fill_word[8*b +: 8] = ({8{take_turn8}} & turn_data[8*(8*(b%4)+b/4) +: 8])
+          | ({8{take_turn16}} & turn_data[8*(8*((b/2)%4)+2*(b/8)+b%2) +: 8])
+          | ({8{take_pixel8}} & stage_rd[8*(2*(b%16)+1) +: 8])
+          | ({8{take_pixel16}} & stage_rd[8*(4*((b%16)/2)+2+b%2) +: 8])
+          | ({8{take_row}} & stage_rd[8*b +: 8]);
       end
     end
   end
