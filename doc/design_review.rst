@@ -5,9 +5,9 @@ The plan was reviewed by reading the requirements and the plan alone, from
 three sides (ordinary operation; limits, errors and mode changes; budgets),
 and a second time later with new cases. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
-it. Rows R1 to R11 come from the first review, S1 to S6 from the second, T1
-to T8 from the review of partial write passes, and P rows from faults found
-while the design was built. The bench runs are named
+it. Rows R1 to R11 come from the first review, S1 to S6 from the second, P
+rows from faults found while the design was built, and T rows from the review
+of the corner turn. The bench runs are named
 as in ``designs/lcu.json``.
 
 First review
@@ -157,11 +157,11 @@ Second review
        pixels, eight bytes from eight input blocks, which the read network
        cannot gather at 64 bytes a cycle
      - high
-     - not built: the fix is a corner turn on the read side (eight reads of
-       whole channel blocks into a corner-turn register, released as
-       single-channel beats); until it is built, conversions to NCHW from
-       NHWC or blocked layouts are not supported
-     - listed in the pending items
+     - a read-side transpose: gather passes of whole channel blocks fill the
+       corner-turn register, and emit passes release single-channel beats
+       (T3, T4); sources that are not whole blocks stay slow
+     - model ``test_read_transpose_*``; bench runs (to be written); listed
+       in the pending items
    * - S5
      - distinct banks do not guarantee a route, since a block keeps its lane
        across the exchange: two blocks of one slice bound for banks 0 and 4
@@ -363,8 +363,10 @@ from the specification after this review.
        credit, so the array's count of beats and credits would part
      - medium
      - gathers take no credit or queue entry and follow the emits before
-       them; the first beat of a window can follow its credit by up to 16
-       cycles, which the interface states
+       them at once, so with gathers of one pass each a beat is at the pins
+       8 cycles after its credit even with one credit at a time (a directed
+       run saw 8); gathers in lane passes delay a window's first beat, which
+       the interface states
      - bench: array that grants one credit after each beat (to be written)
    * - T5
      - 84 channels in chunks of 64 and 20: odd pixels start 4 bytes into a
@@ -403,10 +405,10 @@ from the specification after this review.
      - 1,500 more cells would lift the slice's start utilization to about
        48% in the locked outline of 279.9 by 89.6 um
      - medium
-     - the outline stays; the growth is measured by synthesis and recorded
-       in ``runs/corner_turn.rst``, and what the outline cannot take at 47%
-       is listed
-     - slice synthesis
+     - not fixed: synthesis gives 6,208 um2 of cells against 5,986, so 47.9%
+       at start in the outline (pixel transposes alone about 47.4%), or a
+       core 5.4 um wider at 47%; listed in the pending items
+     - slice synthesis, ``runs/corner_turn.rst``
    * - T10
      - the register table does not say which bits of D_SKEW_ROW and
        D_SKEW_LOW hold which mask

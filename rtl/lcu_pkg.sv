@@ -25,6 +25,9 @@ package lcu_pkg;
     logic        transpose;
     logic        elem16;
     logic [3:0]  group;
+    logic        pixels;
+    logic [5:0]  channels;
+    logic        rd_transpose;
     logic [6:0]  last_bytes;
     logic [31:0] skew_row;
     logic [5:0]  skew_low;
@@ -255,6 +258,10 @@ package lcu_pkg;
     read_sel_t    sel;
     logic         desc_last;
     logic [6:0]   last_bytes;
+    logic         turn_fill;
+    logic         turn_emit;
+    logic [2:0]   turn_index;
+    logic         turn_wide;
   } read_pass_t;
 
   // sum of two addresses; the upper half is added both ways and chosen by the
@@ -296,6 +303,12 @@ package lcu_pkg;
     logic [31:0]  skew_row;
     logic [5:0]   skew_low;
     logic [6:0]   last_bytes;
+    logic         turn;
+    logic         wide;
+    logic [2:0]   gather;
+    logic         window_end;
+    logic [2:0]   emit_last;
+    logic         turn_last;
   } read_beat_t;
 
   // banks of the tail and head block of each lane of a beat, and the row of
@@ -357,11 +370,11 @@ package lcu_pkg;
   // next state of the corner-turn sequencer for one value of the acceptance
   typedef struct packed {
     logic [1:0] phase;
-    logic [2:0] write_row;
-    logic [2:0] read_row;
+    logic [5:0] write_row;
+    logic [5:0] read_row;
     logic       active;
     logic       read_go;
-    logic [2:0] read_now;
+    logic [5:0] read_now;
     logic       release_start;
   } ct_step_t;
 
