@@ -2577,23 +2577,43 @@ module lcu_tb;
     return passes;
   endfunction
 
+  function automatic int offsets_of(descriptor_t d, logic [14:0] base);
+    logic [7:0] seen;
+    logic [14:0] start;
+    seen = '0;
+    for (int j = 0; j < 16; j++) begin
+      start = block_address(base, d.write, j);
+      seen[start[2:0]] = 1'b1;
+    end
+    return $countones(seen);
+  endfunction
+
   // cycles a beat against planned passes
-  task automatic measure_passes(input string name, input descriptor_t d, input bit bound);
+  // Every beat takes at least one pass for each of its offsets. Where `whole` is set no lane
+  // carries a piece, so no merge credit can hold a beat back, and a beat that is split may take
+  // its passes and the plan stage's cycle before them.
+  task automatic measure_passes(input string name, input descriptor_t d, input bit whole);
     int id;
     int beats;
     int passes;
     int most;
     int one;
+    int offsets;
+    int limit;
     int span;
     wait_idle();
     set_rates(1000, 1000, 1000, 1000);
     model_bases(d.write, beats);
     passes = 0;
     most = 0;
+    offsets = 0;
+    limit = 0;
     for (int i = 0; i < beats - 1; i++) begin
       one = write_passes(d, gen_base[i]);
       passes += one;
+      limit += one > 1 ? one + 1 : 1;
       most = one > most ? one : most;
+      offsets += offsets_of(d, gen_base[i]);
     end
     id = next_id;
     issue(d);
@@ -2603,7 +2623,11 @@ module lcu_tb;
                    name, beats, span + 1, passes, most));
     $display("FIGURE write_cycles_per_beat_%s %0.2f", name, real'(span) / real'(beats - 1));
     $display("FIGURE write_passes_per_beat_%s %0.2f", name, real'(passes) / real'(beats - 1));
-    if (bound && span > passes) begin
+    if (span < offsets) begin
+      fail($sformatf("%s: %0d beats went in %0d cycles between the first and the last, fewer than their %0d offsets",
+                     name, beats, span, offsets));
+    end
+    if (whole && span > limit) begin
       fail($sformatf("%s: %0d beats took %0d cycles between the first and the last, the planner's passes %0d",
                      name, beats, span, passes));
     end
@@ -2615,25 +2639,25 @@ module lcu_tb;
     string names [$];
     bit bounds [$];
 
-    // one chain of four blocks a slice
-    // A slice stride of 4132 puts slices 1 and 3 four bytes into a block, for two offsets a beat,
-    // and 4129 gives four offsets. Heads and tails of a chain meet in the same beat or the next,
-    // so that merge credits never hold the stream back.
-    shapes.push_back(make_descriptor(1'b0, make_generator(0, 8, 4132, 32, 32), make_generator(0, 8, 4128, 33, 32)));
-    names.push_back("two_offsets");
-    bounds.push_back(1'b1);
-    shapes.push_back(make_descriptor(1'b0, make_generator(0, 8, 4129, 32, 32), make_generator(0, 8, 4128, 33, 32)));
-    names.push_back("four_offsets");
-    bounds.push_back(1'b1);
-    d = make_descriptor(1'b0, make_generator(0, 8, 4132, 32, 32), make_generator(0, 8, 4128, 33, 32));
-    d.skew_row = 32'h0804_0201;
-    shapes.push_back(d);
-    names.push_back("two_offsets_skewed");
-    bounds.push_back(1'b1);
     // aligned lanes in four banks: one offset, four passes
     shapes.push_back(four_pass(1'b0, 8));
     names.push_back("four_banks");
     bounds.push_back(1'b1);
+
+    // one chain of four blocks a slice
+    // A slice stride of 4132 puts slices 1 and 3 four bytes into a block, for two offsets a beat,
+    // and 4129 gives four offsets. Heads and tails of a chain meet in the same beat or the next.
+    shapes.push_back(make_descriptor(1'b0, make_generator(0, 8, 4132, 32, 32), make_generator(0, 8, 4128, 33, 32)));
+    names.push_back("two_offsets");
+    bounds.push_back(1'b0);
+    shapes.push_back(make_descriptor(1'b0, make_generator(0, 8, 4129, 32, 32), make_generator(0, 8, 4128, 33, 32)));
+    names.push_back("four_offsets");
+    bounds.push_back(1'b0);
+    d = make_descriptor(1'b0, make_generator(0, 8, 4132, 32, 32), make_generator(0, 8, 4128, 33, 32));
+    d.skew_row = 32'h0804_0201;
+    shapes.push_back(d);
+    names.push_back("two_offsets_skewed");
+    bounds.push_back(1'b0);
 
     // packed records: every lane leaves a gap, so its pieces stay open to the flush
     shapes.push_back(make_descriptor(1'b0, make_generator(0, 12, 48, 64, 192), contiguous(0, 96)));
@@ -2781,7 +2805,9 @@ module lcu_tb;
   endtask
 
   // one credit after each beat
-  task automatic check_window_latency(input descriptor_t d);
+  // Every beat must reach the pins 8 cycles after its credit where each gather beat goes in one
+  // pass. Otherwise the first beat of a window may wait for the gathers and is only reported.
+  task automatic check_window_latency(input descriptor_t d, input bit one_pass);
     int id;
     int beats;
     int waited;
@@ -2796,6 +2822,12 @@ module lcu_tb;
     id = next_id;
     latency_id = id;
     issue(d, 1'b1);
+    waited = 0;
+    while (desc_in_left[id] > 0 && waited < 5000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    wait_cycles(40);
     beats = desc_out_beats[id];
     window = gather_window(d);
     first_most = 0;
@@ -2817,7 +2849,7 @@ module lcu_tb;
       channel = i % channels_of(d);
       if (channel % window == 0) begin
         first_most = beat_latency[i] > first_most ? beat_latency[i] : first_most;
-        if (beat_latency[i] > 16) begin
+        if (one_pass && beat_latency[i] > 8) begin
           fail($sformatf("read-side transpose %0d: the first beat of a window (%0d) came %0d cycles after its credit",
                          id, i, beat_latency[i]));
         end
@@ -2895,8 +2927,12 @@ module lcu_tb;
     shapes.delete();
     shapes.push_back(nchw_from_nhwc(1'b0, 20, 1'b0, 1, 32'h0));
     shapes.push_back(nchw_from_blocked(1'b0, 16, 32, 128, 1'b0, 32'h0804_0201));
+    shapes.push_back(nchw_from_nhwc(1'b0, 16, 1'b1, 1, 32'h0804_0201));
     for (int i = 0; i < shapes.size(); i++) begin
-      check_window_latency(shapes[i]);
+      if (i > 0) begin
+        require_conflict_free(shapes[i], 1'b1);
+      end
+      check_window_latency(shapes[i], i > 0);
     end
   endtask
 
