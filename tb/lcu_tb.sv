@@ -2703,7 +2703,9 @@ module lcu_tb;
   task automatic check_input_rate(input string name, input descriptor_t d, input real floor);
     int id;
     real rate;
-    require_conflict_free(d, 1'b1);
+    if (floor > 0.0) begin
+      require_conflict_free(d, 1'b1);
+    end
     wait_idle();
     set_rates(1000, 1000, 1000, 1000);
     id = next_id;
@@ -2721,6 +2723,7 @@ module lcu_tb;
     descriptor_t d;
     descriptor_t shapes [$];
     string names [$];
+    real floors [$];
     int first;
     set_rates(1000, 1000, 1000, 1000);
 
@@ -2773,12 +2776,21 @@ module lcu_tb;
                        input_rate(id, id)));
       end
     end
-    shapes.push_back(nhwc_pixels(1'b0, 12, 1'b1, 8, 32'h0201_0000, 6'd9));
-    names.push_back("pixels_bf16_12");
+    // reported only: masks of zero, and second pixels that start inside a block
+    shapes.push_back(nhwc_pixels(1'b0, 20, 1'b0, 12, 32'h0));
+    names.push_back("pixels_int8_20_unskewed");
+    floors.push_back(0.0);
+    shapes.push_back(nhwc_pixel_chunk(1'b0, 64, 0, 84, 1'b0, 3));
+    names.push_back("pixels_int8_84_chunk");
+    floors.push_back(0.0);
     shapes.push_back(nhwc_pixels(1'b0, 12, 1'b0, 8, 32'h0201_0000));
     names.push_back("pixels_int8_12");
+    floors.push_back(64.0);
+    shapes.push_back(nhwc_pixels(1'b0, 12, 1'b1, 8, 32'h0201_0000, 6'd9));
+    names.push_back("pixels_bf16_12");
+    floors.push_back(64.0);
     for (int i = 0; i < shapes.size(); i++) begin
-      check_input_rate(names[i], shapes[i], 64.0);
+      check_input_rate(names[i], shapes[i], floors[i]);
     end
   endtask
 
