@@ -2165,6 +2165,11 @@ module lcu_tb;
     end
     issue(nhwc20_low(1'b0, 2), 1'b1);
     issue(nhwc20_high(1'b1, 2));
+    // pixel and read-side transposes of both element sizes
+    issue(nhwc_pixels(1'b0, 20, 1'b0, 2, 32'h0201_0000), 1'b1);
+    issue(nhwc_pixels(1'b1, 12, 1'b1, 2, 32'h0201_0000, 6'd9));
+    issue(nchw_from_nhwc(1'b0, 20, 1'b1, 1, 32'h0), 1'b1);
+    issue(nchw_from_blocked(1'b1, 16, 32, 128, 1'b0, 32'h0804_0201));
     wait_idle();
   endtask
 
@@ -2471,6 +2476,18 @@ module lcu_tb;
     end
     wait_idle();
     check_done_count();
+
+    // pixel transposes of a channel count they cannot pair are refused
+    write_register(REG_IRQ_STATUS, 32'h7);
+    for (int refused = 0; refused < 2; refused++) begin
+      d = nhwc_pixels(1'b0, 20, refused[0], 1, 32'h0);
+      d.channels = refused == 0 ? 6'd17 : 6'd6;
+      write_staging(d);
+      push_descriptor(1'b1);
+      expect_register(REG_IRQ_STATUS, 32'h2, 32'h2, "PUSH_ERROR after a refused pixel transpose");
+      expect_register(REG_STATUS, 32'h70, 32'h00, "queue count after a refused pixel transpose");
+      write_register(REG_IRQ_STATUS, 32'h2);
+    end
 
     // a wrong vec_in_tlast sets TLAST_ERROR; the outcome of that tile is not defined
     write_register(REG_CTRL, 32'h5);
