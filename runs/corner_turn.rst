@@ -20,16 +20,16 @@ transposes fill the same register from gather passes at R7 and release one
 channel of 128 pixels an emit pass, through the output assembly register.
 The plan was reviewed before the RTL (design review rows T1 to T11).
 
-The first build put the capture and the read fill behind separate enables and
-multiplexers at every register bit, which cost 3,207 slice cells. The corner
-turn now takes every fill through one 32-byte fill word with a source for
-each kind of fill, split by half only because the last two reads of a pixel
-group and the first two captures of the next land on the same edges, and a
-gather beat is taken from the completed output assembly, so no byte enable
-reaches the register.
+The first build put the capture and the read fill behind separate enables
+and multiplexers at every register bit, which cost 3,207 slice cells. The
+corner turn now takes every fill through one 32-byte fill word whose sources
+are selected by one-hot terms, split by half only because the last two reads
+of a pixel group and the first two captures of the next land on the same
+edges, and a gather beat is taken from the completed output assembly, so no
+byte enable reaches the register.
 
 =============================================== ============ ============
-figure                                          ``ed5e71a``  ``4daa92c``
+figure                                          ``ed5e71a``  ``fc57a6f``
 =============================================== ============ ============
 bench ``gather_bytes_per_cycle``                3.41         3.41
 bench ``stream_bytes_per_cycle``                127.34       127.34
@@ -38,14 +38,14 @@ bench ``feed_latency_cycles``                   8            8
 4 channels, 16 groups, one descriptor           not built    66.06
 NHWC 64 channels to NCHW, output rate           not built    68.27
 NHWC 20 channels to NCHW, output rate           not built    6.34
-slice cells, synthesized                        36,451       38,273
-slice cell area, synthesized                    5,986 um2    6,208 um2
-corner turn cells, synthesized alone            4,686        6,465
-corner turn without read-side transposes        4,686        5,315
-slice core at 47%                               278.8 um     284.2 um
-slice cells, placed (run ``s05``)               48,325       51,277
-slice cell area, placed                         7,599 um2    7,893 um2
-top cells, synthesized with the placed slice    50,431       51,241
+slice cells, synthesized                        36,451       38,631
+slice cell area, synthesized                    5,986 um2    6,237 um2
+corner turn cells, synthesized alone            4,686        5,927
+corner turn without read-side transposes        4,686        5,456
+slice core at 47%                               278.8 um     284.9 um
+slice cells, placed (run ``s05``)               48,325       50,453
+slice cell area, placed                         7,599 um2    7,863 um2
+top cells, synthesized with the placed slice    50,431       51,461
 =============================================== ============ ============
 
 The bench still sends the 20 channels as three group transposes, so its
@@ -59,17 +59,22 @@ It is not part of the repository. The bench's own runs for these modes are
 to be written from the specification.
 
 In the slice's synthesis estimate the worst paths stay outside the corner
-turn (0.8 ps into ``vec_out_data`` and 1.4 ps from ``slice_id``, against 4.6
-and 5.2 ps before). The capture, whose enable comes from ``ct_go`` in the
-cycle it arrives, met its path with 3.7 ps in the build before the fill word.
+turn (6.4 ps into a bank macro's address, against 4.6 ps before). At the top
+the window count of pixel transposes is now among the tightest paths:
+
+    Path from vec_in_tvalid to u_sequencer.u_transpose_issue.open_windows[1]$_DFF_P_/D:
+    starts at 415.297, arrives at 786.844, is needed at 788.128, slack 1.283
 
 The growth does not fit the locked slice outline. At the flow's 47% the
-placed slice core is 284.15 by 88.56 um against 278.80 by 88.56 um, which
-would take the die past its 158,300 um2 goal (about 368.5 by 435.8 um by the
+placed slice core is 284.85 by 88.56 um against 278.80 by 88.56 um, which
+would take the die past its 158,300 um2 goal (about 369.2 by 435.8 um by the
 plan's sizing, not laid out). In the outline of 279.9 by 89.6 um the start
-utilization is 47.9% against 47 +-0.5%; pixel transposes alone would be about
-47.4%. The corner turn alone grows by 88 um2 for pixel transposes and 106
-um2 more for read-side transposes.
+utilization is 48.0% against 47 +-0.5%; pixel transposes alone would be about
+47.4%. The corner turn alone grows by 89 um2 for pixel transposes and 57 um2
+more for read-side transposes. The rest of the slice's 250 um2 is the
+assembly register's new source, the read-side flags and what synthesis moved
+elsewhere: the one-hot fill word saved 48 um2 in the corner turn alone, yet
+the slice came out 29 um2 larger than with the chain of priorities.
 
 The bench (12 runs), ``make bench-bad`` and the model's tests pass. The
 placed slice passes the floorplan and scan check at its wider core and is

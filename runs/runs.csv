@@ -10,4 +10,4 @@ s03,lcu_slice,b184a66,16,route,-4.1 (flow),,+4.8 (flow),0,0,53775,,16.4,slice_ro
 s04,lcu_slice,484da9f,16,signoff,+7.5,0,+7.8,0,0,54433,8383,,slice_route.rst
 t05,lcu,938c5b9,16,gds (router faults),-29.7 (tree),,+5.8 (tree),42600,530105,140634,,31.1,top_first_route.rst
 t06,lcu,938c5b9 + strip 31.9 um,16,global route,-259.1,-59071,-2.8,13900,,,,,top_first_route.rst
-s05,lcu_slice,4daa92c,16,place (core 284.15 um at 47%),,,,,,51277,7893,,corner_turn.rst
+s05,lcu_slice,fc57a6f,16,place (core 284.85 um at 47%),,,,,,50453,7863,,corner_turn.rst

@@ -89,7 +89,7 @@ hold at FF with 8 ps.
   sources whose pixels are not whole blocks convert slowly (20 channels:
   6.34 bytes a cycle).
 - With pixel and read-side transposes the slice's cells no longer fit the
-  locked outline at 47% (47.9% in it, or a core 5.4 um wider).
+  locked outline at 47% (48.0% in it, or a core 6.1 um wider).
 - Flat timing and the clock and layout targets are run by `make flat-timing
   check-targets`; their figures on the first pass stand in `signoff/pending`.
 
