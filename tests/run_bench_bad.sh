@@ -13,6 +13,9 @@ cases=(
   "bench_bad_reset_bypass.sed  rtl/lcu_reset_sync.sv  +test=resets"
   "bench_bad_queue_bytes.sed   rtl/lcu_read_issue.sv  +test=stalls +seed=1"
   "bench_bad_write_response.sed rtl/lcu_axil_regs.sv  +test=axil"
+  "bench_bad_turn_interlock.sed rtl/lcu_sequencer.sv  +test=turn_order"
+  "bench_bad_pixel_windows.sed rtl/lcu_write_issue.sv  +test=transpose"
+  "bench_bad_pixel_refusal.sed rtl/lcu_axil_regs.sv  +test=axil"
 )
 
 passed=0

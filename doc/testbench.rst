@@ -1,0 +1,154 @@
+Testbench
+=========
+
+The testbench ``tb/lcu_tb.sv`` drives every port of ``lcu`` and checks it
+against a model of the tile buffer that is written from the interface
+document. Each descriptor's input beats are filled with random data, the
+model works out its output beats, and a monitor on the rising edge compares
+every feed and ``vec_out`` beat byte for byte, together with TKEEP and the
+last flags. Bytes that no input byte of the same descriptor wrote are not
+compared. The monitor also holds the handshakes to the interface: no feed
+beat without a credit, no drain beat beyond its grants, ``vec_out`` stable
+under backpressure, no ready or credit in reset, and no input of one
+direction while the other still has output to send. The bench's model is
+held to the reference model ``model/lcu_model.py`` by the vector runs, which
+check the model's output against files that the reference model wrote before
+they check the design.
+
+A run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
+``BENCH FAIL``. The simulator stops at the first failed check. Figures are
+printed as ``FIGURE name value``.
+
+Runs
+----
+
+The sign-off command takes at most twelve runs, which are those of
+``designs/lcu.json``. ``tests/run_bench.sh`` builds the bench once and runs
+those twelve and the runs below them.
+
+====================== ============================================================
+run                    checks
+====================== ============================================================
+``workload``           stream, gather and feed latency figures (see below), with the
+                       data of every tile
+``stalls``             random gaps on every port, feed credits withheld, ``vec_out``
+                       held off with every queue entry holding a last beat in turn
+``hazards``            one block written by back-to-back beats, a piece completing a
+                       block ahead of whole blocks in the same bank, overlapping
+                       blocks inside a beat
+``merge_full``         full merge tables and the flush, down to the last entry
+``resets``             each reset alone in mid-traffic, the first access after each,
+                       and scan mode
+``transpose``          group transposes, INT8 and BF16, every GROUP, and one pixel and
+                       one read-side transpose of each element size
+``strides``            misaligned, channel-block and row strides, unroutable beats,
+                       and one-pass shapes at a beat a cycle
+``axil``               registers, strobes, the queue, interrupts, split writes and
+                       refused pixel transposes
+``vectors``            cases of the reference model (``model/make_cases.py``)
+``random``             random descriptors and port rates, seeds 1 to 3
+``write_passes``       two and four offsets a beat, packed 10, 12 and 13-byte record
+                       strides, lanes a byte apart, a piece of a block ahead of the
+                       whole block from the next lane
+``pixels``             pixel transposes of 2 to 64 channels, chunks of 72 and 84-channel
+                       tensors (INT8 and BF16), and their input rates
+``read_turn``          read-side transposes to NCHW from NHWC and from 16 and
+                       32-channel blocks (INT8 and BF16), their output rates, and
+                       window latency with one credit after each beat
+``turn_order``         write-side and read-side turns back to back in both orders and
+                       both directions, halves changing hands between them, released
+                       beats of four passes, and releases that wait for credits
+``turn_fields``        the turn fields of D_CTRL, descriptors that must be refused,
+                       and fields that must change nothing
+``vectors`` with       pixel and read-side cases of the reference model
+``turn_vectors``       (``tests/make_turn_cases.py``)
+====================== ============================================================
+
+Checks of the new runs
+----------------------
+
+Every descriptor's data is checked as above. The runs also check the
+following.
+
+================ =================================================================
+run              check
+================ =================================================================
+``write_passes`` Each stream of beats is issued alone at full input rate. Between
+                 its first and last input beat it takes at least as many cycles as
+                 its beats have offsets. A stream of whole blocks in four banks a
+                 beat takes no more than the planned passes and one plan cycle for
+                 each split beat. The planned passes are worked out in the bench
+                 from the pass rule and printed beside the cycles a beat.
+``pixels``       Four channels over 16 groups followed at once by 20 channels over
+                 the 12 groups of a half, and 12 channels in INT8 and BF16, take
+                 input at 64 bytes a cycle or more. Every released beat of these
+                 reaches 16 distinct banks in a routable order.
+``read_turn``    Aligned sources whose channels fill every window give 64 bytes a
+                 cycle or more at the array pins, and a 32-channel block of 20
+                 channels gives at least ``128 C / (8 W + C)``. With one credit
+                 after each beat, every beat comes 8 cycles or less after its credit
+                 where each gather beat goes in one pass, and every beat but the
+                 first of a window elsewhere.
+``turn_order``   A descriptor with a write-side turn takes no input while a feed
+                 read-side turn before it has output beats left, or while a drain
+                 read-side turn has more than the 10 beats that the output queue
+                 holds. Such input stays stopped for 400 cycles while credits or
+                 ``vec_out`` are withheld.
+``turn_fields``  D_CTRL reads back PIXELS, CHANNELS and RD_TRANSPOSE under strobes.
+                 Each refused combination is answered SLVERR, sets PUSH_ERROR and
+                 leaves the queue empty, while the largest accepted channel counts
+                 run.
+================ =================================================================
+
+Figures
+-------
+
+================================== ===================================================
+figure                             meaning
+================================== ===================================================
+``stream_bytes_per_cycle``         lower input rate of the feed and drain streams of
+                                   conflict-free tiles, six tiles each
+``gather_bytes_per_cycle``         lowest of: the input rate of a 20-channel pixel
+                                   transpose, of an INT8 NCHW to NHWC transpose and of
+                                   a contiguous stream 4 bytes into a block, and the
+                                   output rate of INT8 NHWC (64 channels) and
+                                   16-channel blocks (32 channels) to NCHW
+``feed_latency_cycles``            longest time from a feed credit to its beat, both
+                                   seen at the pins, with the tile already written
+``write_cycles_per_beat_NAME``     cycles between the first and last input beat over
+                                   the beats between them (``write_passes``)
+``write_passes_per_beat_NAME``     passes of the same beats by the pass rule
+``pixels_*_bytes_per_cycle``       input rate of a pixel transpose alone
+``nchw_from_*_bytes_per_cycle``    output rate of a read-side transpose alone
+================================== ===================================================
+
+Input rates run from the first to the last input beat of a descriptor, and
+output rates from its first to its last output beat at the pins.
+
+Reference vectors
+-----------------
+
+``tests/make_turn_cases.py`` writes ``tests/cases/turn_vectors_*.hex`` from
+the reference model, and ``--check`` fails when the files differ from what the
+model now gives, which ``tests/run_bench.sh`` runs first. The generator shapes
+of the pixel and read-side transposes are the bench's own, so the two models
+are compared on the descriptors that the runs use.
+
+Faulty RTL
+----------
+
+``tests/run_bench_bad.sh`` (``make bench-bad``) builds the bench on copies of
+the RTL with one fault each, made by the sed scripts
+``tests/cases/bench_bad_*.sed``, and passes only when the named run fails.
+The cases for the corner turns are these:
+
+================================ ================== ===========================
+fault                            run                file
+================================ ================== ===========================
+a transpose not held behind an   ``turn_order``     ``lcu_sequencer.sv``
+earlier read-side transpose
+BF16 pixel windows released as   ``transpose``      ``lcu_write_issue.sv``
+four beats
+pixel transposes of any channel  ``axil``           ``lcu_axil_regs.sv``
+count accepted
+================================ ================== ===========================
