@@ -230,7 +230,7 @@ module lcu (
   logic [3:0]   ct_go;
   logic         ct_pixel;
   logic [2:0]   ct_position;
-  logic         ct_half;
+  logic [1:0]   ct_place;
   logic         ct_wide;
   logic [31:0]  mc_return;
   logic         wr_flush;
@@ -309,7 +309,7 @@ module lcu (
     .ct_go             (ct_go),
     .ct_pixel          (ct_pixel),
     .ct_position       (ct_position),
-    .ct_half           (ct_half),
+    .ct_place          (ct_place),
     .ct_wide           (ct_wide),
     .mc_return         (mc_return),
     .wr_flush          (wr_flush),
@@ -397,7 +397,7 @@ module lcu (
     .ct_go          (ct_go[0]),
     .ct_pixel       (ct_pixel),
     .ct_position    (ct_position),
-    .ct_half        (ct_half),
+    .ct_place       (ct_place),
     .ct_wide        (ct_wide),
     .mc_return      (mc_return[7:0]),
     .wr_flush       (wr_flush),
@@ -460,7 +460,7 @@ module lcu (
     .ct_go          (ct_go[1]),
     .ct_pixel       (ct_pixel),
     .ct_position    (ct_position),
-    .ct_half        (ct_half),
+    .ct_place       (ct_place),
     .ct_wide        (ct_wide),
     .mc_return      (mc_return[15:8]),
     .wr_flush       (wr_flush),
@@ -523,7 +523,7 @@ module lcu (
     .ct_go          (ct_go[2]),
     .ct_pixel       (ct_pixel),
     .ct_position    (ct_position),
-    .ct_half        (ct_half),
+    .ct_place       (ct_place),
     .ct_wide        (ct_wide),
     .mc_return      (mc_return[23:16]),
     .wr_flush       (wr_flush),
@@ -586,7 +586,7 @@ module lcu (
     .ct_go          (ct_go[3]),
     .ct_pixel       (ct_pixel),
     .ct_position    (ct_position),
-    .ct_half        (ct_half),
+    .ct_place       (ct_place),
     .ct_wide        (ct_wide),
     .mc_return      (mc_return[31:24]),
     .wr_flush       (wr_flush),

@@ -10,7 +10,7 @@ module lcu_corner_turn (
   input  logic         ct_go,
   input  logic         ct_pixel,
   input  logic [2:0]   ct_position,
-  input  logic         ct_half,
+  input  logic [1:0]   ct_place,
   input  logic         ct_wide,
   input  logic         elem16,
   input  logic         turn_fill,
@@ -33,7 +33,7 @@ module lcu_corner_turn (
   logic       command_src;
   logic       command_pixel;
   logic [2:0] command_position;
-  logic       command_half;
+  logic [1:0] command_place;
   logic       command_wide;
 
   always_ff @(posedge clk) begin
@@ -51,7 +51,7 @@ module lcu_corner_turn (
     command_src <= ct_src;
     command_pixel <= ct_pixel;
     command_position <= ct_position;
-    command_half <= ct_half;
+    command_place <= ct_place;
     command_wide <= ct_wide;
   end
 
@@ -90,7 +90,7 @@ module lcu_corner_turn (
   logic       issue_elem16;
   logic       issue_pixel;
   logic [2:0] issue_position;
-  logic       issue_half;
+  logic [1:0] issue_place;
   logic       issue_wide;
   logic [7:0] fill_enable [4];
   logic       fill_pixel;
@@ -109,7 +109,7 @@ module lcu_corner_turn (
     issue_elem16 <= elem16;
     issue_pixel <= command_pixel;
     issue_position <= command_position;
-    issue_half <= command_half;
+    issue_place <= command_place;
     issue_wide <= command_wide;
   end
 
@@ -123,8 +123,8 @@ module lcu_corner_turn (
       for (int k = 0; k < 4; k++) begin
         for (int c = 0; c < 8; c++) begin
           if (issue_pixel) begin
-            fill_enable[k][c] <= fill_issue && (issue_wide ? k == 32'(issue_half) && 3'(c & 6) == issue_position
-              : 1'(k / 2) == issue_half && 3'(c) == issue_position);
+            fill_enable[k][c] <= fill_issue && (issue_wide ? 2'(k) == issue_place && 3'(c & 6) == issue_position
+              : 1'(k / 2) == issue_place[0] && 3'(c) == issue_position);
           end else if (issue_elem16) begin
             fill_enable[k][c] <= fill_issue && k < 2 && issue_row == 6'(c / 2);
           end else begin
@@ -142,15 +142,15 @@ module lcu_corner_turn (
 
   // corner-turn register: block x, byte c
   // Group transposes put channel c of pixel x there. Pixel transposes put
-  // pair byte 8k + c of pair m into block 16h + m (8h + m for two-byte
-  // elements), the first pixel's bytes from the write data on the edge that
+  // pair byte 8k + c of pair m into block 16h + m for a window in half h
+  // (8h + m in quarter h for two-byte elements), the first pixel's bytes from the write data on the edge that
   // stores them and the second's from the read data. A gather beat of a
   // read-side transpose, once its last pass has completed the beat in the
   // output assembly register, puts byte c of lane q's block into position g
   // of block 4c + q (bytes 2i and 2i+1 into block 4i + q for two-byte
   // elements), so that release index c gives channel c of every pixel.
   // Each fill goes through one word: block x takes byte x of it, or bytes 2x
-  // and 2x + 1 for two-byte elements. The last two reads of a pixel group
+  // and 2x + 1 (modulo 32) for two-byte elements. The last two reads of a pixel group
   // fill the register on the same edges as the first two captures of the
   // next group, so each half of the word has its own source.
   logic [7:0]   block_byte [32][8];
@@ -164,8 +164,8 @@ module lcu_corner_turn (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < 8; c++) begin
-        capture_enable[k][c] = capture && (command_wide ? k == 32'(command_half) && 3'(c & 6) == command_position
-          : 1'(k / 2) == command_half && 3'(c) == command_position);
+        capture_enable[k][c] = capture && (command_wide ? 2'(k) == command_place && 3'(c & 6) == command_position
+          : 1'(k / 2) == command_place[0] && 3'(c) == command_position);
       end
     end
   end
@@ -181,7 +181,7 @@ module lcu_corner_turn (
   always_comb begin
     word_wide = capture ? command_wide : (turn_fill ? turn_wide : fill_wide);
     for (int h = 0; h < 2; h++) begin
-      take_capture[h] = capture && command_half == 1'(h);
+      take_capture[h] = capture && command_place[0] == 1'(h);
     end
     take_turn8 = !capture && turn_fill && !turn_wide;
     take_turn16 = !capture && turn_fill && turn_wide;
@@ -206,8 +206,8 @@ module lcu_corner_turn (
       for (int c = 0; c < 8; c++) begin
         if (capture_enable[x / 8][c] || fill_enable[x / 8][c]
             || (turn_fill && (turn_wide ? x < 16 && 3'(c / 2) == turn_index : 3'(c) == turn_index))) begin
-          if (x < 16 && word_wide) begin
-            block_byte[x][c] <= fill_word[8*(2*x+c%2) +: 8];
+          if (word_wide) begin
+            block_byte[x][c] <= fill_word[8*((2*x+c%2)%32) +: 8];
           end else begin
             block_byte[x][c] <= fill_word[8*x +: 8];
           end

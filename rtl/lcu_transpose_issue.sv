@@ -23,7 +23,7 @@ module lcu_transpose_issue (
   output logic [3:0]  ct_go,
   output logic        ct_pixel,
   output logic [2:0]  ct_position,
-  output logic        ct_half,
+  output logic [1:0]  ct_place,
   output logic        ct_wide,
   output logic        vec_ready_next,
   output logic        last_in,
@@ -133,13 +133,13 @@ module lcu_transpose_issue (
   logic       first_group;
   logic       reads_allowed;
   logic       group_next;
-  logic       group_half;
-  logic       group_half_d;
-  logic       odd_windows;
+  logic [1:0] group_place;
+  logic [1:0] group_place_d;
+  logic [1:0] group_windows;
   logic       first_window;
   logic       first_window_d;
-  logic [1:0] open_windows;
-  logic [1:0] windows_ready;
+  logic [2:0] open_windows;
+  logic [2:0] windows_ready;
   logic       window_clear;
   logic       read_first_ok;
   logic       read_now_ok;
@@ -148,6 +148,7 @@ module lcu_transpose_issue (
   logic [3:0] read_slot;
   logic [3:0] command_slot;
   logic       window_opens;
+  logic       window_opened;
   logic       window_fills;
 
   assign start_desc = !active && phase == PHASE_IDLE && desc_waiting && desc_transpose && count_owned && count_ready && start_ok && input_clear;
@@ -160,7 +161,7 @@ module lcu_transpose_issue (
   // at the next edge, because that pass then leaves the queue within two
   // edges. The first group of a descriptor also waits until the queue holds
   // no release, because reads and releases share wp_elem16.
-  assign reads_allowed = pixel || (first_group ? (!busy && !release_waiting && open_windows == 2'd0) : (!busy || release_queued || release_ending));
+  assign reads_allowed = pixel || (first_group ? (!busy && !release_waiting && open_windows == 3'd0) : (!busy || release_queued || release_ending));
   assign group_next = start_desc || (active && count_ready);
   assign group_start = phase == PHASE_IDLE && group_next;
 
@@ -265,9 +266,11 @@ module lcu_transpose_issue (
 
   // pixel windows
   // Port slot u of a group is the write of row u, or for u at or above C the
-  // read of row u - C. Window k of the group takes slots 8k to 8k+7 (4k to
-  // 4k+3 for two-byte elements) into one half of the register, and the half
-  // alternates from window to window across the groups of a descriptor.
+  // read of row u - C. Window k of the group takes slots 8k to 8k+7 into one
+  // half of the register, or slots 4k to 4k+3 into one quarter for two-byte
+  // elements, and the place moves on from window to window across the groups
+  // of a descriptor. An opened window is counted an edge late, which keeps
+  // vec_in_tvalid off the counter; no window starts sooner than 4 slots later.
 
   function automatic logic window_start(logic [2:0] slot, logic wide);
     return wide ? slot[1:0] == 2'd0 : slot == 3'd0;
@@ -277,15 +280,16 @@ module lcu_transpose_issue (
     return wide ? slot[1:0] == 2'd3 : slot == 3'd7;
   endfunction
 
-  function automatic logic window_ok(logic [2:0] slot, logic wide, logic first, logic [1:0] open, logic clear);
-    return !window_start(slot, wide) || (first ? clear : open <= 2'd1);
+  // a window starts once the one before it in the same place has released
+  function automatic logic window_ok(logic [2:0] slot, logic wide, logic first, logic [2:0] open, logic clear);
+    return !window_start(slot, wide) || (first ? clear : open <= (wide ? 3'd3 : 3'd1));
   endfunction
 
-  // windows in a group: C/4, or C/2 for two-byte elements
-  assign odd_windows = elem16 ? !channels[1] : !channels[2];
-  assign group_half_d = start_desc ? 1'b0 : (group_start ? group_half ^ odd_windows : group_half);
-  assign first_window_d = start_desc || (first_window && !window_opens);
-  assign window_clear = open_windows == 2'd0 && !busy && !release_waiting;
+  // windows in a group, modulo the places: C/4, or C/2 for two-byte elements
+  assign group_windows = elem16 ? channels[2:1] + 2'd1 : {1'b0, !channels[2]};
+  assign group_place_d = start_desc ? 2'd0 : (group_start ? group_place + group_windows : group_place);
+  assign first_window_d = start_desc || (first_window && !window_opened);
+  assign window_clear = open_windows == 3'd0 && !busy && !release_waiting;
 
   assign read_first_ok = !pixel || window_ok(3'(channels + 6'd1), elem16, first_window, open_windows, window_clear);
   assign read_now_ok = !pixel || window_ok(3'(channels + 6'd1 + read_row), elem16, first_window, open_windows, window_clear);
@@ -303,13 +307,15 @@ module lcu_transpose_issue (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_half <= 1'b0;
+      group_place <= 2'd0;
       first_window <= 1'b0;
-      open_windows <= 2'd0;
+      open_windows <= 3'd0;
+      window_opened <= 1'b0;
     end else begin
-      group_half <= group_half_d;
+      group_place <= group_place_d;
       first_window <= first_window_d;
-      open_windows <= open_windows + 2'(window_opens) - 2'(release_queued && open_windows != 2'd0);
+      window_opened <= window_opens;
+      open_windows <= open_windows + 3'(window_opened) - 3'(release_queued && open_windows != 3'd0);
     end
   end
 
@@ -340,7 +346,7 @@ module lcu_transpose_issue (
     ct_pixel <= pixel_d;
     ct_wide <= wide_d;
     ct_position <= wide_d ? {command_slot[1:0], 1'b0} : command_slot[2:0];
-    ct_half <= group_half_d ^ (wide_d ? command_slot[2] : command_slot[3]);
+    ct_place <= wide_d ? group_place_d + command_slot[3:2] : {1'b0, group_place_d[0] ^ command_slot[3]};
   end
 
   assign last_in = group_last && write_row == last_row;
@@ -367,17 +373,17 @@ module lcu_transpose_issue (
   // A pixel window can be ready while the one before it still releases, so
   // ready windows are counted.
   assign busy_d = (chosen.read_go && !pixel) || (busy && !release_queued);
-  assign release_ok = windows_ready != 2'd0;
+  assign release_ok = windows_ready != 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       release_delay <= 2'b00;
-      windows_ready <= 2'd0;
+      windows_ready <= 3'd0;
     end else begin
       busy <= busy_d;
       release_delay <= {release_delay[0], (chosen.release_start && !pixel) || window_fills};
-      windows_ready <= windows_ready + 2'(release_delay[1]) - 2'(release_queued && windows_ready != 2'd0);
+      windows_ready <= windows_ready + 3'(release_delay[1]) - 3'(release_queued && windows_ready != 3'd0);
     end
   end
 

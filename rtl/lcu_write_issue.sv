@@ -105,24 +105,24 @@ module lcu_write_issue (
   logic [2:0]   release_count;
   logic [2:0]   release_next;
   logic [2:0]   release_mask;
-  logic         release_half;
-  logic         release_half_next;
+  logic [1:0]   release_place;
+  logic [1:0]   release_place_next;
 
   assign gen_next = !skid_valid;
 
   // released beat r of a corner-turn group, or of a pixel window, whose
-  // half alternates from window to window (blocks 16 to 31, or 8 to 15 for
-  // two-byte elements)
+  // place moves on from window to window (halves of the register, quarters
+  // for two-byte elements)
   assign release_mask = desc_pixels ? (desc_elem16 ? 3'd1 : 3'd3) : (desc_elem16 ? 3'd3 : 3'd7);
   assign release_count = gen_first ? 3'd0 : release_next;
-  assign release_half = !gen_first && release_half_next;
-  assign release_index = !desc_pixels ? release_count : (desc_elem16 ? {1'b0, release_half, release_count[0]}
-    : {release_half, release_count[1:0]});
+  assign release_place = gen_first ? 2'd0 : release_place_next;
+  assign release_index = !desc_pixels ? release_count : (desc_elem16 ? {release_place, release_count[0]}
+    : {release_place[0], release_count[1:0]});
 
   always_ff @(posedge clk) begin
     if (gen_next && gen_valid) begin
       release_next <= (release_count + 3'd1) & release_mask;
-      release_half_next <= release_half ^ (release_count == release_mask);
+      release_place_next <= release_place + 2'(release_count == release_mask);
     end
   end
 
