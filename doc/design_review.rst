@@ -424,3 +424,12 @@ from the specification after this review.
        waits for credits with the pass queue empty; the old 20-channel
        transposes in groups of 8, 8 and 4 completed on it
      - bench ``workload``, ``merge_full``
+   * - T12
+     - found by the bench after the RTL: a BF16 pixel transpose of 12
+       channels over 8 groups took input at 63.02 bytes a cycle, because
+       its windows of 4 staging cycles in two halves left each window
+       waiting for the release of the one two before
+     - medium
+     - two-byte windows use the register's four quarters and wait for the
+       window four before; 68.27 bytes a cycle
+     - bench ``pixels``

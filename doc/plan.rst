@@ -169,7 +169,7 @@ An INT8 transpose gives each input beat one byte to each of 128 blocks, which
 no network setting can place. The corner turn regroups such data. Each slice
 has one corner-turn register of 32 blocks (2,048 bits) and the staging macro
 beside it (64 rows of 32 bytes). A fill writes a 32-byte fill word into one
-byte position of every block (two adjacent positions of blocks 0 to 15 for
+byte position of every block (two adjacent positions of 16 blocks for
 two-byte elements), and a release index ``i`` gives blocks ``4i`` to
 ``4i+3``, one to each of the slice's four lanes. The register serves the
 write side or the read side, one descriptor at a time.
@@ -210,16 +210,19 @@ register takes the first pixel's bytes from the write data on the edge that
 stores them, and the second pixel's from the read data two edges after the
 read, so window ``k`` fills in cycles ``8k`` to ``8k+7`` (``4k`` to
 ``4k+3``). Windows fill the two halves of the register in turn (block
-``16h + m`` for pair ``m``, ``8h + m`` for two-byte elements), and a window
-releases while the next one fills. The last two reads of a group therefore
-fill the register on the same edges as the first two captures of the next
-group, which go to the other half, so each half has its own fill word. The half is the count of the descriptor's
-windows modulo 2, running on across its groups, so that a group of one window
-(``C`` = 4) never waits for the group before. Each staging row is read exactly
-once, and a pixel transpose runs at 64 bytes a cycle for every such ``C``,
-where every released beat reaches 16 distinct banks. A window may start to
-fill only when the window before it in the same half has queued its last
-release pass. A descriptor starts in half 0, so its first window also waits
+``16h + m`` for pair ``m``), or its four quarters for two-byte elements
+(block ``8h + m``), whose shorter windows leave too little time for the
+release of the window before in the same half. A window releases while the
+next ones fill. The last two reads of a group fill the register on the same
+edges as the first two captures of the next group, which go to the next
+place, so each half of the fill word has its own source. The place is the
+count of the descriptor's windows modulo 2 (4), running on across its groups,
+so that a group of one window (``C`` = 4) never waits for the group before.
+Each staging row is read exactly once, and a pixel transpose runs at 64 bytes
+a cycle for every such ``C``, where every released beat reaches 16 distinct
+banks. A window may start to fill only when the window before it in the same
+place has queued its last release pass. A descriptor starts in place 0, so
+its first window also waits
 until every release of the descriptors before it has been queued, which costs
 a few cycles once a descriptor. If a release is held up (flush, or write
 passes waiting for merge credits), the staging port waits, and with it the
