@@ -405,9 +405,9 @@ from the specification after this review.
      - 1,500 more cells would lift the slice's start utilization to about
        48% in the locked outline of 279.9 by 89.6 um
      - medium
-     - not fixed: synthesis gives 6,237 um2 of cells against 5,986, so 48.0%
-       at start in the outline (pixel transposes alone about 47.4%), or a
-       core 6.1 um wider at 47%; listed in the pending items
+     - not fixed: synthesis gives 6,303 um2 of cells against 5,986, so 48.3%
+       at start in the outline (pixel transposes alone about 47.5%), or a
+       core 7.6 um wider at 47%; listed in the pending items
      - slice synthesis, ``runs/corner_turn.rst``
    * - T10
      - the register table does not say which bits of D_SKEW_ROW and

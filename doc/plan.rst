@@ -462,13 +462,14 @@ items).
 The read-side transpose shares the corner-turn register instead of adding a
 second one. Pixel and read-side transposes add one fill word with a source
 for each kind of fill, split by register half, and a 256-bit multiplexer in
-front of the assembly register. Synthesis gives 38,631 slice cells against
-36,451 before (5,986 to 6,237 um2), of which the corner turn takes 5,927
-against 4,686, about 630 of them for pixel transposes and the rest for
-read-side transposes. At 47% the slice core would be 284.9 um wide, 6.1 um
-more than the locked outline allows, and the die would pass its 158,300 um2
-limit. In the outline of 279.9 by 89.6 um the start utilization is 48.0%,
-and with pixel transposes alone about 47.4%. The miss stands in the pending
+front of the assembly register. With the partial write passes, which add
+9 um2 on their own, synthesis gives 39,517 slice cells against 36,451 before
+(5,986 to 6,303 um2). The corner turn takes 6,350 cells against 4,686, of
+which 1,220 are for pixel transposes and the rest for read-side transposes.
+At 47% the slice core would be 286.4 um wide, 7.6 um more than the locked
+outline allows, and the die would pass its 158,300 um2 limit. In the outline
+of 279.9 by 89.6 um the start utilization is 48.3%, and with pixel
+transposes alone about 47.5%. The miss stands in the pending
 items.
 
 The slice core is sized from its synthesized cells and macros at 47%

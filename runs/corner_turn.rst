@@ -48,8 +48,8 @@ slice cell area, placed                         7,599 um2    7,863 um2
 top cells, synthesized with the placed slice    50,431       51,461
 =============================================== ============ ============
 
-The bench still sends the 20 channels as three group transposes, so its
-gather figure is unchanged. The rates of the new modes come from a short
+At ``fc57a6f`` the bench still sent the 20 channels as three group
+transposes, so its gather figure was unchanged. The rates of the new modes come from a short
 directed simulation outside ``tb/`` that drives the descriptors of the
 interface's examples (D_SKEW_ROW 0x02010000 for the 20 channels, 0x20100804
 for the 64) and checks every output beat against the reference model; it
@@ -65,28 +65,62 @@ the window count of pixel transposes is now among the tightest paths:
     Path from vec_in_tvalid to u_sequencer.u_transpose_issue.open_windows[1]$_DFF_P_/D:
     starts at 415.297, arrives at 786.844, is needed at 788.128, slack 1.283
 
-The growth does not fit the locked slice outline. At the flow's 47% the
-placed slice core is 284.85 by 88.56 um against 278.80 by 88.56 um, which
-would take the die past its 158,300 um2 goal (about 369.2 by 435.8 um by the
-plan's sizing, not laid out). In the outline of 279.9 by 89.6 um the start
-utilization is 48.0% against 47 +-0.5%; pixel transposes alone would be about
-47.4%. The corner turn alone grows by 89 um2 for pixel transposes and 57 um2
-more for read-side transposes. The rest of the slice's 250 um2 is the
-assembly register's new source, the read-side flags and what synthesis moved
-elsewhere: the one-hot fill word saved 48 um2 in the corner turn alone, yet
-the slice came out 29 um2 larger than with the chain of priorities.
+With the bench's runs
+---------------------
 
-The bench (12 runs), ``make bench-bad`` and the model's tests pass. The
-placed slice passes the floorplan and scan check at its wider core and is
-proved equivalent to the RTL, and the early sign-off runs of the placed slice
-and the synthesized top pass. The sign-off items bench, coverage and mutants
-pass at the top. At the slice the mutants fail, because no bench run drives
-the new fills yet:
+The bench's runs for these modes were written from the specification and
+merged here together with the partial write passes. On that merged RTL the
+pixels run failed one rate check:
 
-    fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
-    fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+    pixel transpose ... BF16 12 channels: 63.02 bytes a cycle, below 64
 
-Eight of the 13 survivors are in the corner turn's capture, fill and gather
-enables. The slice and the top were not taken past placement and synthesis,
-and the read-side transpose of NHWC sources whose pixels are not whole blocks
-stays slow.
+Two-byte windows take only four staging cycles, and with two halves each
+window waited for the release of the window two before it, which the write
+path queues about five cycles after the window's last fill. Two-byte windows
+now use the register's four quarters, and the ready-window count holds four.
+All 18 bench runs and the six faulty-RTL cases then pass:
+
+=============================================== ============
+figure (bench, merged RTL at ``0a7663b``)       value
+=============================================== ============
+``gather_bytes_per_cycle``                      65.02
+20 channels as one pixel transpose, 12 groups   66.78
+BF16 pixel transpose, 12 channels               68.27
+NHWC 64 channels to NCHW, at the array pins     66.06
+16-channel blocks to NCHW, 32 channels          66.06
+20 channels of 16-channel blocks to NCHW        60.95
+NHWC 20 channels to NCHW                        5.12
+``feed_latency_cycles``                         8
+slice cells, synthesized                        39,517
+slice cell area, synthesized                    6,303 um2
+corner turn cells, synthesized alone            6,350
+corner turn without read-side transposes        5,910
+slice core at 47%                               286.4 um
+top cells, synthesized with the placed slice    57,854
+=============================================== ============
+
+The slice figures include the partial write passes, which synthesize to
+5,995 um2 on their own against 5,986; the top's include their planner. The
+quarters cost 41 um2 in the corner turn.
+
+The growth does not fit the locked slice outline. With the corner turn
+alone (``fc57a6f``) the placed slice core at the flow's 47% is 284.85 by
+88.56 um against 278.80 by 88.56 um, and 48.0% at start in the outline of
+279.9 by 89.6 um against 47 +-0.5%. On the merged RTL with the quarters it is
+286.42 um, or 48.3% in the outline, which would take the die past its
+158,300 um2 goal (about 161,600 um2 by the plan's sizing, not laid out).
+Pixel transposes alone would be about 47.5%. The one-hot fill word saved 48
+um2 in the corner turn alone, yet the slice came out 29 um2 larger than with
+the chain of priorities, so synthesis moves a few tens of um2 elsewhere from
+build to build.
+
+On the merged RTL the bench's 18 runs, the six faulty-RTL cases of ``make
+bench-bad`` and the model's 40 tests pass. The placed slice passes the
+floorplan and scan check at its wider core and is proved equivalent to the
+RTL. The sign-off items bench, coverage and mutants pass at the slice, the
+mutants at 93% of all (28 of 30, at least 85) and 80% of control mutants (16
+of 20, at least 70); before the bench's runs drove the new fills they missed
+at 80% and 65%, with 8 of 13 survivors in the corner turn. The early sign-off
+runs passed on ``fc57a6f`` and were not repeated on the merged RTL. The slice
+and the top were not taken past placement and synthesis, and the read-side
+transpose of NHWC sources whose pixels are not whole blocks stays slow.

@@ -11,3 +11,4 @@ s04,lcu_slice,484da9f,16,signoff,+7.5,0,+7.8,0,0,54433,8383,,slice_route.rst
 t05,lcu,938c5b9,16,gds (router faults),-29.7 (tree),,+5.8 (tree),42600,530105,140634,,31.1,top_first_route.rst
 t06,lcu,938c5b9 + strip 31.9 um,16,global route,-259.1,-59071,-2.8,13900,,,,,top_first_route.rst
 s05,lcu_slice,fc57a6f,16,place (core 284.85 um at 47%),,,,,,50453,7863,,corner_turn.rst
+s06,lcu_slice,0a7663b (merged with partial passes),16,place (core 286.42 um at 47%),,,,,,51820,7913,,corner_turn.rst
