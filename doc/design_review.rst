@@ -160,8 +160,8 @@ Second review
      - a read-side transpose: gather passes of whole channel blocks fill the
        corner-turn register, and emit passes release single-channel beats
        (T3, T4); sources that are not whole blocks stay slow
-     - model ``test_read_transpose_*``; bench runs (to be written); listed
-       in the pending items
+     - model ``test_read_transpose_*``; bench ``read_turn``; listed in the
+       pending items
    * - S5
      - distinct banks do not guarantee a route, since a block keeps its lane
        across the exchange: two blocks of one slice bound for banks 0 and 4
@@ -316,8 +316,8 @@ RTL was written, with cases worked by hand and checked by a short calculation
 of the bank map. Group transposes of GROUP 8 and ELEM16 GROUP 4, the staging
 port's cycles, a read-side transpose of whole blocks with suitable masks, and
 a half handed over after a read-side transpose were found to hold. The rows
-below are the faults and ambiguities. Bench runs named "to be written" come
-from the specification after this review.
+below are the faults and ambiguities. The bench runs that cover them were
+written from the specification after this review.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +337,8 @@ from the specification after this review.
        beat of every group in a half 16 distinct banks; the throughput table
        states that the transpose figures need such masks
      - model ``test_pixel_transpose_releases_whole_aligned_blocks``; bench
-       ``workload`` with the 20 channels as one descriptor (to be written)
+       ``workload`` (20 channels as one pixel transpose) and ``pixels``
+       (masks of zero, data checked)
    * - T2
      - the register half of a pixel transpose is not defined across groups:
        restarting at half 0 each group makes a C = 4 group wait for the one
@@ -346,7 +347,7 @@ from the specification after this review.
      - the half runs on across the groups of a descriptor; a descriptor
        starts at half 0 and its first window waits until every release
        before it is queued
-     - bench: C = 4 over 16 groups, then C = 20 at once (to be written)
+     - bench ``pixels`` (4 channels over 16 groups, then 20 at once)
    * - T3
      - read-side transpose with C not a multiple of 8: 8 gathers for fewer
        than 8 emits give 58 bytes a cycle for 20 channels of a blocked
@@ -356,8 +357,8 @@ from the specification after this review.
      - the interface gives ``128 C / (G W + C)`` and the NHWC figure;
        gathering by pixel pairs would need a second release path and is not
        built; listed in the pending items
-     - model ``test_read_transpose_twenty_channels_with_a_short_window``
-       (data); bench rate (to be written)
+     - model ``test_read_transpose_twenty_channels_with_a_short_window``;
+       bench ``read_turn`` (rates of NHWC and blocked sources)
    * - T4
      - the plan calls a gather an ordinary read pass, which would take a feed
        credit, so the array's count of beats and credits would part
@@ -367,7 +368,7 @@ from the specification after this review.
        8 cycles after its credit even with one credit at a time (a directed
        run saw 8); gathers in lane passes delay a window's first beat, which
        the interface states
-     - bench: array that grants one credit after each beat (to be written)
+     - bench ``read_turn`` (one credit after each beat)
    * - T5
      - 84 channels in chunks of 64 and 20: odd pixels start 4 bytes into a
        block, so every window of them is two pieces and about 128 blocks a
@@ -378,13 +379,13 @@ from the specification after this review.
        bytes; other sizes above 64 bytes go to a padded destination, and the
        plan gives the figure
      - model ``test_pixel_transpose_in_chunks_of_a_wide_tensor`` (72
-       channels)
+       channels); bench ``pixels`` (72 and 84 channels)
    * - T6
      - the hazard table lacks a read-side transpose that follows a transpose
      - low
      - row added: no wait, since its first gather follows its own last bank
        write
-     - bench (to be written)
+     - bench ``turn_order``
    * - T7
      - a group transpose with masks zero releases over 32 cycles, and the
        next group's reads from cycle 24 would overwrite blocks not yet
@@ -392,7 +393,8 @@ from the specification after this review.
      - high
      - the first staging read of a group waits until the group before has
        queued its last pass, as the transpose issue does; now stated
-     - bench: GROUP 8 over 16 groups with masks zero (to be written)
+     - bench ``turn_order`` (released beats of four passes); bench
+       ``transpose``
    * - T8
      - PIXELS without TRANSPOSE, GROUP 0 or above 8, and a write count that
        is not a multiple of C have no stated outcome
@@ -400,7 +402,7 @@ from the specification after this review.
      - PIXELS without TRANSPOSE has no effect; the other values keep the
        rules that the descriptor must meet and are not refused, because the
        count is a product of four fields
-     - model ``test_refused_descriptors``
+     - model ``test_refused_descriptors``; bench ``turn_fields``
    * - T9
      - 1,500 more cells would lift the slice's start utilization to about
        48% in the locked outline of 279.9 by 89.6 um

@@ -55,8 +55,8 @@ interface's examples (D_SKEW_ROW 0x02010000 for the 20 channels, 0x20100804
 for the 64) and checks every output beat against the reference model; it
 measures the input rate from the first to the last accepted input beat, as
 the bench does, and the output rate from the first to the last output beat.
-It is not part of the repository. The bench's own runs for these modes are
-to be written from the specification.
+It is not part of the repository. The bench's own runs for these modes,
+written from the specification afterwards, are given below.
 
 In the slice's synthesis estimate the worst paths stay outside the corner
 turn (6.4 ps into a bank macro's address, against 4.6 ps before). At the top
