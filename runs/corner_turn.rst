@@ -121,6 +121,6 @@ RTL. The sign-off items bench, coverage and mutants pass at both levels, at
 the slice with 93% of all mutants caught (28 of 30, at least 85) and 80% of
 control mutants (16 of 20, at least 70); before the bench's runs drove the new fills they missed
 at 80% and 65%, with 8 of 13 survivors in the corner turn. The early sign-off
-runs passed on ``fc57a6f`` and were not repeated on the merged RTL. The slice
+runs of the placed slice and the synthesized top pass on the merged RTL. The slice
 and the top were not taken past placement and synthesis, and the read-side
 transpose of NHWC sources whose pixels are not whole blocks stays slow.
