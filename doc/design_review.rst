@@ -5,9 +5,9 @@ The plan was reviewed by reading the requirements and the plan alone, from
 three sides (ordinary operation; limits, errors and mode changes; budgets),
 and a second time later with new cases. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
-it. Rows R1 to R11 come from the first review, S1 to S6 from the second, T1
-to T8 from the review of partial write passes, and P rows from faults found
-while the design was built. The bench runs are named
+it. Rows R1 to R11 come from the first review, S1 to S6 from the second, P
+rows from faults found while the design was built, and T rows from the review
+of the corner turn. The bench runs are named
 as in ``designs/lcu.json``.
 
 First review
@@ -157,11 +157,11 @@ Second review
        pixels, eight bytes from eight input blocks, which the read network
        cannot gather at 64 bytes a cycle
      - high
-     - not built: the fix is a corner turn on the read side (eight reads of
-       whole channel blocks into a corner-turn register, released as
-       single-channel beats); until it is built, conversions to NCHW from
-       NHWC or blocked layouts are not supported
-     - listed in the pending items
+     - a read-side transpose: gather passes of whole channel blocks fill the
+       corner-turn register, and emit passes release single-channel beats
+       (T3, T4); sources that are not whole blocks stay slow
+     - model ``test_read_transpose_*``; bench ``read_turn``; listed in the
+       pending items
    * - S5
      - distinct banks do not guarantee a route, since a block keeps its lane
        across the exchange: two blocks of one slice bound for banks 0 and 4
@@ -307,3 +307,131 @@ Found during the build
      - the east margin is 30 um; the die grows to about 362 by 435 um with
        the slice unchanged
      - top global route
+
+Corner-turn review
+------------------
+
+Pixel and read-side transposes were reviewed in the same way before their
+RTL was written, with cases worked by hand and checked by a short calculation
+of the bank map. Group transposes of GROUP 8 and ELEM16 GROUP 4, the staging
+port's cycles, a read-side transpose of whole blocks with suitable masks, and
+a half handed over after a read-side transpose were found to hold. The rows
+below are the faults and ambiguities. The bench runs that cover them were
+written from the specification after this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - pixel transpose of 20 channels as in the interface's example, with
+       masks zero: each released beat reaches banks 0, 5, 10 and 15 four
+       times over, takes 4 passes, and the rate falls to 32 bytes a cycle
+     - medium
+     - the example gives D_SKEW_ROW 0x02010000, which gives every released
+       beat of every group in a half 16 distinct banks; the throughput table
+       states that the transpose figures need such masks
+     - model ``test_pixel_transpose_releases_whole_aligned_blocks``; bench
+       ``workload`` (20 channels as one pixel transpose) and ``pixels``
+       (masks of zero, data checked)
+   * - T2
+     - the register half of a pixel transpose is not defined across groups:
+       restarting at half 0 each group makes a C = 4 group wait for the one
+       before, 43 bytes a cycle
+     - medium
+     - the half runs on across the groups of a descriptor; a descriptor
+       starts at half 0 and its first window waits until every release
+       before it is queued
+     - bench ``pixels`` (4 channels over 16 groups, then 20 at once)
+   * - T3
+     - read-side transpose with C not a multiple of 8: 8 gathers for fewer
+       than 8 emits give 58 bytes a cycle for 20 channels of a blocked
+       source, and an NHWC source of 20 channels starts odd gathers inside a
+       block and gives about 6
+     - high
+     - the interface gives ``128 C / (G W + C)`` and the NHWC figure;
+       gathering by pixel pairs would need a second release path and is not
+       built; listed in the pending items
+     - model ``test_read_transpose_twenty_channels_with_a_short_window``;
+       bench ``read_turn`` (rates of NHWC and blocked sources)
+   * - T4
+     - the plan calls a gather an ordinary read pass, which would take a feed
+       credit, so the array's count of beats and credits would part
+     - medium
+     - gathers take no credit or queue entry and follow the emits before
+       them at once, so with gathers of one pass each a beat is at the pins
+       8 cycles after its credit even with one credit at a time (a directed
+       run saw 8); gathers in lane passes delay a window's first beat, which
+       the interface states
+     - bench ``read_turn`` (one credit after each beat)
+   * - T5
+     - 84 channels in chunks of 64 and 20: odd pixels start 4 bytes into a
+       block, so every window of them is two pieces and about 128 blocks a
+       group stay open, about 33 bytes a cycle; pieces are not only at chunk
+       edges
+     - high
+     - whole blocks in chunks only for pixel sizes that are a multiple of 8
+       bytes; other sizes above 64 bytes go to a padded destination, and the
+       plan gives the figure
+     - model ``test_pixel_transpose_in_chunks_of_a_wide_tensor`` (72
+       channels); bench ``pixels`` (72 and 84 channels)
+   * - T6
+     - the hazard table lacks a read-side transpose that follows a transpose
+     - low
+     - row added: no wait, since its first gather follows its own last bank
+       write
+     - bench ``turn_order``
+   * - T7
+     - a group transpose with masks zero releases over 32 cycles, and the
+       next group's reads from cycle 24 would overwrite blocks not yet
+       released; the plan states the interlock for pixel transposes only
+     - high
+     - the first staging read of a group waits until the group before has
+       queued its last pass, as the transpose issue does; now stated
+     - bench ``turn_order`` (released beats of four passes); bench
+       ``transpose``
+   * - T8
+     - PIXELS without TRANSPOSE, GROUP 0 or above 8, and a write count that
+       is not a multiple of C have no stated outcome
+     - low
+     - PIXELS without TRANSPOSE has no effect; the other values keep the
+       rules that the descriptor must meet and are not refused, because the
+       count is a product of four fields
+     - model ``test_refused_descriptors``; bench ``turn_fields``
+   * - T9
+     - 1,500 more cells would lift the slice's start utilization to about
+       48% in the locked outline of 279.9 by 89.6 um
+     - medium
+     - not fixed: synthesis gives 6,303 um2 of cells against 5,986, so 48.3%
+       at start in the outline (pixel transposes alone about 47.5%), or a
+       core 7.6 um wider at 47%; listed in the pending items
+     - slice synthesis, ``runs/corner_turn.rst``
+   * - T10
+     - the register table does not say which bits of D_SKEW_ROW and
+       D_SKEW_LOW hold which mask
+     - low
+     - field table added
+     - model ``test_bank_of_low_fold``
+   * - T11
+     - the flush is stated for blocked admission with the pipeline empty,
+       which could be read to leave out release passes that wait for credits
+       while the corner turn holds the input
+     - medium
+     - the write issue raises the flush when any pass, input or release,
+       waits for credits with the pass queue empty; the old 20-channel
+       transposes in groups of 8, 8 and 4 completed on it
+     - bench ``workload``, ``merge_full``
+   * - T12
+     - found by the bench after the RTL: a BF16 pixel transpose of 12
+       channels over 8 groups took input at 63.02 bytes a cycle, because
+       its windows of 4 staging cycles in two halves left each window
+       waiting for the release of the one two before
+     - medium
+     - two-byte windows use the register's four quarters and wait for the
+       window four before; 68.27 bytes a cycle
+     - bench ``pixels``

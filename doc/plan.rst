@@ -166,14 +166,120 @@ Corner turn
 ~~~~~~~~~~~
 
 An INT8 transpose gives each input beat one byte to each of 128 blocks, which
-no network setting can place. Such tensors arrive in groups of up to 8
+no network setting can place. The corner turn regroups such data. Each slice
+has one corner-turn register of 32 blocks (2,048 bits) and the staging macro
+beside it (64 rows of 32 bytes). A fill writes a 32-byte fill word into one
+byte position of every block (two adjacent positions of 16 blocks for
+two-byte elements), and a release index ``i`` gives blocks ``4i`` to
+``4i+3``, one to each of the slice's four lanes. The register serves the
+write side or the read side, one descriptor at a time.
+
+Group transposes (TRANSPOSE without PIXELS) arrive in groups of up to 8
 channels (4 for two-byte elements) of the same 128 pixels. Each slice writes
-its 32-byte share of the group's beats into rows of its staging macro, reads
-them back one a cycle into a corner-turn register of 32 blocks, and releases
-four whole blocks a cycle as released beats, which enter the write path in
-place of input beats. The staging port takes both the writes and the reads,
-so a group of 8 beats costs 16 cycles and an INT8 transpose runs at 64 bytes a
-cycle. Release overlaps the writes of the next group.
+its 32-byte share of the group's beats into staging rows 0 to 7, reads them
+back one a cycle into the register, and releases four whole blocks a cycle as
+released beats, which enter the write path in place of input beats. Groups of
+two-byte elements use blocks 0 to 15. The staging port takes both the writes
+and the reads, so a group of 8 beats costs 16 cycles and an INT8 transpose
+runs at 64 bytes a cycle where every released beat reaches 16 distinct banks.
+Release overlaps the writes of the next group. The first staging read of a
+group overwrites position 0 of every block, so it waits until the last pass
+of the group before has been queued, and that pass takes its data from the
+register within two edges. With ``G`` channels below 8 (4) every released
+block is a piece, and a group costs ``G + 8`` cycles.
+
+Pixel transposes (TRANSPOSE with PIXELS) take a group of ``C`` channels, up to
+64 for one-byte elements and 32 for two-byte elements, and release the NHWC
+stream of the group's pixels in whole blocks. The turn works on pixel pairs.
+A pair is ``2C`` bytes (``4C`` for two-byte elements), the first pixel's
+channels followed by the second's, and this is a whole number of blocks when
+``C`` is a multiple of 4 (even for two-byte elements), which the descriptor
+must meet. Window ``k`` of a pair is its bytes ``8k`` to ``8k+7``. A pair has
+``K = C/4`` windows (``C/2``), a slice holds 16 pairs (8), and each window
+gives 4 released beats (2), so a group of ``C`` input beats gives ``C``
+released beats. A contiguous NHWC destination therefore takes only whole
+blocks, which need no merge entry and go in one pass where the bank map
+allows.
+
+A pixel transpose uses ``2C`` staging cycles a group. In cycle ``u`` below
+``C`` the slice writes channel ``u`` into row ``u``, and in cycle ``C + u`` it
+reads row ``u`` back. Byte ``u`` of a pair (``2u`` and ``2u+1`` for two-byte
+elements) is on the staging port in cycle ``u``, because the first pixel's
+channels are written in order and the second pixel's are read in order. The
+register takes the first pixel's bytes from the write data on the edge that
+stores them, and the second pixel's from the read data two edges after the
+read, so window ``k`` fills in cycles ``8k`` to ``8k+7`` (``4k`` to
+``4k+3``). Windows fill the two halves of the register in turn (block
+``16h + m`` for pair ``m``), or its four quarters for two-byte elements
+(block ``8h + m``), whose shorter windows leave too little time for the
+release of the window before in the same half. A window releases while the
+next ones fill. The last two reads of a group fill the register on the same
+edges as the first two captures of the next group, which go to the next
+place, so each half of the fill word has its own source. The place is the
+count of the descriptor's windows modulo 2 (4), running on across its groups,
+so that a group of one window (``C`` = 4) never waits for the group before.
+Each staging row is read exactly once, and a pixel transpose runs at 64 bytes
+a cycle for every such ``C``, where every released beat reaches 16 distinct
+banks. A window may start to fill only when the window before it in the same
+place has queued its last release pass. A descriptor starts in place 0, so
+its first window also waits
+until every release of the descriptors before it has been queued, which costs
+a few cycles once a descriptor. If a release is held up (flush, or write
+passes waiting for merge credits), the staging port waits, and with it the
+input.
+
+The released beats and their blocks are given in the interface document.
+For a contiguous NHWC destination, W_LANE is the pair size, W_SLICE is 16
+pair sizes (8 for two-byte elements), and the loops step over the beats of a
+window, the windows of a group and the groups. A tensor with more channels is
+converted in chunks of at most 64 channels (32), one descriptor each. Its
+chunks release whole blocks only when its pixel size is a multiple of 8 bytes
+(72 channels: a chunk of 64 and one of 8). The chunks' ``C`` must then be
+multiples of 8 (4), so that no window holds bytes of two pixels, and the loops
+step from the first pixel of a pair to the second. With any other pixel size
+above 64 bytes (84 channels) the second pixel of every pair starts inside a
+block, every window of it is a pair of pieces, and about 128 blocks a group
+stay open until a flush, which brings the rate down to about 33 bytes a cycle
+by estimate. Such tensors are converted to a destination whose pixel size is
+padded to a multiple of 8 bytes.
+
+Read-side transposes (RD_TRANSPOSE) convert NHWC and blocked layouts to NCHW,
+whose output beats each hold one channel of 128 pixels (64 two-byte
+elements). The read generator then describes gather beats in windows of 8 (4
+for two-byte elements). Lane ``q`` of slice ``s`` in gather beat ``g`` of a
+window reads the block of 8 channels (4) of pixel ``32s + 8q + g``
+(``16s + 4q + g``). A gather beat is read as an ordinary output beat, in one
+pass or several, so its blocks collect in the output assembly register of the
+slice that holds the pixels' output bytes. With its last pass at R7 the slice
+writes the completed beat into position ``g`` of the register (positions
+``2g`` and ``2g+1``), with byte ``c`` of lane ``q``'s block at fill-word byte
+``4c + q`` (bytes ``2i`` and ``2i+1`` of lane ``q``'s block at fill-word bytes
+``8i + 2q`` and ``8i + 2q + 1``), so that no byte enable reaches the
+register. An emit pass with release index ``c`` then
+gives the output beat of channel ``c`` of the window, which is loaded into the
+output assembly register in place of the exchange data. A window gives one
+emit pass for each of its channels, ``min(8, C - 8w)`` for window ``w``
+(``min(4, C - 4w)``). Emit passes need no bank, and each takes a feed credit
+or an output-queue entry as the first pass of an output beat does. Gather
+passes take neither, so the array sees one beat for each credit.
+
+Gather and emit passes go down the read pipeline in issue order and use the
+register at R7, so an emit always sees its whole window, and a gather of the
+next window issued after the last emit of the one before cannot overwrite it.
+A window costs 8 gather passes and up to 8 emit passes, so a source of whole
+blocks gives ``128 C / (8 W + C)`` bytes a cycle for ``W`` windows. That is
+64 when ``C`` is a multiple of 8 (4 for two-byte elements), and 58 for 20
+channels of a blocked source. A gather beat whose blocks start inside a block
+is read in lane passes, one for each part of each lane, so an NHWC source of
+20 one-byte channels, whose odd gather beats start 4 bytes into a block,
+gives about 6 bytes a cycle. Gathering such sources by pixel pairs would need
+a second release path and is not built.
+
+The register is shared. A descriptor that uses the write-side turn starts its
+input only once every emit pass of a read-side transpose before it has left
+R7. The reverse case needs no rule, because a descriptor's reads start only
+after its own writes, and these come after every release of the descriptors
+before it.
 
 Read path
 ~~~~~~~~~
@@ -209,9 +315,10 @@ unit                         level   function
 ``lcu_write_issue``          top     write passes, port handshakes, drain grants, flush,
                                      write exchange selects
 ``lcu_merge_credits``        top     the 16 bank lanes' merge credits
-``lcu_transpose_issue``      top     corner-turn writes, reads and releases
-``lcu_read_issue``           top     read passes, feed and output-queue credits, read
-                                     exchange selects, the vector output flags
+``lcu_transpose_issue``      top     corner-turn writes, reads, captures and releases
+``lcu_read_issue``           top     read passes, gather and emit passes, feed and
+                                     output-queue credits, read exchange selects,
+                                     the vector output flags
 ``lcu_loop_count``           top     loop counters of the address generators
 ``lcu_exchange``             top     butterfly levels 5 and 6, one instance a direction
 ``lcu_stage_ram``            top     wrapper of one staging macro
@@ -222,7 +329,8 @@ unit                         level   function
 ``lcu_butterfly``            slice   levels 0 to 4, one instance a direction
 ``lcu_merge``                slice   the four bank lanes' merge tables
 ``lcu_merge_lane``           slice   one table, write slot, flush, credit returns
-``lcu_corner_turn``          slice   corner-turn register and staging access
+``lcu_corner_turn``          slice   corner-turn register, staging access, fill
+                                     word, read-side fills and emits
 ``lcu_bank_ram``             slice   wrapper of one bank macro
 ``lcu_out_queue``            slice   vector output queue
 ============================ ======= ===============================================
@@ -257,11 +365,19 @@ R3    slice      bank map, bank read
 R4    slice      levels 0 and 1
 R5    slice      levels 2 to 4, exchange output register
 R6    top, slice levels 5 and 6, exchange input register
-R7    slice      output assembly register at the array edge
+R7    slice      output assembly register at the array edge, corner-turn
+                 fill of a gather pass or release of an emit pass
 ===== ========== ===========================================================
 
 Data reaches the array pins in the cycle after R7, eight cycles after the
-credit, within the limit of nine.
+credit, within the limit of nine. An emit pass takes the same stages as a
+read pass, so a read-side transpose adds no register on the way from the
+credit to the pins. Its output beat follows the credit by eight cycles once
+the window's gather passes are issued, and waits for them otherwise. Gathers
+need no credit and follow the emits of the window before at once, so with
+gather beats of one pass each the eight-cycle figure holds even when credits
+come one at a time (directed run). A gather beat read in lane passes delays
+the first beat of its window by those passes.
 
 A half changes hands as follows. The reads of a descriptor start once all its
 write passes have reached W6 and all merge credits are back, so its first read
@@ -372,6 +488,19 @@ port, hold and pipeline registers of both paths, the corner-turn register
 (2,048 bits) and the output queue (2,560 bits). At 16 each bank lane has four
 entries, which bounds the rate of streams with pieces (see the pending
 items).
+
+The read-side transpose shares the corner-turn register instead of adding a
+second one. Pixel and read-side transposes add one fill word with a source
+for each kind of fill, split by register half, and a 256-bit multiplexer in
+front of the assembly register. With the partial write passes, which add
+9 um2 on their own, synthesis gives 39,517 slice cells against 36,451 before
+(5,986 to 6,303 um2). The corner turn takes 6,350 cells against 4,686, of
+which 1,220 are for pixel transposes and the rest for read-side transposes.
+At 47% the slice core would be 286.4 um wide, 7.6 um more than the locked
+outline allows, and the die would pass its 158,300 um2 limit. In the outline
+of 279.9 by 89.6 um the start utilization is 48.3%, and with pixel
+transposes alone about 47.5%. The miss stands in the pending
+items.
 
 The first syntheses exceeded the estimates of 24,000 cells a slice and
 17,000 at the top. The planned sizes are 48,000 cells for the slice and

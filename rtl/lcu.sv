@@ -225,9 +225,13 @@ module lcu (
   logic [15:0]  wp_chain;
   logic         ct_write;
   logic         ct_read;
-  logic [2:0]   ct_row;
+  logic [5:0]   ct_row;
   logic         ct_src;
   logic [3:0]   ct_go;
+  logic         ct_pixel;
+  logic [2:0]   ct_position;
+  logic [1:0]   ct_place;
+  logic         ct_wide;
   logic [31:0]  mc_return;
   logic         wr_flush;
   logic         half_wr;
@@ -240,6 +244,10 @@ module lcu (
   logic         rp_drain;
   logic [31:0]  rp_skew_row;
   logic [5:0]   rp_skew_low;
+  logic         rp_turn_fill;
+  logic         rp_turn_emit;
+  logic [2:0]   rp_turn_index;
+  logic         rp_turn_wide;
   logic [255:0] xw_sel;
   logic [127:0] xw_en;
   logic [255:0] xr_sel;
@@ -299,6 +307,10 @@ module lcu (
     .ct_row            (ct_row),
     .ct_src            (ct_src),
     .ct_go             (ct_go),
+    .ct_pixel          (ct_pixel),
+    .ct_position       (ct_position),
+    .ct_place          (ct_place),
+    .ct_wide           (ct_wide),
     .mc_return         (mc_return),
     .wr_flush          (wr_flush),
     .half_wr           (half_wr),
@@ -311,6 +323,10 @@ module lcu (
     .rp_drain          (rp_drain),
     .rp_skew_row       (rp_skew_row),
     .rp_skew_low       (rp_skew_low),
+    .rp_turn_fill      (rp_turn_fill),
+    .rp_turn_emit      (rp_turn_emit),
+    .rp_turn_index     (rp_turn_index),
+    .rp_turn_wide      (rp_turn_wide),
     .xw_sel            (xw_sel),
     .xw_en             (xw_en),
     .xr_sel            (xr_sel),
@@ -379,6 +395,10 @@ module lcu (
     .ct_row         (ct_row),
     .ct_src         (ct_src),
     .ct_go          (ct_go[0]),
+    .ct_pixel       (ct_pixel),
+    .ct_position    (ct_position),
+    .ct_place       (ct_place),
+    .ct_wide        (ct_wide),
     .mc_return      (mc_return[7:0]),
     .wr_flush       (wr_flush),
     .half_wr        (half_wr),
@@ -391,6 +411,10 @@ module lcu (
     .rp_drain       (rp_drain),
     .rp_skew_row    (rp_skew_row),
     .rp_skew_low    (rp_skew_low),
+    .rp_turn_fill   (rp_turn_fill),
+    .rp_turn_emit   (rp_turn_emit),
+    .rp_turn_index  (rp_turn_index),
+    .rp_turn_wide   (rp_turn_wide),
     .oq_pop         (oq_pop)
   );
 
@@ -434,6 +458,10 @@ module lcu (
     .ct_row         (ct_row),
     .ct_src         (ct_src),
     .ct_go          (ct_go[1]),
+    .ct_pixel       (ct_pixel),
+    .ct_position    (ct_position),
+    .ct_place       (ct_place),
+    .ct_wide        (ct_wide),
     .mc_return      (mc_return[15:8]),
     .wr_flush       (wr_flush),
     .half_wr        (half_wr),
@@ -446,6 +474,10 @@ module lcu (
     .rp_drain       (rp_drain),
     .rp_skew_row    (rp_skew_row),
     .rp_skew_low    (rp_skew_low),
+    .rp_turn_fill   (rp_turn_fill),
+    .rp_turn_emit   (rp_turn_emit),
+    .rp_turn_index  (rp_turn_index),
+    .rp_turn_wide   (rp_turn_wide),
     .oq_pop         (oq_pop)
   );
 
@@ -489,6 +521,10 @@ module lcu (
     .ct_row         (ct_row),
     .ct_src         (ct_src),
     .ct_go          (ct_go[2]),
+    .ct_pixel       (ct_pixel),
+    .ct_position    (ct_position),
+    .ct_place       (ct_place),
+    .ct_wide        (ct_wide),
     .mc_return      (mc_return[23:16]),
     .wr_flush       (wr_flush),
     .half_wr        (half_wr),
@@ -501,6 +537,10 @@ module lcu (
     .rp_drain       (rp_drain),
     .rp_skew_row    (rp_skew_row),
     .rp_skew_low    (rp_skew_low),
+    .rp_turn_fill   (rp_turn_fill),
+    .rp_turn_emit   (rp_turn_emit),
+    .rp_turn_index  (rp_turn_index),
+    .rp_turn_wide   (rp_turn_wide),
     .oq_pop         (oq_pop)
   );
 
@@ -544,6 +584,10 @@ module lcu (
     .ct_row         (ct_row),
     .ct_src         (ct_src),
     .ct_go          (ct_go[3]),
+    .ct_pixel       (ct_pixel),
+    .ct_position    (ct_position),
+    .ct_place       (ct_place),
+    .ct_wide        (ct_wide),
     .mc_return      (mc_return[31:24]),
     .wr_flush       (wr_flush),
     .half_wr        (half_wr),
@@ -556,6 +600,10 @@ module lcu (
     .rp_drain       (rp_drain),
     .rp_skew_row    (rp_skew_row),
     .rp_skew_low    (rp_skew_low),
+    .rp_turn_fill   (rp_turn_fill),
+    .rp_turn_emit   (rp_turn_emit),
+    .rp_turn_index  (rp_turn_index),
+    .rp_turn_wide   (rp_turn_wide),
     .oq_pop         (oq_pop)
   );
 

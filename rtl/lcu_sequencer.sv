@@ -54,9 +54,13 @@ module lcu_sequencer (
   output logic [15:0]      wp_chain,
   output logic             ct_write,
   output logic             ct_read,
-  output logic [2:0]       ct_row,
+  output logic [5:0]       ct_row,
   output logic             ct_src,
   output logic [3:0]       ct_go,
+  output logic             ct_pixel,
+  output logic [2:0]       ct_position,
+  output logic [1:0]       ct_place,
+  output logic             ct_wide,
   input  logic [31:0]      mc_return,
   output logic             wr_flush,
   output logic             half_wr,
@@ -69,6 +73,10 @@ module lcu_sequencer (
   output logic             rp_drain,
   output logic [31:0]      rp_skew_row,
   output logic [5:0]       rp_skew_low,
+  output logic             rp_turn_fill,
+  output logic             rp_turn_emit,
+  output logic [2:0]       rp_turn_index,
+  output logic             rp_turn_wide,
   output logic [255:0]     xw_sel,
   output logic [127:0]     xw_en,
   output logic [255:0]     xr_sel,
@@ -129,6 +137,7 @@ module lcu_sequencer (
   logic        gen_half;
   logic        gen_drain;
   logic        gen_transpose;
+  logic        gen_pixels;
   logic        gen_elem16;
   logic [3:0]  gen_group;
   logic [31:0] gen_skew_row;
@@ -149,8 +158,10 @@ module lcu_sequencer (
       gen_half <= wr_parity;
       gen_drain <= wr_desc.drain;
       gen_transpose <= wr_desc.transpose;
+      gen_pixels <= wr_desc.transpose && wr_desc.pixels;
       gen_elem16 <= wr_desc.elem16;
-      gen_group <= wr_desc.group;
+      // released pixel blocks are whole, as those of a full group
+      gen_group <= (wr_desc.transpose && wr_desc.pixels) ? (wr_desc.elem16 ? 4'd4 : 4'd8) : wr_desc.group;
       gen_skew_row <= wr_desc.skew_row;
       gen_skew_low <= wr_desc.skew_low;
     end
@@ -170,6 +181,9 @@ module lcu_sequencer (
   logic [31:0] read_skew_row;
   logic [5:0] read_skew_low;
   logic [6:0] read_last_bytes;
+  logic       read_turn;
+  logic       read_wide;
+  logic [5:0] read_channels;
 
   // rd_desc changes with read_out and when the slot that read_out points to
   // is written, and the generator loads it only two cycles later
@@ -208,6 +222,9 @@ module lcu_sequencer (
       read_skew_row <= rd_desc.skew_row;
       read_skew_low <= rd_desc.skew_low;
       read_last_bytes <= rd_desc.last_bytes;
+      read_turn <= rd_desc.rd_transpose;
+      read_wide <= rd_desc.elem16;
+      read_channels <= rd_desc.channels;
     end
   end
 
@@ -233,6 +250,9 @@ module lcu_sequencer (
   logic       first_issued;
   logic       last_issued;
   logic       read_closing;
+  logic [7:0] turn_taken;
+  logic [2:0] turn_open;
+  logic       done;
 
   assign started_event = write_started || transpose_started;
   assign handed_behind = started_total[1:0] - handed_count;
@@ -331,6 +351,7 @@ module lcu_sequencer (
     .desc_half         (gen_half),
     .desc_drain        (gen_drain),
     .desc_transpose    (gen_transpose),
+    .desc_pixels       (gen_pixels),
     .desc_elem16       (gen_elem16),
     .desc_group        (gen_group),
     .desc_skew_row     (gen_skew_row),
@@ -387,9 +408,11 @@ module lcu_sequencer (
     .desc_transpose (wr_desc.transpose),
     .desc_drain     (wr_desc.drain),
     .desc_elem16    (wr_desc.elem16),
+    .desc_pixels    (wr_desc.pixels),
     .desc_group     (wr_desc.group),
+    .desc_channels  (wr_desc.channels),
     .desc_count     (wr_desc.w_count),
-    .start_ok       (start_ok),
+    .start_ok       (start_ok && turn_open == 3'd0),
     .input_clear    (input_clear),
     .started        (transpose_started),
     .accept         (ct_accept),
@@ -399,6 +422,10 @@ module lcu_sequencer (
     .ct_row         (ct_row),
     .ct_src         (ct_src),
     .ct_go          (ct_go),
+    .ct_pixel       (ct_pixel),
+    .ct_position    (ct_position),
+    .ct_place       (ct_place),
+    .ct_wide        (ct_wide),
     .vec_ready_next (ct_vec_ready_next),
     .last_in        (ct_last_in),
     .elem16         (ct_elem16),
@@ -412,7 +439,6 @@ module lcu_sequencer (
   assign ct_drain = ct_src;
 
   // read passes
-  logic done;
 
   lcu_read_issue u_read_issue (
     .clk             (clk),
@@ -427,6 +453,9 @@ module lcu_sequencer (
     .desc_skew_row   (read_skew_row),
     .desc_skew_low   (read_skew_low),
     .desc_last_bytes (read_last_bytes),
+    .desc_turn       (read_turn),
+    .desc_wide       (read_wide),
+    .desc_channels   (read_channels),
     .start_ok        (read_allow),
     .first_issued    (first_issued),
     .last_issued     (last_issued),
@@ -441,6 +470,10 @@ module lcu_sequencer (
     .rp_drain        (rp_drain),
     .rp_skew_row     (rp_skew_row),
     .rp_skew_low     (rp_skew_low),
+    .rp_turn_fill    (rp_turn_fill),
+    .rp_turn_emit    (rp_turn_emit),
+    .rp_turn_index   (rp_turn_index),
+    .rp_turn_wide    (rp_turn_wide),
     .xr_sel          (xr_sel),
     .arr_feed_credit (arr_feed_credit),
     .arr_feed_valid  (arr_feed_valid),
@@ -477,6 +510,23 @@ module lcu_sequencer (
   end
 
   assign busy = taken_total != done_total;
+
+  // The corner-turn register serves one side at a time, so a transpose starts
+  // only once every read-side transpose taken before it is done. Descriptors
+  // are done in the order they are taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_open <= 3'd0;
+    end else begin
+      turn_open <= turn_open + 3'(queue_pop && queue_head.rd_transpose) - 3'(done && turn_taken[done_total]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      turn_taken[taken_total] <= queue_head.rd_transpose;
+    end
+  end
 
   // slice resets, one register beside each slice
   always_ff @(posedge clk) begin

@@ -41,3 +41,5 @@ t12,lcu,57a5212 without top clock gates,16,global route,-326.5 (global route),-3
 t13,lcu,3455622 + exchange pins over the whole edge,16,global route,-210.8 (global route),-693060,+0.4 (global route),4978,,,,,top_floorplan.rst
 t14,lcu,3455622 with the old slice input delays,16,global route,-248.5 (global route),-348179,+3.8 (global route),1621,,,,,top_floorplan.rst
 e01,lcu ECO on t05,2c07cd5,16,gds (trial on router faults),-718.9 (t05 -648.9),-927691,-75.4,19107 (incremental),620392,140634,,31.1,eco_trial.rst
+c01,lcu_slice,fc57a6f,16,place (core 284.85 um at 47%),,,,,,50453,7863,,corner_turn.rst
+c02,lcu_slice,0a7663b (merged with partial passes),16,place (core 286.42 um at 47%),,,,,,51820,7913,,corner_turn.rst

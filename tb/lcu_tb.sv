@@ -260,9 +260,70 @@ module lcu_tb;
     end
   endtask
 
+  // released beat of a pixel transpose
+  task automatic release_pixel_beat(input descriptor_t d, input int group, input int r, output logic [1023:0] data);
+    int channels;
+    int element_bytes;
+    int pairs;
+    int per_window;
+    int window;
+    int pair;
+    int position;
+    int element;
+    int channel_byte;
+    data = '0;
+    channels = channels_of(d);
+    element_bytes = d.elem16 ? 2 * channels : channels;
+    pairs = d.elem16 ? 8 : 16;
+    per_window = pairs / 4;
+    window = r / per_window;
+    for (int j = 0; j < 16; j++) begin
+      pair = pairs * (j / 4) + 4 * (r % per_window) + j % 4;
+      for (int k = 0; k < 8; k++) begin
+        position = 8 * window + k;
+        element = 2 * pair + position / element_bytes;
+        channel_byte = position % element_bytes;
+        if (d.elem16) begin
+          data[64*j + 8*k +: 8] = stage_data[group * channels + channel_byte / 2][16*element + 8*(channel_byte % 2) +: 8];
+        end else begin
+          data[64*j + 8*k +: 8] = stage_data[group * channels + channel_byte][8*element +: 8];
+        end
+      end
+    end
+  endtask
+
+  // gather beats before the turn
+  logic [1023:0] gather_data [MAX_BEATS];
+  logic [127:0]  gather_defined [MAX_BEATS];
+
+  // output beat of one channel
+  task automatic turn_output_beat(input descriptor_t d, input int first, input int channel, output out_beat_t beat);
+    int window;
+    int index;
+    int block;
+    int gather;
+    window = gather_window(d);
+    index = channel % window;
+    first = first + window * (channel / window);
+    for (int x = 0; x < (d.elem16 ? 64 : 128); x++) begin
+      if (d.elem16) begin
+        block = 4 * (x / 16) + (x % 16) / 4;
+        gather = first + x % 4;
+        beat.data[16*x +: 16] = gather_data[gather][64*block + 16*index +: 16];
+        beat.defined[2*x +: 2] = gather_defined[gather][8*block + 2*index +: 2];
+      end else begin
+        block = 4 * (x / 32) + (x % 32) / 8;
+        gather = first + x % 8;
+        beat.data[8*x +: 8] = gather_data[gather][64*block + 8*index +: 8];
+        beat.defined[x] = gather_defined[gather][8*block + index];
+      end
+    end
+  endtask
+
   task automatic model_convert(input descriptor_t d, input int id);
     int writes;
     int reads;
+    int outputs;
     int inputs;
     int per_group;
     logic [1023:0] data;
@@ -278,7 +339,10 @@ module lcu_tb;
 
     model_bases(d.write, writes);
     for (int i = 0; i < writes; i++) begin
-      if (d.transpose) begin
+      if (pixel_mode(d)) begin
+        release_pixel_beat(d, i / per_group, i % per_group, data);
+        mask = '1;
+      end else if (d.transpose) begin
         release_beat(d, i / per_group, i % per_group, data, mask);
       end else begin
         data = stage_data[i];
@@ -299,8 +363,6 @@ module lcu_tb;
     model_bases(d.read, reads);
     for (int i = 0; i < reads; i++) begin
       beat = '0;
-      beat.id = 16'(id);
-      beat.index = 16'(i);
       for (int j = 0; j < 16; j++) begin
         start = block_address(gen_base[i], d.read, j);
         for (int k = 0; k < 8; k++) begin
@@ -311,14 +373,34 @@ module lcu_tb;
           end
         end
       end
-      beat.last = i == reads - 1;
+      gather_data[i] = beat.data;
+      gather_defined[i] = beat.defined;
+    end
+    outputs = reads;
+    if (d.rd_transpose) begin
+      if (reads % gathers_per_chunk(d) != 0) begin
+        fail($sformatf("bench error: %0d gather beats are not whole chunks of %0d", reads, gathers_per_chunk(d)));
+      end
+      outputs = output_beats_of(d);
+    end
+    for (int i = 0; i < outputs; i++) begin
+      beat = '0;
+      if (d.rd_transpose) begin
+        turn_output_beat(d, gathers_per_chunk(d) * (i / channels_of(d)), i % channels_of(d), beat);
+      end else begin
+        beat.data = gather_data[i];
+        beat.defined = gather_defined[i];
+      end
+      beat.id = 16'(id);
+      beat.index = 16'(i);
+      beat.last = i == outputs - 1;
       beat.keep = '1;
       if (beat.last && d.last_bytes != 0) begin
         beat.keep = (128'd1 << d.last_bytes) - 128'd1;
       end
       stage_out[i] = beat;
     end
-    stage_out_count = reads;
+    stage_out_count = outputs;
     model_half = model_half ^ 1;
   endtask
 
@@ -413,11 +495,32 @@ module lcu_tb;
   int     desc_out_left [MAX_DESCRIPTORS];
   longint desc_first_in [MAX_DESCRIPTORS];
   longint desc_last_in [MAX_DESCRIPTORS];
+  bit     desc_write_turn [MAX_DESCRIPTORS];
+  bit     desc_read_turn [MAX_DESCRIPTORS];
+  int     desc_out_beats [MAX_DESCRIPTORS];
+  longint desc_first_out [MAX_DESCRIPTORS];
+  longint desc_last_out [MAX_DESCRIPTORS];
+
+  // feed latency of each beat
+  int     latency_id;
+  int     beat_latency [MAX_BEATS];
+  int     last_latency;
 
   // scan_mode bypasses the reset synchronizers, so the logic is live from the release
   function automatic bit core_live();
     return core_rst_n === 1'b1 && (core_release_edges >= 2 || scan_mode === 1'b1);
   endfunction
+
+  // A write-side turn may start its input only once the emits of every read-side turn before
+  // it have left R7. Feed beats leave R7 for the pins, drain beats for an output queue of 10.
+  task automatic check_turn_free(input int id);
+    for (int earlier = 0; earlier < id; earlier++) begin
+      if (desc_live[earlier] && desc_read_turn[earlier] && desc_out_left[earlier] > (desc_drain[earlier] ? 10 : 0)) begin
+        fail($sformatf("descriptor %0d took input for the corner turn while read-side descriptor %0d had %0d output beats left",
+                       id, earlier, desc_out_left[earlier]));
+      end
+    end
+  endtask
 
   task automatic accept_input(input in_beat_t beat);
     int id;
@@ -430,6 +533,9 @@ module lcu_tb;
                        id, input_owner, desc_out_left[input_owner]));
       end
       input_owner = id;
+      if (desc_write_turn[id]) begin
+        check_turn_free(id);
+      end
     end
     desc_in_left[id]--;
     desc_last_in[id] = cycle;
@@ -460,6 +566,10 @@ module lcu_tb;
                        port, id, expected.index, expected.last, last));
       end
     end
+    if (desc_out_left[id] == desc_out_beats[id]) begin
+      desc_first_out[id] = cycle;
+    end
+    desc_last_out[id] = cycle;
     desc_out_left[id]--;
     if (desc_out_left[id] == 0 && desc_live[id]) begin
       done_expected++;
@@ -505,6 +615,7 @@ module lcu_tb;
         end else begin
           credits_out--;
           credited = credit_cycles.pop_front();
+          last_latency = int'(cycle - credited);
           if (latency_measure) begin
             latency_samples++;
             if (cycle - credited > latency_max) begin
@@ -516,6 +627,9 @@ module lcu_tb;
           fail("arr_feed beat with no beat expected");
         end else begin
           expected = feed_expect.pop_front();
+          if (int'(expected.id) == latency_id) begin
+            beat_latency[expected.index] = last_latency;
+          end
           check_output("arr_feed", expected, arr_feed_data, '1, arr_feed_last, 1'b0);
         end
       end else if (arr_feed_valid !== 1'b0) begin
@@ -981,8 +1095,11 @@ module lcu_tb;
     desc_live[id] = 1'b1;
     desc_in_beats[id] = inputs;
     desc_in_left[id] = inputs;
+    desc_write_turn[id] = d.transpose;
+    desc_read_turn[id] = d.rd_transpose;
     model_convert(d, id);
     desc_out_left[id] = stage_out_count;
+    desc_out_beats[id] = stage_out_count;
     for (int i = 0; i < inputs; i++) begin
       beat.data = stage_data[i];
       beat.keep = stage_keep[i];
@@ -1374,6 +1491,120 @@ module lcu_tb;
     return make_descriptor(drain, contiguous(base, beats), contiguous(0, beats + 1));
   endfunction
 
+  // pixel transpose to NHWC
+  function automatic descriptor_t nhwc_pixels(logic drain, int channels, bit elem16, int groups, logic [31:0] skew_row,
+                                              logic [5:0] skew_low = 6'd0);
+    descriptor_t d;
+    generator_t write;
+    if (elem16) begin
+      write = make_generator(0, 4 * channels, 32 * channels, 2, 16 * channels, channels / 2, 8 - 16 * channels,
+                             groups, 108 * channels + 8);
+    end else begin
+      write = make_generator(0, 2 * channels, 32 * channels, 4, 8 * channels, channels / 4, 8 - 24 * channels,
+                             groups, 102 * channels + 8);
+    end
+    d = make_descriptor(drain, write, contiguous(0, channels * groups));
+    d.transpose = 1'b1;
+    d.pixels = 1'b1;
+    d.elem16 = elem16;
+    d.channels = 6'(channels - 1);
+    d.skew_row = skew_row;
+    d.skew_low = skew_low;
+    return d;
+  endfunction
+
+  // pixel transpose of a chunk of a wider tensor
+  // The loops step over the beats of a window, the windows of one pixel, the two pixels of a
+  // pair and the groups.
+  function automatic descriptor_t nhwc_pixel_chunk(logic drain, int channels, int first, int pixel_bytes, bit elem16,
+                                                   int groups);
+    descriptor_t d;
+    generator_t write;
+    int windows;
+    if (elem16) begin
+      windows = channels / 4;
+      write = make_generator(2 * first, 2 * pixel_bytes, 16 * pixel_bytes, 2, 8 * pixel_bytes, windows,
+                             8 - 8 * pixel_bytes, 2, 8 - 7 * pixel_bytes - 2 * channels, groups,
+                             55 * pixel_bytes - 2 * channels + 8);
+      d = make_descriptor(drain, write, contiguous(0, groups * pixel_bytes / 2));
+    end else begin
+      windows = channels / 8;
+      write = make_generator(first, 2 * pixel_bytes, 32 * pixel_bytes, 4, 8 * pixel_bytes, windows,
+                             8 - 24 * pixel_bytes, 2, 8 - 23 * pixel_bytes - channels, groups,
+                             103 * pixel_bytes - channels + 8);
+      d = make_descriptor(drain, write, contiguous(0, groups * pixel_bytes));
+    end
+    d.transpose = 1'b1;
+    d.pixels = 1'b1;
+    d.elem16 = elem16;
+    d.channels = 6'(channels - 1);
+    return d;
+  endfunction
+
+  // group transpose of a chunk of a wider tensor
+  function automatic descriptor_t nhwc_groups(logic drain, int group, int first, int pixel_bytes, int groups, int chunks);
+    descriptor_t d;
+    d = make_descriptor(drain, make_generator(first, pixel_bytes, 32 * pixel_bytes, 8, 4 * pixel_bytes, groups,
+                                              8 - 28 * pixel_bytes, chunks, 100 * pixel_bytes - 8 * groups + 8),
+                        contiguous(0, chunks * pixel_bytes));
+    d.transpose = 1'b1;
+    d.group = 4'(group);
+    return d;
+  endfunction
+
+  // NHWC to NCHW
+  function automatic descriptor_t nchw_from_nhwc(logic drain, int channels, bit elem16, int chunks, logic [31:0] skew_row);
+    descriptor_t d;
+    generator_t read;
+    int windows;
+    if (elem16) begin
+      windows = (channels + 3) / 4;
+      read = make_generator(0, 8 * channels, 32 * channels, 4, 2 * channels, windows, 8 - 6 * channels,
+                            chunks, 122 * channels - 8 * windows + 8);
+    end else begin
+      windows = (channels + 7) / 8;
+      read = make_generator(0, 8 * channels, 32 * channels, 8, channels, windows, 8 - 7 * channels,
+                            chunks, 121 * channels - 8 * windows + 8);
+    end
+    d = make_descriptor(drain, contiguous(0, channels * chunks), read);
+    d.rd_transpose = 1'b1;
+    d.elem16 = elem16;
+    d.channels = 6'(channels - 1);
+    d.skew_row = skew_row;
+    return d;
+  endfunction
+
+  // blocked to NCHW
+  // A tensor narrower than its block stands in one block, whose windows stop after the last channel.
+  function automatic descriptor_t nchw_from_blocked(logic drain, int block_channels, int channels, int pixels, bit elem16,
+                                                    logic [31:0] skew_row);
+    descriptor_t d;
+    int element_bytes;
+    int gathers;
+    int block_bytes;
+    int blocks;
+    int windows;
+    int chunk_pixels;
+    int back;
+    element_bytes = elem16 ? 2 : 1;
+    gathers = elem16 ? 4 : 8;
+    block_bytes = block_channels * element_bytes;
+    blocks = (channels + block_channels - 1) / block_channels;
+    windows = blocks == 1 ? (channels * element_bytes + 7) / 8 : block_bytes / 8;
+    chunk_pixels = elem16 ? 64 : 128;
+    back = (gathers - 1) * block_bytes + 8 * (windows - 1);
+    d = make_descriptor(drain, contiguous(0, blocks * block_bytes * pixels / 128),
+                        make_generator(0, gathers * block_bytes, 4 * gathers * block_bytes, gathers, block_bytes,
+                                       windows, 8 - (gathers - 1) * block_bytes, blocks, pixels * block_bytes - back,
+                                       pixels / chunk_pixels,
+                                       chunk_pixels * block_bytes - (blocks - 1) * pixels * block_bytes - back));
+    d.rd_transpose = 1'b1;
+    d.elem16 = elem16;
+    d.channels = 6'(channels - 1);
+    d.skew_row = skew_row;
+    return d;
+  endfunction
+
   function automatic generator_t random_generator(int beats_limit, bit aligned);
     generator_t g;
     int total;
@@ -1468,27 +1699,37 @@ module lcu_tb;
     note($sformatf("workload: drain stream, %0d tiles, %0.2f bytes a cycle", next_id - first, drain_rate_measured));
     stream_rate = feed_rate < drain_rate_measured ? feed_rate : drain_rate_measured;
 
-    // gathers: 20 channels in groups of 8, 8 and 4, then an INT8 transpose, then a misaligned stream
+    // gathers: 20 channels as one pixel transpose, an INT8 transpose, a misaligned stream, and
+    // read-side transposes to NCHW from NHWC and from 16-channel blocks
     first = next_id;
-    issue(nhwc20_low(1'b0, 8));
-    issue(nhwc20_high(1'b0, 8));
+    d = nhwc_pixels(1'b0, 20, 1'b0, 12, 32'h0201_0000);
+    require_conflict_free(d);
+    issue(d);
     d = nhwc_int8(1'b0, 32);
     require_conflict_free(d);
     issue(d);
     issue(misaligned(1'b0, 4, 255));
+    d = nchw_from_nhwc(1'b0, 64, 1'b0, 2, 32'h2010_0804);
+    require_conflict_free(d);
+    issue(d);
+    d = nchw_from_blocked(1'b0, 16, 32, 512, 1'b0, 32'h0804_0201);
+    require_conflict_free(d);
+    issue(d);
     wait_idle();
-    note($sformatf("workload: 20 channels, channels 0 to 15: %0d beats in %0d cycles", desc_in_beats[first],
-                   desc_last_in[first] - desc_first_in[first] + 1));
-    note($sformatf("workload: 20 channels, channels 16 to 19: %0d beats in %0d cycles", desc_in_beats[first + 1],
-                   desc_last_in[first + 1] - desc_first_in[first + 1] + 1));
-    rate = input_rate(first, first + 1);
+    rate = input_rate(first, first);
     note($sformatf("workload: INT8 NCHW to NHWC with 20 channels, %0.2f bytes a cycle", rate));
     gather_rate = rate;
-    rate = input_rate(first + 2, first + 2);
+    rate = input_rate(first + 1, first + 1);
     note($sformatf("workload: INT8 NCHW to NHWC with 8 channels, %0.2f bytes a cycle", rate));
     gather_rate = rate < gather_rate ? rate : gather_rate;
-    rate = input_rate(first + 3, first + 3);
+    rate = input_rate(first + 2, first + 2);
     note($sformatf("workload: contiguous stream to a misaligned destination, %0.2f bytes a cycle", rate));
+    gather_rate = rate < gather_rate ? rate : gather_rate;
+    rate = output_rate(first + 3);
+    note($sformatf("workload: INT8 NHWC to NCHW with 64 channels, %0.2f bytes a cycle", rate));
+    gather_rate = rate < gather_rate ? rate : gather_rate;
+    rate = output_rate(first + 4);
+    note($sformatf("workload: INT8 16-channel blocks to NCHW with 32 channels, %0.2f bytes a cycle", rate));
     gather_rate = rate < gather_rate ? rate : gather_rate;
 
     // feed latency with the tile already in the buffer
@@ -1543,6 +1784,12 @@ module lcu_tb;
       return 0.0;
     end
     return real'(bytes) / real'(span);
+  endfunction
+
+  function automatic real output_rate(int id);
+    longint span;
+    span = desc_last_out[id] - desc_first_out[id] + 1;
+    return span <= 0 ? 0.0 : real'(128 * desc_out_beats[id]) / real'(span);
   endfunction
 
   task automatic run_stalls();
@@ -1918,6 +2165,11 @@ module lcu_tb;
     end
     issue(nhwc20_low(1'b0, 2), 1'b1);
     issue(nhwc20_high(1'b1, 2));
+    // pixel and read-side transposes of both element sizes
+    issue(nhwc_pixels(1'b0, 20, 1'b0, 2, 32'h0201_0000), 1'b1);
+    issue(nhwc_pixels(1'b1, 12, 1'b1, 2, 32'h0201_0000, 6'd9));
+    issue(nchw_from_nhwc(1'b0, 20, 1'b1, 1, 32'h0), 1'b1);
+    issue(nchw_from_blocked(1'b1, 16, 32, 128, 1'b0, 32'h0804_0201));
     wait_idle();
   endtask
 
@@ -2225,6 +2477,18 @@ module lcu_tb;
     wait_idle();
     check_done_count();
 
+    // pixel transposes of a channel count they cannot pair are refused
+    write_register(REG_IRQ_STATUS, 32'h7);
+    for (int refused = 0; refused < 2; refused++) begin
+      d = nhwc_pixels(1'b0, 20, refused[0], 1, 32'h0);
+      d.channels = refused == 0 ? 6'd17 : 6'd6;
+      write_staging(d);
+      push_descriptor(1'b1);
+      expect_register(REG_IRQ_STATUS, 32'h2, 32'h2, "PUSH_ERROR after a refused pixel transpose");
+      expect_register(REG_STATUS, 32'h70, 32'h00, "queue count after a refused pixel transpose");
+      write_register(REG_IRQ_STATUS, 32'h2);
+    end
+
     // a wrong vec_in_tlast sets TLAST_ERROR; the outcome of that tile is not defined
     write_register(REG_CTRL, 32'h5);
     write_register(REG_IRQ_STATUS, 32'h7);
@@ -2252,6 +2516,596 @@ module lcu_tb;
     expect_register(REG_IRQ_STATUS, 32'h4, 32'h0, "TLAST_ERROR after clearing");
   endtask
 
+  // write passes
+
+  function automatic bit switch_pair(int lane_a, int lane_b, logic [1:0] dest_a, logic [1:0] dest_b);
+    if (lane_a / 2 == lane_b / 2) begin
+      return dest_a[0] != dest_b[0];
+    end
+    return dest_a != dest_b;
+  endfunction
+
+  // planned passes of one beat
+  function automatic int write_passes(descriptor_t d, logic [14:0] base);
+    logic [14:0] start;
+    logic [11:0] block;
+    logic [2:0] offset [16];
+    logic [3:0] tail [16];
+    logic [3:0] head [16];
+    bit share [16][16];
+    bit touch [16][16];
+    bit remaining [16];
+    bit taken [16];
+    bit admitted;
+    int passes;
+    int leader;
+    for (int j = 0; j < 16; j++) begin
+      start = block_address(base, d.write, j);
+      block = start[14:3];
+      offset[j] = start[2:0];
+      tail[j] = bank_of(block, d.skew_row, d.skew_low);
+      head[j] = bank_of(block + 12'd1, d.skew_row, d.skew_low);
+      remaining[j] = 1'b1;
+    end
+    for (int a = 0; a < 16; a++) begin
+      for (int b = 0; b < 16; b++) begin
+        share[a][b] = offset[a] == offset[b] && tail[a] != tail[b] && (offset[a] == 0 || head[a] != head[b]);
+        if (a / 4 == b / 4) begin
+          share[a][b] = share[a][b] && switch_pair(a % 4, b % 4, tail[a][1:0], tail[b][1:0])
+                        && (offset[a] == 0 || switch_pair(a % 4, b % 4, head[a][1:0], head[b][1:0]));
+        end
+        touch[a][b] = tail[a] == tail[b];
+        if (offset[a] != 0) begin
+          touch[a][b] = touch[a][b] || head[a] == tail[b];
+        end
+        if (offset[b] != 0) begin
+          touch[a][b] = touch[a][b] || tail[a] == head[b];
+        end
+        if (offset[a] != 0 && offset[b] != 0) begin
+          touch[a][b] = touch[a][b] || head[a] == head[b];
+        end
+      end
+    end
+
+    passes = 0;
+    for (leader = 0; leader < 16; leader++) begin
+      if (!remaining[leader]) begin
+        continue;
+      end
+      passes++;
+      taken = '{default: 1'b0};
+      taken[leader] = 1'b1;
+      for (int lane = leader + 1; lane < 16; lane++) begin
+        if (!remaining[lane]) begin
+          continue;
+        end
+        admitted = share[leader][lane];
+        for (int lower = leader + 1; lower < lane; lower++) begin
+          if (remaining[lower]) begin
+            admitted = admitted && (share[leader][lower] ? share[lower][lane] : !touch[lower][lane]);
+          end
+        end
+        taken[lane] = admitted;
+      end
+      for (int lane = 0; lane < 16; lane++) begin
+        remaining[lane] = remaining[lane] && !taken[lane];
+      end
+    end
+    return passes;
+  endfunction
+
+  function automatic int offsets_of(descriptor_t d, logic [14:0] base);
+    logic [7:0] seen;
+    logic [14:0] start;
+    seen = '0;
+    for (int j = 0; j < 16; j++) begin
+      start = block_address(base, d.write, j);
+      seen[start[2:0]] = 1'b1;
+    end
+    return $countones(seen);
+  endfunction
+
+  // cycles a beat against planned passes
+  // Every beat takes at least one pass for each of its offsets. Where `whole` is set no lane
+  // carries a piece, so no merge credit can hold a beat back, and a beat that is split may take
+  // its passes and the plan stage's cycle before them.
+  task automatic measure_passes(input string name, input descriptor_t d, input bit whole);
+    int id;
+    int beats;
+    int passes;
+    int most;
+    int one;
+    int offsets;
+    int limit;
+    int span;
+    wait_idle();
+    set_rates(1000, 1000, 1000, 1000);
+    model_bases(d.write, beats);
+    passes = 0;
+    most = 0;
+    offsets = 0;
+    limit = 0;
+    for (int i = 0; i < beats - 1; i++) begin
+      one = write_passes(d, gen_base[i]);
+      passes += one;
+      limit += one > 1 ? one + 1 : 1;
+      most = one > most ? one : most;
+      offsets += offsets_of(d, gen_base[i]);
+    end
+    id = next_id;
+    issue(d);
+    wait_idle();
+    span = int'(desc_last_in[id] - desc_first_in[id]);
+    note($sformatf("write passes, %s: %0d beats in %0d cycles, %0d passes by the plan (at most %0d a beat)",
+                   name, beats, span + 1, passes, most));
+    $display("FIGURE write_cycles_per_beat_%s %0.2f", name, real'(span) / real'(beats - 1));
+    $display("FIGURE write_passes_per_beat_%s %0.2f", name, real'(passes) / real'(beats - 1));
+    if (span < offsets) begin
+      fail($sformatf("%s: %0d beats went in %0d cycles between the first and the last, fewer than their %0d offsets",
+                     name, beats, span, offsets));
+    end
+    if (whole && span > limit) begin
+      fail($sformatf("%s: %0d beats took %0d cycles between the first and the last, the planner's passes %0d",
+                     name, beats, span, passes));
+    end
+  endtask
+
+  task automatic run_write_passes();
+    descriptor_t d;
+    descriptor_t shapes [$];
+    string names [$];
+    bit bounds [$];
+
+    // aligned lanes in four banks: one offset, four passes
+    shapes.push_back(four_pass(1'b0, 8));
+    names.push_back("four_banks");
+    bounds.push_back(1'b1);
+
+    // one chain of four blocks a slice
+    // A slice stride of 4132 puts slices 1 and 3 four bytes into a block, for two offsets a beat,
+    // and 4129 gives four offsets. Heads and tails of a chain meet in the same beat or the next.
+    shapes.push_back(make_descriptor(1'b0, make_generator(0, 8, 4132, 32, 32), make_generator(0, 8, 4128, 33, 32)));
+    names.push_back("two_offsets");
+    bounds.push_back(1'b0);
+    shapes.push_back(make_descriptor(1'b0, make_generator(0, 8, 4129, 32, 32), make_generator(0, 8, 4128, 33, 32)));
+    names.push_back("four_offsets");
+    bounds.push_back(1'b0);
+    d = make_descriptor(1'b0, make_generator(0, 8, 4132, 32, 32), make_generator(0, 8, 4128, 33, 32));
+    d.skew_row = 32'h0804_0201;
+    shapes.push_back(d);
+    names.push_back("two_offsets_skewed");
+    bounds.push_back(1'b0);
+
+    // packed records: every lane leaves a gap, so its pieces stay open to the flush
+    shapes.push_back(make_descriptor(1'b0, make_generator(0, 12, 48, 64, 192), contiguous(0, 96)));
+    names.push_back("stride_12");
+    bounds.push_back(1'b0);
+    shapes.push_back(make_descriptor(1'b0, make_generator(0, 10, 40, 64, 160), contiguous(0, 80)));
+    names.push_back("stride_10");
+    bounds.push_back(1'b0);
+    shapes.push_back(make_descriptor(1'b0, make_generator(3, 13, 52, 48, 208), contiguous(0, 79)));
+    names.push_back("stride_13");
+    bounds.push_back(1'b0);
+    for (int i = 0; i < shapes.size(); i++) begin
+      measure_passes(names[i], shapes[i], bounds[i]);
+    end
+
+    // the same shapes from the drain side, with gaps on every port
+    set_rates(700, 600, 600, 500);
+    issue(make_descriptor(1'b1, make_generator(4, 8, 4129, 12, 32), make_generator(0, 8, 4128, 13, 32)));
+    issue(make_descriptor(1'b1, make_generator(0, 12, 48, 16, 192), contiguous(0, 24)));
+    issue(make_descriptor(1'b0, make_generator(5, 10, 40, 16, 160), contiguous(0, 21)), 1'b1, 1'b1);
+    issue(make_descriptor(1'b1, make_generator(0, 13, 52, 16, 208), contiguous(0, 26)));
+
+    // lanes one byte apart: 16 passes, and the higher block wins every byte
+    issue(make_descriptor(1'b0, make_generator(0, 1, 4, 1, 0), contiguous(0, 1)), 1'b1, 1'b1);
+    issue(make_descriptor(1'b1, make_generator(0, 1, 4, 4, 3), contiguous(0, 1)));
+    issue(make_descriptor(1'b0, make_generator(6, 1, 4, 6, 5), contiguous(0, 2)), 1'b1);
+
+    // a piece of a block, then the whole block from the next lane in a later pass, with lanes
+    // 4 bytes and then 2 bytes apart going down; the whole block must not be overwritten
+    issue(make_descriptor(1'b0, make_generator(324, -4, 256, 1, 0), contiguous(0, 8)), 1'b1, 1'b1);
+    issue(make_descriptor(1'b1, make_generator(324, -2, 256, 1, 0), contiguous(0, 8)));
+    issue(make_descriptor(1'b0, make_generator(324, -4, 256, 6, 1024), contiguous(0, 56)), 1'b1);
+    issue(make_descriptor(1'b1, make_generator(326, -2, 256, 6, 8), contiguous(0, 8)));
+    d = make_descriptor(1'b0, make_generator(324, -4, 256, 4, 64), contiguous(0, 9));
+    d.skew_row = 32'h0804_0201;
+    issue(d, 1'b1);
+    wait_idle();
+  endtask
+
+  // pixel transposes
+
+  // input rate of a transpose alone
+  task automatic check_input_rate(input string name, input descriptor_t d, input real floor);
+    int id;
+    real rate;
+    if (floor > 0.0) begin
+      require_conflict_free(d, 1'b1);
+    end
+    wait_idle();
+    set_rates(1000, 1000, 1000, 1000);
+    id = next_id;
+    issue(d, 1'b1);
+    wait_idle();
+    rate = input_rate(id, id);
+    note($sformatf("%s: %0d input beats, %0.2f bytes a cycle", name, desc_in_beats[id], rate));
+    $display("FIGURE %s_bytes_per_cycle %0.2f", name, rate);
+    if (rate < floor) begin
+      fail($sformatf("%s: %0.2f bytes a cycle, below %0.2f", name, rate, floor));
+    end
+  endtask
+
+  task automatic run_pixels();
+    descriptor_t d;
+    descriptor_t shapes [$];
+    string names [$];
+    real floors [$];
+    int first;
+    set_rates(1000, 1000, 1000, 1000);
+
+    // channel counts that are not a multiple of 8
+    issue(nhwc_pixels(1'b0, 4, 1'b0, 4, 32'h0201_0000), 1'b1);
+    issue(nhwc_pixels(1'b0, 12, 1'b0, 3, 32'h0201_0000), 1'b1);
+    issue(nhwc_pixels(1'b1, 20, 1'b0, 3, 32'h0201_0000));
+    issue(nhwc_pixels(1'b0, 4, 1'b1, 4, 32'h0201_0000, 6'd3), 1'b1);
+    issue(nhwc_pixels(1'b1, 12, 1'b1, 3, 32'h0201_0000, 6'd9));
+    issue(nhwc_pixels(1'b0, 20, 1'b1, 3, 32'h0201_0000, 6'd9), 1'b1);
+    issue(nhwc_pixels(1'b1, 2, 1'b1, 4, 32'h0001_0000));
+    issue(nhwc_pixels(1'b0, 64, 1'b0, 2, 32'h2010_0201), 1'b1);
+    issue(nhwc_pixels(1'b1, 32, 1'b1, 2, 32'h1008_0201));
+
+    // 72 channels: INT8 chunks of 64 and 8, BF16 chunks of 32, 32 and 8
+    issue(nhwc_pixel_chunk(1'b0, 64, 0, 72, 1'b0, 2), 1'b1);
+    issue(nhwc_pixel_chunk(1'b0, 8, 64, 72, 1'b0, 2), 1'b1);
+    issue(nhwc_pixel_chunk(1'b1, 32, 0, 144, 1'b1, 2));
+    issue(nhwc_pixel_chunk(1'b1, 32, 32, 144, 1'b1, 2));
+    issue(nhwc_pixel_chunk(1'b0, 8, 64, 144, 1'b1, 2), 1'b1);
+
+    // 84 channels: INT8 as a chunk of 64 whose second pixels start inside a block, with group
+    // transposes for channels 64 to 83, then padded to 88 as chunks of 64 and 24; BF16 pixels
+    // are 168 bytes, so chunks of 32, 32 and 20 release whole blocks
+    issue(nhwc_pixel_chunk(1'b0, 64, 0, 84, 1'b0, 2), 1'b1);
+    issue(nhwc_groups(1'b1, 8, 64, 84, 2, 2));
+    issue(nhwc_groups(1'b0, 4, 80, 84, 1, 2), 1'b1);
+    issue(nhwc_pixel_chunk(1'b1, 64, 0, 88, 1'b0, 2));
+    issue(nhwc_pixel_chunk(1'b0, 24, 64, 88, 1'b0, 2), 1'b1);
+    issue(nhwc_pixel_chunk(1'b1, 32, 0, 168, 1'b1, 2));
+    issue(nhwc_pixel_chunk(1'b0, 32, 32, 168, 1'b1, 2), 1'b1);
+    issue(nhwc_pixel_chunk(1'b1, 20, 64, 168, 1'b1, 2));
+    wait_idle();
+
+    // rates: four channels over 16 groups, then 20 channels at once over the 12 groups of a half
+    set_rates(1000, 1000, 1000, 1000);
+    d = nhwc_pixels(1'b0, 4, 1'b0, 16, 32'h0201_0000);
+    require_conflict_free(d, 1'b1);
+    first = next_id;
+    issue(d, 1'b1);
+    d = nhwc_pixels(1'b0, 20, 1'b0, 12, 32'h0201_0000);
+    require_conflict_free(d, 1'b1);
+    issue(d, 1'b1);
+    wait_idle();
+    for (int id = first; id < first + 2; id++) begin
+      note($sformatf("pixels: %0d channels, %0d input beats, %0.2f bytes a cycle", id == first ? 4 : 20,
+                     desc_in_beats[id], input_rate(id, id)));
+      if (input_rate(id, id) < 64.0) begin
+        fail($sformatf("pixel transpose of %0d channels at %0.2f bytes a cycle, below 64", id == first ? 4 : 20,
+                       input_rate(id, id)));
+      end
+    end
+    // reported only: masks of zero, and second pixels that start inside a block
+    shapes.push_back(nhwc_pixels(1'b0, 20, 1'b0, 12, 32'h0));
+    names.push_back("pixels_int8_20_unskewed");
+    floors.push_back(0.0);
+    shapes.push_back(nhwc_pixel_chunk(1'b0, 64, 0, 84, 1'b0, 3));
+    names.push_back("pixels_int8_84_chunk");
+    floors.push_back(0.0);
+    shapes.push_back(nhwc_pixels(1'b0, 12, 1'b0, 8, 32'h0201_0000));
+    names.push_back("pixels_int8_12");
+    floors.push_back(64.0);
+    shapes.push_back(nhwc_pixels(1'b0, 12, 1'b1, 8, 32'h0201_0000, 6'd9));
+    names.push_back("pixels_bf16_12");
+    floors.push_back(64.0);
+    for (int i = 0; i < shapes.size(); i++) begin
+      check_input_rate(names[i], shapes[i], floors[i]);
+    end
+  endtask
+
+  // read-side transposes
+
+  // output rate of a read-side transpose alone
+  task automatic check_output_rate(input string name, input descriptor_t d, input real floor);
+    int id;
+    real rate;
+    if (floor > 0.0) begin
+      require_conflict_free(d, 1'b1);
+    end
+    wait_idle();
+    set_rates(1000, 1000, 1000, 1000);
+    id = next_id;
+    issue(d, 1'b1);
+    wait_idle();
+    rate = output_rate(id);
+    note($sformatf("%s: %0d output beats, %0.2f bytes a cycle", name, desc_out_beats[id], rate));
+    $display("FIGURE %s_bytes_per_cycle %0.2f", name, rate);
+    if (rate < floor) begin
+      fail($sformatf("%s: %0.2f bytes a cycle, below %0.2f", name, rate, floor));
+    end
+  endtask
+
+  // one credit after each beat
+  // Every beat must reach the pins 8 cycles after its credit where each gather beat goes in one
+  // pass. Otherwise the first beat of a window may wait for the gathers and is only reported.
+  task automatic check_window_latency(input descriptor_t d, input bit one_pass);
+    int id;
+    int beats;
+    int waited;
+    int channel;
+    int window;
+    int first_most;
+    int other_most;
+    wait_idle();
+    set_rates(1000, 1000, 0, 1000);
+    credit_script = 1'b1;
+    arr_feed_credit = 1'b0;
+    id = next_id;
+    latency_id = id;
+    issue(d, 1'b1);
+    waited = 0;
+    while (desc_in_left[id] > 0 && waited < 5000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    wait_cycles(40);
+    beats = desc_out_beats[id];
+    window = gather_window(d);
+    first_most = 0;
+    other_most = 0;
+    for (int i = 0; i < beats; i++) begin
+      @(negedge core_clk);
+      arr_feed_credit = 1'b1;
+      @(negedge core_clk);
+      arr_feed_credit = 1'b0;
+      waited = 0;
+      while (desc_out_left[id] > beats - 1 - i && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (desc_out_left[id] > beats - 1 - i) begin
+        fail($sformatf("read-side transpose %0d: beat %0d not sent within 2000 cycles of its credit", id, i));
+        break;
+      end
+      channel = i % channels_of(d);
+      if (channel % window == 0) begin
+        first_most = beat_latency[i] > first_most ? beat_latency[i] : first_most;
+        if (one_pass && beat_latency[i] > 8) begin
+          fail($sformatf("read-side transpose %0d: the first beat of a window (%0d) came %0d cycles after its credit",
+                         id, i, beat_latency[i]));
+        end
+      end else begin
+        other_most = beat_latency[i] > other_most ? beat_latency[i] : other_most;
+        if (beat_latency[i] > 8) begin
+          fail($sformatf("read-side transpose %0d: beat %0d came %0d cycles after its credit", id, i, beat_latency[i]));
+        end
+      end
+    end
+    credit_script = 1'b0;
+    latency_id = -1;
+    wait_idle();
+    note($sformatf("read-side transpose %0d with one credit after each beat: first beats of a window within %0d cycles, others within %0d",
+                   id, first_most, other_most));
+  endtask
+
+  task automatic run_read_turn();
+    descriptor_t d;
+    descriptor_t shapes [$];
+    string names [$];
+    real floors [$];
+    set_rates(1000, 1000, 1000, 1000);
+
+    // NHWC to NCHW, INT8 and BF16, feed and drain
+    issue(nchw_from_nhwc(1'b0, 8, 1'b0, 2, 32'h0204_0102), 1'b1);
+    issue(nchw_from_nhwc(1'b1, 16, 1'b0, 2, 32'h0804_0201));
+    issue(nchw_from_nhwc(1'b0, 20, 1'b0, 2, 32'h0), 1'b1, 1'b1);
+    issue(nchw_from_nhwc(1'b1, 64, 1'b0, 1, 32'h2010_0804));
+    issue(nchw_from_nhwc(1'b0, 8, 1'b1, 2, 32'h0204_0102), 1'b1);
+    issue(nchw_from_nhwc(1'b1, 16, 1'b1, 2, 32'h0804_0201));
+    issue(nchw_from_nhwc(1'b0, 20, 1'b1, 2, 32'h0), 1'b1, 1'b1);
+    issue(nchw_from_nhwc(1'b1, 32, 1'b1, 1, 32'h1008_0402));
+
+    // blocked to NCHW: 16-channel blocks of 32 channels, 32-channel blocks of 20 and 64 channels
+    issue(nchw_from_blocked(1'b0, 16, 32, 256, 1'b0, 32'h0804_0201), 1'b1);
+    issue(nchw_from_blocked(1'b1, 32, 20, 256, 1'b0, 32'h1008_0402));
+    issue(nchw_from_blocked(1'b0, 32, 64, 128, 1'b0, 32'h1008_0402), 1'b1);
+    issue(nchw_from_blocked(1'b1, 16, 32, 128, 1'b1, 32'h0804_0201));
+    issue(nchw_from_blocked(1'b0, 32, 20, 128, 1'b1, 32'h0), 1'b1);
+
+    // last beats with LAST_BYTES, and vec_out held off
+    set_rates(800, 800, 700, 300);
+    ready_stall_left = 60;
+    d = nchw_from_nhwc(1'b1, 12, 1'b0, 2, 32'h0);
+    d.last_bytes = 7'd77;
+    issue(d);
+    d = nchw_from_blocked(1'b0, 16, 16, 128, 1'b1, 32'h0804_0201);
+    d.last_bytes = 7'd5;
+    issue(d, 1'b1);
+    wait_idle();
+
+    // output rates: 64 bytes a cycle where the channels fill every window, 128 C / (G W + C) for
+    // 20 channels of a blocked source, and the NHWC source of 20 channels reported only
+    shapes.push_back(nchw_from_nhwc(1'b0, 16, 1'b0, 4, 32'h0804_0201));
+    names.push_back("nchw_from_nhwc_int8_16");
+    floors.push_back(64.0);
+    shapes.push_back(nchw_from_nhwc(1'b0, 16, 1'b1, 4, 32'h0804_0201));
+    names.push_back("nchw_from_nhwc_bf16_16");
+    floors.push_back(64.0);
+    shapes.push_back(nchw_from_blocked(1'b0, 16, 32, 512, 1'b0, 32'h0804_0201));
+    names.push_back("nchw_from_blocked_int8_32");
+    floors.push_back(64.0);
+    shapes.push_back(nchw_from_blocked(1'b0, 32, 20, 512, 1'b0, 32'h1008_0402));
+    names.push_back("nchw_from_blocked_int8_20");
+    floors.push_back(128.0 * 20.0 / (24.0 + 20.0));
+    shapes.push_back(nchw_from_nhwc(1'b0, 20, 1'b0, 2, 32'h0));
+    names.push_back("nchw_from_nhwc_int8_20");
+    floors.push_back(0.0);
+    for (int i = 0; i < shapes.size(); i++) begin
+      check_output_rate(names[i], shapes[i], floors[i]);
+    end
+
+    // latency of windows
+    shapes.delete();
+    shapes.push_back(nchw_from_nhwc(1'b0, 20, 1'b0, 1, 32'h0));
+    shapes.push_back(nchw_from_blocked(1'b0, 16, 32, 128, 1'b0, 32'h0804_0201));
+    shapes.push_back(nchw_from_nhwc(1'b0, 16, 1'b1, 1, 32'h0804_0201));
+    for (int i = 0; i < shapes.size(); i++) begin
+      if (i > 0) begin
+        require_conflict_free(shapes[i], 1'b1);
+      end
+      check_window_latency(shapes[i], i > 0);
+    end
+  endtask
+
+  // corner turns on both sides, one after the other
+
+  task automatic run_turn_order();
+    descriptor_t d;
+    int first;
+    set_rates(1000, 1000, 0, 1000);
+
+    // read-side turns with their feed credits held back, each followed by a write-side turn in the
+    // other half, and half A taken over by a plain tile at the end
+    first = next_id;
+    issue(nchw_from_nhwc(1'b0, 16, 1'b0, 2, 32'h0804_0201), 1'b1);
+    issue(nhwc_pixels(1'b0, 20, 1'b0, 2, 32'h0201_0000), 1'b1);
+    issue(nchw_from_blocked(1'b0, 32, 20, 128, 1'b0, 32'h1008_0402), 1'b1);
+    issue(nhwc_int8(1'b0, 2), 1'b1);
+    issue(make_descriptor(1'b0, contiguous(0, 40), contiguous(0, 40)), 1'b1);
+    wait_cycles(400);
+    if (desc_in_left[first + 1] != desc_in_beats[first + 1]) begin
+      fail("the pixel transpose took input while the read-side transpose before it had sent no output");
+    end
+    credit_rate = 60;
+    wait_idle(40000);
+
+    // write-side turns followed at once by read-side turns, credits one at a time
+    set_rates(1000, 1000, 150, 1000);
+    issue(nhwc_pixels(1'b0, 12, 1'b0, 2, 32'h0201_0000), 1'b1);
+    issue(nchw_from_nhwc(1'b0, 8, 1'b0, 2, 32'h0204_0102), 1'b1);
+    issue(nhwc_bf16(1'b0, 2), 1'b1);
+    issue(nchw_from_nhwc(1'b0, 8, 1'b1, 2, 32'h0204_0102), 1'b1);
+    issue(nhwc_pixels(1'b0, 4, 1'b1, 2, 32'h0201_0000, 6'd3), 1'b1);
+    issue(make_descriptor(1'b0, contiguous(0, 24), contiguous(0, 24)), 1'b1);
+    wait_idle();
+
+    // the same in the drain direction, with vec_out held off while the read-side turn emits
+    set_rates(1000, 1000, 1000, 0);
+    first = next_id;
+    issue(nchw_from_nhwc(1'b1, 16, 1'b1, 2, 32'h0804_0201));
+    issue(nhwc_pixels(1'b1, 20, 1'b1, 2, 32'h0201_0000, 6'd9));
+    issue(nchw_from_blocked(1'b1, 16, 32, 128, 1'b0, 32'h0804_0201));
+    issue(nhwc_groups(1'b1, 8, 0, 8, 1, 2));
+    wait_cycles(400);
+    if (desc_in_left[first + 1] != desc_in_beats[first + 1]) begin
+      fail("the drain pixel transpose took input while the read-side transpose before it held 32 output beats");
+    end
+    ready_rate = 200;
+    wait_idle(40000);
+
+    // group transposes whose released beats take four passes each, so that the staging reads
+    // of a group wait for the release of the group before
+    set_rates(1000, 1000, 1000, 1000);
+    d = nhwc_int8(1'b0, 16);
+    d.skew_row = 32'h0;
+    issue(d, 1'b1);
+    d = nhwc_bf16(1'b1, 16);
+    d.skew_row = 32'h0;
+    issue(d);
+    issue(nhwc_pixels(1'b0, 20, 1'b0, 12, 32'h0), 1'b1);
+    issue(nhwc_pixels(1'b1, 12, 1'b1, 4, 32'h0));
+
+    // released blocks that are all pieces, which only the next group completes or a flush
+    // writes: release passes wait for merge credits while the corner turn holds the input
+    for (int group = 1; group <= 4; group *= 2) begin
+      issue(nhwc_groups(group[1], group, 0, 20, 1, 8), 1'b1);
+    end
+    issue(nhwc_groups(1'b0, 4, 16, 20, 1, 8), 1'b1);
+    issue(nhwc_pixel_chunk(1'b1, 64, 0, 84, 1'b0, 3));
+    wait_idle(40000);
+  endtask
+
+  // descriptor fields of the corner turns
+
+  task automatic run_turn_fields();
+    descriptor_t d;
+    logic [31:0] value;
+    logic [1:0] response;
+    set_rates(900, 900, 900, 900);
+
+    // D_CTRL holds the turn fields
+    write_register(REG_D_CTRL, 32'hFFFF_FFFF);
+    expect_register(REG_D_CTRL, 32'h007F_7FFF, 32'h007F_7FFF, "D_CTRL all ones");
+    write_register(REG_D_CTRL, 32'h0055_0A80);
+    expect_register(REG_D_CTRL, 32'h007F_7FFF, 32'h0055_0A80, "D_CTRL pattern");
+    axil_write(REG_D_CTRL, 32'h002A_0000, 4'b0100, response);
+    expect_register(REG_D_CTRL, 32'h007F_7FFF, 32'h002A_0A80, "D_CTRL strobe 0100");
+    shadow_valid = 1'b0;
+
+    // PIXELS without TRANSPOSE, and CHANNELS on a plain descriptor, change nothing
+    d = make_descriptor(1'b0, contiguous(8, 6), contiguous(0, 7));
+    d.pixels = 1'b1;
+    d.channels = 6'd18;
+    issue(d, 1'b1, 1'b1);
+    d = block_columns(1'b1, 32);
+    d.elem16 = 1'b1;
+    d.channels = 6'd40;
+    issue(d);
+    d = nhwc_int8(1'b0, 2);
+    d.channels = 6'd17;
+    issue(d, 1'b1);
+    wait_idle();
+    check_done_count();
+
+    // refused pushes queue nothing, answer SLVERR and set PUSH_ERROR
+    write_register(REG_CTRL, 32'h0);
+    write_register(REG_IRQ_STATUS, 32'h7);
+    for (int refused = 0; refused < 6; refused++) begin
+      d = nhwc_pixels(1'b0, 20, 1'b0, 1, 32'h0);
+      case (refused)
+        0: d.rd_transpose = 1'b1;
+        1: d.channels = 6'd17;
+        2: d.channels = 6'd1;
+        3: begin
+          d = nhwc_pixels(1'b0, 6, 1'b1, 1, 32'h0);
+          d.channels = 6'd6;
+        end
+        4: begin
+          d = nhwc_int8(1'b0, 1);
+          d.elem16 = 1'b1;
+          d.group = 4'd4;
+          d.channels = 6'd32;
+        end
+        default: begin
+          d = nchw_from_nhwc(1'b0, 32, 1'b1, 1, 32'h0);
+          d.channels = 6'd40;
+        end
+      endcase
+      write_staging(d);
+      push_descriptor(1'b1);
+      expect_register(REG_IRQ_STATUS, 32'h2, 32'h2, $sformatf("PUSH_ERROR after refused push %0d", refused));
+      expect_register(REG_STATUS, 32'h70, 32'h00, $sformatf("queue count after refused push %0d", refused));
+      write_register(REG_IRQ_STATUS, 32'h2);
+    end
+
+    // the limits themselves are taken
+    write_register(REG_CTRL, 32'h1);
+    issue(nhwc_pixels(1'b0, 64, 1'b0, 1, 32'h2010_0201), 1'b1);
+    issue(nhwc_pixels(1'b1, 32, 1'b1, 1, 32'h1008_0201));
+    issue(nchw_from_nhwc(1'b0, 64, 1'b0, 1, 32'h2010_0804), 1'b1);
+    issue(nchw_from_nhwc(1'b1, 32, 1'b1, 1, 32'h1008_0402));
+    wait_idle();
+    expect_register(REG_IRQ_STATUS, 32'h2, 32'h0, "PUSH_ERROR after pushes at the limits");
+  endtask
+
   // vectors from the reference model
   logic [31:0]   file_words [0:4095];
   logic [1023:0] file_in_data [0:1023];
@@ -2270,11 +3124,15 @@ module lcu_tb;
     logic [31:0] values [19];
     descriptor_t d;
     out_beat_t beat;
-    $readmemh("tests/cases/vectors_desc.hex", file_words);
-    $readmemh("tests/cases/vectors_in.hex", file_in_data);
-    $readmemh("tests/cases/vectors_in_ctl.hex", file_in_ctl);
-    $readmemh("tests/cases/vectors_out.hex", file_out_data);
-    $readmemh("tests/cases/vectors_out_ctl.hex", file_out_ctl);
+    string prefix;
+    if (!$value$plusargs("vectors=%s", prefix)) begin
+      prefix = "vectors";
+    end
+    $readmemh({"tests/cases/", prefix, "_desc.hex"}, file_words);
+    $readmemh({"tests/cases/", prefix, "_in.hex"}, file_in_data);
+    $readmemh({"tests/cases/", prefix, "_in_ctl.hex"}, file_in_ctl);
+    $readmemh({"tests/cases/", prefix, "_out.hex"}, file_out_data);
+    $readmemh({"tests/cases/", prefix, "_out_ctl.hex"}, file_out_ctl);
     set_rates(800, 800, 800, 700);
     cases = int'(file_words[0]);
     if (cases <= 0 || cases > 100) begin
@@ -2292,9 +3150,9 @@ module lcu_tb;
       outputs = int'(file_words[word + 20]);
       word += 21;
       d = descriptor_from(values);
-      if (inputs != input_beats_of(d) || outputs != beats_of(d.read)) begin
+      if (inputs != input_beats_of(d) || outputs != output_beats_of(d)) begin
         fail($sformatf("vector case %0d: %0d input and %0d output beats, the bench counts %0d and %0d",
-                       c, inputs, outputs, input_beats_of(d), beats_of(d.read)));
+                       c, inputs, outputs, input_beats_of(d), output_beats_of(d)));
       end
       for (int i = 0; i < inputs; i++) begin
         stage_data[i] = file_in_data[in_position + i];
@@ -2349,9 +3207,55 @@ module lcu_tb;
     wait_idle(40000);
   endtask
 
+  // Runs below go in processes of their own, because the simulator builds one function from
+  // the main sequence and every task it calls, which took a quarter of an hour to compile.
+  typedef enum int {
+    RUN_NONE,
+    RUN_WRITE_PASSES,
+    RUN_PIXELS,
+    RUN_READ_TURN,
+    RUN_TURN_ORDER,
+    RUN_TURN_FIELDS
+  } turn_run_t;
+
+  turn_run_t turn_run;
+  bit        turn_run_done;
+
+  initial begin
+    wait (turn_run == RUN_WRITE_PASSES);
+    run_write_passes();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_PIXELS);
+    run_pixels();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_READ_TURN);
+    run_read_turn();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_TURN_ORDER);
+    run_turn_order();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_TURN_FIELDS);
+    run_turn_fields();
+    turn_run_done = 1'b1;
+  end
+
   // main sequence
   initial begin
     errors = 0;
+    turn_run = RUN_NONE;
+    turn_run_done = 1'b0;
     cycle = 0;
     started = 1'b0;
     next_id = 0;
@@ -2368,6 +3272,7 @@ module lcu_tb;
     latency_measure = 1'b0;
     latency_max = 0;
     latency_samples = 0;
+    latency_id = -1;
     ready_stall_left = 0;
     credits_out = 0;
     drain_grants = 0;
@@ -2407,7 +3312,7 @@ module lcu_tb;
     if (rng_state == 0) begin
       rng_state = 32'h1;
     end
-    watchdog_cycles = test_name == "workload" ? 60000 : 40000;
+    watchdog_cycles = test_name == "workload" || test_name == "turn_order" ? 60000 : 40000;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
 
     reset_both();
@@ -2426,8 +3331,16 @@ module lcu_tb;
       "axil": run_axil();
       "vectors": run_vectors();
       "random": run_random();
+      "write_passes": turn_run = RUN_WRITE_PASSES;
+      "pixels": turn_run = RUN_PIXELS;
+      "read_turn": turn_run = RUN_READ_TURN;
+      "turn_order": turn_run = RUN_TURN_ORDER;
+      "turn_fields": turn_run = RUN_TURN_FIELDS;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (turn_run != RUN_NONE) begin
+      wait (turn_run_done);
+    end
 
     if (!outputs_unchecked) begin
       wait_idle();

@@ -21,9 +21,15 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
+  "+test=write_passes"
+  "+test=pixels"
+  "+test=read_turn"
+  "+test=turn_order"
+  "+test=turn_fields"
+  "+test=vectors +vectors=turn_vectors"
 )
 
-if ! verilator --binary --timing -j "$(nproc)" -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
     --top-module lcu_tb -Mdir "$build" -f tb/bench.f ${BENCH_DEFINES:-} > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
@@ -33,6 +39,11 @@ fi
 
 passed=0
 failed=0
+# the turn vectors must be what the reference model gives now
+if ! python3 tests/make_turn_cases.py --check > "$build/turn_cases.log" 2>&1; then
+  failed=$((failed + 1))
+  echo "FAIL tests/cases/turn_vectors_*.hex differ from the reference model, see $build/turn_cases.log"
+fi
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/${name//[=,]/_}.log"

@@ -31,7 +31,7 @@ hold at FF with 8 ps.
 | core_clk, slice | 833 ps, setup and hold | setup +7.5 ps, hold +7.8 ps, every mode and corner | sign-off s04 |
 | core_clk, top | 833 ps | -29.7 ps after the clock tree; not timed after routing (the layout has router faults) | run t05 |
 | stream rate | 128 bytes a cycle | 127.34 | bench `workload` |
-| gather rate | at least 64 bytes a cycle | 3.76 | bench `workload` |
+| gather rate | at least 64 bytes a cycle | 65.02 | bench `workload` |
 | feed latency | at most 9 cycles | 8 | bench `workload` |
 | slice cells | planned 48,000 (estimate 24,000) | 36,443 synthesized, 54,433 placed | sign-off s04 |
 | top cells | planned 52,000 (estimate 17,000) | 44,092 synthesized | synthesis, run t09 |
@@ -57,6 +57,9 @@ hold at FF with 8 ps.
   four-state reset check of the RTL and the top netlist, pass
   (`runs/scan_and_xcheck.rst`).
 - The feed latency goal (8 cycles against 9).
+- The gather rate goal: 65.02 against 64 bytes a cycle (bench `workload`),
+  with 20 channels as one pixel transpose and read-side transposes to NCHW
+  (`runs/corner_turn.rst`).
 
 ## Open items
 
@@ -97,7 +100,8 @@ hold at FF with 8 ps.
 ## RTL freeze
 
 The RTL is frozen at commit `077b0f8` (the last change to `rtl/`, which
-resets the AXI4-Lite write response). Later RTL changes need a reason from a
+resets the AXI4-Lite write response). It was reopened once for pixel and read-side
+transposes (`runs/corner_turn.rst`). Later RTL changes need a reason from a
 report, a review or a failing test, and CI runs coverage from here on. The
 reset synchronizers' scan bypass has changed since, on the crossing check of
 run t05. The
