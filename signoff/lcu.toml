@@ -78,3 +78,11 @@ reason = "every register read succeeds, so the read response is always OKAY"
 what = "constant_output"
 names = ["vec_out_tkeep[0]"]
 reason = "a beat always carries its first byte: TKEEP is all ones but on a last beat, which keeps at least one byte from byte 0"
+
+# the bench's runs beyond the twelve that the bench check takes: write passes, pixel and read-side
+# transposes, turns on opposite sides and the turn fields
+[[extra_bench]]
+top = "lcu_tb"
+files = ["tb/lcu_tb_pkg.sv", "tb/lcu_tb.sv"]
+plusargs = ["+test=write_passes", "+test=pixels", "+test=read_turn", "+test=turn_order", "+test=turn_fields",
+  "+test=vectors +vectors=turn_vectors"]
