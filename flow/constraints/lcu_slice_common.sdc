@@ -63,7 +63,7 @@ set_input_delay {*}$outside -min 0 $records
 # corner-turn commands and read-side transpose flags, pass records as well
 set turn_records [ports ct_pixel ct_position* ct_place* ct_wide rp_turn_fill rp_turn_emit rp_turn_index* rp_turn_wide]
 set_input_delay {*}$outside -max 450 $turn_records
-set_input_delay {*}$outside -min $least_register_arrival $turn_records
+set_input_delay {*}$outside -min 0 $turn_records
 
 # top registers that steer slice logic in the same cycle
 set controls [ports wp_go ct_go wr_flush half_wr core_rst_n]
