@@ -54,3 +54,6 @@ endef
 
 # settings of laypnr's own for the top's layout steps, read by the top's load script
 export TOP_LAYOUT_HOOK = tools/layout_top.tcl
+
+# settings of laypnr's own for the slice's routed setup repair
+export SLICE_REPAIR_HOOK = tools/repair_slice.tcl
