@@ -54,5 +54,5 @@ export SETUP_MARGIN = 15
 
 # routing
 export ROUTING_ADJUSTMENT = 0.10
-export ROUTED_SETUP_MARGIN = 5
+export ROUTED_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 2

@@ -62,8 +62,9 @@ $(RESULTS_DIR)/5_1_global_route.odb: $(RESULTS_DIR)/4_1_cts.odb flow/stages/glob
 $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_global_route.odb flow/stages/detail_route.tcl
 	$(TREE_ENV) IN_DB=$< OUT_DB=$@ $(call layout,flow/stages/detail_route.tcl,$(LOG_DIR)/5_2_route.log)
 
-$(RESULTS_DIR)/5_3_repair_setup.odb: $(RESULTS_DIR)/5_2_route.odb flow/stages/repair.tcl
-	CLOCK_TREE_BUILT=1 REPAIR=setup IN_DB=$< OUT_DB=$@ $(call layout,flow/stages/repair.tcl,$(LOG_DIR)/5_3_repair_setup.log)
+$(RESULTS_DIR)/5_3_repair_setup.odb: $(RESULTS_DIR)/5_2_route.odb flow/stages/repair.tcl $(SLICE_REPAIR_HOOK)
+	CLOCK_TREE_BUILT=1 REPAIR=setup REPAIR_HOOK=$(SLICE_REPAIR_HOOK) IN_DB=$< OUT_DB=$@ \
+	  $(call layout,flow/stages/repair.tcl,$(LOG_DIR)/5_3_repair_setup.log)
 
 $(RESULTS_DIR)/5_4_repair_hold.odb: $(RESULTS_DIR)/5_3_repair_setup.odb flow/stages/repair.tcl
 	$(TREE_ENV) REPAIR=hold IN_DB=$< OUT_DB=$@ $(call layout,flow/stages/repair.tcl,$(LOG_DIR)/5_4_repair_hold.log)

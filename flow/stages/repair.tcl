@@ -11,7 +11,10 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
-# repair, then route what changed
+# repair, then route what changed, with the layout tool's own settings for it where a level names them
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+  source $::env(REPAIR_HOOK)
+}
 remove_fillers
 global_route -start_incremental
 # Setup is repaired in a session of the slow corner alone and hold in one of both corners, because
