@@ -496,11 +496,12 @@ front of the assembly register. With the partial write passes, which add
 9 um2 on their own, synthesis gives 39,517 slice cells against 36,451 before
 (5,986 to 6,303 um2). The corner turn takes 6,350 cells against 4,686, of
 which 1,220 are for pixel transposes and the rest for read-side transposes.
-At 47% the slice core would be 286.4 um wide, 7.6 um more than the locked
-outline allows, and the die would pass its 158,300 um2 limit. In the outline
-of 279.9 by 89.6 um the start utilization is 48.3%, and with pixel
-transposes alone about 47.5%. The miss stands in the pending
-items.
+In the outline of 279.9 by 89.6 um the start utilization would be 48.3%
+against the required 47% (about 47.5% with pixel transposes alone). The
+slice is therefore sized at 47% as before: its core is 286.4 um wide and its
+outline 287.5 by 89.6 um, and the die follows at 371.3 by 445.5 um
+(165,392 um2), 4.5% over the 158,300 um2 that the outline at the first RTL
+freeze gave. The die's goal stands in the pending items.
 
 The first syntheses exceeded the estimates of 24,000 cells a slice and
 17,000 at the top. The planned sizes are 48,000 cells for the slice and

@@ -191,6 +191,18 @@ slice-side setup grew with the hold buffers that the zero minimum delays
 put on those inputs (``t14``). ``t11``'s detailed route stood at 20,914 violations
 after 25 minutes when it was stopped.
 
+Final RTL
+---------
+
+Run ``t15`` is the first pass of the RTL with pixel and read-side
+transposes (commit ``9124835``). The slice grew to a 286.4 um core at 47%,
+and the die to 371.25 by 445.50 um. Global routing after the tree read 1,228
+overflowing tracks, setup after repair on the routed estimates -289.7 ps
+(on the exchange inputs of slice 0 and the sequencer's read_open), and the
+detailed route had come down to 7,348 violations after 13 minutes when it
+was stopped, because the slice it was built on was then repaired again for
+setup (its sign-off run had found -3.0 ps inside the slice).
+
 Open
 ----
 
