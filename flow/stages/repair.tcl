@@ -24,6 +24,9 @@ if {$::env(REPAIR) eq "setup"} {
   repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
 } else {
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  if {[info exists ::env(TRIM_HOLD_ENDS)]} {
+    source [file join [file dirname [info script]] trim_hold.tcl]
+  }
 }
 detailed_placement
 global_route -end_incremental
