@@ -58,5 +58,5 @@ export ROUTED_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 2
 # hold buffers that setup pays for on the routed slice: up to this many ends that miss setup are
 # looked at, and a buffer goes where its end keeps this much hold above the margin (ps)
-export TRIM_HOLD_ENDS = 200
+export TRIM_HOLD_ENDS = 1000
 export TRIM_HOLD_GUARD = 3
