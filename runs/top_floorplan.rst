@@ -203,6 +203,58 @@ detailed route had come down to 7,348 violations after 13 minutes when it
 was stopped, because the slice it was built on was then repaired again for
 setup (its sign-off run had found -3.0 ps inside the slice).
 
+Hold chains at the staging macros
+---------------------------------
+
+Run ``t16`` is ``t15`` built anew from an empty folder (commit ``6b20de0``,
+on the slice with the reachable-end repair). The congestion report of its
+global route after the tree reads 5,116 overflowing tracks, and setup after
+repair on the routed estimates -195.8 ps (``t16_congestion.png``). The
+overflow no longer sits in the channels: it lines the 3 um gap between each
+staging macro and its slice, at x = 48 um, with the worst squares there::
+
+    [WARNING GRT-9012] 7% of the die asks for more than detailed routing can
+    fill, up to 147% near (49.0, 383.0) um.
+
+The top held 16,126 hold buffers after global routing, against 4,929 after
+the tree, and 7,702 of them stood in the macro column. Tracing each chain to
+the pin that it feeds gave 1,010 chains on the staging macros' write data
+(``wd_in``), 937 on scan inputs of top registers, 626 on output ports and
+about 1,500 on other inputs of top registers. The write data chains are
+new at global routing. With the routed estimates at FF the slice's clock pin
+took the clock at 169.5 ps, five levels down, and the staging macro at
+433.6 ps, twelve levels down, while the slice's own registers take it about
+143 ps after their pin. The macro thus latched 120 ps after the registers
+that drive its write data, and ``wd_in[135]`` missed hold by 27.5 ps before
+repair::
+
+    u_slice_1/core_clk          169.5
+    u_slice_1/stage_wd[135]     445.5   (the slice's view, clock to output)
+    u_stage_1.u_macro/clk       433.6   (+50.0 hold, -18.3 CRPR, +8.0)
+    slack                       -27.5
+
+After the tree, on placement estimates, the same pin met hold by 33.6 ps:
+the deep branch to the macro grew 93 ps from the placement estimates to the
+global routes, and the slice pin's short branch 28 ps. The repair then put
+six buffers on this pin's chain (82 ps of hold left at the end of the
+stage) and chains on 1,010 of the 1,024 write data pins, in rows that had
+no room (RSZ-9481: 2,277 fixes of hold in packed rows).
+
+The same gap between the slice's registers and the top's, about 130 ps at
+FF on the routed estimates (``u_slice_3/core_clk`` with its insertion at
+308.6 ps against top registers up to 439.0 ps), lies behind the other
+chains: the top's registers that slice outputs reach take their clock late.
+The tree builder balances the top's registers to the slice's pin plus the
+longest path of its timing view (``max_clock_tree_path``, 254 to 285 ps at
+SS), not the mean of its registers (251 ps), and the branches that delay
+the top's registers are the ones that global routing stretches.
+
+Run ``t17`` hangs each staging macro on the tree three levels above the
+register leaves instead of one. The fakeram's clock to output is 218 ps at
+every corner, so the slice's staging read data still come after its
+derived floor of 161 ps from the registers' mean, and the write inputs
+had 512 ps of setup slack.
+
 Open
 ----
 

@@ -42,6 +42,15 @@ if {$stage >= 4} {
 }
 
 set name ${cell}_[string tolower $corner]
+# the mean clock insertion of the block's registers at this corner, which the level above balances
+# its own registers against
+set out [open $views/$name.clock w]
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    puts $out [format "%s %.3f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+  }
+}
+close $out
 write_timing_model -library_name $name -cell_name $cell $views/$name.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$cell.lef

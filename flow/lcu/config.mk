@@ -77,14 +77,17 @@ SCAN_CHAINS = 8
 SCAN_EXCLUDE = u_core_reset_sync.* u_axi_reset_sync.* u_core_reset_in_axi.* u_axi_reset_in_core.*
 
 # clock tree
-# The staging macros hang one level above the register leaves, as deep as the registers, since the
-# slices' staging budgets assume a macro clocked at the mean.
+# The staging macros hang three levels above the register leaves. One level, as deep as the top's
+# registers, clocked them 264 ps after the slice's clock pin at FF on global routes, about 120 ps after
+# the slice's own registers, whose write data then needed 1,010 hold chains, 5,000 buffers in the
+# macro column, its worst crowding (run t16). Two levels up they stay at or after the slice
+# registers' mean, which the slices' staging read budgets assume.
 MIN_CLOCK_LAYER = M4
 CLOCK_WIRE_LAYER = M5
 MACRO_CLOCK_MASTERS = $(STAGE_MACRO)
 MACRO_CLOCK_PIN = clk
 MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
-MACRO_CLOCK_LEVELS = 1
+MACRO_CLOCK_LEVELS = 3
 # With buffers up to BUFx12 the way from the clock pin to the slices took seven levels and 290 ps at
 # SS; the larger ones bring the slice clock pins to about 200 ps.
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
@@ -96,6 +99,12 @@ BALANCED_CLOCKS = axi_clk core_clk
 CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 CLOCK_BALANCE_TOLERANCE = 15
 SETUP_CORNER = ss
+# after the tree, each slice's clock pin gets up to this many delay buffers, so that the mean clock
+# arrival of its registers meets that of the top's registers on global routes (flow/lcu/balance.tcl)
+BALANCE_CLOCK = core_clk
+BALANCE_BLOCK = lcu_slice
+BALANCE_PIN = core_clk
+BALANCE_MOST = 8
 # ports whose paths the flow SDC cuts, so that the endpoints that only they reach count as timed
 STATIC_PORTS = scan_en
 

@@ -6,7 +6,7 @@ LCU_SETTINGS = STAGE_MACRO CORE_INSET COLUMN_STRIP MACRO_GAP EAST_MARGIN ASPECT 
   MACRO_CLOCK_MASTERS MACRO_CLOCK_PIN MACRO_CLOCK_BUFFER MACRO_CLOCK_LEVELS CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN \
   SETUP_MARGIN ROUTING_ADJUSTMENT ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN BALANCED_CLOCKS \
   CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE SETUP_CORNER STATIC_PORTS ALLOW_CONGESTION \
-  HANDSHAKE_OFFSET EXCHANGE_REGISTERS CHANNEL_MOUTH
+  HANDSHAKE_OFFSET EXCHANGE_REGISTERS CHANNEL_MOUTH BALANCE_CLOCK BALANCE_BLOCK BALANCE_PIN BALANCE_MOST
 LCU_ENV = DESIGN_NAME=lcu RESULTS_DIR=$(LCU_RESULTS) REPORTS_DIR=$(LCU_REPORTS) LOAD_TCL=flow/lcu/load.tcl \
   LAYOUT_HOOK=$(TOP_LAYOUT_HOOK) \
   SDC_FILE=$(LCU_SDC) SLICE_VIEWS=$(SLICE_VIEWS) DONT_USE_CELLS="$(LCU_DONT_USE)" \
@@ -116,7 +116,11 @@ final-top: $(LCU_RESULTS)/6_final.gds
 $(LCU_RESULTS)/4_1_cts.odb: $(LCU_RESULTS)/3_3_place.odb flow/stages/cts.tcl
 	$(call lcu_step,flow/stages/cts.tcl,$<,$@,$(LCU_FAST_LIBS))
 
-$(LCU_RESULTS)/5_1_global_route.odb: $(LCU_RESULTS)/4_1_cts.odb flow/stages/global_route.tcl
+# the slices' clock pins delayed to balance their registers against the top's on global routes
+$(LCU_RESULTS)/4_2_balance.odb: $(LCU_RESULTS)/4_1_cts.odb flow/lcu/balance.tcl
+	$(call lcu_step,flow/lcu/balance.tcl,$<,$@,$(LCU_TREE))
+
+$(LCU_RESULTS)/5_1_global_route.odb: $(LCU_RESULTS)/4_2_balance.odb flow/stages/global_route.tcl
 	$(call lcu_step,flow/stages/global_route.tcl,$<,$@,$(LCU_TREE))
 
 $(LCU_RESULTS)/5_2_route.odb: $(LCU_RESULTS)/5_1_global_route.odb flow/stages/detail_route.tcl

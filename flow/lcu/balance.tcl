@@ -1,0 +1,153 @@
+# Clock balance between the slices' registers and the top's, on global routes.
+#
+# The tree builder balances the top's registers against each slice's clock pin plus the longest
+# clock path of the slice's timing view, and it does so on placement estimates. On global routes the
+# deep branches that delay the top's registers grow by about a fifth, the short ones to the slice
+# pins less, so the top's registers come late against the slices' own: in run t16 by 39 ps at SS and
+# 64 ps at FF on average, which put hold chains on most slice-to-top paths and took setup from the
+# top-to-slice ones. The slices' insertion is mostly cells and the top's branches mostly wire, so the
+# gap is larger at FF than at SS and no delay at the slice pins closes it at both corners.
+#
+# This stage routes the tree globally, measures at each corner the mean clock arrival of the top's
+# registers against each slice's pin plus the mean insertion of the slice's registers (written with
+# its timing views), and puts a chain of delay buffers in front of each slice's clock pin, of the
+# length that makes the larger of the two corners' gaps smallest.
+
+source $::env(LOAD_TCL)
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -allow_congestion
+
+# each slice register's mean clock insertion behind its pin, by corner, from the views
+set inner {}
+foreach corner {ss ff} {
+  set file $::env(SLICE_VIEWS)/lcu_slice_$corner.clock
+  set in [open $file]
+  set found 0
+  foreach line [split [read $in] "\n"] {
+    if {[lindex $line 0] eq $::env(BALANCE_CLOCK)} {
+      dict set inner $corner [lindex $line 1]
+      set found 1
+    }
+  }
+  close $in
+  if {!$found} {
+    error "$file gives no mean insertion for $::env(BALANCE_CLOCK)"
+  }
+}
+
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp "\\($::env(BALANCE_CLOCK) \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $::env(BALANCE_CLOCK) at [get_full_name $pin]: $text"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# the slices' clock pins, with the net that drives each
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(BALANCE_BLOCK)} {
+    lappend slices [$inst getName]
+  }
+}
+if {[llength $slices] == 0} {
+  error "no instance of $::env(BALANCE_BLOCK)"
+}
+
+# gap of each slice: the top registers' mean arrival less that of the slice's registers, by corner
+proc gaps {slices inner} {
+  estimate_parasitics -global_routing
+  set result {}
+  foreach corner {ss ff} {
+    set top [mean_clock_arrival $::env(BALANCE_CLOCK) $corner]
+    foreach slice $slices {
+      set pin [get_pins $slice/$::env(BALANCE_PIN)]
+      dict set result $slice $corner [expr {$top - [pin_arrival $pin $corner] - [dict get $inner $corner]}]
+    }
+  }
+  return $result
+}
+
+set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set chains {}
+proc add_delay {block master slice index} {
+  set iterm [[$block findInst $slice] findITerm $::env(BALANCE_PIN)]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master slice_clock_delay_${index}_[string map {/ _} $slice]]
+  set out [odb::dbNet_create $block slice_clock_delay_net_${index}_[string map {/ _} $slice]]
+  $out setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x [expr {$y - [$master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set before [gaps $slices $inner]
+dict for {slice corners} $before {
+  puts [format "balance: %s before: %.1f ps at SS, %.1f ps at FF" $slice [dict get $corners ss] [dict get $corners ff]]
+}
+
+# one buffer on each slice measures what a buffer adds at each corner
+global_route -start_incremental
+foreach slice $slices {
+  add_delay $block $master $slice 0
+}
+global_connect
+detailed_placement
+global_route -end_incremental -allow_congestion
+set one [gaps $slices $inner]
+
+# the chain length that makes the larger gap least
+set most $::env(BALANCE_MOST)
+set lengths {}
+foreach slice $slices {
+  set step_ss [expr {[dict get $before $slice ss] - [dict get $one $slice ss]}]
+  set step_ff [expr {[dict get $before $slice ff] - [dict get $one $slice ff]}]
+  set best 0
+  set best_cost [expr {max(abs([dict get $before $slice ss]), abs([dict get $before $slice ff]))}]
+  for {set n 1} {$n <= $most} {incr n} {
+    set cost [expr {max(abs([dict get $before $slice ss] - $n * $step_ss), \
+                         abs([dict get $before $slice ff] - $n * $step_ff))}]
+    if {$cost < $best_cost} {
+      set best $n
+      set best_cost $cost
+    }
+  }
+  puts [format "balance: %s, a buffer adds %.1f ps at SS and %.1f ps at FF: %d buffers" \
+          $slice $step_ss $step_ff $best]
+  dict set lengths $slice $best
+}
+
+global_route -start_incremental
+foreach slice $slices {
+  set n [dict get $lengths $slice]
+  if {$n == 0} {
+    # the trial buffer goes again
+    set buffer [$block findInst slice_clock_delay_0_[string map {/ _} $slice]]
+    remove_buffers [list [$buffer getName]]
+  }
+  for {set i 1} {$i < $n} {incr i} {
+    add_delay $block $master $slice $i
+  }
+}
+global_connect
+detailed_placement
+global_route -end_incremental -allow_congestion
+set after [gaps $slices $inner]
+dict for {slice corners} $after {
+  puts [format "balance: %s after %d buffers: %.1f ps at SS, %.1f ps at FF" $slice [dict get $lengths $slice] \
+          [dict get $corners ss] [dict get $corners ff]]
+}
+check_placement -verbose
+
+# the routes are the next stage's to make
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def
