@@ -255,6 +255,21 @@ every corner, so the slice's staging read data still come after its
 derived floor of 161 ps from the registers' mean, and the write inputs
 had 512 ps of setup slack.
 
+====== ======================================= ========== ============ ============ ==========
+run    change                                  overflow   setup, GR    hold buffers macro col.
+====== ======================================= ========== ============ ============ ==========
+t16    built anew (macros one level up)        5,116      -195.8       16,126       7,702
+t17    macros three levels up                  1,542      -151.8       10,413       2,992
+====== ======================================= ========== ============ ============ ==========
+
+The overflow left in ``t17`` gathers in the middle channel near (208, 225) um
+(``t17_congestion.png``). Measured on its global routes, the top's
+registers still took the clock 42 to 71 ps after the slices' registers at
+SS and 31 to 64 ps at FF, a slice at a time. Run ``t18`` adds the balance
+stage (``flow/lcu/balance.tcl``): on the ``t17`` tree it chose one or two
+delay buffers a slice and left gaps of -24 to -3 ps at SS and 5 to 13 ps
+at FF.
+
 Open
 ----
 
