@@ -506,66 +506,69 @@ freeze gave. The die's goal stands in the pending items.
 The first syntheses exceeded the estimates of 24,000 cells a slice and
 17,000 at the top. The planned sizes are 48,000 cells for the slice and
 52,000 for the top, and a synthesized level may hold up to 1.5 times its
-planned size. The flat synthesis of source
-commit ``d54ea92`` gives 36,443 cells for the slice and 44,092 for the top,
-macros left out.
+planned size. The flat synthesis of the final RTL (source commit
+``9124835``, built at ``f376ca8``) gives 39,509 cells for the slice and 57,835
+for the top, macros and slices left out.
 
 The cells of each unit come from a synthesis of each level that keeps every
-module (``make unit-cells``, source commit ``d54ea92``). A unit's cells are
-those of its own module, without the units below it, summed over its copies.
-Kept borders stop some merging, so that build of the top has 49,221 cells and
-11,364 registers against 44,092 and 10,774 flat, and the top's unit figures
-add up to 12% more than its flat build. The slice's kept build has 401 cells fewer than its flat one
-and the same registers. The two bank maps of the slice are not kept apart and
-count with the slice's own logic.
+module (``make unit-cells``, same source). A unit's cells are those of its
+own module, without the units below it, summed over its copies. Kept
+borders stop some merging, so that build of the top has 66,561 cells and
+12,071 registers against 57,835 flat, and the top's unit figures add up to
+15% more than its flat build. The slice's kept build has 39,362 cells, 147
+fewer than its flat one. The two bank maps of the slice are not kept apart
+and count with the slice's own logic.
 
 ======================= ===== ====== ====== ========= ==========================
 unit                    level copies cells  registers holds
 ======================= ===== ====== ====== ========= ==========================
-``lcu_slice``           slice 1      14,967 2,763     port input registers,
+``lcu_slice``           slice 1      17,253 2,812     port input registers,
                                                       records, exchange input
                                                       registers, output
                                                       assembly, both bank maps
-``lcu_merge_lane``      slice 4      8,176  2,248     a merge table of four
+``lcu_merge_lane``      slice 4      8,592  2,280     a merge table of four
                                                       entries, write slot,
                                                       flush, credit returns
-``lcu_butterfly``       slice 2      6,698  1,156     levels 0 to 4, exchange
+``lcu_butterfly``       slice 2      5,885  1,156     levels 0 to 4, exchange
                                                       output register
-``lcu_corner_turn``     slice 1      3,322  2,340     corner-turn register,
-                                                      staging access
+``lcu_corner_turn``     slice 1      4,750  2,377     corner-turn register for
+                                                      pixel and read-side
+                                                      transposes, staging access
 ``lcu_out_queue``       slice 1      2,794  2,580     the 10-beat vector output
                                                       queue
 ``lcu_bank_ram``        slice 8      84     0         wrapper of a bank macro
-``lcu_merge``           slice 1      1      0         the four lanes, counted
+``lcu_merge``           slice 1      4      0         the four lanes, counted
                                                       above
-slice                                36,042 11,087
-``lcu_write_issue``     top   1      11,639 4,088     write passes, handshakes,
+slice                                39,362 11,205
+``lcu_write_issue``     top   1      21,738 4,611     write passes, handshakes,
                                                       drain grants, flush,
                                                       write exchange selects
-``lcu_read_issue``      top   1      9,498  2,869     read passes, feed and
+``lcu_read_issue``      top   1      11,206 2,925     read passes, feed and
                                                       queue credits, read
                                                       exchange selects
-``lcu_addr_gen``        top   2      6,094  1,114     lane addresses of the
+``lcu_write_plan``      top   2      7,434  0         one-pass test, lane
+                                                      partition of a beat,
+                                                      debits, write exchange
+                                                      settings
+``lcu_addr_gen``        top   2      6,748  1,114     lane addresses of the
                                                       loop nests
 ``lcu_exchange``        top   2      5,376  0         levels 5 and 6
-``lcu_desc_queue``      top   1      4,631  1,311     four descriptors
-``lcu_sequencer``       top   1      3,752  1,133     descriptors, halves,
+``lcu_desc_queue``      top   1      4,749  1,343     four descriptors
+``lcu_sequencer``       top   1      4,000  1,177     descriptors, halves,
                                                       direction, completion
                                                       counts
-``lcu_write_plan``      top   1      3,458  0         one-pass test, debits,
-                                                      write exchange settings
-``lcu_axil_regs``       top   1      1,824  492       AXI4-Lite slave, registers
-``lcu_loop_count``      top   3      1,074  231       loop counters
-``lcu_read_plan``       top   1      1,010  0         one-pass test of a read
-``lcu_merge_credits``   top   1      575    68        the 16 bank lanes' credits
-``lcu_transpose_issue`` top   1      258    50        corner-turn writes, reads,
-                                                      releases
+``lcu_axil_regs``       top   1      1,848  500       AXI4-Lite slave, registers
+``lcu_loop_count``      top   3      1,278  231       loop counters
+``lcu_read_plan``       top   1      961    0         one-pass test of a read
+``lcu_transpose_issue`` top   1      618    94        corner-turn writes, reads,
+                                                      releases, both sides
+``lcu_merge_credits``   top   1      573    68        the 16 bank lanes' credits
 ``lcu_reset_sync``      top   2      10     4         reset synchronizer
 ``lcu_sync``            top   2      8      4         two-flop synchronizer
 ``lcu_scan_mux``        top   2      8      0         scan bypass
 ``lcu``                 top   1      6      0         top-level glue
 ``lcu_stage_ram``       top   4      0      0         wrapper of a staging macro
-top                                  49,221 11,364
+top                                  66,561 12,071
 ======================= ===== ====== ====== ========= ==========================
 
 The slice core is sized from its synthesized cells and macros at 47%
