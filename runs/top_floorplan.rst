@@ -270,6 +270,21 @@ stage (``flow/lcu/balance.tcl``): on the ``t17`` tree it chose one or two
 delay buffers a slice and left gaps of -24 to -3 ps at SS and 5 to 13 ps
 at FF.
 
+Run ``t18`` is ``t17`` with the balance stage, on the slice of the whole
+sign-off run ``s10`` (commit ``99682af``). Its tree came out closer than
+``t17``'s: before the stage the top's registers took the clock 8 to 36 ps
+after the slices' at SS and 5 to 35 ps at FF; one delay buffer on slices 0,
+1 and 2 left -7 to 8 ps at SS and 5 to 18 ps at FF. Global routing after
+the stage read 1,606 overflowing tracks, most of them in the middle channel
+near (208, 222) um (``t18_congestion.png``), and the top held 8,847 hold
+buffers. Setup after repair on the routed estimates read -206.0 ps, worst
+on the write exchange input ``u_slice_3/xw_in[228]``, then the read
+exchange inputs of slices 0 and 3 (-150.6 and -128.6 ps), a write pass
+address into slice 0 and the read address generator's increments: the far
+slices' exchange routes from the middle channel and the address arithmetic
+set the top's clock, not the tree. ``t18`` goes on to the detailed route
+and the final stage as the base of the whole sign-off runs.
+
 Open
 ----
 
