@@ -72,3 +72,29 @@ pass merges into that entry at once. The ``merge_full`` cases aim at the last
 entry, and no run catches the fault at entry 2, so it still needs a test.
 Head-route mutants on misaligned writes only slow such beats, and the
 interface gives no rate for them, so no test catches them.
+
+Final RTL (slice run ``s10``)
+-----------------------------
+
+The whole sign-off run ``s10`` of the slice on commit ``7a46e59`` (RTL of
+``9124835``) passes the mutation check's bars with six survivors:
+
+=========================================================== =========================
+survivor                                                    status
+=========================================================== =========================
+``lcu_bank_map.sv:59`` head-present term stuck at 1         not observable (above)
+``lcu_corner_turn.sv:126`` ``2'(k) == issue_place`` stuck   needs a test; the path
+at 1, in ``fill_enable``                                    to a port is not worked
+                                                            out yet
+``lcu_corner_turn.sv:208`` bit 0 of a constant inverted     needs a test; the path
+in ``block_byte``'s ``turn_index`` compare                  to a port is not worked
+                                                            out yet
+``lcu_merge_lane.sv:360`` ``port_ce`` stuck at 1            not observable (above)
+``lcu_merge_lane.sv:108`` lost reset of ``merge_a_whole``   not observable (above)
+``lcu_merge_lane.sv:241`` ``rmw_entry`` loaded every cycle  not observable (above)
+=========================================================== =========================
+
+The two corner-turn survivors came with the pixel and read-side transposes.
+The tests that they call for are not written yet: they stand as a listed
+weakness of the bench, and the "not observable" rows rest on reading the
+RTL path, not on proofs.
