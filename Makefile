@@ -76,12 +76,16 @@ images:
 	  $(foreach lef,$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BUILD)/lcu/slice_views/lcu_slice.lef,--lef $(lef)) \
 	  --out doc/images/lcu_routed.png
 
-# synthesized cells by unit at both levels, from builds that keep every module
+# synthesized cells by unit at both levels, from builds that keep every module; the top's build
+# takes the views of the routed slice ($(BUILD)/lcu/slice_views)
 UNIT_BUILD = $(BUILD)/units
 .PHONY: unit-cells
 unit-cells:
 	$(MAKE) synth-slice BUILD=$(UNIT_BUILD) SYNTH_HIERARCHICAL=1
-	$(MAKE) synth-top BUILD=$(UNIT_BUILD) SYNTH_HIERARCHICAL=1 SLICE_VIEWS=$(BUILD)/lcu/slice_views
+	# a copy of the routed slice's views, marked as made, so that neither the views of the top's build
+	# nor a layout of the kept slice are made again
+	mkdir -p $(UNIT_BUILD)/lcu && rm -rf $(UNIT_BUILD)/lcu/slice_views && cp -r $(BUILD)/lcu/slice_views $(UNIT_BUILD)/lcu/
+	$(MAKE) synth-top BUILD=$(UNIT_BUILD) SYNTH_HIERARCHICAL=1 -o $(UNIT_BUILD)/lcu/slice_views/lcu_slice.lef
 	@echo "source: $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl || echo ', with changes to rtl/')"
 	python3 scripts/unit_cells.py --netlist $(UNIT_BUILD)/lcu_slice/results/1_synth.v --top lcu_slice --macros fakeram_256x64
 	python3 scripts/unit_cells.py --netlist $(UNIT_BUILD)/lcu/results/1_synth.v --top lcu --macros fakeram7_64x256 lcu_slice

@@ -513,7 +513,7 @@ for the top, macros and slices left out.
 The cells of each unit come from a synthesis of each level that keeps every
 module (``make unit-cells``, same source). A unit's cells are those of its
 own module, without the units below it, summed over its copies. Kept
-borders stop some merging, so that build of the top has 66,561 cells and
+borders stop some merging, so that build of the top has 66,358 cells and
 12,071 registers against 57,835 flat, and the top's unit figures add up to
 15% more than its flat build. The slice's kept build has 39,362 cells, 147
 fewer than its flat one. The two bank maps of the slice are not kept apart
@@ -540,13 +540,13 @@ unit                    level copies cells  registers holds
 ``lcu_merge``           slice 1      4      0         the four lanes, counted
                                                       above
 slice                                39,362 11,205
-``lcu_write_issue``     top   1      21,738 4,611     write passes, handshakes,
+``lcu_write_issue``     top   1      21,537 4,611     write passes, handshakes,
                                                       drain grants, flush,
                                                       write exchange selects
 ``lcu_read_issue``      top   1      11,206 2,925     read passes, feed and
                                                       queue credits, read
                                                       exchange selects
-``lcu_write_plan``      top   2      7,434  0         one-pass test, lane
+``lcu_write_plan``      top   2      7,438  0         one-pass test, lane
                                                       partition of a beat,
                                                       debits, write exchange
                                                       settings
@@ -560,15 +560,15 @@ slice                                39,362 11,205
 ``lcu_axil_regs``       top   1      1,848  500       AXI4-Lite slave, registers
 ``lcu_loop_count``      top   3      1,278  231       loop counters
 ``lcu_read_plan``       top   1      961    0         one-pass test of a read
-``lcu_transpose_issue`` top   1      618    94        corner-turn writes, reads,
+``lcu_transpose_issue`` top   1      617    94        corner-turn writes, reads,
                                                       releases, both sides
-``lcu_merge_credits``   top   1      573    68        the 16 bank lanes' credits
+``lcu_merge_credits``   top   1      568    68        the 16 bank lanes' credits
 ``lcu_reset_sync``      top   2      10     4         reset synchronizer
 ``lcu_sync``            top   2      8      4         two-flop synchronizer
 ``lcu_scan_mux``        top   2      8      0         scan bypass
 ``lcu``                 top   1      6      0         top-level glue
 ``lcu_stage_ram``       top   4      0      0         wrapper of a staging macro
-top                                  66,561 12,071
+top                                  66,358 12,071
 ======================= ===== ====== ====== ========= ==========================
 
 The slice core is sized from its synthesized cells and macros at 47%
