@@ -92,6 +92,8 @@ unit-cells:
 
 # the test command: the checks that every landing must pass
 SIGNOFF_CORES ?= 8
+# a whole run of the top reads the slices flat; four jobs keep it within the memory of the machine
+SIGNOFF_TOP_CORES ?= 4
 .PHONY: ci ci-function ci-slice ci-top
 ci: ci-function ci-slice ci-top
 
@@ -124,8 +126,8 @@ signoff:
 	status=0; \
 	$(MAKE) final-slice final-top final-eco handoff || status=1; \
 	signoff run signoff/lcu_slice.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/lcu.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/lcu_eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/lcu.toml -j $(SIGNOFF_TOP_CORES) || status=1; \
+	signoff run signoff/lcu_eco.toml -j $(SIGNOFF_TOP_CORES) || status=1; \
 	$(MAKE) -k own-checks eco-checks || status=1; \
 	exit $$status
 
