@@ -507,7 +507,7 @@ The first syntheses exceeded the estimates of 24,000 cells a slice and
 17,000 at the top. The planned sizes are 48,000 cells for the slice and
 52,000 for the top, and a synthesized level may hold up to 1.5 times its
 planned size. The flat synthesis of the final RTL (source commit
-``9124835``, built at ``f376ca8``) gives 39,509 cells for the slice and 57,835
+``9124835``, built at ``cd52947``) gives 39,509 cells for the slice and 57,835
 for the top, macros and slices left out.
 
 The cells of each unit come from a synthesis of each level that keeps every

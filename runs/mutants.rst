@@ -76,7 +76,7 @@ interface gives no rate for them, so no test catches them.
 Final RTL (slice run ``s10``)
 -----------------------------
 
-The whole sign-off run ``s10`` of the slice on commit ``7a46e59`` (RTL of
+The whole sign-off run ``s10`` of the slice on commit ``9b84613`` (RTL of
 ``9124835``) passes the mutation check's bars with six survivors:
 
 =========================================================== =========================

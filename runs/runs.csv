@@ -45,5 +45,5 @@ c01,lcu_slice,fc57a6f,16,place (core 284.85 um at 47%),,,,,,50453,7863,,corner_t
 c02,lcu_slice,0a7663b (merged with partial passes),16,place (core 286.42 um at 47%),,,,,,51820,7913,,corner_turn.rst
 t15,lcu,9124835,16,detailed route (stopped at 13 min),-289.7 (global route),-177643,+5.0 (global route),1228,7348,,,,top_floorplan.rst
 t16,lcu,6b20de0 (built anew),16,global route,-195.8 (global route),-497224,+0.6 (global route),5116,,,,,top_floorplan.rst
-t17,lcu,00a0048 + macros three levels up (99682af),16,global route,-151.8 (global route),-260235,+5.0 (global route),1542,,,,,top_floorplan.rst
-t18,lcu,99682af (slice s10),16,global route,-206.0 (global route),-334833,+7.8 (global route),1606,,,,,top_floorplan.rst
+t17,lcu,00a0048 + macros three levels up (d7ba68d),16,global route,-151.8 (global route),-260235,+5.0 (global route),1542,,,,,top_floorplan.rst
+t18,lcu,d7ba68d (slice s10),16,global route,-206.0 (global route),-334833,+7.8 (global route),1606,,,,,top_floorplan.rst

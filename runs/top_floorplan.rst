@@ -271,7 +271,7 @@ delay buffers a slice and left gaps of -24 to -3 ps at SS and 5 to 13 ps
 at FF.
 
 Run ``t18`` is ``t17`` with the balance stage, on the slice of the whole
-sign-off run ``s10`` (commit ``99682af``). Its tree came out closer than
+sign-off run ``s10`` (commit ``d7ba68d``). Its tree came out closer than
 ``t17``'s: before the stage the top's registers took the clock 8 to 36 ps
 after the slices' at SS and 5 to 35 ps at FF; one delay buffer on slices 0,
 1 and 2 left -7 to 8 ps at SS and 5 to 18 ps at FF. Global routing after
