@@ -46,6 +46,6 @@ c02,lcu_slice,0a7663b (merged with partial passes),16,place (core 286.42 um at 4
 t15,lcu,9124835,16,detailed route (stopped at 13 min),-289.7 (global route),-177643,+5.0 (global route),1228,7348,,,,top_floorplan.rst
 t16,lcu,6b20de0 (built anew),16,global route,-195.8 (global route),-497224,+0.6 (global route),5116,,,,,top_floorplan.rst
 t17,lcu,00a0048 + macros three levels up (d7ba68d),16,global route,-151.8 (global route),-260235,+5.0 (global route),1542,,,,,top_floorplan.rst
-t18,lcu,d7ba68d (slice s10),16,global route,-206.0 (global route),-334833,+7.8 (global route),1606,,,,,top_floorplan.rst
+t18,lcu,d7ba68d (slice s10),16,gds (router stopped at 40 min),-111.3 (final stage; -206.0 at global route),-151220,-0.3 (final stage),1606,13647,86002,,18.7,top_floorplan.rst
 s09,lcu_slice,00a0048 (200 ends trimmed),16,sign-off (whole run stopped after the slack check),-0.6 (sign-off setup/func/SS),-0.6,,0,,,,,signoff/lcu_slice_s09.txt
 s10,lcu_slice,9b84613,16,sign-off PASS (whole run),+2.3 (sign-off),0,+3.8 (sign-off),0,0,60067,8883,17.8,signoff/lcu_slice_s10.txt

@@ -285,6 +285,29 @@ slices' exchange routes from the middle channel and the address arithmetic
 set the top's clock, not the tree. ``t18`` goes on to the detailed route
 and the final stage as the base of the whole sign-off runs.
 
+The detailed route of ``t18`` stopped at its 40-minute limit after five
+iterations with 13,647 violations (18,357, 17,821, 16,259 and 13,647 after
+iterations 3 to 5). 8,504 of them lie between x = 50 and 60 um, 8,082 at
+x = 50.4 um alone, just inside the slices' west edge (50.35 um), on M6 (4,334),
+M7 (2,999) and V6 (1,381): end-of-line keep-outs and spacing on M7, shorts
+and spacing on M6, cut spacing and cut shorts on V6. The nets there are the
+slices' vector data and keep pins (``vec_in_data``, ``vec_in_keep``,
+``vec_out_data``), 544 a slice, which stand on M6 at two tracks' pitch along
+the west edge, most of them within the rows of the staging macro beside it.
+West of the edge the macros block M1 to M4, so these nets reach their pins
+on M6 across the macro or drop onto them from M7, and at two tracks' pitch
+neighbouring drops break the V6 and M7 rules. The final stage's own
+extraction of this layout, which keeps the router's faults, reads -111.3 ps
+of setup (TNS -151.2 ns) and -0.3 ps of hold; without repair after routing
+(the first pass goes on with its overflow) the repairs of the tree and
+global route stages are all that stand.
+
+The first-pass mode (``ALLOW_CONGESTION``) also leaves out the routed
+repairs. The run to try next keeps M7 off a strip over the slices' west
+pin column, so that the vector nets enter their pins on M6 from the west,
+and spreads the vector pins over M4 and M6 outside the staging macro's rows,
+which is a change of the slice.
+
 Open
 ----
 
