@@ -103,6 +103,6 @@ eco-checks: $(ECO_CHECKS)
 signoff-eco:
 	$(MAKE) final-eco
 	status=0; \
-	signoff run signoff/lcu_eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/lcu_eco.toml -j $(SIGNOFF_TOP_CORES) || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
 	exit $$status

@@ -302,11 +302,20 @@ of setup (TNS -151.2 ns) and -0.3 ps of hold; without repair after routing
 (the first pass goes on with its overflow) the repairs of the tree and
 global route stages are all that stand.
 
+Run ``t19`` took the placed and balanced ``t18`` (its ``4_2_balance.odb``)
+with an M7 routing blockage from 3 um west to 1 um east of each slice's
+west edge, over the slice's height, so that the vector nets would enter
+their M6 pins from the west. Global routing read 1,759 overflowing tracks
+and -226.9 ps of setup, but the detailed route went the wrong way: 49,200,
+74,054, 65,864 and 56,756 violations after iterations 0 to 3, against
+45,474, 32,038 and 18,534 in ``t18``, with 14,147 M7 shorts and 492 M7 opens
+in the last. The blockage took the tracks that the router needed to leave
+the pin column upward, and the run was stopped after 24 minutes.
+
 The first-pass mode (``ALLOW_CONGESTION``) also leaves out the routed
-repairs. The run to try next keeps M7 off a strip over the slices' west
-pin column, so that the vector nets enter their pins on M6 from the west,
-and spreads the vector pins over M4 and M6 outside the staging macro's rows,
-which is a change of the slice.
+repairs. The change to try next spreads the vector pins over M4 and M6 outside
+the staging macro's rows, at three tracks or more, which is a change of
+the slice and needs its whole sign-off again.
 
 Open
 ----
