@@ -88,10 +88,11 @@ check-eco-budgets-bad: $(ECO_RESULTS)/6_final.odb eco/budgets.tcl $(ECO_CONSTRAI
 
 # the ECO's netlist against the RTL, with the slices as boxes by their timing view, proved at their own level
 .PHONY: equiv-eco
-equiv-eco: DESIGN_NAME = lcu
-equiv-eco: VERILOG_FILES = $(LCU_VERILOG)
-equiv-eco: ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(SLICE_VIEWS)/lcu_slice_ss.lib
-equiv-eco: LIB_FILES += $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(SLICE_VIEWS)/lcu_slice_ss.lib
+# (the checker runs in its own folder, so the slice's view is named by its full path)
+equiv-eco: private DESIGN_NAME = lcu
+equiv-eco: private VERILOG_FILES = $(LCU_VERILOG)
+equiv-eco: private ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(abspath $(SLICE_VIEWS))/lcu_slice_ss.lib
+equiv-eco: private LIB_FILES += $(ADDITIONAL_LIBS)
 equiv-eco: $(ECO_RESULTS)/6_final.v $(LCU_RESULTS)/1_synth.v
 	$(call equivalence,$(ECO_BUILD)/equiv,$<,$(LCU_RESULTS)/1_synth_hints,scan_out,core_clk axi_clk,scan_en: 0,core_rst_n: 0$(comma) axi_rst_n: 0)
 
