@@ -50,3 +50,4 @@ t18,lcu,d7ba68d (slice s10),16,gds (router stopped at 40 min),-111.3 (final stag
 s09,lcu_slice,00a0048 (200 ends trimmed),16,sign-off (whole run stopped after the slack check),-0.6 (sign-off setup/func/SS),-0.6,,0,,,,,signoff/lcu_slice_s09.txt
 s10,lcu_slice,9b84613,16,sign-off PASS (whole run),+2.3 (sign-off),0,+3.8 (sign-off),0,0,60067,8883,17.8,signoff/lcu_slice_s10.txt
 t19,lcu,t18 + M7 blockage at the slices west edge,16,detailed route (stopped after 3 iterations),-226.9 (global route),-440051,+3.7 (global route),1759,56756,,,,top_floorplan.rst
+e02,lcu ECO on t18,d7ba68d,16,gds (router rested),-139.7 (final stage; base -111.3),,-0.4 (final stage),,20056,86010 (1050 touched: 1.22%),,,eco_t18.rst
