@@ -26,6 +26,10 @@ file                                contents
 ``NAME.spef``                       parasitics of the final stage's extraction, by
                                     the kit's rules
 ``NAME_func.sdc``, ``NAME_shift.sdc`` the constraints of each mode, written whole
+``NAME_ss.clock``, ``_tt``, ``_ff``  mean clock arrival of the level's own registers
+                                    at each clock, by corner, written with the
+                                    timing models (the top balances its registers
+                                    against the slice's by it)
 =================================== ===============================================
 
 The SRAM macros (``fakeram_256x64`` in the slices, ``fakeram7_64x256`` at the

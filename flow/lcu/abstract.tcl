@@ -10,17 +10,20 @@ foreach file $::env(LIB_FILES) {
 }
 
 # The views are timed without the SDC's set_driving_cell lines, which would count the clock
-# port's driver into every arc of the model. The constraint files are copied without them,
-# together, so that one can still source another.
+# port's driver into every arc of the model. The constraint files of the SDC's folder and of
+# flow/constraints are copied without them, in the same folders relative to the checkout, so that
+# one can still source another, also across folders (the ECO's SDC sources the top's).
 set copies $views/sdc_[string tolower $corner]
-file mkdir $copies
-foreach file [glob [file dirname $::env(VIEW_SDC)]/*.sdc] {
-  set in [open $file]
-  set lines [split [read $in] "\n"]
-  close $in
-  set out [open $copies/[file tail $file] w]
-  puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
-  close $out
+foreach folder [lsort -unique [list [file dirname $::env(VIEW_SDC)] flow/constraints]] {
+  file mkdir $copies/$folder
+  foreach file [glob $folder/*.sdc] {
+    set in [open $file]
+    set lines [split [read $in] "\n"]
+    close $in
+    set out [open $copies/$folder/[file tail $file] w]
+    puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+    close $out
+  }
 }
 
 # the stage number leads the database's name; behind the tree the clocks are propagated, and the
@@ -29,7 +32,7 @@ set stage [lindex [split [file tail $::env(VIEW_DB)] _] 0]
 if {$stage >= 4} {
   set ::clock_tree_built 1
 }
-read_sdc $copies/[file tail $::env(VIEW_SDC)]
+read_sdc $copies/$::env(VIEW_SDC)
 source $platform/setRC.tcl
 set spef [file rootname $::env(VIEW_DB)].spef
 if {[file exists $spef]} {
