@@ -273,11 +273,18 @@ if {$clocks eq "propagated" && $built} {
       while {[$connected has_next]} {
         set other [$connected next]
         if {[$other is_leaf] && [$other is_load] && [string match $slice/* [get_full_name $other]]} {
-          incr loads
           set vertex [lindex [$other vertices] 0]
-          set arrival [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
+          set early_path [sta::vertex_worst_arrival_path_rf $vertex rise min]
+          set late_path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+          # a load that the mode's clock does not reach (no arrival) is named, not timed
+          if {$early_path eq "NULL" || $late_path eq "NULL"} {
+            puts "note: $slice/$name: no arrival of the clock at [get_full_name $other] in this mode"
+            continue
+          }
+          incr loads
+          set arrival [$early_path arrival]
           set early [expr {$early eq "" ? $arrival : min($early, $arrival)}]
-          set arrival [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+          set arrival [$late_path arrival]
           set late [expr {$late eq "" ? $arrival : min($late, $arrival)}]
         }
       }
