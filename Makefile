@@ -118,14 +118,18 @@ include flow/handoff.mk
 
 # the whole sign-off: every level and the ECO rebuilt to GDS with their hand-off views, the command on
 # the slice, the top and the ECO, then the project's own checks; every part runs, and the goal fails
-# if any of them fails
-OWN_CHECKS = scan-shift-slice scan-shift-slice-bad scan-shift-top scan-shift-top-bad xcheck xcheck-bad \
-  xcheck-netlist xcheck-netlist-bad flat-timing flat-timing-bad check-targets check-targets-bad check-clocks-bad
+# if any of them fails. The slice's run reads only the slice's build, so it runs beside the layout of
+# the top and the ECO; the top's and the ECO's runs follow, one at a time.
+SIGNOFF_SLICE_CORES ?= 6
 .PHONY: signoff own-checks
 signoff:
-	status=0; \
-	$(MAKE) final-slice final-top final-eco handoff || status=1; \
-	signoff run signoff/lcu_slice.toml -j $(SIGNOFF_CORES) || status=1; \
+	status=0; mkdir -p $(BUILD)/signoff; \
+	$(MAKE) final-slice || status=1; \
+	( signoff run signoff/lcu_slice.toml -j $(SIGNOFF_SLICE_CORES) > $(BUILD)/signoff/lcu_slice.console 2>&1; \
+	  echo $$? > $(BUILD)/signoff/lcu_slice.status ) & \
+	$(MAKE) final-top final-eco handoff || status=1; \
+	wait; cat $(BUILD)/signoff/lcu_slice.console; \
+	[ "$$(cat $(BUILD)/signoff/lcu_slice.status)" = 0 ] || status=1; \
 	signoff run signoff/lcu.toml -j $(SIGNOFF_TOP_CORES) || status=1; \
 	signoff run signoff/lcu_eco.toml -j $(SIGNOFF_TOP_CORES) || status=1; \
 	$(MAKE) -k own-checks eco-checks || status=1; \
