@@ -12,7 +12,7 @@ TARGETS = {
         "top_layer": "M6",
         "chains": 8,
         "edges": [
-            ("west", r"vec_", {"M6"}),
+            ("west", r"vec_", {"M4", "M6"}),
             ("west", r"stage_", {"M4"}),
             ("west", r"core_clk$", None),
             ("east", r"arr_", {"M4", "M6"}),

@@ -25,6 +25,7 @@ export MACRO_EAST_SPACE = 24
 
 # pins
 export PIN_PITCH_TRACKS = 2
+export VECTOR_M4_TRACKS = 3
 export CONTROL_PIN_START = 2
 
 # taps

@@ -49,16 +49,37 @@ proc place_row {names layer edge first step} {
 set placed {}
 set tracks $::env(PIN_PITCH_TRACKS)
 
-set vector [lanes 0 32 vec_in_data 8 vec_in_keep 1 vec_out_data 8]
-set step [expr {$tracks * [pitch M6]}]
-set half [expr {[llength $vector] / 2}]
-set center [expr {$bottom + $die_height / 2.0}]
-place_row [lrange $vector 0 [expr {$half - 1}]] M6 west [expr {$center - ($half + 1) * $step}] $step
-place_row core_clk M6 west $center $step
-place_row [lrange $vector $half end] M6 west [expr {$center + 2 * $step}] $step
-
 set stage_master [[ord::get_db] findMaster $::env(STAGE_MACRO)]
-set offset [expr {round(($die_height - [$stage_master getHeight] / double($dbu)) / 2.0 / [pitch M4]) * [pitch M4]}]
+set stage_height [expr {[$stage_master getHeight] / double($dbu)}]
+set offset [expr {round(($die_height - $stage_height) / 2.0 / [pitch M4]) * [pitch M4]}]
+
+# vector pins
+# The staging macro beside this edge blocks M1 to M4 over its middle, so the vector pins stand in
+# the bands above and below it, alternating between M4 and M6, where the top's wires reach them
+# from the west without crossing the macro.
+place_row core_clk M6 west [expr {$bottom + $die_height / 2.0}] 0
+set band_margin 0.5
+set bands [list \
+  [list [expr {$bottom + $band_margin}] [expr {$bottom + $offset - $band_margin}]] \
+  [list [expr {$bottom + $offset + $stage_height + $band_margin}] [expr {$top - $band_margin}]]]
+set steps [dict create M4 [expr {$::env(VECTOR_M4_TRACKS) * [pitch M4]}] M6 [expr {$tracks * [pitch M6]}]]
+foreach first_lane {0 16} band $bands {
+  set names [lanes $first_lane 16 vec_in_data 8 vec_in_keep 1 vec_out_data 8]
+  set by_layer [dict create M4 {} M6 {}]
+  foreach name $names layer [lrepeat [expr {[llength $names] / 2}] M4 M6] {
+    dict lappend by_layer $layer $name
+  }
+  lassign $band low high
+  dict for {layer layer_names} $by_layer {
+    set step [dict get $steps $layer]
+    set span [expr {[llength $layer_names] * $step}]
+    if {$span > $high - $low} {
+      error "vector pins need [format %.2f $span] um on $layer, the band has [format %.2f [expr {$high - $low}]]"
+    }
+    place_row $layer_names $layer west [expr {$low + ($high - $low - $span + $step) / 2.0}] $step
+  }
+}
+
 set macro_pins {rd rd_out wd wd_in addr addr_in we we_in ce ce_in}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
