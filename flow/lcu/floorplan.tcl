@@ -47,6 +47,15 @@ initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $inset $inset [expr {$die_width - $inset}] [expr {$die_height - $inset}]]
 source $platform/openRoad/make_tracks.tcl
+
+# M6 tracks
+# The kit's M6 tracks start 16 nm up, which leaves the slice's M4 and M6 grids out of step when it
+# is mirrored. From 20 nm, both grids are symmetric about the middle of the slice (89.64 um high),
+# and they repeat together every 192 nm, so a slice placed on that step keeps every pin on the top's
+# tracks in either orientation.
+set m6 [[ord::get_db_tech] findLayer M6]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $m6]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.020 -y_pitch 0.064
 set_layer_values
 
 puts [format "die %.3f x %.3f um, slice %.3f x %.3f um, column %.3f um, east margin %.3f um" \

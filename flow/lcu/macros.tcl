@@ -34,31 +34,17 @@ set slice_x [expr {ceil($slice_x / $site_width - 1e-6) * $site_width}]
 set band [expr {([um [$core dy]] - 4 * $slice_height - 3 * $channel) / 2}]
 set slice_y [expr {[um [$core yMax]] - $band - $slice_height}]
 
-# A mirrored slice cannot have its M4 and M6 pins on the tracks at once, because the two grids'
-# offsets differ by a quarter of their common step. Its M4 pins, which face the staging macro's,
-# are put on the tracks, and its M6 pins lie 8 nm off them.
-set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
-set track_first [um [lindex $tracks 0]]
-set track_pitch [um [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
-foreach mterm [$slice_master getMTerms] {
-  set mpin [lindex [$mterm getMPins] 0]
-  set shape [lindex [$mpin getGeometry] 0]
-  if {[[$shape getTechLayer] getName] eq "M4"} {
-    set m4_pin [um [expr {([$shape yMin] + [$shape yMax]) / 2}]]
-    break
-  }
-}
-
+# Every slice's corner stands on the 192 nm step at which the M4 and M6 tracks repeat together, so
+# that the pins of the mirrored slices lie on the tracks as well as those of the others.
+set track_step 0.192
 foreach inst $slices orient {R0 R0 MX MX} {
-  if {$orient eq "R0"} {
-    place_macro -macro_name [$inst getName] -location [list $slice_x $slice_y] -orientation R0
+  if {$inst eq [lindex $slices 0]} {
+    place_macro -macro_name [$inst getName] -location [list $slice_x $slice_y] -orientation $orient
     set slice_x [um [[$inst getBBox] xMin]]
-  } else {
-    set pin [expr {$slice_y + $slice_height - $m4_pin}]
-    set pin [expr {$track_first + round(($pin - $track_first) / $track_pitch) * $track_pitch}]
-    set y [format %.3f [expr {$pin - $slice_height + $m4_pin}]]
-    place_macro -macro_name [$inst getName] -location [list $slice_x $y] -orientation MX -exact
+    $inst setPlacementStatus PLACED
   }
+  set y [format %.3f [expr {floor($slice_y / $track_step + 1e-6) * $track_step}]]
+  place_macro -macro_name [$inst getName] -location [list $slice_x $y] -orientation $orient -exact
   set slice_y [expr {[um [[$inst getBBox] yMin]] - $channel - $slice_height}]
 }
 set previous ""

@@ -42,6 +42,15 @@ set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites -core_space $::env(CORE_MARGIN)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# M6 tracks
+# The kit's M6 tracks start 16 nm up, which leaves the slice's M4 and M6 grids out of step when it
+# is mirrored. From 20 nm, both grids are symmetric about the middle of the slice (89.64 um high),
+# and they repeat together every 192 nm, so a slice placed on that step keeps every pin on the top's
+# tracks in either orientation.
+set m6 [[ord::get_db_tech] findLayer M6]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $m6]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.020 -y_pitch 0.064
+
 set core [$block getCoreArea]
 set core_width [expr {[$core dx] / double($dbu)}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
