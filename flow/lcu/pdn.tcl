@@ -19,15 +19,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.04 -pitch 5.28 -offset 2.0
 
 # bumps
 # VDD and VSS pads of 16 um each lie on a 40 um lattice, the two lattices offset by half a pitch
-# in both directions. Three M9 straps run under every column of pads and carry its supply, so the
+# in both directions. Four M9 straps run under every column of pads and carry its supply, so the
 # strap segments under each pad are its feed points.
 set bump_pitch 40.0
 set bump_size 16.0
-set strap_offsets {-5.2 0.0 5.2}
+set strap_offsets {-6.0 -2.0 2.0 6.0}
 set half [expr {$bump_pitch / 2}]
 set columns [expr {int(floor(($die_width - $bump_size) / $half)) + 1}]
 set bump_rows [expr {int(floor(($die_height - $bump_size) / $half)) + 1}]
