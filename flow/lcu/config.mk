@@ -112,7 +112,7 @@ STATIC_PORTS = scan_en
 ROUTING_ADJUSTMENT = 0.10
 ROUTED_SETUP_MARGIN = 2
 ROUTED_HOLD_MARGIN = 2
-# the first pass goes on to GDS with whatever overflow global routing leaves, which stays an open item
-ALLOW_CONGESTION = 1
+# 1 takes a layout with router faults on to GDS without the routed repairs
+ALLOW_CONGESTION = 0
 # each detailed route of the top stops after 40 minutes
 DRT_SECONDS = 2400
