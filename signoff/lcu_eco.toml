@@ -35,6 +35,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.first", "u_axi_reset_sync.second"]
+modes = ["func"]
+reason = "the AXI reset is asserted asynchronously and released through its two-flop synchronizer on axi_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in mode shift scan_mode switches both synchronizers to their bypass, so that the reset pins reach the logic directly and stay controllable from the tester"
+
 # The locked budget of 333 ps binds the vector ports in mode func, so there the own check
 # check-eco-budgets holds the ECO's SDC to 410 ps. In shift this entry binds.
 [[timing.port]]
