@@ -39,8 +39,9 @@ run                    checks
 ``merge_full``         full merge tables and the flush, down to the last entry
 ``resets``             each reset alone in mid-traffic, the first access after each,
                        and scan mode
-``transpose``          group transposes, INT8 and BF16, every GROUP, and one pixel and
-                       one read-side transpose of each element size
+``transpose``          group transposes, INT8 and BF16, every GROUP, one pixel and
+                       one read-side transpose of each element size, and BF16 pixel
+                       windows whose beats take four passes or more
 ``strides``            misaligned, channel-block and row strides, unroutable beats,
                        and one-pass shapes at a beat a cycle
 ``axil``               registers, strobes, the queue, interrupts, split writes and
@@ -151,4 +152,6 @@ BF16 pixel windows released as   ``transpose``      ``lcu_write_issue.sv``
 four beats
 pixel transposes of any channel  ``axil``           ``lcu_axil_regs.sv``
 count accepted
+a window fill that also writes   ``transpose``      ``lcu_corner_turn.sv``
+a byte of another quarter
 ================================ ================== ===========================

@@ -83,18 +83,80 @@ The whole sign-off run ``s10`` of the slice on commit ``9b84613`` (RTL of
 survivor                                                    status
 =========================================================== =========================
 ``lcu_bank_map.sv:59`` head-present term stuck at 1         not observable (above)
-``lcu_corner_turn.sv:126`` ``2'(k) == issue_place`` stuck   needs a test; the path
-at 1, in ``fill_enable``                                    to a port is not worked
-                                                            out yet
-``lcu_corner_turn.sv:208`` bit 0 of a constant inverted     needs a test; the path
-in ``block_byte``'s ``turn_index`` compare                  to a port is not worked
-                                                            out yet
+``lcu_corner_turn.sv:126`` ``2'(k) == issue_place`` stuck   caught by ``transpose``
+at 1, in ``fill_enable``                                    (below)
+``lcu_corner_turn.sv:208`` bit 0 of a constant inverted     not observable (below)
+in ``block_byte``'s ``turn_index`` compare
 ``lcu_merge_lane.sv:360`` ``port_ce`` stuck at 1            not observable (above)
 ``lcu_merge_lane.sv:108`` lost reset of ``merge_a_whole``   not observable (above)
 ``lcu_merge_lane.sv:241`` ``rmw_entry`` loaded every cycle  not observable (above)
 =========================================================== =========================
 
 The two corner-turn survivors came with the pixel and read-side transposes.
-The tests that they call for are not written yet: they stand as a listed
-weakness of the bench, and the "not observable" rows rest on reading the
-RTL path, not on proofs.
+The "not observable" rows rest on reading the RTL path, not on proofs.
+
+Corner-turn survivors of ``s10``
+--------------------------------
+
+Both were worked out on copies of the RTL in which only ``u_slice_0``
+carries the fault, as in the sign-off command's draw. The survivor's text
+names a source expression, not the unrolled bit that was changed, so each
+fault was tried in every form that the text allows. Each copy was built and
+run from the project's root as the sign-off command does::
+
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+        --top-module lcu_tb -Mdir obj -f tb/bench.f
+    obj/Vlcu_tb +test=transpose +period_ns=0.833
+
+The place term of ``fill_enable`` (line 126) stuck at 1 lets the read fill
+of a two-byte pixel window also write byte ``c`` of the eight blocks of
+quarter ``k``, with the data of the window being filled. This reaches a
+released beat only when quarter ``k`` still holds an earlier window whose
+release reads that byte afterwards. The BF16 pixel transpose of
+``transpose``, whose released beats go in one pass, caught the fault only at
+the first bytes of a window, in 12 of the 32 forms. All 32 failed
+``pixels``, ``turn_order`` and the turn vectors, which the sign-off command
+does not run. ``transpose`` now ends with a BF16 pixel transpose of 12
+channels over 4 groups with no skew. Every released beat then needs at least
+four passes, the windows before a read-filled window still wait for release
+in the other quarters through all its fills, and each form fails on that
+descriptor's feed data. ``tests/run_bench_bad.sh`` keeps one of them,
+quarter 1 byte 5 in every slice, as ``bench_bad_turn_quarter.sed``.
+
+=============================== ============ ================ ===============
+fault                           bench        twelve runs      ``transpose``
+=============================== ============ ================ ===============
+each form, in ``u_slice_0``     before       12 of 32 caught  12 of 32 caught
+each form, in ``u_slice_0``     new          32 of 32 caught  32 of 32 caught
+quarter 1 byte 5, every slice   before       not caught       not caught
+quarter 1 byte 5, every slice   new          caught           caught
+none                            new          all pass         pass
+=============================== ============ ================ ===============
+
+The inverted constant bit of line 208 is not observable. Its 512
+single-bit forms that change a fill which the runs read back (a compare
+constant of either element size in any block, or ``x < 16`` made false in a
+block below 16) each fail ``transpose``. The forms that survive all 18 runs
+add a block from 16 to 31 to the fills of two-byte gather beats, as 16
+becoming 17 adds block 16. Such a byte reaches no port:
+
+- A two-byte read-side window has at most four emits, with release indices
+  0 to 3, which read blocks 0 to 15 only.
+- Every later user of blocks 16 to 31 writes the byte again before it
+  releases it. One-byte read-side windows fill all eight positions of all
+  32 blocks with their eight gathers before the first emit, pixel windows
+  fill all eight positions of their half or quarter before their release,
+  and one-byte group transposes fill positions 0 to ``G - 1``, the only bytes
+  that their released blocks keep.
+- No such user overlaps the gathers. A write-side turn takes input only
+  after every emit of the read-side turn before it has left R7, which its
+  gathers reach first, and a read-side turn gathers only after its own
+  writes, which follow every release of the descriptors before it.
+
+At the slice alone the corner turn's inputs are free, so the mutant check
+cannot prove the form equivalent, and it stays a survivor. A trial sequence
+outside the bench, a BF16 read-side transpose before one-byte group
+transposes of every GROUP, pixel transposes and read-side transposes in both
+directions, with credits and ``vec_out`` held off at the hand-over, passed
+with the extra fill in every block from 16 to 31 at once and in eight of them
+alone. This rests on the RTL path and that trial, not on a proof.

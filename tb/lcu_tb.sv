@@ -2170,6 +2170,11 @@ module lcu_tb;
     issue(nhwc_pixels(1'b1, 12, 1'b1, 2, 32'h0201_0000, 6'd9));
     issue(nchw_from_nhwc(1'b0, 20, 1'b1, 1, 32'h0), 1'b1);
     issue(nchw_from_blocked(1'b1, 16, 32, 128, 1'b0, 32'h0804_0201));
+
+    // pixel windows behind slow releases
+    // With no skew the 16 blocks of each released beat fall into four banks, so every beat takes four
+    // passes or more, and earlier windows still wait in the other quarters while a window is read-filled.
+    issue(nhwc_pixels(1'b0, 12, 1'b1, 4, 32'h0), 1'b1);
     wait_idle();
   endtask
 

@@ -16,6 +16,7 @@ cases=(
   "bench_bad_turn_interlock.sed rtl/lcu_sequencer.sv  +test=turn_order"
   "bench_bad_pixel_windows.sed rtl/lcu_write_issue.sv  +test=transpose"
   "bench_bad_pixel_refusal.sed rtl/lcu_axil_regs.sv  +test=axil"
+  "bench_bad_turn_quarter.sed  rtl/lcu_corner_turn.sv  +test=transpose"
 )
 
 passed=0
