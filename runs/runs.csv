@@ -51,3 +51,13 @@ s09,lcu_slice,00a0048 (200 ends trimmed),16,sign-off (whole run stopped after th
 s10,lcu_slice,9b84613,16,sign-off PASS (whole run),+2.3 (sign-off),0,+3.8 (sign-off),0,0,60067,8883,17.8,signoff/lcu_slice_s10.txt
 t19,lcu,t18 + M7 blockage at the slices west edge,16,detailed route (stopped after 3 iterations),-226.9 (global route),-440051,+3.7 (global route),1759,56756,,,,top_floorplan.rst
 e02,lcu ECO on t18,d7ba68d,16,gds (router rested),-139.7 (final stage; base -111.3),,-0.4 (final stage),,20056,86010 (1050 touched: 1.22%),,,eco_t18.rst
+s11,lcu_slice,b9e5419 (whole run),16,sign-off PASS (whole run),+2.3 (sign-off),0,+3.8 (sign-off),0,0,,8883,,signoff/lcu_slice_s11.txt
+t18r,lcu,b9e5419 (t18 rebuilt in the whole run),16,gds (router rested),-111.3 (final stage),-151220,-0.3 (final stage),2476,13670,,,,top_routing.rst
+t21,lcu,b9e5419 + vector pins in the bands + top grid,16,detailed route (stopped after 5 iterations),,,,414,14975,,,,top_routing.rst
+t22,lcu,ecdd313 + top grid (3d9d09a),16,gds (no routed repairs),-136.4 (final stage),-68467,-3.1 (final stage),198,0,,,,top_routing.rst
+t23,lcu,d263b12,16,gds,-85.7 (final stage; sign-off func/SS -66.0),-47978,+6.1 (final stage),198,0,,,,top_routing.rst
+e03,lcu ECO on t23,d263b12,16,gds (router rested),,,,,6392,,,,top_routing.rst
+s12,lcu_slice,ecdd313,16,gds (sign-off slack and electrical),-18.3 (final stage; sign-off -3.9),-253,+5.9 (final stage),0,0,,,,slice_pin_bands.rst
+s13,lcu_slice,d263b12 + port nets to BUFx4 held + setup margin 20,16,gds (sign-off slack and electrical),-17.4 (final stage; sign-off -0.56),-214,+2.9 (final stage; sign-off -0.27),0,0,,,,slice_pin_bands.rst
+s14a,lcu_slice,d263b12 + port nets held + margins 20 and 4,16,gds (sign-off slack and electrical),-15.2 (final stage; sign-off -0.20),-409,+5.9 (final stage),0,0,,,,slice_pin_bands.rst
+s14b,lcu_slice,666a108,16,gds (sign-off slack and electrical),-11.9 (final stage; sign-off -0.19),-381,+6.1 (final stage),0,0,,,,slice_pin_bands.rst
