@@ -101,3 +101,21 @@ allowed, and the synthesized cells are the base's 57,835::
 The ECO's whole sign-off run was not made in this pass: its base fails
 routing, LVS and DRC (run t18), and one whole run of the top at a time
 fits the machine.
+
+ECO on the routable base t23
+----------------------------
+
+Run ``e03`` is the same ECO on the routed top of run ``t23``
+(``runs/top_routing.rst``), whose detailed route ends clean. It moved the
+1,027 pins and 516 port buffers 80.064 um north, and the repair of the moved
+nets added or resized 843 cells. On the global routes after the move, setup
+read -117.0 ps against the base's -85.7 ps. The detailed route of the moved
+nets rested with 6,392 violations (20,056 on ``t18``), and every one of them
+lies in the east margin around the moved feed pins, between x = 330 and
+370 um and y = 260 and 340 um, on M2 to M7 (end-of-line keep-outs on M3 to
+M5, shorts on M3, M5 and M7, cut spacing on V3). The feed band's 1,026 nets
+and their buffers now crowd the 30 um margin beside the array port buffers,
+and the ECO's rules keep every other cell where the base left it, so the
+router finds no room there. The cell count against the 4% bar, the
+equivalence check and the slack after the final stage were not run on
+``e03``; the whole sign-off run makes them on the ECO of its own base.
