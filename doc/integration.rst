@@ -81,8 +81,9 @@ Pins
 ================ ===================================================== ==========
 edge             pins                                                  layers
 ================ ===================================================== ==========
-west             vector data and keep, each slice's share beside its   M4, M6
-                 row; handshakes at the middle of the edge
+west             vector data and keep, each slice's share level with   M4, M6
+                 its pins, in the bands above and below the slice's
+                 staging macro; handshakes at the middle of the edge
 east             array drain and feed, with ``arr_feed_*`` in one band M4, M6
                  at least 80 um plus its span below the north edge,
                  and the 80 um of tracks above it free
@@ -90,7 +91,11 @@ north, west end  AXI4-Lite, core_clk, axi_clk, resets, scan            M5
 ================ ===================================================== ==========
 
 The handshake pins stand where the registers that they act on in the cycle
-they arrive lie. The revised tile floorplan moves the feed band 80 um north
+they arrive lie. Every pin lies on a track of its layer counted from the
+block's lower left corner: M4 tracks at 12 nm plus a multiple of 48 nm, and
+M6 tracks at 20 nm plus a multiple of 64 nm (the kit's M6 tracks start at
+16 nm). A tile that routes to the block on M6 needs its M6 tracks on the same
+grid. The revised tile floorplan moves the feed band 80 um north
 by an ECO (see below).
 
 Power

@@ -450,8 +450,9 @@ pins near the west edge.
 ============= =============================================== ==============
 slice edge    pins                                            layers
 ============= =============================================== ==============
-west          vector share, staging interface straight across staging M4,
-              from the macro's pins, clock                    vector M6
+west          staging interface straight across from the      staging M4,
+              macro's pins, in its rows; vector share in the  vector M4 and
+              bands above and below them; clock               M6, clock M6
 north         write pass records and control from the top,    M5
               west end
 east          array share (drain and feed alternating), read  M4
@@ -461,11 +462,21 @@ south         exchange, both directions, each block lane's    M5
               first bank
 ============= =============================================== ==============
 
-A slice placed MX can have its pins on the top's tracks of only one of M4
-and M6, because the slice's pins and the top's tracks lie 12 nm (M4) and
-16 nm (M6) above a multiple of the pitch. The mirrored slices keep M4 on
-tracks, so the east edge holds M4 pins only, and the vector pins of slices 2
-and 3 lie 8 nm off the M6 tracks.
+The staging macro covers 46.8 um in the middle of the west edge and blocks
+M1 to M4 beside it, so the 544 vector pins stand in the two bands of about
+21 um above and below it, each band holding 16 lanes, with the pins
+alternating between M4 at three tracks and M6 at two. The top's wires then
+reach them from the west across free rows.
+
+Both levels start their M6 tracks 20 nm above the die's corner, against the
+kit's 16 nm, and keep the kit's M4 tracks at 12 nm. The slice is 89.64 um
+high, 24 nm past a multiple of the M4 pitch (48 nm) and 40 nm past a
+multiple of the M6 pitch (64 nm), so both grids are symmetric about its
+middle, and they repeat together every 192 nm. Every slice's corner stands
+on that step, and the pins of the mirrored slices lie on the top's tracks as
+well as those of the others. With the kit's offsets the mirrored slices'
+M6 pins lay 8 and 24 nm off the tracks, where the router could not reach
+them cleanly.
 
 Exchange signals of slices 0 and 3 cross the neighbouring slice on M7, which
 only the top uses. The top's M7 straps (0.544 um, one pair every 10.8 um)
