@@ -55,8 +55,8 @@ export SETUP_MARGIN = 15
 
 # routing
 export ROUTING_ADJUSTMENT = 0.10
-export ROUTED_SETUP_MARGIN = 30
-export ROUTED_HOLD_MARGIN = 4
+export ROUTED_SETUP_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 2
 # hold buffers that setup pays for on the routed slice: up to this many ends that miss setup are
 # looked at, and a buffer goes where its end keeps this much hold above the margin (ps)
 export TRIM_HOLD_ENDS = 1000

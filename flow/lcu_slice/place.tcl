@@ -5,17 +5,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
 buffer_ports -buffer_cell $::env(PORT_BUFFER_CELL)
-
-# port nets
-# Timing repair may rebuffer a port's net and leave logic on the port itself, so the net from each
-# port to its one buffer is held.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-  if {[string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
-    $net setDoNotTouch 1
-  }
-}
 repair_design
 detailed_placement
 improve_placement
