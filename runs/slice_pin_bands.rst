@@ -47,5 +47,17 @@ is one exchange input::
 Its path is the input budget of 633 ps, the port buffer (a BUFx2 that drives
 15 fF of wire, 52 ps) and a hold buffer (62 ps) ahead of the register. The
 routed repair did not size the port buffer up, although its margin asked for
-30 ps. ``s14b`` is the slice of the whole run of commit ``d1ee6fe``, and its
-miss stands in ``signoff/pending``.
+30 ps.
+
+The top built on ``s14b`` (the whole run of commit ``d1ee6fe``, run ``t24``)
+did not route. Its global route ended with 3,723 overflowing tracks, most in
+the middle channel near (211, 227) um, against 198 for ``t22`` on the slice
+of ``s12``, and its detailed route stood near 9,000 violations after six
+iterations (34,788, 22,227, 9,955, 10,566, 10,235), when the run was stopped.
+The same global route with ``-allow_congestion`` gave the same 3,723. The
+slice's pins and outline are those of ``s12``, so the difference comes from
+its timing views, which change the top's synthesis and placement. The whole
+run of commit ``dd356fc`` therefore goes back to the slice of ``s12``, whose
+setup miss of 3.9 ps and unbuffered ``wr_flush`` stand in
+``signoff/pending``. The held port nets and the higher margins wait for a top
+floorplan whose routing does not hang on the views of the slice.
