@@ -61,4 +61,4 @@ s12,lcu_slice,ecdd313,16,gds (sign-off slack and electrical),-18.3 (final stage;
 s13,lcu_slice,d263b12 + port nets to BUFx4 held + setup margin 20,16,gds (sign-off slack and electrical),-17.4 (final stage; sign-off -0.56),-214,+2.9 (final stage; sign-off -0.27),0,0,,,,slice_pin_bands.rst
 s14a,lcu_slice,d263b12 + port nets held + margins 20 and 4,16,gds (sign-off slack and electrical),-15.2 (final stage; sign-off -0.20),-409,+5.9 (final stage),0,0,,,,slice_pin_bands.rst
 s14b,lcu_slice,666a108,16,gds (sign-off slack and electrical),-11.9 (final stage; sign-off -0.19),-381,+6.1 (final stage),0,0,,,,slice_pin_bands.rst
-t24,lcu,d1ee6fe (slice s14b),16,detailed route (stopped after 6 iterations),,,,3723,10235,,,,slice_pin_bands.rst
+t24,lcu,d1ee6fe (slice s14b),16,detailed route (stopped after 5 iterations),,,,3723,10235,,,,slice_pin_bands.rst

@@ -52,7 +52,7 @@ routed repair did not size the port buffer up, although its margin asked for
 The top built on ``s14b`` (the whole run of commit ``d1ee6fe``, run ``t24``)
 did not route. Its global route ended with 3,723 overflowing tracks, most in
 the middle channel near (211, 227) um, against 198 for ``t22`` on the slice
-of ``s12``, and its detailed route stood near 9,000 violations after six
+of ``s12``, and its detailed route stood near 9,000 violations after five
 iterations (34,788, 22,227, 9,955, 10,566, 10,235), when the run was stopped.
 The same global route with ``-allow_congestion`` gave the same 3,723. The
 slice's pins and outline are those of ``s12``, so the difference comes from
