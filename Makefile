@@ -120,6 +120,8 @@ include flow/handoff.mk
 # the slice, the top and the ECO, then the project's own checks; every part runs, and the goal fails
 # if any of them fails. The slice's run reads only the slice's build, so it runs beside the layout of
 # the top and the ECO; the top's and the ECO's runs follow, one at a time.
+OWN_CHECKS = scan-shift-slice scan-shift-slice-bad scan-shift-top scan-shift-top-bad xcheck xcheck-bad \
+  xcheck-netlist xcheck-netlist-bad flat-timing flat-timing-bad check-targets check-targets-bad check-clocks-bad
 SIGNOFF_SLICE_CORES ?= 6
 .PHONY: signoff own-checks
 signoff:
