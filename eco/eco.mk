@@ -27,8 +27,11 @@ $(ECO_RESULTS)/5_eco.odb: $(ECO_BASE_DB) $(ECO_BASE)/6_final.spef eco/eco.tcl $(
 	$(call eco_step,eco/eco.tcl,$<,$@,5_eco,BASE_SPEF=$(ECO_BASE)/6_final.spef)
 $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/frozen_moved.toml: $(ECO_RESULTS)/5_eco.odb ;
 
+# The ECO's detailed route can rest with faults around the moved feed pins. Its final stage then
+# extracts despite them, as a first pass does, and the faults stay open items of its sign-off.
+ECO_FINAL_ENV = EXTRACT_TOOL_ARGS="$(FAULTY_EXTRACT_ARGS)"
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_eco.odb flow/stages/final.tcl
-	$(call eco_step,flow/stages/final.tcl,$<,$@,6_final,$(LCU_FINAL_ENV))
+	$(call eco_step,flow/stages/final.tcl,$<,$@,6_final,$(ECO_FINAL_ENV))
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
 
 # GDS as the base's: the slices' own GDS in place of their abstracts
