@@ -53,6 +53,20 @@ axi_rst_n      asserted asynchronously, any length of at least one AXI cycle
 scan_mode      0 in functional operation; 1 with scan_en in shift
 ============== ======================================================================
 
+The views give the mean clock arrival of each level's own registers, from
+its clock pin, by corner. These figures come from the whole run of commit
+``dd356fc`` (ps):
+
+============ ========= ===== ===== =====
+level        clock     SS    TT    FF
+============ ========= ===== ===== =====
+lcu_slice    core_clk  259.0 201.6 170.0
+lcu          core_clk  438.8 351.8 306.2
+lcu          axi_clk   442.5 331.8 267.6
+lcu (ECO)    core_clk  439.8 352.6 306.8
+lcu (ECO)    axi_clk   442.5 331.8 267.6
+============ ========= ===== ===== =====
+
 Port timing
 -----------
 
