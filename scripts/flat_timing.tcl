@@ -250,8 +250,14 @@ if {$clocks eq "propagated" && $built} {
   puts $table "clock\tpin\tlevel\tkind\tearly_ps\tlate_ps"
   dict for {pin clock} $registers {
     set vertex [lindex [$pin vertices] 0]
-    set early [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
-    set late [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+    set early_path [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    set late_path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$early_path eq "NULL" || $late_path eq "NULL"} {
+      puts "note: no arrival of $clock at [get_full_name $pin] in this mode"
+      continue
+    }
+    set early [$early_path arrival]
+    set late [$late_path arrival]
     set level top
     regexp {^([^/]+)/} [get_full_name $pin] -> level
     set kind [expr {[get_property [get_property [$pin instance] liberty_cell] is_memory] ? "macro" : "flop"}]
