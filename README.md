@@ -9,112 +9,140 @@ in ASAP7. The block is the top level `lcu` and four instances of the hardened
 partition `lcu_slice`, with 32 bank macros in the slices and four staging
 macros at the top.
 
-![routed slice: bank macros orange, standard cells grey](doc/images/lcu_slice_routed.png)
+![routed top: slices blue, staging macros red, standard cells grey](doc/images/lcu_routed.png)
 
-The design is not signed off. The slice `lcu_slice` is routed to GDS and its
-whole sign-off run ends in `SIGNOFF PASS` (run s04). The top `lcu` reaches GDS
-in a first pass that its global route could not close: it ends with 42,600
-overflowing tracks and 530,105 router violations (run t05), and its whole
-sign-off run fails on routing, DRC, LVS, reset crossings, extraction and the
-checks that need it (`runs/top_first_route.rst`). RTL freeze is declared
-below.
+## Status
+
+The design is not signed off, and release 1.0 is not declared. The whole
+sign-off run (`make signoff`) was made from a clean checkout of commit
+`dd356fc`. It did not run to its end: the ECO's final stage stopped on its
+router faults, and the ECO's sign-off run was stopped for time after the
+top's had taken over two hours. The ECO's GDS, the hand-off views, a partial
+sign-off run of the ECO and the own checks were then made in the same folder
+from later commits, which change only the Makefile's list of own checks, the
+ECO's extraction setting and the flat timing script
+(`runs/signoff/whole_run_dd356fc.rst`). The verdicts:
+
+| level | runs | verdict | what fails |
+|---|---|---|---|
+| `lcu_slice` | slice s15 | SIGNOFF FAIL | setup at SS by 3.9 ps on three exchange inputs, one port without a buffer, and the record (wire length 3.9% over the recorded run) |
+| `lcu` | top t25 | SIGNOFF FAIL | setup at SS by 66 ps, IR drop, slew on ten scan inputs, levels (the slice's run), goals (stream rate, die area), record; clocks, sdc, constrained and exceptions stopped when the timing audit ran past the command's 60 minutes |
+| `lcu` ECO | ECO e04 | no verdict (run stopped) | its detailed route rests with 6,392 violations around the moved feed pins; a partial run passes lock, design, size, structure, placement, grid, equivalence, crossings, frozen (7 of 7) and macros |
+
+The top now routes with no router violation, and its LVS, routing,
+parasitics, crossings, corners and power checks pass, but setup at SS misses
+by 66 ps, ten scan inputs break the slew limit, and the static IR drop is
+3.57% (VDD) and 4.76% (VSS) against 2.4%. The slice passed its whole run
+before its vector pins moved to make the top routable (run s11, commit
+`b9e5419`); after the move it misses setup by 3.9 ps. Every open item stands
+in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
-Slice figures come from its whole sign-off run s04 (commit `484da9f`), top
-figures from run t05 (commit `938c5b9`) and the runs named in
-`runs/runs.csv`. Timing is at SS with 5% OCV and 25 ps setup uncertainty,
-hold at FF with 8 ps.
+Figures come from the whole run of commit `dd356fc` (slice s15, top t25,
+ECO e04) unless a row names another run. Timing is at SS with 5% OCV and
+25 ps setup uncertainty, hold at FF.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core_clk, slice | 833 ps, setup and hold | setup +7.5 ps, hold +7.8 ps, every mode and corner | sign-off s04 |
-| core_clk, top | 833 ps | -29.7 ps after the clock tree; not timed after routing (the layout has router faults) | run t05 |
-| stream rate | 128 bytes a cycle | 127.34 | bench `workload` |
-| gather rate | at least 64 bytes a cycle | 65.02 | bench `workload` |
-| feed latency | at most 9 cycles | 8 | bench `workload` |
-| slice cells | planned 48,000 (estimate 24,000) | 36,443 synthesized, 54,433 placed | sign-off s04 |
-| top cells | planned 52,000 (estimate 17,000) | 44,092 synthesized | synthesis, run t09 |
-| SLVT share | at most 35% of cells | slice 16.4%, top 31.1% (first pass) | runs s03, t05 |
-| slice utilization at start | 47% | 47.0% | floorplan |
-| slice insertion delay | 300 ps (plan) | 224 ps at SS, skew 29.5 ps | sign-off s04 |
-| top to slice clock pin | 250 ps (plan) | about 172 to 200 ps at SS | run t05 |
-| static IR drop, slice | 3% per rail, shared with the top | 0.49% | sign-off s04 |
-| outline | 1.2:1, north-south longer | 363.2 by 435.8 um | floorplan |
-| channels between slices | at most 12 um | 11.7 um | floorplan |
-| coverage | 90% of lines and branches | top 99.5% and 99.8%, slice 99.0% and 100% | `runs/coverage.rst` |
+| target | limit | slice (s15) | top (t25) | ECO (e04) |
+|---|---|---|---|---|
+| setup, core_clk 833 ps | at least 0 | -3.9 ps (3 endpoints) | -66.0 ps (677 endpoints), feed outputs -45.1 ps; flat -71.9 ps | -139.8 ps in the flow's final stage, on an extraction that keeps the router's faults |
+| hold at FF | at least 0 | +3.9 ps | +2.6 ps | +6.6 ps (flow) |
+| detailed route | no violation | 0 | 0 (13,670 before the track fix, run t18) | 6,392 |
+| LVS | clean | passes | passes | not judged |
+| DRC | clean | passes | passes | not judged |
+| static IR drop | slice 0.6%, top 2.4% | 0.51% | VDD 3.57%, VSS 4.76% | same grid |
+| slew, capacitance | Liberty and SDC limits | pass | 10 scan inputs over 320 ps (444 ps) | not judged |
+| port buffers | every port buffered | `wr_flush` unbuffered | `scan_out[3]` unbuffered | as the base |
+| clock insertion, skew | 595 ps (core_clk), 714 ps (axi_clk), skew 100 ps, port registers 35 ps | 275 ps at SS, skew 28.3 ps, ports 16.2 ps | flat, own check: 553.3 and 477.4 ps, skew 149.2 ps at SS (82.8 at FF), port registers 56.5 ps at SS (30.1 at FF), slice clock pins 16.9 ps; the command's check timed out | frozen |
+| power | | 96.0 mW | 472.3 mW, each slice counted at 96.0 mW | |
+| SLVT share | at most 35% | 21.8% | 17.1% | |
+| placed cells | | 60,766 | 91,330 outside the slices | 91,338 outside the slices |
+| cells touched by the ECO | at most 4% | | | 1,158 (1.27%), clock tree unchanged (648 cells) |
+| vector port budgets | 410 ps (ECO) | | | 2,310 of 2,310 at 410 ps in both modes (`check-eco-budgets`) |
+| stream rate | 128 bytes a cycle | 127.34 (bench `workload`) | | |
+| gather rate | at least 64 bytes a cycle | 65.02 | | |
+| feed latency | at most 9 cycles | 8 | | |
+| coverage | 90% of lines and branches | 100%, 100% | passes | |
+| die area | goal at most 158,300 um2 | slice 287.5 by 89.64 um | 165,392 um2 | same |
+
+`runs/runs.csv` holds every run that decided something, with its stage,
+slack, overflow, router violations and area, and `runs/` a record of each.
 
 ## Closed
 
-- The slice: routed with no overflow and no router or DRC violation, and
-  `SIGNOFF PASS` on its whole run (setup, hold, clocks, electrical, IR drop,
-  LVS, DRC, equivalence, gate-level simulation, coverage and mutants).
-- All twelve bench runs pass on the RTL, and lock, design, bench, coverage
-  and mutants pass at both levels (`make ci`).
-- The placed, scan-stitched slice is proved equivalent to its RTL in CI, and
-  the floorplan and scan check and the early sign-off runs pass.
-- Scan shift through every chain of the final slice and top netlists, and the
-  four-state reset check of the RTL and the top netlist, pass
-  (`runs/scan_and_xcheck.rst`).
-- The feed latency goal (8 cycles against 9).
-- The gather rate goal: 65.02 against 64 bytes a cycle (bench `workload`),
-  with 20 channels as one pixel transpose and read-side transposes to NCHW
-  (`runs/corner_turn.rst`).
+- The top routes with no router violation (runs t22, t23 and the whole run).
+  8,463 of the 13,670 router faults of run t18 stood at the vector pins of
+  the two mirrored slices, whose M6 pins lay 8 and 24 nm off the top's
+  tracks. With the M6 tracks from 20 nm at both levels, the slices' corners
+  on the 192 nm step of the M4 and M6 grids, and the vector pins in the bands
+  beside the staging macros, global routing fell from 2,476 to 198
+  overflowing tracks (`runs/top_routing.rst`).
+- At the top, the whole run passes lock, design, size, structure, placement,
+  crossings (the reset bypass), grid, equivalence, parasitics, macros,
+  corners, power, LVS, routing, coverage, RTL and bench.
+- The slice routes clean and passes LVS, DRC, IR drop (0.51%), power,
+  gate-level simulation, equivalence, coverage and mutants in the whole run.
+  Its whole run passed outright before the pin change (run s11).
+- Hold at FF in both modes at both levels.
+- The workload goals for gather rate (65.02 against 64 bytes a cycle) and
+  feed latency (8 against 9 cycles).
+- The corner turn's `fill_enable` mutant, which had survived, is caught by
+  the bench's `transpose` run, and the other corner-turn survivor is worked
+  out as not observable (`runs/mutants.rst`).
+- `make ci` passes from a clean clone of commit `dd356fc` with an empty
+  HOME (26 minutes on this machine).
 
 ## Open items
 
-`signoff/pending` lists every known miss with its figure. In short:
+`signoff/pending` lists every known miss with its figure and cause. In short:
 
-- Top routing. Global routing of the top leaves 42,600 overflowing tracks,
-  most in the west column between the staging macros of slices 2 and 1 and
-  at the mouths of the channels, and the router stops with 530,105
-  violations. Everything that needs a clean route fails at the top: timing,
-  extraction, power, IR drop, DRC and LVS (`runs/top_first_route.rst`).
-- Top reset crossings. In run t05 synthesis had folded the reset
-  synchronizers' bypass multiplexer so that the raw reset pins reached 3,920
-  registers beside their synchronizers even with scan_mode at 0. The bypass
-  is now a unit that synthesis keeps whole, and the crossing check passes on
-  the synthesized and the placed top (`runs/top_reset_bypass.rst`). The
-  routed top has still to show it.
-- The top's levels check fails: the slice's passing run judged its GDS before
-  the merge script was mended, and the slice GDS has since been written again
-  from the same layout, so the slice needs a whole run on that file.
-- The gather rate is far below 64 bytes a cycle. A transpose whose channel
-  count is not a multiple of 8 (20 channels) runs at 3.76, because its
-  half-filled blocks overflow the four-entry merge tables of MERGE_DEPTH 16
-  into read-modify-write flushes, and its released beats take 8 partial
-  passes each. The INT8 transpose alone runs at 65.02 and the misaligned
-  stream at 128.00 (`runs/stream_rates.rst`).
-- The stream rate is 127.34 against 128: the drain stream loses about two
-  cycles at each hand-over of a buffer half, and the feed stream one
-  (127.58).
-- Conversions to NCHW from NHWC or blocked layouts need a corner turn on the
-  read side, which is not built.
-- Flat timing and the clock and layout targets are run by `make flat-timing
-  check-targets`; their figures on the first pass stand in `signoff/pending`.
-- The I/O ECO has run only on the first pass (run e01). There the moved feed
-  pins cost their outputs 134 ps of setup, and the repair of the moved nets,
-  which judges them on global routes, did not win it back against the
-  router's detours on that layout.
+- Top setup at SS: -66.0 ps over 677 endpoints, worst from the slices'
+  credit returns into the write issue and in the descriptor queue's address
+  arithmetic, and -45.1 ps on 158 feed outputs through the east margin.
+- Top IR drop: 3.57% (VDD) and 4.76% (VSS) against 2.4%, at the slices'
+  centres, with the denser M8 and M9 grid (from 4.84% and 5.35%).
+- Top electrical: ten scan inputs over the slew limit, which the routed
+  repairs do not buffer, and `scan_out[3]`, which the scan stitch joins to a
+  flop's output net that also drives logic.
+- Slice: setup at SS misses by 3.9 ps on three exchange inputs after the pin
+  change, and `wr_flush` meets logic with no buffer. Holding the port nets
+  and raising the routed margins mends the port and leaves -0.19 ps
+  (run s14b), but the top built on that slice's views overflowed 3,723
+  tracks and did not route (run t24), so the whole run keeps the slice of
+  s12. The slice's record check fails, since the pin change lengthened its
+  wires by 3.9%, and its open run leaves the top's levels check open.
+- Global routing of the top still overflows by 198 tracks in the middle
+  channel and at two channel mouths, although the detailed route clears
+  them, and routability depends on the slice's views (run t24).
+- The ECO: its detailed route rests with about 6,400 violations around the
+  moved feed pins in the east margin (run e03), where the feed nets and
+  their buffers crowd the 30 um margin.
+- The stream rate is 127.34 against 128 bytes a cycle, and the die is
+  165,392 um2 against the goal of 158,300 um2 (`doc/plan.rst`).
+- No run of the top or the ECO has been recorded (`--record`), so their
+  record checks cannot pass.
+- The locked budget of 333 ps binds the vector ports in mode func, where the
+  revision asks for 410 ps; `make check-eco-budgets` stands in there.
 
 ## RTL freeze
 
-The RTL is frozen at commit `077b0f8` (the last change to `rtl/`, which
-resets the AXI4-Lite write response). It was reopened once for pixel and read-side
-transposes (`runs/corner_turn.rst`). Later RTL changes need a reason from a
-report, a review or a failing test, and CI runs coverage from here on. The
-reset synchronizers' scan bypass has changed since, on the crossing check of
-run t05. The
-slice outline is 279.9 by 89.6 um and the die 363.2 by 435.8 um.
+The RTL is frozen at commit `9124835`, the last change to `rtl/`. Its
+workload figures (bench `workload`) are a stream rate of 127.34 bytes a
+cycle, a gather rate of 65.02 bytes a cycle and a feed latency of 8 cycles.
+Later changes are to the bench, the constraints and the layout only. The
+slice outline is 287.5 by 89.64 um and the die 371.25 by 445.5 um
+(`doc/plan.rst`, which gives the reason for the growth from the outline of
+the first freeze).
 
 ## Revised floorplan
 
 The revised tile floorplan is an ECO on the base's routed top, kept in
 `eco/`: the vector ports' outside delay rises from 333 to 410 ps, and the
-array feed pins move 80 um north along the east edge (`doc/integration.rst`).
-It has its own sign-off configuration, `signoff/lcu_eco.toml`, with the same
-locked limits and a `[frozen]` table, and has so far been tried only on the
-faulty first pass of run t05 (`runs/eco_trial.rst`).
+array feed pins move 80.064 um north along the east edge
+(`doc/integration.rst`). It has its own sign-off configuration,
+`signoff/lcu_eco.toml`, with the same locked limits and a `[frozen]` table
+that holds the ports, the logic, the clock tree, the placement, the pin
+order and the outline to the base.
 
     make eco final-eco      # the ECO on build/lcu/results/6_final.odb, to GDS
     make signoff-eco        # its sign-off run and its own checks
@@ -126,7 +154,8 @@ holds the ECO's constraints to 410 ps in mode shift alone. For mode func
 modes on the ECO's layout and fails on any vector port under 410 ps.
 `make check-eco-cells` holds the ECO to 4% of the top's cells and to an
 unchanged clock tree, and `make equiv-eco` proves its netlist against the
-RTL.
+RTL. Each of these own checks has a bad input that must fail
+(`check-eco-cells-bad`, `check-eco-budgets-bad`).
 
 ## Repository
 
@@ -141,29 +170,31 @@ RTL.
 | `tools/` | everything that names a particular EDA tool, see `tools/README.rst` |
 | `signoff/` | sign-off configurations, limits and the pending list |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | plan, interface, design review, integration notes |
-| `runs/` | the run table and a record of each run that decided something |
+| `doc/` | plan, interface, design review, testbench, integration notes |
+| `runs/` | the run table (`runs/runs.csv`) and a record of each run that decided something |
 
 ## Building and testing
 
 The project needs the installed synthesis, place-and-route, simulation and
-equivalence tools (named in `tools/README.rst`), OpenROAD, Verilator, KLayout's
-Python module, the ASAP7 kit with OpenROAD-flow-scripts, and the `signoff`
-command, which is the project's sign-off. Only `SIGNOFF PASS` from
-`signoff run` counts as signed off.
+equivalence tools (named with their versions in `tools/README.rst`),
+OpenROAD, Verilator, KLayout's Python module, the ASAP7 kit with
+OpenROAD-flow-scripts, and the `signoff` command, which is the project's
+sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
     make ci                 # the test command, which CI runs
     make final-slice        # slice to GDS
     make final-top          # top to GDS, with the routed slice's views
-    make signoff            # both levels rebuilt, the sign-off command on each, the own checks
+    make final-eco          # the ECO to GDS
+    make handoff            # GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode, each level
+    make signoff            # every level rebuilt, the sign-off command on each, the own checks
     make flat-timing check-targets   # flat timing across the levels and the plan's targets
-    make images             # the pictures above, from the routed databases
+    make images             # the pictures, from the routed databases
     tests/run_bench.sh      # every bench run in Verilator
 
 `make ci` runs the model's tests; lock, design, bench, coverage and mutants
 at both levels; the slice through placement, its equivalence check against
 the RTL, the floorplan and scan check with its bad input, a layout step fed a
 dead constraint (which must fail); and the early sign-off runs of the placed
-slice and of the synthesized top. It took 18 minutes on this machine for
-commit `98dbcfb`, most of it in the mutation runs. `make signoff` runs
-outside CI; a whole sign-off run takes about 40 minutes for the slice.
+slice and of the synthesized top. `make signoff` runs outside CI. On this
+machine a whole sign-off run takes about 50 minutes for the slice and needs
+the machine's memory to itself for the top and the ECO at four jobs.
