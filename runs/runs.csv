@@ -62,3 +62,6 @@ s13,lcu_slice,d263b12 + port nets to BUFx4 held + setup margin 20,16,gds (sign-o
 s14a,lcu_slice,d263b12 + port nets held + margins 20 and 4,16,gds (sign-off slack and electrical),-15.2 (final stage; sign-off -0.20),-409,+5.9 (final stage),0,0,,,,slice_pin_bands.rst
 s14b,lcu_slice,666a108,16,gds (sign-off slack and electrical),-11.9 (final stage; sign-off -0.19),-381,+6.1 (final stage),0,0,,,,slice_pin_bands.rst
 t24,lcu,d1ee6fe (slice s14b),16,detailed route (stopped after 5 iterations),,,,3723,10235,,,,slice_pin_bands.rst
+s15,lcu_slice,dd356fc (whole run),16,sign-off FAIL (whole run; record),-3.9 (sign-off),-9.7,+3.9 (sign-off),0,0,60766,9010,21.8,signoff/whole_run_dd356fc.rst
+t25,lcu,dd356fc (whole run; slice s15),16,sign-off FAIL (whole run),-66.0 (sign-off func/SS; flow -85.7),-6010,+2.6 (sign-off),198,0,91330,11747,17.1,signoff/whole_run_dd356fc.rst
+e04,lcu ECO on t25,dd356fc (final stage at b498d8e),16,gds (router rested; sign-off run stopped),-139.8 (final stage),-71133,+6.6 (final stage),,6392,91338 (1158 touched: 1.27%),,,signoff/whole_run_dd356fc.rst
