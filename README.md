@@ -123,6 +123,15 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   record checks cannot pass.
 - The locked budget of 333 ps binds the vector ports in mode func, where the
   revision asks for 410 ps; `make check-eco-budgets` stands in there.
+- The top's timing audit in mode func at SS ran past the command's 60
+  minutes, so its clocks, sdc, constrained and exceptions checks stopped with
+  an error. Flat, by the own check, the core_clk skew is 149.2 ps at SS
+  against 100 and the port registers lie up to 56.5 ps from their clock's
+  mean against 35; insertion and the slice clock pins meet their targets.
+- Flat timing across the levels misses setup at SS by 71.9 ps in mode func,
+  and its shift sessions stopped on a register that the shift clock does not
+  reach (the script is mended). The bad input of `check-targets` no longer
+  plants one of its five faults.
 
 ## RTL freeze
 
