@@ -27,7 +27,7 @@ ECO's extraction setting and the flat timing script
 |---|---|---|---|
 | `lcu_slice` | slice s15 | SIGNOFF FAIL | setup at SS by 3.9 ps on three exchange inputs, one port without a buffer, and the record (wire length 3.9% over the recorded run) |
 | `lcu` | top t25 | SIGNOFF FAIL | setup at SS by 66 ps, IR drop, slew on ten scan inputs, levels (the slice's run), goals (stream rate, die area), record; clocks, sdc, constrained and exceptions stopped when the timing audit ran past the command's 60 minutes |
-| `lcu` ECO | ECO e04 | no verdict (run stopped) | its detailed route rests with 6,392 violations around the moved feed pins; a partial run passes lock, design, size, structure, placement, grid, equivalence, crossings, frozen (7 of 7) and macros |
+| `lcu` ECO | ECO e04 | no verdict (run stopped) | its detailed route rests with 6,392 violations around the moved feed pins; a partial run (`runs/signoff/lcu_eco_e04_partial.txt`) passes lock, design, size, structure, placement, grid, equivalence, crossings, frozen (7 of 7), macros and parasitics, and leaves slack, electrical, LVS (202 shorts) and routing open |
 
 The top now routes with no router violation, and its LVS, routing,
 parasitics, crossings, corners and power checks pass, but setup at SS misses
@@ -45,13 +45,13 @@ ECO e04) unless a row names another run. Timing is at SS with 5% OCV and
 
 | target | limit | slice (s15) | top (t25) | ECO (e04) |
 |---|---|---|---|---|
-| setup, core_clk 833 ps | at least 0 | -3.9 ps (3 endpoints) | -66.0 ps (677 endpoints), feed outputs -45.1 ps; flat -71.9 ps | -139.8 ps in the flow's final stage, on an extraction that keeps the router's faults |
+| setup, core_clk 833 ps | at least 0 | -3.9 ps (3 endpoints) | -66.0 ps (677 endpoints), feed outputs -45.1 ps; flat -71.9 ps | -66.0 ps (868 endpoints), feed outputs -91.2 ps (404), on an extraction that keeps the router's faults |
 | hold at FF | at least 0 | +3.9 ps | +2.6 ps | +6.6 ps (flow) |
 | detailed route | no violation | 0 | 0 (13,670 before the track fix, run t18) | 6,392 |
-| LVS | clean | passes | passes | not judged |
+| LVS | clean | passes | passes | 202 shorts |
 | DRC | clean | passes | passes | not judged |
 | static IR drop | slice 0.6%, top 2.4% | 0.51% | VDD 3.57%, VSS 4.76% | same grid |
-| slew, capacitance | Liberty and SDC limits | pass | 10 scan inputs over 320 ps (444 ps) | not judged |
+| slew, capacitance | Liberty and SDC limits | pass | 10 scan inputs over 320 ps (444 ps) | 13 pins over at SS |
 | port buffers | every port buffered | `wr_flush` unbuffered | `scan_out[3]` unbuffered | as the base |
 | clock insertion, skew | 595 ps (core_clk), 714 ps (axi_clk), skew 100 ps, port registers 35 ps | 275 ps at SS, skew 28.3 ps, ports 16.2 ps | flat, own check: 553.3 and 477.4 ps, skew 149.2 ps at SS (82.8 at FF), port registers 56.5 ps at SS (30.1 at FF), slice clock pins 16.9 ps; the command's check timed out | frozen |
 | power | | 96.0 mW | 472.3 mW, each slice counted at 96.0 mW | |
