@@ -68,9 +68,12 @@ check                          result
 scan shift, slice and top      pass, 8 chains each; the bad inputs fail as they must
 reset X check, RTL and netlist pass; the bad inputs fail as they must
 flat timing                    func SS setup -71.9 ps (fail), func FF hold +7.3 ps (pass);
-                               shift SS +142.7 ps and shift FF +9.1 ps, but both sessions
-                               stopped on a register that the shift clock does not reach
-                               (mended in ``scripts/flat_timing.tcl`` after the run)
+                               both shift sessions stopped on a register that the shift
+                               clock does not reach; with the script mended (commit
+                               after ``b498d8e``) shift SS setup is +142.7 ps and shift FF
+                               hold +9.1 ps, on the registers that the timer reaches: the
+                               28,516 registers behind clock gates, whose test enable is
+                               held at 1 in shift, get no arrival and are left out
 check-clocks, flat            insertion 553.3 ps (core_clk) and 477.4 ps (axi_clk) at SS,
                                slice clock pins within 16.9 ps; misses core_clk skew
                                149.2 ps against 100 and port registers 56.5 ps against 35

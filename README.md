@@ -128,10 +128,11 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   an error. Flat, by the own check, the core_clk skew is 149.2 ps at SS
   against 100 and the port registers lie up to 56.5 ps from their clock's
   mean against 35; insertion and the slice clock pins meet their targets.
-- Flat timing across the levels misses setup at SS by 71.9 ps in mode func,
-  and its shift sessions stopped on a register that the shift clock does not
-  reach (the script is mended). The bad input of `check-targets` no longer
-  plants one of its five faults.
+- Flat timing across the levels misses setup at SS by 71.9 ps in mode func.
+  In mode shift it times only the registers that the timer reaches: the
+  28,516 registers behind clock gates, whose test enable is held at 1 in
+  shift, get no clock arrival there and are left out. The bad input of
+  `check-targets` no longer plants one of its five faults.
 
 ## RTL freeze
 
