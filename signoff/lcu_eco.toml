@@ -1,6 +1,10 @@
 include = ["signoff/lcu.limits.toml", "build/lcu_eco/results/frozen_moved.toml"]
 design = "designs/lcu.json"
 related_clocks = [["core_clk", "axi_clk"]]
+# The timing audit searches the paths of each of the 4,473 ports on its own, about a second each on
+# the flat top, before and after the exceptions: some two and a half hours, which the default time-out
+# of one hour stops.
+patience = 12
 
 [files]
 synth = "build/lcu/results/1_synth.v"
