@@ -147,3 +147,44 @@ check-targets-bad: $(FLAT_TOP_DEF) $(FLAT_SLICE_DEF)
 	grep -q "^MISS  channel between u_slice_1 and u_slice_2" $(FLAT_DIR)/targets_bad/report.txt
 	grep -q "^MISS  no other pin in the reserve .* such as arr_drain_data\[0\]" $(FLAT_DIR)/targets_bad/report.txt
 	grep -q "^MISS  no blockage in the reserve" $(FLAT_DIR)/targets_bad/report.txt
+
+# IR drop of the top with each slice's current spread over its own straps
+IR_DIR ?= $(BUILD)/ir_spread
+IR_THREADS ?= 4
+# nominal supply of the typical libraries
+IR_SUPPLY ?= 0.7
+IR_TOP_DB ?= $(LCU_RESULTS)/6_final.odb
+IR_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
+IR_TOP_REPORT ?= $(BUILD)/signoff/lcu/report.json
+IR_SLICE_REPORT ?= $(BUILD)/signoff/lcu_slice/report.json
+
+.PHONY: check-ir-spread
+
+# $(call ir_feeds,folder) spreads the slice's power over the points where its M5 straps feed its M6 straps
+ir_feeds = mkdir -p $(1) && \
+  slice_mw=$$(python3 scripts/report_figure.py $(IR_SLICE_REPORT) power_mw) && \
+  slice_macro_mw=$$(python3 scripts/report_figure.py $(IR_SLICE_REPORT) macro_power_mw) && \
+  THREADS=$(IR_THREADS) LIB_FILES="$(TYPICAL_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib" \
+  SLICE_DB=$(IR_SLICE_DB) SDC_FILE=flow/constraints/lcu_slice_func.sdc SPEF_FILE=$(SLICE_RESULTS)/6_final.spef \
+  SLICE_POWER_MW=$$slice_mw SLICE_MACRO_POWER_MW=$$slice_macro_mw OUT_FILE=$(1)/slice_feeds.tsv \
+  $(call layout,scripts/ir_slice_power.tcl,$(1)/slice_power.log)
+
+# $(call ir_top,folder[,grid edit]) solves the top's grid with the slices' currents lumped and spread
+ir_top = mkdir -p $(1) && slice_mw=$$(python3 scripts/report_figure.py $(IR_SLICE_REPORT) power_mw) && \
+  top_mw=$$(python3 scripts/report_figure.py $(IR_TOP_REPORT) power_mw) && \
+  top_macro_mw=$$(python3 scripts/report_figure.py $(IR_TOP_REPORT) macro_power_mw) && \
+  THREADS=$(IR_THREADS) LIB_FILES="$(TYPICAL_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib \
+  $(SLICE_VIEWS)/lcu_slice_tt.lib" TOP_DB=$(IR_TOP_DB) SDC_FILE=flow/constraints/lcu_func.sdc \
+  SPEF_FILE=$(LCU_RESULTS)/6_final.spef SUPPLY=$(IR_SUPPLY) SLICE_POWER_MW=$$slice_mw TOP_POWER_MW=$$top_mw \
+  TOP_MACRO_POWER_MW=$$top_macro_mw FEEDS_FILE=$(IR_DIR)/slice_feeds.tsv OUT_DIR=$(1) GRID_EDIT=$(2) \
+  $(call layout,scripts/ir_spread.tcl,$(1)/top.log)
+
+ir_summary = python3 scripts/ir_summary.py $(1) --supply $(IR_SUPPLY) --limits signoff/lcu.limits.toml \
+  --slice-report $(IR_SLICE_REPORT)
+
+check-ir-spread:
+	rm -rf $(IR_DIR)
+	$(call ir_feeds,$(IR_DIR))
+	$(call ir_top,$(IR_DIR))
+	$(call ir_summary,$(IR_DIR)) | tee $(IR_DIR)/summary.txt
+
