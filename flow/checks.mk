@@ -158,7 +158,7 @@ IR_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
 IR_TOP_REPORT ?= $(BUILD)/signoff/lcu/report.json
 IR_SLICE_REPORT ?= $(BUILD)/signoff/lcu_slice/report.json
 
-.PHONY: check-ir-spread
+.PHONY: check-ir-spread check-ir-spread-bad
 
 # $(call ir_feeds,folder) spreads the slice's power over the points where its M5 straps feed its M6 straps
 ir_feeds = mkdir -p $(1) && \
@@ -188,3 +188,12 @@ check-ir-spread:
 	$(call ir_top,$(IR_DIR))
 	$(call ir_summary,$(IR_DIR)) | tee $(IR_DIR)/summary.txt
 
+# the check must miss on the top's grid with the M7 straps off the middle of u_slice_1
+check-ir-spread-bad:
+	rm -rf $(IR_DIR)/bad
+	[ -f $(IR_DIR)/slice_feeds.tsv ] || $(call ir_feeds,$(IR_DIR))
+	$(call ir_top,$(IR_DIR)/bad,tests/cases/ir_bad_grid.tcl)
+	grep -q "^bad grid: [1-9][0-9]* M7 straps and vias taken off u_slice_1" $(IR_DIR)/bad/top.log
+	! $(call ir_summary,$(IR_DIR)/bad) | tee $(IR_DIR)/bad/summary.txt
+	grep -q "^MISS  VDD" $(IR_DIR)/bad/summary.txt
+	grep -q "^MISS  VSS" $(IR_DIR)/bad/summary.txt
