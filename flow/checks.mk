@@ -150,6 +150,7 @@ check-targets-bad: $(FLAT_TOP_DEF) $(FLAT_SLICE_DEF)
 
 # IR drop of the top with each slice's current spread over its own straps
 IR_DIR ?= $(BUILD)/ir_spread
+IR_BAD_DIR ?= $(BUILD)/ir_spread_bad
 IR_THREADS ?= 4
 # nominal supply of the typical libraries
 IR_SUPPLY ?= 0.7
@@ -176,7 +177,7 @@ ir_top = mkdir -p $(1) && slice_mw=$$(python3 scripts/report_figure.py $(IR_SLIC
   THREADS=$(IR_THREADS) LIB_FILES="$(TYPICAL_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib \
   $(SLICE_VIEWS)/lcu_slice_tt.lib" TOP_DB=$(IR_TOP_DB) SDC_FILE=flow/constraints/lcu_func.sdc \
   SPEF_FILE=$(LCU_RESULTS)/6_final.spef SUPPLY=$(IR_SUPPLY) SLICE_POWER_MW=$$slice_mw TOP_POWER_MW=$$top_mw \
-  TOP_MACRO_POWER_MW=$$top_macro_mw FEEDS_FILE=$(IR_DIR)/slice_feeds.tsv OUT_DIR=$(1) GRID_EDIT=$(2) \
+  TOP_MACRO_POWER_MW=$$top_macro_mw FEEDS_FILE=$(1)/slice_feeds.tsv OUT_DIR=$(1) GRID_EDIT=$(2) \
   $(call layout,scripts/ir_spread.tcl,$(1)/top.log)
 
 ir_summary = python3 scripts/ir_summary.py $(1) --supply $(IR_SUPPLY) --limits signoff/lcu.limits.toml \
@@ -190,10 +191,10 @@ check-ir-spread:
 
 # the check must miss on the top's grid with the M7 straps off the middle of u_slice_1
 check-ir-spread-bad:
-	rm -rf $(IR_DIR)/bad
-	[ -f $(IR_DIR)/slice_feeds.tsv ] || $(call ir_feeds,$(IR_DIR))
-	$(call ir_top,$(IR_DIR)/bad,tests/cases/ir_bad_grid.tcl)
-	grep -q "^bad grid: [1-9][0-9]* M7 straps and vias taken off u_slice_1" $(IR_DIR)/bad/top.log
-	! $(call ir_summary,$(IR_DIR)/bad) | tee $(IR_DIR)/bad/summary.txt
-	grep -q "^MISS  VDD" $(IR_DIR)/bad/summary.txt
-	grep -q "^MISS  VSS" $(IR_DIR)/bad/summary.txt
+	rm -rf $(IR_BAD_DIR)
+	$(call ir_feeds,$(IR_BAD_DIR))
+	$(call ir_top,$(IR_BAD_DIR),tests/cases/ir_bad_grid.tcl)
+	grep -q "^bad grid: [1-9][0-9]* M7 straps and vias taken off u_slice_1" $(IR_BAD_DIR)/top.log
+	! $(call ir_summary,$(IR_BAD_DIR)) | tee $(IR_BAD_DIR)/summary.txt
+	grep -q "^MISS  VDD" $(IR_BAD_DIR)/summary.txt
+	grep -q "^MISS  VSS" $(IR_BAD_DIR)/summary.txt
