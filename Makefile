@@ -112,7 +112,8 @@ ci-top:
 	$(MAKE) abstract-slice synth-top SLICE_DB=$(BUILD)/lcu_slice/results/3_3_place.odb
 	signoff run signoff/lcu.toml --early $(BUILD)/lcu/results/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_early_lcu
 
-# flat timing across the levels and the plan's targets that sign-off does not measure
+# flat timing across the levels, the plan's targets that sign-off does not measure, and the top's IR
+# drop with the slices' currents spread
 include flow/checks.mk
 include flow/handoff.mk
 
@@ -121,7 +122,8 @@ include flow/handoff.mk
 # if any of them fails. The slice's run reads only the slice's build, so it runs beside the layout of
 # the top and the ECO; the top's and the ECO's runs follow, one at a time.
 OWN_CHECKS = scan-shift-slice scan-shift-slice-bad scan-shift-top scan-shift-top-bad xcheck xcheck-bad \
-  xcheck-netlist xcheck-netlist-bad flat-timing flat-timing-bad check-targets check-targets-bad check-clocks-bad
+  xcheck-netlist xcheck-netlist-bad flat-timing flat-timing-bad check-targets check-targets-bad check-clocks-bad \
+  check-ir-spread check-ir-spread-bad
 SIGNOFF_SLICE_CORES ?= 6
 .PHONY: signoff own-checks
 signoff:

@@ -100,7 +100,11 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   credit returns into the write issue and in the descriptor queue's address
   arithmetic, and -45.1 ps on 158 feed outputs through the east margin.
 - Top IR drop: 3.57% (VDD) and 4.76% (VSS) against 2.4%, at the slices'
-  centres, with the denser M8 and M9 grid (from 4.84% and 5.35%).
+  centres, with the denser M8 and M9 grid (from 4.84% and 5.35%). The
+  command's model feeds each slice's whole current into the middle of its
+  straps. With the current spread as the slice draws it, `make
+  check-ir-spread` gives 1.36% (VDD) and 1.31% (VSS), the slice's own 0.514%
+  included (`runs/ir_spread.rst`).
 - Top electrical: ten scan inputs over the slew limit, which the routed
   repairs do not buffer, and `scan_out[3]`, which the scan stitch joins to a
   flop's output net that also drives logic.
@@ -198,6 +202,7 @@ sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
     make handoff            # GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode, each level
     make signoff            # every level rebuilt, the sign-off command on each, the own checks
     make flat-timing check-targets   # flat timing across the levels and the plan's targets
+    make check-ir-spread    # the top's IR drop with the slices' currents spread
     make images             # the pictures, from the routed databases
     tests/run_bench.sh      # every bench run in Verilator
 
