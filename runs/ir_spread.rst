@@ -1,0 +1,113 @@
+Top IR drop with the slices' currents spread
+============================================
+
+The sign-off command's IR check of the top in run ``t25`` (the whole run of
+commit ``dd356fc``) reads 3.5661% (25 mV) on VDD and 4.7557% (33.3 mV) on
+VSS against 2.4%. The worst pins are ``u_slice_1`` at (194.1, 273.117) and
+``u_slice_3`` at (194.1, 71.115), both on the slices' centre line. The slice
+alone, in run ``s15``, drops 0.514%.
+
+Cause
+-----
+
+The command's current file shows how its model feeds a slice. Each slice
+instance meets the top's grid at one node on each of its 17 M6 straps of a
+net, at x = 194.1 um, the middle of the strap (0.54 to 286.956 um in the
+slice, whose left edge is at 50.352 um). The 68 VDD nodes of the four slices
+take 548.65 mA in all, 7.0 to 10.5 mA each, which is the slices' 4 x 96.01 mW
+at 0.7 V. Around the worst VSS pin the current runs both ways along the
+0.288 um strap to the VSS M7 straps at x = 187.76 and 198.56 um::
+
+  M6,187.7600,71.1150,M6,194.1000,71.1150,3.487e-03
+  M6,194.1000,71.1150,M6,198.5600,71.1150,4.876e-03
+
+At 0.38 ohm/sq these are 8.36 and 5.88 ohm, about 29 mV each, so the VSS
+figure is mostly the slice's M6 strap. At the worst VDD pin the VDD M7 strap
+lies 0.94 um away at x = 193.16 um, and 5.93 mA over 1.24 ohm gives only
+7.4 mV. The other 17.7 mV is the rise of that M7 node itself, since the M7
+VDD strap at x = 193.16 um and its vias take most of every slice's current
+(5.07 of the 7.24 mA entering this strap), from all four slices on the same
+centre line. In the slice that current is drawn over its whole width and
+enters the M6 straps at every M5 crossing.
+
+Check
+-----
+
+``make check-ir-spread`` (``flow/checks.rst``, section IR drop with spread
+slice currents) solves the routed top again with each slice replaced by its
+M6 straps and by current sinks at the crossings of the slice's M5 and M6
+straps. The inputs were the routed top of ``t25``, the routed slice of
+``s15`` and the two sign-off reports of the whole run. The two layout sessions
+took 22 s on 4 threads and 1.4 GB. The power estimates at the typical corner
+and default activity were scaled to the sign-off's figures::
+
+  logic: estimate 68.20 mW, sign-off 29.04 mW, scaled by 0.426
+  macro: estimate 27.11 mW, sign-off 66.97 mW, scaled by 2.471
+  VDD: 96.01 mW over 893 feed points
+  top logic: estimate 182.66 mW, sign-off 42.69 mW, scaled by 0.234
+  top macro: estimate 13.43 mW, sign-off 45.52 mW, scaled by 3.389
+
+The bank macros fill the upper half of the slice, so its eight upper straps
+of a net carry 9.3 to 10.0 mW each, and the lower ones 1.7 to 3.1 mW.
+
+Results
+-------
+
+=================== ================ ================ ================ ================
+net                 sign-off,        own check,       own check,       bad input,
+                    lumped           lumped           spread           spread
+=================== ================ ================ ================ ================
+VDD, top's grid     25.0 mV, 3.566%  25.49 mV, 3.642% 5.91 mV, 0.845%  134.01 mV, 19.145%
+VSS, top's grid     33.3 mV, 4.756%  35.62 mV, 5.089% 5.54 mV, 0.791%  135.24 mV, 19.320%
+VDD, with the slice                                   1.359%           19.659%
+VSS, with the slice                                   1.305%           19.834%
+=================== ================ ================ ================ ================
+
+From ``build/ir_spread/summary.txt``::
+
+  spread  VDD     5.91  0.845  PHY_EDGE_ROW_1284_1_Right_5572 (48.114, 349.110)
+  spread  VSS     5.54  0.791  u_slice_3_spread_VSS_1499 (213.192, 54.915)
+  PASS  VDD: 0.845 % on the top's grid + 0.514 % in the slice = 1.359 % (at most 2.4)
+  PASS  VSS: 0.791 % on the top's grid + 0.514 % in the slice = 1.305 % (at most 2.4)
+
+With the current spread, both nets meet 2.4% with the slice's own drop added.
+The worst VDD pin is one of the top's own cells, at the east end of a row
+just west of ``u_slice_0``. The sign-off run read 3.1 mV at the same pin, so
+the scaled default activity is the more pessimistic there. The worst slice
+feed point reads 4.98 mV on VDD (``u_slice_0``) and 5.54 mV on VSS
+(``u_slice_3``).
+
+The own lumped run is 0.5 mV over the sign-off's on VDD and 2.3 mV over on
+VSS. Two differences pull in opposite directions. The sign-off's script sets
+M8 and M9 to 0.401 ohm/sq, where the check takes the extraction rules' 0.338
+and 0.356; with 0.401 the own lumped run reads 26.9 and 36.1 mV. The
+sign-off's solver joins the 17 middle nodes of a slice's pin, so each strap
+takes what its path allows (7.24 mA at the worst VDD strap), while the
+layout tool's solver shares an instance's current equally among its pin
+shapes (8.07 mA each). A single sink with 17 pin shapes gave the same figures
+as 17 sinks, so the joined model could not be rebuilt in the layout tool.
+
+Left in place, the slice instance is fed differently again by the layout
+tool's solver, which spreads its current over the points where the top's
+vias land on its straps. With the slices' power alone that gave 1.85 mV on
+VDD, which matches neither the sign-off's model nor the slice's own grid, so
+the check removes the slices.
+
+The bad input takes the top's M7 straps and their vias off the middle third
+of ``u_slice_1`` (630 shapes), and both nets miss by far.
+
+Open points
+-----------
+
+- The slices' power is a default-activity estimate, shaped only by the
+  sign-off's totals of cells and macros. With one scale for the whole slice
+  (1.007) instead of one for each group, the spread run read 5.94 mV (VDD)
+  and 5.24 mV (VSS), and the slice feed points 3.56 and 3.83 mV. The
+  workload's own distribution over the slice was not used.
+- Each cell feeds the nearest M5 and M6 crossing, while the slice's grid
+  shares it among the neighbouring crossings. The slice's own 0.514% covers
+  the path from cell to strap and is added at its worst wherever it lies.
+- Only the static drop at the typical corner was checked. No milder grid
+  fault than the bad input (for example a single M7 strap) was tried.
+- The check reads the top's and the slice's sign-off reports, so it can run
+  only after both sign-off runs, as ``make signoff`` orders it.
