@@ -112,6 +112,10 @@ STATIC_PORTS = scan_en
 ROUTING_ADJUSTMENT = 0.10
 ROUTED_SETUP_MARGIN = 2
 ROUTED_HOLD_MARGIN = 2
+# A scan net that the detailed route took round the middle channel (297 um of wire from a BUFx12f)
+# reached 444 ps of slew, over the limit of 320 (run t23), so the routed setup repair starts with a
+# repair of slew and load.
+ROUTED_REPAIR_DESIGN = 1
 # 1 takes a layout with router faults on to GDS without the routed repairs
 ALLOW_CONGESTION = 0
 # each detailed route of the top stops after 40 minutes

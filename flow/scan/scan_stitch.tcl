@@ -65,6 +65,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set scan_out [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
   set tie [$scan_out getNet]
   $scan_out disconnect
+
+  # Where the ports were buffered before the stitch, the chain's end gets a port buffer of its own, since
+  # the last flop's output also drives logic.
+  if {[info exists ::env(SCAN_OUT_BUFFER)]} {
+    set last [lindex $order end 2]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] \
+      "scan_out_buffer_$chain"]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm Y] connect $previous
+  }
   $scan_out connect $previous
   if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0} {
     foreach iterm [$tie getITerms] {

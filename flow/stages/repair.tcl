@@ -21,6 +21,11 @@ global_route -start_incremental
 # the SDC's reference register for the port delays is the one nearest the mean at every corner loaded,
 # and sign-off picks it one corner at a time.
 if {$::env(REPAIR) eq "setup"} {
+  # Detours of the detailed route can leave a long net over the slew limit. A level that sets this
+  # repairs them here on the extracted wires, ahead of setup.
+  if {[info exists ::env(ROUTED_REPAIR_DESIGN)] && $::env(ROUTED_REPAIR_DESIGN)} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
 } else {
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
