@@ -138,7 +138,7 @@ check-targets:
 # the check must miss on an SLVT slice, a slice moved south, an array drain pin and a blockage in the feed reserve
 check-targets-bad: $(FLAT_TOP_DEF) $(FLAT_SLICE_DEF)
 	rm -rf $(FLAT_DIR)/targets_bad && mkdir -p $(FLAT_DIR)/targets_bad
-	sed -f tests/cases/targets_bad_top.sed $(FLAT_TOP_DEF) > $(FLAT_DIR)/targets_bad/lcu.def
+	sed -f tests/cases/targets_bad_top.sed $(FLAT_TOP_DEF) | awk -f tests/cases/targets_bad_top.awk > $(FLAT_DIR)/targets_bad/lcu.def
 	sed -f tests/cases/targets_bad_slice.sed $(FLAT_SLICE_DEF) > $(FLAT_DIR)/targets_bad/lcu_slice.def
 	! python3 scripts/check_targets.py --slice $(FLAT_DIR)/targets_bad/lcu_slice.def --top $(FLAT_DIR)/targets_bad/lcu.def \
 	  --lef $(SLICE_VIEWS)/lcu_slice.lef --feed-pins '$(FEED_PINS)' | tee $(FLAT_DIR)/targets_bad/report.txt
