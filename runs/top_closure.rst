@@ -1,0 +1,111 @@
+Top closure after the whole run of dd356fc
+==========================================
+
+The whole run's top (``t25``) routed clean but failed electrical on one
+scan net and one port, and the command's timing audit, which judges the
+clocks, SDC, constrained and exceptions checks, stopped at its time-out.
+Run ``t26`` restarts the top from its global placement on the slice of
+``s15``, with the two electrical fixes below. Run ``t27`` tried a register
+move for setup and was stopped.
+
+Electrical (run t26)
+--------------------
+
+The ten pins over the slew limit in ``t25`` were the loads of one net,
+``net19560``, driven by a BUFx12f in the east margin (341.8, 219.5) um to a
+scan input and nine gates in the middle channel at x 254 to 282 um. Its
+detailed route took 297 um of wire round the crowded middle channel, so the
+slew at the far end reached 444 ps against 320. The repair after global
+routing had sized the net on a much shorter estimate, and the routed repairs
+only fixed setup and hold. The routed setup repair now starts with a repair
+of slew and load on the extracted wires (``ROUTED_REPAIR_DESIGN``), which in
+``t26`` found five slew violations and fixed them with five resized cells and
+eight buffers.
+
+``scan_out[3]`` met logic without a buffer because the scan stitch joins each
+chain's end to its last flop's output net, and that flop (here
+``u_wr_gen.u_loop.counter[3][1]``) also drives logic. The top's ports are
+buffered before the stitch, so the stitch now puts a port buffer of its own
+between each chain's last flop and its ``scan_out`` port. Chains 0 to 2 had
+been buffered by chance, by hold and timing repair buffers.
+
+Clock balance (run t26)
+-----------------------
+
+The balance stage measures on global routes the gap between the top
+registers' mean arrival and each slice's, and puts up to eight delay buffers
+ahead of each slice's clock pin. In ``t25`` it chose one buffer a slice, which
+adds 33 to 62 ps at SS, and after routing the slices' registers came 49 ps
+after the top's at SS (20 ps at FF), which put the top's port registers up to
+56.5 ps from the clock's mean and the flat skew at 149.2 ps. In ``t26`` the
+gaps before the stage were 9 to 21 ps at both corners, a buffer would have
+overshot, and it chose none. The routed result, from ``make check-clocks`` on
+the flat levels (mean arrival at SS 438.0 ps for core_clk):
+
+============================= ===================== =====================
+figure                        t25 (SS / FF)         t26 (SS / FF)
+============================= ===================== =====================
+top registers, mean offset    -41.0 / -17.7 ps      -8.4 / -2.0 ps
+port registers, worst offset  56.5 / 30.1 ps        20.4 / 14.5 ps
+core_clk skew, flat           149.2 / 82.8 ps       93.3 / 65.0 ps
+slice clock pins, spread      16.9 / 9.0 ps         2.9 / 3.7 ps
+core_clk insertion            553.3 ps (SS)         487.4 / 335.4 ps
+============================= ===================== =====================
+
+Every clock target of the plan is met in ``t26``. The gap between the global
+route's estimate and the routed clock is still 20 to 30 ps, so the stage's
+choice depends on where the gaps start; a finer delay step than one buffer
+(33 to 68 ps at SS) was not tried.
+
+Sign-off on t26
+---------------
+
+``signoff run signoff/lcu.toml --only slack,electrical,routing,structure``::
+
+    PASS  structure    7 of 7 items passed
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row lcu:electrical: remove the row
+    OPEN  slack        40 of 42 items passed
+            fail setup/func/SS: -0.062819 ns (at least 0), arr_drain_valid to
+              u_sequencer.u_transpose_issue.ct_place[1]$_DFF_P_/D; 3486 of 31712 endpoints miss, by 42.63 ns in all
+            fail output_setup/func/SS: -0.008293 ns (at least 0), u_slice_0/arr_feed_data[139] to
+              arr_feed_data[139]; 13 of 2229 endpoints miss, by 0.06789 ns in all
+    PASS  routing      5 of 5 items passed
+
+The earlier slice clock shortened the slices' launch paths: the feed outputs
+went from -45.1 ps (158 ends) to -8.3 ps (13 ends), and the credit return
+``mc_return`` from -66.0 to -21.2 ps. The top's launches into the slices lost
+what the slices gained (``wp_addr`` of ``u_slice_0`` from -34.9 to -56.9 ps).
+The number of failing endpoints rose from 677 to 3,486, most of them in the
+write issue's planning registers (``entry``, ``map_beat``, ``pass``,
+``plan_beat``) at up to -31 ps, all launched by the read issue's lane map
+``u_read_issue.map_lanes``.
+
+Setup: the read issue's lane map (run t27)
+------------------------------------------
+
+64 bits of ``u_read_issue.map_lanes`` feed the write issue's planning as well
+as the read issue: each drives 3,721 endpoints whose mean place is
+(38.2, 195.2) um, in the west column, while the register stands at
+(351, 295) um in the east margin beside the read generator. Its input path
+had 29.5 ps to spare and its output paths -31 ps. Run ``t27`` moved each such
+register a fifth of the way toward its endpoints after global placement
+(``REACH_REGISTERS``), which put the 64 far bits in the north channel at
+x 287 to 289 um. The move did not shorten the long wire, which lies in the
+middle of the logic cone (ten inverters of a repeater chain between
+``_104589_`` and ``_104683_``), not at the register, and the placement around
+the held registers was worse:
+
+===================== ============ ============ ============== ============
+run                   placement    global route global route   detailed
+                      setup (ps)   setup (ps)   overflow       route
+===================== ============ ============ ============== ============
+t26                   -49.2        -191.0       136            0
+t27 (lane map moved)  -127.6       -563.1       1,358          (stopped)
+===================== ============ ============ ============== ============
+
+The change was taken back. The remaining setup misses at the top are paths
+that cross the die in one cycle between the read side's control in the east
+margin and the write side's in the west column (lane map, read slots,
+descriptor address arithmetic) and the top's launches into the slices; the
+frozen RTL leaves no register stage to add on them.
