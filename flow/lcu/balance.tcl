@@ -11,7 +11,7 @@
 # This stage routes the tree globally, measures at each corner the mean clock arrival of the top's
 # registers against each slice's pin plus the mean insertion of the slice's registers (written with
 # its timing views), and puts a chain of delay buffers in front of each slice's clock pin, of the
-# length that makes the larger of the two corners' gaps smallest.
+# length that brings the larger of the two corners' gaps nearest its aim.
 
 source $::env(LOAD_TCL)
 
@@ -105,17 +105,21 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 set one [gaps $slices $inner]
 
-# the chain length that makes the larger gap least
+# the chain length that brings the gaps nearest their aim
+# The detailed route delays the slices' pins against the top's registers by 23 to 39 ps at SS and 16
+# to 26 ps at FF more than the global route shows (runs t25 and t26), so the gaps on global routes
+# aim at BALANCE_AIM (SS and FF), not at zero.
+lassign $::env(BALANCE_AIM) aim_ss aim_ff
 set most $::env(BALANCE_MOST)
 set lengths {}
 foreach slice $slices {
   set step_ss [expr {[dict get $before $slice ss] - [dict get $one $slice ss]}]
   set step_ff [expr {[dict get $before $slice ff] - [dict get $one $slice ff]}]
   set best 0
-  set best_cost [expr {max(abs([dict get $before $slice ss]), abs([dict get $before $slice ff]))}]
+  set best_cost [expr {max(abs([dict get $before $slice ss] - $aim_ss), abs([dict get $before $slice ff] - $aim_ff))}]
   for {set n 1} {$n <= $most} {incr n} {
-    set cost [expr {max(abs([dict get $before $slice ss] - $n * $step_ss), \
-                         abs([dict get $before $slice ff] - $n * $step_ff))}]
+    set cost [expr {max(abs([dict get $before $slice ss] - $n * $step_ss - $aim_ss), \
+                         abs([dict get $before $slice ff] - $n * $step_ff - $aim_ff))}]
     if {$cost < $best_cost} {
       set best $n
       set best_cost $cost

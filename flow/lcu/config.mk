@@ -105,6 +105,7 @@ BALANCE_CLOCK = core_clk
 BALANCE_BLOCK = lcu_slice
 BALANCE_PIN = core_clk
 BALANCE_MOST = 8
+BALANCE_AIM = 25 15
 # ports whose paths the flow SDC cuts, so that the endpoints that only they reach count as timed
 STATIC_PORTS = scan_en
 
