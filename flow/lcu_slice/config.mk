@@ -61,3 +61,7 @@ export ROUTED_HOLD_MARGIN = 2
 # looked at, and a buffer goes where its end keeps this much hold above the margin (ps)
 export TRIM_HOLD_ENDS = 1000
 export TRIM_HOLD_GUARD = 3
+# port buffers on input paths under the routed setup margin take the first of these sizes that meets it
+export PORT_BUFFER_SIZES = BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f
+# logic on an input's net goes behind this buffer (a BUFx4 took 79 ps at SS before an AND2 of wr_flush)
+export PORT_LOGIC_BUFFER = BUFx3_ASAP7_75t_SL

@@ -66,7 +66,8 @@ $(RESULTS_DIR)/5_3_repair_setup.odb: $(RESULTS_DIR)/5_2_route.odb flow/stages/re
 	CLOCK_TREE_BUILT=1 REPAIR=setup REPAIR_HOOK=$(SLICE_REPAIR_HOOK) IN_DB=$< OUT_DB=$@ \
 	  $(call layout,flow/stages/repair.tcl,$(LOG_DIR)/5_3_repair_setup.log)
 
-$(RESULTS_DIR)/5_4_repair_hold.odb: $(RESULTS_DIR)/5_3_repair_setup.odb flow/stages/repair.tcl flow/stages/trim_hold.tcl
+$(RESULTS_DIR)/5_4_repair_hold.odb: $(RESULTS_DIR)/5_3_repair_setup.odb flow/stages/repair.tcl flow/stages/trim_hold.tcl \
+  flow/stages/port_buffers.tcl
 	$(TREE_ENV) REPAIR=hold IN_DB=$< OUT_DB=$@ $(call layout,flow/stages/repair.tcl,$(LOG_DIR)/5_4_repair_hold.log)
 
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_4_repair_hold.odb flow/stages/final.tcl

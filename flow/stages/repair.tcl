@@ -27,6 +27,9 @@ if {$::env(REPAIR) eq "setup"} {
   if {[info exists ::env(TRIM_HOLD_ENDS)]} {
     source [file join [file dirname [info script]] trim_hold.tcl]
   }
+  if {[info exists ::env(PORT_BUFFER_SIZES)]} {
+    source [file join [file dirname [info script]] port_buffers.tcl]
+  }
 }
 detailed_placement
 global_route -end_incremental
