@@ -31,11 +31,11 @@ foreach bterm [$block getBTerms] {
 puts "port buffer: $mended inputs that met logic"
 
 # port buffers on short input paths
-# The routed repairs size no port buffer, so an input path that misses the routed setup margin keeps
-# the small buffer that the placement's repair chose, driving the wire to a register that may stand
-# 50 um away. The buffer takes the first size in PORT_BUFFER_SIZES, in its own threshold voltage,
-# that brings every end behind it to the margin, or else the best one, while every end keeps its
-# hold TRIM_HOLD_GUARD above the routed hold margin.
+# The routed hold repair pays for hold on the exchange inputs with hold buffers and smaller port
+# buffers, down to a few ps of setup as this session reads it, and sign-off reads these ends up to
+# 7 ps worse. A port buffer on a path under the routed setup margin takes the first size in
+# PORT_BUFFER_SIZES, in its own threshold voltage, that brings every end behind it to the margin, or
+# else the best one, while every end keeps its hold TRIM_HOLD_GUARD above the routed hold margin.
 proc port_buffer_of {path_end} {
   foreach point [lrange [get_property $path_end points] 1 end] {
     set inst [get_cells -quiet -of_objects [get_property $point pin]]
