@@ -61,3 +61,13 @@ export ROUTED_HOLD_MARGIN = 2
 # looked at, and a buffer goes where its end keeps this much hold above the margin (ps)
 export TRIM_HOLD_ENDS = 1000
 export TRIM_HOLD_GUARD = 3
+# The port-buffer step (flow/stages/port_buffers.tcl) closes the slice's setup and buffers wr_flush
+# (run s17), but it raises the hold arcs of 30 exchange inputs by up to 6.7 ps at FF, and the top built
+# on those views did not route (run t28). The flow leaves it out unless PORT_BUFFER_STEP is 1.
+PORT_BUFFER_STEP ?= 0
+ifeq ($(PORT_BUFFER_STEP),1)
+# port buffers on input paths under the routed setup margin take the first of these sizes that meets it
+export PORT_BUFFER_SIZES = BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f
+# logic on an input's net goes behind this buffer (a BUFx4 took 79 ps at SS before an AND2 of wr_flush)
+export PORT_LOGIC_BUFFER = BUFx3_ASAP7_75t_SL
+endif
