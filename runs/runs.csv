@@ -69,3 +69,6 @@ t26,lcu,809c28a (slice s15),16,gds (sign-off slack electrical routing structure)
 t27,lcu,809c28a + lane map registers moved toward their endpoints (taken back),16,global route (stopped),-563.1 (global route; placement -127.6),-750481,,1358,,,,,top_closure.rst
 s16,lcu_slice,017e8a1 + a BUFx4 before every load of wr_flush,16,gds (sign-off slack and electrical and routing),-18.3 (final stage; sign-off +3.6),-253,+5.9 (final stage; sign-off +3.9),0,0,,,,slice_closure.rst
 s17,lcu_slice,017e8a1 (whole run),16,sign-off FAIL (whole run; slack and electrical on their pending rows alone; record open),+3.6 (sign-off; final stage -18.3),0,+3.9 (sign-off),0,0,60767,9010,21.8,slice_closure.rst
+t28,lcu,cf0080c + slice s17 views (built from synthesis),16,global route (stopped on congestion),,,,4362,,,,,top_closure.rst
+t28s,lcu,t28 with the placer's seed 7,16,detailed route (stopped after 5 iterations),-193.8 (global route),,,804,12201,,,,top_closure.rst
+t28d,lcu,t28 with the middle channel held to 40% and 30% cell density,16,placement (stopped),-1449.3 and -1325.7 (placement),,,,,,,,top_closure.rst

@@ -109,3 +109,47 @@ that cross the die in one cycle between the read side's control in the east
 margin and the write side's in the west column (lane map, read slots,
 descriptor address arithmetic) and the top's launches into the slices; the
 frozen RTL leaves no register stage to add on them.
+
+The top on the slice of s17 (run t28)
+-------------------------------------
+
+The slice's port-buffer step (``runs/slice_closure.rst``, run ``s17``) closes
+the slice's setup, keeps its LEF and mean clock arrival, and changes the
+arcs of 31 inputs: on the 30 exchange inputs with a resized buffer, setup
+by -15.5 ps and hold by +13.5 ps at SS (+6.7 ps at FF). Run ``t28`` built the
+top on these views from synthesis. Its global route stopped on congestion
+(GRT-0116) with 4,362 overflowing tracks, all horizontal (M2 1,469, M4 1,720,
+M6 1,172), most of them in the middle channel between x = 200 and 360 um::
+
+    [INFO GRT-9011] Tightest area (222.3, 224.6) (224.6, 226.9) um: 150% of what detailed routing can fill;
+      3.7% of the die is above 100%.
+
+The placement already differs before any hold repair. Counted on the placed
+DEFs, the nets whose pins lie on both sides of a line across the middle
+channel, and which have pins in the channel's height, number at x = 220 um:
+
+================================= ========== ========== ================
+run                               x = 200 um x = 220 um x = 240 to 340 um
+================================= ========== ========== ================
+t26 (routes, 136 overflow)        444        504        278 to 416
+t28 (4,362 overflow)              433        635        515 to 622
+t28 views, placer seed 7          545        519        384 to 501
+================================= ========== ========== ================
+
+The channel's horizontal tracks take about 540 such nets at the adjusted
+capacity (some 27 tracks in each of its twenty 0.57 um rows of global
+routing cells), so the top routes only when the placement keeps the count
+under that. A draw of the placer with another seed on the same views gave
+804 overflowing tracks, and its detailed route stood at 12,201 violations
+after five iterations, when it was stopped. Two runs held the middle
+channel's cell density to 40% and 30% beyond its mouth with a partial
+blockage: the exchange logic then left the channel and setup at placement
+fell to -1,449 and -1,326 ps, and both were stopped. The whole run keeps the
+slice of ``s15`` and the top of ``t26``, and the port-buffer step stays out
+of the flow by default (``PORT_BUFFER_STEP``).
+
+The middle channel is the top's narrowest resource: 11.7 um wide, within
+the 12 um that the floorplan allows, it carries both exchange levels, their
+2,048 multiplexers and select registers and their hold buffers. The runs
+that routed (``t22``, ``t23``, ``t25``, ``t26``) did so with 136 to 198
+overflowing tracks at global route.
