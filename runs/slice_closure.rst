@@ -161,6 +161,9 @@ The slice is not signed off until the rows ``lcu_slice:slack`` and
 ``lcu_slice:electrical`` leave ``signoff/pending`` and the record is taken
 again, which needs a run that passes otherwise, so no run was made with
 ``--record``. The wire length is 4% over the record since the pin change, and
-this fix adds 2 um to it. A top has not been built on these views, so whether
-it routes as on ``s15`` (run ``t23``) and meets hold on the exchange inputs
-with their larger hold arcs is unchecked.
+this fix adds 2 um to it.
+
+The top built on these views (run ``t28``, ``runs/top_closure.rst``) did not
+route: its global route stopped with 4,362 overflowing tracks in the middle
+channel. The whole run therefore keeps the slice of ``s15``, and the step is
+left out of the flow unless ``PORT_BUFFER_STEP`` is 1.
