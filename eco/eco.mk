@@ -23,9 +23,13 @@ $(ECO_BASE)/6_final.def: $(ECO_BASE_DB) eco/base.tcl
 	$(call eco_step,eco/base.tcl,$<,,base,BASE_DEF=$@ BASE_SPEF=$(ECO_BASE)/6_final.spef $(LCU_FINAL_ENV))
 $(ECO_BASE)/6_final.spef: $(ECO_BASE)/6_final.def ;
 
-$(ECO_RESULTS)/5_eco.odb: $(ECO_BASE_DB) $(ECO_BASE)/6_final.spef eco/eco.tcl $(ECO_CONSTRAINTS) flow/lcu/config.mk
-	$(call eco_step,eco/eco.tcl,$<,$@,5_eco,BASE_SPEF=$(ECO_BASE)/6_final.spef)
-$(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/frozen_moved.toml: $(ECO_RESULTS)/5_eco.odb ;
+# the move, the repair of the moved nets and their global routes; then their detailed route
+$(ECO_RESULTS)/5_1_eco_place.odb: $(ECO_BASE_DB) $(ECO_BASE)/6_final.spef eco/eco.tcl $(ECO_CONSTRAINTS) flow/lcu/config.mk
+	$(call eco_step,eco/eco.tcl,$<,$@,5_1_eco_place,BASE_SPEF=$(ECO_BASE)/6_final.spef)
+$(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/frozen_moved.toml: $(ECO_RESULTS)/5_1_eco_place.odb ;
+
+$(ECO_RESULTS)/5_eco.odb: $(ECO_RESULTS)/5_1_eco_place.odb eco/eco_route.tcl
+	$(call eco_step,eco/eco_route.tcl,$<,$@,5_eco)
 
 # The ECO's detailed route can rest with faults around the moved feed pins. Its final stage then
 # extracts despite them, as a first pass does, and the faults stay open items of its sign-off.

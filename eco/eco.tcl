@@ -174,31 +174,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# A routed block can stop the router on a pin without an access point on a net that the ECO did
-# not touch (DRT-1231). The wires of that pin's cell are taken up and the route runs again.
-set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$::env(DRT_TOOL_ARGS)} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![info exists ::env(ROUTER_NO_ACCESS)]
-      || ![regexp $::env(ROUTER_NO_ACCESS) $message -> pin_name]} {
-    error $message
-  }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    error $message
-  }
-  foreach other [[$iterm getInst] getITerms] {
-    set net [$other getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
-      puts "unrouting [$net getName] at $pin_name"
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
 # the cells that moved, for the sign-off's frozen placement
 set out [open $::env(RESULTS_DIR)/frozen_moved.toml w]
 puts $out "\[frozen\]"
