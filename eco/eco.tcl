@@ -10,11 +10,13 @@ report_worst_slack -min -digits 1
 
 set block [ord::get_db_block]
 remove_fillers
+
+# the layers and capacity of the base's own global route, and its crowded places in a report
 set congestion {}
 if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
   set congestion -allow_congestion
 }
-global_route -start_incremental {*}$congestion
+global_route -start_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_eco_congestion.rpt {*}$congestion
 
 # feed pins
 # Every pin moves by one amount, the multiple of all their layers' track pitches nearest the move
@@ -38,19 +40,21 @@ foreach bterm [$block getBTerms] {
 }
 set shift [expr {round([dbu $::env(FEED_MOVE)] / double($step)) * $step}]
 
-# whether the driver of a buffer's input lies north of the buffer
-proc from_north {inst} {
+# where the driver of a buffer's input stands, or nothing
+proc driver_y {inst} {
   set input [[$inst findITerm A] getNet]
   if {$input eq "NULL"} {
-    return 0
+    return ""
   }
   foreach iterm [$input getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      return [expr {$found && $y > [lindex [$inst getLocation] 1]}]
+      if {$found} {
+        return $y
+      }
     }
   }
-  return 0
+  return ""
 }
 
 set moved_nets {}
@@ -59,6 +63,7 @@ set held {}
 foreach {bterm box} $feed {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2 + $shift}]
+  set y_pin $y
   if {$y + [$box dy] / 2 > [[$block getDieArea] yMax]} {
     error "[$bterm getName] would leave the die"
   }
@@ -66,26 +71,36 @@ foreach {bterm box} $feed {
     -pin_size [list [um [$box dx]] [um [$box dy]]] -force_to_die_boundary -placed_status
   lappend moved_nets [$bterm getNet]
 
-  # The pin's own buffer goes with it where the buffer's input comes from the north, so that the
-  # net from there does not turn back north from the old place. One fed from the south stays, so
-  # that the added length falls on its own short net to the pin, not on the long net into it.
+  # The pin's own buffer stays where it lies between its driver and the pin's new place, and goes
+  # to the nearer end of that stretch where it lies outside it, so that neither of its two nets runs
+  # past the other's end and back. Moved by the pin's whole step instead, the buffers of the nets
+  # from the northern slices stood north of both their driver and their pin, and their nets crossed
+  # the margin north of the band twice.
   set iterms [[$bterm getNet] getITerms]
   set inst [[lindex $iterms 0] getInst]
-  if {[llength $iterms] == 1 && [$inst getPlacementStatus] eq "PLACED" && [string match BUF* [[$inst getMaster] getName]]
-      && [from_north $inst]} {
+  if {[llength $iterms] == 1 && [$inst getPlacementStatus] eq "PLACED" && [string match BUF* [[$inst getMaster] getName]]} {
+    set from [driver_y $inst]
     lassign [$inst getLocation] x y
-    $inst setLocation $x [expr {$y + $shift}]
-    lappend moved_cells $inst
-    set moving($inst) 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend moved_nets [$iterm getNet]
+    set half [expr {[[$inst getMaster] getHeight] / 2}]
+    if {$from ne ""} {
+      set low [expr {min($from, $y_pin) - $half}]
+      set high [expr {max($from, $y_pin) - $half}]
+      set to [expr {min(max($y, $low), $high)}]
+      if {$to != $y} {
+        $inst setLocation $x $to
+        lappend moved_cells $inst
+        set moving($inst) 1
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend moved_nets [$iterm getNet]
+          }
+        }
       }
     }
   }
 }
-puts [format "%d pins and %d port buffers moved %.3f um north" [expr {[llength $feed] / 2}] [llength $moved_cells] \
-  [um $shift]]
+puts [format "%d pins moved %.3f um north, %d port buffers toward their pins" [expr {[llength $feed] / 2}] \
+  [um $shift] [llength $moved_cells]]
 
 # cells that stay
 foreach inst [$block getInsts] {
@@ -182,7 +197,7 @@ foreach inst $moved_cells {
   puts $out "  \"[string map {\\ {}} [$inst getName]]\","
 }
 puts $out "\]"
-puts $out "reason = \"a feed pin's buffer moves north with its pin, and a cell that the repair resizes may move\""
+puts $out "reason = \"a feed pin's buffer moves between its driver and its pin's new place, and a cell that the repair resizes may move\""
 close $out
 
 write_sdc $::env(RESULTS_DIR)/6_final.sdc
