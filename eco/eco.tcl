@@ -11,7 +11,13 @@ report_worst_slack -min -digits 1
 set block [ord::get_db_block]
 remove_fillers
 
-# the layers and capacity of the base's own global route, and its crowded places in a report
+# the base's place of each cell, against which the moved cells are listed at the end
+set origin {}
+foreach inst [$block getInsts] {
+  dict set origin [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+
+# the crowded places of the incremental global route go to a report
 set congestion {}
 if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
   set congestion -allow_congestion
@@ -161,10 +167,6 @@ foreach inst [$block getInsts] {
   if {![dict exists $known [$inst getName]] || ([info exists open($inst)] && $open($inst) ne [[$inst getMaster] getName])} {
     lappend changed $inst
   }
-  if {[dict exists $known [$inst getName]] && [dict get $known [$inst getName]] ne [$inst getLocation]
-      && ![info exists moving($inst)]} {
-    lappend moved_cells $inst
-  }
   $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
@@ -189,7 +191,17 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# the cells that moved, for the sign-off's frozen placement
+# the cells that moved, for the sign-off's frozen placement: each of the base's cells whose place or
+# orientation differs from the base's once the cells are legal, so that a buffer that legalization
+# put back on its row is not listed
+set moved_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $origin $name] && [dict get $origin $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    lappend moved_cells $inst
+  }
+}
+puts "[llength $moved_cells] cells of the base moved"
 set out [open $::env(RESULTS_DIR)/frozen_moved.toml w]
 puts $out "\[frozen\]"
 puts $out "except = \["
