@@ -23,12 +23,22 @@ $(ECO_BASE)/6_final.def: $(ECO_BASE_DB) eco/base.tcl
 	$(call eco_step,eco/base.tcl,$<,,base,BASE_DEF=$@ BASE_SPEF=$(ECO_BASE)/6_final.spef $(LCU_FINAL_ENV))
 $(ECO_BASE)/6_final.spef: $(ECO_BASE)/6_final.def ;
 
-# the move, the repair of the moved nets and their global routes; then their detailed route
-$(ECO_RESULTS)/5_1_eco_place.odb: $(ECO_BASE_DB) $(ECO_BASE)/6_final.spef eco/eco.tcl $(ECO_CONSTRAINTS) flow/lcu/config.mk
+# the move, the repair of the moved nets and their global routes; their detailed route; the repair of
+# the feed outputs' paths on the extracted wires; and the route of what that repair changed
+$(ECO_RESULTS)/5_1_eco_place.odb: $(ECO_BASE_DB) $(ECO_BASE)/6_final.spef eco/eco.tcl eco/frozen.tcl $(ECO_CONSTRAINTS) \
+  flow/lcu/config.mk
 	$(call eco_step,eco/eco.tcl,$<,$@,5_1_eco_place,BASE_SPEF=$(ECO_BASE)/6_final.spef)
-$(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/frozen_moved.toml: $(ECO_RESULTS)/5_1_eco_place.odb ;
+$(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_base_places.tsv: $(ECO_RESULTS)/5_1_eco_place.odb ;
 
-$(ECO_RESULTS)/5_eco.odb: $(ECO_RESULTS)/5_1_eco_place.odb eco/eco_route.tcl
+$(ECO_RESULTS)/5_2_eco_route.odb: $(ECO_RESULTS)/5_1_eco_place.odb eco/eco_route.tcl
+	$(call eco_step,eco/eco_route.tcl,$<,$@,5_2_eco_route)
+
+$(ECO_RESULTS)/5_3_eco_repair.odb: $(ECO_RESULTS)/5_2_eco_route.odb $(ECO_RESULTS)/eco_base_places.tsv \
+  eco/eco_routed_repair.tcl eco/frozen.tcl
+	$(call eco_step,eco/eco_routed_repair.tcl,$<,$@,5_3_eco_repair)
+$(ECO_RESULTS)/frozen_moved.toml: $(ECO_RESULTS)/5_3_eco_repair.odb ;
+
+$(ECO_RESULTS)/5_eco.odb: $(ECO_RESULTS)/5_3_eco_repair.odb eco/eco_route.tcl
 	$(call eco_step,eco/eco_route.tcl,$<,$@,5_eco)
 
 # The ECO's detailed route can rest with faults around the moved feed pins. Its final stage then

@@ -11,11 +11,9 @@ report_worst_slack -min -digits 1
 set block [ord::get_db_block]
 remove_fillers
 
-# the base's place of each cell, against which the moved cells are listed at the end
-set origin {}
-foreach inst [$block getInsts] {
-  dict set origin [$inst getName] [list [$inst getLocation] [$inst getOrient]]
-}
+# the base's place of each cell, against which the moved cells are listed
+source [file join [file dirname [info script]] frozen.tcl]
+write_base_places $::env(RESULTS_DIR)/eco_base_places.tsv
 
 # the crowded places of the incremental global route go to a report
 set congestion {}
@@ -191,26 +189,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# the cells that moved, for the sign-off's frozen placement: each of the base's cells whose place or
-# orientation differs from the base's once the cells are legal, so that a buffer that legalization
-# put back on its row is not listed
-set moved_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $origin $name] && [dict get $origin $name] ne [list [$inst getLocation] [$inst getOrient]]} {
-    lappend moved_cells $inst
-  }
-}
-puts "[llength $moved_cells] cells of the base moved"
-set out [open $::env(RESULTS_DIR)/frozen_moved.toml w]
-puts $out "\[frozen\]"
-puts $out "except = \["
-foreach inst $moved_cells {
-  puts $out "  \"[string map {\\ {}} [$inst getName]]\","
-}
-puts $out "\]"
-puts $out "reason = \"a feed pin's buffer moves between its driver and its pin's new place, and a cell that the repair resizes may move\""
-close $out
+# the cells that moved, for the sign-off's frozen placement
+write_frozen_moved $::env(RESULTS_DIR)/eco_base_places.tsv
 
 write_sdc $::env(RESULTS_DIR)/6_final.sdc
 write_db $::env(OUT_DB)

@@ -1,12 +1,12 @@
 source $::env(LOAD_TCL)
 
-# The detailed route of the ECO: the wires that its first stage took up, on that stage's global
+# The detailed route of the ECO: the wires that the stage before took up, on that stage's global
 # routes, around the base's wires.
 set block [ord::get_db_block]
 
 # A routed block can stop the router on a pin without an access point on a net that the ECO did
 # not touch (DRT-1231). The wires of that pin's cell are taken up and the route runs again.
-set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUT_DB)]]_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
       -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$::env(DRT_TOOL_ARGS)} message]} {
