@@ -65,3 +65,8 @@ t24,lcu,d1ee6fe (slice s14b),16,detailed route (stopped after 5 iterations),,,,3
 s15,lcu_slice,dd356fc (whole run),16,sign-off FAIL (whole run; record),-3.9 (sign-off),-9.7,+3.9 (sign-off),0,0,60766,9010,21.8,signoff/whole_run_dd356fc.rst
 t25,lcu,dd356fc (whole run; slice s15),16,sign-off FAIL (whole run),-66.0 (sign-off func/SS; flow -85.7),-6010,+2.6 (sign-off),198,0,91330,11747,17.1,signoff/whole_run_dd356fc.rst
 e04,lcu ECO on t25,dd356fc (final stage at b498d8e),16,gds (router rested; sign-off run stopped),-139.8 (final stage),-71133,+6.6 (final stage),,6392,91338 (1158 touched: 1.27%),,,signoff/whole_run_dd356fc.rst
+e05,lcu ECO on t25,a73484d,16,gds (router clean; sign-off partial run),-106.8 (final stage; sign-off feed outputs -64.6),-54449,+5.8 (final stage),578 on 511 edges (incremental),0,91476 (1245 touched: 1.36%),,,eco_margin.rst
+e06,lcu ECO on t25,a73484d with each long stretch's buffer in its middle (not kept),16,gds (router clean),-110.1 (final stage),-53388,+5.9 (final stage),469 on 436 edges (incremental),0,91338 (1175 touched: 1.29%),,,eco_margin.rst
+e07,lcu ECO on t25,a73484d with cell moves in the repair (not kept),16,gds (router clean),-106.8 (final stage),,+5.8 (final stage),578 on 511 edges (incremental),0,91476 (1245 touched: 1.36%),,,eco_margin.rst
+e08,lcu ECO on t25,a73484d with the repair's area price at 20 (not kept),16,gds (router clean),-115.0 (final stage),,+5.8 (final stage),636 on 564 edges (incremental),0,91646 (1422 touched: 1.56%),,,eco_margin.rst
+e09,lcu ECO on t25,92cf96b,16,gds (router clean; sign-off partial run),-97.3 (final stage; sign-off feed outputs -51.4),-54929,+5.8 (final stage),578 on 511 edges (incremental),0,91476 (1257 touched: 1.38%),,,eco_margin.rst
