@@ -72,3 +72,8 @@ s17,lcu_slice,017e8a1 (whole run),16,sign-off FAIL (whole run; slack and electri
 t28,lcu,cf0080c + slice s17 views (built from synthesis),16,global route (stopped on congestion),,,,4362,,,,,top_closure.rst
 t28s,lcu,t28 with the placer's seed 7,16,detailed route (stopped after 5 iterations),-193.8 (global route),,,804,12201,,,,top_closure.rst
 t28d,lcu,t28 with the middle channel held to 40% and 30% cell density,16,placement (stopped),-1449.3 and -1325.7 (placement),,,,,,,,top_closure.rst
+e05,lcu ECO on t25,a73484d,16,gds (router clean; sign-off partial run),-106.8 (final stage; sign-off feed outputs -64.6),-54449,+5.8 (final stage),578 on 511 edges (incremental),0,91476 (1245 touched: 1.36%),,,eco_margin.rst
+e06,lcu ECO on t25,a73484d with each long stretch's buffer in its middle (not kept),16,gds (router clean),-110.1 (final stage),-53388,+5.9 (final stage),469 on 436 edges (incremental),0,91338 (1175 touched: 1.29%),,,eco_margin.rst
+e07,lcu ECO on t25,a73484d with cell moves in the repair (not kept),16,gds (router clean),-106.8 (final stage),,+5.8 (final stage),578 on 511 edges (incremental),0,91476 (1245 touched: 1.36%),,,eco_margin.rst
+e08,lcu ECO on t25,a73484d with the repair's area price at 20 (not kept),16,gds (router clean),-115.0 (final stage),,+5.8 (final stage),636 on 564 edges (incremental),0,91646 (1422 touched: 1.56%),,,eco_margin.rst
+e09,lcu ECO on t25,92cf96b,16,gds (router clean; sign-off partial run),-97.3 (final stage; sign-off feed outputs -51.4),-54929,+5.8 (final stage),578 on 511 edges (incremental),0,91476 (1257 touched: 1.38%),,,eco_margin.rst
