@@ -28,6 +28,7 @@ $(ECO_BASE)/6_final.spef: $(ECO_BASE)/6_final.def ;
 $(ECO_RESULTS)/5_1_eco_place.odb: $(ECO_BASE_DB) $(ECO_BASE)/6_final.spef eco/eco.tcl eco/frozen.tcl $(ECO_CONSTRAINTS) \
   flow/lcu/config.mk
 	$(call eco_step,eco/eco.tcl,$<,$@,5_1_eco_place,BASE_SPEF=$(ECO_BASE)/6_final.spef)
+	touch $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_base_places.tsv
 $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_base_places.tsv: $(ECO_RESULTS)/5_1_eco_place.odb ;
 
 $(ECO_RESULTS)/5_2_eco_route.odb: $(ECO_RESULTS)/5_1_eco_place.odb eco/eco_route.tcl
