@@ -13,4 +13,4 @@ lcu_slice,power_mw,95.2565
 lcu_slice,setup_slack_ns,0.002298
 lcu_slice,synth_cells,39509
 lcu_slice,timed_endpoints,49868
-lcu_slice,wire_length_um,698074
+lcu_slice,wire_length_um,725564
