@@ -65,7 +65,7 @@ t24,lcu,d1ee6fe (slice s14b),16,detailed route (stopped after 5 iterations),,,,3
 s15,lcu_slice,dd356fc (whole run),16,sign-off FAIL (whole run; record),-3.9 (sign-off),-9.7,+3.9 (sign-off),0,0,60766,9010,21.8,signoff/whole_run_dd356fc.rst
 t25,lcu,dd356fc (whole run; slice s15),16,sign-off FAIL (whole run),-66.0 (sign-off func/SS; flow -85.7),-6010,+2.6 (sign-off),198,0,91330,11747,17.1,signoff/whole_run_dd356fc.rst
 e04,lcu ECO on t25,dd356fc (final stage at b498d8e),16,gds (router rested; sign-off run stopped),-139.8 (final stage),-71133,+6.6 (final stage),,6392,91338 (1158 touched: 1.27%),,,signoff/whole_run_dd356fc.rst
-t26,lcu,809c28a (slice s15),16,gds (sign-off slack electrical routing structure),-62.8 (sign-off func/SS; flow -61.6),-42630,+5.9 (final stage; flat FF +5.9),136,0,93331,11445,,top_closure.rst
+t26,lcu,809c28a (slice s15; sign-off run from 81ec71a),16,sign-off OPEN (whole run),-62.8 (sign-off func/SS; flow -61.6; flat -70.7),-42630,+4.3 (sign-off; flat FF +5.9),136,0,84363,11184,15.1,signoff/top_run_t26.rst
 t27,lcu,809c28a + lane map registers moved toward their endpoints (taken back),16,global route (stopped),-563.1 (global route; placement -127.6),-750481,,1358,,,,,top_closure.rst
 s16,lcu_slice,017e8a1 + a BUFx4 before every load of wr_flush,16,gds (sign-off slack and electrical and routing),-18.3 (final stage; sign-off +3.6),-253,+5.9 (final stage; sign-off +3.9),0,0,,,,slice_closure.rst
 s17,lcu_slice,017e8a1 (whole run),16,sign-off FAIL (whole run; slack and electrical on their pending rows alone; record open),+3.6 (sign-off; final stage -18.3),0,+3.9 (sign-off),0,0,60767,9010,21.8,slice_closure.rst
