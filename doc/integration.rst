@@ -54,17 +54,17 @@ scan_mode      0 in functional operation; 1 with scan_en in shift
 ============== ======================================================================
 
 The views give the mean clock arrival of each level's own registers, from
-its clock pin, by corner. These figures come from the whole run of commit
-``dd356fc`` (ps):
+its clock pin, by corner. These figures come from the hand-off views of the
+slice of ``s15``, the top of ``t26`` and its ECO ``e10`` (ps):
 
 ============ ========= ===== ===== =====
 level        clock     SS    TT    FF
 ============ ========= ===== ===== =====
 lcu_slice    core_clk  259.0 201.6 170.0
-lcu          core_clk  438.8 351.8 306.2
-lcu          axi_clk   442.5 331.8 267.6
-lcu (ECO)    core_clk  439.8 352.6 306.8
-lcu (ECO)    axi_clk   442.5 331.8 267.6
+lcu          core_clk  422.2 337.6 293.4
+lcu          axi_clk   435.2 326.0 263.3
+lcu (ECO)    core_clk  422.3 337.6 293.5
+lcu (ECO)    axi_clk   435.2 326.0 263.3
 ============ ========= ===== ===== =====
 
 Port timing
