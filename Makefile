@@ -92,8 +92,9 @@ unit-cells:
 
 # the test command: the checks that every landing must pass
 SIGNOFF_CORES ?= 8
-# a whole run of the top reads the slices flat; four jobs keep it within the memory of the machine
-SIGNOFF_TOP_CORES ?= 4
+# A whole run of the top reads the slices flat and needs the machine's memory to itself. Two of its
+# jobs hold the timing audits of the two modes for over an hour, so six leave four to DRC.
+SIGNOFF_TOP_CORES ?= 6
 .PHONY: ci ci-function ci-slice ci-top
 ci: ci-function ci-slice ci-top
 
