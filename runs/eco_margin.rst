@@ -158,8 +158,7 @@ e06: on stretches over 40 um the    -110.1 ps    -21.1 ns, 709  1,175
 buffer in the middle
 e07: the repair may move cells      -106.8 ps    as e05         1,245
 e08: the repair at an area price    -115.0 ps    not timed      1,422
-of 20 (set_opt_config
--area_per_period)
+of 20
 e09: e05 and a routed repair        -97.3 ps     -23.0 ns, 711  1,257
 =================================== ============ ============== ============
 
