@@ -168,3 +168,39 @@ clock-to-output grew by more than the shorter net to the pin saved. In
 ``e07`` the repair moved no cell. In ``e08`` the repair on global routes
 added 308 buffers and resized 1,089 cells, and the extraction timed them
 8 ps worse than ``e05``.
+
+The ECO on the base of t26 (run e10)
+------------------------------------
+
+Run ``e10`` is the same script on the routed top of ``t26``
+(``runs/top_closure.rst``), which became the base of the whole sign-off
+runs. Its route ended with no violation, and the own checks read:
+
+=================================== =========================================
+check                               e10
+=================================== =========================================
+cells added, removed, moved or      1,003 of 84,371 (1.19%), at most 4%
+resized (``check-eco-cells``)
+clock tree cells                    413 in the base, none changed
+vector port budgets                 2,310 of 2,310 at 410 ps or more in both
+(``check-eco-budgets``)             modes
+equivalence to the RTL              EQUIVALENT (``equiv-eco``)
+bad inputs                          both counts and the budgets fail on them
+=================================== =========================================
+
+Slack at SS (ps), from ``make eco-timing`` on the final stages' extractions
+with the vector paths at 410 ps, and from the sign-off runs:
+
+=================== ============ ============ ================ ================
+ports               flow, base   flow, ECO    sign-off, base   sign-off, ECO
+=================== ============ ============ ================ ================
+design              -61.6        -77.5        -62.8 (3,486)    -63.9 (3,689)
+feed outputs        -52.9        -77.5        -8.3 (13)        -29.7 (47)
+vector inputs       -45.4        -45.4
+vector outputs      -11.1        -11.0
+hold, design        +5.9         +5.9
+=================== ============ ============ ================ ================
+
+The flow's own timing reads the feed outputs about 45 ps worse than sign-off
+does, in the base as in the ECO. The worst feed output in the ECO comes from
+``u_slice_3``, whose wires to its pins grow by the move.
