@@ -13,10 +13,24 @@ slice's report in that folder is the one of the whole run of ``dd356fc``
 the two modes, side by side, ended 80 minutes in, and DRC (342 windows)
 82 minutes in.
 
+The ECO ``e10`` on this top (``runs/eco_margin.rst``) was signed off whole
+from commit ``7928e56`` (console ``lcu_eco_e10.txt``, 77 minutes), and the
+slice of ``s15`` again from commit ``ba4abbe`` (console
+``lcu_slice_s15r.txt``, 58 minutes at three jobs beside the ECO's run),
+after ``signoff run signoff/lcu_slice.toml --only routing --record`` had
+renewed its recorded wire length (725,564 um, from 698,074) for the pin
+change of run ``s12``. The slice's new report is the one that the ECO's
+levels check read; the top's run had read the slice's report of the whole
+run of ``dd356fc``, which failed on that record.
+
 ============ ======= ============== ====================================================
 level        run     verdict        open
 ============ ======= ============== ====================================================
+lcu_slice    s15r    SIGNOFF OPEN   slack, electrical; 26 checks pass, the record among
+                                    them
 lcu          t26     SIGNOFF OPEN   slack, ir, levels, goals, record; 25 checks pass
+lcu ECO      e10     SIGNOFF OPEN   slack, ir, levels, goals, record; 26 checks pass,
+                                    frozen among them
 ============ ======= ============== ====================================================
 
 Every open item is on ``signoff/pending``::

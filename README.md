@@ -13,56 +13,60 @@ macros at the top.
 
 ## Status
 
-The design is not signed off, and release 1.0 is not declared. The whole
-sign-off run (`make signoff`) was made from a clean checkout of commit
-`dd356fc`. It did not run to its end: the ECO's final stage stopped on its
-router faults, and the ECO's sign-off run was stopped for time after the
-top's had taken over two hours. The ECO's GDS, the hand-off views, a partial
-sign-off run of the ECO and the own checks were then made in the same folder
-from later commits, which change only the Makefile's list of own checks, the
-ECO's extraction setting and the flat timing script
-(`runs/signoff/whole_run_dd356fc.rst`). The verdicts:
+The design is not signed off, and release 1.0 is not declared. The last
+sign-off runs were made on the slice of run s15 (built in the whole run of
+commit `dd356fc`), the top of run t26 (built at commit `809c28a`) and its
+ECO e10 (built at commit `05e9e9a`), each whole and in the folder where
+they were built: the top's from commit `81ec71a`, the ECO's from `7928e56`
+and the slice's from `ba4abbe`, after the slice's record was renewed for
+the wire length that its pin change of run s12 added
+(`runs/signoff/top_run_t26.rst`). No clean `make signoff` has run since
+the whole run of `dd356fc`: with the top's and the ECO's runs one after the
+other it takes about four hours on this machine, which this round of
+closure did not leave.
 
-| level | runs | verdict | what fails |
+| level | runs | verdict | open or failing |
 |---|---|---|---|
-| `lcu_slice` | slice s15 | SIGNOFF FAIL | setup at SS by 3.9 ps on three exchange inputs, one port without a buffer, and the record (wire length 3.9% over the recorded run) |
-| `lcu` | top t25 | SIGNOFF FAIL | setup at SS by 66 ps, IR drop, slew on ten scan inputs, levels (the slice's run), goals (stream rate, die area), record; clocks, sdc, constrained and exceptions stopped when the timing audit ran past the command's 60 minutes |
-| `lcu` ECO | ECO e04 | no verdict (run stopped) | its detailed route rests with 6,392 violations around the moved feed pins; a partial run (`runs/signoff/lcu_eco_e04_partial.txt`) passes lock, design, size, structure, placement, grid, equivalence, crossings, frozen (7 of 7), macros and parasitics, and leaves slack, electrical, LVS (202 shorts) and routing open |
+| `lcu_slice` | slice s15 | SIGNOFF OPEN | setup at SS by 3.9 ps on three exchange inputs, `wr_flush` without a port buffer; 26 checks pass |
+| `lcu` | top t26 | SIGNOFF OPEN | setup at SS (-62.8 ps), IR drop as the command models the slices (tool), levels (the slice's run), goals (stream rate, die area), record; 25 checks pass, among them clocks, sdc, constrained, exceptions, electrical, routing, LVS and DRC |
+| `lcu` ECO | ECO e10 on t26 | SIGNOFF OPEN | setup at SS (-63.9 ps; the moved feed outputs -29.7 ps), IR drop (tool, the base's grid), levels, goals, record; 26 checks pass, among them frozen (7 of 7), equivalence, electrical, routing, LVS and DRC |
 
-The top now routes with no router violation, and its LVS, routing,
-parasitics, crossings, corners and power checks pass, but setup at SS misses
-by 66 ps, ten scan inputs break the slew limit, and the static IR drop is
-3.57% (VDD) and 4.76% (VSS) against 2.4%. The slice passed its whole run
-before its vector pins moved to make the top routable (run s11, commit
-`b9e5419`); after the move it misses setup by 3.9 ps. Every open item stands
-in `signoff/pending` with its figure and cause.
+Every check that fails at the top is on `signoff/pending` with its figure
+and cause. The slice closes its setup and its port buffer with the routed
+port-buffer step (run s17, `make final-slice PORT_BUFFER_STEP=1`): in its
+whole run every item passed but the record's wire length, since renewed.
+But the top built on that slice's views
+did not route (run t28), so the runs keep the slice of s15 and the step
+stays out of the flow by default.
 
 ## Targets and measured results
 
-Figures come from the whole run of commit `dd356fc` (slice s15, top t25,
-ECO e04) unless a row names another run. Timing is at SS with 5% OCV and
-25 ps setup uncertainty, hold at FF.
+Figures come from the sign-off runs of slice s15, top t26 and ECO e10
+unless a row names another run; the own checks ran on the same databases.
+Timing is at SS with 5% OCV and 25 ps setup uncertainty, hold at FF.
 
-| target | limit | slice (s15) | top (t25) | ECO (e04) |
+| target | limit | slice (s15) | top (t26) | ECO (e10) |
 |---|---|---|---|---|
-| setup, core_clk 833 ps | at least 0 | -3.9 ps (3 endpoints) | -66.0 ps (677 endpoints), feed outputs -45.1 ps; flat -71.9 ps | -66.0 ps (868 endpoints), feed outputs -91.2 ps (404), on an extraction that keeps the router's faults |
-| hold at FF | at least 0 | +3.9 ps | +2.6 ps | +6.6 ps (flow) |
-| detailed route | no violation | 0 | 0 (13,670 before the track fix, run t18) | 6,392 |
-| LVS | clean | passes | passes | 202 shorts |
-| DRC | clean | passes | passes | not judged |
-| static IR drop | slice 0.6%, top 2.4% | 0.51% | VDD 3.57%, VSS 4.76% | same grid |
-| slew, capacitance | Liberty and SDC limits | pass | 10 scan inputs over 320 ps (444 ps) | 13 pins over at SS |
-| port buffers | every port buffered | `wr_flush` unbuffered | `scan_out[3]` unbuffered | as the base |
-| clock insertion, skew | 595 ps (core_clk), 714 ps (axi_clk), skew 100 ps, port registers 35 ps | 275 ps at SS, skew 28.3 ps, ports 16.2 ps | flat, own check: 553.3 and 477.4 ps, skew 149.2 ps at SS (82.8 at FF), port registers 56.5 ps at SS (30.1 at FF), slice clock pins 16.9 ps; the command's check timed out | frozen |
-| power | | 96.0 mW | 472.3 mW, each slice counted at 96.0 mW | |
-| SLVT share | at most 35% | 21.8% | 17.1% | |
-| placed cells | | 60,766 | 91,330 outside the slices | 91,338 outside the slices |
-| cells touched by the ECO | at most 4% | | | 1,158 (1.27%), clock tree unchanged (648 cells) |
+| setup, core_clk 833 ps | at least 0 | -3.9 ps (3 endpoints); +3.6 ps with the port-buffer step (s17) | -62.8 ps (3,486 endpoints), feed outputs -8.3 ps (13); flat -70.7 ps | -63.9 ps (3,689 endpoints), feed outputs -29.7 ps (47) |
+| hold at FF | at least 0 | +3.9 ps | +4.3 ps; flat +5.9 ps | +4.3 ps |
+| shift mode setup and hold | at least 0 | pass | +1.7 ps and pass; flat +2.8 ps and +5.9 ps | +1.7 ps and pass |
+| detailed route | no violation | 0 | 0 (136 tracks over at global route) | 0 |
+| LVS, DRC | clean | pass | pass | pass |
+| static IR drop | slice 0.6%, top 2.4% | 0.51% | command: VDD 3.57%, VSS 4.76% (slices fed at their centre line); own check with the slices' current spread: 1.51% and 1.31% | same grid |
+| slew, capacitance, port buffers | Liberty and SDC limits | `wr_flush` unbuffered | pass | pass |
+| clock insertion | 595 ps (core_clk), 714 ps (axi_clk) | 275 ps at SS | flat: 487.4 ps (core_clk) and 469.6 ps (axi_clk) at SS | frozen |
+| skew, flat | 100 ps | 28.3 ps | 93.3 ps at SS, 65.0 ps at FF | frozen |
+| port registers to their clock's mean | 35 ps | 16.2 ps | command: 10.7 ps (core_clk, SS); flat: 20.4 ps at SS, 14.5 ps at FF | frozen |
+| slice clock pins | within 30 ps | | 2.9 ps at SS, 3.7 ps at FF | frozen |
+| power | | 96.0 mW | 471.3 mW, each slice counted at 96.0 mW | |
+| SLVT share | at most 35% | 21.8% | 15.1% | |
+| placed cells | | 60,766 | 84,363 outside the slices, taps and fill | |
+| cells touched by the ECO | at most 4% | | | 1,003 of 84,371 (1.19%), clock tree unchanged (413 cells) |
 | vector port budgets | 410 ps (ECO) | | | 2,310 of 2,310 at 410 ps in both modes (`check-eco-budgets`) |
 | stream rate | 128 bytes a cycle | 127.34 (bench `workload`) | | |
 | gather rate | at least 64 bytes a cycle | 65.02 | | |
 | feed latency | at most 9 cycles | 8 | | |
-| coverage | 90% of lines and branches | 100%, 100% | passes | |
+| coverage | 90% of lines and branches | 100%, 100% | 99.9%, 99.9% | |
 | die area | goal at most 158,300 um2 | slice 287.5 by 89.64 um | 165,392 um2 | same |
 
 `runs/runs.csv` holds every run that decided something, with its stage,
@@ -70,73 +74,81 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 
 ## Closed
 
-- The top routes with no router violation (runs t22, t23 and the whole run).
-  8,463 of the 13,670 router faults of run t18 stood at the vector pins of
-  the two mirrored slices, whose M6 pins lay 8 and 24 nm off the top's
-  tracks. With the M6 tracks from 20 nm at both levels, the slices' corners
-  on the 192 nm step of the M4 and M6 grids, and the vector pins in the bands
-  beside the staging macros, global routing fell from 2,476 to 198
-  overflowing tracks (`runs/top_routing.rst`).
-- At the top, the whole run passes lock, design, size, structure, placement,
-  crossings (the reset bypass), grid, equivalence, parasitics, macros,
-  corners, power, LVS, routing, coverage, RTL and bench.
+- The top's clocks, sdc, constrained and exceptions checks pass. Their
+  timing audit searches the paths of each of the 4,473 ports alone, before
+  and after the exceptions, which took 80 minutes at the top; the
+  configuration's patience of 12 lets it finish.
+- Top electrical: a port buffer at the end of each scan chain, and a repair
+  of slew and load on the extracted wires ahead of the routed setup repair,
+  which mended a scan net that the router had taken round the middle channel
+  (444 ps of slew in t25).
+- The clock targets of the plan, flat across the levels (run t26): the
+  balance stage left the slices' clock pins without a delay buffer, and the
+  stage now aims the gaps on global routes at the shift that the detailed
+  route adds (`runs/top_closure.rst`).
+- The top routes with no router violation and passes LVS and DRC (runs t22
+  to t26). The ECO's route in the east margin ends with no violation (runs
+  e05 to e10, `runs/eco_margin.rst`).
+- At the top, 25 of the command's checks pass, including lock, design, size,
+  structure, placement, crossings, grid, equivalence, parasitics, macros,
+  corners, power, coverage, mutants, RTL, gate-level simulation and bench.
 - The slice routes clean and passes LVS, DRC, IR drop (0.51%), power,
-  gate-level simulation, equivalence, coverage and mutants in the whole run.
-  Its whole run passed outright before the pin change (run s11).
+  gate-level simulation, equivalence, clocks, coverage, mutants and, with
+  its wire length recorded again after the pin change, the record.
 - Hold at FF in both modes at both levels.
 - The workload goals for gather rate (65.02 against 64 bytes a cycle) and
   feed latency (8 against 9 cycles).
-- The corner turn's `fill_enable` mutant, which had survived, is caught by
-  the bench's `transpose` run, and the other corner-turn survivor is worked
-  out as not observable (`runs/mutants.rst`).
-- `make ci` passes from a clean clone of commit `dd356fc` with an empty
-  HOME (26 minutes on this machine).
+- The own checks pass on t26 and s15 but flat timing: scan shift at both
+  levels, X propagation, the clock targets, the layout targets and the IR
+  drop with spread slice currents, and each of their bad inputs fails.
 
 ## Open items
 
 `signoff/pending` lists every known miss with its figure and cause. In short:
 
-- Top setup at SS: -66.0 ps over 677 endpoints, worst from the slices'
-  credit returns into the write issue and in the descriptor queue's address
-  arithmetic, and -45.1 ps on 158 feed outputs through the east margin.
-- Top IR drop: 3.57% (VDD) and 4.76% (VSS) against 2.4%, at the slices'
-  centres, with the denser M8 and M9 grid (from 4.84% and 5.35%). The
-  command's model feeds each slice's whole current into the middle of its
-  straps. With the current spread as the slice draws it, `make
-  check-ir-spread` gives 1.36% (VDD) and 1.31% (VSS), the slice's own 0.514%
+- Top setup at SS: -62.8 ps over 3,486 endpoints (TNS -42.6 ns). The
+  misses are paths that cross the die in one cycle between the read side's
+  control in the east margin and the write side's in the west column (64
+  bits of the read issue's lane map drive 3,721 endpoints whose mean place
+  lies 310 um west), the top's launches into the slices (`wp_addr`, -57 ps)
+  and the drain handshake into the corner-turn issue. A move of the lane map
+  registers toward their endpoints made placement worse (run t27), and a
+  second routed repair changed nothing. The feed outputs miss by 8.3 ps.
+- The top's routability rests on the middle channel, whose horizontal
+  tracks take about 540 nets across any line in it: t22, t23, t25 and t26
+  routed with 136 to 198 tracks over at global route, but the top built on
+  the slice of s17 overflowed 4,362 tracks (t28), and another draw of the
+  placer 804.
+- Top IR drop: the command reads 3.57% (VDD) and 4.76% (VSS) against 2.4%,
+  because its model feeds each slice's whole current into the top's grid at
+  one node of each M6 strap on the slice's centre line. This item stands
+  open as a fault of the command's model ('tool:' in `signoff/pending`).
+  `make check-ir-spread` stands in: with the slices' currents spread as
+  each slice draws them, it reads 1.51% and 1.31%, the slice's own 0.514%
   included (`runs/ir_spread.rst`).
-- Top electrical: ten scan inputs over the slew limit, which the routed
-  repairs do not buffer, and `scan_out[3]`, which the scan stitch joins to a
-  flop's output net that also drives logic.
-- Slice: setup at SS misses by 3.9 ps on three exchange inputs after the pin
-  change, and `wr_flush` meets logic with no buffer. Holding the port nets
-  and raising the routed margins mends the port and leaves -0.19 ps
-  (run s14b), but the top built on that slice's views overflowed 3,723
-  tracks and did not route (run t24), so the whole run keeps the slice of
-  s12. The slice's record check fails, since the pin change lengthened its
-  wires by 3.9%, and its open run leaves the top's levels check open.
-- Global routing of the top still overflows by 198 tracks in the middle
-  channel and at two channel mouths, although the detailed route clears
-  them, and routability depends on the slice's views (run t24).
-- The ECO: its detailed route rests with about 6,400 violations around the
-  moved feed pins in the east margin (run e03), where the feed nets and
-  their buffers crowd the 30 um margin.
+- Slice: setup at SS misses by 3.9 ps on three exchange inputs, and
+  `wr_flush` meets logic with no buffer (run s15). The port-buffer step
+  closes both (run s17) but raises 30 exchange inputs' hold arcs by up to
+  6.7 ps at FF and changes the views that the top is built on (see t28). The
+  slice's open run leaves the top's levels check open.
+- The ECO: the moved feed outputs miss setup by 29.7 ps over 47 ends (the
+  base's by 8.3 ps over 13), the worst from `u_slice_3`, whose wires to its
+  pins grow by the move; the rest is the base's (`runs/eco_margin.rst`). Its
+  route in the east margin is clean since the feed buffers stay between
+  their drivers and the pins' new places (runs e05 to e10).
 - The stream rate is 127.34 against 128 bytes a cycle, and the die is
   165,392 um2 against the goal of 158,300 um2 (`doc/plan.rst`).
 - No run of the top or the ECO has been recorded (`--record`), so their
   record checks cannot pass.
 - The locked budget of 333 ps binds the vector ports in mode func, where the
   revision asks for 410 ps; `make check-eco-budgets` stands in there.
-- The top's timing audit in mode func at SS ran past the command's 60
-  minutes, so its clocks, sdc, constrained and exceptions checks stopped with
-  an error. Flat, by the own check, the core_clk skew is 149.2 ps at SS
-  against 100 and the port registers lie up to 56.5 ps from their clock's
-  mean against 35; insertion and the slice clock pins meet their targets.
-- Flat timing across the levels misses setup at SS by 71.9 ps in mode func.
+- Flat timing across the levels misses setup at SS by 70.7 ps in mode func.
   In mode shift it times only the registers that the timer reaches: the
-  28,516 registers behind clock gates, whose test enable is held at 1 in
-  shift, get no clock arrival there and are left out. The bad input of
-  `check-targets` no longer plants one of its five faults.
+  registers behind clock gates, whose test enable is held at 1 in shift, get
+  no clock arrival there and are left out (the command's own shift timing
+  covers them).
+- No clean `make signoff` has run since commit `dd356fc`, and the hand-off
+  views of t26 and the ECO were built from the same folder as the runs.
 
 ## RTL freeze
 
@@ -211,5 +223,6 @@ at both levels; the slice through placement, its equivalence check against
 the RTL, the floorplan and scan check with its bad input, a layout step fed a
 dead constraint (which must fail); and the early sign-off runs of the placed
 slice and of the synthesized top. `make signoff` runs outside CI. On this
-machine a whole sign-off run takes about 50 minutes for the slice and needs
-the machine's memory to itself for the top and the ECO at four jobs.
+machine a whole sign-off run takes about 40 minutes for the slice and 85
+for the top or the ECO at six jobs, most of it in the timing audit and DRC,
+and the top's and the ECO's runs need the machine's memory to themselves.
