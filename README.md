@@ -98,6 +98,8 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 - Hold at FF in both modes at both levels.
 - The workload goals for gather rate (65.02 against 64 bytes a cycle) and
   feed latency (8 against 9 cycles).
+- `make ci` passes from a clean clone of commit `4b091ee` with an empty
+  HOME (20 minutes on this machine).
 - The own checks pass on t26 and s15 but flat timing: scan shift at both
   levels, X propagation, the clock targets, the layout targets and the IR
   drop with spread slice currents, and each of their bad inputs fails.
