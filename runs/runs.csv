@@ -79,3 +79,4 @@ e08,lcu ECO on t25,a73484d with the repair's area price at 20 (not kept),16,gds 
 e09,lcu ECO on t25,92cf96b,16,gds (router clean; sign-off partial run),-97.3 (final stage; sign-off feed outputs -51.4),-54929,+5.8 (final stage),578 on 511 edges (incremental),0,91476 (1257 touched: 1.38%),,,eco_margin.rst
 e10,lcu ECO on t26,05e9e9a (sign-off run from 7928e56),16,sign-off OPEN (whole run),-63.9 (sign-off func/SS; feed outputs -29.7; flow -77.5),-50830,+4.3 (sign-off),,0,84371 (1003 touched: 1.19%),,,eco_margin.rst
 s15r,lcu_slice,dd356fc (slice s15 signed off again from ba4abbe with its record renewed),16,sign-off OPEN (whole run),-3.9 (sign-off),-9.7,+3.9 (sign-off),0,0,60766,9010,21.8,signoff/lcu_slice_s15r.txt
+t26r,lcu,809c28a (slice s15; recording run from c4e95cf),16,sign-off OPEN (whole run with --record),-62.8 (sign-off func/SS),-42630,+4.3 (sign-off),136,0,84363,11184,15.1,signoff/top_run_t26.rst

@@ -1,4 +1,20 @@
 name,figure,value
+lcu,bench_feed_latency_cycles,8
+lcu,bench_gather_bytes_per_cycle,65.02
+lcu,bench_stream_bytes_per_cycle,127.34
+lcu,cell_area_um2,11184
+lcu,core_area_um2,161882
+lcu,die_area_um2,165392
+lcu,excepted_endpoints,5509
+lcu,exceptions,9
+lcu,hold_slack_ns,0.004317
+lcu,max_delays_ns,4.867
+lcu,period_ns,0.833
+lcu,power_mw,471.278
+lcu,setup_slack_ns,-0.062819
+lcu,synth_cells,58087
+lcu,timed_endpoints,67888
+lcu,wire_length_um,1.51763e+06
 lcu_slice,bench_feed_latency_cycles,8
 lcu_slice,bench_gather_bytes_per_cycle,65.02
 lcu_slice,bench_stream_bytes_per_cycle,127.34

@@ -79,3 +79,9 @@ of the mean, slice clock pins within 2.9 and 3.7 ps, and an insertion of
 487.4 ps (core_clk) and 469.6 ps (axi_clk) at SS. ``check-ir-spread`` reads
 1.51% (VDD) and 1.31% (VSS) with the slice's own 0.514%, and its bad input
 19.7% and 19.8%.
+
+The top's figures were then recorded with a second whole run of the same
+database, ``signoff run signoff/lcu.toml -j 6 --record`` from commit
+``c4e95cf`` (console ``lcu_t26r.txt``), which wrote its figures to
+``runs/signoff.csv``: SIGNOFF OPEN again, with the same figures (setup -62.8 ps, hold +4.3 ps, 471.3 mW) and the record check not applicable in a recording run. A first attempt at it had stopped in DRC when
+the build disk filled (errno 28 writing a DRC window) and was not used.

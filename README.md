@@ -28,7 +28,7 @@ closure did not leave.
 | level | runs | verdict | open or failing |
 |---|---|---|---|
 | `lcu_slice` | slice s15 | SIGNOFF OPEN | setup at SS by 3.9 ps on three exchange inputs, `wr_flush` without a port buffer; 26 checks pass |
-| `lcu` | top t26 | SIGNOFF OPEN | setup at SS (-62.8 ps), IR drop as the command models the slices (tool), levels (the slice's run), goals (stream rate, die area), record; 25 checks pass, among them clocks, sdc, constrained, exceptions, electrical, routing, LVS and DRC |
+| `lcu` | top t26 | SIGNOFF OPEN | setup at SS (-62.8 ps), IR drop as the command models the slices (tool), levels (the slice's run), goals (stream rate, die area); 25 checks pass, among them clocks, sdc, constrained, exceptions, electrical, routing, LVS and DRC, and a second run recorded its figures |
 | `lcu` ECO | ECO e10 on t26 | SIGNOFF OPEN | setup at SS (-63.9 ps; the moved feed outputs -29.7 ps), IR drop (tool, the base's grid), levels, goals, record; 26 checks pass, among them frozen (7 of 7), equivalence, electrical, routing, LVS and DRC |
 
 Every check that fails at the top is on `signoff/pending` with its figure
@@ -140,8 +140,9 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   their drivers and the pins' new places (runs e05 to e10).
 - The stream rate is 127.34 against 128 bytes a cycle, and the die is
   165,392 um2 against the goal of 158,300 um2 (`doc/plan.rst`).
-- No run of the top or the ECO has been recorded (`--record`), so their
-  record checks cannot pass.
+- The ECO's figures have not been recorded (`--record`), so its record
+  check cannot pass; the top's were recorded by its second whole run
+  (`runs/signoff/top_run_t26.rst`).
 - The locked budget of 333 ps binds the vector ports in mode func, where the
   revision asks for 410 ps; `make check-eco-budgets` stands in there.
 - Flat timing across the levels misses setup at SS by 70.7 ps in mode func.
