@@ -111,3 +111,15 @@ Open points
   fault than the bad input (for example a single M7 strap) was tried.
 - The check reads the top's and the slice's sign-off reports, so it can run
   only after both sign-off runs, as ``make signoff`` orders it.
+
+Retry of the command's check
+----------------------------
+
+``signoff run signoff/lcu.toml --only ir`` on the routed top of t26, run
+again with the command at version 1.6d (the version of the t26 runs), read
+the same figures as before:
+VDD 3.566% (25 mV at ``u_slice_1``, 194.1, 273.117 um) and VSS 4.7557%
+(33.3 mV at ``u_slice_3``, 194.1, 71.115 um), fed over the 396 pin shapes of
+each net on M9. Its model still feeds each slice at the slice's centre line,
+so the pending row keeps its 'tool:' reason (console
+``runs/signoff/lcu_t26_ir_1.6d.txt``).
