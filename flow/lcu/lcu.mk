@@ -160,3 +160,12 @@ timing-top: $(LCU_REPORTS)/3_3_place_timing_func.txt $(LCU_REPORTS)/3_3_place_ti
 $(LCU_REPORTS)/3_3_place_timing_%.txt: $(LCU_RESULTS)/3_3_place.odb flow/lcu/timing.tcl flow/constraints/lcu_%.sdc
 	$(LCU_ENV) IN_DB=$< MODE=$* SDC_FILE=flow/constraints/lcu_$*.sdc \
 	  $(call layout,flow/lcu/timing.tcl,$(LCU_LOGS)/3_3_place_timing_$*.log)
+
+# A run repeats exactly only at the thread count that made it. The top of run t26 was placed at
+# NUM_CORES (eight) up to global placement and taken on from the scan stitch at six threads, so the
+# stages from the stitch on are pinned to TOP_LATE_CORES.
+TOP_LATE_CORES ?= 6
+$(LCU_RESULTS)/3_2_scan_stitch.odb $(LCU_RESULTS)/3_3_place.odb $(LCU_RESULTS)/4_1_cts.odb \
+  $(LCU_RESULTS)/4_2_balance.odb $(LCU_RESULTS)/5_1_global_route.odb $(LCU_RESULTS)/5_2_route.odb \
+  $(LCU_RESULTS)/5_3_repair_setup.odb $(LCU_RESULTS)/5_4_repair_hold.odb $(LCU_RESULTS)/6_final.odb: \
+  NUM_CORES = $(TOP_LATE_CORES)
