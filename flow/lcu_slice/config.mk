@@ -66,7 +66,8 @@ export TRIM_HOLD_GUARD = 3
 # on those views did not route (run t28). The flow leaves it out unless PORT_BUFFER_STEP is 1.
 PORT_BUFFER_STEP ?= 0
 ifeq ($(PORT_BUFFER_STEP),1)
-# port buffers on input paths under the routed setup margin take the first of these sizes that meets it
+# port buffers on input paths under the routed setup margin take the first of these sizes that meets it;
+# PORT_BUFFER_SELECT (ps), given on the command line, takes only those under it (5 in run s19)
 export PORT_BUFFER_SIZES = BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f
 # logic on an input's net goes behind this buffer (a BUFx4 took 79 ps at SS before an AND2 of wr_flush)
 export PORT_LOGIC_BUFFER = BUFx3_ASAP7_75t_SL

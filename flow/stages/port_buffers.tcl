@@ -74,11 +74,17 @@ proc size_port_buffer {name sizes setup_target hold_target} {
   return 0
 }
 
+# PORT_BUFFER_SELECT (ps), where it is set, picks fewer ports: only those with an end under it, which
+# are then brought to the routed setup margin as before.
 set setup_target $::env(ROUTED_SETUP_MARGIN)
+set select $setup_target
+if {[info exists ::env(PORT_BUFFER_SELECT)] && $::env(PORT_BUFFER_SELECT) ne ""} {
+  set select $::env(PORT_BUFFER_SELECT)
+}
 set hold_target [expr {$::env(ROUTED_HOLD_MARGIN) + $::env(TRIM_HOLD_GUARD)}]
 set buffers {}
 foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 10000 \
-                    -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack] {
+                    -endpoint_path_count 1 -slack_max $select -sort_by_slack] {
   set name [port_buffer_of $path_end]
   if {$name ne "" && $name ni $buffers} {
     lappend buffers $name
@@ -88,4 +94,4 @@ set sized 0
 foreach name $buffers {
   incr sized [size_port_buffer $name $::env(PORT_BUFFER_SIZES) $setup_target $hold_target]
 }
-puts "port buffer: $sized of [llength $buffers] port buffers on input paths under $setup_target ps of setup resized"
+puts "port buffer: $sized of [llength $buffers] port buffers on input paths under $select ps of setup resized"
