@@ -80,3 +80,7 @@ e09,lcu ECO on t25,92cf96b,16,gds (router clean; sign-off partial run),-97.3 (fi
 e10,lcu ECO on t26,05e9e9a (sign-off run from 7928e56),16,sign-off OPEN (whole run),-63.9 (sign-off func/SS; feed outputs -29.7; flow -77.5),-50830,+4.3 (sign-off),,0,84371 (1003 touched: 1.19%),,,eco_margin.rst
 s15r,lcu_slice,dd356fc (slice s15 signed off again from ba4abbe with its record renewed),16,sign-off OPEN (whole run),-3.9 (sign-off),-9.7,+3.9 (sign-off),0,0,60766,9010,21.8,signoff/lcu_slice_s15r.txt
 t26r,lcu,809c28a (slice s15; recording run from c4e95cf),16,sign-off OPEN (whole run with --record),-62.8 (sign-off func/SS),-42630,+4.3 (sign-off),136,0,84363,11184,15.1,signoff/top_run_t26.rst
+s18,lcu_slice,04da2a7 on the routed s15 (PORT_BUFFER_STEP=1 PORT_BUFFER_SELECT=3),16,gds (sign-off slack and electrical and routing),-3.9 (sign-off; 1 endpoint),-3.9,+3.9 (sign-off),0,0,,,,slice_closure.rst
+s19,lcu_slice,04da2a7 on the routed s15 (PORT_BUFFER_STEP=1 PORT_BUFFER_SELECT=5),16,gds (sign-off slack and electrical and routing),+3.0 (sign-off),0,+3.9 (sign-off),0,0,,,,slice_closure.rst
+t29,lcu,04da2a7 + slice s18 views (built from synthesis),16,global route (not taken further),-213.3 (global route; placement -93.3),-483163,,175,,,,,top_closure.rst
+t30,lcu,04da2a7 + slice s19 views (built from synthesis),16,global route (not taken further),-179.3 (global route; placement -55.2),-532025,,937,,,,,top_closure.rst

@@ -167,3 +167,40 @@ The top built on these views (run ``t28``, ``runs/top_closure.rst``) did not
 route: its global route stopped with 4,362 overflowing tracks in the middle
 channel. The whole run therefore keeps the slice of ``s15``, and the step is
 left out of the flow unless ``PORT_BUFFER_STEP`` is 1.
+
+Fewer resized ports (runs s18 and s19)
+--------------------------------------
+
+Since the top is sensitive to the slice's views, two runs resized only the
+port buffers whose ends the port-buffer step reads under a selection
+threshold, ``PORT_BUFFER_SELECT`` (ps), and brought those to the routed
+setup margin as before. Both start from the routed slice of ``s15`` (its
+stages up to the routed setup repair unchanged, eight threads), and each
+was judged with ``signoff run signoff/lcu_slice.toml --only
+slack,electrical,routing`` (consoles ``runs/signoff/lcu_slice_s18_partial.txt``
+and ``lcu_slice_s19_partial.txt``). The views were written by ``make
+abstract-slice`` and compared with those of ``s15`` table by table:
+
+======= ========= ======== ============= ============ ========== ===========
+run     select    ports    setup at SS   electrical   input pins LEF,
+        (ps)      resized  (sign-off)                 over 1 ps  clock means
+======= ========= ======== ============= ============ ========== ===========
+s17     10        31       +3.6 ps       pass         31         same
+s18     3         8        -3.9 ps (1)   pass         9          same
+s19     5         15       +3.0 ps       pass         16         same
+======= ========= ======== ============= ============ ========== ===========
+
+In ``s18`` the port buffer of ``xr_in[217]`` read +3.0 ps in the step's
+session and was left out, so its end still missed by 3.9 ps at sign-off, now
+alone. In ``s19`` it was resized from BUFx2 to BUFx3 (+3.0 to +14.8 ps in
+the step's session) and the slice's setup passes at +3.0 ps; both rows
+``lcu_slice:slack`` and ``lcu_slice:electrical`` then have nothing under them.
+The 16 changed pins of ``s19`` move by up to 25.6 ps at SS and 15.4 ps at FF.
+
+The top built on each of these views from synthesis (runs ``t29`` and
+``t30``, ``runs/top_closure.rst``) did not reproduce the route of ``t26``:
+``t30``, on the views of the passing ``s19``, ended global routing with 937
+overflowing tracks in the middle channel. So a smaller change to the views
+did not make the top's route any more certain, and ``s19`` was not taken
+into the whole run either. ``PORT_BUFFER_SELECT`` stays in the flow, unset
+by default, for ``make final-slice PORT_BUFFER_STEP=1 PORT_BUFFER_SELECT=5``.

@@ -153,3 +153,34 @@ the 12 um that the floorplan allows, it carries both exchange levels, their
 2,048 multiplexers and select registers and their hold buffers. The runs
 that routed (``t22``, ``t23``, ``t25``, ``t26``) did so with 136 to 198
 overflowing tracks at global route.
+
+The top on the slices of s18 and s19 (runs t29 and t30)
+-------------------------------------------------------
+
+Two more sets of slice views, each with fewer changed input arcs than those
+of ``s17`` (9 and 16 pins over 1 ps, against 31; ``runs/slice_closure.rst``),
+were each taken through the top's flow from synthesis to global route with
+the settings of ``t26`` (placement at eight threads, the stages from the
+scan stitch at six). The flow's own figures:
+
+======================== ============ ============ ==================== ================================
+run                      placement    global route global route         tightest area at global route
+                         setup (ps)   setup (ps)   overflow (tracks)
+======================== ============ ============ ==================== ================================
+t26 (views of s15)       -49.2        -191.0       136                  
+t29 (views of s18)       -93.3        -213.3       175                  (321.5, 222.3) um, 134%
+t30 (views of s19)       -55.2        -179.3       937 (980 after hold  (214.3, 224.6) um, 142%
+                                                   repair)
+======================== ============ ============ ==================== ================================
+
+The slice's LEF and clock means are the same in all three, so only the
+timing arcs of a few exchange inputs differ, and the timing-driven placer
+draws a different placement from them. The middle channel again decides
+the route: ``t29`` stays near the overflow of ``t26``, while ``t30``, on the
+views of the slice that passes, overflows by 937 tracks around x = 214 um.
+Neither was routed further: ``t29`` sits on a slice that still misses, and
+an overflow like that of ``t30`` did not converge in detailed routing before
+(the placer-seed draw of ``t28``). This is the third different attempt to
+bring the slice's passing views into a routed top, after ``t28`` (30 ports)
+and the channel density caps; the top's route through the middle channel,
+not the slice, is what stands in the way.
