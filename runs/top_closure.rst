@@ -184,3 +184,35 @@ an overflow like that of ``t30`` did not converge in detailed routing before
 bring the slice's passing views into a routed top, after ``t28`` (30 ports)
 and the channel density caps; the top's route through the middle channel,
 not the slice, is what stands in the way.
+
+What fills the middle channel
+-----------------------------
+
+``scripts/channel_cells.awk`` counts the placed cells whose origin lies in
+the middle channel's rows (y from 216.744 to 228.480 um), on the placed
+DEFs (stage 3_3):
+
+==================================== ============= ==============
+cells in the middle channel          t26           t30
+==================================== ============= ==============
+exchange select registers            640           640
+write issue entries                  363           389
+write issue ``sel_*`` registers      168           180
+read issue ``sel_*`` registers       138           159
+other registers                      207           275
+combinational cells and buffers      11,873        12,088
+taps                                 269           269
+in all                               13,658        13,980
+==================================== ============= ==============
+
+Both exchange instances synthesize to 5,376 cells (``doc/plan.rst``), so
+about half of the channel's combinational cells, and the write issue's
+entries and select registers, are logic that the placer draws into the
+channel because it lies between the west column and the east margin; their
+nets run along the channel and take the same horizontal tracks as the
+exchange's selects. A fence that keeps the channel for the exchange, its
+selects and their buffers, with the write and read issues held to the
+west column and the east margin, is the next change to judge at global
+route; it lengthens the cross-die paths of ``lcu:slack``, and buffers that
+later repairs add join no fence, so each repair stage would have to add
+them to its group. It was not tried in this round.
