@@ -68,6 +68,8 @@ HANDSHAKE_OFFSET = -20.0
 EXCHANGE_REGISTERS = $(addprefix u_sequencer.u_write_issue.,xw_sel* xw_en*) u_sequencer.u_read_issue.xr_sel*
 # the stretch at the west end of each channel kept free of cells (um)
 CHANNEL_MOUTH = 40.0
+# 1 keeps the middle channel east of its mouth for the exchange during global placement
+EXCHANGE_FENCE ?= 0
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 PLACE_DENSITY = 0.65

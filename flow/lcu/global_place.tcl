@@ -231,10 +231,52 @@ foreach lower [lrange $slice_order 0 end-1] upper [lrange $slice_order 1 end] {
 }
 puts [format "channel mouths kept free of cells for %.1f um" $::env(CHANNEL_MOUTH)]
 
+# exchange fence
+# With EXCHANGE_FENCE at 1, the middle channel east of its mouth holds only the exchange: the cells
+# in the fan-in of the slices' exchange inputs, back to registers and slice pins, which are the
+# multiplexers of levels 5 and 6, their selects and their enables. Other logic is kept out of the
+# channel, whose horizontal tracks the exchange's selects need. The fence holds for global placement
+# only, so that later repairs may put buffers in the channel.
+set fence ""
+if {[info exists ::env(EXCHANGE_FENCE)] && $::env(EXCHANGE_FENCE)} {
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lcu_slice"} continue
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^x[wr]_in\[} [[$iterm getMTerm] getName]]} {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set members {}
+  foreach cell [get_fanin -to $sinks -flat -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || ![string match CORE* [[$inst getMaster] getType]]} continue
+    lappend members $inst
+  }
+  set fence [odb::dbRegion_create $block exchange_fence]
+  $fence setRegionType EXCLUSIVE
+  odb::dbBox_create $fence [expr {$slice_left + [dbu $::env(CHANNEL_MOUTH)]}] $channel_low \
+    [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMax}]] $channel_high
+  set group [odb::dbGroup_create $fence exchange_fence]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "exchange fence: %d cells in the middle channel from %.3f um" [llength $members] \
+    [um [expr {$slice_left + [dbu $::env(CHANNEL_MOUTH)]}]]]
+}
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 foreach inst $guided {
   $inst setPlacementStatus PLACED
+}
+if {$fence ne ""} {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $fence
 }
 
 # registers between far logic and a far pin
