@@ -84,3 +84,4 @@ s18,lcu_slice,04da2a7 on the routed s15 (PORT_BUFFER_STEP=1 PORT_BUFFER_SELECT=3
 s19,lcu_slice,04da2a7 on the routed s15 (PORT_BUFFER_STEP=1 PORT_BUFFER_SELECT=5),16,gds (sign-off slack and electrical and routing),+3.0 (sign-off),0,+3.9 (sign-off),0,0,,,,slice_closure.rst
 t29,lcu,04da2a7 + slice s18 views (built from synthesis),16,global route (not taken further),-213.3 (global route; placement -93.3),-483163,,175,,,,,top_closure.rst
 t30,lcu,04da2a7 + slice s19 views (built from synthesis),16,global route (not taken further),-179.3 (global route; placement -55.2),-532025,,937,,,,,top_closure.rst
+t31,lcu,b98adbf + EXCHANGE_FENCE=1 (slice s15 views),16,global route (not taken further),-342.0 (global route; placement -40.6),-189571,,730,,,,,top_closure.rst

@@ -216,3 +216,36 @@ west column and the east margin, is the next change to judge at global
 route; it lengthens the cross-die paths of ``lcu:slack``, and buffers that
 later repairs add join no fence, so each repair stage would have to add
 them to its group. It was not tried in this round.
+
+An exchange fence (run t31)
+---------------------------
+
+Run ``t31`` tried that fence on the views of ``s15``, so against ``t26``
+alone: ``EXCHANGE_FENCE=1`` puts the 6,151 cells in the fan-in of the
+slices' exchange inputs (back to registers and slice pins: the multiplexers
+of levels 5 and 6, their selects and enables, and port buffers) into an
+exclusive region over the middle channel east of its 40 um mouth, for global
+placement only, and the flow then runs as in ``t26`` to global route. The
+region is removed after global placement, so that later repairs may place
+buffers in the channel.
+
+============================ ============ ============ ============== ==========================
+run                          placement    global route global route   overflowing edges by place
+                             setup (ps)   setup (ps)   overflow       (middle channel, elsewhere)
+============================ ============ ============ ============== ==========================
+t26                          -49.2        -191.0       136            76, 28
+t31 (fence)                  -40.6        -342.0       730 (579 after 239, 164
+                                                       hold repair)
+============================ ============ ============ ============== ==========================
+
+The fence did what it was meant to at placement: the write issue's entries
+in the channel fell from 363 to 17 and its select registers from 168 to 7
+(``scripts/channel_cells.awk``), and setup at placement improved. But the
+global route overflowed more: the tightest area moved to the channel's east
+end (334.0, 223.4 um, 142%), where the exchange pins run out to x = 336 um
+and the routes from the east margin enter the channel, and the west mouths
+(x = 40 to 80 um) carry 82 overflowing edges against 19. The logic pushed
+out of the channel still crosses the die, now through the channel's ends.
+The setting stays in the flow, off by default. The edge counts are those of
+each run's last congestion report (``5_1_congestion.rpt``), binned by 40 um
+of x.
