@@ -234,7 +234,7 @@ run                          placement    global route global route   overflowin
                              setup (ps)   setup (ps)   overflow       (middle channel, elsewhere)
 ============================ ============ ============ ============== ==========================
 t26                          -49.2        -191.0       136            76, 28
-t31 (fence)                  -40.6        -342.0       730 (579 after 239, 164
+t31 (fence)                  -40.6        -342.0       730 (579 after 223, 164
                                                        hold repair)
 ============================ ============ ============ ============== ==========================
 
