@@ -13,41 +13,37 @@ macros at the top.
 
 ## Status
 
-The design is not signed off, and release 1.0 is not declared. The last
-sign-off runs were made on the slice of run s15 (built in the whole run of
-commit `dd356fc`), the top of run t26 (built at commit `809c28a`) and its
-ECO e10 (built at commit `05e9e9a`), each whole and in the folder where
-they were built: the top's from commit `81ec71a`, the ECO's from `7928e56`
-and the slice's from `ba4abbe`, after the slice's record was renewed for
-the wire length that its pin change of run s12 added
-(`runs/signoff/top_run_t26.rst`). No clean `make signoff` has run since
-the whole run of `dd356fc`: with the top's and the ECO's runs one after the
-other it takes about four hours on this machine, which this round of
-closure did not leave.
+**Release 1.0 is declared at commit `d4faf52`. No level is signed off.**
+One `make signoff` from a clean clone of that commit (02:04 to 05:30 UTC on
+2026-12-22, `runs/signoff/release_1_0.rst`) rebuilt the slice, the top and
+the ECO from the RTL to GDS with their hand-off views, ran the sign-off
+command on each and then the own checks. Its verdicts:
 
-| level | runs | verdict | open or failing |
-|---|---|---|---|
-| `lcu_slice` | slice s15 | SIGNOFF OPEN | setup at SS by 3.9 ps on three exchange inputs, `wr_flush` without a port buffer; 26 checks pass |
-| `lcu` | top t26 | SIGNOFF OPEN | setup at SS (-62.8 ps), IR drop as the command models the slices (tool), levels (the slice's run), goals (stream rate, die area); 25 checks pass, among them clocks, sdc, constrained, exceptions, electrical, routing, LVS and DRC, and a second run recorded its figures |
-| `lcu` ECO | ECO e10 on t26 | SIGNOFF OPEN | setup at SS (-63.9 ps; the moved feed outputs -29.7 ps), IR drop (tool, the base's grid), levels, goals, record; 26 checks pass, among them frozen (7 of 7), equivalence, electrical, routing, LVS and DRC |
+| level | verdict | open |
+|---|---|---|
+| `lcu_slice` | SIGNOFF OPEN, 25 checks pass | setup at SS by 3.9 ps on three exchange inputs; `wr_flush` meets logic with no port buffer |
+| `lcu` | SIGNOFF OPEN, 25 checks pass (clocks, sdc, constrained, exceptions, electrical, routing, LVS, DRC and the record among them) | setup at SS (-62.8 ps); IR drop as the command models the slices (a 'tool:' row); levels (the slice's run is open); goals (stream rate, die area) |
+| `lcu` ECO (`lcu_eco`) | SIGNOFF OPEN, 25 checks pass (frozen 7 of 7, equivalence, electrical, routing, LVS and DRC among them) | setup at SS (-63.9 ps; the moved feed outputs -29.7 ps); IR drop (tool, the base's grid); levels; goals; record |
 
-Every check that fails at the top is on `signoff/pending` with its figure
-and cause. The slice closes its setup and its port buffer with the routed
-port-buffer step (run s17, `make final-slice PORT_BUFFER_STEP=1`): in its
-whole run every item passed but the record's wire length, since renewed.
-But the top built on that slice's views
-did not route (run t28), so the runs keep the slice of s15 and the step
-stays out of the flow by default.
+The own checks passed but flat timing, which misses setup at SS in mode func
+by 70.7 ps (the top's misses). Every open item stands in `signoff/pending`
+with its figure and cause, and the sections below give them in short. The
+rebuilt layouts are those of the earlier runs s15 (slice), t26 (top) and e10
+(ECO), byte for byte in their DEFs, so the figures below name those runs.
+The lock check was not applicable in the clean clone, which has no lock
+folder beside it; in the project's checkout the same configurations passed
+it.
 
 ## Targets and measured results
 
-Figures come from the sign-off runs of slice s15, top t26 and ECO e10
-unless a row names another run; the own checks ran on the same databases.
+Figures come from the release 1.0 run of commit `d4faf52`, whose layouts are
+those of slice s15, top t26 and ECO e10, unless a row names another run; the
+own checks ran on the same databases.
 Timing is at SS with 5% OCV and 25 ps setup uncertainty, hold at FF.
 
 | target | limit | slice (s15) | top (t26) | ECO (e10) |
 |---|---|---|---|---|
-| setup, core_clk 833 ps | at least 0 | -3.9 ps (3 endpoints); +3.6 ps with the port-buffer step (s17) | -62.8 ps (3,486 endpoints), feed outputs -8.3 ps (13); flat -70.7 ps | -63.9 ps (3,689 endpoints), feed outputs -29.7 ps (47) |
+| setup, core_clk 833 ps | at least 0 | -3.9 ps (3 endpoints); +3.6 ps with the port-buffer step (s17), +3.0 ps with it on 15 ports (s19) | -62.8 ps (3,486 endpoints), feed outputs -8.3 ps (13); flat -70.7 ps | -63.9 ps (3,689 endpoints), feed outputs -29.7 ps (47) |
 | hold at FF | at least 0 | +3.9 ps | +4.3 ps; flat +5.9 ps | +4.3 ps |
 | shift mode setup and hold | at least 0 | pass | +1.7 ps and pass; flat +2.8 ps and +5.9 ps | +1.7 ps and pass |
 | detailed route | no violation | 0 | 0 (136 tracks over at global route) | 0 |
@@ -100,7 +96,12 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   feed latency (8 against 9 cycles).
 - `make ci` passes from a clean clone of commit `4b091ee` with an empty
   HOME (20 minutes on this machine).
-- The own checks pass on t26 and s15 but flat timing: scan shift at both
+- One `make signoff` from a clean clone rebuilds every level, base and ECO,
+  to GDS with the hand-off views, and reaches a verdict on each (release
+  1.0, commit `d4faf52`, 3 hours 25 minutes; `runs/signoff/release_1_0.rst`).
+  The rebuilt layouts equal those of s15, t26 and e10, so a run repeats
+  exactly at the pinned thread counts.
+- In the release run the own checks pass but flat timing: scan shift at both
   levels, X propagation, the clock targets, the layout targets and the IR
   drop with spread slice currents, and each of their bad inputs fails.
 
@@ -127,12 +128,22 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   open as a fault of the command's model ('tool:' in `signoff/pending`).
   `make check-ir-spread` stands in: with the slices' currents spread as
   each slice draws them, it reads 1.51% and 1.31%, the slice's own 0.514%
-  included (`runs/ir_spread.rst`).
+  included (`runs/ir_spread.rst`). The command's check, tried again on
+  t26 in this round, read the same.
 - Slice: setup at SS misses by 3.9 ps on three exchange inputs, and
   `wr_flush` meets logic with no buffer (run s15). The port-buffer step
-  closes both (run s17) but raises 30 exchange inputs' hold arcs by up to
-  6.7 ps at FF and changes the views that the top is built on (see t28). The
-  slice's open run leaves the top's levels check open.
+  closes both (run s17, 31 ports resized; run s19, 15 ports, +3.0 ps), but
+  each changes the input arcs that the top is built on, and neither top
+  built on those views routed: t28 overflowed 4,362 tracks, t30 937
+  (`runs/slice_closure.rst`). The slice's open run leaves the top's levels
+  check open.
+- What fills the top's middle channel: about 13,700 placed cells, half of
+  its combinational cells and the write issue's entries not the exchange's
+  (`scripts/channel_cells.awk`). A fence that keeps the channel for the
+  exchange during global placement (t31, `EXCHANGE_FENCE=1`, off by
+  default) emptied it of the write issue but moved the overflow to the
+  channel's ends (730 tracks), so the top's route stays that of t26
+  (`runs/top_closure.rst`).
 - The ECO: the moved feed outputs miss setup by 29.7 ps over 47 ends (the
   base's by 8.3 ps over 13), the worst from `u_slice_3`, whose wires to its
   pins grow by the move; the rest is the base's (`runs/eco_margin.rst`). Its
@@ -150,8 +161,9 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   registers behind clock gates, whose test enable is held at 1 in shift, get
   no clock arrival there and are left out (the command's own shift timing
   covers them).
-- No clean `make signoff` has run since commit `dd356fc`, and the hand-off
-  views of t26 and the ECO were built from the same folder as the runs.
+- Release 1.0 is not signed off: every level's verdict is SIGNOFF OPEN.
+  The release bars (`signoff run --release`), which allow no open item,
+  were not run.
 
 ## RTL freeze
 
