@@ -55,7 +55,10 @@ scan_mode      0 in functional operation; 1 with scan_en in shift
 
 The views give the mean clock arrival of each level's own registers, from
 its clock pin, by corner. These figures come from the hand-off views of the
-slice of ``s15``, the top of ``t26`` and its ECO ``e10`` (ps):
+slice of ``s15``, the top of ``t26`` and its ECO ``e10`` (ps). The release 1.0
+run (commit ``d4faf52``) built the same views again: its LEFs and clock files
+are the same byte for byte, and its GDS files the same but for their date
+records (``runs/signoff/release_1_0.rst``).
 
 ============ ========= ===== ===== =====
 level        clock     SS    TT    FF
