@@ -94,8 +94,8 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 - Hold at FF in both modes at both levels.
 - The workload goals for gather rate (65.02 against 64 bytes a cycle) and
   feed latency (8 against 9 cycles).
-- `make ci` passes from a clean clone of commit `4b091ee` with an empty
-  HOME (20 minutes on this machine).
+- `make ci` passes from a clean clone of commit `fb7ba94` with an empty
+  HOME (`.ci/run`, 16 minutes on this machine).
 - One `make signoff` from a clean clone rebuilds every level, base and ECO,
   to GDS with the hand-off views, and reaches a verdict on each (release
   1.0, commit `d4faf52`, 3 hours 25 minutes; `runs/signoff/release_1_0.rst`).
