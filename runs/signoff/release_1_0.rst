@@ -92,8 +92,16 @@ README's table holds for this run too.
 The ECO's record
 ----------------
 
-The ECO's run was not made with ``--record``, so its record check has no
-row to compare against (``lcu_eco:record``). A second run of the ECO's
-configuration with ``--record`` in the same folder, from the same commit,
-followed once the own checks were under way; see ``release_1_0_eco_record.txt``
-if it stands beside this record, and ``runs/runs.csv``.
+The ECO's run was not made with ``--record``, so its record check had no
+row to compare against. A second whole run of the ECO's configuration,
+``signoff run signoff/lcu_eco.toml -j 6 --record``, followed in the same
+folder from the same commit (05:09 to 06:23 UTC, beside the own checks and a
+CI run), into a folder of its own. It read the same figures as the first
+(setup at SS -63.9 ps, hold +4.3 ps, 472.1 mW, 1,544,270 um of wire) and
+wrote the ECO's rows of ``runs/signoff.csv``, now committed. Its verdict was
+SIGNOFF FAIL only because the row ``lcu_eco:record`` then had nothing under
+it; the row has been removed (console ``release_1_0_eco_record.txt``)::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row lcu_eco:record: remove the row
+    SIGNOFF FAIL lcu_eco (not signed off): 25 passed; failed: record; open: ir, slack, levels, goals

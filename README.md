@@ -23,7 +23,7 @@ command on each and then the own checks. Its verdicts:
 |---|---|---|
 | `lcu_slice` | SIGNOFF OPEN, 25 checks pass | setup at SS by 3.9 ps on three exchange inputs; `wr_flush` meets logic with no port buffer |
 | `lcu` | SIGNOFF OPEN, 25 checks pass (clocks, sdc, constrained, exceptions, electrical, routing, LVS, DRC and the record among them) | setup at SS (-62.8 ps); IR drop as the command models the slices (a 'tool:' row); levels (the slice's run is open); goals (stream rate, die area) |
-| `lcu` ECO (`lcu_eco`) | SIGNOFF OPEN, 25 checks pass (frozen 7 of 7, equivalence, electrical, routing, LVS and DRC among them) | setup at SS (-63.9 ps; the moved feed outputs -29.7 ps); IR drop (tool, the base's grid); levels; goals; record |
+| `lcu` ECO (`lcu_eco`) | SIGNOFF OPEN, 25 checks pass (frozen 7 of 7, equivalence, electrical, routing, LVS and DRC among them) | setup at SS (-63.9 ps; the moved feed outputs -29.7 ps); IR drop (tool, the base's grid); levels; goals; record (no row yet: a second run from the same commit then recorded the ECO's figures, so the row is gone) |
 
 The own checks passed but flat timing, which misses setup at SS in mode func
 by 70.7 ps (the top's misses). Every open item stands in `signoff/pending`
@@ -151,9 +151,10 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   their drivers and the pins' new places (runs e05 to e10).
 - The stream rate is 127.34 against 128 bytes a cycle, and the die is
   165,392 um2 against the goal of 158,300 um2 (`doc/plan.rst`).
-- The ECO's figures have not been recorded (`--record`), so its record
-  check cannot pass; the top's were recorded by its second whole run
-  (`runs/signoff/top_run_t26.rst`).
+- The figures of the top and the ECO are recorded in `runs/signoff.csv`,
+  each by a second whole run with `--record` (`runs/signoff/top_run_t26.rst`,
+  `runs/signoff/release_1_0.rst`), so their record checks compare from now
+  on; the release's own ECO run, made before that, left its record open.
 - The locked budget of 333 ps binds the vector ports in mode func, where the
   revision asks for 410 ps; `make check-eco-budgets` stands in there.
 - Flat timing across the levels misses setup at SS by 70.7 ps in mode func.
