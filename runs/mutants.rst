@@ -160,3 +160,31 @@ transposes of every GROUP, pixel transposes and read-side transposes in both
 directions, with credits and ``vec_out`` held off at the hand-over, passed
 with the extra fill in every block from 16 to 31 at once and in eight of them
 alone. This rests on the RTL path and that trial, not on a proof.
+
+Survivors of the release 1.0 run
+--------------------------------
+
+The release 1.0 run (commit ``d4faf52``, ``runs/signoff/release_1_0.rst``)
+passes the mutation check's bars at both levels: the slice with the five
+survivors of ``s10`` that the tables above explain (not the ``fill_enable``
+one, which ``transpose`` catches), the top at 93.3% of its whole draw and
+90.0% in control logic with four survivors:
+
+=================================================================== =====================================
+survivor at the top                                                 status
+=================================================================== =====================================
+``lcu_read_plan.sv:23`` ``odd_a != odd_b`` stuck at 1, in the read   open: not analysed, and no bench run
+issue's ``u_beat_plan.route``                                       aims at it
+``lcu_write_issue.sv:337`` ``leader[j] && pairs[16*k+j]`` stuck at  open: it only adds write passes, and
+1 in ``with_leader``                                                no bench run checks a partial-pass
+                                                                    rate (``runs/stream_rates.rst``)
+``lcu_write_issue.sv:815`` ``entry_valid[i]`` inverted, in          explained above: it moves only the
+``queue_all_port``                                                  cycle of a drain grant
+``lcu_desc_queue.sv:34`` ``~full`` stuck at 1                        explained above: redundant
+=================================================================== =====================================
+
+The first two have no better test yet. Each needs a bench run that counts
+passes: a beat whose lanes the read side's butterfly cannot route in one pass
+for the first, and a partial-pass count for a beat with two offsets for the
+second. Neither was written in this round, so both stand as known gaps of
+the bench.
