@@ -85,9 +85,10 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 - The top routes with no router violation and passes LVS and DRC (runs t22
   to t26). The ECO's route in the east margin ends with no violation (runs
   e05 to e10, `runs/eco_margin.rst`).
-- At the top, 25 of the command's checks pass, including lock, design, size,
+- At the top, 25 of the command's checks pass, including design, size,
   structure, placement, crossings, grid, equivalence, parasitics, macros,
-  corners, power, coverage, mutants, RTL, gate-level simulation and bench.
+  corners, power, coverage, mutants, RTL, gate-level simulation, bench and
+  the record (lock too, in the project's checkout).
 - The slice routes clean and passes LVS, DRC, IR drop (0.51%), power,
   gate-level simulation, equivalence, clocks, coverage, mutants and, with
   its wire length recorded again after the pin change, the record.
