@@ -2215,6 +2215,12 @@ module lcu_tb;
     issue(d, 1'b1);
     d.drain = 1'b1;
     issue(d);
+    // 16 distinct banks, where a slice routes its even lanes but sends two banks to one odd output
+    d = make_descriptor(1'b0, contiguous(0, 12), make_generator(0, 128, 120, 4, 256));
+    d.skew_row = 32'h0102_0000;
+    issue(d, 1'b1);
+    d.drain = 1'b1;
+    issue(d);
     // misaligned reads, part by part, and sweeps that start lane 0 in every bank
     d = make_descriptor(1'b0, contiguous(0, 12), make_generator(3, 32, 8, 8, 128));
     issue(d, 1'b1);
@@ -2256,6 +2262,14 @@ module lcu_tb;
       d.skew_low = ONE_PASS_READ_LOW[shape];
       check_one_pass(d);
     end
+
+    // aligned lanes two to a bank, about four passes a beat
+    // A pass can take a lane past lower lanes that wait for a later pass but touch none of its
+    // banks. A planner that holds the lane back for them goes over the bound.
+    d = make_descriptor(1'b0, make_generator(0, 64, 8, 2, 32, 8, 256), contiguous(0, 16));
+    d.skew_row = 32'h0102_0000;
+    d.skew_low = 6'd16;
+    measure_passes("paired_banks", d, 1'b1);
   endtask
 
   // a one-pass descriptor on its own: input at a beat a cycle, and each feed beat
