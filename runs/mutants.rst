@@ -173,18 +173,59 @@ one, which ``transpose`` catches), the top at 93.3% of its whole draw and
 =================================================================== =====================================
 survivor at the top                                                 status
 =================================================================== =====================================
-``lcu_read_plan.sv:23`` ``odd_a != odd_b`` stuck at 1, in the read   open: not analysed, and no bench run
-issue's ``u_beat_plan.route``                                       aims at it
-``lcu_write_issue.sv:337`` ``leader[j] && pairs[16*k+j]`` stuck at  open: it only adds write passes, and
-1 in ``with_leader``                                                no bench run checks a partial-pass
-                                                                    rate (``runs/stream_rates.rst``)
+``lcu_read_plan.sv:23`` ``odd_a != odd_b`` stuck at 1, in the read   caught by ``strides``: wrong feed
+issue's ``u_beat_plan.route``                                       data from a fast read beat (below)
+``lcu_write_issue.sv:337`` ``leader[j] && pairs[16*k+j]`` stuck at  caught by ``strides``: aligned beats
+1 in ``with_leader``                                                over their cycle bound (below)
 ``lcu_write_issue.sv:815`` ``entry_valid[i]`` inverted, in          explained above: it moves only the
 ``queue_all_port``                                                  cycle of a drain grant
 ``lcu_desc_queue.sv:34`` ``~full`` stuck at 1                        explained above: redundant
 =================================================================== =====================================
 
-The first two have no better test yet. Each needs a bench run that counts
-passes: a beat whose lanes the read side's butterfly cannot route in one pass
-for the first, and a partial-pass count for a beat with two offsets for the
-second. Neither was written in this round, so both stand as known gaps of
-the bench.
+The first two now have a better test each, both in ``strides``, one of the
+twelve runs that the mutation check takes.
+
+``routable`` tells whether a slice's two-level butterfly can take its four
+banks to the lane positions (``j % 4``) of the lanes that read them. Level 3
+sorts each bank pair by bit 0 of the position, and level 4 then needs the two
+banks bound for even positions, and the two bound for odd positions, to
+differ in bit 1. With the odd term stuck at 1, a beat that sends two banks of
+a slice to one odd position is read as a fast beat, all 16 lanes in one pass,
+and one of the two lanes at that position gets the other's data. The new
+case reads such beats (lane stride 128, slice stride 120, beats 256 bytes
+apart, ``SKEW_ROW`` 0x0102_0000), in which the banks of slice 2 go to
+positions 1, 0, 1 and 2. The real RTL reads them lane by lane.
+
+With ``with_leader`` stuck at 1, every lane above the leader counts as one
+that shares its pass, so a lane is held back by each lower lane that waits for
+a later pass even where the two touch no common bank. Data stay correct and
+only passes are added. The new ``paired_banks`` shape writes aligned beats
+with two lanes to each of eight banks (lane stride 64, slice stride 8,
+``SKEW_ROW`` 0x0102_0000, ``SKEW_LOW`` 16). The bench's model of the planner
+gives 60 passes for the 15 beats after the first, and the span of the input
+beats must stay within those passes plus one plan cycle a beat, the bound
+that ``write_passes`` sets for ``four_banks``. The real RTL sits exactly on
+the bound:
+
+.. code-block:: text
+
+    write passes, paired_banks: 16 beats in 76 cycles, 60 passes by the plan (at most 5 a beat)
+    FIGURE write_cycles_per_beat_paired_banks 5.00
+
+Each fault was added to a copy of the RTL by its case in
+``tests/run_bench_bad.sh``:
+
+============================ ================= ==========================
+fault                        release 1.0 bench new ``strides``
+============================ ================= ==========================
+``bench_bad_read_route``     survived          fails: ``descriptor 16
+                                               beat 0 byte 72: expected
+                                               48, got 3a``
+``bench_bad_pass_leader``    survived          fails: 85 cycles between
+                                               the first and the last
+                                               beat, over 75
+none                         passes            passes
+============================ ================= ==========================
+
+The sign-off command was not run again, so the release run's survivor count
+stands until its next run.
