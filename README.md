@@ -163,10 +163,12 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   registers behind clock gates, whose test enable is held at 1 in shift, get
   no clock arrival there and are left out (the command's own shift timing
   covers them).
-- Two of the top's four surviving mutants have no better test yet: the read
-  issue's route term (`lcu_read_plan.sv:23`) and the write issue's
-  `with_leader` (`lcu_write_issue.sv:337`), which need bench runs that count
-  passes (`runs/mutants.rst`). The mutation check passes its bars.
+- The release run's mutation check passed its bars with four survivors at
+  the top. Two of them, the read issue's route term (`lcu_read_plan.sv:23`)
+  and the write issue's `with_leader` (`lcu_write_issue.sv:337`), are now
+  caught by new cases of the bench's `strides` run, each shown on a faulty
+  copy of the RTL (`make bench-bad`, `runs/mutants.rst`); the sign-off
+  command's mutation check has not been run on the new bench yet.
 - Release 1.0 is not signed off: every level's verdict is SIGNOFF OPEN.
   The release bars (`signoff run --release`), which allow no open item,
   were not run.
