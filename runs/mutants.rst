@@ -173,17 +173,29 @@ one, which ``transpose`` catches), the top at 93.3% of its whole draw and
 =================================================================== =====================================
 survivor at the top                                                 status
 =================================================================== =====================================
-``lcu_read_plan.sv:23`` ``odd_a != odd_b`` stuck at 1, in the read   caught by ``strides``: wrong feed
-issue's ``u_beat_plan.route``                                       data from a fast read beat (below)
-``lcu_write_issue.sv:337`` ``leader[j] && pairs[16*k+j]`` stuck at  caught by ``strides``: aligned beats
-1 in ``with_leader``                                                over their cycle bound (below)
+``lcu_read_plan.sv:23`` ``odd_a != odd_b`` stuck at 1, in the read   still survives the check; a fault of
+issue's ``u_beat_plan.route``                                       the whole term is caught (below)
+``lcu_write_issue.sv:337`` ``leader[j] && pairs[16*k+j]`` stuck at  still survives the check; a fault of
+1 in ``with_leader``                                                the whole term is caught (below)
 ``lcu_write_issue.sv:815`` ``entry_valid[i]`` inverted, in          explained above: it moves only the
 ``queue_all_port``                                                  cycle of a drain grant
 ``lcu_desc_queue.sv:34`` ``~full`` stuck at 1                        explained above: redundant
 =================================================================== =====================================
 
-The first two now have a better test each, both in ``strides``, one of the
-twelve runs that the mutation check takes.
+The first two have new cases in ``strides``, one of the twelve runs that the
+mutation check takes. Each catches a fault of the whole term, written into
+every copy of the expression by a case of ``tests/run_bench_bad.sh``. But
+the mutation check's own mutants stayed alive on the new bench: in the CI
+run of commit ``016df6d`` (``signoff run signoff/lcu.toml --only
+lock,design,bench,coverage,mutants``) mutants 5 and 9 are still survivors,
+and ``strides`` run alone on the check's mutated build with
+``+signoff_mutant=5`` and ``+signoff_mutant=9`` ends with BENCH PASS, the
+``paired_banks`` beats on their bound (76 cycles). The check changes one
+bit of the operator in the logic that synthesis reads, which appears to
+reach fewer of the function's uses than the faulty copies do. Which copy of
+the term each mutant lands in was not worked out, so both stay survivors
+with no test that catches them, and the cases below are an answer to the
+stronger faults only.
 
 ``routable`` tells whether a slice's two-level butterfly can take its four
 banks to the lane positions (``j % 4``) of the lanes that read them. Level 3
@@ -227,5 +239,4 @@ fault                        release 1.0 bench new ``strides``
 none                         passes            passes
 ============================ ================= ==========================
 
-The sign-off command was not run again, so the release run's survivor count
-stands until its next run.
+The release run's survivor count stands: four at the top.

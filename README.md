@@ -95,7 +95,7 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 - Hold at FF in both modes at both levels.
 - The workload goals for gather rate (65.02 against 64 bytes a cycle) and
   feed latency (8 against 9 cycles).
-- `make ci` passes from a clean clone of commit `fb7ba94` with an empty
+- `make ci` passes from a clean clone of commit `016df6d` with an empty
   HOME (`.ci/run`, 16 minutes on this machine).
 - One `make signoff` from a clean clone rebuilds every level, base and ECO,
   to GDS with the hand-off views, and reaches a verdict on each (release
@@ -163,12 +163,13 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   registers behind clock gates, whose test enable is held at 1 in shift, get
   no clock arrival there and are left out (the command's own shift timing
   covers them).
-- The release run's mutation check passed its bars with four survivors at
-  the top. Two of them, the read issue's route term (`lcu_read_plan.sv:23`)
-  and the write issue's `with_leader` (`lcu_write_issue.sv:337`), are now
-  caught by new cases of the bench's `strides` run, each shown on a faulty
-  copy of the RTL (`make bench-bad`, `runs/mutants.rst`); the sign-off
-  command's mutation check has not been run on the new bench yet.
+- The mutation check passes its bars with four survivors at the top. Two
+  of them, in the read issue's route term (`lcu_read_plan.sv:23`) and the
+  write issue's `with_leader` (`lcu_write_issue.sv:337`), have no test that
+  catches them. New cases of the bench's `strides` run catch faults of the
+  whole term on faulty copies of the RTL (`make bench-bad`), but the check's
+  own one-bit mutants still survive them (CI run of `016df6d`,
+  `runs/mutants.rst`).
 - Release 1.0 is not signed off: every level's verdict is SIGNOFF OPEN.
   The release bars (`signoff run --release`), which allow no open item,
   were not run.
