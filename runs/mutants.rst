@@ -230,10 +230,10 @@ Each fault was added to a copy of the RTL by its case in
 ============================ ================= ==========================
 fault                        release 1.0 bench new ``strides``
 ============================ ================= ==========================
-``bench_bad_read_route``     survived          fails: ``descriptor 16
+``bench_bad_read_route``     not run           fails: ``descriptor 16
                                                beat 0 byte 72: expected
                                                48, got 3a``
-``bench_bad_pass_leader``    survived          fails: 85 cycles between
+``bench_bad_pass_leader``    not run           fails: 85 cycles between
                                                the first and the last
                                                beat, over 75
 none                         passes            passes
