@@ -34,6 +34,11 @@ The lock check was not applicable in the clean clone, which has no lock
 folder beside it; in the project's checkout the same configurations passed
 it.
 
+The commits after `d4faf52` add records of later runs, two flow settings
+that are off by default (`PORT_BUFFER_SELECT`, `EXCHANGE_FENCE`), two cases
+of the bench's `strides` run and the ECO's recorded figures. None of them
+changes a layout, and the release run was not repeated on them.
+
 ## Targets and measured results
 
 Figures come from the release 1.0 run of commit `d4faf52`, whose layouts are
