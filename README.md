@@ -36,8 +36,10 @@ it.
 
 The commits after `d4faf52` add records of later runs, two flow settings
 that are off by default (`PORT_BUFFER_SELECT`, `EXCHANGE_FENCE`), two cases
-of the bench's `strides` run and the ECO's recorded figures. None of them
-changes a layout, and the release run was not repeated on them.
+of the bench's `strides` run and the ECO's recorded figures. With their
+defaults the top's global placement at commit `b71029a` gives the DEF of
+t26 byte for byte, and the slice's port-buffer step stays out of the flow.
+The release run was not repeated on these commits.
 
 ## Targets and measured results
 
