@@ -123,3 +123,33 @@ VDD 3.566% (25 mV at ``u_slice_1``, 194.1, 273.117 um) and VSS 4.7557%
 each net on M9. Its model still feeds each slice at the slice's centre line,
 so the pending row keeps its 'tool:' reason (console
 ``runs/signoff/lcu_t26_ir_1.6d.txt``).
+
+Second retry: the command's check passes
+----------------------------------------
+
+The same check, run again in a later session with the command still at
+version 1.6d, on the top rebuilt by ``make`` at commit ``b379e4b`` (the
+release's settings, not compared byte for byte with t26 in this run),
+passed both items:
+
+.. code-block:: text
+
+    PASS  ir           2 of 2 items passed, 654 s
+          drop/VDD: 0.98214 % (at most 2.4), 6.87 mV at u_stage_1.u_macro (30.727, 273.36)
+          drop/VSS: 0.98957 % (at most 2.4), 6.93 mV at u_stage_2.u_macro (30.727, 172.248)
+          note: nothing fails under the pending row lcu:ir in signoff 1.6d: remove the row if its fault is mended
+
+Its model has changed. The powers that it now gives the solver set each of
+``u_slice_0`` to ``u_slice_3`` at 0 W, so the worst drop lies at the staging
+macros in the west column, and the solver's total on VDD is 87.2 mW, the
+top's own cells and macros only. The command no longer concentrates the
+slices' current on their centre lines, which was the fault of the row, so
+the rows ``lcu:ir`` and ``lcu_eco:ir`` are removed. But its figure now
+leaves the slices' current out of the top's grid, so it is no longer the
+figure that answers the 2.4% target. ``check-ir-spread``, which adds each
+slice's current spread as the slice draws it, stays in ``make signoff`` and
+reads 1.51% (VDD) and 1.31% (VSS) on t26 and s15 (run above). The ECO's
+run of the same check, on the ECO rebuilt from that top, read the same
+figures at the same places. The consoles are
+``runs/signoff/lcu_ir_1.6d_second_retry.txt`` and
+``runs/signoff/lcu_eco_ir_1.6d_second_retry.txt``.

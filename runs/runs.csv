@@ -89,3 +89,5 @@ r1.0s,lcu_slice,d4faf52 (release 1.0: make signoff from a clean clone; layout of
 r1.0t,lcu,d4faf52 (release 1.0: make signoff from a clean clone; layout of t26),16,sign-off OPEN (whole run),-62.8 (sign-off func/SS; flat -70.7),-42630,+4.3 (sign-off),136,0,84363,11184,15.1,signoff/release_1_0.rst
 r1.0e,lcu ECO on t26,d4faf52 (release 1.0: make signoff from a clean clone; layout of e10),16,sign-off OPEN (whole run),-63.9 (sign-off func/SS; feed outputs -29.7),-50830,+4.3 (sign-off),,0,84371 (1003 touched: 1.19%),11195,,signoff/release_1_0.rst
 r1.0er,lcu ECO on t26,d4faf52 (release 1.0 folder: second whole ECO run with --record),16,sign-off FAIL (whole run; record's pending row left empty and removed),-63.9 (sign-off func/SS; feed outputs -29.7),-50830,+4.3 (sign-off),,0,84371 (1003 touched: 1.19%),11195,,signoff/release_1_0.rst
+ir2t,lcu,b379e4b (top rebuilt by make; sign-off ir check alone),16,sign-off ir PASS (VDD 0.98% and VSS 0.99%; slices given 0 W by the command),,,,,,,,,ir_spread.rst
+ir2e,lcu ECO,b379e4b (ECO rebuilt by make; sign-off ir check alone),16,sign-off ir PASS (VDD 0.98% and VSS 0.99%; slices given 0 W by the command),,,,,,,,,ir_spread.rst

@@ -22,8 +22,8 @@ command on each and then the own checks. Its verdicts:
 | level | verdict | open |
 |---|---|---|
 | `lcu_slice` | SIGNOFF OPEN, 25 checks pass | setup at SS by 3.9 ps on three exchange inputs; `wr_flush` meets logic with no port buffer |
-| `lcu` | SIGNOFF OPEN, 25 checks pass (clocks, sdc, constrained, exceptions, electrical, routing, LVS, DRC and the record among them) | setup at SS (-62.8 ps); IR drop as the command models the slices (a 'tool:' row); levels (the slice's run is open); goals (stream rate, die area) |
-| `lcu` ECO (`lcu_eco`) | SIGNOFF OPEN, 25 checks pass (frozen 7 of 7, equivalence, electrical, routing, LVS and DRC among them) | setup at SS (-63.9 ps; the moved feed outputs -29.7 ps); IR drop (tool, the base's grid); levels; goals; record (no row yet: a second run from the same commit then recorded the ECO's figures, so the row is gone) |
+| `lcu` | SIGNOFF OPEN, 25 checks pass (clocks, sdc, constrained, exceptions, electrical, routing, LVS, DRC and the record among them) | setup at SS (-62.8 ps); IR drop as the command then modelled the slices (a 'tool:' row, since removed: see below); levels (the slice's run is open); goals (stream rate, die area) |
+| `lcu` ECO (`lcu_eco`) | SIGNOFF OPEN, 25 checks pass (frozen 7 of 7, equivalence, electrical, routing, LVS and DRC among them) | setup at SS (-63.9 ps; the moved feed outputs -29.7 ps); IR drop (tool, the base's grid; row since removed); levels; goals; record (no row yet: a second run from the same commit then recorded the ECO's figures, so the row is gone) |
 
 The own checks passed but flat timing, which misses setup at SS in mode func
 by 70.7 ps (the top's misses). Every open item stands in `signoff/pending`
@@ -55,7 +55,7 @@ Timing is at SS with 5% OCV and 25 ps setup uncertainty, hold at FF.
 | shift mode setup and hold | at least 0 | pass | +1.7 ps and pass; flat +2.8 ps and +5.9 ps | +1.7 ps and pass |
 | detailed route | no violation | 0 | 0 (136 tracks over at global route) | 0 |
 | LVS, DRC | clean | pass | pass | pass |
-| static IR drop | slice 0.6%, top 2.4% | 0.51% | command: VDD 3.57%, VSS 4.76% (slices fed at their centre line); own check with the slices' current spread: 1.51% and 1.31% | same grid |
+| static IR drop | slice 0.6%, top 2.4% | 0.51% | own check with the slices' current spread: 1.51% and 1.31%; command at release 1.0: 3.57% and 4.76% (slices fed at their centre line); command in a later retry: 0.98% and 0.99% (slices at 0 W) | same grid |
 | slew, capacitance, port buffers | Liberty and SDC limits | `wr_flush` unbuffered | pass | pass |
 | clock insertion | 595 ps (core_clk), 714 ps (axi_clk) | 275 ps at SS | flat: 487.4 ps (core_clk) and 469.6 ps (axi_clk) at SS | frozen |
 | skew, flat | 100 ps | 28.3 ps | 93.3 ps at SS, 65.0 ps at FF | frozen |
@@ -130,14 +130,17 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   routed with 136 to 198 tracks over at global route, but the top built on
   the slice of s17 overflowed 4,362 tracks (t28), and another draw of the
   placer 804.
-- Top IR drop: the command reads 3.57% (VDD) and 4.76% (VSS) against 2.4%,
-  because its model feeds each slice's whole current into the top's grid at
-  one node of each M6 strap on the slice's centre line. This item stands
-  open as a fault of the command's model ('tool:' in `signoff/pending`).
-  `make check-ir-spread` stands in: with the slices' currents spread as
-  each slice draws them, it reads 1.51% and 1.31%, the slice's own 0.514%
-  included (`runs/ir_spread.rst`). The command's check, tried again on
-  t26 in this round, read the same.
+- Top IR drop: in release 1.0 the command read 3.57% (VDD) and 4.76% (VSS)
+  against 2.4%, because its model fed each slice's whole current into the
+  top's grid at one node of each M6 strap on the slice's centre line, and
+  the item stood as a 'tool:' row. Tried again in a later session (command
+  still 1.6d, top rebuilt by `make` at `b379e4b`), the check passes at
+  0.98% and 0.99%, but its model now gives the slices 0 W and so leaves
+  their current out of the top's grid. The rows `lcu:ir` and `lcu_eco:ir`
+  are removed, and `make check-ir-spread`, which adds each slice's current
+  spread as the slice draws it, stays in `make signoff` as the figure that
+  includes the slices: 1.51% and 1.31%, the slice's own 0.514% included
+  (`runs/ir_spread.rst`).
 - Slice: setup at SS misses by 3.9 ps on three exchange inputs, and
   `wr_flush` meets logic with no buffer (run s15). The port-buffer step
   closes both (run s17, 31 ports resized; run s19, 15 ports, +3.0 ps), but
