@@ -39,7 +39,9 @@ that are off by default (`PORT_BUFFER_SELECT`, `EXCHANGE_FENCE`), two cases
 of the bench's `strides` run and the ECO's recorded figures. With their
 defaults the top's global placement at commit `b71029a` gives the DEF of
 t26 byte for byte, and the slice's port-buffer step stays out of the flow.
-The release run was not repeated on these commits.
+Commit `089c53b` removes the IR drop's 'tool:' rows after
+the command's check passed on a later retry (see Open items). The release
+run was not repeated on these commits.
 
 ## Targets and measured results
 
