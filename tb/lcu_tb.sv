@@ -2270,6 +2270,13 @@ module lcu_tb;
     d.skew_row = 32'h0102_0000;
     d.skew_low = 6'd16;
     measure_passes("paired_banks", d, 1'b1);
+
+    // lanes 1 and 3 of each slice four bytes into a block, four passes a beat
+    // The second pass is led by lane 1 of slice 0 and leaves lane 3 behind, which touches no bank
+    // of the misaligned lanes above it. A planner that holds them back for lane 3 takes six. The
+    // pieces of these beats never wait for a merge credit, so the pass bound applies.
+    d = make_descriptor(1'b0, make_generator(0, 124, 8, 9, 32), contiguous(0, 6));
+    measure_passes("split_pairs", d, 1'b1);
   endtask
 
   // a one-pass descriptor on its own: input at a beat a cycle, and each feed beat
@@ -2625,9 +2632,9 @@ module lcu_tb;
   endfunction
 
   // cycles a beat against planned passes
-  // Every beat takes at least one pass for each of its offsets. Where `whole` is set no lane
-  // carries a piece, so no merge credit can hold a beat back, and a beat that is split may take
-  // its passes and the plan stage's cycle before them.
+  // Every beat takes at least one pass for each of its offsets. Where `whole` is set no merge
+  // credit holds a beat back (no lane carries a piece, or the pieces find free entries), and a
+  // beat that is split may take its passes and the plan stage's cycle before them.
   task automatic measure_passes(input string name, input descriptor_t d, input bit whole);
     int id;
     int beats;
