@@ -240,3 +240,58 @@ none                         passes            passes
 ============================ ================= ==========================
 
 The release run's survivor count stands: four at the top.
+
+Mutants 5 and 9 on the mutated netlist
+--------------------------------------
+
+A later mutation run of the top (``signoff run signoff/lcu.toml --only
+mutants``, same draw, commit ``b379e4b``) gave the same four survivors. Its
+mutated netlist shows where the two single-bit mutants sit.
+
+Mutant 9 forces one copy of the term, ``k = 3`` and ``j = 2``, so that
+``with_leader[3]`` is always 1, and only in the call of ``pick_lanes`` on
+``pick_next``, the one that picks the second and later passes of a beat. The
+first pass, led by lane 0, is untouched. The ``paired_banks`` case and the
+faulty copies of ``bench_bad_pass_leader`` change every copy and every pass,
+which is why they did not reach it. The fault shows only where a later pass
+is led by lane 1 or 2, leaves lane 3 behind, and could take a higher lane
+that cannot share a pass with lane 3 but touches none of its banks. The new
+``split_pairs`` shape of ``strides`` gives every beat that pattern: lanes at
+``124 * position + 8 * slice``, so lanes 1 and 3 of each slice lie four bytes
+into a block. The bench's planner model gives four passes a beat, and the
+beats must stay within the pass bound of ``measure_passes``:
+
+======================== ==================== ======================
+build                    ``split_pairs``      ``strides``
+======================== ==================== ======================
+RTL                      9 beats in 41 cycles BENCH PASS
+                         (5.00 a beat)
+mutated, no mutant       41 cycles            BENCH PASS
+mutated, mutant 9        57 cycles            BENCH FAIL (56 cycles
+                                              between the first and
+                                              the last beat, over 40)
+mutated, mutant 5        41 cycles            BENCH PASS
+======================== ==================== ======================
+
+Mutant 5 forces ``odd_a != odd_b`` in the ``routable`` term of bank group 0
+(banks 0 to 3) of the read plan. It is not observable. ``route`` feeds only
+``fast``, which also needs every one of the 16 banks hit by exactly one lane,
+so each lane position (``j % 4``) reads exactly four banks. Enumerating the
+256 position tuples of one group, the fault changes ``routable`` on 16
+tuples, each with a repeated position (the multisets 0, 1, 1, 2 and 0, 2,
+3, 3), and the unfaulted term is true on 16 tuples, each a permutation of
+0 to 3. A repeated position in group 0 leaves some other group with a
+repeated position too, whose own term is then false, so ``fast`` cannot
+change. The faulty copies of ``bench_bad_read_route`` change all four
+groups at once, where two groups can repeat positions together, and are
+caught. This rests on the RTL path and that enumeration, not on a proof by
+the sign-off command, which left the mutant undecided.
+
+The mutation check, run again on commit ``2a7dca1`` (``signoff run
+signoff/lcu.toml --only mutants``), now catches mutant 9: the top's whole
+draw reaches 96.7% (29 of 30) and control logic stays at 90.0%, with three
+survivors, mutant 5 above and the ``queue_all_port`` and ``~full`` rows
+explained earlier (console ``runs/signoff/lcu_mutants_split_pairs.txt``).
+No faulty copy was added for the new case, whose bad input is the check's
+own mutant 9 on its mutated build, and ``make bench-bad`` was not run again
+on this commit.

@@ -175,13 +175,13 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   registers behind clock gates, whose test enable is held at 1 in shift, get
   no clock arrival there and are left out (the command's own shift timing
   covers them).
-- The mutation check passes its bars with four survivors at the top. Two
-  of them, in the read issue's route term (`lcu_read_plan.sv:23`) and the
-  write issue's `with_leader` (`lcu_write_issue.sv:337`), have no test that
-  catches them. New cases of the bench's `strides` run catch faults of the
-  whole term on faulty copies of the RTL (`make bench-bad`), but the check's
-  own one-bit mutants still survive them (CI run of `016df6d`,
-  `runs/mutants.rst`).
+- The mutation check passes its bars with three survivors at the top in a
+  later run on commit `2a7dca1` (four in release 1.0). The `strides` run's
+  new `split_pairs` case now catches the write issue's `with_leader` mutant
+  (`lcu_write_issue.sv:337`). The read issue's route mutant
+  (`lcu_read_plan.sv:23`) survives, and by reasoning on the RTL path with an
+  enumeration of the term it cannot change an output (`runs/mutants.rst`);
+  that is not a proof by the command.
 - Release 1.0 is not signed off: every level's verdict is SIGNOFF OPEN.
   The release bars (`signoff run --release`), which allow no open item,
   were not run.
