@@ -40,7 +40,9 @@ of the bench's `strides` run and the ECO's recorded figures. With their
 defaults the top's global placement at commit `b71029a` gives the DEF of
 t26 byte for byte, and the slice's port-buffer step stays out of the flow.
 Commit `089c53b` removes the IR drop's 'tool:' rows after
-the command's check passed on a later retry (see Open items). The release
+the command's check passed on a later retry (see Open items), and commit
+`2a7dca1` adds the bench case `split_pairs`, which catches one more of the
+top's mutants. The release
 run was not repeated on these commits.
 
 ## Targets and measured results
@@ -104,8 +106,9 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 - Hold at FF in both modes at both levels.
 - The workload goals for gather rate (65.02 against 64 bytes a cycle) and
   feed latency (8 against 9 cycles).
-- `make ci` passes from a clean clone of commit `016df6d` with an empty
-  HOME (`.ci/run`, 16 minutes on this machine).
+- `make ci` passes from a clean clone of commit `76d2c59` with an empty
+  HOME (`.ci/run`, 16 minutes on this machine), the top's mutation check
+  there with the same three survivors.
 - One `make signoff` from a clean clone rebuilds every level, base and ECO,
   to GDS with the hand-off views, and reaches a verdict on each (release
   1.0, commit `d4faf52`, 3 hours 25 minutes; `runs/signoff/release_1_0.rst`).
