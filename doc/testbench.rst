@@ -155,3 +155,7 @@ count accepted
 a window fill that also writes   ``transpose``      ``lcu_corner_turn.sv``
 a byte of another quarter
 ================================ ================== ===========================
+
+Among the cases for the write planner, ``bench_bad_later_leader`` lets lane 3
+always share the leader's pass in the picks of a beat's later passes only; the
+``split_pairs`` shape of ``strides`` catches it by the pass bound.

@@ -295,3 +295,14 @@ explained earlier (console ``runs/signoff/lcu_mutants_split_pairs.txt``).
 No faulty copy was added for the new case, whose bad input is the check's
 own mutant 9 on its mutated build, and ``make bench-bad`` was not run again
 on this commit.
+
+
+A faulty copy of the RTL for the same fault followed on the next commits:
+``tests/cases/bench_bad_later_leader.sed`` makes lane 3 always share the
+leader's pass in the picks of a beat's second and later passes only, in the
+write issue, and ``make bench-bad`` then caught all ten faulty copies, the new
+one by ``strides`` (log excerpt)::
+
+    PASS bench_bad_later_leader       caught by +test=strides
+         [9066.372 ns, cycle 10884] strides: split_pairs: 9 beats took 56 cycles between the first and the last, the planner's passes 32
+    10 passed, 0 failed

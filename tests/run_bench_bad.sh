@@ -19,6 +19,7 @@ cases=(
   "bench_bad_turn_quarter.sed  rtl/lcu_corner_turn.sv  +test=transpose"
   "bench_bad_pass_leader.sed   rtl/lcu_write_issue.sv  +test=strides"
   "bench_bad_read_route.sed    rtl/lcu_read_plan.sv  +test=strides"
+  "bench_bad_later_leader.sed  rtl/lcu_write_issue.sv  +test=strides"
 )
 
 passed=0
