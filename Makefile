@@ -110,7 +110,7 @@ ci-slice:
 	  --out $(BUILD)/signoff/ci_early_lcu_slice
 
 ci-top:
-	$(MAKE) abstract-slice synth-top SLICE_DB=$(BUILD)/lcu_slice/results/3_3_place.odb
+	$(MAKE) synth-top PLACE_SLICE_DB=$(BUILD)/lcu_slice/results/3_3_place.odb
 	signoff run signoff/lcu.toml --early $(BUILD)/lcu/results/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_early_lcu
 
 # flat timing across the levels, the plan's targets that sign-off does not measure, and the top's IR

@@ -4,6 +4,8 @@ LCU_REPORTS = $(LCU_BUILD)/reports
 LCU_LOGS = $(LCU_BUILD)/logs
 SLICE_RESULTS = $(BUILD)/lcu_slice/results
 SLICE_VIEWS = $(LCU_BUILD)/slice_views
+# views of the slice before its port-buffer step, on which the top is synthesized and placed
+PLACE_VIEWS = $(LCU_BUILD)/slice_views_place
 
 # design
 LCU_VERILOG = rtl/lcu_pkg.sv $(filter-out rtl/lcu_pkg.sv,$(wildcard rtl/*.sv))

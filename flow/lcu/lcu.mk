@@ -10,15 +10,22 @@ LCU_SETTINGS = STAGE_MACRO CORE_INSET COLUMN_STRIP MACRO_GAP EAST_MARGIN ASPECT 
   ROUTED_REPAIR_DESIGN BALANCE_AIM EXCHANGE_FENCE
 LCU_ENV = DESIGN_NAME=lcu RESULTS_DIR=$(LCU_RESULTS) REPORTS_DIR=$(LCU_REPORTS) LOAD_TCL=flow/lcu/load.tcl \
   LAYOUT_HOOK=$(TOP_LAYOUT_HOOK) \
-  SDC_FILE=$(LCU_SDC) SLICE_VIEWS=$(SLICE_VIEWS) DONT_USE_CELLS="$(LCU_DONT_USE)" \
-  LIB_FILES="$(LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(SLICE_VIEWS)/lcu_slice_ss.lib" \
+  SDC_FILE=$(LCU_SDC) SLICE_VIEWS=$(STAGE_VIEWS) DONT_USE_CELLS="$(LCU_DONT_USE)" \
+  LIB_FILES="$(LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(STAGE_VIEWS)/lcu_slice_ss.lib" \
   $(foreach name,$(LCU_SETTINGS),$(name)="$($(name))")
 
 LCU_SYNTH_ENV = DESIGN_NAME=lcu RESULTS_DIR=$(LCU_RESULTS) REPORTS_DIR=$(LCU_REPORTS) \
-  LIB_FILES="$(LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(SLICE_VIEWS)/lcu_slice_ss.lib" \
+  LIB_FILES="$(LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(STAGE_MACRO).lib $(PLACE_VIEWS)/lcu_slice_ss.lib" \
   DONT_USE_CELLS="$(LCU_DONT_USE)" SYNTH_BLACKBOXES=lcu_slice SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
   UNGATED_REGISTERS="$(TOP_UNGATED_REGISTERS)" \
   VERILOG_FILES="$(LCU_VERILOG)" SDC_FILE=$(LCU_SDC)
+
+# The slice's views for a stage. The top is synthesized and placed on the views of the slice before
+# its port-buffer step (PLACE_VIEWS), which differ from the final ones only in the timing arcs of the
+# inputs whose buffers that step resizes or adds (16 in run s19), and it takes the final views
+# (SLICE_VIEWS) from its clock tree on. A top placed on the final views drew another placement, whose
+# middle channel overflowed at global route (runs t28 to t30); placed as here, it routed (run t32).
+STAGE_VIEWS = $(SLICE_VIEWS)
 
 # $(call lcu_step,script,input,output[,more variables])
 lcu_step = mkdir -p $(LCU_RESULTS) $(LCU_REPORTS) $(LCU_LOGS) && \
@@ -28,7 +35,7 @@ lcu_step = mkdir -p $(LCU_RESULTS) $(LCU_REPORTS) $(LCU_LOGS) && \
 
 # the slice is a black box, timed by its own view
 synth-top: $(LCU_RESULTS)/1_synth.v
-$(LCU_RESULTS)/1_synth.v: $(LCU_VERILOG) $(LCU_CONSTRAINTS) $(SYNTH_SCRIPT) $(SLICE_VIEWS)/lcu_slice.lef
+$(LCU_RESULTS)/1_synth.v: $(LCU_VERILOG) $(LCU_CONSTRAINTS) $(SYNTH_SCRIPT) $(PLACE_VIEWS)/lcu_slice.lef
 	mkdir -p $(LCU_RESULTS) $(LCU_REPORTS) $(LCU_LOGS)
 	$(LCU_SYNTH_ENV) $(call synthesize,$(LCU_LOGS)/1_synth.log)
 
@@ -43,7 +50,7 @@ equiv-synth-top: $(LCU_RESULTS)/1_synth.v $(SLICE_VIEWS)/lcu_slice.lef
 
 floorplan-top: $(LCU_RESULTS)/2_6_scan_swap.odb
 
-$(LCU_RESULTS)/2_1_floorplan.odb: $(LCU_RESULTS)/1_synth.v $(SLICE_VIEWS)/lcu_slice.lef $(LCU_CONSTRAINTS) flow/lcu/config.mk \
+$(LCU_RESULTS)/2_1_floorplan.odb: $(LCU_RESULTS)/1_synth.v $(PLACE_VIEWS)/lcu_slice.lef $(LCU_CONSTRAINTS) flow/lcu/config.mk \
   flow/lcu/floorplan.tcl flow/lcu/load.tcl
 	$(call lcu_step,flow/lcu/floorplan.tcl,,$@,IN_NETLIST=$<)
 
@@ -77,7 +84,8 @@ $(LCU_RESULTS)/3_3_place.odb: $(LCU_RESULTS)/3_2_scan_stitch.odb flow/lcu/place.
 # slice views, from the routed slice unless a run names another database, one session a corner so
 # that each view holds only its own corner's delays
 SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
-abstract-slice: $(SLICE_VIEWS)/lcu_slice.lef
+PLACE_SLICE_DB ?= $(SLICE_RESULTS)/place_views/6_final.odb
+abstract-slice: $(SLICE_VIEWS)/lcu_slice.lef $(PLACE_VIEWS)/lcu_slice.lef
 
 # the slice's own flow decides whether its results are up to date
 .PHONY: FORCE
@@ -86,17 +94,31 @@ $(SLICE_RESULTS)/%.odb: FORCE
 $(SLICE_RESULTS)/%.gds: FORCE
 	$(MAKE) -f flow/lcu_slice/flow.mk $@
 
-$(SLICE_VIEWS)/lcu_slice.lef: $(SLICE_DB) $(wildcard flow/constraints/lcu_slice*.sdc) flow/lcu/abstract.tcl
-	mkdir -p $(SLICE_VIEWS)
-	VIEW_DB=$(SLICE_DB) VIEW_SDC=$(SLICE_SDC) VIEW_DIR=$(SLICE_VIEWS) VIEW_CELL=lcu_slice CORNER=SS \
+# $(call slice_views,database,folder)
+define slice_views
+	mkdir -p $(2)
+	VIEW_DB=$(1) VIEW_SDC=$(SLICE_SDC) VIEW_DIR=$(2) VIEW_CELL=lcu_slice CORNER=SS \
 	  LIB_FILES="$(LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib" \
-	  $(call layout,flow/lcu/abstract.tcl,$(SLICE_VIEWS)/abstract_ss.log)
-	VIEW_DB=$(SLICE_DB) VIEW_SDC=$(SLICE_SDC) VIEW_DIR=$(SLICE_VIEWS) VIEW_CELL=lcu_slice CORNER=TT \
+	  $(call layout,flow/lcu/abstract.tcl,$(2)/abstract_ss.log)
+	VIEW_DB=$(1) VIEW_SDC=$(SLICE_SDC) VIEW_DIR=$(2) VIEW_CELL=lcu_slice CORNER=TT \
 	  LIB_FILES="$(TYPICAL_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib" \
-	  $(call layout,flow/lcu/abstract.tcl,$(SLICE_VIEWS)/abstract_tt.log)
-	VIEW_DB=$(SLICE_DB) VIEW_SDC=$(SLICE_SDC) VIEW_DIR=$(SLICE_VIEWS) VIEW_CELL=lcu_slice CORNER=FF \
+	  $(call layout,flow/lcu/abstract.tcl,$(2)/abstract_tt.log)
+	VIEW_DB=$(1) VIEW_SDC=$(SLICE_SDC) VIEW_DIR=$(2) VIEW_CELL=lcu_slice CORNER=FF \
 	  LIB_FILES="$(FAST_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib" \
-	  $(call layout,flow/lcu/abstract.tcl,$(SLICE_VIEWS)/abstract_ff.log)
+	  $(call layout,flow/lcu/abstract.tcl,$(2)/abstract_ff.log)
+endef
+
+$(SLICE_VIEWS)/lcu_slice.lef: $(SLICE_DB) $(wildcard flow/constraints/lcu_slice*.sdc) flow/lcu/abstract.tcl
+	$(call slice_views,$(SLICE_DB),$(SLICE_VIEWS))
+
+$(PLACE_VIEWS)/lcu_slice.lef: $(PLACE_SLICE_DB) $(wildcard flow/constraints/lcu_slice*.sdc) flow/lcu/abstract.tcl
+	$(call slice_views,$(PLACE_SLICE_DB),$(PLACE_VIEWS))
+
+# stages up to placement on the views of the slice before its port-buffer step
+$(addprefix $(LCU_RESULTS)/,2_1_floorplan.odb 2_2_macros.odb 2_3_taps.odb 2_4_pdn.odb 2_5_pins.odb 2_6_scan_swap.odb \
+  3_1_global_place.odb 3_2_scan_stitch.odb 3_3_place.odb) \
+  $(LCU_REPORTS)/3_3_place_timing_func.txt $(LCU_REPORTS)/3_3_place_timing_shift.txt \
+  $(LCU_REPORTS)/3_4_route_check.txt: STAGE_VIEWS = $(PLACE_VIEWS)
 
 # While global routing leaves overflow, the router's violations stop extraction, so the first pass
 # goes from the detailed route to the final stage and extracts despite the faults.
@@ -114,7 +136,7 @@ cts-top: $(LCU_RESULTS)/4_1_cts.odb
 route-top: $(LCU_ROUTED)
 final-top: $(LCU_RESULTS)/6_final.gds
 
-$(LCU_RESULTS)/4_1_cts.odb: $(LCU_RESULTS)/3_3_place.odb flow/stages/cts.tcl
+$(LCU_RESULTS)/4_1_cts.odb: $(LCU_RESULTS)/3_3_place.odb $(SLICE_VIEWS)/lcu_slice.lef flow/stages/cts.tcl
 	$(call lcu_step,flow/stages/cts.tcl,$<,$@,$(LCU_FAST_LIBS))
 
 # the slices' clock pins delayed to balance their registers against the top's on global routes

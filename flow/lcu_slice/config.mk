@@ -62,13 +62,16 @@ export ROUTED_HOLD_MARGIN = 2
 export TRIM_HOLD_ENDS = 1000
 export TRIM_HOLD_GUARD = 3
 # The port-buffer step (flow/stages/port_buffers.tcl) closes the slice's setup and buffers wr_flush
-# (run s17), but it raises the hold arcs of 30 exchange inputs by up to 6.7 ps at FF, and the top built
-# on those views did not route (run t28). The flow leaves it out unless PORT_BUFFER_STEP is 1.
-PORT_BUFFER_STEP ?= 0
+# (runs s17 and s19). It changes the timing arcs of a few exchange inputs, and a top placed on those
+# views drew another placement that did not route (runs t28 to t30), so the top is placed on the views
+# of the slice before this step and takes the final views from its clock tree on (flow/lcu/lcu.mk,
+# run t32). PORT_BUFFER_STEP = 0 leaves the step out.
+PORT_BUFFER_STEP ?= 1
 ifeq ($(PORT_BUFFER_STEP),1)
-# port buffers on input paths under the routed setup margin take the first of these sizes that meets it;
-# PORT_BUFFER_SELECT (ps), given on the command line, takes only those under it (5 in run s19)
+# port buffers on input paths with an end under PORT_BUFFER_SELECT (ps) take the first of these sizes
+# that brings them to the routed setup margin (15 buffers in run s19)
 export PORT_BUFFER_SIZES = BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f
+export PORT_BUFFER_SELECT ?= 5
 # logic on an input's net goes behind this buffer (a BUFx4 took 79 ps at SS before an AND2 of wr_flush)
 export PORT_LOGIC_BUFFER = BUFx3_ASAP7_75t_SL
 endif

@@ -73,6 +73,20 @@ $(RESULTS_DIR)/5_4_repair_hold.odb: $(RESULTS_DIR)/5_3_repair_setup.odb flow/sta
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_4_repair_hold.odb flow/stages/final.tcl
 	$(TREE_ENV) IN_DB=$< OUT_DB=$@ $(call layout,flow/stages/final.tcl,$(LOG_DIR)/6_final.log)
 
+# The slice before the port-buffer step, routed and extracted: the routed hold repair and final stage
+# again on the same setup-repaired layout, with the step's settings taken away. The top is placed on
+# the views of this database (flow/lcu/lcu.mk).
+PLACE_VIEWS_DIR = $(RESULTS_DIR)/place_views
+$(PLACE_VIEWS_DIR)/5_4_repair_hold.odb: $(RESULTS_DIR)/5_3_repair_setup.odb flow/stages/repair.tcl flow/stages/trim_hold.tcl
+	mkdir -p $(PLACE_VIEWS_DIR)
+	env -u PORT_BUFFER_SIZES -u PORT_BUFFER_SELECT -u PORT_LOGIC_BUFFER $(TREE_ENV) REPAIR=hold \
+	  REPORTS_DIR=$(PLACE_VIEWS_DIR) IN_DB=$< OUT_DB=$@ \
+	  $(call layout,flow/stages/repair.tcl,$(LOG_DIR)/5_4_repair_hold_place_views.log)
+
+$(PLACE_VIEWS_DIR)/6_final.odb: $(PLACE_VIEWS_DIR)/5_4_repair_hold.odb flow/stages/final.tcl
+	$(TREE_ENV) REPORTS_DIR=$(PLACE_VIEWS_DIR) IN_DB=$< OUT_DB=$@ \
+	  $(call layout,flow/stages/final.tcl,$(LOG_DIR)/6_final_place_views.log)
+
 $(REPORTS_DIR)/3_3_place_timing.txt: $(RESULTS_DIR)/3_3_place.odb flow/lcu_slice/timing.tcl
 	IN_DB=$< $(call layout,flow/lcu_slice/timing.tcl,$(LOG_DIR)/3_3_place_timing.log)
 
