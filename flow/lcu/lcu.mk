@@ -191,3 +191,8 @@ $(LCU_RESULTS)/3_2_scan_stitch.odb $(LCU_RESULTS)/3_3_place.odb $(LCU_RESULTS)/4
   $(LCU_RESULTS)/4_2_balance.odb $(LCU_RESULTS)/5_1_global_route.odb $(LCU_RESULTS)/5_2_route.odb \
   $(LCU_RESULTS)/5_3_repair_setup.odb $(LCU_RESULTS)/5_4_repair_hold.odb $(LCU_RESULTS)/6_final.odb: \
   NUM_CORES = $(TOP_LATE_CORES)
+
+# The probe of threshold voltages on the routed top (flow/lcu/vt_probe.tcl); it writes nothing back.
+.PHONY: vt-probe-top
+vt-probe-top: $(LCU_RESULTS)/6_final.odb
+	$(LCU_ENV) $(LCU_TREE) IN_DB=$< $(call layout,flow/lcu/vt_probe.tcl,$(LCU_LOGS)/vt_probe.log)
