@@ -91,3 +91,5 @@ r1.0e,lcu ECO on t26,d4faf52 (release 1.0: make signoff from a clean clone; layo
 r1.0er,lcu ECO on t26,d4faf52 (release 1.0 folder: second whole ECO run with --record),16,sign-off FAIL (whole run; record's pending row left empty and removed),-63.9 (sign-off func/SS; feed outputs -29.7),-50830,+4.3 (sign-off),,0,84371 (1003 touched: 1.19%),11195,,signoff/release_1_0.rst
 ir2t,lcu,b379e4b (top rebuilt by make; sign-off ir check alone),16,sign-off ir PASS (VDD 0.98% and VSS 0.99%; slices given 0 W by the command),,,,,,,,,ir_spread.rst
 ir2e,lcu ECO,b379e4b (ECO rebuilt by make; sign-off ir check alone),16,sign-off ir PASS (VDD 0.98% and VSS 0.99%; slices given 0 W by the command),,,,,,,,,ir_spread.rst
+t32,lcu,b8d78df (placed on the slice's views before the port-buffer step; final views from the tree on),16,gds (sign-off slack electrical routing structure),-61.5 (sign-off func/SS; flow -58.4),-29780,+9.2 (flow),132,0,,,,top_closure.rst
+s20,lcu_slice,b8d78df (port-buffer step on; whole run),16,sign-off FAIL (whole run; only the emptied pending rows of slack and electrical and four new bench figures),+3.0 (sign-off),0,+3.9 (sign-off),0,0,60767,9010,,slice_closure.rst

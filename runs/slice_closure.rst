@@ -204,3 +204,30 @@ overflowing tracks in the middle channel. So a smaller change to the views
 did not make the top's route any more certain, and ``s19`` was not taken
 into the whole run either. ``PORT_BUFFER_SELECT`` stays in the flow, unset
 by default, for ``make final-slice PORT_BUFFER_STEP=1 PORT_BUFFER_SELECT=5``.
+
+The port-buffer step in the flow (runs s20 and s20r)
+----------------------------------------------------
+
+Since the top is now placed on the slice's views from before the step and
+takes the final views from its clock tree on (run ``t32``,
+``runs/top_closure.rst``), the step is on by default with the selection of
+``s19`` (``PORT_BUFFER_SELECT`` = 5 ps). From an empty build folder, commit
+``b8d78df`` rebuilt the slice with the step: 15 port buffers resized and
+``wr_flush`` buffered before its one load, as in ``s19``. The whole
+sign-off run on it (``s20``, ``signoff run signoff/lcu_slice.toml -j 6``,
+28 minutes) passed every check but three:
+
+* slack and electrical failed only because their pending rows had nothing
+  under them any more (``fail pending/*: nothing fails under the pending row
+  lcu_slice:slack: remove the row``), with setup at SS +3.0 ps and hold
+  +3.9 ps;
+* record failed on four figures that the record had not held yet, those of
+  the bench's ``paired_banks`` and ``split_pairs`` shapes; the wire length
+  (725,560 um) was within the record's tolerance.
+
+Figures of ``s20``: 39,509 synthesized cells, 60,767 placed, cell area
+9,010 um2, wire length 725,560 um, power 96.0 mW, setup +3.0 ps, hold
++3.9 ps, 49,868 timed endpoints. The rows ``lcu_slice:slack`` and
+``lcu_slice:electrical`` were then removed, and a second whole run on the
+same build with ``--record`` (``s20r``) wrote the figures to
+``runs/signoff.csv``.

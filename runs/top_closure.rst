@@ -249,3 +249,89 @@ out of the channel still crosses the die, now through the channel's ends.
 The setting stays in the flow, off by default. The edge counts are those of
 each run's last congestion report (``5_1_congestion.rpt``), binned by 40 um
 of x.
+
+The top placed on the slice's views from before the port-buffer step (run t32)
+------------------------------------------------------------------------------
+
+Runs ``t28`` to ``t30`` showed that the slice's final views change only the
+timing arcs of a few exchange inputs, and that the timing-driven placer then
+draws another placement, whose middle channel overflows. The flow of a top
+does not need the partition's last arcs to place it: the LEF and the clock
+means are the same, and the arcs that differ are those of inputs with slack
+at the top. Run ``t32`` therefore splits the top's views by stage
+(``flow/lcu/lcu.mk``): synthesis and every stage up to placement read the
+views of the slice before its port-buffer step (``PLACE_VIEWS``, written from
+``build/lcu_slice/results/place_views``, the routed hold repair and final
+stage again on the same setup-repaired slice with the step's settings taken
+away), and the stages from the clock tree on, the ECO, the flat checks, the
+hand-off views and sign-off read the final views. The slice's port-buffer
+step is now on by default with the selection of ``s19``
+(``PORT_BUFFER_SELECT`` = 5 ps, 15 port buffers resized and ``wr_flush``
+buffered).
+
+The placement is then that of ``t26`` (its placed DEF is the same as in the
+rebuild of ``t26`` on this machine), and the stages from the tree on see the
+final views. A trial in a separate build, with the placed top of the rebuild
+taken over and the final views from the tree on, gave the same DEFs, placed
+and routed, as the committed flow of commit ``b8d78df`` built from an empty
+folder. Flow figures at SS on the final stage's extraction:
+
+============================ ============ ============ ========== ============ ==========
+run                          global route setup (ps)   TNS (ns)   hold (ps)    router
+                             overflow     final stage  final      final stage  violations
+============================ ============ ============ ========== ============ ==========
+t26 (views of s15)           136          -61.6        -26.7      +5.9         0
+t32 (views of s15 to place,  132          -58.4        -15.8      +9.2         0
+the views of s19 from the
+tree on)
+============================ ============ ============ ========== ============ ==========
+
+``signoff run signoff/lcu.toml --only slack,electrical,routing,structure`` on
+the trial's layout (console ``runs/signoff/lcu_t32_partial.txt``)::
+
+    PASS  structure    7 of 7 items passed, 35 s
+    PASS  electrical   13 of 13 items passed, 190 s
+    OPEN  slack        40 of 42 items passed, 191 s
+            fail setup/func/SS: -0.061509 ns (at least 0), arr_drain_valid to
+              u_sequencer.u_transpose_issue.ct_place[1]$_DFF_P_/D; 2831 of 31712 endpoints miss, by 29.78 ns in all
+            fail output_setup/func/SS: -0.00412 ns (at least 0), u_slice_0/arr_feed_data[220] to
+              arr_feed_data[220]; 7 of 2229 endpoints miss, by 0.01597 ns in all
+
+Against ``t26`` (-62.8 ps over 3,486 endpoints, 42.63 ns in all; feed
+outputs -8.3 ps over 13), the top's setup misses fall to 2,831 endpoints and
+29.78 ns, and the feed outputs to -4.1 ps over 7; the worst path is the same
+input ``arr_drain_valid`` into the transpose issue. The global route's
+overflow stays in the middle channel near x = 205 um
+(``runs/images/t32_congestion.png``), where ``t26`` had it. The ECO on this
+base is rebuilt by the same flow; its figures come from the whole run.
+
+What this leaves open: the split rests on the placer drawing the same
+placement from views that differ only in those arcs; a later change to the
+slice that moves its LEF, its clock means or the arcs of the views before the
+step would place the top anew, and the route of the middle channel would
+then have to be judged again.
+
+Threshold voltages on the failing paths (probe on t32)
+------------------------------------------------------
+
+``make vt-probe-top`` (``flow/lcu/vt_probe.tcl``) loads the routed top of
+``t32`` with its final extraction at SS and FF, swaps every LVT cell on a
+path that misses setup (registers and clock gates left out) to its SLVT twin
+in that session, and reports before and after; it writes nothing back::
+
+    == before
+    worst slack max -59.5
+    tns max -15646.6
+    worst slack min 9.2
+    LVT cells on failing paths: 1085, swapped: 1085
+    == after
+    worst slack max -59.5
+    tns max -11310.9
+    worst slack min 9.2
+
+The worst path does not move: from ``arr_drain_valid`` it takes 375 ps of
+input budget, then ten SLVT inverters (INVx6 to INVx11) that repeat the
+wire from the east edge to the transpose issue in the west column, about
+170 ps, and then SLVT logic; none of its cells is LVT. The swap takes 27% off
+the total, but no verdict changes with it, so it was not made a stage of the
+flow; the SLVT share would rise by about 1.3 points.
