@@ -153,3 +153,29 @@ run of the same check, on the ECO rebuilt from that top, read the same
 figures at the same places. The consoles are
 ``runs/signoff/lcu_ir_1.6d_second_retry.txt`` and
 ``runs/signoff/lcu_eco_ir_1.6d_second_retry.txt``.
+
+Third look: the release 1.1 run
+-------------------------------
+
+In the whole ``make signoff`` run of commit ``d22a4c2`` (release 1.1,
+``runs/signoff/release_1_1.rst``), the slice's own run had passed and stood
+under ``build/signoff/lcu_slice`` when the top's run began, and the top's IR
+check failed again with the figures of release 1.0:
+
+.. code-block:: text
+
+    FAIL  ir           0 of 2 items passed, 1016 s
+            fail drop/VDD: 3.566 % (at most 2.4), 25 mV at u_slice_1 (194.1, 273.117)
+            fail drop/VSS: 4.7559 % (at most 2.4), 33.3 mV at u_slice_3 (194.1, 71.115)
+            note: static, with ideal supplies: VDD over its 396 pin shapes on M9; VSS over its 396 pin shapes on M9
+
+The worst places are again on the slices' centre lines. The command counts
+each copy of a hardened block with the power of that block's own run
+(``signoff help levels``); in the second retry no run of the slice stood in
+the build folder, which is why the slices had 0 W there, and the model that
+feeds a slice's current at its centre line had not changed. The pass of the
+second retry therefore did not answer the target, and removing the rows on
+it was wrong. The rows ``lcu:ir`` and ``lcu_eco:ir`` are back with their
+'tool:' reason, and ``check-ir-spread`` (1.51% and 1.31% on t26; its figure
+on the layout of release 1.1 is in that run's record) remains the own check
+that stands in.
