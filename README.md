@@ -13,52 +13,27 @@ macros at the top.
 
 ## Status
 
-**`lcu_slice` is signed off.** From commit `b8d78df` the slice's flow
-keeps its port-buffer step, and the top is synthesized and placed on the
-slice's views from before that step and takes the final views from its clock
-tree on (`flow/lcu/lcu.mk`), which keeps a top placement that routes. A whole
-sign-off run of the slice so built (s20) failed only on its two emptied
-pending rows and four new bench figures; with those rows removed, a whole run
-with `--record` (s20r, commit `e17489c`) gave **SIGNOFF PASS lcu_slice**, 27
-checks passed, setup at SS +3.0 ps and hold +3.9 ps
-(`runs/signoff/lcu_slice_s20r.txt`, `runs/slice_closure.rst`). The top on
-these views (t32) routes with no violation and misses setup by 61.5 ps over
-2,831 endpoints (`runs/top_closure.rst`). `lcu` and the ECO stay open on
-setup and goals. The table and sections below still give release 1.0's
-figures unless they name t32 or s20; a whole `make signoff` of the new
-state had not ended when this was written.
+**Release 1.1 is declared at commit `d22a4c2`. `lcu_slice` is signed off;
+`lcu` and its ECO are not.** One `make signoff SIGNOFF_RECORD="lcu lcu_eco"`
+from a clean clone of that commit, beside the project's lock, started at
+22:06 UTC on 2026-12-22 (`runs/signoff/release_1_1.rst`): it rebuilt every
+level from the RTL to GDS with the hand-off views, ran the sign-off command
+on the slice (comparing its record), the top and the ECO (recording theirs),
+then the own checks. Its verdicts:
 
-**Release 1.0 is declared at commit `d4faf52`. No level is signed off.**
-One `make signoff` from a clean clone of that commit (02:04 to 05:30 UTC on
-2026-12-22, `runs/signoff/release_1_0.rst`) rebuilt the slice, the top and
-the ECO from the RTL to GDS with their hand-off views, ran the sign-off
-command on each and then the own checks. Its verdicts:
-
-| level | verdict | open |
+| level | verdict | open or failed |
 |---|---|---|
-| `lcu_slice` | SIGNOFF OPEN, 25 checks pass | setup at SS by 3.9 ps on three exchange inputs; `wr_flush` meets logic with no port buffer |
-| `lcu` | SIGNOFF OPEN, 25 checks pass (clocks, sdc, constrained, exceptions, electrical, routing, LVS, DRC and the record among them) | setup at SS (-62.8 ps); IR drop as the command then modelled the slices (a 'tool:' row, since removed: see below); levels (the slice's run is open); goals (stream rate, die area) |
-| `lcu` ECO (`lcu_eco`) | SIGNOFF OPEN, 25 checks pass (frozen 7 of 7, equivalence, electrical, routing, LVS and DRC among them) | setup at SS (-63.9 ps; the moved feed outputs -29.7 ps); IR drop (tool, the base's grid; row since removed); levels; goals; record (no row yet: a second run from the same commit then recorded the ECO's figures, so the row is gone) |
+| `lcu_slice` | **SIGNOFF PASS**, 28 checks passed, lock and record among them | none |
+| `lcu` | SIGNOFF FAIL, 26 checks passed (levels, clocks, sdc, constrained, exceptions, electrical, routing, LVS, DRC, mutants among them) | failed: ir (3.566% and 4.756%, the command's model of the slices' feed; its 'tool:' rows had been removed on an earlier retry and are back from commit `6ebdc4a`); open: setup at SS -61.5 ps over 2,831 endpoints, feed outputs -4.1 ps over 7, goals (stream rate 127.34, die area 165,392 um2) |
+| `lcu` ECO (`lcu_eco`) | the run had not ended when this was written | |
 
-The own checks passed but flat timing, which misses setup at SS in mode func
-by 70.7 ps (the top's misses). Every open item stands in `signoff/pending`
-with its figure and cause, and the sections below give them in short. The
-rebuilt layouts are those of the earlier runs s15 (slice), t26 (top) and e10
-(ECO), byte for byte in their DEFs, so the figures below name those runs.
-The lock check was not applicable in the clean clone, which has no lock
-folder beside it; in the project's checkout the same configurations passed
-it.
-
-The commits after `d4faf52` add records of later runs, two flow settings
-that are off by default (`PORT_BUFFER_SELECT`, `EXCHANGE_FENCE`), two cases
-of the bench's `strides` run and the ECO's recorded figures. With their
-defaults the top's global placement at commit `b71029a` gives the DEF of
-t26 byte for byte, and the slice's port-buffer step stays out of the flow.
-Commit `089c53b` removes the IR drop's 'tool:' rows after
-the command's check passed on a later retry (see Open items), and commit
-`2a7dca1` adds the bench case `split_pairs`, which catches one more of the
-top's mutants. The release
-run was not repeated on these commits.
+What changed since release 1.0: the slice keeps its port-buffer step, which
+closes its setup (+3.0 ps) and buffers `wr_flush`, and the top is
+synthesized and placed on the slice's views from before that step and takes
+the final views from its clock tree on (`flow/lcu/lcu.mk`), which keeps a
+top placement that routes (run t32, `runs/top_closure.rst`). The slice's
+whole runs s20 and s20r (`runs/slice_closure.rst`) came first. With the
+slice's run passing, the top's levels check passes too.
 
 ## Targets and measured results
 
