@@ -71,112 +71,91 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 
 ## Closed
 
+- `lcu_slice` is signed off: SIGNOFF PASS in the release 1.1 run, 28 checks
+  passed with the lock and the record compared, setup at SS +3.0 ps, hold
+  at FF +3.9 ps, IR drop 0.514% (`runs/signoff/release_1_1_lcu_slice.txt`).
+- The top's levels check passes, since the slice's run passes on the same
+  GDS and RTL.
 - The top's clocks, sdc, constrained and exceptions checks pass. Their
   timing audit searches the paths of each of the 4,473 ports alone, before
-  and after the exceptions, which took 80 minutes at the top; the
-  configuration's patience of 12 lets it finish.
+  and after the exceptions; the configuration's patience of 12 lets it
+  finish.
 - Top electrical: a port buffer at the end of each scan chain, and a repair
   of slew and load on the extracted wires ahead of the routed setup repair,
   which mended a scan net that the router had taken round the middle channel
   (444 ps of slew in t25).
-- The clock targets of the plan, flat across the levels (run t26): the
-  balance stage left the slices' clock pins without a delay buffer, and the
-  stage now aims the gaps on global routes at the shift that the detailed
-  route adds (`runs/top_closure.rst`).
+- The clock targets of the plan, flat across the levels (`make
+  check-clocks`; figures in the table).
 - The top routes with no router violation and passes LVS and DRC (runs t22
-  to t26). The ECO's route in the east margin ends with no violation (runs
-  e05 to e10, `runs/eco_margin.rst`).
-- At the top, 25 of the command's checks pass, including design, size,
-  structure, placement, crossings, grid, equivalence, parasitics, macros,
-  corners, power, coverage, mutants, RTL, gate-level simulation, bench and
-  the record (lock too, in the project's checkout).
-- The slice routes clean and passes LVS, DRC, IR drop (0.51%), power,
-  gate-level simulation, equivalence, clocks, coverage, mutants and, with
-  its wire length recorded again after the pin change, the record.
+  to t26, t32). The ECO's route in the east margin ends with no violation.
 - Hold at FF in both modes at both levels.
 - The workload goals for gather rate (65.02 against 64 bytes a cycle) and
   feed latency (8 against 9 cycles).
-- `make ci` passes from a clean clone of commit `76d2c59` with an empty
-  HOME (`.ci/run`, 16 minutes on this machine), the top's mutation check
-  there with the same three survivors.
+- `make ci` passes from a clean clone of commit `b8d78df` with an empty
+  HOME (`.ci/run`, 17 minutes 40 seconds on this machine).
 - One `make signoff` from a clean clone rebuilds every level, base and ECO,
   to GDS with the hand-off views, and reaches a verdict on each (release
-  1.0, commit `d4faf52`, 3 hours 25 minutes; `runs/signoff/release_1_0.rst`).
-  The rebuilt layouts equal those of s15, t26 and e10, so a run repeats
-  exactly at the pinned thread counts.
-- In the release run the own checks pass but flat timing: scan shift at both
-  levels, X propagation, the clock targets, the layout targets and the IR
-  drop with spread slice currents, and each of their bad inputs fails.
+  1.1, commit `d22a4c2`, `runs/signoff/release_1_1.rst`).
+- `make bench-bad` catches all ten faulty copies of the RTL, among them a
+  copy of the mutation check's mutant 9 in the write issue's later passes
+  (`runs/mutants.rst`).
 
 ## Open items
 
 `signoff/pending` lists every known miss with its figure and cause. In short:
 
-- Top setup at SS: -62.8 ps over 3,486 endpoints (TNS -42.6 ns). The
-  misses are paths that cross the die in one cycle between the read side's
-  control in the east margin and the write side's in the west column (64
-  bits of the read issue's lane map drive 3,721 endpoints whose mean place
-  lies 310 um west), the top's launches into the slices (`wp_addr`, -57 ps)
-  and the drain handshake into the corner-turn issue. A move of the lane map
-  registers toward their endpoints made placement worse (run t27), and a
-  second routed repair changed nothing. The feed outputs miss by 8.3 ps.
+- Top setup at SS: -61.5 ps over 2,831 endpoints (TNS -29.8 ns) in the
+  release 1.1 run (t32; -62.8 ps over 3,486 in t26). The misses are paths
+  that cross the die in one cycle between the read side's control in the
+  east margin and the write side's in the west column (64 bits of the read
+  issue's lane map drive 3,721 endpoints whose mean place lies 310 um west),
+  the top's launches into the slices (`wp_addr`) and the drain handshake
+  into the corner-turn issue. A move of the lane map registers toward their
+  endpoints made placement worse (t27), a second routed repair changed
+  nothing, and a probe that swaps every LVT cell on the failing paths to
+  SLVT leaves the worst path as it is (`make vt-probe-top`). The feed
+  outputs miss by 4.1 ps over 7 ends.
 - The top's routability rests on the middle channel, whose horizontal
-  tracks take about 540 nets across any line in it: t22, t23, t25 and t26
-  routed with 136 to 198 tracks over at global route, but the top built on
-  the slice of s17 overflowed 4,362 tracks (t28), and another draw of the
-  placer 804.
-- Top IR drop: in release 1.0 the command read 3.57% (VDD) and 4.76% (VSS)
-  against 2.4%, because its model fed each slice's whole current into the
-  top's grid at one node of each M6 strap on the slice's centre line, and
-  the item stood as a 'tool:' row. Tried again in a later session (command
-  still 1.6d, top rebuilt by `make` at `b379e4b`), the check passes at
-  0.98% and 0.99%, but its model now gives the slices 0 W and so leaves
-  their current out of the top's grid. The rows `lcu:ir` and `lcu_eco:ir`
-  are removed, and `make check-ir-spread`, which adds each slice's current
-  spread as the slice draws it, stays in `make signoff` as the figure that
-  includes the slices: 1.51% and 1.31%, the slice's own 0.514% included
-  (`runs/ir_spread.rst`).
-- Slice: setup at SS misses by 3.9 ps on three exchange inputs, and
-  `wr_flush` meets logic with no buffer (run s15). The port-buffer step
-  closes both (run s17, 31 ports resized; run s19, 15 ports, +3.0 ps), but
-  each changes the input arcs that the top is built on, and neither top
-  built on those views routed: t28 overflowed 4,362 tracks, t30 937
-  (`runs/slice_closure.rst`). The slice's open run leaves the top's levels
-  check open.
+  tracks take about 540 nets across any line in it. The top routes (t22 to
+  t26, t32, with 132 to 198 tracks over at global route) when it is placed
+  on the views of t26's slice; placed on the final views of a slice with the
+  port-buffer step it overflowed (t28: 4,362 tracks, t30: 937). So the top
+  is placed on the slice's views from before that step and takes the final
+  views from its clock tree on; a later change to the slice that moves the
+  views it is placed on would make the route a question again
+  (`runs/top_closure.rst`).
+- Top IR drop (a 'tool:' row): the command feeds each slice's whole current
+  into the top's grid at one node of each M6 strap on the slice's centre
+  line and reads 3.566% (VDD) and 4.756% (VSS) against 2.4%, which fails the
+  top's and the ECO's runs in release 1.1. A retry in an earlier session had
+  passed (0.98%) only because no run of the slice stood beside it, so the
+  slices had 0 W; the rows were removed then and are back from commit
+  `6ebdc4a`. `make check-ir-spread`, which spreads each slice's current as
+  the slice draws it, stands in (`runs/ir_spread.rst`).
 - What fills the top's middle channel: about 13,700 placed cells, half of
   its combinational cells and the write issue's entries not the exchange's
   (`scripts/channel_cells.awk`). A fence that keeps the channel for the
   exchange during global placement (t31, `EXCHANGE_FENCE=1`, off by
   default) emptied it of the write issue but moved the overflow to the
-  channel's ends (730 tracks), so the top's route stays that of t26
-  (`runs/top_closure.rst`).
-- The ECO: the moved feed outputs miss setup by 29.7 ps over 47 ends (the
-  base's by 8.3 ps over 13), the worst from `u_slice_3`, whose wires to its
-  pins grow by the move; the rest is the base's (`runs/eco_margin.rst`). Its
-  route in the east margin is clean since the feed buffers stay between
-  their drivers and the pins' new places (runs e05 to e10).
+  channel's ends (730 tracks).
+- The ECO: see the release 1.1 rows below and `runs/eco_margin.rst`; its
+  moved feed outputs miss setup, the worst from `u_slice_3`, whose wires to
+  its pins grow by the move, and the rest is the base's.
 - The stream rate is 127.34 against 128 bytes a cycle, and the die is
   165,392 um2 against the goal of 158,300 um2 (`doc/plan.rst`).
-- The figures of the top and the ECO are recorded in `runs/signoff.csv`,
-  each by a second whole run with `--record` (`runs/signoff/top_run_t26.rst`,
-  `runs/signoff/release_1_0.rst`), so their record checks compare from now
-  on; the release's own ECO run, made before that, left its record open.
 - The locked budget of 333 ps binds the vector ports in mode func, where the
   revision asks for 410 ps; `make check-eco-budgets` stands in there.
-- Flat timing across the levels misses setup at SS by 70.7 ps in mode func.
-  In mode shift it times only the registers that the timer reaches: the
-  registers behind clock gates, whose test enable is held at 1 in shift, get
-  no clock arrival there and are left out (the command's own shift timing
-  covers them).
-- The mutation check passes its bars with three survivors at the top in a
-  later run on commit `2a7dca1` (four in release 1.0). The `strides` run's
-  new `split_pairs` case now catches the write issue's `with_leader` mutant
-  (`lcu_write_issue.sv:337`). The read issue's route mutant
-  (`lcu_read_plan.sv:23`) survives, and by reasoning on the RTL path with an
-  enumeration of the term it cannot change an output (`runs/mutants.rst`);
-  that is not a proof by the command.
-- Release 1.0 is not signed off: every level's verdict is SIGNOFF OPEN.
-  The release bars (`signoff run --release`), which allow no open item,
+- Flat timing across the levels misses setup at SS in mode func (the top's
+  misses). In mode shift it times only the registers that the timer
+  reaches: the registers behind clock gates, whose test enable is held at 1
+  in shift, get no clock arrival there and are left out (the command's own
+  shift timing covers them).
+- The mutation check passes its bars with three survivors at the top (run on
+  commit `2a7dca1`). The read issue's route mutant (`lcu_read_plan.sv:23`)
+  survives, and by reasoning on the RTL path with an enumeration of the term
+  it cannot change an output (`runs/mutants.rst`); that is not a proof by the
+  command.
+- The release bars (`signoff run --release`), which allow no open item,
   were not run.
 
 ## RTL freeze
