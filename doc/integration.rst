@@ -54,20 +54,18 @@ scan_mode      0 in functional operation; 1 with scan_en in shift
 ============== ======================================================================
 
 The views give the mean clock arrival of each level's own registers, from
-its clock pin, by corner. These figures come from the hand-off views of the
-slice of ``s15``, the top of ``t26`` and its ECO ``e10`` (ps). The release 1.0
-run (commit ``d4faf52``) built the same views again: its LEFs and clock files
-are the same byte for byte, and its GDS files the same but for their date
-records (``runs/signoff/release_1_0.rst``).
+its clock pin, by corner. These figures come from the hand-off views that
+the release 1.1 run (commit ``d22a4c2``, ``runs/signoff/release_1_1.rst``)
+built: the slice of ``s20``, the top of ``t32`` and its ECO ``e11`` (ps).
 
 ============ ========= ===== ===== =====
 level        clock     SS    TT    FF
 ============ ========= ===== ===== =====
 lcu_slice    core_clk  259.0 201.6 170.0
-lcu          core_clk  422.2 337.6 293.4
-lcu          axi_clk   435.2 326.0 263.3
-lcu (ECO)    core_clk  422.3 337.6 293.5
-lcu (ECO)    axi_clk   435.2 326.0 263.3
+lcu          core_clk  423.9 338.9 294.6
+lcu          axi_clk   431.0 322.9 260.7
+lcu (ECO)    core_clk  424.0 339.0 294.7
+lcu (ECO)    axi_clk   431.0 322.9 260.7
 ============ ========= ===== ===== =====
 
 Port timing

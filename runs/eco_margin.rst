@@ -204,3 +204,18 @@ hold, design        +5.9         +5.9
 The flow's own timing reads the feed outputs about 45 ps worse than sign-off
 does, in the base as in the ECO. The worst feed output in the ECO comes from
 ``u_slice_3``, whose wires to its pins grow by the move.
+
+The ECO on the base of t32 (run e11, release 1.1)
+-------------------------------------------------
+
+The same script on the routed top of ``t32``, in the release 1.1 run
+(``runs/signoff/release_1_1.rst``). Its route ended with no violation, and
+the own checks read: 1,142 of 82,909 cells added, removed, moved or resized
+(1.38%, at most 4%), the 413 clock tree cells unchanged, 2,310 of 2,310
+vector port budgets at 410 ps in both modes, and the netlist equivalent to
+the RTL. Sign-off at SS: setup -62.9 ps over 3,232 endpoints (the base:
+-61.5 ps over 2,831), and the moved feed outputs -35.3 ps over 41 ends
+(worst ``u_slice_3/arr_feed_data[135]`` to ``arr_feed_data[903]``; the
+base: -4.1 ps over 7; in ``e10`` -29.7 ps over 47); hold +8.8 ps. The feed
+outputs of ``u_slice_3`` lose more to the move than on ``t26``; no further
+ECO change was tried in this session.

@@ -93,3 +93,7 @@ ir2t,lcu,b379e4b (top rebuilt by make; sign-off ir check alone),16,sign-off ir P
 ir2e,lcu ECO,b379e4b (ECO rebuilt by make; sign-off ir check alone),16,sign-off ir PASS (VDD 0.98% and VSS 0.99%; slices given 0 W by the command),,,,,,,,,ir_spread.rst
 t32,lcu,b8d78df (placed on the slice's views before the port-buffer step; final views from the tree on),16,gds (sign-off slack electrical routing structure),-61.5 (sign-off func/SS; flow -58.4),-29780,+9.2 (flow),132,0,,,,top_closure.rst
 s20,lcu_slice,b8d78df (port-buffer step on; whole run),16,sign-off FAIL (whole run; only the emptied pending rows of slack and electrical and four new bench figures),+3.0 (sign-off),0,+3.9 (sign-off),0,0,60767,9010,,slice_closure.rst
+s20r,lcu_slice,b8d78df build (pending rows of slack and electrical removed; whole run with --record),16,SIGNOFF PASS (whole run),+3.0 (sign-off),0,+3.9 (sign-off),0,0,60767,9010,21.8,signoff/lcu_slice_s20r.txt
+r1.1s,lcu_slice,d22a4c2 (release 1.1: make signoff from a clean clone; layout of s20),16,SIGNOFF PASS (whole run; record compared),+3.0 (sign-off),0,+3.9 (sign-off),0,0,60767,9010,21.8,signoff/release_1_1.rst
+r1.1t,lcu,d22a4c2 (release 1.1: make signoff from a clean clone; layout of t32; --record),16,SIGNOFF FAIL (whole run; ir failed; slack and goals open),-61.5 (sign-off func/SS; flat -68.8),-29780,+8.8 (sign-off; flat FF +7.3),132,0,82901,11078,16.0,signoff/release_1_1.rst
+r1.1e,lcu ECO on t32 (e11),d22a4c2 (release 1.1: make signoff from a clean clone; --record),16,SIGNOFF FAIL (whole run; ir failed; slack and goals open),-62.9 (sign-off func/SS; feed outputs -35.3),-38810,+8.8 (sign-off),,0,83068 (1142 touched: 1.38%),11106,16.6,signoff/release_1_1.rst

@@ -2,35 +2,43 @@ name,figure,value
 lcu,bench_feed_latency_cycles,8
 lcu,bench_gather_bytes_per_cycle,65.02
 lcu,bench_stream_bytes_per_cycle,127.34
-lcu,cell_area_um2,11184
+lcu,bench_write_cycles_per_beat_paired_banks,5
+lcu,bench_write_cycles_per_beat_split_pairs,5
+lcu,bench_write_passes_per_beat_paired_banks,4
+lcu,bench_write_passes_per_beat_split_pairs,4
+lcu,cell_area_um2,11078.2
 lcu,core_area_um2,161882
 lcu,die_area_um2,165392
 lcu,excepted_endpoints,5509
 lcu,exceptions,9
-lcu,hold_slack_ns,0.004317
+lcu,hold_slack_ns,0.008816
 lcu,max_delays_ns,4.867
 lcu,period_ns,0.833
-lcu,power_mw,471.278
-lcu,setup_slack_ns,-0.062819
+lcu,power_mw,471.364
+lcu,setup_slack_ns,-0.061509
 lcu,synth_cells,58087
 lcu,timed_endpoints,67888
-lcu,wire_length_um,1.51763e+06
+lcu,wire_length_um,1.51498e+06
 lcu_eco,bench_feed_latency_cycles,8
 lcu_eco,bench_gather_bytes_per_cycle,65.02
 lcu_eco,bench_stream_bytes_per_cycle,127.34
-lcu_eco,cell_area_um2,11195.1
+lcu_eco,bench_write_cycles_per_beat_paired_banks,5
+lcu_eco,bench_write_cycles_per_beat_split_pairs,5
+lcu_eco,bench_write_passes_per_beat_paired_banks,4
+lcu_eco,bench_write_passes_per_beat_split_pairs,4
+lcu_eco,cell_area_um2,11105.9
 lcu_eco,core_area_um2,161882
 lcu_eco,die_area_um2,165392
 lcu_eco,excepted_endpoints,5509
 lcu_eco,exceptions,9
-lcu_eco,hold_slack_ns,0.004317
+lcu_eco,hold_slack_ns,0.008822
 lcu_eco,max_delays_ns,4.867
 lcu_eco,period_ns,0.833
-lcu_eco,power_mw,472.141
-lcu_eco,setup_slack_ns,-0.063926
+lcu_eco,power_mw,472.34
+lcu_eco,setup_slack_ns,-0.062921
 lcu_eco,synth_cells,58087
 lcu_eco,timed_endpoints,67888
-lcu_eco,wire_length_um,1.54427e+06
+lcu_eco,wire_length_um,1.54205e+06
 lcu_slice,bench_feed_latency_cycles,8
 lcu_slice,bench_gather_bytes_per_cycle,65.02
 lcu_slice,bench_stream_bytes_per_cycle,127.34

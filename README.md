@@ -19,13 +19,20 @@ from a clean clone of that commit, beside the project's lock, started at
 22:06 UTC on 2026-12-22 (`runs/signoff/release_1_1.rst`): it rebuilt every
 level from the RTL to GDS with the hand-off views, ran the sign-off command
 on the slice (comparing its record), the top and the ECO (recording theirs),
-then the own checks. Its verdicts:
+then the own checks, ending at 01:53 UTC on 2026-12-23. Its verdicts:
 
 | level | verdict | open or failed |
 |---|---|---|
 | `lcu_slice` | **SIGNOFF PASS**, 28 checks passed, lock and record among them | none |
 | `lcu` | SIGNOFF FAIL, 26 checks passed (levels, clocks, sdc, constrained, exceptions, electrical, routing, LVS, DRC, mutants among them) | failed: ir (3.566% and 4.756%, the command's model of the slices' feed; its 'tool:' rows had been removed on an earlier retry and are back from commit `6ebdc4a`); open: setup at SS -61.5 ps over 2,831 endpoints, feed outputs -4.1 ps over 7, goals (stream rate 127.34, die area 165,392 um2) |
-| `lcu` ECO (`lcu_eco`) | the run had not ended when this was written | |
+| `lcu` ECO (`lcu_eco`) | SIGNOFF FAIL, 27 checks passed (frozen 7 of 7, levels, equivalence, routing, LVS, DRC among them) | failed: ir (as the top); open: setup at SS -62.9 ps over 3,232 endpoints, the moved feed outputs -35.3 ps over 41, goals |
+
+The own checks passed but two: flat timing misses setup at SS in mode func
+by 68.8 ps (the top's misses), and the flat core_clk skew at SS is 101.1 ps
+against 100 (93.3 ps in t26), a miss first seen in this run, on which no fix
+was tried. Every open item stands in `signoff/pending` with its figure and
+cause. The figures below come from this run and name its runs s20, t32 and
+e11.
 
 What changed since release 1.0: the slice keeps its port-buffer step, which
 closes its setup (+3.0 ps) and buffers `wr_flush`, and the top is
@@ -33,37 +40,41 @@ synthesized and placed on the slice's views from before that step and takes
 the final views from its clock tree on (`flow/lcu/lcu.mk`), which keeps a
 top placement that routes (run t32, `runs/top_closure.rst`). The slice's
 whole runs s20 and s20r (`runs/slice_closure.rst`) came first. With the
-slice's run passing, the top's levels check passes too.
+slice's run passing, the top's levels check passes too. The commits after
+`d22a4c2` restore the IR rows, add the new pending rows and the run's
+records and figures (`runs/signoff.csv`, recorded by the run), and change no
+design or flow file.
 
 ## Targets and measured results
 
-Figures come from the release 1.0 run of commit `d4faf52`, whose layouts are
-those of slice s15, top t26 and ECO e10, unless a row names another run; the
-own checks ran on the same databases.
-Timing is at SS with 5% OCV and 25 ps setup uncertainty, hold at FF.
+Figures come from the release 1.1 run of commit `d22a4c2`
+(`runs/signoff/release_1_1.rst`), whose layouts are those of slice s20, top
+t32 and ECO e11, unless a cell names another run; the own checks ran on the
+same databases. Timing is at SS with 5% OCV and 25 ps setup uncertainty,
+hold at FF.
 
-| target | limit | slice (s15) | top (t26) | ECO (e10) |
+| target | limit | slice (s20) | top (t32) | ECO (e11) |
 |---|---|---|---|---|
-| setup, core_clk 833 ps | at least 0 | -3.9 ps (3 endpoints); +3.6 ps with the port-buffer step (s17), +3.0 ps with it on 15 ports (s19) | -62.8 ps (3,486 endpoints), feed outputs -8.3 ps (13); flat -70.7 ps | -63.9 ps (3,689 endpoints), feed outputs -29.7 ps (47) |
-| hold at FF | at least 0 | +3.9 ps | +4.3 ps; flat +5.9 ps | +4.3 ps |
-| shift mode setup and hold | at least 0 | pass | +1.7 ps and pass; flat +2.8 ps and +5.9 ps | +1.7 ps and pass |
-| detailed route | no violation | 0 | 0 (136 tracks over at global route) | 0 |
+| setup, core_clk 833 ps | at least 0 | +3.0 ps | -61.5 ps (2,831 endpoints), feed outputs -4.1 ps (7); flat -68.8 ps | -62.9 ps (3,232 endpoints), feed outputs -35.3 ps (41) |
+| hold at FF | at least 0 | +3.9 ps | +8.8 ps; flat +7.3 ps | +8.8 ps |
+| shift mode setup and hold | at least 0 | pass | +14.2 ps and pass; flat +10.5 ps and +9.1 ps | +14.2 ps and pass |
+| detailed route | no violation | 0 | 0 (132 tracks over at global route) | 0 |
 | LVS, DRC | clean | pass | pass | pass |
-| static IR drop | slice 0.6%, top 2.4% | 0.51% | own check with the slices' current spread: 1.51% and 1.31%; command at release 1.0: 3.57% and 4.76% (slices fed at their centre line); command in a later retry: 0.98% and 0.99% (slices at 0 W) | same grid |
-| slew, capacitance, port buffers | Liberty and SDC limits | `wr_flush` unbuffered | pass | pass |
-| clock insertion | 595 ps (core_clk), 714 ps (axi_clk) | 275 ps at SS | flat: 487.4 ps (core_clk) and 469.6 ps (axi_clk) at SS | frozen |
-| skew, flat | 100 ps | 28.3 ps | 93.3 ps at SS, 65.0 ps at FF | frozen |
-| port registers to their clock's mean | 35 ps | 16.2 ps | command: 10.7 ps (core_clk, SS); flat: 20.4 ps at SS, 14.5 ps at FF | frozen |
-| slice clock pins | within 30 ps | | 2.9 ps at SS, 3.7 ps at FF | frozen |
-| power | | 96.0 mW | 471.3 mW, each slice counted at 96.0 mW | |
-| SLVT share | at most 35% | 21.8% | 15.1% | |
-| placed cells | | 60,766 | 84,363 outside the slices, taps and fill | |
-| cells touched by the ECO | at most 4% | | | 1,003 of 84,371 (1.19%), clock tree unchanged (413 cells) |
+| static IR drop | slice 0.6%, top 2.4% | 0.514% | command: 3.566% and 4.756% (its model feeds each slice at its centre line; 'tool:' row); own check with the slices' current spread: 1.524% and 1.310% | command as the top |
+| slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | pass |
+| clock insertion | 595 ps (core_clk), 714 ps (axi_clk) | 275 ps at SS | flat: 496.7 ps (core_clk) and 464.7 ps (axi_clk) at SS | frozen |
+| skew, flat | 100 ps | 28.3 ps | **101.1 ps at SS (miss)**, 68.1 ps at FF | frozen |
+| port registers to their clock's mean | 35 ps | 16.2 ps | command: 13.3 ps; flat: 23.2 ps at SS, 16.8 ps at FF | frozen |
+| slice clock pins | within 30 ps | | 9.4 ps at SS, 9.5 ps at FF | frozen |
+| power | | 96.0 mW | 471.4 mW, each slice counted at 96.0 mW | 472.3 mW |
+| SLVT share | at most 35% | 21.8% | 16.0% | 16.6% |
+| placed cells | | 60,767 | 82,901 outside the slices, taps and fill | 83,068 |
+| cells touched by the ECO | at most 4% | | | 1,142 of 82,909 (1.38%), clock tree unchanged (413 cells) |
 | vector port budgets | 410 ps (ECO) | | | 2,310 of 2,310 at 410 ps in both modes (`check-eco-budgets`) |
 | stream rate | 128 bytes a cycle | 127.34 (bench `workload`) | | |
 | gather rate | at least 64 bytes a cycle | 65.02 | | |
 | feed latency | at most 9 cycles | 8 | | |
-| coverage | 90% of lines and branches | 100%, 100% | 99.9%, 99.9% | |
+| coverage | 90% of lines and branches | pass (the slice is tested through the top's bench) | 99.9%, 99.9% | |
 | die area | goal at most 158,300 um2 | slice 287.5 by 89.64 um | 165,392 um2 | same |
 
 `runs/runs.csv` holds every run that decided something, with its stage,
@@ -138,9 +149,14 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   exchange during global placement (t31, `EXCHANGE_FENCE=1`, off by
   default) emptied it of the write issue but moved the overflow to the
   channel's ends (730 tracks).
-- The ECO: see the release 1.1 rows below and `runs/eco_margin.rst`; its
-  moved feed outputs miss setup, the worst from `u_slice_3`, whose wires to
-  its pins grow by the move, and the rest is the base's.
+- The flat core_clk skew at SS is 101.1 ps against 100 in release 1.1
+  (93.3 ps in t26): the top's tree, built on the slice's final views, left
+  the slice clock pins 9.4 ps apart at SS against 2.9 ps. First seen in this
+  run; no fix was tried (row `flat_clock_skew`).
+- The ECO: setup at SS -62.9 ps over 3,232 endpoints, and the moved feed
+  outputs -35.3 ps over 41 ends (-29.7 ps over 47 on t26), the worst from
+  `u_slice_3`, whose wires to its pins grow by the move; the rest is the
+  base's (`runs/eco_margin.rst`).
 - The stream rate is 127.34 against 128 bytes a cycle, and the die is
   165,392 um2 against the goal of 158,300 um2 (`doc/plan.rst`).
 - The locked budget of 333 ps binds the vector ports in mode func, where the
