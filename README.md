@@ -42,8 +42,8 @@ top placement that routes (run t32, `runs/top_closure.rst`). The slice's
 whole runs s20 and s20r (`runs/slice_closure.rst`) came first. With the
 slice's run passing, the top's levels check passes too. The commits after
 `d22a4c2` restore the IR rows, add the new pending rows and the run's
-records and figures (`runs/signoff.csv`, recorded by the run), and change no
-design or flow file.
+records and figures (`runs/signoff.csv`, recorded by the run) and notes, and
+change no RTL, constraint or flow script.
 
 ## Targets and measured results
 
