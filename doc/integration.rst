@@ -47,11 +47,16 @@ core_clk       833 ps; insertion inside the block at most 595 ps at every flop a
                macro pin, so the tile balances the block with the vector unit and the
                array
 axi_clk        core_clk divided by two, rising edges aligned with every second edge
-               of core_clk at the block's pins; insertion at most 714 ps
+               of core_clk at the block's pins; the constraints allow no offset
+               between the two pins beyond the common clock uncertainty (25 ps
+               setup, 8 ps hold); insertion at most 714 ps
 core_rst_n     asserted asynchronously, any length of at least one core cycle
 axi_rst_n      asserted asynchronously, any length of at least one AXI cycle
 scan_mode      0 in functional operation; 1 with scan_en in shift
 ============== ======================================================================
+
+In mode shift core_clk and axi_clk carry the same 100 MHz test clock with
+aligned edges, because the scan chains pass through flops of both domains.
 
 The views give the mean clock arrival of each level's own registers, from
 its clock pin, by corner. These figures come from the hand-off views that

@@ -60,7 +60,10 @@ TVALID is 1 and TREADY is 0, and never drops TVALID without a transfer.
 ``vec_in_tready`` does not depend on ``vec_in_tvalid``. TKEEP is used only on
 the last input beat of a descriptor, where a byte whose keep bit is 0 is not
 written into the tile buffer. On every other input beat all 128 bytes are
-written, whatever TKEEP holds.
+written, whatever TKEEP holds. A descriptor takes exactly the input beats
+that its write generator gives. TLAST on any other beat, or 0 on that one,
+sets TLAST_ERROR, and the beat is used as usual. ``vec_in_tready`` is 0 while
+no feed descriptor is taking input.
 
 Array side (credit based)
 -------------------------
@@ -96,8 +99,10 @@ The AXI4-Lite slave has 8-bit byte addresses and 32-bit data, and uses
 ``axil_rvalid``, ``axil_rready`` and the level interrupt ``axil_irq``.
 
 The slave takes one access at a time. A write needs both its address and its
-data. Byte strobes are honoured on read-write registers. An address that is
-not in the table reads as 0 and ignores writes, with an OKAY response.
+data. Address bits 1:0 are ignored. Byte strobes are honoured on read-write
+registers. A word address that is not in the table reads as 0 and ignores
+writes, with an OKAY response. A write to a read-only register is answered
+OKAY and changes nothing.
 
 Registers
 ---------
@@ -107,8 +112,10 @@ offset  name         access fields
 ======= ============ ====== =================================================
 0x00    ID           RO     0x4C435501
 0x04    CTRL         RW     [0] ENABLE, [1] DONE_IRQ_EN, [2] ERR_IRQ_EN
-0x08    STATUS       RO     [0] BUSY, [1] QUEUE_FULL, [2] QUEUE_EMPTY,
-                            [3] CORE_RESET, [6:4] QUEUE_COUNT
+0x08    STATUS       RO     [0] BUSY, a descriptor taken from the queue
+                            and not yet completed, [1] QUEUE_FULL,
+                            [2] QUEUE_EMPTY, [3] CORE_RESET,
+                            [6:4] QUEUE_COUNT
 0x0C    IRQ_STATUS   RW1C   [0] DONE, [1] PUSH_ERROR, [2] TLAST_ERROR
 0x10    DONE_COUNT   RO     [15:0] descriptors completed since either reset
 0x20    D_CTRL       RW     [0] DRAIN, [1] TRANSPOSE, [2] ELEM16, [6:3] GROUP,
@@ -138,8 +145,10 @@ offset  name         access fields
 0x70    PUSH         WO     any write pushes the staged descriptor
 ======= ============ ====== =================================================
 
-All read-write registers reset to 0 on ``axi_rst_n``. STATUS, DONE_COUNT and
-the queue reflect the core domain and clear on either reset.
+Bits outside the fields read as 0 and ignore writes. PUSH reads as 0. All
+read-write registers reset to 0 on ``axi_rst_n``. IRQ_STATUS is cleared only
+by ``axi_rst_n`` and by writes, and a core reset leaves it. STATUS,
+DONE_COUNT and the queue reflect the core domain and clear on either reset.
 
 ``axil_irq`` is ``(DONE & DONE_IRQ_EN) | ((PUSH_ERROR | TLAST_ERROR) & ERR_IRQ_EN)``.
 
@@ -321,8 +330,10 @@ held credits are dropped and queued output beats are discarded.
 input, and ``vec_out_tvalid`` and ``arr_feed_valid`` are 0 from the first core
 edge in reset. The AXI slave keeps running. STATUS.CORE_RESET reads 1, and
 pushes are answered SLVERR, from the third AXI edge after the reset falls
-until the second AXI edge after the core domain leaves reset. A push
-completed in the first two AXI cycles of a core reset is lost.
+until the second AXI edge after the core domain leaves reset, counting an
+access at the AXI edge that follows its handshake (for a write, the later of
+its address and data handshakes), both named edges included. A push counted
+at the first or second AXI edge of a core reset is answered OKAY and lost.
 
 ``axi_rst_n`` alone. The AXI slave and its registers return to reset values,
 its ready outputs fall asynchronously, and no access is answered while it is
@@ -340,7 +351,7 @@ Throughput and latency
 ========================================================= =============
 figure                                                    value
 ========================================================= =============
-input rate, whole blocks to 16 distinct banks             128 bytes a cycle
+input rate, beats that go in one pass                     128 bytes a cycle
 input rate, INT8 transpose (TRANSPOSE, GROUP 8)           64 bytes a cycle
 input rate, group transpose with GROUP ``G`` below 8      ``128 G / (G + 8)`` bytes a cycle
 input rate, pixel transpose (TRANSPOSE, PIXELS)           64 bytes a cycle
@@ -350,9 +361,17 @@ input rate, contiguous input to a misaligned destination  at least 64 bytes a cy
 feed latency, credit at the pins to beat at the pins      at most 9 cycles
 ========================================================= =============
 
+A beat goes in one pass when its blocks are aligned, reach 16 distinct banks,
+and have a route. On the write side the four blocks of each slice must go to
+four distinct bank lanes (bank mod 4) that the slice's two switch levels can
+reach, and on the read side the four banks of each slice must be read by four
+distinct lane positions (lane mod 4) that they can reach. The input rate of
+128 bytes a cycle, the transpose figures and the feed latency hold for such
+beats.
+
 The transpose figures hold when every released beat, or every gather beat,
-reaches 16 distinct banks, and for read-side transposes when every gathered
-block is aligned (with ELEM16, ``C`` a multiple of 4 and ``G`` = 4). A gather
+goes in one pass (for read-side transposes with ELEM16, ``C`` a multiple of 4
+and ``G`` = 4). A gather
 beat whose blocks start inside a block is read in lane passes, so an NHWC
 source whose pixel size is not a multiple of 8 bytes converts far slower (20
 one-byte channels: about 6 bytes a cycle).
