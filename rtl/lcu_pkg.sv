@@ -11,6 +11,10 @@ package lcu_pkg;
   localparam int FEED_CREDIT_MAX = 32;
   localparam int DESC_DEPTH = 4;
 
+  // corner-turn windows of one-byte elements, half as long and twice as many for two-byte elements
+  localparam int TURN_WINDOW = 8;
+  localparam int TURN_PLACES = 2;
+
   // tile buffer addressing
   localparam int ADDR_W = 15;
   localparam int BLOCK_W = 12;

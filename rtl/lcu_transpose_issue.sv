@@ -272,17 +272,19 @@ module lcu_transpose_issue (
   // of a descriptor. An opened window is counted an edge late, which keeps
   // vec_in_tvalid off the counter; no window starts sooner than 4 slots later.
 
-  function automatic logic window_start(logic [2:0] slot, logic wide);
-    return wide ? slot[1:0] == 2'd0 : slot == 3'd0;
+  localparam int SLOT_W = $clog2(TURN_WINDOW);
+
+  function automatic logic window_start(logic [SLOT_W-1:0] slot, logic wide);
+    return wide ? slot[SLOT_W-2:0] == '0 : slot == '0;
   endfunction
 
-  function automatic logic window_end(logic [2:0] slot, logic wide);
-    return wide ? slot[1:0] == 2'd3 : slot == 3'd7;
+  function automatic logic window_end(logic [SLOT_W-1:0] slot, logic wide);
+    return wide ? &slot[SLOT_W-2:0] : &slot;
   endfunction
 
   // a window starts once the one before it in the same place has released
-  function automatic logic window_ok(logic [2:0] slot, logic wide, logic first, logic [2:0] open, logic clear);
-    return !window_start(slot, wide) || (first ? clear : open <= (wide ? 3'd3 : 3'd1));
+  function automatic logic window_ok(logic [SLOT_W-1:0] slot, logic wide, logic first, logic [2:0] open, logic clear);
+    return !window_start(slot, wide) || (first ? clear : open <= 3'(wide ? 2 * TURN_PLACES - 1 : TURN_PLACES - 1));
   endfunction
 
   // windows in a group, modulo the places: C/4, or C/2 for two-byte elements

@@ -644,6 +644,13 @@ module lcu_write_issue (
   localparam int QUEUE_DEPTH = 4;
   localparam int PTR_W = $clog2(QUEUE_DEPTH);
 
+  // grants outstanding at once
+  // A queued record is granted once. The corner turn grants the rows of its
+  // open windows in a pixel transpose, and the rows of one group otherwise.
+  localparam int GROUP_ROWS = 2 ** $bits(desc_group) - 1;
+  localparam int TURN_GRANTS = TURN_WINDOW * TURN_PLACES > GROUP_ROWS ? TURN_WINDOW * TURN_PLACES : GROUP_ROWS;
+  localparam int PENDING_W = $clog2(QUEUE_DEPTH + TURN_GRANTS + 1);
+
   write_pass_t            entry [QUEUE_DEPTH];
   logic [15:0]            entry_chain [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] entry_valid;
@@ -707,7 +714,7 @@ module lcu_write_issue (
   logic       vec_accept;
   logic       drain_taken;
   logic       drain_owed;
-  logic [3:0] drain_pending;
+  logic [PENDING_W-1:0] drain_pending;
   logic       vec_pop;
   logic       grant;
 
@@ -715,7 +722,7 @@ module lcu_write_issue (
   // A drain beat taken at the last edge is still counted in drain_pending.
   assign head_port = head_valid && head.port;
   assign own_pop = head_valid && !head.port;
-  assign drain_owed = drain_pending != 4'(drain_taken);
+  assign drain_owed = drain_pending != PENDING_W'(drain_taken);
   assign vec_take = head_port && !head.drain && ready_q;
   assign drain_take = head_port && head.drain && drain_owed;
   assign ct_vec_take = ct_write && !head_port && !ct_drain && ready_q;
@@ -833,11 +840,11 @@ module lcu_write_issue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_grant <= 1'b0;
-      drain_pending <= 4'd0;
+      drain_pending <= '0;
       drain_taken <= 1'b0;
     end else begin
       drain_grant <= grant;
-      drain_pending <= drain_pending + 4'(grant) - 4'(drain_taken);
+      drain_pending <= drain_pending + PENDING_W'(grant) - PENDING_W'(drain_taken);
       drain_taken <= arr_drain_valid && drain_owed;
     end
   end
