@@ -100,6 +100,7 @@ module lcu (
   logic        busy;
   logic [15:0] done_count;
   logic [7:0]  tlast_error_count;
+  logic        counts_cleared;
 
   lcu_axil_regs u_axil_regs (
     .clk               (axi_clk),
@@ -130,7 +131,8 @@ module lcu (
     .queue_full        (queue_full),
     .busy              (busy),
     .done_count        (done_count),
-    .tlast_error_count (tlast_error_count)
+    .tlast_error_count (tlast_error_count),
+    .counts_cleared    (counts_cleared)
   );
 
   lcu_desc_queue u_desc_queue (
@@ -333,7 +335,8 @@ module lcu (
     .slice_rst_n       (slice_rst_n),
     .busy              (busy),
     .done_count        (done_count),
-    .tlast_error_count (tlast_error_count)
+    .tlast_error_count (tlast_error_count),
+    .counts_cleared    (counts_cleared)
   );
 
   // ready and credit outputs fall with the reset input

@@ -35,7 +35,8 @@ module lcu_axil_regs (
   input  logic                queue_full,
   input  logic                busy,
   input  logic [15:0]         done_count,
-  input  logic [7:0]          tlast_error_count
+  input  logic [7:0]          tlast_error_count,
+  input  logic                counts_cleared
 );
 
   import lcu_pkg::*;
@@ -179,13 +180,17 @@ module lcu_axil_regs (
   end
 
   // core counts
-  // The counts pass two registers before they are compared, so that the
-  // return to zero at a core reset arrives with core_in_reset and is not
-  // taken for an event.
+  // Either reset clears the counts in the core domain, at a time that depends
+  // on both reset synchronizers. The core flags the clear beside the counts,
+  // and the flag makes 0 the reference in every cycle in which the cleared
+  // counts arrive, so that the step to zero is never taken for an event.
   logic [15:0] done_delay [2];
   logic [7:0]  tlast_delay [2];
+  logic [1:0]  cleared_delay;
   logic [15:0] done_seen;
   logic [7:0]  tlast_seen;
+  logic [15:0] done_reference;
+  logic [7:0]  tlast_reference;
   logic        done_event;
   logic        tlast_event;
 
@@ -194,12 +199,15 @@ module lcu_axil_regs (
     done_delay[1] <= done_delay[0];
     tlast_delay[0] <= tlast_error_count;
     tlast_delay[1] <= tlast_delay[0];
+    cleared_delay <= {cleared_delay[0], counts_cleared};
     done_seen <= done_delay[1];
     tlast_seen <= tlast_delay[1];
   end
 
-  assign done_event = rst_n & ~core_in_reset & (done_delay[1] != done_seen);
-  assign tlast_event = rst_n & ~core_in_reset & (tlast_delay[1] != tlast_seen);
+  assign done_reference = cleared_delay[1] ? 16'd0 : done_seen;
+  assign tlast_reference = cleared_delay[1] ? 8'd0 : tlast_seen;
+  assign done_event = rst_n & (done_delay[1] != done_reference);
+  assign tlast_event = rst_n & (tlast_delay[1] != tlast_reference);
 
   // register writes
   logic       write_exec;

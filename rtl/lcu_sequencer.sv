@@ -84,7 +84,8 @@ module lcu_sequencer (
 
   output logic             busy,
   output logic [15:0]      done_count,
-  output logic [7:0]       tlast_error_count
+  output logic [7:0]       tlast_error_count,
+  output logic             counts_cleared
 );
 
   import lcu_pkg::*;
@@ -495,8 +496,13 @@ module lcu_sequencer (
   end
 
   // the counts that the registers show clear on either reset
+  logic counts_clear;
+  logic counts_clear_held;
+
+  assign counts_clear = !rst_n || axi_reset;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || axi_reset) begin
+    if (counts_clear) begin
       done_count <= 16'd0;
       tlast_error_count <= 8'd0;
     end else begin
@@ -507,6 +513,13 @@ module lcu_sequencer (
         tlast_error_count <= tlast_error_count + 8'd1;
       end
     end
+  end
+
+  // The clear is flagged beside the counts for two cycles, so that the AXI
+  // side samples the flag with the cleared counts at one of its edges.
+  always_ff @(posedge clk) begin
+    counts_clear_held <= counts_clear;
+    counts_cleared <= counts_clear || counts_clear_held;
   end
 
   assign busy = taken_total != done_total;
