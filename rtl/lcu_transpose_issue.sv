@@ -354,17 +354,30 @@ module lcu_transpose_issue (
   assign last_in = group_last && write_row == last_row;
 
   // drain grants for the rows of the group
+  // A group transpose grants the first rows of the next group in the cycle of
+  // its last read and in the idle cycle after it, because a beat comes two
+  // cycles after its grant at the earliest and the write phase of that group
+  // then has begun. Outside the write phase the count restarts, except after
+  // a grant in the last read, because a group of one row can go from its
+  // write phase to the idle one without a read phase.
+  logic grant_ahead;
+  logic ahead_ok;
+  logic ahead_carry;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       granted <= 7'd0;
-    end else if (group_start) begin
-      granted <= 7'd0;
-    end else if (grant) begin
-      granted <= granted + 7'd1;
+      ahead_ok <= 1'b0;
+      ahead_carry <= 1'b0;
+    end else begin
+      granted <= ((phase == PHASE_WRITE || ahead_carry) ? granted : 7'd0) + 7'(grant);
+      ahead_ok <= drain && !pixel && active && !group_last && count_ready;
+      ahead_carry <= phase == PHASE_READ && grant;
     end
   end
 
-  assign grant = phase == PHASE_WRITE && drain && granted <= 7'(last_row) && grant_ok;
+  assign grant_ahead = ahead_ok && (phase == PHASE_IDLE || (phase == PHASE_READ && read_row == last_row && last_row != 6'd0));
+  assign grant = drain && granted <= 7'(last_row) && (phase == PHASE_WRITE ? grant_ok : grant_ahead);
 
   // releases
   // The corner-turn register holds the last row three edges after the slices
