@@ -272,17 +272,19 @@ module lcu_transpose_issue (
   // of a descriptor. An opened window is counted an edge late, which keeps
   // vec_in_tvalid off the counter; no window starts sooner than 4 slots later.
 
-  function automatic logic window_start(logic [2:0] slot, logic wide);
-    return wide ? slot[1:0] == 2'd0 : slot == 3'd0;
+  localparam int SLOT_W = $clog2(TURN_WINDOW);
+
+  function automatic logic window_start(logic [SLOT_W-1:0] slot, logic wide);
+    return wide ? slot[SLOT_W-2:0] == '0 : slot == '0;
   endfunction
 
-  function automatic logic window_end(logic [2:0] slot, logic wide);
-    return wide ? slot[1:0] == 2'd3 : slot == 3'd7;
+  function automatic logic window_end(logic [SLOT_W-1:0] slot, logic wide);
+    return wide ? &slot[SLOT_W-2:0] : &slot;
   endfunction
 
   // a window starts once the one before it in the same place has released
-  function automatic logic window_ok(logic [2:0] slot, logic wide, logic first, logic [2:0] open, logic clear);
-    return !window_start(slot, wide) || (first ? clear : open <= (wide ? 3'd3 : 3'd1));
+  function automatic logic window_ok(logic [SLOT_W-1:0] slot, logic wide, logic first, logic [2:0] open, logic clear);
+    return !window_start(slot, wide) || (first ? clear : open <= 3'(wide ? 2 * TURN_PLACES - 1 : TURN_PLACES - 1));
   endfunction
 
   // windows in a group, modulo the places: C/4, or C/2 for two-byte elements
@@ -352,17 +354,30 @@ module lcu_transpose_issue (
   assign last_in = group_last && write_row == last_row;
 
   // drain grants for the rows of the group
+  // A group transpose grants the first rows of the next group in the cycle of
+  // its last read and in the idle cycle after it, because a beat comes two
+  // cycles after its grant at the earliest and the write phase of that group
+  // then has begun. Outside the write phase the count restarts, except after
+  // a grant in the last read, because a group of one row can go from its
+  // write phase to the idle one without a read phase.
+  logic grant_ahead;
+  logic ahead_ok;
+  logic ahead_carry;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       granted <= 7'd0;
-    end else if (group_start) begin
-      granted <= 7'd0;
-    end else if (grant) begin
-      granted <= granted + 7'd1;
+      ahead_ok <= 1'b0;
+      ahead_carry <= 1'b0;
+    end else begin
+      granted <= ((phase == PHASE_WRITE || ahead_carry) ? granted : 7'd0) + 7'(grant);
+      ahead_ok <= drain && !pixel && active && !group_last && count_ready;
+      ahead_carry <= phase == PHASE_READ && grant;
     end
   end
 
-  assign grant = phase == PHASE_WRITE && drain && granted <= 7'(last_row) && grant_ok;
+  assign grant_ahead = ahead_ok && (phase == PHASE_IDLE || (phase == PHASE_READ && read_row == last_row && last_row != 6'd0));
+  assign grant = drain && granted <= 7'(last_row) && (phase == PHASE_WRITE ? grant_ok : grant_ahead);
 
   // releases
   // The corner-turn register holds the last row three edges after the slices
