@@ -353,7 +353,7 @@ figure                                                    value
 ========================================================= =============
 input rate, beats that go in one pass                     128 bytes a cycle
 input rate, INT8 transpose (TRANSPOSE, GROUP 8)           64 bytes a cycle
-input rate, group transpose with GROUP ``G`` below 8      ``128 G / (G + 8)`` bytes a cycle
+input rate, group transpose with GROUP ``G`` below 8      about ``2.8 G`` bytes a cycle
 input rate, pixel transpose (TRANSPOSE, PIXELS)           64 bytes a cycle
 output rate, read-side transpose, ``C`` a multiple of G   64 bytes a cycle
 output rate, read-side transpose, other ``C``             ``128 C / (G W + C)`` bytes a cycle
@@ -375,6 +375,13 @@ and ``G`` = 4). A gather
 beat whose blocks start inside a block is read in lane passes, so an NHWC
 source whose pixel size is not a multiple of 8 bytes converts far slower (20
 one-byte channels: about 6 bytes a cycle).
+
+A group transpose with GROUP below 8 (below 4 with ELEM16) releases pieces
+of ``G`` bytes (``2G``), and where no later group completes their blocks each
+block is read and written back, one block at a time in each bank, since the
+bank memories have no byte write mask. Such a transpose of one-byte
+elements runs at about ``2.8 G`` bytes a cycle with MERGE_DEPTH 16 (about
+``3.1 G`` at 40), and none runs faster than ``8 G`` at any depth.
 
 A beat whose blocks do not reach 16 distinct banks, or whose blocks start at
 different offsets inside a block, is processed in several passes and is

@@ -186,7 +186,13 @@ Release overlaps the writes of the next group. The first staging read of a
 group overwrites position 0 of every block, so it waits until the last pass
 of the group before has been queued, and that pass takes its data from the
 register within two edges. With ``G`` channels below 8 (4) every released
-block is a piece, and a group costs ``G + 8`` cycles.
+block is a piece. Where no later group completes those blocks, each of them
+is read, merged and written back, so the single port of a bank takes 16
+cycles for its 8 blocks of a group at best. This bounds such a transpose at
+``8 G`` bytes a cycle, below the ``128 G / (G + 8)`` that the staging alone
+would allow, and the flushes that the merge tables need bring one-byte
+elements to about ``2.8 G`` at a merge depth of 16. Only a bank macro with a
+byte write mask would lift the bound.
 
 Pixel transposes (TRANSPOSE with PIXELS) take a group of ``C`` channels, up to
 64 for one-byte elements and 32 for two-byte elements, and release the NHWC
