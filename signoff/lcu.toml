@@ -84,9 +84,11 @@ names = ["vec_out_tkeep[0]"]
 reason = "a beat always carries its first byte: TKEEP is all ones but on a last beat, which keeps at least one byte from byte 0"
 
 # the bench's runs beyond the twelve that the bench check takes: write passes, pixel and read-side
-# transposes, turns on opposite sides and the turn fields
+# transposes, turns on opposite sides, the turn fields, late drain beats, short AXI resets and the
+# rates of group transposes and of reads from inside a block
 [[extra_bench]]
 top = "lcu_tb"
 files = ["tb/lcu_tb_pkg.sv", "tb/lcu_tb.sv"]
 plusargs = ["+test=write_passes", "+test=pixels", "+test=read_turn", "+test=turn_order", "+test=turn_fields",
-  "+test=vectors +vectors=turn_vectors"]
+  "+test=vectors +vectors=turn_vectors", "+test=drain_late", "+test=axi_short_reset", "+test=group_rates",
+  "+test=drain_groups", "+test=partial_reads"]

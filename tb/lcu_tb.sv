@@ -458,6 +458,8 @@ module lcu_tb;
   longint    credit_cycles[$];
   int        credits_out;
   int        drain_grants;
+  longint    grant_cycles[$];
+  int        drain_delay;
   bit        vin_hold;
   bit        drain_beat_pending;
   in_beat_t  drain_sent;
@@ -684,6 +686,7 @@ module lcu_tb;
       end
       if (arr_drain_credit === 1'b1) begin
         drain_grants++;
+        grant_cycles.push_back(cycle);
         if (drain_grants > din_q.size()) begin
           fail("arr_drain_credit granted a beat beyond the drain input of the queued descriptors");
         end
@@ -724,9 +727,12 @@ module lcu_tb;
     if (drain_junk) begin
       arr_drain_valid = 1'b1;
       arr_drain_data = random_beat();
-    end else if (drain_grants > 0 && din_q.size() > 0 && chance(drain_rate)) begin
+    end else if (drain_grants > 0 && din_q.size() > 0 && chance(drain_rate)
+                 && cycle + 1 >= grant_cycles[0] + drain_delay) begin
+      // a beat driven here is seen at the next edge, drain_delay cycles after its grant or later
       drain_sent = din_q.pop_front();
       drain_grants--;
+      void'(grant_cycles.pop_front());
       arr_drain_data = drain_sent.data;
       arr_drain_valid = 1'b1;
       drain_beat_pending = 1'b1;
@@ -1312,6 +1318,7 @@ module lcu_tb;
     credit_cycles.delete();
     credits_out = 0;
     drain_grants = 0;
+    grant_cycles.delete();
     vin_hold = 1'b0;
     drain_beat_pending = 1'b0;
     vout_hold = 1'b0;
@@ -1489,6 +1496,24 @@ module lcu_tb;
 
   function automatic descriptor_t misaligned(logic drain, int base, int beats);
     return make_descriptor(drain, contiguous(base, beats), contiguous(0, beats + 1));
+  endfunction
+
+  function automatic string direction_name(logic drain);
+    return drain ? "drain" : "feed";
+  endfunction
+
+  // a contiguous read whose blocks start base bytes into a block
+  function automatic descriptor_t partial_read(logic drain, int base);
+    return make_descriptor(drain, contiguous(0, 64), contiguous(base, 64));
+  endfunction
+
+  // group transpose of 16 groups, every released beat aligned in 16 distinct banks
+  function automatic descriptor_t group_transpose(logic drain, int group);
+    descriptor_t d;
+    d = make_descriptor(drain, contiguous(0, 128), contiguous(0, 128));
+    d.transpose = 1'b1;
+    d.group = 4'(group);
+    return d;
   endfunction
 
   // pixel transpose to NHWC
@@ -3233,6 +3258,219 @@ module lcu_tb;
     wait_idle(40000);
   endtask
 
+  // rates of shapes run alone
+
+  task automatic rate_alone(input descriptor_t d, input bit at_output, output real rate);
+    int id;
+    wait_idle();
+    set_rates(1000, 1000, 1000, 1000);
+    id = next_id;
+    issue(d, 1'b1);
+    wait_idle(40000);
+    rate = at_output ? output_rate(id) : input_rate(id, id);
+  endtask
+
+  // every figure is printed before the first shape below its floor fails the run
+  task automatic judge_rates(input string names [$], input real rates [$], input real floors [$]);
+    string missed;
+    missed = "";
+    for (int i = 0; i < names.size(); i++) begin
+      $display("FIGURE %s_bytes_per_cycle %0.2f", names[i], rates[i]);
+      if (rates[i] < floors[i]) begin
+        missed = {missed, $sformatf(" %s %0.2f below %0.2f,", names[i], rates[i], floors[i])};
+      end
+    end
+    if (missed != "") begin
+      fail($sformatf("bytes a cycle:%s", missed.substr(0, missed.len() - 2)));
+    end
+  endtask
+
+  // drain beats answered late
+
+  task automatic run_drain_late();
+    int delays [8] = '{1, 14, 15, 16, 20, 30, 44, 60};
+    descriptor_t shapes [$];
+    int waited;
+    int id;
+    set_rates(1000, 1000, 1000, 1000);
+    for (int i = 0; i < 8; i++) begin
+      drain_delay = delays[i];
+      id = next_id;
+      issue(nhwc_pixels(1'b1, 32, 1'b0, 1, 32'h0));
+      waited = 0;
+      while (traffic_pending() && waited < 4000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (traffic_pending()) begin
+        fail($sformatf("drain pixel transpose of 32 channels, beats %0d cycles after the grant: %0d of %0d drain beats taken, %0d of %0d vec_out beats sent after %0d cycles",
+                       delays[i], desc_in_beats[id] - desc_in_left[id], desc_in_beats[id],
+                       desc_out_beats[id] - desc_out_left[id], desc_out_beats[id], waited));
+        return;
+      end
+      note($sformatf("drain_late: beats %0d cycles after the grant, %0d input beats in %0d cycles", delays[i],
+                     desc_in_beats[id], desc_last_in[id] - desc_first_in[id] + 1));
+      check_done_count();
+    end
+
+    // other sources of grants, and several windows, with late answers
+    shapes.push_back(nhwc_pixels(1'b1, 32, 1'b0, 4, 32'h0));
+    shapes.push_back(nhwc_pixels(1'b1, 64, 1'b0, 2, 32'h2010_0201));
+    shapes.push_back(nhwc_pixels(1'b1, 32, 1'b1, 2, 32'h1008_0201));
+    shapes.push_back(nhwc_int8(1'b1, 4));
+    shapes.push_back(group_transpose(1'b1, 3));
+    shapes.push_back(block_columns(1'b1, 64));
+    shapes.push_back(nchw_from_nhwc(1'b1, 16, 1'b0, 2, 32'h0804_0201));
+    for (int i = 0; i < shapes.size(); i++) begin
+      drain_delay = 15 + 10 * i;
+      issue(shapes[i]);
+      wait_idle(6000);
+    end
+    drain_delay = 1;
+  endtask
+
+  // interrupt status after a short AXI reset
+
+  // phase 0 and 1 assert the reset 100 ps after a core_clk rise on which axi_clk rises or
+  // falls, phase 2 100 ps after a core_clk fall
+  task automatic short_axi_reset(input int phase, input int axi_cycles);
+    if (phase == 2) begin
+      @(negedge core_clk);
+      #0.1;
+    end else begin
+      do begin
+        @(posedge core_clk);
+        #0.1;
+      end while (axi_clk !== (phase == 0));
+    end
+    axi_rst_n = 1'b0;
+    axi_reset_edges = 0;
+    axi_release_edges = 0;
+    shadow_valid = 1'b0;
+    done_expected = 0;
+    #(2.0 * period_ns * axi_cycles);
+    axi_rst_n = 1'b1;
+  endtask
+
+  task automatic run_axi_short_reset();
+    int lengths [5] = '{1, 2, 3, 4, 8};
+    descriptor_t d;
+    descriptor_t refused;
+    logic [31:0] value;
+    string what;
+    int id;
+    int tries;
+    set_rates(1000, 1000, 1000, 1000);
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int i = 0; i < 5; i++) begin
+        what = $sformatf("after an AXI reset of %0d AXI cycles in phase %0d", lengths[i], phase);
+
+        // DONE and TLAST_ERROR from a feed tile whose last beat has TLAST 0, PUSH_ERROR from a refused push
+        write_register(REG_CTRL, 32'h3);
+        d = make_descriptor(1'b0, contiguous(0, 2), contiguous(0, 2));
+        fill_inputs(d, 1'b0, 1'b0);
+        stage_last[1] = 1'b0;
+        write_staging(d);
+        outputs_unchecked = 1'b1;
+        prepare(d, id);
+        push_descriptor(1'b0);
+        wait_idle(2000);
+        refused = d;
+        refused.transpose = 1'b1;
+        refused.rd_transpose = 1'b1;
+        write_staging(refused);
+        push_descriptor(1'b1);
+        tries = 0;
+        do begin
+          read_register(REG_IRQ_STATUS, value);
+          tries++;
+        end while (value[2:0] !== 3'h7 && tries < 40);
+        if (value[2:0] !== 3'h7) begin
+          fail($sformatf("IRQ_STATUS reads %08h before the AXI reset, expected 7", value));
+        end
+        wait_cycles(8);
+
+        short_axi_reset(phase, lengths[i]);
+        read_register(REG_IRQ_STATUS, value);
+        if (value !== 32'h0) begin
+          fail($sformatf("IRQ_STATUS reads %08h at the first read %s, expected 0", value, what));
+        end
+        wait_cycles(24);
+        expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, {"IRQ_STATUS 24 cycles ", what});
+        write_register(REG_CTRL, 32'h7);
+        for (int c = 0; c < 40; c++) begin
+          @(negedge core_clk);
+          if (axil_irq !== 1'b0) begin
+            fail($sformatf("axil_irq is %b %0d cycles after DONE_IRQ_EN and ERR_IRQ_EN were set %s", axil_irq, c, what));
+            break;
+          end
+        end
+        expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, {"IRQ_STATUS with the interrupts enabled ", what});
+        expect_register(REG_DONE_COUNT, 32'hFFFF, 32'h0, {"DONE_COUNT ", what});
+      end
+    end
+
+    // the block still runs
+    outputs_unchecked = 1'b0;
+    issue(make_descriptor(1'b0, contiguous(0, 4), contiguous(0, 4)));
+    issue(make_descriptor(1'b1, contiguous(0, 4), contiguous(0, 4)));
+    wait_idle();
+  endtask
+
+  // group transposes below GROUP 8: 128 G / (G + 8) bytes a cycle
+  task automatic run_group_rates();
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+    descriptor_t d;
+    for (int group = 1; group < 8; group++) begin
+      d = group_transpose(1'b0, group);
+      require_conflict_free(d, 1'b1);
+      rate_alone(d, 1'b0, rate);
+      names.push_back($sformatf("group%0d", group));
+      rates.push_back(rate);
+      floors.push_back(128.0 * group / (group + 8));
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
+  // GROUP 8 in both directions, drain beats answered at the first cycle allowed: 64 bytes a cycle
+  task automatic run_drain_groups();
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+    descriptor_t d;
+    drain_delay = 1;
+    for (int drain = 1; drain >= 0; drain--) begin
+      d = group_transpose(drain[0], 8);
+      require_conflict_free(d, 1'b1);
+      rate_alone(d, 1'b0, rate);
+      names.push_back({"group8_", direction_name(drain[0])});
+      rates.push_back(rate);
+      floors.push_back(64.0);
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
+  // contiguous reads from inside a block, both directions: 64 bytes a cycle at the output
+  task automatic run_partial_reads();
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+    for (int drain = 0; drain < 2; drain++) begin
+      for (int base = 1; base < 8; base++) begin
+        rate_alone(partial_read(drain[0], base), 1'b1, rate);
+        names.push_back($sformatf("partial_read_%s_%0d", direction_name(drain[0]), base));
+        rates.push_back(rate);
+        floors.push_back(64.0);
+      end
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
   // Runs below go in processes of their own, because the simulator builds one function from
   // the main sequence and every task it calls, which took a quarter of an hour to compile.
   typedef enum int {
@@ -3241,7 +3479,12 @@ module lcu_tb;
     RUN_PIXELS,
     RUN_READ_TURN,
     RUN_TURN_ORDER,
-    RUN_TURN_FIELDS
+    RUN_TURN_FIELDS,
+    RUN_DRAIN_LATE,
+    RUN_AXI_SHORT_RESET,
+    RUN_GROUP_RATES,
+    RUN_DRAIN_GROUPS,
+    RUN_PARTIAL_READS
   } turn_run_t;
 
   turn_run_t turn_run;
@@ -3277,6 +3520,36 @@ module lcu_tb;
     turn_run_done = 1'b1;
   end
 
+  initial begin
+    wait (turn_run == RUN_DRAIN_LATE);
+    run_drain_late();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_AXI_SHORT_RESET);
+    run_axi_short_reset();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_GROUP_RATES);
+    run_group_rates();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_DRAIN_GROUPS);
+    run_drain_groups();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_PARTIAL_READS);
+    run_partial_reads();
+    turn_run_done = 1'b1;
+  end
+
   // main sequence
   initial begin
     errors = 0;
@@ -3302,6 +3575,7 @@ module lcu_tb;
     ready_stall_left = 0;
     credits_out = 0;
     drain_grants = 0;
+    drain_delay = 1;
     shadow_valid = 1'b0;
     set_rates(0, 0, 0, 0);
 
@@ -3338,7 +3612,8 @@ module lcu_tb;
     if (rng_state == 0) begin
       rng_state = 32'h1;
     end
-    watchdog_cycles = test_name == "workload" || test_name == "turn_order" ? 60000 : 40000;
+    watchdog_cycles = test_name == "workload" ? 150000
+                      : test_name == "turn_order" || test_name == "partial_reads" ? 60000 : 40000;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
 
     reset_both();
@@ -3362,6 +3637,11 @@ module lcu_tb;
       "read_turn": turn_run = RUN_READ_TURN;
       "turn_order": turn_run = RUN_TURN_ORDER;
       "turn_fields": turn_run = RUN_TURN_FIELDS;
+      "drain_late": turn_run = RUN_DRAIN_LATE;
+      "axi_short_reset": turn_run = RUN_AXI_SHORT_RESET;
+      "group_rates": turn_run = RUN_GROUP_RATES;
+      "drain_groups": turn_run = RUN_DRAIN_GROUPS;
+      "partial_reads": turn_run = RUN_PARTIAL_READS;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (turn_run != RUN_NONE) begin

@@ -27,6 +27,11 @@ runs=(
   "+test=turn_order"
   "+test=turn_fields"
   "+test=vectors +vectors=turn_vectors"
+  "+test=drain_late"
+  "+test=axi_short_reset"
+  "+test=group_rates"
+  "+test=drain_groups"
+  "+test=partial_reads"
 )
 
 if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \

@@ -1,30 +1,45 @@
 #!/usr/bin/env bash
-# Builds the testbench with the smallest accepted merge depth and runs the merge_full run.
-# usage: tests/run_depth16.sh [build folder, default build/bench_depth16]
+# Builds the testbench at the smallest and the largest accepted merge depth and runs the runs
+# that depend on it: merge_full at 16, and the group transpose rates at both.
+# usage: tests/run_depth16.sh [build folder prefix, default build/bench_depth]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=${1:-build/bench_depth16}
-mkdir -p "$build"
+prefix=${1:-build/bench_depth}
 
-if ! verilator --binary --timing -j "$(nproc)" -Wno-fatal -Wno-lint -Wno-style +define+LCU_MERGE_DEPTH=16 \
-    --top-module lcu_tb -Mdir "$build" -f tb/bench.f > "$build/build.log" 2>&1; then
-  grep -m 20 '%Error' "$build/build.log"
-  echo "build failed, see $build/build.log"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+passed=0
+failed=0
+for depth in 16 40; do
+  build=$prefix$depth
+  mkdir -p "$build"
+  if [ "$depth" -eq 16 ]; then
+    tests=(merge_full group_rates)
+  else
+    tests=(group_rates)
+  fi
+  if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style +define+LCU_MERGE_DEPTH=$depth \
+      --top-module lcu_tb -Mdir "$build" -f tb/bench.f > "$build/build.log" 2>&1; then
+    grep -m 20 '%Error' "$build/build.log"
+    echo "build failed at merge depth $depth, see $build/build.log"
+    failed=$((failed + ${#tests[@]}))
+    continue
+  fi
+  for test in "${tests[@]}"; do
+    log="$build/$test.log"
+    "$build/Vlcu_tb" +test=$test +period_ns=0.833 > "$log" 2>&1
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+      passed=$((passed + 1))
+      echo "PASS test=$test at merge depth $depth"
+    else
+      failed=$((failed + 1))
+      echo "FAIL test=$test at merge depth $depth, see $log"
+      grep -m 3 -B 1 'BENCH FAIL' "$log" | grep -v 'BENCH FAIL'
+    fi
+    grep '^FIGURE' "$log" | sed 's/^/     /'
+  done
+done
 
-log="$build/merge_full.log"
-"$build/Vlcu_tb" +test=merge_full +period_ns=0.833 > "$log" 2>&1
-last=$(grep -v '^- ' "$log" | tail -n 1)
-if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
-  echo "PASS test=merge_full at merge depth 16"
-  echo "1 passed, 0 failed"
-  exit 0
-fi
-echo "FAIL test=merge_full at merge depth 16, see $log"
-grep -m 3 -B 1 'BENCH FAIL' "$log" | grep -v 'BENCH FAIL'
-echo "0 passed, 1 failed"
-exit 1
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
