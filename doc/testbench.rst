@@ -71,6 +71,8 @@ run                    checks
 ``group_rates``        input rates of group transposes with GROUP 1 to 7
 ``drain_groups``       input rates of GROUP 8 transposes in both directions
 ``partial_reads``      output rates of contiguous reads from inside a block
+``nhwc_blocks``        NHWC of 32 channels to 16-channel blocks and back with PAIRS,
+                       both directions
 ====================== ============================================================
 
 The array model answers each drain grant at the earliest in the cycle after
@@ -131,6 +133,10 @@ run              check
                     cycle after its grant.
 ``partial_reads``   Contiguous reads of 64 beats from R_BASE 1 to 7 give 64 bytes a
                     cycle or more at the output in both directions.
+``nhwc_blocks``     The case of 32 one-byte channels and 128 pixels with the
+                    registers that the interface gives, to blocks and back, feed and
+                    drain, is free of bank conflicts with a route on every beat of
+                    both sides and takes input at 128 bytes a cycle.
 =================== ==============================================================
 
 The rate runs print the figure of every shape before they fail on the shapes
@@ -159,6 +165,7 @@ figure                             meaning
 ``groupG_bytes_per_cycle``         input rate of a group transpose with GROUP G
 ``group8_*_bytes_per_cycle``       input rate of a GROUP 8 transpose, each direction
 ``partial_read_*_bytes_per_cycle`` output rate of a read from R_BASE 1 to 7
+``*_to_*_bytes_per_cycle``         input rate of NHWC to and from 16-channel blocks
 ================================== ===================================================
 
 Input rates run from the first to the last input beat of a descriptor, and

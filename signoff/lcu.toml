@@ -85,10 +85,10 @@ reason = "a beat always carries its first byte: TKEEP is all ones but on a last 
 
 # the bench's runs beyond the twelve that the bench check takes: write passes, pixel and read-side
 # transposes, turns on opposite sides, the turn fields, late drain beats, short AXI resets and the
-# rates of group transposes and of reads from inside a block
+# rates of group transposes and of reads from inside a block, and NHWC to and from 16-channel blocks
 [[extra_bench]]
 top = "lcu_tb"
 files = ["tb/lcu_tb_pkg.sv", "tb/lcu_tb.sv"]
 plusargs = ["+test=write_passes", "+test=pixels", "+test=read_turn", "+test=turn_order", "+test=turn_fields",
   "+test=vectors +vectors=turn_vectors", "+test=drain_late", "+test=axi_short_reset", "+test=group_rates",
-  "+test=drain_groups", "+test=partial_reads"]
+  "+test=drain_groups", "+test=partial_reads", "+test=nhwc_blocks"]

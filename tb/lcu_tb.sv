@@ -1502,6 +1502,26 @@ module lcu_tb;
     return drain ? "drain" : "feed";
   endfunction
 
+  // NHWC of 32 one-byte channels and 128 pixels to 16-channel blocks, blocked side with PAIRS
+  function automatic descriptor_t nhwc_to_blocks(logic drain);
+    descriptor_t d;
+    d = make_descriptor(drain, contiguous(0, 32), make_generator(0, 32, 64, 16, 256, 2, 16 - 120 * 32));
+    d.read.pairs = 1'b1;
+    d.skew_row = 32'h0001_0000;
+    d.skew_low = 6'h08;
+    return d;
+  endfunction
+
+  // and back
+  function automatic descriptor_t blocks_to_nhwc(logic drain);
+    descriptor_t d;
+    d = make_descriptor(drain, make_generator(0, 32, 64, 16, 256, 2, 16 - 120 * 32), contiguous(0, 32));
+    d.write.pairs = 1'b1;
+    d.skew_row = 32'h0001_0000;
+    d.skew_low = 6'h08;
+    return d;
+  endfunction
+
   // a contiguous read whose blocks start base bytes into a block
   function automatic descriptor_t partial_read(logic drain, int base);
     return make_descriptor(drain, contiguous(0, 64), contiguous(base, 64));
@@ -3471,6 +3491,26 @@ module lcu_tb;
     judge_rates(names, rates, floors);
   endtask
 
+  // NHWC of 32 channels to 16-channel blocks and back, each with its data, at 128 bytes a cycle
+  task automatic run_nhwc_blocks();
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+    descriptor_t d;
+    for (int drain = 0; drain < 2; drain++) begin
+      for (int back = 0; back < 2; back++) begin
+        d = back == 1 ? blocks_to_nhwc(drain[0]) : nhwc_to_blocks(drain[0]);
+        require_conflict_free(d, 1'b1);
+        rate_alone(d, 1'b0, rate);
+        names.push_back($sformatf("%s_%s", back == 1 ? "blocks_to_nhwc" : "nhwc_to_blocks", direction_name(drain[0])));
+        rates.push_back(rate);
+        floors.push_back(128.0);
+      end
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
   // Runs below go in processes of their own, because the simulator builds one function from
   // the main sequence and every task it calls, which took a quarter of an hour to compile.
   typedef enum int {
@@ -3484,7 +3524,8 @@ module lcu_tb;
     RUN_AXI_SHORT_RESET,
     RUN_GROUP_RATES,
     RUN_DRAIN_GROUPS,
-    RUN_PARTIAL_READS
+    RUN_PARTIAL_READS,
+    RUN_NHWC_BLOCKS
   } turn_run_t;
 
   turn_run_t turn_run;
@@ -3547,6 +3588,12 @@ module lcu_tb;
   initial begin
     wait (turn_run == RUN_PARTIAL_READS);
     run_partial_reads();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_NHWC_BLOCKS);
+    run_nhwc_blocks();
     turn_run_done = 1'b1;
   end
 
@@ -3642,6 +3689,7 @@ module lcu_tb;
       "group_rates": turn_run = RUN_GROUP_RATES;
       "drain_groups": turn_run = RUN_DRAIN_GROUPS;
       "partial_reads": turn_run = RUN_PARTIAL_READS;
+      "nhwc_blocks": turn_run = RUN_NHWC_BLOCKS;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (turn_run != RUN_NONE) begin

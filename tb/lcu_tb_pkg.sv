@@ -27,6 +27,7 @@ package lcu_tb_pkg;
 
   // one side's loop nest, as its registers hold it
   typedef struct packed {
+    logic        pairs;
     logic [14:0] base;
     logic [14:0] lane;
     logic [14:0] slice;
@@ -73,6 +74,7 @@ package lcu_tb_pkg;
                                                 int n1, int stride1, int n2 = 1, int stride2 = 0,
                                                 int n3 = 1, int stride3 = 0, int n4 = 1, int stride4 = 0);
     generator_t g;
+    g.pairs = 1'b0;
     g.base = 15'(base);
     g.lane = 15'(lane);
     g.slice = 15'(slice);
@@ -162,7 +164,7 @@ package lcu_tb_pkg;
     endcase
     case (offset & 8'h1F)
       8'h10: return {17'd0, g.base};
-      8'h14: return {17'd0, g.lane};
+      8'h14: return {16'd0, g.pairs, g.lane};
       8'h18: return {17'd0, g.slice};
       8'h1C: return g.count;
       8'h00: return {17'd0, g.stride1};
@@ -185,6 +187,7 @@ package lcu_tb_pkg;
     d.skew_row = values[1];
     d.skew_low = values[2][5:0];
     d.write.base = values[3][14:0];
+    d.write.pairs = values[4][15];
     d.write.lane = values[4][14:0];
     d.write.slice = values[5][14:0];
     d.write.count = values[6];
@@ -193,6 +196,7 @@ package lcu_tb_pkg;
     d.write.stride3 = values[9][14:0];
     d.write.stride4 = values[10][14:0];
     d.read.base = values[11][14:0];
+    d.read.pairs = values[12][15];
     d.read.lane = values[12][14:0];
     d.read.slice = values[13][14:0];
     d.read.count = values[14];
@@ -211,7 +215,11 @@ package lcu_tb_pkg;
     return 8'(REG_W_BASE + 4 * (index - 3));
   endfunction
 
+  // with PAIRS, blocks 2k and 2k+1 are the two halves of one 16-byte unit
   function automatic logic [14:0] block_address(logic [14:0] base, generator_t g, int block);
+    if (g.pairs) begin
+      return 15'(base + 15'(8 * (block % 2)) + 15'((block / 2) % 2) * g.lane + 15'(block / 4) * g.slice);
+    end
     return 15'(base + 15'(block % 4) * g.lane + 15'(block / 4) * g.slice);
   endfunction
 

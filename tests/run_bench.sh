@@ -32,6 +32,7 @@ runs=(
   "+test=group_rates"
   "+test=drain_groups"
   "+test=partial_reads"
+  "+test=nhwc_blocks"
 )
 
 if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
