@@ -151,10 +151,14 @@ figure                             meaning
 ``stream_bytes_per_cycle``         lower input rate of the feed and drain streams of
                                    conflict-free tiles, six tiles each
 ``gather_bytes_per_cycle``         lowest of: the input rate of a 20-channel pixel
-                                   transpose, of an INT8 NCHW to NHWC transpose and of
-                                   a contiguous stream 4 bytes into a block, and the
-                                   output rate of INT8 NHWC (64 channels) and
-                                   16-channel blocks (32 channels) to NCHW
+                                   transpose, of INT8 NCHW to NHWC transposes with
+                                   GROUP 1 to 8 and of a contiguous stream 4 bytes
+                                   into a block, the output rate of INT8 NHWC (64
+                                   channels) and 16-channel blocks (32 channels) to
+                                   NCHW and of contiguous reads from R_BASE 1 to 7 in
+                                   both directions, and the rate of INT8 NHWC (20
+                                   channels) to NCHW over six chunks, from its first
+                                   input beat to its last output beat
 ``feed_latency_cycles``            longest time from a feed credit to its beat, both
                                    seen at the pins, with the tile already written
 ``write_cycles_per_beat_NAME``     cycles between the first and last input beat over

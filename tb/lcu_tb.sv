@@ -1777,6 +1777,29 @@ module lcu_tb;
     note($sformatf("workload: INT8 16-channel blocks to NCHW with 32 channels, %0.2f bytes a cycle", rate));
     gather_rate = rate < gather_rate ? rate : gather_rate;
 
+    // gathers with partial blocks, each alone: contiguous reads from inside a block, group
+    // transposes below GROUP 8, and NHWC of 20 channels to NCHW over six chunks, counted from
+    // its first input beat to its last output beat
+    for (int drain = 0; drain < 2; drain++) begin
+      for (int base = 1; base < 8; base++) begin
+        rate_alone(partial_read(drain[0], base), 1'b1, rate);
+        note($sformatf("workload: contiguous %s read from byte %0d of a block, %0.2f bytes a cycle",
+                       direction_name(drain[0]), base, rate));
+        gather_rate = rate < gather_rate ? rate : gather_rate;
+      end
+    end
+    for (int group = 1; group < 8; group++) begin
+      rate_alone(group_transpose(1'b0, group), 1'b0, rate);
+      note($sformatf("workload: INT8 transpose with GROUP %0d, %0.2f bytes a cycle", group, rate));
+      gather_rate = rate < gather_rate ? rate : gather_rate;
+    end
+    first = next_id;
+    issue(nchw_from_nhwc(1'b0, 20, 1'b0, 6, 32'h0));
+    wait_idle(40000);
+    rate = real'(128 * desc_out_beats[first]) / real'(desc_last_out[first] - desc_first_in[first] + 1);
+    note($sformatf("workload: INT8 NHWC to NCHW with 20 channels, six chunks, %0.2f bytes a cycle", rate));
+    gather_rate = rate < gather_rate ? rate : gather_rate;
+
     // feed latency with the tile already in the buffer
     credit_script = 1'b1;
     arr_feed_credit = 1'b0;
