@@ -85,7 +85,7 @@ Every descriptor's data is checked as above. The runs also check the
 following.
 
 =================== ==============================================================
-run              check
+run                 check
 =================== ==============================================================
 ``write_passes``    Each stream of beats is issued alone at full input rate. Between
                     its first and last input beat it takes at least as many cycles as
