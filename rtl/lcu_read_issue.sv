@@ -54,8 +54,8 @@ module lcu_read_issue (
   // The generator moves whenever the skid is empty, so it never waits for the
   // passes of this cycle. A beat that the map stage cannot take waits in the
   // skid. The map stage works out the banks of every lane, and the plan stage
-  // holds the fast-pass test and the exchange selects, one beat ahead of the
-  // passes.
+  // holds the fast-pass test, the lane pairs, the lanes of the first pass and
+  // the exchange selects, one beat ahead of the passes.
   read_beat_t   gen_beat;
   read_beat_t   skid_beat;
   logic         skid_valid;
@@ -68,10 +68,15 @@ module lcu_read_issue (
   read_beat_t   plan_beat;
   logic         plan_valid;
   logic         plan_fast;
+  logic         plan_split;
+  logic [255:0] plan_share;
   read_sel_t    plan_sel;
   logic         plan_take;
   logic         plan_done;
   logic         beat_fast;
+  logic         beat_whole;
+  logic [255:0] beat_share;
+  logic [15:0]  beat_first;
   logic [255:0] beat_xsel;
   logic [239:0] plan_addr;
   logic         plan_first;
@@ -185,8 +190,11 @@ module lcu_read_issue (
   lcu_read_plan u_beat_plan (
     .addr (map_beat.addr),
     .map  (map_lanes),
-    .fast (beat_fast),
-    .xsel (beat_xsel)
+    .fast  (beat_fast),
+    .whole (beat_whole),
+    .share (beat_share),
+    .first (beat_first),
+    .xsel  (beat_xsel)
   );
 
   always_ff @(posedge clk) begin
@@ -201,6 +209,8 @@ module lcu_read_issue (
     if (plan_take) begin
       plan_beat <= map_beat;
       plan_fast <= beat_fast;
+      plan_split <= !beat_fast && beat_whole;
+      plan_share <= beat_share;
       plan_sel <= read_sel_pack(beat_xsel, map_beat.addr);
     end
   end
@@ -214,9 +224,10 @@ module lcu_read_issue (
   assign plan_skew_low = plan_beat.skew_low;
   assign plan_last_bytes = plan_beat.last_bytes;
 
-  // pass expansion: a fast beat is one pass; otherwise each lane reads its
-  // tail block and, when it is not aligned, its head block in a second pass.
-  // The last gather beat of a window is followed by its emit passes.
+  // pass expansion: a fast beat is one pass, and any other beat a pass for
+  // each set of lanes that may share one. A beat with a lane whose two parts
+  // are in one bank reads each part of each lane in a pass of its own. The
+  // last gather beat of a window is followed by its emit passes.
   logic       pass_valid;
   read_pass_t pass;
   logic       pass_beat_first;
@@ -233,19 +244,74 @@ module lcu_read_issue (
   logic       emit_end;
   logic       expand_end;
   logic       expand_emit;
+  logic       expand_first;
   read_pass_t expand;
+
+  // The lowest remaining lane leads a pass. A higher one joins when it may
+  // share a pass with the leader and with each lower remaining lane that may.
+  // Reads change no data, so the order of the passes is free.
+  function automatic logic [15:0] pick_lanes(logic [15:0] remain, logic [255:0] share);
+    logic [15:0] leader;
+    logic [15:0] with_leader;
+    logic [15:0] pick;
+    leader = remain & (~remain + 16'd1);
+    for (int k = 0; k < 16; k++) begin
+      with_leader[k] = leader[k];
+      for (int j = 0; j < k; j++) begin
+        if (leader[j] && share[16*k+j]) begin
+          with_leader[k] = 1'b1;
+        end
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      pick[k] = remain[k] && with_leader[k];
+      for (int j = 0; j < k; j++) begin
+        if (remain[j] && with_leader[j] && !share[16*k+j]) begin
+          pick[k] = 1'b0;
+        end
+      end
+    end
+    return pick;
+  endfunction
+
+  // the lanes of the next pass of a split beat, the first chosen with the
+  // plan stage and each later one a cycle ahead of its pass
+  logic [15:0] remain;
+  logic [15:0] pick;
+  logic [15:0] pick_next;
+
+  assign pick_next = remain & ~pick;
+
+  always_ff @(posedge clk) begin
+    if (plan_take) begin
+      remain <= 16'hffff;
+      pick <= beat_first;
+    end else if (pass_take && plan_valid && !emitting) begin
+      remain <= pick_next;
+      pick <= pick_lanes(pick_next, plan_share);
+    end
+  end
 
   assign lane_offset = plan_addr[ADDR_W*lane +: 3];
   assign lane_end = head_part || lane_offset == 3'd0;
-  assign beat_end = plan_fast || (lane == 4'd15 && lane_end);
+  assign beat_end = plan_fast || (plan_split ? pick_next == 16'h0000 : lane == 4'd15 && lane_end);
+  assign expand_first = plan_fast || (plan_split ? remain == 16'hffff : lane == 4'd0 && !head_part);
   assign emit_end = emit_index == plan_beat.emit_last;
   assign expand_end = emitting ? emit_end : beat_end && !plan_beat.window_end;
   assign expand_emit = emitting || (beat_end && !plan_beat.turn);
 
   always_comb begin
     expand.addr = plan_addr;
-    expand.live = emitting ? 16'h0000 : (plan_fast ? 16'hffff : (16'd1 << lane));
-    if (plan_fast) begin
+    if (emitting) begin
+      expand.live = 16'h0000;
+    end else if (plan_fast) begin
+      expand.live = 16'hffff;
+    end else if (plan_split) begin
+      expand.live = pick;
+    end else begin
+      expand.live = 16'd1 << lane;
+    end
+    if (plan_fast || plan_split) begin
       expand.part = PART_BOTH;
     end else if (head_part) begin
       expand.part = PART_HEAD_ONLY;
@@ -284,11 +350,13 @@ module lcu_read_issue (
         lane <= 4'd0;
         head_part <= 1'b0;
         emitting <= plan_beat.window_end;
-      end else if (lane_end) begin
-        lane <= lane + 4'd1;
-        head_part <= 1'b0;
-      end else begin
-        head_part <= 1'b1;
+      end else if (!plan_split) begin
+        if (lane_end) begin
+          lane <= lane + 4'd1;
+          head_part <= 1'b0;
+        end else begin
+          head_part <= 1'b1;
+        end
       end
     end
   end
@@ -305,8 +373,8 @@ module lcu_read_issue (
     if (pass_take) begin
       pass <= expand;
       // the pass that takes a credit: the first of an output beat, or an emit
-      pass_beat_first <= emitting || (!plan_beat.turn && (plan_fast || (lane == 4'd0 && !head_part)));
-      pass_desc_first <= plan_first && !emitting && (plan_fast || (lane == 4'd0 && !head_part));
+      pass_beat_first <= emitting || (!plan_beat.turn && expand_first);
+      pass_desc_first <= plan_first && !emitting && expand_first;
     end
   end
 

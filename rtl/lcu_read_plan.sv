@@ -1,10 +1,10 @@
 module lcu_read_plan (
   input  logic [239:0]       addr,
-  // head rows are the write side's concern
-  /* verilator lint_off UNUSEDSIGNAL */
   input  lcu_pkg::lane_map_t map,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic               fast,
+  output logic               whole,
+  output logic [255:0]       share,
+  output logic [15:0]        first,
   output logic [255:0]       xsel
 );
 
@@ -66,6 +66,67 @@ module lcu_read_plan (
   end
 
   assign fast = aligned && (&tail_cover) && route;
+
+  // lanes j < k at bit 16k + j that may go in one pass
+  // A bank gives one block a pass, with one rotation, so the two lanes must
+  // have one offset, and a tail and a head part may meet in a bank only when
+  // they are the same block. Same bank and same row means the same block.
+  function automatic logic pair_routes(int j, int k, logic [3:0] bank_j, logic [3:0] bank_k);
+    if (bank_j[3:2] != bank_k[3:2]) begin
+      return 1'b1;
+    end
+    if ((bank_j[1:0] ^ bank_k[1:0]) == 2'd1) begin
+      return 1'((j ^ k) & 1);
+    end
+    return (j % 4) != (k % 4);
+  endfunction
+
+  logic [ROW_W-1:0] tail_row [16];
+  logic [ROW_W-1:0] head_row [16];
+
+  always_comb begin
+    share = '0;
+    for (int j = 0; j < 16; j++) begin
+      tail_row[j] = row_of(addr[ADDR_W*j+3 +: BLOCK_W]);
+      head_row[j] = map.head_row[8*j +: 8];
+    end
+    for (int k = 1; k < 16; k++) begin
+      for (int j = 0; j < k; j++) begin
+        share[16*k+j] = offset[j] == offset[k] && tail_bank[j] != tail_bank[k]
+          && pair_routes(j, k, tail_bank[j], tail_bank[k])
+          && (offset[k] == 3'd0 || (head_bank[j] != head_bank[k]
+            && pair_routes(j, k, head_bank[j], head_bank[k])
+            && (tail_bank[j] != head_bank[k] || tail_row[j] == head_row[k])
+            && (head_bank[j] != tail_bank[k] || head_row[j] == tail_row[k])));
+      end
+    end
+  end
+
+  // a lane whose two parts are in one bank is read a part a pass
+  always_comb begin
+    whole = 1'b1;
+    for (int j = 0; j < 16; j++) begin
+      whole = whole & (offset[j] == 3'd0 || tail_bank[j] != head_bank[j]);
+    end
+  end
+
+  // the lanes of the first pass, led by lane 0
+  logic [15:0] with_first;
+
+  always_comb begin
+    with_first[0] = 1'b1;
+    for (int k = 1; k < 16; k++) begin
+      with_first[k] = share[16*k];
+    end
+    for (int k = 0; k < 16; k++) begin
+      first[k] = with_first[k];
+      for (int j = 1; j < k; j++) begin
+        if (with_first[j] && !share[16*k+j]) begin
+          first[k] = 1'b0;
+        end
+      end
+    end
+  end
 
   // exchange selects, byte lane n = 8j + k of the destination
   always_comb begin
