@@ -68,13 +68,12 @@ module lcu_read_issue (
   read_beat_t   plan_beat;
   logic         plan_valid;
   logic         plan_fast;
-  logic         plan_split;
   logic [255:0] plan_share;
   read_sel_t    plan_sel;
   logic         plan_take;
   logic         plan_done;
   logic         beat_fast;
-  logic         beat_whole;
+  logic [15:0]  beat_apart;
   logic [255:0] beat_share;
   logic [15:0]  beat_first;
   logic [255:0] beat_xsel;
@@ -191,7 +190,7 @@ module lcu_read_issue (
     .addr (map_beat.addr),
     .map  (map_lanes),
     .fast  (beat_fast),
-    .whole (beat_whole),
+    .apart (beat_apart),
     .share (beat_share),
     .first (beat_first),
     .xsel  (beat_xsel)
@@ -209,7 +208,6 @@ module lcu_read_issue (
     if (plan_take) begin
       plan_beat <= map_beat;
       plan_fast <= beat_fast;
-      plan_split <= !beat_fast && beat_whole;
       plan_share <= beat_share;
       plan_sel <= read_sel_pack(beat_xsel, map_beat.addr);
     end
@@ -225,19 +223,17 @@ module lcu_read_issue (
   assign plan_last_bytes = plan_beat.last_bytes;
 
   // pass expansion: a fast beat is one pass, and any other beat a pass for
-  // each set of lanes that may share one. A beat with a lane whose two parts
-  // are in one bank reads each part of each lane in a pass of its own. The
-  // last gather beat of a window is followed by its emit passes.
+  // each set of lanes that may share one. A lane whose two parts are in one
+  // bank is read first, a part a pass. The last gather beat of a window is
+  // followed by its emit passes.
   logic       pass_valid;
   read_pass_t pass;
   logic       pass_beat_first;
   logic       pass_desc_first;
   logic       pass_take;
   logic       issue;
-  logic [3:0] lane;
   logic       head_part;
-  logic [2:0] lane_offset;
-  logic       lane_end;
+  logic       opened;
   logic       beat_end;
   logic       emitting;
   logic [2:0] emit_index;
@@ -279,23 +275,46 @@ module lcu_read_issue (
   logic [15:0] remain;
   logic [15:0] pick;
   logic [15:0] pick_next;
+  logic [15:0] apart_left;
+  logic [15:0] apart_lane;
+  logic [15:0] apart_next;
+  logic        parting;
 
   assign pick_next = remain & ~pick;
+  assign apart_lane = apart_left & (~apart_left + 16'd1);
+  assign apart_next = apart_left & ~apart_lane;
+  assign parting = apart_left != 16'h0000;
 
   always_ff @(posedge clk) begin
     if (plan_take) begin
-      remain <= 16'hffff;
+      remain <= ~beat_apart;
+      apart_left <= beat_apart;
       pick <= beat_first;
     end else if (pass_take && plan_valid && !emitting) begin
-      remain <= pick_next;
-      pick <= pick_lanes(pick_next, plan_share);
+      if (!parting) begin
+        remain <= pick_next;
+      end else if (head_part) begin
+        apart_left <= apart_next;
+      end
+      pick <= pick_lanes(parting ? remain : pick_next, plan_share);
     end
   end
 
-  assign lane_offset = plan_addr[ADDR_W*lane +: 3];
-  assign lane_end = head_part || lane_offset == 3'd0;
-  assign beat_end = plan_fast || (plan_split ? pick_next == 16'h0000 : lane == 4'd15 && lane_end);
-  assign expand_first = plan_fast || (plan_split ? remain == 16'hffff : lane == 4'd0 && !head_part);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_part <= 1'b0;
+      opened <= 1'b0;
+    end else if (plan_take) begin
+      head_part <= 1'b0;
+      opened <= 1'b0;
+    end else if (pass_take && plan_valid && !emitting) begin
+      head_part <= parting && !head_part;
+      opened <= 1'b1;
+    end
+  end
+
+  assign beat_end = plan_fast || (parting ? head_part && apart_next == 16'h0000 && remain == 16'h0000 : pick_next == 16'h0000);
+  assign expand_first = !opened;
   assign emit_end = emit_index == plan_beat.emit_last;
   assign expand_end = emitting ? emit_end : beat_end && !plan_beat.window_end;
   assign expand_emit = emitting || (beat_end && !plan_beat.turn);
@@ -306,12 +325,12 @@ module lcu_read_issue (
       expand.live = 16'h0000;
     end else if (plan_fast) begin
       expand.live = 16'hffff;
-    end else if (plan_split) begin
-      expand.live = pick;
+    end else if (parting) begin
+      expand.live = apart_lane;
     end else begin
-      expand.live = 16'd1 << lane;
+      expand.live = pick;
     end
-    if (plan_fast || plan_split) begin
+    if (plan_fast || !parting) begin
       expand.part = PART_BOTH;
     end else if (head_part) begin
       expand.part = PART_HEAD_ONLY;
@@ -338,8 +357,6 @@ module lcu_read_issue (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane <= 4'd0;
-      head_part <= 1'b0;
       emitting <= 1'b0;
       emit_index <= 3'd0;
     end else if (pass_take && plan_valid) begin
@@ -347,16 +364,7 @@ module lcu_read_issue (
         emitting <= !emit_end;
         emit_index <= emit_end ? 3'd0 : emit_index + 3'd1;
       end else if (beat_end) begin
-        lane <= 4'd0;
-        head_part <= 1'b0;
         emitting <= plan_beat.window_end;
-      end else if (!plan_split) begin
-        if (lane_end) begin
-          lane <= lane + 4'd1;
-          head_part <= 1'b0;
-        end else begin
-          head_part <= 1'b1;
-        end
       end
     end
   end

@@ -2,7 +2,7 @@ module lcu_read_plan (
   input  logic [239:0]       addr,
   input  lcu_pkg::lane_map_t map,
   output logic               fast,
-  output logic               whole,
+  output logic [15:0]        apart,
   output logic [255:0]       share,
   output logic [15:0]        first,
   output logic [255:0]       xsel
@@ -84,6 +84,13 @@ module lcu_read_plan (
   logic [ROW_W-1:0] tail_row [16];
   logic [ROW_W-1:0] head_row [16];
 
+  // a lane whose two parts are in one bank is read a part a pass
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      apart[j] = offset[j] != 3'd0 && tail_bank[j] == head_bank[j];
+    end
+  end
+
   always_comb begin
     share = '0;
     for (int j = 0; j < 16; j++) begin
@@ -92,21 +99,13 @@ module lcu_read_plan (
     end
     for (int k = 1; k < 16; k++) begin
       for (int j = 0; j < k; j++) begin
-        share[16*k+j] = offset[j] == offset[k] && tail_bank[j] != tail_bank[k]
+        share[16*k+j] = !apart[j] && !apart[k] && offset[j] == offset[k] && tail_bank[j] != tail_bank[k]
           && pair_routes(j, k, tail_bank[j], tail_bank[k])
           && (offset[k] == 3'd0 || (head_bank[j] != head_bank[k]
             && pair_routes(j, k, head_bank[j], head_bank[k])
             && (tail_bank[j] != head_bank[k] || tail_row[j] == head_row[k])
             && (head_bank[j] != tail_bank[k] || head_row[j] == tail_row[k])));
       end
-    end
-  end
-
-  // a lane whose two parts are in one bank is read a part a pass
-  always_comb begin
-    whole = 1'b1;
-    for (int j = 0; j < 16; j++) begin
-      whole = whole & (offset[j] == 3'd0 || tail_bank[j] != head_bank[j]);
     end
   end
 
