@@ -347,17 +347,26 @@ input rate, pixel transpose (TRANSPOSE, PIXELS)           64 bytes a cycle
 output rate, read-side transpose, ``C`` a multiple of G   64 bytes a cycle
 output rate, read-side transpose, other ``C``             ``128 C / (G W + C)`` bytes a cycle
 input rate, contiguous input to a misaligned destination  at least 64 bytes a cycle
+output rate, contiguous read from a misaligned source     at least 64 bytes a cycle
 feed latency, credit at the pins to beat at the pins      at most 9 cycles
 ========================================================= =============
 
 The transpose figures hold when every released beat, or every gather beat,
 reaches 16 distinct banks, and for read-side transposes when every gathered
 block is aligned (with ELEM16, ``C`` a multiple of 4 and ``G`` = 4). A gather
-beat whose blocks start inside a block is read in lane passes, so an NHWC
-source whose pixel size is not a multiple of 8 bytes converts far slower (20
-one-byte channels: about 6 bytes a cycle).
+beat whose blocks start inside a block reads twice as many blocks and takes
+at least two passes, so an NHWC source whose pixel size is not a multiple of
+8 bytes converts slower (20 one-byte channels with masks of zero: 25.6 bytes
+a cycle).
 
 A beat whose blocks do not reach 16 distinct banks, or whose blocks start at
 different offsets inside a block, is processed in several passes and is
-slower. It takes at least one pass for each offset among its blocks. The bank of a block follows from D_SKEW_ROW and D_SKEW_LOW, as given
-in the plan.
+slower. It takes at least one pass for each offset among its blocks. A read
+beat takes at least as many passes as it has lanes of one number in their
+slice (``j mod 4``) whose blocks lie in one slice (R_LANE 32 with R_SLICE 8:
+four passes). The bank of a block follows from D_SKEW_ROW and D_SKEW_LOW, as
+given in the plan. The rate of a contiguous read from a misaligned source
+holds with masks of zero. A row fold can place both parts of a lane in one
+bank at the end of a row, and such a lane takes two passes of its own. The
+feed latency holds for beats read in one or two passes, and each further
+pass of a beat adds a cycle.

@@ -270,10 +270,11 @@ A window costs 8 gather passes and up to 8 emit passes, so a source of whole
 blocks gives ``128 C / (8 W + C)`` bytes a cycle for ``W`` windows. That is
 64 when ``C`` is a multiple of 8 (4 for two-byte elements), and 58 for 20
 channels of a blocked source. A gather beat whose blocks start inside a block
-is read in lane passes, one for each part of each lane, so an NHWC source of
-20 one-byte channels, whose odd gather beats start 4 bytes into a block,
-gives about 6 bytes a cycle. Gathering such sources by pixel pairs would need
-a second release path and is not built.
+reads 32 blocks and takes at least two passes, so an NHWC source of 20
+one-byte channels, whose odd gather beats start 4 bytes into a block, gives
+at most 46 bytes a cycle, and 25.6 with masks of zero, which place the lanes
+of a gather beat in few banks. Gathering such sources by pixel pairs would
+need a second release path and is not built.
 
 The register is shared. A descriptor that uses the write-side turn starts its
 input only once every emit pass of a read-side transpose before it has left
@@ -286,10 +287,34 @@ Read path
 
 Output lane ``j`` reads bytes ``r_j`` to ``r_j + 7``, a tail part from block
 ``d_j`` and, when ``o_j`` is not zero, a head part from block ``d_j + 1``.
+A bank gives one block a pass, rotated by one offset, and levels 3 and 4
+take the banks as sources and the output lanes (``j mod 4``) as destinations.
 A beat is read in one pass when all lanes have one offset, no bank is asked
-for two different blocks, and both parts can be routed. Otherwise each lane
-is read in one pass for each part. The destination slice assembles an output
-beat over its passes with byte enables.
+for two different blocks, and both parts can be routed. Any other beat is
+split into passes, one a cycle, each of which reads both parts of a set of
+its lanes. The destination slice assembles an output beat over its passes
+with byte enables, and the first pass takes the beat's credit.
+
+Two lanes may share a pass when they have the same offset, their tail parts
+come from different banks, their head parts come from different banks, a
+tail part of one and the head part of the other come from one bank only when
+they are the same block, and, for each part that both take from one slice,
+the switch condition holds. For reads that condition is that two banks that
+form a pair at level 3 feed output lanes of different bit 0, and that other
+banks of the slice feed different output lanes. Each pass is led by the
+lowest lane not yet read, and a higher lane joins when it may share a pass
+with the leader and with each lower remaining lane that may. Reads change no
+data, so the order of the passes is free. The plan stage holds the pair flags
+and the lanes of the first pass, and the lanes of each later pass are chosen
+a cycle ahead of it, so a split beat loses no cycle.
+
+With masks of zero, a contiguous read that starts inside a block reads 17
+blocks a beat, and these meet only in one bank, so it takes two passes a
+beat. Four output lanes of one number in their slices whose blocks all lie in
+one slice need four passes, because the exchange keeps the block lane. A lane whose tail and head
+blocks lie in one bank, which a row fold can give at the end of a row, cannot
+be read in one pass. Such lanes are read first, one part a pass, and the
+other lanes of the beat follow in shared passes.
 
 In the drain direction each slice has an output queue of 10 beats at its
 vector edge. The top counts its free entries as credits and starts a drain
@@ -376,7 +401,7 @@ credit to the pins. Its output beat follows the credit by eight cycles once
 the window's gather passes are issued, and waits for them otherwise. Gathers
 need no credit and follow the emits of the window before at once, so with
 gather beats of one pass each the eight-cycle figure holds even when credits
-come one at a time (directed run). A gather beat read in lane passes delays
+come one at a time (directed run). A gather beat read in several passes delays
 the first beat of its window by those passes.
 
 A half changes hands as follows. The reads of a descriptor start once all its
