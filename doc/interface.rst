@@ -375,7 +375,8 @@ goes in one pass (for read-side transposes with ELEM16, ``C`` a multiple of 4
 and ``G`` = 4). A gather beat whose blocks start inside a block reads twice
 as many blocks and takes at least two passes, so an NHWC source whose pixel
 size is not a multiple of 8 bytes converts slower (20 one-byte channels with
-masks of zero: 25.6 bytes a cycle).
+masks of zero: 18.6 bytes a cycle over a descriptor of six chunks, from its
+first input beat to its last output beat).
 
 A group transpose with GROUP below 8 (below 4 with ELEM16) releases pieces
 of ``G`` bytes (``2G``), and where no later group completes their blocks each
