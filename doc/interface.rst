@@ -120,7 +120,7 @@ offset  name         access fields
                             [4:3] LOWMASK_1 over bits 3 and 2,
                             [5] LOWMASK_2 over bit 3
 0x30    W_BASE       RW     [14:0] first write address
-0x34    W_LANE       RW     [14:0] lane stride inside a slice
+0x34    W_LANE       RW     [14:0] lane stride inside a slice, [15] PAIRS
 0x38    W_SLICE      RW     [14:0] stride between slices
 0x3C    W_COUNT      RW     four 8-bit loop counts, each the count less one
 0x40    W_STRIDE1    RW     [14:0] step when loop 1 advances
@@ -128,7 +128,7 @@ offset  name         access fields
 0x48    W_STRIDE3    RW     [14:0] step when loop 3 advances
 0x4C    W_STRIDE4    RW     [14:0] step when loop 4 advances
 0x50    R_BASE       RW     read generator, as W_BASE
-0x54    R_LANE       RW
+0x54    R_LANE       RW     [14:0] lane stride, [15] PAIRS
 0x58    R_SLICE      RW
 0x5C    R_COUNT      RW
 0x60    R_STRIDE1    RW
@@ -175,10 +175,18 @@ Address generators
 ~~~~~~~~~~~~~~~~~~
 
 Each side has a five-level loop nest. Level 0 covers the 16 blocks of one
-beat. Block ``j`` (bytes ``8j`` to ``8j+7``) of a beat whose base address is
-``B`` starts at
+beat. With PAIRS at 0, block ``j`` (bytes ``8j`` to ``8j+7``) of a beat whose
+base address is ``B`` starts at
 
   ``B + (j mod 4) * LANE + (j div 4) * SLICE``  (modulo 32768).
+
+With PAIRS at 1, blocks ``2k`` and ``2k+1`` are the two halves of one 16-byte
+unit, and block ``j`` starts at
+
+  ``B + 8 * (j mod 2) + ((j div 2) mod 2) * LANE + (j div 4) * SLICE``  (modulo 32768).
+
+PAIRS is bit 15 of W_LANE for the write generator and of R_LANE for the read
+generator, and it applies in every mode of the descriptor.
 
 Levels 1 to 4 step over beats. Count ``n`` of level ``k`` is COUNT field ``k``
 plus one, so a descriptor has ``n1*n2*n3*n4`` beats on that side. After each
@@ -268,6 +276,77 @@ output beat is at the pins 8 cycles after its credit when the gather beats of
 its window are read by then, as they are when each gather beat goes in one
 pass and credits come one at a time. Otherwise the first output beat of a
 window waits for the gather passes still to be read.
+
+NHWC and 16-channel blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile of ``P`` pixels of an NHWC tensor with ``C`` one-byte channels
+converts to 16-channel blocks, and back, in one descriptor. ``C`` is 17 to 64,
+``P`` is a multiple of 8 and ``P*C`` is at most 32768. There are
+``n = ceil(C / 16)`` blocks, and block ``b`` of pixel ``p`` holds channels
+``16b`` to ``16b+15``. Beat ``(P/8)*b + m`` of the blocked tile holds block
+``b`` of pixels ``8m`` to ``8m+7``, 16 bytes each. The NHWC tile is ``P*C``
+contiguous bytes, sent in ``ceil(P*C / 128)`` beats.
+
+The tile buffer holds the NHWC tile at address 0, and the generator of the
+blocked side uses PAIRS, so that each 16-byte unit of a blocked beat is one
+block of one pixel. DRAIN selects the direction of flow, and the other fields
+are the same for feed and drain:
+
+============ ================================ ================================
+register     NHWC to blocks                   blocks to NHWC
+============ ================================ ================================
+D_CTRL       DRAIN                            DRAIN, LAST_BYTES ``(P*C) mod 128``
+W_BASE       0                                0
+W_LANE       8                                ``0x8000 + C``
+W_SLICE      32                               ``2C``
+W_COUNT      ``ceil(P*C / 128) - 1``          ``256*(n - 1) + P/8 - 1``
+W_STRIDE1    128                              ``8C``
+W_STRIDE2    0                                ``16 - (P - 8)*C``
+R_BASE       0                                0
+R_LANE       ``0x8000 + C``                   8
+R_SLICE      ``2C``                           32
+R_COUNT      ``256*(n - 1) + P/8 - 1``        ``ceil(P*C / 128) - 1``
+R_STRIDE1    ``8C``                           128
+R_STRIDE2    ``16 - (P - 8)*C``               0
+============ ================================ ================================
+
+Strides are taken modulo 32768, and the registers not listed are 0 apart from
+the bank masks. When ``P*C`` is not a multiple of 128, the last NHWC input
+beat carries the tile in its low ``(P*C) mod 128`` bytes with TKEEP set for
+them. Channels ``C`` and above of the last block are unspecified in the
+blocked output.
+
+When ``C`` is not a multiple of 16, the unused channels of the last block of
+pixel ``p`` are written over the first channels of pixel ``p+1``. The blocked
+input must then arrive with its blocks in descending order (block ``n-1``
+first), with W_BASE ``16*(n - 1)`` and W_STRIDE2 ``-16 - (P - 8)*C``, so that
+block 0 is written last. When ``C`` is not a multiple of 8, the units of a
+blocked beat start inside a block, and each blocked beat takes several passes
+(see Throughput and latency).
+
+For ``C`` = 32 and ``P`` = 128 the registers are as follows, with 32 input
+beats and 32 output beats. The bank masks give every beat of both sides 16
+distinct banks and a route, so the conversion runs at 128 bytes a cycle in
+both directions.
+
+============ ================ ================
+register     NHWC to blocks   blocks to NHWC
+============ ================ ================
+D_CTRL       0x0 or 0x1       0x0 or 0x1
+D_SKEW_ROW   0x00010000       0x00010000
+D_SKEW_LOW   0x08             0x08
+W_LANE       8                0x8020
+W_SLICE      32               64
+W_COUNT      0x001F           0x010F
+W_STRIDE1    128              256
+W_STRIDE2    0                0x7110
+R_LANE       0x8020           8
+R_SLICE      64               32
+R_COUNT      0x010F           0x001F
+R_STRIDE1    256              128
+R_STRIDE2    0x7110           0
+============ ================ ================
 
 Hazards and ordering
 --------------------
