@@ -33,6 +33,7 @@ class Generator:
     slice: int = 0
     counts: List[int] = field(default_factory=lambda: [0, 0, 0, 0])
     strides: List[int] = field(default_factory=lambda: [0, 0, 0, 0])
+    pairs: bool = False
 
     def beats(self) -> int:
         total = 1
@@ -62,7 +63,11 @@ class Generator:
         return result
 
     def block_address(self, base: int, block: int) -> int:
-        return (base + (block % 4) * self.lane + (block // 4) * self.slice) & ADDR_MASK
+        if self.pairs:
+            in_slice = 8 * (block % 2) + (block // 2 % 2) * self.lane
+        else:
+            in_slice = (block % 4) * self.lane
+        return (base + in_slice + (block // 4) * self.slice) & ADDR_MASK
 
     def block_addresses(self) -> List[List[int]]:
         return [[self.block_address(base, block) for block in range(BLOCKS_PER_BEAT)]
@@ -144,7 +149,7 @@ class Descriptor:
                 (REG_D_SKEW_LOW, self.skew_low & 0x3F)]
         for offset, gen in ((REG_W_BASE, self.write), (REG_R_BASE, self.read)):
             regs += [(offset + 0x00, gen.base & ADDR_MASK),
-                     (offset + 0x04, gen.lane & ADDR_MASK),
+                     (offset + 0x04, int(gen.pairs) << 15 | gen.lane & ADDR_MASK),
                      (offset + 0x08, gen.slice & ADDR_MASK),
                      (offset + 0x0C, gen.count_word())]
             regs += [(offset + 0x10 + 4 * level, gen.strides[level] & ADDR_MASK) for level in range(4)]
@@ -159,7 +164,8 @@ class Descriptor:
                              slice=values.get(offset + 0x08, 0) & ADDR_MASK,
                              counts=[(count >> (8 * level)) & 0xFF for level in range(4)],
                              strides=[values.get(offset + 0x10 + 4 * level, 0) & ADDR_MASK
-                                      for level in range(4)])
+                                      for level in range(4)],
+                             pairs=bool(values.get(offset + 0x04, 0) >> 15 & 1))
 
         d_ctrl = values.get(REG_D_CTRL, 0)
         return cls(drain=bool(d_ctrl & 1), transpose=bool(d_ctrl >> 1 & 1), elem16=bool(d_ctrl >> 2 & 1),

@@ -47,6 +47,14 @@ def test_block_address_lane_and_slice():
     assert contiguous().block_addresses()[0] == [8 * j for j in range(16)]
 
 
+def test_block_address_in_pairs():
+    gen = Generator(lane=0x100, slice=0x1000, pairs=True)
+    assert [gen.block_address(0x8, block) for block in range(4)] == [0x8, 0x10, 0x108, 0x110]
+    assert gen.block_address(0x8, 5) == 0x8 + 8 + 0x1000
+    assert gen.block_address(0x8, 15) == 0x8 + 8 + 0x100 + 3 * 0x1000
+    assert Generator(lane=16, slice=32, pairs=True).block_addresses()[0] == [8 * j for j in range(16)]
+
+
 def test_misaligned_beat_touches_seventeen_blocks():
     addresses = contiguous(base=4).block_addresses()[0]
     blocks = {(address + k) >> 3 for address in addresses for k in range(8)}
@@ -426,6 +434,108 @@ def test_bank_of_low_fold():
     assert bank_of(0b0000_0001_0000, 0x01000000, 0) == 0b1000
 
 
+# NHWC and 16-channel blocks
+
+def nhwc_blocks(to_blocks, drain, channels, pixels):
+    """Descriptor of the interface's programming for this conversion."""
+    blocks = (channels + 15) // 16
+    beats = (pixels * channels + 127) // 128
+    descending = not to_blocks and channels % 16 != 0
+    nhwc = contiguous(beats=beats)
+    blocked = Generator(base=16 * (blocks - 1) if descending else 0, lane=channels, slice=2 * channels,
+                        counts=[pixels // 8 - 1, blocks - 1, 0, 0],
+                        strides=[8 * channels, ((-16 if descending else 16) - (pixels - 8) * channels) & 0x7FFF,
+                                 0, 0],
+                        pairs=True)
+    if to_blocks:
+        return Descriptor(drain=drain, write=nhwc, read=blocked)
+    return Descriptor(drain=drain, last_bytes=pixels * channels % 128, write=blocked, read=nhwc)
+
+
+def tensor(channels, pixels):
+    return [[(p * 7 + c * 13 + p * c) & 0xFF for c in range(channels)] for p in range(pixels)]
+
+
+def nhwc_beats(values):
+    flat = bytes(byte for pixel in values for byte in pixel)
+    flat += bytes(-len(flat) % 128)
+    return [flat[i:i + 128] for i in range(0, len(flat), 128)]
+
+
+def block_beat(values, block, octet):
+    data = bytearray(128)
+    for t in range(8):
+        for c in range(16):
+            channel = 16 * block + c
+            if channel < len(values[0]):
+                data[16 * t + c] = values[8 * octet + t][channel]
+    return bytes(data)
+
+
+@pytest.mark.parametrize("drain", [False, True])
+@pytest.mark.parametrize("channels,pixels", [(32, 128), (17, 32), (20, 64), (24, 48), (48, 64), (64, 512)])
+def test_nhwc_to_sixteen_channel_blocks(channels, pixels, drain):
+    values = tensor(channels, pixels)
+    desc = nhwc_blocks(True, drain, channels, pixels)
+    keep = (1 << (pixels * channels % 128 or 128)) - 1
+    out = convert(desc, input_beats_with_last(desc, nhwc_beats(values), keep))
+    assert len(out) == (channels + 15) // 16 * pixels // 8
+    for index, beat in enumerate(out):
+        block, octet = divmod(index, pixels // 8)
+        expected = block_beat(values, block, octet)
+        for byte in range(128):
+            if 16 * block + byte % 16 < channels:
+                assert beat.defined >> byte & 1
+                assert beat.data[byte] == expected[byte]
+
+
+@pytest.mark.parametrize("drain", [False, True])
+@pytest.mark.parametrize("channels,pixels", [(32, 128), (17, 32), (20, 64), (24, 48), (48, 64), (64, 512)])
+def test_sixteen_channel_blocks_to_nhwc(channels, pixels, drain):
+    values = tensor(channels, pixels)
+    blocks = (channels + 15) // 16
+    order = range(blocks - 1, -1, -1) if channels % 16 else range(blocks)
+    data = [block_beat(values, block, octet) for block in order for octet in range(pixels // 8)]
+    desc = nhwc_blocks(False, drain, channels, pixels)
+    out = convert(desc, input_beats_with_last(desc, data))
+    flat = b"".join(beat.data for beat in out)[:pixels * channels]
+    assert flat == bytes(byte for pixel in values for byte in pixel)
+    assert out[-1].keep == (1 << (pixels * channels % 128)) - 1 if pixels * channels % 128 else ALL_KEEP
+
+
+def test_partial_last_block_in_rising_order_overwrites_the_next_pixel():
+    values = tensor(20, 16)
+    desc = nhwc_blocks(False, False, 20, 16)
+    desc.write.base = 0
+    desc.write.strides[1] = (16 - 8 * 20) & 0x7FFF
+    data = [block_beat(values, block, octet) for block in range(2) for octet in range(2)]
+    out = convert(desc, input_beats_with_last(desc, data))
+    flat = b"".join(beat.data for beat in out)[:320]
+    assert flat != bytes(byte for pixel in values for byte in pixel)
+
+
+def test_worked_case_with_pairs_on_the_nhwc_side():
+    # input lane 4s+q holds channels 8q..8q+7 of pixel 4i+s
+    values = tensor(32, 128)
+    write = Generator(lane=2048, slice=16, counts=[31, 0, 0, 0], strides=[64, 0, 0, 0], pairs=True)
+    desc = Descriptor(write=write, read=contiguous(beats=32))
+    out = convert(desc, input_beats_with_last(desc, nhwc_beats(values)))
+    assert [beat.data for beat in out] == [block_beat(values, b, m) for b in range(2) for m in range(16)]
+    for addresses in write.block_addresses():
+        assert not beat_is_conflict_free(addresses, 0, 0)
+        assert beat_is_conflict_free(addresses, 0x10001000, 0)
+
+
+@pytest.mark.parametrize("to_blocks", [True, False])
+def test_thirty_two_channels_conflict_free_with_the_given_masks(to_blocks):
+    desc = nhwc_blocks(to_blocks, False, 32, 128)
+    for gen in (desc.write, desc.read):
+        for addresses in gen.block_addresses():
+            assert beat_is_conflict_free(addresses, 0x00010000, 0x08)
+    assert not all(beat_is_conflict_free(addresses, 0, 0)
+                   for gen in (desc.write, desc.read) for addresses in gen.block_addresses())
+
+
 # registers
 
 def test_register_round_trip():
@@ -437,6 +547,16 @@ def test_register_round_trip():
     assert regs[0x20] == 1 | 2 | 4 | 4 << 3 | 100 << 8
     assert regs[0x3C] == 0x07060504
     assert regs[0x5C] == 0x000100FF
+    assert Descriptor.from_registers(regs) == desc
+
+
+def test_register_round_trip_of_pairs():
+    desc = nhwc_blocks(True, True, 32, 128)
+    regs = dict(desc.registers())
+    assert regs[0x34] == 8
+    assert regs[0x54] == 0x8020
+    assert regs[0x5C] == 0x010F
+    assert regs[0x64] == 0x7110
     assert Descriptor.from_registers(regs) == desc
 
 
