@@ -4,6 +4,7 @@ module lcu_addr_gen (
   input  logic           load,
   input  lcu_pkg::addr_t base,
   input  lcu_pkg::addr_t lane_stride,
+  input  logic           pairs,
   input  lcu_pkg::addr_t slice_stride,
   input  logic [31:0]    count,
   input  lcu_pkg::addr_t stride1,
@@ -76,8 +77,10 @@ module lcu_addr_gen (
 
   // start offsets of the lanes, from the fields of the descriptor to load
   // Lane j starts at the base plus lane offset j % 4 and slice offset j / 4.
-  // The offsets and their sums take a register stage each, so the fields
-  // must be stable for two cycles before the load, which adds the base.
+  // With pairs the lane offsets are 0, 8, the stride and the stride plus 8,
+  // so lanes 2k and 2k+1 are the halves of one 16-byte unit. The offsets and
+  // their sums take a register stage each, so the fields must be stable for
+  // two cycles before the load, which adds the base.
   addr_t lane_offset [4];
   addr_t slice_offset [4];
   addr_t offset_sum [1:3][1:3];
@@ -87,9 +90,9 @@ module lcu_addr_gen (
   assign slice_offset[0] = '0;
 
   always_ff @(posedge clk) begin
-    lane_offset[1] <= lane_stride;
-    lane_offset[2] <= addr_t'(lane_stride << 1);
-    lane_offset[3] <= add_select(lane_stride, addr_t'(lane_stride << 1));
+    lane_offset[1] <= pairs ? addr_t'(8) : lane_stride;
+    lane_offset[2] <= pairs ? lane_stride : addr_t'(lane_stride << 1);
+    lane_offset[3] <= add_select(lane_stride, pairs ? addr_t'(8) : addr_t'(lane_stride << 1));
     slice_offset[1] <= slice_stride;
     slice_offset[2] <= addr_t'(slice_stride << 1);
     slice_offset[3] <= add_select(slice_stride, addr_t'(slice_stride << 1));

@@ -256,7 +256,7 @@ module lcu_axil_regs (
         A_D_SKEW_ROW: desc.skew_row <= merge_bytes(desc.skew_row, write_data, write_strobe);
         A_D_SKEW_LOW: desc.skew_low <= 6'(merge_bytes(32'(desc.skew_low), write_data, write_strobe));
         A_W_BASE: desc.w_base <= addr_t'(merge_bytes(32'(desc.w_base), write_data, write_strobe));
-        A_W_LANE: desc.w_lane <= addr_t'(merge_bytes(32'(desc.w_lane), write_data, write_strobe));
+        A_W_LANE: {desc.w_pairs, desc.w_lane} <= 16'(merge_bytes(32'({desc.w_pairs, desc.w_lane}), write_data, write_strobe));
         A_W_SLICE: desc.w_slice <= addr_t'(merge_bytes(32'(desc.w_slice), write_data, write_strobe));
         A_W_COUNT: desc.w_count <= merge_bytes(desc.w_count, write_data, write_strobe);
         A_W_STRIDE1: desc.w_stride1 <= addr_t'(merge_bytes(32'(desc.w_stride1), write_data, write_strobe));
@@ -264,7 +264,7 @@ module lcu_axil_regs (
         A_W_STRIDE3: desc.w_stride3 <= addr_t'(merge_bytes(32'(desc.w_stride3), write_data, write_strobe));
         A_W_STRIDE4: desc.w_stride4 <= addr_t'(merge_bytes(32'(desc.w_stride4), write_data, write_strobe));
         A_R_BASE: desc.r_base <= addr_t'(merge_bytes(32'(desc.r_base), write_data, write_strobe));
-        A_R_LANE: desc.r_lane <= addr_t'(merge_bytes(32'(desc.r_lane), write_data, write_strobe));
+        A_R_LANE: {desc.r_pairs, desc.r_lane} <= 16'(merge_bytes(32'({desc.r_pairs, desc.r_lane}), write_data, write_strobe));
         A_R_SLICE: desc.r_slice <= addr_t'(merge_bytes(32'(desc.r_slice), write_data, write_strobe));
         A_R_COUNT: desc.r_count <= merge_bytes(desc.r_count, write_data, write_strobe);
         A_R_STRIDE1: desc.r_stride1 <= addr_t'(merge_bytes(32'(desc.r_stride1), write_data, write_strobe));
@@ -332,7 +332,7 @@ module lcu_axil_regs (
       A_D_SKEW_ROW: read_value = desc.skew_row;
       A_D_SKEW_LOW: read_value = 32'(desc.skew_low);
       A_W_BASE: read_value = 32'(desc.w_base);
-      A_W_LANE: read_value = 32'(desc.w_lane);
+      A_W_LANE: read_value = 32'({desc.w_pairs, desc.w_lane});
       A_W_SLICE: read_value = 32'(desc.w_slice);
       A_W_COUNT: read_value = desc.w_count;
       A_W_STRIDE1: read_value = 32'(desc.w_stride1);
@@ -340,7 +340,7 @@ module lcu_axil_regs (
       A_W_STRIDE3: read_value = 32'(desc.w_stride3);
       A_W_STRIDE4: read_value = 32'(desc.w_stride4);
       A_R_BASE: read_value = 32'(desc.r_base);
-      A_R_LANE: read_value = 32'(desc.r_lane);
+      A_R_LANE: read_value = 32'({desc.r_pairs, desc.r_lane});
       A_R_SLICE: read_value = 32'(desc.r_slice);
       A_R_COUNT: read_value = desc.r_count;
       A_R_STRIDE1: read_value = 32'(desc.r_stride1);
