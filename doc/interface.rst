@@ -152,6 +152,11 @@ DONE_COUNT and the queue reflect the core domain and clear on either reset.
 
 ``axil_irq`` is ``(DONE & DONE_IRQ_EN) | ((PUSH_ERROR | TLAST_ERROR) & ERR_IRQ_EN)``.
 
+A descriptor completes when its last output beat is transferred at the pins.
+DONE_COUNT counts it within two core cycles, and IRQ_STATUS.DONE, or
+TLAST_ERROR after the beat that sets it, is set within four AXI cycles, with
+``axil_irq`` following. PUSH_ERROR is set no later than the SLVERR response.
+
 Descriptors
 -----------
 
