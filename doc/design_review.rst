@@ -168,8 +168,9 @@ Second review
        need the same lane
      - medium
      - a beat goes in one pass only when the route exists (tested by the
-       write planner), else in lane passes; in-row folds in the bank map let
-       a layout choose banks with distinct lanes
+       write and read planners), else in the fewest passes whose lane sets
+       share a route; in-row folds in the bank map let a layout choose banks
+       with distinct lanes
      - bench ``strides``
    * - S6
      - the corner turn fills the staging port, leaving no cycles for pieces
@@ -366,8 +367,8 @@ written from the specification after this review.
      - gathers take no credit or queue entry and follow the emits before
        them at once, so with gathers of one pass each a beat is at the pins
        8 cycles after its credit even with one credit at a time (a directed
-       run saw 8); gathers in lane passes delay a window's first beat, which
-       the interface states
+       run saw 8); gathers read in several passes delay a window's first
+       beat, which the interface states
      - bench ``read_turn`` (one credit after each beat)
    * - T5
      - 84 channels in chunks of 64 and 20: odd pixels start 4 bytes into a
