@@ -33,8 +33,10 @@ COLUMN_STRIP = 11.88
 MACRO_GAP = 3.0
 # The array feed pins are packed in a band in the middle of the east edge, so half of the 1,024 feed
 # nets run north or south in the margin beside it; 10 um gave about 360 vertical tracks there and
-# global routing overflowed up to 15 times over.
-EAST_MARGIN = 30.0
+# global routing overflowed up to 15 times over. The read issue's split of read beats into shared
+# passes added about 7,400 cells there, and at 30 um global routing left 1,548 tracks over in the
+# margin beside the feed band (run t33); 36 um left 95 (run t34).
+EAST_MARGIN = 36.0
 ASPECT = 1.2
 CHANNEL = 11.7
 CHANNEL_LIMIT = 12.0
