@@ -59,18 +59,17 @@ In mode shift core_clk and axi_clk carry the same 100 MHz test clock with
 aligned edges, because the scan chains pass through flops of both domains.
 
 The views give the mean clock arrival of each level's own registers, from
-its clock pin, by corner. These figures come from the hand-off views that
-the release 1.1 run (commit ``d22a4c2``, ``runs/signoff/release_1_1.rst``)
-built: the slice of ``s20``, the top of ``t32`` and its ECO ``e11`` (ps).
+its clock pin, by corner. These figures come from the hand-off views of the
+build of commit ``caa5aba``: the slice of ``s21`` and the top of ``t36``
+(ps). The revised floorplan's ECO has no routed layout on that top, so it
+has no views.
 
 ============ ========= ===== ===== =====
 level        clock     SS    TT    FF
 ============ ========= ===== ===== =====
 lcu_slice    core_clk  259.0 201.6 170.0
-lcu          core_clk  423.9 338.9 294.6
-lcu          axi_clk   431.0 322.9 260.7
-lcu (ECO)    core_clk  424.0 339.0 294.7
-lcu (ECO)    axi_clk   431.0 322.9 260.7
+lcu          core_clk  436.1 353.2 310.4
+lcu          axi_clk   413.5 311.0 252.0
 ============ ========= ===== ===== =====
 
 Port timing
@@ -165,3 +164,11 @@ placement, the pin order and the outline to the base::
 ``ECO_BASE_DB`` names another routed base. The results lie in
 ``build/lcu_eco/results`` under the base's names (``6_final.odb``,
 ``.def``, ``.v``, ``.spef``, ``.sdc`` and ``.gds``).
+
+On the top of commit ``caa5aba`` (run ``t36``) the ECO does not route. The
+read issue fills more of the east margin there, and the moved feed band
+leaves 3,338 tracks of overflow in the ECO's incremental global route near
+(344, 283) um, where the detailed route stays at several thousand
+violations (run ``e12``). Until that is mended the revised floorplan has no
+deliverable layout on this RTL, and the last routed ECO is that of release
+1.1 on the previous RTL.

@@ -97,3 +97,10 @@ s20r,lcu_slice,b8d78df build (pending rows of slack and electrical removed; whol
 r1.1s,lcu_slice,d22a4c2 (release 1.1: make signoff from a clean clone; layout of s20),16,SIGNOFF PASS (whole run; record compared),+3.0 (sign-off),0,+3.9 (sign-off),0,0,60767,9010,21.8,signoff/release_1_1.rst
 r1.1t,lcu,d22a4c2 (release 1.1: make signoff from a clean clone; layout of t32; --record),16,SIGNOFF FAIL (whole run; ir failed; slack and goals open),-61.5 (sign-off func/SS; flat -68.8),-29780,+8.8 (sign-off; flat FF +7.3),132,0,82901,11078,16.0,signoff/release_1_1.rst
 r1.1e,lcu ECO on t32 (e11),d22a4c2 (release 1.1: make signoff from a clean clone; --record),16,SIGNOFF FAIL (whole run; ir failed; slack and goals open),-62.9 (sign-off func/SS; feed outputs -35.3),-38810,+8.8 (sign-off),,0,83068 (1142 touched: 1.38%),11106,16.6,signoff/release_1_1.rst
+t33,lcu,9cb1dd0 (RTL repairs; east margin 30 um),16,detailed route (stopped at 13622 violations after four iterations),,,,1548,13622,,,,top_closure.rst
+t34,lcu,9cb1dd0 with EAST_MARGIN=36 (six threads; to global route),16,global route,,,,95,,,,,top_closure.rst
+t35,lcu,6147706 (east margin 36 um),16,detailed route (stopped: 14 nets on 7 M7 tracks over u_slice_2; about 1340 violations from iteration 4),,,,95,1338,,,,top_closure.rst
+t36,lcu,caa5aba (second route of the nets left in violation),16,gds,-95.6 (flow),-50312 (flow),+8.8 (flow),95,0,84683,,9.6,top_closure.rst
+e12,lcu ECO on t36,caa5aba,16,ECO detailed route (stopped at about 3900 violations after 19 iterations; a trial second route of the 2190 nets in violation held at about 6000),,,,3338,3900,,,,top_closure.rst
+s21,lcu_slice,caa5aba build (whole run),16,SIGNOFF FAIL (whole run; only the record: gather figure 2.88 and power 88.9 mW follow the new workload),+3.0 (sign-off),0,+3.9 (sign-off),0,0,60767,9010,,signoff/lcu_slice_s21.txt
+s21r,lcu_slice,caa5aba build (whole run with --record),16,SIGNOFF PASS (whole run),+3.0 (sign-off),0,+3.9 (sign-off),0,0,60767,9010,,signoff/lcu_slice_s21r.txt

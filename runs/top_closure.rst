@@ -335,3 +335,84 @@ wire from the east edge to the transpose issue in the west column, about
 170 ps, and then SLVT logic; none of its cells is LVT. The swap takes 27% off
 the total, but no verdict changes with it, so it was not made a stage of the
 flow; the SLVT share would rise by about 1.3 points.
+
+Layout of the RTL repairs (runs t33 to t36)
+-------------------------------------------
+
+The RTL repairs of the drain grant count, the interrupt events, the ahead
+grants of drain group transposes, the shared read passes and the PAIRS bit
+change the top alone. The slice synthesizes to the same layout. The read
+issue's split of read beats into shared passes adds about 7,400 cells in the
+east margin, beside the feed band.
+
+``t33`` kept the east margin of 30 um. Global routing left 1,548 tracks
+over, nearly all in the east margin between y = 280 and 310 um (peak 118
+tracks in a 5 um square at x = 342 um), and the detailed route stood at
+13,622 violations after four iterations, so it was stopped. ``t34`` widened
+the margin to 36 um and went to global route only: 95 tracks over. The die
+follows at the required 1.2:1 outline, 376.65 by 451.98 um (170,239 um2,
+against 165,392).
+
+``t35``, the same layout at the pinned thread counts, routed globally with 95
+tracks over, and its detailed route fell from 53,917 to 1,388 violations in
+four iterations and then held at 1,338 to 1,363. All but a few were shorts on
+M7 between 14 nets, two on each of 7 tracks at x = 120.6 to 122.2 um and
+275.1 to 276.4 um, 178 each along the whole height of ``u_slice_2``: nets from
+the channel under the slice to the middle channel, which cross the slice on
+M7 alone. The router's later passes never moved them, and the run was
+stopped.
+
+``t36`` stops the first route after six iterations and takes the wires of
+every net that it leaves in violation out (141 nets), then routes them again
+ahead of the rest (``flow/stages/route_fix.tcl``)::
+
+    141 nets in violation after the first route
+    [INFO DRT-0199]   Number of violations = 1423.
+    [INFO DRT-0199]   Number of violations = 151.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+The routed repairs end with no violation. The flow's final timing at SS::
+
+    worst slack max -95.6
+    tns max -50311.5
+    worst slack min 8.8
+
+========================== ============ ============ ============
+figure                     t32          t33          t36
+========================== ============ ============ ============
+east margin                30 um        30 um        36 um
+die                        371.25 x     371.25 x     376.65 x
+                           445.50 um    445.50 um    451.98 um
+global route, tracks over  132          1,548        95
+detailed route             0            stopped      0
+setup at SS (flow)         -58.4 ps     not reached  -95.6 ps
+TNS (flow)                 -29.8 ns     not reached  -50.3 ns
+hold at FF (flow)          +9.2 ps      not reached  +8.8 ps
+placed cells               82,901       84,677       84,683
+========================== ============ ============ ============
+
+Setup is worse by about 37 ps. No repair of the new misses was tried in
+this revision; the sign-off run's paths are in ``runs/signoff/``.
+
+The ECO on t36 (run e12)
+------------------------
+
+The revised floorplan's ECO (``eco/``) was run on ``t36`` unchanged. Its move
+of the feed band 80 um north puts the band beside the read issue's cells in
+the east margin, and the incremental global route of the moved nets left
+3,338 tracks of overflow near (344, 283) um::
+
+    [WARNING GRT-1288] Incremental routing left 3338 tracks of overflow above
+    the least that the routes held; ... the tightest area is near (344.3, 282.7
+
+The ECO's detailed route stood between 3,900 and 4,900 violations from its
+tenth to its nineteenth iteration (end-of-line keep-out, shorts and cut
+spacing on M2 to M5, all within x = 320 to 376 um and y = 240 to 300 um) and
+was stopped. A trial in a build of its own stopped that route after eight
+iterations (5,327 violations) and routed the 2,190 nets in violation again
+ahead of the rest, as the top's route now does: it fell from 35,658 to about
+6,000 violations and stayed there, so it was stopped and not taken into the
+flow. The ECO on this RTL needs room for the band in the margin, which its
+frozen placement does not give; no such change was tried, and the ECO has no
+sign-off run on this revision.
