@@ -541,9 +541,12 @@ which 1,220 are for pixel transposes and the rest for read-side transposes.
 In the outline of 279.9 by 89.6 um the start utilization would be 48.3%
 against the required 47% (about 47.5% with pixel transposes alone). The
 slice is therefore sized at 47% as before: its core is 286.4 um wide and its
-outline 287.5 by 89.6 um, and the die follows at 371.3 by 445.5 um
-(165,392 um2), 4.5% over the 158,300 um2 that the outline at the first RTL
-freeze gave. The die's goal stands in the pending items.
+outline 287.5 by 89.6 um. The read issue's shared read passes then added
+about 7,400 cells in the top's east margin, beside the feed band, where a
+margin of 30 um left 1,548 tracks of overflow at global route; the margin is
+36 um, and the die follows at 376.65 by 451.98 um (170,238 um2), 7.5% over
+the 158,300 um2 that the outline at the first RTL freeze gave. The die's goal
+stands in the pending items.
 
 The first syntheses exceeded the estimates of 24,000 cells a slice and
 17,000 at the top. The planned sizes are 48,000 cells for the slice and

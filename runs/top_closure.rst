@@ -350,7 +350,7 @@ over, nearly all in the east margin between y = 280 and 310 um (peak 118
 tracks in a 5 um square at x = 342 um), and the detailed route stood at
 13,622 violations after four iterations, so it was stopped. ``t34`` widened
 the margin to 36 um and went to global route only: 95 tracks over. The die
-follows at the required 1.2:1 outline, 376.65 by 451.98 um (170,239 um2,
+follows at the required 1.2:1 outline, 376.65 by 451.98 um (170,238 um2,
 against 165,392).
 
 ``t35``, the same layout at the pinned thread counts, routed globally with 95
