@@ -416,3 +416,7 @@ ahead of the rest, as the top's route now does: it fell from 35,658 to about
 flow. The ECO on this RTL needs room for the band in the margin, which its
 frozen placement does not give; no such change was tried, and the ECO has no
 sign-off run on this revision.
+
+The global-route overflow of ``t33`` and ``t36`` is drawn in
+``runs/images/t33_congestion.png`` and ``runs/images/t36_congestion.png``
+(``scripts/congestion_map.py`` on each run's ``5_1_congestion.rpt``).
