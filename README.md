@@ -13,176 +13,151 @@ macros at the top.
 
 ## Status
 
-**Release 1.1 is declared at commit `d22a4c2`. `lcu_slice` is signed off;
-`lcu` and its ECO are not.** One `make signoff SIGNOFF_RECORD="lcu lcu_eco"`
-from a clean clone of that commit, beside the project's lock, started at
-22:06 UTC on 2026-12-22 (`runs/signoff/release_1_1.rst`): it rebuilt every
-level from the RTL to GDS with the hand-off views, ran the sign-off command
-on the slice (comparing its record), the top and the ECO (recording theirs),
-then the own checks, ending at 01:53 UTC on 2026-12-23. Its verdicts:
+**The RTL repairs of this revision are in commit `0b2df5b`, and the
+layout of commit `caa5aba` is built from them. `lcu_slice` is signed
+off again; `lcu` is not, and the ECO has no routed layout on the new base.**
+The sign-off command ran on the build of that commit, one level at a time:
+the slice (runs s21 and s21r), then the top (t36). Their records are in
+`runs/signoff/`, their figures in `runs/signoff.csv`.
 
 | level | verdict | open or failed |
 |---|---|---|
-| `lcu_slice` | **SIGNOFF PASS**, 28 checks passed, lock and record among them | none |
-| `lcu` | SIGNOFF FAIL, 26 checks passed (levels, clocks, sdc, constrained, exceptions, electrical, routing, LVS, DRC, mutants among them) | failed: ir (3.566% and 4.756%, the command's model of the slices' feed; its 'tool:' rows had been removed on an earlier retry and are back from commit `6ebdc4a`); open: setup at SS -61.5 ps over 2,831 endpoints, feed outputs -4.1 ps over 7, goals (stream rate 127.34, die area 165,392 um2) |
-| `lcu` ECO (`lcu_eco`) | SIGNOFF FAIL, 27 checks passed (frozen 7 of 7, levels, equivalence, routing, LVS, DRC among them) | failed: ir (as the top); open: setup at SS -62.9 ps over 3,232 endpoints, the moved feed outputs -35.3 ps over 41, goals |
+| `lcu_slice` | **SIGNOFF PASS** in s21r (`--record`), 27 checks passed; s21 failed only the record, whose gather figure and power follow the new workload | none |
+| `lcu` | not signed off: the whole run t36 had reached its IR check when this was written; 19 checks had passed (lock, design, size, structure, placement, grid, bench, equiv, crossings, parasitics, corners, rtl, macros, coverage, gatesim, power, LVS among them) | failed: electrical (2 pins over the slew limit); open: setup at SS -86.7 ps over 1,868 endpoints, feed outputs -52.3 ps over 99, IR ('tool:' rows), goals (gather 2.88, stream 127.34, die 170,238 um2) |
+| `lcu` ECO (`lcu_eco`) | not run: the ECO on t36 does not route (run e12) | the moved feed band in the east margin overflows (3,338 tracks at incremental global route), and detailed routing held at about 3,900 violations after 19 iterations, so the ECO was stopped; the ECO of release 1.1 (e11) was laid on t32 |
 
-The own checks passed but two: flat timing misses setup at SS in mode func
-by 68.8 ps (the top's misses), and the flat core_clk skew at SS is 101.1 ps
-against 100 (93.3 ps in t26), a miss first seen in this run, on which no fix
-was tried. Every open item stands in `signoff/pending` with its figure and
-cause. The figures below come from this run and name its runs s20, t32 and
-e11.
+What changed since release 1.1 (commit `d22a4c2`), each with a bench run
+that fails on the RTL before its repair (`doc/testbench.rst`):
 
-What changed since release 1.0: the slice keeps its port-buffer step, which
-closes its setup (+3.0 ps) and buffers `wr_flush`, and the top is
-synthesized and placed on the slice's views from before that step and takes
-the final views from its clock tree on (`flow/lcu/lcu.mk`), which keeps a
-top placement that routes (run t32, `runs/top_closure.rst`). The slice's
-whole runs s20 and s20r (`runs/slice_closure.rst`) came first. With the
-slice's run passing, the top's levels check passes too. The commits after
-`d22a4c2` restore the IR rows, add the new pending rows and the run's
-records and figures (`runs/signoff.csv`, recorded by the run) and notes, and
-change no RTL, constraint or flow script.
+- The drain grant count is sized from every source of grants, so a drain
+  pixel transpose whose beats come late completes (`drain_late`).
+- IRQ_STATUS ignores the counts' step to zero after either reset, for any
+  reset length (`axi_short_reset`).
+- A drain group transpose grants the next group's first rows ahead, so
+  GROUP 8 takes a group every 16 cycles in both directions (`drain_groups`,
+  66.06 bytes a cycle).
+- A read beat that cannot go in one pass is split into the fewest lane sets
+  that share a pass, so contiguous reads from inside a block run at 64.50
+  bytes a cycle in both directions (4.06 before, `partial_reads`).
+- A PAIRS bit in W_LANE and R_LANE places lanes 2k and 2k+1 as the halves
+  of one 16-byte unit, so NHWC with 17 to 64 one-byte channels converts to
+  and from 16-channel blocks in one descriptor (`nhwc_blocks`, 128 bytes a
+  cycle for 32 channels).
+- Group transposes below GROUP 8 keep their rate (`group_rates` fails, a
+  listed miss): the bank macros have no byte write mask, so each of their
+  pieces is read and written back, which bounds them at 8 G bytes a cycle.
+- The workload's gather figure now includes the gathers with partial blocks
+  and reads 2.88 bytes a cycle, so the gather goal is open.
+- The top's east margin grows from 30 to 36 um for the read issue's new
+  cells, and the die to 376.65 by 451.98 um; the top's route takes out the
+  nets that its first route leaves in violation and routes them again
+  (`runs/top_closure.rst`).
 
 ## Targets and measured results
 
-Figures come from the release 1.1 run of commit `d22a4c2`
-(`runs/signoff/release_1_1.rst`), whose layouts are those of slice s20, top
-t32 and ECO e11, unless a cell names another run; the own checks ran on the
-same databases. Timing is at SS with 5% OCV and 25 ps setup uncertainty,
-hold at FF.
+Figures come from the sign-off runs s21r (slice) and t36 (top) on the build
+of commit `caa5aba`, and from the own checks on the same databases, unless a
+cell names another run. Timing is at SS with 5% OCV and 25 ps setup
+uncertainty, hold at FF.
 
-| target | limit | slice (s20) | top (t32) | ECO (e11) |
-|---|---|---|---|---|
-| setup, core_clk 833 ps | at least 0 | +3.0 ps | -61.5 ps (2,831 endpoints), feed outputs -4.1 ps (7); flat -68.8 ps | -62.9 ps (3,232 endpoints), feed outputs -35.3 ps (41) |
-| hold at FF | at least 0 | +3.9 ps | +8.8 ps; flat +7.3 ps | +8.8 ps |
-| shift mode setup and hold | at least 0 | pass | +14.2 ps and pass; flat +10.5 ps and +9.1 ps | +14.2 ps and pass |
-| detailed route | no violation | 0 | 0 (132 tracks over at global route) | 0 |
-| LVS, DRC | clean | pass | pass | pass |
-| static IR drop | slice 0.6%, top 2.4% | 0.514% | command: 3.566% and 4.756% (its model feeds each slice at its centre line; 'tool:' row); own check with the slices' current spread: 1.524% and 1.310% | command as the top |
-| slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | pass |
-| clock insertion | 595 ps (core_clk), 714 ps (axi_clk) | 275 ps at SS | flat: 496.7 ps (core_clk) and 464.7 ps (axi_clk) at SS | frozen |
-| skew, flat | 100 ps | 28.3 ps | **101.1 ps at SS (miss)**, 68.1 ps at FF | frozen |
-| port registers to their clock's mean | 35 ps | 16.2 ps | command: 13.3 ps; flat: 23.2 ps at SS, 16.8 ps at FF | frozen |
-| slice clock pins | within 30 ps | | 9.4 ps at SS, 9.5 ps at FF | frozen |
-| power | | 96.0 mW | 471.4 mW, each slice counted at 96.0 mW | 472.3 mW |
-| SLVT share | at most 35% | 21.8% | 16.0% | 16.6% |
-| placed cells | | 60,767 | 82,901 outside the slices, taps and fill | 83,068 |
-| cells touched by the ECO | at most 4% | | | 1,142 of 82,909 (1.38%), clock tree unchanged (413 cells) |
-| vector port budgets | 410 ps (ECO) | | | 2,310 of 2,310 at 410 ps in both modes (`check-eco-budgets`) |
-| stream rate | 128 bytes a cycle | 127.34 (bench `workload`) | | |
-| gather rate | at least 64 bytes a cycle | 65.02 | | |
-| feed latency | at most 9 cycles | 8 | | |
-| coverage | 90% of lines and branches | pass (the slice is tested through the top's bench) | 99.9%, 99.9% | |
-| die area | goal at most 158,300 um2 | slice 287.5 by 89.64 um | 165,392 um2 | same |
+| target | limit | slice (s21r) | top (t36) |
+|---|---|---|---|
+| setup, core_clk 833 ps | at least 0 | +3.0 ps | -86.7 ps (1,868 endpoints, 28.12 ns), feed outputs -52.3 ps (99); flat -84.7 ps |
+| hold at FF | at least 0 | +3.9 ps | pass; flat +7.3 ps |
+| shift mode setup and hold | at least 0 | pass | pass |
+| slew, capacitance | Liberty and SDC limits | pass | **2 pins over** (0.339 ns against 0.32 on one net across `u_slice_1`) |
+| detailed route | no violation | 0 | 0 in the flow (95 tracks over at global route) |
+| LVS, DRC | clean | pass | LVS pass; DRC not reached when this was written |
+| static IR drop | slice 0.6%, top 2.4% | pass | command: 3.045% (VDD) and 4.806% (VSS), its model of the slices' feed ('tool:' rows, retried on this run); own check with the slices' current spread: not run on t36 |
+| clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | 538.1 and 448.1 ps at SS |
+| skew, flat | 100 ps | | **147.5 ps at SS (miss)**, **123.8 ps at FF (miss)** |
+| slice clock pins | within 30 ps | | **42.1 ps at SS (miss)** |
+| port registers to their clock's mean | 35 ps | | **43.8 ps at SS (miss)**, 27.7 ps at FF |
+| power | | 88.9 mW | reported by the run (`runs/signoff.csv`) |
+| placed cells | | 60,767 | 84,683 (flow) |
+| stream rate | 128 bytes a cycle | 127.34 (bench `workload`, six tiles of 256 beats each way) | |
+| gather rate | at least 64 bytes a cycle | **2.88** (GROUP 1 transpose; see Open items) | |
+| feed latency | at most 9 cycles | 8 | |
+| coverage | 90% of lines and branches | pass | 99.9% lines, 99.6% branches |
+| die area | goal at most 158,300 um2 | slice 287.5 by 89.64 um | **170,238 um2** |
+
+The revised floorplan's ECO was not laid out on this top (run e12, see Open
+items); its last figures are those of release 1.1 on the previous RTL.
 
 `runs/runs.csv` holds every run that decided something, with its stage,
 slack, overflow, router violations and area, and `runs/` a record of each.
 
 ## Closed
 
-- `lcu_slice` is signed off: SIGNOFF PASS in the release 1.1 run, 28 checks
-  passed with the lock and the record compared, setup at SS +3.0 ps, hold
-  at FF +3.9 ps, IR drop 0.514% (`runs/signoff/release_1_1_lcu_slice.txt`).
-- The top's levels check passes, since the slice's run passes on the same
-  GDS and RTL.
-- The top's clocks, sdc, constrained and exceptions checks pass. Their
-  timing audit searches the paths of each of the 4,473 ports alone, before
-  and after the exceptions; the configuration's patience of 12 lets it
-  finish.
-- Top electrical: a port buffer at the end of each scan chain, and a repair
-  of slew and load on the extracted wires ahead of the routed setup repair,
-  which mended a scan net that the router had taken round the middle channel
-  (444 ps of slew in t25).
-- The clock targets of the plan, flat across the levels (`make
-  check-clocks`; figures in the table).
-- The top routes with no router violation and passes LVS and DRC (runs t22
-  to t26, t32). The ECO's route in the east margin ends with no violation.
-- Hold at FF in both modes at both levels.
-- The workload goals for gather rate (65.02 against 64 bytes a cycle) and
-  feed latency (8 against 9 cycles).
-- `make ci` passes from a clean clone of commit `b8d78df` with an empty
-  HOME (`.ci/run`, 17 minutes 40 seconds on this machine).
-- One `make signoff` from a clean clone rebuilds every level, base and ECO,
-  to GDS with the hand-off views, and reaches a verdict on each (release
-  1.1, commit `d22a4c2`, `runs/signoff/release_1_1.rst`).
-- `make bench-bad` catches all ten faulty copies of the RTL, among them a
-  copy of the mutation check's mutant 9 in the write issue's later passes
-  (`runs/mutants.rst`).
+- `lcu_slice` is signed off again on this revision: SIGNOFF PASS in s21r,
+  27 checks passed, setup at SS +3.0 ps, hold at FF +3.9 ps
+  (`runs/signoff/lcu_slice_s21r.txt`). Its first whole run, s21, failed only
+  on the record, whose gather figure and power follow the new workload.
+- The repairs of the drain hang, the interrupt status after a short AXI
+  reset, the GROUP 8 drain rate, the reads from inside a block (64.50 bytes a
+  cycle) and the NHWC conversions to and from 16-channel blocks, each with a
+  bench run that fails on the RTL before it (`tests/run_bench.sh`: 23 of 24
+  runs pass, `group_rates` is the listed miss).
+- The top routes with no router violation at 95 tracks over at global
+  route, after its east margin grew to 36 um and its route took a second
+  pass over the nets that the first left in violation.
+- Feed latency (8 cycles) and the stream rate's shape, 127.34 bytes a cycle
+  over six tiles of 256 beats in each direction.
 
 ## Open items
 
 `signoff/pending` lists every known miss with its figure and cause. In short:
 
-- Top setup at SS: -61.5 ps over 2,831 endpoints (TNS -29.8 ns) in the
-  release 1.1 run (t32; -62.8 ps over 3,486 in t26). The misses are paths
-  that cross the die in one cycle between the read side's control in the
-  east margin and the write side's in the west column (64 bits of the read
-  issue's lane map drive 3,721 endpoints whose mean place lies 310 um west),
-  the top's launches into the slices (`wp_addr`) and the drain handshake
-  into the corner-turn issue. A move of the lane map registers toward their
-  endpoints made placement worse (t27), a second routed repair changed
-  nothing, and a probe that swaps every LVT cell on the failing paths to
-  SLVT leaves the worst path as it is (`make vt-probe-top`). The feed
-  outputs miss by 4.1 ps over 7 ends.
-- The top's routability rests on the middle channel, whose horizontal
-  tracks take about 540 nets across any line in it. The top routes (t22 to
-  t26, t32, with 132 to 198 tracks over at global route) when it is placed
-  on the views of t26's slice; placed on the final views of a slice with the
-  port-buffer step it overflowed (t28: 4,362 tracks, t30: 937). So the top
-  is placed on the slice's views from before that step and takes the final
-  views from its clock tree on; a later change to the slice that moves the
-  views it is placed on would make the route a question again
-  (`runs/top_closure.rst`).
-- Top IR drop (a 'tool:' row): the command feeds each slice's whole current
-  into the top's grid at one node of each M6 strap on the slice's centre
-  line and reads 3.566% (VDD) and 4.756% (VSS) against 2.4%, which fails the
-  top's and the ECO's runs in release 1.1. A retry in an earlier session had
-  passed (0.98%) only because no run of the slice stood beside it, so the
-  slices had 0 W; the rows were removed then and are back from commit
-  `6ebdc4a`. `make check-ir-spread`, which spreads each slice's current as
-  the slice draws it, stands in (`runs/ir_spread.rst`).
-- What fills the top's middle channel: about 13,700 placed cells, half of
-  its combinational cells and the write issue's entries not the exchange's
-  (`scripts/channel_cells.awk`). A fence that keeps the channel for the
-  exchange during global placement (t31, `EXCHANGE_FENCE=1`, off by
-  default) emptied it of the write issue but moved the overflow to the
-  channel's ends (730 tracks).
-- The flat core_clk skew at SS is 101.1 ps against 100 in release 1.1
-  (93.3 ps in t26): the top's tree, built on the slice's final views, left
-  the slice clock pins 9.4 ps apart at SS against 2.9 ps. First seen in this
-  run; no fix was tried (row `flat_clock_skew`).
-- The ECO: setup at SS -62.9 ps over 3,232 endpoints, and the moved feed
-  outputs -35.3 ps over 41 ends (-29.7 ps over 47 on t26), the worst from
-  `u_slice_3`, whose wires to its pins grow by the move; the rest is the
-  base's (`runs/eco_margin.rst`).
-- The stream rate is 127.34 against 128 bytes a cycle, and the die is
-  165,392 um2 against the goal of 158,300 um2 (`doc/plan.rst`).
+- The gather goal: 2.88 against 64 bytes a cycle. Group transposes below
+  GROUP 8 release pieces that no later group completes, and the bank macros
+  have no byte write mask, so each piece is read, merged and written back
+  through the bank's single port. That bounds them at 8 G bytes a cycle, and
+  they run at 2.88 to 19.50 (GROUP 1 to 7). The bench run `group_rates`,
+  which asks the former figure of 128 G / (G + 8), fails and stays in as a
+  listed miss, outside the sign-off command's extra runs (whose mutation
+  check needs every run to pass). NHWC with 20 one-byte channels to NCHW
+  gives 18.57, aligned beats whose lanes of one number read one slice need
+  four passes (R_LANE 32, R_SLICE 8: 32.4), and misaligned reads with some
+  bank masks run below 64 (60.7 and 43.1 measured).
+- Top setup at SS: -86.7 ps over 1,868 endpoints (TNS 28.12 ns) and the
+  feed outputs -52.3 ps over 99, against -61.5 ps and -4.1 ps on the RTL of
+  release 1.1; no repair was tried on t36.
+- Top slew: one net that the routed repair left with an x1 driver across
+  `u_slice_1` is 19 ps over the slew limit.
+- The flat clock targets at SS: skew 147.5 ps against 100, the slice clock
+  pins 42.1 ps apart against 30, and port registers up to 43.8 ps from their
+  clock's mean against 35. The tree left the slice pins spread before the
+  balance stage, which added one buffer to `u_slice_0` alone
+  (`build/lcu/logs/4_2_balance.log`); no fix was tried.
+- Top IR drop (a 'tool:' row, retried on this run): the command feeds each
+  slice's whole current into the top's grid at the slice's centre line and
+  reads 3.045% (VDD) and 4.806% (VSS) against 2.4%. `make check-ir-spread`,
+  which spreads the slices' currents, stands in; it needs the top's whole
+  run and was not run on t36.
+- The revised floorplan's ECO does not route on this top: its moved feed
+  band lies beside the read issue's new cells in the east margin, global
+  routing of the moved nets leaves 3,338 tracks over, and detailed routing
+  held at several thousand violations (run e12). It has no sign-off run on
+  this revision.
+- The die is 170,238 um2 against the goal of 158,300 um2, and the stream
+  rate 127.34 against 128 bytes a cycle (`doc/plan.rst`).
 - The locked budget of 333 ps binds the vector ports in mode func, where the
-  revision asks for 410 ps; `make check-eco-budgets` stands in there.
-- Flat timing across the levels misses setup at SS in mode func (the top's
-  misses). In mode shift it times only the registers that the timer
-  reaches: the registers behind clock gates, whose test enable is held at 1
-  in shift, get no clock arrival there and are left out (the command's own
-  shift timing covers them).
-- The mutation check passes its bars with three survivors at the top (run on
-  commit `2a7dca1`). The read issue's route mutant (`lcu_read_plan.sv:23`)
-  survives, and by reasoning on the RTL path with an enumeration of the term
-  it cannot change an output (`runs/mutants.rst`); that is not a proof by the
-  command.
+  revision asks for 410 ps; `make check-eco-budgets` stood in on the ECO of
+  release 1.1.
+- CI: `.ci/run` from a clean clone of this revision was started and stopped after its bench and coverage checks passed, to keep the machine's memory for the top's sign-off run; it has not run to its end on this revision (its last pass was on commit `b8d78df`).
 - The release bars (`signoff run --release`), which allow no open item,
   were not run.
 
-## RTL freeze
+## RTL
 
-The RTL is frozen at commit `9124835`, the last change to `rtl/`. Its
-workload figures (bench `workload`) are a stream rate of 127.34 bytes a
-cycle, a gather rate of 65.02 bytes a cycle and a feed latency of 8 cycles.
-Later changes are to the bench, the constraints and the layout only. The
-slice outline is 287.5 by 89.64 um and the die 371.25 by 445.5 um
-(`doc/plan.rst`, which gives the reason for the growth from the outline of
-the first freeze).
+The last change to `rtl/` is commit `0b2df5b`. Its workload figures (bench
+`workload`) are a stream rate of 127.34 bytes a cycle over the workload's six
+tiles of 256 beats in each direction, a gather rate of 2.88 bytes a cycle
+(the lowest of the gathers with partial blocks, a GROUP 1 transpose; reads
+from inside a block give 64.50, NHWC with 20 channels to NCHW 18.57 over six
+chunks) and a feed latency of 8 cycles. The slice outline is 287.5 by 89.64
+um and the die 376.65 by 451.98 um (`doc/plan.rst`, which gives the reasons
+for the growth from the outline of the first freeze).
 
 ## Revised floorplan
 
