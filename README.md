@@ -64,7 +64,7 @@ uncertainty, hold at FF.
 |---|---|---|---|
 | setup, core_clk 833 ps | at least 0 | +3.0 ps | -86.7 ps (1,868 endpoints, 28.12 ns), feed outputs -52.3 ps (99); flat -84.7 ps |
 | hold at FF | at least 0 | +3.9 ps | pass; flat +7.3 ps |
-| shift mode setup and hold | at least 0 | pass | pass |
+| shift mode setup and hold | at least 0 | pass | pass; flat +80.1 and +8.8 ps |
 | slew, capacitance | Liberty and SDC limits | pass | **2 pins over** (0.339 ns against 0.32 on one net across `u_slice_1`) |
 | detailed route | no violation | 0 | 0 in the flow (95 tracks over at global route) |
 | LVS, DRC | clean | pass | LVS pass; DRC not reached when this was written |
@@ -73,6 +73,7 @@ uncertainty, hold at FF.
 | skew, flat | 100 ps | | **147.5 ps at SS (miss)**, **123.8 ps at FF (miss)** |
 | slice clock pins | within 30 ps | | **42.1 ps at SS (miss)** |
 | port registers to their clock's mean | 35 ps | | **43.8 ps at SS (miss)**, 27.7 ps at FF |
+| SLVT share | at most 35% | 21.8% | 17.6% |
 | power | | 88.9 mW | reported by the run (`runs/signoff.csv`) |
 | placed cells | | 60,767 | 84,683 (flow) |
 | stream rate | 128 bytes a cycle | 127.34 (bench `workload`, six tiles of 256 beats each way) | |
