@@ -104,3 +104,4 @@ t36,lcu,caa5aba (second route of the nets left in violation),16,gds,-95.6 (flow)
 e12,lcu ECO on t36,caa5aba,16,ECO detailed route (stopped at about 3900 violations after 19 iterations; a trial second route of the 2190 nets in violation held at about 6000),,,,3338,3900,,,,top_closure.rst
 s21,lcu_slice,caa5aba build (whole run),16,SIGNOFF FAIL (whole run; only the record: gather figure 2.88 and power 88.9 mW follow the new workload),+3.0 (sign-off),0,+3.9 (sign-off),0,0,60767,9010,,signoff/lcu_slice_s21.txt
 s21r,lcu_slice,caa5aba build (whole run with --record),16,SIGNOFF PASS (whole run),+3.0 (sign-off),0,+3.9 (sign-off),0,0,60767,9010,,signoff/lcu_slice_s21r.txt
+t36s,lcu,caa5aba build (whole run with --record; partial at 17:51 UTC),16,not ended (electrical failed; slack and ir open; clocks/sdc audits, drc, mutants and record not reached),-86.7 (sign-off func/SS; feed outputs -52.3),-28120,pass (sign-off),95,0,,,17.6,signoff/lcu_t36_partial.txt
