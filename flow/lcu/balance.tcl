@@ -72,7 +72,6 @@ proc gaps {slices inner} {
   return $result
 }
 
-set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set chains {}
 proc add_delay {block master slice index} {
   set iterm [[$block findInst $slice] findITerm $::env(BALANCE_PIN)]
@@ -95,17 +94,33 @@ dict for {slice corners} $before {
   puts [format "balance: %s before: %.1f ps at SS, %.1f ps at FF" $slice [dict get $corners ss] [dict get $corners ff]]
 }
 
-# one buffer on each slice measures what a buffer adds at each corner
-global_route -start_incremental
-foreach slice $slices {
-  add_delay $block $master $slice 0
+# one buffer of each size on each slice measures what it adds at each corner, and goes again
+# The sizes differ in what they add by about a factor of two, so that a chain of one size can come
+# nearer the aim than the 30 to 55 ps steps of the smallest alone (run t37).
+set steps {}
+foreach name $::env(CLOCK_DELAY_BUFFERS) {
+  set master [[ord::get_db] findMaster $name]
+  global_route -start_incremental
+  set trial {}
+  foreach slice $slices {
+    lappend trial [[add_delay $block $master $slice 0] getName]
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  set one [gaps $slices $inner]
+  foreach slice $slices {
+    dict set steps $slice $name ss [expr {[dict get $before $slice ss] - [dict get $one $slice ss]}]
+    dict set steps $slice $name ff [expr {[dict get $before $slice ff] - [dict get $one $slice ff]}]
+  }
+  global_route -start_incremental
+  remove_buffers {*}$trial
+  global_connect
+  detailed_placement
+  global_route -end_incremental -allow_congestion
 }
-global_connect
-detailed_placement
-global_route -end_incremental -allow_congestion
-set one [gaps $slices $inner]
 
-# the chain length that brings the gaps nearest their aim
+# the chain, of one size, that brings the gaps nearest their aim
 # The detailed route delays the slices' pins against the top's registers by 23 to 39 ps at SS and 16
 # to 26 ps at FF more than the global route shows (runs t25 and t26), so the gaps on global routes
 # aim at BALANCE_AIM (SS and FF), not at zero.
@@ -113,33 +128,32 @@ lassign $::env(BALANCE_AIM) aim_ss aim_ff
 set most $::env(BALANCE_MOST)
 set lengths {}
 foreach slice $slices {
-  set step_ss [expr {[dict get $before $slice ss] - [dict get $one $slice ss]}]
-  set step_ff [expr {[dict get $before $slice ff] - [dict get $one $slice ff]}]
+  set best_name {}
   set best 0
   set best_cost [expr {max(abs([dict get $before $slice ss] - $aim_ss), abs([dict get $before $slice ff] - $aim_ff))}]
-  for {set n 1} {$n <= $most} {incr n} {
-    set cost [expr {max(abs([dict get $before $slice ss] - $n * $step_ss - $aim_ss), \
-                         abs([dict get $before $slice ff] - $n * $step_ff - $aim_ff))}]
-    if {$cost < $best_cost} {
-      set best $n
-      set best_cost $cost
+  foreach name $::env(CLOCK_DELAY_BUFFERS) {
+    set step_ss [dict get $steps $slice $name ss]
+    set step_ff [dict get $steps $slice $name ff]
+    puts [format "balance: %s, a %s adds %.1f ps at SS and %.1f ps at FF" $slice $name $step_ss $step_ff]
+    for {set n 1} {$n <= $most} {incr n} {
+      set cost [expr {max(abs([dict get $before $slice ss] - $n * $step_ss - $aim_ss), \
+                           abs([dict get $before $slice ff] - $n * $step_ff - $aim_ff))}]
+      if {$cost < $best_cost} {
+        set best_name $name
+        set best $n
+        set best_cost $cost
+      }
     }
   }
-  puts [format "balance: %s, a buffer adds %.1f ps at SS and %.1f ps at FF: %d buffers" \
-          $slice $step_ss $step_ff $best]
-  dict set lengths $slice $best
+  puts [format "balance: %s: %d buffers %s" $slice $best $best_name]
+  dict set lengths $slice [list $best $best_name]
 }
 
 global_route -start_incremental
 foreach slice $slices {
-  set n [dict get $lengths $slice]
-  if {$n == 0} {
-    # the trial buffer goes again
-    set buffer [$block findInst slice_clock_delay_0_[string map {/ _} $slice]]
-    remove_buffers [list [$buffer getName]]
-  }
-  for {set i 1} {$i < $n} {incr i} {
-    add_delay $block $master $slice $i
+  lassign [dict get $lengths $slice] n name
+  for {set i 0} {$i < $n} {incr i} {
+    add_delay $block [[ord::get_db] findMaster $name] $slice $i
   }
 }
 global_connect
@@ -147,7 +161,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 set after [gaps $slices $inner]
 dict for {slice corners} $after {
-  puts [format "balance: %s after %d buffers: %.1f ps at SS, %.1f ps at FF" $slice [dict get $lengths $slice] \
+  puts [format "balance: %s after %s: %.1f ps at SS, %.1f ps at FF" $slice [dict get $lengths $slice] \
           [dict get $corners ss] [dict get $corners ff]]
 }
 check_placement -verbose

@@ -94,6 +94,8 @@ MACRO_CLOCK_MASTERS = $(STAGE_MACRO)
 MACRO_CLOCK_PIN = clk
 MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
 MACRO_CLOCK_LEVELS = 3
+# a macro further than this (um) from its tree net gets its buffer beside the net's driver
+MACRO_CLOCK_REACH = 40
 # With buffers up to BUFx12 the way from the clock pin to the slices took seven levels and 290 ps at
 # SS; the larger ones bring the slice clock pins to about 200 ps.
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
@@ -111,6 +113,8 @@ BALANCE_CLOCK = core_clk
 BALANCE_BLOCK = lcu_slice
 BALANCE_PIN = core_clk
 BALANCE_MOST = 8
+# sizes of the slices' delay chains, of which each slice takes the one that comes nearest the aim
+CLOCK_DELAY_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 BALANCE_AIM = 25 15
 # ports whose paths the flow SDC cuts, so that the endpoints that only they reach count as timed
 STATIC_PORTS = scan_en
@@ -123,6 +127,8 @@ ROUTED_HOLD_MARGIN = 2
 # reached 444 ps of slew, over the limit of 320 (run t23), so the routed setup repair starts with a
 # repair of slew and load.
 ROUTED_REPAIR_DESIGN = 1
+# percent of the slew and load limits kept free when they are repaired after the routed setup repair
+ROUTED_SLEW_MARGIN = 10
 # 1 takes a layout with router faults on to GDS without the routed repairs
 ALLOW_CONGESTION = 0
 # each detailed route of the top stops after 40 minutes

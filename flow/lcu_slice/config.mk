@@ -47,6 +47,8 @@ export MACRO_CLOCK_MASTERS = $(BANK_MACRO)
 export MACRO_CLOCK_PIN = clk
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
 export MACRO_CLOCK_LEVELS = 1
+# a macro further than this (um) from its tree net gets its buffer beside the net's driver
+export MACRO_CLOCK_REACH = 40
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export HOLD_MARGIN = 5

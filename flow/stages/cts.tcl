@@ -105,11 +105,24 @@ foreach macro_clock $macro_clocks {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  set outline [[$iterm getInst] getBBox]
-  if {$x < ([$outline xMin] + [$outline xMax]) / 2} {
-    set x [expr {[$outline xMin] - 3 * [$master getWidth]}]
+  # A macro far from the tree net that feeds it gets its buffer beside that net's driver, so that the
+  # long way hangs on the buffer's own output. Beside the macro, it loaded the tree net: in run t37 a
+  # net that fed a macro 150 um away came 100 ps late on global routes, and with it 2,000 registers.
+  foreach driver [$parent getITerms] {
+    if {[$driver isOutputSignal]} {
+      lassign [$driver getAvgXY] found driver_x driver_y
+    }
+  }
+  if {abs($driver_x - $x) + abs($driver_y - $y) > [ord::microns_to_dbu $::env(MACRO_CLOCK_REACH)]} {
+    set x $driver_x
+    set y $driver_y
   } else {
-    set x [expr {[$outline xMax] + 2 * [$master getWidth]}]
+    set outline [[$iterm getInst] getBBox]
+    if {$x < ([$outline xMin] + [$outline xMax]) / 2} {
+      set x [expr {[$outline xMin] - 3 * [$master getWidth]}]
+    } else {
+      set x [expr {[$outline xMax] + 2 * [$master getWidth]}]
+    }
   }
   $buffer setLocation $x [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED

@@ -27,6 +27,12 @@ if {$::env(REPAIR) eq "setup"} {
     repair_design
   }
   repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
+  # The setup repair can leave a weak new driver on a long wire: in run t36 an AO221x1 across a
+  # slice reached 0.339 ns against 0.32 once routed. Slew and load are repaired again after it, with
+  # a margin for the detailed route.
+  if {[info exists ::env(ROUTED_REPAIR_DESIGN)] && $::env(ROUTED_REPAIR_DESIGN)} {
+    repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_SLEW_MARGIN)
+  }
 } else {
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
   if {[info exists ::env(TRIM_HOLD_ENDS)]} {
