@@ -68,7 +68,8 @@ run                    checks
 ``drain_late``         drain beats answered from 1 to 60 cycles after their grants
 ``axi_short_reset``    IRQ_STATUS, DONE_COUNT and ``axil_irq`` after AXI resets of 1
                        to 8 AXI cycles
-``group_rates``        input rates of group transposes with GROUP 1 to 7
+``group_rates``        input rates of group transposes with GROUP 1 to 7, and 1 to 3
+                       with ELEM16
 ``drain_groups``       input rates of GROUP 8 transposes in both directions
 ``partial_reads``      output rates of contiguous reads from inside a block
 ``nhwc_blocks``        NHWC of 32 channels to 16-channel blocks and back with PAIRS,
@@ -125,9 +126,13 @@ run                 check
                     must read 0 from the first read after the release, and
                     ``axil_irq`` must stay 0 for 40 cycles after DONE_IRQ_EN and
                     ERR_IRQ_EN are set again.
-``group_rates``     Transposes of 16 groups with GROUP G from 1 to 7, contiguous on
-                    both sides so that every released beat reaches 16 distinct banks,
-                    take input at ``128 G / (G + 8)`` bytes a cycle or more.
+``group_rates``     Transposes of 16 groups with GROUP G from 1 to 7, and of two-byte
+                    elements with GROUP 1 to 3, contiguous on both sides so that every
+                    released beat reaches 16 distinct banks, take input at
+                    ``128 G / (G + 8)`` bytes a cycle or more. A group every G + 8
+                    cycles spans 15 (G + 8) + G cycles from the first to the last
+                    input beat, and the floor allows 8 cycles more over the 16 groups,
+                    3 to 6 percent of the span.
 ``drain_groups``    GROUP 8 transposes of the same shape take input at 64 bytes a cycle
                     or more in both directions, with each drain beat answered in the
                     cycle after its grant.
@@ -167,6 +172,7 @@ figure                             meaning
 ``pixels_*_bytes_per_cycle``       input rate of a pixel transpose alone
 ``nchw_from_*_bytes_per_cycle``    output rate of a read-side transpose alone
 ``groupG_bytes_per_cycle``         input rate of a group transpose with GROUP G
+``groupG_bf16_bytes_per_cycle``    the same with two-byte elements
 ``group8_*_bytes_per_cycle``       input rate of a GROUP 8 transpose, each direction
 ``partial_read_*_bytes_per_cycle`` output rate of a read from R_BASE 1 to 7
 ``*_to_*_bytes_per_cycle``         input rate of NHWC to and from 16-channel blocks

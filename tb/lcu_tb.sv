@@ -1536,6 +1536,16 @@ module lcu_tb;
     return d;
   endfunction
 
+  // GROUP G of two-byte elements, 16 groups
+  function automatic descriptor_t group_transpose_bf16(int group);
+    descriptor_t d;
+    d = make_descriptor(1'b0, contiguous(0, 64), contiguous(0, 64));
+    d.transpose = 1'b1;
+    d.elem16 = 1'b1;
+    d.group = 4'(group);
+    return d;
+  endfunction
+
   // pixel transpose to NHWC
   function automatic descriptor_t nhwc_pixels(logic drain, int channels, bit elem16, int groups, logic [31:0] skew_row,
                                               logic [5:0] skew_low = 6'd0);
@@ -3460,7 +3470,9 @@ module lcu_tb;
     wait_idle();
   endtask
 
-  // group transposes below GROUP 8: 128 G / (G + 8) bytes a cycle
+  // group transposes below GROUP 8 (below 4 with ELEM16): 128 G / (G + 8) bytes a cycle
+  // Over 16 groups from the first to the last input beat, a group every G + 8 cycles gives
+  // 15 (G + 8) + G cycles, and the floor allows 16 (G + 8).
   task automatic run_group_rates();
     string names [$];
     real rates [$];
@@ -3472,6 +3484,14 @@ module lcu_tb;
       require_conflict_free(d, 1'b1);
       rate_alone(d, 1'b0, rate);
       names.push_back($sformatf("group%0d", group));
+      rates.push_back(rate);
+      floors.push_back(128.0 * group / (group + 8));
+    end
+    for (int group = 1; group < 4; group++) begin
+      d = group_transpose_bf16(group);
+      require_conflict_free(d, 1'b1);
+      rate_alone(d, 1'b0, rate);
+      names.push_back($sformatf("group%0d_bf16", group));
       rates.push_back(rate);
       floors.push_back(128.0 * group / (group + 8));
     end
