@@ -1546,6 +1546,15 @@ module lcu_tb;
     return d;
   endfunction
 
+  // a contiguous read from inside a block under bank masks
+  function automatic descriptor_t masked_read(logic drain, int base, logic [31:0] skew_row, logic [5:0] skew_low);
+    descriptor_t d;
+    d = partial_read(drain, base);
+    d.skew_row = skew_row;
+    d.skew_low = skew_low;
+    return d;
+  endfunction
+
   // pixel transpose to NHWC
   function automatic descriptor_t nhwc_pixels(logic drain, int channels, bit elem16, int groups, logic [31:0] skew_row,
                                               logic [5:0] skew_low = 6'd0);
@@ -3534,6 +3543,29 @@ module lcu_tb;
     judge_rates(names, rates, floors);
   endtask
 
+  // contiguous reads from inside a block under bank masks, both directions: 64 bytes a cycle
+  // at the output
+  task automatic run_masked_partial_reads();
+    logic [31:0] rows [6] = '{32'h0101_0101, 32'h0F0F_0F0F, 32'h0804_0201, 32'h0, 32'h0100_0100, 32'h0001_0000};
+    logic [5:0] lows [6] = '{6'h00, 6'h00, 6'h00, 6'h3F, 6'h3F, 6'h08};
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+    for (int drain = 0; drain < 2; drain++) begin
+      for (int mask = 0; mask < 6; mask++) begin
+        for (int base = 1; base < 8; base++) begin
+          rate_alone(masked_read(drain[0], base, rows[mask], lows[mask]), 1'b1, rate);
+          names.push_back($sformatf("masked_read_%s_%08h_%02h_%0d", direction_name(drain[0]), rows[mask], lows[mask],
+                                    base));
+          rates.push_back(rate);
+          floors.push_back(64.0);
+        end
+      end
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
   // NHWC of 32 channels to 16-channel blocks and back, each with its data, at 128 bytes a cycle
   task automatic run_nhwc_blocks();
     string names [$];
@@ -3568,7 +3600,8 @@ module lcu_tb;
     RUN_GROUP_RATES,
     RUN_DRAIN_GROUPS,
     RUN_PARTIAL_READS,
-    RUN_NHWC_BLOCKS
+    RUN_NHWC_BLOCKS,
+    RUN_MASKED_PARTIAL_READS
   } turn_run_t;
 
   turn_run_t turn_run;
@@ -3640,6 +3673,12 @@ module lcu_tb;
     turn_run_done = 1'b1;
   end
 
+  initial begin
+    wait (turn_run == RUN_MASKED_PARTIAL_READS);
+    run_masked_partial_reads();
+    turn_run_done = 1'b1;
+  end
+
   // main sequence
   initial begin
     errors = 0;
@@ -3703,6 +3742,7 @@ module lcu_tb;
       rng_state = 32'h1;
     end
     watchdog_cycles = test_name == "workload" ? 150000
+                      : test_name == "masked_partial_reads" ? 100000
                       : test_name == "turn_order" || test_name == "partial_reads" ? 60000 : 40000;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
 
@@ -3733,6 +3773,7 @@ module lcu_tb;
       "drain_groups": turn_run = RUN_DRAIN_GROUPS;
       "partial_reads": turn_run = RUN_PARTIAL_READS;
       "nhwc_blocks": turn_run = RUN_NHWC_BLOCKS;
+      "masked_partial_reads": turn_run = RUN_MASKED_PARTIAL_READS;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (turn_run != RUN_NONE) begin

@@ -33,6 +33,7 @@ runs=(
   "+test=drain_groups"
   "+test=partial_reads"
   "+test=nhwc_blocks"
+  "+test=masked_partial_reads"
 )
 
 if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
@@ -61,10 +62,10 @@ for run in "${runs[@]}"; do
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
-    printf 'PASS %-22s %6s s\n' "$name" "$seconds"
+    printf 'PASS %-32s %6s s\n' "$name" "$seconds"
   else
     failed=$((failed + 1))
-    printf 'FAIL %-22s %6s s  %s\n' "$name" "$seconds" "$log"
+    printf 'FAIL %-32s %6s s  %s\n' "$name" "$seconds" "$log"
     grep -m 3 -B 1 'BENCH FAIL' "$log" | grep -v 'BENCH FAIL' | sed 's/^/     /'
   fi
   grep '^FIGURE' "$log" | sed 's/^/     /'
