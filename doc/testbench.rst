@@ -26,7 +26,7 @@ The sign-off command takes at most twelve runs, which are those of
 ``designs/lcu.json``. ``tests/run_bench.sh`` builds the bench once and runs
 those twelve and the runs below them. ``tests/run_depth16.sh`` builds the
 bench at merge depths 16 and 40, and runs ``merge_full`` at 16 and
-``group_rates`` at both.
+``group_rates`` and ``masked_misaligned_writes`` at both.
 
 ============================ ============================================================
 run                          checks
@@ -76,6 +76,8 @@ run                          checks
                              both directions
 ``masked_partial_reads``     output rates of contiguous reads from inside a block under
                              bank masks
+``masked_misaligned_writes`` input rates of contiguous writes to a misaligned destination
+                             under bank masks
 ============================ ============================================================
 
 The array model answers each drain grant at the earliest in the cycle after
@@ -153,6 +155,12 @@ run                          check
                              its last output beat at the pins, both included. Under 0x01010101,
                              and under 0x01000100 with 0x3F, both parts of lane 15 of every
                              beat lie in one bank.
+``masked_misaligned_writes`` A contiguous input of 128 beats to W_BASE 1 to 7, read back from
+                             the same addresses, takes input at 64 bytes a cycle or more in
+                             both directions, under D_SKEW_ROW 0x00000001, D_SKEW_LOW 0x01
+                             alone, D_SKEW_ROW 0x02010000, and D_SKEW_ROW 0x00010000 with
+                             D_SKEW_LOW 0x08. The rate is counted as 16384 bytes over the
+                             cycles from the first to the last input beat, both included.
 ============================ ==============================================================
 
 The rate runs take each shape alone, with a beat offered on ``vec_in`` in
@@ -190,6 +198,8 @@ figure                             meaning
 ``partial_read_*_bytes_per_cycle`` output rate of a read from R_BASE 1 to 7
 ``masked_read_*_bytes_per_cycle``  the same under bank masks, named by direction,
                                    D_SKEW_ROW, D_SKEW_LOW and R_BASE
+``masked_write_*_bytes_per_cycle`` input rate of a write to W_BASE 1 to 7 under bank
+                                   masks, named as above
 ``*_to_*_bytes_per_cycle``         input rate of NHWC to and from 16-channel blocks
 ================================== ===================================================
 

@@ -1555,6 +1555,15 @@ module lcu_tb;
     return d;
   endfunction
 
+  // contiguous input to a destination base bytes into a block, read back the same way
+  function automatic descriptor_t masked_write(logic drain, int base, logic [31:0] skew_row, logic [5:0] skew_low);
+    descriptor_t d;
+    d = make_descriptor(drain, contiguous(base, 128), contiguous(base, 128));
+    d.skew_row = skew_row;
+    d.skew_low = skew_low;
+    return d;
+  endfunction
+
   // pixel transpose to NHWC
   function automatic descriptor_t nhwc_pixels(logic drain, int channels, bit elem16, int groups, logic [31:0] skew_row,
                                               logic [5:0] skew_low = 6'd0);
@@ -3566,6 +3575,29 @@ module lcu_tb;
     judge_rates(names, rates, floors);
   endtask
 
+  // contiguous input to a misaligned destination under bank masks, both directions: 64 bytes a
+  // cycle at the input
+  task automatic run_masked_misaligned_writes();
+    logic [31:0] rows [4] = '{32'h0000_0001, 32'h0, 32'h0201_0000, 32'h0001_0000};
+    logic [5:0] lows [4] = '{6'h00, 6'h01, 6'h00, 6'h08};
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+    for (int drain = 0; drain < 2; drain++) begin
+      for (int mask = 0; mask < 4; mask++) begin
+        for (int base = 1; base < 8; base++) begin
+          rate_alone(masked_write(drain[0], base, rows[mask], lows[mask]), 1'b0, rate);
+          names.push_back($sformatf("masked_write_%s_%08h_%02h_%0d", direction_name(drain[0]), rows[mask], lows[mask],
+                                    base));
+          rates.push_back(rate);
+          floors.push_back(64.0);
+        end
+      end
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
   // NHWC of 32 channels to 16-channel blocks and back, each with its data, at 128 bytes a cycle
   task automatic run_nhwc_blocks();
     string names [$];
@@ -3601,7 +3633,8 @@ module lcu_tb;
     RUN_DRAIN_GROUPS,
     RUN_PARTIAL_READS,
     RUN_NHWC_BLOCKS,
-    RUN_MASKED_PARTIAL_READS
+    RUN_MASKED_PARTIAL_READS,
+    RUN_MASKED_MISALIGNED_WRITES
   } turn_run_t;
 
   turn_run_t turn_run;
@@ -3679,6 +3712,12 @@ module lcu_tb;
     turn_run_done = 1'b1;
   end
 
+  initial begin
+    wait (turn_run == RUN_MASKED_MISALIGNED_WRITES);
+    run_masked_misaligned_writes();
+    turn_run_done = 1'b1;
+  end
+
   // main sequence
   initial begin
     errors = 0;
@@ -3741,7 +3780,7 @@ module lcu_tb;
     if (rng_state == 0) begin
       rng_state = 32'h1;
     end
-    watchdog_cycles = test_name == "workload" ? 150000
+    watchdog_cycles = test_name == "workload" || test_name == "masked_misaligned_writes" ? 150000
                       : test_name == "masked_partial_reads" ? 100000
                       : test_name == "turn_order" || test_name == "partial_reads" ? 60000 : 40000;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
@@ -3774,6 +3813,7 @@ module lcu_tb;
       "partial_reads": turn_run = RUN_PARTIAL_READS;
       "nhwc_blocks": turn_run = RUN_NHWC_BLOCKS;
       "masked_partial_reads": turn_run = RUN_MASKED_PARTIAL_READS;
+      "masked_misaligned_writes": turn_run = RUN_MASKED_MISALIGNED_WRITES;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (turn_run != RUN_NONE) begin

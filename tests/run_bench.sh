@@ -34,6 +34,7 @@ runs=(
   "+test=partial_reads"
   "+test=nhwc_blocks"
   "+test=masked_partial_reads"
+  "+test=masked_misaligned_writes"
 )
 
 if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \

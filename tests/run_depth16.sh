@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Builds the testbench at the smallest and the largest accepted merge depth and runs the runs
-# that depend on it: merge_full at 16, and the group transpose rates at both.
+# that depend on it: merge_full at 16, and at both the group transpose rates and the rates of
+# misaligned writes under bank masks.
 # usage: tests/run_depth16.sh [build folder prefix, default build/bench_depth]
 set -u
 
@@ -13,10 +14,9 @@ failed=0
 for depth in 16 40; do
   build=$prefix$depth
   mkdir -p "$build"
+  tests=(group_rates masked_misaligned_writes)
   if [ "$depth" -eq 16 ]; then
-    tests=(merge_full group_rates)
-  else
-    tests=(group_rates)
+    tests=(merge_full "${tests[@]}")
   fi
   if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style +define+LCU_MERGE_DEPTH=$depth \
       --top-module lcu_tb -Mdir "$build" -f tb/bench.f > "$build/build.log" 2>&1; then
