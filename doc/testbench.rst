@@ -26,7 +26,8 @@ The sign-off command takes at most twelve runs, which are those of
 ``designs/lcu.json``. ``tests/run_bench.sh`` builds the bench once and runs
 those twelve and the runs below them. ``tests/run_depth16.sh`` builds the
 bench at merge depths 16 and 40, and runs ``merge_full`` at 16 and
-``group_rates`` and ``masked_misaligned_writes`` at both.
+``group_rates``, ``masked_misaligned_writes`` and ``shared_block_groups`` at
+both.
 
 ============================ ============================================================
 run                          checks
@@ -78,6 +79,7 @@ run                          checks
                              bank masks
 ``masked_misaligned_writes`` input rates of contiguous writes to a misaligned destination
                              under bank masks
+``shared_block_groups``      group transposes whose groups write pieces of the same blocks
 ============================ ============================================================
 
 The array model answers each drain grant at the earliest in the cycle after
@@ -161,6 +163,17 @@ run                          check
                              alone, D_SKEW_ROW 0x02010000, and D_SKEW_ROW 0x00010000 with
                              D_SKEW_LOW 0x08. The rate is counted as 16384 bytes over the
                              cycles from the first to the last input beat, both included.
+``shared_block_groups``      NCHW to NHWC transposes write several groups into one destination
+                             whose pixel size is not a multiple of 8 bytes: 6 one-byte channels
+                             as GROUP 3 and as GROUP 2, 12 as GROUP 4 and as GROUP 3, 14 as
+                             GROUP 7, and 5 in one group, then 6 two-byte channels as GROUP 3
+                             and as GROUP 2, 2 as GROUP 1, and 3 in one group. In three more the
+                             groups overlap, and the later group's bytes win. The pieces of a
+                             block come from neighbouring lanes, consecutive released beats and
+                             later groups, and the whole destination is read back and compared.
+                             A block written whole over bytes that the descriptor wrote before
+                             fails the run. The descriptors run back to back in both
+                             directions.
 ============================ ==============================================================
 
 The rate runs take each shape alone, with a beat offered on ``vec_in`` in

@@ -1564,6 +1564,36 @@ module lcu_tb;
     return d;
   endfunction
 
+  // NCHW to NHWC in groups of GROUP channels, each group stepping step channels on from the one
+  // before, over chunks of 128 pixels (64 with ELEM16)
+  // With a pixel size that is not a multiple of 8 bytes, the pieces of one block come from
+  // neighbouring lanes, from consecutive released beats and from the following groups.
+  function automatic descriptor_t nhwc_shared(logic drain, int channels, int group, int step, bit elem16, int chunks,
+                                              logic [31:0] skew_row = 32'h0);
+    descriptor_t d;
+    int element_bytes;
+    int pixel_bytes;
+    int groups;
+    int released;
+    int pixels;
+    element_bytes = elem16 ? 2 : 1;
+    pixel_bytes = element_bytes * channels;
+    groups = (channels - group) / step + 1;
+    released = elem16 ? 4 : 8;
+    pixels = elem16 ? 64 : 128;
+    d = make_descriptor(drain,
+                        make_generator(0, pixel_bytes, 4 * released * pixel_bytes, released, 4 * pixel_bytes,
+                                       groups, element_bytes * step - 4 * (released - 1) * pixel_bytes,
+                                       chunks, (pixels - 4 * (released - 1)) * pixel_bytes
+                                               - (groups - 1) * element_bytes * step),
+                        contiguous(0, (chunks * pixels * pixel_bytes + 127) / 128));
+    d.transpose = 1'b1;
+    d.elem16 = elem16;
+    d.group = 4'(group);
+    d.skew_row = skew_row;
+    return d;
+  endfunction
+
   // pixel transpose to NHWC
   function automatic descriptor_t nhwc_pixels(logic drain, int channels, bit elem16, int groups, logic [31:0] skew_row,
                                               logic [5:0] skew_low = 6'd0);
@@ -3598,6 +3628,34 @@ module lcu_tb;
     judge_rates(names, rates, floors);
   endtask
 
+  // group transposes whose groups write pieces of the same blocks, back to back, data only
+  task automatic run_shared_block_groups();
+    set_rates(1000, 1000, 1000, 1000);
+    // one-byte elements: 6 channels as GROUP 3 twice and GROUP 2 three times, 12 channels as
+    // GROUP 4 and GROUP 3, 14 channels as GROUP 7 twice, 5 channels in one group
+    issue(nhwc_shared(1'b0, 6, 3, 3, 1'b0, 4), 1'b1);
+    issue(nhwc_shared(1'b1, 6, 3, 3, 1'b0, 4));
+    issue(nhwc_shared(1'b0, 6, 2, 2, 1'b0, 3), 1'b1);
+    issue(nhwc_shared(1'b0, 12, 4, 4, 1'b0, 3), 1'b1);
+    issue(nhwc_shared(1'b1, 12, 4, 4, 1'b0, 3));
+    issue(nhwc_shared(1'b0, 12, 3, 3, 1'b0, 2, 32'h0201_0000), 1'b1);
+    issue(nhwc_shared(1'b1, 14, 7, 7, 1'b0, 2));
+    issue(nhwc_shared(1'b0, 5, 5, 5, 1'b0, 4), 1'b1);
+    // groups that overlap: the later group's bytes win
+    issue(nhwc_shared(1'b0, 6, 4, 2, 1'b0, 3), 1'b1);
+    issue(nhwc_shared(1'b1, 10, 3, 1, 1'b0, 2));
+
+    // two-byte elements: 6 channels as GROUP 3 twice and GROUP 2 three times, 2 channels as
+    // GROUP 1 twice, 3 channels in one group, 10 channels with overlapping groups of 3
+    issue(nhwc_shared(1'b0, 6, 3, 3, 1'b1, 4), 1'b1);
+    issue(nhwc_shared(1'b1, 6, 3, 3, 1'b1, 4));
+    issue(nhwc_shared(1'b0, 6, 2, 2, 1'b1, 3), 1'b1);
+    issue(nhwc_shared(1'b1, 2, 1, 1, 1'b1, 8));
+    issue(nhwc_shared(1'b0, 3, 3, 3, 1'b1, 4, 32'h0804_0201), 1'b1);
+    issue(nhwc_shared(1'b1, 10, 3, 1, 1'b1, 2));
+    wait_idle(40000);
+  endtask
+
   // NHWC of 32 channels to 16-channel blocks and back, each with its data, at 128 bytes a cycle
   task automatic run_nhwc_blocks();
     string names [$];
@@ -3634,7 +3692,8 @@ module lcu_tb;
     RUN_PARTIAL_READS,
     RUN_NHWC_BLOCKS,
     RUN_MASKED_PARTIAL_READS,
-    RUN_MASKED_MISALIGNED_WRITES
+    RUN_MASKED_MISALIGNED_WRITES,
+    RUN_SHARED_BLOCK_GROUPS
   } turn_run_t;
 
   turn_run_t turn_run;
@@ -3715,6 +3774,12 @@ module lcu_tb;
   initial begin
     wait (turn_run == RUN_MASKED_MISALIGNED_WRITES);
     run_masked_misaligned_writes();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_SHARED_BLOCK_GROUPS);
+    run_shared_block_groups();
     turn_run_done = 1'b1;
   end
 
@@ -3814,6 +3879,7 @@ module lcu_tb;
       "nhwc_blocks": turn_run = RUN_NHWC_BLOCKS;
       "masked_partial_reads": turn_run = RUN_MASKED_PARTIAL_READS;
       "masked_misaligned_writes": turn_run = RUN_MASKED_MISALIGNED_WRITES;
+      "shared_block_groups": turn_run = RUN_SHARED_BLOCK_GROUPS;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (turn_run != RUN_NONE) begin

@@ -35,6 +35,7 @@ runs=(
   "+test=nhwc_blocks"
   "+test=masked_partial_reads"
   "+test=masked_misaligned_writes"
+  "+test=shared_block_groups"
 )
 
 if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
