@@ -1536,6 +1536,64 @@ module lcu_tb;
     return d;
   endfunction
 
+  // GROUP G of two-byte elements, 16 groups
+  function automatic descriptor_t group_transpose_bf16(int group);
+    descriptor_t d;
+    d = make_descriptor(1'b0, contiguous(0, 64), contiguous(0, 64));
+    d.transpose = 1'b1;
+    d.elem16 = 1'b1;
+    d.group = 4'(group);
+    return d;
+  endfunction
+
+  // a contiguous read from inside a block under bank masks
+  function automatic descriptor_t masked_read(logic drain, int base, logic [31:0] skew_row, logic [5:0] skew_low);
+    descriptor_t d;
+    d = partial_read(drain, base);
+    d.skew_row = skew_row;
+    d.skew_low = skew_low;
+    return d;
+  endfunction
+
+  // contiguous input to a destination base bytes into a block, read back the same way
+  function automatic descriptor_t masked_write(logic drain, int base, logic [31:0] skew_row, logic [5:0] skew_low);
+    descriptor_t d;
+    d = make_descriptor(drain, contiguous(base, 128), contiguous(base, 128));
+    d.skew_row = skew_row;
+    d.skew_low = skew_low;
+    return d;
+  endfunction
+
+  // NCHW to NHWC in groups of GROUP channels, each group stepping step channels on from the one
+  // before, over chunks of 128 pixels (64 with ELEM16)
+  // With a pixel size that is not a multiple of 8 bytes, the pieces of one block come from
+  // neighbouring lanes, from consecutive released beats and from the following groups.
+  function automatic descriptor_t nhwc_shared(logic drain, int channels, int group, int step, bit elem16, int chunks,
+                                              logic [31:0] skew_row = 32'h0);
+    descriptor_t d;
+    int element_bytes;
+    int pixel_bytes;
+    int groups;
+    int released;
+    int pixels;
+    element_bytes = elem16 ? 2 : 1;
+    pixel_bytes = element_bytes * channels;
+    groups = (channels - group) / step + 1;
+    released = elem16 ? 4 : 8;
+    pixels = elem16 ? 64 : 128;
+    d = make_descriptor(drain,
+                        make_generator(0, pixel_bytes, 4 * released * pixel_bytes, released, 4 * pixel_bytes,
+                                       groups, element_bytes * step - 4 * (released - 1) * pixel_bytes,
+                                       chunks, (pixels - 4 * (released - 1)) * pixel_bytes
+                                               - (groups - 1) * element_bytes * step),
+                        contiguous(0, (chunks * pixels * pixel_bytes + 127) / 128));
+    d.transpose = 1'b1;
+    d.elem16 = elem16;
+    d.group = 4'(group);
+    d.skew_row = skew_row;
+    return d;
+  endfunction
+
   // pixel transpose to NHWC
   function automatic descriptor_t nhwc_pixels(logic drain, int channels, bit elem16, int groups, logic [31:0] skew_row,
                                               logic [5:0] skew_low = 6'd0);
@@ -3460,7 +3518,9 @@ module lcu_tb;
     wait_idle();
   endtask
 
-  // group transposes below GROUP 8: 128 G / (G + 8) bytes a cycle
+  // group transposes below GROUP 8 (below 4 with ELEM16): 128 G / (G + 8) bytes a cycle
+  // Over 16 groups from the first to the last input beat, a group every G + 8 cycles gives
+  // 15 (G + 8) + G cycles, and the floor allows 16 (G + 8).
   task automatic run_group_rates();
     string names [$];
     real rates [$];
@@ -3472,6 +3532,14 @@ module lcu_tb;
       require_conflict_free(d, 1'b1);
       rate_alone(d, 1'b0, rate);
       names.push_back($sformatf("group%0d", group));
+      rates.push_back(rate);
+      floors.push_back(128.0 * group / (group + 8));
+    end
+    for (int group = 1; group < 4; group++) begin
+      d = group_transpose_bf16(group);
+      require_conflict_free(d, 1'b1);
+      rate_alone(d, 1'b0, rate);
+      names.push_back($sformatf("group%0d_bf16", group));
       rates.push_back(rate);
       floors.push_back(128.0 * group / (group + 8));
     end
@@ -3514,6 +3582,80 @@ module lcu_tb;
     judge_rates(names, rates, floors);
   endtask
 
+  // contiguous reads from inside a block under bank masks, both directions: 64 bytes a cycle
+  // at the output
+  task automatic run_masked_partial_reads();
+    logic [31:0] rows [6] = '{32'h0101_0101, 32'h0F0F_0F0F, 32'h0804_0201, 32'h0, 32'h0100_0100, 32'h0001_0000};
+    logic [5:0] lows [6] = '{6'h00, 6'h00, 6'h00, 6'h3F, 6'h3F, 6'h08};
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+    for (int drain = 0; drain < 2; drain++) begin
+      for (int mask = 0; mask < 6; mask++) begin
+        for (int base = 1; base < 8; base++) begin
+          rate_alone(masked_read(drain[0], base, rows[mask], lows[mask]), 1'b1, rate);
+          names.push_back($sformatf("masked_read_%s_%08h_%02h_%0d", direction_name(drain[0]), rows[mask], lows[mask],
+                                    base));
+          rates.push_back(rate);
+          floors.push_back(64.0);
+        end
+      end
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
+  // contiguous input to a misaligned destination under bank masks, both directions: 64 bytes a
+  // cycle at the input
+  task automatic run_masked_misaligned_writes();
+    logic [31:0] rows [4] = '{32'h0000_0001, 32'h0, 32'h0201_0000, 32'h0001_0000};
+    logic [5:0] lows [4] = '{6'h00, 6'h01, 6'h00, 6'h08};
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+    for (int drain = 0; drain < 2; drain++) begin
+      for (int mask = 0; mask < 4; mask++) begin
+        for (int base = 1; base < 8; base++) begin
+          rate_alone(masked_write(drain[0], base, rows[mask], lows[mask]), 1'b0, rate);
+          names.push_back($sformatf("masked_write_%s_%08h_%02h_%0d", direction_name(drain[0]), rows[mask], lows[mask],
+                                    base));
+          rates.push_back(rate);
+          floors.push_back(64.0);
+        end
+      end
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
+  // group transposes whose groups write pieces of the same blocks, back to back, data only
+  task automatic run_shared_block_groups();
+    set_rates(1000, 1000, 1000, 1000);
+    // one-byte elements: 6 channels as GROUP 3 twice and GROUP 2 three times, 12 channels as
+    // GROUP 4 and GROUP 3, 14 channels as GROUP 7 twice, 5 channels in one group
+    issue(nhwc_shared(1'b0, 6, 3, 3, 1'b0, 4), 1'b1);
+    issue(nhwc_shared(1'b1, 6, 3, 3, 1'b0, 4));
+    issue(nhwc_shared(1'b0, 6, 2, 2, 1'b0, 3), 1'b1);
+    issue(nhwc_shared(1'b0, 12, 4, 4, 1'b0, 3), 1'b1);
+    issue(nhwc_shared(1'b1, 12, 4, 4, 1'b0, 3));
+    issue(nhwc_shared(1'b0, 12, 3, 3, 1'b0, 2, 32'h0201_0000), 1'b1);
+    issue(nhwc_shared(1'b1, 14, 7, 7, 1'b0, 2));
+    issue(nhwc_shared(1'b0, 5, 5, 5, 1'b0, 4), 1'b1);
+    // groups that overlap: the later group's bytes win
+    issue(nhwc_shared(1'b0, 6, 4, 2, 1'b0, 3), 1'b1);
+    issue(nhwc_shared(1'b1, 10, 3, 1, 1'b0, 2));
+
+    // two-byte elements: 6 channels as GROUP 3 twice and GROUP 2 three times, 2 channels as
+    // GROUP 1 twice, 3 channels in one group, 10 channels with overlapping groups of 3
+    issue(nhwc_shared(1'b0, 6, 3, 3, 1'b1, 4), 1'b1);
+    issue(nhwc_shared(1'b1, 6, 3, 3, 1'b1, 4));
+    issue(nhwc_shared(1'b0, 6, 2, 2, 1'b1, 3), 1'b1);
+    issue(nhwc_shared(1'b1, 2, 1, 1, 1'b1, 8));
+    issue(nhwc_shared(1'b0, 3, 3, 3, 1'b1, 4, 32'h0804_0201), 1'b1);
+    issue(nhwc_shared(1'b1, 10, 3, 1, 1'b1, 2));
+    wait_idle(40000);
+  endtask
+
   // NHWC of 32 channels to 16-channel blocks and back, each with its data, at 128 bytes a cycle
   task automatic run_nhwc_blocks();
     string names [$];
@@ -3548,7 +3690,10 @@ module lcu_tb;
     RUN_GROUP_RATES,
     RUN_DRAIN_GROUPS,
     RUN_PARTIAL_READS,
-    RUN_NHWC_BLOCKS
+    RUN_NHWC_BLOCKS,
+    RUN_MASKED_PARTIAL_READS,
+    RUN_MASKED_MISALIGNED_WRITES,
+    RUN_SHARED_BLOCK_GROUPS
   } turn_run_t;
 
   turn_run_t turn_run;
@@ -3620,6 +3765,24 @@ module lcu_tb;
     turn_run_done = 1'b1;
   end
 
+  initial begin
+    wait (turn_run == RUN_MASKED_PARTIAL_READS);
+    run_masked_partial_reads();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_MASKED_MISALIGNED_WRITES);
+    run_masked_misaligned_writes();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_SHARED_BLOCK_GROUPS);
+    run_shared_block_groups();
+    turn_run_done = 1'b1;
+  end
+
   // main sequence
   initial begin
     errors = 0;
@@ -3682,7 +3845,8 @@ module lcu_tb;
     if (rng_state == 0) begin
       rng_state = 32'h1;
     end
-    watchdog_cycles = test_name == "workload" ? 150000
+    watchdog_cycles = test_name == "workload" || test_name == "masked_misaligned_writes" ? 150000
+                      : test_name == "masked_partial_reads" ? 100000
                       : test_name == "turn_order" || test_name == "partial_reads" ? 60000 : 40000;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
 
@@ -3713,6 +3877,9 @@ module lcu_tb;
       "drain_groups": turn_run = RUN_DRAIN_GROUPS;
       "partial_reads": turn_run = RUN_PARTIAL_READS;
       "nhwc_blocks": turn_run = RUN_NHWC_BLOCKS;
+      "masked_partial_reads": turn_run = RUN_MASKED_PARTIAL_READS;
+      "masked_misaligned_writes": turn_run = RUN_MASKED_MISALIGNED_WRITES;
+      "shared_block_groups": turn_run = RUN_SHARED_BLOCK_GROUPS;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (turn_run != RUN_NONE) begin
