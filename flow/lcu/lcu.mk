@@ -151,11 +151,12 @@ $(LCU_RESULTS)/5_1_global_route.odb: $(LCU_RESULTS)/4_2_balance.odb flow/stages/
 # The first route stops after TOP_ROUTE_ITERATIONS, and the nets that it leaves in violation are
 # taken out and routed again, ahead of the rest.
 TOP_ROUTE_ITERATIONS = 6
+ROUTE_FIX_ROUNDS = 3
 $(LCU_RESULTS)/5_2_route.odb: $(LCU_RESULTS)/5_1_global_route.odb flow/stages/detail_route.tcl flow/stages/route_fix.tcl
 	$(call lcu_step,flow/stages/detail_route.tcl,$<,$(LCU_RESULTS)/5_2_route_first.odb,$(LCU_TREE) \
 	  DRT_TOOL_ARGS="$(DRT_TOOL_ARGS) -droute_end_iter $(TOP_ROUTE_ITERATIONS)")
 	$(call lcu_step,flow/stages/route_fix.tcl,$(LCU_RESULTS)/5_2_route_first.odb,$@,$(LCU_TREE) \
-	  ROUTE_DRC=$(LCU_REPORTS)/5_2_route_drc.rpt)
+	  ROUTE_DRC=$(LCU_REPORTS)/5_2_route_drc.rpt ROUTE_FIX_ROUNDS=$(ROUTE_FIX_ROUNDS))
 
 $(LCU_RESULTS)/5_3_repair_setup.odb: $(LCU_RESULTS)/5_2_route.odb flow/stages/repair.tcl
 	$(call lcu_step,flow/stages/repair.tcl,$<,$@,CLOCK_TREE_BUILT=1 REPAIR=setup)

@@ -105,8 +105,15 @@ foreach macro_clock $macro_clocks {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  # A macro far from the tree net that feeds it gets its buffer beside that net's driver, so that the
-  # long way hangs on the buffer's own output. Beside the macro, it loaded the tree net: in run t37 a
+  set outline [[$iterm getInst] getBBox]
+  if {$x < ([$outline xMin] + [$outline xMax]) / 2} {
+    set x [expr {[$outline xMin] - 3 * [$master getWidth]}]
+  } else {
+    set x [expr {[$outline xMax] + 2 * [$master getWidth]}]
+  }
+
+  # A macro far from the tree net that feeds it gets a second buffer beside that net's driver, so
+  # that the long way hangs on a buffer's output and not on the tree net. Without it, in run t37, a
   # net that fed a macro 150 um away came 100 ps late on global routes, and with it 2,000 registers.
   foreach driver [$parent getITerms] {
     if {[$driver isOutputSignal]} {
@@ -114,15 +121,15 @@ foreach macro_clock $macro_clocks {
     }
   }
   if {abs($driver_x - $x) + abs($driver_y - $y) > [ord::microns_to_dbu $::env(MACRO_CLOCK_REACH)]} {
-    set x $driver_x
-    set y $driver_y
-  } else {
-    set outline [[$iterm getInst] getBBox]
-    if {$x < ([$outline xMin] + [$outline xMax]) / 2} {
-      set x [expr {[$outline xMin] - 3 * [$master getWidth]}]
-    } else {
-      set x [expr {[$outline xMax] + 2 * [$master getWidth]}]
-    }
+    set near [odb::dbInst_create $block $master macro_clkbuf_near_$index]
+    set way [odb::dbNet_create $block macro_clknet_way_$index]
+    $way setSigType CLOCK
+    [$near findITerm A] connect $parent
+    [$near findITerm Y] connect $way
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $way
+    $near setLocation $driver_x [expr {$driver_y - [$master getHeight] / 2}]
+    $near setPlacementStatus PLACED
   }
   $buffer setLocation $x [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
