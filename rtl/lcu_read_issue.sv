@@ -74,6 +74,7 @@ module lcu_read_issue (
   logic         plan_done;
   logic         beat_fast;
   logic [15:0]  beat_apart;
+  logic [15:0]  beat_joined;
   logic [255:0] beat_share;
   logic [15:0]  beat_first;
   logic [255:0] beat_xsel;
@@ -191,6 +192,7 @@ module lcu_read_issue (
     .map  (map_lanes),
     .fast  (beat_fast),
     .apart (beat_apart),
+    .joined (beat_joined),
     .share (beat_share),
     .first (beat_first),
     .xsel  (beat_xsel)
@@ -224,8 +226,10 @@ module lcu_read_issue (
 
   // pass expansion: a fast beat is one pass, and any other beat a pass for
   // each set of lanes that may share one. A lane whose two parts are in one
-  // bank is read first, a part a pass. The last gather beat of a window is
-  // followed by its emit passes.
+  // bank is read first, a part a pass, unless it is joined to the lane below,
+  // whose passes take its tail. The head of a joined lane is read alone after
+  // the shared passes, because its shared pass writes the whole lane. The last
+  // gather beat of a window is followed by its emit passes.
   logic       pass_valid;
   read_pass_t pass;
   logic       pass_beat_first;
@@ -279,22 +283,33 @@ module lcu_read_issue (
   logic [15:0] apart_lane;
   logic [15:0] apart_next;
   logic        parting;
+  logic [15:0] joined_left;
+  logic [15:0] joined_lane;
+  logic [15:0] joined_next;
+  logic        joining;
 
   assign pick_next = remain & ~pick;
   assign apart_lane = apart_left & (~apart_left + 16'd1);
   assign apart_next = apart_left & ~apart_lane;
   assign parting = apart_left != 16'h0000;
+  assign joined_lane = joined_left & (~joined_left + 16'd1);
+  assign joined_next = joined_left & ~joined_lane;
+  assign joining = !parting && remain == 16'h0000;
 
   always_ff @(posedge clk) begin
     if (plan_take) begin
-      remain <= ~beat_apart;
-      apart_left <= beat_apart;
+      remain <= ~beat_apart | beat_joined;
+      apart_left <= beat_apart & ~beat_joined;
+      joined_left <= beat_joined;
       pick <= beat_first;
     end else if (pass_take && plan_valid && !emitting) begin
       if (!parting) begin
         remain <= pick_next;
       end else if (head_part) begin
         apart_left <= apart_next;
+      end
+      if (joining) begin
+        joined_left <= joined_next;
       end
       pick <= pick_lanes(parting ? remain : pick_next, plan_share);
     end
@@ -313,26 +328,35 @@ module lcu_read_issue (
     end
   end
 
-  assign beat_end = plan_fast || (parting ? head_part && apart_next == 16'h0000 && remain == 16'h0000 : pick_next == 16'h0000);
+  assign beat_end = plan_fast || (parting ? head_part && apart_next == 16'h0000 && remain == 16'h0000
+    : joining ? joined_next == 16'h0000 : pick_next == 16'h0000 && joined_left == 16'h0000);
   assign expand_first = !opened;
   assign emit_end = emit_index == plan_beat.emit_last;
   assign expand_end = emitting ? emit_end : beat_end && !plan_beat.window_end;
   assign expand_emit = emitting || (beat_end && !plan_beat.turn);
 
+  // a joined lane reads its tail block whole, at offset 0
   always_comb begin
     expand.addr = plan_addr;
+    for (int j = 0; j < 16; j++) begin
+      if (pick[j] && joined_left[j]) begin
+        expand.addr[ADDR_W*j +: 3] = 3'd0;
+      end
+    end
     if (emitting) begin
       expand.live = 16'h0000;
     end else if (plan_fast) begin
       expand.live = 16'hffff;
     end else if (parting) begin
       expand.live = apart_lane;
+    end else if (joining) begin
+      expand.live = joined_lane;
     end else begin
       expand.live = pick;
     end
-    if (plan_fast || !parting) begin
+    if (plan_fast || !(parting || joining)) begin
       expand.part = PART_BOTH;
-    end else if (head_part) begin
+    end else if (head_part || joining) begin
       expand.part = PART_HEAD_ONLY;
     end else begin
       expand.part = PART_TAIL_ONLY;

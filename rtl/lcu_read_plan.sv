@@ -3,6 +3,7 @@ module lcu_read_plan (
   input  lcu_pkg::lane_map_t map,
   output logic               fast,
   output logic [15:0]        apart,
+  output logic [15:0]        joined,
   output logic [255:0]       share,
   output logic [15:0]        first,
   output logic [255:0]       xsel
@@ -91,20 +92,67 @@ module lcu_read_plan (
     end
   end
 
+  // joined lanes
+  // An apart lane ends its row. When the lane below reads the block before it
+  // at the same offset, that lane's head is this lane's tail block, so the
+  // tail is read whole at offset 0 in the lower lane's passes, which set the
+  // bank's rotation.
   always_comb begin
-    share = '0;
+    joined[0] = 1'b0;
+    for (int k = 1; k < 16; k++) begin
+      joined[k] = apart[k] && addr[ADDR_W*(k-1) +: ADDR_W] == {addr[ADDR_W*k+7 +: ROW_W], 4'he, offset[k]};
+    end
+  end
+
+  // pairs of lanes, each lane with the parts that it takes in a shared pass
+  logic [15:0]  with_head;
+  logic [15:0]  shared;
+  logic [255:0] pair;
+
+  always_comb begin
+    pair = '0;
     for (int j = 0; j < 16; j++) begin
       tail_row[j] = row_of(addr[ADDR_W*j+3 +: BLOCK_W]);
       head_row[j] = map.head_row[8*j +: 8];
+      with_head[j] = offset[j] != 3'd0 && !apart[j];
+      shared[j] = !apart[j] || joined[j];
     end
     for (int k = 1; k < 16; k++) begin
       for (int j = 0; j < k; j++) begin
-        share[16*k+j] = !apart[j] && !apart[k] && offset[j] == offset[k] && tail_bank[j] != tail_bank[k]
+        pair[16*k+j] = shared[j] && shared[k] && offset[j] == offset[k] && tail_bank[j] != tail_bank[k]
           && pair_routes(j, k, tail_bank[j], tail_bank[k])
-          && (offset[k] == 3'd0 || (head_bank[j] != head_bank[k]
-            && pair_routes(j, k, head_bank[j], head_bank[k])
-            && (tail_bank[j] != head_bank[k] || tail_row[j] == head_row[k])
-            && (head_bank[j] != tail_bank[k] || head_row[j] == tail_row[k])));
+          && (!with_head[j] || !with_head[k] || (head_bank[j] != head_bank[k]
+            && pair_routes(j, k, head_bank[j], head_bank[k])))
+          && (!with_head[k] || tail_bank[j] != head_bank[k] || tail_row[j] == head_row[k])
+          && (!with_head[j] || head_bank[j] != tail_bank[k] || head_row[j] == tail_row[k]);
+      end
+    end
+  end
+
+  // a joined lane and the lane below it share every pass
+  function automatic logic pair_of(logic [255:0] pairs, int a, int b);
+    return a < b ? pairs[16*b+a] : pairs[16*a+b];
+  endfunction
+
+  logic [255:0] with_group;
+
+  always_comb begin
+    with_group = '0;
+    share = '0;
+    for (int a = 0; a < 16; a++) begin
+      for (int b = 0; b < 16; b++) begin
+        if (a != b) begin
+          with_group[16*b+a] = pair_of(pair, a, b)
+            && (b == 0 || !joined[b] || b - 1 == a || pair_of(pair, a, b - 1))
+            && (b == 15 || !joined[(b+1) % 16] || b + 1 == a || pair_of(pair, a, b + 1));
+        end
+      end
+    end
+    for (int k = 1; k < 16; k++) begin
+      for (int j = 0; j < k; j++) begin
+        share[16*k+j] = with_group[16*k+j]
+          && (j == 0 || !joined[j] || with_group[16*k+j-1])
+          && (!joined[j+1] || j + 1 == k || with_group[16*k+j+1]);
       end
     end
   end
