@@ -475,8 +475,14 @@ slower. It takes at least one pass for each offset among its blocks. A read
 beat takes at least as many passes as it has lanes of one number in their
 slice (``j mod 4``) whose blocks lie in one slice (R_LANE 32 with R_SLICE 8:
 four passes). The bank of a block follows from D_SKEW_ROW and D_SKEW_LOW, as
-given in the plan. The rate of a contiguous read from a misaligned source
-holds with masks of zero. A row fold can place both parts of a lane in one
-bank at the end of a row, and such a lane takes two passes of its own. The
-feed latency holds for beats read in one or two passes, and each further
+given in the plan.
+
+A contiguous read from a misaligned source takes two passes a beat when each
+beat starts in the first block of a row, under any masks. R_BASE 1 to 7 with
+R_LANE 8, R_SLICE 32 and R_STRIDE1 128 gives 64.5 bytes a cycle in both
+directions, with masks of zero (bench run partial_reads) and with D_SKEW_ROW
+0x01010101, 0x0F0F0F0F or 0x08040201 alike. Beats that start in a later
+block of a row keep this rate with masks of zero, but a row fold can give
+them three passes (R_BASE 9 with D_SKEW_ROW 0x01010101: 43.1 bytes a cycle).
+The feed latency holds for beats read in one or two passes, and each further
 pass of a beat adds a cycle.

@@ -314,13 +314,28 @@ data, so the order of the passes is free. The plan stage holds the pair flags
 and the lanes of the first pass, and the lanes of each later pass are chosen
 a cycle ahead of it, so a split beat loses no cycle.
 
-With masks of zero, a contiguous read that starts inside a block reads 17
-blocks a beat, and these meet only in one bank, so it takes two passes a
-beat. Four output lanes of one number in their slices whose blocks all lie in
-one slice need four passes, because the exchange keeps the block lane. A lane whose tail and head
-blocks lie in one bank, which a row fold can give at the end of a row, cannot
-be read in one pass. Such lanes are read first, one part a pass, and the
-other lanes of the beat follow in shared passes.
+A contiguous read that starts inside a block reads 17 blocks a beat. The bank
+map places the 16 blocks of a row in 16 distinct banks, so two passes a beat
+are enough for the banks. Four output lanes of one number in their slices
+whose blocks all lie in one slice need four passes, because the exchange
+keeps the block lane.
+
+A lane whose tail and head blocks lie in one bank cannot be read in one pass.
+A row fold gives such a lane at the end of a row, where the lane below it
+normally reads the block before at the same offset, so that the head part of
+the lane below is this lane's tail block. The lane is then joined to the lane
+below and goes in its shared passes with its offset set to 0. Its bank reads
+the tail block whole at the rotation that the lane below sets, and all eight
+bytes of the lane are written. Its head part is therefore read alone, after
+the shared passes. The pair flags of a joined lane and the lane below are
+combined, so that the two always share a pass. Other such lanes are read
+first, one part a pass.
+
+With this, a contiguous read whose beats start in the first block of a row
+takes two passes a beat under any masks. When the beats start in a later
+block, the lane above a joined lane has the joined lane's head block as its
+tail. A row fold can keep that lane out of the shared passes, and because the
+head pass reads head parts only, such a beat then takes three passes.
 
 In the drain direction each slice has an output queue of 10 beats at its
 vector edge. The top counts its free entries as credits and starts a drain
