@@ -4,6 +4,7 @@ module lcu_bank_map (
   input  logic [15:0]  live,
   input  logic         tail_enable,
   input  logic         head_enable,
+  input  logic         end_head,
   input  logic [31:0]  skew_row,
   input  logic [5:0]   skew_low,
   output logic [3:0]   bank_tail_present,
@@ -15,6 +16,7 @@ module lcu_bank_map (
   output logic [7:0]   bank_head_lane,
   output logic [3:0]   lane_live,
   output logic [11:0]  lane_offset,
+  output logic [3:0]   lane_tail,
   output logic [31:0]  lane_swap
 );
 
@@ -26,6 +28,7 @@ module lcu_bank_map (
   logic [3:0] tail_bank [16];
   logic [3:0] head_bank [16];
   logic       has_head [16];
+  logic       tail_on [16];
 
   // blocks and banks of every lane
   always_comb begin
@@ -36,6 +39,13 @@ module lcu_bank_map (
       has_head[j] = (offset[j] != 3'd0);
       tail_bank[j] = bank_of(tail_block[j], skew_row, skew_low);
       head_bank[j] = bank_of(head_block[j], skew_row, skew_low);
+    end
+  end
+
+  // with end_head, a lane that ends its row with an offset gives its head only
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      tail_on[j] = tail_enable && !(end_head && has_head[j] && (&tail_block[j][3:0]));
     end
   end
 
@@ -50,7 +60,7 @@ module lcu_bank_map (
       bank_tail_lane[2*q +: 2] = '0;
       bank_head_lane[2*q +: 2] = '0;
       for (int j = 0; j < 16; j++) begin
-        if (live[j] && tail_enable && tail_bank[j] == {slice_id, 2'(q)}) begin
+        if (live[j] && tail_on[j] && tail_bank[j] == {slice_id, 2'(q)}) begin
           bank_tail_present[q] = 1'b1;
           bank_tail_block[12*q +: 12] = bank_tail_block[12*q +: 12] | tail_block[j];
           bank_offset[3*q +: 3] = bank_offset[3*q +: 3] | offset[j];
@@ -75,6 +85,7 @@ module lcu_bank_map (
     for (int q = 0; q < 4; q++) begin
       lane_live[q] = live[{slice_id, 2'(q)}];
       lane_offset[3*q +: 3] = offset[{slice_id, 2'(q)}];
+      lane_tail[q] = tail_on[{slice_id, 2'(q)}];
       own_tail_bank[q] = tail_bank[{slice_id, 2'(q)}];
       own_head_bank[q] = head_bank[{slice_id, 2'(q)}];
     end

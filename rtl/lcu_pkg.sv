@@ -157,9 +157,12 @@ package lcu_pkg;
   localparam logic [1:0] SOURCE_HOLD = 2'd2;
   localparam logic [1:0] SOURCE_RELEASE = 2'd3;
 
+  // PART_END_HEAD reads both parts, but a lane that ends its row with an
+  // offset gives its head only
   localparam logic [1:0] PART_BOTH = 2'd0;
   localparam logic [1:0] PART_TAIL_ONLY = 2'd1;
   localparam logic [1:0] PART_HEAD_ONLY = 2'd2;
+  localparam logic [1:0] PART_END_HEAD = 2'd3;
 
   // write exchange selects of one pass, per destination bank
   // The tail piece fills the positions at or above offset and the head piece

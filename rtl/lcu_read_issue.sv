@@ -75,6 +75,10 @@ module lcu_read_issue (
   logic         beat_fast;
   logic [15:0]  beat_apart;
   logic [15:0]  beat_joined;
+  logic [15:0]  beat_rides;
+  logic [15:0]  plan_rides;
+  logic [15:0]  beat_clash;
+  logic [15:0]  plan_clash;
   logic [255:0] beat_share;
   logic [15:0]  beat_first;
   logic [255:0] beat_xsel;
@@ -193,6 +197,8 @@ module lcu_read_issue (
     .fast  (beat_fast),
     .apart (beat_apart),
     .joined (beat_joined),
+    .rides (beat_rides),
+    .clash (beat_clash),
     .share (beat_share),
     .first (beat_first),
     .xsel  (beat_xsel)
@@ -211,6 +217,8 @@ module lcu_read_issue (
       plan_beat <= map_beat;
       plan_fast <= beat_fast;
       plan_share <= beat_share;
+      plan_rides <= beat_rides;
+      plan_clash <= beat_clash;
       plan_sel <= read_sel_pack(beat_xsel, map_beat.addr);
     end
   end
@@ -227,9 +235,11 @@ module lcu_read_issue (
   // pass expansion: a fast beat is one pass, and any other beat a pass for
   // each set of lanes that may share one. A lane whose two parts are in one
   // bank is read first, a part a pass, unless it is joined to the lane below,
-  // whose passes take its tail. The head of a joined lane is read alone after
-  // the shared passes, because its shared pass writes the whole lane. The last
-  // gather beat of a window is followed by its emit passes.
+  // whose passes take its tail. The head of the lane that the plan lets ride
+  // goes in the pass of the lane above when every head of that pass routes
+  // with it, and after its tail, because the shared pass of a joined lane
+  // writes the whole lane. Any other head is read alone after the shared
+  // passes. The last gather beat of a window is followed by its emit passes.
   logic       pass_valid;
   read_pass_t pass;
   logic       pass_beat_first;
@@ -287,6 +297,8 @@ module lcu_read_issue (
   logic [15:0] joined_lane;
   logic [15:0] joined_next;
   logic        joining;
+  logic        apart_rides;
+  logic [15:0] ride;
 
   assign pick_next = remain & ~pick;
   assign apart_lane = apart_left & (~apart_left + 16'd1);
@@ -295,21 +307,26 @@ module lcu_read_issue (
   assign joined_lane = joined_left & (~joined_left + 16'd1);
   assign joined_next = joined_left & ~joined_lane;
   assign joining = !parting && remain == 16'h0000;
+  assign apart_rides = (apart_lane & plan_rides) != 16'h0000;
+  assign ride = parting || joining || (pick & plan_clash) != 16'h0000 ? 16'h0000
+    : joined_left & plan_rides & ~remain & {1'b0, pick[15:1]};
 
   always_ff @(posedge clk) begin
     if (plan_take) begin
       remain <= ~beat_apart | beat_joined;
       apart_left <= beat_apart & ~beat_joined;
-      joined_left <= beat_joined;
+      joined_left <= beat_joined | (beat_apart & beat_rides);
       pick <= beat_first;
     end else if (pass_take && plan_valid && !emitting) begin
       if (!parting) begin
         remain <= pick_next;
-      end else if (head_part) begin
+      end else if (head_part || apart_rides) begin
         apart_left <= apart_next;
       end
       if (joining) begin
         joined_left <= joined_next;
+      end else begin
+        joined_left <= joined_left & ~ride;
       end
       pick <= pick_lanes(parting ? remain : pick_next, plan_share);
     end
@@ -323,13 +340,13 @@ module lcu_read_issue (
       head_part <= 1'b0;
       opened <= 1'b0;
     end else if (pass_take && plan_valid && !emitting) begin
-      head_part <= parting && !head_part;
+      head_part <= parting && !head_part && !apart_rides;
       opened <= 1'b1;
     end
   end
 
-  assign beat_end = plan_fast || (parting ? head_part && apart_next == 16'h0000 && remain == 16'h0000
-    : joining ? joined_next == 16'h0000 : pick_next == 16'h0000 && joined_left == 16'h0000);
+  assign beat_end = plan_fast || (parting ? (head_part || apart_rides) && apart_next == 16'h0000 && remain == 16'h0000
+    && joined_left == 16'h0000 : joining ? joined_next == 16'h0000 : pick_next == 16'h0000 && (joined_left & ~ride) == 16'h0000);
   assign expand_first = !opened;
   assign emit_end = emit_index == plan_beat.emit_last;
   assign expand_end = emitting ? emit_end : beat_end && !plan_beat.window_end;
@@ -339,7 +356,7 @@ module lcu_read_issue (
   always_comb begin
     expand.addr = plan_addr;
     for (int j = 0; j < 16; j++) begin
-      if (pick[j] && joined_left[j]) begin
+      if (pick[j] && remain[j] && joined_left[j]) begin
         expand.addr[ADDR_W*j +: 3] = 3'd0;
       end
     end
@@ -352,9 +369,11 @@ module lcu_read_issue (
     end else if (joining) begin
       expand.live = joined_lane;
     end else begin
-      expand.live = pick;
+      expand.live = pick | ride;
     end
-    if (plan_fast || !(parting || joining)) begin
+    if (ride != 16'h0000) begin
+      expand.part = PART_END_HEAD;
+    end else if (plan_fast || !(parting || joining)) begin
       expand.part = PART_BOTH;
     end else if (head_part || joining) begin
       expand.part = PART_HEAD_ONLY;

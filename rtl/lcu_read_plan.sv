@@ -4,6 +4,8 @@ module lcu_read_plan (
   output logic               fast,
   output logic [15:0]        apart,
   output logic [15:0]        joined,
+  output logic [15:0]        rides,
+  output logic [15:0]        clash,
   output logic [255:0]       share,
   output logic [15:0]        first,
   output logic [255:0]       xsel
@@ -154,6 +156,41 @@ module lcu_read_plan (
           && (j == 0 || !joined[j] || with_group[16*k+j-1])
           && (!joined[j+1] || j + 1 == k || with_group[16*k+j+1]);
       end
+    end
+  end
+
+  // the head that rides
+  // An apart lane whose head block is the tail block of the lane above, at
+  // the same offset, may read its head in that lane's pass, because the bank
+  // gives that block at that rotation anyway. Such a pass uses PART_END_HEAD,
+  // so no other lane may end its row with a head part. One lane a beat rides,
+  // and clash holds the lanes whose heads do not route with its head.
+  logic [15:0] row_end;
+  logic [15:0] candidate;
+  logic [15:0] clash_of [16];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      row_end[j] = with_head[j] && (&addr[ADDR_W*j+3 +: 4]);
+    end
+    candidate[15] = 1'b0;
+    for (int k = 0; k < 15; k++) begin
+      candidate[k] = apart[k] && row_end == 16'h0000 && !apart[k+1]
+        && addr[ADDR_W*(k+1) +: ADDR_W] == {head_row[k], 4'h0, offset[k]};
+    end
+    for (int k = 0; k < 16; k++) begin
+      for (int j = 0; j < 16; j++) begin
+        clash_of[k][j] = j != k && with_head[j]
+          && (head_bank[j] == head_bank[k] || !pair_routes(k, j, head_bank[k], head_bank[j]));
+      end
+    end
+  end
+
+  always_comb begin
+    rides = candidate & (~candidate + 16'd1);
+    clash = '0;
+    for (int k = 0; k < 16; k++) begin
+      clash = clash | ({16{rides[k]}} & clash_of[k]);
     end
   end
 

@@ -180,6 +180,7 @@ module lcu_slice (
     .live              (write_live),
     .tail_enable       (1'b1),
     .head_enable       (1'b1),
+    .end_head          (1'b0),
     .skew_row          (pass_skew_row),
     .skew_low          (pass_skew_low),
     .bank_tail_present (write_tail_present),
@@ -191,6 +192,7 @@ module lcu_slice (
     .bank_head_lane    (),
     .lane_live         (source_live),
     .lane_offset       (source_offset),
+    .lane_tail         (),
     .lane_swap         (source_swap)
   );
 
@@ -406,6 +408,7 @@ module lcu_slice (
   logic [7:0]  read_head_lane;
   logic [3:0]  output_live;
   logic [11:0] output_offset;
+  logic [3:0]  output_tail;
   logic [3:0]  read_ce;
   logic [31:0] read_row;
   logic [31:0] output_enable;
@@ -420,6 +423,7 @@ module lcu_slice (
     .live              (read_map_live),
     .tail_enable       (read_tail_enable),
     .head_enable       (read_head_enable),
+    .end_head          (read_part == PART_END_HEAD),
     .skew_row          (read_skew_row),
     .skew_low          (read_skew_low),
     .bank_tail_present (read_tail_present),
@@ -431,6 +435,7 @@ module lcu_slice (
     .bank_head_lane    (read_head_lane),
     .lane_live         (output_live),
     .lane_offset       (output_offset),
+    .lane_tail         (output_tail),
     .lane_swap         ()
   );
 
@@ -440,7 +445,7 @@ module lcu_slice (
       read_row[8*q +: 8] = (read_tail_present[q] ? read_tail_block[12*q+4 +: 8] : 8'h00) | (read_head_present[q] ? read_head_block[12*q+4 +: 8] : 8'h00);
       for (int k = 0; k < 8; k++) begin
         if (4'(k) + {1'b0, output_offset[3*q +: 3]} < 4'd8) begin
-          output_enable[8*q+k] = output_live[q] && read_tail_enable;
+          output_enable[8*q+k] = output_live[q] && output_tail[q];
         end else begin
           output_enable[8*q+k] = output_live[q] && read_head_enable;
         end

@@ -3514,6 +3514,31 @@ module lcu_tb;
     judge_rates(names, rates, floors);
   endtask
 
+  // contiguous reads from inside a block under row folds, where one lane of
+  // every beat has its tail and head blocks in one bank
+  task automatic run_masked_partial_reads();
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+    descriptor_t d;
+    logic [31:0] masks [3] = '{32'h0101_0101, 32'h0F0F_0F0F, 32'h0804_0201};
+    int bases [6] = '{1, 7, 9, 15, 63, 121};
+    for (int drain = 0; drain < 2; drain++) begin
+      foreach (masks[m]) begin
+        foreach (bases[b]) begin
+          d = make_descriptor(drain[0], contiguous(0, 65), contiguous(bases[b], 64));
+          d.skew_row = masks[m];
+          rate_alone(d, 1'b1, rate);
+          names.push_back($sformatf("masked_read_%s_%h_%0d", direction_name(drain[0]), masks[m], bases[b]));
+          rates.push_back(rate);
+          floors.push_back(64.0);
+        end
+      end
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
   // NHWC of 32 channels to 16-channel blocks and back, each with its data, at 128 bytes a cycle
   task automatic run_nhwc_blocks();
     string names [$];
@@ -3548,6 +3573,7 @@ module lcu_tb;
     RUN_GROUP_RATES,
     RUN_DRAIN_GROUPS,
     RUN_PARTIAL_READS,
+    RUN_MASKED_PARTIAL_READS,
     RUN_NHWC_BLOCKS
   } turn_run_t;
 
@@ -3609,8 +3635,12 @@ module lcu_tb;
   end
 
   initial begin
-    wait (turn_run == RUN_PARTIAL_READS);
-    run_partial_reads();
+    wait (turn_run == RUN_PARTIAL_READS || turn_run == RUN_MASKED_PARTIAL_READS);
+    if (turn_run == RUN_PARTIAL_READS) begin
+      run_partial_reads();
+    end else begin
+      run_masked_partial_reads();
+    end
     turn_run_done = 1'b1;
   end
 
@@ -3712,6 +3742,7 @@ module lcu_tb;
       "group_rates": turn_run = RUN_GROUP_RATES;
       "drain_groups": turn_run = RUN_DRAIN_GROUPS;
       "partial_reads": turn_run = RUN_PARTIAL_READS;
+      "masked_partial_reads": turn_run = RUN_MASKED_PARTIAL_READS;
       "nhwc_blocks": turn_run = RUN_NHWC_BLOCKS;
       default: fail($sformatf("unknown test %s", test_name));
     endcase

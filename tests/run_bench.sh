@@ -32,6 +32,7 @@ runs=(
   "+test=group_rates"
   "+test=drain_groups"
   "+test=partial_reads"
+  "+test=masked_partial_reads"
   "+test=nhwc_blocks"
 )
 
