@@ -477,12 +477,13 @@ slice (``j mod 4``) whose blocks lie in one slice (R_LANE 32 with R_SLICE 8:
 four passes). The bank of a block follows from D_SKEW_ROW and D_SKEW_LOW, as
 given in the plan.
 
-A contiguous read from a misaligned source takes two passes a beat when each
-beat starts in the first block of a row, under any masks. R_BASE 1 to 7 with
-R_LANE 8, R_SLICE 32 and R_STRIDE1 128 gives 64.5 bytes a cycle in both
-directions, with masks of zero (bench run partial_reads) and with D_SKEW_ROW
-0x01010101, 0x0F0F0F0F or 0x08040201 alike. Beats that start in a later
-block of a row keep this rate with masks of zero, but a row fold can give
-them three passes (R_BASE 9 with D_SKEW_ROW 0x01010101: 43.1 bytes a cycle).
+A contiguous read from a misaligned source takes two passes a beat under the
+masks below, wherever in a row its beats start. With R_LANE 8, R_SLICE 32 and
+R_STRIDE1 128, R_BASE 1 to 7 give 64.5 bytes a cycle in both directions with
+masks of zero (bench run partial_reads), and R_BASE 1, 7, 9, 15, 63 and 121
+give 64.5 in both directions with D_SKEW_ROW 0x01010101, 0x0F0F0F0F or
+0x08040201 (bench run masked_partial_reads). Other masks can still give some
+beats three passes (D_SKEW_ROW 0x9530FCD9 from R_BASE 50: 46.6 bytes a cycle,
+D_SKEW_ROW 0xC1FB0CF7 with D_SKEW_LOW 0x3F from R_BASE 36: 43.3).
 The feed latency holds for beats read in one or two passes, and each further
 pass of a beat adds a cycle.

@@ -326,16 +326,27 @@ normally reads the block before at the same offset, so that the head part of
 the lane below is this lane's tail block. The lane is then joined to the lane
 below and goes in its shared passes with its offset set to 0. Its bank reads
 the tail block whole at the rotation that the lane below sets, and all eight
-bytes of the lane are written. Its head part is therefore read alone, after
-the shared passes. The pair flags of a joined lane and the lane below are
-combined, so that the two always share a pass. Other such lanes are read
-first, one part a pass.
+bytes of the lane are written, so its head part must be read in a later
+pass. The pair flags of a joined lane and the lane below are combined, so
+that the two always share a pass. Such a lane that is not joined (lane 0 of
+a beat) is read ahead of the shared passes, one part a pass, unless its head
+part rides as below.
 
-With this, a contiguous read whose beats start in the first block of a row
-takes two passes a beat under any masks. When the beats start in a later
-block, the lane above a joined lane has the joined lane's head block as its
-tail. A row fold can keep that lane out of the shared passes, and because the
-head pass reads head parts only, such a beat then takes three passes.
+The head block of such a lane is normally the tail block of the lane above,
+at the same offset, and that lane's pass already reads the block at that
+rotation. The head part then rides in that pass, which uses part code 3: the
+slice reads both parts of every live lane, except that a lane that ends its
+row (block 15 of a row) with a nonzero offset gives its head part only. The
+plan lets the lowest such lane of a beat ride when no other lane with a head
+part ends its row, and it records the lanes whose head parts cannot be
+routed with the riding head. The head rides when the pass of the lane above
+holds none of those lanes and comes after the riding lane's own tail. Any
+other head part is read alone after the shared passes.
+
+With this, a contiguous read that starts inside a block takes two passes a
+beat under the masks measured in the Throughput section of the interface,
+wherever in the row its beats start. Some other masks can still give some of
+its beats three passes.
 
 In the drain direction each slice has an output queue of 10 beats at its
 vector edge. The top counts its free entries as credits and starts a drain

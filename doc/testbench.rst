@@ -28,52 +28,53 @@ those twelve and the runs below them. ``tests/run_depth16.sh`` builds the
 bench at merge depths 16 and 40, and runs ``merge_full`` at 16 and
 ``group_rates`` at both.
 
-====================== ============================================================
-run                    checks
-====================== ============================================================
-``workload``           stream, gather and feed latency figures (see below), with the
-                       data of every tile
-``stalls``             random gaps on every port, feed credits withheld, ``vec_out``
-                       held off with every queue entry holding a last beat in turn
-``hazards``            one block written by back-to-back beats, a piece completing a
-                       block ahead of whole blocks in the same bank, overlapping
-                       blocks inside a beat
-``merge_full``         full merge tables and the flush, down to the last entry
-``resets``             each reset alone in mid-traffic, the first access after each,
-                       and scan mode
-``transpose``          group transposes, INT8 and BF16, every GROUP, one pixel and
-                       one read-side transpose of each element size, and BF16 pixel
-                       windows whose beats take four passes or more
-``strides``            misaligned, channel-block and row strides, unroutable beats,
-                       and one-pass shapes at a beat a cycle
-``axil``               registers, strobes, the queue, interrupts, split writes and
-                       refused pixel transposes
-``vectors``            cases of the reference model (``model/make_cases.py``)
-``random``             random descriptors and port rates, seeds 1 to 3
-``write_passes``       two and four offsets a beat, packed 10, 12 and 13-byte record
-                       strides, lanes a byte apart, a piece of a block ahead of the
-                       whole block from the next lane
-``pixels``             pixel transposes of 2 to 64 channels, chunks of 72 and 84-channel
-                       tensors (INT8 and BF16), and their input rates
-``read_turn``          read-side transposes to NCHW from NHWC and from 16 and
-                       32-channel blocks (INT8 and BF16), their output rates, and
-                       window latency with one credit after each beat
-``turn_order``         write-side and read-side turns back to back in both orders and
-                       both directions, halves changing hands between them, released
-                       beats of four passes, and releases that wait for credits
-``turn_fields``        the turn fields of D_CTRL, descriptors that must be refused,
-                       and fields that must change nothing
-``vectors`` with       pixel and read-side cases of the reference model
-``turn_vectors``       (``tests/make_turn_cases.py``)
-``drain_late``         drain beats answered from 1 to 60 cycles after their grants
-``axi_short_reset``    IRQ_STATUS, DONE_COUNT and ``axil_irq`` after AXI resets of 1
-                       to 8 AXI cycles
-``group_rates``        input rates of group transposes with GROUP 1 to 7
-``drain_groups``       input rates of GROUP 8 transposes in both directions
-``partial_reads``      output rates of contiguous reads from inside a block
-``nhwc_blocks``        NHWC of 32 channels to 16-channel blocks and back with PAIRS,
-                       both directions
-====================== ============================================================
+======================== ============================================================
+run                      checks
+======================== ============================================================
+``workload``             stream, gather and feed latency figures (see below), with the
+                         data of every tile
+``stalls``               random gaps on every port, feed credits withheld, ``vec_out``
+                         held off with every queue entry holding a last beat in turn
+``hazards``              one block written by back-to-back beats, a piece completing a
+                         block ahead of whole blocks in the same bank, overlapping
+                         blocks inside a beat
+``merge_full``           full merge tables and the flush, down to the last entry
+``resets``               each reset alone in mid-traffic, the first access after each,
+                         and scan mode
+``transpose``            group transposes, INT8 and BF16, every GROUP, one pixel and
+                         one read-side transpose of each element size, and BF16 pixel
+                         windows whose beats take four passes or more
+``strides``              misaligned, channel-block and row strides, unroutable beats,
+                         and one-pass shapes at a beat a cycle
+``axil``                 registers, strobes, the queue, interrupts, split writes and
+                         refused pixel transposes
+``vectors``              cases of the reference model (``model/make_cases.py``)
+``random``               random descriptors and port rates, seeds 1 to 3
+``write_passes``         two and four offsets a beat, packed 10, 12 and 13-byte record
+                         strides, lanes a byte apart, a piece of a block ahead of the
+                         whole block from the next lane
+``pixels``               pixel transposes of 2 to 64 channels, chunks of 72 and 84-channel
+                         tensors (INT8 and BF16), and their input rates
+``read_turn``            read-side transposes to NCHW from NHWC and from 16 and
+                         32-channel blocks (INT8 and BF16), their output rates, and
+                         window latency with one credit after each beat
+``turn_order``           write-side and read-side turns back to back in both orders and
+                         both directions, halves changing hands between them, released
+                         beats of four passes, and releases that wait for credits
+``turn_fields``          the turn fields of D_CTRL, descriptors that must be refused,
+                         and fields that must change nothing
+``vectors`` with         pixel and read-side cases of the reference model
+``turn_vectors``         (``tests/make_turn_cases.py``)
+``drain_late``           drain beats answered from 1 to 60 cycles after their grants
+``axi_short_reset``      IRQ_STATUS, DONE_COUNT and ``axil_irq`` after AXI resets of 1
+                         to 8 AXI cycles
+``group_rates``          input rates of group transposes with GROUP 1 to 7
+``drain_groups``         input rates of GROUP 8 transposes in both directions
+``partial_reads``        output rates of contiguous reads from inside a block
+``masked_partial_reads`` the same under row folds, from later blocks of a row
+``nhwc_blocks``          NHWC of 32 channels to 16-channel blocks and back with PAIRS,
+                         both directions
+======================== ============================================================
 
 The array model answers each drain grant at the earliest in the cycle after
 the one in which the grant was seen, or later where a run sets a delay.
@@ -84,60 +85,63 @@ Checks of the new runs
 Every descriptor's data is checked as above. The runs also check the
 following.
 
-=================== ==============================================================
-run                 check
-=================== ==============================================================
-``write_passes``    Each stream of beats is issued alone at full input rate. Between
-                    its first and last input beat it takes at least as many cycles as
-                    its beats have offsets. A stream of whole blocks in four banks a
-                    beat takes no more than the planned passes and one plan cycle for
-                    each split beat. The planned passes are worked out in the bench
-                    from the pass rule and printed beside the cycles a beat.
-``pixels``          Four channels over 16 groups followed at once by 20 channels over
-                    the 12 groups of a half, and 12 channels in INT8 and BF16, take
-                    input at 64 bytes a cycle or more. Every released beat of these
-                    reaches 16 distinct banks in a routable order.
-``read_turn``       Aligned sources whose channels fill every window give 64 bytes a
-                    cycle or more at the array pins, and a 32-channel block of 20
-                    channels gives at least ``128 C / (8 W + C)``. With one credit
-                    after each beat, every beat comes 8 cycles or less after its credit
-                    where each gather beat goes in one pass, and every beat but the
-                    first of a window elsewhere.
-``turn_order``      A descriptor with a write-side turn takes no input while a feed
-                    read-side turn before it has output beats left, or while a drain
-                    read-side turn has more than the 10 beats that the output queue
-                    holds. Such input stays stopped for 400 cycles while credits or
-                    ``vec_out`` are withheld.
-``turn_fields``     D_CTRL reads back PIXELS, CHANNELS and RD_TRANSPOSE under strobes.
-                    Each refused combination is answered SLVERR, sets PUSH_ERROR and
-                    leaves the queue empty, while the largest accepted channel counts
-                    run.
-``drain_late``      A drain pixel transpose of 32 one-byte channels completes with its
-                    data when the array answers each grant 1, 14, 15, 16, 20, 30, 44 or
-                    60 cycles after it. Wider pixels, BF16 windows, group transposes,
-                    plain drains and drain read-side transposes complete with answers
-                    15 to 75 cycles late.
-``axi_short_reset`` Each pass sets DONE and TLAST_ERROR by a two-beat feed tile whose
-                    last beat has TLAST 0 and PUSH_ERROR by a push with TRANSPOSE and
-                    RD_TRANSPOSE, then asserts ``axi_rst_n`` for 1, 2, 3, 4 or 8 AXI
-                    cycles, 100 ps after a core_clk rise with ``axi_clk`` rising or
-                    falling or 100 ps after a core_clk fall. IRQ_STATUS and DONE_COUNT
-                    must read 0 from the first read after the release, and
-                    ``axil_irq`` must stay 0 for 40 cycles after DONE_IRQ_EN and
-                    ERR_IRQ_EN are set again.
-``group_rates``     Transposes of 16 groups with GROUP G from 1 to 7, contiguous on
-                    both sides so that every released beat reaches 16 distinct banks,
-                    take input at ``128 G / (G + 8)`` bytes a cycle or more.
-``drain_groups``    GROUP 8 transposes of the same shape take input at 64 bytes a cycle
-                    or more in both directions, with each drain beat answered in the
-                    cycle after its grant.
-``partial_reads``   Contiguous reads of 64 beats from R_BASE 1 to 7 give 64 bytes a
-                    cycle or more at the output in both directions.
-``nhwc_blocks``     The case of 32 one-byte channels and 128 pixels with the
-                    registers that the interface gives, to blocks and back, feed and
-                    drain, is free of bank conflicts with a route on every beat of
-                    both sides and takes input at 128 bytes a cycle.
-=================== ==============================================================
+======================== ==============================================================
+run                      check
+======================== ==============================================================
+``write_passes``         Each stream of beats is issued alone at full input rate. Between
+                         its first and last input beat it takes at least as many cycles as
+                         its beats have offsets. A stream of whole blocks in four banks a
+                         beat takes no more than the planned passes and one plan cycle for
+                         each split beat. The planned passes are worked out in the bench
+                         from the pass rule and printed beside the cycles a beat.
+``pixels``               Four channels over 16 groups followed at once by 20 channels over
+                         the 12 groups of a half, and 12 channels in INT8 and BF16, take
+                         input at 64 bytes a cycle or more. Every released beat of these
+                         reaches 16 distinct banks in a routable order.
+``read_turn``            Aligned sources whose channels fill every window give 64 bytes a
+                         cycle or more at the array pins, and a 32-channel block of 20
+                         channels gives at least ``128 C / (8 W + C)``. With one credit
+                         after each beat, every beat comes 8 cycles or less after its credit
+                         where each gather beat goes in one pass, and every beat but the
+                         first of a window elsewhere.
+``turn_order``           A descriptor with a write-side turn takes no input while a feed
+                         read-side turn before it has output beats left, or while a drain
+                         read-side turn has more than the 10 beats that the output queue
+                         holds. Such input stays stopped for 400 cycles while credits or
+                         ``vec_out`` are withheld.
+``turn_fields``          D_CTRL reads back PIXELS, CHANNELS and RD_TRANSPOSE under strobes.
+                         Each refused combination is answered SLVERR, sets PUSH_ERROR and
+                         leaves the queue empty, while the largest accepted channel counts
+                         run.
+``drain_late``           A drain pixel transpose of 32 one-byte channels completes with its
+                         data when the array answers each grant 1, 14, 15, 16, 20, 30, 44 or
+                         60 cycles after it. Wider pixels, BF16 windows, group transposes,
+                         plain drains and drain read-side transposes complete with answers
+                         15 to 75 cycles late.
+``axi_short_reset``      Each pass sets DONE and TLAST_ERROR by a two-beat feed tile whose
+                         last beat has TLAST 0 and PUSH_ERROR by a push with TRANSPOSE and
+                         RD_TRANSPOSE, then asserts ``axi_rst_n`` for 1, 2, 3, 4 or 8 AXI
+                         cycles, 100 ps after a core_clk rise with ``axi_clk`` rising or
+                         falling or 100 ps after a core_clk fall. IRQ_STATUS and DONE_COUNT
+                         must read 0 from the first read after the release, and
+                         ``axil_irq`` must stay 0 for 40 cycles after DONE_IRQ_EN and
+                         ERR_IRQ_EN are set again.
+``group_rates``          Transposes of 16 groups with GROUP G from 1 to 7, contiguous on
+                         both sides so that every released beat reaches 16 distinct banks,
+                         take input at ``128 G / (G + 8)`` bytes a cycle or more.
+``drain_groups``         GROUP 8 transposes of the same shape take input at 64 bytes a cycle
+                         or more in both directions, with each drain beat answered in the
+                         cycle after its grant.
+``partial_reads``        Contiguous reads of 64 beats from R_BASE 1 to 7 give 64 bytes a
+                         cycle or more at the output in both directions.
+``masked_partial_reads`` The same reads from R_BASE 1, 7, 9, 15, 63 and 121 under
+                         D_SKEW_ROW 0x01010101, 0x0F0F0F0F and 0x08040201 give 64
+                         bytes a cycle or more in both directions.
+``nhwc_blocks``          The case of 32 one-byte channels and 128 pixels with the
+                         registers that the interface gives, to blocks and back, feed and
+                         drain, is free of bank conflicts with a route on every beat of
+                         both sides and takes input at 128 bytes a cycle.
+======================== ==============================================================
 
 The rate runs print the figure of every shape before they fail on the shapes
 below their floor.
