@@ -148,8 +148,8 @@ run                          check
                              registers that the interface gives, to blocks and back, feed and
                              drain, is free of bank conflicts with a route on every beat of
                              both sides and takes input at 128 bytes a cycle.
-``masked_partial_reads``     A contiguous tile of 64 beats at address 0 is read as 64 beats
-                             from R_BASE 1 to 7 in both directions, under D_SKEW_ROW
+``masked_partial_reads``     A contiguous tile at address 0 is read as 64 beats from R_BASE
+                             1 to 7, 9, 15, 63 and 121 in both directions, under D_SKEW_ROW
                              0x01010101, 0x0F0F0F0F and 0x08040201, D_SKEW_LOW 0x3F alone,
                              D_SKEW_ROW 0x01000100 with D_SKEW_LOW 0x3F, and D_SKEW_ROW
                              0x00010000 with D_SKEW_LOW 0x08. Each read gives 64 bytes a cycle

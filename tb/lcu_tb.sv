@@ -1549,7 +1549,7 @@ module lcu_tb;
   // a contiguous read from inside a block under bank masks
   function automatic descriptor_t masked_read(logic drain, int base, logic [31:0] skew_row, logic [5:0] skew_low);
     descriptor_t d;
-    d = partial_read(drain, base);
+    d = make_descriptor(drain, contiguous(0, 64 + (base + 127) / 128), contiguous(base, 64));
     d.skew_row = skew_row;
     d.skew_low = skew_low;
     return d;
@@ -3587,16 +3587,19 @@ module lcu_tb;
   task automatic run_masked_partial_reads();
     logic [31:0] rows [6] = '{32'h0101_0101, 32'h0F0F_0F0F, 32'h0804_0201, 32'h0, 32'h0100_0100, 32'h0001_0000};
     logic [5:0] lows [6] = '{6'h00, 6'h00, 6'h00, 6'h3F, 6'h3F, 6'h08};
+    // first bytes of a block, and starts in later blocks of a row, where row folds put a lane's
+    // two parts in one bank
+    int bases [11] = '{1, 2, 3, 4, 5, 6, 7, 9, 15, 63, 121};
     string names [$];
     real rates [$];
     real floors [$];
     real rate;
     for (int drain = 0; drain < 2; drain++) begin
       for (int mask = 0; mask < 6; mask++) begin
-        for (int base = 1; base < 8; base++) begin
-          rate_alone(masked_read(drain[0], base, rows[mask], lows[mask]), 1'b1, rate);
+        foreach (bases[b]) begin
+          rate_alone(masked_read(drain[0], bases[b], rows[mask], lows[mask]), 1'b1, rate);
           names.push_back($sformatf("masked_read_%s_%08h_%02h_%0d", direction_name(drain[0]), rows[mask], lows[mask],
-                                    base));
+                                    bases[b]));
           rates.push_back(rate);
           floors.push_back(64.0);
         end
