@@ -105,3 +105,6 @@ e12,lcu ECO on t36,caa5aba,16,ECO detailed route (stopped at about 3900 violatio
 s21,lcu_slice,caa5aba build (whole run),16,SIGNOFF FAIL (whole run; only the record: gather figure 2.88 and power 88.9 mW follow the new workload),+3.0 (sign-off),0,+3.9 (sign-off),0,0,60767,9010,,signoff/lcu_slice_s21.txt
 s21r,lcu_slice,caa5aba build (whole run with --record),16,SIGNOFF PASS (whole run),+3.0 (sign-off),0,+3.9 (sign-off),0,0,60767,9010,,signoff/lcu_slice_s21r.txt
 t36s,lcu,caa5aba build (whole run with --record; partial at 17:51 UTC),16,not ended (electrical failed; slack and ir open; clocks/sdc audits, drc, mutants and record not reached),-86.7 (sign-off func/SS; feed outputs -52.3),-28120,pass (sign-off),95,0,,,17.6,signoff/lcu_t36_partial.txt
+t37,lcu,60c02b2 (rebuild of t36's flow),16,global route (clock arrivals read: 2400 write issue registers at 560 to 607 ps),-138.5 (global route),-263411 (global route),+2.7 (global route),,,,,,top_closure.rst
+t38,lcu,60c02b2 RTL with the staging macro's buffer beside its tree net's driver,16,detailed route (7 violations left near u_stage_3; stopped at the routed repair),-105.1 (global route),-240567 (global route),+7.5 (global route),,7,,,,top_closure.rst
+t39,lcu,60c02b2 RTL with a second macro buffer beside the driver,16,detailed route (292 violations left in the middle channel; a second round on them ended with 0),-98.5 (global route),-175057 (global route),+7.5 (global route),,292,,,,top_closure.rst

@@ -420,3 +420,45 @@ sign-off run on this revision.
 The global-route overflow of ``t33`` and ``t36`` is drawn in
 ``runs/images/t33_congestion.png`` and ``runs/images/t36_congestion.png``
 (``scripts/congestion_map.py`` on each run's ``5_1_congestion.rpt``).
+
+The top's clock tree on global routes (runs t37 to t39)
+--------------------------------------------------------
+
+``t37`` rebuilt the top of ``t36`` from the committed flow and read the clock
+arrivals of every top register on global routes at SS. About 2,400 registers
+of the write issue in the west column, between y = 100 and 230 um, were
+clocked at 560 to 607 ps, against about 510 ps for the rest of the top. At
+placement they had been 15 ps apart. The cause was one tree net: the
+buffer of ``u_stage_3``'s clock stood beside the macro, 150 um south of the
+net that fed it (``clknet_10_0_0``), and that net's wire (52.9 fF on global
+routes) took the stage to the next tree buffer from about 30 ps to 130 ps.
+The same net fed the branch of those 2,400 registers.
+
+``t38`` put the macro's buffer beside the driver of the net that feeds it,
+where the macro lies more than ``MACRO_CLOCK_REACH`` (40 um) from it. Its
+router then left 7 violations where the long clock wire reached the macro's
+pin in the 3 um gap between ``u_stage_3`` and ``u_slice_3``. ``t39`` keeps
+the buffer beside the macro, as before, and hangs it on a second buffer
+beside the tree net's driver. The slice's bank macros all lie within the
+reach, and the slice's layout is unchanged (its DEF is the same). The
+balance stage now tries three sizes of delay buffer (BUFx2, BUFx4 and
+BUFx12f, which add 13 to 59 ps at SS) and takes the chain that comes
+nearest its aim; on ``t39`` it added none.
+
+========================== ============ ============ ============
+figure (global route, SS)  t37          t38          t39
+========================== ============ ============ ============
+top registers' clock       452 to 607   451 to 536   449 to 524
+(ps)
+slice clock pins (ps)      212 to 251   220 to 244   209 to 225
+worst setup                -138.5 ps    -105.1 ps    -98.5 ps
+TNS                        -263.4 ns    -240.6 ns    -175.1 ns
+worst hold                 +2.7 ps      +7.5 ps      +7.5 ps
+========================== ============ ============ ============
+
+``t39``'s route took 143 nets out after the first six iterations (two to an
+M7 track over a slice, as in ``t35``) and routed them again, and left 292
+violations in the middle channel near (211, 226) um. A second round on the
+nets still in violation, tried on that database, ended with none, so the
+rounds now repeat up to ``ROUTE_FIX_ROUNDS`` (3). ``t38`` and ``t39`` went no
+further than the route.
