@@ -3,6 +3,7 @@ module lcu_merge_credits (
   input  logic        rst_n,
   input  logic [31:0] debit,
   input  logic [31:0] charge,
+  input  logic [15:0] refund,
   input  logic        take,
   input  logic        hold,
   input  logic [31:0] next_debit,
@@ -19,8 +20,9 @@ module lcu_merge_credits (
   // one counter of free merge entries per bank lane
   // Its compares are registered with it: each outcome of this cycle's
   // debit is worked out, and take only selects one. The counter takes the
-  // charge, which is the debit less the entries that a chained tail piece
-  // frees in its own pass, while admission asks for the whole debit.
+  // charge, the entries that the pass takes less those that its chained
+  // pieces free, and gets back at once the entry that a lone chained piece
+  // frees, while admission asks for the whole debit.
   logic [COUNT_W-1:0] credit [16];
   logic [COUNT_W-1:0] kept [16];
   logic [COUNT_W-1:0] spent [16];
@@ -33,7 +35,7 @@ module lcu_merge_credits (
   always_comb begin
     for (int b = 0; b < 16; b++) begin
       kept[b] = credit[b] + COUNT_W'(credit_return[2*b +: 2]);
-      spent[b] = kept[b] - COUNT_W'(charge[2*b +: 2]);
+      spent[b] = kept[b] + COUNT_W'(refund[b]) - COUNT_W'(charge[2*b +: 2]);
     end
   end
 

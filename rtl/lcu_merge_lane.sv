@@ -10,8 +10,8 @@ module lcu_merge_lane (
   input  logic [2:0]  offset,
   input  logic        half,
   input  logic        partial,
-  input  logic        fast,
   input  logic        chain,
+  input  logic        go,
   input  logic        flush,
   input  logic [63:0] bank_rd_a,
   input  logic [63:0] bank_rd_b,
@@ -34,6 +34,7 @@ module lcu_merge_lane (
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_complete;
   logic [ENTRIES-1:0] entry_chain;
+  logic [ENTRIES-1:0] entry_open_tail;
   tag_t               entry_tag [ENTRIES];
   logic [7:0]         entry_mask [ENTRIES];
   logic [63:0]        entry_data [ENTRIES];
@@ -58,9 +59,13 @@ module lcu_merge_lane (
   logic               merge_b_any;
   logic               merge_a_whole;
   logic               merge_chain;
+  logic               merge_lone;
+  logic               merge_head_only;
   logic               merge_touch;
+  logic               merge_go;
   logic               merge_opens_a;
   logic               merge_opens_b;
+  logic               merge_opens_tail;
   tag_t               merge_a_tag;
   tag_t               merge_b_tag;
   logic [1:0]         pass_debit;
@@ -91,18 +96,16 @@ module lcu_merge_lane (
     end
   end
 
-  // A partial pass is debited two for a tail and a head piece, even of one
-  // block, because the top leaves the row compare off its credit path.
-  function automatic logic [1:0] pass_debit_of(logic chained, logic whole_beat, logic tail, logic head, logic [11:0] tail_tag,
-                                               logic [11:0] head_tag, logic [2:0] piece_offset, logic piece_partial);
-    if (chained) begin
-      return 2'd0;
-    end
-    if (!whole_beat && tail && head) begin
-      return 2'd2;
-    end
-    return merge_debit(tail, head, tail_tag, head_tag, piece_offset, piece_partial);
-  endfunction
+  // The chain mark on a tail piece beside a head piece of another block, or
+  // on a lone piece at an offset, says that the piece completes the entry
+  // of an open piece, which is written in this pass. On a lone aligned tail
+  // piece it says that no earlier input of the descriptor wrote the block,
+  // which is then written whole.
+  logic fresh;
+  logic lone;
+
+  assign fresh = chain && tail_present && !head_present && offset == 3'd0;
+  assign lone = tail_present != head_present && offset != 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,19 +113,27 @@ module lcu_merge_lane (
       merge_b_any <= 1'b0;
       merge_a_whole <= 1'b0;
       merge_chain <= 1'b0;
+      merge_lone <= 1'b0;
+      merge_head_only <= 1'b0;
       merge_touch <= 1'b0;
+      merge_go <= 1'b0;
       merge_opens_a <= 1'b0;
       merge_opens_b <= 1'b0;
+      merge_opens_tail <= 1'b0;
       pass_debit <= 2'd0;
     end else begin
       merge_a_any <= (a_mask != 8'h00);
       merge_b_any <= (b_mask != 8'h00);
-      merge_a_whole <= (a_mask == 8'hff);
-      merge_chain <= chain;
+      merge_a_whole <= (a_mask == 8'hff) || (fresh && a_mask != 8'h00);
+      merge_chain <= chain && !fresh;
+      merge_lone <= chain && lone;
+      merge_head_only <= !tail_present;
       merge_touch <= tail_present || head_present;
-      merge_opens_a <= head_present && !tail_present && !partial;
+      merge_go <= go;
+      merge_opens_a <= head_present && !tail_present && !partial && !chain;
       merge_opens_b <= head_present && tail_present && !tags_equal && !partial;
-      pass_debit <= pass_debit_of(chain, fast, tail_present, head_present, tail_block, head_block, offset, partial);
+      merge_opens_tail <= tail_present && offset != 3'd0 && (!head_present || !tags_equal) && !partial && !chain;
+      pass_debit <= chain ? 2'd0 : merge_debit(tail_present, head_present, tail_block, head_block, offset, partial);
     end
   end
 
@@ -203,19 +214,23 @@ module lcu_merge_lane (
   logic               slot_busy;
 
   // write slot: read-modify-write data first (valid for this cycle only),
-  // then a whole block of the pass, then the entry that a chained tail
-  // piece completes, then an older complete entry
+  // then a whole block of the pass, then the entry that a chained piece
+  // completes, then an older complete entry
   // An entry opened by a head piece keeps its place until the next pass
-  // into this lane, even when complete, since the top may have counted on
-  // the tail of that pass completing and freeing it.
+  // into this lane, even when complete, and one that a tail piece opened
+  // and left incomplete until the next pass, since the top may have counted
+  // on a piece of that pass completing and freeing it. A lone chained head
+  // piece leaves the entry of the open head piece in place. An entry that
+  // a head piece of this pass opens is not written in the same cycle.
   always_comb begin
-    ready = entry_valid & entry_complete & ~entry_chain;
+    ready = entry_valid & entry_complete & ~entry_chain & ~entry_open_tail & ~(a_match & {ENTRIES{merge_opens_a}})
+      & ~(b_match & {ENTRIES{merge_opens_b}});
     rmw_write = (rmw_state == RMW_MERGE);
     slot_busy = rmw_write || merge_a_whole;
     if (slot_busy) begin
       write_select = '0;
     end else if (merge_chain) begin
-      write_select = entry_chain;
+      write_select = merge_head_only ? entry_open_tail : entry_chain;
     end else begin
       write_select = ready & (~ready + 1'b1);
     end
@@ -278,8 +293,16 @@ module lcu_merge_lane (
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       entry_chain <= '0;
-    end else if (merge_touch) begin
-      entry_chain <= (a_take & {ENTRIES{merge_opens_a}}) | (b_take & {ENTRIES{merge_opens_b}});
+      entry_open_tail <= '0;
+    end else begin
+      if (merge_touch && !(merge_lone && merge_head_only)) begin
+        entry_chain <= (a_take & {ENTRIES{merge_opens_a}}) | (b_take & {ENTRIES{merge_opens_b}});
+      end
+      if (merge_go) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          entry_open_tail[e] <= a_take[e] && merge_opens_tail && mask_next[e] != 8'hff;
+        end
+      end
     end
   end
 
@@ -372,13 +395,14 @@ module lcu_merge_lane (
     end
   end
 
-  // credits: debited pieces that took no entry, and entries freed
+  // credits: debited pieces that took no entry, and entries freed, less
+  // the entry that the top took back when it queued a lone chained piece
   logic [2:0] freed;
   logic [2:0] taken;
 
   always_comb begin
     freed = 3'(drop != '0) + 3'(write_select != '0) + 3'(rmw_write);
-    taken = 3'(a_alloc) + 3'(b_alloc);
+    taken = 3'(a_alloc) + 3'(b_alloc) + 3'(merge_lone);
   end
 
   always_ff @(posedge clk) begin

@@ -93,7 +93,7 @@ package lcu_pkg;
 
   // merge entries that one pass takes in one bank lane, for the tail piece
   // (tail_block, positions at or above offset) and the head piece
-  // (head_block, positions below offset); the top debits exactly this
+  // (head_block, positions below offset); the top charges exactly this
   function automatic logic [1:0] merge_debit(logic tail_present, logic head_present, block_t tail_block, block_t head_block, logic [2:0] offset, logic partial);
     logic [1:0] debit;
     debit = 2'd0;

@@ -253,8 +253,8 @@ module lcu_slice (
   logic [11:0] w1_offset;
   logic        w1_half;
   logic        w1_partial;
-  logic        w1_fast;
   logic [3:0]  w1_chain;
+  logic        w1_go;
   logic [3:0]  w2_tail_present;
   logic [3:0]  w2_head_present;
   logic [47:0] w2_tail_block;
@@ -262,8 +262,8 @@ module lcu_slice (
   logic [11:0] w2_offset;
   logic        w2_half;
   logic        w2_partial;
-  logic        w2_fast;
   logic [3:0]  w2_chain;
+  logic        w2_go;
   logic [3:0]  w3_tail_present;
   logic [3:0]  w3_head_present;
   logic [47:0] w3_tail_block;
@@ -271,8 +271,8 @@ module lcu_slice (
   logic [11:0] w3_offset;
   logic        w3_half;
   logic        w3_partial;
-  logic        w3_fast;
   logic [3:0]  w3_chain;
+  logic        w3_go;
   logic [287:0] w3_pieces;
 
   always_ff @(posedge core_clk) begin
@@ -286,6 +286,9 @@ module lcu_slice (
       w1_chain <= 4'h0;
       w2_chain <= 4'h0;
       w3_chain <= 4'h0;
+      w1_go <= 1'b0;
+      w2_go <= 1'b0;
+      w3_go <= 1'b0;
     end else begin
       w1_tail_present <= write_tail_present;
       w1_head_present <= write_head_present;
@@ -296,6 +299,9 @@ module lcu_slice (
       w1_chain <= wp_go ? pass_chain : 4'h0;
       w2_chain <= w1_chain;
       w3_chain <= w2_chain;
+      w1_go <= wp_go;
+      w2_go <= w1_go;
+      w3_go <= w2_go;
     end
   end
 
@@ -305,19 +311,16 @@ module lcu_slice (
     w1_offset <= write_offset;
     w1_half <= pass_half;
     w1_partial <= partial;
-    w1_fast <= pass_live == 16'hffff;
     w2_tail_block <= w1_tail_block;
     w2_head_block <= w1_head_block;
     w2_offset <= w1_offset;
     w2_half <= w1_half;
     w2_partial <= w1_partial;
-    w2_fast <= w1_fast;
     w3_tail_block <= w2_tail_block;
     w3_head_block <= w2_head_block;
     w3_offset <= w2_offset;
     w3_half <= w2_half;
     w3_partial <= w2_partial;
-    w3_fast <= w2_fast;
     w3_pieces <= xw_in;
   end
 
@@ -340,8 +343,8 @@ module lcu_slice (
     .offset        (w3_offset),
     .half          (w3_half),
     .partial       (w3_partial),
-    .fast          (w3_fast),
     .chain         (w3_chain),
+    .go            (w3_go),
     .flush         (wr_flush),
     .bank_rd       (bank_rd),
     .bank_ce       (write_ce),

@@ -387,16 +387,23 @@ module lcu_transpose_issue (
 
   // A pixel window can be ready while the one before it still releases, so
   // ready windows are counted.
-  assign busy_d = (chosen.read_go && !pixel) || (busy && !release_queued);
+  // A read that starts while the group before is busy was let in by the
+  // release that is queued at the next edge, and that release belongs to
+  // the group before, so it leaves busy set for a group of one row.
+  logic read_early;
+
+  assign busy_d = (chosen.read_go && !pixel) || (busy && !(release_queued && !read_early));
   assign release_ok = windows_ready != 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      read_early <= 1'b0;
       release_delay <= 2'b00;
       windows_ready <= 3'd0;
     end else begin
       busy <= busy_d;
+      read_early <= chosen.read_go && !pixel && busy && !release_queued;
       release_delay <= {release_delay[0], (chosen.release_start && !pixel) || window_fills};
       windows_ready <= windows_ready + 3'(release_delay[1]) - 3'(release_queued && windows_ready != 3'd0);
     end

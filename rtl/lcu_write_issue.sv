@@ -196,13 +196,6 @@ module lcu_write_issue (
   // plan stage
   bank_plan_t   beat_banks;
   bank_plan_t   plan_banks;
-  logic [127:0] beat_tail_rows;
-  logic [127:0] beat_head_rows;
-  logic [127:0] plan_head_rows;
-  logic [15:0]  plan_follows;
-  logic [15:0]  beat_follows;
-  logic [7:0]   chain_row [16];
-  logic [15:0]  expand_opens;
 
   /* verilator lint_off PINCONNECTEMPTY */
   lcu_write_plan u_beat_plan (
@@ -213,8 +206,8 @@ module lcu_write_issue (
     .banks      (beat_banks),
     .tail_cover (),
     .head_cover (),
-    .tail_rows  (beat_tail_rows),
-    .head_rows  (beat_head_rows)
+    .tail_rows  (),
+    .head_rows  ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -231,21 +224,7 @@ module lcu_write_issue (
       plan_beat <= map_beat;
       plan_lanes <= map_lanes;
       plan_banks <= beat_banks;
-      plan_head_rows <= beat_head_rows;
-      plan_follows <= beat_follows;
       plan_fast <= beat_fast;
-    end
-  end
-
-  // tail rows that meet the open head rows of their bank lanes, against the
-  // rows that the chain holds once the beat in the plan stage has gone
-  always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      if (plan_valid && expand_opens[b]) begin
-        beat_follows[b] = beat_tail_rows[8*b +: 8] == plan_head_rows[8*b +: 8];
-      end else begin
-        beat_follows[b] = beat_tail_rows[8*b +: 8] == chain_row[b];
-      end
     end
   end
 
@@ -315,8 +294,13 @@ module lcu_write_issue (
         head_k = head_bank[4*k +: 4];
         share[16*k+j] = offset_j == offset_k && tail_j != tail_k && pair_routes(j, k, tail_j[1:0], tail_k[1:0])
           && (offset_k == 3'd0 || (head_j != head_k && pair_routes(j, k, head_j[1:0], head_k[1:0])));
-        touch[16*k+j] = tail_j == tail_k || (offset_k != 3'd0 && tail_j == head_k) || (offset_j != 3'd0 && head_j == tail_k)
-          || (offset_j != 3'd0 && offset_k != 3'd0 && head_j == head_k);
+        // lanes of one offset share a byte only at one address, so only with one tail bank
+        if (offset_j == offset_k) begin
+          touch[16*k+j] = tail_j == tail_k;
+        end else begin
+          touch[16*k+j] = tail_j == tail_k || (offset_k != 3'd0 && tail_j == head_k) || (offset_j != 3'd0 && head_j == tail_k)
+            || (offset_j != 3'd0 && offset_k != 3'd0 && head_j == head_k);
+        end
       end
     end
     return {touch, share};
@@ -349,6 +333,78 @@ module lcu_write_issue (
     return pick;
   endfunction
 
+  // Two passes for a beat whose lanes split into two sets that may each
+  // share a pass, lanes that touch kept in one set. Each slice takes the
+  // first of its eight splits (its lane 0 in the first pass) that holds
+  // inside it, and then the first of the eight ways to swap the sets of
+  // slices 1 to 3 that holds across slices. The result is the lanes of the
+  // first pass and whether the split holds.
+  function automatic logic [16:0] two_passes(logic [511:0] pairs);
+    logic [15:0] color;
+    logic [3:0]  slice_ok;
+    logic [1:0]  crossed [4][4];
+    logic [7:0]  swap_ok;
+    logic [3:0]  swap;
+    logic        found;
+    color = '0;
+    slice_ok = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int n = 7; n >= 0; n--) begin
+        logic [3:0] c;
+        logic       holds;
+        c = {3'(n), 1'b0};
+        holds = 1'b1;
+        for (int b = 1; b < 4; b++) begin
+          for (int a = 0; a < b; a++) begin
+            if (c[a] == c[b] ? !pairs[16*(4*s+b)+4*s+a] : pairs[256+16*(4*s+b)+4*s+a]) begin
+              holds = 1'b0;
+            end
+          end
+        end
+        if (holds) begin
+          slice_ok[s] = 1'b1;
+          color[4*s +: 4] = c;
+        end
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        crossed[s][t] = 2'b00;
+      end
+    end
+    for (int t = 1; t < 4; t++) begin
+      for (int s = 0; s < t; s++) begin
+        for (int x = 0; x < 2; x++) begin
+          for (int b = 4*t; b < 4*t+4; b++) begin
+            for (int a = 4*s; a < 4*s+4; a++) begin
+              if ((color[a] ^ color[b] ^ x[0]) ? pairs[256+16*b+a] : !pairs[16*b+a]) begin
+                crossed[s][t][x] = 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+    for (int n = 0; n < 8; n++) begin
+      logic [2:0] f;
+      f = 3'(n);
+      swap_ok[n] = !crossed[0][1][f[0]] && !crossed[0][2][f[1]] && !crossed[0][3][f[2]]
+        && !crossed[1][2][f[0] ^ f[1]] && !crossed[1][3][f[0] ^ f[2]] && !crossed[2][3][f[1] ^ f[2]];
+    end
+    swap = '0;
+    found = 1'b0;
+    for (int n = 7; n >= 0; n--) begin
+      if (swap_ok[n]) begin
+        swap = {3'(n), 1'b0};
+        found = 1'b1;
+      end
+    end
+    for (int j = 0; j < 16; j++) begin
+      color[j] = color[j] ^ swap[j / 4];
+    end
+    return {found && (&slice_ok), ~color};
+  endfunction
+
   function automatic logic [2:0] leader_offset(logic [15:0] remain, logic [239:0] addr);
     logic [15:0] leader;
     logic [2:0]  offset;
@@ -360,6 +416,10 @@ module lcu_write_issue (
     return offset;
   endfunction
 
+  logic [511:0] map_pairs;
+  logic [16:0]  map_passes;
+  logic [119:0] plan_share;
+  logic [119:0] plan_touch;
   logic [511:0] plan_pairs;
   logic [15:0]  remain;
   logic [15:0]  pick;
@@ -367,16 +427,43 @@ module lcu_write_issue (
   logic [15:0]  pick_next;
   logic         expand_valid;
 
-  assign plan_pairs = lane_pairs(plan_addr, plan_lanes.tail_bank, plan_lanes.head_bank);
+  // pair flags and the two-pass split of the beat in the map stage, so that
+  // the first partial pass of a split beat follows the beat before at once
+  assign map_pairs = lane_pairs(map_beat.addr, map_lanes.tail_bank, map_lanes.head_bank);
+  assign map_passes = two_passes(map_pairs);
+
+  always_ff @(posedge clk) begin
+    if (plan_take) begin
+      for (int k = 1; k < 16; k++) begin
+        for (int j = 0; j < k; j++) begin
+          plan_share[k*(k-1)/2+j] <= map_pairs[16*k+j];
+          plan_touch[k*(k-1)/2+j] <= map_pairs[256+16*k+j];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    plan_pairs = '0;
+    for (int k = 1; k < 16; k++) begin
+      for (int j = 0; j < k; j++) begin
+        plan_pairs[16*k+j] = plan_share[k*(k-1)/2+j];
+        plan_pairs[256+16*k+j] = plan_touch[k*(k-1)/2+j];
+      end
+    end
+  end
+
   assign pick_next = remain & ~pick;
 
   // the lanes of the next partial pass, chosen a cycle ahead from the beat
-  // in the plan stage, so its first partial pass waits a cycle
+  // in the plan stage, so the first partial pass of a beat without a
+  // two-pass split waits a cycle; a fast beat holds every lane, so that the
+  // pass plan gives the rows of its pieces too
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_ready <= 1'b0;
     end else if (plan_take) begin
-      pick_ready <= 1'b0;
+      pick_ready <= beat_fast || map_passes[16];
     end else if (plan_valid && !plan_fast) begin
       pick_ready <= 1'b1;
     end
@@ -385,6 +472,7 @@ module lcu_write_issue (
   always_ff @(posedge clk) begin
     if (plan_take) begin
       remain <= 16'hffff;
+      pick <= beat_fast ? 16'hffff : map_passes[15:0];
       expand_offset <= map_beat.addr[2:0];
     end else if (!pick_ready) begin
       pick <= pick_lanes(remain, plan_pairs);
@@ -401,12 +489,12 @@ module lcu_write_issue (
   assign expand_end = plan_fast || pick_next == 16'h0000;
   assign expand_live = plan_fast ? 16'hffff : pick;
 
-  // pieces of a partial pass in each bank; its split goes unused
-  /* verilator lint_off UNUSEDSIGNAL */
-  bank_plan_t  pick_banks;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0] pick_tail_cover;
-  logic [15:0] pick_head_cover;
+  // pieces of a partial pass in each bank
+  bank_plan_t   pick_banks;
+  logic [15:0]  pick_tail_cover;
+  logic [15:0]  pick_head_cover;
+  logic [127:0] pick_tail_rows;
+  logic [127:0] pick_head_rows;
 
   /* verilator lint_off PINCONNECTEMPTY */
   lcu_write_plan u_pass_plan (
@@ -417,8 +505,8 @@ module lcu_write_issue (
     .banks      (pick_banks),
     .tail_cover (pick_tail_cover),
     .head_cover (pick_head_cover),
-    .tail_rows  (),
-    .head_rows  ()
+    .tail_rows  (pick_tail_rows),
+    .head_rows  (pick_head_rows)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -478,56 +566,163 @@ module lcu_write_issue (
 
   // A partial pass is debited two for a bank that takes a tail and a head
   // piece, whether or not they complete one block, which keeps row compares
-  // off the credit path. The slices debit such a pass the same way.
+  // off the credit path. The charge below takes the block compare.
   assign expand_debit = plan_fast ? fast_debit(plan_banks.split, expand_offset, plan_partial)
     : pick_debit(pick_tail_cover, pick_head_cover, expand_offset, plan_partial);
   assign expand_sel = plan_fast ? fast_sel(plan_banks.tail_slice, plan_banks.head_slice, expand_offset)
     : pick_sel(pick_banks.tail_slice, pick_banks.head_slice, pick_tail_cover, pick_head_cover, expand_offset);
 
-  // chained pieces
-  // A head piece of a fast pass opens an entry that the next pass into its
-  // bank lane may complete with its tail piece. Such a tail is debited
-  // nothing, because the slice writes the completed block in that pass and
-  // the head piece of the same pass takes its entry. The chain of a bank
-  // lane ends with any other pass into it and with a flush.
-  // Every fast pass opens or ends the chain of each bank lane, so the open
-  // chains share the offset and half of the last fast pass.
-  logic [15:0]  chain_valid;
-  logic         chain_half;
-  logic [2:0]   chain_offset;
-  logic [15:0]  expand_touch;
-  logic [15:0]  expand_chain;
-  logic [15:0]  pass_chain;
-  logic         flush;
+  // pieces of the pass in each bank lane
+  logic [15:0] expand_tail;
+  logic [15:0] expand_head;
+  logic [15:0] expand_split;
+  logic [7:0]  expand_tail_row [16];
+  logic [7:0]  expand_head_row [16];
+  logic        expand_first;
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      expand_touch[b] = plan_fast || pick_tail_cover[b] || (expand_offset != 3'd0 && pick_head_cover[b]);
-      expand_opens[b] = plan_fast && !plan_partial && plan_addr[2:0] != 3'd0 && plan_banks.split[b];
-      expand_chain[b] = expand_opens[b] && chain_valid[b] && chain_half == plan_half && chain_offset == plan_addr[2:0]
-        && plan_follows[b];
+      expand_tail[b] = plan_fast || pick_tail_cover[b];
+      expand_head[b] = expand_offset != 3'd0 && (plan_fast || pick_head_cover[b]);
+      expand_split[b] = pick_banks.split[b];
+      expand_tail_row[b] = pick_tail_rows[8*b +: 8];
+      expand_head_row[b] = pick_head_rows[8*b +: 8];
+    end
+  end
+
+  assign expand_first = plan_first && expand_start;
+
+  // rows in use
+  // Each bank lane keeps the highest row of the pieces that the descriptor
+  // has put in it. A tail piece to a higher row goes to a block that no
+  // earlier input of the descriptor wrote.
+  logic [15:0] top_valid;
+  logic [7:0]  top_row [16];
+  logic [15:0] tail_unused;
+  logic [15:0] head_unused;
+  logic [15:0] tail_over_head;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      tail_unused[b] = expand_first || !top_valid[b] || expand_tail_row[b] > top_row[b];
+      head_unused[b] = expand_first || !top_valid[b] || expand_head_row[b] > top_row[b];
+      tail_over_head[b] = !expand_head[b] || expand_tail_row[b] > expand_head_row[b];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      chain_valid <= '0;
-    end else if (pass_take && expand_valid) begin
-      chain_valid <= (chain_valid & ~expand_touch) | expand_opens;
+    for (int b = 0; b < 16; b++) begin
+      if (!rst_n) begin
+        top_valid[b] <= 1'b0;
+      end else if (pass_take && expand_valid) begin
+        if (expand_tail[b] && tail_unused[b] && (tail_over_head[b] || !head_unused[b])) begin
+          top_valid[b] <= 1'b1;
+          top_row[b] <= expand_tail_row[b];
+        end else if (expand_head[b] && head_unused[b]) begin
+          top_valid[b] <= 1'b1;
+          top_row[b] <= expand_head_row[b];
+        end else if (expand_first) begin
+          top_valid[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // fresh blocks
+  // An aligned partial piece to an unused row is written whole by the
+  // slice, its other bytes unspecified, and is charged nothing. The mark
+  // shares wp_chain, which a lone aligned piece never uses.
+  logic [15:0] expand_fresh;
+  logic [15:0] pass_fresh;
+
+  assign expand_fresh = expand_tail & tail_unused & {16{expand_offset == 3'd0 && plan_partial}};
+
+  // chained pieces
+  // A bank lane keeps two open pieces: the head piece and the tail piece
+  // that the last pass into it put there apart from a piece of their own
+  // block, each in an entry of its own. A later piece of the other part of
+  // that block, with a whole keep, completes the entry, and the slice
+  // writes the block in the pass that carries it.
+  // Such a piece is charged nothing, and a lone one gives the entry back as
+  // it is queued. A tail piece beside a head piece of another block may
+  // complete the open head piece, whose entry the new head piece then
+  // takes, and a lone piece completes either. A tail piece opens only in an
+  // unused row, so that its entry is surely incomplete, and it can only be
+  // completed in the next pass. Any other pass into the lane closes both
+  // and opens its own, and a flush, a pass at another offset and the start
+  // of a descriptor close all.
+  logic [15:0] chain_valid;
+  logic [7:0]  chain_row [16];
+  logic [15:0] open_tail_valid;
+  logic [7:0]  open_tail_row [16];
+  logic [2:0]  open_offset;
+  logic        same_offset;
+  logic [15:0] expand_touch;
+  logic [15:0] expand_opens;
+  logic [15:0] expand_opens_tail;
+  logic [15:0] expand_follow;
+  logic [15:0] expand_follow_tail;
+  logic [15:0] expand_lone;
+  logic [15:0] expand_chain;
+  logic [15:0] pass_chain;
+  logic [15:0] pass_lone;
+  logic        expand_whole_keep;
+  logic        flush;
+
+  assign same_offset = expand_offset == open_offset;
+  assign expand_whole_keep = !plan_partial && expand_offset != 3'd0 && !expand_first && same_offset;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      expand_touch[b] = expand_tail[b] || expand_head[b];
+      expand_lone[b] = expand_tail[b] != expand_head[b] && expand_offset != 3'd0;
+      expand_follow[b] = expand_whole_keep && expand_tail[b] && (!expand_head[b] || expand_split[b])
+        && chain_valid[b] && chain_row[b] == expand_tail_row[b];
+      expand_follow_tail[b] = expand_whole_keep && expand_head[b] && !expand_tail[b]
+        && open_tail_valid[b] && open_tail_row[b] == expand_head_row[b];
+      expand_chain[b] = expand_follow[b] || expand_follow_tail[b];
+      expand_opens[b] = expand_head[b] && !plan_partial && (!expand_tail[b] || expand_split[b]) && !expand_follow_tail[b];
+      expand_opens_tail[b] = expand_tail[b] && expand_offset != 3'd0 && !plan_partial && (!expand_head[b] || expand_split[b])
+        && !expand_follow[b] && tail_unused[b];
+    end
+  end
+
+  // an open tail piece lasts one pass, and a lone piece that completes it
+  // leaves the open head piece in place
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 16; b++) begin
+      if (!rst_n || flush) begin
+        chain_valid[b] <= 1'b0;
+        open_tail_valid[b] <= 1'b0;
+      end else if (pass_take && expand_valid) begin
+        open_tail_valid[b] <= expand_opens_tail[b];
+        if (expand_first || !same_offset || (expand_touch[b] && !(expand_lone[b] && expand_follow_tail[b]))) begin
+          chain_valid[b] <= expand_opens[b];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 16; b++) begin
       if (pass_take && expand_valid && expand_opens[b]) begin
-        chain_row[b] <= plan_head_rows[8*b +: 8];
+        chain_row[b] <= expand_head_row[b];
+      end
+      if (pass_take && expand_valid && expand_opens_tail[b]) begin
+        open_tail_row[b] <= expand_tail_row[b];
       end
     end
-    if (pass_take && expand_valid && plan_fast) begin
-      chain_half <= plan_half;
-      chain_offset <= plan_addr[2:0];
+    if (pass_take && expand_valid) begin
+      open_offset <= expand_offset;
     end
   end
+
+  // a partial pass charges a tail and a head piece of one block as the block
+  logic [15:0] expand_joined;
+  logic [15:0] pass_joined;
+  logic        pass_partial;
+
+  assign expand_joined = ~{16{plan_fast}} & expand_tail & expand_head & ~expand_split;
 
   always_comb begin
     expand.port = !plan_transpose && expand_start;
@@ -574,7 +769,11 @@ module lcu_write_issue (
     if (pass_take) begin
       pass <= expand;
       pass_debit <= expand_debit;
-      pass_first <= plan_first && expand_start;
+      pass_first <= expand_first;
+      pass_fresh <= expand_fresh;
+      pass_lone <= expand_lone;
+      pass_joined <= expand_joined;
+      pass_partial <= plan_partial;
     end
   end
 
@@ -591,10 +790,19 @@ module lcu_write_issue (
   logic        credits_enough;
   logic        credits_full;
   logic [31:0] pass_charge;
+  logic [15:0] pass_refund;
+
+  assign pass_refund = pass_chain & pass_lone;
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      pass_charge[2*b +: 2] = pass_chain[b] ? 2'd0 : pass_debit[2*b +: 2];
+      if (pass_chain[b] || pass_fresh[b]) begin
+        pass_charge[2*b +: 2] = 2'd0;
+      end else if (pass_joined[b]) begin
+        pass_charge[2*b +: 2] = {1'b0, pass_partial};
+      end else begin
+        pass_charge[2*b +: 2] = pass_debit[2*b +: 2];
+      end
     end
   end
 
@@ -603,6 +811,7 @@ module lcu_write_issue (
     .rst_n         (rst_n),
     .debit         (pass_debit),
     .charge        (pass_charge),
+    .refund        (pass_refund),
     .take          (push),
     .hold          (pass_valid),
     .next_debit    (expand_debit),
@@ -685,15 +894,23 @@ module lcu_write_issue (
   assign started = push && pass_first && !pass.transpose;
   assign release_queued = push && pass.group_last;
 
-  // the group's last release follows this pass as one aligned whole-block
-  // pass, which debits nothing, so nothing can hold it at the next edge
-  assign release_ending = push && plan_valid && plan_transpose && plan_group_end && plan_fast && plan_addr[2:0] == 3'd0 && !plan_partial;
+  // the group's last release follows this pass as one aligned pass, which
+  // debits nothing for whole blocks and at most one a bank lane for pieces,
+  // so with every credit back before this pass nothing can hold it at the
+  // next edge
+  assign release_ending = push && plan_valid && plan_transpose && plan_group_end && plan_fast && plan_addr[2:0] == 3'd0
+    && (!plan_partial || credits_full);
 
+  // The free entry at the write pointer takes the pass register in every
+  // cycle that it holds a pass, pushed or not, so that only the valid flags
+  // and pointers wait for the credits, the flush and the start. A record is
+  // read only where its valid flag is set, and the slices take the head only
+  // with wp_go.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (pass_valid && queue_room) begin
       entry[write_ptr] <= pass;
       entry[write_ptr].whole_last <= tail_whole;
-      entry_chain[write_ptr] <= pass_chain;
+      entry_chain[write_ptr] <= pass_chain | pass_fresh;
     end
   end
 
@@ -791,13 +1008,38 @@ module lcu_write_issue (
 
   // drain grants
   // A beat may arrive in the cycle after its grant, so a queued drain record
-  // is granted only when every record ahead of it also waits for the port.
+  // is granted only when every record ahead of it also waits for the port,
+  // or when the only records ahead are one or two later passes of a beat,
+  // which leave the queue in this cycle and the next, after the head record
+  // that takes its beat in this cycle, if there is one.
   logic [QUEUE_DEPTH-1:0] entry_granted;
   logic                   queue_all_port;
   logic                   queue_owed;
   logic                   push_grant;
   logic                   scan_grant;
   logic [PTR_W-1:0]       scan_index;
+  logic [1:0]             queue_hold;
+  logic [2:1]             queue_waits;
+  logic                   hold_grant;
+  logic [PTR_W-1:0]       hold_index;
+  (* keep *) logic        taken_grant;
+  logic                   taken_grant_now;
+  logic [PTR_W-1:0]       taken_index;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      queue_hold[k] = entry_valid[read_ptr + PTR_W'(k)] && entry[read_ptr + PTR_W'(k)].src == SOURCE_HOLD;
+    end
+    for (int k = 1; k < 3; k++) begin
+      queue_waits[k] = entry_valid[read_ptr + PTR_W'(k)] && !entry_granted[read_ptr + PTR_W'(k)];
+    end
+    hold_grant = queue_hold[0] && (queue_waits[1] || (queue_hold[1] && queue_waits[2]));
+    hold_index = read_ptr + (queue_waits[1] ? PTR_W'(1) : PTR_W'(2));
+    taken_index = read_ptr + PTR_W'(2);
+  end
+
+  assign taken_grant = drain_take && entry_granted[read_ptr] && queue_hold[1] && queue_waits[2];
+  assign taken_grant_now = taken_grant && arr_drain_valid;
 
   always_comb begin
     logic clear;
@@ -825,17 +1067,23 @@ module lcu_write_issue (
   end
 
   assign push_grant = push && pass.port && pass.drain && queue_all_port && !queue_owed;
-  assign grant = push_grant || scan_grant || ct_grant;
+  assign grant = push_grant || scan_grant || hold_grant || ct_grant;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (push && write_ptr == PTR_W'(i)) begin
         entry_granted[i] <= !(pass.port && pass.drain) || push_grant;
-      end else if (scan_grant && scan_index == PTR_W'(i)) begin
+      end else if ((scan_grant && scan_index == PTR_W'(i)) || (hold_grant && hold_index == PTR_W'(i))
+                   || (taken_grant_now && taken_index == PTR_W'(i))) begin
         entry_granted[i] <= 1'b1;
       end
     end
   end
+
+  // the grant that the drain beat of this cycle allows only selects a count
+  logic [PENDING_W-1:0] pending_next;
+
+  assign pending_next = drain_pending + PENDING_W'(grant) - PENDING_W'(drain_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -843,8 +1091,8 @@ module lcu_write_issue (
       drain_pending <= '0;
       drain_taken <= 1'b0;
     end else begin
-      drain_grant <= grant;
-      drain_pending <= drain_pending + PENDING_W'(grant) - PENDING_W'(drain_taken);
+      drain_grant <= grant || taken_grant_now;
+      drain_pending <= taken_grant_now ? pending_next + PENDING_W'(1) : pending_next;
       drain_taken <= arr_drain_valid && drain_owed;
     end
   end
