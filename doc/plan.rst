@@ -157,6 +157,19 @@ back). A pass debits at most two in a bank lane, no more than a table holds,
 so a full table can never stop the input for good, at any merge depth from 16
 to 40, and a half never changes hands with pieces left in the tables.
 
+Passes reach the queue of pass records through the pass register and a skid
+behind it. The pass register takes the next pass unless it and the skid both
+hold one, and the skid takes the pass register's pass whenever it is empty.
+These enables, and those of the plan and map stages ahead of them, therefore
+come from registers alone, and admission (credits, queue room, flush, the
+descriptor start and the release window) moves only the valid flags, the
+queue pointers and the credit counters. A pass that is not admitted when the
+next one arrives moves into the skid, and the skid is admitted first. The
+debit and the marks that set the charge and the refund travel with the pass,
+and a flush clears the chain marks in both registers. The chains of each
+bank lane are updated as a pass enters the pass register, which is the order
+in which the passes are queued.
+
 The data of partial blocks is held in the merge table's own registers. The
 staging macros are single-port and have no write mask, so a staging row could
 only take one piece a cycle by a read and a write, which is slower than the

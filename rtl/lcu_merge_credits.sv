@@ -55,8 +55,8 @@ module lcu_merge_credits (
   end
 
   // returns of this cycle count from the next one
-  // Enough is registered for the debit that the pass register holds after
-  // the edge: its own when it holds its pass, else the next pass's.
+  // Enough is registered for the debit of the pass that waits to be taken
+  // after the edge: debit when it still waits, else next_debit.
   function automatic logic covers(logic [2:0] levels, logic [1:0] count);
     case (count)
       2'd0: return 1'b1;

@@ -754,14 +754,44 @@ module lcu_write_issue (
     expand.whole_last = 1'b0;
   end
 
-  assign pass_take = !pass_valid || push;
+  // pass register and its skid
+  // The pass register takes the next pass unless it and the skid both hold
+  // one, and the skid takes the pass register whenever it is empty, so both
+  // enables come from registers and never wait for the push. A pass that is
+  // not pushed as another one arrives moves into the skid. The skid is the
+  // older of the two and is pushed first.
+  logic         held_valid;
+  write_pass_t  held;
+  logic [31:0]  held_debit;
+  logic         held_first;
+  logic [15:0]  held_fresh;
+  logic [15:0]  held_lone;
+  logic [15:0]  held_joined;
+  logic         held_partial;
+  logic [15:0]  held_chain;
+  logic         pass_ending;
+  logic         front_valid;
+  write_pass_t  front;
+  logic [31:0]  front_debit;
+  logic         front_first;
+  logic [15:0]  front_fresh;
+  logic [15:0]  front_lone;
+  logic [15:0]  front_joined;
+  logic         front_partial;
+  logic [15:0]  front_chain;
+
+  assign pass_take = !(held_valid && pass_valid);
   assign plan_done = pass_take && expand_valid && expand_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_valid <= 1'b0;
-    end else if (pass_take) begin
-      pass_valid <= expand_valid;
+      held_valid <= 1'b0;
+    end else begin
+      if (pass_take) begin
+        pass_valid <= expand_valid;
+      end
+      held_valid <= front_valid && !push;
     end
   end
 
@@ -774,47 +804,79 @@ module lcu_write_issue (
       pass_lone <= expand_lone;
       pass_joined <= expand_joined;
       pass_partial <= plan_partial;
+      pass_ending <= plan_transpose && plan_group_end && plan_fast && plan_addr[2:0] == 3'd0;
     end
   end
 
-  // a flush frees the entries that a waiting pass meant to complete
+  always_ff @(posedge clk) begin
+    if (!held_valid) begin
+      held <= pass;
+      held_debit <= pass_debit;
+      held_first <= pass_first;
+      held_fresh <= pass_fresh;
+      held_lone <= pass_lone;
+      held_joined <= pass_joined;
+      held_partial <= pass_partial;
+    end
+  end
+
+  // a flush frees the entries that the waiting passes meant to complete
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       pass_chain <= '0;
-    end else if (pass_take) begin
-      pass_chain <= expand_chain;
-    end
-  end
-
-  // merge credits
-  logic        credits_enough;
-  logic        credits_full;
-  logic [31:0] pass_charge;
-  logic [15:0] pass_refund;
-
-  assign pass_refund = pass_chain & pass_lone;
-
-  always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      if (pass_chain[b] || pass_fresh[b]) begin
-        pass_charge[2*b +: 2] = 2'd0;
-      end else if (pass_joined[b]) begin
-        pass_charge[2*b +: 2] = {1'b0, pass_partial};
-      end else begin
-        pass_charge[2*b +: 2] = pass_debit[2*b +: 2];
+      held_chain <= '0;
+    end else begin
+      if (pass_take) begin
+        pass_chain <= expand_chain;
+      end
+      if (!held_valid) begin
+        held_chain <= pass_chain;
       end
     end
   end
 
+  // pass at the queue
+  assign front_valid = held_valid || pass_valid;
+  assign front = held_valid ? held : pass;
+  assign front_debit = held_valid ? held_debit : pass_debit;
+  assign front_first = held_valid ? held_first : pass_first;
+  assign front_fresh = held_valid ? held_fresh : pass_fresh;
+  assign front_lone = held_valid ? held_lone : pass_lone;
+  assign front_joined = held_valid ? held_joined : pass_joined;
+  assign front_partial = held_valid ? held_partial : pass_partial;
+  assign front_chain = held_valid ? held_chain : pass_chain;
+
+  // merge credits
+  logic        credits_enough;
+  logic        credits_full;
+  logic [31:0] front_charge;
+  logic [15:0] front_refund;
+
+  assign front_refund = front_chain & front_lone;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      if (front_chain[b] || front_fresh[b]) begin
+        front_charge[2*b +: 2] = 2'd0;
+      end else if (front_joined[b]) begin
+        front_charge[2*b +: 2] = {1'b0, front_partial};
+      end else begin
+        front_charge[2*b +: 2] = front_debit[2*b +: 2];
+      end
+    end
+  end
+
+  // with both registers full, the pass after a push waits in the pass
+  // register, otherwise it is the one that the pass register takes
   lcu_merge_credits u_credits (
     .clk           (clk),
     .rst_n         (rst_n),
-    .debit         (pass_debit),
-    .charge        (pass_charge),
-    .refund        (pass_refund),
+    .debit         (front_debit),
+    .charge        (front_charge),
+    .refund        (front_refund),
     .take          (push),
-    .hold          (pass_valid),
-    .next_debit    (expand_debit),
+    .hold          (front_valid),
+    .next_debit    (pass_take ? expand_debit : pass_debit),
     .credit_return (mc_return),
     .enough        (credits_enough),
     .full          (credits_full)
@@ -834,7 +896,7 @@ module lcu_write_issue (
   logic tail_done;
   logic previous_merged;
 
-  assign tail_whole = credits_full && pass.desc_last && pass.port && !pass.drain && pass.live == 16'hffff && pass.sel.offset == 3'd0;
+  assign tail_whole = credits_full && front.desc_last && front.port && !front.drain && front.live == 16'hffff && front.sel.offset == 3'd0;
   assign tail_done = credits_full || (issued_whole && keep_whole);
   assign previous_merged = !tail_open || tail_done;
   assign merged = tail_open && tail_done;
@@ -843,7 +905,7 @@ module lcu_write_issue (
     if (!rst_n) begin
       tail_open <= 1'b0;
     end else begin
-      tail_open <= (tail_open && !tail_done) || (push && pass.desc_last);
+      tail_open <= (tail_open && !tail_done) || (push && front.desc_last);
     end
   end
 
@@ -882,35 +944,37 @@ module lcu_write_issue (
 
   always_comb begin
     gate = 1'b1;
-    if (pass_first) begin
-      gate = previous_merged && (pass.transpose || start_ok);
+    if (front_first) begin
+      gate = previous_merged && (front.transpose || start_ok);
     end
-    if (pass.src == SOURCE_RELEASE && !release_ok) begin
+    if (front.src == SOURCE_RELEASE && !release_ok) begin
       gate = 1'b0;
     end
   end
 
-  assign push = pass_valid && queue_room && !flush && credits_enough && gate;
-  assign started = push && pass_first && !pass.transpose;
-  assign release_queued = push && pass.group_last;
+  assign push = front_valid && queue_room && !flush && credits_enough && gate;
+  assign started = push && front_first && !front.transpose;
+  assign release_queued = push && front.group_last;
 
   // the group's last release follows this pass as one aligned pass, which
   // debits nothing for whole blocks and at most one a bank lane for pieces,
   // so with every credit back before this pass nothing can hold it at the
-  // next edge
-  assign release_ending = push && plan_valid && plan_transpose && plan_group_end && plan_fast && plan_addr[2:0] == 3'd0
-    && (!plan_partial || credits_full);
+  // next edge. The pass that follows is in the pass register when the skid
+  // is pushed with the pass register full, and in the plan stage otherwise.
+  assign release_ending = push && (pass_take
+    ? plan_valid && plan_transpose && plan_group_end && plan_fast && plan_addr[2:0] == 3'd0 && (!plan_partial || credits_full)
+    : pass_ending && (!pass_partial || credits_full));
 
-  // The free entry at the write pointer takes the pass register in every
-  // cycle that it holds a pass, pushed or not, so that only the valid flags
+  // The free entry at the write pointer takes the waiting pass in every
+  // cycle that there is one, pushed or not, so that only the valid flags
   // and pointers wait for the credits, the flush and the start. A record is
   // read only where its valid flag is set, and the slices take the head only
   // with wp_go.
   always_ff @(posedge clk) begin
-    if (pass_valid && queue_room) begin
-      entry[write_ptr] <= pass;
+    if (front_valid && queue_room) begin
+      entry[write_ptr] <= front;
       entry[write_ptr].whole_last <= tail_whole;
-      entry_chain[write_ptr] <= pass_chain | pass_fresh;
+      entry_chain[write_ptr] <= front_chain | front_fresh;
     end
   end
 
@@ -981,7 +1045,7 @@ module lcu_write_issue (
   logic             ready_d;
 
   logic [QUEUE_DEPTH-1:0] entry_vec;
-  logic                   pass_vec;
+  logic                   front_vec;
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
@@ -989,11 +1053,11 @@ module lcu_write_issue (
     end
   end
 
-  assign pass_vec = pass.port && !pass.drain;
+  assign front_vec = front.port && !front.drain;
   assign stay_ptr = read_ptr;
   assign move_ptr = read_ptr + PTR_W'(1);
-  assign stay_ready = (push && write_ptr == stay_ptr) ? pass_vec : entry_vec[stay_ptr];
-  assign move_ready = (push && write_ptr == move_ptr) ? pass_vec : entry_vec[move_ptr];
+  assign stay_ready = (push && write_ptr == stay_ptr) ? front_vec : entry_vec[stay_ptr];
+  assign move_ready = (push && write_ptr == move_ptr) ? front_vec : entry_vec[move_ptr];
   assign ready_d = (vec_pop ? move_ready : stay_ready) || ct_vec_ready_next;
 
   always_ff @(posedge clk) begin
@@ -1066,13 +1130,13 @@ module lcu_write_issue (
     end
   end
 
-  assign push_grant = push && pass.port && pass.drain && queue_all_port && !queue_owed;
+  assign push_grant = push && front.port && front.drain && queue_all_port && !queue_owed;
   assign grant = push_grant || scan_grant || hold_grant || ct_grant;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (push && write_ptr == PTR_W'(i)) begin
-        entry_granted[i] <= !(pass.port && pass.drain) || push_grant;
+        entry_granted[i] <= !(front.port && front.drain) || push_grant;
       end else if ((scan_grant && scan_index == PTR_W'(i)) || (hold_grant && hold_index == PTR_W'(i))
                    || (taken_grant_now && taken_index == PTR_W'(i))) begin
         entry_granted[i] <= 1'b1;
@@ -1198,7 +1262,7 @@ module lcu_write_issue (
     end
   end
 
-  assign flush_want = queue_empty && !issued && quiet >= 3'd5 && !credits_full && (tail_open || (pass_valid && !credits_enough));
+  assign flush_want = queue_empty && !issued && quiet >= 3'd5 && !credits_full && (tail_open || (front_valid && !credits_enough));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1224,7 +1288,8 @@ module lcu_write_issue (
     end
   end
 
-  assign input_clear = !(gen_valid && !desc_transpose) && !(skid_valid && !skid_beat.transpose) && !(map_valid && !map_beat.transpose) && !(plan_valid && !plan_transpose) && !(pass_valid && !pass.transpose) && !queued_input;
+  assign input_clear = !(gen_valid && !desc_transpose) && !(skid_valid && !skid_beat.transpose) && !(map_valid && !map_beat.transpose) && !(plan_valid && !plan_transpose) && !(pass_valid && !pass.transpose)
+    && !(held_valid && !held.transpose) && !queued_input;
 
   // write exchange selects for W3, two edges after the slices take the pass
   write_sel_t sel_1;

@@ -58,17 +58,17 @@ endmodule
 bind lcu_write_issue write_pass_log u_pass_log (
   .clk            (clk),
   .rst_n          (rst_n),
-  .pass_valid     (pass_valid),
+  .pass_valid     (front_valid),
   .push           (push),
   .queue_room     (queue_room),
   .flush          (flush),
   .credits_enough (credits_enough),
   .gate           (gate),
-  .pass_debit     (pass_debit),
-  .pass_chain     (pass_chain),
+  .pass_debit     (front_debit),
+  .pass_chain     (front_chain),
   .mc_return      (mc_return),
   .vec_accept     (vec_accept),
-  .live           (pass.live)
+  .live           (front.live)
 );
 
 module handover_log (
