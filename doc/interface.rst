@@ -437,7 +437,7 @@ figure                                                    value
 ========================================================= =============
 input rate, beats that go in one pass                     128 bytes a cycle
 input rate, INT8 transpose (TRANSPOSE, GROUP 8)           64 bytes a cycle
-input rate, group transpose with GROUP ``G`` below 8      about ``2.8 G`` bytes a cycle
+input rate, group transpose with GROUP ``G`` below 8      ``128 G / (G + 8)`` bytes a cycle
 input rate, pixel transpose (TRANSPOSE, PIXELS)           64 bytes a cycle
 output rate, read-side transpose, ``C`` a multiple of G   64 bytes a cycle
 output rate, read-side transpose, other ``C``             ``128 C / (G W + C)`` bytes a cycle
@@ -463,11 +463,15 @@ masks of zero: 18.6 bytes a cycle over a descriptor of six chunks, from its
 first input beat to its last output beat).
 
 A group transpose with GROUP below 8 (below 4 with ELEM16) releases pieces
-of ``G`` bytes (``2G``), and where no later group completes their blocks each
-block is read and written back, one block at a time in each bank, since the
-bank memories have no byte write mask. Such a transpose of one-byte
-elements runs at about ``2.8 G`` bytes a cycle with MERGE_DEPTH 16 (about
-``3.1 G`` at 40), and none runs faster than ``8 G`` at any depth.
+of ``G`` bytes (``2G``) and takes a group in ``G + 8`` cycles where each of
+its pieces goes to a block that no earlier input of the descriptor wrote, in
+a row of its bank above every row that the descriptor has written in that
+bank, as when the groups' destination addresses rise and no two groups write
+one block. Such a piece is written whole, and the block's other bytes are
+unspecified. A piece to a block that an earlier input of the descriptor
+wrote is merged with that input's bytes, and a block that the merges leave
+incomplete is read and written back, one block at a time in each bank, since
+the bank memories have no byte write mask: such transposes are slower.
 
 A beat whose blocks do not reach 16 distinct banks, or whose blocks start at
 different offsets inside a block, is processed in several passes and is

@@ -73,6 +73,16 @@ patterns. Two such lanes never write the same byte. Two lanes touch when a
 piece of one goes to a bank that a piece of the other goes to, and only
 lanes that touch can write the same byte.
 
+A beat that does not go in one pass is first tried in two. Each slice takes
+the first of its eight splits of its four lanes into two sets, its lane 0 in
+the first, such that the lanes of each set may share a pass and lanes that
+touch are in one set. The slices' sets are then joined by the first of the
+eight ways to swap the two sets of slices 1 to 3 for which the same holds
+across slices. Where both steps succeed the beat goes in those two passes,
+and otherwise in the partial passes below. A beat of a contiguous stream to a
+misaligned destination reads 17 blocks, whose banks meet only once, so it
+splits in two where the masks leave it no single pass.
+
 Each partial pass is led by the lowest lane of the beat that is not yet
 written. A higher remaining lane joins the pass when it may share a pass with
 the leader and, for each lower remaining lane, it may share a pass with that
@@ -86,20 +96,25 @@ of each offset could go in one pass, and whose lanes of different offsets do
 not touch, takes exactly that many.
 
 Touch is judged by bank and not by block, which keeps the pair flags to bank
-compares. Lanes of different offsets whose pieces share a bank but not a
-block therefore wait for separate passes. With a 12-byte record stride (lane
-offsets 0 and 4) this gives a beat three passes where two would do.
+compares. Lanes of one offset write the same byte only at one address, so
+they touch only when their tail pieces go to one bank. Lanes of different
+offsets whose pieces share a bank but not a block touch and wait for
+separate passes. With a 12-byte record stride (lane offsets 0 and 4) this
+gives a beat three passes where two would do.
 
-For the beat in the plan stage the top works out, for every pair of its
-lanes, whether they may share a pass and whether they touch, and chooses the
-lanes of each pass a cycle ahead of it from these flags and the lanes that
-remain. The first partial pass of a beat therefore comes a cycle after the
-beat enters the plan stage. The exchange selects of a partial pass follow
-from its own lanes, as for a beat that goes in one pass. Its debit does too,
-except that a bank taking a tail and a head piece is debited two even when
-they complete one block, so that no row compare lies on the credit path. The
-slices debit a pass that does not carry all 16 lanes in the same way.
-Correctness never depends on the bank map, only the rate does.
+The top works out, for every pair of lanes of the beat in the map stage,
+whether they may share a pass and whether they touch, and the two-pass split
+from these flags, and holds both in the plan stage. It chooses the lanes of
+each later pass a cycle ahead of it from the flags and the lanes that remain.
+The first pass of a two-pass split therefore follows the beat before at
+once, and the first pass of any other split beat comes a cycle after the beat
+enters the plan stage. The exchange selects of a partial pass follow from its
+own lanes, as for a beat that goes in one pass. Its debit does too, except
+that admission asks two credits of a bank taking a tail and a head piece even
+when they complete one block, so that no row compare lies on the credit
+path. The charge that the credit counter takes counts such a pair as the
+block it forms (see Merge). Correctness never depends on the bank map, only
+the rate does.
 
 Each bank lane then receives a tail piece and a head piece, which are one
 whole block when they belong to the same block and cover all eight bytes.
@@ -116,37 +131,60 @@ A pass compares its tags at W4 against the table as the pass ahead of it
 leaves the table at W5, so a piece merges into an entry that the pass just
 ahead opened, and a whole block drops it.
 
-Each bank lane has one write slot a cycle, at W6. A whole block takes it
-first and drops any entry with its tag, then the block that a chained tail
-piece completes (see below), then a complete entry. A block completed while
-the slot is taken stays in the table until a free slot.
+Each bank lane has one write slot a cycle, at W6. A whole block or a fresh
+piece (see below) takes it first and drops any entry with its tag, then the
+block that a chained piece completes, then a complete entry. A block
+completed while the slot is taken stays in the table until a free slot.
 
 The top admits each pass only against credits for free entries, kept for
 each of the 16 bank lanes, which start with one credit for each entry. The
-debit of a pass is worked out from the addresses:
-two for a bank lane that receives pieces of two different blocks, one for a
-lone piece or for any block of the last input beat (whose keep may be
-partial), and none for a block that arrives whole. The slices return a credit
-for each debit that needed no new entry and for each entry that they free.
+debit of a pass is worked out from the addresses: two for a bank lane that
+receives pieces of two different blocks, one for a lone piece or for any
+block of the last input beat (whose keep may be partial), and none for a
+block that arrives whole. Admission asks for the whole debit. The counter
+takes the charge, which is the debit with a tail and a head piece of one
+block counted as that block, and less the entries that chained and fresh
+pieces do not take. The slices work out the same charge and return a credit
+for each charged piece that needed no new entry and for each entry that they
+free, less the entries that the top took back when it queued the pass.
 
-A contiguous stream to a misaligned destination gives one bank lane a tail
-piece and a head piece of two blocks in every beat, and the head piece of one
-beat and the tail piece of the next complete a block in that lane's table.
-With four entries and a credit loop of about eight cycles, a debit of two for
-each beat would hold such a stream to about one beat in eight cycles, so
-these pieces are chained. The top keeps, for each bank lane, the block and
-offset of the head piece that the last fast pass into it carried, unless that
-pass was partial. When the next pass into the lane is a fast pass whose tail
-piece has that block and offset, and whose head piece belongs to another
-block, it is chained in that lane, and the mark travels with the pass record
-(``wp_chain``, one bit for each bank lane of the slice). A chained lane is
-charged nothing. Its tail piece completes the open entry, the slice writes
-that block in the same pass, and the new head piece takes the freed place.
-Admission still needs credits for the whole debit, so the table has a free
-entry for the head piece while the completed block is written. The slot
-leaves an entry opened by a head piece in place until the next pass into its
-lane, even when it is complete, so that a chained tail always finds it. Any
-other pass into the lane ends its chain, and a flush ends every chain.
+A contiguous stream to a misaligned destination writes each block as a head
+piece (the positions below the offset) from one lane and a tail piece from
+the next lane, in one pass, in the two passes of a split beat, or in two
+beats. With four entries and a credit loop of about eight cycles, charging
+the first piece of each block until the loop returns it would hold such a
+stream to about one beat in eight cycles, so these pieces are chained. The
+top keeps two open pieces for each bank lane: the head piece and the tail
+piece that the last pass into the lane put there without the other part of
+their block, each in an entry of its own, with their rows and the offset of
+that pass. A tail piece opens only in a row above every row that the
+descriptor has used in the lane, so that its entry is surely incomplete, and
+stays open for the next pass only. A later piece that carries the other part
+of an open block at the same offset, with a whole keep, is chained in that
+lane, and the mark travels with the pass record (``wp_chain``, one bit for
+each bank lane of the slice). The slice writes the completed block in that
+pass. A chained tail piece beside a head piece of another block is charged
+nothing, and the new head piece takes the freed place. Admission still needs
+credits for the whole debit, so the table has a free entry for the head piece
+while the completed block is written. A lone chained piece is charged nothing
+and gives back the credit of the entry that it frees as the pass is queued,
+because any pass admitted on that credit reaches the table after the block
+is written. The slot leaves an entry opened by a head piece in place until
+the next pass into its lane, even when it is complete, and an incomplete
+entry opened by a tail piece until the next pass, so that a chained piece
+always finds it. It writes no entry in the cycle in which a head piece of the
+pass opens it. A lone chained piece closes only the open piece that it
+completes. Any other pass into the lane and a pass at another offset close
+both, and a flush and the start of a descriptor close all.
+
+Each bank lane also keeps the highest row that its descriptor has put a piece
+in. An aligned partial piece (a released block of a group transpose below
+GROUP 8, or a block of a last input beat) to a higher row goes to a block
+that no earlier input of the descriptor wrote, whose other bytes are
+therefore unspecified. Such a fresh piece is marked on ``wp_chain``, which a
+lone aligned piece never uses otherwise, is charged nothing and is written
+whole without a read. Pieces to rows that the descriptor has used, as in a
+stream whose rows fall, merge in the table.
 
 When a pass, from the input or from the corner turn, waits for credits with
 the write pipeline empty, and at the end of every descriptor's input with
@@ -184,15 +222,15 @@ and the reads, so a group of 8 beats costs 16 cycles and an INT8 transpose
 runs at 64 bytes a cycle where every released beat reaches 16 distinct banks.
 Release overlaps the writes of the next group. The first staging read of a
 group overwrites position 0 of every block, so it waits until the last pass
-of the group before has been queued, and that pass takes its data from the
-register within two edges. With ``G`` channels below 8 (4) every released
-block is a piece. Where no later group completes those blocks, each of them
-is read, merged and written back, so the single port of a bank takes 16
-cycles for its 8 blocks of a group at best. This bounds such a transpose at
-``8 G`` bytes a cycle, below the ``128 G / (G + 8)`` that the staging alone
-would allow, and the flushes that the merge tables need bring one-byte
-elements to about ``2.8 G`` at a merge depth of 16. Only a bank macro with a
-byte write mask would lift the bound.
+of the group before has been queued, or is certain to be queued at the next
+edge (an aligned pass of whole blocks, or of pieces with every merge credit
+back), and that pass takes its data from the register within two edges. With
+``G`` channels below 8 (4) every released block is a piece. A group that
+fills rows above those of the groups before it is written in fresh pieces
+(see Merge), so a group costs ``G + 8`` cycles. A group that writes into
+blocks of an earlier group of the descriptor merges its pieces in the tables,
+and a flush reads, merges and writes back the blocks that they leave
+incomplete.
 
 Pixel transposes (TRANSPOSE with PIXELS) take a group of ``C`` channels, up to
 64 for one-byte elements and 32 for two-byte elements, and release the NHWC

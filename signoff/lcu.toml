@@ -85,13 +85,13 @@ reason = "a beat always carries its first byte: TKEEP is all ones but on a last 
 
 # the bench's runs beyond the twelve that the bench check takes: write passes, pixel and read-side
 # transposes, turns on opposite sides, the turn fields, late drain beats, short AXI resets, the rates
-# of GROUP 8 drain transposes and of reads from inside a block, and NHWC to and from 16-channel blocks.
-# The run group_rates, which fails on the banks' read-modify-writes (signoff/pending), stays in
-# tests/run_bench.sh and out of this list, because the mutation check needs every run to pass with no
-# mutant on; the workload's gather figure carries its rates to the goals check.
+# of group transposes below GROUP 8 and of GROUP 8 drain transposes, reads from inside a block with
+# and without bank masks, NHWC to and from 16-channel blocks, misaligned writes under bank masks, and
+# group transposes whose groups share blocks
 [[extra_bench]]
 top = "lcu_tb"
 files = ["tb/lcu_tb_pkg.sv", "tb/lcu_tb.sv"]
 plusargs = ["+test=write_passes", "+test=pixels", "+test=read_turn", "+test=turn_order", "+test=turn_fields",
-  "+test=vectors +vectors=turn_vectors", "+test=drain_late", "+test=axi_short_reset",
-  "+test=drain_groups", "+test=partial_reads", "+test=nhwc_blocks"]
+  "+test=vectors +vectors=turn_vectors", "+test=drain_late", "+test=axi_short_reset", "+test=group_rates",
+  "+test=drain_groups", "+test=partial_reads", "+test=masked_partial_reads", "+test=nhwc_blocks",
+  "+test=masked_misaligned_writes", "+test=shared_block_groups"]

@@ -20,6 +20,7 @@ cases=(
   "bench_bad_pass_leader.sed   rtl/lcu_write_issue.sv  +test=strides"
   "bench_bad_read_route.sed    rtl/lcu_read_plan.sv  +test=strides"
   "bench_bad_later_leader.sed  rtl/lcu_write_issue.sv  +test=strides"
+  "bench_bad_fresh_row.sed     rtl/lcu_write_issue.sv  +test=shared_block_groups"
 )
 
 passed=0
