@@ -257,7 +257,20 @@ module lcu_sequencer (
 
   assign started_event = write_started || transpose_started;
   assign handed_behind = started_total[1:0] - handed_count;
-  assign half_ok = handed_behind == 2'd0 || (handed_behind == 2'd1 && (read_idle || last_issued || read_closing));
+  // read_closing is taken a cycle late, when the last read is at this edge
+  // or the next, so that the read issue's look at its map stage stays off
+  // the start of the next descriptor's input
+  logic       read_closing_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_closing_q <= 1'b0;
+    end else begin
+      read_closing_q <= read_closing;
+    end
+  end
+
+  assign half_ok = handed_behind == 2'd0 || (handed_behind == 2'd1 && (read_idle || last_issued || read_closing_q));
   assign outstanding = started_total - done_total;
   assign direction_ok = outstanding == 3'd0 || wr_desc.drain == last_drain;
   assign start_ok = waiting && half_ok && direction_ok;
@@ -295,7 +308,9 @@ module lcu_sequencer (
   logic       read_allow;
 
   assign read_idle = !read_token && !read_open;
-  assign handover = (written_count != 2'd0 || last_written) && (merged_count != 2'd0 || merged) && read_idle;
+  // the merge is counted before the hand-over, which keeps the credit
+  // compare off the read issue's enables
+  assign handover = (written_count != 2'd0 || last_written) && merged_count != 2'd0 && read_idle;
   assign read_allow = read_token || handover;
 
   always_ff @(posedge clk) begin
