@@ -108,3 +108,8 @@ t36s,lcu,caa5aba build (whole run with --record; partial at 17:51 UTC),16,not en
 t37,lcu,60c02b2 (rebuild of t36's flow),16,global route (clock arrivals read: 2400 write issue registers at 560 to 607 ps),-138.5 (global route),-263411 (global route),+2.7 (global route),,,,,,top_closure.rst
 t38,lcu,60c02b2 RTL with the staging macro's buffer beside its tree net's driver,16,detailed route (7 violations left near u_stage_3; stopped at the routed repair),-105.1 (global route),-240567 (global route),+7.5 (global route),,7,,,,top_closure.rst
 t39,lcu,60c02b2 RTL with a second macro buffer beside the driver,16,detailed route (292 violations left in the middle channel; a second round on them ended with 0),-98.5 (global route),-175057 (global route),+7.5 (global route),,292,,,,top_closure.rst
+t41,lcu,4dc8543 (write and read repairs on the committed flow),16,gds,-111.4 (flow; global route -142.5),-207158 (flow; global route -317715),+8.8 (flow),149,0,104004,,19.3,top_closure.rst
+t41s,lcu,4dc8543 build (whole run with --record),16,stopped after 8 checks passed (lock to crossings) to run t42's,,,,,,,,,top_closure.rst
+e13,lcu ECO on t41,4dc8543,16,ECO detailed route (11205 violations at the 22nd iteration; extraction refused 2501 faults),,,,4943,11205,,,,top_closure.rst
+t42,lcu,aec189e (skid behind the write issue's pass register),16,gds,-122.2 (flow; global route -178.5),-42813 (flow; global route -52161),+8.7 (flow),149,0,103089,,,top_closure.rst
+t42s,lcu,aec189e build (whole run with --record),16,stopped after 15 checks (14 passed; electrical failed only on its pending row; slack open) to run t43's,-123.9 (sign-off func/SS; feed outputs -54.5),-25530,pass (sign-off),,,,,,signoff/lcu_t42_partial.txt

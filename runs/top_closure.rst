@@ -462,3 +462,75 @@ violations in the middle channel near (211, 226) um. A second round on the
 nets still in violation, tried on that database, ended with none, so the
 rounds now repeat up to ``ROUTE_FIX_ROUNDS`` (3). ``t38`` and ``t39`` went no
 further than the route.
+
+The write-side repairs on the top (runs t41, e13 and t42)
+----------------------------------------------------------
+
+``t41`` laid out the RTL of commit ``4dc8543`` (fresh pieces written whole,
+chained pieces of picked passes, and the free queue entry written whenever a
+pass waits), with the read-side repairs before it, on the committed flow.
+The slice came out as in its sign-off run ``s22r`` (setup +5.7 ps, hold
++3.9 ps). At the top, global routing left 149 tracks over and setup at SS
+fell to -142.5 ps over 4,889 endpoints (TNS -317.7 ns). The misses came in
+families, each behind one late enable:
+
+================================================ ========= ========= ===========
+endpoints (global route, SS)                     count     worst     TNS
+================================================ ========= ========= ===========
+write issue pass, plan and map stage registers   1,815     -122.3    -180.3 ns
+per-lane rows and chains of the write issue      384       -125.5    -39.7 ns
+``arr_feed_data`` outputs                        405       -109.3    -15.9 ns
+read generator lanes and increments              142       -133.4    -11.7 ns
+read issue registers                             899       -143.7    -25.5 ns
+``u_slice_*/wp_addr``                            255       -106.1    -10.6 ns
+================================================ ========= ========= ===========
+
+The worst paths into the first two families ran from the merge credits
+(``lane_full``) or from the read issue's map stage (through the start of a
+descriptor) to the queue's push, and from the push through ``pass_take``,
+``plan_take`` and ``map_take`` into the enables of some 2,200 registers, about
+190 ps of it in the enables' buffer tree. A hold chain of eleven BUFx2 sat on
+``u_sequencer.wr_desc``, where the descriptor queue's ``axi_clk`` registers
+(401 ps at SS) meet a ``core_clk`` register clocked at 521 ps, and it took
+setup from the core-side paths into the same pins (-91.1 ps). The route
+closed with no violation, and the final stage read -111.4 ps and TNS
+-207.2 ns, hold +8.8 ps. Its whole sign-off run was stopped after eight
+checks had passed (lock to crossings) once ``t42`` had routed.
+
+``e13`` ran the revised floorplan's ECO on ``t41``. As in ``e12``, the
+incremental global route of the moved band left 4,943 tracks over, the
+tightest near (337.4, 273.6) um in the east margin beside the read issue, the
+detailed route stood at 11,205 violations in its 22nd iteration, and the
+extraction of the routed repair refused the layout (2,501 faults, RCX-0577).
+
+``t42`` puts a skid behind the write issue's pass register (commit
+``aec189e``): the pass register takes the next pass unless it and the skid
+both hold one, and the queue pushes from the skid first, so the enables of
+the pass, plan and map stages and the lanes' rows and chains come from two
+valid flags. The bench figures stay as they were or improve.
+
+========================== ============ ============
+figure (SS)                t41          t42
+========================== ============ ============
+global route: worst setup  -142.5 ps    -178.5 ps
+global route: TNS          -317.7 ns    -52.2 ns
+global route: endpoints    4,889        1,557
+final: worst setup         -111.4 ps    -122.2 ps
+final: TNS                 -207.2 ns    -42.8 ns
+final: hold (FF)           +8.8 ps      +8.7 ps
+placed cells               104,004      103,089
+router violations          0            0
+========================== ============ ============
+
+The worst paths of ``t42`` start at the read issue's map stage, whose
+registers in the east margin are clocked at 560 ps against 465 ps for the
+write and transpose issues in the west column, run through the read issue's
+``closing`` term (the last read of the open descriptor at this edge or one
+of the next two, which looks at the map stage's beat being fast), across the
+die to the start of the next descriptor's input, and into the push-side
+registers (``drain_pending``, ``entry_granted``, the credit counters and the
+transpose issue's window state, -157 to -187 ps at global route). The read
+issue's own first pick of a split beat (``pick``, -127.5 ps) and the feed
+outputs remain. Registering ``closing`` and the merged flag would take the
+read side's and the write side's decisions off these paths at the cost of a
+cycle at each hand-over of a half; that was not tried.
