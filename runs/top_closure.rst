@@ -531,6 +531,35 @@ die to the start of the next descriptor's input, and into the push-side
 registers (``drain_pending``, ``entry_granted``, the credit counters and the
 transpose issue's window state, -157 to -187 ps at global route). The read
 issue's own first pick of a split beat (``pick``, -127.5 ps) and the feed
-outputs remain. Registering ``closing`` and the merged flag would take the
-read side's and the write side's decisions off these paths at the cost of a
-cycle at each hand-over of a half; that was not tried.
+outputs remain.
+
+``t43`` (commit ``57401a5``) takes the read issue's ``closing`` flag from a
+register at the start of the next descriptor's input, and lets the hand-over
+of a half wait for the merge to be counted in ``merged_count`` instead of
+taking the write issue's ``merged`` in the same cycle. Each costs at most a
+cycle at a hand-over: the workload's stream figure goes from 127.34 to 127.17
+bytes a cycle, and every other bench figure stays as it was.
+
+========================== ============ ============
+figure (SS)                t42          t43
+========================== ============ ============
+global route: overflow     149 tracks   21 tracks
+global route: worst setup  -178.5 ps    -132.2 ps
+global route: TNS          -52.2 ns     -21.9 ns
+global route: endpoints    1,557        876
+final: worst setup         -122.2 ps    -99.7 ps
+final: TNS                 -42.8 ns     -23.5 ns
+final: hold (FF)           +8.7 ps      +5.6 ps
+placed cells               103,089      102,947
+router violations          0            0
+========================== ============ ============
+
+In a timing session of ``t43``'s global-route database the worst paths run from the ``arr_drain_valid``
+pin, at the middle of the east edge with 375 ps of outside delay, some 340 um
+west to the transpose issue's window state (``ct_place``, ``busy``,
+``release_delay``, -131.9 ps), which takes a drain beat in the cycle it
+arrives. Behind them come the hold chain on ``u_sequencer.wr_desc`` (99
+endpoints, -104.2 ps), the write issue's pass picks (-94.2 ps), the read
+issue's first picks (-75.6 ps), the read generator's lanes (-67.0 ps), the
+queue's read multiplexer into ``u_slice_0/wp_addr`` (-64.8 ps) and the feed
+outputs (-47.5 ps). The overflow map is ``runs/images/t43_congestion.png``.
