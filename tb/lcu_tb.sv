@@ -2016,6 +2016,19 @@ module lcu_tb;
       d = make_descriptor(offset == 6, make_generator(256 + offset, 136, 544, 2, 256, 2, -128), contiguous(0, 22));
       issue(d, offset == 3);
     end
+
+    // open head and tail pieces in one bank lane
+    // A contiguous stream 1 byte into a row, with row bits 0 and 1 folded into bank bits 2
+    // and 3, leaves bank lane 0 of some rows an open head piece and an open tail piece.
+    // Row bit 7, folded into bank bit 0 from row 128 on, moves them to bank lane 1. A lone
+    // head piece completes the tail piece, and the next tail piece into the lane must still
+    // complete the head piece in its own pass, or the lane's credits come back wrong and
+    // the descriptor's reads never start.
+    for (int drain = 0; drain < 2; drain++) begin
+      d = make_descriptor(drain[0], contiguous(16384 + 1, 32), contiguous(16384 + 1, 32));
+      d.skew_row = 32'h0201_0080;
+      issue(d, 1'b1);
+    end
     wait_idle();
   endtask
 
@@ -2370,6 +2383,13 @@ module lcu_tb;
     d = make_descriptor(1'b0, make_generator(124, 128, 512, 4, 2048), contiguous(0, 64));
     d.skew_row = 32'h0101_0101;
     issue(d, 1'b1);
+    // reads under the same fold whose lane 0 or 1 starts in the last block of a row, so
+    // that the lane's two parts share a bank and its head rides in the pass of the lane
+    // above, which must leave the lane's tail bytes as its own pass wrote them
+    for (int drain = 0; drain < 2; drain++) begin
+      issue(masked_read(drain[0], 121, 32'h0101_0101, 6'h00), 1'b1);
+      issue(masked_read(drain[0], 113, 32'h0101_0101, 6'h00), 1'b1);
+    end
     wait_idle();
 
     // one-pass shapes with every routable bank-lane order in each slice

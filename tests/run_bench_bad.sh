@@ -20,6 +20,8 @@ cases=(
   "bench_bad_pass_leader.sed   rtl/lcu_write_issue.sv  +test=strides"
   "bench_bad_read_route.sed    rtl/lcu_read_plan.sv  +test=strides"
   "bench_bad_later_leader.sed  rtl/lcu_write_issue.sv  +test=strides"
+  "bench_bad_open_head.sed     rtl/lcu_merge_lane.sv  +test=hazards"
+  "bench_bad_riding_tail.sed   rtl/lcu_bank_map.sv  +test=strides"
 )
 
 passed=0
