@@ -38,7 +38,8 @@ run                          checks
                              held off with every queue entry holding a last beat in turn
 ``hazards``                  one block written by back-to-back beats, a piece completing a
                              block ahead of whole blocks in the same bank, overlapping
-                             blocks inside a beat
+                             blocks inside a beat, and a lone head piece completing an open
+                             tail piece in a bank lane that also holds an open head piece
 ``merge_full``               full merge tables and the flush, down to the last entry
 ``resets``                   each reset alone in mid-traffic, the first access after each,
                              and scan mode
@@ -46,7 +47,8 @@ run                          checks
                              one read-side transpose of each element size, and BF16 pixel
                              windows whose beats take four passes or more
 ``strides``                  misaligned, channel-block and row strides, unroutable beats,
-                             and one-pass shapes at a beat a cycle
+                             reads whose lane 0 or 1 has its head ride in the pass of the
+                             lane above, and one-pass shapes at a beat a cycle
 ``axil``                     registers, strobes, the queue, interrupts, split writes and
                              refused pixel transposes
 ``vectors``                  cases of the reference model (``model/make_cases.py``)
@@ -252,3 +254,11 @@ a byte of another quarter
 Among the cases for the write planner, ``bench_bad_later_leader`` lets lane 3
 always share the leader's pass in the picks of a beat's later passes only; the
 ``split_pairs`` shape of ``strides`` catches it by the pass bound.
+
+Two cases cover the open pieces of the merge tables and the heads that ride
+in the read path. ``bench_bad_open_head`` lets a lone chained head piece clear
+the chain marks of every bank lane, so that the next tail piece does not write
+the block that it completes, and ``hazards`` hangs on the lane's credits.
+``bench_bad_riding_tail`` makes the read bank map of slice 0 give the tail of
+a lane that ends its row in a pass with a riding head as well, and ``strides``
+catches the overwritten tail bytes in the feed data.

@@ -306,3 +306,81 @@ one by ``strides`` (log excerpt)::
     PASS bench_bad_later_leader       caught by +test=strides
          [9066.372 ns, cycle 10884] strides: split_pairs: 9 beats took 56 cycles between the first and the last, the planner's passes 32
     10 passed, 0 failed
+
+Open pieces and riding heads
+----------------------------
+
+Two survivors of the slice's draw came with the write issue's open tail
+pieces and the read path's riding heads:
+
+====================================================================== =====================
+survivor                                                               status
+====================================================================== =====================
+``lcu_merge_lane.sv:298`` ``!(merge_lone && merge_head_only)`` stuck   caught by ``hazards``
+at 1, in ``g_lane[1]``'s ``entry_chain``
+``lcu_bank_map.sv:48`` ``end_head && has_head[j]`` stuck at 0, in      caught by ``strides``
+``u_read_map``
+====================================================================== =====================
+
+Neither fault could act in the twelve runs. A copy of the RTL that prints
+every cycle in which the faulty term would change ``entry_chain`` or a
+lane's ``tail_on`` counted none in them. Of the other runs tried,
+``masked_misaligned_writes`` reached the first term, in bank lane 0 only, and
+``masked_partial_reads`` the second.
+
+The first fault lets a lone chained head piece, which completes the lane's
+open tail piece, also clear the chain mark of the open head piece in the same
+bank lane. The next tail piece into the lane is still chained by the top,
+but the slot finds no marked entry and leaves the completed block for a
+later free slot. By the RTL path that pass returns ``2'(-1)`` credits
+instead of none, so the lane's counter ends four high, and the descriptor
+never counts as merged.
+
+The pattern needs a bank lane that a misaligned contiguous stream gives an
+open head piece and an open tail piece in one pass. Under ``SKEW_ROW``
+0x0201_0000 (row bits 0 and 1 into bank bits 2 and 3) the stream gives it to
+bank lane 0 of some rows. Row bit 7 folded into bank bit 0 inverts bit 0 of
+every bank from row 128 on, and on the printing copy the faulty term then
+acts in bank lane 1 of slices 0 and 2. ``hazards`` now writes 32 beats from
+byte 16,385 under ``SKEW_ROW`` 0x0201_0080, once in each direction. A first
+try, a stream 27 bytes into a row under 0x0001_0001 and ``SKEW_LOW`` 0x02,
+reached the faulty term in bank lane 1 of slice 0 15 times but was not
+caught, even with the fault in every lane. Why it did not reach the ports
+was not worked out.
+
+The second fault makes the read bank map give the tail of a lane that ends
+its row with an offset in a pass of part code ``PART_END_HEAD`` as well.
+That lane's tail bytes were already written by its own earlier pass, and the
+riding pass writes them again with other bytes. Under
+``SKEW_ROW`` 0x0101_0101 the two parts of a lane that starts in block 15 of
+a row share a bank, and its head rides. ``strides`` now reads 64 beats from
+byte 121 and from byte 113 under that fold in each direction, so that lane
+0 (read ahead of the shared passes) and lane 1 (joined to lane 0) of slice 0
+ride.
+
+Each fault was measured on copies of the RTL built and run as the sign-off
+command does. The copy with the first fault in bank lane 1 of slice 0 alone
+passes the fault to ``lcu_merge_lane`` through a port set only for that
+instance. The second fault is gated by ``slice_id`` in ``lcu_bank_map``, and
+the write map, whose ``end_head`` is 0, is not changed by it.
+
+============================================ ====== ===================== =====================
+copy                                         bench  twelve runs           failing check
+============================================ ====== ===================== =====================
+``entry_chain`` fault, every lane            before all pass              none
+``entry_chain`` fault, every lane            new    ``hazards`` fails     descriptor 22 hangs
+``entry_chain`` fault, slice 0 lane 1        new    ``hazards`` fails     descriptor 22 hangs
+``tail_on`` fault, slice 0                   new    ``strides`` fails     descriptor 25 data
+``tail_on`` fault, every slice               new    ``strides`` fails     descriptor 25 data
+none                                         new    all 27 runs pass      none
+============================================ ====== ===================== =====================
+
+On the unchanged RTL ``tests/run_bench.sh`` passes all 27 runs with every
+``FIGURE`` value as before the new cases. ``hazards`` now takes 2,251 cycles
+(1,947 before) and ``strides`` 6,723 (6,099), or 0.30 s and 0.86 s of wall
+time, well inside the sign-off command's 40 s a run.
+
+The failing checks were these::
+
+    [18080.265 ns, cycle 21705] hazards: timeout after 20000 cycles: 0 vec_in and 32 drain beats not taken, 32 feed and 32 vec_out beats not sent; next drain: descriptor 23 beat 0; next feed: descriptor 22 beat 0; next vec_out: descriptor 23 beat 0
+    [3743.085 ns, cycle 4494] strides: arr_feed descriptor 25 beat 0 byte 0: expected cb, got fa
