@@ -384,3 +384,15 @@ The failing checks were these::
 
     [18080.265 ns, cycle 21705] hazards: timeout after 20000 cycles: 0 vec_in and 32 drain beats not taken, 32 feed and 32 vec_out beats not sent; next drain: descriptor 23 beat 0; next feed: descriptor 22 beat 0; next vec_out: descriptor 23 beat 0
     [3743.085 ns, cycle 4494] strides: arr_feed descriptor 25 beat 0 byte 0: expected cb, got fa
+
+``make bench-bad`` then caught all twelve faulty copies, the two new ones by
+the new cases (log excerpt)::
+
+    PASS bench_bad_open_head          caught by +test=hazards
+         [18080.265 ns, cycle 21705] hazards: timeout after 20000 cycles: 0 vec_in and 32 drain beats not taken, 32 feed and 32 vec_out beats not sent; next drain: descriptor 23 beat 0; next feed: descriptor 22 beat 0; next vec_out: descriptor 23 beat 0
+    PASS bench_bad_riding_tail        caught by +test=strides
+         [3743.085 ns, cycle 4494] strides: arr_feed descriptor 25 beat 0 byte 0: expected cb, got fa
+    12 passed, 0 failed
+
+The sign-off command's mutation check was not run again on these commits, so
+whether its own mutants of the two terms now fail is not yet measured.
