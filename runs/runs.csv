@@ -114,3 +114,5 @@ e13,lcu ECO on t41,4dc8543,16,ECO detailed route (11205 violations at the 22nd i
 t42,lcu,aec189e (skid behind the write issue's pass register),16,gds,-122.2 (flow; global route -178.5),-42813 (flow; global route -52161),+8.7 (flow),149,0,103089,,,top_closure.rst
 t42s,lcu,aec189e build (whole run with --record),16,stopped after 15 checks (14 passed; electrical failed only on its pending row; slack open) to run t43's,-123.9 (sign-off func/SS; feed outputs -54.5),-25530,pass (sign-off),,,,,,signoff/lcu_t42_partial.txt
 t43,lcu,57401a5 (closing flag and merge count taken a cycle late at the hand-over),16,gds,-99.7 (flow; global route -132.2),-23542 (flow; global route -21942),+5.6 (flow),21,0,102947,,,top_closure.rst
+t43s,lcu,57401a5 build (whole run with --record),16,stopped after 21 checks (19 passed; electrical failed on 4 pins; slack open; ir passed with the slices at 0 W since no slice run lay beside the top's build) to run t43e's,-102.3 (sign-off func/SS; feed outputs -14.7),-14120,pass (sign-off),,,,,,signoff/lcu_t43_partial.txt
+t43e,lcu,3f55ce7 (t43 with slew repaired again ahead of hold),16,gds,-99.8 (flow),-23425 (flow),+5.6 (flow),21,0,,,,top_closure.rst

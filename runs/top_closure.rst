@@ -563,3 +563,23 @@ endpoints, -104.2 ps), the write issue's pass picks (-94.2 ps), the read
 issue's first picks (-75.6 ps), the read generator's lanes (-67.0 ps), the
 queue's read multiplexer into ``u_slice_0/wp_addr`` (-64.8 ps) and the feed
 outputs (-47.5 ps). The overflow map is ``runs/images/t43_congestion.png``.
+
+The whole sign-off run of ``t43`` (``t43s``) timed setup at SS at -102.3 ps
+over 485 endpoints (14.12 ns) and the feed outputs at -14.7 ps over 19, with
+hold passing, and failed its electrical check on four pins: a BUFx2 that the
+routed setup stage had put in (``load_slew45523``) drove 190 um of wire, a
+detour of its new net's route, to ``u_slice_1/rp_skew_row[19]`` and an
+inverter 48 um away (0.545 ns against 0.32), and ``u_slice_1/rp_addr[31]``
+reached 0.46 ns. Its IR check passed, but it gave the four slices 0 W, since
+no run of the slice lay beside the top's build; that pass does not count. The
+run was stopped after 21 checks.
+
+``t43e`` repeats the slew and load repair on the extracted wires at the start
+of the routed hold stage (commit ``3f55ce7``). On ``t43``'s database it found
+three slew violations, resized three cells and added three buffers, the route
+ended clean, and the final stage reads -99.8 ps, TNS -23.4 ns and hold
++5.6 ps. The command's electrical and slack checks alone on it
+(``--only electrical,slack``) passed electrical (13 of 13) and timed setup at
+-102.5 ps over 484 endpoints, the feed outputs at -14.5 ps over 19 and hold
+at +6.4 ps. Its whole run is ``t43es``, with the slice's run ``s22r`` beside
+it (the slice's layout is the same file).
