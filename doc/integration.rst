@@ -165,10 +165,11 @@ placement, the pin order and the outline to the base::
 ``build/lcu_eco/results`` under the base's names (``6_final.odb``,
 ``.def``, ``.v``, ``.spef``, ``.sdc`` and ``.gds``).
 
-On the top of commit ``caa5aba`` (run ``t36``) the ECO does not route. The
-read issue fills more of the east margin there, and the moved feed band
-leaves 3,338 tracks of overflow in the ECO's incremental global route near
-(344, 283) um, where the detailed route stays at several thousand
-violations (run ``e12``). Until that is mended the revised floorplan has no
+The ECO does not route on the tops of this revision (run ``e12`` on ``t36``,
+``e13`` on ``t41`` and ``e14`` on ``t43e``, the top of commit ``3f55ce7``).
+The read issue fills the east margin there, and the moved feed band leaves
+5,676 tracks of overflow in the ECO's incremental global route near (340,
+287) um, where the detailed route stood at 13,156 violations in its 20th
+iteration (``e14``). Until that is mended the revised floorplan has no
 deliverable layout on this RTL, and the last routed ECO is that of release
 1.1 on the previous RTL.

@@ -116,3 +116,4 @@ t42s,lcu,aec189e build (whole run with --record),16,stopped after 15 checks (14 
 t43,lcu,57401a5 (closing flag and merge count taken a cycle late at the hand-over),16,gds,-99.7 (flow; global route -132.2),-23542 (flow; global route -21942),+5.6 (flow),21,0,102947,,,top_closure.rst
 t43s,lcu,57401a5 build (whole run with --record),16,stopped after 21 checks (19 passed; electrical failed on 4 pins; slack open; ir passed with the slices at 0 W since no slice run lay beside the top's build) to run t43e's,-102.3 (sign-off func/SS; feed outputs -14.7),-14120,pass (sign-off),,,,,,signoff/lcu_t43_partial.txt
 t43e,lcu,3f55ce7 (t43 with slew repaired again ahead of hold),16,gds,-99.8 (flow),-23425 (flow),+5.6 (flow),21,0,,,,top_closure.rst
+e14,lcu ECO on t43e,3f55ce7,16,ECO detailed route (13156 violations at the 20th iteration; extraction refused 2875 faults),,,,5676,13156,,,,top_closure.rst

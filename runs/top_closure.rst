@@ -583,3 +583,10 @@ ended clean, and the final stage reads -99.8 ps, TNS -23.4 ns and hold
 -102.5 ps over 484 endpoints, the feed outputs at -14.5 ps over 19 and hold
 at +6.4 ps. Its whole run is ``t43es``, with the slice's run ``s22r`` beside
 it (the slice's layout is the same file).
+
+``e14`` ran the ECO on ``t43e``, with the same result as ``e12`` and ``e13``:
+5,676 tracks of overflow after the incremental global route, the tightest
+near (339.7, 287.3) um, 13,156 violations in the 20th iteration of the
+detailed route, and an extraction that refused the layout (2,875 faults).
+The band needs room in the east margin that the ECO's frozen placement does
+not give; no change to the base's floorplan for it was tried.

@@ -13,18 +13,21 @@ macros at the top.
 
 ## Status
 
-**The RTL repairs of this revision are in commit `0b2df5b`, and the
-layout of commit `caa5aba` is built from them. `lcu_slice` is signed
-off again; `lcu` is not, and the ECO has no routed layout on the new base.**
-The sign-off command ran on the build of that commit, one level at a time:
-the slice (runs s21 and s21r), then the top (t36). Their records are in
-`runs/signoff/`, their figures in `runs/signoff.csv`.
+**The RTL of this revision is in commit `57401a5`, and the layout of commit
+`3f55ce7` (run t43e) is built from it. `lcu_slice` is signed off (s22r).
+`lcu` is not: setup at SS misses TOP_NOTE. The revised floorplan's ECO does
+not route on the new top (e14).**
+The sign-off command ran one level at a time: the slice in s22r, on the build
+of commit `4dc8543`, whose slice layout is byte for byte that of this build,
+then the top in t43es on the build of commit `3f55ce7`, with the slice's run
+beside it. Their records are in `runs/signoff/`, their figures in
+`runs/signoff.csv`.
 
 | level | verdict | open or failed |
 |---|---|---|
-| `lcu_slice` | **SIGNOFF PASS** in s21r (`--record`), 27 checks passed; s21 failed only the record, whose gather figure and power follow the new workload | none |
-| `lcu` | not signed off: the whole run t36 had reached its IR check when this was written; 19 checks had passed (lock, design, size, structure, placement, grid, bench, equiv, crossings, parasitics, corners, rtl, macros, coverage, gatesim, power, LVS among them) | failed: electrical (2 pins over the slew limit); open: setup at SS -86.7 ps over 1,868 endpoints, feed outputs -52.3 ps over 99, IR ('tool:' rows), goals (gather 2.88, stream 127.34, die 170,238 um2) |
-| `lcu` ECO (`lcu_eco`) | not run: the ECO on t36 does not route (run e12) | the moved feed band in the east margin overflows (3,338 tracks at incremental global route), and detailed routing held at about 3,900 violations after 19 iterations, so the ECO was stopped; the ECO of release 1.1 (e11) was laid on t32 |
+| `lcu_slice` | **SIGNOFF PASS** in s22r (`--record`), 27 checks passed | none |
+| `lcu` | TOP_VERDICT | TOP_OPEN |
+| `lcu` ECO (`lcu_eco`) | not run: the ECO on t43e does not route (run e14) | the moved feed band in the east margin overflows (5,676 tracks at incremental global route), and detailed routing stood at 13,156 violations in its 20th iteration |
 
 What changed since release 1.1 (commit `d22a4c2`), each with a bench run
 that fails on the RTL before its repair (`doc/testbench.rst`):
@@ -37,128 +40,130 @@ that fails on the RTL before its repair (`doc/testbench.rst`):
   GROUP 8 takes a group every 16 cycles in both directions (`drain_groups`,
   66.06 bytes a cycle).
 - A read beat that cannot go in one pass is split into the fewest lane sets
-  that share a pass, so contiguous reads from inside a block run at 64.50
-  bytes a cycle in both directions (4.06 before, `partial_reads`).
+  that share a pass, a lane whose two parts share a bank is joined to its
+  neighbour or its head rides in the pass of the lane above, so contiguous
+  reads from inside a block run at 64.50 bytes a cycle in both directions,
+  with masks of zero and with the row folds of `masked_partial_reads`
+  (`partial_reads`, 4.06 before; `masked_partial_reads`, 43.12 before).
 - A PAIRS bit in W_LANE and R_LANE places lanes 2k and 2k+1 as the halves
   of one 16-byte unit, so NHWC with 17 to 64 one-byte channels converts to
   and from 16-channel blocks in one descriptor (`nhwc_blocks`, 128 bytes a
   cycle for 32 channels).
-- Group transposes below GROUP 8 keep their rate (`group_rates` fails, a
-  listed miss): the bank macros have no byte write mask, so each of their
-  pieces is read and written back, which bounds them at 8 G bytes a cycle.
-- The workload's gather figure now includes the gathers with partial blocks
-  and reads 2.88 bytes a cycle, so the gather goal is open.
-- The top's east margin grows from 30 to 36 um for the read issue's new
-  cells, and the die to 376.65 by 451.98 um; the top's route takes out the
-  nets that its first route leaves in violation and routes them again
-  (`runs/top_closure.rst`).
+- A piece to a block that no earlier input of the descriptor wrote is
+  written whole without a read, so group transposes below GROUP 8 take a
+  group in G + 8 cycles, 15.17 to 62.06 bytes a cycle for GROUP 1 to 7 against
+  the figure 128 G / (G + 8) (`group_rates`, 2.88 to 19.50 before).
+- The pieces of beats that the bank masks split chain as those of one-pass
+  beats do, so contiguous input to a misaligned destination runs at 64 bytes
+  a cycle or more under masks (`masked_misaligned_writes`, 16.2 before).
+- For timing, the write issue's queue takes its free entry whenever a pass
+  waits, a skid behind its pass register takes the push off the enables of
+  its wide registers, and the hand-over of a half takes the read side's
+  closing flag and the merge count a cycle late (stream rate 127.17 bytes a
+  cycle, 127.34 before).
+- The top's east margin is 36 um wide for the read issue's cells, and the
+  die 376.65 by 451.98 um; the top's route takes out the nets that its first
+  route leaves in violation and routes them again (`runs/top_closure.rst`).
 
 ## Targets and measured results
 
-Figures come from the sign-off runs s21r (slice) and t36 (top) on the build
-of commit `caa5aba`, and from the own checks on the same databases, unless a
-cell names another run. Timing is at SS with 5% OCV and 25 ps setup
-uncertainty, hold at FF.
+Figures come from the sign-off runs s22r (slice) and t43es (top), and from the
+own checks on the same databases, unless a cell names another run. Timing is
+at SS with 5% OCV and 25 ps setup uncertainty, hold at FF.
 
-| target | limit | slice (s21r) | top (t36) |
+| target | limit | slice (s22r) | top (t43es) |
 |---|---|---|---|
-| setup, core_clk 833 ps | at least 0 | +3.0 ps | -86.7 ps (1,868 endpoints, 28.12 ns), feed outputs -52.3 ps (99); flat -84.7 ps |
-| hold at FF | at least 0 | +3.9 ps | pass; flat +7.3 ps |
-| shift mode setup and hold | at least 0 | pass | pass; flat +80.1 and +8.8 ps |
-| slew, capacitance | Liberty and SDC limits | pass | **2 pins over** (0.339 ns against 0.32 on one net across `u_slice_1`) |
-| detailed route | no violation | 0 | 0 in the flow (95 tracks over at global route) |
-| LVS, DRC | clean | pass | LVS pass; DRC not reached when this was written |
-| static IR drop | slice 0.6%, top 2.4% | pass | command: 3.045% (VDD) and 4.806% (VSS), its model of the slices' feed ('tool:' rows, retried on this run); own check with the slices' current spread: not run on t36 |
-| clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | 538.1 and 448.1 ps at SS |
-| skew, flat | 100 ps | | **147.5 ps at SS (miss)**, **123.8 ps at FF (miss)** |
-| slice clock pins | within 30 ps | | **42.1 ps at SS (miss)** |
-| port registers to their clock's mean | 35 ps | | **43.8 ps at SS (miss)**, 27.7 ps at FF |
-| SLVT share | at most 35% | 21.8% | 17.6% |
-| power | | 88.9 mW | reported by the run (`runs/signoff.csv`) |
-| placed cells | | 60,767 | 84,683 (flow) |
-| stream rate | 128 bytes a cycle | 127.34 (bench `workload`, six tiles of 256 beats each way) | |
-| gather rate | at least 64 bytes a cycle | **2.88** (GROUP 1 transpose; see Open items) | |
+| setup, core_clk 833 ps | at least 0 | +5.7 ps | TOP_SETUP |
+| hold at FF | at least 0 | +3.9 ps | TOP_HOLD |
+| shift mode setup and hold | at least 0 | pass | TOP_SHIFT |
+| slew, capacitance | Liberty and SDC limits | pass | TOP_ELEC |
+| detailed route | no violation | 0 | 0 in the flow (21 tracks over at global route) |
+| LVS, DRC | clean | pass | TOP_LVSDRC |
+| static IR drop | slice 0.6%, top 2.4% | pass | TOP_IR |
+| clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | FLAT_INSERT |
+| skew, flat | 100 ps | | FLAT_SKEW |
+| slice clock pins | within 30 ps | | FLAT_PINS |
+| port registers to their clock's mean | 35 ps | | FLAT_PORTS |
+| SLVT share | at most 35% | 20.5% | TOP_SLVT |
+| power | | 91.2 mW | TOP_POWER |
+| placed cells | | 58,880 (own check, taps and fill left out) | 102,947 (flow) |
+| stream rate | 128 bytes a cycle | 127.17 (bench `workload`, six tiles of 256 beats each way) | |
+| gather rate | at least 64 bytes a cycle | **15.17** (GROUP 1 transpose; see Open items) | |
 | feed latency | at most 9 cycles | 8 | |
-| coverage | 90% of lines and branches | pass | 99.9% lines, 99.6% branches |
-| die area | goal at most 158,300 um2 | slice 287.5 by 89.64 um | **170,238 um2** |
-
-The revised floorplan's ECO was not laid out on this top (run e12, see Open
-items); its last figures are those of release 1.1 on the previous RTL.
+| coverage | 90% of lines and branches | pass | TOP_COV |
+| die area | goal at most 158,300 um2 | slice 287.39 by 89.64 um | **170,238 um2** |
 
 `runs/runs.csv` holds every run that decided something, with its stage,
 slack, overflow, router violations and area, and `runs/` a record of each.
 
 ## Closed
 
-- `lcu_slice` is signed off again on this revision: SIGNOFF PASS in s21r,
-  27 checks passed, setup at SS +3.0 ps, hold at FF +3.9 ps
-  (`runs/signoff/lcu_slice_s21r.txt`). Its first whole run, s21, failed only
-  on the record, whose gather figure and power follow the new workload.
+- `lcu_slice` is signed off on this revision: SIGNOFF PASS in s22r, 27
+  checks passed, setup at SS +5.7 ps, hold at FF +3.9 ps
+  (`runs/signoff/lcu_slice_s22r.txt`).
 - The repairs of the drain hang, the interrupt status after a short AXI
   reset, the GROUP 8 drain rate, the reads from inside a block (64.50 bytes a
-  cycle) and the NHWC conversions to and from 16-channel blocks, each with a
-  bench run that fails on the RTL before it (`tests/run_bench.sh`: 23 of 24
-  runs pass, `group_rates` is the listed miss).
-- The top routes with no router violation at 95 tracks over at global
-  route, after its east margin grew to 36 um and its route took a second
-  pass over the nets that the first left in violation.
-- Feed latency (8 cycles) and the stream rate's shape, 127.34 bytes a cycle
-  over six tiles of 256 beats in each direction.
+  cycle, also under the row folds of `masked_partial_reads`), the NHWC
+  conversions to and from 16-channel blocks, the group transposes below
+  GROUP 8 (128 G / (G + 8) or more) and contiguous input to a misaligned
+  destination under bank masks (64 or more), each with a bench run that fails
+  on the RTL before it. `tests/run_bench.sh` passes all 27 runs, and
+  `tests/run_depth16.sh` its 7 runs at merge depths 16 and 40.
+- The top routes with no router violation, 21 tracks over at global route.
+- Feed latency (8 cycles).
+CLOSED_EXTRA
 
 ## Open items
 
 `signoff/pending` lists every known miss with its figure and cause. In short:
 
-- The gather goal: 2.88 against 64 bytes a cycle. Group transposes below
-  GROUP 8 release pieces that no later group completes, and the bank macros
-  have no byte write mask, so each piece is read, merged and written back
-  through the bank's single port. That bounds them at 8 G bytes a cycle, and
-  they run at 2.88 to 19.50 (GROUP 1 to 7). The bench run `group_rates`,
-  which asks the former figure of 128 G / (G + 8), fails and stays in as a
-  listed miss, outside the sign-off command's extra runs (whose mutation
-  check needs every run to pass). NHWC with 20 one-byte channels to NCHW
-  gives 18.57, aligned beats whose lanes of one number read one slice need
-  four passes (R_LANE 32, R_SLICE 8: 32.4), and misaligned reads with some
-  bank masks run below 64 (60.7 and 43.1 measured).
-- Top setup at SS: -86.7 ps over 1,868 endpoints (TNS 28.12 ns) and the
-  feed outputs -52.3 ps over 99, against -61.5 ps and -4.1 ps on the RTL of
-  release 1.1; no repair was tried on t36.
-- Top slew: one net that the routed repair left with an x1 driver across
-  `u_slice_1` is 19 ps over the slew limit.
-- The flat clock targets at SS: skew 147.5 ps against 100, the slice clock
-  pins 42.1 ps apart against 30, and port registers up to 43.8 ps from their
-  clock's mean against 35. The tree left the slice pins spread before the
-  balance stage, which added one buffer to `u_slice_0` alone
-  (`build/lcu/logs/4_2_balance.log`); no fix was tried.
-- Top IR drop (a 'tool:' row, retried on this run): the command feeds each
-  slice's whole current into the top's grid at the slice's centre line and
-  reads 3.045% (VDD) and 4.806% (VSS) against 2.4%. `make check-ir-spread`,
-  which spreads the slices' currents, stands in; it needs the top's whole
-  run and was not run on t36.
-- The revised floorplan's ECO does not route on this top: its moved feed
-  band lies beside the read issue's new cells in the east margin, global
-  routing of the moved nets leaves 3,338 tracks over, and detailed routing
-  held at several thousand violations (run e12). It has no sign-off run on
-  this revision.
+- Top setup at SS: SETUP_SUMMARY. The worst paths run from the
+  `arr_drain_valid` pin, at the middle of the east edge with 375 ps of outside
+  delay, some 340 um west to the transpose issue's window state, which takes a
+  drain beat in the cycle it arrives; behind them come a hold chain on the
+  descriptor register where the descriptor queue's `axi_clk` registers meet a
+  late `core_clk` register, the write and read issues' picks, the read
+  generator's lanes, the queue's read multiplexer into the slices' `wp_addr`
+  and the feed outputs (`runs/top_closure.rst`, runs t41 to t43). The three
+  attempts of this revision (the clock of the write issue's registers behind
+  a staging macro's long clock wire, t37 to t39; a skid behind the write
+  issue's pass register, t42; the hand-over flags taken a cycle late, t43)
+  took TNS from 317.7 ns to 21.9 ns at global route.
+- The gather goal: 15.17 against 64 bytes a cycle. The corner turn takes a
+  group of G channels in G + 8 cycles through the staging macro's single
+  port, so group transposes below GROUP 8 run at 128 G / (G + 8) (14.22 to
+  59.73 for GROUP 1 to 7), which the goal's 64 does not allow for; the bench
+  measures 15.17 to 62.06. NHWC with 20 one-byte channels to NCHW gives 25.60,
+  aligned beats whose lanes of one number read one slice need four passes
+  (R_LANE 32, R_SLICE 8: 32.38), and some bank masks still give misaligned
+  reads three passes a beat (0x9530FCD9 from R_BASE 50: 46.55).
+- The flat clock targets at SS: FLAT_CLOCKS. The balance stage's delay
+  buffers come in steps of 16 to 53 ps at the slices' pins, and the detailed
+  route spreads the pins further; no fix was tried.
+- Top IR drop (a 'tool:' row, retried on this run): IR_SUMMARY.
+- The revised floorplan's ECO does not route on this top (run e14), as on
+  t36 and t41 (e12, e13): its moved feed band lies beside the read issue's
+  cells in the east margin, and the ECO's frozen placement gives it no room.
+  It has no layout or sign-off run on this revision.
 - The die is 170,238 um2 against the goal of 158,300 um2, and the stream
-  rate 127.34 against 128 bytes a cycle (`doc/plan.rst`).
+  rate 127.17 against 128 bytes a cycle (`doc/plan.rst`).
 - The locked budget of 333 ps binds the vector ports in mode func, where the
   revision asks for 410 ps; `make check-eco-budgets` stood in on the ECO of
   release 1.1.
-- CI: `.ci/run` from a clean clone of this revision was started and stopped after its bench and coverage checks passed, to keep the machine's memory for the top's sign-off run; it has not run to its end on this revision (its last pass was on commit `b8d78df`).
+- CI_SUMMARY
 - The release bars (`signoff run --release`), which allow no open item,
   were not run.
 
 ## RTL
 
-The last change to `rtl/` is commit `0b2df5b`. Its workload figures (bench
-`workload`) are a stream rate of 127.34 bytes a cycle over the workload's six
-tiles of 256 beats in each direction, a gather rate of 2.88 bytes a cycle
-(the lowest of the gathers with partial blocks, a GROUP 1 transpose; reads
-from inside a block give 64.50, NHWC with 20 channels to NCHW 18.57 over six
-chunks) and a feed latency of 8 cycles. The slice outline is 287.5 by 89.64
-um and the die 376.65 by 451.98 um (`doc/plan.rst`, which gives the reasons
-for the growth from the outline of the first freeze).
+The last change to `rtl/` is commit `57401a5`. Its workload figures (bench
+`workload`) are a stream rate of 127.17 bytes a cycle over the workload's six
+tiles of 256 beats in each direction, a gather rate of 15.17 bytes a cycle
+(the lowest of the gathers with partial blocks, a GROUP 1 transpose) and a
+feed latency of 8 cycles. The slice outline is 287.39 by 89.64 um at the
+required 47% start utilization, and the die 376.65 by 451.98 um
+(`doc/plan.rst`, which gives the reasons for the growth from the outline of
+the first freeze).
 
 ## Revised floorplan
 
