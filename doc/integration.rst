@@ -60,16 +60,16 @@ aligned edges, because the scan chains pass through flops of both domains.
 
 The views give the mean clock arrival of each level's own registers, from
 its clock pin, by corner. These figures come from the hand-off views of the
-build of commit ``caa5aba``: the slice of ``s21`` and the top of ``t36``
-(ps). The revised floorplan's ECO has no routed layout on that top, so it
-has no views.
+build of commit ``3f55ce7``: the slice, whose layout is that of ``s22r``, and
+the top of ``t43e`` (ps). The revised floorplan's ECO has no routed layout on
+that top, so it has no views.
 
 ============ ========= ===== ===== =====
 level        clock     SS    TT    FF
 ============ ========= ===== ===== =====
-lcu_slice    core_clk  259.0 201.6 170.0
-lcu          core_clk  436.1 353.2 310.4
-lcu          axi_clk   413.5 311.0 252.0
+lcu_slice    core_clk  248.9 192.4 161.5
+lcu          core_clk  448.6 359.2 312.6
+lcu          axi_clk   431.9 323.0 259.5
 ============ ========= ===== ===== =====
 
 Port timing
