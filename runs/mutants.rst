@@ -318,8 +318,9 @@ survivor                                                               status
 ====================================================================== =====================
 ``lcu_merge_lane.sv:298`` ``!(merge_lone && merge_head_only)`` stuck   caught by ``hazards``
 at 1, in ``g_lane[1]``'s ``entry_chain``
-``lcu_bank_map.sv:48`` ``end_head && has_head[j]`` stuck at 0, in      caught by ``strides``
-``u_read_map``
+``lcu_bank_map.sv:48`` ``end_head && has_head[j]`` stuck at 0, in      caught by ``strides`` on
+``u_read_map``                                                         faulty copies; survives
+                                                                       the command's draw (s23r)
 ====================================================================== =====================
 
 Neither fault could act in the twelve runs. A copy of the RTL that prints
@@ -396,3 +397,10 @@ the new cases (log excerpt)::
 
 The sign-off command's mutation check was not run again on these commits, so
 whether its own mutants of the two terms now fail is not yet measured.
+
+The slice's whole run ``s23r``, on the tree of commit ``3f55ce7`` with these
+cases, no longer lists the ``entry_chain`` survivor, and still lists the
+``tail_on`` one, although the copy with the fault in slice 0 alone fails
+``strides``. Why the command's mutant of that term survives was not worked
+out, and the survivor stays listed. ``tests/run_bench_bad.sh`` on that tree
+catches all 13 faulty copies.

@@ -108,6 +108,7 @@ t36s,lcu,caa5aba build (whole run with --record; partial at 17:51 UTC),16,not en
 t37,lcu,60c02b2 (rebuild of t36's flow),16,global route (clock arrivals read: 2400 write issue registers at 560 to 607 ps),-138.5 (global route),-263411 (global route),+2.7 (global route),,,,,,top_closure.rst
 t38,lcu,60c02b2 RTL with the staging macro's buffer beside its tree net's driver,16,detailed route (7 violations left near u_stage_3; stopped at the routed repair),-105.1 (global route),-240567 (global route),+7.5 (global route),,7,,,,top_closure.rst
 t39,lcu,60c02b2 RTL with a second macro buffer beside the driver,16,detailed route (292 violations left in the middle channel; a second round on them ended with 0),-98.5 (global route),-175057 (global route),+7.5 (global route),,292,,,,top_closure.rst
+s22r,lcu_slice,4dc8543 build (whole run with --record),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s22r.txt
 t41,lcu,4dc8543 (write and read repairs on the committed flow),16,gds,-111.4 (flow; global route -142.5),-207158 (flow; global route -317715),+8.8 (flow),149,0,104004,,19.3,top_closure.rst
 t41s,lcu,4dc8543 build (whole run with --record),16,stopped after 8 checks passed (lock to crossings) to run t42's,,,,,,,,,top_closure.rst
 e13,lcu ECO on t41,4dc8543,16,ECO detailed route (11205 violations at the 22nd iteration; extraction refused 2501 faults),,,,4943,11205,,,,top_closure.rst
@@ -117,3 +118,4 @@ t43,lcu,57401a5 (closing flag and merge count taken a cycle late at the hand-ove
 t43s,lcu,57401a5 build (whole run with --record),16,stopped after 21 checks (19 passed; electrical failed on 4 pins; slack open; ir passed with the slices at 0 W since no slice run lay beside the top's build) to run t43e's,-102.3 (sign-off func/SS; feed outputs -14.7),-14120,pass (sign-off),,,,,,signoff/lcu_t43_partial.txt
 t43e,lcu,3f55ce7 (t43 with slew repaired again ahead of hold),16,gds,-99.8 (flow),-23425 (flow),+5.6 (flow),21,0,,,,top_closure.rst
 e14,lcu ECO on t43e,3f55ce7,16,ECO detailed route (13156 violations at the 20th iteration; extraction refused 2875 faults),,,,5676,13156,,,,top_closure.rst
+s23r,lcu_slice,e7896f2 tree (3f55ce7 build; whole run with --record),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s23r.txt
