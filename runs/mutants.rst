@@ -404,3 +404,23 @@ cases, no longer lists the ``entry_chain`` survivor, and still lists the
 ``strides``. Why the command's mutant of that term survives was not worked
 out, and the survivor stays listed. ``tests/run_bench_bad.sh`` on that tree
 catches all 13 faulty copies.
+
+Top survivors of ``t43es``
+--------------------------
+
+The top's whole run ``t43es`` passed the mutation check's bars (86.7% of the
+whole draw and 95.0% in control logic by the design's own bench) with four
+survivors: a bit of the write planner's ``bank_head_row`` OR tree stuck at 0
+(``lcu_write_plan.sv:91``), a route select of the beat planner's
+``tail_route`` (``lcu_write_plan.sv:21``), the inverted ``entry_valid`` term
+of ``queue_all_port`` (``lcu_write_issue.sv:1128``, which changes only the
+cycle of a drain grant, as before) and ``read_closing_q`` stuck at 0
+(``lcu_sequencer.sv:265``).
+
+The last was tried on a copy of the RTL with the register held at 0: the
+workload run still passes, with the stream figure at 127.17 bytes a cycle as
+on the unchanged RTL, so on the workload the registered closing flag starts
+no descriptor earlier than ``last_issued`` and ``read_idle`` already do.
+Whether any traffic lets it start one a cycle earlier was not worked out,
+and no test catches the fault. The two planner faults were not analysed.
+All four stay listed.

@@ -14,23 +14,23 @@ macros at the top.
 ## Status
 
 **The RTL of this revision is in commit `57401a5`, and the layout of commit
-`3f55ce7` (run t43e) is built from it. `lcu_slice` is signed off (s22r).
+`3f55ce7` (run t43e) is built from it. `lcu_slice` is signed off (s23r).
 `lcu` is not: setup at SS misses TOP_NOTE. The revised floorplan's ECO does
 not route on the new top (e14).**
-The sign-off command ran one level at a time: the slice in s22r, on the build
-of commit `4dc8543`, whose slice layout is byte for byte that of this build,
-then the top in t43es on the build of commit `3f55ce7`, with the slice's run
-beside it. Their records are in `runs/signoff/`, their figures in
+The sign-off command ran on the build of commit `3f55ce7`: the slice in s23r
+and the top in t43es, which overlapped in time, then the top's power and IR
+checks alone (t43e_ir) beside the slice's run, whose power the top's IR
+takes. Their records are in `runs/signoff/`, their figures in
 `runs/signoff.csv`.
 
 | level | verdict | open or failed |
 |---|---|---|
-| `lcu_slice` | **SIGNOFF PASS** in s22r (`--record`), 27 checks passed | none |
+| `lcu_slice` | **SIGNOFF PASS** in s23r (`--record`), 27 checks passed; also in s22r on the RTL of commit `4dc8543`, with the same slice layout | none |
 | `lcu` | TOP_VERDICT | TOP_OPEN |
 | `lcu` ECO (`lcu_eco`) | not run: the ECO on t43e does not route (run e14) | the moved feed band in the east margin overflows (5,676 tracks at incremental global route), and detailed routing stood at 13,156 violations in its 20th iteration |
 
-What changed since release 1.1 (commit `d22a4c2`), each with a bench run
-that fails on the RTL before its repair (`doc/testbench.rst`):
+What changed since release 1.1 (commit `d22a4c2`). Each repair has a bench
+run that fails on the RTL before it (`doc/testbench.rst`).
 
 - The drain grant count is sized from every source of grants, so a drain
   pixel transpose whose beats come late completes (`drain_late`).
@@ -55,7 +55,8 @@ that fails on the RTL before its repair (`doc/testbench.rst`):
   the figure 128 G / (G + 8) (`group_rates`, 2.88 to 19.50 before).
 - The pieces of beats that the bank masks split chain as those of one-pass
   beats do, so contiguous input to a misaligned destination runs at 64 bytes
-  a cycle or more under masks (`masked_misaligned_writes`, 16.2 before).
+  a cycle or more under the bank masks of `masked_misaligned_writes` (16.2
+  before).
 - For timing, the write issue's queue takes its free entry whenever a pass
   waits, a skid behind its pass register takes the push off the enables of
   its wide registers, and the hand-over of a half takes the read side's
@@ -67,30 +68,30 @@ that fails on the RTL before its repair (`doc/testbench.rst`):
 
 ## Targets and measured results
 
-Figures come from the sign-off runs s22r (slice) and t43es (top), and from the
+Figures come from the sign-off runs s23r (slice) and t43es (top), and from the
 own checks on the same databases, unless a cell names another run. Timing is
 at SS with 5% OCV and 25 ps setup uncertainty, hold at FF.
 
-| target | limit | slice (s22r) | top (t43es) |
+| target | limit | slice (s23r) | top (t43es) |
 |---|---|---|---|
-| setup, core_clk 833 ps | at least 0 | +5.7 ps | TOP_SETUP |
-| hold at FF | at least 0 | +3.9 ps | TOP_HOLD |
-| shift mode setup and hold | at least 0 | pass | TOP_SHIFT |
-| slew, capacitance | Liberty and SDC limits | pass | TOP_ELEC |
+| setup, core_clk 833 ps | at least 0 | +5.7 ps | -102.5 ps (484 endpoints, 14.1 ns), feed outputs -14.5 ps (19); flat -98.3 ps |
+| hold at FF | at least 0 | +3.9 ps | pass (+6.4 ps); flat +5.6 ps |
+| shift mode setup and hold | at least 0 | pass | pass; flat +36.7 and +5.6 ps |
+| slew, capacitance | Liberty and SDC limits | pass | pass |
 | detailed route | no violation | 0 | 0 in the flow (21 tracks over at global route) |
 | LVS, DRC | clean | pass | TOP_LVSDRC |
 | static IR drop | slice 0.6%, top 2.4% | pass | TOP_IR |
-| clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | FLAT_INSERT |
-| skew, flat | 100 ps | | FLAT_SKEW |
-| slice clock pins | within 30 ps | | FLAT_PINS |
-| port registers to their clock's mean | 35 ps | | FLAT_PORTS |
-| SLVT share | at most 35% | 20.5% | TOP_SLVT |
+| clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | 534.6 and 467.6 ps at SS |
+| skew, flat | 100 ps | | 95.9 ps at SS, 57.5 ps at FF |
+| slice clock pins | within 30 ps | | 21.7 ps at SS, 12.8 ps at FF |
+| port registers to their clock's mean | 35 ps | | 25.8 ps at SS, 24.7 ps at FF |
+| SLVT share | at most 35% | 20.5% | 16.7% |
 | power | | 91.2 mW | TOP_POWER |
 | placed cells | | 58,880 (own check, taps and fill left out) | 102,947 (flow) |
 | stream rate | 128 bytes a cycle | 127.17 (bench `workload`, six tiles of 256 beats each way) | |
 | gather rate | at least 64 bytes a cycle | **15.17** (GROUP 1 transpose; see Open items) | |
 | feed latency | at most 9 cycles | 8 | |
-| coverage | 90% of lines and branches | pass | TOP_COV |
+| coverage | 90% of lines and branches | pass | pass |
 | die area | goal at most 158,300 um2 | slice 287.39 by 89.64 um | **170,238 um2** |
 
 `runs/runs.csv` holds every run that decided something, with its stage,
@@ -98,9 +99,9 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 
 ## Closed
 
-- `lcu_slice` is signed off on this revision: SIGNOFF PASS in s22r, 27
+- `lcu_slice` is signed off on this revision: SIGNOFF PASS in s23r, 27
   checks passed, setup at SS +5.7 ps, hold at FF +3.9 ps
-  (`runs/signoff/lcu_slice_s22r.txt`).
+  (`runs/signoff/lcu_slice_s23r.txt`).
 - The repairs of the drain hang, the interrupt status after a short AXI
   reset, the GROUP 8 drain rate, the reads from inside a block (64.50 bytes a
   cycle, also under the row folds of `masked_partial_reads`), the NHWC
@@ -111,13 +112,18 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   `tests/run_depth16.sh` its 7 runs at merge depths 16 and 40.
 - The top routes with no router violation, 21 tracks over at global route.
 - Feed latency (8 cycles).
-CLOSED_EXTRA
+- The flat clock targets at both corners on t43e: core_clk skew 95.9 ps at
+  SS, the slice clock pins 21.7 ps apart, port registers within 25.8 ps of
+  their clock's mean (`make check-clocks`, `runs/signoff/own_checks_t43e.txt`).
+- Slew and load at the top: the routed hold stage repairs them once more on
+  the wires that the setup stage routed (run t43e), and the command's
+  electrical check passes.
 
 ## Open items
 
 `signoff/pending` lists every known miss with its figure and cause. In short:
 
-- Top setup at SS: SETUP_SUMMARY. The worst paths run from the
+- Top setup at SS: -102.5 ps over 484 endpoints (TNS 14.1 ns) and the feed outputs -14.5 ps over 19 (t43es), against -86.7 ps and -52.3 ps on t36. The worst paths run from the
   `arr_drain_valid` pin, at the middle of the east edge with 375 ps of outside
   delay, some 340 um west to the transpose issue's window state, which takes a
   drain beat in the cycle it arrives; behind them come a hold chain on the
@@ -137,9 +143,6 @@ CLOSED_EXTRA
   aligned beats whose lanes of one number read one slice need four passes
   (R_LANE 32, R_SLICE 8: 32.38), and some bank masks still give misaligned
   reads three passes a beat (0x9530FCD9 from R_BASE 50: 46.55).
-- The flat clock targets at SS: FLAT_CLOCKS. The balance stage's delay
-  buffers come in steps of 16 to 53 ps at the slices' pins, and the detailed
-  route spreads the pins further; no fix was tried.
 - Top IR drop (a 'tool:' row, retried on this run): IR_SUMMARY.
 - The revised floorplan's ECO does not route on this top (run e14), as on
   t36 and t41 (e12, e13): its moved feed band lies beside the read issue's
@@ -228,6 +231,11 @@ at both levels; the slice through placement, its equivalence check against
 the RTL, the floorplan and scan check with its bad input, a layout step fed a
 dead constraint (which must fail); and the early sign-off runs of the placed
 slice and of the synthesized top. `make signoff` runs outside CI. On this
-machine a whole sign-off run takes about 40 minutes for the slice and 85
-for the top or the ECO at six jobs, most of it in the timing audit and DRC,
-and the top's and the ECO's runs need the machine's memory to themselves.
+machine a whole sign-off run took about 40 minutes for the slice (s23r, five
+jobs, beside the top's run) and TOP_DURATION for the top (t43es, six jobs),
+most of it in the timing audit and DRC. The top's power and IR checks take
+each slice's power from the slice's own run in the same build. With the run
+s22r copied beside it, whose inputs differ from this build's in the top's RTL
+and the slice's GDS file, t43es gave the slices no power
+(`runs/top_closure.rst`). `make signoff` runs the slice's run before the
+top's.
