@@ -179,3 +179,30 @@ it was wrong. The rows ``lcu:ir`` and ``lcu_eco:ir`` are back with their
 'tool:' reason, and ``check-ir-spread`` (1.51% and 1.31% on t26; its figure
 on the layout of release 1.1 is in that run's record) remains the own check
 that stands in.
+
+Top of this revision (t43e)
+---------------------------
+
+The whole run ``t43es`` began beside the slice's run ``s22r``, whose inputs
+differ from the build's in the top's RTL and the slice's GDS file, and its IR
+check passed with the four slices at 0 W (0.97% and 0.95%), which does not
+answer the target. With the slice's run ``s23r`` on this build beside it, the
+command's power and IR checks alone (``t43e_ir``) count each slice at
+91.18 mW, 451.18 mW in all, and read 3.0754% (VDD, at ``u_slice_3``) and
+4.9396% (VSS, at ``u_slice_2``), again on the slices' centre line
+(x = 194.046 um). ``make check-ir-spread``, given that run's figures
+(``IR_TOP_REPORT=build/signoff/t43e_ir/report.json``), reads:
+
+.. code-block:: text
+
+    mode    net       mV      %  worst pin
+    lumped  VDD    22.50  3.214  u_slice_0_lumped_VDD_5 (194.046, 393.957)
+    lumped  VSS    35.24  5.035  u_slice_2_lumped_VSS_8 (194.046, 175.755)
+    spread  VDD     5.28  0.755  u_slice_0_spread_VDD_613 (261.984, 393.957)
+    spread  VSS     5.41  0.773  u_slice_1_spread_VSS_1549 (213.192, 297.597)
+    PASS  VDD: 0.755 % on the top's grid + 0.490 % in the slice = 1.244 % (at most 2.4)
+    PASS  VSS: 0.773 % on the top's grid + 0.490 % in the slice = 1.263 % (at most 2.4)
+
+``check-ir-spread-bad`` misses as it must (18.58% and 19.28% with the M7
+straps taken off the middle of ``u_slice_1``). The rows ``lcu:ir`` and
+``lcu_eco:ir`` stay, with their 'tool:' reason.

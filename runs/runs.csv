@@ -119,3 +119,5 @@ t43s,lcu,57401a5 build (whole run with --record),16,stopped after 21 checks (19 
 t43e,lcu,3f55ce7 (t43 with slew repaired again ahead of hold),16,gds,-99.8 (flow),-23425 (flow),+5.6 (flow),21,0,,,,top_closure.rst
 e14,lcu ECO on t43e,3f55ce7,16,ECO detailed route (13156 violations at the 20th iteration; extraction refused 2875 faults),,,,5676,13156,,,,top_closure.rst
 s23r,lcu_slice,e7896f2 tree (3f55ce7 build; whole run with --record),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s23r.txt
+t43es,lcu,3f55ce7 build (whole run with --record),16,SIGNOFF FAIL (26 passed; levels failed beside s22r and passes alone beside s23r; slack and goals open; ir with the slices at 0 W),-102.5 (sign-off func/SS; feed outputs -14.5),-14100,pass (sign-off),21,0,102942,,16.7,signoff/lcu_t43es.txt
+t43e_ir,lcu,3f55ce7 build (--only power and ir beside s23r),16,ir open: VDD 3.0754% and VSS 4.9396% with the slices at 91.18 mW; check-ir-spread 1.244% and 1.263%,,,,,,,,,ir_spread.rst

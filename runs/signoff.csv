@@ -1,24 +1,24 @@
 name,figure,value
 lcu,bench_feed_latency_cycles,8
-lcu,bench_gather_bytes_per_cycle,65.02
-lcu,bench_stream_bytes_per_cycle,127.34
-lcu,bench_write_cycles_per_beat_paired_banks,5
+lcu,bench_gather_bytes_per_cycle,15.17
+lcu,bench_stream_bytes_per_cycle,127.17
+lcu,bench_write_cycles_per_beat_paired_banks,4.47
 lcu,bench_write_cycles_per_beat_split_pairs,5
 lcu,bench_write_passes_per_beat_paired_banks,4
 lcu,bench_write_passes_per_beat_split_pairs,4
-lcu,cell_area_um2,11078.2
-lcu,core_area_um2,161882
-lcu,die_area_um2,165392
-lcu,excepted_endpoints,5509
+lcu,cell_area_um2,13488.6
+lcu,core_area_um2,166677
+lcu,die_area_um2,170238
+lcu,excepted_endpoints,5897
 lcu,exceptions,9
-lcu,hold_slack_ns,0.008816
+lcu,hold_slack_ns,0.006386
 lcu,max_delays_ns,4.867
 lcu,period_ns,0.833
-lcu,power_mw,471.364
-lcu,setup_slack_ns,-0.061509
-lcu,synth_cells,58087
-lcu,timed_endpoints,67888
-lcu,wire_length_um,1.51498e+06
+lcu,power_mw,86.4553
+lcu,setup_slack_ns,-0.102496
+lcu,synth_cells,74385
+lcu,timed_endpoints,73700
+lcu,wire_length_um,1.67653e+06
 lcu_eco,bench_feed_latency_cycles,8
 lcu_eco,bench_gather_bytes_per_cycle,65.02
 lcu_eco,bench_stream_bytes_per_cycle,127.34

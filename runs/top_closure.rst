@@ -590,3 +590,14 @@ near (339.7, 287.3) um, 13,156 violations in the 20th iteration of the
 detailed route, and an extraction that refused the layout (2,875 faults).
 The band needs room in the east margin that the ECO's frozen placement does
 not give; no change to the base's floorplan for it was tried.
+
+The whole run ``t43es`` on ``t43e`` (about 95 minutes at six jobs) ended
+SIGNOFF FAIL with 26 checks passed: setup at SS -102.5 ps over 484 of 34,618
+endpoints (14.1 ns) and the feed outputs -14.5 ps over 19 stay open, hold,
+the shift mode, electrical, LVS, DRC, routing, the audits and the mutation
+check pass, and the goals stay open (stream 127.17, gather 15.17, die
+170,238 um2). Its ``levels`` check failed because the slice's run beside it
+was ``s22r``, made on other inputs; the check alone beside ``s23r`` passes.
+For the same reason its IR check gave the slices 0 W; ``t43e_ir`` and
+``runs/ir_spread.rst`` give the figures with their power. The console is
+``runs/signoff/lcu_t43es.txt``.
