@@ -15,8 +15,9 @@ macros at the top.
 
 **The RTL of this revision is in commit `57401a5`, and the layout of commit
 `3f55ce7` (run t43e) is built from it. `lcu_slice` is signed off (s23r).
-`lcu` is not: setup at SS misses TOP_NOTE. The revised floorplan's ECO does
-not route on the new top (e14).**
+`lcu` is not: setup at SS misses by 102.5 ps, the command's IR model of the
+slices reads over its limit (a 'tool:' row), and the goals stay open. The
+revised floorplan's ECO does not route on the new top (e14).**
 The sign-off command ran on the build of commit `3f55ce7`: the slice in s23r
 and the top in t43es, which overlapped in time, then the top's power and IR
 checks alone (t43e_ir) beside the slice's run, whose power the top's IR
@@ -26,7 +27,7 @@ takes. Their records are in `runs/signoff/`, their figures in
 | level | verdict | open or failed |
 |---|---|---|
 | `lcu_slice` | **SIGNOFF PASS** in s23r (`--record`), 27 checks passed; also in s22r on the RTL of commit `4dc8543`, with the same slice layout | none |
-| `lcu` | TOP_VERDICT | TOP_OPEN |
+| `lcu` | SIGNOFF FAIL in t43es (`--record`), 26 checks passed | open: setup at SS -102.5 ps over 484 endpoints (14.1 ns) and feed outputs -14.5 ps over 19; IR with the slices' power 3.08% (VDD) and 4.94% (VSS), 'tool:' row, t43e_ir; goals (stream 127.17, gather 15.17, die 170,238 um2). Failed: levels, because the slice's run beside it was s22r, on other inputs; the check alone beside s23r passes |
 | `lcu` ECO (`lcu_eco`) | not run: the ECO on t43e does not route (run e14) | the moved feed band in the east margin overflows (5,676 tracks at incremental global route), and detailed routing stood at 13,156 violations in its 20th iteration |
 
 What changed since release 1.1 (commit `d22a4c2`). Each repair has a bench
@@ -79,15 +80,15 @@ at SS with 5% OCV and 25 ps setup uncertainty, hold at FF.
 | shift mode setup and hold | at least 0 | pass | pass; flat +36.7 and +5.6 ps |
 | slew, capacitance | Liberty and SDC limits | pass | pass |
 | detailed route | no violation | 0 | 0 in the flow (21 tracks over at global route) |
-| LVS, DRC | clean | pass | TOP_LVSDRC |
-| static IR drop | slice 0.6%, top 2.4% | pass | TOP_IR |
+| LVS, DRC | clean | pass | LVS pass; DRC pass (350 of 1,748 windows drawn) |
+| static IR drop | slice 0.6%, top 2.4% | pass | command, with the slices' power (t43e_ir): 3.075% (VDD) and 4.940% (VSS), its model of the slices' feed ('tool:' row); own check with the slices' current spread: 1.244% and 1.263% |
 | clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | 534.6 and 467.6 ps at SS |
 | skew, flat | 100 ps | | 95.9 ps at SS, 57.5 ps at FF |
 | slice clock pins | within 30 ps | | 21.7 ps at SS, 12.8 ps at FF |
 | port registers to their clock's mean | 35 ps | | 25.8 ps at SS, 24.7 ps at FF |
 | SLVT share | at most 35% | 20.5% | 16.7% |
-| power | | 91.2 mW | TOP_POWER |
-| placed cells | | 58,880 (own check, taps and fill left out) | 102,947 (flow) |
+| power | | 91.2 mW | 451.2 mW with the slices at 91.18 mW each (t43e_ir) |
+| placed cells | | 58,880 (own check, taps and fill left out) | 102,942 (own check, taps and fill left out) |
 | stream rate | 128 bytes a cycle | 127.17 (bench `workload`, six tiles of 256 beats each way) | |
 | gather rate | at least 64 bytes a cycle | **15.17** (GROUP 1 transpose; see Open items) | |
 | feed latency | at most 9 cycles | 8 | |
@@ -107,7 +108,8 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   cycle, also under the row folds of `masked_partial_reads`), the NHWC
   conversions to and from 16-channel blocks, the group transposes below
   GROUP 8 (128 G / (G + 8) or more) and contiguous input to a misaligned
-  destination under bank masks (64 or more), each with a bench run that fails
+  destination under the masks of `masked_misaligned_writes` (64 or more),
+  each with a bench run that fails
   on the RTL before it. `tests/run_bench.sh` passes all 27 runs, and
   `tests/run_depth16.sh` its 7 runs at merge depths 16 and 40.
 - The top routes with no router violation, 21 tracks over at global route.
@@ -118,23 +120,28 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 - Slew and load at the top: the routed hold stage repairs them once more on
   the wires that the setup stage routed (run t43e), and the command's
   electrical check passes.
+- CI: `.ci/run` from a clean clone of commit `e7896f2` (the tree of this
+  layout, before the records that followed) passed with an empty HOME
+  (`runs/signoff/ci_e7896f2.txt`).
 
 ## Open items
 
 `signoff/pending` lists every known miss with its figure and cause. In short:
 
-- Top setup at SS: -102.5 ps over 484 endpoints (TNS 14.1 ns) and the feed outputs -14.5 ps over 19 (t43es), against -86.7 ps and -52.3 ps on t36. The worst paths run from the
-  `arr_drain_valid` pin, at the middle of the east edge with 375 ps of outside
-  delay, some 340 um west to the transpose issue's window state, which takes a
-  drain beat in the cycle it arrives; behind them come a hold chain on the
-  descriptor register where the descriptor queue's `axi_clk` registers meet a
-  late `core_clk` register, the write and read issues' picks, the read
-  generator's lanes, the queue's read multiplexer into the slices' `wp_addr`
-  and the feed outputs (`runs/top_closure.rst`, runs t41 to t43). The three
-  attempts of this revision (the clock of the write issue's registers behind
-  a staging macro's long clock wire, t37 to t39; a skid behind the write
-  issue's pass register, t42; the hand-over flags taken a cycle late, t43)
-  took TNS from 317.7 ns to 21.9 ns at global route.
+- Top setup at SS: -102.5 ps over 484 endpoints (TNS 14.1 ns) and the feed
+  outputs -14.5 ps over 19 (t43es), against -86.7 ps and -52.3 ps on t36. The
+  worst paths run from the `arr_drain_valid` pin, at the middle of the east
+  edge with 375 ps of outside delay, some 340 um west to the transpose issue's
+  window state, which takes a drain beat in the cycle it arrives; behind them
+  come a hold chain on the descriptor register where the descriptor queue's
+  `axi_clk` registers meet a late `core_clk` register, the write and read
+  issues' picks, the read generator's lanes, the queue's read multiplexer into
+  the slices' `wp_addr` and the feed outputs (`runs/top_closure.rst`, runs t41
+  to t43). Three attempts were made in this revision: the clock of the write
+  issue's registers behind a staging macro's long clock wire (t37 to t39, on
+  the previous RTL), a skid behind the write issue's pass register (t42) and
+  the hand-over flags taken a cycle late (t43). The last two took TNS at
+  global route from 317.7 ns (t41) to 21.9 ns.
 - The gather goal: 15.17 against 64 bytes a cycle. The corner turn takes a
   group of G channels in G + 8 cycles through the staging macro's single
   port, so group transposes below GROUP 8 run at 128 G / (G + 8) (14.22 to
@@ -143,7 +150,11 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   aligned beats whose lanes of one number read one slice need four passes
   (R_LANE 32, R_SLICE 8: 32.38), and some bank masks still give misaligned
   reads three passes a beat (0x9530FCD9 from R_BASE 50: 46.55).
-- Top IR drop (a 'tool:' row, retried on this run): IR_SUMMARY.
+- Top IR drop (a 'tool:' row, retried on this run): the command feeds each
+  slice's whole current into the top's grid at the slice's centre line and
+  reads 3.075% (VDD) and 4.940% (VSS) against 2.4% (run t43e_ir, beside the
+  slice's run s23r). `make check-ir-spread`, which spreads the slices'
+  currents, stands in and reads 1.244% and 1.263% (`runs/ir_spread.rst`).
 - The revised floorplan's ECO does not route on this top (run e14), as on
   t36 and t41 (e12, e13): its moved feed band lies beside the read issue's
   cells in the east margin, and the ECO's frozen placement gives it no room.
@@ -153,7 +164,10 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 - The locked budget of 333 ps binds the vector ports in mode func, where the
   revision asks for 410 ps; `make check-eco-budgets` stood in on the ECO of
   release 1.1.
-- CI_SUMMARY
+- Mutation survivors: the slice's draw keeps the ridden-head term of the
+  read map's tail enable, which a faulty copy in slice 0 fails in `strides`,
+  and the top's draw keeps four, among them the registered closing flag held
+  at 0, which leaves the workload unchanged (`runs/mutants.rst`).
 - The release bars (`signoff run --release`), which allow no open item,
   were not run.
 
@@ -232,7 +246,7 @@ the RTL, the floorplan and scan check with its bad input, a layout step fed a
 dead constraint (which must fail); and the early sign-off runs of the placed
 slice and of the synthesized top. `make signoff` runs outside CI. On this
 machine a whole sign-off run took about 40 minutes for the slice (s23r, five
-jobs, beside the top's run) and TOP_DURATION for the top (t43es, six jobs),
+jobs, beside the top's run) and about 95 minutes for the top (t43es, six jobs),
 most of it in the timing audit and DRC. The top's power and IR checks take
 each slice's power from the slice's own run in the same build. With the run
 s22r copied beside it, whose inputs differ from this build's in the top's RTL
