@@ -626,7 +626,7 @@ In the outline of 279.9 by 89.6 um the start utilization would be 48.3%
 against the required 47% (about 47.5% with pixel transposes alone). The
 slice is therefore sized at 47% as before: its core was 286.4 um wide and its
 outline 287.5 by 89.6 um on that RTL, and the write-side repairs of this
-revision, which take some cells out of the merge lanes (8,863 um2 of slice
+revision, which change the slice's merge logic (8,863 um2 of slice
 cells against 9,010), give 287.39 by 89.64 um at the same 47%. The read
 issue's shared read passes then added
 about 7,400 cells in the top's east margin, beside the feed band, where a
