@@ -501,7 +501,7 @@ checks had passed (lock to crossings) once ``t42`` had routed.
 incremental global route of the moved band left 4,943 tracks over, the
 tightest near (337.4, 273.6) um in the east margin beside the read issue, the
 detailed route stood at 11,205 violations in its 22nd iteration, and the
-extraction of the routed repair refused the layout (2,501 faults, RCX-0577).
+extraction of the routed repair refused the layout (2,501 faults).
 
 ``t42`` puts a skid behind the write issue's pass register (commit
 ``aec189e``): the pass register takes the next pass unless it and the skid
