@@ -489,5 +489,13 @@ give 64.5 in both directions with D_SKEW_ROW 0x01010101, 0x0F0F0F0F or
 0x08040201 (bench run masked_partial_reads). Other masks can still give some
 beats three passes (D_SKEW_ROW 0x9530FCD9 from R_BASE 50: 46.6 bytes a cycle,
 D_SKEW_ROW 0xC1FB0CF7 with D_SKEW_LOW 0x3F from R_BASE 36: 43.3).
+
+A contiguous input to a misaligned destination takes two passes for a beat
+that the masks do not leave one. W_BASE 1 to 7 with W_LANE 8, W_SLICE 32 and W_STRIDE1 128
+give 64.00 to 64.25 bytes a cycle in both directions under D_SKEW_ROW
+0x00000001, D_SKEW_LOW 0x01 alone, D_SKEW_ROW 0x02010000, and D_SKEW_ROW
+0x00010000 with D_SKEW_LOW 0x08 (bench run masked_misaligned_writes); other
+masks were not measured.
+
 The feed latency holds for beats read in one or two passes, and each further
 pass of a beat adds a cycle.
