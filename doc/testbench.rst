@@ -33,7 +33,8 @@ both.
 run                          checks
 ============================ ============================================================
 ``workload``                 stream, gather and feed latency figures (see below), with the
-                             data of every tile
+                             data of every tile, and at most four cycles between the input
+                             of one feed tile and the next
 ``stalls``                   random gaps on every port, feed credits withheld, ``vec_out``
                              held off with every queue entry holding a last beat in turn
 ``hazards``                  one block written by back-to-back beats, a piece completing a
@@ -47,8 +48,9 @@ run                          checks
                              one read-side transpose of each element size, and BF16 pixel
                              windows whose beats take four passes or more
 ``strides``                  misaligned, channel-block and row strides, unroutable beats,
-                             reads whose lane 0 or 1 has its head ride in the pass of the
-                             lane above, and one-pass shapes at a beat a cycle
+                             reads in which each of lanes 0 to 14 has its head ride in the
+                             pass of the lane above, misaligned writes to rows with row bit
+                             5 set, and one-pass shapes at a beat a cycle
 ``axil``                     registers, strobes, the queue, interrupts, split writes and
                              refused pixel transposes
 ``vectors``                  cases of the reference model (``model/make_cases.py``)
@@ -267,3 +269,12 @@ the block that it completes, and ``hazards`` hangs on the lane's credits.
 ``bench_bad_riding_tail`` makes the read bank map of slice 0 give the tail of
 a lane that ends its row in a pass with a riding head as well, and ``strides``
 catches the overwritten tail bytes in the feed data.
+``bench_bad_riding_lane`` does the same in lane 9 of slice 0 alone, which
+only the reads whose head rides in lane 9 reach.
+
+``bench_bad_closing_flag`` holds the sequencer's registered closing flag low.
+A feed tile that waits for its half to be read then starts its input on the
+last read of that half instead of a cycle before it, and ``workload`` fails
+on the five-cycle gap. ``bench_bad_head_row_bit`` leaves row bit 5 of lane
+8's head out of the head row of its bank in the write planners, and the
+misaligned writes to row 32 in ``strides`` hang.

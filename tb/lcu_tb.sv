@@ -1792,6 +1792,16 @@ module lcu_tb;
     wait_idle();
     feed_rate = input_rate(first, next_id - 1);
     note($sformatf("workload: feed stream, %0d tiles, %0.2f bytes a cycle", next_id - first, feed_rate));
+    // tile gaps of the feed stream
+    // A tile that waits for its half to be read starts its input on the read
+    // issue's closing flag, a cycle before the half's last read, which leaves
+    // a gap of four cycles after the tile before it.
+    for (int id = first + 1; id < next_id; id++) begin
+      if (desc_first_in[id] - desc_last_in[id - 1] > 4) begin
+        fail($sformatf("feed stream: descriptor %0d input starts %0d cycles after descriptor %0d, more than 4", id,
+                       desc_first_in[id] - desc_last_in[id - 1], id - 1));
+      end
+    end
 
     first = next_id;
     for (int i = 0; i < 6; i++) begin
@@ -2390,6 +2400,16 @@ module lcu_tb;
       issue(masked_read(drain[0], 121, 32'h0101_0101, 6'h00), 1'b1);
       issue(masked_read(drain[0], 113, 32'h0101_0101, 6'h00), 1'b1);
     end
+    // the same with the riding head in each of lanes 2 to 14
+    for (int lane = 2; lane < 15; lane++) begin
+      issue(masked_read(lane[0], 8 * (15 - lane) + 1 + lane % 7, 32'h0101_0101, 6'h00), 1'b1);
+    end
+    wait_idle();
+
+    // misaligned writes to rows 32 and above, whose row bit 5 is set
+    issue(masked_write(1'b0, 4096 + 3, 32'h0201_0000, 6'h00), 1'b1);
+    issue(masked_write(1'b1, 4096 + 5, 32'h0000_0001, 6'h00), 1'b1);
+    issue(masked_write(1'b0, 8192 + 4096 + 6, 32'h0001_0000, 6'h08), 1'b1);
     wait_idle();
 
     // one-pass shapes with every routable bank-lane order in each slice
