@@ -400,10 +400,40 @@ whether its own mutants of the two terms now fail is not yet measured.
 
 The slice's whole run ``s23r``, on the tree of commit ``3f55ce7`` with these
 cases, no longer lists the ``entry_chain`` survivor, and still lists the
-``tail_on`` one, although the copy with the fault in slice 0 alone fails
-``strides``. Why the command's mutant of that term survives was not worked
-out, and the survivor stays listed. ``tests/run_bench_bad.sh`` on that tree
-catches all 13 faulty copies.
+``tail_on`` one. The command draws its faults on the synthesized cells, where
+the loop over the 16 lanes gives one AND term per lane, and its note names the
+source term without the lane. The copies above put the fault in every lane of
+the slice at once. A copy that takes the faulty lane from a plusarg, in slice
+0 only, and prints every cycle in which the term acts, showed that the reads
+from bytes 121 and 113 reach the term in lanes 0 and 1 only. With the fault in
+lane 2 alone the first failing check is in a descriptor added after them, so
+those reads pass. The command's mutant is therefore most likely the term of
+another lane, although its note does not say which.
+
+``strides`` now also reads 64 beats from byte 8 (15 - L) + 1 + (L mod 7)
+under ``SKEW_ROW`` 0x0101_0101 for each lane L from 2 to 14, alternating the
+direction, so that the head of lane L rides. The printing copy then counted
+the term acting 64 times in lanes 0 and 1 and 32 times in each of lanes 2 to
+14, and each copy with the fault in one lane of slice 0 fails ``strides``:
+
+============ =========================================================================
+fault lane   first failing check in ``strides``
+============ =========================================================================
+0            ``arr_feed descriptor 25 beat 0 byte 0: expected 02, got 80``
+1            ``arr_feed descriptor 26 beat 0 byte 8: expected c3, got 0b``
+2            ``arr_feed descriptor 29 beat 0 byte 16: expected 4e, got 9b``
+3 to 14      feed or ``vec_out`` data of descriptor 27 + L, in lane L of beat 0 or 1
+15           none, the run passes
+all          ``arr_feed descriptor 25 beat 0 byte 0: expected 02, got 80``
+============ =========================================================================
+
+Lane 15 never rides, because the plan has no candidate above it, and a riding
+pass needs every other lane with a head to stay inside its row. The term of
+lane 15 can act only if the plan picks lane 15, apart and at the end of its
+row, into a riding pass. No traffic tried did so, and whether the plan can do
+it was not worked out. ``tests/cases/bench_bad_riding_lane.sed`` puts the
+fault in lane 9 of slice 0 alone (log excerpt further down). Whether the
+command's mutant now fails is measured only by its next run.
 
 Top survivors of ``t43es``
 --------------------------
@@ -417,10 +447,72 @@ of ``queue_all_port`` (``lcu_write_issue.sv:1128``, which changes only the
 cycle of a drain grant, as before) and ``read_closing_q`` stuck at 0
 (``lcu_sequencer.sv:265``).
 
-The last was tried on a copy of the RTL with the register held at 0: the
-workload run still passes, with the stream figure at 127.17 bytes a cycle as
-on the unchanged RTL, so on the workload the registered closing flag starts
-no descriptor earlier than ``last_issued`` and ``read_idle`` already do.
-Whether any traffic lets it start one a cycle earlier was not worked out,
-and no test catches the fault. The two planner faults were not analysed.
-All four stay listed.
+The closing flag matters in the feed stream of ``workload``. Tiles 3 and 5
+wait for the read of their half, and the read issue's closing flag (the last
+read two edges ahead, with the plan and map stages holding fast beats) lets
+their input start a cycle before that last read issues. A copy that prints
+every cycle in which the registered flag alone allows a start counted 7 in
+``workload`` and none in ``stalls``, ``random`` seed 1 and ``merge_full``.
+With the register held at 0 the drain stream figure stays at 127.17 bytes a
+cycle, while the feed stream drops from 127.50 to 127.34:
+
+================== ============== ==============
+input gap after    unchanged RTL  flag held at 0
+================== ============== ==============
+tile 1, 3 and 5    1 cycle        1 cycle
+tile 2 and 4       4 cycles       5 cycles
+================== ============== ==============
+
+``workload`` now fails when a feed tile's input starts more than 4 cycles
+after the tile before it.
+
+The write planner's fault leaves row bit 5 of lane 8's head out of its bank's
+head row in the pass planner, so a bank that takes that head in a pass of rows
+32 and up gets a wrong split and wrong fresh and chain decisions. No traffic
+in the twelve runs writes misaligned passes to those rows. ``strides`` now
+writes 128 contiguous beats from bytes 4,099 and 4,101 and from 12,294, under
+``SKEW_ROW`` 0x0201_0000, 0x0000_0001 and 0x0001_0000 with ``SKEW_LOW`` 0x08,
+and a copy with the bit held at 0 in ``u_pass_plan`` alone hangs there::
+
+    [23371.481 ns, cycle 28057] strides: timeout after 20000 cycles: 251 vec_in and 128 drain beats not taken, 256 feed and 128 vec_out beats not sent; next vec_in: descriptor 42 beat 5; next drain: descriptor 43 beat 0; next feed: descriptor 42 beat 0; next vec_out: descriptor 43 beat 0
+
+The path from the wrong row to the hang was not traced.
+
+The route select of ``tail_route`` can only turn a routable order of the
+first four lanes into an unroutable one. Held at 1, ``even_a`` takes bank bit
+1 of lane 1 instead of lane 0. When bank bit 0 of lane 0 is 0 the check still
+needs bank bit 0 of lane 1 to be 1. If the two lanes' bank bit 1 are equal,
+both values agree. If they differ, the first four lanes hold the four bank
+lanes once each and are routable, while the faulty select calls them
+unroutable. The only effect is that such a beat is not fast and goes to the
+pass planner, whose own route check is whole. A copy with the select held at
+1 in ``u_beat_plan``'s first group passed ``strides`` with a one-pass write of
+8 beats whose lanes are three blocks apart (bank lanes 0, 3, 2 and 1 in slice
+0), at the same cycle counts as the unchanged RTL. Whether that beat was fast
+on the unchanged RTL was not checked, and the shape was not kept. The same
+copy gave logs identical to the unchanged RTL, cycle counts included, in
+``transpose``, ``workload``, ``random`` seeds 1 to 3, ``pixels``,
+``group_rates``, ``write_passes``, ``shared_block_groups``, ``nhwc_blocks``
+and ``read_turn``. No monitor confirmed that the copy's fault acted in them.
+Whether a beat that loses ``plan_fast`` changes a group transpose's end pass,
+which depends on it, was not worked out. The fault stays listed without a
+test.
+
+On the unchanged RTL ``tests/run_bench.sh`` passes all 27 runs with every
+``FIGURE`` value as before the new cases. ``strides`` now takes 11,223 cycles
+(6,735 before), or 1.49 s of wall time, and ``workload`` keeps its 13,571
+cycles. The three new faulty copies of ``tests/run_bench_bad.sh`` were built
+and run on their own, and each was caught (log excerpt)::
+
+    PASS bench_bad_riding_lane        caught by +test=strides
+         [5573.186 ns, cycle 6691] strides: vec_out descriptor 36 beat 1 byte 77: expected 60, got 46
+    PASS bench_bad_closing_flag       caught by +test=workload
+         [1626.016 ns, cycle 1952] workload: feed stream: descriptor 2 input starts 5 cycles after descriptor 1, more than 4
+    PASS bench_bad_head_row_bit       caught by +test=strides
+         [13643.707 ns, cycle 16379] strides: descriptor queue stayed full
+    3 passed, 0 failed
+
+``bench_bad_head_row_bit`` changes the source line, so both planners of the
+write issue get the fault, and it stops ``strides`` earlier than the copy with
+the fault in ``u_pass_plan`` alone. The whole list of 16 cases was not run
+again on this tree.
