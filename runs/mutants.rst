@@ -486,17 +486,28 @@ both values agree. If they differ, the first four lanes hold the four bank
 lanes once each and are routable, while the faulty select calls them
 unroutable. The only effect is that such a beat is not fast and goes to the
 pass planner, whose own route check is whole. A copy with the select held at
-1 in ``u_beat_plan``'s first group passed ``strides`` with a one-pass write of
-8 beats whose lanes are three blocks apart (bank lanes 0, 3, 2 and 1 in slice
-0), at the same cycle counts as the unchanged RTL. Whether that beat was fast
-on the unchanged RTL was not checked, and the shape was not kept. The same
-copy gave logs identical to the unchanged RTL, cycle counts included, in
-``transpose``, ``workload``, ``random`` seeds 1 to 3, ``pixels``,
-``group_rates``, ``write_passes``, ``shared_block_groups``, ``nhwc_blocks``
-and ``read_turn``. No monitor confirmed that the copy's fault acted in them.
-Whether a beat that loses ``plan_fast`` changes a group transpose's end pass,
-which depends on it, was not worked out. The fault stays listed without a
-test.
+1 in ``u_beat_plan``'s first group, which prints every cycle in which the
+faulty route differs from the true one, gave these counts:
+
+========================================= ====== ================== ============
+run                                       cycles on a fast beat       log
+========================================= ====== ================== ============
+``strides`` with a one-pass shape          224    224                as unchanged
+``transpose``                              8      8                  as unchanged
+``random`` seed 2                          25     0                  passes
+``random`` seed 3                          116    0                  passes
+``random`` seed 1, ``write_passes``        0      0                  passes
+``workload``                               0      0                  passes
+========================================= ====== ================== ============
+
+The one-pass shape writes 8 beats whose lanes are three blocks apart, which
+puts bank lanes 0, 3, 2 and 1 under lanes 0 to 3 of slice 0. In ``strides`` and ``transpose`` the logs with and without the fault are
+identical, cycle counts and the one-pass check included. The pass planner
+takes such a beat in one pass at the same rate, so the lost ``plan_fast``
+shows neither in the data nor in the timing of this traffic. Whether the
+other uses of ``plan_fast`` in the write issue (joined pieces, the hold load
+and a group transpose's end pass) can ever differ for a one-pass beat was not
+proven. The fault stays listed without a test, and the shape was not kept.
 
 On the unchanged RTL ``tests/run_bench.sh`` passes all 27 runs with every
 ``FIGURE`` value as before the new cases. ``strides`` now takes 11,223 cycles
