@@ -527,3 +527,13 @@ and run on their own, and each was caught (log excerpt)::
 write issue get the fault, and it stops ``strides`` earlier than the copy with
 the fault in ``u_pass_plan`` alone. The whole list of 16 cases was not run
 again on this tree.
+
+The sign-off command's mutation check alone (``--only bench,mutants``) on the
+tree of commit ``24ae0ed``: the top's draw no longer lists the closing flag
+(caught by ``workload``) and still lists the ``head_row`` bit of the pass
+planner, the ``tail_route`` select and ``queue_all_port``; the slice's draw
+still lists the ``tail_on`` term with the other three of ``s23r``. The
+command faults one synthesised cell of the ``head_row`` OR tree (one bank
+lane ``b``), while the faulty copy above changes the source line for every
+bank lane, and the ``tail_on`` survivor may be the term of lane 15, which no
+run makes ride; neither was worked out further, and both stay listed.

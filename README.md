@@ -164,10 +164,11 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 - The locked budget of 333 ps binds the vector ports in mode func, where the
   revision asks for 410 ps; `make check-eco-budgets` stood in on the ECO of
   release 1.1.
-- Mutation survivors: the slice's draw keeps the ridden-head term of the
-  read map's tail enable, which a faulty copy in slice 0 fails in `strides`,
-  and the top's draw keeps four, among them the registered closing flag held
-  at 0, which leaves the workload unchanged (`runs/mutants.rst`).
+- Mutation survivors (`runs/mutants.rst`, last run on commit `24ae0ed`):
+  the slice's draw keeps the ridden-head term of the read map's tail enable,
+  which faulty copies in lanes 0 to 14 of slice 0 fail in `strides`, and the
+  top's draw keeps a bit of the pass planner's head-row OR tree, a route
+  select of the beat planner and the known `queue_all_port` term.
 - The release bars (`signoff run --release`), which allow no open item,
   were not run.
 
