@@ -121,8 +121,10 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   the wires that the setup stage routed (run t43e), and the command's
   electrical check passes.
 - CI: `.ci/run` from a clean clone of commit `e7896f2` (the tree of this
-  layout, before the records that followed) passed with an empty HOME
-  (`runs/signoff/ci_e7896f2.txt`).
+  layout) passed with an empty HOME (`runs/signoff/ci_e7896f2.txt`). The bench
+  cases added after it were run through the sign-off command's bench and
+  mutation checks at both levels on commit `24ae0ed`, which pass
+  (`runs/signoff/mutants_24ae0ed.txt`); `.ci/run` was not run again on them.
 
 ## Open items
 
