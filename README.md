@@ -120,11 +120,10 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 - Slew and load at the top: the routed hold stage repairs them once more on
   the wires that the setup stage routed (run t43e), and the command's
   electrical check passes.
-- CI: `.ci/run` from a clean clone of commit `e7896f2` (the tree of this
-  layout) passed with an empty HOME (`runs/signoff/ci_e7896f2.txt`). The bench
-  cases added after it were run through the sign-off command's bench and
-  mutation checks at both levels on commit `24ae0ed`, which pass
-  (`runs/signoff/mutants_24ae0ed.txt`); `.ci/run` was not run again on them.
+- CI: `.ci/run` from a clean clone of commit `dd8d73a`, the tree of this
+  layout with the last bench cases, passed with an empty HOME
+  (`runs/signoff/ci_dd8d73a.txt`; an earlier pass on commit `e7896f2` is in
+  `runs/signoff/ci_e7896f2.txt`).
 
 ## Open items
 
