@@ -481,14 +481,12 @@ slice (``j mod 4``) whose blocks lie in one slice (R_LANE 32 with R_SLICE 8:
 four passes). The bank of a block follows from D_SKEW_ROW and D_SKEW_LOW, as
 given in the plan.
 
-A contiguous read from a misaligned source takes two passes a beat under the
-masks below, wherever in a row its beats start. With R_LANE 8, R_SLICE 32 and
+A contiguous read from a misaligned source takes two passes a beat under any
+masks, wherever in a row its beats start. With R_LANE 8, R_SLICE 32 and
 R_STRIDE1 128, R_BASE 1 to 7 give 64.5 bytes a cycle in both directions with
-masks of zero (bench run partial_reads), and R_BASE 1, 7, 9, 15, 63 and 121
-give 64.5 in both directions with D_SKEW_ROW 0x01010101, 0x0F0F0F0F or
-0x08040201 (bench run masked_partial_reads). Other masks can still give some
-beats three passes (D_SKEW_ROW 0x9530FCD9 from R_BASE 50: 46.6 bytes a cycle,
-D_SKEW_ROW 0xC1FB0CF7 with D_SKEW_LOW 0x3F from R_BASE 36: 43.3).
+masks of zero (bench run partial_reads), and R_BASE 1 to 7, 9, 15, 63 and
+121 give 64.5 in both directions under six masks, and eight further
+pairs of masks and R_BASE do too (bench run masked_partial_reads).
 
 A contiguous input to a misaligned destination takes two passes for a beat
 that the masks do not leave one. W_BASE 1 to 7 with W_LANE 8, W_SLICE 32 and W_STRIDE1 128

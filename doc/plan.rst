@@ -394,10 +394,19 @@ routed with the riding head. The head rides when the pass of the lane above
 holds none of those lanes and comes after the riding lane's own tail. Any
 other head part is read alone after the shared passes.
 
-With this, a contiguous read that starts inside a block takes two passes a
-beat under the masks measured in the Throughput section of the interface,
-wherever in the row its beats start. Some other masks can still give some of
-its beats three passes.
+A contiguous beat that starts inside a block, where each lane reads the 8
+bytes after those of the lane below at one nonzero offset, reads 17
+consecutive blocks, and exactly one of its lanes ends its row. Such a beat
+does not use the lane pairs: it goes in two passes, one a row. The first
+takes the lanes up to the one that ends its row, which reads its tail block
+whole at offset 0 in the rotation that the lane below sets for that block
+(lane 0, with no lane below, reads its tail alone, PART_TAIL_ONLY); the second
+takes that lane and the ones above it with PART_END_HEAD, so that the lane
+gives its head only. The blocks of each pass lie in one row, so in 16
+distinct banks under any masks. The plan stage tests the beat's lane
+addresses for this form and holds the lanes of both passes. A contiguous read
+that starts inside a block therefore takes two passes a beat under any
+masks.
 
 In the drain direction each slice has an output queue of 10 beats at its
 vector edge. The top counts its free entries as credits and starts a drain

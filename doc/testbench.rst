@@ -160,7 +160,11 @@ run                          check
                              or more, counted as 8192 bytes over the cycles from its first to
                              its last output beat at the pins, both included. Under 0x01010101,
                              and under 0x01000100 with 0x3F, both parts of lane 15 of every
-                             beat lie in one bank.
+                             beat lie in one bank. Eight more reads, in both directions, fold
+                             the rows so that the blocks of one row meet those of the next in
+                             many banks: D_SKEW_ROW 0x9530FCD9 from R_BASE 50, 0xC1FB0CF7
+                             with D_SKEW_LOW 0x3F from R_BASE 36, and six masks and bases drawn
+                             at random (the table in the run).
 ``masked_misaligned_writes`` A contiguous input of 128 beats to W_BASE 1 to 7, read back from
                              the same addresses, takes input at 64 bytes a cycle or more in
                              both directions, under D_SKEW_ROW 0x00000001, D_SKEW_LOW 0x01

@@ -90,6 +90,12 @@ module lcu_read_issue (
   logic [31:0]  plan_skew_row;
   logic [5:0]   plan_skew_low;
   logic [6:0]   plan_last_bytes;
+  logic         beat_split;
+  logic [15:0]  beat_end_lane;
+  logic         plan_split;
+  logic [15:0]  plan_end_lane;
+  logic [15:0]  plan_low_lanes;
+  logic [15:0]  plan_high_lanes;
 
   assign gen_next = !skid_valid;
 
@@ -204,6 +210,25 @@ module lcu_read_issue (
     .xsel  (beat_xsel)
   );
 
+  // a contiguous beat that starts inside a block
+  // Each lane reads the 8 bytes after those of the lane below, at one offset
+  // other than 0, so the beat reads 17 consecutive blocks, and exactly one
+  // lane ends its row: its tail block is the last of one row and its head
+  // block the first of the next. The bank map gives the 16 blocks of a row 16
+  // distinct banks under any masks, and the beat goes in two passes, one a
+  // row: the lanes up to the row's last lane, which takes its tail only, and
+  // from that lane on, which takes its head only (PART_END_HEAD).
+  always_comb begin
+    beat_split = map_beat.addr[2:0] != 3'd0;
+    for (int j = 0; j < 15; j++) begin
+      beat_split = beat_split
+        && map_beat.addr[ADDR_W*(j+1) +: ADDR_W] == ADDR_W'(map_beat.addr[ADDR_W*j +: ADDR_W] + ADDR_W'(8));
+    end
+    for (int j = 0; j < 16; j++) begin
+      beat_end_lane[j] = &map_beat.addr[ADDR_W*j+3 +: 4];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       plan_valid <= 1'b0;
@@ -220,6 +245,10 @@ module lcu_read_issue (
       plan_rides <= beat_rides;
       plan_clash <= beat_clash;
       plan_sel <= read_sel_pack(beat_xsel, map_beat.addr);
+      plan_split <= beat_split;
+      plan_end_lane <= beat_end_lane;
+      plan_low_lanes <= beat_end_lane | (beat_end_lane - 16'd1);
+      plan_high_lanes <= ~(beat_end_lane - 16'd1);
     end
   end
 
@@ -345,18 +374,22 @@ module lcu_read_issue (
     end
   end
 
-  assign beat_end = plan_fast || (parting ? (head_part || apart_rides) && apart_next == 16'h0000 && remain == 16'h0000
+  // the second pass of a split beat is the one after the beat opened
+  assign beat_end = plan_fast || (plan_split ? opened : parting ? (head_part || apart_rides) && apart_next == 16'h0000 && remain == 16'h0000
     && joined_left == 16'h0000 : joining ? joined_next == 16'h0000 : pick_next == 16'h0000 && (joined_left & ~ride) == 16'h0000);
   assign expand_first = !opened;
   assign emit_end = emit_index == plan_beat.emit_last;
   assign expand_end = emitting ? emit_end : beat_end && !plan_beat.window_end;
   assign expand_emit = emitting || (beat_end && !plan_beat.turn);
 
-  // a joined lane reads its tail block whole, at offset 0
+  // A joined lane reads its tail block whole, at offset 0, and so does the
+  // lane that ends its row in the first pass of a split beat, unless it is
+  // lane 0: there the lane below, which reads that block as its head, sets
+  // the bank's rotation. Lane 0 reads its tail alone.
   always_comb begin
     expand.addr = plan_addr;
     for (int j = 0; j < 16; j++) begin
-      if (pick[j] && remain[j] && joined_left[j]) begin
+      if (plan_split ? !opened && plan_end_lane[j] && !plan_end_lane[0] : pick[j] && remain[j] && joined_left[j]) begin
         expand.addr[ADDR_W*j +: 3] = 3'd0;
       end
     end
@@ -364,6 +397,8 @@ module lcu_read_issue (
       expand.live = 16'h0000;
     end else if (plan_fast) begin
       expand.live = 16'hffff;
+    end else if (plan_split) begin
+      expand.live = opened ? plan_high_lanes : plan_low_lanes;
     end else if (parting) begin
       expand.live = apart_lane;
     end else if (joining) begin
@@ -371,7 +406,9 @@ module lcu_read_issue (
     end else begin
       expand.live = pick | ride;
     end
-    if (ride != 16'h0000) begin
+    if (plan_split) begin
+      expand.part = opened ? PART_END_HEAD : plan_end_lane[0] ? PART_TAIL_ONLY : PART_BOTH;
+    end else if (ride != 16'h0000) begin
       expand.part = PART_END_HEAD;
     end else if (plan_fast || !(parting || joining)) begin
       expand.part = PART_BOTH;

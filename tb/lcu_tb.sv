@@ -3630,6 +3630,10 @@ module lcu_tb;
     // first bytes of a block, and starts in later blocks of a row, where row folds put a lane's
     // two parts in one bank
     int bases [11] = '{1, 2, 3, 4, 5, 6, 7, 9, 15, 63, 121};
+    logic [31:0] drawn_rows [8] = '{32'h9530_FCD9, 32'hC1FB_0CF7, 32'h37E0_6C7B, 32'h2B5C_138B, 32'hBD38_E7E2,
+                                    32'h7FF0_32FA, 32'hD7DF_8B33, 32'hF5D1_BFE3};
+    logic [5:0] drawn_lows [8] = '{6'h00, 6'h3F, 6'h00, 6'h2A, 6'h00, 6'h3C, 6'h00, 6'h13};
+    int drawn_bases [8] = '{50, 36, 51, 33, 79, 65, 83, 89};
     string names [$];
     real rates [$];
     real floors [$];
@@ -3643,6 +3647,15 @@ module lcu_tb;
           rates.push_back(rate);
           floors.push_back(64.0);
         end
+      end
+      // masks that fold the rows so that the blocks of one row meet those of the next in many
+      // banks: the two from the statement of the fault, and six drawn at random
+      foreach (drawn_rows[m]) begin
+        rate_alone(masked_read(drain[0], drawn_bases[m], drawn_rows[m], drawn_lows[m]), 1'b1, rate);
+        names.push_back($sformatf("masked_read_%s_%08h_%02h_%0d", direction_name(drain[0]), drawn_rows[m],
+                                  drawn_lows[m], drawn_bases[m]));
+        rates.push_back(rate);
+        floors.push_back(64.0);
       end
     end
     judge_rates(names, rates, floors);

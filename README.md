@@ -41,11 +41,11 @@ run that fails on the RTL before it (`doc/testbench.rst`).
   GROUP 8 takes a group every 16 cycles in both directions (`drain_groups`,
   66.06 bytes a cycle).
 - A read beat that cannot go in one pass is split into the fewest lane sets
-  that share a pass, a lane whose two parts share a bank is joined to its
-  neighbour or its head rides in the pass of the lane above, so contiguous
-  reads from inside a block run at 64.50 bytes a cycle in both directions,
-  with masks of zero and with the row folds of `masked_partial_reads`
-  (`partial_reads`, 4.06 before; `masked_partial_reads`, 43.12 before).
+  that share a pass, and a contiguous beat that starts inside a block goes
+  in two passes, one a row, whatever the masks, so contiguous reads from
+  inside a block run at 64.50 bytes a cycle in both directions
+  (`partial_reads`, 4.06 before; `masked_partial_reads`, 43.12 before, and
+  43.34 to 58.51 before the row split under the drawn masks of that run).
 - A PAIRS bit in W_LANE and R_LANE places lanes 2k and 2k+1 as the halves
   of one 16-byte unit, so NHWC with 17 to 64 one-byte channels converts to
   and from 16-channel blocks in one descriptor (`nhwc_blocks`, 128 bytes a
@@ -105,7 +105,7 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   (`runs/signoff/lcu_slice_s23r.txt`).
 - The repairs of the drain hang, the interrupt status after a short AXI
   reset, the GROUP 8 drain rate, the reads from inside a block (64.50 bytes a
-  cycle, also under the row folds of `masked_partial_reads`), the NHWC
+  cycle under every mask of `masked_partial_reads`), the NHWC
   conversions to and from 16-channel blocks, the group transposes below
   GROUP 8 (128 G / (G + 8) or more) and contiguous input to a misaligned
   destination under the masks of `masked_misaligned_writes` (64 or more),
@@ -149,8 +149,7 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   59.73 for GROUP 1 to 7), which the goal's 64 does not allow for; the bench
   measures 15.17 to 62.06. NHWC with 20 one-byte channels to NCHW gives 25.60,
   aligned beats whose lanes of one number read one slice need four passes
-  (R_LANE 32, R_SLICE 8: 32.38), and some bank masks still give misaligned
-  reads three passes a beat (0x9530FCD9 from R_BASE 50: 46.55).
+  (R_LANE 32, R_SLICE 8: 32.38).
 - Top IR drop (a 'tool:' row, retried on this run): the command feeds each
   slice's whole current into the top's grid at the slice's centre line and
   reads 3.075% (VDD) and 4.940% (VSS) against 2.4% (run t43e_ir, beside the
