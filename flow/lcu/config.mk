@@ -127,6 +127,12 @@ ROUTED_HOLD_MARGIN = 2
 # reached 444 ps of slew, over the limit of 320 (run t23), so the routed setup repair starts with a
 # repair of slew and load.
 ROUTED_REPAIR_DESIGN = 1
+# Hold buffers that setup pays for are taken out on the routed wires, in rounds, while the hold
+# slack at FF allows (flow/stages/trim_hold.tcl). The hold chains of the descriptor register kept
+# 88 ps of hold at FF on t43e and cost its paths about 120 ps of setup at SS.
+TRIM_HOLD_ENDS = 2000
+TRIM_HOLD_GUARD = 5
+TRIM_HOLD_ROUNDS = 8
 # percent of the slew and load limits kept free when they are repaired after the routed setup repair
 ROUTED_SLEW_MARGIN = 10
 # 1 takes a layout with router faults on to GDS without the routed repairs

@@ -7,6 +7,9 @@
 # with the least delay at the fast corner that the end's hold slack can spare is taken out, one a
 # path. The hold slack of every end behind that buffer must stay TRIM_HOLD_GUARD above the routed
 # hold margin. Sourced in the hold repair's session, which has both corners.
+# A level that sets TRIM_HOLD_ROUNDS takes buffers out in that many rounds at most, so that a chain
+# whose end keeps far more hold slack than one buffer gives up several, and then repairs hold once
+# more on what the rounds left, since the wires of the nets that a round joins are estimated.
 
 proc trim_point_arrival {path_end pin_name} {
   foreach point [get_property $path_end points] {
@@ -68,6 +71,20 @@ proc trim_hold_buffers {setup_target margin guard limit} {
     remove_buffers {*}$taken
   }
   puts "trim: [llength $taken] hold buffers taken out on $looked ends under $setup_target ps of setup"
+  return [llength $taken]
 }
 
-trim_hold_buffers $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(TRIM_HOLD_GUARD) $::env(TRIM_HOLD_ENDS)
+set trim_rounds [expr {[info exists ::env(TRIM_HOLD_ROUNDS)] ? $::env(TRIM_HOLD_ROUNDS) : 1}]
+set trim_removed 0
+for {set round 1} {$round <= $trim_rounds} {incr round} {
+  set trim_taken [trim_hold_buffers $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(TRIM_HOLD_GUARD) \
+                    $::env(TRIM_HOLD_ENDS)]
+  incr trim_removed $trim_taken
+  if {$trim_taken == 0} {
+    break
+  }
+}
+if {$trim_rounds > 1 && $trim_removed > 0} {
+  puts "trim: $trim_removed hold buffers taken out in all; hold is repaired again"
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+}
