@@ -12,6 +12,7 @@ module lcu_read_issue (
   input  logic         desc_drain,
   input  logic [31:0]  desc_skew_row,
   input  logic [5:0]   desc_skew_low,
+  input  logic         desc_contiguous,
   input  logic [6:0]   desc_last_bytes,
   input  logic         desc_turn,
   input  logic         desc_wide,
@@ -153,6 +154,11 @@ module lcu_read_issue (
   // skid_valid has a copy for each group of four lanes, which choose the
   // lane addresses that the map stage works on.
   logic [3:0] skid_lanes;
+  logic       skid_contiguous;
+  logic       in_contiguous;
+  logic       map_contiguous;
+
+  assign in_contiguous = skid_valid ? skid_contiguous : desc_contiguous;
 
   always_comb begin
     in_beat = skid_valid ? skid_beat : gen_beat;
@@ -177,6 +183,7 @@ module lcu_read_issue (
   always_ff @(posedge clk) begin
     if (!skid_valid) begin
       skid_beat <= gen_beat;
+      skid_contiguous <= desc_contiguous;
     end
   end
 
@@ -192,6 +199,7 @@ module lcu_read_issue (
   always_ff @(posedge clk) begin
     if (map_take) begin
       map_beat <= in_beat;
+      map_contiguous <= in_contiguous;
       map_lanes <= lane_map(in_beat.addr, in_beat.skew_row, in_beat.skew_low);
     end
   end
@@ -217,13 +225,12 @@ module lcu_read_issue (
   // block the first of the next. The bank map gives the 16 blocks of a row 16
   // distinct banks under any masks, and the beat goes in two passes, one a
   // row: the lanes up to the row's last lane, which takes its tail only, and
-  // from that lane on, which takes its head only (PART_END_HEAD).
+  // from that lane on, which takes its head only (PART_END_HEAD). Every lane
+  // of the generator steps by the same increment, so the lanes of every beat
+  // of a descriptor are contiguous when those of its first beat are, which
+  // the sequencer finds from R_LANE, R_SLICE and the PAIRS bit.
   always_comb begin
-    beat_split = map_beat.addr[2:0] != 3'd0;
-    for (int j = 0; j < 15; j++) begin
-      beat_split = beat_split
-        && map_beat.addr[ADDR_W*(j+1) +: ADDR_W] == ADDR_W'(map_beat.addr[ADDR_W*j +: ADDR_W] + ADDR_W'(8));
-    end
+    beat_split = map_contiguous && map_beat.addr[2:0] != 3'd0;
     for (int j = 0; j < 16; j++) begin
       beat_end_lane[j] = &map_beat.addr[ADDR_W*j+3 +: 4];
     end

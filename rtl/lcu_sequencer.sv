@@ -181,6 +181,7 @@ module lcu_sequencer (
   logic       read_drain;
   logic [31:0] read_skew_row;
   logic [5:0] read_skew_low;
+  logic       read_contiguous;
   logic [6:0] read_last_bytes;
   logic       read_turn;
   logic       read_wide;
@@ -226,6 +227,8 @@ module lcu_sequencer (
       read_turn <= rd_desc.rd_transpose;
       read_wide <= rd_desc.elem16;
       read_channels <= rd_desc.channels;
+      // every lane reads the 8 bytes after the lane below, in every beat
+      read_contiguous <= rd_desc.r_slice == addr_t'(32) && rd_desc.r_lane == addr_t'(rd_desc.r_pairs ? 16 : 8);
     end
   end
 
@@ -468,6 +471,7 @@ module lcu_sequencer (
     .desc_drain      (read_drain),
     .desc_skew_row   (read_skew_row),
     .desc_skew_low   (read_skew_low),
+    .desc_contiguous (read_contiguous),
     .desc_last_bytes (read_last_bytes),
     .desc_turn       (read_turn),
     .desc_wide       (read_wide),
