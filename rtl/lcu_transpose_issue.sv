@@ -129,6 +129,7 @@ module lcu_transpose_issue (
   logic [5:0] channels;
   logic [5:0] last_row;
   logic       busy;
+  logic       busy_d;
   logic       first_group;
   logic       reads_allowed;
   logic       group_next;
@@ -144,7 +145,11 @@ module lcu_transpose_issue (
   logic       read_now_ok;
   logic       write_next_ok;
   logic       grant_ok;
+  logic [3:0] read_slot;
+  logic [3:0] command_slot;
+  logic       window_opens;
   logic       window_opened;
+  logic       window_fills;
 
   assign start_desc = !active && phase == PHASE_IDLE && desc_waiting && desc_transpose && count_owned && count_ready && start_ok && input_clear;
   assign started = start_desc;
@@ -294,57 +299,13 @@ module lcu_transpose_issue (
     : window_ok(accept_vec ? 3'(write_row + 6'd1) : 3'(write_row), elem16, first_window, open_windows, window_clear));
   assign grant_ok = !pixel || window_ok(3'(granted), elem16, first_window, open_windows, window_clear);
 
-  // what each register that follows the step takes, for each outcome of the
-  // acceptance: the row, slot and place of the command, the window flags,
-  // busy and the release. As with the step, the acceptance only selects one
-  // outcome at the registers, and the outcomes are kept apart in synthesis.
-  typedef struct packed {
-    logic [5:0] row;
-    logic [2:0] position;
-    logic [1:0] place;
-    logic       opens;
-    logic       fills;
-    logic       busy;
-    logic       early;
-    logic       release_go;
-  } ct_out_t;
-
-  // A read that starts while the group before is busy was let in by the
-  // release that is queued at the next edge, and that release belongs to
-  // the group before, so it leaves busy set for a group of one row.
-  logic        read_early;
-  ct_step_t    step [2];
-  ct_out_t     outcome [2];
-  (* keep *) ct_out_t out_held;
-  (* keep *) ct_out_t out_taken;
-  ct_out_t     out;
-
-  assign step[0] = step_held;
-  assign step[1] = step_taken;
-
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      logic [3:0] read_slot;
-      logic [3:0] command_slot;
-      read_slot = 4'(channels + 6'd1 + step[a].read_now);
-      command_slot = step[a].read_go ? read_slot : 4'(step[a].write_row);
-      outcome[a].row = step[a].read_go ? step[a].read_now : step[a].write_row;
-      outcome[a].position = wide_d ? {command_slot[1:0], 1'b0} : command_slot[2:0];
-      outcome[a].place = wide_d ? group_place_d + command_slot[3:2] : {1'b0, group_place_d[0] ^ command_slot[3]};
-      outcome[a].opens = pixel && ((accept_vec && window_start(3'(write_row), elem16))
-        || (grant && window_start(3'(granted), elem16))
-        || (step[a].read_go && window_start(read_slot[2:0], elem16)));
-      outcome[a].fills = pixel && ((a == 1 && window_end(3'(write_row), elem16))
-        || (step[a].read_go && window_end(read_slot[2:0], elem16)));
-      outcome[a].busy = (step[a].read_go && !pixel) || (busy && !(release_queued && !read_early));
-      outcome[a].early = step[a].read_go && !pixel && busy && !release_queued;
-      outcome[a].release_go = (step[a].release_start && !pixel) || outcome[a].fills;
-    end
-  end
-
-  assign out_held = outcome[0];
-  assign out_taken = outcome[1];
-  assign out = accept ? out_taken : out_held;
+  assign read_slot = 4'(channels + 6'd1 + chosen.read_now);
+  assign command_slot = chosen.read_go ? read_slot : 4'(chosen.write_row);
+  assign window_opens = pixel && ((accept_vec && window_start(3'(write_row), elem16))
+    || (grant && window_start(3'(granted), elem16))
+    || (chosen.read_go && window_start(read_slot[2:0], elem16)));
+  assign window_fills = pixel && ((accept && window_end(3'(write_row), elem16))
+    || (chosen.read_go && window_end(read_slot[2:0], elem16)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -355,7 +316,7 @@ module lcu_transpose_issue (
     end else begin
       group_place <= group_place_d;
       first_window <= first_window_d;
-      window_opened <= out.opens;
+      window_opened <= window_opens;
       open_windows <= open_windows + 3'(window_opened) - 3'(release_queued && open_windows != 3'd0);
     end
   end
@@ -382,12 +343,12 @@ module lcu_transpose_issue (
   end
 
   always_ff @(posedge clk) begin
-    ct_row <= out.row;
+    ct_row <= chosen.read_go ? chosen.read_now : chosen.write_row;
     ct_src <= drain_d;
     ct_pixel <= pixel_d;
     ct_wide <= wide_d;
-    ct_position <= out.position;
-    ct_place <= out.place;
+    ct_position <= wide_d ? {command_slot[1:0], 1'b0} : command_slot[2:0];
+    ct_place <= wide_d ? group_place_d + command_slot[3:2] : {1'b0, group_place_d[0] ^ command_slot[3]};
   end
 
   assign last_in = group_last && write_row == last_row;
@@ -426,6 +387,12 @@ module lcu_transpose_issue (
 
   // A pixel window can be ready while the one before it still releases, so
   // ready windows are counted.
+  // A read that starts while the group before is busy was let in by the
+  // release that is queued at the next edge, and that release belongs to
+  // the group before, so it leaves busy set for a group of one row.
+  logic read_early;
+
+  assign busy_d = (chosen.read_go && !pixel) || (busy && !(release_queued && !read_early));
   assign release_ok = windows_ready != 3'd0;
 
   always_ff @(posedge clk) begin
@@ -435,9 +402,9 @@ module lcu_transpose_issue (
       release_delay <= 2'b00;
       windows_ready <= 3'd0;
     end else begin
-      busy <= out.busy;
-      read_early <= out.early;
-      release_delay <= {release_delay[0], out.release_go};
+      busy <= busy_d;
+      read_early <= chosen.read_go && !pixel && busy && !release_queued;
+      release_delay <= {release_delay[0], (chosen.release_start && !pixel) || window_fills};
       windows_ready <= windows_ready + 3'(release_delay[1]) - 3'(release_queued && windows_ready != 3'd0);
     end
   end
