@@ -33,6 +33,8 @@ if {$::env(REPAIR) eq "setup"} {
   if {[info exists ::env(ROUTED_REPAIR_DESIGN)] && $::env(ROUTED_REPAIR_DESIGN)} {
     repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_SLEW_MARGIN)
   }
+} elseif {$::env(REPAIR) eq "slew"} {
+  repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_SLEW_MARGIN)
 } else {
   # The wires that the setup stage routed for its new buffers can detour: in run t43 a BUFx2 drove
   # 190 um of wire to a slice pin 48 um away, 0.545 ns against 0.32. Slew and load are repaired

@@ -8,8 +8,9 @@
 # path. The hold slack of every end behind that buffer must stay TRIM_HOLD_GUARD above the routed
 # hold margin. Sourced in the hold repair's session, which has both corners.
 # A level that sets TRIM_HOLD_ROUNDS takes buffers out in that many rounds at most, so that a chain
-# whose end keeps far more hold slack than one buffer gives up several, and then repairs hold once
-# more on what the rounds left, since the wires of the nets that a round joins are estimated.
+# whose end keeps far more hold slack than one buffer gives up several. A hold buffer can also have
+# been the only repeater on a long wire, so slew and load are repaired on the joined nets, and then
+# hold once more, since the wires of the nets that the rounds join are estimated.
 
 proc trim_point_arrival {path_end pin_name} {
   foreach point [get_property $path_end points] {
@@ -85,6 +86,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
   }
 }
 if {$trim_rounds > 1 && $trim_removed > 0} {
-  puts "trim: $trim_removed hold buffers taken out in all; hold is repaired again"
+  puts "trim: $trim_removed hold buffers taken out in all; slew, load and hold are repaired again"
+  repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_SLEW_MARGIN)
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
 }
