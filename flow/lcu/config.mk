@@ -133,6 +133,8 @@ ROUTED_REPAIR_DESIGN = 1
 TRIM_HOLD_ENDS = 2000
 TRIM_HOLD_GUARD = 5
 TRIM_HOLD_ROUNDS = 8
+# the Liberty limit of 320 ps less the routed slew margin of 10%
+SLEW_SWAP_LIMIT = 288
 # percent of the slew and load limits kept free when they are repaired after the routed setup repair
 ROUTED_SLEW_MARGIN = 10
 # 1 takes a layout with router faults on to GDS without the routed repairs

@@ -126,7 +126,7 @@ ifeq ($(ALLOW_CONGESTION),1)
 LCU_ROUTED = $(LCU_RESULTS)/5_2_route.odb
 LCU_FINAL_ENV = EXTRACT_TOOL_ARGS="$(FAULTY_EXTRACT_ARGS)"
 else
-LCU_ROUTED = $(LCU_RESULTS)/5_5_repair_slew.odb
+LCU_ROUTED = $(LCU_RESULTS)/5_6_slew_swap.odb
 endif
 # from the clock tree on, hold is repaired at the fast corner as well
 .PHONY: cts-top route-top final-top
@@ -170,6 +170,9 @@ $(LCU_RESULTS)/5_4_repair_hold.odb: $(LCU_RESULTS)/5_3_repair_setup.odb flow/sta
 $(LCU_RESULTS)/5_5_repair_slew.odb: $(LCU_RESULTS)/5_4_repair_hold.odb flow/stages/repair.tcl
 	$(call lcu_step,flow/stages/repair.tcl,$<,$@,$(LCU_TREE) REPAIR=slew)
 
+$(LCU_RESULTS)/5_6_slew_swap.odb: $(LCU_RESULTS)/5_5_repair_slew.odb flow/stages/slew_swap.tcl
+	$(call lcu_step,flow/stages/slew_swap.tcl,$<,$@,$(LCU_TREE) SLEW_SWAP_LIMIT=$(SLEW_SWAP_LIMIT))
+
 $(LCU_RESULTS)/6_final.odb: $(LCU_ROUTED) flow/stages/final.tcl
 	$(call lcu_step,flow/stages/final.tcl,$<,$@,$(LCU_TREE) $(LCU_FINAL_ENV))
 
@@ -205,7 +208,7 @@ TOP_LATE_CORES ?= 6
 $(LCU_RESULTS)/3_2_scan_stitch.odb $(LCU_RESULTS)/3_3_place.odb $(LCU_RESULTS)/4_1_cts.odb \
   $(LCU_RESULTS)/4_2_balance.odb $(LCU_RESULTS)/5_1_global_route.odb $(LCU_RESULTS)/5_2_route.odb \
   $(LCU_RESULTS)/5_3_repair_setup.odb $(LCU_RESULTS)/5_4_repair_hold.odb $(LCU_RESULTS)/5_5_repair_slew.odb \
-  $(LCU_RESULTS)/6_final.odb: \
+  $(LCU_RESULTS)/5_6_slew_swap.odb $(LCU_RESULTS)/6_final.odb: \
   NUM_CORES = $(TOP_LATE_CORES)
 
 # The probe of threshold voltages on the routed top (flow/lcu/vt_probe.tcl); it writes nothing back.
