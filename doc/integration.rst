@@ -60,16 +60,16 @@ aligned edges, because the scan chains pass through flops of both domains.
 
 The views give the mean clock arrival of each level's own registers, from
 its clock pin, by corner. These figures come from the hand-off views of the
-build of commit ``3f55ce7``: the slice, whose layout is that of ``s22r``, and
-the top of ``t43e`` (ps). The revised floorplan's ECO has no routed layout on
+build of commit ``725f562``: the slice, whose layout is that of ``s22r``, and
+the top of ``t48`` (ps). The revised floorplan's ECO has no routed layout on
 that top, so it has no views.
 
 ============ ========= ===== ===== =====
 level        clock     SS    TT    FF
 ============ ========= ===== ===== =====
 lcu_slice    core_clk  248.9 192.4 161.5
-lcu          core_clk  448.6 359.2 312.6
-lcu          axi_clk   431.9 323.0 259.5
+lcu          core_clk  484.3 389.1 338.3
+lcu          axi_clk   459.5 343.7 276.2
 ============ ========= ===== ===== =====
 
 Port timing
@@ -166,7 +166,9 @@ placement, the pin order and the outline to the base::
 ``.def``, ``.v``, ``.spef``, ``.sdc`` and ``.gds``).
 
 The ECO does not route on the tops of this revision (run ``e12`` on ``t36``,
-``e13`` on ``t41`` and ``e14`` on ``t43e``, the top of commit ``3f55ce7``).
+``e13`` on ``t41`` and ``e14`` on ``t43e``, the top of commit ``3f55ce7``),
+and it was not run on ``t48``, the top of commit ``725f562``, whose east
+margin holds the same read issue.
 The read issue fills the east margin there, and the moved feed band leaves
 5,676 tracks of overflow in the ECO's incremental global route near (340,
 287) um, where the detailed route stood at 13,156 violations in its 20th

@@ -403,8 +403,12 @@ whole at offset 0 in the rotation that the lane below sets for that block
 (lane 0, with no lane below, reads its tail alone, PART_TAIL_ONLY); the second
 takes that lane and the ones above it with PART_END_HEAD, so that the lane
 gives its head only. The blocks of each pass lie in one row, so in 16
-distinct banks under any masks. The plan stage tests the beat's lane
-addresses for this form and holds the lanes of both passes. A contiguous read
+distinct banks under any masks. Every lane of the read generator adds the
+same increment at each step, so the lanes of every beat of a descriptor are
+contiguous exactly when R_SLICE is 32 and R_LANE is 8 (16 with the PAIRS
+bit). The sequencer registers that flag with the read descriptor, and the
+plan stage splits a beat when the flag is set and lane 0 starts inside a
+block. A contiguous read
 that starts inside a block therefore takes two passes a beat under any
 masks.
 

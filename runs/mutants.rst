@@ -537,3 +537,18 @@ command faults one synthesised cell of the ``head_row`` OR tree (one bank
 lane ``b``), while the faulty copy above changes the source line for every
 bank lane, and the ``tail_on`` survivor may be the term of lane 15, which no
 run makes ride; neither was worked out further, and both stay listed.
+
+The mutation check of ``.ci/run`` on a clean clone of commit ``725f562``,
+the RTL of the read split from the descriptor (``runs/signoff/ci_725f562.txt``),
+listed the same survivors: at the top the ``head_row`` bit of the pass
+planner (3), the ``tail_route`` select (25) and ``queue_all_port`` (91), and
+in the slice 95, 103, 104 (``tail_on``) and 108. No survivor lies in the
+new read-split terms (``read_contiguous``, ``map_contiguous``,
+``plan_end_lane``, ``plan_low_lanes``, ``plan_high_lanes``); which of them
+the draw took was not read out of the run. A mutant that
+sets the contiguous flag where the lanes are not contiguous would corrupt
+data that every read run checks, while one that clears it only lowers rates,
+and ``masked_partial_reads`` fails on that below 64 bytes a cycle for the
+eight drawn masks. The contiguous case with the PAIRS bit (R_LANE 16) has no
+rate test, so a mutant of the PAIRS term of that flag would survive; it is
+listed here and was not tried.
