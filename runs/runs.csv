@@ -121,3 +121,14 @@ e14,lcu ECO on t43e,3f55ce7,16,ECO detailed route (13156 violations at the 20th 
 s23r,lcu_slice,e7896f2 tree (3f55ce7 build; whole run with --record),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s23r.txt
 t43es,lcu,3f55ce7 build (whole run with --record),16,SIGNOFF FAIL (26 passed; levels failed beside s22r and passes alone beside s23r; slack and goals open; ir with the slices at 0 W),-102.5 (sign-off func/SS; feed outputs -14.5),-14100,pass (sign-off),21,0,102942,,16.7,signoff/lcu_t43es.txt
 t43e_ir,lcu,3f55ce7 build (--only power and ir beside s23r),16,ir open: VDD 3.0754% and VSS 4.9396% with the slices at 91.18 mW; check-ir-spread 1.244% and 1.263%,,,,,,,,,ir_spread.rst
+t43e_ir16,lcu,3f55ce7 build (--only power and ir beside s23r; signoff 1.6d retried),16,ir open: VDD 3.0754% and VSS 4.9396% with the slices at 91.18 mW (unchanged),,,,,,,,,signoff/lcu_ir_t43e_retry.txt
+t43t,lcu,56fb680 (t43e's 5_3_repair_setup.odb through the routed hold stage with hold buffers trimmed in rounds),16,final (no GDS),-99.8 (flow),-17759 (flow),+5.6 (flow),,0,,,,top_closure.rst
+s24,lcu_slice,56fb680 tree (whole run with --record; the slice layout of s23r rebuilt byte for byte in its netlist),16,SIGNOFF PASS (whole run; superseded by the RTL of commit 51efea1),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s24.txt
+t44,lcu,56fb680 (read split by lane compares; transpose outcomes; trim of hold buffers),16,gds,-312.1 (flow; detours on the read exchange selects; -24.3 on the rest),-11122 (flow),+7.9 (flow),761,0,,,,top_closure.rst
+t44d,lcu,t44 5_2_route.odb (scratch: wires of 22 detoured nets taken out and routed first),16,detailed route,,,,,1171,,,,top_closure.rst
+t45,lcu,56fb680 with soft blockages at the channels' east mouths (scratch; stopped at global route),16,global route,-436.2 (global route),-87785 (global route),,3630,,,,,top_closure.rst
+t46,lcu,51efea1 (read split from the descriptor; transpose outcomes; stopped in detailed route),16,detailed route (12418 violations in the 4th iteration),-207.4 (global route),-18348 (global route),,979,12418,,,,top_closure.rst
+t47,lcu,43892f8 tree at six threads to global placement (scratch),16,global route,-126.2 (global route),-17222 (global route),,210,,,,,top_closure.rst
+t48,lcu,9f1cf37 (5_6_slew_swap on the layout of 725f562),16,gds,-76.0 (flow; global route -126.2),-19022 (flow; global route -17222),+4.7 (flow),210,0,,,,top_closure.rst
+s25,lcu_slice,43892f8 tree (whole run with --record; the slice layout of s22r),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s25.txt
+t48s,lcu,9f1cf37 build (whole run with --record beside s25),16,SIGNOFF FAIL (25 passed; electrical failed on one pin; slack ir goals open),-79.4 (sign-off func/SS; feed outputs -23.0),-5234,pass (sign-off),210,0,107495,,17.4,signoff/lcu_t48s.txt

@@ -6,19 +6,19 @@ lcu,bench_write_cycles_per_beat_paired_banks,4.47
 lcu,bench_write_cycles_per_beat_split_pairs,5
 lcu,bench_write_passes_per_beat_paired_banks,4
 lcu,bench_write_passes_per_beat_split_pairs,4
-lcu,cell_area_um2,13488.6
+lcu,cell_area_um2,13789
 lcu,core_area_um2,166677
 lcu,die_area_um2,170238
 lcu,excepted_endpoints,5897
 lcu,exceptions,9
-lcu,hold_slack_ns,0.006386
+lcu,hold_slack_ns,0.001556
 lcu,max_delays_ns,4.867
 lcu,period_ns,0.833
-lcu,power_mw,86.4553
-lcu,setup_slack_ns,-0.102496
-lcu,synth_cells,74385
-lcu,timed_endpoints,73700
-lcu,wire_length_um,1.67653e+06
+lcu,power_mw,451.981
+lcu,setup_slack_ns,-0.079407
+lcu,synth_cells,74666
+lcu,timed_endpoints,73908
+lcu,wire_length_um,1.71686e+06
 lcu_eco,bench_feed_latency_cycles,8
 lcu_eco,bench_gather_bytes_per_cycle,65.02
 lcu_eco,bench_stream_bytes_per_cycle,127.34
@@ -53,7 +53,7 @@ lcu_slice,excepted_endpoints,0
 lcu_slice,exceptions,4
 lcu_slice,hold_slack_ns,0.003906
 lcu_slice,period_ns,0.833
-lcu_slice,power_mw,91.1819
+lcu_slice,power_mw,91.1881
 lcu_slice,setup_slack_ns,0.005703
 lcu_slice,synth_cells,39039
 lcu_slice,timed_endpoints,50004

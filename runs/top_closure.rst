@@ -601,3 +601,97 @@ was ``s22r``, made on other inputs; the check alone beside ``s23r`` passes.
 For the same reason its IR check gave the slices 0 W; ``t43e_ir`` and
 ``runs/ir_spread.rst`` give the figures with their power. The console is
 ``runs/signoff/lcu_t43es.txt``.
+
+Second layout of the read-side repairs
+--------------------------------------
+
+The RTL of this layout splits a contiguous read beat that starts inside a
+block into two passes, one a row (commits ``f1f6943`` and ``51efea1``), and
+the flow takes out hold buffers that setup pays for (commit ``56fb680``).
+
+``t43t`` runs the routed hold stage and the final stage of the flow with the
+trim in rounds on ``t43e``'s routed setup database. The descriptor register
+``u_sequencer.wr_desc`` had kept up to fifteen hold buffers on one path since
+the tree stage, with 73 to 91 ps of hold at FF on the extracted wires while
+the same ends missed setup at SS by up to 98.7 ps. The trim took out 191, 93,
+68, 31 and 7 buffers in five rounds, the ends under the setup margin fell from
+928 to 737, and the final stage read -99.8 ps (the ``arr_drain_valid`` path,
+which holds no hold buffer) and TNS -17.8 ns against -23.4.
+
+``t44`` adds a transpose-issue change (commit ``db5ce3b``) that works out
+each register's next value for both values of the drain acceptance and lets
+the acceptance select only at the registers. At global route it read
+-63.0 ps and TNS -5.2 ns, with the ``arr_drain_valid`` paths off the top of
+the list, but 761 tracks over the adjusted capacity, 141% at (331, 225) um,
+the east mouth of the middle channel (129% on ``t43``). The detailed route
+closed after a second call, and left 38 nets of over 150 um on detours of
+2.5 times their pins' box or more, against 10 on ``t43e``. The read exchange
+selects from ``sel_3`` in the east margin to ``xr_sel`` in the channel ran
+226 to 313 um of wire, and the final stage read -312.1 ps on them, with the
+worst path elsewhere at -24.3 ps. The routed setup repair read -49.8 ps at
+its start where the extracted timing before it read -336.0 ps, so it did not
+see the detours.
+
+``t44d`` took out the wires of the 22 detoured nets of ``t44``'s route and
+routed them first: one detour was left, but the router stopped at 1,171
+violations, since the direct tracks were taken. ``t45`` added soft blockages
+over the last 30 um of each channel's east end; the cells moved into the east
+margin, and global routing left 3,630 tracks and -436.2 ps. Both were
+stopped.
+
+``t46`` derives the contiguous-beat test from the descriptor (commit
+``51efea1``), with the transpose change: 979 tracks over the adjusted
+capacity and -207.4 ps at global route, on the exchange paths through the
+middle channel, and its detailed route stood at 12,418 violations in its
+fourth iteration when it was stopped. ``t47`` and ``t48`` take the same RTL
+without the transpose change (commit ``43892f8``); the two runs, at six and
+eight threads up to global placement, gave the same figures at global route:
+210 tracks and -126.2 ps. The transpose issue's registers stay
+in the west column in every one of these runs, and the cause of the extra
+overflow with the transpose change was not found.
+
+On ``t48`` the trim took out 407 hold buffers in four rounds, and the final
+stage then read six pins over the slew limit (``rebuffer36860/A`` at
+0.543 ns against 0.32), on nets that the trim had joined and the hold
+stage's route had taken round the crowded channel. The new stage
+``5_5_repair_slew`` (commit ``725f562``) repairs slew and load on the
+extracted wires of that route: eight cells resized and four buffers added,
+and the route closed with no violation.
+
+========================== ============ ============ ============
+figure (SS)                t43e         t44          t48
+========================== ============ ============ ============
+global route: overflow     21 tracks    761 tracks   210 tracks
+global route: worst setup  -132.2 ps    -63.0 ps     -126.2 ps
+global route: TNS          -21.9 ns     -5.2 ns      -17.2 ns
+final: worst setup         -99.8 ps     -312.1 ps    -76.0 ps
+final: TNS                 -23.4 ns     -11.1 ns     -19.0 ns
+final: hold (FF)           +5.6 ps      +7.9 ps      +4.7 ps
+detours over 150 um        10           38           6
+router violations          0            0            0
+========================== ============ ============ ============
+
+In a timing session of ``t48``'s final database with the slow corner alone,
+the worst paths run from the ``arr_drain_valid`` pin to the transpose issue
+(``ct_place``, -86.1 ps; ``release_delay``, ``ct_position``, ``ct_row``),
+then the read issue's picks (-62.6 ps), the feed outputs of slice 0
+(-59.2 ps over 246 ends), the read generator's lanes (-59.1 ps) and the
+write issue's pointer into the slices' ``wp_addr`` (-55.9 ps). The
+descriptor register no longer appears.
+
+The first whole run of the command on ``t48`` was stopped after 21 checks
+to take a fix: its electrical check read ``load_slew64765/A`` at 0.358 ns at
+SS against 0.32, on a net from ``load_slew64770`` (BUFx4, LVT) that the route
+takes 233.9 um round the east mouth of the middle channel for two pins 31 um
+apart. The flow's own extraction reads 0.305 ns there. Stage
+``5_6_slew_swap`` (commit ``9f1cf37``) gives the driver of every input over
+288 ps its SLVT flavour, which needs no new route; on ``t48`` it swapped that
+one driver, and the flow's final figures did not change.
+
+The whole run ``t48s`` on that layout, beside the slice's run ``s25`` on the
+same RTL, ended SIGNOFF FAIL with 25 checks passed. Setup at SS misses by 79.4 ps over 258 of 34,722
+endpoints (5.2 ns) and the feed outputs by 23.0 ps over 133 of 2,229
+(1.4 ns); hold and the shift mode pass. The electrical check still fails on
+the same pin, at 0.342 ns at SS (TT passes). The IR check reads 3.0756% and
+4.9399% with the slices at their own runs' power, under its 'tool:' row.
+Levels, LVS, DRC (350 of 1,748 windows), routing, the audits and the mutation check pass, and the goals stay open (stream 127.17, gather 15.17, die 170,238 um2). The console is ``runs/signoff/lcu_t48s.txt``.

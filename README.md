@@ -13,22 +13,22 @@ macros at the top.
 
 ## Status
 
-**The RTL of this revision is in commit `57401a5`, and the layout of commit
-`3f55ce7` (run t43e) is built from it. `lcu_slice` is signed off (s23r).
-`lcu` is not: setup at SS misses by 102.5 ps, the command's IR model of the
-slices reads over its limit (a 'tool:' row), and the goals stay open. The
-revised floorplan's ECO does not route on the new top (e14).**
-The sign-off command ran on the build of commit `3f55ce7`: the slice in s23r
-and the top in t43es, which overlapped in time, then the top's power and IR
-checks alone (t43e_ir) beside the slice's run, whose power the top's IR
-takes. Their records are in `runs/signoff/`, their figures in
+**The RTL of this revision is in commit `43892f8`, and the layout of commit
+`9f1cf37` (run t48) is built from it. `lcu_slice` is signed off (s25).
+`lcu` is not: setup at SS misses by 79.4 ps, one pin is over the slew
+limit, the command's IR model of the slices reads over its limit (a 'tool:'
+row), and the goals stay open. The revised floorplan's ECO was not run on
+this top; it did not route on the tops before it (e12 to e14).**
+The sign-off command ran on the build of commit `9f1cf37`: the slice in s25,
+then the top in t48s beside it, whose power and IR checks take the slice's
+power from s25. Their records are in `runs/signoff/`, their figures in
 `runs/signoff.csv`.
 
 | level | verdict | open or failed |
 |---|---|---|
-| `lcu_slice` | **SIGNOFF PASS** in s23r (`--record`), 27 checks passed; also in s22r on the RTL of commit `4dc8543`, with the same slice layout | none |
-| `lcu` | SIGNOFF FAIL in t43es (`--record`), 26 checks passed | open: setup at SS -102.5 ps over 484 endpoints (14.1 ns) and feed outputs -14.5 ps over 19; IR with the slices' power 3.08% (VDD) and 4.94% (VSS), 'tool:' row, t43e_ir; goals (stream 127.17, gather 15.17, die 170,238 um2). Failed: levels, because the slice's run beside it was s22r, on other inputs; the check alone beside s23r passes |
-| `lcu` ECO (`lcu_eco`) | not run: the ECO on t43e does not route (run e14) | the moved feed band in the east margin overflows (5,676 tracks at incremental global route), and detailed routing stood at 13,156 violations in its 20th iteration |
+| `lcu_slice` | **SIGNOFF PASS** in s25 (`--record`), 27 checks passed, on the RTL of commit `43892f8`; also in s23r and s24 on earlier RTL, with the same slice layout | none |
+| `lcu` | SIGNOFF FAIL in t48s (`--record`), 25 checks passed | open: setup at SS -79.4 ps over 258 endpoints (5.2 ns) and feed outputs -23.0 ps over 133 (1.4 ns); IR with the slices' power 3.08% (VDD) and 4.94% (VSS), 'tool:' row; goals (stream 127.17, gather 15.17, die 170,238 um2). Failed: electrical, one pin over the slew limit (load_slew64765/A, 0.342 ns at SS against 0.32) |
+| `lcu` ECO (`lcu_eco`) | not run on t48: the ECO did not route on t36, t41 and t43e (e12 to e14), and t48's east margin holds the same read issue | the moved feed band in the east margin overflowed (5,676 tracks at incremental global route on t43e) |
 
 What changed since release 1.1 (commit `d22a4c2`). Each repair has a bench
 run that fails on the RTL before it (`doc/testbench.rst`).
@@ -69,26 +69,27 @@ run that fails on the RTL before it (`doc/testbench.rst`).
 
 ## Targets and measured results
 
-Figures come from the sign-off runs s23r (slice) and t43es (top), and from the
-own checks on the same databases, unless a cell names another run. Timing is
-at SS with 5% OCV and 25 ps setup uncertainty, hold at FF.
+Figures come from the sign-off runs s25 (slice) and t48s (top), and from the
+own checks on the same databases (`runs/signoff/own_checks_t48.txt`), unless
+a cell names another run. Timing is at SS with 5% OCV and 25 ps setup
+uncertainty, hold at FF.
 
-| target | limit | slice (s23r) | top (t43es) |
+| target | limit | slice (s25) | top (t48s) |
 |---|---|---|---|
-| setup, core_clk 833 ps | at least 0 | +5.7 ps | -102.5 ps (484 endpoints, 14.1 ns), feed outputs -14.5 ps (19); flat -98.3 ps |
-| hold at FF | at least 0 | +3.9 ps | pass (+6.4 ps); flat +5.6 ps |
-| shift mode setup and hold | at least 0 | pass | pass; flat +36.7 and +5.6 ps |
-| slew, capacitance | Liberty and SDC limits | pass | pass |
-| detailed route | no violation | 0 | 0 in the flow (21 tracks over at global route) |
+| setup, core_clk 833 ps | at least 0 | +5.7 ps | -79.4 ps (258 endpoints, 5.2 ns), feed outputs -23.0 ps (133, 1.4 ns); flat -83.1 ps |
+| hold at FF | at least 0 | +3.9 ps | pass; flat +4.8 ps |
+| shift mode setup and hold | at least 0 | pass | pass; flat +92.3 and +4.8 ps |
+| slew, capacitance | Liberty and SDC limits | pass | **one pin over**: load_slew64765/A 0.342 ns at SS (0.32) |
+| detailed route | no violation | 0 | 0 in the flow (210 tracks over at global route) |
 | LVS, DRC | clean | pass | LVS pass; DRC pass (350 of 1,748 windows drawn) |
-| static IR drop | slice 0.6%, top 2.4% | pass | command, with the slices' power (t43e_ir): 3.075% (VDD) and 4.940% (VSS), its model of the slices' feed ('tool:' row); own check with the slices' current spread: 1.244% and 1.263% |
-| clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | 534.6 and 467.6 ps at SS |
-| skew, flat | 100 ps | | 95.9 ps at SS, 57.5 ps at FF |
-| slice clock pins | within 30 ps | | 21.7 ps at SS, 12.8 ps at FF |
-| port registers to their clock's mean | 35 ps | | 25.8 ps at SS, 24.7 ps at FF |
-| SLVT share | at most 35% | 20.5% | 16.7% |
-| power | | 91.2 mW | 451.2 mW with the slices at 91.18 mW each (t43e_ir) |
-| placed cells | | 58,880 (own check, taps and fill left out) | 102,942 (own check, taps and fill left out) |
+| static IR drop | slice 0.6%, top 2.4% | pass | command, with the slices' power: 3.076% (VDD) and 4.940% (VSS), its model of the slices' feed ('tool:' row); own check with the slices' current spread not run on t48 (1.244% and 1.263% on t43e) |
+| clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | 580.1 and 496.3 ps at SS |
+| skew, flat | 100 ps | | **132.2 ps at SS** (staging macro to the slices' bank macros), 82.8 ps at FF |
+| slice clock pins | within 30 ps | | 5.4 ps at SS, 9.7 ps at FF |
+| port registers to their clock's mean | 35 ps | | 21.2 ps at SS, 17.3 ps at FF |
+| SLVT share | at most 35% | 20.5% | 17.4% |
+| power | | 91.2 mW | 452.0 mW with the slices at 91.18 mW each |
+| placed cells | | 58,880 (own check, taps and fill left out) | 107,495 (own check, taps and fill left out) |
 | stream rate | 128 bytes a cycle | 127.17 (bench `workload`, six tiles of 256 beats each way) | |
 | gather rate | at least 64 bytes a cycle | **15.17** (GROUP 1 transpose; see Open items) | |
 | feed latency | at most 9 cycles | 8 | |
@@ -100,49 +101,51 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 
 ## Closed
 
-- `lcu_slice` is signed off on this revision: SIGNOFF PASS in s23r, 27
+- `lcu_slice` is signed off on this revision: SIGNOFF PASS in s25, 27
   checks passed, setup at SS +5.7 ps, hold at FF +3.9 ps
-  (`runs/signoff/lcu_slice_s23r.txt`).
+  (`runs/signoff/lcu_slice_s25.txt`).
 - The repairs of the drain hang, the interrupt status after a short AXI
   reset, the GROUP 8 drain rate, the reads from inside a block (64.50 bytes a
-  cycle under every mask of `masked_partial_reads`), the NHWC
-  conversions to and from 16-channel blocks, the group transposes below
-  GROUP 8 (128 G / (G + 8) or more) and contiguous input to a misaligned
-  destination under the masks of `masked_misaligned_writes` (64 or more),
-  each with a bench run that fails
-  on the RTL before it. `tests/run_bench.sh` passes all 27 runs, and
-  `tests/run_depth16.sh` its 7 runs at merge depths 16 and 40.
-- The top routes with no router violation, 21 tracks over at global route.
+  cycle under every mask of `masked_partial_reads`, two passes a beat under
+  any masks), the NHWC conversions to and from 16-channel blocks, the group
+  transposes below GROUP 8 (128 G / (G + 8) or more) and contiguous input to
+  a misaligned destination under the masks of `masked_misaligned_writes` (64
+  or more), each with a bench run that fails on the RTL before it.
+  `tests/run_bench.sh` passes all 27 runs, and `tests/run_depth16.sh` its 7
+  runs at merge depths 16 and 40.
+- The top routes with no router violation, 210 tracks over at global route.
 - Feed latency (8 cycles).
-- The flat clock targets at both corners on t43e: core_clk skew 95.9 ps at
-  SS, the slice clock pins 21.7 ps apart, port registers within 25.8 ps of
-  their clock's mean (`make check-clocks`, `runs/signoff/own_checks_t43e.txt`).
-- Slew and load at the top: the routed hold stage repairs them once more on
-  the wires that the setup stage routed (run t43e), and the command's
-  electrical check passes.
-- CI: `.ci/run` from a clean clone of commit `dd8d73a`, the tree of this
-  layout with the last bench cases, passed with an empty HOME
-  (`runs/signoff/ci_dd8d73a.txt`; an earlier pass on commit `e7896f2` is in
-  `runs/signoff/ci_e7896f2.txt`).
+- Hold buffers that setup pays for are taken out of the routed top in rounds
+  (407 on t48), which took the descriptor register's hold chains off the
+  setup list (`runs/top_closure.rst`).
+- CI: `.ci/run` from a clean clone of commit `725f562`, the RTL and flow of
+  this layout but its last stage, passed with an empty HOME
+  (`runs/signoff/ci_725f562.txt`).
 
 ## Open items
 
 `signoff/pending` lists every known miss with its figure and cause. In short:
 
-- Top setup at SS: -102.5 ps over 484 endpoints (TNS 14.1 ns) and the feed
-  outputs -14.5 ps over 19 (t43es), against -86.7 ps and -52.3 ps on t36. The
-  worst paths run from the `arr_drain_valid` pin, at the middle of the east
-  edge with 375 ps of outside delay, some 340 um west to the transpose issue's
-  window state, which takes a drain beat in the cycle it arrives; behind them
-  come a hold chain on the descriptor register where the descriptor queue's
-  `axi_clk` registers meet a late `core_clk` register, the write and read
-  issues' picks, the read generator's lanes, the queue's read multiplexer into
-  the slices' `wp_addr` and the feed outputs (`runs/top_closure.rst`, runs t41
-  to t43). Three attempts were made in this revision: the clock of the write
-  issue's registers behind a staging macro's long clock wire (t37 to t39, on
-  the previous RTL), a skid behind the write issue's pass register (t42) and
-  the hand-over flags taken a cycle late (t43). The last two took TNS at
-  global route from 317.7 ns (t41) to 21.9 ns.
+- Top setup at SS: -79.4 ps over 258 endpoints (TNS 5.2 ns) and the feed
+  outputs -23.0 ps over 133 (t48s), against -102.5 ps over 484 and -14.5 ps
+  over 19 on t43e. The worst paths run from the `arr_drain_valid` pin, at the
+  middle of the east edge with 375 ps of outside delay, some 340 um west to
+  the transpose issue's window state; behind them come the read issue's
+  picks, the feed outputs, the read generator's lanes and the write issue's
+  pointer into the slices' `wp_addr` (`runs/top_closure.rst`). In this
+  revision: the clock of the write issue's registers (t37 to t39), a skid
+  behind the write issue's pass register (t42), the hand-over flags taken a
+  cycle late (t43), the trim of hold buffers (t43t, t48) and a select of the
+  transpose issue's registers by the drain acceptance at the registers (t44,
+  t46), which took the `arr_drain_valid` paths off the list but overflowed
+  the middle channel's east mouth in both placements and was taken back.
+- One pin over the slew limit at the top: load_slew64765/A at 0.342 ns at SS
+  against 0.32, on a net that the routes take 234 um round the middle
+  channel's east mouth for two pins 31 um apart. The flow's extraction reads
+  0.305 ns there; its SLVT driver (stage `5_6_slew_swap`) took it from
+  0.358 ns. A stronger driver with a new route was not tried.
+- The flat core_clk skew at SS is 132.2 ps against 100 (82.8 ps at FF), from
+  the staging macros to the slices' bank macros; it was 95.9 ps on t43e.
 - The gather goal: 15.17 against 64 bytes a cycle. The corner turn takes a
   group of G channels in G + 8 cycles through the staging macro's single
   port, so group transposes below GROUP 8 run at 128 G / (G + 8) (14.22 to
@@ -150,31 +153,31 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   measures 15.17 to 62.06. NHWC with 20 one-byte channels to NCHW gives 25.60,
   aligned beats whose lanes of one number read one slice need four passes
   (R_LANE 32, R_SLICE 8: 32.38).
-- Top IR drop (a 'tool:' row, retried on this run): the command feeds each
-  slice's whole current into the top's grid at the slice's centre line and
-  reads 3.075% (VDD) and 4.940% (VSS) against 2.4% (run t43e_ir, beside the
-  slice's run s23r). `make check-ir-spread`, which spreads the slices'
-  currents, stands in and reads 1.244% and 1.263% (`runs/ir_spread.rst`).
-- The revised floorplan's ECO does not route on this top (run e14), as on
-  t36 and t41 (e12, e13): its moved feed band lies beside the read issue's
-  cells in the east margin, and the ECO's frozen placement gives it no room.
-  It has no layout or sign-off run on this revision.
+- Top IR drop (a 'tool:' row, retried with the command's version 1.6d on
+  t43e and in t48s): the command feeds each slice's whole current into the
+  top's grid at the slice's centre line and reads 3.076% (VDD) and 4.940%
+  (VSS) against 2.4%. `make check-ir-spread`, which spreads the slices'
+  currents, stands in; it was not run on t48 for lack of time and read 1.244% and 1.263% on t43e (`runs/ir_spread.rst`).
+- The revised floorplan's ECO has no layout or sign-off run on this
+  revision: it did not route on t36, t41 and t43e (e12 to e14), since its
+  moved feed band lies beside the read issue's cells in the east margin, and
+  it was not run on t48.
 - The die is 170,238 um2 against the goal of 158,300 um2, and the stream
   rate 127.17 against 128 bytes a cycle (`doc/plan.rst`).
 - The locked budget of 333 ps binds the vector ports in mode func, where the
   revision asks for 410 ps; `make check-eco-budgets` stood in on the ECO of
   release 1.1.
-- Mutation survivors (`runs/mutants.rst`, last run on commit `24ae0ed`):
-  the slice's draw keeps the ridden-head term of the read map's tail enable,
-  which faulty copies in lanes 0 to 14 of slice 0 fail in `strides`, and the
-  top's draw keeps a bit of the pass planner's head-row OR tree, a route
-  select of the beat planner and the known `queue_all_port` term.
+- Mutation survivors (`runs/mutants.rst`, last in the CI run on commit
+  `725f562`): the slice's draw keeps the ridden-head term of the read map's
+  tail enable and three more, and the top's a bit of the pass planner's
+  head-row OR tree, a route select of the beat planner and `queue_all_port`.
+  The contiguous-read flag with the PAIRS bit has no rate test.
 - The release bars (`signoff run --release`), which allow no open item,
   were not run.
 
 ## RTL
 
-The last change to `rtl/` is commit `57401a5`. Its workload figures (bench
+The last change to `rtl/` is commit `43892f8`. Its workload figures (bench
 `workload`) are a stream rate of 127.17 bytes a cycle over the workload's six
 tiles of 256 beats in each direction, a gather rate of 15.17 bytes a cycle
 (the lowest of the gathers with partial blocks, a GROUP 1 transpose) and a
