@@ -15,6 +15,9 @@ export CTS_TOOL_ARGS ?= -max_skew 30
 DRT_SECONDS ?= 3600
 export DRT_TOOL_ARGS ?= -droute_time_limit $(DRT_SECONDS)
 
+# the router's option that routes the nets named after it ahead of the rest
+export ROUTE_FIRST_OPTION = -first_nets
+
 # the router's message on a pin without an access point, with the pin's name as its group
 export ROUTER_NO_ACCESS = No access point for (\S+)\.
 
