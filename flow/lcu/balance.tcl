@@ -164,6 +164,75 @@ dict for {slice corners} $after {
   puts [format "balance: %s after %s: %.1f ps at SS, %.1f ps at FF" $slice [dict get $lengths $slice] \
           [dict get $corners ss] [dict get $corners ff]]
 }
+
+# staging macros' clock floor
+# The staging macros hang some tree levels above the register leaves, and where the tree is shallow
+# that clocks one far ahead of the rest: in run t48 u_stage_1 came 132 ps before the slices' bank
+# macros at SS, the latest sinks, whose depth behind the slice's clock pin the slice's view gives as
+# its longest clock path. Each staging macro that comes more than MACRO_CLOCK_SKEW ps before those
+# gets a delay buffer in front of its clock pin, one a round, until none does.
+proc view_clock_depth {file} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.,]+)"\)} $text -> values]} {
+    error "$file gives no longest clock path"
+  }
+  return [tcl::mathfunc::max {*}[split $values ,]]
+}
+set depth [view_clock_depth $::env(SLICE_VIEWS)/lcu_slice_ss.lib]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(MACRO_CLOCK_MASTERS) [[$inst getMaster] getName]]} {
+    lappend macros $inst
+  }
+}
+set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+for {set round 0} {$round < $::env(MACRO_CLOCK_ROUNDS)} {incr round} {
+  estimate_parasitics -global_routing
+  set latest [tcl::mathfunc::max {*}[lmap slice $slices {pin_arrival [get_pins $slice/$::env(BALANCE_PIN)] ss}]]
+  set floor [expr {$latest + $depth - $::env(MACRO_CLOCK_SKEW)}]
+  set early {}
+  foreach inst $macros {
+    set arrival [pin_arrival [get_pins [$inst getName]/$::env(MACRO_CLOCK_PIN)] ss]
+    puts [format "macro clock: round %d, %s at %.1f ps, floor %.1f" $round [$inst getName] $arrival $floor]
+    if {$arrival < $floor} {
+      lappend early $inst
+    }
+  }
+  if {[llength $early] == 0} break
+  global_route -start_incremental
+  foreach inst $early {
+    set iterm [$inst findITerm $::env(MACRO_CLOCK_PIN)]
+    set net [$iterm getNet]
+    set name [string map {/ _ . _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $master macro_clock_delay_${round}_$name]
+    set out [odb::dbNet_create $block macro_clock_delay_net_${round}_$name]
+    $out setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set location [[$driver getInst] getLocation]
+      }
+    }
+    $buffer setLocation [lindex $location 0] [expr {[lindex $location 1] + [$master getHeight]}]
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+}
+if {$round == $::env(MACRO_CLOCK_ROUNDS)} {
+  estimate_parasitics -global_routing
+  foreach inst $macros {
+    set arrival [pin_arrival [get_pins [$inst getName]/$::env(MACRO_CLOCK_PIN)] ss]
+    puts [format "macro clock: after %d rounds, %s at %.1f ps" $round [$inst getName] $arrival]
+  }
+}
 check_placement -verbose
 
 # the routes are the next stage's to make

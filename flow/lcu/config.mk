@@ -116,6 +116,11 @@ BALANCE_MOST = 8
 # sizes of the slices' delay chains, of which each slice takes the one that comes nearest the aim
 CLOCK_DELAY_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 BALANCE_AIM = 25 15
+# a staging macro whose clock comes more than this (ps, SS, global routes) before the slices' bank
+# macros gets delay buffers at its clock pin, one a round (flow/lcu/balance.tcl); the skew limit of
+# 100 ps less 10 for the detailed route
+MACRO_CLOCK_SKEW = 90
+MACRO_CLOCK_ROUNDS = 4
 # ports whose paths the flow SDC cuts, so that the endpoints that only they reach count as timed
 STATIC_PORTS = scan_en
 
@@ -133,8 +138,11 @@ ROUTED_REPAIR_DESIGN = 1
 TRIM_HOLD_ENDS = 2000
 TRIM_HOLD_GUARD = 5
 TRIM_HOLD_ROUNDS = 8
-# the Liberty limit of 320 ps less the routed slew margin of 10%
-SLEW_SWAP_LIMIT = 288
+# The sign-off extraction reads a detoured wire up to 17% slower than the flow's (t48: 0.358 ns
+# against 0.305), so the swap stage takes the drivers of inputs over 320 ps / 1.17.
+SLEW_SWAP_LIMIT = 273
+# the driver that a net over that limit after the swap takes before it is routed again
+SLEW_REROUTE_BUFFER = BUFx12f_ASAP7_75t_SL
 # percent of the slew and load limits kept free when they are repaired after the routed setup repair
 ROUTED_SLEW_MARGIN = 10
 # 1 takes a layout with router faults on to GDS without the routed repairs

@@ -7,7 +7,8 @@ LCU_SETTINGS = STAGE_MACRO CORE_INSET COLUMN_STRIP MACRO_GAP EAST_MARGIN ASPECT 
   SETUP_MARGIN ROUTING_ADJUSTMENT ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN BALANCED_CLOCKS \
   CLOCK_DELAY_BUFFER CLOCK_DELAY_BUFFERS CLOCK_BALANCE_TOLERANCE SETUP_CORNER STATIC_PORTS ALLOW_CONGESTION \
   HANDSHAKE_OFFSET EXCHANGE_REGISTERS CHANNEL_MOUTH BALANCE_CLOCK BALANCE_BLOCK BALANCE_PIN BALANCE_MOST \
-  ROUTED_REPAIR_DESIGN ROUTED_SLEW_MARGIN BALANCE_AIM EXCHANGE_FENCE TRIM_HOLD_ENDS TRIM_HOLD_GUARD TRIM_HOLD_ROUNDS
+  ROUTED_REPAIR_DESIGN ROUTED_SLEW_MARGIN BALANCE_AIM EXCHANGE_FENCE TRIM_HOLD_ENDS TRIM_HOLD_GUARD TRIM_HOLD_ROUNDS \
+  MACRO_CLOCK_SKEW MACRO_CLOCK_ROUNDS
 LCU_ENV = DESIGN_NAME=lcu RESULTS_DIR=$(LCU_RESULTS) REPORTS_DIR=$(LCU_REPORTS) LOAD_TCL=flow/lcu/load.tcl \
   LAYOUT_HOOK=$(TOP_LAYOUT_HOOK) \
   SDC_FILE=$(LCU_SDC) SLICE_VIEWS=$(STAGE_VIEWS) DONT_USE_CELLS="$(LCU_DONT_USE)" \
@@ -126,7 +127,7 @@ ifeq ($(ALLOW_CONGESTION),1)
 LCU_ROUTED = $(LCU_RESULTS)/5_2_route.odb
 LCU_FINAL_ENV = EXTRACT_TOOL_ARGS="$(FAULTY_EXTRACT_ARGS)"
 else
-LCU_ROUTED = $(LCU_RESULTS)/5_6_slew_swap.odb
+LCU_ROUTED = $(LCU_RESULTS)/5_7_slew_reroute.odb
 endif
 # from the clock tree on, hold is repaired at the fast corner as well
 .PHONY: cts-top route-top final-top
@@ -173,6 +174,10 @@ $(LCU_RESULTS)/5_5_repair_slew.odb: $(LCU_RESULTS)/5_4_repair_hold.odb flow/stag
 $(LCU_RESULTS)/5_6_slew_swap.odb: $(LCU_RESULTS)/5_5_repair_slew.odb flow/stages/slew_swap.tcl
 	$(call lcu_step,flow/stages/slew_swap.tcl,$<,$@,$(LCU_TREE) SLEW_SWAP_LIMIT=$(SLEW_SWAP_LIMIT))
 
+$(LCU_RESULTS)/5_7_slew_reroute.odb: $(LCU_RESULTS)/5_6_slew_swap.odb flow/stages/slew_reroute.tcl
+	$(call lcu_step,flow/stages/slew_reroute.tcl,$<,$@,$(LCU_TREE) SLEW_SWAP_LIMIT=$(SLEW_SWAP_LIMIT) \
+	  SLEW_REROUTE_BUFFER=$(SLEW_REROUTE_BUFFER))
+
 $(LCU_RESULTS)/6_final.odb: $(LCU_ROUTED) flow/stages/final.tcl
 	$(call lcu_step,flow/stages/final.tcl,$<,$@,$(LCU_TREE) $(LCU_FINAL_ENV))
 
@@ -208,7 +213,7 @@ TOP_LATE_CORES ?= 6
 $(LCU_RESULTS)/3_2_scan_stitch.odb $(LCU_RESULTS)/3_3_place.odb $(LCU_RESULTS)/4_1_cts.odb \
   $(LCU_RESULTS)/4_2_balance.odb $(LCU_RESULTS)/5_1_global_route.odb $(LCU_RESULTS)/5_2_route.odb \
   $(LCU_RESULTS)/5_3_repair_setup.odb $(LCU_RESULTS)/5_4_repair_hold.odb $(LCU_RESULTS)/5_5_repair_slew.odb \
-  $(LCU_RESULTS)/5_6_slew_swap.odb $(LCU_RESULTS)/6_final.odb: \
+  $(LCU_RESULTS)/5_6_slew_swap.odb $(LCU_RESULTS)/5_7_slew_reroute.odb $(LCU_RESULTS)/6_final.odb: \
   NUM_CORES = $(TOP_LATE_CORES)
 
 # The probe of threshold voltages on the routed top (flow/lcu/vt_probe.tcl); it writes nothing back.

@@ -38,7 +38,7 @@ for {set round 1} {$round <= $::env(ROUTE_FIX_ROUNDS) && [llength $names] > 0} {
   }
   detailed_route -output_drc $report \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
-    -first_nets $names {*}$::env(DRT_TOOL_ARGS)
+    $::env(ROUTE_FIRST_OPTION) $names {*}$::env(DRT_TOOL_ARGS)
   set names [violating_nets $report]
   puts "[llength $names] nets in violation after round $round"
 }
