@@ -261,9 +261,9 @@ Among the cases for the write planner, ``bench_bad_later_leader`` lets lane 3
 always share the leader's pass in the picks of a beat's later passes only; the
 ``split_pairs`` shape of ``strides`` catches it by the pass bound.
 
-``bench_bad_fresh_row`` takes a piece to the highest row that its bank lane
-has used in the descriptor as fresh, so that a piece of a block that an
-earlier group wrote is written whole over that group's bytes.
+``bench_bad_fresh_row`` reads the bits of the written blocks as clear at the
+first pass of every beat, not only of the descriptor, so that a piece of a
+block that an earlier group wrote is written whole over that group's bytes.
 ``shared_block_groups`` catches it by the data it reads back.
 
 Two cases cover the open pieces of the merge tables and the heads that ride

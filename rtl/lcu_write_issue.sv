@@ -592,44 +592,36 @@ module lcu_write_issue (
 
   assign expand_first = plan_first && expand_start;
 
-  // rows in use
-  // Each bank lane keeps the highest row of the pieces that the descriptor
-  // has put in it. A tail piece to a higher row goes to a block that no
-  // earlier input of the descriptor wrote.
-  logic [15:0] top_valid;
-  logic [7:0]  top_row [16];
-  logic [15:0] tail_unused;
-  logic [15:0] head_unused;
-  logic [15:0] tail_over_head;
+  // blocks in use
+  // Each bank lane keeps a bit for every row of the half, set by each piece
+  // that the descriptor puts in that block. A tail piece whose bit is clear
+  // goes to a block that no earlier input of the descriptor wrote, in
+  // whatever order the descriptor visits its rows. The first pass of a
+  // descriptor clears the bits, and so does reset, which keeps them known.
+  logic [255:0] written [16];
+  logic [15:0]  tail_unused;
+  logic         written_clear;
+  logic         written_mark;
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      tail_unused[b] = expand_first || !top_valid[b] || expand_tail_row[b] > top_row[b];
-      head_unused[b] = expand_first || !top_valid[b] || expand_head_row[b] > top_row[b];
-      tail_over_head[b] = !expand_head[b] || expand_tail_row[b] > expand_head_row[b];
+      tail_unused[b] = expand_first || !written[b][expand_tail_row[b]];
     end
   end
 
+  assign written_clear = !rst_n || (pass_take && expand_valid && expand_first);
+  assign written_mark = rst_n && pass_take && expand_valid;
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 16; b++) begin
-      if (!rst_n) begin
-        top_valid[b] <= 1'b0;
-      end else if (pass_take && expand_valid) begin
-        if (expand_tail[b] && tail_unused[b] && (tail_over_head[b] || !head_unused[b])) begin
-          top_valid[b] <= 1'b1;
-          top_row[b] <= expand_tail_row[b];
-        end else if (expand_head[b] && head_unused[b]) begin
-          top_valid[b] <= 1'b1;
-          top_row[b] <= expand_head_row[b];
-        end else if (expand_first) begin
-          top_valid[b] <= 1'b0;
-        end
-      end
+      written[b] <= (written_clear ? 256'd0 : written[b])
+        | ((written_mark && expand_tail[b]) ? 256'd1 << expand_tail_row[b] : 256'd0)
+        | ((written_mark && expand_head[b]) ? 256'd1 << expand_head_row[b] : 256'd0);
     end
   end
 
   // fresh blocks
-  // An aligned partial piece to an unused row is written whole by the
+  // An aligned partial piece to an unused block is written whole by the
   // slice, its other bytes unspecified, and is charged nothing. The mark
   // shares wp_chain, which a lone aligned piece never uses.
   logic [15:0] expand_fresh;
@@ -647,7 +639,7 @@ module lcu_write_issue (
   // it is queued. A tail piece beside a head piece of another block may
   // complete the open head piece, whose entry the new head piece then
   // takes, and a lone piece completes either. A tail piece opens only in an
-  // unused row, so that its entry is surely incomplete, and it can only be
+  // unused block, so that its entry is surely incomplete, and it can only be
   // completed in the next pass. Any other pass into the lane closes both
   // and opens its own, and a flush, a pass at another offset and the start
   // of a descriptor close all.

@@ -1,4 +1,4 @@
-# A tail piece counts as going to an unused row also when its row equals the highest row that the
-# descriptor has used in the bank lane, so that an aligned partial piece to a block that an earlier
-# input of the descriptor wrote is written whole, its other bytes lost.
-s/tail_unused\[b\] = expand_first || !top_valid\[b\] || expand_tail_row\[b\] > top_row\[b\];/tail_unused[b] = expand_first || !top_valid[b] || expand_tail_row[b] >= top_row[b];/
+# A tail piece counts as going to an unused block at the first pass of every beat, not only of the
+# descriptor, so that an aligned partial piece to a block that an earlier input of the descriptor
+# wrote is written whole, its other bytes lost.
+s/tail_unused\[b\] = expand_first || !written\[b\]\[expand_tail_row\[b\]\];/tail_unused[b] = expand_start || !written[b][expand_tail_row[b]];/
