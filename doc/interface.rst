@@ -462,14 +462,13 @@ size is not a multiple of 8 bytes converts slower (20 one-byte channels with
 masks of zero: 18.6 bytes a cycle over a descriptor of six chunks, from its
 first input beat to its last output beat).
 
-A group transpose with GROUP below 8 (below 4 with ELEM16) releases pieces
-of ``G`` bytes (``2G``) and takes a group in ``G + 8`` cycles where each of
-its pieces goes to a block that no earlier input of the descriptor wrote, in
-a row of its bank above every row that the descriptor has written in that
-bank, as when the groups' destination addresses rise and no two groups write
+A group transpose with GROUP below 8 (below 4 with ELEM16) releases pieces of
+``G`` bytes (``2G``) and takes a group in ``G + 8`` cycles where each of its
+pieces goes to a block that no earlier input of the descriptor wrote, whatever
+the order in which the groups visit their rows, as when no two groups write
 one block. Such a piece is written whole, and the block's other bytes are
-unspecified. A piece to a block that an earlier input of the descriptor
-wrote is merged with that input's bytes, and a block that the merges leave
+unspecified. A piece to a block that an earlier input of the descriptor wrote
+is merged with that input's bytes, and a block that the merges leave
 incomplete is read and written back, one block at a time in each bank, since
 the bank memories have no byte write mask: such transposes are slower.
 

@@ -157,11 +157,11 @@ stream to about one beat in eight cycles, so these pieces are chained. The
 top keeps two open pieces for each bank lane: the head piece and the tail
 piece that the last pass into the lane put there without the other part of
 their block, each in an entry of its own, with their rows and the offset of
-that pass. A tail piece opens only in a row above every row that the
-descriptor has used in the lane, so that its entry is surely incomplete, and
-stays open for the next pass only. A later piece that carries the other part
-of an open block at the same offset, with a whole keep, is chained in that
-lane, and the mark travels with the pass record (``wp_chain``, one bit for
+that pass. A tail piece opens only in a block that the descriptor has not
+written (see below), so that its entry is surely incomplete, and stays open
+for the next pass only. A later piece that carries the other part of an open
+block at the same offset, with a whole keep, is chained in that lane, and the
+mark travels with the pass record (``wp_chain``, one bit for
 each bank lane of the slice). The slice writes the completed block in that
 pass. A chained tail piece beside a head piece of another block is charged
 nothing, and the new head piece takes the freed place. Admission still needs
@@ -177,14 +177,16 @@ pass opens it. A lone chained piece closes only the open piece that it
 completes. Any other pass into the lane and a pass at another offset close
 both, and a flush and the start of a descriptor close all.
 
-Each bank lane also keeps the highest row that its descriptor has put a piece
-in. An aligned partial piece (a released block of a group transpose below
-GROUP 8, or a block of a last input beat) to a higher row goes to a block
-that no earlier input of the descriptor wrote, whose other bytes are
-therefore unspecified. Such a fresh piece is marked on ``wp_chain``, which a
-lone aligned piece never uses otherwise, is charged nothing and is written
-whole without a read. Pieces to rows that the descriptor has used, as in a
-stream whose rows fall, merge in the table.
+Each bank lane also keeps one bit for each of the 256 rows of the half,
+4,096 bits in all, which the first pass of a descriptor clears and every
+piece of the descriptor sets for its block. An aligned partial piece (a
+released block of a group transpose below GROUP 8, or a block of a last input
+beat) whose bit is clear goes to a block that no earlier input of the
+descriptor wrote, whose other bytes are therefore unspecified, in whatever
+order the descriptor visits its rows. Such a fresh piece is marked on
+``wp_chain``, which a lone aligned piece never uses otherwise, is charged
+nothing and is written whole without a read. Pieces to blocks that the
+descriptor has written merge in the table.
 
 When a pass, from the input or from the corner turn, waits for credits with
 the write pipeline empty, and at the end of every descriptor's input with
@@ -239,11 +241,11 @@ of the group before has been queued, or is certain to be queued at the next
 edge (an aligned pass of whole blocks, or of pieces with every merge credit
 back), and that pass takes its data from the register within two edges. With
 ``G`` channels below 8 (4) every released block is a piece. A group that
-fills rows above those of the groups before it is written in fresh pieces
-(see Merge), so a group costs ``G + 8`` cycles. A group that writes into
-blocks of an earlier group of the descriptor merges its pieces in the tables,
-and a flush reads, merges and writes back the blocks that they leave
-incomplete.
+writes only blocks that no group before it wrote is written in fresh pieces
+(see Merge), in any order of rows, so a group costs ``G + 8`` cycles. A group
+that writes into blocks of an earlier group of the descriptor merges its
+pieces in the tables, and a flush reads, merges and writes back the blocks
+that they leave incomplete.
 
 Pixel transposes (TRANSPOSE with PIXELS) take a group of ``C`` channels, up to
 64 for one-byte elements and 32 for two-byte elements, and release the NHWC
