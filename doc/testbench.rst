@@ -26,8 +26,8 @@ The sign-off command takes at most twelve runs, which are those of
 ``designs/lcu.json``. ``tests/run_bench.sh`` builds the bench once and runs
 those twelve and the runs below them. ``tests/run_depth16.sh`` builds the
 bench at merge depths 16 and 40, and runs ``merge_full`` at 16 and
-``group_rates``, ``masked_misaligned_writes`` and ``shared_block_groups`` at
-both.
+``group_rates``, ``masked_misaligned_writes``, ``shared_block_groups`` and
+``falling_group_rates`` at both.
 
 ============================ ============================================================
 run                          checks
@@ -84,6 +84,8 @@ run                          checks
 ``masked_misaligned_writes`` input rates of contiguous writes to a misaligned destination
                              under bank masks
 ``shared_block_groups``      group transposes whose groups write pieces of the same blocks
+``falling_group_rates``      input rates of group transposes with GROUP 1 to 7 to falling
+                             rows, and of GROUP 1 in column order, both directions
 ============================ ============================================================
 
 The array model answers each drain grant at the earliest in the cycle after
@@ -182,6 +184,14 @@ run                          check
                              A block written whole over bytes that the descriptor wrote before
                              fails the run. The descriptors run back to back in both
                              directions.
+``falling_group_rates``      Transposes of 16 groups with GROUP G from 1 to 7 whose released
+                             beats fill rows 127 down to 0 (W_BASE 16256, W_STRIDE1 0x7F80),
+                             and of GROUP 1 whose released beats go in column order (W_COUNT
+                             0x070F, W_STRIDE1 1024, W_STRIDE2 0x4480), take input at
+                             ``128 G / (G + 8)`` bytes a cycle or more in both directions, with
+                             the floor of ``group_rates``. No piece goes to a block that an
+                             earlier input of the descriptor wrote, so each can be written
+                             whole in whatever order the rows come.
 ============================ ==============================================================
 
 The rate runs take each shape alone, with a beat offered on ``vec_in`` in
@@ -192,37 +202,40 @@ figure of every shape before they fail on the shapes below their floor.
 Figures
 -------
 
-================================== ===================================================
-figure                             meaning
-================================== ===================================================
-``stream_bytes_per_cycle``         lower input rate of the feed and drain streams of
-                                   conflict-free tiles, six tiles each
-``gather_bytes_per_cycle``         lowest of: the input rate of a 20-channel pixel
-                                   transpose, of INT8 NCHW to NHWC transposes with
-                                   GROUP 1 to 8 and of a contiguous stream 4 bytes
-                                   into a block, the output rate of INT8 NHWC (64
-                                   channels) and 16-channel blocks (32 channels) to
-                                   NCHW and of contiguous reads from R_BASE 1 to 7 in
-                                   both directions, and the rate of INT8 NHWC (20
-                                   channels) to NCHW over six chunks, from its first
-                                   input beat to its last output beat
-``feed_latency_cycles``            longest time from a feed credit to its beat, both
-                                   seen at the pins, with the tile already written
-``write_cycles_per_beat_NAME``     cycles between the first and last input beat over
-                                   the beats between them (``write_passes``)
-``write_passes_per_beat_NAME``     passes of the same beats by the pass rule
-``pixels_*_bytes_per_cycle``       input rate of a pixel transpose alone
-``nchw_from_*_bytes_per_cycle``    output rate of a read-side transpose alone
-``groupG_bytes_per_cycle``         input rate of a group transpose with GROUP G
-``groupG_bf16_bytes_per_cycle``    the same with two-byte elements
-``group8_*_bytes_per_cycle``       input rate of a GROUP 8 transpose, each direction
-``partial_read_*_bytes_per_cycle`` output rate of a read from R_BASE 1 to 7
-``masked_read_*_bytes_per_cycle``  the same under bank masks, named by direction,
-                                   D_SKEW_ROW, D_SKEW_LOW and R_BASE
-``masked_write_*_bytes_per_cycle`` input rate of a write to W_BASE 1 to 7 under bank
-                                   masks, named as above
-``*_to_*_bytes_per_cycle``         input rate of NHWC to and from 16-channel blocks
-================================== ===================================================
+==================================== ===================================================
+figure                               meaning
+==================================== ===================================================
+``stream_bytes_per_cycle``           lower input rate of the feed and drain streams of
+                                     conflict-free tiles, six tiles each
+``gather_bytes_per_cycle``           lowest of: the input rate of a 20-channel pixel
+                                     transpose, of INT8 NCHW to NHWC transposes with
+                                     GROUP 1 to 8 and of a contiguous stream 4 bytes
+                                     into a block, the output rate of INT8 NHWC (64
+                                     channels) and 16-channel blocks (32 channels) to
+                                     NCHW and of contiguous reads from R_BASE 1 to 7 in
+                                     both directions, and the rate of INT8 NHWC (20
+                                     channels) to NCHW over six chunks, from its first
+                                     input beat to its last output beat
+``feed_latency_cycles``              longest time from a feed credit to its beat, both
+                                     seen at the pins, with the tile already written
+``write_cycles_per_beat_NAME``       cycles between the first and last input beat over
+                                     the beats between them (``write_passes``)
+``write_passes_per_beat_NAME``       passes of the same beats by the pass rule
+``pixels_*_bytes_per_cycle``         input rate of a pixel transpose alone
+``nchw_from_*_bytes_per_cycle``      output rate of a read-side transpose alone
+``groupG_bytes_per_cycle``           input rate of a group transpose with GROUP G
+``groupG_bf16_bytes_per_cycle``      the same with two-byte elements
+``group8_*_bytes_per_cycle``         input rate of a GROUP 8 transpose, each direction
+``partial_read_*_bytes_per_cycle``   output rate of a read from R_BASE 1 to 7
+``masked_read_*_bytes_per_cycle``    the same under bank masks, named by direction,
+                                     D_SKEW_ROW, D_SKEW_LOW and R_BASE
+``masked_write_*_bytes_per_cycle``   input rate of a write to W_BASE 1 to 7 under bank
+                                     masks, named as above
+``falling_groupG_*_bytes_per_cycle`` input rate of a group transpose with GROUP G to
+                                     falling rows, each direction
+``column_group1_*_bytes_per_cycle``  the same with GROUP 1 in column order
+``*_to_*_bytes_per_cycle``           input rate of NHWC to and from 16-channel blocks
+==================================== ===================================================
 
 Input rates run from the first to the last input beat of a descriptor, and
 output rates from its first to its last output beat at the pins.

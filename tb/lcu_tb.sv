@@ -1564,6 +1564,22 @@ module lcu_tb;
     return d;
   endfunction
 
+  // group transpose of 16 groups whose released beats fill rows 127 down to 0
+  function automatic descriptor_t falling_groups(logic drain, int group);
+    descriptor_t d;
+    d = group_transpose(drain, group);
+    d.write = make_generator(127 * 128, 8, 32, 128, -128);
+    return d;
+  endfunction
+
+  // GROUP 1 with its released beats in column order: 16 beats 1024 bytes apart, then the next row
+  function automatic descriptor_t column_groups(logic drain);
+    descriptor_t d;
+    d = group_transpose(drain, 1);
+    d.write = make_generator(0, 8, 32, 16, 1024, 8, 'h4480);
+    return d;
+  endfunction
+
   // NCHW to NHWC in groups of GROUP channels, each group stepping step channels on from the one
   // before, over chunks of 128 pixels (64 with ELEM16)
   // With a pixel size that is not a multiple of 8 bytes, the pieces of one block come from
@@ -3684,6 +3700,35 @@ module lcu_tb;
     judge_rates(names, rates, floors);
   endtask
 
+  // group transposes whose destination rows fall, and GROUP 1 in column order, both directions:
+  // 128 G / (G + 8) bytes a cycle with the floor of run_group_rates
+  // No input of the descriptor wrote the block of any piece before it, so every piece can be
+  // written whole whatever the order of the rows.
+  task automatic run_falling_group_rates();
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+    descriptor_t d;
+    for (int drain = 0; drain < 2; drain++) begin
+      for (int group = 1; group < 8; group++) begin
+        d = falling_groups(drain[0], group);
+        require_conflict_free(d, 1'b1);
+        rate_alone(d, 1'b0, rate);
+        names.push_back($sformatf("falling_group%0d_%s", group, direction_name(drain[0])));
+        rates.push_back(rate);
+        floors.push_back(128.0 * group / (group + 8));
+      end
+      d = column_groups(drain[0]);
+      require_conflict_free(d, 1'b1);
+      rate_alone(d, 1'b0, rate);
+      names.push_back({"column_group1_", direction_name(drain[0])});
+      rates.push_back(rate);
+      floors.push_back(128.0 / 9.0);
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
   // group transposes whose groups write pieces of the same blocks, back to back, data only
   task automatic run_shared_block_groups();
     set_rates(1000, 1000, 1000, 1000);
@@ -3749,7 +3794,8 @@ module lcu_tb;
     RUN_NHWC_BLOCKS,
     RUN_MASKED_PARTIAL_READS,
     RUN_MASKED_MISALIGNED_WRITES,
-    RUN_SHARED_BLOCK_GROUPS
+    RUN_SHARED_BLOCK_GROUPS,
+    RUN_FALLING_GROUP_RATES
   } turn_run_t;
 
   turn_run_t turn_run;
@@ -3839,6 +3885,12 @@ module lcu_tb;
     turn_run_done = 1'b1;
   end
 
+  initial begin
+    wait (turn_run == RUN_FALLING_GROUP_RATES);
+    run_falling_group_rates();
+    turn_run_done = 1'b1;
+  end
+
   // main sequence
   initial begin
     errors = 0;
@@ -3903,7 +3955,8 @@ module lcu_tb;
     end
     watchdog_cycles = test_name == "workload" || test_name == "masked_misaligned_writes" ? 150000
                       : test_name == "masked_partial_reads" ? 100000
-                      : test_name == "turn_order" || test_name == "partial_reads" ? 60000 : 40000;
+                      : test_name == "turn_order" || test_name == "partial_reads"
+                        || test_name == "falling_group_rates" ? 60000 : 40000;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
 
     reset_both();
@@ -3936,6 +3989,7 @@ module lcu_tb;
       "masked_partial_reads": turn_run = RUN_MASKED_PARTIAL_READS;
       "masked_misaligned_writes": turn_run = RUN_MASKED_MISALIGNED_WRITES;
       "shared_block_groups": turn_run = RUN_SHARED_BLOCK_GROUPS;
+      "falling_group_rates": turn_run = RUN_FALLING_GROUP_RATES;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (turn_run != RUN_NONE) begin

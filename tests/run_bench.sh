@@ -36,6 +36,7 @@ runs=(
   "+test=masked_partial_reads"
   "+test=masked_misaligned_writes"
   "+test=shared_block_groups"
+  "+test=falling_group_rates"
 )
 
 if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \

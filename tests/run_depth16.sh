@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Builds the testbench at the smallest and the largest accepted merge depth and runs the runs
-# that depend on it: merge_full at 16, and at both the group transpose rates, the rates of misaligned
-# writes under bank masks and the group transposes that share blocks.
+# that depend on it: merge_full at 16, and at both the group transpose rates, those to falling rows,
+# the rates of misaligned writes under bank masks and the group transposes that share blocks.
 # usage: tests/run_depth16.sh [build folder prefix, default build/bench_depth]
 set -u
 
@@ -14,7 +14,7 @@ failed=0
 for depth in 16 40; do
   build=$prefix$depth
   mkdir -p "$build"
-  tests=(group_rates masked_misaligned_writes shared_block_groups)
+  tests=(group_rates masked_misaligned_writes shared_block_groups falling_group_rates)
   if [ "$depth" -eq 16 ]; then
     tests=(merge_full "${tests[@]}")
   fi
