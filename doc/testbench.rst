@@ -26,8 +26,8 @@ The sign-off command takes at most twelve runs, which are those of
 ``designs/lcu.json``. ``tests/run_bench.sh`` builds the bench once and runs
 those twelve and the runs below them. ``tests/run_depth16.sh`` builds the
 bench at merge depths 16 and 40, and runs ``merge_full`` at 16 and
-``group_rates``, ``masked_misaligned_writes``, ``shared_block_groups`` and
-``falling_group_rates`` at both.
+``group_rates``, ``masked_misaligned_writes``, ``shared_block_groups``,
+``falling_group_rates`` and ``misaligned_any_masks`` at both.
 
 ============================ ============================================================
 run                          checks
@@ -86,6 +86,9 @@ run                          checks
 ``shared_block_groups``      group transposes whose groups write pieces of the same blocks
 ``falling_group_rates``      input rates of group transposes with GROUP 1 to 7 to falling
                              rows, and of GROUP 1 in column order, both directions
+``misaligned_any_masks``     input rates of contiguous writes to a misaligned destination
+                             under further bank masks, from the first block of a row and
+                             from inside a row
 ============================ ============================================================
 
 The array model answers each drain grant at the earliest in the cycle after
@@ -192,6 +195,15 @@ run                          check
                              the floor of ``group_rates``. No piece goes to a block that an
                              earlier input of the descriptor wrote, so each can be written
                              whole in whatever order the rows come.
+``misaligned_any_masks``     A contiguous input of 128 beats, read back from the same
+                             addresses, takes input at 64 bytes a cycle or more in both
+                             directions from W_BASE 135 under D_SKEW_ROW 0x02010000 with
+                             D_SKEW_LOW 0x06, from W_BASE 343 under 0x39EAF170 with 0x2D, from
+                             W_BASE 2 under 0x60B19D97, and under ten pairs of masks drawn
+                             from a fixed seed. The drawn starts lie in turn in the first
+                             block of a row and in a later block, 1 to 7 bytes into it. The
+                             figure names give the masks and W_BASE of each. The rate is
+                             counted as in ``masked_misaligned_writes``.
 ============================ ==============================================================
 
 The rate runs take each shape alone, with a beat offered on ``vec_in`` in
@@ -229,8 +241,9 @@ figure                               meaning
 ``partial_read_*_bytes_per_cycle``   output rate of a read from R_BASE 1 to 7
 ``masked_read_*_bytes_per_cycle``    the same under bank masks, named by direction,
                                      D_SKEW_ROW, D_SKEW_LOW and R_BASE
-``masked_write_*_bytes_per_cycle``   input rate of a write to W_BASE 1 to 7 under bank
-                                     masks, named as above
+``masked_write_*_bytes_per_cycle``   input rate of a contiguous write to a misaligned
+                                     destination under bank masks, named by direction,
+                                     D_SKEW_ROW, D_SKEW_LOW and W_BASE
 ``falling_groupG_*_bytes_per_cycle`` input rate of a group transpose with GROUP G to
                                      falling rows, each direction
 ``column_group1_*_bytes_per_cycle``  the same with GROUP 1 in column order

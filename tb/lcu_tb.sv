@@ -3729,6 +3729,51 @@ module lcu_tb;
     judge_rates(names, rates, floors);
   endtask
 
+  function automatic logic [31:0] next_draw(logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  // contiguous input to a misaligned destination under any masks and from any start, both
+  // directions: 64 bytes a cycle at the input
+  task automatic run_misaligned_any_masks();
+    // the first block of a row, inside a row, and W_BASE 2 under a mask that folds the rows
+    logic [31:0] rows [$] = '{32'h0201_0000, 32'h39EA_F170, 32'h60B1_9D97};
+    logic [5:0] lows [$] = '{6'h06, 6'h2D, 6'h00};
+    int bases [$] = '{135, 343, 2};
+    logic [31:0] draw;
+    int block;
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+
+    // ten masks drawn from a fixed seed, starting in the first block of a row and inside a row in turn
+    draw = 32'h2545_F491;
+    for (int i = 0; i < 10; i++) begin
+      draw = next_draw(draw);
+      rows.push_back(draw);
+      draw = next_draw(draw);
+      lows.push_back(draw[5:0]);
+      block = i % 2 == 0 ? 0 : 1 + int'(draw[9:6] % 15);
+      draw = next_draw(draw);
+      bases.push_back(128 * int'(draw[6:0]) + 8 * block + 1 + int'(draw[31:7] % 7));
+    end
+
+    for (int drain = 0; drain < 2; drain++) begin
+      foreach (rows[m]) begin
+        rate_alone(masked_write(drain[0], bases[m], rows[m], lows[m]), 1'b0, rate);
+        names.push_back($sformatf("masked_write_%s_%08h_%02h_%0d", direction_name(drain[0]), rows[m], lows[m],
+                                  bases[m]));
+        rates.push_back(rate);
+        floors.push_back(64.0);
+      end
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
   // group transposes whose groups write pieces of the same blocks, back to back, data only
   task automatic run_shared_block_groups();
     set_rates(1000, 1000, 1000, 1000);
@@ -3795,7 +3840,8 @@ module lcu_tb;
     RUN_MASKED_PARTIAL_READS,
     RUN_MASKED_MISALIGNED_WRITES,
     RUN_SHARED_BLOCK_GROUPS,
-    RUN_FALLING_GROUP_RATES
+    RUN_FALLING_GROUP_RATES,
+    RUN_MISALIGNED_ANY_MASKS
   } turn_run_t;
 
   turn_run_t turn_run;
@@ -3891,6 +3937,12 @@ module lcu_tb;
     turn_run_done = 1'b1;
   end
 
+  initial begin
+    wait (turn_run == RUN_MISALIGNED_ANY_MASKS);
+    run_misaligned_any_masks();
+    turn_run_done = 1'b1;
+  end
+
   // main sequence
   initial begin
     errors = 0;
@@ -3954,7 +4006,7 @@ module lcu_tb;
       rng_state = 32'h1;
     end
     watchdog_cycles = test_name == "workload" || test_name == "masked_misaligned_writes" ? 150000
-                      : test_name == "masked_partial_reads" ? 100000
+                      : test_name == "masked_partial_reads" || test_name == "misaligned_any_masks" ? 100000
                       : test_name == "turn_order" || test_name == "partial_reads"
                         || test_name == "falling_group_rates" ? 60000 : 40000;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
@@ -3990,6 +4042,7 @@ module lcu_tb;
       "masked_misaligned_writes": turn_run = RUN_MASKED_MISALIGNED_WRITES;
       "shared_block_groups": turn_run = RUN_SHARED_BLOCK_GROUPS;
       "falling_group_rates": turn_run = RUN_FALLING_GROUP_RATES;
+      "misaligned_any_masks": turn_run = RUN_MISALIGNED_ANY_MASKS;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (turn_run != RUN_NONE) begin

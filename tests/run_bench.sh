@@ -37,6 +37,7 @@ runs=(
   "+test=masked_misaligned_writes"
   "+test=shared_block_groups"
   "+test=falling_group_rates"
+  "+test=misaligned_any_masks"
 )
 
 if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \

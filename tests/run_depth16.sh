@@ -14,7 +14,7 @@ failed=0
 for depth in 16 40; do
   build=$prefix$depth
   mkdir -p "$build"
-  tests=(group_rates masked_misaligned_writes shared_block_groups falling_group_rates)
+  tests=(group_rates masked_misaligned_writes shared_block_groups falling_group_rates misaligned_any_masks)
   if [ "$depth" -eq 16 ]; then
     tests=(merge_full "${tests[@]}")
   fi
