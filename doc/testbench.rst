@@ -89,6 +89,8 @@ run                          checks
 ``misaligned_any_masks``     input rates of contiguous writes to a misaligned destination
                              under further bank masks, from the first block of a row and
                              from inside a row
+``handover_loss``            cycles lost at the hand-overs of a half in streams of twelve
+                             tiles, both directions
 ============================ ============================================================
 
 The array model answers each drain grant at the earliest in the cycle after
@@ -204,6 +206,11 @@ run                          check
                              block of a row and in a later block, 1 to 7 bytes into it. The
                              figure names give the masks and W_BASE of each. The rate is
                              counted as in ``masked_misaligned_writes``.
+``handover_loss``            Twelve tiles of 256 contiguous beats pushed back to back, all
+                             feed and then all drain, lose at most 11 cycles over the 11
+                             hand-overs in feed and at most 22 in drain. The loss is the
+                             number of cycles from the first input beat to the last, both
+                             included, less the 3072 beats.
 ============================ ==============================================================
 
 The rate runs take each shape alone, with a beat offered on ``vec_in`` in
@@ -247,6 +254,9 @@ figure                               meaning
 ``falling_groupG_*_bytes_per_cycle`` input rate of a group transpose with GROUP G to
                                      falling rows, each direction
 ``column_group1_*_bytes_per_cycle``  the same with GROUP 1 in column order
+``handover_*_lost_cycles``           cycles lost over the 11 hand-overs of a stream of
+                                     twelve tiles, each direction
+``handover_*_bytes_per_cycle``       input rate of the same stream
 ``*_to_*_bytes_per_cycle``           input rate of NHWC to and from 16-channel blocks
 ==================================== ===================================================
 

@@ -1580,6 +1580,11 @@ module lcu_tb;
     return d;
   endfunction
 
+  // tile of 256 beats whose halves change hands at full rate
+  function automatic descriptor_t plain_tile(logic drain);
+    return make_descriptor(drain, contiguous(0, 256), contiguous(0, 256));
+  endfunction
+
   // NCHW to NHWC in groups of GROUP channels, each group stepping step channels on from the one
   // before, over chunks of 128 pixels (64 with ELEM16)
   // With a pixel size that is not a multiple of 8 bytes, the pieces of one block come from
@@ -3774,6 +3779,38 @@ module lcu_tb;
     judge_rates(names, rates, floors);
   endtask
 
+  // twelve tiles pushed back to back, feed then drain: at most one cycle lost a hand-over in
+  // feed and two in drain, counted from the first input beat to the last
+  task automatic run_handover_loss();
+    int first;
+    int lost;
+    int limit;
+    string missed;
+    set_rates(1000, 1000, 1000, 1000);
+    require_conflict_free(plain_tile(1'b0), 1'b1);
+    missed = "";
+    for (int drain = 0; drain < 2; drain++) begin
+      wait_idle();
+      first = next_id;
+      for (int i = 0; i < 12; i++) begin
+        issue(plain_tile(drain[0]));
+      end
+      wait_idle();
+      lost = int'(desc_last_in[next_id - 1] - desc_first_in[first] + 1) - 12 * 256;
+      limit = drain == 1 ? 22 : 11;
+      note($sformatf("handover_loss: %s, 12 tiles, %0d cycles lost over 11 hand-overs, %0.2f bytes a cycle",
+                     direction_name(drain[0]), lost, input_rate(first, next_id - 1)));
+      $display("FIGURE handover_%s_lost_cycles %0d", direction_name(drain[0]), lost);
+      $display("FIGURE handover_%s_bytes_per_cycle %0.2f", direction_name(drain[0]), input_rate(first, next_id - 1));
+      if (lost > limit) begin
+        missed = {missed, $sformatf(" %s %0d over %0d,", direction_name(drain[0]), lost, limit)};
+      end
+    end
+    if (missed != "") begin
+      fail($sformatf("cycles lost at hand-overs:%s", missed.substr(0, missed.len() - 2)));
+    end
+  endtask
+
   // group transposes whose groups write pieces of the same blocks, back to back, data only
   task automatic run_shared_block_groups();
     set_rates(1000, 1000, 1000, 1000);
@@ -3841,7 +3878,8 @@ module lcu_tb;
     RUN_MASKED_MISALIGNED_WRITES,
     RUN_SHARED_BLOCK_GROUPS,
     RUN_FALLING_GROUP_RATES,
-    RUN_MISALIGNED_ANY_MASKS
+    RUN_MISALIGNED_ANY_MASKS,
+    RUN_HANDOVER_LOSS
   } turn_run_t;
 
   turn_run_t turn_run;
@@ -3940,6 +3978,12 @@ module lcu_tb;
   initial begin
     wait (turn_run == RUN_MISALIGNED_ANY_MASKS);
     run_misaligned_any_masks();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_HANDOVER_LOSS);
+    run_handover_loss();
     turn_run_done = 1'b1;
   end
 
@@ -4043,6 +4087,7 @@ module lcu_tb;
       "shared_block_groups": turn_run = RUN_SHARED_BLOCK_GROUPS;
       "falling_group_rates": turn_run = RUN_FALLING_GROUP_RATES;
       "misaligned_any_masks": turn_run = RUN_MISALIGNED_ANY_MASKS;
+      "handover_loss": turn_run = RUN_HANDOVER_LOSS;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (turn_run != RUN_NONE) begin

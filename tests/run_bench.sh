@@ -38,6 +38,7 @@ runs=(
   "+test=shared_block_groups"
   "+test=falling_group_rates"
   "+test=misaligned_any_masks"
+  "+test=handover_loss"
 )
 
 if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
