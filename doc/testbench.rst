@@ -15,6 +15,12 @@ held to the reference model ``model/lcu_model.py`` by the vector runs, which
 check the model's output against files that the reference model wrote before
 they check the design.
 
+Two checks look inside the sequencer at every edge. Once the read issue's
+registered closing flag is set, the open descriptor's last read must issue by
+the second edge after it, unless it issued in the cycle before. Every
+hand-over of a half must be the one that the write issue's merged flag of the
+same cycle gives.
+
 A run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. The simulator stops at the first failed check. Figures are
 printed as ``FIGURE name value``.
@@ -33,7 +39,7 @@ both.
 run                          checks
 ============================ ============================================================
 ``workload``                 stream, gather and feed latency figures (see below), with the
-                             data of every tile, and at most four cycles between the input
+                             data of every tile, and at most three cycles between the input
                              of one feed tile and the next
 ``stalls``                   random gaps on every port, feed credits withheld, ``vec_out``
                              held off with every queue entry holding a last beat in turn
@@ -276,9 +282,9 @@ catches the overwritten tail bytes in the feed data.
 ``bench_bad_riding_lane`` does the same in lane 9 of slice 0 alone, which
 only the reads whose head rides in lane 9 reach.
 
-``bench_bad_closing_flag`` holds the sequencer's registered closing flag low.
-A feed tile that waits for its half to be read then starts its input on the
-last read of that half instead of a cycle before it, and ``workload`` fails
-on the five-cycle gap. ``bench_bad_head_row_bit`` leaves row bit 5 of lane
+``bench_bad_closing_flag`` holds the read issue's registered closing flag
+low. A feed tile that waits for its half to be read then starts its input on
+the last read of that half instead of two cycles before it, and ``workload``
+fails on the five-cycle gap. ``bench_bad_head_row_bit`` leaves row bit 5 of lane
 8's head out of the head row of its bank in the write planners, and the
 misaligned writes to row 32 in ``strides`` hang.

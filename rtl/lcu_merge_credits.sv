@@ -9,7 +9,8 @@ module lcu_merge_credits (
   input  logic [31:0] next_debit,
   input  logic [31:0] credit_return,
   output logic        enough,
-  output logic        full
+  output logic        full,
+  output logic        full_next
 );
 
   import lcu_pkg::*;
@@ -27,6 +28,8 @@ module lcu_merge_credits (
   logic [COUNT_W-1:0] kept [16];
   logic [COUNT_W-1:0] spent [16];
   logic [15:0]        lane_full;
+  logic [15:0]        kept_full;
+  logic [15:0]        spent_full;
 
   function automatic logic [2:0] thresholds(logic [COUNT_W-1:0] count);
     return {count >= COUNT_W'(3), count >= COUNT_W'(2), count >= COUNT_W'(1)};
@@ -36,6 +39,8 @@ module lcu_merge_credits (
     for (int b = 0; b < 16; b++) begin
       kept[b] = credit[b] + COUNT_W'(credit_return[2*b +: 2]);
       spent[b] = kept[b] + COUNT_W'(refund[b]) - COUNT_W'(charge[2*b +: 2]);
+      kept_full[b] = kept[b] == ENTRIES;
+      spent_full[b] = spent[b] == ENTRIES;
     end
   end
 
@@ -46,10 +51,10 @@ module lcu_merge_credits (
         lane_full[b] <= 1'b1;
       end else if (take) begin
         credit[b] <= spent[b];
-        lane_full[b] <= (spent[b] == ENTRIES);
+        lane_full[b] <= spent_full[b];
       end else begin
         credit[b] <= kept[b];
-        lane_full[b] <= (kept[b] == ENTRIES);
+        lane_full[b] <= kept_full[b];
       end
     end
   end
@@ -107,5 +112,6 @@ module lcu_merge_credits (
   assign enough = &slice_enough;
 
   assign full = &lane_full;
+  assign full_next = take ? &spent_full : &kept_full;
 
 endmodule

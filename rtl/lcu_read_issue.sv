@@ -188,6 +188,10 @@ module lcu_read_issue (
   end
 
   // map stage
+  lane_map_t in_lanes;
+
+  assign in_lanes = lane_map(in_beat.addr, in_beat.skew_row, in_beat.skew_low);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       map_valid <= 1'b0;
@@ -200,7 +204,7 @@ module lcu_read_issue (
     if (map_take) begin
       map_beat <= in_beat;
       map_contiguous <= in_contiguous;
-      map_lanes <= lane_map(in_beat.addr, in_beat.skew_row, in_beat.skew_low);
+      map_lanes <= in_lanes;
     end
   end
 
@@ -510,23 +514,59 @@ module lcu_read_issue (
   end
 
   // last read of the open descriptor at this edge or one of the next two
-  // The pass register holds the last pass, or a pass that issues now while
-  // the plan stage, or the plan and map stages, hold the rest of the
-  // descriptor as fast beats, with a credit already counted for each of
-  // them, so that none of them can wait.
+  // The flag is registered, so it is worked out a cycle ahead: the pass that
+  // issues now and the fast beats behind it in the plan, map and input stages
+  // end the descriptor by the third edge from now, with a credit counted for
+  // each of them. A credit that comes back in this cycle counts, because only
+  // the pass of this cycle can need it now. The beat that the map stage takes
+  // at this edge is judged by a plan stage of its own, of which only the fast
+  // test is used.
+  logic in_fast;
+
+  lcu_read_plan u_next_plan (
+    .addr   (in_beat.addr),
+    .map    (in_lanes),
+    .fast   (in_fast),
+    .apart  (),
+    .joined (),
+    .rides  (),
+    .clash  (),
+    .share  (),
+    .first  (),
+    .xsel   ()
+  );
+
+  function automatic logic counts(int held, logic back, int passes);
+    return held >= passes || (held >= passes - 1 && back);
+  endfunction
+
+  logic continuing;
   logic credits_two;
   logic credits_three;
+  logic credits_four;
   logic closing_now;
   logic closing_next;
   logic closing_later;
+  logic closing_last;
 
-  assign credits_two = pass.drain ? (queue_free >= QUEUE_W'(2)) : (feed_credits >= FEED_W'(2));
-  assign credits_three = pass.drain ? (queue_free >= QUEUE_W'(3)) : (feed_credits >= FEED_W'(3));
-  assign closing_now = issue && !pass_desc_first && pass.desc_last;
-  assign closing_next = issue && !pass_desc_first && !pass.desc_last && plan_valid && plan_last && plan_fast && credits_two;
-  assign closing_later = issue && !pass_desc_first && !pass.desc_last && plan_valid && !plan_last && plan_fast && map_valid
+  assign continuing = pass_valid && !pass_desc_first && (!pass_beat_first || credit_ok);
+  assign credits_two = pass.drain ? counts(int'(queue_free), oq_pop, 2) : counts(int'(feed_credits), credit_in, 2);
+  assign credits_three = pass.drain ? counts(int'(queue_free), oq_pop, 3) : counts(int'(feed_credits), credit_in, 3);
+  assign credits_four = pass.drain ? counts(int'(queue_free), oq_pop, 4) : counts(int'(feed_credits), credit_in, 4);
+  assign closing_now = continuing && pass.desc_last;
+  assign closing_next = continuing && !pass.desc_last && plan_valid && plan_last && plan_fast && credits_two;
+  assign closing_later = continuing && !pass.desc_last && plan_valid && !plan_last && plan_fast && map_valid
     && map_beat.last && beat_fast && credits_three;
-  assign closing = closing_now || closing_next || closing_later;
+  assign closing_last = continuing && !pass.desc_last && plan_valid && !plan_last && plan_fast && map_valid
+    && !map_beat.last && beat_fast && in_valid && in_beat.last && in_fast && credits_four;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+    end else begin
+      closing <= closing_now || closing_next || closing_later || closing_last;
+    end
+  end
 
   // R1 record
   read_pass_t record;

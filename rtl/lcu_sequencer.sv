@@ -260,20 +260,7 @@ module lcu_sequencer (
 
   assign started_event = write_started || transpose_started;
   assign handed_behind = started_total[1:0] - handed_count;
-  // read_closing is taken a cycle late, when the last read is at this edge
-  // or the next, so that the read issue's look at its map stage stays off
-  // the start of the next descriptor's input
-  logic       read_closing_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_closing_q <= 1'b0;
-    end else begin
-      read_closing_q <= read_closing;
-    end
-  end
-
-  assign half_ok = handed_behind == 2'd0 || (handed_behind == 2'd1 && (read_idle || last_issued || read_closing_q));
+  assign half_ok = handed_behind == 2'd0 || (handed_behind == 2'd1 && (read_idle || last_issued || read_closing));
   assign outstanding = started_total - done_total;
   assign direction_ok = outstanding == 3'd0 || wr_desc.drain == last_drain;
   assign start_ok = waiting && half_ok && direction_ok;
@@ -302,6 +289,7 @@ module lcu_sequencer (
   // other half may be registered one edge before it.
   logic       last_written;
   logic       merged;
+  logic       credits_back;
   logic [1:0] written_count;
   logic [1:0] merged_count;
   logic       handover;
@@ -311,9 +299,10 @@ module lcu_sequencer (
   logic       read_allow;
 
   assign read_idle = !read_token && !read_open;
-  // the merge is counted before the hand-over, which keeps the credit
-  // compare off the read issue's enables
-  assign handover = (written_count != 2'd0 || last_written) && merged_count != 2'd0 && read_idle;
+  // The write issue registers the merge by credits a cycle ahead
+  // (credits_back). A merge of a last beat that leaves nothing in the tables
+  // comes four cycles before its last write, so it is counted by then.
+  assign handover = (written_count != 2'd0 || last_written) && (merged_count != 2'd0 || credits_back) && read_idle;
   assign read_allow = read_token || handover;
 
   always_ff @(posedge clk) begin
@@ -379,6 +368,7 @@ module lcu_sequencer (
     .started           (write_started),
     .input_clear       (input_clear),
     .merged            (merged),
+    .credits_back      (credits_back),
     .last_written      (last_written),
     .release_ok        (release_ok),
     .release_queued    (release_queued),

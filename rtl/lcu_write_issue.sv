@@ -21,6 +21,7 @@ module lcu_write_issue (
   output logic         started,
   output logic         input_clear,
   output logic         merged,
+  output logic         credits_back,
   output logic         last_written,
 
   input  logic         release_ok,
@@ -849,6 +850,7 @@ module lcu_write_issue (
   // merge credits
   logic        credits_enough;
   logic        credits_full;
+  logic        credits_full_next;
   logic [31:0] front_charge;
   logic [15:0] front_refund;
 
@@ -879,7 +881,8 @@ module lcu_write_issue (
     .next_debit    (pass_take ? expand_debit : pass_debit),
     .credit_return (mc_return),
     .enough        (credits_enough),
-    .full          (credits_full)
+    .full          (credits_full),
+    .full_next     (credits_full_next)
   );
 
   // descriptor merged into the banks
@@ -901,11 +904,19 @@ module lcu_write_issue (
   assign previous_merged = !tail_open || tail_done;
   assign merged = tail_open && tail_done;
 
+  // credits_back is tail_open && credits_full from a register of its own,
+  // for the sequencer's hand-over
+  logic tail_open_next;
+
+  assign tail_open_next = (tail_open && !tail_done) || (push && front.desc_last);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_open <= 1'b0;
+      credits_back <= 1'b0;
     end else begin
-      tail_open <= (tail_open && !tail_done) || (push && front.desc_last);
+      tail_open <= tail_open_next;
+      credits_back <= tail_open_next && credits_full_next;
     end
   end
 

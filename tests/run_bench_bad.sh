@@ -24,7 +24,7 @@ cases=(
   "bench_bad_open_head.sed     rtl/lcu_merge_lane.sv  +test=hazards"
   "bench_bad_riding_tail.sed   rtl/lcu_bank_map.sv  +test=strides"
   "bench_bad_riding_lane.sed   rtl/lcu_bank_map.sv  +test=strides"
-  "bench_bad_closing_flag.sed  rtl/lcu_sequencer.sv  +test=workload"
+  "bench_bad_closing_flag.sed  rtl/lcu_read_issue.sv  +test=workload"
   "bench_bad_head_row_bit.sed  rtl/lcu_write_plan.sv  +test=strides"
 )
 

@@ -1,2 +1,2 @@
-# The registered closing flag stays low, so a waiting descriptor's input starts on the last read at the earliest.
-s/read_closing_q <= read_closing;/read_closing_q <= 1'b0;/
+# The read issue's registered closing flag stays low, so a waiting descriptor's input starts on the last read at the earliest.
+s/closing <= closing_now || closing_next || closing_later || closing_last;/closing <= 1'b0;/
