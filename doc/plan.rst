@@ -502,28 +502,31 @@ the first beat of its window by those passes.
 
 A half changes hands as follows. The reads of a descriptor start once all its
 write passes have reached W6 and all merge credits are back, so its first read
-(R3) comes after its last bank write. The merge is counted in a register
-before the reads start, so that the credit compare does not reach the read
-issue's enables in the same cycle. The input of the next descriptor in the
-same half starts only when the old descriptor's reads there have all been
-issued, or when at most three read passes were left in the cycle before and
-could no longer wait. These are the pass that issued in that cycle and fast
-beats in the plan and map stages, which end the descriptor, with a credit (a
-feed credit, or a free entry of the output queue) already held for each of
-them. They issue by the next edge, and the hand-over that follows the last of
-them switches the half to writing before the new data is written, six edges
-after its acceptance, so no block that is still to be read can be
-overwritten. The closing flag is taken from a register, which keeps the read
-issue's look at its map stage off the write side's start.
+(R3) comes after its last bank write. The write issue registers the merge by
+credits a cycle ahead, as the open descriptor with every credit back at the
+next edge, so that the credit compare does not reach the read issue's enables
+in the same cycle. A last beat that leaves nothing in the merge tables is
+merged four cycles before its last write and is counted by then. The input of
+the next descriptor in the same half starts only when the old descriptor's
+reads there have all been issued, or when the read issue's closing flag is
+set. The flag is a register, set when at most four read passes were left in
+the cycle before and could no longer wait. These are the pass that issued in
+that cycle and fast beats in the plan, map and input stages, which end the
+descriptor, with a credit (a feed credit, or a free entry of the output queue)
+for each of them, counting one that came back in that cycle. The beat of the
+input stage is judged by a plan stage of its own. The passes issue in the
+cycle in which the flag is high or in the next two, and the hand-over that
+follows the last of them switches the half to writing before the new data is written, six edges
+after its acceptance, so no block that is still to be read can be overwritten.
 
 A stream loses one cycle at each hand-over in the feed direction. It would
-need four passes to be counted on, and the pass count of a beat is known
-only once it reaches the map stage. In the drain direction a stream at full
-rate leaves about two entries of the output queue free, so at most two passes
-can be counted on, and the stream loses about two cycles at each hand-over.
-The two registered flags add at most a cycle each at a hand-over. The
-workload's stream figure, the lower of its feed and drain streams over six
-tiles of 256 beats, is 127.17 bytes a cycle, against 127.34 without them.
+need the passes of a fifth beat, which is still in the read generator. In the
+drain direction a stream at full rate leaves about two entries of the output
+queue free, so at most three passes can be counted on, and the stream loses
+about two cycles at each hand-over. Both flags come from registers placed
+beside their sources and cost no cycle against flags taken in the same cycle.
+The workload's stream figure, the lower of its feed and drain streams over six
+tiles of 256 beats, is 127.34 bytes a cycle.
 
 Floorplan
 ---------
