@@ -141,8 +141,9 @@ TRIM_HOLD_ROUNDS = 8
 # The sign-off extraction reads a detoured wire up to 17% slower than the flow's (t48: 0.358 ns
 # against 0.305), so the swap stage takes the drivers of inputs over 320 ps / 1.17.
 SLEW_SWAP_LIMIT = 273
-# the driver that a net over that limit after the swap takes before it is routed again
+# the drivers that a net over that limit after the swap takes before it is routed again
 SLEW_REROUTE_BUFFER = BUFx12f_ASAP7_75t_SL
+SLEW_REROUTE_INVERTER = INVx11_ASAP7_75t_SL
 # percent of the slew and load limits kept free when they are repaired after the routed setup repair
 ROUTED_SLEW_MARGIN = 10
 # 1 takes a layout with router faults on to GDS without the routed repairs

@@ -176,7 +176,7 @@ $(LCU_RESULTS)/5_6_slew_swap.odb: $(LCU_RESULTS)/5_5_repair_slew.odb flow/stages
 
 $(LCU_RESULTS)/5_7_slew_reroute.odb: $(LCU_RESULTS)/5_6_slew_swap.odb flow/stages/slew_reroute.tcl
 	$(call lcu_step,flow/stages/slew_reroute.tcl,$<,$@,$(LCU_TREE) SLEW_SWAP_LIMIT=$(SLEW_SWAP_LIMIT) \
-	  SLEW_REROUTE_BUFFER=$(SLEW_REROUTE_BUFFER))
+	  SLEW_REROUTE_BUFFER=$(SLEW_REROUTE_BUFFER) SLEW_REROUTE_INVERTER=$(SLEW_REROUTE_INVERTER))
 
 $(LCU_RESULTS)/6_final.odb: $(LCU_ROUTED) flow/stages/final.tcl
 	$(call lcu_step,flow/stages/final.tcl,$<,$@,$(LCU_TREE) $(LCU_FINAL_ENV))

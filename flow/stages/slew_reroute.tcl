@@ -1,8 +1,9 @@
 source $::env(LOAD_TCL)
 
 # An input still over SLEW_SWAP_LIMIT ps after the swap sits on a wire that the route took round a
-# full channel (t48: 234 um for two pins 31 um apart). Its driver, where it is a buffer, becomes
-# SLEW_REROUTE_BUFFER, and the net is taken out and routed again ahead of the rest.
+# full channel (t48: 234 um for two pins 31 um apart). Its driver, where it is a buffer or an
+# inverter, becomes SLEW_REROUTE_BUFFER or SLEW_REROUTE_INVERTER, and the net is taken out and routed
+# again ahead of the rest.
 proc slow_inputs {limit} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef [file rootname $::env(OUT_DB)]_before.spef
@@ -28,7 +29,8 @@ if {[llength $slow] == 0} {
 }
 remove_fillers
 global_route -start_incremental
-set master [[ord::get_db] findMaster $::env(SLEW_REROUTE_BUFFER)]
+set stronger [dict create BUF [[ord::get_db] findMaster $::env(SLEW_REROUTE_BUFFER)] \
+  INV [[ord::get_db] findMaster $::env(SLEW_REROUTE_INVERTER)]]
 set nets {}
 foreach entry $slow {
   lassign $entry name slew
@@ -37,8 +39,9 @@ foreach entry $slow {
     if {![$driver isOutputSignal]} continue
     set inst [$driver getInst]
     set old [[$inst getMaster] getName]
-    if {[string match BUF* $old] && $old ne [$master getName]} {
-      $inst swapMaster $master
+    set kind [string range $old 0 2]
+    if {[dict exists $stronger $kind]} {
+      $inst swapMaster [dict get $stronger $kind]
     }
     puts [format "slew reroute: %s at %.1f ps, driver %s %s to %s" $name $slew [$inst getName] $old \
       [[$inst getMaster] getName]]
