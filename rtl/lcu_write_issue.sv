@@ -701,12 +701,12 @@ module lcu_write_issue (
       if (pass_take && expand_valid && expand_opens[b]) begin
         chain_row[b] <= expand_head_row[b];
       end
-      if (pass_take && expand_valid && expand_opens_tail[b]) begin
-        open_tail_row[b] <= expand_tail_row[b];
-      end
     end
+    // open_tail_valid is set anew by every pass, so the row is taken from
+    // every pass, which keeps the block table off its enable
     if (pass_take && expand_valid) begin
       open_offset <= expand_offset;
+      open_tail_row <= expand_tail_row;
     end
   end
 
