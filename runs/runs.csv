@@ -128,7 +128,7 @@ t44,lcu,56fb680 (read split by lane compares; transpose outcomes; trim of hold b
 t44d,lcu,t44 5_2_route.odb (scratch: wires of 22 detoured nets taken out and routed first),16,detailed route,,,,,1171,,,,top_closure.rst
 t45,lcu,56fb680 with soft blockages at the channels' east mouths (scratch; stopped at global route),16,global route,-436.2 (global route),-87785 (global route),,3630,,,,,top_closure.rst
 t46,lcu,51efea1 (read split from the descriptor; transpose outcomes; stopped in detailed route),16,detailed route (12418 violations in the 4th iteration),-207.4 (global route),-18348 (global route),,979,12418,,,,top_closure.rst
-t47,lcu,43892f8 tree at six threads to global placement (scratch),16,global route,-126.2 (global route),-17222 (global route),,210,,,,,top_closure.rst
+t47,lcu,5f3821d tree at six threads to global placement (scratch),16,global route,-126.2 (global route),-17222 (global route),,210,,,,,top_closure.rst
 t48,lcu,9f1cf37 (5_6_slew_swap on the layout of 725f562),16,gds,-76.0 (flow; global route -126.2),-19022 (flow; global route -17222),+4.7 (flow),210,0,,,,top_closure.rst
-s25,lcu_slice,43892f8 tree (whole run with --record; the slice layout of s22r),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s25.txt
+s25,lcu_slice,5f3821d tree (whole run with --record; the slice layout of s22r),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s25.txt
 t48s,lcu,9f1cf37 build (whole run with --record beside s25),16,SIGNOFF FAIL (25 passed; electrical failed on one pin; slack ir goals open),-79.4 (sign-off func/SS; feed outputs -23.0),-5234,pass (sign-off),210,0,107495,,17.4,signoff/lcu_t48s.txt

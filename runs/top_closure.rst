@@ -644,7 +644,7 @@ stopped.
 capacity and -207.4 ps at global route, on the exchange paths through the
 middle channel, and its detailed route stood at 12,418 violations in its
 fourth iteration when it was stopped. ``t47`` and ``t48`` take the same RTL
-without the transpose change (commit ``43892f8``); the two runs, at six and
+without the transpose change (commit ``5f3821d``); the two runs, at six and
 eight threads up to global placement, gave the same figures at global route:
 210 tracks and -126.2 ps. The transpose issue's registers stay
 in the west column in every one of these runs, and the cause of the extra
