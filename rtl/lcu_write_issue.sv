@@ -337,14 +337,18 @@ module lcu_write_issue (
   // share a pass, lanes that touch kept in one set. Each slice takes the
   // first of its eight splits (its lane 0 in the first pass) that holds
   // inside it, and then the first of the eight ways to swap the sets of
-  // slices 1 to 3 that holds across slices. The result is the lanes of the
-  // first pass and whether the split holds.
+  // slices 1 to 3 that holds across slices, taking first the swaps that
+  // put lane 15 in the second pass. The head piece of lane 15 opens the
+  // block that lane 0 of the next beat completes, and a second pass into
+  // its bank lane would close it. The result is the lanes of the first
+  // pass and whether the split holds.
   function automatic logic [16:0] two_passes(logic [511:0] pairs);
     logic [15:0] color;
     logic [3:0]  slice_ok;
     logic [1:0]  crossed [4][4];
     logic [7:0]  swap_ok;
     logic [3:0]  swap;
+    logic        late;
     logic        found;
     color = '0;
     slice_ok = '0;
@@ -391,10 +395,14 @@ module lcu_write_issue (
       swap_ok[n] = !crossed[0][1][f[0]] && !crossed[0][2][f[1]] && !crossed[0][3][f[2]]
         && !crossed[1][2][f[0] ^ f[1]] && !crossed[1][3][f[0] ^ f[2]] && !crossed[2][3][f[1] ^ f[2]];
     end
+    late = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      late = late || (swap_ok[n] && 1'(n / 4) != color[15]);
+    end
     swap = '0;
     found = 1'b0;
     for (int n = 7; n >= 0; n--) begin
-      if (swap_ok[n]) begin
+      if (swap_ok[n] && (!late || 1'(n / 4) != color[15])) begin
         swap = {3'(n), 1'b0};
         found = 1'b1;
       end
