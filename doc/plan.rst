@@ -76,12 +76,18 @@ lanes that touch can write the same byte.
 A beat that does not go in one pass is first tried in two. Each slice takes
 the first of its eight splits of its four lanes into two sets, its lane 0 in
 the first, such that the lanes of each set may share a pass and lanes that
-touch are in one set. The slices' sets are then joined by the first of the
-eight ways to swap the two sets of slices 1 to 3 for which the same holds
-across slices. Where both steps succeed the beat goes in those two passes,
-and otherwise in the partial passes below. A beat of a contiguous stream to a
-misaligned destination reads 17 blocks, whose banks meet only once, so it
-splits in two where the masks leave it no single pass.
+touch are in one set. The slices' sets are then joined by one of the eight
+ways to swap the two sets of slices 1 to 3 for which the same holds across
+slices: the first that puts lane 15 in the second pass, or else the first.
+Lane 15's head piece of a contiguous stream opens the block that lane 0 of
+the next beat completes, and a later pass into its bank lane would close it
+(see Merge). Where both steps succeed the beat goes in those two passes, and
+otherwise in the partial passes below. A beat of a contiguous stream to a
+misaligned destination that starts a row splits in two under most masks.
+One that starts inside a row writes 17 blocks in two rows, whose banks can
+meet more than once, and with some masks its lanes do not split into two
+sets that route through the two switch levels, because a lane writes both
+of its pieces in one pass.
 
 Each partial pass is led by the lowest lane of the beat that is not yet
 written. A higher remaining lane joins the pass when it may share a pass with
