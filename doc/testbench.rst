@@ -26,8 +26,8 @@ The sign-off command takes at most twelve runs, which are those of
 ``designs/lcu.json``. ``tests/run_bench.sh`` builds the bench once and runs
 those twelve and the runs below them. ``tests/run_depth16.sh`` builds the
 bench at merge depths 16 and 40, and runs ``merge_full`` at 16 and
-``group_rates``, ``masked_misaligned_writes`` and ``shared_block_groups`` at
-both.
+``group_rates``, ``masked_misaligned_writes``, ``shared_block_groups``,
+``falling_group_rates`` and ``misaligned_any_masks`` at both.
 
 ============================ ============================================================
 run                          checks
@@ -84,6 +84,13 @@ run                          checks
 ``masked_misaligned_writes`` input rates of contiguous writes to a misaligned destination
                              under bank masks
 ``shared_block_groups``      group transposes whose groups write pieces of the same blocks
+``falling_group_rates``      input rates of group transposes with GROUP 1 to 7 to falling
+                             rows, and of GROUP 1 in column order, both directions
+``misaligned_any_masks``     input rates of contiguous writes to a misaligned destination
+                             under further bank masks, from the first block of a row and
+                             from inside a row
+``handover_loss``            cycles lost at the hand-overs of a half in streams of twelve
+                             tiles, both directions
 ============================ ============================================================
 
 The array model answers each drain grant at the earliest in the cycle after
@@ -182,6 +189,28 @@ run                          check
                              A block written whole over bytes that the descriptor wrote before
                              fails the run. The descriptors run back to back in both
                              directions.
+``falling_group_rates``      Transposes of 16 groups with GROUP G from 1 to 7 whose released
+                             beats fill rows 127 down to 0 (W_BASE 16256, W_STRIDE1 0x7F80),
+                             and of GROUP 1 whose released beats go in column order (W_COUNT
+                             0x070F, W_STRIDE1 1024, W_STRIDE2 0x4480), take input at
+                             ``128 G / (G + 8)`` bytes a cycle or more in both directions, with
+                             the floor of ``group_rates``. No piece goes to a block that an
+                             earlier input of the descriptor wrote, so each can be written
+                             whole in whatever order the rows come.
+``misaligned_any_masks``     A contiguous input of 128 beats, read back from the same
+                             addresses, takes input at 64 bytes a cycle or more in both
+                             directions from W_BASE 135 under D_SKEW_ROW 0x02010000 with
+                             D_SKEW_LOW 0x06, from W_BASE 343 under 0x39EAF170 with 0x2D, from
+                             W_BASE 2 under 0x60B19D97, and under ten pairs of masks drawn
+                             from a fixed seed. The drawn starts lie in turn in the first
+                             block of a row and in a later block, 1 to 7 bytes into it. The
+                             figure names give the masks and W_BASE of each. The rate is
+                             counted as in ``masked_misaligned_writes``.
+``handover_loss``            Twelve tiles of 256 contiguous beats pushed back to back, all
+                             feed and then all drain, lose at most 11 cycles over the 11
+                             hand-overs in feed and at most 22 in drain. The loss is the
+                             number of cycles from the first input beat to the last, both
+                             included, less the 3072 beats.
 ============================ ==============================================================
 
 The rate runs take each shape alone, with a beat offered on ``vec_in`` in
@@ -192,37 +221,44 @@ figure of every shape before they fail on the shapes below their floor.
 Figures
 -------
 
-================================== ===================================================
-figure                             meaning
-================================== ===================================================
-``stream_bytes_per_cycle``         lower input rate of the feed and drain streams of
-                                   conflict-free tiles, six tiles each
-``gather_bytes_per_cycle``         lowest of: the input rate of a 20-channel pixel
-                                   transpose, of INT8 NCHW to NHWC transposes with
-                                   GROUP 1 to 8 and of a contiguous stream 4 bytes
-                                   into a block, the output rate of INT8 NHWC (64
-                                   channels) and 16-channel blocks (32 channels) to
-                                   NCHW and of contiguous reads from R_BASE 1 to 7 in
-                                   both directions, and the rate of INT8 NHWC (20
-                                   channels) to NCHW over six chunks, from its first
-                                   input beat to its last output beat
-``feed_latency_cycles``            longest time from a feed credit to its beat, both
-                                   seen at the pins, with the tile already written
-``write_cycles_per_beat_NAME``     cycles between the first and last input beat over
-                                   the beats between them (``write_passes``)
-``write_passes_per_beat_NAME``     passes of the same beats by the pass rule
-``pixels_*_bytes_per_cycle``       input rate of a pixel transpose alone
-``nchw_from_*_bytes_per_cycle``    output rate of a read-side transpose alone
-``groupG_bytes_per_cycle``         input rate of a group transpose with GROUP G
-``groupG_bf16_bytes_per_cycle``    the same with two-byte elements
-``group8_*_bytes_per_cycle``       input rate of a GROUP 8 transpose, each direction
-``partial_read_*_bytes_per_cycle`` output rate of a read from R_BASE 1 to 7
-``masked_read_*_bytes_per_cycle``  the same under bank masks, named by direction,
-                                   D_SKEW_ROW, D_SKEW_LOW and R_BASE
-``masked_write_*_bytes_per_cycle`` input rate of a write to W_BASE 1 to 7 under bank
-                                   masks, named as above
-``*_to_*_bytes_per_cycle``         input rate of NHWC to and from 16-channel blocks
-================================== ===================================================
+==================================== ===================================================
+figure                               meaning
+==================================== ===================================================
+``stream_bytes_per_cycle``           lower input rate of the feed and drain streams of
+                                     conflict-free tiles, six tiles each
+``gather_bytes_per_cycle``           lowest of: the input rate of a 20-channel pixel
+                                     transpose, of INT8 NCHW to NHWC transposes with
+                                     GROUP 1 to 8 and of a contiguous stream 4 bytes
+                                     into a block, the output rate of INT8 NHWC (64
+                                     channels) and 16-channel blocks (32 channels) to
+                                     NCHW and of contiguous reads from R_BASE 1 to 7 in
+                                     both directions, and the rate of INT8 NHWC (20
+                                     channels) to NCHW over six chunks, from its first
+                                     input beat to its last output beat
+``feed_latency_cycles``              longest time from a feed credit to its beat, both
+                                     seen at the pins, with the tile already written
+``write_cycles_per_beat_NAME``       cycles between the first and last input beat over
+                                     the beats between them (``write_passes``)
+``write_passes_per_beat_NAME``       passes of the same beats by the pass rule
+``pixels_*_bytes_per_cycle``         input rate of a pixel transpose alone
+``nchw_from_*_bytes_per_cycle``      output rate of a read-side transpose alone
+``groupG_bytes_per_cycle``           input rate of a group transpose with GROUP G
+``groupG_bf16_bytes_per_cycle``      the same with two-byte elements
+``group8_*_bytes_per_cycle``         input rate of a GROUP 8 transpose, each direction
+``partial_read_*_bytes_per_cycle``   output rate of a read from R_BASE 1 to 7
+``masked_read_*_bytes_per_cycle``    the same under bank masks, named by direction,
+                                     D_SKEW_ROW, D_SKEW_LOW and R_BASE
+``masked_write_*_bytes_per_cycle``   input rate of a contiguous write to a misaligned
+                                     destination under bank masks, named by direction,
+                                     D_SKEW_ROW, D_SKEW_LOW and W_BASE
+``falling_groupG_*_bytes_per_cycle`` input rate of a group transpose with GROUP G to
+                                     falling rows, each direction
+``column_group1_*_bytes_per_cycle``  the same with GROUP 1 in column order
+``handover_*_lost_cycles``           cycles lost over the 11 hand-overs of a stream of
+                                     twelve tiles, each direction
+``handover_*_bytes_per_cycle``       input rate of the same stream
+``*_to_*_bytes_per_cycle``           input rate of NHWC to and from 16-channel blocks
+==================================== ===================================================
 
 Input rates run from the first to the last input beat of a descriptor, and
 output rates from its first to its last output beat at the pins.
@@ -261,9 +297,9 @@ Among the cases for the write planner, ``bench_bad_later_leader`` lets lane 3
 always share the leader's pass in the picks of a beat's later passes only; the
 ``split_pairs`` shape of ``strides`` catches it by the pass bound.
 
-``bench_bad_fresh_row`` takes a piece to the highest row that its bank lane
-has used in the descriptor as fresh, so that a piece of a block that an
-earlier group wrote is written whole over that group's bytes.
+``bench_bad_fresh_row`` reads the bits of the written blocks as clear at the
+first pass of every beat, not only of the descriptor, so that a piece of a
+block that an earlier group wrote is written whole over that group's bytes.
 ``shared_block_groups`` catches it by the data it reads back.
 
 Two cases cover the open pieces of the merge tables and the heads that ride

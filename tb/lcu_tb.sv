@@ -1564,6 +1564,27 @@ module lcu_tb;
     return d;
   endfunction
 
+  // group transpose of 16 groups whose released beats fill rows 127 down to 0
+  function automatic descriptor_t falling_groups(logic drain, int group);
+    descriptor_t d;
+    d = group_transpose(drain, group);
+    d.write = make_generator(127 * 128, 8, 32, 128, -128);
+    return d;
+  endfunction
+
+  // GROUP 1 with its released beats in column order: 16 beats 1024 bytes apart, then the next row
+  function automatic descriptor_t column_groups(logic drain);
+    descriptor_t d;
+    d = group_transpose(drain, 1);
+    d.write = make_generator(0, 8, 32, 16, 1024, 8, 'h4480);
+    return d;
+  endfunction
+
+  // tile of 256 beats whose halves change hands at full rate
+  function automatic descriptor_t plain_tile(logic drain);
+    return make_descriptor(drain, contiguous(0, 256), contiguous(0, 256));
+  endfunction
+
   // NCHW to NHWC in groups of GROUP channels, each group stepping step channels on from the one
   // before, over chunks of 128 pixels (64 with ELEM16)
   // With a pixel size that is not a multiple of 8 bytes, the pieces of one block come from
@@ -3684,6 +3705,112 @@ module lcu_tb;
     judge_rates(names, rates, floors);
   endtask
 
+  // group transposes whose destination rows fall, and GROUP 1 in column order, both directions:
+  // 128 G / (G + 8) bytes a cycle with the floor of run_group_rates
+  // No input of the descriptor wrote the block of any piece before it, so every piece can be
+  // written whole whatever the order of the rows.
+  task automatic run_falling_group_rates();
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+    descriptor_t d;
+    for (int drain = 0; drain < 2; drain++) begin
+      for (int group = 1; group < 8; group++) begin
+        d = falling_groups(drain[0], group);
+        require_conflict_free(d, 1'b1);
+        rate_alone(d, 1'b0, rate);
+        names.push_back($sformatf("falling_group%0d_%s", group, direction_name(drain[0])));
+        rates.push_back(rate);
+        floors.push_back(128.0 * group / (group + 8));
+      end
+      d = column_groups(drain[0]);
+      require_conflict_free(d, 1'b1);
+      rate_alone(d, 1'b0, rate);
+      names.push_back({"column_group1_", direction_name(drain[0])});
+      rates.push_back(rate);
+      floors.push_back(128.0 / 9.0);
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
+  function automatic logic [31:0] next_draw(logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  // contiguous input to a misaligned destination under any masks and from any start, both
+  // directions: 64 bytes a cycle at the input
+  task automatic run_misaligned_any_masks();
+    // the first block of a row, inside a row, and W_BASE 2 under a mask that folds the rows
+    logic [31:0] rows [$] = '{32'h0201_0000, 32'h39EA_F170, 32'h60B1_9D97};
+    logic [5:0] lows [$] = '{6'h06, 6'h2D, 6'h00};
+    int bases [$] = '{135, 343, 2};
+    logic [31:0] draw;
+    int block;
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+
+    // ten masks drawn from a fixed seed, starting in the first block of a row and inside a row in turn
+    draw = 32'h2545_F491;
+    for (int i = 0; i < 10; i++) begin
+      draw = next_draw(draw);
+      rows.push_back(draw);
+      draw = next_draw(draw);
+      lows.push_back(draw[5:0]);
+      block = i % 2 == 0 ? 0 : 1 + int'(draw[9:6] % 15);
+      draw = next_draw(draw);
+      bases.push_back(128 * int'(draw[6:0]) + 8 * block + 1 + int'(draw[31:7] % 7));
+    end
+
+    for (int drain = 0; drain < 2; drain++) begin
+      foreach (rows[m]) begin
+        rate_alone(masked_write(drain[0], bases[m], rows[m], lows[m]), 1'b0, rate);
+        names.push_back($sformatf("masked_write_%s_%08h_%02h_%0d", direction_name(drain[0]), rows[m], lows[m],
+                                  bases[m]));
+        rates.push_back(rate);
+        floors.push_back(64.0);
+      end
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
+  // twelve tiles pushed back to back, feed then drain: at most one cycle lost a hand-over in
+  // feed and two in drain, counted from the first input beat to the last
+  task automatic run_handover_loss();
+    int first;
+    int lost;
+    int limit;
+    string missed;
+    set_rates(1000, 1000, 1000, 1000);
+    require_conflict_free(plain_tile(1'b0), 1'b1);
+    missed = "";
+    for (int drain = 0; drain < 2; drain++) begin
+      wait_idle();
+      first = next_id;
+      for (int i = 0; i < 12; i++) begin
+        issue(plain_tile(drain[0]));
+      end
+      wait_idle();
+      lost = int'(desc_last_in[next_id - 1] - desc_first_in[first] + 1) - 12 * 256;
+      limit = drain == 1 ? 22 : 11;
+      note($sformatf("handover_loss: %s, 12 tiles, %0d cycles lost over 11 hand-overs, %0.2f bytes a cycle",
+                     direction_name(drain[0]), lost, input_rate(first, next_id - 1)));
+      $display("FIGURE handover_%s_lost_cycles %0d", direction_name(drain[0]), lost);
+      $display("FIGURE handover_%s_bytes_per_cycle %0.2f", direction_name(drain[0]), input_rate(first, next_id - 1));
+      if (lost > limit) begin
+        missed = {missed, $sformatf(" %s %0d over %0d,", direction_name(drain[0]), lost, limit)};
+      end
+    end
+    if (missed != "") begin
+      fail($sformatf("cycles lost at hand-overs:%s", missed.substr(0, missed.len() - 2)));
+    end
+  endtask
+
   // group transposes whose groups write pieces of the same blocks, back to back, data only
   task automatic run_shared_block_groups();
     set_rates(1000, 1000, 1000, 1000);
@@ -3749,7 +3876,10 @@ module lcu_tb;
     RUN_NHWC_BLOCKS,
     RUN_MASKED_PARTIAL_READS,
     RUN_MASKED_MISALIGNED_WRITES,
-    RUN_SHARED_BLOCK_GROUPS
+    RUN_SHARED_BLOCK_GROUPS,
+    RUN_FALLING_GROUP_RATES,
+    RUN_MISALIGNED_ANY_MASKS,
+    RUN_HANDOVER_LOSS
   } turn_run_t;
 
   turn_run_t turn_run;
@@ -3839,6 +3969,24 @@ module lcu_tb;
     turn_run_done = 1'b1;
   end
 
+  initial begin
+    wait (turn_run == RUN_FALLING_GROUP_RATES);
+    run_falling_group_rates();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_MISALIGNED_ANY_MASKS);
+    run_misaligned_any_masks();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
+    wait (turn_run == RUN_HANDOVER_LOSS);
+    run_handover_loss();
+    turn_run_done = 1'b1;
+  end
+
   // main sequence
   initial begin
     errors = 0;
@@ -3902,8 +4050,9 @@ module lcu_tb;
       rng_state = 32'h1;
     end
     watchdog_cycles = test_name == "workload" || test_name == "masked_misaligned_writes" ? 150000
-                      : test_name == "masked_partial_reads" ? 100000
-                      : test_name == "turn_order" || test_name == "partial_reads" ? 60000 : 40000;
+                      : test_name == "masked_partial_reads" || test_name == "misaligned_any_masks" ? 100000
+                      : test_name == "turn_order" || test_name == "partial_reads"
+                        || test_name == "falling_group_rates" ? 60000 : 40000;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
 
     reset_both();
@@ -3936,6 +4085,9 @@ module lcu_tb;
       "masked_partial_reads": turn_run = RUN_MASKED_PARTIAL_READS;
       "masked_misaligned_writes": turn_run = RUN_MASKED_MISALIGNED_WRITES;
       "shared_block_groups": turn_run = RUN_SHARED_BLOCK_GROUPS;
+      "falling_group_rates": turn_run = RUN_FALLING_GROUP_RATES;
+      "misaligned_any_masks": turn_run = RUN_MISALIGNED_ANY_MASKS;
+      "handover_loss": turn_run = RUN_HANDOVER_LOSS;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (turn_run != RUN_NONE) begin
