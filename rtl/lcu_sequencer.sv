@@ -143,6 +143,7 @@ module lcu_sequencer (
   logic [3:0]  gen_group;
   logic [31:0] gen_skew_row;
   logic [5:0]  gen_skew_low;
+  logic        gen_contiguous;
 
   assign wr_load = wr_pending && wr_prepared[1] && (!wr_valid || (wr_next && wr_last));
 
@@ -165,6 +166,8 @@ module lcu_sequencer (
       gen_group <= (wr_desc.transpose && wr_desc.pixels) ? (wr_desc.elem16 ? 4'd4 : 4'd8) : wr_desc.group;
       gen_skew_row <= wr_desc.skew_row;
       gen_skew_low <= wr_desc.skew_low;
+      // every lane writes the 8 bytes after the lane below, in every beat
+      gen_contiguous <= !wr_desc.transpose && wr_desc.w_slice == addr_t'(32) && wr_desc.w_lane == addr_t'(wr_desc.w_pairs ? 16 : 8);
     end
   end
 
@@ -375,6 +378,7 @@ module lcu_sequencer (
     .desc_group        (gen_group),
     .desc_skew_row     (gen_skew_row),
     .desc_skew_low     (gen_skew_low),
+    .desc_contiguous   (gen_contiguous),
     .start_ok          (start_ok),
     .started           (write_started),
     .input_clear       (input_clear),

@@ -16,6 +16,7 @@ module lcu_write_issue (
   input  logic [3:0]   desc_group,
   input  logic [31:0]  desc_skew_row,
   input  logic [5:0]   desc_skew_low,
+  input  logic         desc_contiguous,
 
   input  logic         start_ok,
   output logic         started,
@@ -150,6 +151,11 @@ module lcu_write_issue (
   // skid_valid has a copy for each group of four lanes, which choose the
   // lane addresses that the map stage works on.
   logic [3:0] skid_lanes;
+  logic       skid_contiguous;
+  logic       in_contiguous;
+  logic       map_contiguous;
+
+  assign in_contiguous = skid_valid ? skid_contiguous : desc_contiguous;
 
   always_comb begin
     in_beat = skid_valid ? skid_beat : gen_beat;
@@ -174,6 +180,7 @@ module lcu_write_issue (
   always_ff @(posedge clk) begin
     if (!skid_valid) begin
       skid_beat <= gen_beat;
+      skid_contiguous <= desc_contiguous;
     end
   end
 
@@ -189,6 +196,7 @@ module lcu_write_issue (
   always_ff @(posedge clk) begin
     if (map_take) begin
       map_beat <= in_beat;
+      map_contiguous <= in_contiguous;
       map_lanes <= lane_map(in_beat.addr, in_beat.skew_row, in_beat.skew_low);
     end
   end
@@ -304,6 +312,30 @@ module lcu_write_issue (
       end
     end
     return {touch, share};
+  endfunction
+
+  // Lanes of a contiguous beat never write one byte, so only the chaining
+  // of their shared blocks limits a two-pass split. A lane whose tail piece
+  // goes to the bank of another lane's tail piece is kept in the set of the
+  // lane below, and their shared block is written whole. Opened in the
+  // first pass, its tail could be completed only by a lone head piece, and
+  // the other tail would come beside that head in the second.
+  function automatic logic [255:0] contiguous_touch(logic [63:0] tail_bank);
+    logic [15:0]  meets;
+    logic [255:0] touch;
+    meets = '0;
+    for (int k = 0; k < 16; k++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (j != k && tail_bank[4*j +: 4] == tail_bank[4*k +: 4]) begin
+          meets[k] = 1'b1;
+        end
+      end
+    end
+    touch = '0;
+    for (int k = 1; k < 16; k++) begin
+      touch[16*k+k-1] = meets[k];
+    end
+    return touch;
   endfunction
 
   // The lowest remaining lane leads a pass. A higher one joins when it may
@@ -426,6 +458,7 @@ module lcu_write_issue (
 
   logic [511:0] map_pairs;
   logic [16:0]  map_passes;
+  logic [511:0] split_pairs;
   logic [119:0] plan_share;
   logic [119:0] plan_touch;
   logic [511:0] plan_pairs;
@@ -438,7 +471,9 @@ module lcu_write_issue (
   // pair flags and the two-pass split of the beat in the map stage, so that
   // the first partial pass of a split beat follows the beat before at once
   assign map_pairs = lane_pairs(map_beat.addr, map_lanes.tail_bank, map_lanes.head_bank);
-  assign map_passes = two_passes(map_pairs);
+  // a contiguous beat splits by its own touch flags
+  assign split_pairs = {map_contiguous ? contiguous_touch(map_lanes.tail_bank) : map_pairs[511:256], map_pairs[255:0]};
+  assign map_passes = two_passes(split_pairs);
 
   always_ff @(posedge clk) begin
     if (plan_take) begin
