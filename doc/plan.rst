@@ -82,12 +82,22 @@ slices: the first that puts lane 15 in the second pass, or else the first.
 Lane 15's head piece of a contiguous stream opens the block that lane 0 of
 the next beat completes, and a later pass into its bank lane would close it
 (see Merge). Where both steps succeed the beat goes in those two passes, and
-otherwise in the partial passes below. A beat of a contiguous stream to a
-misaligned destination that starts a row splits in two under most masks.
-One that starts inside a row writes 17 blocks in two rows, whose banks can
-meet more than once, and with some masks its lanes do not split into two
-sets that route through the two switch levels, because a lane writes both
-of its pieces in one pass.
+otherwise in the partial passes below.
+
+A contiguous write descriptor (W_SLICE 32 and W_LANE 8, or W_LANE 16 with
+PAIRS, not transposed) never writes one byte from two lanes of a beat, so
+touch does not bind the split of its beats. A lane whose tail piece goes to
+the bank of another lane's tail piece is kept instead in the set of the lane
+below it, and the block that the two lanes share is written whole. Split
+the other way, the tail piece would open in the first pass, and only a lone
+head piece can complete an open tail piece (see Merge), while the other
+lane's tail piece reaches that bank in the second pass. A beat of such a
+stream to a misaligned destination that starts a row splits in two under
+most masks. One that starts inside a row writes 17 blocks in two rows, whose
+banks can meet more than once. Under many masks its lanes have no split into
+two sets that route through the two switch levels, because a lane writes
+both of its pieces in one pass, or none in which every shared block is
+written whole or chained, and the beat goes in partial passes.
 
 Each partial pass is led by the lowest lane of the beat that is not yet
 written. A higher remaining lane joins the pass when it may share a pass with
@@ -170,7 +180,9 @@ block at the same offset, with a whole keep, is chained in that lane, and the
 mark travels with the pass record (``wp_chain``, one bit for
 each bank lane of the slice). The slice writes the completed block in that
 pass. A chained tail piece beside a head piece of another block is charged
-nothing, and the new head piece takes the freed place. Admission still needs
+nothing, and the new head piece takes the freed place. A head piece beside a
+tail piece of another block is never chained, because the slice completes an
+open tail piece only with a lone head piece. Admission still needs
 credits for the whole debit, so the table has a free entry for the head piece
 while the completed block is written. A lone chained piece is charged nothing
 and gives back the credit of the entry that it frees as the pass is queued,
