@@ -16,6 +16,7 @@ module lcu_write_issue (
   input  logic [3:0]   desc_group,
   input  logic [31:0]  desc_skew_row,
   input  logic [5:0]   desc_skew_low,
+  input  logic         desc_contiguous,
 
   input  logic         start_ok,
   output logic         started,
@@ -151,6 +152,11 @@ module lcu_write_issue (
   // skid_valid has a copy for each group of four lanes, which choose the
   // lane addresses that the map stage works on.
   logic [3:0] skid_lanes;
+  logic       skid_contiguous;
+  logic       in_contiguous;
+  logic       map_contiguous;
+
+  assign in_contiguous = skid_valid ? skid_contiguous : desc_contiguous;
 
   always_comb begin
     in_beat = skid_valid ? skid_beat : gen_beat;
@@ -175,6 +181,7 @@ module lcu_write_issue (
   always_ff @(posedge clk) begin
     if (!skid_valid) begin
       skid_beat <= gen_beat;
+      skid_contiguous <= desc_contiguous;
     end
   end
 
@@ -190,6 +197,7 @@ module lcu_write_issue (
   always_ff @(posedge clk) begin
     if (map_take) begin
       map_beat <= in_beat;
+      map_contiguous <= in_contiguous;
       map_lanes <= lane_map(in_beat.addr, in_beat.skew_row, in_beat.skew_low);
     end
   end
@@ -307,6 +315,30 @@ module lcu_write_issue (
     return {touch, share};
   endfunction
 
+  // Lanes of a contiguous beat never write one byte, so only the chaining
+  // of their shared blocks limits a two-pass split. A lane whose tail piece
+  // goes to the bank of another lane's tail piece is kept in the set of the
+  // lane below, and their shared block is written whole. Opened in the
+  // first pass, its tail could be completed only by a lone head piece, and
+  // the other tail would come beside that head in the second.
+  function automatic logic [255:0] contiguous_touch(logic [63:0] tail_bank);
+    logic [15:0]  meets;
+    logic [255:0] touch;
+    meets = '0;
+    for (int k = 0; k < 16; k++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (j != k && tail_bank[4*j +: 4] == tail_bank[4*k +: 4]) begin
+          meets[k] = 1'b1;
+        end
+      end
+    end
+    touch = '0;
+    for (int k = 1; k < 16; k++) begin
+      touch[16*k+k-1] = meets[k];
+    end
+    return touch;
+  endfunction
+
   // The lowest remaining lane leads a pass. A higher one joins when it may
   // share a pass with the leader and with each lower remaining lane that may,
   // and touches none of the others, which wait for a later pass.
@@ -338,14 +370,18 @@ module lcu_write_issue (
   // share a pass, lanes that touch kept in one set. Each slice takes the
   // first of its eight splits (its lane 0 in the first pass) that holds
   // inside it, and then the first of the eight ways to swap the sets of
-  // slices 1 to 3 that holds across slices. The result is the lanes of the
-  // first pass and whether the split holds.
+  // slices 1 to 3 that holds across slices, taking first the swaps that
+  // put lane 15 in the second pass. The head piece of lane 15 opens the
+  // block that lane 0 of the next beat completes, and a second pass into
+  // its bank lane would close it. The result is the lanes of the first
+  // pass and whether the split holds.
   function automatic logic [16:0] two_passes(logic [511:0] pairs);
     logic [15:0] color;
     logic [3:0]  slice_ok;
     logic [1:0]  crossed [4][4];
     logic [7:0]  swap_ok;
     logic [3:0]  swap;
+    logic        late;
     logic        found;
     color = '0;
     slice_ok = '0;
@@ -392,10 +428,14 @@ module lcu_write_issue (
       swap_ok[n] = !crossed[0][1][f[0]] && !crossed[0][2][f[1]] && !crossed[0][3][f[2]]
         && !crossed[1][2][f[0] ^ f[1]] && !crossed[1][3][f[0] ^ f[2]] && !crossed[2][3][f[1] ^ f[2]];
     end
+    late = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      late = late || (swap_ok[n] && 1'(n / 4) != color[15]);
+    end
     swap = '0;
     found = 1'b0;
     for (int n = 7; n >= 0; n--) begin
-      if (swap_ok[n]) begin
+      if (swap_ok[n] && (!late || 1'(n / 4) != color[15])) begin
         swap = {3'(n), 1'b0};
         found = 1'b1;
       end
@@ -419,6 +459,7 @@ module lcu_write_issue (
 
   logic [511:0] map_pairs;
   logic [16:0]  map_passes;
+  logic [511:0] split_pairs;
   logic [119:0] plan_share;
   logic [119:0] plan_touch;
   logic [511:0] plan_pairs;
@@ -431,7 +472,9 @@ module lcu_write_issue (
   // pair flags and the two-pass split of the beat in the map stage, so that
   // the first partial pass of a split beat follows the beat before at once
   assign map_pairs = lane_pairs(map_beat.addr, map_lanes.tail_bank, map_lanes.head_bank);
-  assign map_passes = two_passes(map_pairs);
+  // a contiguous beat splits by its own touch flags
+  assign split_pairs = {map_contiguous ? contiguous_touch(map_lanes.tail_bank) : map_pairs[511:256], map_pairs[255:0]};
+  assign map_passes = two_passes(split_pairs);
 
   always_ff @(posedge clk) begin
     if (plan_take) begin
