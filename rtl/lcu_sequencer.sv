@@ -554,6 +554,22 @@ module lcu_sequencer (
     end
   end
 
+  // hand-over flags
+  // The registered closing flag promises the open descriptor's last read by
+  // the second edge, or follows a last read in the cycle before, and the
+  // hand-over is the one that the merged flag of the same cycle gives.
+  closing_promise: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(read_closing && read_open && !last_issued, 2) && !$past(last_issued) |-> last_issued)
+    else $error("closing flag: the open descriptor's last read did not issue by the second edge");
+
+  closing_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+    read_closing && !read_open && !last_issued |-> $past(last_issued))
+    else $error("closing flag: raised with no descriptor open and no last read in the cycle before");
+
+  handover_merged: assert property (@(posedge clk) disable iff (!rst_n)
+    handover == ((written_count != 2'd0 || last_written) && (merged_count != 2'd0 || merged) && read_idle))
+    else $error("hand-over differs from the one that the merged flag of this cycle gives");
+
   // slice resets, one register beside each slice
   always_ff @(posedge clk) begin
     slice_rst_n <= {4{rst_n}};

@@ -695,3 +695,89 @@ endpoints (5.2 ns) and the feed outputs by 23.0 ps over 133 of 2,229
 the same pin, at 0.342 ns at SS (TT passes). The IR check reads 3.0756% and
 4.9399% with the slices at their own runs' power, under its 'tool:' row.
 Levels, LVS, DRC (350 of 1,748 windows), routing, the audits and the mutation check pass, and the goals stay open (stream 127.17, gather 15.17, die 170,238 um2). The console is ``runs/signoff/lcu_t48s.txt``.
+
+Layout of the fresh-block table and the early hand-over flags
+-------------------------------------------------------------
+
+The RTL of this layout marks a piece fresh by a table of the 4,096 blocks of
+a half that the descriptor has written (commit ``90556dc``), registers the
+two hand-over flags a cycle ahead beside their sources (``ac3c9d3``), takes
+the open tail piece's row from every pass (``19c2614``) and splits
+contiguous misaligned write beats by their own rule (``d7afe43``,
+``a1c4858``). The flow adds a floor for the staging macros' clock in the
+balance stage and the stage ``5_7_slew_reroute`` (commits ``27de8fe`` and
+``a1e443a``).
+
+Staging macros' clock (run t48c)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat core_clk skew of ``t48`` at SS, 132.2 ps, ran from ``u_stage_1``
+at 447.9 ps to the slices' bank macros at 580.1 ps. The staging macros hang
+three tree levels above the register leaves, and their arrivals spread from
+447.9 to 511.7 ps with the shape of the tree near each of them; the earliest
+register came at 501.4 ps. The balance stage now gives a staging macro that
+comes more than 90 ps before the slices' latest sinks (the slice pin's
+arrival on global routes plus the longest clock path of the slice's view) a
+BUFx4 at its clock pin, one a round. ``t48c`` took ``t48``'s clock tree
+through the new balance stage and on to the final stage (four threads): one
+buffer went to ``u_stage_0`` and ``u_stage_3``, two to ``u_stage_1`` and
+three to ``u_stage_2``.
+
+=============================== ============ ============
+figure (flat, SS)               t48          t48c
+=============================== ============ ============
+earliest staging macro          447.9 ps     507.7 ps
+earliest sink                   447.9 ps     491.8 ps
+latest sink (bank macro)        580.1 ps     576.7 ps
+core_clk skew                   132.2 ps     84.9 ps
+flat setup, worst               -83.1 ps     -88.4 ps
+flat setup, total               -7.55 ns     -9.40 ns
+=============================== ============ ============
+
+Slew (runs t48c, t49)
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's extraction read ``load_slew64765/A`` on ``t48`` 12% slower than
+the flow's (0.342 against 0.305 ns), and up to 17% on the first run. The
+swap stage now takes inputs over 273 ps (320 / 1.17), and the new stage
+``5_7_slew_reroute`` gives the driver of every input still over that a
+BUFx12f or INVx11 and routes its net again ahead of the rest. A slew stage
+that kept 20% of the limits free was tried on a copy of ``t48``'s hold-stage
+database and not kept: its 30 new buffers left two inputs at 335 and 328 ps.
+On ``t49`` the swap stage took six drivers (275 to 286 ps) and the new stage
+one net (``rebuffer12860/A``, 280.2 ps to 275.9 ps; its driver, an AO221x2,
+has no stronger flavour in the stage's list).
+
+Run t49
+~~~~~~~
+
+The whole top flow took 12 minutes at eight and six threads.
+
+========================== ============ ============
+figure (SS)                t48          t49
+========================== ============ ============
+global route: overflow     210 tracks   119 tracks
+global route: worst setup  -126.2 ps    -82.4 ps
+global route: TNS          -17.2 ns     -25.1 ns
+final: worst setup         -76.0 ps     -53.2 ps
+final: TNS                 -19.0 ns     -17.9 ns
+final: hold (FF)           +4.7 ps      +8.4 ps
+router violations          0            0
+========================== ============ ============
+
+In a timing session of the final database with the slow corner alone, 755
+endpoints miss. The feed outputs are the largest group (418, -53.2 ps): the
+slice's output pin drives the wire to the port buffer, 28 fF, and comes
+628 ps after the slice's clock pin. Then come the closing flag (-51.5 ps,
+from the read issue's skid select through the input beat's lane map and a
+second plan's fast test), the write and read issues' picks (-47.0 and -44.6 ps),
+the transpose issue's ``ct_place`` (-45.1 ps), the write issue's new
+``credits_back`` (-44.5 ps), the fresh and open-tail flags behind the block
+table (-43.6 and -42.9 ps over 16 each) and the slices' ``wp_addr``
+(-42.8 ps).
+
+The ECO of the revised floorplan on ``t49`` (``e15``) failed as on the
+tops before it: incremental global routing left 6,704 tracks over after its
+reroute passes, on the feed nets at x 344 to 367 um and y 268 to 283 um in
+the east margin, and the detailed route stood at 22,564 violations in its
+third iteration, when it was stopped.

@@ -578,44 +578,6 @@ module lcu_tb;
     end
   endtask
 
-  // hand-over flags of the sequencer
-  // The read issue's registered closing flag must be followed by the open
-  // descriptor's last read by the second edge, unless that read went in the
-  // cycle before. The hand-over must be the one that the write issue's merged
-  // flag gives in the same cycle.
-  int  closing_due = -1;
-  bit  last_read_before;
-
-  always @(posedge core_clk) begin
-    if (!dut.u_sequencer.rst_n) begin
-      closing_due = -1;
-      last_read_before = 1'b0;
-    end else begin
-      if (dut.u_sequencer.last_issued) begin
-        closing_due = -1;
-      end else if (closing_due == 0) begin
-        fail("closing flag: the open descriptor's last read did not issue by the second edge");
-        closing_due = -1;
-      end else if (closing_due > 0) begin
-        closing_due--;
-      end
-      if (dut.u_sequencer.read_closing && !dut.u_sequencer.last_issued) begin
-        if (dut.u_sequencer.read_open) begin
-          if (closing_due < 0) begin
-            closing_due = 1;
-          end
-        end else if (!last_read_before) begin
-          fail("closing flag: raised with no descriptor open and no last read in the cycle before");
-        end
-      end
-      last_read_before = dut.u_sequencer.last_issued;
-      if (dut.u_sequencer.handover !== ((dut.u_sequencer.written_count != 2'd0 || dut.u_sequencer.last_written)
-          && (dut.u_sequencer.merged_count != 2'd0 || dut.u_sequencer.merged) && dut.u_sequencer.read_idle)) begin
-        fail("hand-over differs from the one that the merged flag of this cycle gives");
-      end
-    end
-  end
-
   // port monitor, sampling at the rising edge
   always @(posedge core_clk) begin
     bit live;
