@@ -15,11 +15,12 @@ held to the reference model ``model/lcu_model.py`` by the vector runs, which
 check the model's output against files that the reference model wrote before
 they check the design.
 
-Two checks look inside the sequencer at every edge. Once the read issue's
+The bench reaches only the ports. Three assertions in the sequencer stand
+for the hand-over flags, which the ports do not show: once the read issue's
 registered closing flag is set, the open descriptor's last read must issue by
-the second edge after it, unless it issued in the cycle before. Every
+the second edge after it, unless it issued in the cycle before, and every
 hand-over of a half must be the one that the write issue's merged flag of the
-same cycle gives.
+same cycle gives. A failed assertion fails the run.
 
 A run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. The simulator stops at the first failed check. Figures are
@@ -317,6 +318,14 @@ a lane that ends its row in a pass with a riding head as well, and ``strides``
 catches the overwritten tail bytes in the feed data.
 ``bench_bad_riding_lane`` does the same in lane 9 of slice 0 alone, which
 only the reads whose head rides in lane 9 reach.
+
+``bench_bad_handover_merged`` hands a half over on the merge count alone, as
+before the write issue registered its flag ahead, and the assertion on the
+hand-over fails in ``workload``. ``bench_bad_closing_early`` raises the read
+issue's closing flag on every pass that goes on with a descriptor, and the
+assertion on the flag's promise fails in ``workload``. A failed assertion
+stops the run without the bench's verdict, which ``tests/run_bench_bad.sh``
+counts as caught.
 
 ``bench_bad_closing_flag`` holds the read issue's registered closing flag
 low. A feed tile that waits for its half to be read then starts its input on

@@ -26,6 +26,8 @@ cases=(
   "bench_bad_riding_lane.sed   rtl/lcu_bank_map.sv  +test=strides"
   "bench_bad_closing_flag.sed  rtl/lcu_read_issue.sv  +test=workload"
   "bench_bad_head_row_bit.sed  rtl/lcu_write_plan.sv  +test=strides"
+  "bench_bad_handover_merged.sed rtl/lcu_sequencer.sv  +test=workload"
+  "bench_bad_closing_early.sed rtl/lcu_read_issue.sv  +test=workload"
 )
 
 passed=0
@@ -57,10 +59,15 @@ for entry in "${cases[@]}"; do
 
   log="$work/run.log"
   (cd "$work" && obj/Vlcu_tb $run +period_ns=0.833 > run.log 2>&1)
+  # a failed assertion of the RTL stops the run without the bench's verdict
   if grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
     printf 'PASS %-28s caught by %s\n' "$name" "$run"
     grep -m 1 -B 1 'BENCH FAIL' "$log" | grep -v 'BENCH FAIL' | sed 's/^/     /'
+  elif grep -q 'Assertion failed' "$log"; then
+    passed=$((passed + 1))
+    printf 'PASS %-28s caught by %s\n' "$name" "$run"
+    grep -m 1 'Assertion failed' "$log" | sed 's/^/     /'
   else
     failed=$((failed + 1))
     printf 'FAIL %-28s not caught by %s, see %s\n' "$name" "$run" "$log"
