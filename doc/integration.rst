@@ -60,16 +60,16 @@ aligned edges, because the scan chains pass through flops of both domains.
 
 The views give the mean clock arrival of each level's own registers, from
 its clock pin, by corner. These figures come from the hand-off views of the
-build of commit ``725f562``: the slice, whose layout is that of ``s22r``, and
-the top of ``t48`` (ps). The revised floorplan's ECO has no routed layout on
+build of commit ``a22302b``: the slice, whose layout is that of ``s22r``, and
+the top of ``t49`` (ps). The revised floorplan's ECO has no routed layout on
 that top, so it has no views.
 
 ============ ========= ===== ===== =====
 level        clock     SS    TT    FF
 ============ ========= ===== ===== =====
 lcu_slice    core_clk  248.9 192.4 161.5
-lcu          core_clk  484.3 389.1 338.3
-lcu          axi_clk   459.5 343.7 276.2
+lcu          core_clk  502.4 401.9 348.5
+lcu          axi_clk   489.2 369.9 300.9
 ============ ========= ===== ===== =====
 
 Port timing
@@ -165,13 +165,11 @@ placement, the pin order and the outline to the base::
 ``build/lcu_eco/results`` under the base's names (``6_final.odb``,
 ``.def``, ``.v``, ``.spef``, ``.sdc`` and ``.gds``).
 
-The ECO does not route on the tops of this revision (run ``e12`` on ``t36``,
-``e13`` on ``t41`` and ``e14`` on ``t43e``, the top of commit ``3f55ce7``),
-and it was not run on ``t48``, the top of commit ``725f562``, whose east
-margin holds the same read issue.
-The read issue fills the east margin there, and the moved feed band leaves
-5,676 tracks of overflow in the ECO's incremental global route near (340,
-287) um, where the detailed route stood at 13,156 violations in its 20th
-iteration (``e14``). Until that is mended the revised floorplan has no
-deliverable layout on this RTL, and the last routed ECO is that of release
-1.1 on the previous RTL.
+The ECO does not route on the tops of this revision (runs ``e12`` on
+``t36``, ``e13`` on ``t41``, ``e14`` on ``t43e`` and ``e15`` on ``t49``, the
+top of commit ``a22302b``). The read issue fills the east margin beside the
+feed band, and the moved band leaves 6,704 tracks of overflow in the ECO's
+incremental global route at x 344 to 367 um and y 268 to 283 um, where the
+detailed route stood at 22,564 violations in its third iteration (``e15``).
+Until that is mended the revised floorplan has no deliverable layout on this
+RTL, and the last routed ECO is that of release 1.1 on the previous RTL.

@@ -809,8 +809,9 @@ FF, counted from the slice's mean clock arrival. Cells and wires carry the
   the top's tree balances its registers against the slices' insertion and
   port registers stay within 35 ps of the mean. A register in another slice
   is also clocked up to 30 ps earlier with its slice's clock pin, 65 ps in
-  all. The staging macros are clocked as deep as the registers and count
-  like them.
+  all. The staging macros are clocked no earlier than 90 ps before the
+  slices' bank macros on global routes (515.1 to 532.1 ps at SS on ``t49``,
+  within the 507.6 to 597.1 ps of all sinks) and count like the registers.
 * A top port's delay counts from the top's mean arrival, which lies among
   the four slices' means, so a slice's mean can be up to 30 ps later. The
   top's minimum input delay is 0, and the timer adds only the part of the

@@ -132,3 +132,7 @@ t47,lcu,5f3821d tree at six threads to global placement (scratch),16,global rout
 t48,lcu,9f1cf37 (5_6_slew_swap on the layout of 725f562),16,gds,-76.0 (flow; global route -126.2),-19022 (flow; global route -17222),+4.7 (flow),210,0,,,,top_closure.rst
 s25,lcu_slice,5f3821d tree (whole run with --record; the slice layout of s22r),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s25.txt
 t48s,lcu,9f1cf37 build (whole run with --record beside s25),16,SIGNOFF FAIL (25 passed; electrical failed on one pin; slack ir goals open),-79.4 (sign-off func/SS; feed outputs -23.0),-5234,pass (sign-off),210,0,107495,,17.4,signoff/lcu_t48s.txt
+t48c,lcu,27de8fe flow on t48's clock tree at four threads (scratch),16,final,-83.1 (flow); flat -88.4,-21830 (flow); flat -9400,+5.9 (flow),,0,,,,top_closure.rst
+t49,lcu,a22302b,16,gds,-53.2 (flow; global route -82.4),-17854 (flow; global route -25083),+8.4 (flow),119,0,125827,,16.7,top_closure.rst
+e15,lcu_eco,a22302b on t49,16,eco route (stopped),,,,6704 (incremental),22564 (third iteration),,,,top_closure.rst
+s26,lcu_slice,a22302b tree (whole run with --record; the slice layout of s22r),16,SIGNOFF FAIL (26 passed; design failed: the bench reached inside the sequencer),,,,,,58880,,20.5,signoff/lcu_slice_s26.txt

@@ -41,7 +41,7 @@ lcu_eco,timed_endpoints,67888
 lcu_eco,wire_length_um,1.54205e+06
 lcu_slice,bench_feed_latency_cycles,8
 lcu_slice,bench_gather_bytes_per_cycle,15.17
-lcu_slice,bench_stream_bytes_per_cycle,127.17
+lcu_slice,bench_stream_bytes_per_cycle,127.34
 lcu_slice,bench_write_cycles_per_beat_paired_banks,4.47
 lcu_slice,bench_write_cycles_per_beat_split_pairs,5
 lcu_slice,bench_write_passes_per_beat_paired_banks,4
@@ -53,7 +53,7 @@ lcu_slice,excepted_endpoints,0
 lcu_slice,exceptions,4
 lcu_slice,hold_slack_ns,0.003906
 lcu_slice,period_ns,0.833
-lcu_slice,power_mw,91.1881
+lcu_slice,power_mw,91.1866
 lcu_slice,setup_slack_ns,0.005703
 lcu_slice,synth_cells,39039
 lcu_slice,timed_endpoints,50004
