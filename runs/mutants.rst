@@ -552,3 +552,18 @@ and ``masked_partial_reads`` fails on that below 64 bytes a cycle for the
 eight drawn masks. The contiguous case with the PAIRS bit (R_LANE 16) has no
 rate test, so a mutant of the PAIRS term of that flag would survive; it is
 listed here and was not tried.
+
+Layout t49
+----------
+
+The slice's run ``s26`` on the build of commit ``a22302b`` draws the same
+mutants as ``s25``: survivors 95, 103, 104 and 108 stay, and 21 is new,
+``!(merge_lone && merge_head_only)`` stuck at 1 in ``lcu_merge_lane.sv`` line
+298, in the logic of ``u_merge.g_lane[1].u_lane.entry_chain``. No run that
+the check takes reaches that term on this RTL; which change of the write
+issue took the runs away from it was not traced, and no better test was
+written for it in this revision. The check passed with the survivor inside the bars.
+
+The top's mutation check in ``t49s`` stopped before its draw, because the
+configuration gave it the listed miss ``misaligned_any_masks``, which fails
+with no mutant on. That run is no longer among the configuration's runs.
