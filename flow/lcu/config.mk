@@ -144,6 +144,9 @@ SLEW_SWAP_LIMIT = 273
 # the drivers that a net over that limit after the swap takes before it is routed again
 SLEW_REROUTE_BUFFER = BUFx12f_ASAP7_75t_SL
 SLEW_REROUTE_INVERTER = INVx11_ASAP7_75t_SL
+# ports that the flow's SDC holds constant and whose nets the slew stages judge all the same, as
+# sign-off does (t49: the scan_mode tree, 0.414 ns against 0.32 at SS)
+SLEW_FREE_PORTS = scan_mode
 # percent of the slew and load limits kept free when they are repaired after the routed setup repair
 ROUTED_SLEW_MARGIN = 10
 # 1 takes a layout with router faults on to GDS without the routed repairs

@@ -172,10 +172,10 @@ $(LCU_RESULTS)/5_5_repair_slew.odb: $(LCU_RESULTS)/5_4_repair_hold.odb flow/stag
 	$(call lcu_step,flow/stages/repair.tcl,$<,$@,$(LCU_TREE) REPAIR=slew)
 
 $(LCU_RESULTS)/5_6_slew_swap.odb: $(LCU_RESULTS)/5_5_repair_slew.odb flow/stages/slew_swap.tcl
-	$(call lcu_step,flow/stages/slew_swap.tcl,$<,$@,$(LCU_TREE) SLEW_SWAP_LIMIT=$(SLEW_SWAP_LIMIT))
+	$(call lcu_step,flow/stages/slew_swap.tcl,$<,$@,$(LCU_TREE) SLEW_SWAP_LIMIT=$(SLEW_SWAP_LIMIT) SLEW_FREE_PORTS="$(SLEW_FREE_PORTS)")
 
 $(LCU_RESULTS)/5_7_slew_reroute.odb: $(LCU_RESULTS)/5_6_slew_swap.odb flow/stages/slew_reroute.tcl
-	$(call lcu_step,flow/stages/slew_reroute.tcl,$<,$@,$(LCU_TREE) SLEW_SWAP_LIMIT=$(SLEW_SWAP_LIMIT) \
+	$(call lcu_step,flow/stages/slew_reroute.tcl,$<,$@,$(LCU_TREE) SLEW_SWAP_LIMIT=$(SLEW_SWAP_LIMIT) SLEW_FREE_PORTS="$(SLEW_FREE_PORTS)" \
 	  SLEW_REROUTE_BUFFER=$(SLEW_REROUTE_BUFFER) SLEW_REROUTE_INVERTER=$(SLEW_REROUTE_INVERTER))
 
 $(LCU_RESULTS)/6_final.odb: $(LCU_ROUTED) flow/stages/final.tcl

@@ -10,6 +10,10 @@ proc slow_inputs {limit} {
   write_spef $spef
   read_spef $spef
   read_sdc $::env(SDC_FILE)
+  # ports held constant by the flow's SDC, whose nets sign-off judges for slew all the same
+  foreach port $::env(SLEW_FREE_PORTS) {
+    unset_case_analysis [get_ports $port]
+  }
   set found {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue

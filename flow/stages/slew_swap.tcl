@@ -9,6 +9,12 @@ set spef [file rootname $::env(OUT_DB)]_before.spef
 write_spef $spef
 read_spef $spef
 read_sdc $::env(SDC_FILE)
+# The flow's SDC holds some ports constant (set_case_analysis), and the timer then gives their nets
+# no slew, while sign-off judges the slew of a constant net as well (t49: the scan_mode tree at
+# 0.414 ns against 0.32, read here as 0.183). The ports of SLEW_FREE_PORTS are freed for this stage.
+foreach port $::env(SLEW_FREE_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
 
 set block [ord::get_db_block]
 set swapped 0
