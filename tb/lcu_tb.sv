@@ -2048,17 +2048,32 @@ module lcu_tb;
       issue(d, offset == 3);
     end
 
-    // open head and tail pieces in one bank lane
-    // A contiguous stream 1 byte into a row, with row bits 0 and 1 folded into bank bits 2
-    // and 3, leaves bank lane 0 of some rows an open head piece and an open tail piece.
-    // Row bit 7, folded into bank bit 0 from row 128 on, moves them to bank lane 1. A lone
-    // head piece completes the tail piece, and the next tail piece into the lane must still
-    // complete the head piece in its own pass, or the lane's credits come back wrong and
-    // the descriptor's reads never start.
+    // a contiguous stream 1 byte into a row, with row bits 0 and 1 folded into bank bits 2
+    // and 3 and row bit 7 into bank bit 0
     for (int drain = 0; drain < 2; drain++) begin
       d = make_descriptor(drain[0], contiguous(16384 + 1, 32), contiguous(16384 + 1, 32));
       d.skew_row = 32'h0201_0080;
       issue(d, 1'b1);
+    end
+
+    // open head and tail pieces in one bank lane
+    // A contiguous stream from byte 7 of block 9 of row 48 under SKEW_ROW 0x3B3D_384D and
+    // SKEW_LOW 0x23 splits beat 21 in two passes with lane 15 in the first, which gives bank
+    // lane 1 lane 4's tail piece and lane 15's head piece, both open. Lane 3's lone head
+    // piece in the second pass completes the tail piece and must leave the head piece open:
+    // beat 22 goes in partial passes, and its first carries lane 0's tail piece, chained to
+    // that head piece, beside lane 6's head piece of another block. With the head piece
+    // closed, that pass would not write the completed block and would take an entry for the
+    // new head piece, the lane's credits would come back three high, and the input would stop.
+    // Every fourth beat does the same in another bank lane, eight in all. The same stream
+    // 128 rows up, with row bit 7 folded into bank bit 1, does it in the other eight.
+    for (int drain = 0; drain < 2; drain++) begin
+      for (int high = 0; high < 2; high++) begin
+        d = make_descriptor(drain[0], contiguous(6223 + 16384 * high, 32), contiguous(6223 + 16384 * high, 32));
+        d.skew_row = high == 1 ? 32'h3B3D_B84D : 32'h3B3D_384D;
+        d.skew_low = 6'h23;
+        issue(d, 1'b1);
+      end
     end
     wait_idle();
   endtask
