@@ -567,3 +567,65 @@ written for it in this revision. The check passed with the survivor inside the b
 The top's mutation check in ``t49s`` stopped before its draw, because the
 configuration gave it the listed miss ``misaligned_any_masks``, which fails
 with no mutant on. That run is no longer among the configuration's runs.
+
+Survivor 21 and a new ``hazards`` stream
+----------------------------------------
+
+The ``hazards`` stream 1 byte into a row under ``SKEW_ROW`` 0x0201_0080 was
+written before the two-pass split took first the swaps of slices that put
+lane 15 in the second pass (commit ``d7afe43``). A copy of the RTL that
+prints every cycle in which the term acts, and the chained tail piece that
+would show it, counted neither in ``hazards`` on commit ``c7f73bc``, and
+``bench_bad_open_head`` passed ``hazards``. A model of the write issue's
+split and chain rules, written outside the bench, gives every beat of that
+stream two passes with lane 15 in the second, and no pass with an open head
+piece and an open tail piece in one bank lane.
+
+By the RTL path the term shows at the ports when, in one bank lane, a pass
+opens a head piece and a tail piece of another block, the next pass carries
+a lone head piece that completes the tail piece, and a later pass, with no
+pass into the lane between, carries the tail piece that completes the open
+head piece beside a head piece of another block. With the term at 1 the
+lone head piece clears the head piece's mark, that later pass writes nothing
+and takes an entry, and the lane's credit return reads 3 instead of 0. A
+tail piece alone in that pass only writes its block later. In a contiguous
+beat from the start of a row whose lane 15 head piece goes to the bank of
+lane 0's tail piece, no other head piece meets it, so a two-pass split puts
+lane 15 in the second pass; the model found a two-pass split for every beat
+from the start of a row that did not go in one, under 300 random masks. It
+found the pattern 22 times in 3,000 streams of 32 beats from random starts
+under random masks.
+
+``hazards`` now also writes 32 beats from byte 6223 (byte 7 of block 9 of
+row 48) under ``SKEW_ROW`` 0x3B3D_384D and ``SKEW_LOW`` 0x23, and from byte
+22,607 under 0x3B3D_B84D (row bit 7 folded into bank bit 1), both directions.
+In beat 21 of the first, bank lane 1 takes lane 4's tail piece and lane 15's
+head piece in the first of two passes and lane 3's lone head piece in the
+second, and the first partial pass of beat 22 carries lane 0's tail piece
+beside lane 6's head piece. Every fourth beat does the same in another bank
+lane. The printing copy counted the term acting 96 times in ``hazards`` and
+the chained tail piece after it twice in each of the 16 bank lanes, in the
+bank lanes that the model gave.
+
+================================================ =====================================
+copy                                             ``hazards``
+================================================ =====================================
+RTL, bench of ``c7f73bc``                        passes, 2,247 cycles
+``bench_bad_open_head``, bench of ``c7f73bc``    passes
+RTL, new bench                                   passes, 3,131 cycles
+``bench_bad_open_head``, new bench               fails: timeout, descriptor 24 beat 5
+term at 1 in bank lane 1 of slice 0 alone        fails: timeout, descriptor 24 beat 24
+================================================ =====================================
+
+The failing check of ``bench_bad_open_head``::
+
+    [18273.521 ns, cycle 21937] hazards: timeout after 20000 cycles: 59 vec_in and 64 drain beats not taken, 64 feed and 64 vec_out beats not sent; next vec_in: descriptor 24 beat 5; next drain: descriptor 26 beat 0; next feed: descriptor 24 beat 0; next vec_out: descriptor 26 beat 0
+
+``tests/run_bench.sh`` passes 29 of 30 runs, ``misaligned_any_masks`` the
+listed miss with the same figures as before, and ``hazards`` takes 0.28 s
+there. The slice's mutation check alone (``--only bench,mutants``) on commit
+``f417394`` catches 21 by ``hazards``, whose log ends on the line above: 30
+of 30 of the whole draw (one more proved equivalent) and 16 of 20 in control
+logic, with survivors 95, 103, 104 and 108 as in ``s26``. The whole list
+of ``make bench-bad`` was not run; ``bench_bad_open_head`` was built and run
+as the script does.

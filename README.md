@@ -185,7 +185,7 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 - The locked budget of 333 ps binds the vector ports in mode func, where the
   revision asks for 410 ps; `make check-eco-budgets` stood in on the ECO of
   release 1.1.
-- Mutation survivors: the slice's draw in s26 keeps survivors 95, 103, 104 and 108, as in s25, and a new one, 21 (`merge_lane.sv` line 298, `!(merge_lone && merge_head_only)` stuck at 1, which no run now reaches; no better test was written for it yet) (`runs/mutants.rst`); at the top, `queue_all_port` (91) in the CI run on commit `4a43f3e`, where survivors 3 and 25 of earlier draws are gone. The contiguous-read flag with the PAIRS
+- Mutation survivors: the slice's draw in s26 keeps survivors 95, 103, 104 and 108, as in s25, and a new one, 21 (`merge_lane.sv` line 298, `!(merge_lone && merge_head_only)` stuck at 1, which no run then reached), which `hazards` now catches in the slice's mutation check alone on commit `f417394` (`runs/mutants.rst`); at the top, `queue_all_port` (91) in the CI run on commit `4a43f3e`, where survivors 3 and 25 of earlier draws are gone. The contiguous-read flag with the PAIRS
   bit has no rate test, nor has the write side's contiguous flag with PAIRS.
 - The release bars (`signoff run --release`), which allow no open item,
   were not run.
