@@ -811,3 +811,33 @@ constraints hold ``scan_mode`` constant in both modes, and the flow's timer
 gives ``rebuffer4477/A`` 0.183 ns behind a BUFx2 with 50.7 fF of wire, so
 neither the routed slew repairs nor the two slew stages took the net. The
 pin of ``t48`` is gone.
+
+The machine stopped while ``t49s`` was in its timing audit, so its verdict,
+its power figure and its console were lost; the figures above are those it
+had printed.
+
+Run t50
+~~~~~~~
+
+Commit ``c7f73bc`` frees the ``scan_mode`` port of the flow SDC's case
+analysis in the two slew stages, so that their timer reads the slew of that
+tree as sign-off does. Both levels were rebuilt from a clean build folder on
+a new machine; the slice came out as in ``s22r`` and the top as ``t49`` up to
+the slew stages (global route -82.4 ps and 119 tracks over, as before).
+
+::
+
+    slew swap: rebuffer4475 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL for u_axi_reset_sync.u_bypass/_02_/A at 367.3 ps
+    slew reroute: rebuffer4477/A at 378.0 ps, driver rebuffer4475 BUFx12f_ASAP7_75t_SL to BUFx12f_ASAP7_75t_SL
+    slew reroute: 2 nets
+
+After the reroute no input was over 273 ps. The final database has the same
+figures as ``t49`` (-53.2 ps, TNS -17.86 ns, hold +8.4 ps, no router
+violation), and the own checks (``runs/signoff/own_checks_t50.txt``) the
+same clock figures (insertion 597.1 ps, skew 89.5 ps at SS), with flat
+setup at SS -51.3 ps and shift setup +35.9 ps.
+
+The whole run ``t50s`` passed the electrical check on every pin, and failed
+it only on the pending row that still listed the seven pins, which is gone.
+Setup at SS reads as on ``t49``: -58.1 ps over 212 of 42,634 endpoints, and
+the feed outputs -2.8 ps over 8.
