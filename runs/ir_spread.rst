@@ -206,3 +206,26 @@ command's power and IR checks alone (``t43e_ir``) count each slice at
 ``check-ir-spread-bad`` misses as it must (18.58% and 19.28% with the M7
 straps taken off the middle of ``u_slice_1``). The rows ``lcu:ir`` and
 ``lcu_eco:ir`` stay, with their 'tool:' reason.
+
+Top of t50
+----------
+
+The whole run ``t50s`` counts each slice at the 91.19 mW of ``s27`` and the
+top at 461.44 mW in all, and reads 3.076% (VDD) and 4.9406% (VSS) on the
+slices' centre line as before. ``make check-ir-spread`` on the same build
+reads:
+
+.. code-block:: text
+
+    mode    net       mV      %  worst pin
+    lumped  VDD    22.50  3.215  u_slice_0_lumped_VDD_5 (194.046, 393.957)
+    lumped  VSS    35.24  5.035  u_slice_2_lumped_VSS_8 (194.046, 175.755)
+    spread  VDD     6.91  0.987  remap59900 (367.443, 308.070)
+    spread  VSS     6.74  0.963  remap59900 (367.443, 307.800)
+    PASS  VDD: 0.987 % on the top's grid + 0.490 % in the slice = 1.477 % (at most 2.4)
+    PASS  VSS: 0.963 % on the top's grid + 0.490 % in the slice = 1.453 % (at most 2.4)
+
+With the slices' currents spread, the worst node is no longer on a slice but
+among the read issue's cells in the east margin, which draw more than on
+``t43e`` with the table of written blocks beside them. ``check-ir-spread-bad``
+was not run again on this build.

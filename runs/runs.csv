@@ -139,3 +139,4 @@ s26,lcu_slice,a22302b tree (whole run with --record; the slice layout of s22r),1
 t49s,lcu,a22302b build (whole run with --record; stopped in its timing audit when the machine stopped),16,none (interrupted; size bench coverage and mutants failed; electrical failed on seven pins of the scan_mode tree; slack and ir open),-58.1 (sign-off func/SS; feed outputs -2.8),-3561,pass (sign-off),119,0,,,16.7,top_closure.rst
 s27,lcu_slice,c7f73bc build (whole run with --record; the slice layout of s22r rebuilt),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s27.txt
 t50,lcu,c7f73bc (t49 with the slew stages freeing scan_mode of its case analysis),16,gds,-53.2 (flow; global route -82.4),-17855 (flow; global route -25083),+8.4 (flow),119,0,125827,,16.8,top_closure.rst
+t50s,lcu,c7f73bc build (whole run with --record beside no other layout; slice power from s27),16,SIGNOFF FAIL (24 passed; electrical failed only on its stale pending row; size ir slack goals open),-58.1 (sign-off func/SS; feed outputs -2.8),-3561,+7.8 (sign-off),119,0,,,16.8,signoff/lcu_t50s.txt

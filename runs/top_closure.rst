@@ -831,13 +831,22 @@ the slew stages (global route -82.4 ps and 119 tracks over, as before).
     slew reroute: rebuffer4477/A at 378.0 ps, driver rebuffer4475 BUFx12f_ASAP7_75t_SL to BUFx12f_ASAP7_75t_SL
     slew reroute: 2 nets
 
-After the reroute no input was over 273 ps. The final database has the same
+In ``t49`` the reroute stage had taken only ``rebuffer12860/A``; here it took
+that net and the ``scan_mode`` net behind ``rebuffer4475``, and after the
+reroute no input was over 273 ps. The final database has the same
 figures as ``t49`` (-53.2 ps, TNS -17.86 ns, hold +8.4 ps, no router
 violation), and the own checks (``runs/signoff/own_checks_t50.txt``) the
 same clock figures (insertion 597.1 ps, skew 89.5 ps at SS), with flat
 setup at SS -51.3 ps and shift setup +35.9 ps.
 
-The whole run ``t50s`` passed the electrical check on every pin, and failed
-it only on the pending row that still listed the seven pins, which is gone.
-Setup at SS reads as on ``t49``: -58.1 ps over 212 of 42,634 endpoints, and
-the feed outputs -2.8 ps over 8.
+The whole run ``t50s`` (six jobs, 2 h 37 min, ``runs/signoff/lcu_t50s.txt``)
+ended SIGNOFF FAIL with 24 checks passed. The electrical check passed on every
+pin and failed only on the pending row that still listed the seven pins,
+which is gone. Setup at SS reads as on ``t49``: -58.1 ps over 212 of 42,634
+endpoints, and the feed outputs -2.8 ps over 8; hold at FF is +7.8 ps. The
+size check stayed open on its 'limit:' row (90,763 cells, buffers and ties aside), the IR
+check on its 'tool:' row (3.076% and 4.9406%, unchanged), and the goals. The
+power check read 461.44 mW with each slice at the 91.19 mW of ``s27``. DRC,
+LVS, routing, equivalence, the gate-level runs, coverage, the mutation check
+(survivor 91 alone) and the timing audit passed; the audit's two modes took
+about 2 h 35 min each.
