@@ -60,8 +60,8 @@ aligned edges, because the scan chains pass through flops of both domains.
 
 The views give the mean clock arrival of each level's own registers, from
 its clock pin, by corner. These figures come from the hand-off views of the
-build of commit ``a22302b``: the slice, whose layout is that of ``s22r``, and
-the top of ``t49`` (ps). The revised floorplan's ECO has no routed layout on
+build of commit ``c7f73bc``: the slice, whose layout is that of ``s22r``, and
+the top of ``t50`` (ps). The revised floorplan's ECO has no routed layout on
 that top, so it has no views.
 
 ============ ========= ===== ===== =====
@@ -171,5 +171,8 @@ top of commit ``a22302b``). The read issue fills the east margin beside the
 feed band, and the moved band leaves 6,704 tracks of overflow in the ECO's
 incremental global route at x 344 to 367 um and y 268 to 283 um, where the
 detailed route stood at 22,564 violations in its third iteration (``e15``).
-Until that is mended the revised floorplan has no deliverable layout on this
-RTL, and the last routed ECO is that of release 1.1 on the previous RTL.
+The final top ``t50`` differs from ``t49`` only in the driver of the
+``scan_mode`` tree, which its slew stages made a BUFx12f, and that net's
+route, and the ECO was not run on it. Until that is mended the revised floorplan has no deliverable layout
+on this RTL, and the last routed ECO is that of release 1.1 on the previous
+RTL.

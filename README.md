@@ -14,24 +14,26 @@ macros at the top.
 ## Status
 
 **The RTL of this revision is in commit `fbe19e7`, whose synthesized top is
-the netlist of commit `a22302b`, from which the layout t49 is built.
-`lcu_slice` is not signed off on it yet: its run s26 failed only on the
-bench reaching inside the design, which commit `fbe19e7` mends, and its run
-s27 on that commit is recorded below. `lcu` is not signed off: setup at SS
-misses by 58.1 ps, seven pins of the scan_mode tree are over the slew limit,
-the top has more cells than 1.5 times its planned size, the command's IR
-model of the slices reads over its limit (a 'tool:' row), and the goals stay
-open. The revised floorplan's ECO does not route on this top (e15).**
-The sign-off command ran on the build of commit `a22302b` with the bench of
-commit `fbe19e7`: the top in t49s, whose power and IR checks take the
-slice's power from the slice's run in the same build. Their records are in
-`runs/signoff/`, their figures in `runs/signoff.csv`.
+the netlist of commit `a22302b`. The layouts are the slice of s22r and the
+top t50, both rebuilt at commit `c7f73bc`, whose slew stages also repair the
+tree of the scan_mode port. `lcu_slice` is signed off: SIGNOFF PASS in s27
+on that build. `lcu` is not signed off: setup at SS misses by 58.1 ps, the
+top has more cells than 1.5 times its planned size (a 'limit:' row), the
+command's IR model of the slices reads over its limit (a 'tool:' row), and
+the goals stay open. The revised floorplan's ECO does not route on this top
+(e15).**
+The sign-off command ran on the build of commit `c7f73bc`: the slice in
+s27, and the top in t50s, whose power and IR checks take the slice's power
+from s27. Their records are in `runs/signoff/`, their figures in
+`runs/signoff.csv`. The bench of commit `609498b` adds a stream to the run
+`hazards`, with which CI passed on that commit; the layouts do not depend on
+the bench.
 
 | level | verdict | open or failed |
 |---|---|---|
-| `lcu_slice` | SIGNOFF FAIL in s26 (`--record`), 26 checks passed, on the build of commit `a22302b` | failed: design, on the bench that reached inside the sequencer, mended in commit `fbe19e7`; every other check passed, setup and hold as in s25 (+5.7 and +3.9 ps) on the same layout. A run on commit `fbe19e7` is still to be made |
-| `lcu` | t49s (`--record`): failed on size, bench, coverage and mutants; 16 checks passed, ir, electrical and slack open under their pending rows, and the timing audit (clocks, constraints, exceptions, SDC) was still running when this was written | open: setup at SS -58.1 ps over 212 of 42,634 endpoints (3.56 ns) and feed outputs -2.8 ps over 8 of 2,229 (0.011 ns); slew on seven pins of the scan_mode tree (rebuffer4477/A 0.414 ns at SS against 0.32); IR with the slices' power 3.08% (VDD) and 4.94% (VSS), 'tool:' row; goals (stream 127.34, gather 15.17, die 170,238 um2); cells 90,763 against 78,000 (a 'limit:' row). Failed in t49s and mended since: coverage and mutants, which ran the listed miss misaligned_any_masks, and bench, on a pending row whose key named none of its items |
-| `lcu` ECO (`lcu_eco`) | no layout: e15 on t49 stopped at 22,564 router violations, as e12 to e14 on the tops before | the moved feed band in the east margin overflows (6,704 tracks at incremental global route) |
+| `lcu_slice` | SIGNOFF PASS in s27 (`--record`), 27 checks passed, on the build of commit `c7f73bc` | none; setup +5.7 ps, hold +3.9 ps |
+| `lcu` | SIGNOFF FAIL in t50s (`--record`), 24 checks passed | open: setup at SS -58.1 ps over 212 of 42,634 endpoints (3.56 ns) and feed outputs -2.8 ps over 8 of 2,229 (0.011 ns); IR with the slices' power 3.076% (VDD) and 4.941% (VSS), 'tool:' row; goals (stream 127.34, gather 15.17, die 170,238 um2); cells 90,763 against 78,000 ('limit:' row). Failed only on the pending row of the seven scan_mode pins, which t50 repairs and which is gone since |
+| `lcu` ECO (`lcu_eco`) | no layout: e15 on t49 stopped at 22,564 router violations, as e12 to e14 on the tops before; not run on t50, which differs from t49 only in the scan_mode net | the moved feed band in the east margin overflows (6,704 tracks at incremental global route) |
 
 What changed since release 1.1 (commit `d22a4c2`). Each repair has a bench
 run that fails on the RTL before it (`doc/testbench.rst`).
@@ -78,36 +80,37 @@ run that fails on the RTL before it (`doc/testbench.rst`).
   route leaves in violation and routes them again, the balance stage keeps
   the staging macros' clock within 90 ps of the slices' bank macros, and a
   last stage routes again, with a strong driver, a net still near the slew
-  limit (`runs/top_closure.rst`).
+  limit. Both slew stages judge the nets of the scan_mode port, which the
+  flow's constraints hold constant, as sign-off does (`runs/top_closure.rst`).
 
 ## Targets and measured results
 
-Figures come from the sign-off runs s26 (slice) and t49s (top), and from
-the own checks on the same databases (`runs/signoff/own_checks_t49.txt`),
+Figures come from the sign-off runs s27 (slice) and t50s (top), and from
+the own checks on the same databases (`runs/signoff/own_checks_t50.txt`),
 unless a cell names another run. Timing is at SS with 5% OCV and 25 ps
 setup uncertainty, hold at FF.
 
-| target | limit | slice | top (t49s) |
+| target | limit | slice | top (t50s) |
 |---|---|---|---|
-| setup, core_clk 833 ps | at least 0 | +5.7 ps (s25, the same layout) | -58.1 ps (212 endpoints, 3.56 ns), feed outputs -2.8 ps (8, 0.011 ns); flat -51.3 ps |
-| hold at FF | at least 0 | +3.9 ps (s25) | pass; flat +6.9 ps |
-| shift mode setup and hold | at least 0 | pass | pass; flat +34.3 and +7.7 ps |
-| slew, capacitance | Liberty and SDC limits | pass | **seven pins over** on the scan_mode tree: rebuffer4477/A 0.414 ns at SS (0.32) |
+| setup, core_clk 833 ps | at least 0 | +5.7 ps | -58.1 ps (212 endpoints, 3.56 ns), feed outputs -2.8 ps (8, 0.011 ns); flat -51.3 ps |
+| hold at FF | at least 0 | +3.9 ps | +7.8 ps; flat +6.9 ps |
+| shift mode setup and hold | at least 0 | pass | pass; flat +35.9 and +7.7 ps |
+| slew, capacitance | Liberty and SDC limits | pass | pass (seven pins of the scan_mode tree over on t49) |
 | detailed route | no violation | 0 | 0 in the flow (119 tracks over at global route) |
 | LVS, DRC | clean | pass | LVS pass; DRC pass (350 of 1,748 windows drawn) |
-| static IR drop | slice 0.6%, top 2.4% | pass | command, with the slices' power: 3.076% (VDD) and 4.941% (VSS), its model of the slices' feed ('tool:' row); own check with the slices' current spread: not run on t49 (1.244% and 1.263% on t43e) |
+| static IR drop | slice 0.6%, top 2.4% | pass | command, with the slices' power: 3.076% (VDD) and 4.941% (VSS), its model of the slices' feed ('tool:' row); own check with the slices' current spread: 1.477% (VDD) and 1.453% (VSS) |
 | clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | **597.1 ps** at SS (u_slice_3's bank macros), 526.7 ps; 401.7 and 324.1 ps at FF |
 | skew, flat | 100 ps | | 89.5 ps at SS, 54.2 ps at FF (132.2 ps at SS on t48) |
 | slice clock pins | within 30 ps | | 26.1 ps at SS, 14.9 ps at FF |
 | port registers to their clock's mean | 35 ps | | 26.4 ps at SS, 16.8 ps at FF |
-| SLVT share | at most 35% | 20.5% | 16.7% |
+| SLVT share | at most 35% | 20.5% | 16.8% |
 | cells, synthesized | at most 1.5 times the plan | pass | **90,763** against 78,000 (52,000 planned) |
-| power | | 91.2 mW | pass, with the slices at 91.19 mW each (figure not yet read out of t49s) |
+| power | | 91.2 mW | 461.44 mW in t50s, with the slices at 91.19 mW each |
 | placed cells | | 58,880 (own check, taps and fill left out) | 125,827 (own check, taps and fill left out) |
 | stream rate | 128 bytes a cycle | 127.34 (bench `workload`, six tiles of 256 beats each way) | |
 | gather rate | at least 64 bytes a cycle | **15.17** (GROUP 1 transpose; see Open items) | |
 | feed latency | at most 9 cycles | 8 | |
-| coverage | 90% of lines and branches | pass | failed in t49s on the listed miss, mended since |
+| coverage | 90% of lines and branches | pass | pass |
 | die area | goal at most 158,300 um2 | slice 287.39 by 89.64 um | **170,238 um2** |
 
 `runs/runs.csv` holds every run that decided something, with its stage,
@@ -129,14 +132,20 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 - The flat core_clk skew: 89.5 ps at SS against 100 (132.2 ps on t48).
 - The top routes with no router violation, 119 tracks over at global route.
 - Feed latency (8 cycles).
-- CI: `.ci/run` from a clean clone of commit `4a43f3e`, the RTL, flow and configuration of this layout, passed with an empty HOME in 21 minutes (`runs/signoff/ci_4a43f3e.txt`).
+- Slew and capacitance at the top: the seven pins of the scan_mode tree on
+  t49 pass on t50.
+- Mutation survivor 21 of the slice, which the stream added to `hazards`
+  catches.
+- CI: `.ci/run` from a clean clone of commit `609498b`, the RTL, flow,
+  configuration and bench of this result, passed with an empty HOME in 16
+  minutes (`runs/signoff/ci_609498b.txt`).
 
 ## Open items
 
 `signoff/pending` lists every known miss with its figure and cause. In short:
 
 - Top setup at SS: -58.1 ps over 212 endpoints (TNS 3.56 ns) and the feed
-  outputs -2.8 ps over 8 (t49s), against -79.4 ps over 258 and -23.0 ps over
+  outputs -2.8 ps over 8 (t50s, as in t49s), against -79.4 ps over 258 and -23.0 ps over
   133 on t48. The worst paths run from the write issue's pointer into the
   slices' `wp_addr`, the read issue's closing flag, the read and write
   issues' picks, the transpose issue's `ct_place` and the flags behind the
@@ -146,19 +155,13 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   hold buffers (t43t, t48) and a select of the transpose issue's registers
   by the drain acceptance at the registers (t44, t46), which overflowed the
   middle channel's east mouth and was taken back.
-- Seven pins over the slew limit at the top, all on the tree of the
-  `scan_mode` port (rebuffer4477/A at 0.414 ns at SS against 0.32, the reset
-  synchronizers' bypass inputs and `u_slice_0/scan_mode`). The flow's
-  constraints hold `scan_mode` constant in both modes, and its timer then
-  reads 0.183 ns at rebuffer4477/A, so neither the slew repairs nor the
-  slew stages saw them; sign-off judges the slew of a constant net as well.
-  The pin of t48 (load_slew64765/A) is gone with the new layout.
 - The top has 90,763 cells (buffers and ties aside) against 1.5 times its
   planned 52,000: the table of written blocks that the any-order rule of
   fresh blocks needs takes about 15,000 (a 'limit:' row).
 - The flat core_clk insertion at SS is 597.1 ps against 595, at the bank
   macros of `u_slice_3`, whose clock pin the balance stage delays to meet
-  the top's later registers.
+  the top's later registers. An earlier clock there would cost the worst
+  setup path, into `u_slice_3/wp_addr`, as much, so no layout aimed at it.
 - Contiguous input to a misaligned destination from inside a row under bank
   masks: 8.07 to 40.06 bytes a cycle at merge depth 16 for five of the six
   drawn starts inside a row and for W_BASE 343 (22.0 at depth 40), against
@@ -173,20 +176,24 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   channels to NCHW gives 25.60, and aligned beats whose lanes of one number
   read one slice need four passes (R_LANE 32, R_SLICE 8: 32.38).
 - Top IR drop (a 'tool:' row, retried with the command's version 1.6d on
-  t43e and in t48s and t49s): the command feeds each slice's whole current
-  into the top's grid at the slice's centre line and reads 3.076% (VDD) and
-  4.941% (VSS) against 2.4%. `make check-ir-spread`, which spreads the
-  slices' currents, stands in (not run on t49 (1.244% and 1.263% on t43e)_SHORT, `runs/ir_spread.rst`).
+  t43e and in t48s, t49s and t50s): the command feeds each slice's whole
+  current into the top's grid at the slice's centre line and reads 3.076%
+  (VDD) and 4.941% (VSS) against 2.4%. `make check-ir-spread`, which spreads
+  the slices' currents, stands in and reads 1.477% and 1.453% on t50 (`runs/ir_spread.rst`).
 - The revised floorplan's ECO has no layout or sign-off run on this
   revision: it did not route on t36, t41, t43e and t49 (e12 to e15), since
-  its moved feed band lies beside the read issue's cells in the east margin.
+  its moved feed band lies beside the read issue's cells in the east margin,
+  and it was not run on t50.
 - The die is 170,238 um2 against the goal of 158,300 um2, and the stream
   rate 127.34 against 128 bytes a cycle (`doc/plan.rst`).
 - The locked budget of 333 ps binds the vector ports in mode func, where the
   revision asks for 410 ps; `make check-eco-budgets` stood in on the ECO of
   release 1.1.
-- Mutation survivors: the slice's draw in s26 keeps survivors 95, 103, 104 and 108, as in s25, and a new one, 21 (`merge_lane.sv` line 298, `!(merge_lone && merge_head_only)` stuck at 1, which no run then reached), which `hazards` now catches in the slice's mutation check alone on commit `f417394` (`runs/mutants.rst`); at the top, `queue_all_port` (91) in the CI run on commit `4a43f3e`, where survivors 3 and 25 of earlier draws are gone. The contiguous-read flag with the PAIRS
-  bit has no rate test, nor has the write side's contiguous flag with PAIRS.
+- Mutation survivors: in the slice, 95, 103, 104 and 108 (s27 and the CI
+  run on commit `609498b`), and at the top `queue_all_port` (91, t50s and
+  the same CI run) (`runs/mutants.rst`). The contiguous-read flag with the
+  PAIRS bit has no rate test, nor has the write side's contiguous flag with
+  PAIRS.
 - The release bars (`signoff run --release`), which allow no open item,
   were not run.
 
