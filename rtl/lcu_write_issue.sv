@@ -926,16 +926,33 @@ module lcu_write_issue (
   // it is one aligned fast pass, queued with every credit in hand, and its
   // TKEEP is all ones, it carries only whole blocks and leaves nothing in
   // the tables, so the descriptor counts as merged on the edge after
-  // acceptance.
-  logic tail_open;
-  logic tail_whole;
-  logic issued_whole;
-  logic keep_whole;
-  logic tail_done;
-  logic previous_merged;
+  // acceptance. That edge counts only for the open descriptor's own last
+  // pass: tail_open stands for the descriptor whose last pass was queued
+  // last, and an earlier descriptor's last pass that issues after it is
+  // another descriptor's, which says nothing of the open one's pieces. The
+  // last passes queued and not yet issued are counted, and the issued one
+  // is the open descriptor's own when it is the only one.
+  logic       tail_open;
+  logic       tail_whole;
+  logic       issued_whole;
+  logic       issued_last;
+  logic       keep_whole;
+  logic       tail_done;
+  logic       previous_merged;
+  logic [2:0] lasts_queued;
+  logic       issued_own;
 
   assign tail_whole = credits_full && front.desc_last && front.port && !front.drain && front.live == 16'hffff && front.sel.offset == 3'd0;
-  assign tail_done = credits_full || (issued_whole && keep_whole);
+  assign issued_own = lasts_queued == 3'd1;
+  assign tail_done = credits_full || (issued_whole && issued_own && keep_whole);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lasts_queued <= 3'd0;
+    end else begin
+      lasts_queued <= lasts_queued + 3'(push && front.desc_last) - 3'(issued_last);
+    end
+  end
   assign previous_merged = !tail_open || tail_done;
   assign merged = tail_open && tail_done;
 
@@ -1235,7 +1252,6 @@ module lcu_write_issue (
   assign wp_chain = entry_chain[read_ptr];
 
   // issue events, from the head as it stood when it was issued
-  logic       issued_last;
   logic       head_last;
   logic       head_whole;
   logic [3:0] written_delay;
