@@ -49,6 +49,8 @@ TAP_DISTANCE = 25
 # pins
 FEED_PINS = arr_feed_*
 FEED_MOVE = 80.0
+# 1 keeps the east margin between the feed band and its moved place free of logic in global placement
+FEED_WAY_FREE ?= 0
 # handshake pins, whose inputs act on every slice row in the cycle they arrive, and the output keep
 # that goes with them
 MIDDLE_PINS = vec_in_tvalid vec_in_tready vec_in_tlast vec_out_tvalid vec_out_tready vec_out_tlast vec_out_tkeep* \

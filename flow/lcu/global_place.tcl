@@ -231,6 +231,30 @@ foreach lower [lrange $slice_order 0 end-1] upper [lrange $slice_order 1 end] {
 }
 puts [format "channel mouths kept free of cells for %.1f um" $::env(CHANNEL_MOUTH)]
 
+# the feed band's way north
+# The revised floorplan moves the feed pins FEED_MOVE north along the east edge. With FEED_WAY_FREE
+# at 1, the east margin between the band and its moved place holds no logic after global placement,
+# so that the moved nets find free tracks there. The blockage is soft, as the channel mouths are.
+if {$::env(FEED_WAY_FREE)} {
+  set feed_top ""
+  foreach bterm [$block getBTerms] {
+    if {![string match $::env(FEED_PINS) [$bterm getName]]} continue
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {$feed_top eq "" || [$box yMax] > $feed_top} {
+          set feed_top [$box yMax]
+        }
+      }
+    }
+  }
+  set margin_left [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMax}]]
+  set blockage [odb::dbBlockage_create $block $margin_left $feed_top [$core xMax] \
+    [expr {$feed_top + [dbu $::env(FEED_MOVE)]}]]
+  $blockage setSoft
+  puts [format "east margin kept free of cells from %.3f to %.3f um" [um $feed_top] \
+    [expr {[um $feed_top] + $::env(FEED_MOVE)}]]
+}
+
 # exchange fence
 # With EXCHANGE_FENCE at 1, the middle channel east of its mouth holds only the exchange: the cells
 # in the fan-in of the slices' exchange inputs, back to registers and slice pins, which are the
