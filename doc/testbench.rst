@@ -34,7 +34,8 @@ The sign-off command takes at most twelve runs, which are those of
 those twelve and the runs below them. ``tests/run_depth16.sh`` builds the
 bench at merge depths 16 and 40, and runs ``merge_full`` at 16 and
 ``group_rates``, ``masked_misaligned_writes``, ``shared_block_groups``,
-``falling_group_rates`` and ``misaligned_any_masks`` at both.
+``falling_group_rates``, ``misaligned_any_masks`` and ``merge_before_input``
+at both.
 
 ============================ ============================================================
 run                          checks
@@ -100,6 +101,8 @@ run                          checks
                              from inside a row
 ``handover_loss``            cycles lost at the hand-overs of a half in streams of twelve
                              tiles, both directions
+``merge_before_input``       the data of a descriptor from inside a block that is pushed
+                             behind whole-block descriptors while the input is held off
 ============================ ============================================================
 
 The array model answers each drain grant at the earliest in the cycle after
@@ -220,6 +223,22 @@ run                          check
                              hand-overs in feed and at most 22 in drain. The loss is the
                              number of cycles from the first input beat to the last, both
                              included, less the 3072 beats.
+``merge_before_input``       With ``vec_in`` held off, a feed descriptor of three whole beats
+                             from address 0 is pushed, and then one of two beats to W_BASE
+                             0x7663 that is read as three beats from R_BASE 0x7660. The first
+                             beat is taken 5 to 12 cycles after the edge of the second push
+                             response, and a beat is offered in every cycle from then on. The
+                             three whole beats must be taken back to back from that edge, and
+                             the other two must follow with at most one cycle between. Each
+                             delay is played with the whole beats in half A and in half B.
+                             Sixteen rounds from a fixed seed then push one to three
+                             whole-block descriptors of 1 to 16 beats and one of 1 to 3 beats
+                             from inside a block, and hold the input for 5 to 12 cycles. Each
+                             descriptor from inside a block is given input that differs in
+                             every byte from what its half held at the same address, so that
+                             old content read in place of a piece fails the data check. Drain
+                             is not played, because only a feed descriptor's whole last beat
+                             counts as merged on acceptance.
 ============================ ==============================================================
 
 The rate runs take each shape alone, with a beat offered on ``vec_in`` in

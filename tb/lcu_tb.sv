@@ -3826,6 +3826,138 @@ module lcu_tb;
     end
   endtask
 
+  // input data that differs in every byte from what the buffer holds at the byte's address
+  // The bench leaves bytes that a descriptor did not write unchecked, so a byte read before
+  // its piece reached the bank is only caught where the old content differs from the new.
+  task automatic differ_from_buffer(input descriptor_t d);
+    int count;
+    logic [14:0] address;
+    logic [7:0] held;
+    model_bases(d.write, count);
+    for (int i = 0; i < count; i++) begin
+      for (int j = 0; j < 16; j++) begin
+        for (int k = 0; k < 8; k++) begin
+          address = block_address(gen_base[i], d.write, j) + 15'(k);
+          held = model_mem[model_half][address];
+          if ($isunknown(held)) begin
+            fail($sformatf("bench error: the buffer holds no known byte at %04h", address));
+            return;
+          end
+          if (stage_data[i][64*j + 8*k +: 8] == held) begin
+            stage_data[i][64*j + 8*k +: 8] = ~held;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic issue_over_old(input descriptor_t d, output int id, output longint response);
+    fill_inputs(d, 1'b0, 1'b0);
+    differ_from_buffer(d);
+    write_staging(d);
+    prepare(d, id);
+    push_descriptor(1'b0);
+    response = cycle;
+  endtask
+
+  // held input starts at the edge delay cycles after the push response
+  // Called on the falling edge that follows the response, with vin_rate at 0.
+  task automatic release_input(input int delay);
+    repeat (delay - 1) @(posedge core_clk);
+    vin_rate = 1000;
+  endtask
+
+  // a descriptor from inside a block pushed behind whole-block descriptors, with the input
+  // held off until after the last push
+  // The last whole beat of the earlier descriptor can then issue after the later descriptor
+  // has queued its own last pass, and must not count the later one as merged, whose reads
+  // would start before its pieces reach the banks. Input from about 7 cycles after the push
+  // response on gives that order, so releases from 5 to 12 cycles are played.
+  task automatic run_merge_before_input();
+    int delays [8] = '{10, 5, 6, 7, 8, 9, 11, 12};
+    descriptor_t whole;
+    descriptor_t piece;
+    int first;
+    int id;
+    int half;
+    int count;
+    int delay;
+    int base;
+    int beats;
+    longint response;
+    logic [31:0] draw;
+    set_rates(1000, 1000, 1000, 1000);
+
+    // both halves filled, so that every byte of old content is known
+    issue(plain_tile(1'b0));
+    issue(plain_tile(1'b0));
+    wait_idle();
+
+    // three whole beats, then two beats from byte 3 of a block
+    whole = make_descriptor(1'b0, contiguous(0, 3), contiguous(0, 3));
+    piece = make_descriptor(1'b0, contiguous('h7663, 2), contiguous('h7660, 3));
+    whole.group = 4'd0;
+    piece.group = 4'd0;
+    for (int pass = 0; pass < 16; pass++) begin
+      delay = delays[pass % 8];
+      if (pass == 8) begin
+        issue(plain_tile(1'b0));
+      end
+      wait_idle();
+      vin_rate = 0;
+      first = next_id;
+      issue(whole);
+      half = model_half;
+      issue_over_old(piece, id, response);
+      if (feed_expect.size() != 6 || feed_expect[3].defined[3:0] !== 4'b1000) begin
+        fail("bench error: byte 3 of the first output beat of the descriptor from inside a block is not checked");
+      end
+      release_input(delay);
+      wait_idle();
+      note($sformatf("merge_before_input: whole beats into half %s, input at cycles %0d to %0d and %0d to %0d after the push response",
+                     half == 1 ? "A" : "B", desc_first_in[first] - response, desc_last_in[first] - response,
+                     desc_first_in[id] - response, desc_last_in[id] - response));
+      // the whole beats start at the release and run back to back, and the others follow within a cycle
+      if (desc_first_in[first] != response + delay || desc_last_in[first] != response + delay + 2
+          || desc_first_in[id] > desc_last_in[first] + 2 || desc_last_in[id] != desc_first_in[id] + 1) begin
+        fail($sformatf("input at cycles %0d to %0d and %0d to %0d after the push response, not the case of a release at %0d",
+                       desc_first_in[first] - response, desc_last_in[first] - response, desc_first_in[id] - response,
+                       desc_last_in[id] - response, delay));
+      end
+    end
+
+    // random rounds of the same family, from a fixed seed
+    // Drain is left out, because a whole last beat counts as merged early only in feed.
+    draw = 32'h7F4A_7C15;
+    for (int round = 0; round < 16; round++) begin
+      draw = next_draw(draw);
+      count = 1 + int'(draw[4:1] % 3);
+      delay = 5 + int'(draw[10:5] % 8);
+      wait_idle();
+      vin_rate = 0;
+      first = next_id;
+      for (int i = 0; i < count; i++) begin
+        draw = next_draw(draw);
+        base = 8 * int'(draw[11:0]);
+        beats = 1 + int'(draw[15:12]);
+        issue(make_descriptor(1'b0, contiguous(base, beats), contiguous(base, beats)));
+      end
+      draw = next_draw(draw);
+      base = 8 * int'(draw[11:0]) + 1 + int'(draw[31:16] % 7);
+      beats = 1 + int'(draw[13:12] % 3);
+      issue_over_old(make_descriptor(1'b0, contiguous(base, beats), contiguous(base - base % 8, beats + 1)), id,
+                     response);
+      release_input(delay);
+      wait_idle();
+      note($sformatf("merge_before_input: %0d whole-block descriptors, the last of %0d beats, then %0d beats from W_BASE %0d, input from %0d cycles after the push response",
+                     count, desc_in_beats[id - 1], beats, base, delay));
+      if (desc_first_in[first] < response + delay) begin
+        fail($sformatf("held input taken %0d cycles after the push response, before its release at %0d",
+                       desc_first_in[first] - response, delay));
+      end
+    end
+  endtask
+
   // group transposes whose groups write pieces of the same blocks, back to back, data only
   task automatic run_shared_block_groups();
     set_rates(1000, 1000, 1000, 1000);
@@ -3894,7 +4026,8 @@ module lcu_tb;
     RUN_SHARED_BLOCK_GROUPS,
     RUN_FALLING_GROUP_RATES,
     RUN_MISALIGNED_ANY_MASKS,
-    RUN_HANDOVER_LOSS
+    RUN_HANDOVER_LOSS,
+    RUN_MERGE_BEFORE_INPUT
   } turn_run_t;
 
   turn_run_t turn_run;
@@ -4002,6 +4135,12 @@ module lcu_tb;
     turn_run_done = 1'b1;
   end
 
+  initial begin
+    wait (turn_run == RUN_MERGE_BEFORE_INPUT);
+    run_merge_before_input();
+    turn_run_done = 1'b1;
+  end
+
   // main sequence
   initial begin
     errors = 0;
@@ -4103,6 +4242,7 @@ module lcu_tb;
       "falling_group_rates": turn_run = RUN_FALLING_GROUP_RATES;
       "misaligned_any_masks": turn_run = RUN_MISALIGNED_ANY_MASKS;
       "handover_loss": turn_run = RUN_HANDOVER_LOSS;
+      "merge_before_input": turn_run = RUN_MERGE_BEFORE_INPUT;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (turn_run != RUN_NONE) begin

@@ -39,6 +39,7 @@ runs=(
   "+test=falling_group_rates"
   "+test=misaligned_any_masks"
   "+test=handover_loss"
+  "+test=merge_before_input"
 )
 
 if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \

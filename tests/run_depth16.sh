@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Builds the testbench at the smallest and the largest accepted merge depth and runs the runs
 # that depend on it: merge_full at 16, and at both the group transpose rates, those to falling rows,
-# the rates of misaligned writes under bank masks and the group transposes that share blocks.
+# the rates of misaligned writes under bank masks, the group transposes that share blocks, and the
+# reads of a descriptor whose pieces are still in the merge tables behind a whole last beat.
 # usage: tests/run_depth16.sh [build folder prefix, default build/bench_depth]
 set -u
 
@@ -14,7 +15,8 @@ failed=0
 for depth in 16 40; do
   build=$prefix$depth
   mkdir -p "$build"
-  tests=(group_rates masked_misaligned_writes shared_block_groups falling_group_rates misaligned_any_masks)
+  tests=(group_rates masked_misaligned_writes shared_block_groups falling_group_rates misaligned_any_masks
+         merge_before_input)
   if [ "$depth" -eq 16 ]; then
     tests=(merge_full "${tests[@]}")
   fi
