@@ -213,11 +213,13 @@ run                          check
                              addresses, takes input at 64 bytes a cycle or more in both
                              directions from W_BASE 135 under D_SKEW_ROW 0x02010000 with
                              D_SKEW_LOW 0x06, from W_BASE 343 under 0x39EAF170 with 0x2D, from
-                             W_BASE 2 under 0x60B19D97, and under ten pairs of masks drawn
-                             from a fixed seed. The drawn starts lie in turn in the first
-                             block of a row and in a later block, 1 to 7 bytes into it. The
-                             figure names give the masks and W_BASE of each. The rate is
-                             counted as in ``masked_misaligned_writes``.
+                             W_BASE 2 under 0x60B19D97, from W_BASE 318 under 0xB950C614
+                             with 0x3E, 415 under 0x02010000 with 0x24, 390 under 0x5FDCC877
+                             with 0x21 and 515 under 0x2B931AA6 with 0x0D, and under ten
+                             pairs of masks drawn from a fixed seed. The drawn starts lie in
+                             turn in the first block of a row and in a later block, 1 to 7
+                             bytes into it. The figure names give the masks and W_BASE of
+                             each. The rate is counted as in ``masked_misaligned_writes``.
 ``handover_loss``            Twelve tiles of 256 contiguous beats pushed back to back, all
                              feed and then all drain, lose at most 11 cycles over the 11
                              hand-overs in feed and at most 22 in drain. The loss is the

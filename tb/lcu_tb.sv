@@ -3759,10 +3759,12 @@ module lcu_tb;
   // contiguous input to a misaligned destination under any masks and from any start, both
   // directions: 64 bytes a cycle at the input
   task automatic run_misaligned_any_masks();
-    // the first block of a row, inside a row, and W_BASE 2 under a mask that folds the rows
-    logic [31:0] rows [$] = '{32'h0201_0000, 32'h39EA_F170, 32'h60B1_9D97};
-    logic [5:0] lows [$] = '{6'h06, 6'h2D, 6'h00};
-    int bases [$] = '{135, 343, 2};
+    // the first block of a row, inside a row, W_BASE 2 under a mask that folds the rows, then
+    // two more inside a row and two more in the first block of a row
+    logic [31:0] rows [$] = '{32'h0201_0000, 32'h39EA_F170, 32'h60B1_9D97, 32'hB950_C614, 32'h0201_0000,
+                              32'h5FDC_C877, 32'h2B93_1AA6};
+    logic [5:0] lows [$] = '{6'h06, 6'h2D, 6'h00, 6'h3E, 6'h24, 6'h21, 6'h0D};
+    int bases [$] = '{135, 343, 2, 318, 415, 390, 515};
     logic [31:0] draw;
     int block;
     string names [$];
