@@ -34,7 +34,8 @@ The sign-off command takes at most twelve runs, which are those of
 those twelve and the runs below them. ``tests/run_depth16.sh`` builds the
 bench at merge depths 16 and 40, and runs ``merge_full`` at 16 and
 ``group_rates``, ``masked_misaligned_writes``, ``shared_block_groups``,
-``falling_group_rates`` and ``misaligned_any_masks`` at both.
+``falling_group_rates``, ``misaligned_any_masks`` and ``merge_before_input``
+at both.
 
 ============================ ============================================================
 run                          checks
@@ -100,6 +101,8 @@ run                          checks
                              from inside a row
 ``handover_loss``            cycles lost at the hand-overs of a half in streams of twelve
                              tiles, both directions
+``merge_before_input``       the data of a descriptor from inside a block that is pushed
+                             behind whole-block descriptors while the input is held off
 ============================ ============================================================
 
 The array model answers each drain grant at the earliest in the cycle after
@@ -210,16 +213,34 @@ run                          check
                              addresses, takes input at 64 bytes a cycle or more in both
                              directions from W_BASE 135 under D_SKEW_ROW 0x02010000 with
                              D_SKEW_LOW 0x06, from W_BASE 343 under 0x39EAF170 with 0x2D, from
-                             W_BASE 2 under 0x60B19D97, and under ten pairs of masks drawn
-                             from a fixed seed. The drawn starts lie in turn in the first
-                             block of a row and in a later block, 1 to 7 bytes into it. The
-                             figure names give the masks and W_BASE of each. The rate is
-                             counted as in ``masked_misaligned_writes``.
+                             W_BASE 2 under 0x60B19D97, from W_BASE 318 under 0xB950C614
+                             with 0x3E, 415 under 0x02010000 with 0x24, 390 under 0x5FDCC877
+                             with 0x21 and 515 under 0x2B931AA6 with 0x0D, and under ten
+                             pairs of masks drawn from a fixed seed. The drawn starts lie in
+                             turn in the first block of a row and in a later block, 1 to 7
+                             bytes into it. The figure names give the masks and W_BASE of
+                             each. The rate is counted as in ``masked_misaligned_writes``.
 ``handover_loss``            Twelve tiles of 256 contiguous beats pushed back to back, all
                              feed and then all drain, lose at most 11 cycles over the 11
                              hand-overs in feed and at most 22 in drain. The loss is the
                              number of cycles from the first input beat to the last, both
                              included, less the 3072 beats.
+``merge_before_input``       With ``vec_in`` held off, a feed descriptor of three whole beats
+                             from address 0 is pushed, and then one of two beats to W_BASE
+                             0x7663 that is read as three beats from R_BASE 0x7660. The first
+                             beat is taken 5 to 12 cycles after the edge of the second push
+                             response, and a beat is offered in every cycle from then on. The
+                             three whole beats must be taken back to back from that edge, and
+                             the other two must follow with at most one cycle between. Each
+                             delay is played with the whole beats in half A and in half B.
+                             Sixteen rounds from a fixed seed then push one to three
+                             whole-block descriptors of 1 to 16 beats and one of 1 to 3 beats
+                             from inside a block, and hold the input for 5 to 12 cycles. Each
+                             descriptor from inside a block is given input that differs in
+                             every byte from what its half held at the same address, so that
+                             old content read in place of a piece fails the data check. Drain
+                             is not played, because only a feed descriptor's whole last beat
+                             counts as merged on acceptance.
 ============================ ==============================================================
 
 The rate runs take each shape alone, with a beat offered on ``vec_in`` in
