@@ -152,7 +152,7 @@ $(LCU_RESULTS)/5_1_global_route.odb: $(LCU_RESULTS)/4_2_balance.odb flow/stages/
 # The first route stops after TOP_ROUTE_ITERATIONS, and the nets that it leaves in violation are
 # taken out and routed again, ahead of the rest.
 TOP_ROUTE_ITERATIONS = 6
-ROUTE_FIX_ROUNDS = 6
+export ROUTE_FIX_ROUNDS = 6
 $(LCU_RESULTS)/5_2_route.odb: $(LCU_RESULTS)/5_1_global_route.odb flow/stages/detail_route.tcl flow/stages/route_fix.tcl
 	$(call lcu_step,flow/stages/detail_route.tcl,$<,$(LCU_RESULTS)/5_2_route_first.odb,$(LCU_TREE) \
 	  DRT_TOOL_ARGS="$(DRT_TOOL_ARGS) -droute_end_iter $(TOP_ROUTE_ITERATIONS)")

@@ -55,7 +55,10 @@ global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUT_DB)]]_drc.rpt \
+set route_report $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUT_DB)]]_drc.rpt
+detailed_route -output_drc $route_report \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+source [file join [file dirname [info script]] route_rounds.tcl]
+reroute_violations $route_report $::env(ROUTE_FIX_ROUNDS)
 
 write_db $::env(OUT_DB)

@@ -66,9 +66,12 @@ foreach name $nets {
     odb::dbWire_destroy $wire
   }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUT_DB)]]_drc.rpt \
+set route_report $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUT_DB)]]_drc.rpt
+detailed_route -output_drc $route_report \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
   $::env(ROUTE_FIRST_OPTION) $nets {*}$::env(DRT_TOOL_ARGS)
+source [file join [file dirname [info script]] route_rounds.tcl]
+reroute_violations $route_report $::env(ROUTE_FIX_ROUNDS)
 foreach entry [slow_inputs $::env(SLEW_SWAP_LIMIT)] {
   lassign $entry name slew
   puts [format "slew reroute: after, %s at %.1f ps" $name $slew]
