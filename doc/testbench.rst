@@ -356,3 +356,8 @@ the last read of that half instead of two cycles before it, and ``workload``
 fails on the five-cycle gap. ``bench_bad_head_row_bit`` leaves row bit 5 of lane
 8's head out of the head row of its bank in the write planners, and the
 misaligned writes to row 32 in ``strides`` hang.
+
+``bench_bad_whole_owner`` lets the whole last beat of any descriptor count
+the open descriptor as merged, as before the write issue counted its queued
+last passes, and ``merge_before_input`` reads older bank content in place of
+the second descriptor's first bytes.
