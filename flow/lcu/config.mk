@@ -74,6 +74,9 @@ HANDSHAKE_OFFSET = -20.0
 EXCHANGE_REGISTERS = $(addprefix u_sequencer.u_write_issue.,xw_sel* xw_en*) u_sequencer.u_read_issue.xr_sel*
 # the stretch at the west end of each channel kept free of cells (um)
 CHANNEL_MOUTH = 40.0
+# the stretch at the east end of each channel kept free of cells (um), 0 for none; 20 overflowed the
+# east margin at global route (run p54)
+EAST_MOUTH ?= 10
 # 1 keeps the middle channel east of its mouth for the exchange during global placement
 EXCHANGE_FENCE ?= 0
 MIN_ROUTING_LAYER = M2
