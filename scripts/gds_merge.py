@@ -47,7 +47,10 @@ def main():
              if cell.is_empty() and cell.name != args.top and not (allowed and allowed.fullmatch(cell.name))]
     if empty:
         sys.exit("cells without a layout: " + " ".join(sorted(empty)[:20]))
-    merged.write(args.out)
+    # no time stamps, so that the same layout gives the same file and sign-off's input hashes hold
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"{args.out}: {sum(1 for _ in merged.each_cell())} cells")
 
 
