@@ -140,3 +140,10 @@ t49s,lcu,a22302b build (whole run with --record; stopped in its timing audit whe
 s27,lcu_slice,c7f73bc build (whole run with --record; the slice layout of s22r rebuilt),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s27.txt
 t50,lcu,c7f73bc (t49 with the slew stages freeing scan_mode of its case analysis),16,gds,-53.2 (flow; global route -82.4),-17855 (flow; global route -25083),+8.4 (flow),119,0,125827,,16.8,top_closure.rst
 t50s,lcu,c7f73bc build (whole run with --record beside no other layout; slice power from s27),16,SIGNOFF FAIL (24 passed; electrical failed only on its stale pending row; size ir slack goals open),-58.1 (sign-off func/SS; feed outputs -2.8),-3561,+7.8 (sign-off),119,0,,,16.8,signoff/lcu_t50s.txt
+s28,lcu_slice,8555be6 build (whole run with --record; the slice layout of s22r rebuilt; the bench before merge_before_input),16,SIGNOFF PASS (whole run; superseded by s29 since the bench and the GDS file changed),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s28.txt
+t51,lcu,8555be6 (write issue counts a whole last beat only for its own descriptor),16,gds (not taken to sign-off),-129.6 (flow; global route -87.3; -279.6 after the route's five rounds),-9862 (flow),+8.4 (flow),402,0,,,,top_closure.rst
+p52,lcu,t51 with FEED_WAY_FREE = 1 (east margin north of the feed band free of logic),16,route (stopped: 528 nets in violation after five rounds),-126.6 (global route),,,,528 nets,,,,top_closure.rst
+p53,lcu,fa93b0e (t51 with EAST_MOUTH = 10),16,gds (the top t52),-81.0 (flow; global route -86.3),-19626 (flow),+6.1 (flow),9,0,,,,top_closure.rst
+p54,lcu,t51 with EAST_MOUTH = 20,16,global route (failed: 4410 tracks over in the east margin),,,,4410,,,,,top_closure.rst
+t52,lcu,b5068ea (the layout of p53; GDS written without time stamps),16,gds,-81.0 (flow; global route -86.3),-19626 (flow),+6.1 (flow),9,0,,,,top_closure.rst
+s29,lcu_slice,b5068ea build (whole run with --record, twelve jobs; the slice layout of s22r rebuilt; the bench of merge_before_input),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s29.txt
