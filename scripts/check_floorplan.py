@@ -296,7 +296,10 @@ def check_chains(check, design, directions, settings, level):
                 master = design["components"][instance]["master"]
                 if directions.get(master, {}).get(pin) == "OUTPUT":
                     outputs.setdefault(instance, {})[pin] = net
-    flops = {name for name, c in design["components"].items() if c["master"] in scan_masters}
+    # a scan flop in another threshold flavour, as a slew repair may leave it, is the same flop of its chain
+    scan_stems = {re.sub(r"_ASAP7_75t_[A-Z]+$", "", master) for master in scan_masters}
+    flops = {name for name, c in design["components"].items()
+             if re.sub(r"_ASAP7_75t_[A-Z]+$", "", c["master"]) in scan_stems}
     blocks = {name for name, c in design["components"].items() if c["master"] == "lcu_slice"}
     repeaters = {name for name, c in design["components"].items()
                  if len([d for d in directions.get(c["master"], {}).values() if d == "INPUT"]) == 1
