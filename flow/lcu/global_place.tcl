@@ -234,12 +234,13 @@ puts [format "channel mouths kept free of cells for %.1f um" $::env(CHANNEL_MOUT
 # east mouths
 # Routes from the east margin enter the channels at their east ends, beside the slices' east pins,
 # and the top of run t51 left its router faults and its global-route overflow there. With EAST_MOUTH
-# above 0, that stretch of each channel is kept free of cells in the same way.
+# above 0, that stretch of each channel is kept free of cells in the same way. The blockages end at
+# the slices' east edge, since the margin north of the feed band is the revised floorplan's reserve.
 if {$::env(EAST_MOUTH) > 0} {
   set slice_right [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMax}]]
   foreach lower [lrange $slice_order 0 end-1] upper [lrange $slice_order 1 end] {
     set blockage [odb::dbBlockage_create $block [expr {$slice_right - [dbu $::env(EAST_MOUTH)]}] [lindex $lower 1] \
-      [expr {$slice_right + [dbu $::env(MACRO_GAP)]}] [lindex $upper 0]]
+      $slice_right [lindex $upper 0]]
     $blockage setSoft
   }
   puts [format "east mouths kept free of cells for %.1f um" $::env(EAST_MOUTH)]
