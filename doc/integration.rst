@@ -60,16 +60,16 @@ aligned edges, because the scan chains pass through flops of both domains.
 
 The views give the mean clock arrival of each level's own registers, from
 its clock pin, by corner. These figures come from the hand-off views of the
-build of commit ``c7f73bc``: the slice, whose layout is that of ``s22r``, and
-the top of ``t50`` (ps). The revised floorplan's ECO has no routed layout on
+build of commit ``b5068ea``: the slice, whose layout is that of ``s22r``, and
+the top of ``t52`` (ps). The revised floorplan's ECO has no routed layout on
 that top, so it has no views.
 
 ============ ========= ===== ===== =====
 level        clock     SS    TT    FF
 ============ ========= ===== ===== =====
 lcu_slice    core_clk  248.9 192.4 161.5
-lcu          core_clk  502.4 401.9 348.5
-lcu          axi_clk   489.2 369.9 300.9
+lcu          core_clk  475.7 378.9 327.1
+lcu          axi_clk   465.3 352.8 287.6
 ============ ========= ===== ===== =====
 
 Port timing

@@ -13,27 +13,26 @@ macros at the top.
 
 ## Status
 
-**The RTL of this revision is in commit `fbe19e7`, whose synthesized top is
-the netlist of commit `a22302b`. The layouts are the slice of s22r and the
-top t50, both rebuilt at commit `c7f73bc`, whose slew stages also repair the
-tree of the scan_mode port. `lcu_slice` is signed off: SIGNOFF PASS in s27
-on that build. `lcu` is not signed off: setup at SS misses by 58.1 ps, the
-top has more cells than 1.5 times its planned size (a 'limit:' row), the
-command's IR model of the slices reads over its limit (a 'tool:' row), and
-the goals stay open. The revised floorplan's ECO does not route on this top
-(e15).**
-The sign-off command ran on the build of commit `c7f73bc`: the slice in
-s27, and the top in t50s, whose power and IR checks take the slice's power
-from s27. Their records are in `runs/signoff/`, their figures in
-`runs/signoff.csv`. The bench of commit `609498b` adds a stream to the run
-`hazards`, with which CI passed on that commit; the layouts do not depend on
-the bench.
+**The RTL of this revision is in commit `8555be6`. The layouts are the slice
+of s22r and the top t52, both built at commit `b5068ea`, whose top placement
+keeps the east mouths of the channels free of cells. `lcu_slice` is signed
+off: SIGNOFF PASS in s29 on that build. `lcu` is not signed off: its whole
+run t52s had not ended when this was written, and the flow and the own
+checks read setup at SS 81 ps short on t52, against 58.1 ps in the sign-off
+of the last top t50. The top also has more cells than 1.5 times its planned
+size (a 'limit:' row), the command's IR model of the slices read over its
+limit on every earlier top (a 'tool:' row), the goals stay open, and the
+revised floorplan's ECO has no layout on this revision.**
+The sign-off command ran on the build of commit `b5068ea`: the slice in s29
+(and before, in s28, on the bench before `merge_before_input`), and the top
+in t52s, whose power and IR checks take the slice's power from s29. Their
+records are in `runs/signoff/`, their figures in `runs/signoff.csv`.
 
 | level | verdict | open or failed |
 |---|---|---|
-| `lcu_slice` | SIGNOFF PASS in s27 (`--record`), 27 checks passed, on the build of commit `c7f73bc` | none; setup +5.7 ps, hold +3.9 ps |
-| `lcu` | SIGNOFF FAIL in t50s (`--record`), 24 checks passed | open: setup at SS -58.1 ps over 212 of 42,634 endpoints (3.56 ns) and feed outputs -2.8 ps over 8 of 2,229 (0.011 ns); IR with the slices' power 3.076% (VDD) and 4.941% (VSS), 'tool:' row; goals (stream 127.34, gather 15.17, die 170,238 um2); cells 90,763 against 78,000 ('limit:' row). Failed only on the pending row of the seven scan_mode pins, which t50 repairs and which is gone since |
-| `lcu` ECO (`lcu_eco`) | no layout: e15 on t49 stopped at 22,564 router violations, as e12 to e14 on the tops before; not run on t50, which differs from t49 only in the scan_mode net | the moved feed band in the east margin overflows (6,704 tracks at incremental global route) |
+| `lcu_slice` | SIGNOFF PASS in s29 (`--record`), 27 checks passed, on the build of commit `b5068ea` | none; setup +5.7 ps, hold +3.9 ps |
+| `lcu` | t52s (`--record`) running | flow and own checks on t52: setup at SS -81.1 ps flat (TNS 13.6 ns), hold +6.1 ps; cells against 78,000 ('limit:' row); IR ('tool:' row); goals (stream 127.34, gather 15.17, die 170,238 um2) |
+| `lcu` ECO (`lcu_eco`) | no layout on this revision: e15 on t49 stopped at 22,564 router violations, as e12 to e14 on the tops before; not run on t52 | the moved feed band in the east margin overflows (6,704 tracks at incremental global route on t49) |
 
 What changed since release 1.1 (commit `d22a4c2`). Each repair has a bench
 run that fails on the RTL before it (`doc/testbench.rst`).
@@ -75,9 +74,17 @@ run that fails on the RTL before it (`doc/testbench.rst`).
   cycle ahead beside their sources, so a stream loses no more at a
   hand-over than before (`handover_loss`: 10 cycles over 11 hand-overs in
   feed and 20 in drain; workload 127.34 bytes a cycle).
+- A whole last input beat counts a descriptor as merged only when it is
+  that descriptor's own last pass. Before, an earlier descriptor's whole last
+  beat could count the next descriptor as merged while its pieces were still
+  in the merge tables, and its reads could return older bank content
+  (`merge_before_input`, which fails on the RTL before the mend at merge
+  depths 16 and 40).
 - The top's east margin is 36 um wide for the read issue's cells, and the
-  die 376.65 by 451.98 um; the top's route takes out the nets that its first
-  route leaves in violation and routes them again, the balance stage keeps
+  die 376.65 by 451.98 um; the east 10 um of each channel between slices is
+  kept free of cells in global placement, as the west mouths are; the top's
+  route, its routed repairs and its slew reroute take out the nets that they
+  leave in violation and route them again, up to six rounds; the balance stage keeps
   the staging macros' clock within 90 ps of the slices' bank macros, and a
   last stage routes again, with a strong driver, a net still near the slew
   limit. Both slew stages judge the nets of the scan_mode port, which the
@@ -85,32 +92,31 @@ run that fails on the RTL before it (`doc/testbench.rst`).
 
 ## Targets and measured results
 
-Figures come from the sign-off runs s27 (slice) and t50s (top), and from
-the own checks on the same databases (`runs/signoff/own_checks_t50.txt`),
-unless a cell names another run. Timing is at SS with 5% OCV and 25 ps
-setup uncertainty, hold at FF.
+Figures come from the sign-off run s29 (slice) and from the flow and the own
+checks on the top t52 (`runs/signoff/own_checks_t52.txt`), unless a cell
+names another run. Timing is at SS with 5% OCV and 25 ps setup
+uncertainty, hold at FF.
 
-| target | limit | slice | top (t50s) |
+| target | limit | slice | top (t52) |
 |---|---|---|---|
-| setup, core_clk 833 ps | at least 0 | +5.7 ps | -58.1 ps (212 endpoints, 3.56 ns), feed outputs -2.8 ps (8, 0.011 ns); flat -51.3 ps |
-| hold at FF | at least 0 | +3.9 ps | +7.8 ps; flat +6.9 ps |
-| shift mode setup and hold | at least 0 | pass | pass; flat +35.9 and +7.7 ps |
-| slew, capacitance | Liberty and SDC limits | pass | pass (seven pins of the scan_mode tree over on t49) |
-| detailed route | no violation | 0 | 0 in the flow (119 tracks over at global route) |
-| LVS, DRC | clean | pass | LVS pass; DRC pass (350 of 1,748 windows drawn) |
-| static IR drop | slice 0.6%, top 2.4% | pass | command, with the slices' power: 3.076% (VDD) and 4.941% (VSS), its model of the slices' feed ('tool:' row); own check with the slices' current spread: 1.477% (VDD) and 1.453% (VSS) |
-| clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | **597.1 ps** at SS (u_slice_3's bank macros), 526.7 ps; 401.7 and 324.1 ps at FF |
-| skew, flat | 100 ps | | 89.5 ps at SS, 54.2 ps at FF (132.2 ps at SS on t48) |
-| slice clock pins | within 30 ps | | 26.1 ps at SS, 14.9 ps at FF |
-| port registers to their clock's mean | 35 ps | | 26.4 ps at SS, 16.8 ps at FF |
-| SLVT share | at most 35% | 20.5% | 16.8% |
-| cells, synthesized | at most 1.5 times the plan | pass | **90,763** against 78,000 (52,000 planned) |
-| power | | 91.2 mW | 461.44 mW in t50s, with the slices at 91.19 mW each |
-| placed cells | | 58,880 (own check, taps and fill left out) | 125,827 (own check, taps and fill left out) |
+| setup, core_clk 833 ps | at least 0 | +5.7 ps | flat -81.1 ps (TNS 13.6 ns); flow -81.0 ps |
+| hold at FF | at least 0 | +3.9 ps | flat +6.1 ps; flow +6.1 ps |
+| shift mode setup and hold | at least 0 | pass | flat +55.3 and +6.1 ps |
+| detailed route | no violation | 0 | 0 in the flow (9 tracks over at global route) |
+| static IR drop | slice 0.6%, top 2.4% | pass | see t52s |
+| clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | 573.5 ps at SS (u_slice_3's bank macros), 502.6 ps; 384.6 and 310.5 ps at FF |
+| skew, flat | 100 ps | | **105.3 ps** at SS, 70.8 ps at FF |
+| slice clock pins | within 30 ps | | **38.2 ps** at SS, **30.6 ps** at FF |
+| port registers to their clock's mean | 35 ps | | **35.2 ps** at SS, 26.2 ps at FF |
+| scan chains | 8, every scan flop on one | 8 | 8 (2,104 to 2,105 flops each) |
+| feed reserve free | no blockage east of the slices from the band's top to 80 um above it | | **one east-mouth blockage reaches 3 um into it** |
+| SLVT share | at most 35% | 20.5% | 23.3% |
+| cells, synthesized | at most 1.5 times the plan | pass | see t52s (90,763 on t50, against 78,000) |
+| placed cells | | 58,880 (own check, taps and fill left out) | 129,558 (own check, taps and fill left out) |
 | stream rate | 128 bytes a cycle | 127.34 (bench `workload`, six tiles of 256 beats each way) | |
 | gather rate | at least 64 bytes a cycle | **15.17** (GROUP 1 transpose; see Open items) | |
 | feed latency | at most 9 cycles | 8 | |
-| coverage | 90% of lines and branches | pass | pass |
+| coverage | 90% of lines and branches | pass | |
 | die area | goal at most 158,300 um2 | slice 287.39 by 89.64 um | **170,238 um2** |
 
 `runs/runs.csv` holds every run that decided something, with its stage,
@@ -124,50 +130,61 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   any masks), the NHWC conversions to and from 16-channel blocks, the group
   transposes below GROUP 8 in any order of rows (128 G / (G + 8) or more),
   contiguous input to a misaligned destination from the start of a row under
-  every mask tried (64 or more) and the cycles lost at hand-overs, each with
-  a bench run that fails on the RTL before it. `tests/run_bench.sh` passes 29
-  of its 30 runs (`misaligned_any_masks` is the listed miss), and
-  `tests/run_depth16.sh` 9 of its 11 (the same run at merge depths 16 and
+  the masks of `masked_misaligned_writes` (64 or more), the cycles lost at
+  hand-overs and the reads of a descriptor before its pieces are written, each with
+  a bench run that fails on the RTL before it. `tests/run_bench.sh` passes 30
+  of its 31 runs (`misaligned_any_masks` is the listed miss), and
+  `tests/run_depth16.sh` 11 of its 13 (the same run at merge depths 16 and
   40).
-- The flat core_clk skew: 89.5 ps at SS against 100 (132.2 ps on t48).
-- The top routes with no router violation, 119 tracks over at global route.
+- The flat core_clk insertion: 573.5 ps at SS against 595 on t52 (597.1 ps
+  on t50).
+- The top routes with no router violation, 9 tracks over at global route,
+  with the channels' east mouths kept free of cells (t52).
 - Feed latency (8 cycles).
-- Slew and capacitance at the top: the seven pins of the scan_mode tree on
-  t49 pass on t50.
-- Mutation survivor 21 of the slice, which the stream added to `hazards`
-  catches.
-- CI: `.ci/run` from a clean clone of commit `609498b`, the RTL, flow,
-  configuration and bench of this result, passed with an empty HOME in 16
-  minutes (`runs/signoff/ci_609498b.txt`).
+- `make bench-bad`: every one of its 19 faulty copies of the RTL fails its
+  run (commit `fd9184b`).
 
 ## Open items
 
 `signoff/pending` lists every known miss with its figure and cause. In short:
 
-- Top setup at SS: -58.1 ps over 212 endpoints (TNS 3.56 ns) and the feed
-  outputs -2.8 ps over 8 (t50s, as in t49s), against -79.4 ps over 258 and -23.0 ps over
-  133 on t48. The worst paths run from the write issue's pointer into the
-  slices' `wp_addr`, the read issue's closing flag, the read and write
-  issues' picks, the transpose issue's `ct_place` and the flags behind the
-  table of written blocks (`runs/top_closure.rst`). In this revision: the
-  clock of the write issue's registers (t37 to t39), a skid behind the write
-  issue's pass register (t42), the hand-over flags (t43, t49), the trim of
-  hold buffers (t43t, t48) and a select of the transpose issue's registers
-  by the drain acceptance at the registers (t44, t46), which overflowed the
-  middle channel's east mouth and was taken back.
+- Top setup at SS: -81.1 ps flat on t52 (TNS 13.6 ns), against -58.1 ps over
+  212 endpoints in the sign-off of t50 (t50s). The worst paths of t52 run from
+  the read issue into the read pass records of `u_slice_3` and `u_slice_0`
+  (`pass_addr`), and into the read issue's closing flag. The top of the
+  write issue's mend (t51) met the channels' east mouths crowded (402 tracks
+  over at global route), and its rounds of rerouting detoured nets to -129.6
+  ps and 953 ps of slew. t52 keeps 10 um of each east mouth free of cells,
+  which clears the route but costs about 28 ps against t50 on those paths
+  (`runs/top_closure.rst`). Earlier attempts in this revision: the clock of the
+  write issue's registers (t37 to t39), a skid behind the write issue's pass
+  register (t42), the hand-over flags (t43, t49), the trim of hold buffers
+  (t43t, t48) and a select of the transpose issue's registers by the drain
+  acceptance at the registers (t44, t46).
+- The clock spread of t52: flat core_clk skew 105.3 ps at SS against 100, the
+  slice clock pins 38.2 ps apart at SS (30.6 at FF) against 30, and the port
+  registers 35.2 ps from their clock's mean against 35. The balance stage
+  gave slices 0, 2 and 3 a delay buffer each and slice 1 none.
+- The east-mouth blockage of the channel between slices 0 and 1 reaches 3 um
+  east of the slices, into the reserve above the feed band that the revised
+  floorplan needs free (`make check-layout-targets`). The flow now ends the
+  blockages at the slices' east edge, which t52 predates.
 - The top has 90,763 cells (buffers and ties aside) against 1.5 times its
   planned 52,000: the table of written blocks that the any-order rule of
-  fresh blocks needs takes about 15,000 (a 'limit:' row).
-- The flat core_clk insertion at SS is 597.1 ps against 595, at the bank
-  macros of `u_slice_3`, whose clock pin the balance stage delays to meet
-  the top's later registers. An earlier clock there would cost the worst
-  setup path, into `u_slice_3/wp_addr`, as much, so no layout aimed at it.
-- Contiguous input to a misaligned destination from inside a row under bank
-  masks: 8.07 to 40.06 bytes a cycle at merge depth 16 for five of the six
-  drawn starts inside a row and for W_BASE 343 (22.0 at depth 40), against
-  64. The slice's write map and its chaining of pieces admit no two-pass
-  split for many of those beats; meeting the figure needs a change of the
-  slice.
+  fresh blocks needs takes about 15,000 (a 'limit:' row). The table is read
+  and written at two blocks of each of its 16 bank lanes a cycle and cleared
+  in one cycle at a descriptor's start, which no memory macro of the kit
+  does, so no smaller form of it was tried.
+- Contiguous input to a misaligned destination under bank masks: the eight
+  starts inside a row of `misaligned_any_masks` give 8.07 to 63.26 bytes a
+  cycle at merge depth 16 and 21.99 to 63.26 at depth 40 (W_BASE 343: 10.20
+  and 22.02), against 64. The slice's write map and its chaining of pieces
+  admit no two-pass split for many of those beats. From the start of a row,
+  W_BASE 390 and 515 under two of the masks give 54.98 to 61.83 at depth 16
+  (64.00 or more at 40), since the split that the write issue takes first
+  leaves pieces in the merge tables. Meeting the figure needs a change of
+  the slice's write map and merge and of the write issue's choice of split,
+  which this revision does not make.
 - The gather goal: 15.17 against 64 bytes a cycle. The corner turn takes a
   group of G channels in G + 8 cycles through the staging macro's single
   port, so group transposes below GROUP 8 run at 128 G / (G + 8) (14.22 to
@@ -177,21 +194,23 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   read one slice need four passes (R_LANE 32, R_SLICE 8: 32.38).
 - Top IR drop (a 'tool:' row, retried with the command's version 1.6d on
   t43e and in t48s, t49s and t50s): the command feeds each slice's whole
-  current into the top's grid at the slice's centre line and reads 3.076%
-  (VDD) and 4.941% (VSS) against 2.4%. `make check-ir-spread`, which spreads
-  the slices' currents, stands in and reads 1.477% and 1.453% on t50 (`runs/ir_spread.rst`).
+  current into the top's grid at the slice's centre line and read 3.076%
+  (VDD) and 4.941% (VSS) against 2.4% in t50s. `make check-ir-spread`, which
+  spreads the slices' currents, stands in and read 1.477% and 1.453% on t50
+  (`runs/ir_spread.rst`); it needs the top's whole run and was not run on t52.
 - The revised floorplan's ECO has no layout or sign-off run on this
   revision: it did not route on t36, t41, t43e and t49 (e12 to e15), since
-  its moved feed band lies beside the read issue's cells in the east margin,
-  and it was not run on t50.
+  its moved feed band lies beside the read issue's cells in the east margin.
+  A base that kept that stretch of the margin free of logic (p52,
+  `FEED_WAY_FREE`) lost 39 ps of setup at global route and did not route
+  itself, so the ECO was not run on it, nor on t51 and t52.
 - The die is 170,238 um2 against the goal of 158,300 um2, and the stream
   rate 127.34 against 128 bytes a cycle (`doc/plan.rst`).
 - The locked budget of 333 ps binds the vector ports in mode func, where the
   revision asks for 410 ps; `make check-eco-budgets` stood in on the ECO of
   release 1.1.
-- Mutation survivors: in the slice, 95, 103, 104 and 108 (s27 and the CI
-  run on commit `609498b`), and at the top `queue_all_port` (91, t50s and
-  the same CI run) (`runs/mutants.rst`). The contiguous-read flag with the
+- Mutation survivors: in the slice, 95, 103, 104 and 108 (s29), and at the
+  top `queue_all_port` (91, t50s) (`runs/mutants.rst`). The contiguous-read flag with the
   PAIRS bit has no rate test, nor has the write side's contiguous flag with
   PAIRS.
 - The release bars (`signoff run --release`), which allow no open item,
@@ -199,7 +218,7 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 
 ## RTL
 
-The last change to `rtl/` is commit `fbe19e7`. Its workload figures (bench
+The last change to `rtl/` is commit `8555be6`. Its workload figures (bench
 `workload`) are a stream rate of 127.34 bytes a cycle over the workload's six
 tiles of 256 beats in each direction, a gather rate of 15.17 bytes a cycle
 (the lowest of the gathers with partial blocks, a GROUP 1 transpose) and a
@@ -271,11 +290,10 @@ at both levels; the slice through placement, its equivalence check against
 the RTL, the floorplan and scan check with its bad input, a layout step fed a
 dead constraint (which must fail); and the early sign-off runs of the placed
 slice and of the synthesized top. `make signoff` runs outside CI. On this
-machine a whole sign-off run took about 40 minutes for the slice (s23r, five
-jobs, beside the top's run) and about 95 minutes for the top (t43es, six jobs),
-most of it in the timing audit and DRC. The top's power and IR checks take
-each slice's power from the slice's own run in the same build. With the run
-s22r copied beside it, whose inputs differ from this build's in the top's RTL
-and the slice's GDS file, t43es gave the slices no power
-(`runs/top_closure.rst`). `make signoff` runs the slice's run before the
-top's.
+machine a whole sign-off run took about 27 minutes for the slice (s29,
+twelve jobs) and about 2 h 37 min for the top (t50s, six jobs), most of it
+in the timing audits of the two modes. The top's power and IR checks take
+each slice's power from the slice's own run in the same build, whose input
+hashes must match, the slice's GDS file among them; the GDS merge writes no
+time stamps, so a layout written again gives the same file. `make signoff`
+runs the slice's run before the top's.
