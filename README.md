@@ -9,7 +9,7 @@ in ASAP7. The block is the top level `lcu` and four instances of the hardened
 partition `lcu_slice`, with 32 bank macros in the slices and four staging
 macros at the top.
 
-![routed top t50: slices blue, staging macros red, standard cells grey](doc/images/lcu_routed.png)
+![routed top t52: slices blue, staging macros red, standard cells grey](doc/images/lcu_routed.png)
 
 ## Status
 
