@@ -148,3 +148,4 @@ p54,lcu,t51 with EAST_MOUTH = 20,16,global route (failed: 4410 tracks over in th
 t52,lcu,b5068ea (the layout of p53; GDS written without time stamps),16,gds,-81.0 (flow; global route -86.3),-19626 (flow),+6.1 (flow),9,0,,,,top_closure.rst
 s29,lcu_slice,b5068ea build (whole run with --record, twelve jobs; the slice layout of s22r rebuilt; the bench of merge_before_input),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s29.txt
 t53,lcu,15a5721 (t52 with the east-mouth blockages ending at the slices' east edge; built as p55),16,gds,-59.4 (flow; global route -74.4),-14404 (flow),+8.9 (flow),41,0,,,,top_closure.rst
+t52s,lcu,b5068ea build (whole run with --record; slice power from s29; cut off by the end of the session in its DRC and timing audit),16,none (19 passed; size ir slack open; drc and the timing audit not ended),-71.1 (sign-off func/SS; feed outputs -21.8),-8425,,9,0,,,,signoff/lcu_t52s_partial.txt

@@ -17,12 +17,14 @@ macros at the top.
 of s22r and the top t52, both built at commit `b5068ea`, whose top placement
 keeps the east mouths of the channels free of cells. `lcu_slice` is signed
 off: SIGNOFF PASS in s29 on that build. `lcu` is not signed off: its whole
-run t52s had not ended when this was written, and the flow and the own
-checks read setup at SS 81 ps short on t52, against 58.1 ps in the sign-off
-of the last top t50. The top also has more cells than 1.5 times its planned
-size (a 'limit:' row), the command's IR model of the slices read over its
-limit on every earlier top (a 'tool:' row), the goals stay open, and the
-revised floorplan's ECO has no layout on this revision.**
+run t52s had not ended when this was written, and by then it had timed setup
+at SS 71.1 ps short (58.1 ps in t50s, the sign-off of the last top t50). The
+top also has more cells than 1.5 times its planned size (a 'limit:' row),
+the command's IR model of the slices reads over its limit (a 'tool:' row),
+the goals stay open, and the
+revised floorplan's ECO has no layout on this revision. The flow of commit
+`15a5721` ends the east-mouth blockages at the slices' edge, and its top
+t53 reads -59.4 ps in the flow and -51.6 ps flat; t53 has no sign-off run.**
 The sign-off command ran on the build of commit `b5068ea`: the slice in s29
 (and before, in s28, on the bench before `merge_before_input`), and the top
 in t52s, whose power and IR checks take the slice's power from s29. Their
@@ -31,7 +33,7 @@ records are in `runs/signoff/`, their figures in `runs/signoff.csv`.
 | level | verdict | open or failed |
 |---|---|---|
 | `lcu_slice` | SIGNOFF PASS in s29 (`--record`), 27 checks passed, on the build of commit `b5068ea` | none; setup +5.7 ps, hold +3.9 ps |
-| `lcu` | t52s (`--record`) running | flow and own checks on t52: setup at SS -81.1 ps flat (TNS 13.6 ns), hold +6.1 ps; cells against 78,000 ('limit:' row); IR ('tool:' row); goals (stream 127.34, gather 15.17, die 170,238 um2) |
+| `lcu` | t52s (`--record`) not ended when this was written; by then 19 checks had passed, among them electrical, power (slices at 91.19 mW from s29), routing, LVS, gatesim, equivalence, coverage and mutants (survivor 91 alone), and none had failed | open: setup at SS -71.1 ps over 454 of 42,640 endpoints (8.43 ns; worst from the write issue's read_ptr[0] to u_slice_3/wp_addr[94]) and feed outputs -21.8 ps over 29 of 2,229; IR 3.076% (VDD) and 4.9406% (VSS), 'tool:' row; cells 89,739 against 78,000 ('limit:' row); DRC and the timing audit still running |
 | `lcu` ECO (`lcu_eco`) | no layout on this revision: e15 on t49 stopped at 22,564 router violations, as e12 to e14 on the tops before; not run on t52 | the moved feed band in the east margin overflows (6,704 tracks at incremental global route on t49) |
 
 What changed since release 1.1 (commit `d22a4c2`). Each repair has a bench
@@ -99,11 +101,11 @@ uncertainty, hold at FF.
 
 | target | limit | slice | top (t52) |
 |---|---|---|---|
-| setup, core_clk 833 ps | at least 0 | +5.7 ps | flat -81.1 ps (TNS 13.6 ns); flow -81.0 ps |
+| setup, core_clk 833 ps | at least 0 | +5.7 ps | -71.1 ps in t52s (454 endpoints, 8.43 ns), feed outputs -21.8 ps (29); flat -81.1 ps (TNS 13.6 ns); flow -81.0 ps; t53: flat -51.6 ps (TNS 6.2 ns) |
 | hold at FF | at least 0 | +3.9 ps | flat +6.1 ps; flow +6.1 ps |
 | shift mode setup and hold | at least 0 | pass | flat +55.3 and +6.1 ps |
 | detailed route | no violation | 0 | 0 in the flow (9 tracks over at global route) |
-| static IR drop | slice 0.6%, top 2.4% | pass | see t52s |
+| static IR drop | slice 0.6%, top 2.4% | pass | command, with the slices' power: 3.076% (VDD) and 4.941% (VSS) in t52s, its model of the slices' feed ('tool:' row) |
 | clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | 573.5 ps at SS (u_slice_3's bank macros), 502.6 ps; 384.6 and 310.5 ps at FF |
 | skew, flat | 100 ps | | **105.3 ps** at SS, 70.8 ps at FF |
 | slice clock pins | within 30 ps | | **38.2 ps** at SS, **30.6 ps** at FF |
@@ -111,7 +113,7 @@ uncertainty, hold at FF.
 | scan chains | 8, every scan flop on one | 8 | 8 (2,104 to 2,105 flops each) |
 | feed reserve free | no blockage east of the slices from the band's top to 80 um above it | | **one east-mouth blockage reaches 3 um into it** |
 | SLVT share | at most 35% | 20.5% | 23.3% |
-| cells, synthesized | at most 1.5 times the plan | pass | see t52s (90,763 on t50, against 78,000) |
+| cells, synthesized | at most 1.5 times the plan | pass | **89,739** against 78,000 (52,000 planned), t52s |
 | placed cells | | 58,880 (own check, taps and fill left out) | 129,558 (own check, taps and fill left out) |
 | stream rate | 128 bytes a cycle | 127.34 (bench `workload`, six tiles of 256 beats each way) | |
 | gather rate | at least 64 bytes a cycle | **15.17** (GROUP 1 transpose; see Open items) | |
@@ -148,8 +150,9 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 
 `signoff/pending` lists every known miss with its figure and cause. In short:
 
-- Top setup at SS: -81.1 ps flat on t52 (TNS 13.6 ns), against -58.1 ps over
-  212 endpoints in the sign-off of t50 (t50s). The worst paths of t52 run from
+- Top setup at SS: -71.1 ps over 454 endpoints in t52s and -81.1 ps flat on
+  t52 (TNS 13.6 ns), against -58.1 ps over 212 endpoints in the sign-off of
+  t50 (t50s); t53 reads -51.6 ps flat and has no sign-off run. The worst paths of t52 run from
   the read issue into the read pass records of `u_slice_3` and `u_slice_0`
   (`pass_addr`), and into the read issue's closing flag. The top of the
   write issue's mend (t51) met the channels' east mouths crowded (402 tracks
@@ -169,7 +172,7 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   east of the slices, into the reserve above the feed band that the revised
   floorplan needs free (`make check-layout-targets`). The flow now ends the
   blockages at the slices' east edge, which t52 predates.
-- The top has 90,763 cells (buffers and ties aside) against 1.5 times its
+- The top has 89,739 cells (buffers and ties aside, t52s) against 1.5 times its
   planned 52,000: the table of written blocks that the any-order rule of
   fresh blocks needs takes about 15,000 (a 'limit:' row). The table is read
   and written at two blocks of each of its 16 bank lanes a cycle and cleared
