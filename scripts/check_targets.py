@@ -95,7 +95,8 @@ def check_feed_reserve(check, design, boxes, blockages, pattern):
     # the strip between the slices' east edge and the die edge, from the highest feed pin up by the reserve
     low = min(y for _, (x, y) in feeds)
     high = max(y for _, (x, y) in feeds)
-    west = max(box[2] for _, box in boxes) if boxes else x1 - 1.0
+    # on the DEF's grid, so that a blockage that ends at the slices' edge does not count by round-off
+    west = round(max(box[2] for _, box in boxes) * dbu) / dbu if boxes else x1 - 1.0
     top = high + FEED_RESERVE
     check.expect(top <= y1, "feed pins span %.2f to %.2f um, so the reserve ends at %.2f um, %.2f um inside the north edge"
                  % (low, high, top, y1 - top))
