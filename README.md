@@ -24,7 +24,9 @@ the command's IR model of the slices reads over its limit (a 'tool:' row),
 the goals stay open, and the
 revised floorplan's ECO has no layout on this revision. The flow of commit
 `15a5721` ends the east-mouth blockages at the slices' edge, and its top
-t53 reads -59.4 ps in the flow and -51.6 ps flat; t53 has no sign-off run.**
+t53 reads -59.4 ps in the flow and -51.6 ps flat and meets every clock
+target of the own checks (`runs/signoff/own_checks_t53.txt`); t53 has no
+sign-off run, and is the layout that the flow at the head of main builds.**
 The sign-off command ran on the build of commit `b5068ea`: the slice in s29
 (and before, in s28, on the bench before `merge_before_input`), and the top
 in t52s, whose power and IR checks take the slice's power from s29. Their
@@ -167,11 +169,16 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 - The clock spread of t52: flat core_clk skew 105.3 ps at SS against 100, the
   slice clock pins 38.2 ps apart at SS (30.6 at FF) against 30, and the port
   registers 35.2 ps from their clock's mean against 35. The balance stage
-  gave slices 0, 2 and 3 a delay buffer each and slice 1 none.
-- The east-mouth blockage of the channel between slices 0 and 1 reaches 3 um
-  east of the slices, into the reserve above the feed band that the revised
-  floorplan needs free (`make check-layout-targets`). The flow now ends the
-  blockages at the slices' east edge, which t52 predates.
+  gave slices 0, 2 and 3 a delay buffer each and slice 1 none. On t53 all of
+  them are met (skew 86.5 ps, slice pins 24.4 ps, port registers 23.5 ps,
+  insertion 540.4 ps at SS).
+- The east-mouth blockage of the channel between slices 0 and 1 on t52
+  reaches 3 um east of the slices, into the reserve above the feed band that
+  the revised floorplan needs free (`make check-layout-targets`). The flow
+  now ends the blockages at the slices' east edge, and t53's reserve holds no
+  blockage.
+- The flat shift-mode hold session of t53 had not ended when this was
+  written; its shift setup is +4.4 ps.
 - The top has 89,739 cells (buffers and ties aside, t52s) against 1.5 times its
   planned 52,000: the table of written blocks that the any-order rule of
   fresh blocks needs takes about 15,000 (a 'limit:' row). The table is read
