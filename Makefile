@@ -135,7 +135,7 @@ signoff:
 	$(MAKE) final-slice || status=1; \
 	( signoff run signoff/lcu_slice.toml -j $(SIGNOFF_SLICE_CORES) $(call record_flag,lcu_slice) > $(BUILD)/signoff/lcu_slice.console 2>&1; \
 	  echo $$? > $(BUILD)/signoff/lcu_slice.status ) & \
-	$(MAKE) final-top final-eco handoff || status=1; \
+	$(MAKE) -k final-top final-eco handoff || status=1; \
 	wait; cat $(BUILD)/signoff/lcu_slice.console; \
 	[ "$$(cat $(BUILD)/signoff/lcu_slice.status)" = 0 ] || status=1; \
 	signoff run signoff/lcu.toml -j $(SIGNOFF_TOP_CORES) $(call record_flag,lcu) || status=1; \

@@ -23,6 +23,10 @@ $(ECO_BASE)/6_final.def: $(ECO_BASE_DB) eco/base.tcl
 	$(call eco_step,eco/base.tcl,$<,,base,BASE_DEF=$@ BASE_SPEF=$(ECO_BASE)/6_final.spef $(LCU_FINAL_ENV))
 $(ECO_BASE)/6_final.spef: $(ECO_BASE)/6_final.def ;
 
+# The ECO's detailed route can rest with faults around the moved feed pins. Its routed repair and
+# its final stage then extract despite them, and the faults stay open items of its sign-off.
+ECO_FAULTS_ENV = EXTRACT_TOOL_ARGS="$(FAULTY_EXTRACT_ARGS)"
+
 # the move, the repair of the moved nets and their global routes; their detailed route; the repair of
 # the feed outputs' paths on the extracted wires; and the route of what that repair changed
 $(ECO_RESULTS)/5_1_eco_place.odb: $(ECO_BASE_DB) $(ECO_BASE)/6_final.spef eco/eco.tcl eco/frozen.tcl $(ECO_CONSTRAINTS) \
@@ -36,17 +40,14 @@ $(ECO_RESULTS)/5_2_eco_route.odb: $(ECO_RESULTS)/5_1_eco_place.odb eco/eco_route
 
 $(ECO_RESULTS)/5_3_eco_repair.odb: $(ECO_RESULTS)/5_2_eco_route.odb $(ECO_RESULTS)/eco_base_places.tsv \
   eco/eco_routed_repair.tcl eco/frozen.tcl
-	$(call eco_step,eco/eco_routed_repair.tcl,$<,$@,5_3_eco_repair)
+	$(call eco_step,eco/eco_routed_repair.tcl,$<,$@,5_3_eco_repair,$(ECO_FAULTS_ENV))
 $(ECO_RESULTS)/frozen_moved.toml: $(ECO_RESULTS)/5_3_eco_repair.odb ;
 
 $(ECO_RESULTS)/5_eco.odb: $(ECO_RESULTS)/5_3_eco_repair.odb eco/eco_route.tcl
 	$(call eco_step,eco/eco_route.tcl,$<,$@,5_eco)
 
-# The ECO's detailed route can rest with faults around the moved feed pins. Its final stage then
-# extracts despite them, as a first pass does, and the faults stay open items of its sign-off.
-ECO_FINAL_ENV = EXTRACT_TOOL_ARGS="$(FAULTY_EXTRACT_ARGS)"
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_eco.odb flow/stages/final.tcl
-	$(call eco_step,flow/stages/final.tcl,$<,$@,6_final,$(ECO_FINAL_ENV))
+	$(call eco_step,flow/stages/final.tcl,$<,$@,6_final,$(ECO_FAULTS_ENV))
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
 
 # GDS as the base's: the slices' own GDS in place of their abstracts

@@ -4,8 +4,15 @@ source [file join [file dirname [info script]] frozen.tcl]
 # Repair of the feed outputs' paths on the extracted wires of the routed round, as the base's own
 # routed repair does: on global routes the repair misjudged the long feed nets. The route stage then
 # wires what it changed.
+# The detailed route before this stage can rest with faults around the moved band. The extraction
+# then keeps its parasitics despite them when EXTRACT_TOOL_ARGS allows it, as the final stage does, so
+# that the round runs on to its layout and the faults stay open items of its sign-off.
 set block [ord::get_db_block]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set faults {}
+if {[info exists ::env(EXTRACT_TOOL_ARGS)]} {
+  set faults $::env(EXTRACT_TOOL_ARGS)
+}
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$faults
 set spef [file rootname $::env(OUT_DB)]_before.spef
 write_spef $spef
 read_spef $spef
