@@ -54,6 +54,13 @@ if {[llength $slices] == 0} {
 }
 set wanted [dict create logic [expr {($::env(TOP_POWER_MW) - $::env(TOP_MACRO_POWER_MW)) * 1e-3}]]
 dict set wanted macro [expr {($::env(TOP_MACRO_POWER_MW) - [llength $slices] * $::env(SLICE_POWER_MW)) * 1e-3}]
+# A top whose run did not count the slices' own runs (its levels check) gives its blocks less power
+# than the slices alone have.
+if {[dict get $wanted macro] <= 0} {
+  error [format "the top's sign-off gives its blocks %.2f mW, less than its %d slices at %.2f mW each: its run\
+    did not count the slices' own power (see its levels check)" $::env(TOP_MACRO_POWER_MW) [llength $slices]\
+    $::env(SLICE_POWER_MW)]
+}
 foreach group {logic macro} {
   if {[dict get $raw $group] <= 0 || [dict get $wanted $group] <= 0} {
     error "the top's $group has no power to scale"
