@@ -59,17 +59,20 @@ In mode shift core_clk and axi_clk carry the same 100 MHz test clock with
 aligned edges, because the scan chains pass through flops of both domains.
 
 The views give the mean clock arrival of each level's own registers, from
-its clock pin, by corner. These figures come from the hand-off views of the
-build of commit ``b5068ea``: the slice, whose layout is that of ``s22r``, and
-the top of ``t52`` (ps). The revised floorplan's ECO has no routed layout on
-that top, so it has no views.
+its clock pin, by corner. These figures come from the hand-off views
+(``make handoff``) of the build of commit ``61c4309``: the slice, whose
+layout is that of ``s22r``, the top of ``t53`` and its ECO ``e16`` (ps).
+The ECO's layout holds router faults (``runs/eco_e16.rst``), so its views
+are not a deliverable.
 
 ============ ========= ===== ===== =====
 level        clock     SS    TT    FF
 ============ ========= ===== ===== =====
 lcu_slice    core_clk  248.9 192.4 161.5
-lcu          core_clk  475.7 378.9 327.1
-lcu          axi_clk   465.3 352.8 287.6
+lcu          core_clk  441.8 353.0 306.4
+lcu          axi_clk   431.7 325.3 264.4
+lcu_eco      core_clk  441.4 352.8 306.2
+lcu_eco      axi_clk   431.7 325.3 264.4
 ============ ========= ===== ===== =====
 
 Port timing
@@ -165,14 +168,13 @@ placement, the pin order and the outline to the base::
 ``build/lcu_eco/results`` under the base's names (``6_final.odb``,
 ``.def``, ``.v``, ``.spef``, ``.sdc`` and ``.gds``).
 
-The ECO does not route on the tops of this revision (runs ``e12`` on
-``t36``, ``e13`` on ``t41``, ``e14`` on ``t43e`` and ``e15`` on ``t49``, the
-top of commit ``a22302b``). The read issue fills the east margin beside the
-feed band, and the moved band leaves 6,704 tracks of overflow in the ECO's
-incremental global route at x 344 to 367 um and y 268 to 283 um, where the
-detailed route stood at 22,564 violations in its third iteration (``e15``).
-The final top ``t50`` differs from ``t49`` only in the driver of the
-``scan_mode`` tree, which its slew stages made a BUFx12f, and that net's
-route, and the ECO was not run on it. Until that is mended the revised floorplan has no deliverable layout
-on this RTL, and the last routed ECO is that of release 1.1 on the previous
-RTL.
+The ECO does not route on the tops of this revision. On ``t53`` (run
+``e16``, ``runs/eco_e16.rst``) the moved band leaves 4,706 tracks of overflow
+in the ECO's incremental global route, tightest near (340.9, 275.9) um, east
+of the slices at the south end of the band, where the read issue's cells and
+the base's own wires fill the east margin; the detailed route rests at 10,424
+violations, and at 8,521 after the routed repair. The round goes on to its
+GDS with those faults, extracted as they stand, and its sign-off counts them.
+The revised floorplan therefore has no deliverable layout on this RTL, and
+the last ECO layout without router faults is that of release 1.1 on the
+previous RTL.

@@ -229,3 +229,28 @@ With the slices' currents spread, the worst node is no longer on a slice but
 among the read issue's cells in the east margin, which draw more than on
 ``t43e`` with the table of written blocks beside them. ``check-ir-spread-bad``
 was not run again on this build.
+
+Top of t53
+----------
+
+The whole run ``t53s`` (build of commit ``61c4309``) counts each slice at the
+91.19 mW of ``s30``, its blocks at 410.26 mW and the top at 460.96 mW in all,
+and reads 3.076% (VDD) and 4.9406% (VSS) on the slices' centre line, as in
+``t50s``. ``make check-ir-spread`` on the same build reads:
+
+.. code-block:: text
+
+    mode    net       mV      %  worst pin
+    lumped  VDD    22.50  3.215  u_slice_0_lumped_VDD_5 (194.046, 393.957)
+    lumped  VSS    35.24  5.035  u_slice_2_lumped_VSS_8 (194.046, 175.755)
+    spread  VDD     5.63  0.805  PHY_EDGE_ROW_168_1_Right_3571 (48.114, 47.790)
+    spread  VSS     6.35  0.907  _167566_ (352.431, 301.860)
+    PASS  VDD: 0.805 % on the top's grid + 0.490 % in the slice = 1.294 % (at most 2.4)
+    PASS  VSS: 0.907 % on the top's grid + 0.490 % in the slice = 1.397 % (at most 2.4)
+
+``check-ir-spread-bad`` misses as it must (18.58% and 19.28%). The check
+takes the top's power from the top's whole run, and the slices' share out of
+the top's block power; a top run whose levels check found no passing slice
+run on the same GDS and RTL counts the slices at 0 W, and the check then
+stops with the top's block power, the slices' count and power, and a pointer
+to that check (seen once on a report that gives the blocks 60 mW).
