@@ -149,3 +149,7 @@ t52,lcu,b5068ea (the layout of p53; GDS written without time stamps),16,gds,-81.
 s29,lcu_slice,b5068ea build (whole run with --record, twelve jobs; the slice layout of s22r rebuilt; the bench of merge_before_input),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s29.txt
 t53,lcu,15a5721 (t52 with the east-mouth blockages ending at the slices' east edge; built as p55),16,gds,-59.4 (flow; global route -74.4),-14404 (flow),+8.9 (flow),41,0,,,,top_closure.rst
 t52s,lcu,b5068ea build (whole run with --record; slice power from s29; cut off by the end of the session in its DRC and timing audit),16,none (19 passed; size ir slack open; drc and the timing audit not ended),-71.1 (sign-off func/SS; feed outputs -21.8),-8425,,9,0,,,,signoff/lcu_t52s_partial.txt
+s30,lcu_slice,61c4309 build (whole run beside the top's layout; six jobs; the slice layout of s22r rebuilt from an empty build folder),16,SIGNOFF PASS (whole run),+5.7 (sign-off),0,+3.9 (sign-off),0,0,58880,,20.5,signoff/lcu_slice_s30.txt
+e16,lcu_eco,61c4309 on t53 (the routed repair extracts despite route faults),16,gds (router rested with faults),-99.6 (final stage; faults extracted),-27833 (final stage),+8.9 (final stage),4706 (incremental),8521,124290 (689 touched: 0.55%),,,eco_e16.rst
+t53s,lcu,61c4309 build (whole run beside the hand-off views and the own checks; six jobs; slice power from s30),16,SIGNOFF FAIL (whole run; record fails on excepted_endpoints 13809 against 13803; open: size ir slack goals),-50.7 (sign-off func/SS; feed outputs -11.3),-4741,pass,41,0,124282,16681,23.1,signoff/lcu_t53s.txt
+e16s,lcu_eco,61c4309 build (whole run with --record; six jobs; not ended),16,none (18 passed; routing lvs size failed; drc and the timing audit not ended),-72.2 (sign-off func/SS; feed outputs -47.3),-5335,,4706 (incremental),9981 (sign-off routing),,,,signoff/lcu_eco_e16s_partial.txt

@@ -9,34 +9,36 @@ in ASAP7. The block is the top level `lcu` and four instances of the hardened
 partition `lcu_slice`, with 32 bank macros in the slices and four staging
 macros at the top.
 
-![routed top t52: slices blue, staging macros red, standard cells grey](doc/images/lcu_routed.png)
+![routed top t53: slices blue, staging macros red, standard cells grey](doc/images/lcu_routed.png)
 
 ## Status
 
 **The RTL of this revision is in commit `8555be6`. The layouts are the slice
-of s22r and the top t52, both built at commit `b5068ea`, whose top placement
-keeps the east mouths of the channels free of cells. `lcu_slice` is signed
-off: SIGNOFF PASS in s29 on that build. `lcu` is not signed off: its whole
-run t52s had not ended when this was written, and by then it had timed setup
-at SS 71.1 ps short (58.1 ps in t50s, the sign-off of the last top t50). The
-top also has more cells than 1.5 times its planned size (a 'limit:' row),
-the command's IR model of the slices reads over its limit (a 'tool:' row),
-the goals stay open, and the
-revised floorplan's ECO has no layout on this revision. The flow of commit
-`15a5721` ends the east-mouth blockages at the slices' edge, and its top
-t53 reads -59.4 ps in the flow and -51.6 ps flat and meets every clock
-target of the own checks (`runs/signoff/own_checks_t53.txt`); t53 has no
-sign-off run, and is the layout that the flow at the head of main builds.**
-The sign-off command ran on the build of commit `b5068ea`: the slice in s29
-(and before, in s28, on the bench before `merge_before_input`), and the top
-in t52s, whose power and IR checks take the slice's power from s29. Their
-records are in `runs/signoff/`, their figures in `runs/signoff.csv`.
+of s22r and the top t53 (the top flow of commit `15a5721`), built again from
+an empty build folder at commit `61c4309`, where the top reproduced t53's
+flow figures exactly. `lcu_slice` is signed off: SIGNOFF PASS in s30 on that
+build. `lcu` is not signed off: its whole run t53s ends SIGNOFF FAIL, with
+setup at SS 50.7 ps short over 276 endpoints and the feed outputs 11.3 ps
+short over 42 (open), and its record check failed on one figure, 13,809
+excepted endpoints against the 13,803 recorded from t50s: the timing
+audit's figures are not yet recorded for t53: a recording run of that
+audit takes about 3 hours, and the one started beside the ECO's run was
+stopped by a memory guard. The top also has more cells than 1.5 times its planned size
+(a 'limit:' row), the command's IR model of the slices reads over its limit
+(a 'tool:' row), and the goals stay open. The revised floorplan's ECO (e16)
+runs to its GDS but its route rests with 8,521 router violations, which its
+sign-off run e16s counts: when this was written it had failed routing
+(9,981 violations) and LVS (208 shorts), and had not ended.**
+The sign-off command ran on the build of commit `61c4309`, one level at a
+time: the slice in s30, the top in t53s, whose power and IR checks take the
+slice's power from s30, and the ECO in e16s. Their records are in
+`runs/signoff/`.
 
 | level | verdict | open or failed |
 |---|---|---|
-| `lcu_slice` | SIGNOFF PASS in s29 (`--record`), 27 checks passed, on the build of commit `b5068ea` | none; setup +5.7 ps, hold +3.9 ps |
-| `lcu` | t52s (`--record`) not ended when this was written; by then 19 checks had passed, among them electrical, power (slices at 91.19 mW from s29), routing, LVS, gatesim, equivalence, coverage and mutants (survivor 91 alone), and none had failed | open: setup at SS -71.1 ps over 454 of 42,640 endpoints (8.43 ns; worst from the write issue's read_ptr[0] to u_slice_3/wp_addr[94]) and feed outputs -21.8 ps over 29 of 2,229; IR 3.076% (VDD) and 4.9406% (VSS), 'tool:' row; cells 89,739 against 78,000 ('limit:' row); DRC and the timing audit still running |
-| `lcu` ECO (`lcu_eco`) | no layout on this revision: e15 on t49 stopped at 22,564 router violations, as e12 to e14 on the tops before; not run on t52 | the moved feed band in the east margin overflows (6,704 tracks at incremental global route on t49) |
+| `lcu_slice` | SIGNOFF PASS in s30, 28 checks passed, on the build of commit `61c4309` | none; setup +5.7 ps, hold +3.9 ps |
+| `lcu` | SIGNOFF FAIL in t53s, 25 checks passed (levels, power with the slices at 91.19 mW from s30, routing, DRC, LVS, electrical, hold, gatesim, equivalence, coverage, mutants with survivor 91 alone, and the timing audit among them); failed: record (excepted_endpoints 13,809 against the 13,803 of t50s; the audit's figures of t53 not yet recorded) | open: setup at SS -50.7 ps over 276 of 42,640 endpoints (4.741 ns; worst from the write issue's map_lanes[182] to its pick[7]) and feed outputs -11.3 ps over 42 of 2,229; IR 3.076% (VDD) and 4.9406% (VSS), 'tool:' row; cells 89,739 against 78,000 ('limit:' row); the goals |
+| `lcu` ECO (`lcu_eco`) | e16s (`--record`) not ended when this was written (`runs/signoff/lcu_eco_e16s_partial.txt`); by then 18 checks had passed, among them frozen (the base's ports, logic, clock tree, placement, pin order and outline), equivalence, electrical, power, gatesim and mutants, with DRC and the timing audit still running | failed: routing (9,981 violations in 40 of its 43 items, around the moved band), LVS (208 shorts), size (89,739 cells; its 'limit:' row `lcu_eco:size:cells` was added after that run started); open: setup at SS -72.2 ps over 298 endpoints and the moved feed outputs -47.3 ps over 231; IR ('tool:' row); the moved feed band in the east margin overflows (4,706 tracks at incremental global route) and the detailed route rests with 8,521 violations (`runs/eco_e16.rst`) |
 
 What changed since release 1.1 (commit `d22a4c2`). Each repair has a bench
 run that fails on the RTL before it (`doc/testbench.rst`).
@@ -96,27 +98,27 @@ run that fails on the RTL before it (`doc/testbench.rst`).
 
 ## Targets and measured results
 
-Figures come from the sign-off run s29 (slice) and from the flow and the own
-checks on the top t52 (`runs/signoff/own_checks_t52.txt`), unless a cell
-names another run. Timing is at SS with 5% OCV and 25 ps setup
+Figures come from the sign-off runs s30 (slice) and t53s (top) and from
+the own checks on the top t53 (`runs/signoff/own_checks_t53.txt`), unless a
+cell names another run. Timing is at SS with 5% OCV and 25 ps setup
 uncertainty, hold at FF.
 
-| target | limit | slice | top (t52) |
+| target | limit | slice | top (t53) |
 |---|---|---|---|
-| setup, core_clk 833 ps | at least 0 | +5.7 ps | -71.1 ps in t52s (454 endpoints, 8.43 ns), feed outputs -21.8 ps (29); flat -81.1 ps (TNS 13.6 ns); flow -81.0 ps; t53: flat -51.6 ps (TNS 6.2 ns) |
-| hold at FF | at least 0 | +3.9 ps | flat +6.1 ps; flow +6.1 ps |
-| shift mode setup and hold | at least 0 | pass | flat +55.3 and +6.1 ps |
-| detailed route | no violation | 0 | 0 in the flow (9 tracks over at global route) |
-| static IR drop | slice 0.6%, top 2.4% | pass | command, with the slices' power: 3.076% (VDD) and 4.941% (VSS) in t52s, its model of the slices' feed ('tool:' row) |
-| clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | 573.5 ps at SS (u_slice_3's bank macros), 502.6 ps; 384.6 and 310.5 ps at FF |
-| skew, flat | 100 ps | | **105.3 ps** at SS, 70.8 ps at FF |
-| slice clock pins | within 30 ps | | **38.2 ps** at SS, **30.6 ps** at FF |
-| port registers to their clock's mean | 35 ps | | **35.2 ps** at SS, 26.2 ps at FF |
+| setup, core_clk 833 ps | at least 0 | +5.7 ps | **-50.7 ps** in t53s (276 endpoints, 4.741 ns), feed outputs **-11.3 ps** (42); flat -51.6 ps (TNS 6.25 ns); flow -59.4 ps |
+| hold at FF | at least 0 | +3.9 ps | pass in t53s; flat +6.9 ps; flow +8.9 ps |
+| shift mode setup and hold | at least 0 | pass | pass in t53s; flat +4.4 and +7.7 ps |
+| detailed route | no violation | 0 | 0 (41 tracks over at global route); routing and DRC pass in t53s |
+| static IR drop | slice 0.6%, top 2.4% | pass | command, with the slices' power: 3.076% (VDD) and 4.9406% (VSS) in t53s, its model of the slices' feed ('tool:' row); `make check-ir-spread`, the slices' currents spread: 1.294% (VDD) and 1.397% (VSS) |
+| clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | 540.4 ps at SS (u_slice_0's bank macros), 467.0 ps; 361.2 and 285.7 ps at FF |
+| skew, flat | 100 ps | | 86.5 ps at SS, 59.6 ps at FF |
+| slice clock pins | within 30 ps | | 24.4 ps at SS, 20.5 ps at FF |
+| port registers to their clock's mean | 35 ps | | 23.5 ps at SS, 22.3 ps at FF |
 | scan chains | 8, every scan flop on one | 8 | 8 (2,104 to 2,105 flops each) |
-| feed reserve free | no blockage east of the slices from the band's top to 80 um above it | | **one east-mouth blockage reaches 3 um into it** |
-| SLVT share | at most 35% | 20.5% | 23.3% |
-| cells, synthesized | at most 1.5 times the plan | pass | **89,739** against 78,000 (52,000 planned), t52s |
-| placed cells | | 58,880 (own check, taps and fill left out) | 129,558 (own check, taps and fill left out) |
+| feed reserve free | no pin or blockage east of the slices from the band's top to 80 um above it | | free |
+| SLVT share | at most 35% | 20.5% | 23.1% |
+| cells, synthesized | at most 1.5 times the plan | pass | **89,739** against 78,000 (52,000 planned), t53s |
+| placed cells | | 58,880 (own check, taps and fill left out) | 124,282 (own check, taps and fill left out) |
 | stream rate | 128 bytes a cycle | 127.34 (bench `workload`, six tiles of 256 beats each way) | |
 | gather rate | at least 64 bytes a cycle | **15.17** (GROUP 1 transpose; see Open items) | |
 | feed latency | at most 9 cycles | 8 | |
@@ -140,10 +142,12 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   of its 31 runs (`misaligned_any_masks` is the listed miss), and
   `tests/run_depth16.sh` 11 of its 13 (the same run at merge depths 16 and
   40).
-- The flat core_clk insertion: 573.5 ps at SS against 595 on t52 (597.1 ps
-  on t50).
-- The top routes with no router violation, 9 tracks over at global route,
-  with the channels' east mouths kept free of cells (t52).
+- The flat clock targets on t53: core_clk insertion 540.4 ps at SS against
+  595, skew 86.5 ps, slice clock pins within 24.4 ps and port registers
+  within 23.5 ps of their clock's mean.
+- The top routes with no router violation, 41 tracks over at global route,
+  with the channels' east mouths kept free of cells up to the slices' east
+  edge, and the feed reserve free (t53).
 - Feed latency (8 cycles).
 - `make bench-bad`: every one of its 19 faulty copies of the RTL fails its
   run (commit `fd9184b`).
@@ -152,34 +156,23 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 
 `signoff/pending` lists every known miss with its figure and cause. In short:
 
-- Top setup at SS: -71.1 ps over 454 endpoints in t52s and -81.1 ps flat on
-  t52 (TNS 13.6 ns), against -58.1 ps over 212 endpoints in the sign-off of
-  t50 (t50s); t53 reads -51.6 ps flat and has no sign-off run. The worst paths of t52 run from
-  the read issue into the read pass records of `u_slice_3` and `u_slice_0`
-  (`pass_addr`), and into the read issue's closing flag. The top of the
-  write issue's mend (t51) met the channels' east mouths crowded (402 tracks
-  over at global route), and its rounds of rerouting detoured nets to -129.6
-  ps and 953 ps of slew. t52 keeps 10 um of each east mouth free of cells,
-  which clears the route but costs about 28 ps against t50 on those paths
-  (`runs/top_closure.rst`). Earlier attempts in this revision: the clock of the
-  write issue's registers (t37 to t39), a skid behind the write issue's pass
-  register (t42), the hand-over flags (t43, t49), the trim of hold buffers
-  (t43t, t48) and a select of the transpose issue's registers by the drain
-  acceptance at the registers (t44, t46).
-- The clock spread of t52: flat core_clk skew 105.3 ps at SS against 100, the
-  slice clock pins 38.2 ps apart at SS (30.6 at FF) against 30, and the port
-  registers 35.2 ps from their clock's mean against 35. The balance stage
-  gave slices 0, 2 and 3 a delay buffer each and slice 1 none. On t53 all of
-  them are met (skew 86.5 ps, slice pins 24.4 ps, port registers 23.5 ps,
-  insertion 540.4 ps at SS).
-- The east-mouth blockage of the channel between slices 0 and 1 on t52
-  reaches 3 um east of the slices, into the reserve above the feed band that
-  the revised floorplan needs free (`make check-layout-targets`). The flow
-  now ends the blockages at the slices' east edge, and t53's reserve holds no
-  blockage.
-- The flat shift-mode hold session of t53 had not ended when this was
-  written; its shift setup is +4.4 ps.
-- The top has 89,739 cells (buffers and ties aside, t52s) against 1.5 times its
+- Top setup at SS: -50.7 ps over 276 endpoints in t53s (4.741 ns in all)
+  and the feed outputs -11.3 ps over 42, -51.6 ps flat (TNS 6.25 ns). The
+  worst paths run into the write issue's pick from its lane map, into the
+  read issue's closing flag and into the read pass records of `u_slice_0`
+  (`pass_addr`); the worst feed output comes from `u_slice_0`. Attempts in
+  this revision (`runs/top_closure.rst`): the clock of the write issue's
+  registers (t37 to t39), a skid behind the write issue's pass register
+  (t42), the hand-over flags (t43, t49), the trim of hold buffers (t43t,
+  t48), a select of the transpose issue's registers by the drain acceptance
+  at the registers (t44, t46) and the channels' east mouths kept free of
+  cells (t52, t53).
+- The top's record check fails in t53s on one figure of the timing audit:
+  13,809 endpoints under the nine exceptions, against the 13,803 recorded
+  from t50s (counts must match exactly). `signoff run signoff/lcu.toml --only
+  exceptions --record` renews it; it takes about 3 hours and was not run to
+  its end (a start beside the ECO's run was stopped for memory).
+- The top has 89,739 cells (buffers and ties aside, t53s) against 1.5 times its
   planned 52,000: the table of written blocks that the any-order rule of
   fresh blocks needs takes about 15,000 (a 'limit:' row). The table is read
   and written at two blocks of each of its 16 bank lanes a cycle and cleared
@@ -202,25 +195,31 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   measures 15.17 to 62.06 in every order of rows. NHWC with 20 one-byte
   channels to NCHW gives 25.60, and aligned beats whose lanes of one number
   read one slice need four passes (R_LANE 32, R_SLICE 8: 32.38).
-- Top IR drop (a 'tool:' row, retried with the command's version 1.6d on
-  t43e and in t48s, t49s and t50s): the command feeds each slice's whole
-  current into the top's grid at the slice's centre line and read 3.076%
-  (VDD) and 4.941% (VSS) against 2.4% in t50s. `make check-ir-spread`, which
-  spreads the slices' currents, stands in and read 1.477% and 1.453% on t50
-  (`runs/ir_spread.rst`); it needs the top's whole run and was not run on t52.
-- The revised floorplan's ECO has no layout or sign-off run on this
-  revision: it did not route on t36, t41, t43e and t49 (e12 to e15), since
-  its moved feed band lies beside the read issue's cells in the east margin.
-  A base that kept that stretch of the margin free of logic (p52,
-  `FEED_WAY_FREE`) lost 39 ps of setup at global route and did not route
-  itself, so the ECO was not run on it, nor on t51 and t52.
+- Top IR drop (a 'tool:' row, tried again in t53s with the command's
+  version 1.6d): the command feeds each slice's whole current into the top's
+  grid at the slice's centre line and reads 3.076% (VDD) and 4.9406% (VSS)
+  against 2.4%, unchanged since t50s. `make check-ir-spread`, which spreads
+  the slices' currents, stands in: 1.294% (VDD) and 1.397% (VSS) on t53 (`runs/ir_spread.rst`).
+  It reads the top's power from the top's whole run, which counts the
+  slices only when the slice's own run passed on the same GDS and RTL (its
+  levels check); without that count the check fails and says so.
+- The revised floorplan's ECO (e16 on t53, `runs/eco_e16.rst`) runs to its
+  GDS, but its moved feed band lies beside the read issue's cells in the
+  east margin: 4,706 tracks over at incremental global route, and the
+  detailed route rests at 8,521 violations. The round extracts the layout
+  with its faults and goes on, so that `make signoff` reaches the ECO's
+  sign-off and its own checks. Its run e16s had failed routing (9,981
+  violations) and LVS (208 shorts) and timed setup at SS -72.2 ps over 298 endpoints and the moved feed
+  outputs -47.3 ps over 231 when this was written, and had not ended. A base that kept that
+  stretch of the margin free of logic (p52, `FEED_WAY_FREE`) lost 39 ps of
+  setup at global route and did not route itself.
 - The die is 170,238 um2 against the goal of 158,300 um2, and the stream
   rate 127.34 against 128 bytes a cycle (`doc/plan.rst`).
 - The locked budget of 333 ps binds the vector ports in mode func, where the
-  revision asks for 410 ps; `make check-eco-budgets` stood in on the ECO of
-  release 1.1.
-- Mutation survivors: in the slice, 95, 103, 104 and 108 (s29), and at the
-  top `queue_all_port` (91, t50s) (`runs/mutants.rst`). The contiguous-read flag with the
+  revision asks for 410 ps; `make check-eco-budgets` stands in and holds
+  the 2,310 vector delays of e16 to 410 ps in both modes.
+- Mutation survivors: in the slice, 95, 103, 104 and 108 (s30), and at the
+  top `queue_all_port` (91, t53s) (`runs/mutants.rst`). The contiguous-read flag with the
   PAIRS bit has no rate test, nor has the write side's contiguous flag with
   PAIRS.
 - The release bars (`signoff run --release`), which allow no open item,
@@ -299,11 +298,17 @@ sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 at both levels; the slice through placement, its equivalence check against
 the RTL, the floorplan and scan check with its bad input, a layout step fed a
 dead constraint (which must fail); and the early sign-off runs of the placed
-slice and of the synthesized top. `make signoff` runs outside CI. On this
-machine a whole sign-off run took about 27 minutes for the slice (s29,
-twelve jobs) and about 2 h 37 min for the top (t50s, six jobs), most of it
-in the timing audits of the two modes. The top's power and IR checks take
-each slice's power from the slice's own run in the same build, whose input
-hashes must match, the slice's GDS file among them; the GDS merge writes no
-time stamps, so a layout written again gives the same file. `make signoff`
-runs the slice's run before the top's.
+slice and of the synthesized top. `make signoff` runs outside CI. It builds
+every level and the ECO to GDS and their hand-off views, runs the sign-off
+command on the slice (beside the layout of the top and the ECO), then on
+the top and on the ECO, one at a time, and then the own checks; every part
+runs even when one fails, and the goal fails if any part failed. A layout
+step that stops leaves its later steps unbuilt, and their checks fail. On
+this machine, from an empty build folder at commit `61c4309`, the slice took
+about 3 minutes to GDS, the top 16 and the ECO about 20; the slice's whole run took 39
+minutes at six jobs (s30, beside the top's layout), the top's 3 h 2 min
+(t53s, six jobs, most of it in the timing audits of the two modes), the
+ECO's had not ended after 1 h 45 min (e16s), and the own checks about an hour. The top's power and IR
+checks take each slice's power from the slice's own run in the same build,
+whose input hashes must match, the slice's GDS file among them; the GDS
+merge writes no time stamps, so a layout written again gives the same file.
