@@ -70,10 +70,13 @@ run that fails on the RTL before it (`doc/testbench.rst`).
 - The pieces of beats that the bank masks split chain as those of one-pass
   beats do, and a contiguous misaligned beat that starts a row takes the
   split that puts lane 15 in its second pass, so contiguous input to a
-  misaligned destination from the start of a row runs at 63.02 to 65.27
-  bytes a cycle under every mask of `masked_misaligned_writes` and
-  `misaligned_any_masks` (16.2 and 40.0 before). From inside a row it does
-  not (see Open items).
+  misaligned destination from the start of a row runs at 64.00 to 64.25
+  bytes a cycle under every mask of `masked_misaligned_writes` at merge
+  depths 16 and 40 (16.2 and 40.0 before), and at 64.00 to 65.27 from seven
+  of the nine row starts of `misaligned_any_masks` at depth 16 and from all
+  nine at depth 40. From the other two at depth 16 it does not: W_BASE 390
+  gives 58.31 bytes a cycle in feed and 54.98 in drain, W_BASE 515 61.83
+  and 60.68. Nor does it from inside a row (see Open items).
 - For timing, the write issue's queue takes its free entry whenever a pass
   waits, a skid behind its pass register takes the push off the enables of
   its wide registers, and both hand-over flags are registers worked out a
