@@ -129,18 +129,21 @@ SIGNOFF_SLICE_CORES ?= 6
 # the levels whose runs record their figures (--record) in place of comparing them, such as "lcu lcu_eco"
 SIGNOFF_RECORD ?=
 record_flag = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
+# make runs a recipe line that names $(MAKE) even under -n, and this recipe is one line, so the
+# sub-makes are named through a variable of their own: make -n signoff then only prints it
+SIGNOFF_MAKE = $(MAKE)
 .PHONY: signoff own-checks
 signoff:
 	status=0; mkdir -p $(BUILD)/signoff; \
-	$(MAKE) final-slice || status=1; \
+	$(SIGNOFF_MAKE) final-slice || status=1; \
 	( signoff run signoff/lcu_slice.toml -j $(SIGNOFF_SLICE_CORES) $(call record_flag,lcu_slice) > $(BUILD)/signoff/lcu_slice.console 2>&1; \
 	  echo $$? > $(BUILD)/signoff/lcu_slice.status ) & \
-	$(MAKE) -k final-top final-eco handoff || status=1; \
+	$(SIGNOFF_MAKE) -k final-top final-eco handoff || status=1; \
 	wait; cat $(BUILD)/signoff/lcu_slice.console; \
 	[ "$$(cat $(BUILD)/signoff/lcu_slice.status)" = 0 ] || status=1; \
 	signoff run signoff/lcu.toml -j $(SIGNOFF_TOP_CORES) $(call record_flag,lcu) || status=1; \
 	signoff run signoff/lcu_eco.toml -j $(SIGNOFF_TOP_CORES) $(call record_flag,lcu_eco) || status=1; \
-	$(MAKE) -k own-checks eco-checks || status=1; \
+	$(SIGNOFF_MAKE) -k own-checks eco-checks || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
