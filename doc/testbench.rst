@@ -34,8 +34,8 @@ The sign-off command takes at most twelve runs, which are those of
 those twelve and the runs below them. ``tests/run_depth16.sh`` builds the
 bench at merge depths 16 and 40, and runs ``merge_full`` at 16 and
 ``group_rates``, ``masked_misaligned_writes``, ``shared_block_groups``,
-``falling_group_rates``, ``misaligned_any_masks`` and ``merge_before_input``
-at both.
+``falling_group_rates``, ``misaligned_any_masks``, ``misaligned_rate_rows`` and
+``merge_before_input`` at both.
 
 ============================ ============================================================
 run                          checks
@@ -99,6 +99,8 @@ run                          checks
 ``misaligned_any_masks``     input rates of contiguous writes to a misaligned destination
                              under further bank masks, from the first block of a row and
                              from inside a row
+``misaligned_rate_rows``     input rates of contiguous writes to a misaligned destination
+                             from five fixed starts and pairs of masks, with TKEEP all ones
 ``handover_loss``            cycles lost at the hand-overs of a half in streams of twelve
                              tiles, both directions
 ``merge_before_input``       the data of a descriptor from inside a block that is pushed
@@ -220,6 +222,16 @@ run                          check
                              turn in the first block of a row and in a later block, 1 to 7
                              bytes into it. The figure names give the masks and W_BASE of
                              each. The rate is counted as in ``masked_misaligned_writes``.
+``misaligned_rate_rows``     A contiguous input of 128 beats with TKEEP all ones, read back
+                             from the same addresses, takes input at 64 bytes a cycle or
+                             more in both directions from W_BASE 343 under D_SKEW_ROW
+                             0x39EAF170 with D_SKEW_LOW 0x2D, 318 under 0xB950C614 with
+                             0x3E, 415 under 0x02010000 with 0x24, 390 under 0x5FDCC877
+                             with 0x21 and 515 under 0x2B931AA6 with 0x0D. W_BASE 390 and
+                             515 start in the first block of a row, the others inside a row.
+                             D_CTRL holds DRAIN alone, where the other plain shapes also
+                             set GROUP 8. The rate is counted as in
+                             ``masked_misaligned_writes``.
 ``handover_loss``            Twelve tiles of 256 contiguous beats pushed back to back, all
                              feed and then all drain, lose at most 11 cycles over the 11
                              hand-overs in feed and at most 22 in drain. The loss is the
@@ -281,6 +293,7 @@ figure                               meaning
 ``masked_write_*_bytes_per_cycle``   input rate of a contiguous write to a misaligned
                                      destination under bank masks, named by direction,
                                      D_SKEW_ROW, D_SKEW_LOW and W_BASE
+``misaligned_row_*_bytes_per_cycle`` the same in ``misaligned_rate_rows``
 ``falling_groupG_*_bytes_per_cycle`` input rate of a group transpose with GROUP G to
                                      falling rows, each direction
 ``column_group1_*_bytes_per_cycle``  the same with GROUP 1 in column order

@@ -3437,12 +3437,12 @@ module lcu_tb;
 
   // rates of shapes run alone
 
-  task automatic rate_alone(input descriptor_t d, input bit at_output, output real rate);
+  task automatic rate_alone(input descriptor_t d, input bit at_output, output real rate, input bit keep_noise = 1'b1);
     int id;
     wait_idle();
     set_rates(1000, 1000, 1000, 1000);
     id = next_id;
-    issue(d, 1'b1);
+    issue(d, keep_noise);
     wait_idle(40000);
     rate = at_output ? output_rate(id) : input_rate(id, id);
   endtask
@@ -3796,6 +3796,35 @@ module lcu_tb;
     judge_rates(names, rates, floors);
   endtask
 
+  // contiguous input to a misaligned destination from the rows of a fixed table, both directions,
+  // TKEEP all ones: 64 bytes a cycle at the input
+  task automatic run_misaligned_rate_rows();
+    // 390 and 515 start in the first block of a row, the others inside a row
+    int bases [5] = '{343, 318, 415, 390, 515};
+    logic [31:0] rows [5] = '{32'h39EA_F170, 32'hB950_C614, 32'h0201_0000, 32'h5FDC_C877, 32'h2B93_1AA6};
+    logic [5:0] lows [5] = '{6'h2D, 6'h3E, 6'h24, 6'h21, 6'h0D};
+    descriptor_t d;
+    string names [$];
+    real rates [$];
+    real floors [$];
+    real rate;
+
+    drain_delay = 1;
+    for (int drain = 0; drain < 2; drain++) begin
+      foreach (bases[m]) begin
+        // GROUP is unused without TRANSPOSE, so D_CTRL holds DRAIN alone
+        d = masked_write(drain[0], bases[m], rows[m], lows[m]);
+        d.group = 4'd0;
+        rate_alone(d, 1'b0, rate, 1'b0);
+        names.push_back($sformatf("misaligned_row_%s_%08h_%02h_%0d", direction_name(drain[0]), rows[m], lows[m],
+                                  bases[m]));
+        rates.push_back(rate);
+        floors.push_back(64.0);
+      end
+    end
+    judge_rates(names, rates, floors);
+  endtask
+
   // twelve tiles pushed back to back, feed then drain: at most one cycle lost a hand-over in
   // feed and two in drain, counted from the first input beat to the last
   task automatic run_handover_loss();
@@ -4028,6 +4057,7 @@ module lcu_tb;
     RUN_SHARED_BLOCK_GROUPS,
     RUN_FALLING_GROUP_RATES,
     RUN_MISALIGNED_ANY_MASKS,
+    RUN_MISALIGNED_RATE_ROWS,
     RUN_HANDOVER_LOSS,
     RUN_MERGE_BEFORE_INPUT
   } turn_run_t;
@@ -4132,6 +4162,12 @@ module lcu_tb;
   end
 
   initial begin
+    wait (turn_run == RUN_MISALIGNED_RATE_ROWS);
+    run_misaligned_rate_rows();
+    turn_run_done = 1'b1;
+  end
+
+  initial begin
     wait (turn_run == RUN_HANDOVER_LOSS);
     run_handover_loss();
     turn_run_done = 1'b1;
@@ -4206,7 +4242,8 @@ module lcu_tb;
       rng_state = 32'h1;
     end
     watchdog_cycles = test_name == "workload" || test_name == "masked_misaligned_writes" ? 150000
-                      : test_name == "masked_partial_reads" || test_name == "misaligned_any_masks" ? 100000
+                      : test_name == "masked_partial_reads" || test_name == "misaligned_any_masks"
+                        || test_name == "misaligned_rate_rows" ? 100000
                       : test_name == "turn_order" || test_name == "partial_reads"
                         || test_name == "falling_group_rates" ? 60000 : 40000;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
@@ -4243,6 +4280,7 @@ module lcu_tb;
       "shared_block_groups": turn_run = RUN_SHARED_BLOCK_GROUPS;
       "falling_group_rates": turn_run = RUN_FALLING_GROUP_RATES;
       "misaligned_any_masks": turn_run = RUN_MISALIGNED_ANY_MASKS;
+      "misaligned_rate_rows": turn_run = RUN_MISALIGNED_RATE_ROWS;
       "handover_loss": turn_run = RUN_HANDOVER_LOSS;
       "merge_before_input": turn_run = RUN_MERGE_BEFORE_INPUT;
       default: fail($sformatf("unknown test %s", test_name));

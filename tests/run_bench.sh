@@ -38,6 +38,7 @@ runs=(
   "+test=shared_block_groups"
   "+test=falling_group_rates"
   "+test=misaligned_any_masks"
+  "+test=misaligned_rate_rows"
   "+test=handover_loss"
   "+test=merge_before_input"
 )

@@ -16,7 +16,7 @@ for depth in 16 40; do
   build=$prefix$depth
   mkdir -p "$build"
   tests=(group_rates masked_misaligned_writes shared_block_groups falling_group_rates misaligned_any_masks
-         merge_before_input)
+         misaligned_rate_rows merge_before_input)
   if [ "$depth" -eq 16 ]; then
     tests=(merge_full "${tests[@]}")
   fi
