@@ -56,7 +56,9 @@ Levels 5 and 6 are the cross-slice exchange at the top: for each destination
 slice, block lane and byte position, a 4:1 select of the same position in the
 four slices. A byte therefore keeps its block lane across the exchange, and a
 slice must deliver each of its blocks to the lane of the destination bank
-(bank mod 4) before the exchange.
+(bank mod 4) before the exchange. A row pass (below) is the exception: its
+pieces cross on the lane of their block's low two bits, and the destination
+slice moves each byte to its bank lane behind the exchange input register.
 
 A beat goes through in one pass when all its lanes have one offset, the tail
 pieces reach 16 distinct banks, the head pieces reach 16 distinct banks, and
@@ -91,13 +93,28 @@ the bank of another lane's tail piece is kept instead in the set of the lane
 below it, and the block that the two lanes share is written whole. Split
 the other way, the tail piece would open in the first pass, and only a lone
 head piece can complete an open tail piece (see Merge), while the other
-lane's tail piece reaches that bank in the second pass. A beat of such a
-stream to a misaligned destination that starts a row splits in two under
-most masks. One that starts inside a row writes 17 blocks in two rows, whose
-banks can meet more than once. Under many masks its lanes have no split into
-two sets that route through the two switch levels, because a lane writes
-both of its pieces in one pass, or none in which every shared block is
-written whole or chained, and the beat goes in partial passes.
+lane's tail piece reaches that bank in the second pass.
+
+A beat of such a stream to a misaligned destination writes 17 consecutive
+blocks, and exactly one of its lanes ends its row. Its blocks lie in two rows
+whose banks can meet more than once, so when it does not go in one pass it
+goes in two row passes, as a contiguous read does, and not in the lane
+splits above. The first takes the lanes up to the one that ends its row,
+which gives its tail piece only; the second takes that lane, which gives its
+head piece only, and the lanes above it (``wp_row_pass`` 1 and 2). The
+blocks of each pass lie in one row, so in 16 distinct banks under any masks,
+and every block but the beat's first and last is written whole; those two
+chain with the beats before and after it (see Merge). Routed by bank lane,
+such a pass would meet in the switch levels under almost every nonzero
+D_SKEW_LOW: the four lanes of a slice write four consecutive blocks, which
+start anywhere in a group of four. A row pass therefore routes each piece to
+the exchange lane of its block's low two bits, which the four lanes of a
+slice hold apart and which the two switch levels reach by a rotation. In a
+row the four blocks of one bank slice are a group of four, so no two pieces
+of one part meet in a destination slice either, and each bank lane takes its
+bytes from the exchange lane of its block. A model of the route over all 64
+D_SKEW_LOW values, all pairs of row terms and all 16 starts in a row found
+every piece of both passes on its bank lane.
 
 Each partial pass is led by the lowest lane of the beat that is not yet
 written. A higher remaining lane joins the pass when it may share a pass with
@@ -488,7 +505,7 @@ W0    slice      port input register, loaded every cycle without an enable
 W1    slice      levels 0 to 2, bank map, switch settings
 W2    slice      levels 3 and 4, exchange output register
 W3    top, slice levels 5 and 6, exchange input register of the destination
-W4    slice      merge table compare
+W4    slice      row pass move to the bank lane, merge table compare
 W5    slice      merge, write-slot choice, macro input register
 W6    slice      bank write
 ===== ========== ===========================================================

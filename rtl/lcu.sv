@@ -219,6 +219,7 @@ module lcu (
   logic         wp_hold_load;
   logic [239:0] wp_addr;
   logic [15:0]  wp_live;
+  logic [1:0]   wp_row_pass;
   logic         wp_keep_used;
   logic         wp_half;
   logic [2:0]   wp_ct_beat;
@@ -298,6 +299,7 @@ module lcu (
     .wp_hold_load      (wp_hold_load),
     .wp_addr           (wp_addr),
     .wp_live           (wp_live),
+    .wp_row_pass       (wp_row_pass),
     .wp_keep_used      (wp_keep_used),
     .wp_half           (wp_half),
     .wp_ct_beat        (wp_ct_beat),
@@ -387,6 +389,7 @@ module lcu (
     .wp_hold_load   (wp_hold_load),
     .wp_addr        (wp_addr),
     .wp_live        (wp_live),
+    .wp_row_pass    (wp_row_pass),
     .wp_keep_used   (wp_keep_used),
     .wp_half        (wp_half),
     .wp_ct_beat     (wp_ct_beat),
@@ -450,6 +453,7 @@ module lcu (
     .wp_hold_load   (wp_hold_load),
     .wp_addr        (wp_addr),
     .wp_live        (wp_live),
+    .wp_row_pass    (wp_row_pass),
     .wp_keep_used   (wp_keep_used),
     .wp_half        (wp_half),
     .wp_ct_beat     (wp_ct_beat),
@@ -513,6 +517,7 @@ module lcu (
     .wp_hold_load   (wp_hold_load),
     .wp_addr        (wp_addr),
     .wp_live        (wp_live),
+    .wp_row_pass    (wp_row_pass),
     .wp_keep_used   (wp_keep_used),
     .wp_half        (wp_half),
     .wp_ct_beat     (wp_ct_beat),
@@ -576,6 +581,7 @@ module lcu (
     .wp_hold_load   (wp_hold_load),
     .wp_addr        (wp_addr),
     .wp_live        (wp_live),
+    .wp_row_pass    (wp_row_pass),
     .wp_keep_used   (wp_keep_used),
     .wp_half        (wp_half),
     .wp_ct_beat     (wp_ct_beat),

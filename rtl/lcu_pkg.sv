@@ -164,7 +164,16 @@ package lcu_pkg;
   localparam logic [1:0] PART_HEAD_ONLY = 2'd2;
   localparam logic [1:0] PART_END_HEAD = 2'd3;
 
-  // write exchange selects of one pass, per destination bank
+  // write-pass rows: each pass of a beat split by rows writes the blocks of
+  // one row, and the lane that ends its row gives its tail in the first and
+  // its head in the second. Such a pass routes each piece to the exchange
+  // lane of its block's low bits, and the bank slice moves it to its bank.
+  localparam logic [1:0] ROW_PASS_NONE = 2'd0;
+  localparam logic [1:0] ROW_PASS_FIRST = 2'd1;
+  localparam logic [1:0] ROW_PASS_SECOND = 2'd2;
+
+  // write exchange selects of one pass, per destination bank, or per
+  // exchange lane in a row pass
   // The tail piece fills the positions at or above offset and the head piece
   // those below it.
   typedef struct packed {
@@ -239,6 +248,7 @@ package lcu_pkg;
     logic         hold_load;
     logic [239:0] addr;
     logic [15:0]  live;
+    logic [1:0]   row_pass;
     logic         keep_used;
     logic         half;
     logic [2:0]   ct_beat;

@@ -26,6 +26,7 @@ module lcu_slice (
   input  logic         wp_hold_load,
   input  logic [239:0] wp_addr,
   input  logic [15:0]  wp_live,
+  input  logic [1:0]   wp_row_pass,
   input  logic         wp_keep_used,
   input  logic         wp_half,
   input  logic [2:0]   wp_ct_beat,
@@ -82,6 +83,7 @@ module lcu_slice (
   logic         pass_hold_load;
   logic [239:0] pass_addr;
   logic [15:0]  pass_live;
+  logic [1:0]   pass_row_pass;
   logic         pass_keep_used;
   logic         pass_half;
   logic [2:0]   pass_ct_beat;
@@ -96,6 +98,7 @@ module lcu_slice (
     pass_hold_load <= wp_hold_load;
     pass_addr <= wp_addr;
     pass_live <= wp_live;
+    pass_row_pass <= wp_row_pass;
     pass_keep_used <= wp_keep_used;
     pass_half <= wp_half;
     pass_ct_beat <= wp_ct_beat;
@@ -168,11 +171,13 @@ module lcu_slice (
   logic [47:0] write_tail_block;
   logic [47:0] write_head_block;
   logic [11:0] write_offset;
+  logic        write_by_block;
   logic [3:0]  source_live;
   logic [11:0] source_offset;
   logic [31:0] source_swap;
 
   assign write_live = wp_go ? pass_live : 16'h0000;
+  assign write_by_block = (pass_row_pass != ROW_PASS_NONE);
 
   lcu_bank_map u_write_map (
     .slice_id          (slice_id),
@@ -180,7 +185,9 @@ module lcu_slice (
     .live              (write_live),
     .tail_enable       (1'b1),
     .head_enable       (1'b1),
-    .end_head          (1'b0),
+    .end_head          (pass_row_pass == ROW_PASS_SECOND),
+    .end_tail          (pass_row_pass == ROW_PASS_FIRST),
+    .by_block          (write_by_block),
     .skew_row          (pass_skew_row),
     .skew_low          (pass_skew_low),
     .bank_tail_present (write_tail_present),
@@ -254,6 +261,7 @@ module lcu_slice (
   logic        w1_half;
   logic        w1_partial;
   logic [3:0]  w1_chain;
+  logic        w1_by_block;
   logic        w1_go;
   logic [3:0]  w2_tail_present;
   logic [3:0]  w2_head_present;
@@ -263,6 +271,7 @@ module lcu_slice (
   logic        w2_half;
   logic        w2_partial;
   logic [3:0]  w2_chain;
+  logic        w2_by_block;
   logic        w2_go;
   logic [3:0]  w3_tail_present;
   logic [3:0]  w3_head_present;
@@ -274,6 +283,9 @@ module lcu_slice (
   logic [3:0]  w3_chain;
   logic        w3_go;
   logic [287:0] w3_pieces;
+  logic [63:0] w3_source;
+  xw_bus_t     exchange_bytes;
+  xw_bus_t     bank_bytes;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -309,11 +321,13 @@ module lcu_slice (
     w1_tail_block <= write_tail_block;
     w1_head_block <= write_head_block;
     w1_offset <= write_offset;
+    w1_by_block <= write_by_block;
     w1_half <= pass_half;
     w1_partial <= partial;
     w2_tail_block <= w1_tail_block;
     w2_head_block <= w1_head_block;
     w2_offset <= w1_offset;
+    w2_by_block <= w1_by_block;
     w2_half <= w1_half;
     w2_partial <= w1_partial;
     w3_tail_block <= w2_tail_block;
@@ -322,6 +336,32 @@ module lcu_slice (
     w3_half <= w2_half;
     w3_partial <= w2_partial;
     w3_pieces <= xw_in;
+  end
+
+  // exchange lane of each byte of each bank lane (W3)
+  // A row pass writes one block a bank lane, found on the exchange lane of
+  // its block's low bits.
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < 4; q++) begin
+      for (int p = 0; p < 8; p++) begin
+        if (!w2_by_block) begin
+          w3_source[2*(8*q+p) +: 2] <= 2'(q);
+        end else if (3'(p) >= w2_offset[3*q +: 3]) begin
+          w3_source[2*(8*q+p) +: 2] <= w2_tail_block[12*q +: 2];
+        end else begin
+          w3_source[2*(8*q+p) +: 2] <= w2_head_block[12*q +: 2];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    exchange_bytes = w3_pieces;
+    for (int q = 0; q < 4; q++) begin
+      for (int p = 0; p < 8; p++) begin
+        bank_bytes[8*q+p] = exchange_bytes[8*w3_source[2*(8*q+p) +: 2]+p];
+      end
+    end
   end
 
   // merge (W4, W5) and write-side bank port
@@ -335,7 +375,7 @@ module lcu_slice (
   lcu_merge u_merge (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .pieces        (w3_pieces),
+    .pieces        (bank_bytes),
     .tail_present  (w3_tail_present),
     .head_present  (w3_head_present),
     .tail_block    (w3_tail_block),
@@ -427,6 +467,8 @@ module lcu_slice (
     .tail_enable       (read_tail_enable),
     .head_enable       (read_head_enable),
     .end_head          (read_part == PART_END_HEAD),
+    .end_tail          (1'b0),
+    .by_block          (1'b0),
     .skew_row          (read_skew_row),
     .skew_low          (read_skew_low),
     .bank_tail_present (read_tail_present),

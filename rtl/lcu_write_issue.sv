@@ -52,6 +52,7 @@ module lcu_write_issue (
   output logic         wp_hold_load,
   output logic [239:0] wp_addr,
   output logic [15:0]  wp_live,
+  output logic [1:0]   wp_row_pass,
   output logic         wp_keep_used,
   output logic         wp_half,
   output logic [2:0]   wp_ct_beat,
@@ -210,7 +211,8 @@ module lcu_write_issue (
   lcu_write_plan u_beat_plan (
     .addr       (map_beat.addr),
     .map        (map_lanes),
-    .live       (16'hffff),
+    .tail_live  (16'hffff),
+    .head_live  (16'hffff),
     .fast       (beat_fast),
     .banks      (beat_banks),
     .tail_cover (),
@@ -253,8 +255,9 @@ module lcu_write_issue (
 
   assign plan_partial = plan_transpose ? ct_partial(plan_group, plan_elem16) : plan_keep_used;
 
-  // pass expansion: a fast beat is one pass, any other beat a partial pass
-  // for each set of lanes that may share one
+  // pass expansion: a fast beat is one pass, a contiguous beat that starts
+  // inside a block one pass a row, and any other beat a partial pass for
+  // each set of lanes that may share one
   logic         pass_valid;
   write_pass_t  pass;
   logic [31:0]  pass_debit;
@@ -499,6 +502,54 @@ module lcu_write_issue (
 
   assign pick_next = remain & ~pick;
 
+  // a contiguous beat that starts inside a block
+  // Its lanes write 17 consecutive blocks, and exactly one lane ends its
+  // row. Unless it is fast, the beat goes in two passes, one a row: the
+  // lanes up to that lane, which gives its tail only, and from that lane
+  // on, which gives its head only. The bank map gives the blocks of a row
+  // distinct banks under any masks, and each block but the first and the
+  // last is written whole; those two chain with the beats beside it. Such a
+  // beat holds every lane in pick, and the lanes of each pass are in
+  // tail_lanes and head_lanes, which are all ones for any other beat.
+  logic        beat_split;
+  logic [15:0] beat_end_lane;
+  logic [15:0] beat_low_lanes;
+  logic        plan_split;
+  logic        row_second;
+  logic        row_first;
+  logic [15:0] tail_lanes;
+  logic [15:0] head_lanes;
+
+  always_comb begin
+    beat_split = map_contiguous && map_beat.addr[2:0] != 3'd0;
+    for (int j = 0; j < 16; j++) begin
+      beat_end_lane[j] = &map_beat.addr[ADDR_W*j+3 +: 4];
+    end
+    beat_low_lanes = beat_end_lane | (beat_end_lane - 16'd1);
+  end
+
+  // the second pass takes each part from the lanes that the first left out
+  always_ff @(posedge clk) begin
+    if (plan_take) begin
+      plan_split <= beat_split && !beat_fast;
+      tail_lanes <= (beat_split && !beat_fast) ? beat_low_lanes : 16'hffff;
+      head_lanes <= (beat_split && !beat_fast) ? beat_low_lanes & ~beat_end_lane : 16'hffff;
+    end else if (pass_take && expand_valid && row_first) begin
+      tail_lanes <= ~tail_lanes;
+      head_lanes <= ~head_lanes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || plan_take) begin
+      row_second <= 1'b0;
+    end else if (pass_take && expand_valid && row_first) begin
+      row_second <= 1'b1;
+    end
+  end
+
+  assign row_first = plan_split && !row_second;
+
   // the lanes of the next partial pass, chosen a cycle ahead from the beat
   // in the plan stage, so the first partial pass of a beat without a
   // two-pass split waits a cycle; a fast beat holds every lane, so that the
@@ -507,7 +558,7 @@ module lcu_write_issue (
     if (!rst_n) begin
       pick_ready <= 1'b0;
     end else if (plan_take) begin
-      pick_ready <= beat_fast || map_passes[16];
+      pick_ready <= beat_fast || beat_split || map_passes[16];
     end else if (plan_valid && !plan_fast) begin
       pick_ready <= 1'b1;
     end
@@ -516,12 +567,12 @@ module lcu_write_issue (
   always_ff @(posedge clk) begin
     if (plan_take) begin
       remain <= 16'hffff;
-      pick <= beat_fast ? 16'hffff : map_passes[15:0];
+      pick <= (beat_fast || beat_split) ? 16'hffff : map_passes[15:0];
       expand_offset <= map_beat.addr[2:0];
     end else if (!pick_ready) begin
       pick <= pick_lanes(remain, plan_pairs);
       expand_offset <= leader_offset(remain, plan_addr);
-    end else if (pass_take) begin
+    end else if (pass_take && !plan_split) begin
       remain <= pick_next;
       pick <= pick_lanes(pick_next, plan_pairs);
       expand_offset <= leader_offset(pick_next, plan_addr);
@@ -529,9 +580,9 @@ module lcu_write_issue (
   end
 
   assign expand_valid = plan_valid && (plan_fast || pick_ready);
-  assign expand_start = plan_fast || remain == 16'hffff;
-  assign expand_end = plan_fast || pick_next == 16'h0000;
-  assign expand_live = plan_fast ? 16'hffff : pick;
+  assign expand_start = plan_fast || (remain == 16'hffff && !row_second);
+  assign expand_end = plan_fast || (pick_next == 16'h0000 && !row_first);
+  assign expand_live = plan_fast ? 16'hffff : pick & (tail_lanes | head_lanes);
 
   // pieces of a partial pass in each bank
   bank_plan_t   pick_banks;
@@ -544,13 +595,49 @@ module lcu_write_issue (
   lcu_write_plan u_pass_plan (
     .addr       (plan_addr),
     .map        (plan_lanes),
-    .live       (pick),
+    .tail_live  (pick & tail_lanes),
+    .head_live  (pick & head_lanes),
     .fast       (),
     .banks      (pick_banks),
     .tail_cover (pick_tail_cover),
     .head_cover (pick_head_cover),
     .tail_rows  (pick_tail_rows),
     .head_rows  (pick_head_rows)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // pieces of a row pass on each exchange lane, the bank's slice and the
+  // low bits of the piece's block
+  // A row pass holds every lane in pick, so this plan takes its lanes from
+  // tail_lanes and head_lanes alone and adds no load to pick.
+  lane_map_t    slot_lanes;
+  // a row pass writes whole blocks, so the split flags go unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  bank_plan_t   slot_banks;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]  slot_tail_cover;
+  logic [15:0]  slot_head_cover;
+
+  always_comb begin
+    slot_lanes = plan_lanes;
+    for (int j = 0; j < 16; j++) begin
+      slot_lanes.tail_bank[4*j +: 2] = plan_addr[ADDR_W*j+3 +: 2];
+      slot_lanes.head_bank[4*j +: 2] = plan_addr[ADDR_W*j+3 +: 2] + 2'd1;
+    end
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  lcu_write_plan u_slot_plan (
+    .addr       (plan_addr),
+    .map        (slot_lanes),
+    .tail_live  (tail_lanes),
+    .head_live  (head_lanes),
+    .fast       (),
+    .banks      (slot_banks),
+    .tail_cover (slot_tail_cover),
+    .head_cover (slot_head_cover),
+    .tail_rows  (),
+    .head_rows  ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -614,6 +701,7 @@ module lcu_write_issue (
   assign expand_debit = plan_fast ? fast_debit(plan_banks.split, expand_offset, plan_partial)
     : pick_debit(pick_tail_cover, pick_head_cover, expand_offset, plan_partial);
   assign expand_sel = plan_fast ? fast_sel(plan_banks.tail_slice, plan_banks.head_slice, expand_offset)
+    : plan_split ? pick_sel(slot_banks.tail_slice, slot_banks.head_slice, slot_tail_cover, slot_head_cover, expand_offset)
     : pick_sel(pick_banks.tail_slice, pick_banks.head_slice, pick_tail_cover, pick_head_cover, expand_offset);
 
   // pieces of the pass in each bank lane
@@ -775,6 +863,13 @@ module lcu_write_issue (
     expand.hold_load = !plan_transpose && !plan_fast && expand_start;
     expand.addr = plan_addr;
     expand.live = expand_live;
+    if (!plan_split) begin
+      expand.row_pass = ROW_PASS_NONE;
+    end else if (row_second) begin
+      expand.row_pass = ROW_PASS_SECOND;
+    end else begin
+      expand.row_pass = ROW_PASS_FIRST;
+    end
     expand.keep_used = plan_keep_used;
     expand.half = plan_half;
     expand.ct_beat = plan_ct_beat;
@@ -1242,6 +1337,7 @@ module lcu_write_issue (
   assign wp_hold_load = head.hold_load;
   assign wp_addr = head.addr;
   assign wp_live = head.live;
+  assign wp_row_pass = head.row_pass;
   assign wp_keep_used = head.keep_used;
   assign wp_half = head.half;
   assign wp_ct_beat = head.ct_beat;

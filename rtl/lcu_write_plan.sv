@@ -1,7 +1,8 @@
 module lcu_write_plan (
   input  logic [239:0]       addr,
   input  lcu_pkg::lane_map_t map,
-  input  logic [15:0]        live,
+  input  logic [15:0]        tail_live,
+  input  logic [15:0]        head_live,
   output logic               fast,
   output lcu_pkg::bank_plan_t banks,
   output logic [15:0]        tail_cover,
@@ -41,8 +42,8 @@ module lcu_write_plan (
       head_row[j] = map.head_row[8*j +: 8];
       tail_bank[j] = map.tail_bank[4*j +: 4];
       head_bank[j] = map.head_bank[4*j +: 4];
-      tail_hit[j] = live[j] ? (16'd1 << tail_bank[j]) : 16'd0;
-      head_hit[j] = live[j] ? (16'd1 << head_bank[j]) : 16'd0;
+      tail_hit[j] = tail_live[j] ? (16'd1 << tail_bank[j]) : 16'd0;
+      head_hit[j] = head_live[j] ? (16'd1 << head_bank[j]) : 16'd0;
     end
   end
 

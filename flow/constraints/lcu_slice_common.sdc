@@ -54,9 +54,9 @@ set_input_delay {*}$outside -max 633 [ports xw_in* xr_in*]
 set_input_delay {*}$outside -min 0 [ports xw_in* xr_in*]
 
 # pass records from top registers, captured in slice registers
-set records [ports wp_src* wp_hold_load wp_addr* wp_live* wp_keep_used wp_half wp_ct_beat* wp_group* wp_elem16 wp_chain* \
-  skew_row* skew_low* ct_write ct_read ct_row* ct_src rp_go rp_addr* rp_live* rp_part* rp_half rp_emit rp_drain \
-  rp_skew_row* rp_skew_low*]
+set records [ports wp_src* wp_hold_load wp_addr* wp_live* wp_row_pass* wp_keep_used wp_half wp_ct_beat* wp_group* \
+  wp_elem16 wp_chain* skew_row* skew_low* ct_write ct_read ct_row* ct_src rp_go rp_addr* rp_live* rp_part* rp_half \
+  rp_emit rp_drain rp_skew_row* rp_skew_low*]
 set_input_delay {*}$outside -max 450 $records
 set_input_delay {*}$outside -min 0 $records
 

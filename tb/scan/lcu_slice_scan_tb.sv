@@ -36,6 +36,7 @@ module lcu_slice_scan_tb;
     .wp_hold_load   (1'b0),
     .wp_addr        ('0),
     .wp_live        ('0),
+    .wp_row_pass    ('0),
     .wp_keep_used   (1'b0),
     .wp_half        (1'b0),
     .wp_ct_beat     ('0),
