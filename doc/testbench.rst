@@ -47,10 +47,10 @@ run                          checks
                              held off with every queue entry holding a last beat in turn
 ``hazards``                  one block written by back-to-back beats, a piece completing a
                              block ahead of whole blocks in the same bank, overlapping
-                             blocks inside a beat, and a lone head piece completing an open
-                             tail piece in a bank lane that also holds an open head piece,
-                             which the first pass of the next beat completes beside a head
-                             piece of another block, in each of the 16 bank lanes
+                             blocks inside a beat, contiguous streams in row passes under
+                             bank masks, and a lone head piece completing an open tail
+                             piece in a bank lane that also holds an open head piece, which
+                             a later pass completes
 ``merge_full``               full merge tables and the flush, down to the last entry
 ``resets``                   each reset alone in mid-traffic, the first access after each,
                              and scan mode

@@ -2016,6 +2016,17 @@ module lcu_tb;
     descriptor_t d;
     set_rates(1000, 1000, 800, 800);
 
+    // open head and tail pieces in one bank lane
+    // The partial passes of this strided stream leave a head and a tail piece open in one bank
+    // lane, and a lone head piece completes the tail piece and must leave the head piece open
+    // for the tail piece that a later pass chains to it. With the head piece closed, that pass
+    // would not write the completed block, and the input would stop. It runs first, on the
+    // tables as reset leaves them: behind the descriptors below, the input did not stop.
+    d = make_descriptor(1'b0, make_generator(807, 32, 24, 17, 1696), contiguous(0, 255));
+    d.skew_row = 32'h5311_EE70;
+    d.skew_low = 6'h3F;
+    issue(d, 1'b1);
+
     // one block written by back-to-back beats, whole and in pieces
     issue(make_descriptor(1'b0, make_generator(0, 8, 32, 4, 0), contiguous(0, 1)), 1'b1);
     for (int step = 1; step < 8; step++) begin
@@ -2056,17 +2067,8 @@ module lcu_tb;
       issue(d, 1'b1);
     end
 
-    // open head and tail pieces in one bank lane
-    // A contiguous stream from byte 7 of block 9 of row 48 under SKEW_ROW 0x3B3D_384D and
-    // SKEW_LOW 0x23 splits beat 21 in two passes with lane 15 in the first, which gives bank
-    // lane 1 lane 4's tail piece and lane 15's head piece, both open. Lane 3's lone head
-    // piece in the second pass completes the tail piece and must leave the head piece open:
-    // beat 22 goes in partial passes, and its first carries lane 0's tail piece, chained to
-    // that head piece, beside lane 6's head piece of another block. With the head piece
-    // closed, that pass would not write the completed block and would take an entry for the
-    // new head piece, the lane's credits would come back three high, and the input would stop.
-    // Every fourth beat does the same in another bank lane, eight in all. The same stream
-    // 128 rows up, with row bit 7 folded into bank bit 1, does it in the other eight.
+    // a contiguous stream from byte 7 of block 9 of row 48 in row passes under SKEW_ROW
+    // 0x3B3D_384D and SKEW_LOW 0x23, and 128 rows up with row bit 7 folded into bank bit 1
     for (int drain = 0; drain < 2; drain++) begin
       for (int high = 0; high < 2; high++) begin
         d = make_descriptor(drain[0], contiguous(6223 + 16384 * high, 32), contiguous(6223 + 16384 * high, 32));
@@ -2075,6 +2077,7 @@ module lcu_tb;
         issue(d, 1'b1);
       end
     end
+
     wait_idle();
   endtask
 
