@@ -488,26 +488,14 @@ masks of zero (bench run partial_reads), and R_BASE 1 to 7, 9, 15, 63 and
 pairs of masks and R_BASE do too (bench run masked_partial_reads).
 
 A contiguous input to a misaligned destination takes two passes for a beat
-that the masks do not leave one. W_BASE 1 to 7 with W_LANE 8, W_SLICE 32 and
-W_STRIDE1 128 give 64.00 to 64.25 bytes a cycle in both directions under
-D_SKEW_ROW 0x00000001, D_SKEW_LOW 0x01 alone, D_SKEW_ROW 0x02010000, and
-D_SKEW_ROW 0x00010000 with D_SKEW_LOW 0x08 (bench run
-masked_misaligned_writes). The nine starts in the first block of a row of
-misaligned_any_masks give 64.00 to 65.27 at MERGE_DEPTH 40. At MERGE_DEPTH 16
-seven of them do, and two fall short: W_BASE 390 under D_SKEW_ROW 0x5FDCC877
-and D_SKEW_LOW 0x21 gives 58.31 (feed) and 54.98 (drain), and W_BASE 515
-under D_SKEW_ROW 0x2B931AA6 and D_SKEW_LOW 0x0D gives 61.83 and 60.68. The
-split that the write issue takes first for their beats leaves pieces in the
-merge tables, which 16 entries a bank lane do not hold at the full rate.
-
-A beat that starts inside a row writes blocks of two rows, and under many
-masks it does not split into two passes in which every shared block is
-written whole or chained. It then goes in more passes, with pieces that take
-merge entries, and the rate falls below the figure. With W_LANE 8, W_SLICE 32
-and W_STRIDE1 128, W_BASE 343 under D_SKEW_ROW 0x39EAF170 and D_SKEW_LOW
-0x2D gives 10.20 bytes a cycle at MERGE_DEPTH 16 and 22.02 at 40. The eight
-starts inside a row of misaligned_any_masks give 8.07 to 63.26 at
-MERGE_DEPTH 16 and 21.99 to 63.26 at 40.
+that the masks do not leave one, wherever in a row its beats start. W_BASE 1
+to 7 with W_LANE 8, W_SLICE 32 and W_STRIDE1 128 give 64.00 to 64.25 bytes a
+cycle in both directions under D_SKEW_ROW 0x00000001, D_SKEW_LOW 0x01 alone,
+D_SKEW_ROW 0x02010000, and D_SKEW_ROW 0x00010000 with D_SKEW_LOW 0x08 (bench
+run masked_misaligned_writes), and the 17 pairs of masks and W_BASE of
+misaligned_any_masks, nine from the first block of a row and eight from
+inside a row, give 64.00 to 65.27 (W_BASE 343 under D_SKEW_ROW 0x39EAF170 and
+D_SKEW_LOW 0x2D: 64.25 feed, 64.00 drain), at MERGE_DEPTH 16 and 40 alike.
 
 The feed latency holds for beats read in one or two passes, and each further
 pass of a beat adds a cycle.

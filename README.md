@@ -13,11 +13,14 @@ macros at the top.
 
 ## Status
 
-**The RTL of this revision is in commit `8555be6`. The layouts are the slice
-of s22r and the top t53 (the top flow of commit `15a5721`), built again from
-an empty build folder at commit `61c4309`, where the top reproduced t53's
-flow figures exactly. `lcu_slice` is signed off: SIGNOFF PASS in s30 on that
-build. `lcu` is not signed off: its whole run t53s ends SIGNOFF FAIL, with
+**The RTL of this revision is in commit `714ae00`, which adds the row passes
+of misaligned writes (a slice port, 68 registers a slice and 46 at the top)
+to the RTL of commit `8555be6`; the layouts and sign-off runs below are of
+the RTL of `8555be6`, and commit `714ae00` has been through neither. The
+layouts are the slice of s22r and the top t53 (the top flow of commit
+`15a5721`), built again from an empty build folder at commit `61c4309`,
+where the top reproduced t53's flow figures exactly. `lcu_slice` is signed
+off: SIGNOFF PASS in s30 on that build. `lcu` is not signed off: its whole run t53s ends SIGNOFF FAIL, with
 setup at SS 50.7 ps short over 276 endpoints and the feed outputs 11.3 ps
 short over 42 (open), and its record check failed on one figure, 13,809
 excepted endpoints against the 13,803 recorded from t50s: the timing
@@ -68,15 +71,15 @@ run that fails on the RTL before it (`doc/testbench.rst`).
   (`group_rates`, 2.88 to 19.50 before; `falling_group_rates`, falling and
   column order, 2.78 to 17.09 and 3.30 before).
 - The pieces of beats that the bank masks split chain as those of one-pass
-  beats do, and a contiguous misaligned beat that starts a row takes the
-  split that puts lane 15 in its second pass, so contiguous input to a
-  misaligned destination from the start of a row runs at 64.00 to 64.25
-  bytes a cycle under every mask of `masked_misaligned_writes` at merge
-  depths 16 and 40 (16.2 and 40.0 before), and at 64.00 to 65.27 from seven
-  of the nine row starts of `misaligned_any_masks` at depth 16 and from all
-  nine at depth 40. From the other two at depth 16 it does not: W_BASE 390
-  gives 58.31 bytes a cycle in feed and 54.98 in drain, W_BASE 515 61.83
-  and 60.68. Nor does it from inside a row (see Open items).
+  beats do, and a contiguous misaligned beat that does not go in one pass
+  goes in two, one a row, as reads do: the lane that ends its row gives its
+  tail in the first and its head in the second, and each piece crosses the
+  exchange on the lane of its block's low bits, which each slice moves to
+  its bank lane. Contiguous input to a misaligned destination runs at 64.00
+  to 65.27 bytes a cycle under every mask and from every start of
+  `masked_misaligned_writes`, `misaligned_any_masks` and
+  `misaligned_rate_rows`, at merge depths 16 and 40 (`misaligned_any_masks`:
+  8.07 at depth 16 and 21.99 at 40 before).
 - For timing, the write issue's queue takes its free entry whenever a pass
   waits, a skid behind its pass register takes the push off the enables of
   its wide registers, and both hand-over flags are registers worked out a
@@ -138,13 +141,11 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   cycle under every mask of `masked_partial_reads`, two passes a beat under
   any masks), the NHWC conversions to and from 16-channel blocks, the group
   transposes below GROUP 8 in any order of rows (128 G / (G + 8) or more),
-  contiguous input to a misaligned destination from the start of a row under
-  the masks of `masked_misaligned_writes` (64 or more), the cycles lost at
-  hand-overs and the reads of a descriptor before its pieces are written, each with
-  a bench run that fails on the RTL before it. `tests/run_bench.sh` passes 30
-  of its 31 runs (`misaligned_any_masks` is the listed miss), and
-  `tests/run_depth16.sh` 11 of its 13 (the same run at merge depths 16 and
-  40).
+  contiguous input to a misaligned destination under any masks and from any
+  start (64 or more), the cycles lost at hand-overs and the reads of a
+  descriptor before its pieces are written, each with a bench run that fails
+  on the RTL before it. `tests/run_bench.sh` passes its 32 runs, and
+  `tests/run_depth16.sh` its 15.
 - The flat clock targets on t53: core_clk insertion 540.4 ps at SS against
   595, skew 86.5 ps, slice clock pins within 24.4 ps and port registers
   within 23.5 ps of their clock's mean.
@@ -170,6 +171,14 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   t48), a select of the transpose issue's registers by the drain acceptance
   at the registers (t44, t46) and the channels' east mouths kept free of
   cells (t52, t53).
+- The row passes of misaligned writes (commit `714ae00`) have been neither
+  synthesized nor laid out. In the write issue the two-pass split still
+  reaches pick through one select, whose control gains an OR beside the
+  one-pass test; the lanes that the pass plan reads from pick meet an AND
+  with a register, and its exchange selects pass one more select. Each
+  slice adds a 4:1 select of the exchange bytes ahead of the merge compare,
+  its control a register, and a select of the write map's switch
+  destinations.
 - The top's record check fails in t53s on one figure of the timing audit:
   13,809 endpoints under the nine exceptions, against the 13,803 recorded
   from t50s (counts must match exactly). `signoff run signoff/lcu.toml --only
@@ -181,16 +190,6 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   and written at two blocks of each of its 16 bank lanes a cycle and cleared
   in one cycle at a descriptor's start, which no memory macro of the kit
   does, so no smaller form of it was tried.
-- Contiguous input to a misaligned destination under bank masks: the eight
-  starts inside a row of `misaligned_any_masks` give 8.07 to 63.26 bytes a
-  cycle at merge depth 16 and 21.99 to 63.26 at depth 40 (W_BASE 343: 10.20
-  and 22.02), against 64. The slice's write map and its chaining of pieces
-  admit no two-pass split for many of those beats. From the start of a row,
-  W_BASE 390 and 515 under two of the masks give 54.98 to 61.83 at depth 16
-  (64.00 or more at 40), since the split that the write issue takes first
-  leaves pieces in the merge tables. Meeting the figure needs a change of
-  the slice's write map and merge and of the write issue's choice of split,
-  which this revision does not make.
 - The gather goal: 15.17 against 64 bytes a cycle. The corner turn takes a
   group of G channels in G + 8 cycles through the staging macro's single
   port, so group transposes below GROUP 8 run at 128 G / (G + 8) (14.22 to
@@ -230,7 +229,7 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 
 ## RTL
 
-The last change to `rtl/` is commit `8555be6`. Its workload figures (bench
+The last change to `rtl/` is commit `714ae00`. Its workload figures (bench
 `workload`) are a stream rate of 127.34 bytes a cycle over the workload's six
 tiles of 256 beats in each direction, a gather rate of 15.17 bytes a cycle
 (the lowest of the gathers with partial blocks, a GROUP 1 transpose) and a
