@@ -88,8 +88,8 @@ reason = "a beat always carries its first byte: TKEEP is all ones but on a last 
 # of group transposes below GROUP 8 and of GROUP 8 drain transposes, reads from inside a block with
 # and without bank masks, NHWC to and from 16-channel blocks, misaligned writes under bank masks,
 # group transposes whose groups share blocks, group transposes whose rows fall or go in column order,
-# and the cycles lost at hand-overs; misaligned_any_masks, a listed miss, is left out, since every run
-# here must pass with no mutant on
+# contiguous input to a misaligned destination under any masks and from any start, and the cycles
+# lost at hand-overs
 [[extra_bench]]
 top = "lcu_tb"
 files = ["tb/lcu_tb_pkg.sv", "tb/lcu_tb.sv"]
@@ -97,4 +97,4 @@ plusargs = ["+test=write_passes", "+test=pixels", "+test=read_turn", "+test=turn
   "+test=vectors +vectors=turn_vectors", "+test=drain_late", "+test=axi_short_reset", "+test=group_rates",
   "+test=drain_groups", "+test=partial_reads", "+test=masked_partial_reads", "+test=nhwc_blocks",
   "+test=masked_misaligned_writes", "+test=shared_block_groups", "+test=falling_group_rates",
-  "+test=handover_loss"]
+  "+test=misaligned_any_masks", "+test=misaligned_rate_rows", "+test=handover_loss"]
