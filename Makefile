@@ -1,5 +1,6 @@
 export BUILD ?= build
-export NUM_CORES ?= 8
+# a layout repeats exactly only at the thread count that made it
+export NUM_CORES ?= 6
 
 # kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

@@ -70,6 +70,10 @@ HANDSHAKE_REGISTERS = $(addprefix u_sequencer.u_write_issue.,read_ptr* entry_val
   $(addprefix u_sequencer.u_read_issue.,head_last* head_bytes* read_slot* queue_count* queue_free* drain_done*)
 # the spot where they stand, west of the slices' west edge at the middle of the core (um)
 HANDSHAKE_OFFSET = -20.0
+# registers of the address generators, held in the west column beside the topmost slice, none by
+# default: with u_wr_gen.*DFF* (run t55) the write issue moved into the middle channel, and global
+# routing failed there
+GENERATOR_REGISTERS ?=
 # exchange selects in the middle channel under the slice pins they steer
 EXCHANGE_REGISTERS = $(addprefix u_sequencer.u_write_issue.,xw_sel* xw_en*) u_sequencer.u_read_issue.xr_sel*
 # the stretch at the west end of each channel kept free of cells (um)

@@ -134,6 +134,90 @@ puts [format "%d handshake registers at %.3f %.3f um" $placed [um $handshake_x] 
 # logic around them, and are freed once it is done.
 set guided {}
 
+# address generator registers
+# The write address generator sits between the descriptor queue in the north band and the write
+# issue in the west column. Left free, the placer drew it into the channel between the two top
+# slices, whose west mouth carries the write issue's records to the slices' north edges, and that
+# mouth overflowed. Its registers stand in the west column at the height of the topmost slice.
+# The rows are read from the database once, since place_near's queries for each of some 250
+# registers filled the memory.
+proc pack_near {insts want_x want_y} {
+  global rows taken blocks site_width
+  set spans {}
+  foreach row $rows {
+    set box [$row getBBox]
+    lappend spans [list [expr {abs([$box yMin] - $want_y)}] [$box yMin] [$box yMax] [$box xMin] [$box xMax] \
+      [$row getOrient]]
+  }
+  set spans [lsort -integer -index 0 $spans]
+  foreach inst $insts {
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach span $spans {
+      lassign $span dy y0 y1 x0 x1 orient
+      if {$best ne "" && $dy >= [lindex $best 0]} break
+      set start [expr {$x0 + (($want_x - $x0) / $site_width) * $site_width}]
+      for {set step 0} {$step < 2000} {incr step} {
+        if {$best ne "" && $dy + $step * $site_width >= [lindex $best 0]} break
+        set found ""
+        foreach left [list [expr {$start - $step * $site_width}] [expr {$start + $step * $site_width}]] {
+          if {$left < $x0 || $left + $width > $x1} continue
+          set free 1
+          if {[dict exists $taken $y0]} {
+            foreach used [dict get $taken $y0] {
+              if {$left < [lindex $used 1] && $left + $width > [lindex $used 0]} {
+                set free 0
+                break
+              }
+            }
+          }
+          foreach other $blocks {
+            lassign $other bx0 by0 bx1 by1
+            if {$free && $left < $bx1 && $left + $width > $bx0 && $y0 < $by1 && $y1 > $by0} {
+              set free 0
+            }
+          }
+          if {$free} {
+            set found $left
+            break
+          }
+        }
+        if {$found ne ""} {
+          set cost [expr {$dy + abs($found - $want_x)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $y0 $found $orient]
+          }
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no room for [$inst getName]"
+    }
+    lassign $best cost y left orient
+    $inst setOrient $orient
+    $inst setLocation $left $y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $y [list $left [expr {$left + $width}]]
+  }
+}
+
+if {$::env(GENERATOR_REGISTERS) ne ""} {
+  set top_slice [lindex [lsort -integer -decreasing -index 1 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lcu_slice"} continue
+    list $inst [[$inst getBBox] yMin]
+  }]] 0 0]
+  set generator_y [expr {([[$top_slice getBBox] yMin] + [[$top_slice getBBox] yMax]) / 2}]
+  fixed_cells
+  set generators {}
+  foreach pattern $::env(GENERATOR_REGISTERS) {
+    lappend generators {*}[matching $pattern]
+  }
+  pack_near $generators $handshake_x $generator_y
+  lappend guided {*}$generators
+  puts [format "%d generator registers at %.3f %.3f um" [llength $generators] [um $handshake_x] [um $generator_y]]
+}
+
 proc bit_order {patterns} {
   set members {}
   foreach pattern $patterns {
