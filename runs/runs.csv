@@ -153,3 +153,8 @@ s30,lcu_slice,61c4309 build (whole run beside the top's layout; six jobs; the sl
 e16,lcu_eco,61c4309 on t53 (the routed repair extracts despite route faults),16,gds (router rested with faults),-99.6 (final stage; faults extracted),-27833 (final stage),+8.9 (final stage),4706 (incremental),8521,124290 (689 touched: 0.55%),,,eco_e16.rst
 t53s,lcu,61c4309 build (whole run beside the hand-off views and the own checks; six jobs; slice power from s30),16,SIGNOFF FAIL (whole run; record fails on excepted_endpoints 13809 against 13803; open: size ir slack goals),-50.7 (sign-off func/SS; feed outputs -11.3),-4741,pass,41,0,124282,16681,23.1,signoff/lcu_t53s.txt
 e16s,lcu_eco,61c4309 build (whole run with --record; six jobs; not ended),16,none (18 passed; routing lvs size failed; drc and the timing audit not ended),-72.2 (sign-off func/SS; feed outputs -47.3),-5335,,4706 (incremental),9981 (sign-off routing),,,,signoff/lcu_eco_e16s_partial.txt
+s31,lcu_slice,e81b9f7 (row passes of misaligned writes; six threads),16,SIGNOFF FAIL (whole run with --record; gatesim and mutants ERROR: their simulator builds were stopped by a memory guard of the machine),+7.6 (sign-off),0,+3.0 (sign-off),0,0,60308,,21.8,signoff/lcu_slice_s31.txt
+s31r,lcu_slice,e81b9f7 (the layout of s31; whole run again with --record; eight jobs),16,SIGNOFF PASS (whole run),+7.6 (sign-off),0,+3.0 (sign-off),0,0,60308,,21.8,signoff/lcu_slice_s31r.txt
+t54,lcu,ae53483 (the flow of t53 on the slice of s31; six threads; built again from an empty build folder with identical DEF and GDS),16,gds,-213.5 (final stage),-22062 (final stage),+7.9 (final stage),620,0,128739,,25.4,top_closure.rst
+t55,lcu,ae53483 with GENERATOR_REGISTERS = u_wr_gen.*DFF*,16,global route failed,,,,31777,,,,,top_closure.rst
+e16r,lcu_eco,61c4309 build (whole run of e16 with --record; eight jobs; stopped by the out-of-memory killer after about two hours),16,none (22 passed or open; drc failed; timing audit and record not ended),-72.2 (sign-off func/SS; feed outputs -47.3),-5335,,4706 (incremental),9981 (sign-off routing),,,,signoff/lcu_eco_e16r_partial.txt

@@ -46,15 +46,15 @@ lcu_slice,bench_write_cycles_per_beat_paired_banks,4.47
 lcu_slice,bench_write_cycles_per_beat_split_pairs,5
 lcu_slice,bench_write_passes_per_beat_paired_banks,4
 lcu_slice,bench_write_passes_per_beat_split_pairs,4
-lcu_slice,cell_area_um2,8862.89
-lcu_slice,core_area_um2,25355.4
-lcu_slice,die_area_um2,25761.5
+lcu_slice,cell_area_um2,9081.01
+lcu_slice,core_area_um2,25623.2
+lcu_slice,die_area_um2,26032.5
 lcu_slice,excepted_endpoints,0
 lcu_slice,exceptions,4
-lcu_slice,hold_slack_ns,0.003906
+lcu_slice,hold_slack_ns,0.003024
 lcu_slice,period_ns,0.833
-lcu_slice,power_mw,91.1866
-lcu_slice,setup_slack_ns,0.005703
-lcu_slice,synth_cells,39039
-lcu_slice,timed_endpoints,50004
-lcu_slice,wire_length_um,751222
+lcu_slice,power_mw,91.68
+lcu_slice,setup_slack_ns,0.007569
+lcu_slice,synth_cells,39952
+lcu_slice,timed_endpoints,50276
+lcu_slice,wire_length_um,769981
