@@ -75,3 +75,16 @@ Open on pending rows: setup at SS -72.2 ps over 298 of 42,640 endpoints
 and the moved feed outputs -47.3 ps over 231 of 2,229 (3.654 ns; worst
 u_slice_3/arr_feed_data[84] to arr_feed_data[852]), and IR ('tool:').
 Since the run did not end, its figures were not recorded.
+
+Sign-off run e16r
+-----------------
+
+The whole run with ``--record`` was started again at eight jobs. The
+machine's out-of-memory killer stopped it after about two hours, when the
+first placement step of ``t55`` filled the memory
+(``runs/signoff/lcu_eco_e16r_partial.txt``). By then 19 checks had passed,
+IR among them: the command now spreads the slices' current, and reads
+0.96% (VDD) and 0.97% (VSS), so the 'tool:' row of the ECO is gone. DRC
+failed, on 9 of its 12 rule items in the 350 windows that it ran, all in
+the band; routing, LVS, slack and size stood open on their rows. The timing
+audit had not ended, and no figure was recorded.

@@ -158,3 +158,4 @@ s31r,lcu_slice,e81b9f7 (the layout of s31; whole run again with --record; eight 
 t54,lcu,ae53483 (the flow of t53 on the slice of s31; six threads; built again from an empty build folder with identical DEF and GDS),16,gds,-213.5 (final stage),-22062 (final stage),+7.9 (final stage),620,0,128739,,25.4,top_closure.rst
 t55,lcu,ae53483 with GENERATOR_REGISTERS = u_wr_gen.*DFF*,16,global route failed,,,,31777,,,,,top_closure.rst
 e16r,lcu_eco,61c4309 build (whole run of e16 with --record; eight jobs; stopped by the out-of-memory killer after about two hours),16,none (22 passed or open; drc failed; timing audit and record not ended),-72.2 (sign-off func/SS; feed outputs -47.3),-5335,,4706 (incremental),9981 (sign-off routing),,,,signoff/lcu_eco_e16r_partial.txt
+e17,lcu_eco,ae53483 on t54 (built from an empty build folder),16,gds (router rested with faults),-213.5 (final stage; faults extracted),-53444 (final stage),+7.5 (final stage),4366 (incremental),5182,128747 (584 touched: 0.45%),,,eco_e17.rst
