@@ -27,7 +27,8 @@ GATE_FILES = tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv $(CELL_MOD
 RTL_FILES = rtl/lcu_pkg.sv -y rtl -y tb/models +libext+.sv
 
 # scan chain trace
-SCAN_FLOPS = $(foreach pair,$(SCAN_FLOP_MAP),$(lastword $(subst :, ,$(pair))))
+# Repair may swap a scan flop to another threshold voltage, so each mapped scan flop counts in all three.
+SCAN_FLOPS = $(foreach pair,$(SCAN_FLOP_MAP),$(foreach vt,L R SL,$(patsubst %_L,%_$(vt),$(lastword $(subst :, ,$(pair))))))
 scan_trace = python3 scripts/scan_chains.py --flops "$(SCAN_FLOPS)" --scan-in-pin $(SCAN_IN_PIN) \
   --scan-in-port $(SCAN_IN_PORT) --scan-out-port $(SCAN_OUT_PORT)
 # a top chain passes one chain of each slice and a stripe of the top's own flops, each within one flop
