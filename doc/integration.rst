@@ -60,19 +60,18 @@ aligned edges, because the scan chains pass through flops of both domains.
 
 The views give the mean clock arrival of each level's own registers, from
 its clock pin, by corner. These figures come from the hand-off views
-(``make handoff``) of the build of commit ``61c4309``: the slice, whose
-layout is that of ``s22r``, the top of ``t53`` and its ECO ``e16`` (ps).
-The ECO's layout holds router faults (``runs/eco_e16.rst``), so its views
-are not a deliverable.
+(``make handoff``) of the build of commit ``ae53483``: the slice of ``s31``,
+the top of ``t54`` and its ECO ``e17`` (ps). The ECO's layout holds router
+faults (``runs/eco_e17.rst``), so its views are not a deliverable.
 
 ============ ========= ===== ===== =====
 level        clock     SS    TT    FF
 ============ ========= ===== ===== =====
-lcu_slice    core_clk  248.9 192.4 161.5
-lcu          core_clk  441.8 353.0 306.4
-lcu          axi_clk   431.7 325.3 264.4
-lcu_eco      core_clk  441.4 352.8 306.2
-lcu_eco      axi_clk   431.7 325.3 264.4
+lcu_slice    core_clk  213.5 163.7 136.5
+lcu          core_clk  419.9 335.8 291.6
+lcu          axi_clk   390.2 294.7 239.9
+lcu_eco      core_clk  420.1 335.9 291.7
+lcu_eco      axi_clk   390.2 294.7 239.9
 ============ ========= ===== ===== =====
 
 Port timing
@@ -168,13 +167,12 @@ placement, the pin order and the outline to the base::
 ``build/lcu_eco/results`` under the base's names (``6_final.odb``,
 ``.def``, ``.v``, ``.spef``, ``.sdc`` and ``.gds``).
 
-The ECO does not route on the tops of this revision. On ``t53`` (run
-``e16``, ``runs/eco_e16.rst``) the moved band leaves 4,706 tracks of overflow
-in the ECO's incremental global route, tightest near (340.9, 275.9) um, east
-of the slices at the south end of the band, where the read issue's cells and
-the base's own wires fill the east margin; the detailed route rests at 10,424
-violations, and at 8,521 after the routed repair. The round goes on to its
-GDS with those faults, extracted as they stand, and its sign-off counts them.
-The revised floorplan therefore has no deliverable layout on this RTL, and
-the last ECO layout without router faults is that of release 1.1 on the
-previous RTL.
+The ECO does not route on the tops of this revision. On ``t54`` (run
+``e17``, ``runs/eco_e17.rst``) the moved band leaves 4,366 tracks of overflow
+in the ECO's incremental global route, tightest near (343.1, 269.0) um, east
+of the slices at the south end of the band, where the read issue's cells and the base's own wires fill the
+east margin; the detailed route rests at 5,870 violations, and at 5,182
+after the routed repair. The round goes on to its GDS with those faults,
+extracted as they stand, and its sign-off counts them. The revised floorplan
+therefore has no deliverable layout on this RTL, and the last ECO layout
+without router faults is that of release 1.1 on the previous RTL.

@@ -680,12 +680,14 @@ against the required 47% (about 47.5% with pixel transposes alone). The
 slice is therefore sized at 47% as before: its core was 286.4 um wide and its
 outline 287.5 by 89.6 um on that RTL, and the write-side repairs of this
 revision, which change the slice's merge logic (8,863 um2 of slice
-cells against 9,010), give 287.39 by 89.64 um at the same 47%. The read
-issue's shared read passes then added
-about 7,400 cells in the top's east margin, beside the feed band, where a
-margin of 30 um left 1,548 tracks of overflow at global route; the margin is
-36 um, and the die follows at 376.65 by 451.98 um (170,238 um2), 7.5% over
-the 158,300 um2 that the outline at the first RTL freeze gave. The die's goal
+cells against 9,010), give 287.39 by 89.64 um at the same 47%. The row
+passes of misaligned writes add 68 registers and a select of the exchange
+bytes to each slice (9,081 um2 of slice cells), and give 290.41 by 89.64 um.
+The read issue's shared read passes added about 7,400 cells in the top's
+east margin, beside the feed band, where a margin of 30 um left 1,548 tracks
+of overflow at global route; the margin is 36 um, and the die follows at
+379.35 by 455.22 um (172,688 um2), 9.1% over the 158,300 um2 that the
+outline at the first RTL freeze gave. The die's goal
 stands in the pending items.
 
 The first syntheses exceeded the estimates of 24,000 cells a slice and

@@ -82,9 +82,10 @@ Sign-off run e16r
 The whole run with ``--record`` was started again at eight jobs. The
 machine's out-of-memory killer stopped it after about two hours, when the
 first placement step of ``t55`` filled the memory
-(``runs/signoff/lcu_eco_e16r_partial.txt``). By then 19 checks had passed,
-IR among them: the command now spreads the slices' current, and reads
-0.96% (VDD) and 0.97% (VSS), so the 'tool:' row of the ECO is gone. DRC
+(``runs/signoff/lcu_eco_e16r_partial.txt``). By then 19 checks had passed.
+IR was among them (0.96% and 0.97%) only because the slices counted at no
+power: the build's slice report had been emptied, so the levels check found
+no slice run, and the power check took the slices' Liberty alone. DRC
 failed, on 9 of its 12 rule items in the 350 windows that it ran, all in
 the band; routing, LVS, slack and size stood open on their rows. The timing
 audit had not ended, and no figure was recorded.

@@ -13,6 +13,7 @@ step                                        e16 (t53)    e17 (t54)
 ========================================== ============ ============
 pins moved 80.064 um north                  1,027        1,027
 incremental global route, tracks over       4,706        4,366
+tightest area (um)                          340.9, 275.9 343.1, 269.0
 first detailed route, violations at rest    10,424       5,870
 second detailed route, violations at rest   8,521        5,182
 final stage: setup (faults extracted)       -99.6 ps     -213.5 ps

@@ -9,39 +9,28 @@ in ASAP7. The block is the top level `lcu` and four instances of the hardened
 partition `lcu_slice`, with 32 bank macros in the slices and four staging
 macros at the top.
 
-![routed top t53: slices blue, staging macros red, standard cells grey](doc/images/lcu_routed.png)
+![routed top t54: slices blue, staging macros red, standard cells grey](doc/images/lcu_routed.png)
 
 ## Status
 
-**The RTL of this revision is in commit `714ae00`, which adds the row passes
-of misaligned writes (a slice port, 68 registers a slice and 46 at the top)
-to the RTL of commit `8555be6`; the layouts and sign-off runs below are of
-the RTL of `8555be6`, and commit `714ae00` has been through neither. The
-layouts are the slice of s22r and the top t53 (the top flow of commit
-`15a5721`), built again from an empty build folder at commit `61c4309`,
-where the top reproduced t53's flow figures exactly. `lcu_slice` is signed
-off: SIGNOFF PASS in s30 on that build. `lcu` is not signed off: its whole run t53s ends SIGNOFF FAIL, with
-setup at SS 50.7 ps short over 276 endpoints and the feed outputs 11.3 ps
-short over 42 (open), and its record check failed on one figure, 13,809
-excepted endpoints against the 13,803 recorded from t50s: the timing
-audit's figures are not yet recorded for t53: a recording run of that
-audit takes about 3 hours, and the one started beside the ECO's run was
-stopped by a memory guard. The top also has more cells than 1.5 times its planned size
-(a 'limit:' row), the command's IR model of the slices reads over its limit
-(a 'tool:' row), and the goals stay open. The revised floorplan's ECO (e16)
-runs to its GDS but its route rests with 8,521 router violations, which its
-sign-off run e16s counts: when this was written it had failed routing
-(9,981 violations) and LVS (208 shorts), and had not ended.**
-The sign-off command ran on the build of commit `61c4309`, one level at a
-time: the slice in s30, the top in t53s, whose power and IR checks take the
-slice's power from s30, and the ECO in e16s. Their records are in
-`runs/signoff/`.
+**The RTL of this revision is in commit `e81b9f7`, which adds the row
+passes of misaligned writes to the RTL of `8555be6`. Its layouts are the
+slice s31 and the top t54 (the flow of commit `ae53483`), which an empty
+build folder at that commit rebuilt with identical DEF and GDS. `lcu_slice`
+is signed off: SIGNOFF PASS in s31r. `lcu` is not signed off: t54 ends its
+flow 213.5 ps short of setup at SS, because the router detoured the write
+address generator's nets around an overflowing channel mouth, and those
+nets also break the slew limit; its whole run t54s is described below. The
+revised floorplan's ECO on t54 (e17) runs to its GDS with 5,182 router
+violations and has had no sign-off run. The last whole run of an ECO, e16r
+on t53 (RTL of `8555be6`), was stopped by the machine's memory after two
+hours.**
 
 | level | verdict | open or failed |
 |---|---|---|
-| `lcu_slice` | SIGNOFF PASS in s30, 28 checks passed, on the build of commit `61c4309` | none; setup +5.7 ps, hold +3.9 ps |
-| `lcu` | SIGNOFF FAIL in t53s, 25 checks passed (levels, power with the slices at 91.19 mW from s30, routing, DRC, LVS, electrical, hold, gatesim, equivalence, coverage, mutants with survivor 91 alone, and the timing audit among them); failed: record (excepted_endpoints 13,809 against the 13,803 of t50s; the audit's figures of t53 not yet recorded) | open: setup at SS -50.7 ps over 276 of 42,640 endpoints (4.741 ns; worst from the write issue's map_lanes[182] to its pick[7]) and feed outputs -11.3 ps over 42 of 2,229; IR 3.076% (VDD) and 4.9406% (VSS), 'tool:' row; cells 89,739 against 78,000 ('limit:' row); the goals |
-| `lcu` ECO (`lcu_eco`) | e16s (`--record`) not ended when this was written (`runs/signoff/lcu_eco_e16s_partial.txt`); by then 18 checks had passed, among them frozen (the base's ports, logic, clock tree, placement, pin order and outline), equivalence, electrical, power, gatesim and mutants, with DRC and the timing audit still running | failed: routing (9,981 violations in 40 of its 43 items, around the moved band), LVS (208 shorts), size (89,739 cells; its 'limit:' row `lcu_eco:size:cells` was added after that run started); open: setup at SS -72.2 ps over 298 endpoints and the moved feed outputs -47.3 ps over 231; IR ('tool:' row); the moved feed band in the east margin overflows (4,706 tracks at incremental global route) and the detailed route rests with 8,521 violations (`runs/eco_e16.rst`) |
+| `lcu_slice` | SIGNOFF PASS in s31r, 27 checks passed (`runs/signoff/lcu_slice_s31r.txt`) | none; setup +7.6 ps, hold +3.0 ps, 91.68 mW |
+| `lcu` | t54s (`--record`, started after s31r): running when this was written; by then 17 checks had passed, among them power with each slice at 91.68 mW from s31r, LVS, routing, hold, gatesim and equivalence, with DRC, mutants and the timing audit still running | failed: electrical (slew 0.570 ns at 19 pins, on the detoured nets; its row `lcu:electrical` was added after the check ran); open: setup at SS -186.1 ps over 454 of 42,740 endpoints (15.99 ns; worst from `u_wr_gen.lane[10][8]` to the write issue's `map_lanes[171]`) and feed outputs -6.8 ps over 4 of 2,229; IR 4.379% (VDD) and 4.2311% (VSS), 'tool:' row; cells 91,675 against 78,000 ('limit:' row); the goals |
+| `lcu` ECO (`lcu_eco`) | no sign-off run on e17 (t54); e16r on t53 (RTL of `8555be6`, `runs/signoff/lcu_eco_e16r_partial.txt`) was stopped after two hours with 19 checks passed, IR among them (0.96% and 0.97%), and the timing audit and record unfinished | e16r: DRC failed (9 of 12 rule items in the band); open: routing (9,981 violations), LVS (208 shorts), setup -72.2 ps and the moved feed outputs -47.3 ps, cells; e17: 4,366 tracks over at incremental global route, 5,182 router violations, final stage -213.5 ps |
 
 What changed since release 1.1 (commit `d22a4c2`). Each repair has a bench
 run that fails on the RTL before it (`doc/testbench.rst`).
@@ -93,7 +82,8 @@ run that fails on the RTL before it (`doc/testbench.rst`).
   (`merge_before_input`, which fails on the RTL before the mend at merge
   depths 16 and 40).
 - The top's east margin is 36 um wide for the read issue's cells, and the
-  die 376.65 by 451.98 um; the east 10 um of each channel between slices is
+  die 379.35 by 455.22 um (the slice is 290.41 um wide with the row passes);
+  the east 10 um of each channel between slices is
   kept free of cells in global placement, as the west mouths are; the top's
   route, its routed repairs and its slew reroute take out the nets that they
   leave in violation and route them again, up to six rounds; the balance stage keeps
@@ -101,35 +91,39 @@ run that fails on the RTL before it (`doc/testbench.rst`).
   last stage routes again, with a strong driver, a net still near the slew
   limit. Both slew stages judge the nets of the scan_mode port, which the
   flow's constraints hold constant, as sign-off does (`runs/top_closure.rst`).
+  Every layout step runs at six threads, the count that made s31 and t54,
+  since a layout repeats exactly only at the thread count that made it.
 
 ## Targets and measured results
 
-Figures come from the sign-off runs s30 (slice) and t53s (top) and from
-the own checks on the top t53 (`runs/signoff/own_checks_t53.txt`), unless a
+Figures come from the sign-off runs s31r (slice) and t54s (top) and from
+the own checks on the top t54 (`runs/signoff/own_checks_t54.txt`), unless a
 cell names another run. Timing is at SS with 5% OCV and 25 ps setup
 uncertainty, hold at FF.
 
-| target | limit | slice | top (t53) |
+| target | limit | slice | top (t54) |
 |---|---|---|---|
-| setup, core_clk 833 ps | at least 0 | +5.7 ps | **-50.7 ps** in t53s (276 endpoints, 4.741 ns), feed outputs **-11.3 ps** (42); flat -51.6 ps (TNS 6.25 ns); flow -59.4 ps |
-| hold at FF | at least 0 | +3.9 ps | pass in t53s; flat +6.9 ps; flow +8.9 ps |
-| shift mode setup and hold | at least 0 | pass | pass in t53s; flat +4.4 and +7.7 ps |
-| detailed route | no violation | 0 | 0 (41 tracks over at global route); routing and DRC pass in t53s |
-| static IR drop | slice 0.6%, top 2.4% | pass | command, with the slices' power: 3.076% (VDD) and 4.9406% (VSS) in t53s, its model of the slices' feed ('tool:' row); `make check-ir-spread`, the slices' currents spread: 1.294% (VDD) and 1.397% (VSS) |
-| clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | 540.4 ps at SS (u_slice_0's bank macros), 467.0 ps; 361.2 and 285.7 ps at FF |
-| skew, flat | 100 ps | | 86.5 ps at SS, 59.6 ps at FF |
-| slice clock pins | within 30 ps | | 24.4 ps at SS, 20.5 ps at FF |
-| port registers to their clock's mean | 35 ps | | 23.5 ps at SS, 22.3 ps at FF |
-| scan chains | 8, every scan flop on one | 8 | 8 (2,104 to 2,105 flops each) |
+| setup, core_clk 833 ps | at least 0 | +7.6 ps | **-186.1 ps** in t54s (454 endpoints, 15.99 ns), feed outputs **-6.8 ps** (4); flat -212.6 ps (TNS 19.3 ns); flow -213.5 ps |
+| hold at FF | at least 0 | +3.0 ps | pass in t54s; flat +6.6 ps; flow +7.9 ps |
+| shift mode setup and hold | at least 0 | pass | pass in t54s; flat +70.0 and +7.8 ps |
+| slew | 0.32 ns | pass | **0.570 ns** at 19 pins in t54s (the detoured nets) |
+| detailed route | no violation | 0 | 0 (620 tracks over at global route); routing passes in t54s |
+| static IR drop | slice 0.6%, top 2.4% | pass | command, with the slices' power: 4.379% (VDD) and 4.2311% (VSS) in t54s, its model of the slices' feed ('tool:' row); `make check-ir-spread` reads the top's power from the top's whole run, which had not ended when this was written (on t53: 1.294% and 1.397%) |
+| clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | 500.5 ps at SS, 422.2 ps; 332.8 and 259.5 ps at FF |
+| skew, flat | 100 ps | | 80.7 ps at SS, 56.4 ps at FF |
+| slice clock pins | within 30 ps | | **36.2 ps** at SS, 19.7 ps at FF |
+| port registers to their clock's mean | 35 ps | | 33.9 ps at SS, 27.6 ps at FF |
+| scan chains | 8, every scan flop on one | 8 (1,413 to 1,414 flops each) | 8 (2,110 to 2,111 flops each) |
 | feed reserve free | no pin or blockage east of the slices from the band's top to 80 um above it | | free |
-| SLVT share | at most 35% | 20.5% | 23.1% |
-| cells, synthesized | at most 1.5 times the plan | pass | **89,739** against 78,000 (52,000 planned), t53s |
-| placed cells | | 58,880 (own check, taps and fill left out) | 124,282 (own check, taps and fill left out) |
+| SLVT share | at most 35% | 21.8% | 25.4% |
+| cells, synthesized | at most 1.5 times the plan | pass (39,952) | **91,675** against 78,000 (52,000 planned), t54s |
+| placed cells | | 60,308 (own check, taps and fill left out) | 128,739 (own check, taps and fill left out) |
 | stream rate | 128 bytes a cycle | 127.34 (bench `workload`, six tiles of 256 beats each way) | |
 | gather rate | at least 64 bytes a cycle | **15.17** (GROUP 1 transpose; see Open items) | |
+| misaligned input rate | at least 64 bytes a cycle | 64.00 to 65.27 (`misaligned_any_masks`, `misaligned_rate_rows`, merge depths 16 and 40) | |
 | feed latency | at most 9 cycles | 8 | |
 | coverage | 90% of lines and branches | pass | |
-| die area | goal at most 158,300 um2 | slice 287.39 by 89.64 um | **170,238 um2** |
+| die area | goal at most 158,300 um2 | slice 290.41 by 89.64 um | **172,688 um2** |
 
 `runs/runs.csv` holds every run that decided something, with its stage,
 slack, overflow, router violations and area, and `runs/` a record of each.
@@ -146,12 +140,12 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   descriptor before its pieces are written, each with a bench run that fails
   on the RTL before it. `tests/run_bench.sh` passes its 32 runs, and
   `tests/run_depth16.sh` its 15.
-- The flat clock targets on t53: core_clk insertion 540.4 ps at SS against
-  595, skew 86.5 ps, slice clock pins within 24.4 ps and port registers
-  within 23.5 ps of their clock's mean.
-- The top routes with no router violation, 41 tracks over at global route,
+- The flat clock targets on t54 but one: core_clk insertion 500.5 ps at SS
+  against 595, skew 80.7 ps, and port registers within 33.9 ps of their
+  clock's mean (the slices' clock pins are an open item).
+- The top routes with no router violation, 620 tracks over at global route,
   with the channels' east mouths kept free of cells up to the slices' east
-  edge, and the feed reserve free (t53).
+  edge, and the feed reserve free (t54).
 - Feed latency (8 cycles).
 - `make bench-bad`: every one of its 19 faulty copies of the RTL fails its
   run (commit `fd9184b`).
@@ -160,32 +154,24 @@ slack, overflow, router violations and area, and `runs/` a record of each.
 
 `signoff/pending` lists every known miss with its figure and cause. In short:
 
-- Top setup at SS: -50.7 ps over 276 endpoints in t53s (4.741 ns in all)
-  and the feed outputs -11.3 ps over 42, -51.6 ps flat (TNS 6.25 ns). The
-  worst paths run into the write issue's pick from its lane map, into the
-  read issue's closing flag and into the read pass records of `u_slice_0`
-  (`pass_addr`); the worst feed output comes from `u_slice_0`. Attempts in
-  this revision (`runs/top_closure.rst`): the clock of the write issue's
-  registers (t37 to t39), a skid behind the write issue's pass register
-  (t42), the hand-over flags (t43, t49), the trim of hold buffers (t43t,
-  t48), a select of the transpose issue's registers by the drain acceptance
-  at the registers (t44, t46) and the channels' east mouths kept free of
-  cells (t52, t53).
-- The row passes of misaligned writes (commit `714ae00`) have been neither
-  synthesized nor laid out. In the write issue the two-pass split still
-  reaches pick through one select, whose control gains an OR beside the
-  one-pass test; the lanes that the pass plan reads from pick meet an AND
-  with a register, and its exchange selects pass one more select. Each
-  slice adds a 4:1 select of the exchange bytes ahead of the merge compare,
-  its control a register, and a select of the write map's switch
-  destinations.
-- The top's record check fails in t53s on one figure of the timing audit:
-  13,809 endpoints under the nine exceptions, against the 13,803 recorded
-  from t50s (counts must match exactly). `signoff run signoff/lcu.toml --only
-  exceptions --record` renews it; it takes about 3 hours and was not run to
-  its end (a start beside the ECO's run was stopped for memory).
-- The top has 89,739 cells (buffers and ties aside, t53s) against 1.5 times its
-  planned 52,000: the table of written blocks that the any-order rule of
+- Top setup at SS on t54: -186.1 ps over 454 endpoints in t54s (15.99 ns in
+  all), and the feed outputs -6.8 ps over 4. The worst paths run from the
+  write address generator (`u_wr_gen`) into the write issue's lane map. The
+  placer drew 248 of the generator's cells into the channel between slices 0
+  and 1, whose west mouth then overflowed at global route (137%), and the
+  router detoured the generator's nets around it: one net between gates
+  18 um apart took 332 um of wire. Those nets also break the slew limit at
+  19 pins (0.570 ns against 0.32, check electrical). Holding the generator's
+  registers in the west column during global placement (t55) moved the write
+  issue into the middle channel, and global routing failed there. On the RTL
+  of `8555be6` the top t53 reached -50.7 ps over 276 endpoints
+  (`runs/top_closure.rst`).
+- The slices' clock pins of t54 lie within 36.2 ps of each other at SS,
+  against 30 (19.7 ps at FF). Before routing, the balance stage measured
+  u_slice_1 77.1 ps off its aim and gave it one buffer; once routed,
+  u_slice_1 is the latest of the four. t53 met the target at 24.4 ps.
+- The top has 91,675 cells (buffers and ties aside, t54s) against 1.5 times
+  its planned 52,000: the table of written blocks that the any-order rule of
   fresh blocks needs takes about 15,000 (a 'limit:' row). The table is read
   and written at two blocks of each of its 16 bank lanes a cycle and cleared
   in one cycle at a descriptor's start, which no memory macro of the kit
@@ -197,44 +183,58 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   measures 15.17 to 62.06 in every order of rows. NHWC with 20 one-byte
   channels to NCHW gives 25.60, and aligned beats whose lanes of one number
   read one slice need four passes (R_LANE 32, R_SLICE 8: 32.38).
-- Top IR drop (a 'tool:' row, tried again in t53s with the command's
-  version 1.6d): the command feeds each slice's whole current into the top's
-  grid at the slice's centre line and reads 3.076% (VDD) and 4.9406% (VSS)
-  against 2.4%, unchanged since t50s. `make check-ir-spread`, which spreads
-  the slices' currents, stands in: 1.294% (VDD) and 1.397% (VSS) on t53 (`runs/ir_spread.rst`).
-  It reads the top's power from the top's whole run, which counts the
-  slices only when the slice's own run passed on the same GDS and RTL (its
-  levels check); without that count the check fails and says so.
-- The revised floorplan's ECO (e16 on t53, `runs/eco_e16.rst`) runs to its
-  GDS, but its moved feed band lies beside the read issue's cells in the
-  east margin: 4,706 tracks over at incremental global route, and the
-  detailed route rests at 8,521 violations. The round extracts the layout
-  with its faults and goes on, so that `make signoff` reaches the ECO's
-  sign-off and its own checks. Its run e16s had failed routing (9,981
-  violations) and LVS (208 shorts) and timed setup at SS -72.2 ps over 298 endpoints and the moved feed
-  outputs -47.3 ps over 231 when this was written, and had not ended. A base that kept that
-  stretch of the margin free of logic (p52, `FEED_WAY_FREE`) lost 39 ps of
-  setup at global route and did not route itself.
-- The die is 170,238 um2 against the goal of 158,300 um2, and the stream
+- Top IR drop (a 'tool:' row, tried again in t54s): the command feeds each
+  slice's whole current into the top's grid at the slice's centre line and
+  reads 4.379% (VDD) and 4.2311% (VSS) on t54 against 2.4% (3.076% and
+  4.9406% on t53). `make check-ir-spread`, which spreads the slices'
+  currents, stands in; it read 1.294% (VDD) and 1.397% (VSS) on t53
+  (`runs/ir_spread.rst`), and on t54 it waits for the top's whole run, from
+  which it reads the top's power. That run counts the slices only when the
+  slice's own run passed on the same GDS and RTL (its levels check); without
+  that count the check fails and says so.
+- The revised floorplan's ECO runs to its GDS on t54 (e17) and on t53
+  (e16, `runs/eco_e16.rst`), but its moved feed band lies beside the read
+  issue's cells in the east margin: 4,366 tracks over at incremental global
+  route on t54 and 5,182 router violations at rest (4,706 and 8,521 on t53).
+  The round extracts the layout with its faults and goes on, so that
+  `make signoff` reaches the ECO's sign-off and its own checks. e17 has had
+  no sign-off run. On e16, the run e16r failed DRC (9 of 12 rule items, in
+  the band) and left routing (9,981 violations), LVS (208 shorts) and setup
+  (-72.2 ps, the moved feed outputs -47.3 ps) open; the machine's
+  out-of-memory killer stopped it after two hours, when a placement step of
+  another run filled the memory, so its timing audit and its record are
+  missing. A base that kept that stretch of the margin free of logic (p52,
+  `FEED_WAY_FREE`) lost 39 ps of setup at global route and did not route
+  itself.
+- The die is 172,688 um2 against the goal of 158,300 um2, and the stream
   rate 127.34 against 128 bytes a cycle (`doc/plan.rst`).
 - The locked budget of 333 ps binds the vector ports in mode func, where the
   revision asks for 410 ps; `make check-eco-budgets` stands in and holds
-  the 2,310 vector delays of e16 to 410 ps in both modes.
-- Mutation survivors: in the slice, 95, 103, 104 and 108 (s30), and at the
-  top `queue_all_port` (91, t53s) (`runs/mutants.rst`). The contiguous-read flag with the
+  the vector delays of the ECO to 410 ps in both modes.
+- Mutation survivors: in the slice, 95, 103, 104 and 107 (s31r), and at the
+  top 91 in t53s (t54s had not finished its mutants check when this was
+  written; `runs/mutants.rst`). The contiguous-read flag with the
   PAIRS bit has no rate test, nor has the write side's contiguous flag with
   PAIRS.
+- `make signoff` was not run whole in one call on this revision. Its parts
+  were run one at a time, each in a build folder that started empty: the
+  slice and the top to GDS, the slice's whole run s31r and the top's whole
+  run t54s in one; the same layouts again at commit `ae53483`, with
+  identical DEF and GDS, then the ECO, its own checks, the hand-off views
+  and the project's own checks in the other. No whole run of the ECO was
+  started on e17, since one whole run of a level takes about three hours
+  here and two do not fit the machine's memory together.
 - The release bars (`signoff run --release`), which allow no open item,
   were not run.
 
 ## RTL
 
-The last change to `rtl/` is commit `714ae00`. Its workload figures (bench
+The last change to `rtl/` is commit `e81b9f7`. Its workload figures (bench
 `workload`) are a stream rate of 127.34 bytes a cycle over the workload's six
 tiles of 256 beats in each direction, a gather rate of 15.17 bytes a cycle
 (the lowest of the gathers with partial blocks, a GROUP 1 transpose) and a
-feed latency of 8 cycles. The slice outline is 287.39 by 89.64 um at the
-required 47% start utilization, and the die 376.65 by 451.98 um
+feed latency of 8 cycles. The slice outline is 290.41 by 89.64 um at the
+required 47% start utilization, and the die 379.35 by 455.22 um
 (`doc/plan.rst`, which gives the reasons for the growth from the outline of
 the first freeze).
 
@@ -306,11 +306,12 @@ command on the slice (beside the layout of the top and the ECO), then on
 the top and on the ECO, one at a time, and then the own checks; every part
 runs even when one fails, and the goal fails if any part failed. A layout
 step that stops leaves its later steps unbuilt, and their checks fail. On
-this machine, from an empty build folder at commit `61c4309`, the slice took
-about 3 minutes to GDS, the top 16 and the ECO about 20; the slice's whole run took 39
-minutes at six jobs (s30, beside the top's layout), the top's 3 h 2 min
-(t53s, six jobs, most of it in the timing audits of the two modes), the
-ECO's had not ended after 1 h 45 min (e16s), and the own checks about an hour. The top's power and IR
+this machine, from an empty build folder at commit `ae53483`, the slice took
+about 6 minutes to GDS, the top 23 and the ECO 17, each beside a sign-off
+run; the slice's whole run took 30 minutes at eight jobs (s31r), the top's
+had not ended after about 50 minutes when this was written (t54s, eight jobs), and the own checks about 40 minutes beside it. No whole run of the
+ECO has ended here: e16s and e16r were stopped after 1 h 45 min and 2 h.
+The top's power and IR
 checks take each slice's power from the slice's own run in the same build,
 whose input hashes must match, the slice's GDS file among them; the GDS
 merge writes no time stamps, so a layout written again gives the same file.
