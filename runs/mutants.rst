@@ -629,3 +629,34 @@ of 30 of the whole draw (one more proved equivalent) and 16 of 20 in control
 logic, with survivors 95, 103, 104 and 108 as in ``s26``. The whole list
 of ``make bench-bad`` was not run; ``bench_bad_open_head`` was built and run
 as the script does.
+
+Survivors on the RTL of e81b9f7 (runs s31r and t54s)
+----------------------------------------------------
+
+The slice's run ``s31r`` leaves survivors 95, 103, 104 and 107, the slice's
+known four (107 is the ``rmw_start`` term that ``s30`` drew as 108). The top's
+run ``t54s`` passes the check with 96.7% of the whole draw and 85.0% in
+control logic, and leaves four:
+
+=========================================== ===================================
+survivor                                    status
+=========================================== ===================================
+9 (all): ``lcu_slice.sv`` line 349, bit 0   not observable, by reading the RTL
+of ``w2_offset`` inverted in the W3 select  path (below)
+91 (control): ``entry_valid[i]`` inverted   as in ``t53s``
+in ``queue_all_port``
+108 (control): ``~full`` stuck at 1 in the  new in this draw; see below
+descriptor queue's ``store``
+109 (control): ``pass_beat_first`` stuck at new in this draw; see below
+0 in the read issue's ``continuing``
+=========================================== ===================================
+
+Survivor 9 sits in the select that the row passes of misaligned writes add
+to each slice. In a row pass, bytes at or above the offset of a bank lane
+take the exchange lane of its tail piece's block and the bytes below it the
+lane of its head piece's block. Both pieces of a bank lane's block in a row
+pass are pieces of that one block, so both selects name the same exchange
+lane, and moving the boundary by one byte changes nothing. In the beat's
+first and last blocks only one piece comes through the exchange, and the
+bytes outside it are taken from the merge tables or not written. By that
+reading no port can show the mutant. This was not proved.

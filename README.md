@@ -29,8 +29,8 @@ hours.**
 | level | verdict | open or failed |
 |---|---|---|
 | `lcu_slice` | SIGNOFF PASS in s31r, 27 checks passed (`runs/signoff/lcu_slice_s31r.txt`) | none; setup +7.6 ps, hold +3.0 ps, 91.68 mW |
-| `lcu` | t54s (`--record`, started after s31r): running when this was written; by then 17 checks had passed, among them power with each slice at 91.68 mW from s31r, LVS, routing, hold, gatesim and equivalence, with DRC, mutants and the timing audit still running | failed: electrical (slew 0.570 ns at 19 pins, on the detoured nets; its row `lcu:electrical` was added after the check ran); open: setup at SS -186.1 ps over 454 of 42,740 endpoints (15.99 ns; worst from `u_wr_gen.lane[10][8]` to the write issue's `map_lanes[171]`) and feed outputs -6.8 ps over 4 of 2,229; IR 4.379% (VDD) and 4.2311% (VSS), 'tool:' row; cells 91,675 against 78,000 ('limit:' row); the goals |
-| `lcu` ECO (`lcu_eco`) | no sign-off run on e17 (t54); e16r on t53 (RTL of `8555be6`, `runs/signoff/lcu_eco_e16r_partial.txt`) was stopped after two hours with 19 checks passed, IR among them (0.96% and 0.97%), and the timing audit and record unfinished | e16r: DRC failed (9 of 12 rule items in the band); open: routing (9,981 violations), LVS (208 shorts), setup -72.2 ps and the moved feed outputs -47.3 ps, cells; e17: 4,366 tracks over at incremental global route, 5,182 router violations, final stage -213.5 ps |
+| `lcu` | t54s (`--record`, started after s31r): running when this was written; by then 19 checks had passed, among them power with each slice at 91.68 mW from s31r, LVS, routing, DRC, hold, gatesim, equivalence and mutants (survivors 9, 91, 108 and 109), with the timing audit still running | failed: electrical (slew 0.570 ns at 19 pins, on the detoured nets; its row `lcu:electrical` was added after the check ran); open: setup at SS -186.1 ps over 454 of 42,740 endpoints (15.99 ns; worst from `u_wr_gen.lane[10][8]` to the write issue's `map_lanes[171]`) and feed outputs -6.8 ps over 4 of 2,229; IR 4.379% (VDD) and 4.2311% (VSS), 'tool:' row; cells 91,675 against 78,000 ('limit:' row); the goals |
+| `lcu` ECO (`lcu_eco`) | no sign-off run on e17 (t54); e16r on t53 (RTL of `8555be6`, `runs/signoff/lcu_eco_e16r_partial.txt`) was stopped after two hours with 19 checks passed, and the timing audit and record unfinished; its IR check passed (0.96% and 0.97%) only because it counted the slices at no power, since its build held no slice run | e16r: DRC failed (9 of 12 rule items in the band); open: routing (9,981 violations), LVS (208 shorts), setup -72.2 ps and the moved feed outputs -47.3 ps, cells; e17: 4,366 tracks over at incremental global route, 5,182 router violations, final stage -213.5 ps |
 
 What changed since release 1.1 (commit `d22a4c2`). Each repair has a bench
 run that fails on the RTL before it (`doc/testbench.rst`).
@@ -148,7 +148,7 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   edge, and the feed reserve free (t54).
 - Feed latency (8 cycles).
 - `make bench-bad`: every one of its 19 faulty copies of the RTL fails its
-  run (commit `fd9184b`).
+  run (RTL of `e81b9f7`, bench of `6492ce5`).
 
 ## Open items
 
@@ -212,8 +212,8 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   revision asks for 410 ps; `make check-eco-budgets` stands in and holds
   the vector delays of the ECO to 410 ps in both modes.
 - Mutation survivors: in the slice, 95, 103, 104 and 107 (s31r), and at the
-  top 91 in t53s (t54s had not finished its mutants check when this was
-  written; `runs/mutants.rst`). The contiguous-read flag with the
+  top 9, 91, 108 and 109 (t54s; 9, in the slice's new W3 select, shows at no
+  port by the RTL path; `runs/mutants.rst`). The contiguous-read flag with the
   PAIRS bit has no rate test, nor has the write side's contiguous flag with
   PAIRS.
 - `make signoff` was not run whole in one call on this revision. Its parts
