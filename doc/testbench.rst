@@ -44,7 +44,9 @@ run                          checks
                              data of every tile, and at most three cycles between the input
                              of one feed tile and the next
 ``stalls``                   random gaps on every port, feed credits withheld, ``vec_out``
-                             held off with every queue entry holding a last beat in turn
+                             held off with every queue entry holding a last beat in turn, and
+                             a tile's last read waiting for its credit or for output queue
+                             room while the tile after next waits for its half
 ``hazards``                  one block written by back-to-back beats, a piece completing a
                              block ahead of whole blocks in the same bank, overlapping
                              blocks inside a beat, contiguous streams in row passes under

@@ -1984,6 +1984,33 @@ module lcu_tb;
     credit_rate = 300;
     wait_idle();
 
+    // one feed credit short: the first tile's last read waits, so the third tile may not
+    // take input into the half that the first tile still reads
+    set_rates(800, 800, 0, 500);
+    credit_script = 1'b1;
+    arr_feed_credit = 1'b0;
+    first = next_id;
+    for (int i = 0; i < 3; i++) begin
+      issue(make_descriptor(1'b0, contiguous(0, 8), contiguous(0, 8)));
+    end
+    for (int i = 0; i < 7; i++) begin
+      @(negedge core_clk);
+      arr_feed_credit = 1'b1;
+    end
+    @(negedge core_clk);
+    arr_feed_credit = 1'b0;
+    wait_cycles(300);
+    if (desc_out_left[first] != 1 || desc_in_left[first + 1] != 0) begin
+      fail($sformatf("one feed credit short: %0d beats of the first tile left to send, %0d of the second to take",
+                     desc_out_left[first], desc_in_left[first + 1]));
+    end
+    if (desc_in_left[first + 2] != desc_in_beats[first + 2]) begin
+      fail("with the first tile's last read waiting for its credit, the third tile took input");
+    end
+    credit_script = 1'b0;
+    credit_rate = 300;
+    wait_idle();
+
     // vec_out held off: reads stop and drain input fills the other half
     set_rates(800, 800, 500, 0);
     first = next_id;
@@ -1997,6 +2024,23 @@ module lcu_tb;
     for (int i = 0; i < 200; i++) begin
       @(negedge core_clk);
       ready_rate = chance(100) ? 900 : 0;
+    end
+    ready_rate = 400;
+    wait_idle();
+
+    // one beat more than the output queue holds: the first drain tile's last read waits
+    // for room, and the third tile may not take input into its half
+    set_rates(800, 800, 500, 0);
+    first = next_id;
+    for (int i = 0; i < 3; i++) begin
+      issue(make_descriptor(1'b1, contiguous(0, 11), contiguous(0, 11)));
+    end
+    wait_cycles(300);
+    if (desc_in_left[first + 1] != 0) begin
+      fail($sformatf("with vec_out held off, the second drain tile stopped with %0d beats left", desc_in_left[first + 1]));
+    end
+    if (desc_in_left[first + 2] != desc_in_beats[first + 2]) begin
+      fail("with the first drain tile's last read waiting for the output queue, the third tile took input");
     end
     ready_rate = 400;
     wait_idle();
