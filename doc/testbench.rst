@@ -376,3 +376,9 @@ misaligned writes to row 32 in ``strides`` hang.
 the open descriptor as merged, as before the write issue counted its queued
 last passes, and ``merge_before_input`` reads older bank content in place of
 the second descriptor's first bytes.
+
+``bench_bad_closing_waiting`` raises the read issue's closing flag while the
+open descriptor's last read waits for a feed credit or for output queue room.
+The assertion on the flag's promise fails in ``stalls``. Without assertions,
+``stalls`` fails where the third feed tile takes input into the half whose last
+read waits, one credit short.

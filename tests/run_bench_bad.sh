@@ -29,6 +29,7 @@ cases=(
   "bench_bad_handover_merged.sed rtl/lcu_sequencer.sv  +test=workload"
   "bench_bad_closing_early.sed rtl/lcu_read_issue.sv  +test=workload"
   "bench_bad_whole_owner.sed   rtl/lcu_write_issue.sv  +test=merge_before_input"
+  "bench_bad_closing_waiting.sed rtl/lcu_read_issue.sv  +test=stalls +seed=1"
 )
 
 passed=0
