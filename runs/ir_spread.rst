@@ -254,3 +254,23 @@ the top's block power; a top run whose levels check found no passing slice
 run on the same GDS and RTL counts the slices at 0 W, and the check then
 stops with the top's block power, the slices' count and power, and a pointer
 to that check (seen once on a report that gives the blocks 60 mW).
+
+Top of t54
+----------
+
+The whole run ``t54s`` (RTL of ``e81b9f7``) counts each slice at the
+91.68 mW of ``s31r`` and the top at 463.47 mW in all, and reads 4.379%
+(VDD, at u_slice_1 on the line x = 195.558 um) and 4.2311% (VSS) on the
+slices' centre line. ``make check-ir-spread`` on the same build reads:
+
+.. code-block:: text
+
+    mode    net       mV      %  worst pin
+    lumped  VDD    31.57  4.510  u_slice_0_lumped_VDD_12 (195.558, 357.693)
+    lumped  VSS    31.35  4.479  u_slice_3_lumped_VSS_5 (195.558, 59.715)
+    spread  VDD     5.33  0.762  remap37171 (355.482, 304.830)
+    spread  VSS     5.53  0.789  u_slice_3_spread_VSS_1515 (169.992, 59.715)
+    PASS  VDD: 0.762 % on the top's grid + 0.485 % in the slice = 1.247 % (at most 2.4)
+    PASS  VSS: 0.789 % on the top's grid + 0.485 % in the slice = 1.274 % (at most 2.4)
+
+``check-ir-spread-bad`` misses as it must (18.92% and 19.09%).

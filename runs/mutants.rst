@@ -645,10 +645,10 @@ survivor                                    status
 of ``w2_offset`` inverted in the W3 select  path (below)
 91 (control): ``entry_valid[i]`` inverted   as in ``t53s``
 in ``queue_all_port``
-108 (control): ``~full`` stuck at 1 in the  new in this draw; see below
-descriptor queue's ``store``
-109 (control): ``pass_beat_first`` stuck at new in this draw; see below
-0 in the read issue's ``continuing``
+108 (control): ``~full`` stuck at 1 in the  not observable with scan_mode at 0,
+descriptor queue's ``store``                by reading the RTL path (below)
+109 (control): ``pass_beat_first`` stuck at caught by new cases in ``stalls``
+0 in the read issue's ``continuing``        on a copy of the RTL (below)
 =========================================== ===================================
 
 Survivor 9 sits in the select that the row passes of misaligned writes add
@@ -660,3 +660,28 @@ lane, and moving the boundary by one byte changes nothing. In the beat's
 first and last blocks only one piece comes through the exchange, and the
 bytes outside it are taken from the merge tables or not written. By that
 reading no port can show the mutant. This was not proved.
+
+Survivor 109 does not let a pass out without credits: ``continuing`` only
+feeds the registered closing flag. With the term stuck, the flag rises while
+a descriptor's last read still waits for a feed credit or for room in the
+output queue, and the sequencer lets the descriptor after next take input
+into the half that is still being read. The ``stalls`` run now holds the
+last read of a feed tile for its credit (7 credits for 8 beats) and that of
+a drain tile for the output queue (11 beats against 10 entries, vec_out held
+off), each with two tiles queued behind it, and checks that the third tile
+takes no input until the first has been read. A copy of the RTL with the
+term stuck, built without assertions, fails there ("with the first tile's
+last read waiting for its credit, the third tile took input"), and with
+assertions the sequencer's ``closing_promise`` assertion stops it earlier.
+The faulty copy ``bench_bad_closing_waiting`` keeps the case in ``make
+bench-bad``. The mutation check has not been run again since.
+
+Survivor 108 needs the queue to fill in the one AXI cycle between the
+register file's test of ``queue_full`` and its push. Pushes are at least
+four AXI cycles apart, a pop only lowers the count, and a clear with
+scan_mode at 0 lasts across a core edge that empties the queue. The ``axil``
+run already pushes a fifth descriptor to a full queue and checks the error
+response, PUSH_ERROR, STATUS and the four queued descriptors, and a copy of
+the RTL with the term stuck passes it. Only a core reset pulse between two
+core edges with scan_mode at 1 could show it, which the interface does not
+define, so no case was added.

@@ -6,19 +6,19 @@ lcu,bench_write_cycles_per_beat_paired_banks,4.47
 lcu,bench_write_cycles_per_beat_split_pairs,5
 lcu,bench_write_passes_per_beat_paired_banks,4
 lcu,bench_write_passes_per_beat_split_pairs,4
-lcu,cell_area_um2,16888.2
-lcu,core_area_um2,166677
-lcu,die_area_um2,170238
-lcu,excepted_endpoints,13803
+lcu,cell_area_um2,17054.9
+lcu,core_area_um2,169101
+lcu,die_area_um2,172688
+lcu,excepted_endpoints,13811
 lcu,exceptions,9
-lcu,hold_slack_ns,0.007781
+lcu,hold_slack_ns,0.007543
 lcu,max_delays_ns,4.867
 lcu,period_ns,0.833
-lcu,power_mw,461.44
-lcu,setup_slack_ns,-0.058104
-lcu,synth_cells,91291
-lcu,timed_endpoints,89732
-lcu,wire_length_um,1.86166e+06
+lcu,power_mw,463.474
+lcu,setup_slack_ns,-0.186082
+lcu,synth_cells,92238
+lcu,timed_endpoints,89944
+lcu,wire_length_um,1.90189e+06
 lcu_eco,bench_feed_latency_cycles,8
 lcu_eco,bench_gather_bytes_per_cycle,65.02
 lcu_eco,bench_stream_bytes_per_cycle,127.34

@@ -20,7 +20,8 @@ build folder at that commit rebuilt with identical DEF and GDS. `lcu_slice`
 is signed off: SIGNOFF PASS in s31r. `lcu` is not signed off: t54 ends its
 flow 213.5 ps short of setup at SS, because the router detoured the write
 address generator's nets around an overflowing channel mouth, and those
-nets also break the slew limit; its whole run t54s is described below. The
+nets also break the slew limit; its whole run t54s ends SIGNOFF FAIL on
+that slew, which is now listed, and is open on setup, cells, IR and goals. The
 revised floorplan's ECO on t54 (e17) runs to its GDS with 5,182 router
 violations and has had no sign-off run. The last whole run of an ECO, e16r
 on t53 (RTL of `8555be6`), was stopped by the machine's memory after two
@@ -29,7 +30,7 @@ hours.**
 | level | verdict | open or failed |
 |---|---|---|
 | `lcu_slice` | SIGNOFF PASS in s31r, 27 checks passed (`runs/signoff/lcu_slice_s31r.txt`) | none; setup +7.6 ps, hold +3.0 ps, 91.68 mW |
-| `lcu` | t54s (`--record`, started after s31r): running when this was written; by then 19 checks had passed, among them power with each slice at 91.68 mW from s31r, LVS, routing, DRC, hold, gatesim, equivalence and mutants (survivors 9, 91, 108 and 109), with the timing audit still running | failed: electrical (slew 0.570 ns at 19 pins, on the detoured nets; its row `lcu:electrical` was added after the check ran); open: setup at SS -186.1 ps over 454 of 42,740 endpoints (15.99 ns; worst from `u_wr_gen.lane[10][8]` to the write issue's `map_lanes[171]`) and feed outputs -6.8 ps over 4 of 2,229; IR 4.379% (VDD) and 4.2311% (VSS), 'tool:' row; cells 91,675 against 78,000 ('limit:' row); the goals |
+| `lcu` | SIGNOFF FAIL in t54s (`--record`, `runs/signoff/lcu_t54s.txt`), 24 checks passed, among them levels, power with each slice at 91.68 mW from s31r, routing, DRC, LVS, hold, gatesim, equivalence, coverage, the timing audit and mutants (survivors 9, 91, 108 and 109); failed: electrical (slew 0.570 ns at 19 pins, on the detoured nets; its row `lcu:electrical` was added after the check ran) | open: setup at SS -186.1 ps over 454 of 42,740 endpoints (15.99 ns; worst from `u_wr_gen.lane[10][8]` to the write issue's `map_lanes[171]`) and feed outputs -6.8 ps over 4 of 2,229; IR 4.379% (VDD) and 4.2311% (VSS), 'tool:' row; cells 91,675 against 78,000 ('limit:' row); the goals |
 | `lcu` ECO (`lcu_eco`) | no sign-off run on e17 (t54); e16r on t53 (RTL of `8555be6`, `runs/signoff/lcu_eco_e16r_partial.txt`) was stopped after two hours with 19 checks passed, and the timing audit and record unfinished; its IR check passed (0.96% and 0.97%) only because it counted the slices at no power, since its build held no slice run | e16r: DRC failed (9 of 12 rule items in the band); open: routing (9,981 violations), LVS (208 shorts), setup -72.2 ps and the moved feed outputs -47.3 ps, cells; e17: 4,366 tracks over at incremental global route, 5,182 router violations, final stage -213.5 ps |
 
 What changed since release 1.1 (commit `d22a4c2`). Each repair has a bench
@@ -108,7 +109,7 @@ uncertainty, hold at FF.
 | shift mode setup and hold | at least 0 | pass | pass in t54s; flat +70.0 and +7.8 ps |
 | slew | 0.32 ns | pass | **0.570 ns** at 19 pins in t54s (the detoured nets) |
 | detailed route | no violation | 0 | 0 (620 tracks over at global route); routing passes in t54s |
-| static IR drop | slice 0.6%, top 2.4% | pass | command, with the slices' power: 4.379% (VDD) and 4.2311% (VSS) in t54s, its model of the slices' feed ('tool:' row); `make check-ir-spread` reads the top's power from the top's whole run, which had not ended when this was written (on t53: 1.294% and 1.397%) |
+| static IR drop | slice 0.6%, top 2.4% | pass | command, with the slices' power: 4.379% (VDD) and 4.2311% (VSS) in t54s, its model of the slices' feed ('tool:' row); `make check-ir-spread`, the slices' currents spread: 1.247% (VDD) and 1.274% (VSS) |
 | clock insertion, flat | 595 ps (core_clk), 714 ps (axi_clk) | | 500.5 ps at SS, 422.2 ps; 332.8 and 259.5 ps at FF |
 | skew, flat | 100 ps | | 80.7 ps at SS, 56.4 ps at FF |
 | slice clock pins | within 30 ps | | **36.2 ps** at SS, 19.7 ps at FF |
@@ -148,7 +149,9 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   edge, and the feed reserve free (t54).
 - Feed latency (8 cycles).
 - `make bench-bad`: every one of its 19 faulty copies of the RTL fails its
-  run (RTL of `e81b9f7`, bench of `6492ce5`).
+  run (RTL of `e81b9f7`, bench of `6492ce5`); the 20th, added for the
+  closing flag of a waiting last read (`bench_bad_closing_waiting`), was run
+  on its own and fails too.
 
 ## Open items
 
@@ -187,11 +190,10 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   slice's whole current into the top's grid at the slice's centre line and
   reads 4.379% (VDD) and 4.2311% (VSS) on t54 against 2.4% (3.076% and
   4.9406% on t53). `make check-ir-spread`, which spreads the slices'
-  currents, stands in; it read 1.294% (VDD) and 1.397% (VSS) on t53
-  (`runs/ir_spread.rst`), and on t54 it waits for the top's whole run, from
-  which it reads the top's power. That run counts the slices only when the
-  slice's own run passed on the same GDS and RTL (its levels check); without
-  that count the check fails and says so.
+  currents, stands in: 1.247% (VDD) and 1.274% (VSS) on t54 (`runs/ir_spread.rst`).
+  It reads the top's power from the top's whole run, which counts the slices
+  only when the slice's own run passed on the same GDS and RTL (its levels
+  check); without that count the check fails and says so.
 - The revised floorplan's ECO runs to its GDS on t54 (e17) and on t53
   (e16, `runs/eco_e16.rst`), but its moved feed band lies beside the read
   issue's cells in the east margin: 4,366 tracks over at incremental global
@@ -212,8 +214,10 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   revision asks for 410 ps; `make check-eco-budgets` stands in and holds
   the vector delays of the ECO to 410 ps in both modes.
 - Mutation survivors: in the slice, 95, 103, 104 and 107 (s31r), and at the
-  top 9, 91, 108 and 109 (t54s; 9, in the slice's new W3 select, shows at no
-  port by the RTL path; `runs/mutants.rst`). The contiguous-read flag with the
+  top 9, 91, 108 and 109 (t54s). By the RTL path, 9 (in the slice's new W3
+  select) shows at no port, nor does 108 with scan_mode at 0; 109 has new
+  cases in `stalls`, which fail on a copy of the RTL with that mutation,
+  and the mutation check has not been run again (`runs/mutants.rst`). The contiguous-read flag with the
   PAIRS bit has no rate test, nor has the write side's contiguous flag with
   PAIRS.
 - `make signoff` was not run whole in one call on this revision. Its parts
@@ -309,7 +313,7 @@ step that stops leaves its later steps unbuilt, and their checks fail. On
 this machine, from an empty build folder at commit `ae53483`, the slice took
 about 6 minutes to GDS, the top 23 and the ECO 17, each beside a sign-off
 run; the slice's whole run took 30 minutes at eight jobs (s31r), the top's
-had not ended after about 50 minutes when this was written (t54s, eight jobs), and the own checks about 40 minutes beside it. No whole run of the
+1 h 40 min at eight jobs (t54s, most of it in the timing audits of the two modes), and the own checks about 40 minutes beside it. No whole run of the
 ECO has ended here: e16s and e16r were stopped after 1 h 45 min and 2 h.
 The top's power and IR
 checks take each slice's power from the slice's own run in the same build,
