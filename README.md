@@ -200,7 +200,9 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   route on t54 and 5,182 router violations at rest (4,706 and 8,521 on t53).
   The round extracts the layout with its faults and goes on, so that
   `make signoff` reaches the ECO's sign-off and its own checks. e17 has had
-  no sign-off run. On e16, the run e16r failed DRC (9 of 12 rule items, in
+  no sign-off run, so the ECO's recorded figures are still those of e11
+  (release 1.1), and its record check will fail until a run with `--record`
+  ends (row `lcu_eco:record`). On e16, the run e16r failed DRC (9 of 12 rule items, in
   the band) and left routing (9,981 violations), LVS (208 shorts) and setup
   (-72.2 ps, the moved feed outputs -47.3 ps) open; the machine's
   out-of-memory killer stopped it after two hours, when a placement step of
