@@ -648,7 +648,7 @@ in ``queue_all_port``
 108 (control): ``~full`` stuck at 1 in the  not observable with scan_mode at 0,
 descriptor queue's ``store``                by reading the RTL path (below)
 109 (control): ``pass_beat_first`` stuck at caught by new cases in ``stalls``
-0 in the read issue's ``continuing``        on a copy of the RTL (below)
+0 in the read issue's ``continuing``        (below)
 =========================================== ===================================
 
 Survivor 9 sits in the select that the row passes of misaligned writes add
@@ -674,7 +674,10 @@ term stuck, built without assertions, fails there ("with the first tile's
 last read waiting for its credit, the third tile took input"), and with
 assertions the sequencer's ``closing_promise`` assertion stops it earlier.
 The faulty copy ``bench_bad_closing_waiting`` keeps the case in ``make
-bench-bad``. The mutation check has not been run again since.
+bench-bad``. The top's mutation check alone (``--only
+lock,design,bench,coverage,mutants``, as CI runs it) on commit ``d6374e3``
+catches it: survivors 9, 91 and 108, control logic at 90.0% against 85.0%
+in ``t54s``.
 
 Survivor 108 needs the queue to fill in the one AXI cycle between the
 register file's test of ``queue_full`` and its push. Pushes are at least

@@ -216,10 +216,10 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   revision asks for 410 ps; `make check-eco-budgets` stands in and holds
   the vector delays of the ECO to 410 ps in both modes.
 - Mutation survivors: in the slice, 95, 103, 104 and 107 (s31r), and at the
-  top 9, 91, 108 and 109 (t54s). By the RTL path, 9 (in the slice's new W3
-  select) shows at no port, nor does 108 with scan_mode at 0; 109 has new
-  cases in `stalls`, which fail on a copy of the RTL with that mutation,
-  and the mutation check has not been run again (`runs/mutants.rst`). The contiguous-read flag with the
+  top 9, 91 and 108 (the top's mutation check alone on commit `d6374e3`;
+  t54s had also left 109, which the new cases in `stalls` now catch). By
+  the RTL path, 9 (in the slice's new W3 select) shows at no port, nor does
+  108 with scan_mode at 0 (`runs/mutants.rst`). The contiguous-read flag with the
   PAIRS bit has no rate test, nor has the write side's contiguous flag with
   PAIRS.
 - `make signoff` was not run whole in one call on this revision. Its parts
