@@ -78,6 +78,11 @@ GENERATOR_REGISTERS ?=
 EXCHANGE_REGISTERS = $(addprefix u_sequencer.u_write_issue.,xw_sel* xw_en*) u_sequencer.u_read_issue.xr_sel*
 # the stretch at the west end of each channel kept free of cells (um)
 CHANNEL_MOUTH = 40.0
+# the same stretch for the channel between the two top slices (um), CHANNEL_MOUTH by default. The
+# placer of run t54 drew the write address generator into that channel east of its mouth, and the
+# mouth overflowed; at 130 (run t56) the generator stood west of the slices, but the middle channel's
+# east mouth overflowed instead and the route kept 26 violations there
+TOP_CHANNEL_MOUTH ?= $(CHANNEL_MOUTH)
 # the stretch at the east end of each channel kept free of cells (um), 0 for none; 20 overflowed the
 # east margin at global route (run p54)
 EAST_MOUTH ?= 10

@@ -307,13 +307,17 @@ if {$::env(EXCHANGE_REGISTERS) ne ""} {
 # Every route between the west column and a slice's north edge enters a channel at its west end, so
 # the placer keeps its cells out of that stretch. The blockages are soft, so that repair buffers may
 # still go there.
+# The channel between the two top slices takes its own length (TOP_CHANNEL_MOUTH).
 set slice_order [lsort -integer -index 0 [lmap box $slice_boxes {list [$box yMin] [$box yMax]}]]
+set top_lower [lindex $slice_order end-1]
 foreach lower [lrange $slice_order 0 end-1] upper [lrange $slice_order 1 end] {
+  set mouth [expr {$lower eq $top_lower ? $::env(TOP_CHANNEL_MOUTH) : $::env(CHANNEL_MOUTH)}]
   set blockage [odb::dbBlockage_create $block [expr {$slice_left - [dbu $::env(MACRO_GAP)]}] [lindex $lower 1] \
-    [expr {$slice_left + [dbu $::env(CHANNEL_MOUTH)]}] [lindex $upper 0]]
+    [expr {$slice_left + [dbu $mouth]}] [lindex $upper 0]]
   $blockage setSoft
 }
-puts [format "channel mouths kept free of cells for %.1f um" $::env(CHANNEL_MOUTH)]
+puts [format "channel mouths kept free of cells for %.1f um, %.1f um in the top channel" $::env(CHANNEL_MOUTH) \
+  $::env(TOP_CHANNEL_MOUTH)]
 
 # east mouths
 # Routes from the east margin enter the channels at their east ends, beside the slices' east pins,
