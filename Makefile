@@ -94,8 +94,10 @@ unit-cells:
 # the test command: the checks that every landing must pass
 SIGNOFF_CORES ?= 8
 # A whole run of the top reads the slices flat and needs the machine's memory to itself. Two of its
-# jobs hold the timing audits of the two modes for over an hour, so six leave four to DRC.
-SIGNOFF_TOP_CORES ?= 6
+# jobs hold the timing audits of the two modes for over an hour. At eight jobs the top's run t54s
+# took 1 h 40 min and the ECO's run e17s about 2 h; the machine kept at least 16 GB free beside e17s
+# and another layout run.
+SIGNOFF_TOP_CORES ?= 8
 .PHONY: ci ci-function ci-slice ci-top
 ci: ci-function ci-slice ci-top
 
@@ -120,12 +122,14 @@ include flow/checks.mk
 include flow/handoff.mk
 
 # the whole sign-off: every level and the ECO rebuilt to GDS with their hand-off views, the command on
-# the slice, the top and the ECO, then the project's own checks; every part runs, and the goal fails
+# the slice, the top and the ECO, and the project's own checks; every part runs, and the goal fails
 # if any of them fails. The slice's run reads only the slice's build, so it runs beside the layout of
-# the top and the ECO; the top's and the ECO's runs follow, one at a time.
-OWN_CHECKS = scan-shift-slice scan-shift-slice-bad scan-shift-top scan-shift-top-bad xcheck xcheck-bad \
-  xcheck-netlist xcheck-netlist-bad flat-timing flat-timing-bad check-targets check-targets-bad check-clocks-bad \
-  check-ir-spread check-ir-spread-bad
+# the top. The own checks of the layouts read only the slice's and the top's builds, so they run
+# beside the ECO's layout and the hand-off views. The top's and the ECO's runs follow, one at a time,
+# and last the checks that read their reports (IR spread) or the ECO's build.
+LAYOUT_CHECKS = scan-shift-slice scan-shift-slice-bad scan-shift-top scan-shift-top-bad xcheck xcheck-bad \
+  xcheck-netlist xcheck-netlist-bad flat-timing flat-timing-bad check-targets check-targets-bad check-clocks-bad
+OWN_CHECKS = $(LAYOUT_CHECKS) check-ir-spread check-ir-spread-bad
 SIGNOFF_SLICE_CORES ?= 6
 # the levels whose runs record their figures (--record) in place of comparing them, such as "lcu lcu_eco"
 SIGNOFF_RECORD ?=
@@ -139,12 +143,16 @@ signoff:
 	$(SIGNOFF_MAKE) final-slice || status=1; \
 	( signoff run signoff/lcu_slice.toml -j $(SIGNOFF_SLICE_CORES) $(call record_flag,lcu_slice) > $(BUILD)/signoff/lcu_slice.console 2>&1; \
 	  echo $$? > $(BUILD)/signoff/lcu_slice.status ) & \
-	$(SIGNOFF_MAKE) -k final-top final-eco handoff || status=1; \
-	wait; cat $(BUILD)/signoff/lcu_slice.console; \
+	$(SIGNOFF_MAKE) -k final-top || status=1; \
+	( $(SIGNOFF_MAKE) -k $(LAYOUT_CHECKS) > $(BUILD)/signoff/layout_checks.console 2>&1; \
+	  echo $$? > $(BUILD)/signoff/layout_checks.status ) & \
+	$(SIGNOFF_MAKE) -k final-eco handoff || status=1; \
+	wait; cat $(BUILD)/signoff/lcu_slice.console $(BUILD)/signoff/layout_checks.console; \
 	[ "$$(cat $(BUILD)/signoff/lcu_slice.status)" = 0 ] || status=1; \
+	[ "$$(cat $(BUILD)/signoff/layout_checks.status)" = 0 ] || status=1; \
 	signoff run signoff/lcu.toml -j $(SIGNOFF_TOP_CORES) $(call record_flag,lcu) || status=1; \
 	signoff run signoff/lcu_eco.toml -j $(SIGNOFF_TOP_CORES) $(call record_flag,lcu_eco) || status=1; \
-	$(SIGNOFF_MAKE) -k own-checks eco-checks || status=1; \
+	$(SIGNOFF_MAKE) -k check-ir-spread check-ir-spread-bad eco-checks || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
