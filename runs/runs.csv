@@ -160,4 +160,5 @@ t55,lcu,ae53483 with GENERATOR_REGISTERS = u_wr_gen.*DFF*,16,global route failed
 e16r,lcu_eco,61c4309 build (whole run of e16 with --record; eight jobs; stopped by the out-of-memory killer after about two hours),16,none (22 passed or open; drc failed; timing audit and record not ended),-72.2 (sign-off func/SS; feed outputs -47.3),-5335,,4706 (incremental),9981 (sign-off routing),,,,signoff/lcu_eco_e16r_partial.txt
 e17,lcu_eco,ae53483 on t54 (built from an empty build folder),16,gds (router rested with faults),-213.5 (final stage; faults extracted),-53444 (final stage),+7.5 (final stage),4366 (incremental),5182,128747 (584 touched: 0.45%),,,eco_e17.rst
 t54s,lcu,the build of t54 (whole run with --record; eight jobs; slice power from s31r),16,SIGNOFF FAIL (whole run; electrical fails on the slew of the detoured nets; open: size ir slack goals),-186.1 (sign-off func/SS; feed outputs -6.8),-15990,pass,620,0,128739,17055,25.4,signoff/lcu_t54s.txt
-t56,lcu,9016dc1 with TOP_CHANNEL_MOUTH = 130 (six threads; from the floorplan of t54),16,route (26 violations left at the east mouth of the middle channel; the setup repair stopped),-144.0 (global-route stage report; -136.6 in its repair; placement -90.0),-21403 (global route),+7.2 (global route),632,26,,,,top_closure.rst
+t56,lcu,0c72b11 with TOP_CHANNEL_MOUTH = 130 (six threads; from the floorplan of t54),16,route (26 violations left at the east mouth of the middle channel; the setup repair stopped),-144.0 (global-route stage report; -136.6 in its repair; placement -90.0),-21403 (global route),+7.2 (global route),632,26,,,,top_closure.rst
+e17s,lcu_eco,the build of e17 (commit ae53483; whole run with --record; eight jobs; slice power from s31r),16,SIGNOFF FAIL (whole run; 22 passed; failed: electrical and record, on rows added or removed after it; open: size routing ir drc lvs slack goals),-186.1 (sign-off func/SS; feed outputs -85.3),-16640,+7.7 (sign-off),4366 (incremental),6234 (sign-off routing),128747,17056,,signoff/lcu_eco_e17s.txt

@@ -20,25 +20,25 @@ lcu,synth_cells,92238
 lcu,timed_endpoints,89944
 lcu,wire_length_um,1.90189e+06
 lcu_eco,bench_feed_latency_cycles,8
-lcu_eco,bench_gather_bytes_per_cycle,65.02
+lcu_eco,bench_gather_bytes_per_cycle,15.17
 lcu_eco,bench_stream_bytes_per_cycle,127.34
-lcu_eco,bench_write_cycles_per_beat_paired_banks,5
+lcu_eco,bench_write_cycles_per_beat_paired_banks,4.47
 lcu_eco,bench_write_cycles_per_beat_split_pairs,5
 lcu_eco,bench_write_passes_per_beat_paired_banks,4
 lcu_eco,bench_write_passes_per_beat_split_pairs,4
-lcu_eco,cell_area_um2,11105.9
-lcu_eco,core_area_um2,161882
-lcu_eco,die_area_um2,165392
-lcu_eco,excepted_endpoints,5509
+lcu_eco,cell_area_um2,17056.3
+lcu_eco,core_area_um2,169101
+lcu_eco,die_area_um2,172688
+lcu_eco,excepted_endpoints,13811
 lcu_eco,exceptions,9
-lcu_eco,hold_slack_ns,0.008822
+lcu_eco,hold_slack_ns,0.007738
 lcu_eco,max_delays_ns,4.867
 lcu_eco,period_ns,0.833
-lcu_eco,power_mw,472.34
-lcu_eco,setup_slack_ns,-0.062921
-lcu_eco,synth_cells,58087
-lcu_eco,timed_endpoints,67888
-lcu_eco,wire_length_um,1.54205e+06
+lcu_eco,power_mw,464.067
+lcu_eco,setup_slack_ns,-0.186082
+lcu_eco,synth_cells,92238
+lcu_eco,timed_endpoints,89944
+lcu_eco,wire_length_um,1.93551e+06
 lcu_slice,bench_feed_latency_cycles,8
 lcu_slice,bench_gather_bytes_per_cycle,15.17
 lcu_slice,bench_stream_bytes_per_cycle,127.34
