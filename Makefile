@@ -95,7 +95,7 @@ unit-cells:
 SIGNOFF_CORES ?= 8
 # A whole run of the top reads the slices flat and needs the machine's memory to itself. Two of its
 # jobs hold the timing audits of the two modes for over an hour. At eight jobs the top's run t54s
-# took 1 h 40 min and the ECO's run e17s about 2 h; the machine kept at least 16 GB free beside e17s
+# took 1 h 40 min and the ECO's run e17s 1 h 39 min; the machine kept at least 16 GB free beside e17s
 # and another layout run.
 SIGNOFF_TOP_CORES ?= 8
 .PHONY: ci ci-function ci-slice ci-top
