@@ -21,17 +21,20 @@ is signed off: SIGNOFF PASS in s31r. `lcu` is not signed off: t54 ends its
 flow 213.5 ps short of setup at SS, because the router detoured the write
 address generator's nets around an overflowing channel mouth, and those
 nets also break the slew limit; its whole run t54s ends SIGNOFF FAIL on
-that slew, which is now listed, and is open on setup, cells, IR and goals. The
-revised floorplan's ECO on t54 (e17) runs to its GDS with 5,182 router
-violations and has had no sign-off run. The last whole run of an ECO, e16r
-on t53 (RTL of `8555be6`), was stopped by the machine's memory after two
-hours.**
+that slew, which is now listed, and is open on setup, cells, IR and goals.
+Three layouts of the top on this RTL (t54, t55, t56) miss setup for one
+cause, the routes of the write issue and its address generator through the
+channels' mouths, and t54 stays the delivered top. The revised floorplan's
+ECO on t54 (e17) runs to its GDS with router faults in the moved feed band;
+its whole run e17s ended SIGNOFF FAIL on two rows that were missing or
+stale when it ran (electrical, record), both now set right, and is open on
+routing, DRC, LVS, setup, cells, IR and goals.**
 
 | level | verdict | open or failed |
 |---|---|---|
 | `lcu_slice` | SIGNOFF PASS in s31r, 27 checks passed (`runs/signoff/lcu_slice_s31r.txt`) | none; setup +7.6 ps, hold +3.0 ps, 91.68 mW |
 | `lcu` | SIGNOFF FAIL in t54s (`--record`, `runs/signoff/lcu_t54s.txt`), 24 checks passed, among them levels, power with each slice at 91.68 mW from s31r, routing, DRC, LVS, hold, gatesim, equivalence, coverage, the timing audit and mutants (survivors 9, 91, 108 and 109); failed: electrical (slew 0.570 ns at 19 pins, on the detoured nets; its row `lcu:electrical` was added after the check ran) | open: setup at SS -186.1 ps over 454 of 42,740 endpoints (15.99 ns; worst from `u_wr_gen.lane[10][8]` to the write issue's `map_lanes[171]`) and feed outputs -6.8 ps over 4 of 2,229; IR 4.379% (VDD) and 4.2311% (VSS), 'tool:' row; cells 91,675 against 78,000 ('limit:' row); the goals |
-| `lcu` ECO (`lcu_eco`) | no sign-off run on e17 (t54); e16r on t53 (RTL of `8555be6`, `runs/signoff/lcu_eco_e16r_partial.txt`) was stopped after two hours with 19 checks passed, and the timing audit and record unfinished; its IR check passed (0.96% and 0.97%) only because it counted the slices at no power, since its build held no slice run | e16r: DRC failed (9 of 12 rule items in the band); open: routing (9,981 violations), LVS (208 shorts), setup -72.2 ps and the moved feed outputs -47.3 ps, cells; e17: 4,366 tracks over at incremental global route, 5,182 router violations, final stage -213.5 ps |
+| `lcu` ECO (`lcu_eco`) | SIGNOFF FAIL in e17s (`--record`, 1 h 39 min, `runs/signoff/lcu_eco_e17s.txt`), 22 checks passed, among them frozen, equivalence, gatesim, power, mutants, hold, the timing audit and the levels; failed: electrical (the base's 19 pins and one moved feed buffer at 0.322 ns; row `lcu_eco:electrical` added after the run) and record (the stale row `lcu_eco:record`, removed after the run, which recorded the ECO's 20 figures) | open: routing (6,234 violations in the east margin), DRC (9 of 12 rule items there), LVS (336 shorts between the moved feed nets and their neighbours), setup -186.1 ps over 460 endpoints and the moved feed outputs -85.3 ps over 338, cells, IR ('tool:' row), goals |
 
 What changed since release 1.1 (commit `d22a4c2`). Each repair has a bench
 run that fails on the RTL before it (`doc/testbench.rst`).
@@ -166,7 +169,11 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   18 um apart took 332 um of wire. Those nets also break the slew limit at
   19 pins (0.570 ns against 0.32, check electrical). Holding the generator's
   registers in the west column during global placement (t55) moved the write
-  issue into the middle channel, and global routing failed there. On the RTL
+  issue into the middle channel, and global routing failed there. Keeping
+  the west 130 um of that channel free of cells (t56, `TOP_CHANNEL_MOUTH`)
+  kept the generator west of the slices, but the middle channel's east mouth
+  overflowed and the route kept 26 violations there. These are three
+  attempts on this RTL, so the miss stands with t54's figures. On the RTL
   of `8555be6` the top t53 reached -50.7 ps over 276 endpoints
   (`runs/top_closure.rst`).
 - The slices' clock pins of t54 lie within 36.2 ps of each other at SS,
@@ -199,15 +206,11 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   issue's cells in the east margin: 4,366 tracks over at incremental global
   route on t54 and 5,182 router violations at rest (4,706 and 8,521 on t53).
   The round extracts the layout with its faults and goes on, so that
-  `make signoff` reaches the ECO's sign-off and its own checks. e17 has had
-  no sign-off run, so the ECO's recorded figures are still those of e11
-  (release 1.1), and its record check will fail until a run with `--record`
-  ends (row `lcu_eco:record`). On e16, the run e16r failed DRC (9 of 12 rule items, in
-  the band) and left routing (9,981 violations), LVS (208 shorts) and setup
-  (-72.2 ps, the moved feed outputs -47.3 ps) open; the machine's
-  out-of-memory killer stopped it after two hours, when a placement step of
-  another run filled the memory, so its timing audit and its record are
-  missing. A base that kept that stretch of the margin free of logic (p52,
+  `make signoff` reaches the ECO's sign-off and its own checks. The whole
+  run e17s reads those faults as 6,234 routing violations, 9 failing DRC
+  rule items and 336 LVS shorts, all in the east margin, and the moved feed
+  outputs miss setup by 85.3 ps over 338 of 2,229 ends (the base's: 6.8 ps
+  over 4). A base that kept that stretch of the margin free of logic (p52,
   `FEED_WAY_FREE`) lost 39 ps of setup at global route and did not route
   itself.
 - The die is 172,688 um2 against the goal of 158,300 um2, and the stream
@@ -222,14 +225,15 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   108 with scan_mode at 0 (`runs/mutants.rst`). The contiguous-read flag with the
   PAIRS bit has no rate test, nor has the write side's contiguous flag with
   PAIRS.
-- `make signoff` was not run whole in one call on this revision. Its parts
-  were run one at a time, each in a build folder that started empty: the
-  slice and the top to GDS, the slice's whole run s31r and the top's whole
-  run t54s in one; the same layouts again at commit `ae53483`, with
-  identical DEF and GDS, then the ECO, its own checks, the hand-off views
-  and the project's own checks in the other. No whole run of the ECO was
-  started on e17, since one whole run of a level takes about three hours
-  here and two do not fit the machine's memory together.
+- `make signoff` was not run whole in one call on this revision. Each of
+  its parts was run to its end, one at a time: the slice and the top to GDS
+  with the slice's whole run s31r and the top's whole run t54s in a build
+  folder that started empty; the same layouts again at commit `ae53483`,
+  with identical DEF and GDS, then the ECO, its own checks, the hand-off
+  views and the project's own checks in another; and the ECO's whole run
+  e17s on that build. Measured here, those parts add up to about five hours
+  in one call (below), so one call must start at the beginning of a
+  working session on this machine.
 - The release bars (`signoff run --release`), which allow no open item,
   were not run.
 
@@ -308,15 +312,18 @@ the RTL, the floorplan and scan check with its bad input, a layout step fed a
 dead constraint (which must fail); and the early sign-off runs of the placed
 slice and of the synthesized top. `make signoff` runs outside CI. It builds
 every level and the ECO to GDS and their hand-off views, runs the sign-off
-command on the slice (beside the layout of the top and the ECO), then on
-the top and on the ECO, one at a time, and then the own checks; every part
+command on the slice (beside the layout of the top), then on
+the top and on the ECO, one at a time, with the own checks; every part
 runs even when one fails, and the goal fails if any part failed. A layout
 step that stops leaves its later steps unbuilt, and their checks fail. On
 this machine, from an empty build folder at commit `ae53483`, the slice took
 about 6 minutes to GDS, the top 23 and the ECO 17, each beside a sign-off
 run; the slice's whole run took 30 minutes at eight jobs (s31r), the top's
-1 h 40 min at eight jobs (t54s, most of it in the timing audits of the two modes), and the own checks about 40 minutes beside it. No whole run of the
-ECO has ended here: e16s and e16r were stopped after 1 h 45 min and 2 h.
+1 h 40 min at eight jobs (t54s, most of it in the timing audits of the two
+modes), the ECO's 1 h 39 min at eight jobs (e17s), and the own checks about
+40 minutes beside another run. `make signoff` runs the own checks of the
+layouts beside the ECO's layout and the hand-off views, and the IR-spread
+and ECO checks after the whole runs whose reports they read.
 The top's power and IR
 checks take each slice's power from the slice's own run in the same build,
 whose input hashes must match, the slice's GDS file among them; the GDS
