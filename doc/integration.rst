@@ -173,6 +173,9 @@ in the ECO's incremental global route, tightest near (343.1, 269.0) um, east
 of the slices at the south end of the band, where the read issue's cells and the base's own wires fill the
 east margin; the detailed route rests at 5,870 violations, and at 5,182
 after the routed repair. The round goes on to its GDS with those faults,
-extracted as they stand, and its sign-off counts them. The revised floorplan
+extracted as they stand, and its sign-off counts them: the whole run
+``e17s`` reads 6,234 routing violations, 9 failing DRC rule items and 336
+LVS shorts, all in the east margin, and the moved feed outputs miss setup
+at SS by 85.3 ps over 338 of 2,229 ends (``runs/signoff/lcu_eco_e17s.txt``). The revised floorplan
 therefore has no deliverable layout on this RTL, and the last ECO layout
 without router faults is that of release 1.1 on the previous RTL.
