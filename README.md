@@ -151,10 +151,9 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   with the channels' east mouths kept free of cells up to the slices' east
   edge, and the feed reserve free (t54).
 - Feed latency (8 cycles).
-- `make bench-bad`: every one of its 19 faulty copies of the RTL fails its
-  run (RTL of `e81b9f7`, bench of `6492ce5`); the 20th, added for the
-  closing flag of a waiting last read (`bench_bad_closing_waiting`), was run
-  on its own and fails too.
+- `make bench-bad`: every one of its 20 faulty copies of the RTL fails its
+  run (one whole run at commit `baf0909`: RTL of `e81b9f7`, 20 passed, 0
+  failed).
 
 ## Open items
 
