@@ -22,9 +22,11 @@ flow 213.5 ps short of setup at SS, because the router detoured the write
 address generator's nets around an overflowing channel mouth, and those
 nets also break the slew limit; its whole run t54s ends SIGNOFF FAIL on
 that slew, which is now listed, and is open on setup, cells, IR and goals.
-Three layouts of the top on this RTL (t54, t55, t56) miss setup for one
-cause, the routes of the write issue and its address generator through the
-channels' mouths, and t54 stays the delivered top. The revised floorplan's
+Three layouts of the top on this RTL fail for one cause, the routes of
+the write issue and its address generator through the channels' mouths:
+t54 misses setup, and the two attempts at its cause overflowed elsewhere
+(t55 failed global route, t56 kept 26 router violations), so t54 stays the
+delivered top. The revised floorplan's
 ECO on t54 (e17) runs to its GDS with router faults in the moved feed band;
 its whole run e17s ended SIGNOFF FAIL on two rows that were missing or
 stale when it ran (electrical, record), both now set right, and is open on
