@@ -135,17 +135,19 @@ SIGNOFF_SLICE_CORES ?= 6
 SIGNOFF_RECORD ?=
 record_flag = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 # make runs a recipe line that names $(MAKE) even under -n, and this recipe is one line, so the
-# sub-makes are named through a variable of their own: make -n signoff then only prints it
+# sub-makes are named through a variable of their own: make -n signoff then only prints it. The
+# recipe's shell stops a subshell at its first failing command (-e), so each background part keeps
+# its exit status in a variable before writing it to its status file.
 SIGNOFF_MAKE = $(MAKE)
 .PHONY: signoff own-checks
 signoff:
 	status=0; mkdir -p $(BUILD)/signoff; \
 	$(SIGNOFF_MAKE) final-slice || status=1; \
-	( signoff run signoff/lcu_slice.toml -j $(SIGNOFF_SLICE_CORES) $(call record_flag,lcu_slice) > $(BUILD)/signoff/lcu_slice.console 2>&1; \
-	  echo $$? > $(BUILD)/signoff/lcu_slice.status ) & \
+	( result=0; signoff run signoff/lcu_slice.toml -j $(SIGNOFF_SLICE_CORES) $(call record_flag,lcu_slice) \
+	  > $(BUILD)/signoff/lcu_slice.console 2>&1 || result=$$?; echo $$result > $(BUILD)/signoff/lcu_slice.status ) & \
 	$(SIGNOFF_MAKE) -k final-top || status=1; \
-	( $(SIGNOFF_MAKE) -k $(LAYOUT_CHECKS) > $(BUILD)/signoff/layout_checks.console 2>&1; \
-	  echo $$? > $(BUILD)/signoff/layout_checks.status ) & \
+	( result=0; $(SIGNOFF_MAKE) -k $(LAYOUT_CHECKS) > $(BUILD)/signoff/layout_checks.console 2>&1 || result=$$?; \
+	  echo $$result > $(BUILD)/signoff/layout_checks.status ) & \
 	$(SIGNOFF_MAKE) -k final-eco handoff || status=1; \
 	wait; cat $(BUILD)/signoff/lcu_slice.console $(BUILD)/signoff/layout_checks.console; \
 	[ "$$(cat $(BUILD)/signoff/lcu_slice.status)" = 0 ] || status=1; \
