@@ -226,15 +226,17 @@ slack, overflow, router violations and area, and `runs/` a record of each.
   108 with scan_mode at 0 (`runs/mutants.rst`). The contiguous-read flag with the
   PAIRS bit has no rate test, nor has the write side's contiguous flag with
   PAIRS.
-- `make signoff` was not run whole in one call on this revision. Each of
-  its parts was run to its end, one at a time: the slice and the top to GDS
-  with the slice's whole run s31r and the top's whole run t54s in a build
-  folder that started empty; the same layouts again at commit `ae53483`,
-  with identical DEF and GDS, then the ECO, its own checks, the hand-off
-  views and the project's own checks in another; and the ECO's whole run
-  e17s on that build. Measured here, those parts add up to about five hours
-  in one call (below), so one call must start at the beginning of a
-  working session on this machine.
+- One `make signoff` of this revision has not run to its end. The call
+  from a clean clone of commit `49a2278`
+  (`runs/signoff/make_signoff_49a2278.rst`) rebuilt every level and the
+  ECO with DEF and GDS identical to those of s31r, t54s and e17s, and ran
+  each part to its end up to the ECO's whole run: the slice SIGNOFF PASS,
+  the own checks of the layouts failing only on the two listed misses
+  (flat setup, the slices' clock pins), and the top SIGNOFF OPEN with every
+  open check under its row, 2 h 42 min after the call began. The session
+  stopped the call during the ECO's run, which takes about 1 h 39 min
+  (e17s, on the same layout), before the IR-spread and ECO checks that
+  follow it, so the call has no ECO verdict and no exit status of its own.
 - The release bars (`signoff run --release`), which allow no open item,
   were not run.
 
@@ -322,7 +324,9 @@ about 6 minutes to GDS, the top 23 and the ECO 17, each beside a sign-off
 run; the slice's whole run took 30 minutes at eight jobs (s31r), the top's
 1 h 40 min at eight jobs (t54s, most of it in the timing audits of the two
 modes), the ECO's 1 h 39 min at eight jobs (e17s), and the own checks about
-40 minutes beside another run. `make signoff` runs the own checks of the
+40 minutes beside another run. In the call at `49a2278` the layouts, the
+slice's run, the own checks of the layouts and the top's run together took
+2 h 42 min, so one whole call takes about four and a half hours here. `make signoff` runs the own checks of the
 layouts beside the ECO's layout and the hand-off views, and the IR-spread
 and ECO checks after the whole runs whose reports they read.
 The top's power and IR
