@@ -21,7 +21,9 @@ is signed off: SIGNOFF PASS in s31r. `lcu` is not signed off: t54 ends its
 flow 213.5 ps short of setup at SS, because the router detoured the write
 address generator's nets around an overflowing channel mouth, and those
 nets also break the slew limit; its whole run t54s ends SIGNOFF FAIL on
-that slew, which is now listed, and is open on setup, cells, IR and goals.
+that slew, which is now listed, and is open on setup, cells, IR and goals;
+in the `make signoff` call at `49a2278`, on the identical layout, the top's
+run gives SIGNOFF OPEN.
 Three layouts of the top on this RTL fail for one cause, the routes of
 the write issue and its address generator through the channels' mouths:
 t54 misses setup, and the two attempts at its cause overflowed elsewhere
@@ -34,8 +36,8 @@ routing, DRC, LVS, setup, cells, IR and goals.**
 
 | level | verdict | open or failed |
 |---|---|---|
-| `lcu_slice` | SIGNOFF PASS in s31r, 27 checks passed (`runs/signoff/lcu_slice_s31r.txt`) | none; setup +7.6 ps, hold +3.0 ps, 91.68 mW |
-| `lcu` | SIGNOFF FAIL in t54s (`--record`, `runs/signoff/lcu_t54s.txt`), 24 checks passed, among them levels, power with each slice at 91.68 mW from s31r, routing, DRC, LVS, hold, gatesim, equivalence, coverage, the timing audit and mutants (survivors 9, 91, 108 and 109); failed: electrical (slew 0.570 ns at 19 pins, on the detoured nets; its row `lcu:electrical` was added after the check ran, and a run of that check alone now gives OPEN, `runs/signoff/electrical_rows_t54_e17.txt`) | open: setup at SS -186.1 ps over 454 of 42,740 endpoints (15.99 ns; worst from `u_wr_gen.lane[10][8]` to the write issue's `map_lanes[171]`) and feed outputs -6.8 ps over 4 of 2,229; IR 4.379% (VDD) and 4.2311% (VSS), 'tool:' row; cells 91,675 against 78,000 ('limit:' row); the goals |
+| `lcu_slice` | SIGNOFF PASS in s31r, 27 checks passed (`runs/signoff/lcu_slice_s31r.txt`), and in the `make signoff` call at `49a2278`, 28 checks passed, record compared | none; setup +7.6 ps, hold +3.0 ps, 91.68 mW |
+| `lcu` | SIGNOFF FAIL in t54s (`--record`, `runs/signoff/lcu_t54s.txt`), 24 checks passed, among them levels, power with each slice at 91.68 mW from s31r, routing, DRC, LVS, hold, gatesim, equivalence, coverage, the timing audit and mutants (survivors 9, 91, 108 and 109); failed: electrical (slew 0.570 ns at 19 pins, on the detoured nets; its row `lcu:electrical` was added after the check ran, and a run of that check alone now gives OPEN, `runs/signoff/electrical_rows_t54_e17.txt`); SIGNOFF OPEN in the `make signoff` call at `49a2278` on the identical layout, 25 checks passed, record compared (`runs/signoff/make_signoff_49a2278.rst`) | open: setup at SS -186.1 ps over 454 of 42,740 endpoints (15.99 ns; worst from `u_wr_gen.lane[10][8]` to the write issue's `map_lanes[171]`) and feed outputs -6.8 ps over 4 of 2,229; IR 4.379% (VDD) and 4.2311% (VSS), 'tool:' row; cells 91,675 against 78,000 ('limit:' row); the goals |
 | `lcu` ECO (`lcu_eco`) | SIGNOFF FAIL in e17s (`--record`, 1 h 39 min, `runs/signoff/lcu_eco_e17s.txt`), 22 checks passed, among them frozen, equivalence, gatesim, power, mutants, hold, the timing audit and the levels; failed: electrical (the base's 19 pins and one moved feed buffer at 0.322 ns; row `lcu_eco:electrical` added after the run; a run of that check alone now gives OPEN) and record (the stale row `lcu_eco:record`, removed after the run, which recorded the ECO's 20 figures) | open: routing (6,234 violations in the east margin), DRC (9 of 12 rule items there), LVS (336 shorts between the moved feed nets and their neighbours), setup -186.1 ps over 460 endpoints and the moved feed outputs -85.3 ps over 338, cells, IR ('tool:' row), goals |
 
 What changed since release 1.1 (commit `d22a4c2`). Each repair has a bench
