@@ -38,8 +38,11 @@ lcu, whole run (eight jobs)  23:15:39   SIGNOFF OPEN, 25 checks passed, record c
                                         22); open: size, ir, slack, electrical, goals, each under
                                         its row; setup at SS -186.1 ps over 454 of 42,740
                                         endpoints, the same figures as t54s
-lcu_eco, whole run           not ended  started at 23:15:39; this file was written while it
-                                        ran (see below)
+lcu_eco, whole run           not ended  started at 23:15:39; by 00:14 it had passed 17 checks
+                                        (frozen 7 of 7, equivalence, rtl, gatesim, power, mutants
+                                        among them) and left size, electrical, slack, lvs, ir and
+                                        drc open under their rows, with the figures of e17s;
+                                        routing and the timing audit were still running
 IR spread, ECO checks        not run    they follow the ECO's run
 ============================ ========== ===========================================================
 
